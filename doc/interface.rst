@@ -1,0 +1,457 @@
+Interface of the tile
+=====================
+
+This note specifies what is seen at the pins of ``qm_tile``: the links, the
+tile outputs, the messages, the register port and the resets. The testbench is
+written from it. Times are in cycles of the clock named for each group.
+
+Pins
+----
+
+All link and output pins are synchronous to ``clk_core`` (977 MHz). The
+register port is synchronous to ``clk_reg`` (250 MHz), which is asynchronous to
+``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Width
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock, at the southwest corner
+   * - ``clk_reg``
+     - in
+     - 1
+     - register port clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous at the pin
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - register port reset, active low, asynchronous at the pin
+   * - ``rx{p}_valid``
+     - in
+     - 1
+     - a flit is offered on receive link p (p = 0..3)
+   * - ``rx{p}_vc``
+     - in
+     - 2
+     - its virtual channel
+   * - ``rx{p}_head``, ``rx{p}_tail``
+     - in
+     - 1 each
+     - first and last flit of a packet (both for a one-flit packet)
+   * - ``rx{p}_data``
+     - in
+     - 256
+     - flit contents
+   * - ``rx{p}_ready``
+     - out
+     - 1
+     - the link is up
+   * - ``rx{p}_credit``
+     - out
+     - 4
+     - one credit returned per asserted bit, per VC
+   * - ``rx{p}_msg_valid``, ``rx{p}_msg``
+     - out
+     - 1, 64
+     - message to the upstream switch
+   * - ``tx{o}_valid``
+     - out
+     - 1
+     - a flit leaves on tile output o (o = 0..3)
+   * - ``tx{o}_vc``, ``tx{o}_head``, ``tx{o}_tail``, ``tx{o}_data``
+     - out
+     - 2, 1, 1, 256
+     - as on the receive link
+   * - ``tx{o}_link_up``
+     - out
+     - 1
+     - the output is out of reset
+   * - ``tx{o}_credit``
+     - in
+     - 4
+     - one credit returned by the downstream per asserted bit, per VC
+   * - ``tx{o}_msg_valid``, ``tx{o}_msg``
+     - in
+     - 1, 64
+     - message from the downstream side, naming a port of this tile
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 16, 32
+     - register request
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - register acknowledge and read data
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 12, 12
+     - scan shift enable and chains; ``scan_en`` is low in functional mode
+
+Flits and routes
+----------------
+
+A head flit carries its route in ``data[63:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[3:0]``
+     - packet length in flits, minus one (packets are 1 to 16 flits)
+   * - ``[6:4]``
+     - turn pointer
+   * - ``[7]``
+     - reserved, passed unchanged
+   * - ``[8+6k+5:8+6k]``
+     - hop k, an egress port number (k = 0..7)
+   * - ``[255:56]``
+     - payload
+
+The hop at the turn pointer is the egress port of this switch. Egress port e
+leaves on tile output ``e[5:4]``, so output o serves egress ports 16o to
+16o+15. The route key of a packet is the three hops starting at the pointer
+(hop indices beyond 7 read as zero). The tile forwards every flit unchanged
+except that the turn pointer of a head flit leaves incremented by one, modulo
+eight. Body flits carry no header and follow the head of their packet on the
+same VC.
+
+Receive link
+------------
+
+A flit is transferred in a cycle in which ``rx{p}_valid`` and ``rx{p}_ready``
+are both high. The upstream sends a flit on VC v only while it holds a credit
+for v, and each flit uses one credit. The allotment is 128 credits per VC, so
+that the four VCs together use the port's 512 slots. A credit is returned on
+``rx{p}_credit[v]`` when a slot that held a flit of VC v is freed, which is
+when the flit has been read out of the port or has been dropped.
+
+Each VC has at most one open packet. A head flit opens a packet and a tail flit
+closes it. The port drops and counts (register ``DROPPED_BODY``):
+
+* a body or tail flit on a VC without an open packet,
+* a head flit on a VC whose packet is still open, together with the flits that
+  follow it on that VC up to and including its tail. The open packet stays
+  open.
+
+Dropped flits return their credit. The length field of a head flit must equal
+the number of flits of its packet. The outcome of a packet whose length field
+is wrong is undefined.
+
+``rx{p}_ready`` is low while the core domain is in reset. The upstream then
+takes the link as down: it drops the rest of any packet it has partly sent and
+clears its credit counts to zero. Each VC has a count of credits to return, which is 128 in the cycle after
+``rx{p}_ready`` rises and grows by one for each freed slot. One credit per VC
+leaves in every cycle in which the count is not zero, so all four bits of
+``rx{p}_credit`` are high for the first 128 cycles after the link comes up.
+Flits may be sent as soon as credits have been received.
+
+Tile outputs
+------------
+
+A packet leaves on one tile output as a whole: once its head has left, no flit
+of another packet leaves on that output before its tail. Cycles with
+``tx{o}_valid`` low may occur inside a packet. A packet is started only when
+the output holds credits for all of its flits on its VC (virtual cut-through),
+and each flit uses one credit. Credit counts are zero after a core reset.
+``tx{o}_link_up`` rises when the output leaves reset, and the downstream then
+returns its free slots as credits. The tile holds at most 255 credits per
+output and VC, so a downstream must not return more.
+
+Flits of one packet leave in order. Packets that entered on the same link and
+VC, toward the same egress port, leave in the order in which they entered.
+
+Latency and throughput
+----------------------
+
+Without contention, a head flit leaves on its tile output at most 13 cycles
+after the cycle in which it was transferred on the receive link.
+
+Each link accepts one flit per cycle and each tile output sends one flit per
+cycle. Under permutation traffic (each link sends to one tile output, each
+output receives from one link) at full load, every link and output runs at one
+flit per cycle for every packet length from 1 to 16 flits, with no idle cycle
+once the credits have been returned. When one egress port is offered four
+times the rate at which its downstream drains it, flows toward other egress
+ports keep at least 95% of their offered rate, provided isolation is enabled.
+
+Congestion messages
+-------------------
+
+Messages are 64 bits. A message is valid in the cycle in which its valid bit is
+high, and it is not acknowledged. Fields that a kind does not use are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[63:60]``
+     - kind: 1 isolation, 2 release, 3 Xoff, 4 Xon
+   * - ``[59:58]``
+     - target port of this tile (on ``tx{o}_msg`` only)
+   * - ``[57:53]``
+     - isolation queue number of the sender
+   * - ``[52:51]``
+     - key length in hops (1 to 3)
+   * - ``[50:33]``
+     - key, hop 0 in bits ``[50:45]``, hop 1 in ``[44:39]``, hop 2 in ``[38:33]``
+   * - ``[32:27]``
+     - egress port of this switch through which the message came back (on
+       ``tx{o}_msg`` only)
+
+Each port has ``ISO_QUEUES`` isolation queues (16 in this build). An isolation
+queue holds the flows whose route key starts with its key. A flit goes to the
+isolation queue whose key is the longest prefix of its route key, and else to
+the standard queue of its VC. Flits of one packet all go to the queue chosen
+for its head.
+
+An isolation queue is allocated in one of three ways:
+
+* The port's own detection: a standard queue holds more than
+  ``INPUT_THRESHOLD`` flits. A queue with the one-hop key of the egress port of
+  its oldest packet is allocated, if none exists.
+* The central partition's detection: the flits held in the tile toward an
+  egress port exceed ``OUTPUT_THRESHOLD``, which makes that port a congestion
+  root. The next flit that a port receives toward it makes the central
+  partition notify that port, once, and the port allocates a queue with that
+  one-hop key.
+* A downstream isolation message on ``tx{o}_msg`` with key K of n hops (n = 1
+  or 2), naming port p and coming back through egress port e. Port p allocates
+  the key made of e followed by K (n + 1 hops), and records the sender's queue
+  number. A message with n of 0 or 3 is ignored.
+
+A key that is already allocated in the port is not allocated again. A key
+needs a free entry in its set, the set being chosen by its first hop modulo
+``ISO_QUEUES``/4. When the set is full, the allocation is dropped and counted
+(register ``DROPPED_NOTIFY``). When a new queue is allocated, it takes over
+the matching flows from the next flit selected. It sends nothing until every
+flit selected before it, into a standard queue or into an isolation queue
+whose key is a shorter prefix of its own, has left the port. Packet order is
+therefore kept.
+
+The port sends on ``rx{p}_msg``:
+
+* isolation, with its queue number and key, once, when an isolation queue holds
+  more than ``PROPAGATE_THRESHOLD`` flits and its key has fewer than three
+  hops,
+* Xoff with the queue number when such a propagated queue holds more than
+  ``XOFF_LEVEL`` flits, and Xon when it then falls below ``XON_LEVEL``,
+* release with the queue number and key when a propagated queue is released.
+
+Messages of one queue leave in the order isolation, Xoff and Xon pairs,
+release. The order between queues is free. At most one message leaves per cycle.
+
+A downstream Xoff naming port p, egress e and queue q stops every isolation
+queue of port p that recorded (e, q) from starting packets. Xon resumes them.
+A downstream release naming (e, q) removes that record and its Xoff. An
+isolation queue is released when it has held no flit, and no packet on any VC
+has been open into it, for ``RELEASE_TIME`` consecutive cycles. A flit that has
+been selected into a queue counts as held from that cycle on.
+
+Register port
+-------------
+
+A request is a one-cycle pulse of ``reg_req``. ``reg_write``, ``reg_addr`` and
+``reg_wdata`` are taken in that cycle. The tile answers with a one-cycle pulse
+of ``reg_ack``, with ``reg_rdata`` valid in that cycle (zero for a write). One
+request may be outstanding, and a ``reg_req`` before the acknowledge of the
+previous one is ignored. ``reg_req`` is also ignored while ``rst_reg_n`` is
+asserted or in the cycles that the register port takes to leave reset (three
+``clk_reg`` cycles after ``rst_reg_n`` is released). A request made while the
+core domain is in reset waits, and is carried out and acknowledged after the
+core reset ends, against the registers' reset values.
+
+``reg_addr[15:12]`` selects the target: 0 to 3 the port partitions, 4 the
+central partition, 5 the top. ``reg_addr[7:0]`` selects the register. An
+address whose bits ``[11:8]`` are not zero, or that names no register, reads
+zero and ignores writes, and is acknowledged like any other. Counters are 32
+bits, wrap around, and are cleared by a write of any value.
+
+.. list-table:: Port registers (target 0 to 3)
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``CONTROL``
+     - RW
+     - 0x3
+     - bit 0 enables isolation, bit 1 the port's own detection. With bit 0 low,
+       no queue is allocated, notifications are answered as dropped and
+       downstream isolation messages are ignored.
+   * - 0x01
+     - ``INPUT_THRESHOLD``
+     - RW
+     - 64
+     - flits, 10 bits
+   * - 0x02
+     - ``PROPAGATE_THRESHOLD``
+     - RW
+     - 48
+     - flits, 10 bits
+   * - 0x03
+     - ``XOFF_LEVEL``
+     - RW
+     - 96
+     - flits, 10 bits
+   * - 0x04
+     - ``XON_LEVEL``
+     - RW
+     - 32
+     - flits, 10 bits
+   * - 0x05
+     - ``RELEASE_TIME``
+     - RW
+     - 256
+     - cycles, 16 bits
+   * - 0x10
+     - ``FLITS_IN``
+     - counter
+     - 0
+     - flits accepted into queues
+   * - 0x11
+     - ``FLITS_OUT``
+     - counter
+     - 0
+     - flits read out toward the central partition
+   * - 0x12
+     - ``DROPPED_BODY``
+     - counter
+     - 0
+     - flits dropped at the receive stage
+   * - 0x13
+     - ``DROPPED_NOTIFY``
+     - counter
+     - 0
+     - allocations dropped for a full set or with isolation disabled
+   * - 0x14
+     - ``ALLOCATIONS``
+     - counter
+     - 0
+     - isolation queues allocated
+   * - 0x15
+     - ``RELEASES``
+     - counter
+     - 0
+     - isolation queues released
+   * - 0x16
+     - ``ACTIVE_QUEUES``
+     - RO
+     - 0
+     - bit i is set while isolation queue i is allocated
+   * - 0x17
+     - ``OCCUPANCY``
+     - RO
+     - 0
+     - flits held in the port
+
+.. list-table:: Central registers (target 4)
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - bit 0 enables detection at the outputs
+   * - 0x01
+     - ``OUTPUT_THRESHOLD``
+     - RW
+     - 64
+     - flits, 10 bits
+   * - 0x10
+     - ``ROOTS``
+     - RO
+     - 0
+     - egress ports that are congestion roots now
+   * - 0x11
+     - ``NOTIFICATIONS``
+     - counter
+     - 0
+     - notifications sent to the ports
+   * - 0x12
+     - ``DROPPED_MESSAGES``
+     - counter
+     - 0
+     - downstream messages dropped for a full buffer
+   * - 0x14 to 0x17
+     - ``FLITS_OUT``
+     - counter
+     - 0
+     - flits sent on tile output 0 to 3
+   * - 0x40 to 0x7f
+     - ``BACKLOG``
+     - RO
+     - 0
+     - flits held in the tile toward egress port 0 to 63
+
+.. list-table:: Top registers (target 5)
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``IDENTITY``
+     - RO
+     - 0x51430100
+     - block identity and revision
+   * - 0x01
+     - ``SCRATCH``
+     - RW
+     - 0
+     - no function
+
+Register writes and traffic can meet on one resource. A threshold written
+while traffic flows takes effect within eight core cycles of the acknowledge.
+Counters count every event up to the cycle in which they are read. A counter
+cleared in the cycle of an event may or may not count that event.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are independent. Each is synchronized in the
+top through two flops of its own clock.
+
+A core reset alone, also in mid-traffic, discards every flit held in the
+tile, frees every isolation queue, and returns every register of targets 0 to
+5 to its reset value. While it lasts, ``rx{p}_ready``, ``rx{p}_credit``,
+``rx{p}_msg_valid``, ``tx{o}_valid`` and ``tx{o}_link_up`` are low, no flit is
+accepted and no register request is acknowledged. After it, the links return
+their allotments as described above, the outputs wait for credits, and a
+waiting register request is carried out. The port accepts a flit in every cycle in which ``rx{p}_ready`` is high,
+the first one included.
+
+A register port reset alone abandons an outstanding request, whose
+acknowledge is never given. The core domain and its registers are not
+affected, but a write that the core domain has already taken may complete. The
+first request taken after the reset is served normally.
+
+Scan
+----
+
+In scan shift (``scan_en`` high, both clocks at 100 MHz) every flop of the
+tile is on one of the twelve chains from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 7 run through the port partitions (two each, in port order),
+chains 8 and 9 through the central partition, chain 10 through the top's core
+clock flops and chain 11 through its register clock flops. The contents of the
+SRAMs are not on the chains.

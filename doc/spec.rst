@@ -1,0 +1,382 @@
+Doeskin-QM specification
+========================
+
+Doeskin-QM is the ingress queue manager of one four-port tile of a 64-port,
+200 Gb/s fabric switch. Flits arrive on four receive links, are sorted into
+per-VC standard queues or isolation queues, cross a 4x4 crossbar and leave on
+four tile outputs toward the column network. Flows toward a congestion root
+are moved into isolation queues so that they cannot block other flows (head-of-
+line blocking). The scheme follows the regional explicit congestion
+notification of the thesis "Diseño de una técnica escalable y eficiente para el
+control de la congestión en redes de interconexión" (sections 4.3.1 to 4.3.7),
+with the three improvements that its section 5.1.2 motivates: detection at
+inputs as well as outputs, acceptance of more specific notifications, and
+local release.
+
+What is seen at the pins and registers is specified in the interface note.
+This note specifies how the tile is built. It is the reference for the RTL,
+the reference model and the layout.
+
+Clocks, levels and sizes
+------------------------
+
+The core clock ``clk_core`` runs at 977 MHz (period 1.023 ns), which is the
+port rate of 200 Gb/s with 25% speedup on a 256-bit flit path. The register
+port runs on ``clk_reg`` at 250 MHz, asynchronous to the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Contents
+   * - port partition
+     - ``qm_port``
+     - ``u_port0`` to ``u_port3``
+     - 21,000
+     - receive stage, isolation table, queues, two SRAM banks, dequeue,
+       upstream messages, port registers
+   * - central partition
+     - ``qm_central``
+     - ``u_central``
+     - 20,000
+     - allocator and crossbar, output credits, congestion-root detector,
+       message routing, central registers
+   * - top
+     - ``qm_tile``
+     - one
+     - 12,000
+     - output stations, register port and its crossing, reset synchronizers,
+       clock trunk and H-tree
+
+Every flop has a synchronous reset, because the kit has no scan flop with an
+asynchronous reset. The partitions receive ``rst_core_n`` already synchronized
+and register it once more before it fans out. Every port of a partition is
+driven by a flop and, at the other end, captured by a flop. The number of
+isolation queues per port is the parameter ``ISO_QUEUES`` (16 planned, 8 to 24
+in steps of 4).
+
+Port partition
+--------------
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - receive
+     - the link signals are registered at the partition's pins
+   * - 2
+     - lookup
+     - open-packet check, route key, isolation table lookup, queue select,
+       select count, descriptor capture, enqueue event to the central
+       partition
+   * - 3
+     - write
+     - slot choice, flit and link word writes, tail update
+   * - 4
+     - request
+     - a request for a packet whose descriptor is known is registered toward
+       the central partition
+   * - 5 to 7
+     - grant
+     - central request register, allocation, grant register, port grant
+       register
+   * - 8
+     - read
+     - flit and link macros of the read bank are read
+   * - 9
+     - output
+     - the port's output register toward the central partition
+
+An allocation made by the table in one cycle is seen by the lookup of the
+flit in the next cycle, so table update, lookup and queue select close in one
+cycle.
+
+Receive and lookup
+~~~~~~~~~~~~~~~~~~
+
+Each VC has one open-packet record: open, discarding and the queue chosen for
+its head. A head flit on a VC with no open packet looks up its route key and
+opens the record with its queue. A body or tail flit takes the recorded queue.
+The drops of the interface note are made here, and a dropped flit adds one to
+its VC's credit return count.
+
+The route key is hops ``pointer``, ``pointer+1`` and ``pointer+2`` of the head
+flit. The isolation table has ``ISO_QUEUES`` entries in ``ISO_QUEUES/4`` sets of
+four ways. The set is the first hop modulo the number of sets. Each entry holds
+a key of one to three hops, its length, its state (free, waiting, active),
+the downstream record (valid, egress port, queue number, Xoff), a propagated
+flag, the Xoff-sent flag and its release timer. The head goes to the allocated
+entry of its set whose key is the longest prefix of the route key, and else to
+the standard queue of its VC. Waiting entries select flits like active ones.
+The turn pointer of the head is incremented before the flit is written.
+
+Queues are numbered 0 to 3 for the standard queues (by VC) and 4 to
+``3+ISO_QUEUES`` for the isolation queues. Isolation queue i has the message
+queue number i minus 4.
+
+Memory
+~~~~~~
+
+A slot is a bank and an 8-bit address, 512 slots in all. A bank holds two
+``fakeram_256x128`` macros (flit bits 255:128 and 127:0) and one
+``fakeram7_256x32`` link macro, all single-port, behind the project's wrappers.
+Each bank has a free-slot bitmap.
+
+In each cycle one bank is the read bank and the other the write bank. A flit is
+written to the write bank. In a cycle with no read, the write goes to the bank
+other than the one that took the queue's previous flit, so that each queue
+alternates between banks. If the bank that would take the write is full, the
+write goes to the other bank, and if that is the read bank, the read is skipped
+for that cycle. The macros give their read data in the cycle after the read and
+hold it for one cycle only.
+
+Each queue is kept as two sub-lists, one per bank, with a head and a tail
+address per bank, the bank of its oldest flit, and a count of flits written
+and of flits read. A flit's link word holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[7:0]``
+     - next flit of the same queue in the same bank
+   * - ``[8]``
+     - bank of the next flit of the queue
+   * - ``[9]``
+     - head flag
+   * - ``[10]``
+     - tail flag
+   * - ``[12:11]``
+     - VC
+   * - ``[13]``
+     - next-packet descriptor valid (tail flits)
+   * - ``[19:14]``
+     - next packet's egress port
+   * - ``[21:20]``
+     - next packet's VC
+   * - ``[25:22]``
+     - next packet's length minus one
+   * - ``[31:26]``
+     - zero
+
+A flit's link word is written when the next flit of its queue lands in the
+same bank, at the old tail address of that bank, in the same cycle as the new
+flit. Until then it is held in the queue's tail register for that bank, and a
+read takes it from there. When the head of the next packet is selected, its
+descriptor is also put into the tail register of the queue's newest flit.
+
+Reading a flit reads the flit macros and the link macro of its bank at one
+address. When the next flit of the queue lies in the same bank, its address
+comes from the link word that the macro returns in the next cycle. That path
+(macro output to macro address, one cycle) is timed. When it lies in the other
+bank, its address is already in the head register of that bank.
+
+Descriptors and requests
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet's descriptor is its egress port, VC and length. Each queue has a
+descriptor FIFO of four entries in flops and a count of missing descriptors.
+
+* At lookup, a head flit's descriptor is pushed into its queue's FIFO if the
+  missing count is zero and the FIFO is not full. Otherwise the missing count
+  grows by one, and the descriptor is only kept in the link word of the
+  previous flit.
+* When the tail of a packet is read, that packet was the last requested
+  packet of its queue, the FIFO is empty and the missing count is not zero, the
+  next-packet descriptor of the tail's link word is pushed and the missing
+  count falls by one.
+
+The FIFO does not fill under permutation traffic at full load, so requests
+then keep up with arrivals. With a deeper backlog, a queue's requests follow
+its reads, with a bubble of about five cycles per packet, until its backlog of
+missing descriptors is gone.
+
+For each tile output the port keeps up to six requests outstanding (issued and
+not yet granted). In each cycle it may issue one request per output, for the
+next unrequested packet of an eligible queue whose descriptor is at the front
+of its FIFO and whose egress port is on that output. A queue is eligible if it
+is not waiting for a marker, not in Xoff, and the central partition's credit
+flag for the output and the packet's VC is set. A queue may have requests
+outstanding on one output only at a time, so its packets are granted in queue
+order. Standard queues are served before isolation queues, and round-robin
+applies within each class.
+
+A request is a pulse of ``xq_req_valid[o]`` with ``xq_req_vc`` and
+``xq_req_length`` for that output. A grant names an output and is taken by the
+oldest outstanding request of that output, whose packet is appended to the
+read list. The port reads the packets of the read list in order, one flit per
+cycle. A flit is read only after it has been written (the queue's written
+count is above its read count). The output register carries a valid bit, the
+output number, the VC, the head and tail flags, the egress port and the data.
+A read may pause inside a packet.
+
+The head packet of each queue with a request outstanding keeps its
+descriptor in flops until it is granted, so the port can request a queue's
+next packet before the current one ends. The central partition grants it for
+the cycle after the current tail, so one port and output pair runs without an
+idle cycle under permutation traffic for every packet length from 1 to 16
+flits.
+
+Ordering
+~~~~~~~~
+
+Each queue counts the flits selected into it at lookup and the flits read
+(dequeued) from it. When an isolation queue is allocated, it takes a marker on
+each standard queue and on each allocated isolation queue of its set whose key
+is a shorter prefix of its own. A marker is the select count of that queue
+including the flit selected in the allocation cycle. The marker leaves when the
+queue's dequeue count reaches it, and a marker on an empty queue is met at
+once. Counts are 11 bits and compared modulo 2048, which is more than a queue
+can hold. The queue is waiting until all its markers have left, and active
+after that. Slot addresses are never used as markers, because a freed slot can
+be reused by the new queue itself.
+
+Congestion handling
+~~~~~~~~~~~~~~~~~~~
+
+* Allocations come from the downstream isolation messages, the central
+  partition's notifications and the port's own detection, in that priority.
+  One allocation is made per cycle, and the others wait in their registers.
+* A notification is answered on ``xq_answer`` with allocated, present or
+  dropped, in the cycle in which it is processed. The central partition sends
+  no further notification to the port until the answer has arrived.
+* The port's own detection takes the standard queues in turn. A standard queue
+  above ``INPUT_THRESHOLD`` whose oldest packet's descriptor is known asks for
+  the one-hop key of that packet's egress port.
+* Occupancy is the select count minus the dequeue count. Propagation, Xoff and
+  Xon follow the thresholds of the interface note. Xoff and Xon are sent only
+  for propagated queues.
+* Release: a queue is occupied when its occupancy is not zero or any VC's open
+  packet record names it. Its timer counts the cycles in which it is
+  unoccupied and clears when it is occupied. At ``RELEASE_TIME`` the entry is
+  freed, a release message is sent upstream if the queue was propagated, and a
+  queue with a one-hop key reports its release on ``xq_release`` so that the
+  central partition clears its root token.
+* Messages are sent one per cycle on ``rx_msg``. Each queue has pending flags
+  for isolation, Xoff, Xon and release, which leave in that order for the
+  queue. Between queues the lowest queue number goes first.
+* Downstream messages arrive from the central partition on ``xq_msg``. The port
+  keeps a buffer of four and raises ``xq_msg_ready`` while at least two places
+  are free.
+
+Credits
+~~~~~~~
+
+Each VC has a credit return count of nine bits, set to 128 when the port
+leaves reset. A read of a flit and a drop each add one, and one credit leaves
+per cycle while the count is not zero. ``rx_ready`` is a flop that rises in the
+cycle after the partition's reset register is released.
+
+Central partition
+-----------------
+
+Allocator and crossbar
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each port and output the central partition keeps a FIFO of six requests
+(VC and length). Each output has credit counts per VC (8 bits, from
+``tx{o}_credit`` pulses, down by the packet length at a grant) and a count of
+granted packets whose tail has not yet passed its input register.
+
+* An output may grant the port that holds it again at any time, for the head
+  request of that port when its VC has credit for the whole length. Those
+  flits follow the current packet through the same port, so the output stays
+  busy without a gap.
+* An output that has no packet in flight grants the next port in round-robin
+  order that has a request it can serve, and that port then holds it.
+* After each grant the output's round-robin pointer moves past the granted
+  port. When the pointer names another port that waits, the output stops
+  chaining and changes port once its last packet has passed.
+* Each port receives at most one grant per cycle. Ports take turns
+  round-robin among the outputs that want to grant them.
+
+The crossbar registers each port's flit at its input and each output's flit
+at its output. The output mux is set by the port that holds the output. The
+credit flag ``xq_credit_ok[o*4+v]`` is high while output o holds at least 16
+credits on VC v. ``tx_link_up`` is a flop that rises after reset.
+
+Detector
+~~~~~~~~
+
+Sixty-four backlog counters of 12 bits count the flits held in the four ports
+toward each egress port. Each cycle they add the enqueue events of the four
+ports and subtract the flits passing the crossbar inputs. An egress port whose
+counter exceeds ``OUTPUT_THRESHOLD`` is a congestion root. When port p sends
+an enqueue event toward a root e, the root token (p, e) is clear, detection is
+enabled and no notification to p is unanswered, the central partition sends p
+a notification for e and sets the token. The token clears when p answers that
+notification with a drop or reports the release of its queue for e.
+
+Message routing
+~~~~~~~~~~~~~~~
+
+A message on ``tx{o}_msg`` names its target port. Each port has an eight-entry
+buffer, filled round-robin from the outputs, and drained one message per cycle
+while the port's ``xq_msg_ready`` is high. A message that finds its buffer
+full is dropped and counted. Messages from one output to one port keep their
+order.
+
+Top
+---
+
+Register port
+~~~~~~~~~~~~~
+
+In the register domain a request is captured into held registers (write,
+address, data) and a request level is raised. The level crosses into the core
+domain through a two-flop synchronizer. The core side decodes the target,
+sends a one-cycle ``cfg_valid`` to the selected partition or serves its own
+registers, waits for ``cfg_ack``, captures ``cfg_rdata`` into a held register
+and raises an acknowledge level. That level crosses back through a two-flop
+synchronizer. The register side then pulses ``reg_ack`` with the held data and
+drops the request level, and the core side drops its acknowledge level when it
+sees the request level low. The held address, data and read data cross as
+qualified data. A core reset returns the acknowledge level to low, so a
+request in flight is carried out again after the reset, and a register reset
+drops the request level.
+
+The configuration bus toward each partition is ``cfg_valid``, ``cfg_write``,
+``cfg_address`` (8 bits) and ``cfg_wdata``, registered at both ends, and the
+partition answers with a one-cycle ``cfg_ack`` and ``cfg_rdata``.
+
+Stations
+~~~~~~~~
+
+The tile outputs are registered once in the top, north of the central
+partition, on their way to the pins, and the tile output inputs
+(``tx{o}_credit`` and ``tx{o}_msg``) once on their way in. A head flit
+transferred on a link in cycle 0 is at the tile output pins in cycle 11
+without contention, which leaves two cycles of the 13 for stations on long
+routes.
+
+Resets
+~~~~~~
+
+Each reset pin passes a two-flop synchronizer of its own clock in the top. The
+core reset reaches the partitions as ``rst_core_n``, where it is registered
+once more.
+
+Clock gating and scan
+---------------------
+
+The wide data registers are clocked through ``qm_clock_gate`` with their valid
+as enable: the receive and lookup data registers and the output register of
+each port, the crossbar input and output registers, and the top's output
+stations. The gate's test enable is ``scan_en``. SRAMs, clock gates and
+synchronizers are behind wrappers (``qm_sram_256x128``, ``qm_sram_256x32``,
+``qm_clock_gate``, ``qm_sync`` and ``qm_reset_sync``).
+
+Every flop is on a scan chain, stitched by location per partition and per
+clock domain. Each partition has two chains, and the top one per clock. The
+RTL declares the scan ports, and a partition's ``scan_out`` is tied low until
+the chains are stitched in the layout.
