@@ -1,0 +1,107 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each
+finding was worked as a concrete case, the plan was changed, and a test or run
+covers it. Later changes to the architecture get the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Bank B holds about 250 flits that cannot leave while a 16-flit packet
+       in bank A is read. A flit arrives every cycle and must go to B, which
+       is full after six cycles. A "freer bank" rule also fills B at 314 of
+       512 slots when hot and cold flits alternate.
+     - high
+     - Each queue alternates its flits between banks in cycles without a read.
+       If the bank not being read is full, the write takes the read bank and
+       the read skips that cycle. Flits carry a valid bit, so a read may pause
+       inside a packet.
+     - bench run ``test=bank_pressure``; pipeline model
+   * - DR-2
+     - Packets A and B of eight flits arrive interleaved on two VCs, one flit
+       every other cycle. Flit 4 of A is read in cycle 10 and written in
+       cycle 11.
+     - high
+     - A flit is read only after it has been written. An output is held until
+       the tail passes, so gaps inside a packet are legal.
+     - bench runs ``test=order`` and ``test=bank_pressure``; pipeline model
+   * - DR-3
+     - The request and grant loop is four register stages. With one request
+       per output and the next descriptor known only from a link word, a port
+       sends one packet every L+5 cycles (25% for one-flit packets).
+     - high
+     - Descriptors are captured at lookup into a FIFO per queue, six requests
+       may be outstanding per output, and the central partition chains grants
+       to the port that holds an output.
+     - bench run ``test=workload`` (``FIGURE line_rate_pct``); pipeline model
+   * - DR-4
+     - Port 2's only request for output 0 is a 16-flit VC0 packet without
+       credit, and the VC1 packet behind it waits for 50 cycles or more.
+     - medium
+     - A queue is eligible only while its output has credit for a
+       maximum-length packet on the packet's VC (credit flag per output and
+       VC).
+     - bench runs ``test=workload`` (victim part) and ``test=no_isolation``
+   * - DR-5
+     - With four keys in a set, egress 20 becomes a root, the notification is
+       dropped and token (1, 20) stays set, so port 1 is never notified again.
+     - medium
+     - Every notification is answered with allocated, present or dropped, and
+       a drop clears the token.
+     - bench run ``test=table_full``; message model
+   * - DR-6
+     - A marker holding slot (A,17) misses the read issued in the allocation
+       cycle. The slot is reused for the new queue's first flit, which then
+       waits for itself for ever.
+     - high
+     - Markers are counts of selected and dequeued flits per queue, never slot
+       addresses.
+     - bench run ``test=isolation``; pipeline model
+   * - DR-7
+     - A core reset alone discards 100 held VC0 flits without returning
+       their credits, so VC0 on rx0 stops for good after 28 more flits.
+     - high
+     - ``rx_ready`` low means link down, the upstream clears its counts and
+       the whole allotment is returned when the link comes up. Tile outputs
+       start at zero credits with ``tx_link_up``. Orphan body flits are
+       dropped and counted.
+     - bench runs ``test=core_reset`` and ``test=malformed``
+   * - DR-8
+     - Isolation queue 5 is empty and its timer expires in cycle t+1, while a
+       head flit selected it in cycle t. The flit is stranded, or the queue is
+       reused for another key and the flow's order breaks.
+     - high
+     - A queue is occupied from queue select (select count above dequeue
+       count) and while any VC has a packet open into it.
+     - bench run ``test=isolation``; pipeline model
+   * - DR-9
+     - The top's registers hang from H-tree nodes and are clocked 150 to 250
+       ps before the partitions' flops, so every top-to-partition path needs
+       about 180 ps of hold delay.
+     - high
+     - The top's registers hang from taps of their own through local trees
+       built to the partition trees' insertion.
+     - tap report of the H-tree script and flat timing across both levels
+   * - DR-10
+     - With VDD and VSS bumps alternating on one 50 um grid, each rail's bumps
+       are 70 to 100 um apart and the drop reaches about 5%.
+     - high
+     - Bumps of each rail on a 50 um grid, offset by half a pitch, each bump's
+       footprint on the M9 straps as a source. The 2.5% limit is split into
+       0.5% per partition and 2.0% at the top.
+     - static IR drop at each level in sign-off
+   * - DR-11
+     - SRAM inputs need 50 ps of hold at every corner, about five buffers per
+       input, plus scan shift hold, against 10% of the cell area.
+     - medium
+     - The macros' clock pins are taken about 50 ps ahead of the port's flops
+       and hold-buffer area is budgeted per source.
+     - hold-buffer share of the port partition's layout
