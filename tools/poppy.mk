@@ -1,0 +1,47 @@
+POPPY ?= poppy
+PYTHON ?= python3
+SEED ?= 1
+
+ASAP7_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
+ASAP7_CELL_MODELS ?= $(sort $(wildcard $(ASAP7_VERILOG)/stdcell/asap7sc7p5t_*_RVT_*.v))
+ASAP7_MACRO_MODELS ?= $(ASAP7_VERILOG)/fakeram_256x128.v $(ASAP7_VERILOG)/fakeram7_256x32.v
+POPPY_MODELS = $(addprefix -v ,$(ASAP7_CELL_MODELS) $(ASAP7_MACRO_MODELS))
+
+# Four-state reset check. Modules come from rtl/ by name; files in
+# XCHECK_EXTRA are read first and take precedence.
+XCHECK_OUT ?= build/xcheck
+XCHECK_EXTRA ?=
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(XCHECK_OUT)
+	@test -n "$(ASAP7_CELL_MODELS)" || { echo "xcheck: no cell models under $(ASAP7_VERILOG)"; exit 1; }
+	$(POPPY) sim --top qm_xcheck_tb --seed $(SEED) -y rtl +libext+.sv $(POPPY_MODELS) \
+	  rtl/qm_pkg.sv $(XCHECK_EXTRA) tb/qm_xcheck_tb.sv > $(XCHECK_OUT)/xcheck.log 2>&1 \
+	  || { tail -n 30 $(XCHECK_OUT)/xcheck.log; echo "xcheck: FAIL (simulator exit)"; exit 1; }
+	@grep -qx 'XCHECK PASS' $(XCHECK_OUT)/xcheck.log \
+	  || { tail -n 30 $(XCHECK_OUT)/xcheck.log; echo "xcheck: FAIL (no pass line)"; exit 1; }
+	@echo "xcheck: PASS"
+
+# Scan shift through every chain of a level's stitched netlist. A level with
+# partitions lists their netlists beside its own.
+SCAN_LEVEL ?= qm_tile
+SCAN_NETLISTS_qm_tile = build/qm_tile/final.v build/qm_port/final.v build/qm_central/final.v
+SCAN_NETLISTS ?= $(or $(SCAN_NETLISTS_$(SCAN_LEVEL)),build/$(SCAN_LEVEL)/final.v)
+SCAN_TOP ?= $(SCAN_LEVEL)
+SCAN_CLOCKS ?= clk_core clk_reg
+SCAN_OUT ?= build/$(SCAN_LEVEL)/scan_shift
+
+.PHONY: scan-shift
+scan-shift:
+	@mkdir -p $(SCAN_OUT)
+	$(PYTHON) scripts/scan_shift.py --top $(SCAN_TOP) --out $(SCAN_OUT) --seed $(SEED) \
+	  $(addprefix --netlist ,$(SCAN_NETLISTS)) $(addprefix --clock ,$(SCAN_CLOCKS)) \
+	  $(addprefix --cells ,$(ASAP7_CELL_MODELS) $(ASAP7_MACRO_MODELS))
+	$(POPPY) sim --top scan_shift_tb --seed $(SEED) -nospecify $(POPPY_MODELS) \
+	  $(SCAN_NETLISTS) $(SCAN_OUT)/scan_shift_tb.sv > $(SCAN_OUT)/scan_shift.log 2>&1 \
+	  || { tail -n 30 $(SCAN_OUT)/scan_shift.log; echo "scan-shift: FAIL (simulator exit)"; exit 1; }
+	@grep -v '^chain' $(SCAN_OUT)/scan_shift.log | tail -n 3
+	@grep -qx 'SCAN SHIFT PASS' $(SCAN_OUT)/scan_shift.log \
+	  || { tail -n 30 $(SCAN_OUT)/scan_shift.log; echo "scan-shift: FAIL (no pass line)"; exit 1; }
+	@echo "scan-shift: PASS"
