@@ -1,0 +1,93 @@
+# The flow reads this file with scan_en free, so that shift paths get hold repair.
+# Sign-off names the mode, and the scan enable is then held by case analysis.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCKS
+set core_period 1023
+set reg_period 4000
+if {$mode eq "shift"} {
+  set core_period 10000
+  set reg_period 10000
+}
+create_clock -name core_clk -period $core_period [get_ports clk_core]
+create_clock -name reg_clk -period $reg_period [get_ports clk_reg]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Functional mode: the scan muxes select functional data and every clock gate follows its enable.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+# Shift mode: every chain shifts, and every clock gate is held open.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# RECEIVE LINKS
+set rx_in [get_ports -regexp {rx[0-3]_(valid|vc|head|tail|data).*}]
+set rx_out [get_ports -regexp {rx[0-3]_(ready|credit|msg_valid|msg).*}]
+set_input_delay {*}$core_outside -max 400 $rx_in
+set_input_delay {*}$core_outside -min 0 $rx_in
+set_output_delay {*}$core_outside -max 450 $rx_out
+set_output_delay {*}$core_outside -min 0 $rx_out
+
+# TILE OUTPUTS
+set tx_out [get_ports -regexp {tx[0-3]_(valid|vc|head|tail|data|link_up).*}]
+set tx_in [get_ports -regexp {tx[0-3]_(credit|msg_valid|msg).*}]
+set_input_delay {*}$core_outside -max 560 $tx_in
+set_input_delay {*}$core_outside -min 0 $tx_in
+set_output_delay {*}$core_outside -max 560 $tx_out
+set_output_delay {*}$core_outside -min 0 $tx_out
+
+# REGISTER PORT
+set reg_in [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set reg_out [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] $reg_in
+set_input_delay {*}$reg_outside -min 0 $reg_in
+set_output_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] $reg_out
+set_output_delay {*}$reg_outside -min 0 $reg_out
+
+# SCAN
+set scan_io_delay [expr {0.2 * $core_period}]
+set_input_delay {*}$core_outside -max $scan_io_delay [get_ports {scan_in* scan_en}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in* scan_en}]
+set_output_delay {*}$core_outside -max $scan_io_delay [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# RESETS
+# rst_core_n and rst_reg_n are asynchronous at the tile pins and reach only the two-stage reset
+# synchronizers. Bound them to one period of the clock they enter, and drop hold, which has no
+# meaning for an input with no clock.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+set_max_delay $reg_period -ignore_clock_latency -from [get_ports rst_reg_n]
+set_false_path -hold -from [get_ports rst_reg_n]
+
+# REGISTER PORT CROSSING
+# The request level and the acknowledge level cross through two-stage synchronizers, and the
+# address, data and read data are held for the whole handshake. Bound every crossing to one core
+# period, so that the held words settle before the synchronized level can select them, and drop
+# hold, which the handshake makes meaningless between unrelated clocks.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

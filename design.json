@@ -1,0 +1,93 @@
+{
+  "top": "qm_tile",
+  "files": [
+    "rtl/qm_pkg.sv",
+    "rtl/qm_allocator.sv",
+    "rtl/qm_central.sv",
+    "rtl/qm_central_registers.sv",
+    "rtl/qm_clock_gate.sv",
+    "rtl/qm_config_bus.sv",
+    "rtl/qm_crossbar.sv",
+    "rtl/qm_detector.sv",
+    "rtl/qm_iso_table.sv",
+    "rtl/qm_message_router.sv",
+    "rtl/qm_port.sv",
+    "rtl/qm_port_receive.sv",
+    "rtl/qm_port_registers.sv",
+    "rtl/qm_port_request.sv",
+    "rtl/qm_queue_store.sv",
+    "rtl/qm_register_port.sv",
+    "rtl/qm_request_fifo.sv",
+    "rtl/qm_reset_sync.sv",
+    "rtl/qm_sram_256x128.sv",
+    "rtl/qm_sram_256x32.sv",
+    "rtl/qm_station.sv",
+    "rtl/qm_sync.sv",
+    "rtl/qm_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.023,
+      "target_ns": 1.023
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "qm_tile_tb",
+    "files": [
+      "model/qm_reference_pkg.sv",
+      "tb/qm_tile_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/qm_reference_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "qm_port",
+    "qm_central"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/qm_tile/config.mk",
+    "sdc": [
+      "constraints/qm_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_victim_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Dise\u00f1o de una t\u00e9cnica escalable y eficiente para el control de la congesti\u00f3n en redes de interconexi\u00f3n"
+    ]
+  }
+}

@@ -1,0 +1,86 @@
+# DESIGN
+export DESIGN_NAME      = qm_tile
+export PLATFORM         = asap7
+export PLATFORM_DIR     = $(FLOW_HOME)/platforms/asap7
+export NUM_CORES        = 4
+export SDC_FILE         = constraints/qm_tile.sdc
+export TOP_NETLIST     ?= $(TOP_DIR)/1_synth.v
+
+# PARTITION ABSTRACTS
+ABSTRACT_DIR           ?= build
+PORT_VIEWS             ?= $(ABSTRACT_DIR)/qm_port/views
+CENTRAL_VIEWS          ?= $(ABSTRACT_DIR)/qm_central/views
+export PORT_LEF         = $(PORT_VIEWS)/qm_port.lef
+export CENTRAL_LEF      = $(CENTRAL_VIEWS)/qm_central.lef
+export PORT_LIB_SLOW    = $(PORT_VIEWS)/qm_port_SS.lib
+export PORT_LIB_TYPICAL = $(PORT_VIEWS)/qm_port_TT.lib
+export PORT_LIB_FAST    = $(PORT_VIEWS)/qm_port_FF.lib
+export CENTRAL_LIB_SLOW    = $(CENTRAL_VIEWS)/qm_central_SS.lib
+export CENTRAL_LIB_TYPICAL = $(CENTRAL_VIEWS)/qm_central_TT.lib
+export CENTRAL_LIB_FAST    = $(CENTRAL_VIEWS)/qm_central_FF.lib
+PORT_GDS               ?= $(ABSTRACT_DIR)/qm_port/results/asap7/qm_port/base/6_final.gds
+CENTRAL_GDS            ?= $(ABSTRACT_DIR)/qm_central/results/asap7/qm_central/base/6_final.gds
+
+# LIBRARIES
+LIB_DIR                 = $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF           = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PORT_LEF) $(CENTRAL_LEF)
+vt_libs                 = $(LIB_DIR)/asap7sc7p5t_AO_$(2)_$(1)_nldm_211120.lib.gz \
+                          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(2)_$(1)_nldm_220122.lib.gz \
+                          $(LIB_DIR)/asap7sc7p5t_OA_$(2)_$(1)_nldm_211120.lib.gz \
+                          $(LIB_DIR)/asap7sc7p5t_SEQ_$(2)_$(1)_nldm_220123.lib \
+                          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(2)_$(1)_nldm_211120.lib.gz
+corner_libs             = $(call vt_libs,$(1),RVT) $(call vt_libs,$(1),LVT)
+export SLOW_LIB_FILES   = $(call corner_libs,SS) $(PORT_LIB_SLOW) $(CENTRAL_LIB_SLOW)
+export TYPICAL_LIB_FILES = $(call corner_libs,TT) $(PORT_LIB_TYPICAL) $(CENTRAL_LIB_TYPICAL)
+export FAST_LIB_FILES   = $(call corner_libs,FF) $(PORT_LIB_FAST) $(CENTRAL_LIB_FAST)
+export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+export SET_RC_TCL       = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES        = $(PLATFORM_DIR)/rcx_patterns.rules
+export MAKE_TRACKS      = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# FLOORPLAN
+# Snapping the partitions to tracks moves them by up to one pitch, so the channels are
+# planned just under the specification's 12 um.
+export CHANNEL_WIDTH    = 11.8
+export TILE_EDGE_SPACE  = 10.8
+export CORE_MARGIN      = 1.08
+export PLACE_SITE       = asap7sc7p5t
+export TAP_CELL_NAME    = TAPCELL_ASAP7_75t_R
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export IO_PLACER_H      = M4
+export IO_PLACER_V      = M5
+
+# POWER GRID
+export BUMP_PITCH       = 50
+export BUMP_SIZE        = 16
+export MESH_STRAP_WIDTH = 1.6
+export MESH_PAIR_SPACING = 2.4
+
+# PLACEMENT
+export PLACE_DENSITY    = 0.55
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+export CTS_BUF_CELL     = BUFx16f_ASAP7_75t_L
+export CTS_LEAF_CELL    = BUFx4_ASAP7_75t_L
+export CTS_DELAY_CELL   = BUFx2_ASAP7_75t_L
+export CTS_DELAY_SIZES  = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_LAYERS = M6-M7
+export TRUNK_BUFFER_SPACING = 160
+export PARTITION_INSERTION = 250
+export PARTITION_INSERTION_FAST = 150
+export TAP_SPREAD_LIMIT = 25
+export HOLD_SLACK_MARGIN = 30
+export SETUP_SLACK_MARGIN = 10
+
+# ROUTING
+export ROUTING_LAYER_ADJUSTMENT = 0.2
+
+# FINISHING
+fill_cells              = FILLERxp5_ASAP7_75t_$(1) FILLER_ASAP7_75t_$(1) DECAPx1_ASAP7_75t_$(1) DECAPx2_ASAP7_75t_$(1) \
+                          DECAPx4_ASAP7_75t_$(1) DECAPx6_ASAP7_75t_$(1) DECAPx10_ASAP7_75t_$(1)
+export FILL_CELLS       = $(call fill_cells,R) $(call fill_cells,L)

@@ -1,0 +1,36 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails and M5 straps feed the top's rows; M6 and M7 cross the partitions to reach their M5
+# supply pins. The M8/M9 mesh puts a VDD and VSS pair under every bump column and row, so
+# each bump's footprint lands on a strap of its own rail. Offsets count from the core.
+set pair_offset [expr {$::env(BUMP_PITCH) / 2.0 - $::env(MESH_PAIR_SPACING) / 2.0 - $::env(MESH_STRAP_WIDTH) - $::env(CORE_MARGIN)}]
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 12.5 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width $::env(MESH_STRAP_WIDTH) -spacing $::env(MESH_PAIR_SPACING) \
+  -pitch [expr {$::env(BUMP_PITCH) / 2.0}] -offset $pair_offset
+add_pdn_stripe -grid top -layer M9 -width $::env(MESH_STRAP_WIDTH) -spacing $::env(MESH_PAIR_SPACING) \
+  -pitch [expr {$::env(BUMP_PITCH) / 2.0}] -offset $pair_offset
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# V6 and V8 cut arrays at the default pitch break the deck's cut spacing.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITION SUPPLY PINS
+set partition_masters [lsort -unique [lmap inst [concat $ports [list $central]] {[$inst getMaster] getName}]]
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_masters \
+  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+pdngen

@@ -1,0 +1,81 @@
+# TOP LEVEL LAYOUT
+TOP_DIR ?= build/qm_tile
+include flow/qm_tile/config.mk
+include tools/top.mk
+
+TOP_SCRIPTS = flow/qm_tile
+TOP_LOGS = $(TOP_DIR)/logs
+TOP_COMMON = flow/qm_tile/config.mk $(TOP_SCRIPTS)/load.tcl $(SDC_FILE)
+
+# STAGE STAMPS
+# A stage runs again when the content of its inputs changes, never on a file date alone. Each
+# stamp holds the digest of its inputs and the stamp of the stage before, and is rewritten only
+# when that digest differs.
+define top_stamp
+$(TOP_DIR)/$(1).sha256: $(2) FORCE
+	@mkdir -p $(TOP_LOGS) $(TOP_DIR)/reports
+	@{ sha256sum $(2); env | grep -E '^($(TOP_STAMP_VARIABLES))=' | sort; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+TOP_STAMP_VARIABLES = ABSTRACT_DIR|TOP_NETLIST|NUM_CORES|[A-Z_]*_LIB_[A-Z]*|[A-Z_]*_LEF
+
+$(eval $(call top_stamp,floorplan,$(TOP_COMMON) $(TOP_NETLIST) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) \
+  $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/macros.tcl $(TOP_SCRIPTS)/pins.tcl $(TOP_SCRIPTS)/pdn.tcl))
+$(eval $(call top_stamp,place,$(TOP_COMMON) $(TOP_DIR)/floorplan.sha256 $(TOP_SCRIPTS)/place.tcl))
+$(eval $(call top_stamp,cts,$(TOP_COMMON) $(TOP_DIR)/place.sha256 $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/htree.tcl \
+  $(TOP_SCRIPTS)/tap_report.tcl))
+$(eval $(call top_stamp,route,$(TOP_COMMON) $(TOP_DIR)/cts.sha256 $(TOP_SCRIPTS)/route.tcl))
+$(eval $(call top_stamp,final,$(TOP_COMMON) $(TOP_DIR)/route.sha256 $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/bumps.tcl))
+
+# STAGES
+# run_top_stage: stage name, input database, output database
+define run_top_stage
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) TOP_DIR=$(TOP_DIR) $(TOP_PNR) $(TOP_SCRIPTS)/$(1).tcl \
+	  > $(TOP_LOGS)/$(1).log 2>&1 || { tail -20 $(TOP_LOGS)/$(1).log; exit 1; }
+endef
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.sha256 | $(TOP_NETLIST)
+	$(call run_top_stage,floorplan,,$@)
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.sha256 | $(TOP_DIR)/2_floorplan.odb
+	$(call run_top_stage,place,$(TOP_DIR)/2_floorplan.odb,$@)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sha256 | $(TOP_DIR)/3_place.odb
+	$(call run_top_stage,cts,$(TOP_DIR)/3_place.odb,$@)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.sha256 | $(TOP_DIR)/4_cts.odb
+	$(call run_top_stage,route,$(TOP_DIR)/4_cts.odb,$@)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.sha256 | $(TOP_DIR)/5_route.odb
+	$(call run_top_stage,final,$(TOP_DIR)/5_route.odb,$@)
+
+# GDS
+# The partitions' own GDS and the cells' are merged under the top's DEF by the open stream
+# script of the flow; LEF paths in the technology file must be absolute.
+TOP_GDS_INPUTS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PORT_GDS) $(CENTRAL_GDS)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_GDS_INPUTS)
+	sed -e 's,<lef-files>.*</lef-files>,$(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),<lef-files>$(abspath $(lef))</lef-files>),' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(TOP_DIR)/klayout.lyt
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(TOP_DIR)/6_final.def -rd in_files="$(TOP_GDS_INPUTS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
+
+# POWER SOURCES
+# The bump sources in the sign-off configuration follow the outline: the [power] table, which
+# stands last in that file, is replaced by the one that the final stage wrote.
+top-power-sources: $(TOP_DIR)/6_final.odb
+	awk '/^\[power\]/ { exit } { print }' signoff/qm_tile.toml > $(TOP_DIR)/qm_tile.toml.new
+	cat $(TOP_DIR)/power_sources.toml >> $(TOP_DIR)/qm_tile.toml.new
+	mv $(TOP_DIR)/qm_tile.toml.new signoff/qm_tile.toml
+
+.PHONY: top-gds top-power-sources top-floorplan top-place top-cts top-route top-final FORCE
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-place: $(TOP_DIR)/3_place.odb
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
+FORCE:
