@@ -1,0 +1,27 @@
+# TOP LEVEL TOOLS
+TOP_PNR = laypnr -exit
+TOP_STA = laypnr -exit
+
+TOP_RTL ?= rtl/qm_pkg.sv rtl/qm_sync.sv rtl/qm_reset_sync.sv rtl/qm_clock_gate.sv rtl/qm_register_port.sv \
+  rtl/qm_config_bus.sv rtl/qm_station.sv rtl/qm_tile.sv
+
+# The partitions are cells of their own Liberty here, so their RTL is not read.
+$(TOP_DIR)/1_synth.v: $(TOP_RTL) $(SDC_FILE) $(SLOW_LIB_FILES) tools/top.mk
+	@mkdir -p $(TOP_DIR)/logs
+	TMPDIR=/tmp gatesyn --top qm_tile --threads $(NUM_CORES) --same-polarity \
+	  $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) $(foreach cell,$(filter-out ICG*,$(DONT_USE_CELLS)),--dont-use '$(cell)') \
+	  --sdc $(SDC_FILE) --sdc-dir /opt/signoff -o $@ $(TOP_RTL) > $(TOP_DIR)/logs/synth.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/synth.log; exit 1; }
+
+# FLAT TIMING
+# One session a corner: setup and hold at the slow corner, then at the fast one.
+FLAT_TIMING_DIR ?= build/qm_tile-flat
+flat-timing:
+	@mkdir -p $(FLAT_TIMING_DIR)
+	for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_TIMING_DIR=$(FLAT_TIMING_DIR) FLAT_TOP_DIR=$(TOP_DIR) \
+	    $(TOP_STA) -threads $(NUM_CORES) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/flat_timing_$$corner.log 2>&1 \
+	    || { tail -5 $(FLAT_TIMING_DIR)/flat_timing_$$corner.log; exit 1; }; \
+	  grep '^FLAT ' $(FLAT_TIMING_DIR)/flat_timing_$$corner.log; \
+	done
+.PHONY: flat-timing
