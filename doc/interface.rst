@@ -168,7 +168,9 @@ returns its free slots as credits. The tile holds at most 255 credits per
 output and VC, so a downstream must not return more.
 
 Flits of one packet leave in order. Packets that entered on the same link and
-VC, toward the same egress port, leave in the order in which they entered.
+VC with the same route key (the same next three hops) leave in the order in
+which they entered. Packets with different route keys may overtake each other,
+because a more specific isolation queue can take one and not the other.
 
 Latency and throughput
 ----------------------
@@ -209,7 +211,8 @@ high, and it is not acknowledged. Fields that a kind does not use are zero.
      - egress port of this switch through which the message came back (on
        ``tx{o}_msg`` only)
 
-Each port has ``ISO_QUEUES`` isolation queues (16 in this build). An isolation
+Each port has ``ISO_QUEUES`` isolation queues (8 in this build, in two sets
+of four). An isolation
 queue holds the flows whose route key starts with its key. A flit goes to the
 isolation queue whose key is the longest prefix of its route key, and else to
 the standard queue of its VC. Flits of one packet all go to the queue chosen

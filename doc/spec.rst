@@ -56,7 +56,8 @@ asynchronous reset. The partitions receive ``rst_core_n`` already synchronized
 and register it once more before it fans out. Every port of a partition is
 driven by a flop and, at the other end, captured by a flop. The number of
 isolation queues per port is the parameter ``ISO_QUEUES`` (16 planned, 8 to 24
-in steps of 4).
+in steps of 4). The first synthesis gave 28,400 cells at 8, 42,600 at 16 and
+57,000 at 24, so the build uses 8, the nearest to the 21,000-cell estimate.
 
 Port partition
 --------------
@@ -118,6 +119,14 @@ flag, the Xoff-sent flag and its release timer. The head goes to the allocated
 entry of its set whose key is the longest prefix of the route key, and else to
 the standard queue of its VC. Waiting entries select flits like active ones.
 The turn pointer of the head is incremented before the flit is written.
+
+An isolation queue takes one open packet at a time, because its flits form
+one list that is read a packet at a time. A head flit whose isolation queue
+has a packet open on another VC goes to the standard queue of its VC instead.
+In that cycle the isolation queue's marker on that standard queue is set again
+to the standard queue's select count including the diverted head, and the
+queue waits until that marker has left. Later packets of the flow that enter
+the isolation queue therefore leave after the diverted one.
 
 Queues are numbered 0 to 3 for the standard queues (by VC) and 4 to
 ``3+ISO_QUEUES`` for the isolation queues. Isolation queue i has the message

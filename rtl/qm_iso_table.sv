@@ -1,0 +1,553 @@
+// Isolation table of a port: allocation, markers, release, Xon and Xoff records, and congestion messages.
+module qm_iso_table
+  import qm_pkg::*;
+#(
+  parameter int ISO_QUEUES = 16,
+  parameter int QUEUES = VCS + ISO_QUEUES,
+  parameter int QUEUE_BITS = $clog2(QUEUES)
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // QUEUE COUNTS
+  input  logic [QUEUES*QUEUE_COUNT_BITS-1:0]  select_count,
+  input  logic [QUEUES*QUEUE_COUNT_BITS-1:0]  dequeue_count,
+  input  logic [VCS-1:0]                      open_valid,
+  input  logic [VCS*QUEUE_BITS-1:0]           open_queue,
+  input  logic [ISO_QUEUES-1:0]               lookup_match,
+  input  logic [VCS-1:0]                      front_valid,
+  input  logic [VCS*HOP_BITS-1:0]             front_egress,
+
+  // SETTINGS
+  input  logic                                isolation_enable,
+  input  logic                                detection_enable,
+  input  logic [9:0]                          input_threshold,
+  input  logic [9:0]                          propagate_threshold,
+  input  logic [9:0]                          xoff_level,
+  input  logic [9:0]                          xon_level,
+  input  logic [15:0]                         release_time,
+
+  // TABLE
+  output logic [ISO_QUEUES-1:0]               entry_valid,
+  output logic [ISO_QUEUES*KEY_BITS-1:0]      entry_key,
+  output logic [ISO_QUEUES*2-1:0]             entry_hops,
+  output logic [QUEUES-1:0]                   queue_hold,
+
+  // CENTRAL
+  input  logic                                xq_notify_valid,
+  input  logic [HOP_BITS-1:0]                 xq_notify_egress,
+  input  logic                                xq_msg_valid,
+  input  logic [MSG_BITS-1:0]                 xq_msg,
+  output logic                                xq_answer_valid,
+  output logic [1:0]                          xq_answer_kind,
+  output logic [HOP_BITS-1:0]                 xq_answer_egress,
+  output logic                                xq_release_valid,
+  output logic [HOP_BITS-1:0]                 xq_release_egress,
+  output logic                                xq_msg_ready,
+
+  // UPSTREAM
+  output logic                                rx_msg_valid,
+  output logic [MSG_BITS-1:0]                 rx_msg,
+
+  // COUNTER EVENTS
+  output logic                                event_allocation,
+  output logic                                event_release,
+  output logic                                event_dropped_notify
+);
+
+  localparam int SETS = ISO_QUEUES / 4;
+  localparam int WAYS = 4;
+  localparam int PEERS = WAYS - 1;
+  localparam int ISO_BITS = $clog2(ISO_QUEUES);
+  localparam int SET_BITS = (SETS > 1) ? $clog2(SETS) : 1;
+  localparam int BUFFER_DEPTH = 4;
+  localparam int BUFFER_BITS = 4 + 5 + 2 + KEY_BITS + HOP_BITS;
+  localparam int TIMER_BITS = 16;
+
+  // COUNTS
+  logic [QUEUE_COUNT_BITS-1:0] selected [QUEUES];
+  logic [QUEUE_COUNT_BITS-1:0] dequeued [QUEUES];
+  logic [QUEUE_COUNT_BITS-1:0] occupancy [QUEUES];
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      selected[q] = select_count[q*QUEUE_COUNT_BITS +: QUEUE_COUNT_BITS];
+      dequeued[q] = dequeue_count[q*QUEUE_COUNT_BITS +: QUEUE_COUNT_BITS];
+      occupancy[q] = selected[q] - dequeued[q];
+    end
+  end
+
+  // ENTRIES
+  logic [ISO_QUEUES-1:0]       allocated;
+  logic [ISO_QUEUES-1:0]       waiting;
+  logic [ISO_QUEUES-1:0]       loading;
+  logic [KEY_BITS-1:0]         key [ISO_QUEUES];
+  logic [1:0]                  hops [ISO_QUEUES];
+  logic [ISO_QUEUES-1:0]       down_valid;
+  logic [HOP_BITS-1:0]         down_egress [ISO_QUEUES];
+  logic [4:0]                  down_queue [ISO_QUEUES];
+  logic [ISO_QUEUES-1:0]       down_xoff;
+  logic [ISO_QUEUES-1:0]       propagated;
+  logic [ISO_QUEUES-1:0]       xoff_sent;
+  logic [TIMER_BITS-1:0]       timer [ISO_QUEUES];
+  logic [ISO_QUEUES-1:0]       pend_isolation;
+  logic [ISO_QUEUES-1:0]       pend_xoff;
+  logic [ISO_QUEUES-1:0]       pend_xon;
+  logic [ISO_QUEUES-1:0]       pend_release;
+  logic [VCS-1:0]              standard_valid [ISO_QUEUES];
+  logic [QUEUE_COUNT_BITS-1:0] standard_marker [ISO_QUEUES][VCS];
+  logic [PEERS-1:0]            peer_valid [ISO_QUEUES];
+  logic [QUEUE_COUNT_BITS-1:0] peer_marker [ISO_QUEUES][PEERS];
+
+  function automatic int peer_of(input int entry, input int k);
+    return (entry / WAYS) * WAYS + ((entry % WAYS) + 1 + k) % WAYS;
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < ISO_QUEUES; i++) begin
+      entry_valid[i] = allocated[i];
+      entry_key[i*KEY_BITS +: KEY_BITS] = key[i];
+      entry_hops[i*2 +: 2] = hops[i];
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      if (q < VCS) begin
+        queue_hold[q] = 1'b0;
+      end else begin
+        queue_hold[q] = waiting[q-VCS] | (down_valid[q-VCS] & down_xoff[q-VCS]);
+      end
+    end
+  end
+
+  // INPUT REGISTERS
+  logic                notify_valid_q;
+  logic [HOP_BITS-1:0] notify_egress_q;
+  logic                msg_valid_q;
+  logic [MSG_BITS-1:0] msg_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      notify_valid_q <= 1'b0;
+      notify_egress_q <= '0;
+      msg_valid_q <= 1'b0;
+      msg_q <= '0;
+    end else begin
+      notify_valid_q <= xq_notify_valid;
+      notify_egress_q <= xq_notify_egress;
+      msg_valid_q <= xq_msg_valid;
+      msg_q <= xq_msg;
+    end
+  end
+
+  // MESSAGE BUFFER
+  logic [BUFFER_BITS-1:0] buffer [BUFFER_DEPTH];
+  logic [1:0]             buffer_read;
+  logic [1:0]             buffer_write;
+  logic [2:0]             buffer_count;
+  logic [BUFFER_BITS-1:0] message;
+  logic                   message_valid;
+  logic [3:0]             message_kind;
+  logic [4:0]             message_queue;
+  logic [1:0]             message_hops;
+  logic [KEY_BITS-1:0]    message_key;
+  logic [HOP_BITS-1:0]    message_egress;
+
+  always_comb begin
+    message = buffer[buffer_read];
+    message_valid = buffer_count != '0;
+    {message_kind, message_queue, message_hops, message_key, message_egress} = message;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_read <= '0;
+      buffer_write <= '0;
+      buffer_count <= '0;
+      xq_msg_ready <= 1'b0;
+      for (int k = 0; k < BUFFER_DEPTH; k++) begin
+        buffer[k] <= '0;
+      end
+    end else begin
+      logic [2:0] count_next;
+      if (msg_valid_q) begin
+        buffer[buffer_write] <= {msg_q[MSG_KIND_LSB +: 4], msg_q[MSG_QUEUE_LSB +: 5], msg_q[MSG_HOPS_LSB +: 2],
+                                 msg_q[MSG_KEY_LSB +: KEY_BITS], msg_q[MSG_EGRESS_LSB +: HOP_BITS]};
+        buffer_write <= buffer_write + 1'b1;
+      end
+      if (message_valid) begin
+        buffer_read <= buffer_read + 1'b1;
+      end
+      count_next = buffer_count + 3'(msg_valid_q) - 3'(message_valid);
+      buffer_count <= count_next;
+      xq_msg_ready <= count_next <= 3'(BUFFER_DEPTH - 2);
+    end
+  end
+
+  // DOWNSTREAM RECORDS
+  logic message_isolation;
+  logic [ISO_QUEUES-1:0] record_hit;
+
+  always_comb begin
+    message_isolation = message_valid && message_kind == MSG_ISOLATION
+                     && (message_hops == 2'd1 || message_hops == 2'd2) && isolation_enable;
+    for (int i = 0; i < ISO_QUEUES; i++) begin
+      record_hit[i] = down_valid[i] && down_egress[i] == message_egress && down_queue[i] == message_queue;
+    end
+  end
+
+  // ALLOCATION REQUEST
+  logic                notify_pending;
+  logic [HOP_BITS-1:0] notify_egress;
+  logic                detect_pending;
+  logic [HOP_BITS-1:0] detect_egress;
+  logic                use_message;
+  logic                use_notify;
+  logic                use_detect;
+  logic [KEY_BITS-1:0] want_key;
+  logic [1:0]          want_hops;
+
+  always_comb begin
+    use_message = message_isolation;
+    use_notify = !use_message && notify_pending;
+    use_detect = !use_message && !notify_pending && detect_pending;
+    if (use_message) begin
+      want_key = {message_egress, message_key[KEY_BITS-1 -: HOP_BITS],
+                  (message_hops == 2'd2) ? message_key[KEY_BITS-HOP_BITS-1 -: HOP_BITS] : HOP_BITS'(0)};
+      want_hops = message_hops + 1'b1;
+    end else if (use_notify) begin
+      want_key = {notify_egress, 12'b0};
+      want_hops = 2'd1;
+    end else begin
+      want_key = {detect_egress, 12'b0};
+      want_hops = 2'd1;
+    end
+  end
+
+  // ALLOCATION
+  logic                  allocate_any;
+  logic [ISO_QUEUES-1:0] present_hit;
+  logic                  present;
+  logic [SET_BITS-1:0]   want_set;
+  logic [ISO_QUEUES-1:0] free_way;
+  logic                  found_free;
+  logic [ISO_BITS-1:0]   new_entry;
+  logic                  do_allocate;
+  logic                  do_drop;
+  logic [PEERS-1:0]      new_peer_valid;
+
+  always_comb begin
+    allocate_any = use_message | use_notify | use_detect;
+    want_set = SET_BITS'(want_key[KEY_BITS-1 -: HOP_BITS] % HOP_BITS'(SETS));
+    for (int i = 0; i < ISO_QUEUES; i++) begin
+      present_hit[i] = allocated[i] && key[i] == want_key && hops[i] == want_hops && allocate_any;
+      free_way[i] = !allocated[i] && !pend_isolation[i] && !pend_xoff[i] && !pend_xon[i] && !pend_release[i]
+                  && (i / WAYS) == 32'(want_set);
+    end
+    present = |present_hit;
+    found_free = |free_way;
+    new_entry = '0;
+    for (int i = ISO_QUEUES-1; i >= 0; i--) begin
+      if (free_way[i]) begin
+        new_entry = ISO_BITS'(i);
+      end
+    end
+    do_allocate = allocate_any && isolation_enable && !present && found_free;
+    do_drop = allocate_any && !present && (!isolation_enable || !found_free);
+    for (int k = 0; k < PEERS; k++) begin
+      logic [ISO_BITS-1:0] j;
+      logic                prefix;
+      j = ISO_BITS'(peer_of(32'(new_entry), k));
+      prefix = key[j][KEY_BITS-1 -: HOP_BITS] == want_key[KEY_BITS-1 -: HOP_BITS]
+            && (hops[j] < 2'd2 || key[j][KEY_BITS-HOP_BITS-1 -: HOP_BITS] == want_key[KEY_BITS-HOP_BITS-1 -: HOP_BITS]);
+      new_peer_valid[k] = allocated[j] && hops[j] < want_hops && prefix;
+    end
+  end
+
+  // RELEASE CHOICE
+  logic [ISO_QUEUES-1:0] occupied;
+  logic [ISO_QUEUES-1:0] expired;
+  logic                  release_any;
+  logic [ISO_BITS-1:0]   release_entry;
+
+  always_comb begin
+    for (int i = 0; i < ISO_QUEUES; i++) begin
+      occupied[i] = occupancy[VCS+i] != '0;
+      for (int v = 0; v < VCS; v++) begin
+        if (open_valid[v] && open_queue[v*QUEUE_BITS +: QUEUE_BITS] == QUEUE_BITS'(VCS + i)) begin
+          occupied[i] = 1'b1;
+        end
+      end
+      expired[i] = allocated[i] && !occupied[i] && timer[i] >= release_time && !lookup_match[i] && !present_hit[i];
+    end
+    release_any = |expired;
+    release_entry = '0;
+    for (int i = ISO_QUEUES-1; i >= 0; i--) begin
+      if (expired[i]) begin
+        release_entry = ISO_BITS'(i);
+      end
+    end
+  end
+
+  // UPSTREAM MESSAGE CHOICE
+  logic [ISO_QUEUES-1:0] pend_any;
+  logic                  send_any;
+  logic [ISO_BITS-1:0]   send_entry;
+  logic [3:0]            send_kind;
+
+  always_comb begin
+    pend_any = pend_isolation | pend_xoff | pend_xon | pend_release;
+    send_any = |pend_any;
+    send_entry = '0;
+    for (int i = ISO_QUEUES-1; i >= 0; i--) begin
+      if (pend_any[i]) begin
+        send_entry = ISO_BITS'(i);
+      end
+    end
+    if (pend_isolation[send_entry]) begin
+      send_kind = MSG_ISOLATION;
+    end else if (pend_xoff[send_entry]) begin
+      send_kind = MSG_XOFF;
+    end else if (pend_xon[send_entry]) begin
+      send_kind = MSG_XON;
+    end else begin
+      send_kind = MSG_RELEASE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_msg_valid <= 1'b0;
+      rx_msg <= '0;
+    end else begin
+      rx_msg_valid <= send_any;
+      rx_msg <= '0;
+      rx_msg[MSG_KIND_LSB +: 4] <= send_any ? send_kind : MSG_NONE;
+      rx_msg[MSG_QUEUE_LSB +: 5] <= send_any ? 5'(send_entry) : 5'd0;
+      if (send_any && (send_kind == MSG_ISOLATION || send_kind == MSG_RELEASE)) begin
+        rx_msg[MSG_HOPS_LSB +: 2] <= hops[send_entry];
+        rx_msg[MSG_KEY_LSB +: KEY_BITS] <= key[send_entry];
+      end
+    end
+  end
+
+  // NOTIFICATION, DETECTION AND ANSWERS
+  logic [1:0] detect_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      notify_pending <= 1'b0;
+      notify_egress <= '0;
+      detect_pending <= 1'b0;
+      detect_egress <= '0;
+      detect_pointer <= '0;
+      xq_answer_valid <= 1'b0;
+      xq_answer_kind <= '0;
+      xq_answer_egress <= '0;
+      xq_release_valid <= 1'b0;
+      xq_release_egress <= '0;
+      event_allocation <= 1'b0;
+      event_release <= 1'b0;
+      event_dropped_notify <= 1'b0;
+    end else begin
+      if (notify_valid_q) begin
+        notify_pending <= 1'b1;
+        notify_egress <= notify_egress_q;
+      end else if (use_notify) begin
+        notify_pending <= 1'b0;
+      end
+
+      detect_pointer <= detect_pointer + 1'b1;
+      if (use_detect) begin
+        detect_pending <= 1'b0;
+      end else if (!detect_pending && isolation_enable && detection_enable && front_valid[detect_pointer]
+                   && occupancy[QUEUE_BITS'(detect_pointer)] > {1'b0, input_threshold}) begin
+        detect_pending <= 1'b1;
+        detect_egress <= front_egress[detect_pointer*HOP_BITS +: HOP_BITS];
+      end
+
+      xq_answer_valid <= use_notify;
+      xq_answer_egress <= notify_egress;
+      if (present) begin
+        xq_answer_kind <= ANSWER_PRESENT;
+      end else if (do_allocate) begin
+        xq_answer_kind <= ANSWER_ALLOCATED;
+      end else begin
+        xq_answer_kind <= ANSWER_DROPPED;
+      end
+
+      xq_release_valid <= release_any && hops[release_entry] == 2'd1;
+      xq_release_egress <= key[release_entry][KEY_BITS-1 -: HOP_BITS];
+
+      event_allocation <= do_allocate;
+      event_release <= release_any;
+      event_dropped_notify <= do_drop && (use_notify || use_detect);
+    end
+  end
+
+  // ENTRY UPDATES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocated <= '0;
+      waiting <= '0;
+      loading <= '0;
+      down_valid <= '0;
+      down_xoff <= '0;
+      propagated <= '0;
+      xoff_sent <= '0;
+      pend_isolation <= '0;
+      pend_xoff <= '0;
+      pend_xon <= '0;
+      pend_release <= '0;
+      for (int i = 0; i < ISO_QUEUES; i++) begin
+        key[i] <= '0;
+        hops[i] <= '0;
+        down_egress[i] <= '0;
+        down_queue[i] <= '0;
+        timer[i] <= '0;
+        standard_valid[i] <= '0;
+        peer_valid[i] <= '0;
+        for (int v = 0; v < VCS; v++) begin
+          standard_marker[i][v] <= '0;
+        end
+        for (int k = 0; k < PEERS; k++) begin
+          peer_marker[i][k] <= '0;
+        end
+      end
+    end else begin
+      for (int i = 0; i < ISO_QUEUES; i++) begin
+        logic sent;
+        logic want_off;
+        logic want_on;
+        logic markers_left;
+
+        // markers
+        if (loading[i]) begin
+          loading[i] <= 1'b0;
+          for (int v = 0; v < VCS; v++) begin
+            standard_marker[i][v] <= selected[v];
+          end
+          for (int k = 0; k < PEERS; k++) begin
+            peer_marker[i][k] <= selected[VCS + peer_of(i, k)];
+          end
+        end else begin
+          for (int v = 0; v < VCS; v++) begin
+            if (dequeued[v] == standard_marker[i][v]) begin
+              standard_valid[i][v] <= 1'b0;
+            end
+          end
+          for (int k = 0; k < PEERS; k++) begin
+            if (dequeued[VCS + peer_of(i, k)] == peer_marker[i][k]) begin
+              peer_valid[i][k] <= 1'b0;
+            end
+          end
+        end
+        markers_left = loading[i] || standard_valid[i] != '0 || peer_valid[i] != '0;
+        if (allocated[i] && !markers_left) begin
+          waiting[i] <= 1'b0;
+        end
+
+        // release timer
+        if (!allocated[i] || occupied[i]) begin
+          timer[i] <= '0;
+        end else if (timer[i] != '1) begin
+          timer[i] <= timer[i] + 1'b1;
+        end
+
+        // downstream records
+        if (message_valid && record_hit[i]) begin
+          if (message_kind == MSG_XOFF) begin
+            down_xoff[i] <= 1'b1;
+          end
+          if (message_kind == MSG_XON) begin
+            down_xoff[i] <= 1'b0;
+          end
+          if (message_kind == MSG_RELEASE) begin
+            down_valid[i] <= 1'b0;
+            down_xoff[i] <= 1'b0;
+          end
+        end
+        if (use_message && present_hit[i] && !down_valid[i]) begin
+          down_valid[i] <= 1'b1;
+          down_egress[i] <= message_egress;
+          down_queue[i] <= message_queue;
+          down_xoff[i] <= 1'b0;
+        end
+
+        // upstream messages, cancelling a pending Xoff or Xon that has not left
+        sent = send_any && send_entry == ISO_BITS'(i);
+        if (sent) begin
+          case (send_kind)
+            MSG_ISOLATION: pend_isolation[i] <= 1'b0;
+            MSG_XOFF: pend_xoff[i] <= 1'b0;
+            MSG_XON: pend_xon[i] <= 1'b0;
+            default: pend_release[i] <= 1'b0;
+          endcase
+        end
+        if (allocated[i] && !propagated[i] && hops[i] != 2'd3 && occupancy[VCS+i] > {1'b0, propagate_threshold}) begin
+          propagated[i] <= 1'b1;
+          pend_isolation[i] <= 1'b1;
+        end
+        want_off = allocated[i] && propagated[i] && !xoff_sent[i] && occupancy[VCS+i] > {1'b0, xoff_level};
+        want_on = allocated[i] && propagated[i] && xoff_sent[i] && occupancy[VCS+i] < {1'b0, xon_level};
+        if (want_off) begin
+          xoff_sent[i] <= 1'b1;
+          if (pend_xon[i] && !(sent && send_kind == MSG_XON)) begin
+            pend_xon[i] <= 1'b0;
+          end else begin
+            pend_xoff[i] <= 1'b1;
+          end
+        end
+        if (want_on) begin
+          xoff_sent[i] <= 1'b0;
+          if (pend_xoff[i] && !(sent && send_kind == MSG_XOFF)) begin
+            pend_xoff[i] <= 1'b0;
+          end else begin
+            pend_xon[i] <= 1'b1;
+          end
+        end
+
+        // release
+        if (release_any && release_entry == ISO_BITS'(i)) begin
+          allocated[i] <= 1'b0;
+          waiting[i] <= 1'b0;
+          loading[i] <= 1'b0;
+          standard_valid[i] <= '0;
+          peer_valid[i] <= '0;
+          down_valid[i] <= 1'b0;
+          down_xoff[i] <= 1'b0;
+          propagated[i] <= 1'b0;
+          xoff_sent[i] <= 1'b0;
+          pend_xoff[i] <= 1'b0;
+          pend_xon[i] <= 1'b0;
+          pend_release[i] <= propagated[i];
+        end
+
+        // allocation
+        if (do_allocate && new_entry == ISO_BITS'(i)) begin
+          allocated[i] <= 1'b1;
+          waiting[i] <= 1'b1;
+          loading[i] <= 1'b1;
+          key[i] <= want_key;
+          hops[i] <= want_hops;
+          standard_valid[i] <= '1;
+          peer_valid[i] <= new_peer_valid;
+          down_valid[i] <= use_message;
+          down_egress[i] <= message_egress;
+          down_queue[i] <= message_queue;
+          down_xoff[i] <= 1'b0;
+          propagated[i] <= 1'b0;
+          xoff_sent[i] <= 1'b0;
+          timer[i] <= '0;
+        end
+      end
+    end
+  end
+
+  // INVARIANTS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(msg_valid_q && buffer_count == 3'(BUFFER_DEPTH) && !message_valid));
+      assert ($onehot0(present_hit));
+    end
+  end
+
+endmodule

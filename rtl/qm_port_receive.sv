@@ -1,0 +1,346 @@
+// Receive register, open-packet records, table lookup, queue select and link credits of a port.
+module qm_port_receive
+  import qm_pkg::*;
+#(
+  parameter int ISO_QUEUES = 16,
+  parameter int QUEUES = VCS + ISO_QUEUES,
+  parameter int QUEUE_BITS = $clog2(QUEUES),
+  parameter int DESC_BITS = HOP_BITS + VC_BITS + LENGTH_BITS
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  // RECEIVE LINK
+  input  logic                                  rx_valid,
+  input  logic [VC_BITS-1:0]                    rx_vc,
+  input  logic                                  rx_head,
+  input  logic                                  rx_tail,
+  input  logic [FLIT_BITS-1:0]                  rx_data,
+  output logic                                  rx_ready,
+  output logic [VCS-1:0]                        rx_credit,
+
+  // ISOLATION TABLE
+  input  logic [ISO_QUEUES-1:0]                 entry_valid,
+  input  logic [ISO_QUEUES*KEY_BITS-1:0]        entry_key,
+  input  logic [ISO_QUEUES*2-1:0]               entry_hops,
+  output logic [ISO_QUEUES-1:0]                 lookup_match,      // head at lookup matches the entry
+  output logic [VCS-1:0]                        open_valid,
+  output logic [VCS*QUEUE_BITS-1:0]             open_queue,
+
+  // SELECT
+  output logic                                  select_valid,
+  output logic [QUEUE_BITS-1:0]                 select_queue,
+  output logic                                  select_head,
+  output logic [DESC_BITS-1:0]                  select_desc,
+  output logic [QUEUES*QUEUE_COUNT_BITS-1:0]    select_count,
+
+  // WRITE STAGE
+  output logic                                  write_valid,
+  output logic [QUEUE_BITS-1:0]                 write_queue,
+  output logic                                  write_head,
+  output logic                                  write_tail,
+  output logic [VC_BITS-1:0]                    write_vc,
+  output logic [DESC_BITS-1:0]                  write_desc,
+  output logic [FLIT_BITS-1:0]                  write_data,
+
+  // FREED SLOTS
+  input  logic                                  free_valid,
+  input  logic [VC_BITS-1:0]                    free_vc,
+
+  // ENQUEUE EVENT
+  output logic                                  xq_enqueue_valid,
+  output logic [HOP_BITS-1:0]                   xq_enqueue_egress,
+
+  // COUNTER EVENTS
+  output logic                                  event_drop
+);
+
+  localparam int CREDIT_BITS = 9;
+
+  // RECEIVE REGISTER
+  logic                 valid_q;
+  logic [VC_BITS-1:0]   vc_q;
+  logic                 head_q;
+  logic                 tail_q;
+  logic [FLIT_BITS-1:0] data_q;
+  logic                 ready_seen;
+  logic                 receive_clk;
+
+  qm_clock_gate u_receive_gate (
+    .clk       (clk),
+    .enable    (rx_valid | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (receive_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      vc_q <= '0;
+      head_q <= 1'b0;
+      tail_q <= 1'b0;
+      ready_seen <= 1'b0;
+      rx_ready <= 1'b0;
+    end else begin
+      valid_q <= rx_valid;
+      vc_q <= rx_vc;
+      head_q <= rx_head;
+      tail_q <= rx_tail;
+      ready_seen <= rx_ready;
+      rx_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge receive_clk) begin
+    if (!rst_n) begin
+      data_q <= '0;
+    end else begin
+      data_q <= rx_data;
+    end
+  end
+
+  // ROUTE KEY
+  logic [POINTER_BITS-1:0] pointer;
+  logic [HOP_BITS-1:0]     hop [ROUTE_HOPS];
+  logic [HOP_BITS-1:0]     key_hop [KEY_HOPS];
+  logic [KEY_BITS-1:0]     route_key;
+
+  always_comb begin
+    pointer = data_q[HEADER_POINTER_LSB +: POINTER_BITS];
+    for (int k = 0; k < ROUTE_HOPS; k++) begin
+      hop[k] = data_q[HEADER_HOPS_LSB + HOP_BITS*k +: HOP_BITS];
+    end
+    for (int j = 0; j < KEY_HOPS; j++) begin
+      logic [POINTER_BITS:0] index;
+      index = {1'b0, pointer} + (POINTER_BITS+1)'(j);
+      key_hop[j] = index[POINTER_BITS] ? '0 : hop[index[POINTER_BITS-1:0]];
+    end
+    route_key = {key_hop[0], key_hop[1], key_hop[2]};
+  end
+
+  // TABLE LOOKUP
+  logic [ISO_QUEUES-1:0] match;
+  logic [ISO_QUEUES-1:0] match_long;
+  logic [ISO_QUEUES-1:0] hops_two;
+  logic [ISO_QUEUES-1:0] hops_three;
+
+  always_comb begin
+    for (int i = 0; i < ISO_QUEUES; i++) begin
+      logic [KEY_BITS-1:0] key;
+      logic [1:0]          hops;
+      key = entry_key[i*KEY_BITS +: KEY_BITS];
+      hops = entry_hops[i*2 +: 2];
+      hops_two[i] = (hops == 2'd2);
+      hops_three[i] = (hops == 2'd3);
+      match[i] = entry_valid[i]
+               & (key[17:12] == route_key[17:12])
+               & ((hops < 2'd2) | (key[11:6] == route_key[11:6]))
+               & ((hops < 2'd3) | (key[5:0] == route_key[5:0]));
+    end
+    if (|(match & hops_three)) begin
+      match_long = match & hops_three;
+    end else if (|(match & hops_two)) begin
+      match_long = match & hops_two;
+    end else begin
+      match_long = match & ~hops_two & ~hops_three;
+    end
+  end
+
+  // OPEN-PACKET RECORDS
+  logic [VCS-1:0]        rec_open;
+  logic [VCS-1:0]        rec_discard;
+  logic [QUEUE_BITS-1:0] rec_queue [VCS];
+  logic [HOP_BITS-1:0]   rec_egress [VCS];
+
+  // A head that finds its isolation queue open on another VC goes to its standard queue,
+  // because two packets interleaved in one queue could not be read out whole.
+  logic [ISO_QUEUES-1:0] open_elsewhere;
+  logic [ISO_QUEUES-1:0] match_usable;
+  logic                  iso_hit;
+  logic [QUEUE_BITS-1:0] iso_queue;
+
+  always_comb begin
+    for (int i = 0; i < ISO_QUEUES; i++) begin
+      open_elsewhere[i] = 1'b0;
+      for (int v = 0; v < VCS; v++) begin
+        if (rec_open[v] && rec_queue[v] == QUEUE_BITS'(VCS + i) && vc_q != VC_BITS'(v)) begin
+          open_elsewhere[i] = 1'b1;
+        end
+      end
+    end
+    match_usable = match_long & ~open_elsewhere;
+    iso_hit = |match_usable;
+    iso_queue = '0;
+    for (int i = 0; i < ISO_QUEUES; i++) begin
+      if (match_usable[i]) begin
+        iso_queue = iso_queue | QUEUE_BITS'(VCS + i);
+      end
+    end
+  end
+
+  // QUEUE SELECT
+  logic                  flit_valid;
+  logic                  cur_open;
+  logic                  cur_discard;
+  logic                  drop;
+  logic                  accept;
+  logic [QUEUE_BITS-1:0] queue;
+  logic [HOP_BITS-1:0]   egress;
+
+  always_comb begin
+    flit_valid = valid_q & ready_seen;
+    cur_open = rec_open[vc_q];
+    cur_discard = rec_discard[vc_q];
+    if (cur_discard) begin
+      drop = 1'b1;
+    end else if (head_q) begin
+      drop = cur_open;
+    end else begin
+      drop = !cur_open;
+    end
+    drop = drop & flit_valid;
+    accept = flit_valid & !drop;
+    if (head_q) begin
+      queue = iso_hit ? iso_queue : QUEUE_BITS'(vc_q);
+      egress = key_hop[0];
+    end else begin
+      queue = rec_queue[vc_q];
+      egress = rec_egress[vc_q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_open <= '0;
+      rec_discard <= '0;
+      for (int v = 0; v < VCS; v++) begin
+        rec_queue[v] <= '0;
+        rec_egress[v] <= '0;
+      end
+    end else if (flit_valid) begin
+      if (cur_discard) begin
+        if (tail_q) begin
+          rec_discard[vc_q] <= 1'b0;
+        end
+      end else if (head_q && cur_open) begin
+        rec_discard[vc_q] <= !tail_q;
+      end else if (head_q) begin
+        rec_open[vc_q] <= !tail_q;
+        rec_queue[vc_q] <= queue;
+        rec_egress[vc_q] <= egress;
+      end else if (cur_open && tail_q) begin
+        rec_open[vc_q] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      open_valid[v] = rec_open[v];
+      open_queue[v*QUEUE_BITS +: QUEUE_BITS] = rec_queue[v];
+    end
+    lookup_match = match & {ISO_QUEUES{flit_valid & head_q}};
+    select_valid = accept;
+    select_queue = queue;
+    select_head = head_q;
+    select_desc = {egress, vc_q, data_q[HEADER_LENGTH_LSB +: LENGTH_BITS]};
+  end
+
+  // SELECT COUNTS
+  logic [QUEUE_COUNT_BITS-1:0] count [QUEUES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        count[q] <= '0;
+      end
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (accept && queue == QUEUE_BITS'(q)) begin
+          count[q] <= count[q] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      select_count[q*QUEUE_COUNT_BITS +: QUEUE_COUNT_BITS] = count[q];
+    end
+  end
+
+  // LOOKUP REGISTER
+  logic                 write_clk;
+  logic [FLIT_BITS-1:0] data_out;
+
+  always_comb begin
+    data_out = data_q;
+    if (head_q) begin
+      data_out[HEADER_POINTER_LSB +: POINTER_BITS] = pointer + 1'b1;
+    end
+  end
+
+  qm_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (accept | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_queue <= '0;
+      write_head <= 1'b0;
+      write_tail <= 1'b0;
+      write_vc <= '0;
+      write_desc <= '0;
+      xq_enqueue_valid <= 1'b0;
+      xq_enqueue_egress <= '0;
+      event_drop <= 1'b0;
+    end else begin
+      write_valid <= accept;
+      write_queue <= queue;
+      write_head <= head_q;
+      write_tail <= tail_q;
+      write_vc <= vc_q;
+      write_desc <= select_desc;
+      xq_enqueue_valid <= accept;
+      xq_enqueue_egress <= egress;
+      event_drop <= drop;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else begin
+      write_data <= data_out;
+    end
+  end
+
+  // LINK CREDITS
+  logic [CREDIT_BITS-1:0] credit_count [VCS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_credit <= '0;
+      for (int v = 0; v < VCS; v++) begin
+        credit_count[v] <= CREDIT_BITS'(VC_ALLOTMENT);
+      end
+    end else begin
+      for (int v = 0; v < VCS; v++) begin
+        logic send;
+        logic from_drop;
+        logic from_free;
+        send = rx_ready && credit_count[v] != '0;
+        from_drop = drop && vc_q == VC_BITS'(v);
+        from_free = free_valid && free_vc == VC_BITS'(v);
+        rx_credit[v] <= send;
+        credit_count[v] <= credit_count[v] + CREDIT_BITS'(from_drop) + CREDIT_BITS'(from_free) - CREDIT_BITS'(send);
+      end
+    end
+  end
+
+endmodule

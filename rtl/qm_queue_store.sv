@@ -1,0 +1,468 @@
+// Queues as linked lists in two single-port SRAM banks, with slot allocation, read path and output register.
+module qm_queue_store
+  import qm_pkg::*;
+#(
+  parameter int ISO_QUEUES = 16,
+  parameter int QUEUES = VCS + ISO_QUEUES,
+  parameter int QUEUE_BITS = $clog2(QUEUES),
+  parameter int DESC_BITS = HOP_BITS + VC_BITS + LENGTH_BITS
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+
+  // WRITE STAGE
+  input  logic                                write_valid,
+  input  logic [QUEUE_BITS-1:0]               write_queue,
+  input  logic                                write_head,
+  input  logic                                write_tail,
+  input  logic [VC_BITS-1:0]                  write_vc,
+  input  logic [DESC_BITS-1:0]                write_desc,
+  input  logic [FLIT_BITS-1:0]                write_data,
+
+  // READ LIST
+  input  logic                                packet_valid,
+  input  logic [QUEUE_BITS-1:0]               packet_queue,
+  input  logic [1:0]                          packet_output,
+  input  logic [HOP_BITS-1:0]                 packet_egress,
+  input  logic                                packet_last,
+  output logic                                read_issue,
+
+  // DESCRIPTORS FROM LINK WORDS
+  input  logic [QUEUES-1:0]                   refill_ok,
+  output logic                                refill_valid,
+  output logic [QUEUE_BITS-1:0]               refill_queue,
+  output logic [DESC_BITS-1:0]                refill_desc,
+
+  // FREED SLOTS AND COUNTS
+  output logic                                free_valid,
+  output logic [VC_BITS-1:0]                  free_vc,
+  output logic [QUEUES*QUEUE_COUNT_BITS-1:0]  dequeue_count,
+
+  // FLIT TOWARD CENTRAL
+  output logic                                xq_flit_valid,
+  output logic [1:0]                          xq_flit_output,
+  output logic [VC_BITS-1:0]                  xq_flit_vc,
+  output logic                                xq_flit_head,
+  output logic                                xq_flit_tail,
+  output logic [HOP_BITS-1:0]                 xq_flit_egress,
+  output logic [FLIT_BITS-1:0]                xq_flit_data
+);
+
+  // Link word fields; a held word keeps bits 25:8 of the link word and a known-successor flag.
+  localparam int HOLD_BITS = 19;
+  localparam int HOLD_KNOWN = 18;
+  localparam int HOLD_NEXT_BANK = 0;
+  localparam int HOLD_HEAD = 1;
+  localparam int HOLD_TAIL = 2;
+  localparam int HOLD_VC = 3;
+  localparam int HOLD_DESC_VALID = 5;
+  localparam int HOLD_DESC = 6;
+  localparam int STORED_BITS = 10;
+  localparam int HALF = FLIT_BITS / 2;
+
+  function automatic logic [11:0] desc_to_link(input logic [DESC_BITS-1:0] desc);
+    return {desc[LENGTH_BITS-1:0], desc[LENGTH_BITS +: VC_BITS], desc[DESC_BITS-1 -: HOP_BITS]};
+  endfunction
+
+  function automatic logic [DESC_BITS-1:0] link_to_desc(input logic [11:0] field);
+    return {field[5:0], field[7:6], field[11:8]};
+  endfunction
+
+  // QUEUE STATE
+  logic [ADDRESS_BITS-1:0]     head [QUEUES][BANKS];
+  logic [ADDRESS_BITS-1:0]     tail [QUEUES][BANKS];
+  logic [HOLD_BITS-1:0]        hold [QUEUES][BANKS];
+  logic [BANKS-1:0]            sub_empty [QUEUES];
+  logic [QUEUES-1:0]           first_bank;
+  logic [QUEUES-1:0]           last_bank;
+  logic [STORED_BITS-1:0]      stored [QUEUES];
+  logic [QUEUES-1:0]           readable;
+  logic [QUEUE_COUNT_BITS-1:0] dequeued [QUEUES];
+
+  // SLOT RESERVATION
+  logic [BANK_SLOTS-1:0]   free_map [BANKS];
+  logic [BANKS-1:0]        reserve_valid;
+  logic [ADDRESS_BITS-1:0] reserve_address [BANKS];
+
+  // PREVIOUS READ
+  logic                    prev_valid;
+  logic [QUEUE_BITS-1:0]   prev_queue;
+  logic                    prev_bank;
+  logic [ADDRESS_BITS-1:0] prev_address;
+  logic                    prev_subtail;
+  logic [HOLD_BITS-1:0]    prev_hold;
+  logic [1:0]              prev_output;
+  logic [HOP_BITS-1:0]     prev_egress;
+  logic                    prev_refill;
+
+  // MACRO PORTS
+  logic [BANKS-1:0]        flit_enable;
+  logic [BANKS-1:0]        flit_write;
+  logic [ADDRESS_BITS-1:0] flit_address [BANKS];
+  logic [HALF-1:0]         flit_high [BANKS];
+  logic [HALF-1:0]         flit_low [BANKS];
+  logic [BANKS-1:0]        link_enable;
+  logic [BANKS-1:0]        link_write;
+  logic [ADDRESS_BITS-1:0] link_address [BANKS];
+  logic [LINK_BITS-1:0]    link_wdata [BANKS];
+  logic [LINK_BITS-1:0]    link_rdata [BANKS];
+
+  // LINK WORD OF THE PREVIOUS READ
+  logic [LINK_BITS-1:0] prev_word;
+  logic                 prev_known;
+
+  always_comb begin
+    if (prev_subtail) begin
+      prev_word = {6'b0, prev_hold[17:0], 8'b0};
+      prev_known = prev_hold[HOLD_KNOWN];
+    end else begin
+      prev_word = link_rdata[prev_bank];
+      prev_known = 1'b1;
+    end
+  end
+
+  // READ CANDIDATE
+  // The next address of a queue read in the previous cycle comes from the macro output,
+  // which is the path that limits this cycle.
+  logic                    prev_same;
+  logic                    read_bank;
+  logic [ADDRESS_BITS-1:0] read_address;
+  logic                    read_wanted;
+  logic [ADDRESS_BITS-1:0] queue_head [BANKS];
+
+  always_comb begin
+    queue_head[0] = head[packet_queue][0];
+    queue_head[1] = head[packet_queue][1];
+    prev_same = prev_valid && prev_queue == packet_queue;
+    if (prev_same) begin
+      read_bank = prev_word[ADDRESS_BITS];
+      if (prev_word[ADDRESS_BITS] == prev_bank) begin
+        read_address = prev_word[ADDRESS_BITS-1:0];
+      end else begin
+        read_address = queue_head[prev_word[ADDRESS_BITS]];
+      end
+    end else begin
+      read_bank = first_bank[packet_queue];
+      read_address = queue_head[first_bank[packet_queue]];
+    end
+    read_wanted = packet_valid && readable[packet_queue];
+  end
+
+  // BANK CHOICE
+  // A write takes the bank that is not read; when that bank is full it takes the read bank and the read waits.
+  logic write_bank;
+  logic skip;
+  logic preferred;
+
+  always_comb begin
+    preferred = !last_bank[write_queue];
+    skip = 1'b0;
+    if (read_wanted) begin
+      skip = write_valid && !reserve_valid[!read_bank];
+      write_bank = skip ? read_bank : !read_bank;
+    end else begin
+      write_bank = reserve_valid[preferred] ? preferred : !preferred;
+    end
+    read_issue = read_wanted && !skip;
+  end
+
+  // MACRO CONTROL
+  logic [BANKS-1:0] bank_read;
+  logic [BANKS-1:0] bank_write;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [HOLD_KNOWN-1:0] old;
+      bank_read[b] = read_issue && read_bank == 1'(b);
+      bank_write[b] = write_valid && write_bank == 1'(b);
+      flit_enable[b] = bank_read[b] | bank_write[b];
+      flit_write[b] = bank_write[b];
+      flit_address[b] = bank_read[b] ? read_address : reserve_address[b];
+      link_write[b] = bank_write[b] && !sub_empty[write_queue][b];
+      link_enable[b] = bank_read[b] | link_write[b];
+      link_address[b] = bank_read[b] ? read_address : tail[write_queue][b];
+      old = hold[write_queue][b][HOLD_KNOWN-1:0];
+      if (last_bank[write_queue] == 1'(b)) begin
+        old[HOLD_NEXT_BANK] = 1'(b);
+        if (write_head) begin
+          old[HOLD_DESC_VALID] = 1'b1;
+          old[HOLD_DESC +: 12] = desc_to_link(write_desc);
+        end
+      end
+      link_wdata[b] = {6'b0, old[17:0], reserve_address[b]};
+    end
+  end
+
+  // MACROS
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    qm_sram_256x128 u_flit_high (
+      .clk     (clk),
+      .enable  (flit_enable[b]),
+      .write   (flit_write[b]),
+      .address (flit_address[b]),
+      .wdata   (write_data[FLIT_BITS-1:HALF]),
+      .rdata   (flit_high[b])
+    );
+
+    qm_sram_256x128 u_flit_low (
+      .clk     (clk),
+      .enable  (flit_enable[b]),
+      .write   (flit_write[b]),
+      .address (flit_address[b]),
+      .wdata   (write_data[HALF-1:0]),
+      .rdata   (flit_low[b])
+    );
+
+    qm_sram_256x32 u_link (
+      .clk     (clk),
+      .enable  (link_enable[b]),
+      .write   (link_write[b]),
+      .address (link_address[b]),
+      .wdata   (link_wdata[b]),
+      .rdata   (link_rdata[b])
+    );
+  end
+
+  // HELD LINK WORD AT READ
+  // The held word of the flit being read takes this cycle's update, when the queue's next flit is written now.
+  logic [HOLD_BITS-1:0]    read_hold;
+  logic [ADDRESS_BITS-1:0] read_tail;
+  logic                    read_subtail;
+
+  always_comb begin
+    read_hold = hold[packet_queue][read_bank];
+    if (write_valid && write_queue == packet_queue && last_bank[packet_queue] == read_bank) begin
+      read_hold[HOLD_KNOWN] = 1'b1;
+      read_hold[HOLD_NEXT_BANK] = write_bank;
+      if (write_head) begin
+        read_hold[HOLD_DESC_VALID] = 1'b1;
+        read_hold[HOLD_DESC +: 12] = desc_to_link(write_desc);
+      end
+    end
+    read_tail = tail[packet_queue][read_bank];
+    read_subtail = read_address == read_tail;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prev_valid <= 1'b0;
+      prev_queue <= '0;
+      prev_bank <= 1'b0;
+      prev_address <= '0;
+      prev_subtail <= 1'b0;
+      prev_hold <= '0;
+      prev_output <= '0;
+      prev_egress <= '0;
+      prev_refill <= 1'b0;
+    end else begin
+      prev_valid <= read_issue;
+      prev_queue <= packet_queue;
+      prev_bank <= read_bank;
+      prev_address <= read_address;
+      prev_subtail <= read_subtail;
+      prev_hold <= read_hold;
+      prev_output <= packet_output;
+      prev_egress <= packet_egress;
+      prev_refill <= read_issue && packet_last && refill_ok[packet_queue];
+    end
+  end
+
+  // QUEUE UPDATES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_bank <= '0;
+      last_bank <= '0;
+      readable <= '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        sub_empty[q] <= '1;
+        stored[q] <= '0;
+        dequeued[q] <= '0;
+        for (int b = 0; b < BANKS; b++) begin
+          head[q][b] <= '0;
+          tail[q][b] <= '0;
+          hold[q][b] <= '0;
+        end
+      end
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        logic written;
+        logic read_here;
+        logic [STORED_BITS-1:0] stored_next;
+        written = write_valid && write_queue == QUEUE_BITS'(q);
+        read_here = read_issue && packet_queue == QUEUE_BITS'(q);
+
+        if (prev_valid && prev_queue == QUEUE_BITS'(q)) begin
+          if (!prev_subtail) begin
+            head[q][prev_bank] <= prev_word[ADDRESS_BITS-1:0];
+          end
+          if (prev_known) begin
+            first_bank[q] <= prev_word[ADDRESS_BITS];
+          end
+        end
+
+        if (written) begin
+          if (sub_empty[q][write_bank]) begin
+            head[q][write_bank] <= reserve_address[write_bank];
+          end
+          sub_empty[q][write_bank] <= 1'b0;
+          tail[q][write_bank] <= reserve_address[write_bank];
+          hold[q][write_bank] <= '0;
+          hold[q][write_bank][HOLD_HEAD] <= write_head;
+          hold[q][write_bank][HOLD_TAIL] <= write_tail;
+          hold[q][write_bank][HOLD_VC +: VC_BITS] <= write_vc;
+          if (last_bank[q] != write_bank) begin
+            hold[q][!write_bank][HOLD_KNOWN] <= 1'b1;
+            hold[q][!write_bank][HOLD_NEXT_BANK] <= write_bank;
+            if (write_head) begin
+              hold[q][!write_bank][HOLD_DESC_VALID] <= 1'b1;
+              hold[q][!write_bank][HOLD_DESC +: 12] <= desc_to_link(write_desc);
+            end
+          end
+          last_bank[q] <= write_bank;
+          if (stored[q] == '0) begin
+            first_bank[q] <= write_bank;
+          end
+        end
+
+        if (read_here) begin
+          if (read_subtail) begin
+            sub_empty[q][read_bank] <= 1'b1;
+          end
+          dequeued[q] <= dequeued[q] + 1'b1;
+        end
+
+        stored_next = stored[q] + STORED_BITS'(written) - STORED_BITS'(read_here);
+        stored[q] <= stored_next;
+        readable[q] <= stored_next != '0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      dequeue_count[q*QUEUE_COUNT_BITS +: QUEUE_COUNT_BITS] = dequeued[q];
+    end
+  end
+
+  // SLOT RESERVATION
+  // Each bank keeps one free slot reserved in flops, so that a write address never waits for a search.
+  logic [ADDRESS_BITS-1:0] first_free [BANKS];
+  logic [BANKS-1:0]        any_free;
+
+  // The search is a tree of pairs, eight levels deep.
+  function automatic logic [ADDRESS_BITS:0] first_set(input logic [BANK_SLOTS-1:0] map);
+    logic [BANK_SLOTS-1:0]   found [ADDRESS_BITS+1];
+    logic [ADDRESS_BITS-1:0] index [ADDRESS_BITS+1][BANK_SLOTS];
+    found[0] = map;
+    for (int i = 0; i < BANK_SLOTS; i++) begin
+      index[0][i] = '0;
+    end
+    for (int level = 1; level <= ADDRESS_BITS; level++) begin
+      found[level] = '0;
+      for (int i = 0; i < (BANK_SLOTS >> level); i++) begin
+        found[level][i] = found[level-1][2*i] | found[level-1][2*i+1];
+        index[level][i] = found[level-1][2*i] ? index[level-1][2*i] : index[level-1][2*i+1];
+        index[level][i][level-1] = !found[level-1][2*i];
+      end
+      for (int i = BANK_SLOTS >> level; i < BANK_SLOTS; i++) begin
+        index[level][i] = '0;
+      end
+    end
+    return {found[ADDRESS_BITS][0], index[ADDRESS_BITS][0]};
+  endfunction
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      {any_free[b], first_free[b]} = first_set(free_map[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_valid <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        free_map[b] <= '1;
+        reserve_address[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic load;
+        load = (!reserve_valid[b] || bank_write[b]) && any_free[b];
+        if (load) begin
+          reserve_valid[b] <= 1'b1;
+          reserve_address[b] <= first_free[b];
+          free_map[b][first_free[b]] <= 1'b0;
+        end else if (bank_write[b]) begin
+          reserve_valid[b] <= 1'b0;
+        end
+        if (prev_valid && prev_bank == 1'(b)) begin
+          free_map[b][prev_address] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // CREDITS AND DESCRIPTORS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+      free_vc <= '0;
+    end else begin
+      free_valid <= prev_valid;
+      free_vc <= prev_word[11 +: VC_BITS];
+    end
+  end
+
+  always_comb begin
+    refill_valid = prev_valid && prev_refill && prev_word[13];
+    refill_queue = prev_queue;
+    refill_desc = link_to_desc(prev_word[25:14]);
+  end
+
+  // OUTPUT REGISTER
+  logic output_clk;
+
+  qm_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (prev_valid | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xq_flit_valid <= 1'b0;
+      xq_flit_output <= '0;
+      xq_flit_vc <= '0;
+      xq_flit_head <= 1'b0;
+      xq_flit_tail <= 1'b0;
+      xq_flit_egress <= '0;
+    end else begin
+      xq_flit_valid <= prev_valid;
+      xq_flit_output <= prev_output;
+      xq_flit_vc <= prev_word[11 +: VC_BITS];
+      xq_flit_head <= prev_word[9];
+      xq_flit_tail <= prev_word[10];
+      xq_flit_egress <= prev_egress;
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      xq_flit_data <= '0;
+    end else begin
+      xq_flit_data <= {flit_high[prev_bank], flit_low[prev_bank]};
+    end
+  end
+
+  // INVARIANTS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!write_valid || reserve_valid[write_bank]);
+      assert (!(prev_valid && prev_refill) || prev_word[13]);
+      assert (!(prev_valid && prev_known && write_valid && write_queue == prev_queue) || stored[prev_queue] != '0);
+    end
+  end
+
+endmodule
