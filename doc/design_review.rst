@@ -41,7 +41,8 @@ covers it. Later changes to the architecture get the same review.
      - Descriptors are captured at lookup into a FIFO per queue, six requests
        may be outstanding per output, and the central partition chains grants
        to the port that holds an output.
-     - bench run ``test=workload`` (``FIGURE line_rate_pct``); pipeline model
+     - bench run ``test=workload`` (``FIGURE line_rate_pct``); the pipeline
+       model leaves the request and grant delay out
    * - DR-4
      - Port 2's only request for output 0 is a 16-flit VC0 packet without
        credit, and the VC1 packet behind it waits for 50 cycles or more.

@@ -1,0 +1,221 @@
+Protocol models
+===============
+
+The messages between neighbouring isolation queues and the port pipeline that
+reads and writes the queue state are checked in two Murphi models before the
+queue logic is written. ``make model`` generates each verifier with rumur on two
+threads, compiles it and runs it under ``build/model/``. The run fails on any
+error. ``make model-broken`` runs a deliberately broken copy of each model and
+fails unless that copy finds an error.
+
+Message model
+-------------
+
+``model/qm_messages.m`` follows one flow through an upstream port and the port
+of the next switch that its link feeds (the downstream port), together with the
+central partition of the downstream tile and its root token for that port.
+Every key is a prefix of the flow's route, so a key is given by its hop count.
+
+- The downstream port holds keys ``[a]`` (central notification or its own input
+  detection), ``[a,x]`` and ``[a,x,y]`` (isolation messages from the switch
+  after it). The upstream port holds ``[h]`` (its own detection) and the
+  propagated keys ``[h,a]`` and ``[h,a,x]``.
+- Messages are isolation (key and queue number), Xoff, Xon and release, all
+  upstream, plus notification, answer (allocated, present, dropped) and release
+  report between the downstream port and the central partition.
+- Flits carry a sequence number. Both ports keep a standard queue and their
+  isolation queues with count markers, and the link carries one flit.
+- Thresholds and timers are free choices of the model, so every threshold
+  setting is covered. A queue may propagate again whenever it holds a flit.
+
+Size: two isolation queues per port in one set, two flits in flight, sequence
+numbers modulo 2, a message channel of depth 2 and an answer channel of depth 1.
+
+Checks:
+
+- Ownership: one queue per key on each side, one upstream queue per downstream
+  queue number, and an upstream link always names the downstream queue that
+  holds the matching key, unless a release for it is in flight.
+- Order: the downstream port sees the flow in sequence on the link and at its
+  output.
+- Xoff: an upstream queue is in Xoff only while its downstream queue has Xoff
+  asserted or an Xon or release is in flight. An unlinked queue is never in
+  Xoff.
+- Root token: a notified token has a notification or answer in flight, and a
+  held token has the one-hop queue present or a release report in flight.
+- Keys of three hops are never propagated.
+- A message that the receiving state does not expect stops the run.
+- Deadlock: from every state the flow can drain (liveness).
+
+Result: no error, 4,831,560 states, 169 s on two threads.
+
+Pipeline model
+--------------
+
+``model/qm_port_pipeline.m`` runs one port cycle by cycle: lookup and queue
+select, write, and the read of a granted packet. One rule is one clock cycle,
+with the flit arriving, the key notified, the release timer that expires and
+the grant as inputs.
+
+- The isolation table has two entries in one set, keys ``[a]`` and ``[a,x]``.
+  The flow has route ``[a,x]`` and matches both.
+- Lookup uses the table as it was at the start of the cycle. An allocation is
+  seen by the flit that enters lookup in the next cycle.
+- Two banks of two slots each. Each queue keeps a head and tail per bank, the
+  bank of its oldest and newest flit, and the bank it wrote last. Link words are
+  written when the next flit of the queue lands in the same bank, and the tail
+  link is held in registers until then.
+- The write goes to the bank not being read. Without a read it goes to the
+  queue's other bank. A full bank sends the write to the read bank, and the read
+  skips that cycle.
+- A flit is read only after it has been written. A grant may name a queue whose
+  head is still in lookup or write, and the read then waits.
+- Select and dequeue counts per queue, markers as counts, release when
+  unoccupied and the timer has expired.
+- Credits: the upstream sends a packet only with credit for all its flits, and
+  a read returns one credit.
+
+Size: one VC, one flow, packets of one or two flits, four slots.
+
+Checks:
+
+- Order: every flit read is the next of its flow.
+- Slots: every used slot lies on exactly one valid queue's list, walked through
+  the link words and tail registers in flow order, and no flit is lost or
+  invented (credits plus flits held equal the slots).
+- No flit in lookup, write or an open packet belongs to a released queue.
+- Every read finds a used slot of its own queue and a written link word, and
+  every write finds a free slot.
+- Deadlock: from every state the port can drain (liveness).
+
+Result: no error, 168,496 states, 35 s on two threads.
+
+Left out
+--------
+
+- Back-to-back requests (DR-3) are left out. The grant is taken in the cycle the
+  read starts, with no request and grant latency and no descriptor held for the
+  next packet. DR-3 stays with the bench's line-rate run.
+- The pipeline model has one VC and one flow. With a second flow that matches
+  ``[a]`` only, the run passed five minutes (2.4 million states without an
+  error when stopped), so the second flow was dropped.
+- The receive register, which is a plain delay, and the four tile outputs. One
+  read stream serves them, and Xoff and output credits appear only as a grant
+  that is not given.
+- Reset, body flits without an open packet, and the register port.
+- In the message model, the upstream port's own upstream, message routing in
+  the central partitions, and more than one port per tile.
+
+Decisions
+---------
+
+These were left open by the plan and go into the specification.
+
+- A queue counts as occupied in the cycle that a lookup selects it, so a timer
+  that expires in that cycle does not release it.
+- A marker records the select count after the lookup of the allocation cycle,
+  because the flit in lookup still saw the old table.
+- Releasing a queue meets every marker held in it, since the queue is empty.
+  Its counts restart at zero, and a marker left on it would never be met.
+- When the last flit of a queue is read in the cycle that a new flit of the same
+  queue is written, the write sees the queue as empty and takes its bank as the
+  oldest.
+- Without a read in the cycle, a queue writes to the bank it did not write last.
+  If that bank is full, it writes to the other one.
+- Message channels are lossless and keep their order between one downstream
+  port and one upstream port, and between a port and its central partition. A
+  sender holds a message until there is room. ``rx_msg`` has no flow control in
+  the plan, so the buffering sits in the sender.
+- An upstream queue stores the downstream queue number it was allocated for.
+  Xoff, Xon and release are matched on that number together with the egress port
+  of the key's first hop, because queue numbers repeat across downstream ports.
+- An isolation message for a key already held and linked to the same number is
+  a repeat and is ignored. If the key is held but unlinked, the queue is linked
+  to the number. If no entry is free, the message is dropped and counted,
+  without an answer.
+- Xoff, Xon and release for a number that no queue is linked to are ignored.
+  This happens after a dropped isolation message and after a local release
+  upstream.
+- A release upstream is sent only by a queue that has propagated. It unlinks
+  the upstream queue and ends its Xoff.
+- A queue sends Xoff only after it has propagated, and may propagate again each
+  time it crosses the propagation threshold.
+- The root token has three states: free, notified and held. Allocated or
+  present moves notified to held, dropped moves it to free. A release report
+  frees a held token and is ignored while the token is notified, because it then
+  belongs to a queue from input detection. The port reports the release of every
+  one-hop queue.
+
+One point is not modelled and must be settled in the specification. An
+isolation queue may take packets of two VCs that arrive interleaved. Its single
+list then interleaves their flits, and a packet read one flit per cycle in list
+order would interleave them as well.
+
+Counterexamples
+---------------
+
+Three were found in the pipeline model. Each is a test for the top-level
+testbench. Key 20 stands for ``[a]`` and key ``[20,7]`` for ``[a,x]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Finding and fix
+     - Stimulus
+     - Expected outcome
+   * - Release in the cycle a lookup selects the queue strands the flit (DR-8).
+       Fix: occupancy includes this cycle's select.
+     - Allocate a queue for key 20 with the release timer at its minimum and
+       keep it empty. Send a one-flit packet to egress 20 so that its lookup
+       falls in the cycle the timer expires. Sweep the arrival over the three
+       cycles on each side.
+     - The flit leaves on tile output 1. The queue is released only after it
+       left, with its release message. All credits come back.
+   * - A marker held in a queue that is released in the cycle of its last
+       dequeue is never met. Fix: the release meets every marker in the queue.
+     - Allocate key 20 and hold one flit of route ``[20,7]`` in it. Send an
+       isolation message with key 7 for egress 20, so that ``[20,7]`` is
+       allocated with a marker in queue 20. Set the timer of queue 20 to expire
+       in the cycle its flit is read, sweeping over a few cycles.
+     - Later flits of ``[20,7]`` leave after the first one, and queue
+       ``[20,7]`` is later released. No queue hangs with a marker.
+   * - A flit in lookup in the allocation cycle is not covered by the marker, so
+       the next flit of the flow overtakes it. Fix: the marker takes the select
+       count after this cycle's lookup.
+     - With queue 20 allocated and empty, send single-flit packets A1 and A2 of
+       route ``[20,7]`` on consecutive cycles. Time an isolation message with
+       key 7 for egress 20 so that ``[20,7]`` is allocated in A1's lookup cycle,
+       sweeping over a few cycles. Repeat with no queue for key 20, so that the
+       marker is in the standard queue.
+     - A1 leaves before A2 at the tile output in every case.
+
+The message model found no error in the final protocol.
+
+Broken variants
+---------------
+
+Each model was run once with a deliberate fault to show that its checks bite.
+The first two are the ``make model-broken`` copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Model
+     - Fault
+     - Result
+   * - Message
+     - A dropped notification leaves the root token held (DR-5).
+     - Failed, "root token follows the port", 9 steps.
+   * - Pipeline
+     - A new queue takes no marker in the standard queue.
+     - Failed, "flit overtaken", 5 cycles.
+   * - Message
+     - A release message upstream does not end the Xoff.
+     - Failed, "no stale Xoff", 14 steps. Before the unlinked-queue check was
+       added, the liveness check failed on the same fault after 6 million
+       states.
+   * - Pipeline
+     - A full non-read bank does not send the write to the read bank (DR-1).
+     - Failed, "no free slot in the write bank", 7 cycles.
