@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work against the requirements alone. Each
 finding was worked as a concrete case, the plan was changed, and a test or run
-covers it. Later changes to the architecture get the same review.
+covers it. Later changes to the architecture get the same review: the change
+of DR-12 was reviewed again against the requirements and the plan alone, which
+gave DR-13 to DR-16.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +108,50 @@ covers it. Later changes to the architecture get the same review.
      - The macros' clock pins are taken about 50 ps ahead of the port's flops
        and hold-buffer area is budgeted per source.
      - hold-buffer share of the port partition's layout
+   * - DR-12
+     - Packets of two VCs of one flow are open into one isolation queue at
+       once. Its single list then holds their flits interleaved, and a head
+       diverted to its standard queue overtakes, or is overtaken by, the
+       flow's packets in the isolation queue.
+     - high
+     - Each isolation queue serves one VC. Its entry holds a VC, the lookup
+       matches it, allocations carry it, and the markers are taken on the
+       standard queue and the shorter keys of that VC.
+     - bench runs ``test=order`` and ``test=isolation``; smoke sweeps of the
+       port with four VCs interleaved
+   * - DR-13
+     - With sets chosen by the first hop alone, one root reached on four VCs
+       takes all four ways of its set. A downstream isolation message for a
+       longer key of that root is then dropped, and a second root in that set
+       cannot be isolated.
+     - high
+     - The set is the first hop plus the VC, modulo the number of sets, so a
+       root's VCs spread over both sets while a key and its prefixes of one
+       VC share a set.
+     - bench run ``test=table_full``
+   * - DR-14
+     - With one root token per port and egress port, a notification for VC0
+       sets the token and VC1 is never notified. With the port's own
+       detection off, VC1's victims stay behind hot packets and miss 95%. A
+       release of the VC1 queue clears the token while the VC0 queue lives.
+     - high
+     - One token per port, egress port and VC (1,024 flops). Answers and
+       release reports carry the VC.
+     - bench runs ``test=isolation`` and ``test=workload``
+   * - DR-15
+     - A message's VC was undefined. If the fabric moved packets between VCs,
+       a downstream isolation message would allocate a queue on a VC that the
+       flows do not use here.
+     - medium
+     - The VC of a message is the VC that its flows use on this switch's
+       receive links, and the fabric keeps a packet on one VC.
+     - interface note, "Congestion messages"
+   * - DR-16
+     - Four outputs send twelve messages for one port in three cycles. The
+       eight-entry buffer drops one, and a lost Xon keeps a queue stopped
+       until the downstream queue is released.
+     - low
+     - None in this revision. Drops are counted in ``DROPPED_MESSAGES``, and
+       the downstream's release restarts the queue. Merging messages by
+       egress port and queue number is the planned fix.
+     - open, listed in the README

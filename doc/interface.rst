@@ -210,49 +210,58 @@ high, and it is not acknowledged. Fields that a kind does not use are zero.
    * - ``[32:27]``
      - egress port of this switch through which the message came back (on
        ``tx{o}_msg`` only)
+   * - ``[26:25]``
+     - VC of the isolated flows (isolation and release)
 
 Each port has ``ISO_QUEUES`` isolation queues (8 in this build, in two sets
-of four). An isolation
-queue holds the flows whose route key starts with its key. A flit goes to the
-isolation queue whose key is the longest prefix of its route key, and else to
-the standard queue of its VC. Flits of one packet all go to the queue chosen
-for its head.
+of four). An isolation queue has a key and a VC, and holds the flows of that VC
+whose route key starts with its key. A flit goes to the isolation queue of its
+VC whose key is the longest prefix of its route key, and else to the standard
+queue of its VC. Flits of one packet all go to the queue chosen for its head.
+Since a VC has one open packet at a time, so has an isolation queue.
 
 An isolation queue is allocated in one of three ways:
 
 * The port's own detection: a standard queue holds more than
   ``INPUT_THRESHOLD`` flits. A queue with the one-hop key of the egress port of
-  its oldest packet is allocated, if none exists.
+  its oldest packet and the standard queue's VC is allocated, if none exists.
 * The central partition's detection: the flits held in the tile toward an
   egress port exceed ``OUTPUT_THRESHOLD``, which makes that port a congestion
   root. The next flit that a port receives toward it makes the central
-  partition notify that port, once, and the port allocates a queue with that
-  one-hop key.
+  partition notify that port, once for each VC, and the port allocates a queue with that
+  one-hop key and the VC of that flit.
 * A downstream isolation message on ``tx{o}_msg`` with key K of n hops (n = 1
-  or 2), naming port p and coming back through egress port e. Port p allocates
-  the key made of e followed by K (n + 1 hops), and records the sender's queue
-  number. A message with n of 0 or 3 is ignored.
+  or 2) and VC v, naming port p and coming back through egress port e. Port p
+  allocates the key made of e followed by K (n + 1 hops) with VC v, and records
+  the sender's queue number. A message with n of 0 or 3 is ignored.
 
-A key that is already allocated in the port is not allocated again. A key
-needs a free entry in its set, the set being chosen by its first hop modulo
-``ISO_QUEUES``/4. When the set is full, the allocation is dropped and counted
+A key and VC that are already allocated in the port are not allocated again.
+An allocation needs a free entry in its set. The set is the first hop plus the
+VC, modulo ``ISO_QUEUES``/4, so that one congested egress port reached on
+several VCs spreads over the sets, while a key and its shorter prefixes of one
+VC share a set. When the set is full, the allocation is dropped and counted
 (register ``DROPPED_NOTIFY``). When a new queue is allocated, it takes over
 the matching flows from the next flit selected. It sends nothing until every
-flit selected before it, into a standard queue or into an isolation queue
-whose key is a shorter prefix of its own, has left the port. Packet order is
+flit selected before it, into the standard queue of its VC or into an
+isolation queue of its VC whose key is a shorter prefix of its own, has left
+the port. Packet order is
 therefore kept.
 
 The port sends on ``rx{p}_msg``:
 
-* isolation, with its queue number and key, once, when an isolation queue holds
+* isolation, with its queue number, key and VC, once, when an isolation queue holds
   more than ``PROPAGATE_THRESHOLD`` flits and its key has fewer than three
   hops,
 * Xoff with the queue number when such a propagated queue holds more than
   ``XOFF_LEVEL`` flits, and Xon when it then falls below ``XON_LEVEL``,
-* release with the queue number and key when a propagated queue is released.
+* release with the queue number, key and VC when a propagated queue is
+  released.
 
 Messages of one queue leave in the order isolation, Xoff and Xon pairs,
 release. The order between queues is free. At most one message leaves per cycle.
+
+The VC of a message is the VC that its flows use on this switch's receive
+links, so the fabric keeps a packet on one VC from hop to hop.
 
 A downstream Xoff naming port p, egress e and queue q stops every isolation
 queue of port p that recorded (e, q) from starting packets. Xon resumes them.

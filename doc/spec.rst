@@ -112,21 +112,18 @@ its VC's credit return count.
 
 The route key is hops ``pointer``, ``pointer+1`` and ``pointer+2`` of the head
 flit. The isolation table has ``ISO_QUEUES`` entries in ``ISO_QUEUES/4`` sets of
-four ways. The set is the first hop modulo the number of sets. Each entry holds
-a key of one to three hops, its length, its state (free, waiting, active),
+four ways. The set is the first hop plus the entry's VC, modulo the number of
+sets. Each entry holds
+a key of one to three hops, its length, a VC, its state (free, waiting, active),
 the downstream record (valid, egress port, queue number, Xoff), a propagated
 flag, the Xoff-sent flag and its release timer. The head goes to the allocated
-entry of its set whose key is the longest prefix of the route key, and else to
-the standard queue of its VC. Waiting entries select flits like active ones.
+entry of its set and of its VC whose key is the longest prefix of the route
+key, and else to the standard queue of its VC. Waiting entries select flits like active ones.
 The turn pointer of the head is incremented before the flit is written.
 
-An isolation queue takes one open packet at a time, because its flits form
-one list that is read a packet at a time. A head flit whose isolation queue
-has a packet open on another VC goes to the standard queue of its VC instead.
-In that cycle the isolation queue's marker on that standard queue is set again
-to the standard queue's select count including the diverted head, and the
-queue waits until that marker has left. Later packets of the flow that enter
-the isolation queue therefore leave after the diverted one.
+An isolation queue serves one VC, so it never has two packets open at once
+and its single list is read a packet at a time. Flows of one key on several
+VCs take one entry for each VC.
 
 Queues are numbered 0 to 3 for the standard queues (by VC) and 4 to
 ``3+ISO_QUEUES`` for the isolation queues. Isolation queue i has the message
@@ -241,8 +238,8 @@ Ordering
 
 Each queue counts the flits selected into it at lookup and the flits read
 (dequeued) from it. When an isolation queue is allocated, it takes a marker on
-each standard queue and on each allocated isolation queue of its set whose key
-is a shorter prefix of its own. A marker is the select count of that queue
+the standard queue of its VC and on each allocated isolation queue of its set
+and VC whose key is a shorter prefix of its own. A marker is the select count of that queue
 including the flit selected in the allocation cycle. The marker leaves when the
 queue's dequeue count reaches it, and a marker on an empty queue is met at
 once. Counts are 11 bits and compared modulo 2048, which is more than a queue
@@ -256,12 +253,13 @@ Congestion handling
 * Allocations come from the downstream isolation messages, the central
   partition's notifications and the port's own detection, in that priority.
   One allocation is made per cycle, and the others wait in their registers.
-* A notification is answered on ``xq_answer`` with allocated, present or
+* A notification is answered on ``xq_answer`` (with its egress port and VC)
+  with allocated, present or
   dropped, in the cycle in which it is processed. The central partition sends
   no further notification to the port until the answer has arrived.
 * The port's own detection takes the standard queues in turn. A standard queue
   above ``INPUT_THRESHOLD`` whose oldest packet's descriptor is known asks for
-  the one-hop key of that packet's egress port.
+  the one-hop key of that packet's egress port, with the queue's VC.
 * Occupancy is the select count minus the dequeue count. Propagation, Xoff and
   Xon follow the thresholds of the interface note. Xoff and Xon are sent only
   for propagated queues.
@@ -269,8 +267,8 @@ Congestion handling
   packet record names it. Its timer counts the cycles in which it is
   unoccupied and clears when it is occupied. At ``RELEASE_TIME`` the entry is
   freed, a release message is sent upstream if the queue was propagated, and a
-  queue with a one-hop key reports its release on ``xq_release`` so that the
-  central partition clears its root token.
+  queue with a one-hop key reports its release on ``xq_release`` (egress port
+  and VC) so that the central partition clears its root token.
 * Messages are sent one per cycle on ``rx_msg``. Each queue has pending flags
   for isolation, Xoff, Xon and release, which leave in that order for the
   queue. Between queues the lowest queue number goes first.
@@ -321,10 +319,14 @@ Sixty-four backlog counters of 12 bits count the flits held in the four ports
 toward each egress port. Each cycle they add the enqueue events of the four
 ports and subtract the flits passing the crossbar inputs. An egress port whose
 counter exceeds ``OUTPUT_THRESHOLD`` is a congestion root. When port p sends
-an enqueue event toward a root e, the root token (p, e) is clear, detection is
-enabled and no notification to p is unanswered, the central partition sends p
-a notification for e and sets the token. The token clears when p answers that
-notification with a drop or reports the release of its queue for e.
+an enqueue event toward a root e on VC v, the root token (p, e, v) is clear,
+detection is enabled and no notification to p is unanswered, the central
+partition sends p a notification for e and v (``xq_enqueue_vc`` to
+``xq_notify_vc``) and sets the token. There are 1,024 tokens, one for each
+port, egress port and VC, so that a root reached on several VCs is isolated on
+each of them. The token clears when p answers that notification with a drop
+or reports the release of its queue for e and v (``xq_answer_vc``,
+``xq_release_vc``).
 
 Message routing
 ~~~~~~~~~~~~~~~

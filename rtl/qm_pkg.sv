@@ -40,6 +40,7 @@ package qm_pkg;
   localparam int MSG_HOPS_LSB = 51;       // 2 bits, key length in hops
   localparam int MSG_KEY_LSB = 33;        // 18 bits, hop 0 in the top six bits
   localparam int MSG_EGRESS_LSB = 27;     // 6 bits, egress port the message came back through
+  localparam int MSG_VC_LSB = 25;         // 2 bits, VC of the isolated flows
 
   localparam logic [3:0] MSG_NONE = 4'd0;
   localparam logic [3:0] MSG_ISOLATION = 4'd1;
