@@ -300,10 +300,14 @@ granted packets whose tail has not yet passed its input register.
   flits follow the current packet through the same port, so the output stays
   busy without a gap.
 * An output that has no packet in flight grants the next port in round-robin
-  order that has a request it can serve, and that port then holds it.
-* After each grant the output's round-robin pointer moves past the granted
-  port. When the pointer names another port that waits, the output stops
-  chaining and changes port once its last packet has passed.
+  order that has a request it can serve, and that port then holds it for a
+  turn.
+* A turn lasts while the holder has a request that the output can serve, up
+  to 64 flits. The output then changes to the next waiting port in
+  round-robin order once its last packet has passed. A change of port costs
+  the five cycles from grant to flit, so turns of many flits keep an output
+  that several ports share close to one flit per cycle, and the 64-flit
+  bound keeps the ports' shares fair.
 * Each port receives at most one grant per cycle. Ports take turns
   round-robin among the outputs that want to grant them.
 

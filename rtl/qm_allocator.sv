@@ -1,0 +1,254 @@
+// Packet allocator of the crossbar, with request FIFOs, output credit counts and chained grants.
+module qm_allocator
+  import qm_pkg::*;
+#(
+  parameter int REQUEST_DEPTH = 6,
+  parameter int IN_FLIGHT_BITS = 10
+) (
+  input  logic                                           clk,
+  input  logic                                           rst_n,
+  input  logic [PORTS-1:0][OUTPUTS-1:0]                  req_valid,
+  input  logic [PORTS-1:0][OUTPUTS-1:0][VC_BITS-1:0]     req_vc,
+  input  logic [PORTS-1:0][OUTPUTS-1:0][LENGTH_BITS-1:0] req_length,
+  input  logic [OUTPUTS-1:0][VCS-1:0]                    credit_return,
+  input  logic [OUTPUTS-1:0]                             tail_passed,
+  output logic [PORTS-1:0]                               grant_valid,
+  output logic [PORTS-1:0][1:0]                          grant_output,
+  output logic [OUTPUTS-1:0][VCS-1:0]                    credit_ok,
+  output logic [OUTPUTS-1:0][1:0]                        holder,
+  output logic                                           link_up
+);
+
+  localparam int REQUEST_BITS = VC_BITS + LENGTH_BITS;
+
+  // First set bit of request at or after pointer, one-hot.
+  function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] pointer);
+    logic [3:0] pick;
+    logic       found;
+    logic [1:0] index;
+    pick = '0;
+    found = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      index = pointer + 2'(k);
+      if (request[index] && !found) begin
+        pick[index] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return pick;
+  endfunction
+
+  function automatic logic [1:0] encode(input logic [3:0] onehot);
+    logic [1:0] index;
+    index = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (onehot[k]) begin
+        index = index | 2'(k);
+      end
+    end
+    return index;
+  endfunction
+
+  // REQUEST CAPTURE
+  logic [PORTS-1:0][OUTPUTS-1:0]                  req_valid_q;
+  logic [PORTS-1:0][OUTPUTS-1:0][VC_BITS-1:0]     req_vc_q;
+  logic [PORTS-1:0][OUTPUTS-1:0][LENGTH_BITS-1:0] req_length_q;
+  logic [OUTPUTS-1:0][VCS-1:0]                    credit_return_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid_q <= '0;
+      req_vc_q <= '0;
+      req_length_q <= '0;
+      credit_return_q <= '0;
+    end else begin
+      req_valid_q <= req_valid;
+      req_vc_q <= req_vc;
+      req_length_q <= req_length;
+      credit_return_q <= credit_return;
+    end
+  end
+
+  // REQUEST FIFOS
+  logic [OUTPUTS-1:0][PORTS-1:0]                  grant;
+  logic [OUTPUTS-1:0][PORTS-1:0]                  head_valid;
+  logic [OUTPUTS-1:0][PORTS-1:0][VC_BITS-1:0]     head_vc;
+  logic [OUTPUTS-1:0][PORTS-1:0][LENGTH_BITS-1:0] head_length;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
+      qm_request_fifo #(
+        .DEPTH (REQUEST_DEPTH),
+        .WIDTH (REQUEST_BITS)
+      ) u_fifo (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .push_valid (req_valid_q[p][o]),
+        .push_data  ({req_vc_q[p][o], req_length_q[p][o]}),
+        .pop        (grant[o][p]),
+        .head_valid (head_valid[o][p]),
+        .head_data  ({head_vc[o][p], head_length[o][p]})
+      );
+    end
+  end
+
+  // OUTPUT STATE
+  logic [OUTPUTS-1:0][VCS-1:0][TX_CREDIT_BITS-1:0] credit;
+  logic [OUTPUTS-1:0][IN_FLIGHT_BITS-1:0]          in_flight;
+  logic [OUTPUTS-1:0][1:0]                         output_pointer;
+  logic [PORTS-1:0][1:0]                           input_pointer;
+
+  // ELIGIBILITY
+  logic [OUTPUTS-1:0][PORTS-1:0] eligible;
+
+  always_comb begin
+    for (int o = 0; o < OUTPUTS; o++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        eligible[o][p] = head_valid[o][p] & (credit[o][head_vc[o][p]] > TX_CREDIT_BITS'(head_length[o][p]));
+      end
+    end
+  end
+
+  // OUTPUT ARBITRATION
+  // A busy output grants only the port that holds it, and only while no other port can be served, so that
+  // the pointer hands the output over once its packets have passed. A last tail that stands in its input
+  // register already counts as passed, because the output register takes it in this cycle.
+  logic [OUTPUTS-1:0][PORTS-1:0] offer;
+  logic [OUTPUTS-1:0]            busy;
+
+  always_comb begin
+    for (int o = 0; o < OUTPUTS; o++) begin
+      logic [3:0] holder_onehot;
+      holder_onehot = 4'b0001 << holder[o];
+      busy[o] = (in_flight[o] != '0) & ~((in_flight[o] == IN_FLIGHT_BITS'(1)) & tail_passed[o]);
+      if (busy[o]) begin
+        offer[o] = eligible[o] & holder_onehot & {PORTS{~|(eligible[o] & ~holder_onehot)}};
+      end else begin
+        offer[o] = round_robin(eligible[o], output_pointer[o]);
+      end
+    end
+  end
+
+  // INPUT ARBITRATION
+  logic [PORTS-1:0][OUTPUTS-1:0] offered;
+  logic [PORTS-1:0][OUTPUTS-1:0] chosen;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        offered[p][o] = offer[o][p];
+      end
+      chosen[p] = round_robin(offered[p], input_pointer[p]);
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        grant[o][p] = chosen[p][o];
+      end
+    end
+  end
+
+  // GRANTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid <= '0;
+      grant_output <= '0;
+      input_pointer <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        grant_valid[p] <= |chosen[p];
+        grant_output[p] <= encode(chosen[p]);
+        if (|chosen[p]) begin
+          input_pointer[p] <= encode(chosen[p]) + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holder <= '0;
+      output_pointer <= '0;
+    end else begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        if (|grant[o]) begin
+          holder[o] <= encode(grant[o]);
+          output_pointer[o] <= encode(grant[o]) + 2'd1;
+        end
+      end
+    end
+  end
+
+  // PACKETS IN FLIGHT
+  logic [OUTPUTS-1:0][IN_FLIGHT_BITS-1:0] in_flight_next;
+
+  always_comb begin
+    for (int o = 0; o < OUTPUTS; o++) begin
+      in_flight_next[o] = in_flight[o];
+      if ((|grant[o]) && !tail_passed[o]) begin
+        in_flight_next[o] = in_flight[o] + 1'b1;
+      end else if (!(|grant[o]) && tail_passed[o]) begin
+        in_flight_next[o] = in_flight[o] - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight_next;
+    end
+  end
+
+  // OUTPUT CREDITS
+  // The count after a grant and its flag are prepared for every port before the arbitration settles, so
+  // only a select follows the grant.
+  logic [OUTPUTS-1:0][VCS-1:0][TX_CREDIT_BITS-1:0]   credit_base;
+  logic [OUTPUTS-1:0][PORTS-1:0][TX_CREDIT_BITS-1:0] credit_after;
+  logic [OUTPUTS-1:0][VCS-1:0][TX_CREDIT_BITS-1:0]   credit_next;
+  logic [OUTPUTS-1:0][VCS-1:0]                       credit_ok_next;
+
+  always_comb begin
+    for (int o = 0; o < OUTPUTS; o++) begin
+      for (int v = 0; v < VCS; v++) begin
+        credit_base[o][v] = credit[o][v] + TX_CREDIT_BITS'(credit_return_q[o][v]);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        credit_after[o][p] = credit_base[o][head_vc[o][p]] - TX_CREDIT_BITS'(head_length[o][p]) - 1'b1;
+      end
+      for (int v = 0; v < VCS; v++) begin
+        logic [PORTS-1:0]          hit;
+        logic [TX_CREDIT_BITS-1:0] taken;
+        logic                      taken_ok;
+        taken = '0;
+        taken_ok = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          hit[p] = grant[o][p] & (head_vc[o][p] == VC_BITS'(v));
+          taken = taken | (credit_after[o][p] & {TX_CREDIT_BITS{hit[p]}});
+          taken_ok = taken_ok | (hit[p] & (credit_after[o][p] >= TX_CREDIT_BITS'(MAX_PACKET)));
+        end
+        credit_next[o][v] = (|hit) ? taken : credit_base[o][v];
+        credit_ok_next[o][v] = (|hit) ? taken_ok : (credit_base[o][v] >= TX_CREDIT_BITS'(MAX_PACKET));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= '0;
+      credit_ok <= '0;
+      link_up <= 1'b0;
+    end else begin
+      credit <= credit_next;
+      credit_ok <= credit_ok_next;
+      link_up <= 1'b1;
+    end
+  end
+
+  // CHECKS
+  for (genvar o = 0; o < OUTPUTS; o++) begin : g_check
+    tail_needs_grant: assert property (@(posedge clk) disable iff (!rst_n) tail_passed[o] |-> (in_flight[o] != '0));
+    one_grant_per_output: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant[o]));
+  end
+
+endmodule

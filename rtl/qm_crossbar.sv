@@ -1,0 +1,159 @@
+// Registered 4x4 crossbar of 256-bit flits, steered by the port that holds each output.
+module qm_crossbar
+  import qm_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    scan_en,
+  input  logic [PORTS-1:0]                        flit_valid,
+  input  logic [PORTS-1:0][1:0]                   flit_output,
+  input  logic [PORTS-1:0][VC_BITS-1:0]           flit_vc,
+  input  logic [PORTS-1:0]                        flit_head,
+  input  logic [PORTS-1:0]                        flit_tail,
+  input  logic [PORTS-1:0][HOP_BITS-1:0]          flit_egress,
+  input  logic [PORTS-1:0][FLIT_BITS-1:0]         flit_data,
+  input  logic [OUTPUTS-1:0][1:0]                 holder,
+  output logic [OUTPUTS-1:0]                      tail_passed,
+  output logic [PORTS-1:0]                        passed_valid,
+  output logic [PORTS-1:0][HOP_BITS-1:0]          passed_egress,
+  output logic [OUTPUTS-1:0]                      tx_valid,
+  output logic [OUTPUTS-1:0][VC_BITS-1:0]         tx_vc,
+  output logic [OUTPUTS-1:0]                      tx_head,
+  output logic [OUTPUTS-1:0]                      tx_tail,
+  output logic [OUTPUTS-1:0][FLIT_BITS-1:0]       tx_data
+);
+
+  // INPUT REGISTERS
+  logic [PORTS-1:0]                in_valid;
+  logic [PORTS-1:0][1:0]           in_output;
+  logic [PORTS-1:0][VC_BITS-1:0]   in_vc;
+  logic [PORTS-1:0]                in_head;
+  logic [PORTS-1:0]                in_tail;
+  logic [PORTS-1:0][HOP_BITS-1:0]  in_egress;
+  logic [PORTS-1:0][FLIT_BITS-1:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= '0;
+    end else begin
+      in_valid <= flit_valid;
+    end
+  end
+
+  // The gates stay open during reset so that the synchronous reset reaches the gated registers.
+  for (genvar p = 0; p < PORTS; p++) begin : g_input
+    logic input_clk;
+
+    qm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (flit_valid[p] | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (input_clk)
+    );
+
+    logic [1:0]           output_q;
+    logic [VC_BITS-1:0]   vc_q;
+    logic                 head_q;
+    logic                 tail_q;
+    logic [HOP_BITS-1:0]  egress_q;
+    logic [FLIT_BITS-1:0] data_q;
+
+    always_ff @(posedge input_clk) begin
+      if (!rst_n) begin
+        output_q <= '0;
+        vc_q <= '0;
+        head_q <= 1'b0;
+        tail_q <= 1'b0;
+        egress_q <= '0;
+        data_q <= '0;
+      end else begin
+        output_q <= flit_output[p];
+        vc_q <= flit_vc[p];
+        head_q <= flit_head[p];
+        tail_q <= flit_tail[p];
+        egress_q <= flit_egress[p];
+        data_q <= flit_data[p];
+      end
+    end
+
+    assign in_output[p] = output_q;
+    assign in_vc[p] = vc_q;
+    assign in_head[p] = head_q;
+    assign in_tail[p] = tail_q;
+    assign in_egress[p] = egress_q;
+    assign in_data[p] = data_q;
+  end
+
+  // PASSING FLITS
+  always_comb begin
+    tail_passed = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      passed_valid[p] = in_valid[p];
+      passed_egress[p] = in_egress[p];
+      for (int o = 0; o < OUTPUTS; o++) begin
+        if (in_valid[p] && in_tail[p] && (in_output[p] == 2'(o))) begin
+          tail_passed[o] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // OUTPUT REGISTERS
+  logic [OUTPUTS-1:0] out_valid_next;
+
+  always_comb begin
+    for (int o = 0; o < OUTPUTS; o++) begin
+      out_valid_next[o] = in_valid[holder[o]] & (in_output[holder[o]] == 2'(o));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_valid <= '0;
+    end else begin
+      tx_valid <= out_valid_next;
+    end
+  end
+
+  for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
+    logic output_clk;
+
+    qm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (out_valid_next[o] | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (output_clk)
+    );
+
+    logic [VC_BITS-1:0]   vc_q;
+    logic                 head_q;
+    logic                 tail_q;
+    logic [FLIT_BITS-1:0] data_q;
+
+    always_ff @(posedge output_clk) begin
+      if (!rst_n) begin
+        vc_q <= '0;
+        head_q <= 1'b0;
+        tail_q <= 1'b0;
+        data_q <= '0;
+      end else begin
+        vc_q <= in_vc[holder[o]];
+        head_q <= in_head[holder[o]];
+        tail_q <= in_tail[holder[o]];
+        data_q <= in_data[holder[o]];
+      end
+    end
+
+    assign tx_vc[o] = vc_q;
+    assign tx_head[o] = head_q;
+    assign tx_tail[o] = tail_q;
+    assign tx_data[o] = data_q;
+  end
+
+  // CHECKS
+  for (genvar p = 0; p < PORTS; p++) begin : g_check
+    flit_from_holder: assert property (@(posedge clk) disable iff (!rst_n)
+      in_valid[p] |-> (holder[in_output[p]] == 2'(p)));
+  end
+
+endmodule

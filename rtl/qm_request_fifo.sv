@@ -1,0 +1,76 @@
+// Request FIFO of one port and output, with a bypass into the head when it is empty.
+module qm_request_fifo #(
+  parameter int DEPTH = 6,
+  parameter int WIDTH = 6
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push_valid,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data
+);
+
+  // Occupancy is kept as a thermometer (filled[i] is set while entry i holds a request), so the head
+  // flag comes straight from a flop and no count is decoded on the allocation path.
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [DEPTH-1:0]            filled;
+  logic                        store_push;
+  logic                        store_pop;
+  logic [DEPTH-1:0]            last;
+  logic [DEPTH-1:0]            next_free;
+
+  // HEAD
+  assign head_valid = filled[0] | push_valid;
+  assign head_data = filled[0] ? entry[0] : push_data;
+
+  // A request granted in the cycle it arrives at an empty FIFO is never stored.
+  assign store_pop = pop & filled[0];
+  assign store_push = push_valid & filled[0] | push_valid & ~pop;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (i < DEPTH - 1) begin
+        last[i] = filled[i] & ~filled[i+1];
+      end else begin
+        last[i] = filled[i];
+      end
+      if (i == 0) begin
+        next_free[i] = ~filled[i];
+      end else begin
+        next_free[i] = filled[i-1] & ~filled[i];
+      end
+    end
+  end
+
+  // STORAGE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry <= '0;
+      filled <= '0;
+    end else begin
+      if (store_pop && !store_push) begin
+        filled <= filled >> 1;
+      end else if (store_push && !store_pop) begin
+        filled <= (filled << 1) | DEPTH'(1);
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        if (store_pop) begin
+          if (store_push && last[i]) begin
+            entry[i] <= push_data;
+          end else if (i < DEPTH - 1) begin
+            entry[i] <= entry[i+1];
+          end
+        end else if (store_push && next_free[i]) begin
+          entry[i] <= push_data;
+        end
+      end
+    end
+  end
+
+  // CHECKS
+  pop_needs_head: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) (store_push && !store_pop) |-> !filled[DEPTH-1]);
+
+endmodule
