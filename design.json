@@ -62,7 +62,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=no_isolation",
+      "+test=order +seed=1",
+      "+test=churn +seed=2",
+      "+test=isolation",
+      "+test=xon_xoff",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=malformed",
+      "+test=bank_pressure",
+      "+test=gaps"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,2327 @@
+`timescale 1ns/1ps
+module qm_tile_tb;
+  import qm_reference_pkg::*;
+
+  // CLOCKS AND RESETS
+  real core_period = 1.023;
+  real reg_period = 4.0;
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #(0.2);
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #(1.3);
+    forever #(reg_period / 2.0) clk_reg = ~clk_reg;
+  end
+
+  // PINS
+  logic [3:0]         rx_valid = '0;
+  logic [3:0][1:0]    rx_vc = '0;
+  logic [3:0]         rx_head = '0;
+  logic [3:0]         rx_tail = '0;
+  logic [3:0][255:0]  rx_data = '0;
+  logic [3:0]         rx_ready;
+  logic [3:0][3:0]    rx_credit;
+  logic [3:0]         rx_msg_valid;
+  logic [3:0][63:0]   rx_msg;
+
+  logic [3:0]         tx_valid;
+  logic [3:0][1:0]    tx_vc;
+  logic [3:0]         tx_head;
+  logic [3:0]         tx_tail;
+  logic [3:0][255:0]  tx_data;
+  logic [3:0]         tx_link_up;
+  logic [3:0][3:0]    tx_credit = '0;
+  logic [3:0]         tx_msg_valid = '0;
+  logic [3:0][63:0]   tx_msg = '0;
+
+  logic               reg_req = 1'b0;
+  logic               reg_write = 1'b0;
+  logic [15:0]        reg_addr = '0;
+  logic [31:0]        reg_wdata = '0;
+  logic               reg_ack;
+  logic [31:0]        reg_rdata;
+
+  logic [11:0]        scan_out;
+
+  qm_tile dut (
+    .clk_core      (clk_core),
+    .clk_reg       (clk_reg),
+    .rst_core_n    (rst_core_n),
+    .rst_reg_n     (rst_reg_n),
+    .scan_en       (1'b0),
+    .scan_in       (12'h0),
+    .scan_out      (scan_out),
+    .rx0_valid     (rx_valid[0]),
+    .rx0_vc        (rx_vc[0]),
+    .rx0_head      (rx_head[0]),
+    .rx0_tail      (rx_tail[0]),
+    .rx0_data      (rx_data[0]),
+    .rx0_ready     (rx_ready[0]),
+    .rx0_credit    (rx_credit[0]),
+    .rx0_msg_valid (rx_msg_valid[0]),
+    .rx0_msg       (rx_msg[0]),
+    .rx1_valid     (rx_valid[1]),
+    .rx1_vc        (rx_vc[1]),
+    .rx1_head      (rx_head[1]),
+    .rx1_tail      (rx_tail[1]),
+    .rx1_data      (rx_data[1]),
+    .rx1_ready     (rx_ready[1]),
+    .rx1_credit    (rx_credit[1]),
+    .rx1_msg_valid (rx_msg_valid[1]),
+    .rx1_msg       (rx_msg[1]),
+    .rx2_valid     (rx_valid[2]),
+    .rx2_vc        (rx_vc[2]),
+    .rx2_head      (rx_head[2]),
+    .rx2_tail      (rx_tail[2]),
+    .rx2_data      (rx_data[2]),
+    .rx2_ready     (rx_ready[2]),
+    .rx2_credit    (rx_credit[2]),
+    .rx2_msg_valid (rx_msg_valid[2]),
+    .rx2_msg       (rx_msg[2]),
+    .rx3_valid     (rx_valid[3]),
+    .rx3_vc        (rx_vc[3]),
+    .rx3_head      (rx_head[3]),
+    .rx3_tail      (rx_tail[3]),
+    .rx3_data      (rx_data[3]),
+    .rx3_ready     (rx_ready[3]),
+    .rx3_credit    (rx_credit[3]),
+    .rx3_msg_valid (rx_msg_valid[3]),
+    .rx3_msg       (rx_msg[3]),
+    .tx0_valid     (tx_valid[0]),
+    .tx0_vc        (tx_vc[0]),
+    .tx0_head      (tx_head[0]),
+    .tx0_tail      (tx_tail[0]),
+    .tx0_data      (tx_data[0]),
+    .tx0_link_up   (tx_link_up[0]),
+    .tx0_credit    (tx_credit[0]),
+    .tx0_msg_valid (tx_msg_valid[0]),
+    .tx0_msg       (tx_msg[0]),
+    .tx1_valid     (tx_valid[1]),
+    .tx1_vc        (tx_vc[1]),
+    .tx1_head      (tx_head[1]),
+    .tx1_tail      (tx_tail[1]),
+    .tx1_data      (tx_data[1]),
+    .tx1_link_up   (tx_link_up[1]),
+    .tx1_credit    (tx_credit[1]),
+    .tx1_msg_valid (tx_msg_valid[1]),
+    .tx1_msg       (tx_msg[1]),
+    .tx2_valid     (tx_valid[2]),
+    .tx2_vc        (tx_vc[2]),
+    .tx2_head      (tx_head[2]),
+    .tx2_tail      (tx_tail[2]),
+    .tx2_data      (tx_data[2]),
+    .tx2_link_up   (tx_link_up[2]),
+    .tx2_credit    (tx_credit[2]),
+    .tx2_msg_valid (tx_msg_valid[2]),
+    .tx2_msg       (tx_msg[2]),
+    .tx3_valid     (tx_valid[3]),
+    .tx3_vc        (tx_vc[3]),
+    .tx3_head      (tx_head[3]),
+    .tx3_tail      (tx_tail[3]),
+    .tx3_data      (tx_data[3]),
+    .tx3_link_up   (tx_link_up[3]),
+    .tx3_credit    (tx_credit[3]),
+    .tx3_msg_valid (tx_msg_valid[3]),
+    .tx3_msg       (tx_msg[3]),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata)
+  );
+
+  // BENCH STATE
+  string test_name = "order";
+  int unsigned seed = 1;
+  longint cycle = 0;
+  longint watchdog_cycles = 400000;
+  int errors = 0;
+  bit monitor_on = 0;
+  int debug_period = 0;                     // state print period, -1 prints every packet leaving
+
+  qm_scoreboard board = new();
+  qm_register_model registers = new();
+  qm_link_credits link_credits[4];
+  qm_receive_model receive[4];
+  qm_message_tracker tracker[4];
+  qm_output_credits downstream[4];
+
+  // upstream sending state
+  qm_packet sending[4][4];                  // packet in progress per link and VC
+  int last_vc[4];
+  qm_packet stream_fifo[4][8][$];
+  qm_raw_flit raw_fifo[4][$];
+  longint raw_last[4];
+  int next_packet_id = 1;
+
+  // stream generators
+  int stream_rate[4][8];                    // flits per 1000 cycles, 0 for none
+  int stream_backlog[4][8];                 // packets kept waiting, 0 for none
+  int stream_accumulated[4][8];
+  int stream_next_length[4][8];
+  int stream_output[4][8];                  // -1 for any output
+  int stream_egress[4][8];                  // -1 for any egress port of the output
+  int stream_vc_mask[4][8];
+  int stream_min_length[4][8];
+  int stream_max_length[4][8];
+  bit stream_cold[4][8];
+  int stream_hop1[4][8];                    // -1 for a random second hop
+  int stream_max_gap[4][8];                 // idle cycles between flits, drawn up to this
+  int stream_pointer[4];
+  bit link_interleave[4];
+  int link_idle[4];                         // per mille of cycles left idle
+
+  // upstream view of the port's isolation queues
+  bit honour_xoff = 1;
+  bit upstream_valid[4][32];
+  logic [17:0] upstream_key[4][32];
+  int upstream_hops[4][32];
+  bit upstream_xoff[4][32];
+
+  // pin history
+  bit ready_seen[4];
+  bit link_up_seen[4];
+  longint ready_rise_cycle[4];
+  bit credit_watch[4];
+  int credit_run[4][4];
+  logic [63:0] message_log[4][$];
+  longint message_cycle[4][$];
+  logic [63:0] downstream_messages[4][$];
+
+  // core reset tracking
+  bit core_reset_active = 0;
+  longint core_reset_cycle = 0;
+  bit flush_pending = 0;
+  realtime core_release_time = 0;
+
+  // counts for the model and the figures
+  longint link_flits[4];
+  longint output_flits[4];
+  longint model_in[4];
+  longint model_dropped[4];
+  longint model_output[4];
+  longint cold_offered = 0;
+  longint cold_delivered = 0;
+  int latency_max = 0;
+  bit latency_check = 0;
+  int reported[4][4];                       // model errors already printed
+
+  // REPORTING
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH ERROR cycle %0d: %s", cycle, text);
+    if (errors >= 40) begin
+      $display("BENCH FAIL: %s, stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic void collect_model_errors();
+    if (board.errors != reported[0][0]) begin
+      reported[0][0] = board.errors;
+      fail({"scoreboard: ", board.last_error});
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (link_credits[i].errors != reported[1][i]) begin
+        reported[1][i] = link_credits[i].errors;
+        fail($sformatf("receive link %0d credits: %s", i, link_credits[i].last_error));
+      end
+      if (downstream[i].errors != reported[2][i]) begin
+        reported[2][i] = downstream[i].errors;
+        fail($sformatf("tile output %0d credits: %s", i, downstream[i].last_error));
+      end
+      if (tracker[i].errors != reported[3][i]) begin
+        reported[3][i] = tracker[i].errors;
+        fail($sformatf("receive link %0d messages: %s", i, tracker[i].last_error));
+      end
+    end
+  endfunction
+
+  // PACKETS
+  function automatic qm_packet make_packet(int link, int vc, int length, int egress);
+    qm_packet packet;
+    packet = new(next_packet_id, link, vc, length, egress, random_range(0, 7));
+    next_packet_id++;
+    return packet;
+  endfunction
+
+  // Packet whose route key at this tile is the given hops.
+  function automatic qm_packet make_routed(int link, int vc, int length, int hop0, int hop1,
+                                           int hop2);
+    qm_packet packet;
+    packet = new(next_packet_id, link, vc, length, hop0, random_range(0, 5));
+    next_packet_id++;
+    if (hop1 >= 0)
+      packet.set_hop(packet.pointer + 1, hop1);
+    if (hop2 >= 0)
+      packet.set_hop(packet.pointer + 2, hop2);
+    return packet;
+  endfunction
+
+  function automatic void queue_packet(int link, int stream, qm_packet packet);
+    packet.stream = stream;
+    stream_fifo[link][stream].push_back(packet);
+  endfunction
+
+  function automatic qm_packet send_packet(int link, int vc, int length, int egress);
+    qm_packet packet;
+    packet = make_packet(link, vc, length, egress);
+    queue_packet(link, 0, packet);
+    return packet;
+  endfunction
+
+  function automatic qm_packet send_routed(int link, int vc, int length, int hop0, int hop1,
+                                           int hop2);
+    qm_packet packet;
+    packet = make_routed(link, vc, length, hop0, hop1, hop2);
+    queue_packet(link, 0, packet);
+    return packet;
+  endfunction
+
+  function automatic void raw_flit(int link, qm_packet packet, int index, bit head, bit tail,
+                                   int wait_cycles);
+    qm_raw_flit flit;
+    flit = new();
+    flit.packet = packet;
+    flit.index = index;
+    flit.head = head;
+    flit.tail = tail;
+    flit.wait_cycles = wait_cycles;
+    raw_fifo[link].push_back(flit);
+  endfunction
+
+  function automatic void raw_packet(int link, qm_packet packet, int wait_cycles);
+    for (int k = 0; k < packet.length; k++)
+      raw_flit(link, packet, k, k == 0, k == packet.length - 1, wait_cycles);
+  endfunction
+
+  function automatic void clear_streams();
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 8; s++) begin
+        stream_rate[p][s] = 0;
+        stream_backlog[p][s] = 0;
+        stream_accumulated[p][s] = 0;
+        stream_next_length[p][s] = 0;
+        stream_output[p][s] = -1;
+        stream_egress[p][s] = -1;
+        stream_vc_mask[p][s] = 4'hf;
+        stream_min_length[p][s] = 1;
+        stream_max_length[p][s] = 16;
+        stream_cold[p][s] = 0;
+        stream_hop1[p][s] = -1;
+        stream_max_gap[p][s] = 0;
+      end
+      link_interleave[p] = 0;
+      link_idle[p] = 0;
+    end
+  endfunction
+
+  function automatic int pick_vc(int mask);
+    int vc;
+    if (mask == 0)
+      mask = 1;
+    do
+      vc = random_range(0, 3);
+    while (!mask[vc]);
+    return vc;
+  endfunction
+
+  function automatic qm_packet generate_packet(int p, int s, int length);
+    int egress;
+    int output_number;
+    qm_packet packet;
+    output_number = stream_output[p][s] >= 0 ? stream_output[p][s] : random_range(0, 3);
+    egress = stream_egress[p][s] >= 0 ? stream_egress[p][s] : output_number * 16 + random_range(0, 15);
+    packet = make_packet(p, pick_vc(stream_vc_mask[p][s]), length, egress);
+    if (stream_hop1[p][s] >= 0) begin
+      packet.pointer = random_range(0, 6);
+      packet.set_hop(packet.pointer, egress);
+      packet.set_hop(packet.pointer + 1, stream_hop1[p][s]);
+    end
+    packet.flit_gap = random_range(0, stream_max_gap[p][s]);
+    packet.cold = stream_cold[p][s];
+    if (packet.cold)
+      cold_offered += length;
+    queue_packet(p, s, packet);
+    return packet;
+  endfunction
+
+  function automatic void run_generators();
+    qm_packet packet;
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < 8; s++) begin
+        if (stream_backlog[p][s] > 0)
+          while (stream_fifo[p][s].size() < stream_backlog[p][s])
+            packet = generate_packet(p, s, random_range(stream_min_length[p][s], stream_max_length[p][s]));
+        if (stream_rate[p][s] > 0) begin
+          if (stream_next_length[p][s] == 0)
+            stream_next_length[p][s] = random_range(stream_min_length[p][s], stream_max_length[p][s]);
+          stream_accumulated[p][s] += stream_rate[p][s];
+          if (stream_accumulated[p][s] >= 1000 * stream_next_length[p][s]) begin
+            stream_accumulated[p][s] -= 1000 * stream_next_length[p][s];
+            packet = generate_packet(p, s, stream_next_length[p][s]);
+            stream_next_length[p][s] = 0;
+          end
+        end
+      end
+  endfunction
+
+  // UPSTREAM ISOLATION RECORDS
+  function automatic bit paused(int p, qm_packet packet);
+    if (!honour_xoff)
+      return 0;
+    for (int q = 0; q < 32; q++)
+      if (upstream_valid[p][q] && upstream_xoff[p][q]
+          && key_matches(packet.route_key(), upstream_key[p][q], upstream_hops[p][q]))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void upstream_message(int p, logic [63:0] raw);
+    message_t message;
+    int q;
+    message = raw;
+    q = int'(message.queue);
+    case (int'(message.kind))
+      KIND_ISOLATION: begin
+        upstream_valid[p][q] = 1;
+        upstream_key[p][q] = message.key;
+        upstream_hops[p][q] = int'(message.hops);
+        upstream_xoff[p][q] = 0;
+      end
+      KIND_XOFF: upstream_xoff[p][q] = 1;
+      KIND_XON: upstream_xoff[p][q] = 0;
+      KIND_RELEASE: begin
+        upstream_valid[p][q] = 0;
+        upstream_xoff[p][q] = 0;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void clear_upstream_records();
+    for (int p = 0; p < 4; p++)
+      for (int q = 0; q < 32; q++) begin
+        upstream_valid[p][q] = 0;
+        upstream_xoff[p][q] = 0;
+      end
+  endfunction
+
+  // RECEIVE LINK AGENT
+  function automatic void transfer(int p, qm_packet packet, int index, bit head, bit tail);
+    bit keep;
+    link_credits[p].used(packet.vc);
+    keep = receive[p].take(packet.vc, head, tail);
+    if (keep) begin
+      if (head)
+        board.head_accepted(packet, cycle);
+      packet.sent++;
+      model_in[p]++;
+    end else begin
+      if (head)
+        packet.dropped = 1;
+      model_dropped[p]++;
+    end
+    packet.transferred++;
+    packet.last_in_cycle = cycle;
+    link_flits[p]++;
+    rx_valid[p] = 1'b1;
+    rx_vc[p] = 2'(packet.vc);
+    rx_head[p] = head;
+    rx_tail[p] = tail;
+    rx_data[p] = packet.flit(index);
+  endfunction
+
+  function automatic bit can_continue(int p, int v);
+    qm_packet packet;
+    packet = sending[p][v];
+    if (packet == null || link_credits[p].credits[v] == 0)
+      return 0;
+    return cycle >= packet.last_in_cycle + packet.flit_gap + 1;
+  endfunction
+
+  function automatic bit can_start(int p, int s);
+    qm_packet packet;
+    if (stream_fifo[p][s].size() == 0)
+      return 0;
+    packet = stream_fifo[p][s][0];
+    if (sending[p][packet.vc] != null || link_credits[p].credits[packet.vc] == 0)
+      return 0;
+    return !paused(p, packet);
+  endfunction
+
+  function automatic void continue_packet(int p, int v);
+    qm_packet packet;
+    int index;
+    packet = sending[p][v];
+    index = packet.transferred;
+    transfer(p, packet, index, 1'b0, index == packet.length - 1);
+    last_vc[p] = v;
+    if (index == packet.length - 1)
+      sending[p][v] = null;
+  endfunction
+
+  function automatic void start_packet(int p, int s);
+    qm_packet packet;
+    packet = stream_fifo[p][s].pop_front();
+    transfer(p, packet, 0, 1'b1, packet.length == 1);
+    last_vc[p] = packet.vc;
+    if (packet.length > 1)
+      sending[p][packet.vc] = packet;
+    stream_pointer[p] = (s + 1) % 8;
+  endfunction
+
+  function automatic void drive_link(int p);
+    int options;
+    int pick;
+    int kind[12];
+    int which[12];
+    qm_raw_flit flit;
+
+    rx_valid[p] = 1'b0;
+    if (rx_ready[p] !== 1'b1)
+      return;
+
+    // raw flits go first and alone, in their own order
+    if (raw_fifo[p].size() > 0) begin
+      flit = raw_fifo[p][0];
+      if (cycle < raw_last[p] + 1 + flit.wait_cycles || link_credits[p].credits[flit.packet.vc] == 0)
+        return;
+      void'(raw_fifo[p].pop_front());
+      raw_last[p] = cycle;
+      transfer(p, flit.packet, flit.index, flit.head, flit.tail);
+      return;
+    end
+
+    if (link_idle[p] > 0 && random_chance(link_idle[p]))
+      return;
+
+    if (!link_interleave[p] && can_continue(p, last_vc[p])) begin
+      continue_packet(p, last_vc[p]);
+      return;
+    end
+
+    options = 0;
+    for (int v = 0; v < 4; v++)
+      if (can_continue(p, v)) begin
+        kind[options] = 0;
+        which[options] = v;
+        options++;
+      end
+    if (!link_interleave[p] && options > 0) begin
+      continue_packet(p, which[0]);
+      return;
+    end
+    for (int k = 0; k < 8; k++) begin
+      int s;
+      s = (stream_pointer[p] + k) % 8;
+      if (can_start(p, s)) begin
+        kind[options] = 1;
+        which[options] = s;
+        options++;
+        if (!link_interleave[p])
+          break;
+      end
+    end
+    if (options == 0)
+      return;
+    pick = link_interleave[p] ? random_range(0, options - 1) : options - 1;
+    if (kind[pick] == 0)
+      continue_packet(p, which[pick]);
+    else
+      start_packet(p, which[pick]);
+  endfunction
+
+  function automatic void link_down(int p);
+    link_credits[p].clear();
+    for (int v = 0; v < 4; v++)
+      if (sending[p][v] != null) begin
+        sending[p][v].abandoned = 1;
+        sending[p][v] = null;
+      end
+  endfunction
+
+  function automatic void sample_link(int p);
+    bit ready;
+    logic [3:0] bits;
+    ready = rx_ready[p] === 1'b1;
+    bits = rx_credit[p];
+
+    if (core_reset_active && cycle > core_reset_cycle + 6) begin
+      if (rx_ready[p] !== 1'b0 || rx_credit[p] !== 4'h0 || rx_msg_valid[p] !== 1'b0)
+        fail($sformatf("receive link %0d: ready, credit or message not low during the core reset", p));
+    end
+
+    if (!ready && ready_seen[p])
+      link_down(p);
+    if (ready && !ready_seen[p]) begin
+      ready_rise_cycle[p] = cycle;
+      credit_watch[p] = 1;
+      for (int v = 0; v < 4; v++)
+        credit_run[p][v] = 0;
+    end
+    ready_seen[p] = ready;
+
+    if (rx_msg_valid[p] === 1'b1) begin
+      if (!ready)
+        fail($sformatf("receive link %0d: message while the link is down", p));
+      tracker[p].observe(rx_msg[p], cycle);
+      message_log[p].push_back(rx_msg[p]);
+      message_cycle[p].push_back(cycle);
+      upstream_message(p, rx_msg[p]);
+    end
+
+    drive_link(p);
+
+    // credits returned in this cycle are usable from the next one
+    if (bits !== 4'h0) begin
+      if (!ready)
+        fail($sformatf("receive link %0d: credit %b while the link is down", p, bits));
+      else
+        for (int v = 0; v < 4; v++)
+          if (bits[v] === 1'b1)
+            link_credits[p].returned(v);
+    end
+
+    // the whole allotment leaves one credit per cycle after the link comes up
+    if (credit_watch[p]) begin
+      bit done;
+      done = 1;
+      for (int v = 0; v < 4; v++) begin
+        if (bits[v] === 1'b1)
+          credit_run[p][v]++;
+        else if (credit_run[p][v] > 0 && credit_run[p][v] < ALLOTMENT)
+          fail($sformatf("receive link %0d vc %0d: credit return paused after %0d of the allotment", p, v,
+                         credit_run[p][v]));
+        else if (credit_run[p][v] == 0 && cycle > ready_rise_cycle[p] + 3)
+          fail($sformatf("receive link %0d vc %0d: no credit within 3 cycles of the link coming up", p, v));
+        if (credit_run[p][v] == 0 && cycle > ready_rise_cycle[p] + 3)
+          credit_run[p][v] = ALLOTMENT;
+        if (credit_run[p][v] > 0 && credit_run[p][v] < ALLOTMENT && bits[v] !== 1'b1)
+          credit_run[p][v] = ALLOTMENT;
+        if (credit_run[p][v] < ALLOTMENT)
+          done = 0;
+      end
+      if (done)
+        credit_watch[p] = 0;
+    end
+  endfunction
+
+  // TILE OUTPUT AGENT
+  function automatic void sample_output(int o);
+    bit up;
+    qm_packet packet;
+    up = tx_link_up[o] === 1'b1;
+
+    if (core_reset_active && cycle > core_reset_cycle + 6) begin
+      if (tx_valid[o] !== 1'b0 || tx_link_up[o] !== 1'b0)
+        fail($sformatf("tile output %0d: valid or link_up not low during the core reset", o));
+    end
+
+    if (!up && link_up_seen[o])
+      downstream[o].link_down();
+    link_up_seen[o] = up;
+
+    if (tx_valid[o] === 1'b1) begin
+      if (!up)
+        fail($sformatf("tile output %0d: flit while link_up is low", o));
+      downstream[o].flit(int'(tx_vc[o]), tx_head[o], int'(tx_data[o][3:0]) + 1);
+      output_flits[o]++;
+      model_output[o]++;
+      packet = board.flit_out(o, int'(tx_vc[o]), tx_head[o], tx_tail[o], tx_data[o], cycle);
+      if (packet != null) begin
+        if (debug_period < 0 && tx_head[o])
+          note($sformatf("out %0d: packet %0d link %0d vc %0d pointer %0d key %h in %0d", o, packet.id, packet.link,
+                         packet.vc, packet.pointer, packet.route_key(), packet.head_in_cycle));
+        if (packet.cold)
+          cold_delivered++;
+        if (tx_head[o] && int'(cycle - packet.head_in_cycle) > latency_max)
+          latency_max = int'(cycle - packet.head_in_cycle);
+        if (tx_head[o] && latency_check && cycle - packet.head_in_cycle > LATENCY_LIMIT)
+          fail($sformatf("tile output %0d: packet %0d head left %0d cycles after it was received",
+                         o, packet.id, cycle - packet.head_in_cycle));
+      end
+    end else if (tx_valid[o] !== 1'b0 && up) begin
+      fail($sformatf("tile output %0d: valid is unknown", o));
+    end
+
+    downstream[o].drain();
+    tx_credit[o] = up ? downstream[o].credit_bits() : 4'h0;
+    if (downstream_messages[o].size() > 0) begin
+      tx_msg_valid[o] = 1'b1;
+      tx_msg[o] = downstream_messages[o].pop_front();
+    end else begin
+      tx_msg_valid[o] = 1'b0;
+    end
+  endfunction
+
+  function automatic void check_flush();
+    bit all_down;
+    if (!flush_pending)
+      return;
+    all_down = 1;
+    for (int i = 0; i < 4; i++)
+      if (ready_seen[i] || link_up_seen[i])
+        all_down = 0;
+    if (!all_down)
+      return;
+    flush_pending = 0;
+    board.flush();
+    for (int p = 0; p < 4; p++) begin
+      receive[p].reset();
+      tracker[p].reset();
+      model_in[p] = 0;
+      model_dropped[p] = 0;
+      model_output[p] = 0;
+    end
+    clear_upstream_records();
+  endfunction
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL: %s, watchdog after %0d cycles", test_name, cycle);
+      $finish;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (monitor_on) begin
+      run_generators();
+      for (int p = 0; p < 4; p++)
+        sample_link(p);
+      for (int o = 0; o < 4; o++)
+        sample_output(o);
+      check_flush();
+      collect_model_errors();
+      if (debug_period > 0 && cycle % debug_period == 0)
+        debug_state();
+    end
+  end
+
+
+  function automatic void debug_state();
+    string text;
+    text = $sformatf("state: outstanding %0d;", board.outstanding());
+    for (int p = 0; p < 4; p++)
+      text = {text, $sformatf(" link %0d credits %0d/%0d/%0d/%0d fifo %0d;", p, link_credits[p].credits[0],
+                              link_credits[p].credits[1], link_credits[p].credits[2], link_credits[p].credits[3],
+                              stream_fifo[p][0].size())};
+    for (int o = 0; o < 4; o++)
+      text = {text, $sformatf(" output %0d given %0d/%0d/%0d/%0d;", o, downstream[o].given[0],
+                              downstream[o].given[1], downstream[o].given[2], downstream[o].given[3])};
+    note(text);
+    foreach (board.expected[id])
+      if (board.expected[id].head_in_cycle < cycle - 400)
+        note($sformatf("  old packet %0d link %0d vc %0d egress %0d length %0d in %0d, %0d of %0d flits out",
+                       id, board.expected[id].link, board.expected[id].vc, board.expected[id].egress(),
+                       board.expected[id].length, board.expected[id].head_in_cycle, board.expected[id].delivered,
+                       board.expected[id].sent));
+  endfunction
+
+  // REGISTER PORT AGENT
+  int ack_count = 0;
+  logic [31:0] ack_data;
+  realtime ack_time;
+  bit ack_expected = 0;
+  bit ack_previous = 0;
+  bit reg_monitor_on = 0;
+
+  always @(negedge clk_reg) begin
+    if (reg_monitor_on) begin
+      if (reg_ack === 1'b1) begin
+        ack_count++;
+        ack_data = reg_rdata;
+        ack_time = $realtime;
+        if (ack_previous)
+          fail("register port: acknowledge longer than one cycle");
+        else if (!ack_expected)
+          fail("register port: acknowledge with no request outstanding");
+        ack_expected = 0;
+      end else if (reg_ack !== 1'b0) begin
+        fail("register port: acknowledge is unknown");
+      end
+      ack_previous = reg_ack === 1'b1;
+    end
+  end
+
+  // One request pulse. The inputs carry noise outside it.
+  task automatic reg_pulse(bit write, logic [15:0] address, logic [31:0] data, bit expect_ack);
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    if (expect_ack)
+      ack_expected = 1;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    reg_write = random_word() % 2;
+    reg_addr = 16'(random_word());
+    reg_wdata = random_word();
+  endtask
+
+  task automatic reg_wait(int start, output logic [31:0] data, input string what);
+    int waited;
+    waited = 0;
+    while (ack_count == start && waited < 400) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    if (ack_count == start) begin
+      fail({"register port: no acknowledge for ", what});
+      ack_expected = 0;
+      data = 'x;
+    end else begin
+      data = ack_data;
+    end
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    int start;
+    start = ack_count;
+    reg_pulse(1'b0, address, 32'h0, 1'b1);
+    reg_wait(start, data, $sformatf("read of %h", address));
+  endtask
+
+  task automatic reg_write_value(logic [15:0] address, logic [31:0] data);
+    int start;
+    logic [31:0] answer;
+    start = ack_count;
+    reg_pulse(1'b1, address, data, 1'b1);
+    reg_wait(start, answer, $sformatf("write of %h", address));
+    if (answer !== 32'h0)
+      fail($sformatf("register port: write of %h acknowledged with data %h", address, answer));
+    registers.write(address, data);
+    if (register_kind(address) == COUNTER)
+      clear_counter_model(address);
+  endtask
+
+  task automatic reg_check(logic [15:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      fail($sformatf("register %h (%s) reads %h, expected %h", address, what, data, expected));
+  endtask
+
+  function automatic void clear_counter_model(logic [15:0] address);
+    int target;
+    int index;
+    target = int'(address[15:12]);
+    index = int'(address[7:0]);
+    if (target <= 3 && index == 'h10)
+      model_in[target] = 0;
+    if (target <= 3 && index == 'h12)
+      model_dropped[target] = 0;
+    if (target == 4 && index >= 'h14 && index <= 'h17)
+      model_output[index - 'h14] = 0;
+  endfunction
+
+  function automatic logic [15:0] port_register(int port, int index);
+    return register_address(port, index);
+  endfunction
+
+  function automatic logic [15:0] central_register(int index);
+    return register_address(4, index);
+  endfunction
+
+  function automatic int population(logic [31:0] value);
+    int count;
+    count = 0;
+    for (int i = 0; i < 32; i++)
+      count += value[i];
+    return count;
+  endfunction
+
+  function automatic int lowest_bit(logic [31:0] value);
+    for (int i = 0; i < 32; i++)
+      if (value[i])
+        return i;
+    return -1;
+  endfunction
+
+  // RESETS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_links_up();
+    int waited;
+    bit up;
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+      up = (rx_ready === 4'hf) && (tx_link_up === 4'hf);
+    end while (!up && waited < 200);
+    if (!up)
+      fail("links and outputs not up 200 cycles after the core reset");
+  endtask
+
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    core_reset_active = 1;
+    core_reset_cycle = 0;
+    repeat (8) @(posedge clk_core);
+    monitor_on = 1;
+    repeat (6) @(negedge clk_reg);
+    reg_monitor_on = 1;
+    rst_reg_n = 1'b1;
+    #(0.37);
+    rst_core_n = 1'b1;
+    core_release_time = $realtime;
+    core_reset_active = 0;
+    wait_links_up();
+    repeat (6) @(negedge clk_reg);
+    wait_cycles(140);
+  endtask
+
+  // Core reset pin asserted and released at times that fall off the clock edges.
+  task automatic core_reset_assert();
+    #(0.29);
+    rst_core_n = 1'b0;
+    core_reset_active = 1;
+    core_reset_cycle = cycle;
+    flush_pending = 1;
+    registers.reset_core();
+  endtask
+
+  task automatic core_reset_release();
+    #(0.41);
+    rst_core_n = 1'b1;
+    core_release_time = $realtime;
+    core_reset_active = 0;
+  endtask
+
+  // DRAIN AND FINAL CHECKS
+  function automatic bit upstream_idle();
+    for (int p = 0; p < 4; p++) begin
+      if (raw_fifo[p].size() > 0)
+        return 0;
+      for (int s = 0; s < 8; s++)
+        if (stream_fifo[p][s].size() > 0)
+          return 0;
+      for (int v = 0; v < 4; v++)
+        if (sending[p][v] != null)
+          return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic drain(int limit = 20000);
+    int waited;
+    clear_streams();
+    waited = 0;
+    while ((!upstream_idle() || board.outstanding() > 0) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("drain: %0d packets still expected after %0d cycles", board.outstanding(), limit));
+      foreach (board.expected[id])
+        note($sformatf("  packet %0d link %0d vc %0d egress %0d: %0d of %0d flits in, %0d out",
+                       id, board.expected[id].link, board.expected[id].vc, board.expected[id].egress(),
+                       board.expected[id].sent, board.expected[id].length, board.expected[id].delivered));
+      return;
+    end
+    waited = 0;
+    while (!credits_home() && waited < 300) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!credits_home())
+      for (int p = 0; p < 4; p++)
+        for (int v = 0; v < 4; v++)
+          if (link_credits[p].credits[v] != ALLOTMENT)
+            fail($sformatf("receive link %0d vc %0d: %0d credits held after the drain, expected %0d",
+                           p, v, link_credits[p].credits[v], ALLOTMENT));
+  endtask
+
+  function automatic bit credits_home();
+    for (int p = 0; p < 4; p++)
+      for (int v = 0; v < 4; v++)
+        if (link_credits[p].credits[v] != ALLOTMENT)
+          return 0;
+    return 1;
+  endfunction
+
+  task automatic check_counters();
+    for (int p = 0; p < 4; p++) begin
+      reg_check(port_register(p, 'h10), 32'(model_in[p]), $sformatf("FLITS_IN of port %0d", p));
+      reg_check(port_register(p, 'h11), 32'(model_in[p]), $sformatf("FLITS_OUT of port %0d", p));
+      reg_check(port_register(p, 'h12), 32'(model_dropped[p]), $sformatf("DROPPED_BODY of port %0d", p));
+      reg_check(port_register(p, 'h17), 32'h0, $sformatf("OCCUPANCY of port %0d", p));
+    end
+    for (int o = 0; o < 4; o++)
+      reg_check(central_register('h14 + o), 32'(model_output[o]), $sformatf("FLITS_OUT of output %0d", o));
+  endtask
+
+  task automatic finish_test();
+    collect_model_errors();
+    $display("%0d cycles, %0d packets delivered, flits in %0d %0d %0d %0d, out %0d %0d %0d %0d",
+             cycle, board.packets_out, link_flits[0], link_flits[1], link_flits[2], link_flits[3],
+             output_flits[0], output_flits[1], output_flits[2], output_flits[3]);
+    if (errors == 0 && board.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %s, %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+  // TEST HELPERS
+  function automatic int count_messages(int p, int kind, int from);
+    int count;
+    message_t message;
+    count = 0;
+    for (int i = from; i < message_log[p].size(); i++) begin
+      message = message_log[p][i];
+      if (int'(message.kind) == kind)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // Waits for a message of a kind on link p, logged at index from or later.
+  task automatic wait_message(int p, int kind, int from, int limit, output logic [63:0] found,
+                              output longint found_cycle);
+    message_t message;
+    int waited;
+    int index;
+    waited = 0;
+    index = from;
+    found = '0;
+    found_cycle = -1;
+    while (waited <= limit) begin
+      while (index < message_log[p].size()) begin
+        message = message_log[p][index];
+        if (int'(message.kind) == kind) begin
+          found = message_log[p][index];
+          found_cycle = message_cycle[p][index];
+          return;
+        end
+        index++;
+      end
+      @(posedge clk_core);
+      waited++;
+    end
+  endtask
+
+  function automatic void downstream_message(int o, int kind, int target, int queue, int hops,
+                                             logic [17:0] key, int egress);
+    downstream_messages[o].push_back(make_message(kind, target, queue, hops, key, egress));
+  endfunction
+
+  task automatic wait_delivered(qm_packet packets[$], int limit, string what);
+    int waited;
+    bit done;
+    waited = 0;
+    do begin
+      done = 1;
+      foreach (packets[i])
+        if (packets[i].delivered < packets[i].length)
+          done = 0;
+      if (!done) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end while (!done && waited < limit);
+    if (!done)
+      fail($sformatf("%s: packets not delivered within %0d cycles", what, limit));
+  endtask
+
+  function automatic void expect_held(qm_packet packets[$], string what);
+    foreach (packets[i])
+      if (packets[i].delivered != 0)
+        fail($sformatf("%s: packet %0d left while it had to wait", what, packets[i].id));
+  endfunction
+
+  // One 16-flit packet takes the 16 credits of a held output and VC.
+  task automatic use_credits(int link, int vc, int egress);
+    qm_packet group[$];
+    group.push_back(send_routed(link, vc, 16, egress, 0, 0));
+    wait_delivered(group, 300, $sformatf("packet using the credits of output %0d vc %0d", egress / 16, vc));
+  endtask
+
+  function automatic int held_flits(qm_packet packets[$]);
+    int count;
+    count = 0;
+    foreach (packets[i])
+      count += packets[i].sent - packets[i].delivered;
+    return count;
+  endfunction
+
+  task automatic set_downstream(int o, int vc, int slots, int period);
+    downstream[o].configure(vc, slots, period);
+  endtask
+
+  // Random traffic over every link, output and VC, with stalls downstream.
+  task automatic random_traffic(int cycles, int stall_per_mille);
+    for (int p = 0; p < 4; p++) begin
+      link_interleave[p] = random_chance(500);
+      link_idle[p] = random_range(0, 300);
+      for (int s = 0; s < 3; s++) begin
+        stream_rate[p][s] = random_range(80, 250);
+        stream_output[p][s] = -1;
+        stream_vc_mask[p][s] = random_range(1, 15);
+      end
+    end
+    for (int t = 0; t < cycles; t += 50) begin
+      wait_cycles(50);
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++) begin
+          if (random_chance(stall_per_mille))
+            downstream[o].drain_period[v] = random_chance(300) ? 0 : random_range(2, 6);
+          else if (random_chance(400))
+            downstream[o].drain_period[v] = 1;
+          downstream[o].hold_return[v] = random_chance(stall_per_mille / 2);
+        end
+    end
+    for (int o = 0; o < 4; o++)
+      for (int v = 0; v < 4; v++) begin
+        downstream[o].drain_period[v] = 1;
+        downstream[o].hold_return[v] = 0;
+      end
+  endtask
+
+  // TESTS
+
+  function automatic real percent(longint part, longint whole);
+    if (whole <= 0)
+      return 0.0;
+    return 100.0 * real'(part) / real'(whole);
+  endfunction
+
+  function automatic void discard_unsent();
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < 8; s++)
+        stream_fifo[p][s].delete();
+  endfunction
+
+  function automatic void start_random_streams();
+    for (int p = 0; p < 4; p++) begin
+      link_interleave[p] = random_chance(500);
+      link_idle[p] = random_range(0, 300);
+      for (int s = 0; s < 3; s++) begin
+        stream_rate[p][s] = random_range(80, 250);
+        stream_output[p][s] = -1;
+        stream_vc_mask[p][s] = random_range(1, 15);
+      end
+    end
+  endfunction
+
+  task automatic check_message(logic [63:0] raw, int kind, int hops, logic [17:0] key, string what);
+    message_t message;
+    message = raw;
+    if (int'(message.kind) != kind || int'(message.hops) != hops
+        || key_prefix(message.key, hops) != key_prefix(key, hops))
+      fail($sformatf("%s: message %h, expected kind %0d with key %h of %0d hops", what, raw, kind,
+                     key_prefix(key, hops), hops));
+  endtask
+
+  function automatic longint last_in(qm_packet packets[$]);
+    longint last;
+    last = 0;
+    foreach (packets[i])
+      if (packets[i].last_in_cycle > last)
+        last = packets[i].last_in_cycle;
+    return last;
+  endfunction
+
+  function automatic longint last_out(qm_packet packets[$]);
+    longint last;
+    last = 0;
+    foreach (packets[i])
+      if (packets[i].last_out_cycle > last)
+        last = packets[i].last_out_cycle;
+    return last;
+  endfunction
+
+  // Release message of a queue: not before RELEASE_TIME unoccupied cycles,
+  // and soon after its last flit has left.
+  task automatic expect_release(int p, int from, int release_time, qm_packet packets[$],
+                                logic [17:0] key, int hops, string what);
+    logic [63:0] message;
+    longint when;
+    wait_message(p, KIND_RELEASE, from, release_time + 600, message, when);
+    if (when < 0) begin
+      fail($sformatf("%s: no release message", what));
+      return;
+    end
+    check_message(message, KIND_RELEASE, hops, key, what);
+    if (when < last_in(packets) + release_time)
+      fail($sformatf("%s: release at cycle %0d, only %0d cycles after the last flit arrived", what, when,
+                     when - last_in(packets)));
+    if (when > last_out(packets) + release_time + 24)
+      fail($sformatf("%s: release at cycle %0d, %0d cycles after the last flit left", what, when,
+                     when - last_out(packets)));
+  endtask
+
+  // WORKLOAD
+  // Egress port 5 is offered four times its drain rate from every link. Cold
+  // flows share the links and VCs, and with same_output some also share
+  // output 0 on VC1.
+  task automatic victim_traffic(output real rate, input int settle, input int window, input bit same_output);
+    longint offered;
+    longint delivered;
+    for (int o = 0; o < 4; o++)
+      for (int v = 0; v < 4; v++)
+        set_downstream(o, v, 64, 1);
+    set_downstream(0, 0, 32, 5);
+    for (int p = 0; p < 4; p++) begin
+      link_interleave[p] = 0;
+      stream_rate[p][0] = 200;
+      stream_egress[p][0] = 5;
+      stream_output[p][0] = 0;
+      stream_vc_mask[p][0] = 4'b0001;
+      for (int s = 1; s <= 6; s++) begin
+        stream_rate[p][s] = 92;
+        stream_output[p][s] = 1 + (s - 1) % 3;
+        stream_vc_mask[p][s] = s <= 3 ? 4'b0001 : 4'b0010;
+        stream_cold[p][s] = 1;
+      end
+      stream_rate[p][7] = same_output ? 150 : 0;
+      stream_output[p][7] = 0;
+      stream_egress[p][7] = 9;
+      stream_vc_mask[p][7] = 4'b0010;
+      stream_cold[p][7] = 1;
+    end
+    honour_xoff = 1;
+    wait_cycles(settle);
+    offered = cold_offered;
+    delivered = cold_delivered;
+    wait_cycles(window);
+    rate = percent(cold_delivered - delivered, cold_offered - offered);
+    note($sformatf("cold flows: %0d flits offered, %0d delivered in %0d cycles",
+                   cold_offered - offered, cold_delivered - delivered, window));
+    for (int p = 0; p < 4; p++)
+      note($sformatf("receive link %0d: %0d isolation, %0d Xoff, %0d Xon, %0d release messages", p,
+                     tracker[p].count[1], tracker[p].count[3], tracker[p].count[4], tracker[p].count[2]));
+    clear_streams();
+    discard_unsent();
+    for (int v = 0; v < 4; v++)
+      set_downstream(0, v, 64, 1);
+  endtask
+
+  task automatic test_workload();
+    real lowest;
+    real rate;
+    longint links_before[4];
+    longint outputs_before[4];
+    int window;
+    watchdog_cycles = 60000;
+    power_up();
+    lowest = 100.0;
+    for (int length = 0; length <= 16; length++) begin
+      window = length == 0 ? 1024 : 256;
+      for (int p = 0; p < 4; p++) begin
+        stream_backlog[p][0] = 3;
+        stream_output[p][0] = (p + length) % 4;
+        stream_min_length[p][0] = length == 0 ? 1 : length;
+        stream_max_length[p][0] = length == 0 ? 16 : length;
+      end
+      wait_cycles(64);
+      for (int i = 0; i < 4; i++) begin
+        links_before[i] = link_flits[i];
+        outputs_before[i] = output_flits[i];
+      end
+      wait_cycles(window);
+      clear_streams();
+      discard_unsent();
+      for (int i = 0; i < 4; i++) begin
+        rate = percent(link_flits[i] - links_before[i], window);
+        if (rate < lowest)
+          lowest = rate;
+        if (rate < 99.9)
+          note($sformatf("length %0d: link %0d at %0.2f%%", length, i, rate));
+        rate = percent(output_flits[i] - outputs_before[i], window);
+        if (rate < lowest)
+          lowest = rate;
+        if (rate < 99.9)
+          note($sformatf("length %0d: output %0d at %0.2f%%", length, i, rate));
+      end
+      drain();
+    end
+    $display("FIGURE line_rate_pct %0.2f", lowest);
+    if (lowest < 99.9)
+      fail($sformatf("permutation traffic at %0.2f%% of one flit per cycle", lowest));
+    drain();
+
+    victim_traffic(rate, 2500, 3000, 1'b0);
+    $display("FIGURE victim_rate_pct %0.2f", rate);
+    if (rate < 95.0)
+      fail($sformatf("cold flows kept %0.2f%% of their offered rate with isolation on", rate));
+    drain(40000);
+
+    victim_traffic(rate, 1500, 2500, 1'b1);
+    $display("FIGURE victim_same_output_rate_pct %0.2f", rate);
+    if (rate < 95.0)
+      fail($sformatf("cold flows with some on the victim's output kept %0.2f%% with isolation on", rate));
+    drain(40000);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic test_no_isolation();
+    real rate;
+    logic [31:0] value;
+    watchdog_cycles = 60000;
+    power_up();
+    for (int p = 0; p < 4; p++)
+      reg_write_value(port_register(p, 0), 32'h2);
+    reg_write_value(central_register(0), 32'h0);
+    downstream_message(1, KIND_ISOLATION, 1, 3, 1, make_key(7, 0, 0), 20);
+    victim_traffic(rate, 2500, 3000, 1'b0);
+    $display("FIGURE no_isolation_rate_pct %0.2f", rate);
+    if (rate >= 95.0)
+      fail($sformatf("cold flows kept %0.2f%% of their offered rate with isolation off", rate));
+    for (int p = 0; p < 4; p++) begin
+      if (message_log[p].size() != 0)
+        fail($sformatf("receive link %0d: messages with isolation off", p));
+      reg_check(port_register(p, 'h14), 0, "ALLOCATIONS with isolation off");
+      reg_check(port_register(p, 'h16), 0, "ACTIVE_QUEUES with isolation off");
+    end
+    reg_check(central_register('h11), 0, "NOTIFICATIONS with detection off");
+    drain(40000);
+  endtask
+
+  // ORDER AND INTEGRITY
+  task automatic test_order(bit churn);
+    qm_packet packet;
+    qm_packet group[$];
+    watchdog_cycles = 60000;
+    power_up();
+    if (churn) begin
+      for (int p = 0; p < 4; p++) begin
+        reg_write_value(port_register(p, 1), 16);
+        reg_write_value(port_register(p, 2), 8);
+        reg_write_value(port_register(p, 3), 24);
+        reg_write_value(port_register(p, 4), 8);
+        reg_write_value(port_register(p, 5), 32);
+      end
+      reg_write_value(central_register(1), 24);
+    end
+
+    // single packets through an idle tile
+    latency_check = 1;
+    for (int p = 0; p < 4; p++)
+      for (int o = 0; o < 4; o++)
+        for (int k = 0; k < 2; k++) begin
+          packet = send_packet(p, random_range(0, 3), random_range(1, 16), o * 16 + random_range(0, 15));
+          group.delete();
+          group.push_back(packet);
+          wait_delivered(group, 200, "single packet");
+          wait_cycles(4);
+        end
+    latency_check = 0;
+    $display("FIGURE latency_cycles %0d", latency_max);
+
+    for (int o = 0; o < 4; o++)
+      for (int v = 0; v < 4; v++)
+        set_downstream(o, v, random_range(16, 96), 1);
+    start_random_streams();
+    random_traffic(churn ? 4000 : 5000, churn ? 250 : 120);
+    drain();
+    check_counters();
+  endtask
+
+  // ISOLATION LIFE CYCLE
+  task automatic test_isolation();
+    qm_packet group[$];
+    qm_packet later[$];
+    qm_packet packet;
+    logic [63:0] message;
+    logic [31:0] value;
+    longint when;
+    int from;
+    int queue;
+    int trials;
+    logic [31:0] allocations;
+    logic [31:0] releases;
+    watchdog_cycles = 80000;
+    set_downstream(0, 0, 16, 0);
+    set_downstream(0, 1, 16, 0);
+    set_downstream(1, 2, 16, 0);
+    set_downstream(1, 3, 16, 0);
+    set_downstream(2, 0, 16, 0);
+    set_downstream(1, 1, 16, 0);
+    power_up();
+
+    // STEP 1: the port's own detection, markers, propagation, Xoff, Xon and release
+    board.by_route = 1;
+    reg_write_value(central_register(0), 0);
+    use_credits(0, 0, 4);
+    from = message_log[0].size();
+    for (int k = 0; k < 21; k++)
+      group.push_back(send_routed(0, 0, 4, 3, 1, 1));
+    wait_cycles(300);
+    reg_check(port_register(0, 'h14), 1, "ALLOCATIONS after the port's own detection");
+    for (int k = 0; k < 16; k++)
+      later.push_back(send_routed(0, 1, 4, 3, 1, 1));
+    for (int k = 0; k < 2; k++)
+      later.push_back(send_routed(0, 0, 4, 3, 1, 1));
+    wait_message(0, KIND_ISOLATION, from, 400, message, when);
+    queue = -1;
+    if (when < 0)
+      fail("port 0: no isolation message after its queue passed PROPAGATE_THRESHOLD");
+    else begin
+      check_message(message, KIND_ISOLATION, 1, make_key(3, 0, 0), "port 0 isolation");
+      queue = int'(message[57:53]);
+    end
+    reg_read(port_register(0, 'h16), value);
+    if (population(value) != 1 || (queue >= 0 && !value[queue]))
+      fail($sformatf("port 0: ACTIVE_QUEUES %h with isolation queue %0d propagated", value, queue));
+    for (int k = 0; k < 10; k++)
+      later.push_back(send_routed(0, 1, 4, 3, 1, 1));
+    wait_message(0, KIND_XOFF, from, 400, message, when);
+    if (when < 0)
+      fail("port 0: no Xoff after its queue passed XOFF_LEVEL");
+    else if (int'(message[57:53]) != queue)
+      fail($sformatf("port 0: Xoff %h names another queue than %0d", message, queue));
+    wait_cycles(60);
+    // VC1 has credit, so only the marker on the VC0 standard queue holds these
+    expect_held(later, "port 0: packets of a new queue behind its marker");
+    foreach (later[i])
+      group.push_back(later[i]);
+    reg_check(port_register(0, 'h17), held_flits(group), "OCCUPANCY of port 0");
+    reg_check(central_register('h40 + 3), held_flits(group), "BACKLOG of egress port 3");
+    reg_check(central_register('h11), 0, "NOTIFICATIONS with detection off");
+    set_downstream(0, 0, 16, 1);
+    set_downstream(0, 1, 16, 1);
+    wait_message(0, KIND_XON, from, 3000, message, when);
+    if (when < 0)
+      fail("port 0: no Xon after its queue drained");
+    drain();
+    expect_release(0, from, 256, group, make_key(3, 0, 0), 1, "port 0 release");
+    reg_check(port_register(0, 'h15), 1, "RELEASES of port 0");
+    reg_check(port_register(0, 'h16), 0, "ACTIVE_QUEUES of port 0 after the release");
+
+    // STEP 2: the central partition's notification, and again after the release
+    reg_write_value(port_register(1, 0), 32'h1);
+    reg_write_value(central_register(0), 32'h1);
+    use_credits(1, 2, 18);
+    from = message_log[1].size();
+    group.delete();
+    later.delete();
+    for (int k = 0; k < 25; k++)
+      group.push_back(send_routed(1, 2, 4, 17, 1, 1));
+    wait_cycles(300);
+    reg_check(central_register('h11), 1, "NOTIFICATIONS after egress port 17 became a root");
+    reg_check(port_register(1, 'h14), 1, "ALLOCATIONS of port 1 after the notification");
+    reg_check(central_register('h40 + 17), held_flits(group), "BACKLOG of egress port 17");
+    for (int k = 0; k < 14; k++)
+      later.push_back(send_routed(1, 3, 4, 17, 1, 1));
+    wait_message(1, KIND_ISOLATION, from, 400, message, when);
+    if (when < 0)
+      fail("port 1: no isolation message for the notified queue");
+    else
+      check_message(message, KIND_ISOLATION, 1, make_key(17, 0, 0), "port 1 isolation");
+    wait_cycles(60);
+    expect_held(later, "port 1: packets of a notified queue behind its marker");
+    foreach (later[i])
+      group.push_back(later[i]);
+    set_downstream(1, 2, 16, 1);
+    set_downstream(1, 3, 16, 1);
+    drain();
+    expect_release(1, from, 256, group, make_key(17, 0, 0), 1, "port 1 release");
+    reg_check(port_register(1, 'h15), 1, "RELEASES of port 1");
+    set_downstream(1, 2, 16, 0);
+    use_credits(1, 2, 18);
+    group.delete();
+    for (int k = 0; k < 25; k++)
+      group.push_back(send_routed(1, 2, 4, 17, 1, 1));
+    wait_cycles(300);
+    reg_check(central_register('h11), 2, "NOTIFICATIONS after the root token was cleared by the release");
+    reg_check(port_register(1, 'h14), 2, "ALLOCATIONS of port 1 after the second notification");
+    set_downstream(1, 2, 16, 1);
+    drain();
+    reg_check(central_register('h10), 0, "ROOTS with no flit held");
+
+    // STEP 3: downstream isolation messages, key prepended, present, more specific
+    reg_write_value(central_register(0), 32'h0);
+    from = message_log[2].size();
+    use_credits(2, 0, 32);
+    downstream_message(2, KIND_ISOLATION, 2, 5, 1, make_key(40, 0, 0), 34);
+    wait_cycles(30);
+    reg_check(port_register(2, 'h14), 1, "ALLOCATIONS after a downstream isolation message");
+    downstream_message(2, KIND_ISOLATION, 2, 5, 1, make_key(40, 0, 0), 34);
+    wait_cycles(30);
+    reg_check(port_register(2, 'h14), 1, "ALLOCATIONS after the same message again");
+    downstream_message(2, KIND_ISOLATION, 2, 6, 2, make_key(40, 50, 0), 34);
+    wait_cycles(30);
+    reg_check(port_register(2, 'h14), 2, "ALLOCATIONS after a more specific message");
+    downstream_message(2, KIND_ISOLATION, 2, 7, 0, make_key(41, 0, 0), 34);
+    downstream_message(2, KIND_ISOLATION, 2, 8, 3, make_key(42, 1, 2), 34);
+    wait_cycles(30);
+    reg_check(port_register(2, 'h14), 2, "ALLOCATIONS after messages with keys of 0 and 3 hops");
+    reg_read(port_register(2, 'h16), value);
+    if (population(value) != 2)
+      fail($sformatf("port 2: ACTIVE_QUEUES %h with two queues allocated", value));
+    group.delete();
+    for (int k = 0; k < 15; k++)
+      group.push_back(send_routed(2, 0, 4, 34, 40, 51));
+    for (int k = 0; k < 15; k++)
+      group.push_back(send_routed(2, 0, 4, 34, 40, 50));
+    wait_message(2, KIND_ISOLATION, from, 400, message, when);
+    if (when < 0)
+      fail("port 2: no isolation message for the key taken from downstream");
+    else
+      check_message(message, KIND_ISOLATION, 2, make_key(34, 40, 0), "port 2 isolation");
+    wait_cycles(200);
+    if (count_messages(2, KIND_ISOLATION, from) != 1)
+      fail("port 2: a queue with a three-hop key was propagated");
+    set_downstream(2, 0, 16, 1);
+    drain();
+    expect_release(2, from, 256, group, make_key(34, 40, 0), 2, "port 2 release");
+    wait_cycles(100);
+    reg_check(port_register(2, 'h15), 2, "RELEASES of port 2");
+    reg_check(port_register(2, 'h16), 0, "ACTIVE_QUEUES of port 2 after the releases");
+    if (count_messages(2, KIND_RELEASE, from) != 1)
+      fail("port 2: release message for a queue that was not propagated");
+
+    // STEP 4: markers on a standard queue and on a shorter key
+    group.delete();
+    later.delete();
+    group.push_back(send_routed(3, 1, 16, 20, 0, 0));
+    group.push_back(send_routed(3, 1, 4, 20, 0, 0));
+    wait_cycles(100);
+    group.push_back(send_routed(3, 1, 4, 36, 44, 1));
+    group.push_back(send_routed(3, 1, 4, 36, 44, 1));
+    wait_cycles(40);
+    downstream_message(2, KIND_ISOLATION, 3, 9, 1, make_key(44, 0, 0), 36);
+    wait_cycles(30);
+    later.push_back(send_routed(3, 1, 4, 36, 44, 1));
+    later.push_back(send_routed(3, 1, 4, 36, 44, 1));
+    wait_cycles(300);
+    expect_held(later, "port 3: packets of a new queue behind its marker");
+    set_downstream(1, 1, 16, 1);
+    foreach (later[i])
+      group.push_back(later[i]);
+    wait_delivered(group, 1000, "port 3 after the stall");
+    downstream_message(2, KIND_XOFF, 3, 9, 0, 0, 36);
+    wait_cycles(20);
+    group.delete();
+    group.push_back(send_routed(3, 1, 4, 36, 44, 52));
+    group.push_back(send_routed(3, 1, 4, 36, 44, 52));
+    wait_cycles(40);
+    downstream_message(2, KIND_ISOLATION, 3, 10, 2, make_key(44, 52, 0), 36);
+    wait_cycles(30);
+    group.push_back(send_routed(3, 1, 4, 36, 44, 52));
+    group.push_back(send_routed(3, 1, 4, 36, 44, 52));
+    wait_cycles(300);
+    expect_held(group, "port 3: packets behind a marker in a shorter key's queue");
+    reg_check(port_register(3, 'h14), 2, "ALLOCATIONS of port 3");
+    downstream_message(2, KIND_XON, 3, 9, 0, 0, 36);
+    wait_delivered(group, 1000, "port 3 after the Xon");
+    drain();
+
+    // STEP 5: release races a flit in lookup and an open packet
+    reg_write_value(port_register(0, 5), 20);
+    reg_read(port_register(0, 'h14), allocations);
+    reg_read(port_register(0, 'h15), releases);
+    trials = 0;
+    for (int offset = 14; offset <= 40; offset++) begin
+      downstream_message(0, KIND_ISOLATION, 0, 1, 1, make_key(9, 0, 0), 7);
+      wait_cycles(20);
+      group.delete();
+      group.push_back(send_routed(0, 0, 1, 7, 9, 0));
+      wait_delivered(group, 200, "release race, first packet");
+      while (cycle < group[0].head_in_cycle + offset)
+        wait_cycles(1);
+      packet = make_routed(0, 0, 4, 7, 9, 0);
+      packet.flit_gap = 3;
+      queue_packet(0, 0, packet);
+      group.push_back(packet);
+      group.push_back(send_routed(0, 0, 1, 7, 9, 0));
+      wait_delivered(group, 400, $sformatf("release race at offset %0d", offset));
+      wait_cycles(80);
+      trials++;
+    end
+    reg_check(port_register(0, 'h14), allocations + trials, "ALLOCATIONS after the release races");
+    reg_check(port_register(0, 'h15), releases + trials, "RELEASES after the release races");
+    reg_check(port_register(0, 'h16), 0, "ACTIVE_QUEUES after the release races");
+    downstream_message(0, KIND_ISOLATION, 0, 1, 1, make_key(9, 0, 0), 7);
+    wait_cycles(20);
+    group.delete();
+    packet = make_routed(0, 0, 3, 7, 9, 0);
+    packet.flit_gap = 120;
+    queue_packet(0, 0, packet);
+    group.push_back(packet);
+    while (packet.delivered == 0)
+      wait_cycles(1);
+    wait_cycles(50);
+    reg_read(port_register(0, 'h16), value);
+    if (value == 0)
+      fail("port 0: queue released while a packet into it was open");
+    reg_check(port_register(0, 'h15), releases + trials, "RELEASES while a packet is open");
+    wait_delivered(group, 600, "open packet");
+    wait_cycles(100);
+    reg_check(port_register(0, 'h15), releases + trials + 1, "RELEASES after the open packet closed");
+    drain();
+  endtask
+
+  // XON, XOFF, MESSAGES AND A FULL SET
+  task automatic test_xon_xoff();
+    qm_packet group[$];
+    qm_packet held[$];
+    qm_packet flowing[$];
+    qm_packet packet;
+    logic [63:0] message;
+    logic [31:0] value;
+    logic [31:0] notifications;
+    longint when;
+    int from;
+    int queue;
+    int count;
+    watchdog_cycles = 60000;
+    set_downstream(3, 0, 16, 0);
+    set_downstream(2, 2, 16, 0);
+    set_downstream(3, 3, 16, 0);
+    power_up();
+    board.by_route = 1;
+
+    // STEP A: upstream messages at their exact levels
+    reg_write_value(port_register(1, 2), 8);
+    reg_write_value(port_register(1, 3), 20);
+    reg_write_value(port_register(1, 4), 4);
+    reg_write_value(port_register(1, 5), 100);
+    use_credits(1, 0, 49);
+    from = message_log[1].size();
+    downstream_message(3, KIND_ISOLATION, 1, 3, 1, make_key(12, 0, 0), 50);
+    wait_cycles(30);
+    group.delete();
+    group.push_back(send_routed(1, 0, 4, 50, 12, 0));
+    group.push_back(send_routed(1, 0, 4, 50, 12, 0));
+    wait_cycles(80);
+    if (count_messages(1, KIND_ISOLATION, from) != 0)
+      fail("port 1: isolation message with 8 flits held and PROPAGATE_THRESHOLD 8");
+    group.push_back(send_routed(1, 0, 1, 50, 12, 0));
+    wait_message(1, KIND_ISOLATION, from, 60, message, when);
+    queue = -1;
+    if (when < 0)
+      fail("port 1: no isolation message with 9 flits held and PROPAGATE_THRESHOLD 8");
+    else begin
+      check_message(message, KIND_ISOLATION, 2, make_key(50, 12, 0), "port 1 isolation");
+      queue = int'(message[57:53]);
+      reg_read(port_register(1, 'h16), value);
+      if (!value[queue])
+        fail($sformatf("port 1: ACTIVE_QUEUES %h without the propagated queue %0d", value, queue));
+    end
+    group.push_back(send_routed(1, 0, 4, 50, 12, 0));
+    group.push_back(send_routed(1, 0, 4, 50, 12, 0));
+    for (int k = 0; k < 3; k++)
+      group.push_back(send_routed(1, 0, 1, 50, 12, 0));
+    wait_cycles(80);
+    if (count_messages(1, KIND_XOFF, from) != 0)
+      fail("port 1: Xoff with 20 flits held and XOFF_LEVEL 20");
+    group.push_back(send_routed(1, 0, 1, 50, 12, 0));
+    wait_message(1, KIND_XOFF, from, 60, message, when);
+    if (when < 0)
+      fail("port 1: no Xoff with 21 flits held and XOFF_LEVEL 20");
+    else if (int'(message[57:53]) != queue)
+      fail($sformatf("port 1: Xoff %h for another queue than %0d", message, queue));
+    set_downstream(3, 0, 16, 1);
+    wait_message(1, KIND_XON, from, 600, message, when);
+    if (when < 0)
+      fail("port 1: no Xon after the queue drained below XON_LEVEL");
+    else begin
+      count = 0;
+      foreach (group[i])
+        if (group[i].delivered > 0 && group[i].head_out_cycle <= when)
+          count += group[i].length;
+      if (count < 12)
+        fail($sformatf("port 1: Xon with only %0d of 21 flits gone", count));
+    end
+    drain();
+    expect_release(1, from, 100, group, make_key(50, 12, 0), 2, "port 1 release");
+
+    // STEP B: downstream Xoff, Xon and release, by record and longest prefix
+    reg_write_value(port_register(2, 5), 32'hffff);
+    downstream_message(2, KIND_ISOLATION, 2, 5, 1, make_key(40, 0, 0), 34);
+    downstream_message(2, KIND_ISOLATION, 2, 6, 2, make_key(40, 50, 0), 34);
+    wait_cycles(30);
+    downstream_message(2, KIND_XOFF, 2, 5, 0, 0, 34);
+    wait_cycles(20);
+    held.delete();
+    flowing.delete();
+    for (int k = 0; k < 2; k++) begin
+      flowing.push_back(send_routed(2, 0, 4, 34, 40, 50));
+      held.push_back(send_routed(2, 0, 4, 34, 40, 51));
+      flowing.push_back(send_routed(2, 0, 4, 34, 41, 0));
+    end
+    wait_delivered(flowing, 400, "port 2: flows beside a queue in Xoff");
+    wait_cycles(100);
+    expect_held(held, "port 2: queue in Xoff from downstream");
+    downstream_message(2, KIND_XON, 2, 5, 0, 0, 34);
+    wait_delivered(held, 300, "port 2: queue after Xon");
+    downstream_message(2, KIND_XOFF, 2, 5, 0, 0, 34);
+    wait_cycles(20);
+    held.delete();
+    held.push_back(send_routed(2, 0, 4, 34, 40, 52));
+    held.push_back(send_routed(2, 0, 4, 34, 40, 53));
+    wait_cycles(300);
+    expect_held(held, "port 2: queue in Xoff again");
+    downstream_message(2, KIND_RELEASE, 2, 5, 1, make_key(40, 0, 0), 34);
+    wait_delivered(held, 300, "port 2: queue after a downstream release");
+    downstream_message(2, KIND_XOFF, 2, 5, 0, 0, 34);
+    wait_cycles(20);
+    flowing.delete();
+    flowing.push_back(send_routed(2, 0, 4, 34, 40, 54));
+    wait_delivered(flowing, 300, "port 2: Xoff for a record already released");
+    downstream_message(2, KIND_XOFF, 2, 6, 0, 0, 34);
+    downstream_message(2, KIND_XOFF, 2, 6, 0, 0, 35);
+    wait_cycles(20);
+    held.delete();
+    flowing.delete();
+    held.push_back(send_routed(2, 0, 4, 34, 40, 50));
+    flowing.push_back(send_routed(2, 0, 4, 34, 40, 55));
+    wait_delivered(flowing, 300, "port 2: shorter key beside a longer one in Xoff");
+    wait_cycles(100);
+    expect_held(held, "port 2: longer key in Xoff");
+    downstream_message(2, KIND_XON, 2, 6, 0, 0, 34);
+    wait_delivered(held, 300, "port 2: longer key after Xon");
+    // hops beyond index 7 read as zero
+    downstream_message(2, KIND_ISOLATION, 2, 7, 1, make_key(0, 0, 0), 34);
+    wait_cycles(30);
+    downstream_message(2, KIND_XOFF, 2, 7, 0, 0, 34);
+    wait_cycles(20);
+    held.delete();
+    packet = new(next_packet_id, 2, 0, 4, 34, 7);
+    next_packet_id++;
+    queue_packet(2, 0, packet);
+    held.push_back(packet);
+    wait_cycles(300);
+    expect_held(held, "port 2: route ending at hop 7 in a queue in Xoff");
+    downstream_message(2, KIND_XON, 2, 7, 0, 0, 34);
+    wait_delivered(held, 300, "port 2: route ending at hop 7 after Xon");
+    drain();
+
+    // STEP C: a full message buffer drops and counts
+    for (int t = 0; t < 12; t++)
+      for (int o = 0; o < 4; o++)
+        downstream_message(o, KIND_XON, 0, 15, 0, 0, o * 16);
+    wait_cycles(100);
+    reg_read(central_register('h12), value);
+    if (value == 0)
+      fail("DROPPED_MESSAGES is zero after 48 messages in 12 cycles to one port");
+
+    // STEP D: a full set drops, and the central partition notifies again
+    reg_write_value(port_register(0, 5), 32'hffff);
+    reg_write_value(port_register(0, 0), 32'h1);
+    for (int k = 0; k < 4; k++)
+      downstream_message(2, KIND_ISOLATION, 0, 10 + k, 1, make_key(1 + k, 0, 0), 38);
+    wait_cycles(40);
+    reg_check(port_register(0, 'h14), 4, "ALLOCATIONS with one set filled");
+    downstream_message(2, KIND_ISOLATION, 0, 14, 1, make_key(5, 0, 0), 38);
+    wait_cycles(40);
+    reg_check(port_register(0, 'h14), 4, "ALLOCATIONS after a fifth key in a full set");
+    reg_check(port_register(0, 'h13), 1, "DROPPED_NOTIFY after a fifth key in a full set");
+    use_credits(0, 2, 46);
+    group.delete();
+    for (int k = 0; k < 25; k++)
+      group.push_back(send_routed(0, 2, 4, 42, 0, 0));
+    wait_cycles(300);
+    for (int k = 0; k < 4; k++)
+      group.push_back(send_routed(0, 2, 1, 42, 0, 0));
+    wait_cycles(100);
+    reg_read(central_register('h11), notifications);
+    if (notifications < 2)
+      fail($sformatf("NOTIFICATIONS %0d: a dropped notification was not followed by another", notifications));
+    reg_read(port_register(0, 'h13), value);
+    if (value < 2)
+      fail($sformatf("port 0: DROPPED_NOTIFY %0d after notifications into a full set", value));
+    reg_check(port_register(0, 'h14), 4, "ALLOCATIONS with the set still full");
+    reg_write_value(port_register(0, 5), 30);
+    wait_cycles(200);
+    reg_check(port_register(0, 'h15), 4, "RELEASES after RELEASE_TIME was lowered");
+    reg_check(port_register(0, 'h16), 0, "ACTIVE_QUEUES after the set emptied");
+    reg_write_value(port_register(0, 5), 32'hffff);
+    reg_read(central_register('h11), notifications);
+    group.push_back(send_routed(0, 2, 4, 42, 0, 0));
+    wait_cycles(100);
+    reg_check(port_register(0, 'h14), 5, "ALLOCATIONS once the set has room again");
+    reg_read(port_register(0, 'h16), value);
+    if (population(value) != 1)
+      fail($sformatf("port 0: ACTIVE_QUEUES %h after the notification was served", value));
+    reg_check(central_register('h11), notifications + 1, "NOTIFICATIONS once the set has room again");
+    set_downstream(2, 2, 16, 1);
+
+    // isolation off: notifications dropped, downstream messages ignored
+    reg_write_value(port_register(3, 0), 32'h0);
+    use_credits(3, 3, 59);
+    group.delete();
+    for (int k = 0; k < 25; k++)
+      group.push_back(send_routed(3, 3, 4, 58, 0, 0));
+    wait_cycles(300);
+    reg_read(port_register(3, 'h13), value);
+    if (value == 0)
+      fail("port 3: DROPPED_NOTIFY zero after a notification with isolation off");
+    downstream_message(3, KIND_ISOLATION, 3, 2, 1, make_key(5, 0, 0), 60);
+    wait_cycles(40);
+    reg_check(port_register(3, 'h14), 0, "ALLOCATIONS of port 3 with isolation off");
+    set_downstream(3, 3, 16, 1);
+    drain();
+  endtask
+
+  // REGISTER PORT
+  logic [15:0] register_list[$];
+
+  function automatic void list_registers();
+    register_list.delete();
+    for (int t = 0; t < 4; t++) begin
+      for (int i = 0; i <= 5; i++)
+        register_list.push_back(register_address(t, i));
+      for (int i = 'h10; i <= 'h17; i++)
+        register_list.push_back(register_address(t, i));
+    end
+    for (int i = 0; i < 'h18; i++)
+      if (i <= 1 || i >= 'h10 && i != 'h13)
+        register_list.push_back(register_address(4, i));
+    for (int i = 'h40; i <= 'h7f; i++)
+      register_list.push_back(register_address(4, i));
+    register_list.push_back(register_address(5, 0));
+    register_list.push_back(register_address(5, 1));
+  endfunction
+
+  // Register port reset, then one request in the given register clock cycle
+  // after the release.
+  task automatic register_reset_request(int request_cycle, bit served);
+    int start;
+    logic [31:0] data;
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    repeat (3) @(negedge clk_reg);
+    reg_pulse(1'b0, register_address(5, 0), 32'h0, 1'b0);
+    repeat (3) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    repeat (request_cycle - 1) @(negedge clk_reg);
+    start = ack_count;
+    ack_expected = served;
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = register_address(5, 0);
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    reg_addr = 16'(random_word());
+    if (served) begin
+      reg_wait(start, data, $sformatf("request in cycle %0d after the register reset", request_cycle));
+      if (data !== 32'h5143_0100)
+        fail($sformatf("register port: IDENTITY reads %h after the register reset", data));
+    end else begin
+      repeat (60) @(negedge clk_reg);
+      if (ack_count != start)
+        fail($sformatf("register port: request in cycle %0d after the register reset was served",
+                       request_cycle));
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [15:0] address;
+    qm_packet packet;
+    int start;
+    int indices[$];
+    watchdog_cycles = 60000;
+    power_up();
+
+    // reset values
+    list_registers();
+    foreach (register_list[i])
+      reg_check(register_list[i], register_reset(register_list[i]), "reset value");
+
+    // unmapped addresses read zero and ignore writes
+    register_list.delete();
+    for (int t = 0; t <= 5; t++) begin
+      register_list.push_back({4'(t), 4'h1, 8'h00});
+      register_list.push_back({4'(t), 4'h8, 8'h01});
+    end
+    indices = '{'h06, 'h0f, 'h18, 'h20, 'hff};
+    foreach (indices[i])
+      register_list.push_back(register_address(2, indices[i]));
+    indices = '{'h02, 'h13, 'h18, 'h3f, 'h80, 'hff};
+    foreach (indices[i])
+      register_list.push_back(register_address(4, indices[i]));
+    indices = '{'h02, 'h10, 'hff};
+    foreach (indices[i])
+      register_list.push_back(register_address(5, indices[i]));
+    for (int t = 6; t < 16; t++)
+      register_list.push_back(register_address(t, t % 2));
+    foreach (register_list[i]) begin
+      reg_check(register_list[i], 0, "unmapped address");
+      reg_write_value(register_list[i], random_word());
+    end
+    list_registers();
+    foreach (register_list[i])
+      if (register_kind(register_list[i]) == READ_WRITE)
+        reg_check(register_list[i], register_reset(register_list[i]), "after writes to unmapped addresses");
+
+    // read-back, with the bits each register keeps
+    foreach (register_list[i]) begin
+      address = register_list[i];
+      if (register_kind(address) != READ_WRITE)
+        continue;
+      value = random_word();
+      reg_write_value(address, value);
+      reg_check(address, value & register_mask(address), "read-back");
+      if (address[15:12] == 0 || address[15:12] >= 4) begin
+        reg_write_value(address, 32'hffff_ffff);
+        reg_check(address, register_mask(address), "read-back of all ones");
+      end
+      reg_write_value(address, register_reset(address));
+    end
+
+    // writes to read-only registers are ignored
+    indices = '{'h5000, 'h0016, 'h1017, 'h4010, 'h4045};
+    foreach (indices[i]) begin
+      address = 16'(indices[i]);
+      reg_write_value(address, random_word());
+      reg_check(address, register_reset(address), "read-only register after a write");
+    end
+
+    // counters count and clear on a write
+    for (int p = 0; p < 4; p++) begin
+      packet = make_packet(p, p, 4, 16 * p + 3);
+      raw_flit(p, packet, 2, 1'b0, 1'b0, 0);
+      for (int k = 0; k < 6; k++)
+        packet = send_packet(p, random_range(0, 3), random_range(1, 16), random_range(0, 63));
+    end
+    downstream_message(0, KIND_ISOLATION, 1, 2, 1, make_key(6, 0, 0), 8);
+    drain();
+    check_counters();
+    reg_check(port_register(1, 'h14), 1, "ALLOCATIONS after a downstream message");
+    wait_cycles(400);
+    reg_check(port_register(1, 'h15), 1, "RELEASES after RELEASE_TIME");
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 5; i++) begin
+        address = port_register(p, i < 3 ? 'h10 + i : 'h11 + i);
+        reg_read(address, value);
+        if (value == 0 && (p == 1 || i < 3))
+          fail($sformatf("counter %h is zero before its clear", address));
+        reg_write_value(address, random_word());
+        reg_check(address, 0, "counter after a write");
+      end
+    for (int o = 0; o < 4; o++) begin
+      reg_write_value(central_register('h14 + o), 32'h1);
+      reg_check(central_register('h14 + o), 0, "output counter after a write");
+    end
+
+    // requests while one is outstanding are ignored
+    reg_write_value(register_address(5, 1), 32'h1357_9bdf);
+    start = ack_count;
+    reg_pulse(1'b0, register_address(5, 0), 32'h0, 1'b1);
+    reg_pulse(1'b0, register_address(5, 1), 32'h0, 1'b0);
+    reg_pulse(1'b1, register_address(5, 1), 32'h2468_ace0, 1'b0);
+    reg_wait(start, data, "read with requests behind it");
+    if (data !== 32'h5143_0100)
+      fail($sformatf("register port: first of three requests read %h", data));
+    repeat (40) @(negedge clk_reg);
+    if (ack_count != start + 1)
+      fail("register port: a request made while one was outstanding was served");
+    start = ack_count;
+    reg_pulse(1'b1, register_address(5, 1), 32'h0000_0001, 1'b1);
+    reg_pulse(1'b1, register_address(5, 1), 32'h0000_0002, 1'b0);
+    reg_wait(start, data, "write with a write behind it");
+    repeat (40) @(negedge clk_reg);
+    reg_check(register_address(5, 1), 32'h1, "SCRATCH after a write made while one was outstanding");
+
+    // register reset: ignored while asserted and for three cycles after
+    register_reset_request(1, 1'b0);
+    register_reset_request(3, 1'b0);
+    register_reset_request(4, 1'b1);
+    reg_check(register_address(5, 1), 32'h1, "SCRATCH across register port resets");
+  endtask
+
+  // CORE RESET ALONE
+  task automatic test_core_reset();
+    qm_packet orphan;
+    qm_packet first[$];
+    logic [31:0] data;
+    int start;
+    watchdog_cycles = 60000;
+    power_up();
+    reg_write_value(port_register(0, 1), 100);
+    reg_write_value(register_address(5, 1), 32'h1234);
+    reg_write_value(central_register(1), 80);
+    reg_write_value(port_register(2, 5), 32'hffff);
+    downstream_message(2, KIND_ISOLATION, 2, 5, 1, make_key(40, 0, 0), 34);
+    set_downstream(1, 1, 64, 0);
+    start_random_streams();
+    wait_cycles(800);
+    reg_read(port_register(2, 'h16), data);
+    if (data == 0)
+      fail("port 2: no isolation queue before the core reset");
+
+    // episode 1: mid-traffic, a read waits through the reset
+    core_reset_assert();
+    wait_cycles(12);
+    for (int v = 0; v < 4; v++)
+      downstream[3].hold_return[v] = 1;
+    start = ack_count;
+    reg_pulse(1'b0, port_register(0, 1), 32'h0, 1'b1);
+    for (int p = 0; p < 2; p++) begin
+      for (int s = 0; s < 8; s++)
+        stream_rate[p][s] = 0;
+      for (int s = 0; s < 8; s++)
+        stream_fifo[p][s].delete();
+    end
+    orphan = make_packet(0, 2, 4, 20);
+    raw_flit(0, orphan, 1, 1'b0, 1'b0, 0);
+    first.push_back(make_packet(1, 0, 1, 5));
+    raw_packet(1, first[0], 0);
+    wait_cycles(30);
+    if (ack_count != start)
+      fail("register port: acknowledge during the core reset");
+    set_downstream(1, 1, 64, 1);
+    core_reset_release();
+    reg_wait(start, data, "read made during the core reset");
+    if (data !== 32'd64)
+      fail($sformatf("INPUT_THRESHOLD of port 0 reads %0d after the core reset, expected 64", data));
+    if (ack_time <= core_release_time)
+      fail("register port: request made during the core reset acknowledged before its end");
+    wait_links_up();
+    reg_check(port_register(2, 'h16), 0, "ACTIVE_QUEUES of port 2 after the core reset");
+    reg_check(register_address(5, 1), 0, "SCRATCH after the core reset");
+    reg_check(central_register(1), 64, "OUTPUT_THRESHOLD after the core reset");
+    wait_cycles(200);
+    for (int v = 0; v < 4; v++)
+      downstream[3].hold_return[v] = 0;
+    wait_delivered(first, 400, "packet in the first cycle allowed after the core reset");
+    reg_check(port_register(0, 'h12), 1, "DROPPED_BODY of port 0 after a body flit with no open packet");
+    wait_cycles(1000);
+    drain();
+    check_counters();
+
+    // episode 2: a write made during the reset takes effect after it
+    start_random_streams();
+    wait_cycles(300);
+    core_reset_assert();
+    wait_cycles(12);
+    start = ack_count;
+    reg_pulse(1'b1, register_address(5, 1), 32'hbeef, 1'b1);
+    wait_cycles(30);
+    if (ack_count != start)
+      fail("register port: acknowledge during the core reset");
+    core_reset_release();
+    reg_wait(start, data, "write made during the core reset");
+    registers.write(register_address(5, 1), 32'hbeef);
+    wait_links_up();
+    reg_check(register_address(5, 1), 32'hbeef, "SCRATCH written during the core reset");
+    wait_cycles(500);
+
+    // episode 3: a request in the first register cycle after the release
+    core_reset_assert();
+    wait_cycles(30);
+    @(posedge clk_reg);
+    #(0.1);
+    rst_core_n = 1'b1;
+    core_release_time = $realtime;
+    core_reset_active = 0;
+    start = ack_count;
+    reg_pulse(1'b1, register_address(5, 1), 32'h7777, 1'b1);
+    reg_wait(start, data, "write in the first cycle after the core reset");
+    wait_links_up();
+    reg_check(register_address(5, 1), 32'h7777, "SCRATCH written in the first cycle after the core reset");
+    wait_cycles(300);
+    drain();
+    check_counters();
+  endtask
+
+  // REGISTER PORT RESET ALONE
+  task automatic test_reg_reset();
+    logic [31:0] data;
+    int start;
+    watchdog_cycles = 60000;
+    power_up();
+    reg_write_value(port_register(1, 1), 90);
+    reg_write_value(register_address(5, 1), 32'h5a5a);
+    start_random_streams();
+    wait_cycles(400);
+
+    // a read abandoned one cycle after its request
+    note("register reset one cycle into a read");
+    reg_pulse(1'b0, port_register(1, 1), 32'h0, 1'b0);
+    #(0.3);
+    rst_reg_n = 1'b0;
+    repeat (8) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    repeat (3) @(negedge clk_reg);
+    start = ack_count;
+    ack_expected = 1;
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = register_address(5, 1);
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    reg_wait(start, data, "first request after the register reset");
+    if (data !== 32'h5a5a)
+      fail($sformatf("register port: first read after the register reset gave %h, expected 5a5a", data));
+
+    // a write abandoned two cycles after its request may or may not be done
+    note("register reset two cycles into a write");
+    reg_pulse(1'b1, register_address(5, 1), 32'h1111, 1'b0);
+    @(negedge clk_reg);
+    #(0.3);
+    rst_reg_n = 1'b0;
+    repeat (8) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    repeat (3) @(negedge clk_reg);
+    reg_read(register_address(5, 1), data);
+    if (data !== 32'h5a5a && data !== 32'h1111)
+      fail($sformatf("SCRATCH reads %h after an abandoned write", data));
+
+    // reset at each point of a read's round trip: no late acknowledge
+    for (int delay = 1; delay <= 7; delay++) begin
+      note($sformatf("register reset %0d cycles into a read", delay));
+      start = ack_count;
+      reg_pulse(1'b0, register_address(5, 0), 32'h0, 1'b1);
+      repeat (delay - 1) @(negedge clk_reg);
+      #(0.3);
+      rst_reg_n = 1'b0;
+      // an acknowledge may still leave while the reset passes its two-stage synchronizer
+      repeat (3) @(negedge clk_reg);
+      ack_expected = 0;
+      repeat (8) @(negedge clk_reg);
+      rst_reg_n = 1'b1;
+      repeat (30) @(negedge clk_reg);
+      reg_check(register_address(5, 0), 32'h5143_0100, $sformatf("IDENTITY after a reset %0d cycles into a read", delay));
+    end
+
+    reg_check(port_register(1, 1), 90, "INPUT_THRESHOLD of port 1 across register resets");
+    wait_cycles(300);
+    drain();
+    check_counters();
+  endtask
+
+  // MALFORMED PACKETS
+  task automatic malformed_sequence(int p, int count);
+    qm_packet open_packet[4];
+    qm_packet packet;
+    int wait_cycles_next;
+    int v;
+    for (int i = 0; i < 4; i++)
+      open_packet[i] = null;
+    for (int i = 0; i < count; i++) begin
+      v = random_range(0, 3);
+      wait_cycles_next = random_chance(300) ? random_range(1, 3) : 0;
+      if (open_packet[v] != null) begin
+        if (random_chance(100)) begin
+          packet = make_packet(p, v, random_range(1, 4), random_range(0, 63));
+          for (int k = 0; k < packet.length; k++)
+            raw_flit(p, packet, k, k == 0, k == packet.length - 1, wait_cycles_next);
+        end else begin
+          packet = open_packet[v];
+          raw_flit(p, packet, packet.planned, 1'b0, packet.planned == packet.length - 1, wait_cycles_next);
+          packet.planned++;
+          if (packet.planned == packet.length)
+            open_packet[v] = null;
+        end
+      end else if (random_chance(120)) begin
+        packet = make_packet(p, v, 4, random_range(0, 63));
+        raw_flit(p, packet, random_range(1, 3), 1'b0, random_chance(400), wait_cycles_next);
+      end else begin
+        packet = make_packet(p, v, random_range(1, 16), random_range(0, 63));
+        raw_flit(p, packet, 0, 1'b1, packet.length == 1, wait_cycles_next);
+        packet.planned = 1;
+        if (packet.length > 1)
+          open_packet[v] = packet;
+      end
+    end
+    for (int i = 0; i < 4; i++)
+      if (open_packet[i] != null)
+        for (int k = open_packet[i].planned; k < open_packet[i].length; k++)
+          raw_flit(p, open_packet[i], k, 1'b0, k == open_packet[i].length - 1, 0);
+  endtask
+
+  task automatic test_malformed();
+    qm_packet good;
+    qm_packet bad;
+    qm_packet orphan;
+    watchdog_cycles = 60000;
+    power_up();
+
+    // directed: body and tail with no packet, heads on an open VC
+    orphan = make_packet(0, 0, 4, 3);
+    raw_flit(0, orphan, 1, 1'b0, 1'b0, 0);
+    raw_flit(0, orphan, 3, 1'b0, 1'b1, 0);
+    good = make_packet(0, 1, 5, 20);
+    bad = make_packet(0, 1, 3, 21);
+    raw_flit(0, good, 0, 1'b1, 1'b0, 0);
+    raw_flit(0, good, 1, 1'b0, 1'b0, 0);
+    raw_packet(0, bad, 0);
+    raw_flit(0, good, 2, 1'b0, 1'b0, 2);
+    bad = make_packet(0, 1, 1, 22);
+    raw_packet(0, bad, 0);
+    raw_flit(0, good, 3, 1'b0, 1'b0, 0);
+    raw_flit(0, good, 4, 1'b0, 1'b1, 0);
+    good = make_packet(0, 1, 2, 40);
+    raw_packet(0, good, 0);
+    drain();
+    reg_check(port_register(0, 'h12), 6, "DROPPED_BODY after six dropped flits");
+    check_counters();
+
+    for (int p = 0; p < 4; p++)
+      malformed_sequence(p, 500);
+    drain();
+    check_counters();
+  endtask
+
+  // BANK PRESSURE
+  task automatic test_bank_pressure();
+    longint earlier[4];
+    longint previous[4];
+    real rate;
+    real lowest;
+    logic [31:0] value;
+    watchdog_cycles = 60000;
+    for (int v = 0; v < 3; v++)
+      set_downstream(0, v, 16, 0);
+    power_up();
+    honour_xoff = 0;
+    downstream_message(2, KIND_ISOLATION, 2, 4, 1, make_key(11, 0, 0), 33);
+    wait_cycles(30);
+    downstream_message(2, KIND_XOFF, 2, 4, 0, 0, 33);
+    wait_cycles(20);
+
+    // hot flows held in port 0 by missing credit and in port 2 by Xoff
+    for (int p = 0; p < 4; p += 2) begin
+      link_interleave[p] = 1;
+      for (int s = 0; s < 3; s++) begin
+        stream_backlog[p][s] = 2;
+        stream_egress[p][s] = p == 0 ? 2 : 33;
+        stream_output[p][s] = p == 0 ? 0 : 2;
+        stream_hop1[p][s] = p == 0 ? -1 : 11;
+        stream_vc_mask[p][s] = 1 << s;
+        stream_min_length[p][s] = 16;
+      end
+      stream_backlog[p][3] = 2;
+      stream_output[p][3] = p + 1;
+      stream_vc_mask[p][3] = 4'b1000;
+    end
+    wait_cycles(1500);
+    reg_read(port_register(0, 'h17), value);
+    note($sformatf("port 0 holds %0d flits", value));
+    if (value < 380)
+      fail($sformatf("port 0 holds only %0d flits of the blocked flows", value));
+    reg_read(port_register(2, 'h17), value);
+    note($sformatf("port 2 holds %0d flits", value));
+    if (value < 380)
+      fail($sformatf("port 2 holds only %0d flits of the flows in Xoff", value));
+    earlier[1] = output_flits[1];
+    earlier[3] = output_flits[3];
+    for (int t = 0; t < 20; t++) begin
+      previous[1] = output_flits[1];
+      previous[3] = output_flits[3];
+      wait_cycles(100);
+      if (output_flits[1] == previous[1] || output_flits[3] == previous[3])
+        fail("cold flows stopped while the banks were nearly full");
+    end
+    lowest = percent(output_flits[1] - earlier[1], 2000);
+    rate = percent(output_flits[3] - earlier[3], 2000);
+    if (rate < lowest)
+      lowest = rate;
+    $display("FIGURE bank_pressure_rate_pct %0.2f", lowest);
+    clear_streams();
+    discard_unsent();
+    for (int v = 0; v < 3; v++)
+      set_downstream(0, v, 16, 1);
+    downstream_message(2, KIND_XON, 2, 4, 0, 0, 33);
+    drain(30000);
+    check_counters();
+  endtask
+
+  // GAPS INSIDE PACKETS
+  task automatic test_gaps();
+    qm_packet first;
+    qm_packet second;
+    qm_packet packet;
+    watchdog_cycles = 60000;
+    power_up();
+    for (int round = 0; round < 8; round++) begin
+      first = make_packet(0, 0, round < 4 ? 8 : 16, 5);
+      second = make_packet(0, 1, round < 4 ? 8 : 16, 6);
+      for (int k = 0; k < first.length; k++) begin
+        raw_flit(0, first, k, k == 0, k == first.length - 1, round % 2);
+        raw_flit(0, second, k, k == 0, k == second.length - 1, round % 2);
+      end
+    end
+    for (int k = 0; k < 12; k++) begin
+      packet = send_packet(1, random_range(0, 3), random_range(2, 16), 16 + random_range(0, 15));
+      packet.flit_gap = random_range(5, 20);
+    end
+    for (int p = 2; p < 4; p++) begin
+      link_interleave[p] = 1;
+      link_idle[p] = 400;
+      for (int s = 0; s < 4; s++) begin
+        stream_rate[p][s] = 150;
+        stream_output[p][s] = s;
+        stream_max_gap[p][s] = 3;
+      end
+    end
+    wait_cycles(3000);
+    drain();
+    check_counters();
+  endtask
+
+  // TOP
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("debug=%d", debug_period));
+    seed_random(seed);
+    for (int i = 0; i < 4; i++) begin
+      link_credits[i] = new();
+      receive[i] = new();
+      tracker[i] = new();
+      downstream[i] = new();
+      last_vc[i] = 0;
+      raw_last[i] = 0;
+      stream_pointer[i] = 0;
+      ready_seen[i] = 0;
+      link_up_seen[i] = 0;
+      credit_watch[i] = 0;
+      link_flits[i] = 0;
+      output_flits[i] = 0;
+      model_in[i] = 0;
+      model_dropped[i] = 0;
+      model_output[i] = 0;
+      for (int v = 0; v < 4; v++)
+        sending[i][v] = null;
+    end
+    for (int i = 0; i < 4; i++)
+      for (int k = 0; k < 4; k++)
+        reported[i][k] = 0;
+    clear_streams();
+    clear_upstream_records();
+    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload": test_workload();
+      "no_isolation": test_no_isolation();
+      "order": test_order(1'b0);
+      "churn": test_order(1'b1);
+      "isolation": test_isolation();
+      "xon_xoff": test_xon_xoff();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "malformed": test_malformed();
+      "bank_pressure": test_bank_pressure();
+      "gaps": test_gaps();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_test();
+  end
+
+endmodule
