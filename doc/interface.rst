@@ -435,8 +435,9 @@ bits, wrap around, and are cleared by a write of any value.
 
 Register writes and traffic can meet on one resource. A threshold written
 while traffic flows takes effect within eight core cycles of the acknowledge.
-Counters count every event up to the cycle in which they are read. A counter
-cleared in the cycle of an event may or may not count that event.
+A counter read returns every event up to three core cycles before the read
+is taken, and an event in those last cycles may or may not be counted. A
+counter cleared in the cycle of an event may or may not count that event.
 
 Resets
 ------

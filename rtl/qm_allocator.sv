@@ -1,4 +1,4 @@
-// Packet allocator of the crossbar, with request FIFOs, output credit counts and chained grants.
+// Packet allocator of the crossbar, with request FIFOs, output credit counts and turns of chained grants.
 module qm_allocator
   import qm_pkg::*;
 #(
@@ -20,6 +20,7 @@ module qm_allocator
 );
 
   localparam int REQUEST_BITS = VC_BITS + LENGTH_BITS;
+  localparam int TURN_BITS = 7;           // flits of a turn, up to 64 and one packet beyond
 
   // First set bit of request at or after pointer, one-hot.
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] pointer);
@@ -95,36 +96,52 @@ module qm_allocator
   // OUTPUT STATE
   logic [OUTPUTS-1:0][VCS-1:0][TX_CREDIT_BITS-1:0] credit;
   logic [OUTPUTS-1:0][IN_FLIGHT_BITS-1:0]          in_flight;
-  logic [OUTPUTS-1:0][1:0]                         output_pointer;
+  logic [OUTPUTS-1:0]                              turn_open;
+  logic [OUTPUTS-1:0][TURN_BITS-1:0]               turn_flits;
   logic [PORTS-1:0][1:0]                           input_pointer;
 
   // ELIGIBILITY
+  // A VC whose credit flag is set holds a whole packet of any length, so only the low four bits of the
+  // count are compared.
   logic [OUTPUTS-1:0][PORTS-1:0] eligible;
 
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
       for (int p = 0; p < PORTS; p++) begin
-        eligible[o][p] = head_valid[o][p] & (credit[o][head_vc[o][p]] > TX_CREDIT_BITS'(head_length[o][p]));
+        logic [3:0] credit_low;
+        credit_low = credit[o][head_vc[o][p]][3:0];
+        eligible[o][p] = head_valid[o][p] & (credit_ok[o][head_vc[o][p]] | (credit_low > head_length[o][p]));
       end
     end
   end
 
   // OUTPUT ARBITRATION
-  // A busy output grants only the port that holds it, and only while no other port can be served, so that
-  // the pointer hands the output over once its packets have passed. A last tail that stands in its input
-  // register already counts as passed, because the output register takes it in this cycle.
+  // The holder is granted again while its turn lasts, which chains its packets without a gap. Another
+  // port is taken in round-robin order once the turn has ended and the last packet has passed. A last
+  // tail that stands in its input register already counts as passed, because the output register takes
+  // it in this cycle.
   logic [OUTPUTS-1:0][PORTS-1:0] offer;
-  logic [OUTPUTS-1:0]            busy;
+  logic [OUTPUTS-1:0]            hold;
+  logic [OUTPUTS-1:0]            turn_end;
 
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
       logic [3:0] holder_onehot;
+      logic       holder_eligible;
+      logic       others;
+      logic       busy;
       holder_onehot = 4'b0001 << holder[o];
-      busy[o] = (in_flight[o] != '0) & ~((in_flight[o] == IN_FLIGHT_BITS'(1)) & tail_passed[o]);
-      if (busy[o]) begin
-        offer[o] = eligible[o] & holder_onehot & {PORTS{~|(eligible[o] & ~holder_onehot)}};
+      holder_eligible = |(eligible[o] & holder_onehot);
+      others = |(eligible[o] & ~holder_onehot);
+      busy = (in_flight[o] != '0) & ~((in_flight[o] == IN_FLIGHT_BITS'(1)) & tail_passed[o]);
+      hold[o] = turn_open[o] & holder_eligible & (~turn_flits[o][TURN_BITS-1] | ~others);
+      turn_end[o] = turn_open[o] & others & (~holder_eligible | turn_flits[o][TURN_BITS-1]);
+      if (hold[o]) begin
+        offer[o] = holder_onehot;
+      end else if (!busy) begin
+        offer[o] = round_robin(eligible[o], holder[o] + 2'd1);
       end else begin
-        offer[o] = round_robin(eligible[o], output_pointer[o]);
+        offer[o] = '0;
       end
     end
   end
@@ -164,15 +181,37 @@ module qm_allocator
     end
   end
 
+  // TURNS
+  // The flits of a grant are added to the count of the turn one cycle later, off the arbitration path. A
+  // new turn starts only after the last packet has passed, so no addition of the previous turn is
+  // pending then. The count stops at its top bit, which marks the turn as used up.
+  logic [OUTPUTS-1:0][TURN_BITS-1:0] turn_add;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       holder <= '0;
-      output_pointer <= '0;
+      turn_open <= '0;
+      turn_flits <= '0;
+      turn_add <= '0;
     end else begin
       for (int o = 0; o < OUTPUTS; o++) begin
-        if (|grant[o]) begin
+        turn_add[o] <= '0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (grant[o][p]) begin
+            turn_add[o] <= TURN_BITS'(head_length[o][p]) + TURN_BITS'(1);
+          end
+        end
+        if ((|grant[o]) && !hold[o]) begin
           holder[o] <= encode(grant[o]);
-          output_pointer[o] <= encode(grant[o]) + 2'd1;
+          turn_open[o] <= 1'b1;
+          turn_flits[o] <= '0;
+        end else begin
+          if (!turn_flits[o][TURN_BITS-1]) begin
+            turn_flits[o] <= turn_flits[o] + turn_add[o];
+          end
+          if (turn_end[o] && !(|grant[o])) begin
+            turn_open[o] <= 1'b0;
+          end
         end
       end
     end

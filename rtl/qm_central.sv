@@ -21,17 +21,21 @@ module qm_central
   input  logic [FLIT_BITS-1:0]                     xq0_flit_data,
   input  logic                                     xq0_enqueue_valid,
   input  logic [HOP_BITS-1:0]                      xq0_enqueue_egress,
+  input  logic [VC_BITS-1:0]                       xq0_enqueue_vc,
   input  logic                                     xq0_answer_valid,
   input  logic [1:0]                               xq0_answer_kind,
   input  logic [HOP_BITS-1:0]                      xq0_answer_egress,
+  input  logic [VC_BITS-1:0]                       xq0_answer_vc,
   input  logic                                     xq0_release_valid,
   input  logic [HOP_BITS-1:0]                      xq0_release_egress,
+  input  logic [VC_BITS-1:0]                       xq0_release_vc,
   input  logic                                     xq0_msg_ready,
   output logic                                     xq0_grant_valid,
   output logic [1:0]                               xq0_grant_output,
   output logic [OUTPUTS*VCS-1:0]                   xq0_credit_ok,
   output logic                                     xq0_notify_valid,
   output logic [HOP_BITS-1:0]                      xq0_notify_egress,
+  output logic [VC_BITS-1:0]                       xq0_notify_vc,
   output logic                                     xq0_msg_valid,
   output logic [MSG_BITS-1:0]                      xq0_msg,
 
@@ -48,17 +52,21 @@ module qm_central
   input  logic [FLIT_BITS-1:0]                     xq1_flit_data,
   input  logic                                     xq1_enqueue_valid,
   input  logic [HOP_BITS-1:0]                      xq1_enqueue_egress,
+  input  logic [VC_BITS-1:0]                       xq1_enqueue_vc,
   input  logic                                     xq1_answer_valid,
   input  logic [1:0]                               xq1_answer_kind,
   input  logic [HOP_BITS-1:0]                      xq1_answer_egress,
+  input  logic [VC_BITS-1:0]                       xq1_answer_vc,
   input  logic                                     xq1_release_valid,
   input  logic [HOP_BITS-1:0]                      xq1_release_egress,
+  input  logic [VC_BITS-1:0]                       xq1_release_vc,
   input  logic                                     xq1_msg_ready,
   output logic                                     xq1_grant_valid,
   output logic [1:0]                               xq1_grant_output,
   output logic [OUTPUTS*VCS-1:0]                   xq1_credit_ok,
   output logic                                     xq1_notify_valid,
   output logic [HOP_BITS-1:0]                      xq1_notify_egress,
+  output logic [VC_BITS-1:0]                       xq1_notify_vc,
   output logic                                     xq1_msg_valid,
   output logic [MSG_BITS-1:0]                      xq1_msg,
 
@@ -75,17 +83,21 @@ module qm_central
   input  logic [FLIT_BITS-1:0]                     xq2_flit_data,
   input  logic                                     xq2_enqueue_valid,
   input  logic [HOP_BITS-1:0]                      xq2_enqueue_egress,
+  input  logic [VC_BITS-1:0]                       xq2_enqueue_vc,
   input  logic                                     xq2_answer_valid,
   input  logic [1:0]                               xq2_answer_kind,
   input  logic [HOP_BITS-1:0]                      xq2_answer_egress,
+  input  logic [VC_BITS-1:0]                       xq2_answer_vc,
   input  logic                                     xq2_release_valid,
   input  logic [HOP_BITS-1:0]                      xq2_release_egress,
+  input  logic [VC_BITS-1:0]                       xq2_release_vc,
   input  logic                                     xq2_msg_ready,
   output logic                                     xq2_grant_valid,
   output logic [1:0]                               xq2_grant_output,
   output logic [OUTPUTS*VCS-1:0]                   xq2_credit_ok,
   output logic                                     xq2_notify_valid,
   output logic [HOP_BITS-1:0]                      xq2_notify_egress,
+  output logic [VC_BITS-1:0]                       xq2_notify_vc,
   output logic                                     xq2_msg_valid,
   output logic [MSG_BITS-1:0]                      xq2_msg,
 
@@ -102,17 +114,21 @@ module qm_central
   input  logic [FLIT_BITS-1:0]                     xq3_flit_data,
   input  logic                                     xq3_enqueue_valid,
   input  logic [HOP_BITS-1:0]                      xq3_enqueue_egress,
+  input  logic [VC_BITS-1:0]                       xq3_enqueue_vc,
   input  logic                                     xq3_answer_valid,
   input  logic [1:0]                               xq3_answer_kind,
   input  logic [HOP_BITS-1:0]                      xq3_answer_egress,
+  input  logic [VC_BITS-1:0]                       xq3_answer_vc,
   input  logic                                     xq3_release_valid,
   input  logic [HOP_BITS-1:0]                      xq3_release_egress,
+  input  logic [VC_BITS-1:0]                       xq3_release_vc,
   input  logic                                     xq3_msg_ready,
   output logic                                     xq3_grant_valid,
   output logic [1:0]                               xq3_grant_output,
   output logic [OUTPUTS*VCS-1:0]                   xq3_credit_ok,
   output logic                                     xq3_notify_valid,
   output logic [HOP_BITS-1:0]                      xq3_notify_egress,
+  output logic [VC_BITS-1:0]                       xq3_notify_vc,
   output logic                                     xq3_msg_valid,
   output logic [MSG_BITS-1:0]                      xq3_msg,
 
@@ -199,16 +215,20 @@ module qm_central
   logic [PORTS-1:0][FLIT_BITS-1:0]                flit_data;
   logic [PORTS-1:0]                               enqueue_valid;
   logic [PORTS-1:0][HOP_BITS-1:0]                 enqueue_egress;
+  logic [PORTS-1:0][VC_BITS-1:0]                  enqueue_vc;
   logic [PORTS-1:0]                               answer_valid;
   logic [PORTS-1:0][1:0]                          answer_kind;
   logic [PORTS-1:0][HOP_BITS-1:0]                 answer_egress;
+  logic [PORTS-1:0][VC_BITS-1:0]                  answer_vc;
   logic [PORTS-1:0]                               release_valid;
   logic [PORTS-1:0][HOP_BITS-1:0]                 release_egress;
+  logic [PORTS-1:0][VC_BITS-1:0]                  release_vc;
   logic [PORTS-1:0]                               msg_ready;
   logic [PORTS-1:0]                               grant_valid;
   logic [PORTS-1:0][1:0]                          grant_output;
   logic [PORTS-1:0]                               notify_valid;
   logic [PORTS-1:0][HOP_BITS-1:0]                 notify_egress;
+  logic [PORTS-1:0][VC_BITS-1:0]                  notify_vc;
   logic [PORTS-1:0]                               msg_valid;
   logic [PORTS-1:0][MSG_BITS-1:0]                 msg;
 
@@ -224,11 +244,14 @@ module qm_central
   assign flit_data = {xq3_flit_data, xq2_flit_data, xq1_flit_data, xq0_flit_data};
   assign enqueue_valid = {xq3_enqueue_valid, xq2_enqueue_valid, xq1_enqueue_valid, xq0_enqueue_valid};
   assign enqueue_egress = {xq3_enqueue_egress, xq2_enqueue_egress, xq1_enqueue_egress, xq0_enqueue_egress};
+  assign enqueue_vc = {xq3_enqueue_vc, xq2_enqueue_vc, xq1_enqueue_vc, xq0_enqueue_vc};
   assign answer_valid = {xq3_answer_valid, xq2_answer_valid, xq1_answer_valid, xq0_answer_valid};
   assign answer_kind = {xq3_answer_kind, xq2_answer_kind, xq1_answer_kind, xq0_answer_kind};
   assign answer_egress = {xq3_answer_egress, xq2_answer_egress, xq1_answer_egress, xq0_answer_egress};
+  assign answer_vc = {xq3_answer_vc, xq2_answer_vc, xq1_answer_vc, xq0_answer_vc};
   assign release_valid = {xq3_release_valid, xq2_release_valid, xq1_release_valid, xq0_release_valid};
   assign release_egress = {xq3_release_egress, xq2_release_egress, xq1_release_egress, xq0_release_egress};
+  assign release_vc = {xq3_release_vc, xq2_release_vc, xq1_release_vc, xq0_release_vc};
   assign msg_ready = {xq3_msg_ready, xq2_msg_ready, xq1_msg_ready, xq0_msg_ready};
 
   assign xq0_grant_valid = grant_valid[0];
@@ -247,6 +270,10 @@ module qm_central
   assign xq1_notify_egress = notify_egress[1];
   assign xq2_notify_egress = notify_egress[2];
   assign xq3_notify_egress = notify_egress[3];
+  assign xq0_notify_vc = notify_vc[0];
+  assign xq1_notify_vc = notify_vc[1];
+  assign xq2_notify_vc = notify_vc[2];
+  assign xq3_notify_vc = notify_vc[3];
   assign xq0_msg_valid = msg_valid[0];
   assign xq1_msg_valid = msg_valid[1];
   assign xq2_msg_valid = msg_valid[2];
@@ -361,17 +388,21 @@ module qm_central
     .rst_n            (rst_n),
     .enqueue_valid    (enqueue_valid),
     .enqueue_egress   (enqueue_egress),
+    .enqueue_vc       (enqueue_vc),
     .passed_valid     (passed_valid),
     .passed_egress    (passed_egress),
     .answer_valid     (answer_valid),
     .answer_kind      (answer_kind),
     .answer_egress    (answer_egress),
+    .answer_vc        (answer_vc),
     .release_valid    (release_valid),
     .release_egress   (release_egress),
+    .release_vc       (release_vc),
     .detection_enable (detection_enable),
     .output_threshold (output_threshold),
     .notify_valid     (notify_valid),
     .notify_egress    (notify_egress),
+    .notify_vc        (notify_vc),
     .backlog          (backlog),
     .root             (root)
   );

@@ -50,6 +50,7 @@ module qm_central_registers
   logic clear_notifications;
   logic clear_dropped;
   logic [OUTPUTS-1:0] clear_flits_out;
+  logic [2:0]         dropped_events;
 
   always_comb begin
     logic write_strobe;
@@ -79,83 +80,115 @@ module qm_central_registers
   end
 
   // COUNTERS
-  logic [31:0]                     notification_count;
-  logic [31:0]                     dropped_count;
-  logic [2:0]                      dropped_events;
-  logic [OUTPUTS-1:0][31:0]        flits_out_count;
-  logic [6:0]                      root_count;
-  logic [2:0]                      notification_events;
-  logic [6:0]                      root_total;
+  // Each counter is split into halves. The carry into the high half is taken from the low three bits and
+  // an all-ones flag of the rest, so no carry runs through the low half.
+  localparam int COUNTERS = 2 + OUTPUTS;
+  localparam int HALF_BITS = 16;
+
+  logic [COUNTERS-1:0][2:0]           events;
+  logic [COUNTERS-1:0]                clear;
+  logic [COUNTERS-1:0][HALF_BITS-1:0] count_low;
+  logic [COUNTERS-1:0][HALF_BITS-1:0] count_high;
+  logic [COUNTERS-1:0]                carry;
+  logic [COUNTERS-1:0][3:0]           low_sum;
+  logic [2:0]                         notification_events;
+  logic [6:0]                         root_count;
+  logic [1:0][5:0]                    root_half;
 
   always_comb begin
-    notification_events = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      notification_events = notification_events + 3'(notifications[p]);
+    events[0] = notification_events;
+    events[1] = dropped_events;
+    clear[0] = clear_notifications;
+    clear[1] = clear_dropped;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      events[2+o] = 3'(flits_out[o]);
+      clear[2+o] = clear_flits_out[o];
     end
-    root_total = '0;
-    for (int e = 0; e < EGRESS_PORTS; e++) begin
-      root_total = root_total + 7'(root[e]);
+    for (int c = 0; c < COUNTERS; c++) begin
+      low_sum[c] = {1'b0, count_low[c][2:0]} + {1'b0, events[c]};
+      carry[c] = low_sum[c][3] & (&count_low[c][HALF_BITS-1:3]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      notification_count <= '0;
-      dropped_count <= '0;
+      notification_events <= '0;
       dropped_events <= '0;
-      flits_out_count <= '0;
       root_count <= '0;
+      root_half <= '0;
+      count_low <= '0;
+      count_high <= '0;
     end else begin
-      if (clear_notifications) begin
-        notification_count <= '0;
-      end else begin
-        notification_count <= notification_count + 32'(notification_events);
-      end
+      notification_events <= 3'(notifications[0]) + 3'(notifications[1]) + 3'(notifications[2])
+                           + 3'(notifications[3]);
       dropped_events <= dropped_messages;
-      if (clear_dropped) begin
-        dropped_count <= '0;
-      end else begin
-        dropped_count <= dropped_count + 32'(dropped_events);
+      for (int h = 0; h < 2; h++) begin
+        logic [5:0] total;
+        total = '0;
+        for (int e = 0; e < EGRESS_PORTS / 2; e++) begin
+          total = total + 6'(root[h * EGRESS_PORTS / 2 + e]);
+        end
+        root_half[h] <= total;
       end
-      for (int o = 0; o < OUTPUTS; o++) begin
-        if (clear_flits_out[o]) begin
-          flits_out_count[o] <= '0;
+      root_count <= 7'(root_half[0]) + 7'(root_half[1]);
+      for (int c = 0; c < COUNTERS; c++) begin
+        if (clear[c]) begin
+          count_low[c] <= '0;
+          count_high[c] <= '0;
         end else begin
-          flits_out_count[o] <= flits_out_count[o] + 32'(flits_out[o]);
+          count_low[c] <= count_low[c] + HALF_BITS'(events[c]);
+          count_high[c] <= count_high[c] + HALF_BITS'(carry[c]);
         end
       end
-      root_count <= root_total;
     end
   end
 
   // READ
   logic [31:0] read_data;
+  logic [2:0]  counter_index;
+  logic [31:0] counter_value;
 
   always_comb begin
+    counter_index = 3'd2 + 3'(request_address[1:0]);
+    if (request_address == CENTRAL_NOTIFICATIONS) begin
+      counter_index = 3'd0;
+    end else if (request_address == CENTRAL_DROPPED_MESSAGES) begin
+      counter_index = 3'd1;
+    end
+    counter_value = {count_high[counter_index], count_low[counter_index]};
     read_data = '0;
     if (request_address[7:6] == 2'b01) begin
       read_data = 32'(backlog[request_address[5:0]]);
     end else if (request_address[7:2] == CENTRAL_FLITS_OUT[7:2]) begin
-      read_data = flits_out_count[request_address[1:0]];
+      read_data = counter_value;
     end else begin
       case (request_address)
         CENTRAL_CONTROL: read_data = 32'(detection_enable);
         CENTRAL_OUTPUT_THRESHOLD: read_data = 32'(output_threshold);
         CENTRAL_ROOTS: read_data = 32'(root_count);
-        CENTRAL_NOTIFICATIONS: read_data = notification_count;
-        CENTRAL_DROPPED_MESSAGES: read_data = dropped_count;
+        CENTRAL_NOTIFICATIONS: read_data = counter_value;
+        CENTRAL_DROPPED_MESSAGES: read_data = counter_value;
         default: read_data = '0;
       endcase
     end
   end
 
+  // The read data is registered once inside and once at the boundary, so the acknowledge comes a cycle
+  // later than the decode.
+  logic        read_valid;
+  logic [31:0] read_data_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_data_q <= '0;
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      cfg_ack <= request_valid;
-      cfg_rdata <= (request_valid && !request_write) ? read_data : '0;
+      read_valid <= request_valid;
+      read_data_q <= (request_valid && !request_write) ? read_data : '0;
+      cfg_ack <= read_valid;
+      cfg_rdata <= read_data_q;
     end
   end
 

@@ -1,4 +1,4 @@
-// Congestion-root detector with backlog counts per egress port, root tokens and notifications to the ports.
+// Congestion-root detector with backlog counts per egress port, root tokens per VC and notifications to the ports.
 module qm_detector
   import qm_pkg::*;
 #(
@@ -9,52 +9,60 @@ module qm_detector
   input  logic                                        rst_n,
   input  logic [PORTS-1:0]                            enqueue_valid,
   input  logic [PORTS-1:0][HOP_BITS-1:0]              enqueue_egress,
+  input  logic [PORTS-1:0][VC_BITS-1:0]               enqueue_vc,
   input  logic [PORTS-1:0]                            passed_valid,
   input  logic [PORTS-1:0][HOP_BITS-1:0]              passed_egress,
   input  logic [PORTS-1:0]                            answer_valid,
   input  logic [PORTS-1:0][1:0]                       answer_kind,
   input  logic [PORTS-1:0][HOP_BITS-1:0]              answer_egress,
+  input  logic [PORTS-1:0][VC_BITS-1:0]               answer_vc,
   input  logic [PORTS-1:0]                            release_valid,
   input  logic [PORTS-1:0][HOP_BITS-1:0]              release_egress,
+  input  logic [PORTS-1:0][VC_BITS-1:0]               release_vc,
   input  logic                                        detection_enable,
   input  logic [THRESHOLD_BITS-1:0]                   output_threshold,
   output logic [PORTS-1:0]                            notify_valid,
   output logic [PORTS-1:0][HOP_BITS-1:0]              notify_egress,
+  output logic [PORTS-1:0][VC_BITS-1:0]               notify_vc,
   output logic [EGRESS_PORTS-1:0][BACKLOG_BITS-1:0]   backlog,
   output logic [EGRESS_PORTS-1:0]                     root
 );
 
+  localparam int TOKEN_BITS = HOP_BITS + VC_BITS;
+  localparam int TOKENS = EGRESS_PORTS * VCS;
+
   // EVENT CAPTURE
-  logic [PORTS-1:0]               enqueue_valid_q;
-  logic [PORTS-1:0][HOP_BITS-1:0] enqueue_egress_q;
-  logic [PORTS-1:0]               answer_valid_q;
-  logic [PORTS-1:0][1:0]          answer_kind_q;
-  logic [PORTS-1:0][HOP_BITS-1:0] answer_egress_q;
-  logic [PORTS-1:0]               release_valid_q;
-  logic [PORTS-1:0][HOP_BITS-1:0] release_egress_q;
+  logic [PORTS-1:0]                 enqueue_valid_q;
+  logic [PORTS-1:0][TOKEN_BITS-1:0] enqueue_token_q;
+  logic [PORTS-1:0]                 drop_valid_q;
+  logic [PORTS-1:0][TOKEN_BITS-1:0] drop_token_q;
+  logic [PORTS-1:0]                 answer_valid_q;
+  logic [PORTS-1:0]                 release_valid_q;
+  logic [PORTS-1:0][TOKEN_BITS-1:0] release_token_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enqueue_valid_q <= '0;
-      enqueue_egress_q <= '0;
+      enqueue_token_q <= '0;
+      drop_valid_q <= '0;
+      drop_token_q <= '0;
       answer_valid_q <= '0;
-      answer_kind_q <= '0;
-      answer_egress_q <= '0;
       release_valid_q <= '0;
-      release_egress_q <= '0;
+      release_token_q <= '0;
     end else begin
       enqueue_valid_q <= enqueue_valid;
-      enqueue_egress_q <= enqueue_egress;
       answer_valid_q <= answer_valid;
-      answer_kind_q <= answer_kind;
-      answer_egress_q <= answer_egress;
       release_valid_q <= release_valid;
-      release_egress_q <= release_egress;
+      for (int p = 0; p < PORTS; p++) begin
+        enqueue_token_q[p] <= {enqueue_egress[p], enqueue_vc[p]};
+        drop_valid_q[p] <= answer_valid[p] & (answer_kind[p] == ANSWER_DROPPED);
+        drop_token_q[p] <= {answer_egress[p], answer_vc[p]};
+        release_token_q[p] <= {release_egress[p], release_vc[p]};
+      end
     end
   end
 
   // BACKLOG COUNTERS
-
   // The events of a cycle are summed into a delta per counter first and added in the next cycle, to
   // keep the decode and the carry chain in separate cycles.
   logic [PORTS-1:0][EGRESS_PORTS-1:0] enqueue_hot;
@@ -64,7 +72,7 @@ module qm_detector
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      enqueue_hot[p] = EGRESS_PORTS'(enqueue_valid_q[p]) << enqueue_egress_q[p];
+      enqueue_hot[p] = EGRESS_PORTS'(enqueue_valid_q[p]) << enqueue_token_q[p][TOKEN_BITS-1:VC_BITS];
       passed_hot[p] = EGRESS_PORTS'(passed_valid[p]) << passed_egress[p];
     end
     for (int e = 0; e < EGRESS_PORTS; e++) begin
@@ -90,30 +98,45 @@ module qm_detector
     end
   end
 
-  // NOTIFICATIONS
-  logic [PORTS-1:0][EGRESS_PORTS-1:0] token;
-  logic [PORTS-1:0]                   outstanding;
-  logic [PORTS-1:0]                   notify;
+  // LOOKUP
+  // The root and the token of an enqueue event are looked up one cycle ahead of the notification. A
+  // second event for the same token in the next cycle is held back by the outstanding notification, and
+  // the answer that could clear it comes several cycles later.
+  logic [PORTS-1:0][TOKENS-1:0]     token;
+  logic [PORTS-1:0]                 candidate;
+  logic [PORTS-1:0][TOKEN_BITS-1:0] candidate_token;
 
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      notify[p] = enqueue_valid_q[p] & detection_enable & ~outstanding[p]
-                & root[enqueue_egress_q[p]] & ~token[p][enqueue_egress_q[p]];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate <= '0;
+      candidate_token <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        candidate[p] <= enqueue_valid_q[p] & root[enqueue_token_q[p][TOKEN_BITS-1:VC_BITS]]
+                      & ~token[p][enqueue_token_q[p]];
+        candidate_token[p] <= enqueue_token_q[p];
+      end
     end
   end
+
+  // NOTIFICATIONS
+  logic [PORTS-1:0] outstanding;
+  logic [PORTS-1:0] notify;
+
+  assign notify = candidate & ~outstanding & {PORTS{detection_enable}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       notify_valid <= '0;
       notify_egress <= '0;
+      notify_vc <= '0;
       outstanding <= '0;
     end else begin
       notify_valid <= notify;
       for (int p = 0; p < PORTS; p++) begin
-        if (enqueue_valid_q[p]) begin
-          notify_egress[p] <= enqueue_egress_q[p];
-        end
         if (notify[p]) begin
+          notify_egress[p] <= candidate_token[p][TOKEN_BITS-1:VC_BITS];
+          notify_vc[p] <= candidate_token[p][VC_BITS-1:0];
           outstanding[p] <= 1'b1;
         end else if (answer_valid_q[p]) begin
           outstanding[p] <= 1'b0;
@@ -123,23 +146,25 @@ module qm_detector
   end
 
   // ROOT TOKENS
-  // A token set by a notification wins over a release or drop of the same egress port in that cycle,
-  // because the notification is the newer event.
+  // A token set by a notification wins over a release or drop of the same token in that cycle, because
+  // the notification is the newer event.
+  logic [PORTS-1:0][TOKENS-1:0] token_set;
+  logic [PORTS-1:0][TOKENS-1:0] token_clear;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      token_set[p] = TOKENS'(notify[p]) << candidate_token[p];
+      token_clear[p] = (TOKENS'(drop_valid_q[p]) << drop_token_q[p])
+                     | (TOKENS'(release_valid_q[p]) << release_token_q[p]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        for (int e = 0; e < EGRESS_PORTS; e++) begin
-          if (notify[p] && (enqueue_egress_q[p] == HOP_BITS'(e))) begin
-            token[p][e] <= 1'b1;
-          end else if (answer_valid_q[p] && (answer_kind_q[p] == ANSWER_DROPPED)
-                       && (answer_egress_q[p] == HOP_BITS'(e))) begin
-            token[p][e] <= 1'b0;
-          end else if (release_valid_q[p] && (release_egress_q[p] == HOP_BITS'(e))) begin
-            token[p][e] <= 1'b0;
-          end
-        end
+        token[p] <= token_set[p] | (token[p] & ~token_clear[p]);
       end
     end
   end

@@ -16,8 +16,6 @@ module qm_request_fifo #(
   // flag comes straight from a flop and no count is decoded on the allocation path.
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [DEPTH-1:0]            filled;
-  logic                        store_push;
-  logic                        store_pop;
   logic [DEPTH-1:0]            last;
   logic [DEPTH-1:0]            next_free;
 
@@ -25,9 +23,16 @@ module qm_request_fifo #(
   assign head_valid = filled[0] | push_valid;
   assign head_data = filled[0] ? entry[0] : push_data;
 
-  // A request granted in the cycle it arrives at an empty FIFO is never stored.
-  assign store_pop = pop & filled[0];
-  assign store_push = push_valid & filled[0] | push_valid & ~pop;
+  // The next state is prepared for both outcomes of the pop, which arrives late from the arbitration and
+  // only selects between them. A request granted in the cycle it arrives at an empty FIFO is never
+  // stored.
+  logic                        shift;
+  logic [DEPTH-1:0][WIDTH-1:0] entry_popped;
+  logic [DEPTH-1:0][WIDTH-1:0] entry_kept;
+  logic [DEPTH-1:0]            filled_popped;
+  logic [DEPTH-1:0]            filled_kept;
+
+  assign shift = pop & filled[0];
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -42,6 +47,22 @@ module qm_request_fifo #(
         next_free[i] = filled[i-1] & ~filled[i];
       end
     end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push_valid && last[i]) begin
+        entry_popped[i] = push_data;
+      end else if (i < DEPTH - 1) begin
+        entry_popped[i] = entry[i+1];
+      end else begin
+        entry_popped[i] = entry[i];
+      end
+      if (push_valid && next_free[i]) begin
+        entry_kept[i] = push_data;
+      end else begin
+        entry_kept[i] = entry[i];
+      end
+    end
+    filled_popped = push_valid ? filled : filled >> 1;
+    filled_kept = push_valid ? ((filled << 1) | DEPTH'(1)) : filled;
   end
 
   // STORAGE
@@ -50,27 +71,18 @@ module qm_request_fifo #(
       entry <= '0;
       filled <= '0;
     end else begin
-      if (store_pop && !store_push) begin
-        filled <= filled >> 1;
-      end else if (store_push && !store_pop) begin
-        filled <= (filled << 1) | DEPTH'(1);
-      end
-      for (int i = 0; i < DEPTH; i++) begin
-        if (store_pop) begin
-          if (store_push && last[i]) begin
-            entry[i] <= push_data;
-          end else if (i < DEPTH - 1) begin
-            entry[i] <= entry[i+1];
-          end
-        end else if (store_push && next_free[i]) begin
-          entry[i] <= push_data;
-        end
+      if (shift) begin
+        entry <= entry_popped;
+        filled <= filled_popped;
+      end else if (!pop) begin
+        entry <= entry_kept;
+        filled <= filled_kept;
       end
     end
   end
 
   // CHECKS
   pop_needs_head: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) (store_push && !store_pop) |-> !filled[DEPTH-1]);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) (push_valid && !pop) |-> !filled[DEPTH-1]);
 
 endmodule
