@@ -31,11 +31,13 @@ module qm_iso_table
   output logic [ISO_QUEUES-1:0]               entry_valid,
   output logic [ISO_QUEUES*KEY_BITS-1:0]      entry_key,
   output logic [ISO_QUEUES*2-1:0]             entry_hops,
+  output logic [ISO_QUEUES*VC_BITS-1:0]       entry_vc,
   output logic [QUEUES-1:0]                   queue_hold,
 
   // CENTRAL
   input  logic                                xq_notify_valid,
   input  logic [HOP_BITS-1:0]                 xq_notify_egress,
+  input  logic [VC_BITS-1:0]                  xq_notify_vc,
   input  logic                                xq_msg_valid,
   input  logic [MSG_BITS-1:0]                 xq_msg,
   output logic                                xq_answer_valid,
@@ -61,7 +63,7 @@ module qm_iso_table
   localparam int ISO_BITS = $clog2(ISO_QUEUES);
   localparam int SET_BITS = (SETS > 1) ? $clog2(SETS) : 1;
   localparam int BUFFER_DEPTH = 4;
-  localparam int BUFFER_BITS = 4 + 5 + 2 + KEY_BITS + HOP_BITS;
+  localparam int BUFFER_BITS = 4 + 5 + 2 + KEY_BITS + HOP_BITS + VC_BITS;
   localparam int TIMER_BITS = 16;
 
   // COUNTS
@@ -83,6 +85,7 @@ module qm_iso_table
   logic [ISO_QUEUES-1:0]       loading;
   logic [KEY_BITS-1:0]         key [ISO_QUEUES];
   logic [1:0]                  hops [ISO_QUEUES];
+  logic [VC_BITS-1:0]          vc [ISO_QUEUES];
   logic [ISO_QUEUES-1:0]       down_valid;
   logic [HOP_BITS-1:0]         down_egress [ISO_QUEUES];
   logic [4:0]                  down_queue [ISO_QUEUES];
@@ -94,8 +97,8 @@ module qm_iso_table
   logic [ISO_QUEUES-1:0]       pend_xoff;
   logic [ISO_QUEUES-1:0]       pend_xon;
   logic [ISO_QUEUES-1:0]       pend_release;
-  logic [VCS-1:0]              standard_valid [ISO_QUEUES];
-  logic [QUEUE_COUNT_BITS-1:0] standard_marker [ISO_QUEUES][VCS];
+  logic [ISO_QUEUES-1:0]       standard_valid;
+  logic [QUEUE_COUNT_BITS-1:0] standard_marker [ISO_QUEUES];
   logic [PEERS-1:0]            peer_valid [ISO_QUEUES];
   logic [QUEUE_COUNT_BITS-1:0] peer_marker [ISO_QUEUES][PEERS];
 
@@ -108,6 +111,7 @@ module qm_iso_table
       entry_valid[i] = allocated[i];
       entry_key[i*KEY_BITS +: KEY_BITS] = key[i];
       entry_hops[i*2 +: 2] = hops[i];
+      entry_vc[i*VC_BITS +: VC_BITS] = vc[i];
     end
     for (int q = 0; q < QUEUES; q++) begin
       if (q < VCS) begin
@@ -121,6 +125,7 @@ module qm_iso_table
   // INPUT REGISTERS
   logic                notify_valid_q;
   logic [HOP_BITS-1:0] notify_egress_q;
+  logic [VC_BITS-1:0]  notify_vc_q;
   logic                msg_valid_q;
   logic [MSG_BITS-1:0] msg_q;
 
@@ -128,20 +133,21 @@ module qm_iso_table
     if (!rst_n) begin
       notify_valid_q <= 1'b0;
       notify_egress_q <= '0;
+      notify_vc_q <= '0;
       msg_valid_q <= 1'b0;
       msg_q <= '0;
     end else begin
       notify_valid_q <= xq_notify_valid;
       notify_egress_q <= xq_notify_egress;
+      notify_vc_q <= xq_notify_vc;
       msg_valid_q <= xq_msg_valid;
       msg_q <= xq_msg;
     end
   end
 
   // MESSAGE BUFFER
+  // Entry 0 is the oldest message, so the table reads it without a multiplexer.
   logic [BUFFER_BITS-1:0] buffer [BUFFER_DEPTH];
-  logic [1:0]             buffer_read;
-  logic [1:0]             buffer_write;
   logic [2:0]             buffer_count;
   logic [BUFFER_BITS-1:0] message;
   logic                   message_valid;
@@ -150,31 +156,34 @@ module qm_iso_table
   logic [1:0]             message_hops;
   logic [KEY_BITS-1:0]    message_key;
   logic [HOP_BITS-1:0]    message_egress;
+  logic [VC_BITS-1:0]     message_vc;
 
   always_comb begin
-    message = buffer[buffer_read];
+    message = buffer[0];
     message_valid = buffer_count != '0;
-    {message_kind, message_queue, message_hops, message_key, message_egress} = message;
+    {message_kind, message_queue, message_hops, message_key, message_egress, message_vc} = message;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_read <= '0;
-      buffer_write <= '0;
       buffer_count <= '0;
       xq_msg_ready <= 1'b0;
       for (int k = 0; k < BUFFER_DEPTH; k++) begin
         buffer[k] <= '0;
       end
     end else begin
-      logic [2:0] count_next;
-      if (msg_valid_q) begin
-        buffer[buffer_write] <= {msg_q[MSG_KIND_LSB +: 4], msg_q[MSG_QUEUE_LSB +: 5], msg_q[MSG_HOPS_LSB +: 2],
-                                 msg_q[MSG_KEY_LSB +: KEY_BITS], msg_q[MSG_EGRESS_LSB +: HOP_BITS]};
-        buffer_write <= buffer_write + 1'b1;
-      end
-      if (message_valid) begin
-        buffer_read <= buffer_read + 1'b1;
+      logic [2:0]             count_next;
+      logic [2:0]             slot;
+      logic [BUFFER_BITS-1:0] arriving;
+      arriving = {msg_q[MSG_KIND_LSB +: 4], msg_q[MSG_QUEUE_LSB +: 5], msg_q[MSG_HOPS_LSB +: 2],
+                  msg_q[MSG_KEY_LSB +: KEY_BITS], msg_q[MSG_EGRESS_LSB +: HOP_BITS], msg_q[MSG_VC_LSB +: VC_BITS]};
+      slot = message_valid ? buffer_count - 1'b1 : buffer_count;
+      for (int k = 0; k < BUFFER_DEPTH; k++) begin
+        if (msg_valid_q && slot == 3'(k)) begin
+          buffer[k] <= arriving;
+        end else if (message_valid && k < BUFFER_DEPTH - 1) begin
+          buffer[k] <= buffer[(k + 1) % BUFFER_DEPTH];
+        end
       end
       count_next = buffer_count + 3'(msg_valid_q) - 3'(message_valid);
       buffer_count <= count_next;
@@ -197,13 +206,16 @@ module qm_iso_table
   // ALLOCATION REQUEST
   logic                notify_pending;
   logic [HOP_BITS-1:0] notify_egress;
+  logic [VC_BITS-1:0]  notify_vc;
   logic                detect_pending;
   logic [HOP_BITS-1:0] detect_egress;
+  logic [VC_BITS-1:0]  detect_vc;
   logic                use_message;
   logic                use_notify;
   logic                use_detect;
   logic [KEY_BITS-1:0] want_key;
   logic [1:0]          want_hops;
+  logic [VC_BITS-1:0]  want_vc;
 
   always_comb begin
     use_message = message_isolation;
@@ -213,12 +225,15 @@ module qm_iso_table
       want_key = {message_egress, message_key[KEY_BITS-1 -: HOP_BITS],
                   (message_hops == 2'd2) ? message_key[KEY_BITS-HOP_BITS-1 -: HOP_BITS] : HOP_BITS'(0)};
       want_hops = message_hops + 1'b1;
+      want_vc = message_vc;
     end else if (use_notify) begin
       want_key = {notify_egress, 12'b0};
       want_hops = 2'd1;
+      want_vc = notify_vc;
     end else begin
       want_key = {detect_egress, 12'b0};
       want_hops = 2'd1;
+      want_vc = detect_vc;
     end
   end
 
@@ -238,7 +253,7 @@ module qm_iso_table
     allocate_any = use_message | use_notify | use_detect;
     want_set = SET_BITS'(want_key[KEY_BITS-1 -: HOP_BITS] % HOP_BITS'(SETS));
     for (int i = 0; i < ISO_QUEUES; i++) begin
-      present_hit[i] = allocated[i] && key[i] == want_key && hops[i] == want_hops && allocate_any;
+      present_hit[i] = allocated[i] && key[i] == want_key && hops[i] == want_hops && vc[i] == want_vc && allocate_any;
       free_way[i] = !allocated[i] && !pend_isolation[i] && !pend_xoff[i] && !pend_xon[i] && !pend_release[i]
                   && (i / WAYS) == 32'(want_set);
     end
@@ -258,31 +273,55 @@ module qm_iso_table
       j = ISO_BITS'(peer_of(32'(new_entry), k));
       prefix = key[j][KEY_BITS-1 -: HOP_BITS] == want_key[KEY_BITS-1 -: HOP_BITS]
             && (hops[j] < 2'd2 || key[j][KEY_BITS-HOP_BITS-1 -: HOP_BITS] == want_key[KEY_BITS-HOP_BITS-1 -: HOP_BITS]);
-      new_peer_valid[k] = allocated[j] && hops[j] < want_hops && prefix;
+      new_peer_valid[k] = allocated[j] && vc[j] == want_vc && hops[j] < want_hops && prefix;
     end
   end
 
   // RELEASE CHOICE
+  // The entry is chosen before the lookup and the allocation request are known, and a release that
+  // either of them touches waits for the next cycle. That keeps both out of the release path.
   logic [ISO_QUEUES-1:0] occupied;
+  logic [ISO_QUEUES-1:0] ripe;
   logic [ISO_QUEUES-1:0] expired;
+  logic                  release_found;
   logic                  release_any;
   logic [ISO_BITS-1:0]   release_entry;
 
   always_comb begin
     for (int i = 0; i < ISO_QUEUES; i++) begin
-      occupied[i] = occupancy[VCS+i] != '0;
+      occupied[i] = selected[VCS+i] != dequeued[VCS+i];
       for (int v = 0; v < VCS; v++) begin
         if (open_valid[v] && open_queue[v*QUEUE_BITS +: QUEUE_BITS] == QUEUE_BITS'(VCS + i)) begin
           occupied[i] = 1'b1;
         end
       end
-      expired[i] = allocated[i] && !occupied[i] && timer[i] >= release_time && !lookup_match[i] && !present_hit[i];
+      expired[i] = allocated[i] && !occupied[i] && ripe[i];
     end
-    release_any = |expired;
+    release_found = |expired;
     release_entry = '0;
     for (int i = ISO_QUEUES-1; i >= 0; i--) begin
       if (expired[i]) begin
         release_entry = ISO_BITS'(i);
+      end
+    end
+    release_any = release_found && !lookup_match[release_entry] && !present_hit[release_entry];
+  end
+
+  // LATE COPIES
+  // Isolation queue occupancy for the thresholds and the release timer against RELEASE_TIME are
+  // registered, so messages and releases follow them one cycle late.
+  logic [QUEUE_COUNT_BITS-1:0] held [ISO_QUEUES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ripe <= '0;
+      for (int i = 0; i < ISO_QUEUES; i++) begin
+        held[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < ISO_QUEUES; i++) begin
+        held[i] <= occupancy[VCS+i];
+        ripe[i] <= timer[i] >= release_time;
       end
     end
   end
@@ -325,6 +364,7 @@ module qm_iso_table
       if (send_any && (send_kind == MSG_ISOLATION || send_kind == MSG_RELEASE)) begin
         rx_msg[MSG_HOPS_LSB +: 2] <= hops[send_entry];
         rx_msg[MSG_KEY_LSB +: KEY_BITS] <= key[send_entry];
+        rx_msg[MSG_VC_LSB +: VC_BITS] <= vc[send_entry];
       end
     end
   end
@@ -336,8 +376,10 @@ module qm_iso_table
     if (!rst_n) begin
       notify_pending <= 1'b0;
       notify_egress <= '0;
+      notify_vc <= '0;
       detect_pending <= 1'b0;
       detect_egress <= '0;
+      detect_vc <= '0;
       detect_pointer <= '0;
       xq_answer_valid <= 1'b0;
       xq_answer_kind <= '0;
@@ -351,6 +393,7 @@ module qm_iso_table
       if (notify_valid_q) begin
         notify_pending <= 1'b1;
         notify_egress <= notify_egress_q;
+        notify_vc <= notify_vc_q;
       end else if (use_notify) begin
         notify_pending <= 1'b0;
       end
@@ -362,6 +405,7 @@ module qm_iso_table
                    && occupancy[QUEUE_BITS'(detect_pointer)] > {1'b0, input_threshold}) begin
         detect_pending <= 1'b1;
         detect_egress <= front_egress[detect_pointer*HOP_BITS +: HOP_BITS];
+        detect_vc <= detect_pointer;
       end
 
       xq_answer_valid <= use_notify;
@@ -397,17 +441,16 @@ module qm_iso_table
       pend_xoff <= '0;
       pend_xon <= '0;
       pend_release <= '0;
+      standard_valid <= '0;
       for (int i = 0; i < ISO_QUEUES; i++) begin
         key[i] <= '0;
         hops[i] <= '0;
+        vc[i] <= '0;
         down_egress[i] <= '0;
         down_queue[i] <= '0;
         timer[i] <= '0;
-        standard_valid[i] <= '0;
         peer_valid[i] <= '0;
-        for (int v = 0; v < VCS; v++) begin
-          standard_marker[i][v] <= '0;
-        end
+        standard_marker[i] <= '0;
         for (int k = 0; k < PEERS; k++) begin
           peer_marker[i][k] <= '0;
         end
@@ -422,17 +465,13 @@ module qm_iso_table
         // markers
         if (loading[i]) begin
           loading[i] <= 1'b0;
-          for (int v = 0; v < VCS; v++) begin
-            standard_marker[i][v] <= selected[v];
-          end
+          standard_marker[i] <= selected[QUEUE_BITS'(vc[i])];
           for (int k = 0; k < PEERS; k++) begin
             peer_marker[i][k] <= selected[VCS + peer_of(i, k)];
           end
         end else begin
-          for (int v = 0; v < VCS; v++) begin
-            if (dequeued[v] == standard_marker[i][v]) begin
-              standard_valid[i][v] <= 1'b0;
-            end
+          if (dequeued[QUEUE_BITS'(vc[i])] == standard_marker[i]) begin
+            standard_valid[i] <= 1'b0;
           end
           for (int k = 0; k < PEERS; k++) begin
             if (dequeued[VCS + peer_of(i, k)] == peer_marker[i][k]) begin
@@ -440,7 +479,7 @@ module qm_iso_table
             end
           end
         end
-        markers_left = loading[i] || standard_valid[i] != '0 || peer_valid[i] != '0;
+        markers_left = loading[i] || standard_valid[i] || peer_valid[i] != '0;
         if (allocated[i] && !markers_left) begin
           waiting[i] <= 1'b0;
         end
@@ -482,12 +521,12 @@ module qm_iso_table
             default: pend_release[i] <= 1'b0;
           endcase
         end
-        if (allocated[i] && !propagated[i] && hops[i] != 2'd3 && occupancy[VCS+i] > {1'b0, propagate_threshold}) begin
+        if (allocated[i] && !propagated[i] && hops[i] != 2'd3 && held[i] > {1'b0, propagate_threshold}) begin
           propagated[i] <= 1'b1;
           pend_isolation[i] <= 1'b1;
         end
-        want_off = allocated[i] && propagated[i] && !xoff_sent[i] && occupancy[VCS+i] > {1'b0, xoff_level};
-        want_on = allocated[i] && propagated[i] && xoff_sent[i] && occupancy[VCS+i] < {1'b0, xon_level};
+        want_off = allocated[i] && propagated[i] && !xoff_sent[i] && held[i] > {1'b0, xoff_level};
+        want_on = allocated[i] && propagated[i] && xoff_sent[i] && held[i] < {1'b0, xon_level};
         if (want_off) begin
           xoff_sent[i] <= 1'b1;
           if (pend_xon[i] && !(sent && send_kind == MSG_XON)) begin
@@ -505,12 +544,17 @@ module qm_iso_table
           end
         end
 
-        // release
+        // release, which also meets every marker held on the released queue
+        for (int k = 0; k < PEERS; k++) begin
+          if (release_any && release_entry == ISO_BITS'(peer_of(i, k))) begin
+            peer_valid[i][k] <= 1'b0;
+          end
+        end
         if (release_any && release_entry == ISO_BITS'(i)) begin
           allocated[i] <= 1'b0;
           waiting[i] <= 1'b0;
           loading[i] <= 1'b0;
-          standard_valid[i] <= '0;
+          standard_valid[i] <= 1'b0;
           peer_valid[i] <= '0;
           down_valid[i] <= 1'b0;
           down_xoff[i] <= 1'b0;
@@ -528,7 +572,8 @@ module qm_iso_table
           loading[i] <= 1'b1;
           key[i] <= want_key;
           hops[i] <= want_hops;
-          standard_valid[i] <= '1;
+          vc[i] <= want_vc;
+          standard_valid[i] <= 1'b1;
           peer_valid[i] <= new_peer_valid;
           down_valid[i] <= use_message;
           down_egress[i] <= message_egress;

@@ -34,6 +34,7 @@ module qm_port
   output logic [FLIT_BITS-1:0]                 xq_flit_data,
   output logic                                 xq_enqueue_valid,
   output logic [HOP_BITS-1:0]                  xq_enqueue_egress,
+  output logic [VC_BITS-1:0]                   xq_enqueue_vc,
   output logic                                 xq_answer_valid,
   output logic [1:0]                           xq_answer_kind,
   output logic [HOP_BITS-1:0]                  xq_answer_egress,
@@ -47,6 +48,7 @@ module qm_port
   input  logic [OUTPUTS*VCS-1:0]               xq_credit_ok,
   input  logic                                 xq_notify_valid,
   input  logic [HOP_BITS-1:0]                  xq_notify_egress,
+  input  logic [VC_BITS-1:0]                   xq_notify_vc,
   input  logic                                 xq_msg_valid,
   input  logic [MSG_BITS-1:0]                  xq_msg,
 
@@ -80,6 +82,7 @@ module qm_port
   logic [ISO_QUEUES-1:0]               entry_valid;
   logic [ISO_QUEUES*KEY_BITS-1:0]      entry_key;
   logic [ISO_QUEUES*2-1:0]             entry_hops;
+  logic [ISO_QUEUES*VC_BITS-1:0]       entry_vc;
   logic [ISO_QUEUES-1:0]               lookup_match;
   logic [VCS-1:0]                      open_valid;
   logic [VCS*QUEUE_BITS-1:0]           open_queue;
@@ -107,7 +110,6 @@ module qm_port
   logic [VCS*HOP_BITS-1:0]             front_egress;
   logic                                packet_valid;
   logic [QUEUE_BITS-1:0]               packet_queue;
-  logic [1:0]                          packet_output;
   logic [HOP_BITS-1:0]                 packet_egress;
   logic                                packet_last;
   logic                                read_issue;
@@ -140,6 +142,7 @@ module qm_port
     .entry_valid       (entry_valid),
     .entry_key         (entry_key),
     .entry_hops        (entry_hops),
+    .entry_vc          (entry_vc),
     .lookup_match      (lookup_match),
     .open_valid        (open_valid),
     .open_queue        (open_queue),
@@ -159,6 +162,7 @@ module qm_port
     .free_vc           (free_vc),
     .xq_enqueue_valid  (xq_enqueue_valid),
     .xq_enqueue_egress (xq_enqueue_egress),
+    .xq_enqueue_vc     (xq_enqueue_vc),
     .event_drop        (event_drop)
   );
 
@@ -185,9 +189,11 @@ module qm_port
     .entry_valid          (entry_valid),
     .entry_key            (entry_key),
     .entry_hops           (entry_hops),
+    .entry_vc             (entry_vc),
     .queue_hold           (queue_hold),
     .xq_notify_valid      (xq_notify_valid),
     .xq_notify_egress     (xq_notify_egress),
+    .xq_notify_vc         (xq_notify_vc),
     .xq_msg_valid         (xq_msg_valid),
     .xq_msg               (xq_msg),
     .xq_answer_valid      (xq_answer_valid),
@@ -228,7 +234,6 @@ module qm_port
     .xq_req_length   (xq_req_length),
     .packet_valid    (packet_valid),
     .packet_queue    (packet_queue),
-    .packet_output   (packet_output),
     .packet_egress   (packet_egress),
     .packet_last     (packet_last),
     .read_issue      (read_issue)
@@ -250,7 +255,6 @@ module qm_port
     .write_data     (write_data),
     .packet_valid   (packet_valid),
     .packet_queue   (packet_queue),
-    .packet_output  (packet_output),
     .packet_egress  (packet_egress),
     .packet_last    (packet_last),
     .read_issue     (read_issue),

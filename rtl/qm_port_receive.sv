@@ -24,6 +24,7 @@ module qm_port_receive
   input  logic [ISO_QUEUES-1:0]                 entry_valid,
   input  logic [ISO_QUEUES*KEY_BITS-1:0]        entry_key,
   input  logic [ISO_QUEUES*2-1:0]               entry_hops,
+  input  logic [ISO_QUEUES*VC_BITS-1:0]         entry_vc,
   output logic [ISO_QUEUES-1:0]                 lookup_match,      // head at lookup matches the entry
   output logic [VCS-1:0]                        open_valid,
   output logic [VCS*QUEUE_BITS-1:0]             open_queue,
@@ -51,6 +52,7 @@ module qm_port_receive
   // ENQUEUE EVENT
   output logic                                  xq_enqueue_valid,
   output logic [HOP_BITS-1:0]                   xq_enqueue_egress,
+  output logic [VC_BITS-1:0]                    xq_enqueue_vc,
 
   // COUNTER EVENTS
   output logic                                  event_drop
@@ -134,6 +136,7 @@ module qm_port_receive
       hops_two[i] = (hops == 2'd2);
       hops_three[i] = (hops == 2'd3);
       match[i] = entry_valid[i]
+               & (entry_vc[i*VC_BITS +: VC_BITS] == vc_q)
                & (key[17:12] == route_key[17:12])
                & ((hops < 2'd2) | (key[11:6] == route_key[11:6]))
                & ((hops < 2'd3) | (key[5:0] == route_key[5:0]));
@@ -153,27 +156,14 @@ module qm_port_receive
   logic [QUEUE_BITS-1:0] rec_queue [VCS];
   logic [HOP_BITS-1:0]   rec_egress [VCS];
 
-  // A head that finds its isolation queue open on another VC goes to its standard queue,
-  // because two packets interleaved in one queue could not be read out whole.
-  logic [ISO_QUEUES-1:0] open_elsewhere;
-  logic [ISO_QUEUES-1:0] match_usable;
   logic                  iso_hit;
   logic [QUEUE_BITS-1:0] iso_queue;
 
   always_comb begin
-    for (int i = 0; i < ISO_QUEUES; i++) begin
-      open_elsewhere[i] = 1'b0;
-      for (int v = 0; v < VCS; v++) begin
-        if (rec_open[v] && rec_queue[v] == QUEUE_BITS'(VCS + i) && vc_q != VC_BITS'(v)) begin
-          open_elsewhere[i] = 1'b1;
-        end
-      end
-    end
-    match_usable = match_long & ~open_elsewhere;
-    iso_hit = |match_usable;
+    iso_hit = |match_long;
     iso_queue = '0;
     for (int i = 0; i < ISO_QUEUES; i++) begin
-      if (match_usable[i]) begin
+      if (match_long[i]) begin
         iso_queue = iso_queue | QUEUE_BITS'(VCS + i);
       end
     end
@@ -298,6 +288,7 @@ module qm_port_receive
       write_desc <= '0;
       xq_enqueue_valid <= 1'b0;
       xq_enqueue_egress <= '0;
+      xq_enqueue_vc <= '0;
       event_drop <= 1'b0;
     end else begin
       write_valid <= accept;
@@ -308,6 +299,7 @@ module qm_port_receive
       write_desc <= select_desc;
       xq_enqueue_valid <= accept;
       xq_enqueue_egress <= egress;
+      xq_enqueue_vc <= vc_q;
       event_drop <= drop;
     end
   end

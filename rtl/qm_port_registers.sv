@@ -88,7 +88,8 @@ module qm_port_registers
   end
 
   // COUNTERS
-  // A write of any value clears a counter; an event in the same cycle is lost.
+  // A write of any value clears a counter; an event in the same cycle is lost. Each counter
+  // counts in two halves, and the upper half steps when the lower one is all ones.
   logic [31:0]         counter [COUNTERS];
   logic [COUNTERS-1:0] events;
 
@@ -104,7 +105,10 @@ module qm_port_registers
         if (do_write && address_q == PORT_FLITS_IN + 8'(c)) begin
           counter[c] <= '0;
         end else if (events[c]) begin
-          counter[c] <= counter[c] + 1'b1;
+          counter[c][15:0] <= counter[c][15:0] + 1'b1;
+          if (&counter[c][15:0]) begin
+            counter[c][31:16] <= counter[c][31:16] + 1'b1;
+          end
         end
       end
     end

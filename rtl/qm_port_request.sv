@@ -38,7 +38,6 @@ module qm_port_request
   // READ LIST
   output logic                               packet_valid,
   output logic [QUEUE_BITS-1:0]              packet_queue,
-  output logic [1:0]                         packet_output,
   output logic [HOP_BITS-1:0]                packet_egress,
   output logic                               packet_last,       // next flit read is the packet's tail
   input  logic                               read_issue
@@ -51,7 +50,6 @@ module qm_port_request
   localparam int PENDING_BITS = 5;
   localparam int ISO_BITS = $clog2(ISO_QUEUES);
   localparam int ENTRY_BITS = QUEUE_BITS + HOP_BITS + LENGTH_BITS;
-  localparam int LIST_BITS = ENTRY_BITS + 2;
 
   // BOUNDARY REGISTERS
   logic [OUTPUTS*VCS-1:0] credit_ok_q;
@@ -71,9 +69,7 @@ module qm_port_request
   end
 
   // QUEUE STATE
-  logic [DESC_BITS-1:0]    fifo [QUEUES][FIFO_DEPTH];
-  logic [1:0]              fifo_read [QUEUES];
-  logic [1:0]              fifo_write [QUEUES];
+  logic [DESC_BITS-1:0]    fifo [QUEUES][FIFO_DEPTH];       // entry 0 is the front
   logic [2:0]              fifo_count [QUEUES];
   logic [MISSING_BITS-1:0] missing [QUEUES];
   logic [2:0]              outstanding [QUEUES];
@@ -86,7 +82,10 @@ module qm_port_request
   logic [2:0]              waiting_read [OUTPUTS];
   logic [2:0]              waiting_write [OUTPUTS];
   logic [2:0]              waiting_count [OUTPUTS];
+  logic [OUTPUTS-1:0]      waiting_room;
+  logic [ENTRY_BITS-1:0]   waiting_front [OUTPUTS];   // copy of the oldest entry, so a grant reads four flops
   logic [PENDING_BITS-1:0] total;
+  logic                    list_room;
 
   // ELIGIBILITY
   logic [QUEUES-1:0] eligible;
@@ -95,15 +94,15 @@ module qm_port_request
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       logic [VC_BITS-1:0] vc;
-      front[q] = fifo[q][fifo_read[q]];
+      front[q] = fifo[q][0];
       front_output[q] = front[q][DESC_BITS-1 -: 2];
       vc = front[q][LENGTH_BITS +: VC_BITS];
       eligible[q] = fifo_count[q] != '0
                   && !queue_hold[q]
                   && credit_ok_q[{front_output[q], vc}]
                   && (outstanding[q] == '0 || request_output[q] == front_output[q])
-                  && waiting_count[front_output[q]] < 3'(OUTSTANDING)
-                  && total <= PENDING_BITS'(READ_LIST_DEPTH - OUTPUTS);
+                  && waiting_room[front_output[q]]
+                  && list_room;
     end
     for (int v = 0; v < VCS; v++) begin
       front_valid[v] = fifo_count[v] != '0;
@@ -112,65 +111,53 @@ module qm_port_request
   end
 
   // ARBITRATION
-  // Standard queues go first, and each class is served round-robin per output.
+  // Standard queues go first, and each class is served round-robin per output. The choice is
+  // one-hot, so a queue's pop does not wait for the queue number to be encoded.
   logic [1:0]            standard_pointer [OUTPUTS];
   logic [ISO_BITS-1:0]   iso_pointer [OUTPUTS];
   logic [OUTPUTS-1:0]    request;
+  logic [QUEUES-1:0]     pick [OUTPUTS];
   logic [QUEUE_BITS-1:0] chosen [OUTPUTS];
+  logic [DESC_BITS-1:0]  chosen_desc [OUTPUTS];
   logic [OUTPUTS-1:0]    chosen_standard;
   logic [QUEUES-1:0]     pop;
+
+  function automatic logic [QUEUES-1:0] first_one(input logic [QUEUES-1:0] bits);
+    return bits & ~(bits - 1'b1);
+  endfunction
 
   always_comb begin
     pop = '0;
     for (int o = 0; o < OUTPUTS; o++) begin
-      logic [VCS-1:0]        standard_request;
-      logic [ISO_QUEUES-1:0] iso_request;
-      logic                  found_high;
-      logic                  found_any;
-      logic [1:0]            standard_high;
-      logic [1:0]            standard_low;
-      logic [ISO_BITS-1:0]   iso_high;
-      logic [ISO_BITS-1:0]   iso_low;
+      logic [QUEUES-1:0] standard_request;
+      logic [QUEUES-1:0] iso_request;
+      logic [QUEUES-1:0] standard_above;
+      logic [QUEUES-1:0] iso_above;
       for (int q = 0; q < QUEUES; q++) begin
-        if (q < VCS) begin
-          standard_request[q] = eligible[q] && front_output[q] == 2'(o);
-        end else begin
-          iso_request[q-VCS] = eligible[q] && front_output[q] == 2'(o);
+        standard_request[q] = q < VCS && eligible[q] && front_output[q] == 2'(o);
+        iso_request[q] = q >= VCS && eligible[q] && front_output[q] == 2'(o);
+        standard_above[q] = q > 32'(standard_pointer[o]);
+        iso_above[q] = q > VCS + 32'(iso_pointer[o]);
+      end
+      chosen_standard[o] = standard_request != '0;
+      if ((standard_request & standard_above) != '0) begin
+        pick[o] = first_one(standard_request & standard_above);
+      end else if (chosen_standard[o]) begin
+        pick[o] = first_one(standard_request);
+      end else if ((iso_request & iso_above) != '0) begin
+        pick[o] = first_one(iso_request & iso_above);
+      end else begin
+        pick[o] = first_one(iso_request);
+      end
+      request[o] = pick[o] != '0;
+      pop = pop | pick[o];
+      chosen[o] = '0;
+      chosen_desc[o] = '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (pick[o][q]) begin
+          chosen[o] = chosen[o] | QUEUE_BITS'(q);
+          chosen_desc[o] = chosen_desc[o] | front[q];
         end
-      end
-      found_high = 1'b0;
-      standard_high = '0;
-      standard_low = '0;
-      for (int s = VCS-1; s >= 0; s--) begin
-        if (standard_request[s]) begin
-          standard_low = 2'(s);
-          if (s > 32'(standard_pointer[o])) begin
-            standard_high = 2'(s);
-            found_high = 1'b1;
-          end
-        end
-      end
-      chosen_standard[o] = |standard_request;
-      chosen[o] = QUEUE_BITS'(found_high ? standard_high : standard_low);
-      found_high = 1'b0;
-      found_any = |iso_request;
-      iso_high = '0;
-      iso_low = '0;
-      for (int i = ISO_QUEUES-1; i >= 0; i--) begin
-        if (iso_request[i]) begin
-          iso_low = ISO_BITS'(i);
-          if (i > 32'(iso_pointer[o])) begin
-            iso_high = ISO_BITS'(i);
-            found_high = 1'b1;
-          end
-        end
-      end
-      if (!chosen_standard[o]) begin
-        chosen[o] = QUEUE_BITS'(VCS) + QUEUE_BITS'(found_high ? iso_high : iso_low);
-      end
-      request[o] = chosen_standard[o] | found_any;
-      if (request[o]) begin
-        pop[chosen[o]] = 1'b1;
       end
     end
   end
@@ -188,8 +175,8 @@ module qm_port_request
     end else begin
       xq_req_valid <= request;
       for (int o = 0; o < OUTPUTS; o++) begin
-        xq_req_vc[o*VC_BITS +: VC_BITS] <= front[chosen[o]][LENGTH_BITS +: VC_BITS];
-        xq_req_length[o*LENGTH_BITS +: LENGTH_BITS] <= front[chosen[o]][0 +: LENGTH_BITS];
+        xq_req_vc[o*VC_BITS +: VC_BITS] <= chosen_desc[o][LENGTH_BITS +: VC_BITS];
+        xq_req_length[o*LENGTH_BITS +: LENGTH_BITS] <= chosen_desc[o][0 +: LENGTH_BITS];
         if (request[o] && chosen_standard[o]) begin
           standard_pointer[o] <= chosen[o][1:0];
         end
@@ -205,7 +192,7 @@ module qm_port_request
   logic [QUEUE_BITS-1:0] granted_queue;
 
   always_comb begin
-    granted = waiting_entry[grant_output_q][waiting_read[grant_output_q]];
+    granted = waiting_front[grant_output_q];
     granted_queue = granted[ENTRY_BITS-1 -: QUEUE_BITS];
   end
 
@@ -215,46 +202,60 @@ module qm_port_request
         waiting_read[o] <= '0;
         waiting_write[o] <= '0;
         waiting_count[o] <= '0;
+        waiting_room[o] <= 1'b1;
+        waiting_front[o] <= '0;
         for (int k = 0; k < OUTSTANDING; k++) begin
           waiting_entry[o][k] <= '0;
         end
       end
     end else begin
       for (int o = 0; o < OUTPUTS; o++) begin
-        logic taken;
+        logic                  taken;
+        logic [2:0]            count_kept;
+        logic [2:0]            read_next;
+        logic [ENTRY_BITS-1:0] entry;
         taken = grant_valid_q && grant_output_q == 2'(o);
+        entry = {chosen[o], chosen_desc[o][DESC_BITS-1 -: HOP_BITS], chosen_desc[o][0 +: LENGTH_BITS]};
         if (request[o]) begin
-          waiting_entry[o][waiting_write[o]] <= {chosen[o], front[chosen[o]][DESC_BITS-1 -: HOP_BITS], front[chosen[o]][0 +: LENGTH_BITS]};
+          waiting_entry[o][waiting_write[o]] <= entry;
           waiting_write[o] <= (waiting_write[o] == 3'(OUTSTANDING-1)) ? '0 : waiting_write[o] + 1'b1;
         end
+        read_next = waiting_read[o];
         if (taken) begin
-          waiting_read[o] <= (waiting_read[o] == 3'(OUTSTANDING-1)) ? '0 : waiting_read[o] + 1'b1;
+          read_next = (waiting_read[o] == 3'(OUTSTANDING-1)) ? '0 : waiting_read[o] + 1'b1;
         end
-        waiting_count[o] <= waiting_count[o] + 3'(request[o]) - 3'(taken);
+        waiting_read[o] <= read_next;
+        if (request[o] && waiting_write[o] == read_next) begin
+          waiting_front[o] <= entry;
+        end else begin
+          waiting_front[o] <= waiting_entry[o][read_next];
+        end
+        count_kept = waiting_count[o] - 3'(taken);
+        waiting_count[o] <= request[o] ? count_kept + 1'b1 : count_kept;
+        waiting_room[o] <= request[o] ? count_kept < 3'(OUTSTANDING - 1) : count_kept < 3'(OUTSTANDING);
       end
     end
   end
 
   // READ LIST
-  logic [LIST_BITS-1:0]                 list [READ_LIST_DEPTH];
+  logic [ENTRY_BITS-1:0]                list [READ_LIST_DEPTH];
   logic [$clog2(READ_LIST_DEPTH)-1:0]   list_read;
   logic [$clog2(READ_LIST_DEPTH)-1:0]   list_write;
   logic [$clog2(READ_LIST_DEPTH):0]     list_count;
   logic [LENGTH_BITS-1:0]               flit_index;
-  logic [LIST_BITS-1:0]                 packet;
+  logic [ENTRY_BITS-1:0]                packet;
   logic                                 packet_done;
 
   always_comb begin
     if (list_count != '0) begin
       packet = list[list_read];
     end else begin
-      packet = {granted, grant_output_q};
+      packet = granted;
     end
     packet_valid = list_count != '0 || grant_valid_q;
-    packet_queue = packet[LIST_BITS-1 -: QUEUE_BITS];
-    packet_egress = packet[2 + LENGTH_BITS +: HOP_BITS];
-    packet_output = packet[1:0];
-    packet_last = flit_index == packet[2 +: LENGTH_BITS];
+    packet_queue = packet[ENTRY_BITS-1 -: QUEUE_BITS];
+    packet_egress = packet[LENGTH_BITS +: HOP_BITS];
+    packet_last = flit_index == packet[0 +: LENGTH_BITS];
   end
 
   assign packet_done = read_issue && packet_last;
@@ -274,7 +275,7 @@ module qm_port_request
       drop_entry = list_count == '0 && packet_done;
       push = grant_valid_q && !drop_entry;
       if (push) begin
-        list[list_write] <= {granted, grant_output_q};
+        list[list_write] <= granted;
         list_write <= list_write + 1'b1;
       end
       if (packet_done && !drop_entry) begin
@@ -288,20 +289,24 @@ module qm_port_request
   end
 
   // IN-FLIGHT PACKETS
+  // The count takes the registered requests, one cycle late, and the eligibility limit allows for them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       total <= '0;
+      list_room <= 1'b1;
     end else begin
-      total <= total + PENDING_BITS'($countones(request)) - PENDING_BITS'(packet_done);
+      logic [PENDING_BITS-1:0] total_next;
+      total_next = total - PENDING_BITS'(packet_done) + PENDING_BITS'($countones(xq_req_valid));
+      total <= total_next;
+      list_room <= total_next <= PENDING_BITS'(READ_LIST_DEPTH - 2 * OUTPUTS);
     end
   end
 
   // DESCRIPTOR FIFOS
+  // The request decision arrives late, so each count has both of its next values ready and the request picks one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int q = 0; q < QUEUES; q++) begin
-        fifo_read[q] <= '0;
-        fifo_write[q] <= '0;
         fifo_count[q] <= '0;
         missing[q] <= '0;
         outstanding[q] <= '0;
@@ -313,34 +318,48 @@ module qm_port_request
       end
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
-        logic head_here;
-        logic push_lookup;
-        logic push_refill;
-        logic requested;
-        logic granted_here;
-        logic done_here;
+        logic                    head_here;
+        logic                    push_lookup;
+        logic                    push_refill;
+        logic                    push;
+        logic [DESC_BITS-1:0]    pushed;
+        logic                    requested;
+        logic                    granted_here;
+        logic                    done_here;
+        logic [2:0]              count_kept;
+        logic [2:0]              outstanding_kept;
+        logic [PENDING_BITS-1:0] pending_kept;
         head_here = select_valid && select_head && select_queue == QUEUE_BITS'(q);
         push_lookup = head_here && missing[q] == '0 && fifo_count[q] != 3'(FIFO_DEPTH);
         push_refill = refill_valid && refill_queue == QUEUE_BITS'(q);
+        push = push_lookup || push_refill;
+        pushed = push_lookup ? select_desc : refill_desc;
         requested = pop[q];
         granted_here = grant_valid_q && granted_queue == QUEUE_BITS'(q);
         done_here = packet_done && packet_queue == QUEUE_BITS'(q);
-        if (push_lookup) begin
-          fifo[q][fifo_write[q]] <= select_desc;
-        end else if (push_refill) begin
-          fifo[q][fifo_write[q]] <= refill_desc;
-        end
-        if (push_lookup || push_refill) begin
-          fifo_write[q] <= fifo_write[q] + 1'b1;
+
+        for (int k = 0; k < FIFO_DEPTH; k++) begin
+          if (requested) begin
+            if (push && fifo_count[q] == 3'(k + 1)) begin
+              fifo[q][k] <= pushed;
+            end else if (k < FIFO_DEPTH - 1) begin
+              fifo[q][k] <= fifo[q][(k + 1) % FIFO_DEPTH];
+            end
+          end else if (push && fifo_count[q] == 3'(k)) begin
+            fifo[q][k] <= pushed;
+          end
         end
         if (requested) begin
-          fifo_read[q] <= fifo_read[q] + 1'b1;
           request_output[q] <= front_output[q];
         end
-        fifo_count[q] <= fifo_count[q] + 3'(push_lookup || push_refill) - 3'(requested);
+
+        count_kept = fifo_count[q] + 3'(push);
+        outstanding_kept = outstanding[q] - 3'(granted_here);
+        pending_kept = pending[q] - PENDING_BITS'(done_here);
+        fifo_count[q] <= requested ? count_kept - 1'b1 : count_kept;
+        outstanding[q] <= requested ? outstanding_kept + 1'b1 : outstanding_kept;
+        pending[q] <= requested ? pending_kept + 1'b1 : pending_kept;
         missing[q] <= missing[q] + MISSING_BITS'(head_here && !push_lookup) - MISSING_BITS'(push_refill);
-        outstanding[q] <= outstanding[q] + 3'(requested) - 3'(granted_here);
-        pending[q] <= pending[q] + PENDING_BITS'(requested) - PENDING_BITS'(done_here);
       end
     end
   end

@@ -23,7 +23,6 @@ module qm_queue_store
   // READ LIST
   input  logic                                packet_valid,
   input  logic [QUEUE_BITS-1:0]               packet_queue,
-  input  logic [1:0]                          packet_output,
   input  logic [HOP_BITS-1:0]                 packet_egress,
   input  logic                                packet_last,
   output logic                                read_issue,
@@ -54,8 +53,6 @@ module qm_queue_store
   localparam int HOLD_KNOWN = 18;
   localparam int HOLD_NEXT_BANK = 0;
   localparam int HOLD_HEAD = 1;
-  localparam int HOLD_TAIL = 2;
-  localparam int HOLD_VC = 3;
   localparam int HOLD_DESC_VALID = 5;
   localparam int HOLD_DESC = 6;
   localparam int STORED_BITS = 10;
@@ -72,7 +69,11 @@ module qm_queue_store
   // QUEUE STATE
   logic [ADDRESS_BITS-1:0]     head [QUEUES][BANKS];
   logic [ADDRESS_BITS-1:0]     tail [QUEUES][BANKS];
-  logic [HOLD_BITS-1:0]        hold [QUEUES][BANKS];
+  logic [3:0]                  flags [QUEUES][BANKS];     // head, tail and VC of each bank's newest flit
+  // Only the newest flit of the bank not written last can have a known successor, so each
+  // queue keeps one copy of the successor fields.
+  logic [QUEUES-1:0]           next_desc_valid;
+  logic [11:0]                 next_desc [QUEUES];
   logic [BANKS-1:0]            sub_empty [QUEUES];
   logic [QUEUES-1:0]           first_bank;
   logic [QUEUES-1:0]           last_bank;
@@ -92,7 +93,6 @@ module qm_queue_store
   logic [ADDRESS_BITS-1:0] prev_address;
   logic                    prev_subtail;
   logic [HOLD_BITS-1:0]    prev_hold;
-  logic [1:0]              prev_output;
   logic [HOP_BITS-1:0]     prev_egress;
   logic                    prev_refill;
 
@@ -173,7 +173,8 @@ module qm_queue_store
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [HOLD_KNOWN-1:0] old;
+      logic        desc_valid;
+      logic [11:0] desc;
       bank_read[b] = read_issue && read_bank == 1'(b);
       bank_write[b] = write_valid && write_bank == 1'(b);
       flit_enable[b] = bank_read[b] | bank_write[b];
@@ -182,15 +183,14 @@ module qm_queue_store
       link_write[b] = bank_write[b] && !sub_empty[write_queue][b];
       link_enable[b] = bank_read[b] | link_write[b];
       link_address[b] = bank_read[b] ? read_address : tail[write_queue][b];
-      old = hold[write_queue][b][HOLD_KNOWN-1:0];
       if (last_bank[write_queue] == 1'(b)) begin
-        old[HOLD_NEXT_BANK] = 1'(b);
-        if (write_head) begin
-          old[HOLD_DESC_VALID] = 1'b1;
-          old[HOLD_DESC +: 12] = desc_to_link(write_desc);
-        end
+        desc_valid = write_head;
+        desc = desc_to_link(write_desc);
+      end else begin
+        desc_valid = next_desc_valid[write_queue];
+        desc = next_desc[write_queue];
       end
-      link_wdata[b] = {6'b0, old[17:0], reserve_address[b]};
+      link_wdata[b] = {6'b0, desc, desc_valid, flags[write_queue][b], last_bank[write_queue], reserve_address[b]};
     end
   end
 
@@ -231,14 +231,17 @@ module qm_queue_store
   logic                    read_subtail;
 
   always_comb begin
-    read_hold = hold[packet_queue][read_bank];
-    if (write_valid && write_queue == packet_queue && last_bank[packet_queue] == read_bank) begin
+    read_hold = '0;
+    read_hold[HOLD_NEXT_BANK] = !read_bank;
+    read_hold[HOLD_HEAD +: 4] = flags[packet_queue][read_bank];
+    if (last_bank[packet_queue] != read_bank) begin
       read_hold[HOLD_KNOWN] = 1'b1;
-      read_hold[HOLD_NEXT_BANK] = write_bank;
-      if (write_head) begin
-        read_hold[HOLD_DESC_VALID] = 1'b1;
-        read_hold[HOLD_DESC +: 12] = desc_to_link(write_desc);
-      end
+      read_hold[HOLD_DESC_VALID] = next_desc_valid[packet_queue];
+      read_hold[HOLD_DESC +: 12] = next_desc[packet_queue];
+    end else if (write_valid && write_queue == packet_queue) begin
+      read_hold[HOLD_KNOWN] = 1'b1;
+      read_hold[HOLD_DESC_VALID] = write_head;
+      read_hold[HOLD_DESC +: 12] = desc_to_link(write_desc);
     end
     read_tail = tail[packet_queue][read_bank];
     read_subtail = read_address == read_tail;
@@ -252,7 +255,6 @@ module qm_queue_store
       prev_address <= '0;
       prev_subtail <= 1'b0;
       prev_hold <= '0;
-      prev_output <= '0;
       prev_egress <= '0;
       prev_refill <= 1'b0;
     end else begin
@@ -262,7 +264,6 @@ module qm_queue_store
       prev_address <= read_address;
       prev_subtail <= read_subtail;
       prev_hold <= read_hold;
-      prev_output <= packet_output;
       prev_egress <= packet_egress;
       prev_refill <= read_issue && packet_last && refill_ok[packet_queue];
     end
@@ -274,14 +275,16 @@ module qm_queue_store
       first_bank <= '0;
       last_bank <= '0;
       readable <= '0;
+      next_desc_valid <= '0;
       for (int q = 0; q < QUEUES; q++) begin
+        next_desc[q] <= '0;
         sub_empty[q] <= '1;
         stored[q] <= '0;
         dequeued[q] <= '0;
         for (int b = 0; b < BANKS; b++) begin
           head[q][b] <= '0;
           tail[q][b] <= '0;
-          hold[q][b] <= '0;
+          flags[q][b] <= '0;
         end
       end
     end else begin
@@ -307,17 +310,10 @@ module qm_queue_store
           end
           sub_empty[q][write_bank] <= 1'b0;
           tail[q][write_bank] <= reserve_address[write_bank];
-          hold[q][write_bank] <= '0;
-          hold[q][write_bank][HOLD_HEAD] <= write_head;
-          hold[q][write_bank][HOLD_TAIL] <= write_tail;
-          hold[q][write_bank][HOLD_VC +: VC_BITS] <= write_vc;
+          flags[q][write_bank] <= {write_vc, write_tail, write_head};
           if (last_bank[q] != write_bank) begin
-            hold[q][!write_bank][HOLD_KNOWN] <= 1'b1;
-            hold[q][!write_bank][HOLD_NEXT_BANK] <= write_bank;
-            if (write_head) begin
-              hold[q][!write_bank][HOLD_DESC_VALID] <= 1'b1;
-              hold[q][!write_bank][HOLD_DESC +: 12] <= desc_to_link(write_desc);
-            end
+            next_desc_valid[q] <= write_head;
+            next_desc[q] <= desc_to_link(write_desc);
           end
           last_bank[q] <= write_bank;
           if (stored[q] == '0) begin
@@ -415,7 +411,7 @@ module qm_queue_store
   end
 
   always_comb begin
-    refill_valid = prev_valid && prev_refill && prev_word[13];
+    refill_valid = prev_valid && prev_refill;
     refill_queue = prev_queue;
     refill_desc = link_to_desc(prev_word[25:14]);
   end
@@ -440,7 +436,7 @@ module qm_queue_store
       xq_flit_egress <= '0;
     end else begin
       xq_flit_valid <= prev_valid;
-      xq_flit_output <= prev_output;
+      xq_flit_output <= prev_egress[HOP_BITS-1 -: 2];
       xq_flit_vc <= prev_word[11 +: VC_BITS];
       xq_flit_head <= prev_word[9];
       xq_flit_tail <= prev_word[10];

@@ -137,17 +137,21 @@ module qm_tile
   logic [FLIT_BITS-1:0]                 xq0_flit_data;
   logic                                 xq0_enqueue_valid;
   logic [HOP_BITS-1:0]                  xq0_enqueue_egress;
+  logic [VC_BITS-1:0]                   xq0_enqueue_vc;
   logic                                 xq0_answer_valid;
   logic [1:0]                           xq0_answer_kind;
   logic [HOP_BITS-1:0]                  xq0_answer_egress;
+  logic [VC_BITS-1:0]                   xq0_answer_vc;
   logic                                 xq0_release_valid;
   logic [HOP_BITS-1:0]                  xq0_release_egress;
+  logic [VC_BITS-1:0]                   xq0_release_vc;
   logic                                 xq0_msg_ready;
   logic                                 xq0_grant_valid;
   logic [1:0]                           xq0_grant_output;
   logic [OUTPUTS*VCS-1:0]               xq0_credit_ok;
   logic                                 xq0_notify_valid;
   logic [HOP_BITS-1:0]                  xq0_notify_egress;
+  logic [VC_BITS-1:0]                   xq0_notify_vc;
   logic                                 xq0_msg_valid;
   logic [MSG_BITS-1:0]                  xq0_msg;
 
@@ -163,17 +167,21 @@ module qm_tile
   logic [FLIT_BITS-1:0]                 xq1_flit_data;
   logic                                 xq1_enqueue_valid;
   logic [HOP_BITS-1:0]                  xq1_enqueue_egress;
+  logic [VC_BITS-1:0]                   xq1_enqueue_vc;
   logic                                 xq1_answer_valid;
   logic [1:0]                           xq1_answer_kind;
   logic [HOP_BITS-1:0]                  xq1_answer_egress;
+  logic [VC_BITS-1:0]                   xq1_answer_vc;
   logic                                 xq1_release_valid;
   logic [HOP_BITS-1:0]                  xq1_release_egress;
+  logic [VC_BITS-1:0]                   xq1_release_vc;
   logic                                 xq1_msg_ready;
   logic                                 xq1_grant_valid;
   logic [1:0]                           xq1_grant_output;
   logic [OUTPUTS*VCS-1:0]               xq1_credit_ok;
   logic                                 xq1_notify_valid;
   logic [HOP_BITS-1:0]                  xq1_notify_egress;
+  logic [VC_BITS-1:0]                   xq1_notify_vc;
   logic                                 xq1_msg_valid;
   logic [MSG_BITS-1:0]                  xq1_msg;
 
@@ -189,17 +197,21 @@ module qm_tile
   logic [FLIT_BITS-1:0]                 xq2_flit_data;
   logic                                 xq2_enqueue_valid;
   logic [HOP_BITS-1:0]                  xq2_enqueue_egress;
+  logic [VC_BITS-1:0]                   xq2_enqueue_vc;
   logic                                 xq2_answer_valid;
   logic [1:0]                           xq2_answer_kind;
   logic [HOP_BITS-1:0]                  xq2_answer_egress;
+  logic [VC_BITS-1:0]                   xq2_answer_vc;
   logic                                 xq2_release_valid;
   logic [HOP_BITS-1:0]                  xq2_release_egress;
+  logic [VC_BITS-1:0]                   xq2_release_vc;
   logic                                 xq2_msg_ready;
   logic                                 xq2_grant_valid;
   logic [1:0]                           xq2_grant_output;
   logic [OUTPUTS*VCS-1:0]               xq2_credit_ok;
   logic                                 xq2_notify_valid;
   logic [HOP_BITS-1:0]                  xq2_notify_egress;
+  logic [VC_BITS-1:0]                   xq2_notify_vc;
   logic                                 xq2_msg_valid;
   logic [MSG_BITS-1:0]                  xq2_msg;
 
@@ -215,17 +227,21 @@ module qm_tile
   logic [FLIT_BITS-1:0]                 xq3_flit_data;
   logic                                 xq3_enqueue_valid;
   logic [HOP_BITS-1:0]                  xq3_enqueue_egress;
+  logic [VC_BITS-1:0]                   xq3_enqueue_vc;
   logic                                 xq3_answer_valid;
   logic [1:0]                           xq3_answer_kind;
   logic [HOP_BITS-1:0]                  xq3_answer_egress;
+  logic [VC_BITS-1:0]                   xq3_answer_vc;
   logic                                 xq3_release_valid;
   logic [HOP_BITS-1:0]                  xq3_release_egress;
+  logic [VC_BITS-1:0]                   xq3_release_vc;
   logic                                 xq3_msg_ready;
   logic                                 xq3_grant_valid;
   logic [1:0]                           xq3_grant_output;
   logic [OUTPUTS*VCS-1:0]               xq3_credit_ok;
   logic                                 xq3_notify_valid;
   logic [HOP_BITS-1:0]                  xq3_notify_egress;
+  logic [VC_BITS-1:0]                   xq3_notify_vc;
   logic                                 xq3_msg_valid;
   logic [MSG_BITS-1:0]                  xq3_msg;
 
@@ -355,17 +371,21 @@ module qm_tile
     .xq_flit_data      (xq0_flit_data),
     .xq_enqueue_valid  (xq0_enqueue_valid),
     .xq_enqueue_egress (xq0_enqueue_egress),
+    .xq_enqueue_vc     (xq0_enqueue_vc),
     .xq_answer_valid   (xq0_answer_valid),
     .xq_answer_kind    (xq0_answer_kind),
     .xq_answer_egress  (xq0_answer_egress),
+    .xq_answer_vc      (xq0_answer_vc),
     .xq_release_valid  (xq0_release_valid),
     .xq_release_egress (xq0_release_egress),
+    .xq_release_vc     (xq0_release_vc),
     .xq_msg_ready      (xq0_msg_ready),
     .xq_grant_valid    (xq0_grant_valid),
     .xq_grant_output   (xq0_grant_output),
     .xq_credit_ok      (xq0_credit_ok),
     .xq_notify_valid   (xq0_notify_valid),
     .xq_notify_egress  (xq0_notify_egress),
+    .xq_notify_vc      (xq0_notify_vc),
     .xq_msg_valid      (xq0_msg_valid),
     .xq_msg            (xq0_msg),
     .cfg_valid         (cfg_valid[0]),
@@ -403,17 +423,21 @@ module qm_tile
     .xq_flit_data      (xq1_flit_data),
     .xq_enqueue_valid  (xq1_enqueue_valid),
     .xq_enqueue_egress (xq1_enqueue_egress),
+    .xq_enqueue_vc     (xq1_enqueue_vc),
     .xq_answer_valid   (xq1_answer_valid),
     .xq_answer_kind    (xq1_answer_kind),
     .xq_answer_egress  (xq1_answer_egress),
+    .xq_answer_vc      (xq1_answer_vc),
     .xq_release_valid  (xq1_release_valid),
     .xq_release_egress (xq1_release_egress),
+    .xq_release_vc     (xq1_release_vc),
     .xq_msg_ready      (xq1_msg_ready),
     .xq_grant_valid    (xq1_grant_valid),
     .xq_grant_output   (xq1_grant_output),
     .xq_credit_ok      (xq1_credit_ok),
     .xq_notify_valid   (xq1_notify_valid),
     .xq_notify_egress  (xq1_notify_egress),
+    .xq_notify_vc      (xq1_notify_vc),
     .xq_msg_valid      (xq1_msg_valid),
     .xq_msg            (xq1_msg),
     .cfg_valid         (cfg_valid[1]),
@@ -451,17 +475,21 @@ module qm_tile
     .xq_flit_data      (xq2_flit_data),
     .xq_enqueue_valid  (xq2_enqueue_valid),
     .xq_enqueue_egress (xq2_enqueue_egress),
+    .xq_enqueue_vc     (xq2_enqueue_vc),
     .xq_answer_valid   (xq2_answer_valid),
     .xq_answer_kind    (xq2_answer_kind),
     .xq_answer_egress  (xq2_answer_egress),
+    .xq_answer_vc      (xq2_answer_vc),
     .xq_release_valid  (xq2_release_valid),
     .xq_release_egress (xq2_release_egress),
+    .xq_release_vc     (xq2_release_vc),
     .xq_msg_ready      (xq2_msg_ready),
     .xq_grant_valid    (xq2_grant_valid),
     .xq_grant_output   (xq2_grant_output),
     .xq_credit_ok      (xq2_credit_ok),
     .xq_notify_valid   (xq2_notify_valid),
     .xq_notify_egress  (xq2_notify_egress),
+    .xq_notify_vc      (xq2_notify_vc),
     .xq_msg_valid      (xq2_msg_valid),
     .xq_msg            (xq2_msg),
     .cfg_valid         (cfg_valid[2]),
@@ -499,17 +527,21 @@ module qm_tile
     .xq_flit_data      (xq3_flit_data),
     .xq_enqueue_valid  (xq3_enqueue_valid),
     .xq_enqueue_egress (xq3_enqueue_egress),
+    .xq_enqueue_vc     (xq3_enqueue_vc),
     .xq_answer_valid   (xq3_answer_valid),
     .xq_answer_kind    (xq3_answer_kind),
     .xq_answer_egress  (xq3_answer_egress),
+    .xq_answer_vc      (xq3_answer_vc),
     .xq_release_valid  (xq3_release_valid),
     .xq_release_egress (xq3_release_egress),
+    .xq_release_vc     (xq3_release_vc),
     .xq_msg_ready      (xq3_msg_ready),
     .xq_grant_valid    (xq3_grant_valid),
     .xq_grant_output   (xq3_grant_output),
     .xq_credit_ok      (xq3_credit_ok),
     .xq_notify_valid   (xq3_notify_valid),
     .xq_notify_egress  (xq3_notify_egress),
+    .xq_notify_vc      (xq3_notify_vc),
     .xq_msg_valid      (xq3_msg_valid),
     .xq_msg            (xq3_msg),
     .cfg_valid         (cfg_valid[3]),
@@ -539,17 +571,21 @@ module qm_tile
     .xq0_flit_data      (xq0_flit_data),
     .xq0_enqueue_valid  (xq0_enqueue_valid),
     .xq0_enqueue_egress (xq0_enqueue_egress),
+    .xq0_enqueue_vc     (xq0_enqueue_vc),
     .xq0_answer_valid   (xq0_answer_valid),
     .xq0_answer_kind    (xq0_answer_kind),
     .xq0_answer_egress  (xq0_answer_egress),
+    .xq0_answer_vc      (xq0_answer_vc),
     .xq0_release_valid  (xq0_release_valid),
     .xq0_release_egress (xq0_release_egress),
+    .xq0_release_vc     (xq0_release_vc),
     .xq0_msg_ready      (xq0_msg_ready),
     .xq0_grant_valid    (xq0_grant_valid),
     .xq0_grant_output   (xq0_grant_output),
     .xq0_credit_ok      (xq0_credit_ok),
     .xq0_notify_valid   (xq0_notify_valid),
     .xq0_notify_egress  (xq0_notify_egress),
+    .xq0_notify_vc      (xq0_notify_vc),
     .xq0_msg_valid      (xq0_msg_valid),
     .xq0_msg            (xq0_msg),
     .xq1_req_valid      (xq1_req_valid),
@@ -564,17 +600,21 @@ module qm_tile
     .xq1_flit_data      (xq1_flit_data),
     .xq1_enqueue_valid  (xq1_enqueue_valid),
     .xq1_enqueue_egress (xq1_enqueue_egress),
+    .xq1_enqueue_vc     (xq1_enqueue_vc),
     .xq1_answer_valid   (xq1_answer_valid),
     .xq1_answer_kind    (xq1_answer_kind),
     .xq1_answer_egress  (xq1_answer_egress),
+    .xq1_answer_vc      (xq1_answer_vc),
     .xq1_release_valid  (xq1_release_valid),
     .xq1_release_egress (xq1_release_egress),
+    .xq1_release_vc     (xq1_release_vc),
     .xq1_msg_ready      (xq1_msg_ready),
     .xq1_grant_valid    (xq1_grant_valid),
     .xq1_grant_output   (xq1_grant_output),
     .xq1_credit_ok      (xq1_credit_ok),
     .xq1_notify_valid   (xq1_notify_valid),
     .xq1_notify_egress  (xq1_notify_egress),
+    .xq1_notify_vc      (xq1_notify_vc),
     .xq1_msg_valid      (xq1_msg_valid),
     .xq1_msg            (xq1_msg),
     .xq2_req_valid      (xq2_req_valid),
@@ -589,17 +629,21 @@ module qm_tile
     .xq2_flit_data      (xq2_flit_data),
     .xq2_enqueue_valid  (xq2_enqueue_valid),
     .xq2_enqueue_egress (xq2_enqueue_egress),
+    .xq2_enqueue_vc     (xq2_enqueue_vc),
     .xq2_answer_valid   (xq2_answer_valid),
     .xq2_answer_kind    (xq2_answer_kind),
     .xq2_answer_egress  (xq2_answer_egress),
+    .xq2_answer_vc      (xq2_answer_vc),
     .xq2_release_valid  (xq2_release_valid),
     .xq2_release_egress (xq2_release_egress),
+    .xq2_release_vc     (xq2_release_vc),
     .xq2_msg_ready      (xq2_msg_ready),
     .xq2_grant_valid    (xq2_grant_valid),
     .xq2_grant_output   (xq2_grant_output),
     .xq2_credit_ok      (xq2_credit_ok),
     .xq2_notify_valid   (xq2_notify_valid),
     .xq2_notify_egress  (xq2_notify_egress),
+    .xq2_notify_vc      (xq2_notify_vc),
     .xq2_msg_valid      (xq2_msg_valid),
     .xq2_msg            (xq2_msg),
     .xq3_req_valid      (xq3_req_valid),
@@ -614,17 +658,21 @@ module qm_tile
     .xq3_flit_data      (xq3_flit_data),
     .xq3_enqueue_valid  (xq3_enqueue_valid),
     .xq3_enqueue_egress (xq3_enqueue_egress),
+    .xq3_enqueue_vc     (xq3_enqueue_vc),
     .xq3_answer_valid   (xq3_answer_valid),
     .xq3_answer_kind    (xq3_answer_kind),
     .xq3_answer_egress  (xq3_answer_egress),
+    .xq3_answer_vc      (xq3_answer_vc),
     .xq3_release_valid  (xq3_release_valid),
     .xq3_release_egress (xq3_release_egress),
+    .xq3_release_vc     (xq3_release_vc),
     .xq3_msg_ready      (xq3_msg_ready),
     .xq3_grant_valid    (xq3_grant_valid),
     .xq3_grant_output   (xq3_grant_output),
     .xq3_credit_ok      (xq3_credit_ok),
     .xq3_notify_valid   (xq3_notify_valid),
     .xq3_notify_egress  (xq3_notify_egress),
+    .xq3_notify_vc      (xq3_notify_vc),
     .xq3_msg_valid      (xq3_msg_valid),
     .xq3_msg            (xq3_msg),
     .tx0_valid          (central_tx0_valid),
