@@ -43,8 +43,10 @@ module qm_iso_table
   output logic                                xq_answer_valid,
   output logic [1:0]                          xq_answer_kind,
   output logic [HOP_BITS-1:0]                 xq_answer_egress,
+  output logic [VC_BITS-1:0]                  xq_answer_vc,
   output logic                                xq_release_valid,
   output logic [HOP_BITS-1:0]                 xq_release_egress,
+  output logic [VC_BITS-1:0]                  xq_release_vc,
   output logic                                xq_msg_ready,
 
   // UPSTREAM
@@ -251,7 +253,7 @@ module qm_iso_table
 
   always_comb begin
     allocate_any = use_message | use_notify | use_detect;
-    want_set = SET_BITS'(want_key[KEY_BITS-1 -: HOP_BITS] % HOP_BITS'(SETS));
+    want_set = SET_BITS'(({1'b0, want_key[KEY_BITS-1 -: HOP_BITS]} + (HOP_BITS+1)'(want_vc)) % (HOP_BITS+1)'(SETS));
     for (int i = 0; i < ISO_QUEUES; i++) begin
       present_hit[i] = allocated[i] && key[i] == want_key && hops[i] == want_hops && vc[i] == want_vc && allocate_any;
       free_way[i] = !allocated[i] && !pend_isolation[i] && !pend_xoff[i] && !pend_xon[i] && !pend_release[i]
@@ -310,11 +312,14 @@ module qm_iso_table
   // LATE COPIES
   // Isolation queue occupancy for the thresholds and the release timer against RELEASE_TIME are
   // registered, so messages and releases follow them one cycle late.
+  // The standard queues' input threshold is compared here too, and detection takes it a cycle late.
   logic [QUEUE_COUNT_BITS-1:0] held [ISO_QUEUES];
+  logic [VCS-1:0]              standard_above;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ripe <= '0;
+      standard_above <= '0;
       for (int i = 0; i < ISO_QUEUES; i++) begin
         held[i] <= '0;
       end
@@ -323,22 +328,41 @@ module qm_iso_table
         held[i] <= occupancy[VCS+i];
         ripe[i] <= timer[i] >= release_time;
       end
+      for (int v = 0; v < VCS; v++) begin
+        standard_above[v] <= occupancy[v] > {1'b0, input_threshold};
+      end
     end
   end
 
   // UPSTREAM MESSAGE CHOICE
+  // The key fields are selected one-hot per entry, so no single select net fans out to every field flop.
   logic [ISO_QUEUES-1:0] pend_any;
+  logic [ISO_QUEUES-1:0] send_first;
+  logic [ISO_QUEUES-1:0] send_keyed;
   logic                  send_any;
   logic [ISO_BITS-1:0]   send_entry;
   logic [3:0]            send_kind;
+  logic [1:0]            send_hops;
+  logic [KEY_BITS-1:0]   send_key;
+  logic [VC_BITS-1:0]    send_vc;
 
   always_comb begin
     pend_any = pend_isolation | pend_xoff | pend_xon | pend_release;
     send_any = |pend_any;
+    send_first = pend_any & ~(pend_any - 1'b1);
     send_entry = '0;
-    for (int i = ISO_QUEUES-1; i >= 0; i--) begin
-      if (pend_any[i]) begin
-        send_entry = ISO_BITS'(i);
+    send_hops = '0;
+    send_key = '0;
+    send_vc = '0;
+    for (int i = 0; i < ISO_QUEUES; i++) begin
+      send_keyed[i] = send_first[i] & (pend_isolation[i] | (pend_release[i] & !pend_xoff[i] & !pend_xon[i]));
+      if (send_first[i]) begin
+        send_entry = send_entry | ISO_BITS'(i);
+      end
+      if (send_keyed[i]) begin
+        send_hops = send_hops | hops[i];
+        send_key = send_key | key[i];
+        send_vc = send_vc | vc[i];
       end
     end
     if (pend_isolation[send_entry]) begin
@@ -360,12 +384,10 @@ module qm_iso_table
       rx_msg_valid <= send_any;
       rx_msg <= '0;
       rx_msg[MSG_KIND_LSB +: 4] <= send_any ? send_kind : MSG_NONE;
-      rx_msg[MSG_QUEUE_LSB +: 5] <= send_any ? 5'(send_entry) : 5'd0;
-      if (send_any && (send_kind == MSG_ISOLATION || send_kind == MSG_RELEASE)) begin
-        rx_msg[MSG_HOPS_LSB +: 2] <= hops[send_entry];
-        rx_msg[MSG_KEY_LSB +: KEY_BITS] <= key[send_entry];
-        rx_msg[MSG_VC_LSB +: VC_BITS] <= vc[send_entry];
-      end
+      rx_msg[MSG_QUEUE_LSB +: 5] <= 5'(send_entry);
+      rx_msg[MSG_HOPS_LSB +: 2] <= send_hops;
+      rx_msg[MSG_KEY_LSB +: KEY_BITS] <= send_key;
+      rx_msg[MSG_VC_LSB +: VC_BITS] <= send_vc;
     end
   end
 
@@ -384,8 +406,10 @@ module qm_iso_table
       xq_answer_valid <= 1'b0;
       xq_answer_kind <= '0;
       xq_answer_egress <= '0;
+      xq_answer_vc <= '0;
       xq_release_valid <= 1'b0;
       xq_release_egress <= '0;
+      xq_release_vc <= '0;
       event_allocation <= 1'b0;
       event_release <= 1'b0;
       event_dropped_notify <= 1'b0;
@@ -402,7 +426,7 @@ module qm_iso_table
       if (use_detect) begin
         detect_pending <= 1'b0;
       end else if (!detect_pending && isolation_enable && detection_enable && front_valid[detect_pointer]
-                   && occupancy[QUEUE_BITS'(detect_pointer)] > {1'b0, input_threshold}) begin
+                   && standard_above[detect_pointer]) begin
         detect_pending <= 1'b1;
         detect_egress <= front_egress[detect_pointer*HOP_BITS +: HOP_BITS];
         detect_vc <= detect_pointer;
@@ -410,6 +434,7 @@ module qm_iso_table
 
       xq_answer_valid <= use_notify;
       xq_answer_egress <= notify_egress;
+      xq_answer_vc <= notify_vc;
       if (present) begin
         xq_answer_kind <= ANSWER_PRESENT;
       end else if (do_allocate) begin
@@ -420,10 +445,11 @@ module qm_iso_table
 
       xq_release_valid <= release_any && hops[release_entry] == 2'd1;
       xq_release_egress <= key[release_entry][KEY_BITS-1 -: HOP_BITS];
+      xq_release_vc <= vc[release_entry];
 
       event_allocation <= do_allocate;
       event_release <= release_any;
-      event_dropped_notify <= do_drop && (use_notify || use_detect);
+      event_dropped_notify <= do_drop;
     end
   end
 

@@ -38,8 +38,10 @@ module qm_port
   output logic                                 xq_answer_valid,
   output logic [1:0]                           xq_answer_kind,
   output logic [HOP_BITS-1:0]                  xq_answer_egress,
+  output logic [VC_BITS-1:0]                   xq_answer_vc,
   output logic                                 xq_release_valid,
   output logic [HOP_BITS-1:0]                  xq_release_egress,
+  output logic [VC_BITS-1:0]                   xq_release_vc,
   output logic                                 xq_msg_ready,
 
   // FROM CENTRAL
@@ -199,8 +201,10 @@ module qm_port
     .xq_answer_valid      (xq_answer_valid),
     .xq_answer_kind       (xq_answer_kind),
     .xq_answer_egress     (xq_answer_egress),
+    .xq_answer_vc         (xq_answer_vc),
     .xq_release_valid     (xq_release_valid),
     .xq_release_egress    (xq_release_egress),
+    .xq_release_vc        (xq_release_vc),
     .xq_msg_ready         (xq_msg_ready),
     .rx_msg_valid         (rx_msg_valid),
     .rx_msg               (rx_msg),

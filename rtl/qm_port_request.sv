@@ -274,8 +274,11 @@ module qm_port_request
       logic drop_entry;
       drop_entry = list_count == '0 && packet_done;
       push = grant_valid_q && !drop_entry;
-      if (push) begin
+      // A grant always finds the write slot free, so the entry is written without waiting for the read.
+      if (grant_valid_q) begin
         list[list_write] <= granted;
+      end
+      if (push) begin
         list_write <= list_write + 1'b1;
       end
       if (packet_done && !drop_entry) begin
@@ -375,6 +378,7 @@ module qm_port_request
     if (rst_n) begin
       assert (!grant_valid_q || waiting_count[grant_output_q] != '0);
       assert (list_count <= ($clog2(READ_LIST_DEPTH)+1)'(READ_LIST_DEPTH));
+      assert (!grant_valid_q || list_count < ($clog2(READ_LIST_DEPTH)+1)'(READ_LIST_DEPTH));
     end
   end
 
