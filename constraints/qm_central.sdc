@@ -1,0 +1,80 @@
+# MODE
+# Sign-off reads this file once per mode with SIGNOFF_MODE set. The layout flow
+# reads it without, as func with scan_en left free, so that shift paths get
+# their hold repair in the same runs.
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+}
+
+# CORE CLOCK
+set period 1023
+if {$mode eq "shift"} {
+  set period 10000
+}
+create_clock -name core_clk -period $period [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# TEST MODE
+if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
+  # Scan enable is held low in functional mode and high in shift mode.
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
+# PORT GROUPS
+set port_inputs [get_ports -filter "direction == input" xq*_*]
+set port_outputs [get_ports -filter "direction == output" xq*_*]
+set tile_inputs [get_ports -filter "direction == input" tx*_*]
+set tile_outputs [get_ports -filter "direction == output" tx*_*]
+set register_inputs [get_ports -filter "direction == input" cfg_*]
+set register_outputs [get_ports -filter "direction == output" cfg_*]
+set test_inputs [get_ports {scan_en scan_in*}]
+set test_outputs [get_ports scan_out*]
+
+# BOUNDARY ELECTRICAL
+# Views of the partition are written with ABSTRACT_VIEW set, without drivers,
+# because the timing model would count the driver into every arc.
+if {![info exists ::env(ABSTRACT_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# BOUNDARY BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# port partitions
+set_input_delay {*}$outside -max 614 $port_inputs
+set_input_delay {*}$outside -min -20 $port_inputs
+set_output_delay {*}$outside -max 614 $port_outputs
+set_output_delay {*}$outside -min -20 $port_outputs
+
+# output stations of the top
+set_input_delay {*}$outside -max 614 $tile_inputs
+set_input_delay {*}$outside -min -20 $tile_inputs
+set_output_delay {*}$outside -max 614 $tile_outputs
+set_output_delay {*}$outside -min -20 $tile_outputs
+
+# register bus
+set_input_delay {*}$outside -max 614 $register_inputs
+set_input_delay {*}$outside -min -20 $register_inputs
+set_output_delay {*}$outside -max 614 $register_outputs
+set_output_delay {*}$outside -min -20 $register_outputs
+
+# synchronized reset
+set_input_delay {*}$outside -max 614 [get_ports rst_core_n]
+set_input_delay {*}$outside -min -20 [get_ports rst_core_n]
+
+# scan
+set_input_delay {*}$outside -max 614 $test_inputs
+set_input_delay {*}$outside -min -20 $test_inputs
+set_output_delay {*}$outside -max 614 $test_outputs
+set_output_delay {*}$outside -min -20 $test_outputs

@@ -1,0 +1,76 @@
+{
+  "top": "qm_port",
+  "files": [
+    "rtl/qm_pkg.sv",
+    "rtl/qm_port.sv",
+    "rtl/qm_port_receive.sv",
+    "rtl/qm_port_request.sv",
+    "rtl/qm_iso_table.sv",
+    "rtl/qm_queue_store.sv",
+    "rtl/qm_clock_gate.sv",
+    "rtl/qm_sram_256x128.sv",
+    "rtl/qm_sram_256x32.sv",
+    "rtl/qm_port_registers.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.023,
+      "target_ns": 1.023
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "qm_tile_tb",
+    "files": [
+      "rtl/qm_allocator.sv",
+      "rtl/qm_central.sv",
+      "rtl/qm_central_registers.sv",
+      "rtl/qm_config_bus.sv",
+      "rtl/qm_crossbar.sv",
+      "rtl/qm_detector.sv",
+      "rtl/qm_message_router.sv",
+      "rtl/qm_register_port.sv",
+      "rtl/qm_request_fifo.sv",
+      "rtl/qm_reset_sync.sv",
+      "rtl/qm_station.sv",
+      "rtl/qm_sync.sv",
+      "rtl/qm_tile.sv",
+      "model/qm_reference_pkg.sv",
+      "tb/qm_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_port0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": null,
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/qm_port/config.mk",
+    "sdc": [
+      "constraints/qm_port.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,93 @@
+set database $::env(CHECK_ODB)
+set out_dir $::env(CHECK_DIR)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+# LIBRARIES AND LAYOUT
+foreach vt {L R SL} {
+  foreach library [glob $lib_dir/asap7sc7p5t_*_${vt}VT_SS_nldm_2\[12\]*.lib*] {
+    read_liberty $library
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram7_256x32.lib
+read_db $database
+set block [ord::get_db_block]
+set failures {}
+
+# CONSTRAINTS
+# Every object query of the constraints must match something, so each query
+# is wrapped to stop on an empty result unless it was asked to be quiet.
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename $query ${query}_unchecked
+  proc $query {args} [string map [list QUERY $query] {
+    set found [QUERY_unchecked {*}$args]
+    if {[llength $found] == 0 && "-quiet" ni $args} {
+      error "QUERY $args matches nothing"
+    }
+    return $found
+  }]
+}
+if {[catch {read_sdc $::env(PARTITION_SDC)} message]} {
+  lappend failures "constraints: $message"
+}
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename $query {}
+  rename ${query}_unchecked $query
+}
+
+# ENDPOINTS
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+with_output_to_variable text {check_setup -verbose}
+if {[string trim $text] ne ""} {
+  puts $text
+  lappend failures "check_setup reports unconstrained or unclocked objects"
+}
+
+# PLACEMENT AND MACROS
+# Global placement leaves cells off their rows, so this session legalizes them
+# before the placement and supply checks. Nothing is written back.
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  lappend failures "placement: $message"
+}
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set box [$inst getBBox]
+  if {![$inst isFixed]} {
+    lappend failures "macro [$inst getName] is not fixed"
+  }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend failures "macro [$inst getName] lies outside the die"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend failures "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+
+# SUPPLIES
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend failures "supply $net: $message"
+  }
+}
+
+# NETLIST FOR THE EQUIVALENCE CHECK
+write_verilog -remove_cells {TAPCELL*} $out_dir/placed.v
+write_def $out_dir/placed.def
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts "PASS constraints, endpoints, macros and supplies"

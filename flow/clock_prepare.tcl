@@ -1,0 +1,16 @@
+# CLOCK WIRES
+# The tree is routed on M5 (MIN_CLK_ROUTING_LAYER up), whose resistance is far
+# below the platform's clock estimate.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The macros come off the clock before the tree is built, or the builder puts
+# them on a tree of their own, and go back on an earlier branch afterwards.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set pin [$inst findITerm clk]
+  lappend ::sram_clock_pins [list $inst [$pin getNet]]
+  $pin disconnect
+}
+puts "clock: [llength $::sram_clock_pins] SRAM clock pins held back from the tree"

@@ -1,0 +1,22 @@
+export DESIGN_NAME = qm_port
+export DESIGN_NICKNAME = qm_port
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                        $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# FLOORPLAN
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/qm_port/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_PIN_CHANNEL = 20
+export MACRO_BACK_GAP = 2
+export MACRO_PAIR_GAP = 2
+export MACRO_EDGE_MARGIN = 0
+export MACRO_EAST_COLUMN = 10
+
+# SCAN
+export SCAN_CHAINS = 2
