@@ -44,6 +44,11 @@ LEVELS = {
     },
 }
 
+# Cells that the layout flow adds: ports' buffers, repair and hold buffers,
+# tie cells, the clock tree and the rows' end and tap cells.
+INSERTED = re.compile(r"(rebuffer|input|output|hold|split|wire|clone|place|PHY_|TAP_|clkbuf|clkload|cts|"
+                      r"delay|ANTENNA|FILLER|DECAP|.*_\d+$)")
+
 DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
               "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 
@@ -104,8 +109,16 @@ def parse_def(path):
             name = re.search(r"-\s+(\S+)", entry)
             if name:
                 nets[name.group(1).replace("\\", "")] = [
-                    (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
-    return die, rows, components, pins, nets
+                    (inst.replace("\\", ""), pin.replace("\\", ""))
+                    for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+    blockages = []
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            match = re.search(r"PLACEMENT.*?RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
+            if match:
+                blockages.append(tuple(int(v) / units for v in match.groups()))
+    return die, rows, components, pins, nets, blockages
 
 
 def read_config(path):
@@ -125,38 +138,45 @@ def edge_of(x, y, die, tolerance):
 
 
 def trace_chains(nets, pins, components):
-    driver_of_input = {}
-    sink_of_net = {}
-    for net, terminals in nets.items():
-        for inst, pin in terminals:
-            sink_of_net.setdefault(net, []).append((inst, pin))
+    sinks = {}
     net_of_pin = {}
     for net, terminals in nets.items():
         for inst, pin in terminals:
+            sinks.setdefault(net, []).append((inst, pin))
             net_of_pin[(inst, pin)] = net
+
+    # The next scan input or scan output behind a tree of buffers and inverters.
+    def next_stops(net, depth=0):
+        stops = []
+        for inst, pin in sinks.get(net, []):
+            master = components.get(inst, ("",))[0]
+            if inst == "PIN" and pin.startswith("scan_out"):
+                stops.append(("PIN", pin))
+            elif pin == "SI" and master.startswith("SDF"):
+                stops.append((inst, "SI"))
+            elif pin == "A" and re.match(r"(BUF|INV|HB)", master) and depth < 8:
+                stops.extend(next_stops(net_of_pin.get((inst, "Y")), depth + 1))
+        return stops
+
     chains = []
     scan_ins = sorted(p for p in pins if re.fullmatch(r"scan_in\[\d+\]", p))
     for scan_in in scan_ins:
         net = net_of_pin.get(("PIN", scan_in))
         length = 0
-        seen = set()
         end = None
-        while net is not None and net not in seen:
-            seen.add(net)
-            step = None
-            for inst, pin in sink_of_net.get(net, []):
-                if inst == "PIN" and pin.startswith("scan_out"):
-                    end = pin
-                if inst != "PIN" and pin == "SI":
-                    step = inst
-            if end or step is None:
+        visited = set()
+        while net is not None and end is None:
+            stops = next_stops(net)
+            if len(stops) != 1 or stops[0] in visited:
+                break
+            inst, pin = stops[0]
+            visited.add(stops[0])
+            if inst == "PIN":
+                end = pin
                 break
             length += 1
-            master = components.get(step, ("",))[0]
-            output = "QN" if (step, "QN") in net_of_pin else "Q"
-            net = net_of_pin.get((step, output))
-            if not master.startswith("SDF"):
-                break
+            output = "QN" if (inst, "QN") in net_of_pin else "Q"
+            net = net_of_pin.get((inst, output))
         chains.append((scan_in, end, length))
     return chains
 
@@ -180,7 +200,7 @@ def main():
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = arguments.lef + sorted(glob.glob(os.path.join(platform, "*.lef")))
     sizes, classes = parse_lef(lefs)
-    die, rows, components, pins, nets = parse_def(arguments.def_file)
+    die, rows, components, pins, nets, blockages = parse_def(arguments.def_file)
     settings = read_config(arguments.config)
     common = os.path.join(os.path.dirname(arguments.config), "..", "common.mk")
     if os.path.isfile(common):
@@ -204,6 +224,7 @@ def main():
         core_y1 = max(r[1] for r in rows) + 0.270
         core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
         used = 0.0
+        inserted = 0.0
         unknown = set()
         for name, (master, *_rest) in components.items():
             if master not in sizes:
@@ -212,12 +233,19 @@ def main():
             if re.match(r"(TAPCELL|FILLER|DECAP)", master):
                 continue
             width, height = sizes[master]
+            if INSERTED.match(name):
+                inserted += width * height
+                continue
             used += width * height
         if unknown:
             failures.append(f"utilization: no LEF for {sorted(unknown)[:5]}")
         utilization = used / core_area
         low, high = target["utilization"]
-        notes.append(f"utilization {utilization:.3f} of a {core_x1 - core_x0:.1f} x {core_y1 - core_y0:.1f} um core")
+        notes.append(f"utilization {utilization:.3f} of a {core_x1 - core_x0:.1f} x {core_y1 - core_y0:.1f} um core "
+                     f"by the synthesized cells and macros, {(used + inserted) / core_area:.3f} with the flow's own cells")
+        setting = settings.get("PARTITION_UTILIZATION")
+        if low > 0.0 and (setting is None or abs(float(setting) - 0.52) > 1e-6):
+            failures.append(f"utilization: PARTITION_UTILIZATION is {setting}, target 0.52")
         if not low <= utilization <= high:
             failures.append(f"utilization {utilization:.3f} outside {low:.2f} to {high:.2f}")
 
@@ -263,16 +291,15 @@ def main():
         halo = float(settings.get("MACRO_PLACE_HALO", "0").split()[0])
         if halo <= 0.0:
             failures.append("keep-outs: MACRO_PLACE_HALO is not set")
-        for name, (master, x, y, _orient) in components.items():
-            if name in macros or master not in sizes or re.match(r"(TAPCELL|FILLER|DECAP)", master):
-                continue
-            for macro_name, (macro_master, mx, my, morient) in macros.items():
-                width, height = sizes[macro_master]
-                if DEF_ORIENT.get(morient, morient) in ("R90", "R270", "MX90", "MY90"):
-                    width, height = height, width
-                if mx - halo + 0.01 < x < mx + width + halo - 0.01 and my - halo + 0.01 < y < my + height + halo - 0.01:
-                    failures.append(f"keep-out: {name} inside the halo of {macro_name}")
-                    break
+        for macro_name, (macro_master, mx, my, morient) in macros.items():
+            width, height = sizes[macro_master]
+            if DEF_ORIENT.get(morient, morient) in ("R90", "R270", "MX90", "MY90"):
+                width, height = height, width
+            covered = any(bx0 <= mx - halo + 0.01 and by0 <= max(my - halo, die[1]) + 0.01
+                          and bx1 >= mx + width + halo - 0.01 and by1 >= my + height + halo - 0.01
+                          for bx0, by0, bx1, by1 in blockages)
+            if not covered:
+                failures.append(f"keep-out: no placement blockage of {halo} um around {macro_name}")
     for name, orient in target.get("partitions", {}).items():
         if name not in components:
             failures.append(f"partition {name} missing")

@@ -1,0 +1,57 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := views
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+include flow/partition.mk
+include flow/top.mk
+include tools/poppy.mk
+include model/model.mk
+
+LEVELS := qm_port qm_central qm_tile
+SIGNOFF_OUT := build/signoff
+CI_OUT := build/ci
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of every level.
+VIEWS := build/views
+
+.PHONY: views
+views: qm_port-abstract qm_central-abstract top-final
+	bash scripts/collect_views.sh $(VIEWS)
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command and the
+# project's own scripts. Partitions first, since the top reads their runs.
+.PHONY: signoff signoff-levels own-checks
+signoff: views signoff-levels own-checks
+
+signoff-levels:
+	signoff run signoff/qm_port.toml --out $(SIGNOFF_OUT)/qm_port
+	signoff run signoff/qm_central.toml --out $(SIGNOFF_OUT)/qm_central
+	signoff run signoff/qm_tile.toml --out $(SIGNOFF_OUT)/qm_tile
+
+own-checks: xcheck scan-shift flat-timing
+	python3 scripts/check_targets.py --build build
+
+# CONTINUOUS INTEGRATION
+# The sign-off command's function checks, the port partition through global
+# placement with its own checks, equivalence, and the early constraint checks
+# of every level.
+.PHONY: ci ci-function ci-floorplan ci-early
+ci: ci-function ci-place ci-floorplan ci-equiv ci-early
+
+ci-function:
+	signoff run signoff/qm_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/qm_tile
+	signoff run signoff/qm_port.toml --only lock,design --out $(CI_OUT)/qm_port
+	signoff run signoff/qm_central.toml --only lock,design --out $(CI_OUT)/qm_central
+
+ci-floorplan: ci-place
+	python3 scripts/check_floorplan.py --level qm_port --stage placed \
+	  --def build/qm_port/ci/placed.def --config flow/qm_port/config.mk
+
+ci-early: ci-place qm_central-synth build/qm_tile/1_synth.v
+	signoff run signoff/qm_port.toml --early build/qm_port/ci/placed.def --out $(CI_OUT)/qm_port.early
+	signoff run signoff/qm_central.toml --early build/synth/qm_central/synth.v --out $(CI_OUT)/qm_central.early
+	signoff run signoff/qm_tile.toml --early build/qm_tile/1_synth.v --out $(CI_OUT)/qm_tile.early
