@@ -7,7 +7,7 @@ package qm_reference_pkg;
   localparam int ALLOTMENT = 128;           // credits per VC on a receive link
   localparam int OUTPUT_CREDIT_LIMIT = 255; // credits the tile holds per output and VC
   localparam int LATENCY_LIMIT = 13;        // head flit, link to tile output, no contention
-  localparam int ISO_QUEUES = 16;
+  localparam int ISO_QUEUES = 8;
   localparam int SETS = ISO_QUEUES / 4;
 
   // MESSAGES
@@ -23,11 +23,12 @@ package qm_reference_pkg;
     logic [1:0]  hops;
     logic [17:0] key;
     logic [5:0]  egress;
-    logic [26:0] unused;
+    logic [1:0]  vc;
+    logic [24:0] unused;
   } message_t;
 
   function automatic logic [63:0] make_message(int kind, int target, int queue, int hops,
-                                               logic [17:0] key, int egress);
+                                               logic [17:0] key, int egress, int vc = 0);
     message_t message;
     message = '0;
     message.kind = 4'(kind);
@@ -36,6 +37,7 @@ package qm_reference_pkg;
     message.hops = 2'(hops);
     message.key = key;
     message.egress = 6'(egress);
+    message.vc = 2'(vc);
     return message;
   endfunction
 
@@ -60,8 +62,8 @@ package qm_reference_pkg;
     return {6'(egress), key[17:6]} & key_prefix(18'h3ffff, hops + 1);
   endfunction
 
-  function automatic int set_of(int first_hop);
-    return first_hop % SETS;
+  function automatic int set_of(int first_hop, int vc);
+    return (first_hop + vc) % SETS;
   endfunction
 
   function automatic int output_of(int egress);
@@ -175,13 +177,9 @@ package qm_reference_pkg;
       return make_key(hop(pointer), hop(pointer + 1), hop(pointer + 2));
     endfunction
 
-    // Order holds per link, VC and egress port while isolation keys have one
-    // hop. A longer key can split one egress port's packets by their later
-    // hops, so tests that allocate such keys order by the whole route key.
-    function longint flow(bit by_route);
-      if (by_route)
-        return (longint'(link * VCS + vc) << 20) | longint'(route_key()) | (longint'(1) << 40);
-      return longint'((link * VCS + vc) * 64 + egress());
+    // Order holds per link, VC and route key only.
+    function longint flow();
+      return (longint'(link * VCS + vc) << 20) | longint'(route_key());
     endfunction
 
     function logic [255:0] flit(int index);
@@ -275,7 +273,6 @@ package qm_reference_pkg;
   class qm_scoreboard;
     qm_packet expected[int];
     int flow_order[longint][$];
-    bit by_route;
     int current[OUTPUTS];                   // packet on each output, -1 between packets
     int next_index[OUTPUTS];
     int flits_out[OUTPUTS];
@@ -291,14 +288,13 @@ package qm_reference_pkg;
       end
       packets_out = 0;
       errors = 0;
-      by_route = 0;
     endfunction
 
     function void head_accepted(qm_packet packet, longint cycle);
       packet.forwarded = 1;
       packet.head_in_cycle = cycle;
       expected[packet.id] = packet;
-      flow_order[packet.flow(by_route)].push_back(packet.id);
+      flow_order[packet.flow()].push_back(packet.id);
     endfunction
 
     function int outstanding();
@@ -347,7 +343,7 @@ package qm_reference_pkg;
         if (output_of(packet.egress()) != o)
           fail($sformatf("output %0d: packet %0d for egress %0d belongs on output %0d", o, id,
                          packet.egress(), output_of(packet.egress())));
-        flow = packet.flow(by_route);
+        flow = packet.flow();
         if (flow_order[flow].size() == 0 || flow_order[flow][0] != id)
           fail($sformatf("output %0d: packet %0d of flow link %0d vc %0d key %h out of order (next expected %0d)",
                          o, id, packet.link, packet.vc, packet.route_key(),
@@ -518,6 +514,7 @@ package qm_reference_pkg;
     int state[32];                          // 0 idle, 1 propagated, 2 in Xoff
     logic [17:0] key[32];
     int hops[32];
+    int vc[32];
     longint isolation_cycle[32];
     longint release_cycle[32];
     int count[5];
@@ -536,6 +533,7 @@ package qm_reference_pkg;
         state[q] = 0;
         key[q] = '0;
         hops[q] = 0;
+        vc[q] = 0;
         isolation_cycle[q] = -1;
         release_cycle[q] = -1;
       end
@@ -565,22 +563,23 @@ package qm_reference_pkg;
           state[q] = 1;
           key[q] = message.key;
           hops[q] = int'(message.hops);
+          vc[q] = int'(message.vc);
           isolation_cycle[q] = cycle;
         end
         KIND_XOFF: begin
           count[3]++;
           if (state[q] != 1)
             fail($sformatf("message %h: Xoff for queue %0d in state %0d", raw, q, state[q]));
-          if (message.hops != 0 || message.key != 0)
-            fail($sformatf("message %h: Xoff carries a key", raw));
+          if (message.hops != 0 || message.key != 0 || message.vc != 0)
+            fail($sformatf("message %h: Xoff carries a key or a VC", raw));
           state[q] = 2;
         end
         KIND_XON: begin
           count[4]++;
           if (state[q] != 2)
             fail($sformatf("message %h: Xon for queue %0d without Xoff", raw, q));
-          if (message.hops != 0 || message.key != 0)
-            fail($sformatf("message %h: Xon carries a key", raw));
+          if (message.hops != 0 || message.key != 0 || message.vc != 0)
+            fail($sformatf("message %h: Xon carries a key or a VC", raw));
           state[q] = 1;
         end
         KIND_RELEASE: begin
@@ -590,6 +589,8 @@ package qm_reference_pkg;
           if (int'(message.hops) != hops[q] || key_prefix(message.key, hops[q]) != key_prefix(key[q], hops[q]))
             fail($sformatf("message %h: release key differs from the isolation key %h/%0d", raw,
                            key[q], hops[q]));
+          if (int'(message.vc) != vc[q])
+            fail($sformatf("message %h: release on vc %0d, isolation was on vc %0d", raw, message.vc, vc[q]));
           state[q] = 0;
           release_cycle[q] = cycle;
         end

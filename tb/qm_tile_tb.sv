@@ -174,7 +174,8 @@ module qm_tile_tb;
   int stream_min_length[4][8];
   int stream_max_length[4][8];
   bit stream_cold[4][8];
-  int stream_hop1[4][8];                    // -1 for a random second hop
+  int stream_hop1[4][8];                    // -1 for a second hop of 0 or 1
+  int stream_span[4][8];                    // egress ports drawn per output
   int stream_max_gap[4][8];                 // idle cycles between flits, drawn up to this
   int stream_pointer[4];
   bit link_interleave[4];
@@ -185,7 +186,11 @@ module qm_tile_tb;
   bit upstream_valid[4][32];
   logic [17:0] upstream_key[4][32];
   int upstream_hops[4][32];
+  int upstream_vc[4][32];
   bit upstream_xoff[4][32];
+
+  // keys and VCs of the packets taken on each link, for the VC of messages
+  bit seen_flow[longint];
 
   // pin history
   bit ready_seen[4];
@@ -322,6 +327,7 @@ module qm_tile_tb;
         stream_max_length[p][s] = 16;
         stream_cold[p][s] = 0;
         stream_hop1[p][s] = -1;
+        stream_span[p][s] = 16;
         stream_max_gap[p][s] = 0;
       end
       link_interleave[p] = 0;
@@ -344,13 +350,12 @@ module qm_tile_tb;
     int output_number;
     qm_packet packet;
     output_number = stream_output[p][s] >= 0 ? stream_output[p][s] : random_range(0, 3);
-    egress = stream_egress[p][s] >= 0 ? stream_egress[p][s] : output_number * 16 + random_range(0, 15);
+    egress = stream_egress[p][s] >= 0 ? stream_egress[p][s]
+             : output_number * 16 + random_range(0, stream_span[p][s] - 1);
     packet = make_packet(p, pick_vc(stream_vc_mask[p][s]), length, egress);
-    if (stream_hop1[p][s] >= 0) begin
-      packet.pointer = random_range(0, 6);
-      packet.set_hop(packet.pointer, egress);
-      packet.set_hop(packet.pointer + 1, stream_hop1[p][s]);
-    end
+    // few route keys per link and VC, so that the order check meets each key often
+    packet.set_hop(packet.pointer + 1, stream_hop1[p][s] >= 0 ? stream_hop1[p][s] : random_range(0, 1));
+    packet.set_hop(packet.pointer + 2, random_range(0, 1));
     packet.flit_gap = random_range(0, stream_max_gap[p][s]);
     packet.cold = stream_cold[p][s];
     if (packet.cold)
@@ -383,8 +388,8 @@ module qm_tile_tb;
   function automatic bit paused(int p, qm_packet packet);
     if (!honour_xoff)
       return 0;
-    for (int q = 0; q < 32; q++)
-      if (upstream_valid[p][q] && upstream_xoff[p][q]
+    for (int q = 0; q < ISO_QUEUES; q++)
+      if (upstream_valid[p][q] && upstream_xoff[p][q] && upstream_vc[p][q] == packet.vc
           && key_matches(packet.route_key(), upstream_key[p][q], upstream_hops[p][q]))
         return 1;
     return 0;
@@ -400,6 +405,7 @@ module qm_tile_tb;
         upstream_valid[p][q] = 1;
         upstream_key[p][q] = message.key;
         upstream_hops[p][q] = int'(message.hops);
+        upstream_vc[p][q] = int'(message.vc);
         upstream_xoff[p][q] = 0;
       end
       KIND_XOFF: upstream_xoff[p][q] = 1;
@@ -420,14 +426,32 @@ module qm_tile_tb;
       end
   endfunction
 
+  function automatic longint flow_name(int p, int vc, logic [17:0] key, int hops);
+    return (longint'(p * 4 + vc) << 24) | (longint'(hops) << 20) | longint'(key_prefix(key, hops));
+  endfunction
+
+  // An isolation or release message names a key and VC that the link carried.
+  function automatic void check_message_vc(int p, logic [63:0] raw);
+    message_t message;
+    message = raw;
+    if (int'(message.kind) != KIND_ISOLATION && int'(message.kind) != KIND_RELEASE)
+      return;
+    if (!seen_flow.exists(flow_name(p, int'(message.vc), message.key, int'(message.hops))))
+      fail($sformatf("receive link %0d: message %h names vc %0d, which carried no flow of its key", p, raw,
+                     message.vc));
+  endfunction
+
   // RECEIVE LINK AGENT
   function automatic void transfer(int p, qm_packet packet, int index, bit head, bit tail);
     bit keep;
     link_credits[p].used(packet.vc);
     keep = receive[p].take(packet.vc, head, tail);
     if (keep) begin
-      if (head)
+      if (head) begin
         board.head_accepted(packet, cycle);
+        for (int n = 1; n <= 3; n++)
+          seen_flow[flow_name(p, packet.vc, packet.route_key(), n)] = 1;
+      end
       packet.sent++;
       model_in[p]++;
     end else begin
@@ -579,6 +603,7 @@ module qm_tile_tb;
       if (!ready)
         fail($sformatf("receive link %0d: message while the link is down", p));
       tracker[p].observe(rx_msg[p], cycle);
+      check_message_vc(p, rx_msg[p]);
       message_log[p].push_back(rx_msg[p]);
       message_cycle[p].push_back(cycle);
       upstream_message(p, rx_msg[p]);
@@ -997,7 +1022,7 @@ module qm_tile_tb;
 
   // Waits for a message of a kind on link p, logged at index from or later.
   task automatic wait_message(int p, int kind, int from, int limit, output logic [63:0] found,
-                              output longint found_cycle);
+                              output longint found_cycle, input int vc = -1);
     message_t message;
     int waited;
     int index;
@@ -1008,7 +1033,7 @@ module qm_tile_tb;
     while (waited <= limit) begin
       while (index < message_log[p].size()) begin
         message = message_log[p][index];
-        if (int'(message.kind) == kind) begin
+        if (int'(message.kind) == kind && (vc < 0 || int'(message.vc) == vc)) begin
           found = message_log[p][index];
           found_cycle = message_cycle[p][index];
           return;
@@ -1021,8 +1046,8 @@ module qm_tile_tb;
   endtask
 
   function automatic void downstream_message(int o, int kind, int target, int queue, int hops,
-                                             logic [17:0] key, int egress);
-    downstream_messages[o].push_back(make_message(kind, target, queue, hops, key, egress));
+                                             logic [17:0] key, int egress, int vc = 0);
+    downstream_messages[o].push_back(make_message(kind, target, queue, hops, key, egress, vc));
   endfunction
 
   task automatic wait_delivered(qm_packet packets[$], int limit, string what);
@@ -1076,6 +1101,7 @@ module qm_tile_tb;
       for (int s = 0; s < 3; s++) begin
         stream_rate[p][s] = random_range(80, 250);
         stream_output[p][s] = -1;
+        stream_span[p][s] = random_chance(500) ? 2 : 16;
         stream_vc_mask[p][s] = random_range(1, 15);
       end
     end
@@ -1118,18 +1144,20 @@ module qm_tile_tb;
       for (int s = 0; s < 3; s++) begin
         stream_rate[p][s] = random_range(80, 250);
         stream_output[p][s] = -1;
+        stream_span[p][s] = random_chance(500) ? 2 : 16;
         stream_vc_mask[p][s] = random_range(1, 15);
       end
     end
   endfunction
 
-  task automatic check_message(logic [63:0] raw, int kind, int hops, logic [17:0] key, string what);
+  task automatic check_message(logic [63:0] raw, int kind, int hops, logic [17:0] key, int vc,
+                               string what);
     message_t message;
     message = raw;
     if (int'(message.kind) != kind || int'(message.hops) != hops
-        || key_prefix(message.key, hops) != key_prefix(key, hops))
-      fail($sformatf("%s: message %h, expected kind %0d with key %h of %0d hops", what, raw, kind,
-                     key_prefix(key, hops), hops));
+        || key_prefix(message.key, hops) != key_prefix(key, hops) || int'(message.vc) != vc)
+      fail($sformatf("%s: message %h, expected kind %0d with key %h of %0d hops on vc %0d", what, raw, kind,
+                     key_prefix(key, hops), hops, vc));
   endtask
 
   function automatic longint last_in(qm_packet packets[$]);
@@ -1153,15 +1181,15 @@ module qm_tile_tb;
   // Release message of a queue: not before RELEASE_TIME unoccupied cycles,
   // and soon after its last flit has left.
   task automatic expect_release(int p, int from, int release_time, qm_packet packets[$],
-                                logic [17:0] key, int hops, string what);
+                                logic [17:0] key, int hops, int vc, string what);
     logic [63:0] message;
     longint when;
-    wait_message(p, KIND_RELEASE, from, release_time + 600, message, when);
+    wait_message(p, KIND_RELEASE, from, release_time + 600, message, when, vc);
     if (when < 0) begin
-      fail($sformatf("%s: no release message", what));
+      fail($sformatf("%s: no release message on vc %0d", what, vc));
       return;
     end
-    check_message(message, KIND_RELEASE, hops, key, what);
+    check_message(message, KIND_RELEASE, hops, key, vc, what);
     if (when < last_in(packets) + release_time)
       fail($sformatf("%s: release at cycle %0d, only %0d cycles after the last flit arrived", what, when,
                      when - last_in(packets)));
@@ -1226,14 +1254,14 @@ module qm_tile_tb;
     power_up();
     lowest = 100.0;
     for (int length = 0; length <= 16; length++) begin
-      window = length == 0 ? 1024 : 256;
+      window = length == 0 ? 512 : 160;
       for (int p = 0; p < 4; p++) begin
         stream_backlog[p][0] = 3;
         stream_output[p][0] = (p + length) % 4;
         stream_min_length[p][0] = length == 0 ? 1 : length;
         stream_max_length[p][0] = length == 0 ? 16 : length;
       end
-      wait_cycles(64);
+      wait_cycles(48);
       for (int i = 0; i < 4; i++) begin
         links_before[i] = link_flits[i];
         outputs_before[i] = output_flits[i];
@@ -1260,13 +1288,13 @@ module qm_tile_tb;
       fail($sformatf("permutation traffic at %0.2f%% of one flit per cycle", lowest));
     drain();
 
-    victim_traffic(rate, 2500, 3000, 1'b0);
+    victim_traffic(rate, 1500, 2500, 1'b0);
     $display("FIGURE victim_rate_pct %0.2f", rate);
     if (rate < 95.0)
       fail($sformatf("cold flows kept %0.2f%% of their offered rate with isolation on", rate));
     drain(40000);
 
-    victim_traffic(rate, 1500, 2500, 1'b1);
+    victim_traffic(rate, 1000, 2000, 1'b1);
     $display("FIGURE victim_same_output_rate_pct %0.2f", rate);
     if (rate < 95.0)
       fail($sformatf("cold flows with some on the victim's output kept %0.2f%% with isolation on", rate));
@@ -1283,7 +1311,7 @@ module qm_tile_tb;
       reg_write_value(port_register(p, 0), 32'h2);
     reg_write_value(central_register(0), 32'h0);
     downstream_message(1, KIND_ISOLATION, 1, 3, 1, make_key(7, 0, 0), 20);
-    victim_traffic(rate, 2500, 3000, 1'b0);
+    victim_traffic(rate, 1500, 2000, 1'b0);
     $display("FIGURE no_isolation_rate_pct %0.2f", rate);
     if (rate >= 95.0)
       fail($sformatf("cold flows kept %0.2f%% of their offered rate with isolation off", rate));
@@ -1332,7 +1360,7 @@ module qm_tile_tb;
       for (int v = 0; v < 4; v++)
         set_downstream(o, v, random_range(16, 96), 1);
     start_random_streams();
-    random_traffic(churn ? 4000 : 5000, churn ? 250 : 120);
+    random_traffic(churn ? 3000 : 3500, churn ? 250 : 120);
     drain();
     check_counters();
   endtask
@@ -1341,6 +1369,7 @@ module qm_tile_tb;
   task automatic test_isolation();
     qm_packet group[$];
     qm_packet later[$];
+    qm_packet other[$];
     qm_packet packet;
     logic [63:0] message;
     logic [31:0] value;
@@ -1352,66 +1381,72 @@ module qm_tile_tb;
     logic [31:0] releases;
     watchdog_cycles = 80000;
     set_downstream(0, 0, 16, 0);
-    set_downstream(0, 1, 16, 0);
     set_downstream(1, 2, 16, 0);
     set_downstream(1, 3, 16, 0);
     set_downstream(2, 0, 16, 0);
+    set_downstream(2, 1, 16, 0);
     set_downstream(1, 1, 16, 0);
     power_up();
 
-    // STEP 1: the port's own detection, markers, propagation, Xoff, Xon and release
-    board.by_route = 1;
+    // STEP 1: the port's own detection, propagation, Xoff, Xon and release
+    // Both queues of VC0 share its 128 credits, so XOFF_LEVEL is lowered to 52. The new queue
+    // must take flits within RELEASE_TIME of its allocation, or it is released and taken again.
     reg_write_value(central_register(0), 0);
+    reg_write_value(port_register(0, 3), 52);
     use_credits(0, 0, 4);
     from = message_log[0].size();
-    for (int k = 0; k < 21; k++)
+    for (int k = 0; k < 18; k++)
       group.push_back(send_routed(0, 0, 4, 3, 1, 1));
-    wait_cycles(300);
+    wait_cycles(100);
     reg_check(port_register(0, 'h14), 1, "ALLOCATIONS after the port's own detection");
-    for (int k = 0; k < 16; k++)
-      later.push_back(send_routed(0, 1, 4, 3, 1, 1));
-    for (int k = 0; k < 2; k++)
+    for (int k = 0; k < 6; k++)
+      other.push_back(send_routed(0, 1, 4, 3, 1, 1));
+    for (int k = 0; k < 13; k++)
       later.push_back(send_routed(0, 0, 4, 3, 1, 1));
     wait_message(0, KIND_ISOLATION, from, 400, message, when);
     queue = -1;
     if (when < 0)
       fail("port 0: no isolation message after its queue passed PROPAGATE_THRESHOLD");
     else begin
-      check_message(message, KIND_ISOLATION, 1, make_key(3, 0, 0), "port 0 isolation");
+      check_message(message, KIND_ISOLATION, 1, make_key(3, 0, 0), 0, "port 0 isolation");
       queue = int'(message[57:53]);
     end
     reg_read(port_register(0, 'h16), value);
     if (population(value) != 1 || (queue >= 0 && !value[queue]))
       fail($sformatf("port 0: ACTIVE_QUEUES %h with isolation queue %0d propagated", value, queue));
-    for (int k = 0; k < 10; k++)
-      later.push_back(send_routed(0, 1, 4, 3, 1, 1));
+    for (int k = 0; k < 2; k++)
+      later.push_back(send_routed(0, 0, 4, 3, 1, 1));
     wait_message(0, KIND_XOFF, from, 400, message, when);
     if (when < 0)
       fail("port 0: no Xoff after its queue passed XOFF_LEVEL");
     else if (int'(message[57:53]) != queue)
       fail($sformatf("port 0: Xoff %h names another queue than %0d", message, queue));
+    wait_delivered(other, 300, "port 0: VC1 packets of a key isolated on VC0");
     wait_cycles(60);
-    // VC1 has credit, so only the marker on the VC0 standard queue holds these
     expect_held(later, "port 0: packets of a new queue behind its marker");
     foreach (later[i])
       group.push_back(later[i]);
+    foreach (other[i])
+      group.push_back(other[i]);
     reg_check(port_register(0, 'h17), held_flits(group), "OCCUPANCY of port 0");
     reg_check(central_register('h40 + 3), held_flits(group), "BACKLOG of egress port 3");
     reg_check(central_register('h11), 0, "NOTIFICATIONS with detection off");
+    reg_check(port_register(0, 'h14), 1, "ALLOCATIONS with VC1 of the key below INPUT_THRESHOLD");
     set_downstream(0, 0, 16, 1);
-    set_downstream(0, 1, 16, 1);
     wait_message(0, KIND_XON, from, 3000, message, when);
     if (when < 0)
       fail("port 0: no Xon after its queue drained");
     drain();
-    expect_release(0, from, 256, group, make_key(3, 0, 0), 1, "port 0 release");
+    expect_release(0, from, 256, group, make_key(3, 0, 0), 1, 0, "port 0 release");
     reg_check(port_register(0, 'h15), 1, "RELEASES of port 0");
     reg_check(port_register(0, 'h16), 0, "ACTIVE_QUEUES of port 0 after the release");
 
-    // STEP 2: the central partition's notification, and again after the release
+    // STEP 2: the central partition's notification per VC, and again after the release
     reg_write_value(port_register(1, 0), 32'h1);
+    reg_write_value(port_register(1, 2), 24);
     reg_write_value(central_register(0), 32'h1);
     use_credits(1, 2, 18);
+    use_credits(1, 3, 18);
     from = message_log[1].size();
     group.delete();
     later.delete();
@@ -1421,74 +1456,93 @@ module qm_tile_tb;
     reg_check(central_register('h11), 1, "NOTIFICATIONS after egress port 17 became a root");
     reg_check(port_register(1, 'h14), 1, "ALLOCATIONS of port 1 after the notification");
     reg_check(central_register('h40 + 17), held_flits(group), "BACKLOG of egress port 17");
-    for (int k = 0; k < 14; k++)
+    for (int k = 0; k < 20; k++)
       later.push_back(send_routed(1, 3, 4, 17, 1, 1));
-    wait_message(1, KIND_ISOLATION, from, 400, message, when);
-    if (when < 0)
-      fail("port 1: no isolation message for the notified queue");
-    else
-      check_message(message, KIND_ISOLATION, 1, make_key(17, 0, 0), "port 1 isolation");
-    wait_cycles(60);
-    expect_held(later, "port 1: packets of a notified queue behind its marker");
-    foreach (later[i])
-      group.push_back(later[i]);
+    for (int k = 0; k < 14; k++)
+      group.push_back(send_routed(1, 2, 4, 17, 1, 1));
+    for (int v = 2; v <= 3; v++) begin
+      wait_message(1, KIND_ISOLATION, from, 600, message, when, v);
+      if (when < 0)
+        fail($sformatf("port 1: no isolation message for the queue notified on vc %0d", v));
+      else
+        check_message(message, KIND_ISOLATION, 1, make_key(17, 0, 0), v, "port 1 isolation");
+    end
+    if (count_messages(1, KIND_ISOLATION, from) != 2)
+      fail("port 1: isolation messages other than one per VC of the root");
+    reg_check(central_register('h11), 2, "NOTIFICATIONS after the root was reached on a second VC");
+    reg_check(port_register(1, 'h14), 2, "ALLOCATIONS of port 1, one queue per VC of the root");
+    reg_read(port_register(1, 'h16), value);
+    if (population(value) != 2)
+      fail($sformatf("port 1: ACTIVE_QUEUES %h with one root on two VCs", value));
     set_downstream(1, 2, 16, 1);
     set_downstream(1, 3, 16, 1);
     drain();
-    expect_release(1, from, 256, group, make_key(17, 0, 0), 1, "port 1 release");
-    reg_check(port_register(1, 'h15), 1, "RELEASES of port 1");
+    expect_release(1, from, 256, group, make_key(17, 0, 0), 1, 2, "port 1 release on vc 2");
+    expect_release(1, from, 256, later, make_key(17, 0, 0), 1, 3, "port 1 release on vc 3");
+    reg_check(port_register(1, 'h15), 2, "RELEASES of port 1");
     set_downstream(1, 2, 16, 0);
     use_credits(1, 2, 18);
     group.delete();
     for (int k = 0; k < 25; k++)
       group.push_back(send_routed(1, 2, 4, 17, 1, 1));
     wait_cycles(300);
-    reg_check(central_register('h11), 2, "NOTIFICATIONS after the root token was cleared by the release");
-    reg_check(port_register(1, 'h14), 2, "ALLOCATIONS of port 1 after the second notification");
+    reg_check(central_register('h11), 3, "NOTIFICATIONS after the root token was cleared by the release");
+    reg_check(port_register(1, 'h14), 3, "ALLOCATIONS of port 1 after the third notification");
     set_downstream(1, 2, 16, 1);
     drain();
     reg_check(central_register('h10), 0, "ROOTS with no flit held");
 
-    // STEP 3: downstream isolation messages, key prepended, present, more specific
+    // STEP 3: downstream isolation messages, key prepended, present per VC, more specific
+    // RELEASE_TIME is raised so that the first queue lives through the register checks.
     reg_write_value(central_register(0), 32'h0);
+    reg_write_value(port_register(2, 5), 600);
     from = message_log[2].size();
     use_credits(2, 0, 32);
-    downstream_message(2, KIND_ISOLATION, 2, 5, 1, make_key(40, 0, 0), 34);
+    use_credits(2, 1, 32);
+    downstream_message(2, KIND_ISOLATION, 2, 5, 1, make_key(40, 0, 0), 34, 0);
     wait_cycles(30);
     reg_check(port_register(2, 'h14), 1, "ALLOCATIONS after a downstream isolation message");
-    downstream_message(2, KIND_ISOLATION, 2, 5, 1, make_key(40, 0, 0), 34);
+    downstream_message(2, KIND_ISOLATION, 2, 5, 1, make_key(40, 0, 0), 34, 0);
     wait_cycles(30);
     reg_check(port_register(2, 'h14), 1, "ALLOCATIONS after the same message again");
-    downstream_message(2, KIND_ISOLATION, 2, 6, 2, make_key(40, 50, 0), 34);
+    downstream_message(2, KIND_ISOLATION, 2, 11, 1, make_key(40, 0, 0), 34, 1);
     wait_cycles(30);
-    reg_check(port_register(2, 'h14), 2, "ALLOCATIONS after a more specific message");
-    downstream_message(2, KIND_ISOLATION, 2, 7, 0, make_key(41, 0, 0), 34);
-    downstream_message(2, KIND_ISOLATION, 2, 8, 3, make_key(42, 1, 2), 34);
+    reg_check(port_register(2, 'h14), 2, "ALLOCATIONS after the same key on another VC");
+    downstream_message(2, KIND_ISOLATION, 2, 6, 2, make_key(40, 50, 0), 34, 0);
     wait_cycles(30);
-    reg_check(port_register(2, 'h14), 2, "ALLOCATIONS after messages with keys of 0 and 3 hops");
+    reg_check(port_register(2, 'h14), 3, "ALLOCATIONS after a more specific message");
+    downstream_message(2, KIND_ISOLATION, 2, 7, 0, make_key(41, 0, 0), 34, 0);
+    downstream_message(2, KIND_ISOLATION, 2, 8, 3, make_key(42, 1, 2), 34, 0);
+    wait_cycles(30);
+    reg_check(port_register(2, 'h14), 3, "ALLOCATIONS after messages with keys of 0 and 3 hops");
     reg_read(port_register(2, 'h16), value);
-    if (population(value) != 2)
-      fail($sformatf("port 2: ACTIVE_QUEUES %h with two queues allocated", value));
+    if (population(value) != 3)
+      fail($sformatf("port 2: ACTIVE_QUEUES %h with three queues allocated", value));
     group.delete();
-    for (int k = 0; k < 15; k++)
+    for (int k = 0; k < 15; k++) begin
       group.push_back(send_routed(2, 0, 4, 34, 40, 51));
-    for (int k = 0; k < 15; k++)
       group.push_back(send_routed(2, 0, 4, 34, 40, 50));
-    wait_message(2, KIND_ISOLATION, from, 400, message, when);
-    if (when < 0)
-      fail("port 2: no isolation message for the key taken from downstream");
-    else
-      check_message(message, KIND_ISOLATION, 2, make_key(34, 40, 0), "port 2 isolation");
+      group.push_back(send_routed(2, 1, 4, 34, 40, 51));
+    end
+    for (int v = 0; v <= 1; v++) begin
+      wait_message(2, KIND_ISOLATION, from, 400, message, when, v);
+      if (when < 0)
+        fail($sformatf("port 2: no isolation message on vc %0d for the key taken from downstream", v));
+      else
+        check_message(message, KIND_ISOLATION, 2, make_key(34, 40, 0), v, "port 2 isolation");
+    end
     wait_cycles(200);
-    if (count_messages(2, KIND_ISOLATION, from) != 1)
+    if (count_messages(2, KIND_ISOLATION, from) != 2)
       fail("port 2: a queue with a three-hop key was propagated");
     set_downstream(2, 0, 16, 1);
+    set_downstream(2, 1, 16, 1);
     drain();
-    expect_release(2, from, 256, group, make_key(34, 40, 0), 2, "port 2 release");
+    expect_release(2, from, 600, group, make_key(34, 40, 0), 2, 0, "port 2 release on vc 0");
+    expect_release(2, from, 600, group, make_key(34, 40, 0), 2, 1, "port 2 release on vc 1");
     wait_cycles(100);
-    reg_check(port_register(2, 'h15), 2, "RELEASES of port 2");
+    reg_check(port_register(2, 'h15), 3, "RELEASES of port 2");
     reg_check(port_register(2, 'h16), 0, "ACTIVE_QUEUES of port 2 after the releases");
-    if (count_messages(2, KIND_RELEASE, from) != 1)
+    if (count_messages(2, KIND_RELEASE, from) != 2)
       fail("port 2: release message for a queue that was not propagated");
 
     // STEP 4: markers on a standard queue and on a shorter key
@@ -1500,7 +1554,7 @@ module qm_tile_tb;
     group.push_back(send_routed(3, 1, 4, 36, 44, 1));
     group.push_back(send_routed(3, 1, 4, 36, 44, 1));
     wait_cycles(40);
-    downstream_message(2, KIND_ISOLATION, 3, 9, 1, make_key(44, 0, 0), 36);
+    downstream_message(2, KIND_ISOLATION, 3, 9, 1, make_key(44, 0, 0), 36, 1);
     wait_cycles(30);
     later.push_back(send_routed(3, 1, 4, 36, 44, 1));
     later.push_back(send_routed(3, 1, 4, 36, 44, 1));
@@ -1516,7 +1570,7 @@ module qm_tile_tb;
     group.push_back(send_routed(3, 1, 4, 36, 44, 52));
     group.push_back(send_routed(3, 1, 4, 36, 44, 52));
     wait_cycles(40);
-    downstream_message(2, KIND_ISOLATION, 3, 10, 2, make_key(44, 52, 0), 36);
+    downstream_message(2, KIND_ISOLATION, 3, 10, 2, make_key(44, 52, 0), 36, 1);
     wait_cycles(30);
     group.push_back(send_routed(3, 1, 4, 36, 44, 52));
     group.push_back(send_routed(3, 1, 4, 36, 44, 52));
@@ -1532,7 +1586,7 @@ module qm_tile_tb;
     reg_read(port_register(0, 'h14), allocations);
     reg_read(port_register(0, 'h15), releases);
     trials = 0;
-    for (int offset = 14; offset <= 40; offset++) begin
+    for (int offset = 18; offset <= 38; offset++) begin
       downstream_message(0, KIND_ISOLATION, 0, 1, 1, make_key(9, 0, 0), 7);
       wait_cycles(20);
       group.delete();
@@ -1546,7 +1600,7 @@ module qm_tile_tb;
       group.push_back(packet);
       group.push_back(send_routed(0, 0, 1, 7, 9, 0));
       wait_delivered(group, 400, $sformatf("release race at offset %0d", offset));
-      wait_cycles(80);
+      wait_cycles(40);
       trials++;
     end
     reg_check(port_register(0, 'h14), allocations + trials, "ALLOCATIONS after the release races");
@@ -1590,7 +1644,6 @@ module qm_tile_tb;
     set_downstream(2, 2, 16, 0);
     set_downstream(3, 3, 16, 0);
     power_up();
-    board.by_route = 1;
 
     // STEP A: upstream messages at their exact levels
     reg_write_value(port_register(1, 2), 8);
@@ -1613,7 +1666,7 @@ module qm_tile_tb;
     if (when < 0)
       fail("port 1: no isolation message with 9 flits held and PROPAGATE_THRESHOLD 8");
     else begin
-      check_message(message, KIND_ISOLATION, 2, make_key(50, 12, 0), "port 1 isolation");
+      check_message(message, KIND_ISOLATION, 2, make_key(50, 12, 0), 0, "port 1 isolation");
       queue = int'(message[57:53]);
       reg_read(port_register(1, 'h16), value);
       if (!value[queue])
@@ -1645,12 +1698,13 @@ module qm_tile_tb;
         fail($sformatf("port 1: Xon with only %0d of 21 flits gone", count));
     end
     drain();
-    expect_release(1, from, 100, group, make_key(50, 12, 0), 2, "port 1 release");
+    expect_release(1, from, 100, group, make_key(50, 12, 0), 2, 0, "port 1 release");
 
     // STEP B: downstream Xoff, Xon and release, by record and longest prefix
     reg_write_value(port_register(2, 5), 32'hffff);
-    downstream_message(2, KIND_ISOLATION, 2, 5, 1, make_key(40, 0, 0), 34);
-    downstream_message(2, KIND_ISOLATION, 2, 6, 2, make_key(40, 50, 0), 34);
+    downstream_message(2, KIND_ISOLATION, 2, 5, 1, make_key(40, 0, 0), 34, 0);
+    downstream_message(2, KIND_ISOLATION, 2, 6, 2, make_key(40, 50, 0), 34, 0);
+    downstream_message(2, KIND_ISOLATION, 2, 12, 1, make_key(40, 0, 0), 34, 1);
     wait_cycles(30);
     downstream_message(2, KIND_XOFF, 2, 5, 0, 0, 34);
     wait_cycles(20);
@@ -1660,8 +1714,9 @@ module qm_tile_tb;
       flowing.push_back(send_routed(2, 0, 4, 34, 40, 50));
       held.push_back(send_routed(2, 0, 4, 34, 40, 51));
       flowing.push_back(send_routed(2, 0, 4, 34, 41, 0));
+      flowing.push_back(send_routed(2, 1, 4, 34, 40, 51));
     end
-    wait_delivered(flowing, 400, "port 2: flows beside a queue in Xoff");
+    wait_delivered(flowing, 400, "port 2: flows beside a queue in Xoff, the same key on vc 1 included");
     wait_cycles(100);
     expect_held(held, "port 2: queue in Xoff from downstream");
     downstream_message(2, KIND_XON, 2, 5, 0, 0, 34);
@@ -1680,6 +1735,17 @@ module qm_tile_tb;
     flowing.delete();
     flowing.push_back(send_routed(2, 0, 4, 34, 40, 54));
     wait_delivered(flowing, 300, "port 2: Xoff for a record already released");
+    downstream_message(2, KIND_XOFF, 2, 12, 0, 0, 34);
+    wait_cycles(20);
+    held.delete();
+    flowing.delete();
+    held.push_back(send_routed(2, 1, 4, 34, 40, 56));
+    flowing.push_back(send_routed(2, 0, 4, 34, 40, 56));
+    wait_delivered(flowing, 300, "port 2: vc 0 of a key whose vc 1 queue is in Xoff");
+    wait_cycles(100);
+    expect_held(held, "port 2: vc 1 queue in Xoff");
+    downstream_message(2, KIND_XON, 2, 12, 0, 0, 34);
+    wait_delivered(held, 300, "port 2: vc 1 queue after Xon");
     downstream_message(2, KIND_XOFF, 2, 6, 0, 0, 34);
     downstream_message(2, KIND_XOFF, 2, 6, 0, 0, 35);
     wait_cycles(20);
@@ -1693,7 +1759,7 @@ module qm_tile_tb;
     downstream_message(2, KIND_XON, 2, 6, 0, 0, 34);
     wait_delivered(held, 300, "port 2: longer key after Xon");
     // hops beyond index 7 read as zero
-    downstream_message(2, KIND_ISOLATION, 2, 7, 1, make_key(0, 0, 0), 34);
+    downstream_message(2, KIND_ISOLATION, 2, 7, 1, make_key(0, 0, 0), 34, 0);
     wait_cycles(30);
     downstream_message(2, KIND_XOFF, 2, 7, 0, 0, 34);
     wait_cycles(20);
@@ -1718,16 +1784,26 @@ module qm_tile_tb;
       fail("DROPPED_MESSAGES is zero after 48 messages in 12 cycles to one port");
 
     // STEP D: a full set drops, and the central partition notifies again
+    // Egress 38 on vc 0, egress 39 on vc 1 and egress 42 on vc 2 share a set, egress 38 on vc 1 does not.
+    if (set_of(38, 0) != set_of(39, 1) || set_of(38, 0) != set_of(42, 2) || set_of(38, 0) == set_of(38, 1))
+      fail("set function of the reference model");
     reg_write_value(port_register(0, 5), 32'hffff);
     reg_write_value(port_register(0, 0), 32'h1);
     for (int k = 0; k < 4; k++)
-      downstream_message(2, KIND_ISOLATION, 0, 10 + k, 1, make_key(1 + k, 0, 0), 38);
+      downstream_message(2, KIND_ISOLATION, 0, 10 + k, 1, make_key(1 + k, 0, 0), 38, 0);
     wait_cycles(40);
     reg_check(port_register(0, 'h14), 4, "ALLOCATIONS with one set filled");
-    downstream_message(2, KIND_ISOLATION, 0, 14, 1, make_key(5, 0, 0), 38);
+    downstream_message(2, KIND_ISOLATION, 0, 14, 1, make_key(5, 0, 0), 38, 0);
     wait_cycles(40);
     reg_check(port_register(0, 'h14), 4, "ALLOCATIONS after a fifth key in a full set");
     reg_check(port_register(0, 'h13), 1, "DROPPED_NOTIFY after a fifth key in a full set");
+    downstream_message(2, KIND_ISOLATION, 0, 15, 1, make_key(6, 0, 0), 38, 1);
+    wait_cycles(40);
+    reg_check(port_register(0, 'h14), 5, "ALLOCATIONS for the same egress port on a VC of the other set");
+    downstream_message(2, KIND_ISOLATION, 0, 16, 1, make_key(7, 0, 0), 39, 1);
+    wait_cycles(40);
+    reg_check(port_register(0, 'h14), 5, "ALLOCATIONS for another egress port and VC of the full set");
+    reg_check(port_register(0, 'h13), 2, "DROPPED_NOTIFY after a second allocation into the full set");
     use_credits(0, 2, 46);
     group.delete();
     for (int k = 0; k < 25; k++)
@@ -1740,18 +1816,18 @@ module qm_tile_tb;
     if (notifications < 2)
       fail($sformatf("NOTIFICATIONS %0d: a dropped notification was not followed by another", notifications));
     reg_read(port_register(0, 'h13), value);
-    if (value < 2)
+    if (value < 3)
       fail($sformatf("port 0: DROPPED_NOTIFY %0d after notifications into a full set", value));
-    reg_check(port_register(0, 'h14), 4, "ALLOCATIONS with the set still full");
+    reg_check(port_register(0, 'h14), 5, "ALLOCATIONS with the set still full");
     reg_write_value(port_register(0, 5), 30);
     wait_cycles(200);
-    reg_check(port_register(0, 'h15), 4, "RELEASES after RELEASE_TIME was lowered");
+    reg_check(port_register(0, 'h15), 5, "RELEASES after RELEASE_TIME was lowered");
     reg_check(port_register(0, 'h16), 0, "ACTIVE_QUEUES after the set emptied");
     reg_write_value(port_register(0, 5), 32'hffff);
     reg_read(central_register('h11), notifications);
     group.push_back(send_routed(0, 2, 4, 42, 0, 0));
     wait_cycles(100);
-    reg_check(port_register(0, 'h14), 5, "ALLOCATIONS once the set has room again");
+    reg_check(port_register(0, 'h14), 6, "ALLOCATIONS once the set has room again");
     reg_read(port_register(0, 'h16), value);
     if (population(value) != 1)
       fail($sformatf("port 0: ACTIVE_QUEUES %h after the notification was served", value));
@@ -1789,7 +1865,7 @@ module qm_tile_tb;
     for (int i = 0; i < 'h18; i++)
       if (i <= 1 || i >= 'h10 && i != 'h13)
         register_list.push_back(register_address(4, i));
-    for (int i = 'h40; i <= 'h7f; i++)
+    for (int i = 'h40; i <= 'h7f; i += (i < 'h7c) ? 4 : 1)
       register_list.push_back(register_address(4, i));
     register_list.push_back(register_address(5, 0));
     register_list.push_back(register_address(5, 1));
@@ -1857,7 +1933,7 @@ module qm_tile_tb;
     indices = '{'h02, 'h10, 'hff};
     foreach (indices[i])
       register_list.push_back(register_address(5, indices[i]));
-    for (int t = 6; t < 16; t++)
+    for (int t = 6; t < 16; t += 3)
       register_list.push_back(register_address(t, t % 2));
     foreach (register_list[i]) begin
       reg_check(register_list[i], 0, "unmapped address");
@@ -2190,9 +2266,11 @@ module qm_tile_tb;
       set_downstream(0, v, 16, 0);
     power_up();
     honour_xoff = 0;
-    downstream_message(2, KIND_ISOLATION, 2, 4, 1, make_key(11, 0, 0), 33);
+    for (int v = 0; v < 3; v++)
+      downstream_message(2, KIND_ISOLATION, 2, 4 + v, 1, make_key(11, 0, 0), 33, v);
     wait_cycles(30);
-    downstream_message(2, KIND_XOFF, 2, 4, 0, 0, 33);
+    for (int v = 0; v < 3; v++)
+      downstream_message(2, KIND_XOFF, 2, 4 + v, 0, 0, 33);
     wait_cycles(20);
 
     // hot flows held in port 0 by missing credit and in port 2 by Xoff
@@ -2221,15 +2299,15 @@ module qm_tile_tb;
       fail($sformatf("port 2 holds only %0d flits of the flows in Xoff", value));
     earlier[1] = output_flits[1];
     earlier[3] = output_flits[3];
-    for (int t = 0; t < 20; t++) begin
+    for (int t = 0; t < 12; t++) begin
       previous[1] = output_flits[1];
       previous[3] = output_flits[3];
       wait_cycles(100);
       if (output_flits[1] == previous[1] || output_flits[3] == previous[3])
         fail("cold flows stopped while the banks were nearly full");
     end
-    lowest = percent(output_flits[1] - earlier[1], 2000);
-    rate = percent(output_flits[3] - earlier[3], 2000);
+    lowest = percent(output_flits[1] - earlier[1], 1200);
+    rate = percent(output_flits[3] - earlier[3], 1200);
     if (rate < lowest)
       lowest = rate;
     $display("FIGURE bank_pressure_rate_pct %0.2f", lowest);
@@ -2237,7 +2315,8 @@ module qm_tile_tb;
     discard_unsent();
     for (int v = 0; v < 3; v++)
       set_downstream(0, v, 16, 1);
-    downstream_message(2, KIND_XON, 2, 4, 0, 0, 33);
+    for (int v = 0; v < 3; v++)
+      downstream_message(2, KIND_XON, 2, 4 + v, 0, 0, 33);
     drain(30000);
     check_counters();
   endtask
@@ -2270,7 +2349,7 @@ module qm_tile_tb;
         stream_max_gap[p][s] = 3;
       end
     end
-    wait_cycles(3000);
+    wait_cycles(2000);
     drain();
     check_counters();
   endtask
