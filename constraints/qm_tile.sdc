@@ -4,6 +4,9 @@ set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+}
 
 # CLOCKS
 set core_period 1023
@@ -35,7 +38,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # DRIVE AND LOAD
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Views of the tile are written without drivers, since the timing model would count the
+# driver into every arc.
+if {![info exists ::env(ABSTRACT_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -67,11 +74,27 @@ set_output_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] $reg_out
 set_output_delay {*}$reg_outside -min 0 $reg_out
 
 # SCAN
+# Chain 11 holds the register clock's flops, so its ports count from that clock.
 set scan_io_delay [expr {0.2 * $core_period}]
-set_input_delay {*}$core_outside -max $scan_io_delay [get_ports {scan_in* scan_en}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$core_outside -max $scan_io_delay [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain <= 10} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_outside -max $scan_io_delay [concat $core_scan_in [get_ports scan_en]]
+set_input_delay {*}$core_outside -min 0 [concat $core_scan_in [get_ports scan_en]]
+set_output_delay {*}$core_outside -max $scan_io_delay $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$reg_outside -max $scan_io_delay [get_ports {scan_in[11]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[11]}]
+set_output_delay {*}$reg_outside -max $scan_io_delay [get_ports {scan_out[11]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[11]}]
+# The flow leaves scan_en free so that shift paths get hold repair. It changes only while the
+# clocks shift at 100 MHz, so its setup is bounded by the shift period there, as in shift mode.
+if {$mode eq "flow"} {
+  set_max_delay 10000 -from [get_ports scan_en]
+}
 
 # RESETS
 # rst_core_n and rst_reg_n are asynchronous at the tile pins and reach only the two-stage reset

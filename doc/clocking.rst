@@ -25,13 +25,13 @@ Trunk, H-tree and the trees below the taps share one budget:
      - How it is built
    * - Trunk
      - 200
-     - three buffers over about 312 um on M6 and M7
+     - one buffer every 160 um on M6 and M7
    * - H-tree
      - 120
      - root, one branch buffer per branch, one buffer per tap
    * - Partition tree or top local tree
      - 250 ± 25
-     - partitions' own trees; local trees brought up to the same insertion
+     - partitions' own trees; local trees brought up to the partitions' measured insertion
    * - Spare
      - 25
      - routing and extraction after the tree is built
@@ -39,11 +39,11 @@ Trunk, H-tree and the trees below the taps share one budget:
      - 595
      -
 
-The trunk length follows from the floorplan. With the estimated outlines (ports 100 x 170 um,
-central partition 130 x 90 um, 11.8 um channels and a 10.8 um margin) the tile is 375.84 um
-square. The root sits one channel below the central partition, at about (188, 131) um, so the
-trunk runs about 186 um east and 126 um north. We place a buffer every 160 um, which gives
-three stages of about 65 ps each at the slow corner with the low-threshold 16x buffer.
+The trunk length follows from the floorplan. With the partition outlines of the current views
+(ports 157.68 x 123.12 um, central partition 79.49 x 118.8 um, 11.8 um channels and a 10.8 um
+margin) the tile is 440.64 um square, and the three columns stand at the middle of its height.
+The root sits one channel below the central partition, so the trunk runs about 218 um east and
+145 um north, which the trunk spacing splits into three stages.
 
 H-tree and taps
 ---------------
@@ -52,7 +52,7 @@ The root drives three branches, each a single buffer on the root's row:
 
 - The west branch stands in the channel between the west ports and the central partition, and
   drives the taps of ``u_port0`` and ``u_port1``. The two port clock pins face each other across
-  the horizontal channel, about 12 um apart, at the ports' corners nearest the tile centre.
+  the horizontal channel, at the ports' corners nearest the tile centre.
 - The east branch does the same for ``u_port2`` and ``u_port3``.
 - The middle branch drives the tap of ``u_central`` just below its clock pin and the two local
   taps, north and south of the central partition.
@@ -76,29 +76,59 @@ The root drives three branches, each a single buffer on the root's row:
      - below the root
      - register port, configuration bus and reset synchronizers on the core clock
 
-The branches to the west and east taps are about 128 um long and the middle branch is short, so
-the taps do not arrive together on their own. The script measures every tap at the slow corner
-and puts a delay buffer ahead of the earliest one while the spread exceeds 20 ps. The budget for
-the tap-to-tap spread is 25 ps.
-
 Trunk and H-tree nets are routed on M6 and M7 only, and may cross the partitions there. The
-taps' nets to the partition clock pins are held to the same layers.
+router takes this range for every clock net that reaches no register or partition clock pin,
+so the nets that feed the local trees keep to it as well.
+
+Every tree buffer is named by its role (``clk_trunk_N``, ``clk_htree_root``,
+``clk_htree_BRANCH``, ``clk_tap_TAP``, ``clk_delay_*``), so that the later stages find the
+tree again by query.
+
+Partition insertion
+-------------------
+
+The partitions' tree insertion is measured, not assumed. Before the clock tree stage, the flow
+reads each partition's routed database with its own extracted parasitics, one corner a session,
+and takes the mean, least and greatest arrival at its registers from its clock pin (macro clock
+pins left out). The local trees are built to the mean of the two partitions' means, and the tap
+report adds each partition's figures below its tap. The partitions' Liberty views carry the
+same tree as their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, with the derates
+applied.
 
 Local trees
 -----------
 
 The top's own registers must not be clocked ahead of the partitions' flops. Hung straight from
-the H-tree they would arrive about 250 ps early, and every path from the top into a partition
-would need about 180 ps of hold delay. Each local tap therefore feeds a tree that is built to
-the partitions' insertion:
+the H-tree they would arrive about 230 ps early, and every path from the top into a partition
+would need that much hold delay. Each local tap therefore feeds a tree that is built to the
+partitions' insertion:
 
 - Below each local tap, the ungated registers get a branch buffer of their own, and each clock
   gate (one per output station) forms a separate branch.
 - The tree builder builds every branch.
-- Early branches get delay buffers at their input until all branches are within 10 ps of each
-  other, because the tree builder does not balance gated against free branches.
-- Delay buffers right after the tap then bring the mean insertion of the whole local tree to
-  250 ps, within 10 ps below it. The last of them is resized to the drive that lands nearest.
+- Early branches get a delay buffer at their input, sized for the least spread, while the
+  branches differ by more than 10 ps at either corner. A buffer that helps at no size is taken
+  out again, and balancing stops there.
+- Delay buffers right after the tap then bring the local tree to the partitions' insertion. They
+  stop as soon as either corner comes within reach, and the last one takes the drive that misses
+  least at the worse corner.
+
+The ratio of fast to slow delay differs between the partitions' trees (SLVT) and the local trees,
+so a local tree can match the partitions at one corner only. We accept a miss of up to 15 ps at
+each corner, well inside the ± 25 ps band.
+
+Tap balance
+-----------
+
+The branches to the west and east taps are long and the middle branch is short, so the taps do
+not arrive together on their own. A delay buffer goes in ahead of the tap that is earliest over
+both corners, sized for the least spread, until the spread is within 20 ps at both corners.
+
+Placement estimates price the M6 and M7 trunk at about twice its routed delay (220 ps against
+130 ps in the run below), and taps balanced on them come out up to 43 ps apart once routed.
+The route stage therefore takes out every tap delay buffer after global routing and balances
+the taps again on the routed wires. The local trees are checked again at the same point. Each
+new buffer is placed and routed before it is measured.
 
 Skew and register windows
 -------------------------
@@ -125,11 +155,77 @@ Build and report
 ----------------
 
 The tree is built by the clock tree stage of the top flow, from the placed database and by
-query alone, so it rebuilds from a clean checkout. The stage writes a tap report with the
-arrival at the root, at every tap and at the top's registers, at the slow and fast corners, and
-the figures for trunk, H-tree, insertion, skew and tap spread. The stage fails when insertion,
-skew or tap spread misses its budget at the slow corner.
+query alone, so it rebuilds from a clean checkout. The tap report gives the arrival at the root,
+at every tap and at the top's registers, and the figures for trunk, H-tree, insertion, skew and
+tap spread, at the slow and fast corners. It is written four times:
 
-The partitions' tree insertion is taken as 250 ps at the slow corner and 150 ps at the fast
-corner in that report. These are the partitions' targets, not measured values, until the
-partitions' own tree reports replace them.
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Parasitics
+     - Use
+   * - ``tap_report_cts.txt``
+     - placement estimates
+     - first balance only
+   * - ``tap_report_global_route.txt``
+     - global routes, before the taps are balanced again
+     - shows what the estimates missed
+   * - ``tap_report_route.txt``
+     - global routes, after balancing and repair
+     - the balance that is routed
+   * - ``6_final.tap_report.txt`` and ``6_eco.tap_report.txt``
+     - extracted after detailed routing, and after the ECO
+     - the figures that count
+
+``make top-clock-check`` fails when the handed-off database's report misses a budget (spread
+or skew at either corner, insertion at the slow corner) or lacks a verdict.
+
+Figures
+-------
+
+The figures come from top runs on the partition views of this iteration. Run pre-1 used the
+views as written. Its detailed route left 3,161 violations, because both partitions' abstracts
+extend their M1 to M5 obstructions 23 nm beyond the outline on the north and south edges, over
+the pins there. Runs pre-2 and pre-3 used copies of the same views with the obstructions cut
+back to the outline, and routed clean. The table gives run pre-3, extracted after the ECO. Its
+figures hold for the views as written once their obstructions are fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner (ps)
+     - Fast corner (ps)
+   * - ``qm_port`` tree (mean, range)
+     - 243.6 (158.6 to 270.6)
+     - 164.0 (110.1 to 185.3)
+   * - ``qm_central`` tree (mean, range)
+     - 231.6 (225.4 to 240.6)
+     - 146.0 (141.6 to 153.2)
+   * - Trunk
+     - 116.9
+     - 80.4
+   * - H-tree
+     - 98.6
+     - 63.9
+   * - Tap spread
+     - 16.5
+     - 15.6
+   * - Local trees from their taps (north, south)
+     - 236.9, 240.9
+     - 137.3, 141.0
+   * - Insertion
+     - 481.6
+     - 327.3
+   * - Skew across both levels
+     - 113.7
+     - 76.7
+
+In run pre-1 the clock tree stage's estimate put the trunk at 220.6 ps and insertion at
+642.6 ps, and after global routing the taps that had been balanced on those estimates were
+43.4 ps apart. Balanced again on the routed wires they came to 18.5 ps.
+
+Skew misses its budget at the slow corner because the port partition's own registers spread
+over 112 ps, and its early registers set the low end. The top cannot close this by delaying
+its taps, since the late end is set by the same partition.

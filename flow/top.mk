@@ -5,7 +5,7 @@ include tools/top.mk
 
 TOP_SCRIPTS = flow/qm_tile
 TOP_LOGS = $(TOP_DIR)/logs
-TOP_COMMON = flow/qm_tile/config.mk $(TOP_SCRIPTS)/load.tcl $(SDC_FILE)
+TOP_COMMON = flow/qm_tile/config.mk tools/top.mk $(TOP_SCRIPTS)/load.tcl $(SDC_FILE)
 
 # STAGE STAMPS
 # A stage runs again when the content of its inputs changes, never on a file date alone. Each
@@ -18,15 +18,30 @@ $(TOP_DIR)/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-TOP_STAMP_VARIABLES = ABSTRACT_DIR|TOP_NETLIST|NUM_CORES|[A-Z_]*_LIB_[A-Z]*|[A-Z_]*_LEF
+TOP_STAMP_VARIABLES = ABSTRACT_DIR|TOP_NETLIST|NUM_CORES|[A-Z_]*_LIB_[A-Z]*|[A-Z_]*_LEF|PARTITION_INSERTION_FILE
+TOP_CLOCK = $(TOP_SCRIPTS)/clock.tcl $(TOP_SCRIPTS)/tap_report.tcl $(PARTITION_INSERTION_FILE)
 
 $(eval $(call top_stamp,floorplan,$(TOP_COMMON) $(TOP_NETLIST) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) \
-  $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/macros.tcl $(TOP_SCRIPTS)/pins.tcl $(TOP_SCRIPTS)/pdn.tcl))
-$(eval $(call top_stamp,place,$(TOP_COMMON) $(TOP_DIR)/floorplan.sha256 $(TOP_SCRIPTS)/place.tcl))
-$(eval $(call top_stamp,cts,$(TOP_COMMON) $(TOP_DIR)/place.sha256 $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/htree.tcl \
-  $(TOP_SCRIPTS)/tap_report.tcl))
-$(eval $(call top_stamp,route,$(TOP_COMMON) $(TOP_DIR)/cts.sha256 $(TOP_SCRIPTS)/route.tcl))
-$(eval $(call top_stamp,final,$(TOP_COMMON) $(TOP_DIR)/route.sha256 $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/bumps.tcl))
+  $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/macros.tcl $(TOP_SCRIPTS)/pins.tcl $(TOP_SCRIPTS)/pdn.tcl flow/scan_replace.tcl))
+$(eval $(call top_stamp,place,$(TOP_COMMON) $(TOP_DIR)/floorplan.sha256 $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan.tcl))
+$(eval $(call top_stamp,cts,$(TOP_COMMON) $(TOP_DIR)/place.sha256 $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/htree.tcl $(TOP_CLOCK)))
+$(eval $(call top_stamp,route,$(TOP_COMMON) $(TOP_DIR)/cts.sha256 $(TOP_SCRIPTS)/route.tcl $(TOP_CLOCK)))
+$(eval $(call top_stamp,final,$(TOP_COMMON) $(TOP_DIR)/route.sha256 $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/bumps.tcl $(TOP_CLOCK)))
+
+# PARTITION INSERTION
+# Register clock arrivals below each partition's clock pin, measured on its routed database
+# with its own parasitics, one corner a session.
+PARTITION_RESULTS = $(ABSTRACT_DIR)/$(1)/results/asap7/$(1)/base
+$(PARTITION_INSERTION_FILE): $(TOP_SCRIPTS)/insertion.tcl $(foreach level,qm_port qm_central,$(call PARTITION_RESULTS,$(level))/6_final.odb \
+  $(call PARTITION_RESULTS,$(level))/6_final.spef) constraints/qm_port.sdc constraints/qm_central.sdc
+	@mkdir -p $(TOP_LOGS)
+	rm -f $@.new
+	for level in qm_port qm_central; do for corner in SS FF; do \
+	  INSERTION_PARTITION=$$level INSERTION_CORNER=$$corner INSERTION_RESULTS=$(ABSTRACT_DIR)/$$level/results/asap7/$$level/base \
+	    INSERTION_OUTPUT=$@.new $(TOP_PNR) $(TOP_SCRIPTS)/insertion.tcl > $(TOP_LOGS)/insertion_$${level}_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/insertion_$${level}_$$corner.log; exit 1; }; \
+	done; done
+	mv $@.new $@
 
 # STAGES
 # run_top_stage: stage name, input database, output database
@@ -50,16 +65,41 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.sha256 | $(TOP_DIR)/4_cts.odb
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.sha256 | $(TOP_DIR)/5_route.odb
 	$(call run_top_stage,final,$(TOP_DIR)/5_route.odb,$@)
 
+# CLOCK CHECK
+# The handed-off database's tap report must hold every budget verdict, and none missed.
+top-clock-check: $(TOP_DIR)/$(TOP_HANDOFF).odb
+	@report=$(TOP_DIR)/$(TOP_HANDOFF).tap_report.txt; \
+	  verdicts=$$(grep -c ', budget [0-9]* ps: ' $$report) || true; \
+	  if [ "$$verdicts" != 5 ]; then echo "$$report: $$verdicts budget verdicts, 5 expected"; exit 1; fi; \
+	  if grep ': MISSED' $$report; then echo "$$report: the clock tree misses a budget"; exit 1; fi; \
+	  echo "$$report: every clock budget met"
+
+# PICTURE
+$(TOP_DIR)/qm_tile.png: $(TOP_DIR)/$(TOP_HANDOFF).odb $(TOP_SCRIPTS)/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/$(TOP_HANDOFF).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
+
+# TILE VIEWS
+# LEF and Liberty per corner, one corner a session, from constraints without port drivers.
+$(TOP_DIR)/views/qm_tile.lef: $(TOP_DIR)/$(TOP_HANDOFF).odb $(TOP_SCRIPTS)/abstract.tcl
+	@mkdir -p $(TOP_DIR)/views
+	for corner in SS TT FF; do \
+	  ABSTRACT_VIEW=1 ABSTRACT_CORNER=$$corner TOP_DIR=$(TOP_DIR) TOP_HANDOFF=$(TOP_HANDOFF) $(TOP_STA) $(TOP_SCRIPTS)/abstract.tcl \
+	    > $(TOP_LOGS)/abstract_$$corner.log 2>&1 || { tail -20 $(TOP_LOGS)/abstract_$$corner.log; exit 1; }; \
+	done
+
 # GDS
 # The partitions' own GDS and the cells' are merged under the top's DEF by the open stream
-# script of the flow; LEF paths in the technology file must be absolute.
+# script of the flow; LEF paths in the technology file must be absolute. The memories have no
+# layout in the kit and stay empty cells.
 TOP_GDS_INPUTS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
   $(PORT_GDS) $(CENTRAL_GDS)
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_GDS_INPUTS)
 	sed -e 's,<lef-files>.*</lef-files>,$(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),<lef-files>$(abspath $(lef))</lef-files>),' \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(TOP_DIR)/klayout.lyt
-	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(TOP_DIR)/6_final.def -rd in_files="$(TOP_GDS_INPUTS)" \
+	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(TOP_DIR)/6_final.def -rd in_files="$(TOP_GDS_INPUTS)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
 
@@ -71,11 +111,17 @@ top-power-sources: $(TOP_DIR)/6_final.odb
 	cat $(TOP_DIR)/power_sources.toml >> $(TOP_DIR)/qm_tile.toml.new
 	mv $(TOP_DIR)/qm_tile.toml.new signoff/qm_tile.toml
 
-.PHONY: top-gds top-power-sources top-floorplan top-place top-cts top-route top-final FORCE
+.PHONY: top-gds top-power-sources top-floorplan top-place top-cts top-route top-final top-picture top-abstract top-eco FORCE
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
+top-picture: $(TOP_DIR)/qm_tile.png
+top-abstract: $(TOP_DIR)/views/qm_tile.lef
+top-eco: qm_tile-eco
+.PHONY: top-clock-check
 FORCE:
+
+include flow/eco.mk

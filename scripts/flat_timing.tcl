@@ -13,6 +13,7 @@ set corner_tag [dict get {slow SS fast FF} $corner]
 set out_dir [setting FLAT_TIMING_DIR build/qm_tile-flat]
 set lib_dir [setting FLAT_LIB_DIR $::env(FLOW_HOME)/platforms/asap7/lib/NLDM]
 set top_dir [setting FLAT_TOP_DIR build/qm_tile]
+set top_stage [setting FLAT_TOP_STAGE 6_final]
 set port_dir [setting FLAT_PORT_DIR build/qm_port/results/asap7/qm_port/base]
 set central_dir [setting FLAT_CENTRAL_DIR build/qm_central/results/asap7/qm_central/base]
 set instances [dict create \
@@ -41,7 +42,7 @@ read_liberty [need $lib_dir/fakeram7_256x32.lib]
 # NETLISTS
 read_verilog [need $port_dir/6_final.v]
 read_verilog [need $central_dir/6_final.v]
-read_verilog [need $top_dir/6_final.v]
+read_verilog [need $top_dir/$top_stage.v]
 link_design qm_tile
 
 # CONSTRAINTS
@@ -51,7 +52,7 @@ read_sdc [need constraints/qm_tile.sdc]
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-read_spef [need $top_dir/6_final.spef]
+read_spef [need $top_dir/$top_stage.spef]
 dict for {instance spef} $instances {
   read_spef -path $instance [need $spef]
 }
@@ -90,6 +91,8 @@ foreach side {max min} {
     $corner $check $worst $total $to_central_slack $to_central $to_port_slack $to_port]
   puts $line
   puts $summary $line
+  report_checks -path_delay $side -format full_clock_expanded -group_path_count 20 -endpoint_path_count 1 \
+    > $out_dir/worst_${corner}_$check.rpt
   report_checks -path_delay $side -through $port_out -through $central_in -format full_clock_expanded \
     > $out_dir/port_to_central_${corner}_$check.rpt
   report_checks -path_delay $side -through $central_out -through $port_in -format full_clock_expanded \

@@ -35,7 +35,10 @@ corner_libs             = $(call vt_libs,$(1),RVT) $(call vt_libs,$(1),LVT)
 export SLOW_LIB_FILES   = $(call corner_libs,SS) $(PORT_LIB_SLOW) $(CENTRAL_LIB_SLOW)
 export TYPICAL_LIB_FILES = $(call corner_libs,TT) $(PORT_LIB_TYPICAL) $(CENTRAL_LIB_TYPICAL)
 export FAST_LIB_FILES   = $(call corner_libs,FF) $(PORT_LIB_FAST) $(CENTRAL_LIB_FAST)
-export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+# Of the small xp cells only the HB delay cells are freed, for hold repair. Flops without a
+# scan twin are barred.
+export DONT_USE_CELLS   = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* N*xp*_ASAP7* \
+                          O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 export SET_RC_TCL       = $(PLATFORM_DIR)/setRC.tcl
 export RCX_RULES        = $(PLATFORM_DIR)/rcx_patterns.rules
 export MAKE_TRACKS      = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -59,7 +62,12 @@ export BUMP_SIZE        = 16
 export MESH_STRAP_WIDTH = 1.6
 export MESH_PAIR_SPACING = 2.4
 
+# SCAN
+# Chains 0 to 9 run through the partitions; the top's flops take one chain per clock.
+export SCAN_CHAIN_CLOCKS = 10:clk_core 11:clk_reg
+
 # PLACEMENT
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export PLACE_DENSITY    = 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -71,16 +79,17 @@ export CTS_DELAY_CELL   = BUFx2_ASAP7_75t_L
 export CTS_DELAY_SIZES  = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_LAYERS = M6-M7
 export TRUNK_BUFFER_SPACING = 160
-export PARTITION_INSERTION = 250
-export PARTITION_INSERTION_FAST = 150
+export PARTITION_INSERTION_FILE ?= $(TOP_DIR)/partition_insertion.tcl
 export TAP_SPREAD_LIMIT = 25
-export HOLD_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 2
 export SETUP_SLACK_MARGIN = 10
 
 # ROUTING
 export ROUTING_LAYER_ADJUSTMENT = 0.2
 
 # FINISHING
+# The ECO stage repairs hold and setup on the extracted final database; its result is handed off.
+TOP_HANDOFF ?= 6_eco
 fill_cells              = FILLERxp5_ASAP7_75t_$(1) FILLER_ASAP7_75t_$(1) DECAPx1_ASAP7_75t_$(1) DECAPx2_ASAP7_75t_$(1) \
                           DECAPx4_ASAP7_75t_$(1) DECAPx6_ASAP7_75t_$(1) DECAPx10_ASAP7_75t_$(1)
 export FILL_CELLS       = $(call fill_cells,R) $(call fill_cells,L)

@@ -31,6 +31,10 @@ initialize_floorplan -die_area [list 0 0 $side $side] \
 source $::env(MAKE_TRACKS)
 puts "tile $side x $side um, ports $port_width x $port_height, central $central_width x $central_height"
 
+# SCAN FLOPS
+# The partitions' swap serves here unchanged; the top's chains are stitched after placement.
+source flow/scan_replace.tcl
+
 source flow/qm_tile/macros.tcl
 source flow/qm_tile/pins.tcl
 

@@ -6,34 +6,12 @@
 set buffer_cell $::env(CTS_BUF_CELL)
 set clock_port [$block findBTerm clk_core]
 set clock_net [$clock_port getNet]
-set trunk_layers $::env(CLOCK_TRUNK_LAYERS)
 
-proc centre {box} {
-  lassign [box_um $box] x0 y0 x1 y1
-  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-}
-
-proc output_net {inst_name} {
-  set inst [[ord::get_db_block] findInst $inst_name]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  error "no output net on $inst_name"
-}
-
-# Inserts one tree buffer and returns its name; with no loads it takes every load of the net.
 proc tree_buffer {name net location {loads {}}} {
-  set args [list -buffer_cell $::buffer_cell -location $location -buffer_name $name -net_name ${name}_net]
   if {[llength $loads]} {
-    set inst [insert_buffer {*}$args -load_pins [get_pins $loads]]
-  } else {
-    set inst [insert_buffer {*}$args -net [get_nets [$net getName]]]
+    return [clock_buffer $::buffer_cell $name $location $loads]
   }
-  set inst_name [get_full_name $inst]
-  lappend ::clock_tree_cells $inst_name
-  return $inst_name
+  return [clock_buffer $::buffer_cell $name $location [$net getName]]
 }
 
 # SINKS
@@ -79,7 +57,6 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
   set name [expr {$stage == $stages ? "clk_htree_root" : "clk_trunk_$stage"}]
   set root_cell [tree_buffer $name $net $location]
   set net [output_net $root_cell]
-  lappend trunk_nets [$net getName]
 }
 set root_net $net
 
@@ -127,7 +104,6 @@ dict for {tap spec} $taps {
   lassign $spec branch spot pins
   dict lappend branches $branch $tap
 }
-set htree_nets {}
 dict for {branch members} $branches {
   set loads {}
   foreach tap $members {
@@ -136,16 +112,9 @@ dict for {branch members} $branches {
   }
   set branch_x [dict get [dict create west $west_channel east $east_channel middle $centre_x] $branch]
   set branch_cell [tree_buffer clk_htree_$branch $root_net [list $branch_x $root_y] $loads]
-  lappend htree_nets [[output_net $branch_cell] getName]
   foreach tap $members {
     lassign [dict get $taps $tap] - spot pins
     set tap_cell [tree_buffer clk_tap_$tap [output_net $branch_cell] $spot $pins]
     dict set taps $tap [list $branch $spot $pins $tap_cell]
-    if {![string match local_* $tap]} {
-      lappend htree_nets [[output_net $tap_cell] getName]
-    }
   }
 }
-
-# The local taps' nets are left out, because the local trees below them take over their layers.
-set_net_routing -layers $trunk_layers [get_nets [concat [$clock_net getName] $trunk_nets $htree_nets]]

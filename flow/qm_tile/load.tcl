@@ -29,6 +29,13 @@ source $::env(SET_RC_TCL)
 # trees are routed on.
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
+
+# ROUTING LAYERS
+# Clock nets that reach no register or partition clock pin (trunk, H-tree and the nets that
+# feed local trees) keep to M6 and M7.
+if {![info exists load_netlist]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -7,7 +7,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # Rails and M5 straps feed the top's rows; M6 and M7 cross the partitions to reach their M5
 # supply pins. The M8/M9 mesh puts a VDD and VSS pair under every bump column and row, so
-# each bump's footprint lands on a strap of its own rail. Offsets count from the core.
+# each bump's footprint lands on a strap of its own rail. The mesh runs out to the die's edge, so
+# that the bumps along it are fed over their whole pad. Offsets count from the core.
 set pair_offset [expr {$::env(BUMP_PITCH) / 2.0 - $::env(MESH_PAIR_SPACING) / 2.0 - $::env(MESH_STRAP_WIDTH) - $::env(CORE_MARGIN)}]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -16,9 +17,9 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 12.5 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width $::env(MESH_STRAP_WIDTH) -spacing $::env(MESH_PAIR_SPACING) \
-  -pitch [expr {$::env(BUMP_PITCH) / 2.0}] -offset $pair_offset
+  -pitch [expr {$::env(BUMP_PITCH) / 2.0}] -offset $pair_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $::env(MESH_STRAP_WIDTH) -spacing $::env(MESH_PAIR_SPACING) \
-  -pitch [expr {$::env(BUMP_PITCH) / 2.0}] -offset $pair_offset
+  -pitch [expr {$::env(BUMP_PITCH) / 2.0}] -offset $pair_offset -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

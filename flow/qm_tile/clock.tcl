@@ -1,0 +1,336 @@
+# CLOCK TREE QUERIES AND EDITS
+# Shared by the clock tree, route, final and ECO stages. The tree is found again from the
+# names that the clock tree stage gives its buffers: clk_trunk_N, clk_htree_root,
+# clk_htree_BRANCH, clk_tap_TAP (TAP is a partition instance or local_north and local_south)
+# and clk_delay_* for delay buffers.
+
+proc centre {box} {
+  lassign [box_um $box] x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+proc output_net {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "no output net on $inst_name"
+}
+
+proc unused_name {prefix} {
+  set block [ord::get_db_block]
+  for {set index 0} {[$block findInst ${prefix}_$index] ne "NULL"} {incr index} {}
+  return ${prefix}_$index
+}
+
+# Inserts a clock buffer and gives it and its output net exactly the names asked for, since
+# insert_buffer appends a number to both. Without load pins it drives every load of the net.
+proc clock_buffer {cell name location net_or_loads} {
+  set options [list -buffer_cell $cell -location $location -buffer_name $name -net_name ${name}_net]
+  if {[llength $net_or_loads] == 1 && [get_nets -quiet $net_or_loads] ne ""} {
+    set inst [insert_buffer {*}$options -net [get_nets $net_or_loads]]
+  } else {
+    set inst [insert_buffer {*}$options -load_pins [get_pins $net_or_loads]]
+  }
+  set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+  [output_net [$db_inst getName]] rename ${name}_net
+  $db_inst rename $name
+  lappend ::clock_tree_cells $name
+  return $name
+}
+
+proc inst_location {inst_name} {
+  lassign [[[ord::get_db_block] findInst $inst_name] getLocation] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# ARRIVALS
+proc clock_arrival {pin_name scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin_name}
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text - early late]} {
+    error "no core_clk arrival at $pin_name in $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_arrival {pins scene} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin $scene]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Register clock pins below a clock net, through clock gates and tree buffers.
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICG|BUF|INV|CKINV)} $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+          set sinks [concat $sinks [register_sinks [$out getNet]]]
+        }
+      }
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+# TAPS
+# Tap name to tap cell; a partition tap's point is the partition's clock pin.
+proc find_taps {} {
+  set taps [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_tap_(.+)$} [$inst getName] - tap]} {
+      dict set taps $tap [$inst getName]
+    }
+  }
+  if {[dict size $taps] == 0} {
+    error "no clock taps found"
+  }
+  return $taps
+}
+
+proc tap_pin {tap tap_cell} {
+  if {[string match local_* $tap]} {
+    return "$tap_cell/Y"
+  }
+  foreach iterm [[output_net $tap_cell] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] isBlock]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  error "tap $tap_cell drives no partition clock pin"
+}
+
+# The net below a local tap and its delay buffers, whose loads are the tree's branches.
+proc local_root_net {tap_cell} {
+  set net [output_net $tap_cell]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match clk_delay_local_* [[lindex $loads 0] getName]]} {
+      return $net
+    }
+    set net [output_net [[lindex $loads 0] getName]]
+  }
+}
+
+# Branch input pins below a local root net, each with the registers behind it.
+proc local_branches {root_net} {
+  set branches {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[regexp {^(ICG|BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      set sinks [register_sinks [output_net [$inst getName]]]
+    } else {
+      set sinks [list $pin]
+    }
+    if {[llength $sinks]} {
+      lappend branches [list $pin $sinks]
+    }
+  }
+  return $branches
+}
+
+# PARTITION INSERTION
+# Mean, least and greatest register arrival below each partition's clock pin, per corner, as
+# measured on the partitions' own routed databases.
+proc partition_insertion {master scene figure} {
+  set index [lsearch -exact {mean min max} $figure]
+  return [lindex [dict get $::partition_insertion $master $scene] $index]
+}
+
+proc target_insertion {scene} {
+  set total 0.0
+  set count 0
+  dict for {master corners} $::partition_insertion {
+    set total [expr {$total + [partition_insertion $master $scene mean]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# BALANCE
+proc add_lead {name key value} {
+  upvar $name lead
+  set sum [expr {[dict exists $lead $key] ? [dict get $lead $key] : 0.0}]
+  dict set lead $key [expr {$sum + $value}]
+}
+
+# Each step judges both corners, so that a tree balanced at the slow corner does not leave
+# hold open at the fast one. Delay buffers go in at the input of the earliest branch or tap.
+proc branch_spread {tap_cell} {
+  set branches [local_branches [local_root_net $tap_cell]]
+  set worst 0.0
+  set lead {}
+  if {[llength $branches] < 2} {
+    return [list 0.0 {}]
+  }
+  foreach scene {slow fast} {
+    set means {}
+    foreach branch $branches {
+      lassign $branch pin sinks
+      lappend means [list [mean_arrival $sinks $scene] $pin]
+    }
+    set means [lsort -real -index 0 $means]
+    set worst [expr {max($worst, [lindex $means end 0] - [lindex $means 0 0])}]
+    foreach entry $means {
+      add_lead lead [lindex $entry 1] [expr {[lindex $means end 0] - [lindex $entry 0]}]
+    }
+  }
+  return [list $worst [lindex [lsort -real -decreasing -stride 2 -index 1 $lead] 0]]
+}
+
+# Takes a delay buffer out again, its loads back on its input net.
+proc drop_clock_buffer {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [output_net $name]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  set ::clock_tree_cells [lsearch -all -inline -not -exact $::clock_tree_cells $name]
+}
+
+# Each delay buffer takes the size that leaves the least spread; one that helps at no size
+# is taken out again and the balancing stops.
+proc balance_local_branches {tap tap_cell limit} {
+  set location [inst_location $tap_cell]
+  lassign [branch_spread $tap_cell] worst early
+  set added 0
+  while {$added < 12 && $worst > $limit} {
+    set name [clock_buffer $::env(CTS_DELAY_CELL) [unused_name clk_delay_branch] $location [list $early]]
+    set best {}
+    foreach size $::env(CTS_DELAY_SIZES) {
+      replace_cell [get_cells $name] $size
+      estimate_clock_parasitics
+      lappend best [concat [branch_spread $tap_cell] $size]
+    }
+    lassign [lindex [lsort -real -index 0 $best] 0] spread next size
+    if {$spread >= $worst} {
+      drop_clock_buffer $name
+      estimate_clock_parasitics
+      break
+    }
+    replace_cell [get_cells $name] $size
+    estimate_clock_parasitics
+    set worst $spread
+    set early $next
+    incr added
+  }
+  puts [format "branches of %s: within %.1f ps at both corners after %d delay buffers" $tap $worst $added]
+}
+
+# Mean insertion of a local tree from its tap, less the partitions' mean, at each corner.
+proc local_tree_miss {tap_cell} {
+  set sinks [register_sinks [output_net $tap_cell]]
+  set misses {}
+  foreach scene {slow fast} {
+    set tree [expr {[mean_arrival $sinks $scene] - [clock_arrival $tap_cell/Y $scene]}]
+    lappend misses [expr {$tree - [target_insertion $scene]}]
+  }
+  return $misses
+}
+
+proc balance_local_insertion {tap tap_cell} {
+  set location [inst_location $tap_cell]
+  set added {}
+  for {set round 0} {$round < 40} {incr round} {
+    lassign [local_tree_miss $tap_cell] slow_miss fast_miss
+    if {$slow_miss >= -10 || $fast_miss >= -6} break
+    set root [local_root_net $tap_cell]
+    lappend added [clock_buffer $::env(CTS_LEAF_CELL) [unused_name clk_delay_local_$tap] $location [$root getName]]
+    estimate_clock_parasitics
+  }
+
+  # The last delay buffer takes the drive that lands nearest at both corners.
+  set last ""
+  foreach iterm [[local_root_net $tap_cell] getITerms] {
+    if {[$iterm isOutputSignal] && [string match clk_delay_local_* [[$iterm getInst] getName]]} {
+      set last [[$iterm getInst] getName]
+    }
+  }
+  if {$last ne ""} {
+    set best {}
+    foreach size $::env(CTS_DELAY_SIZES) {
+      replace_cell [get_cells $last] $size
+      estimate_clock_parasitics
+      lassign [local_tree_miss $tap_cell] slow_miss fast_miss
+      lappend best [list [expr {max(abs($slow_miss), abs($fast_miss))}] $size]
+    }
+    replace_cell [get_cells $last] [lindex [lsort -real -index 0 $best] 0 1]
+    estimate_clock_parasitics
+  }
+  lassign [local_tree_miss $tap_cell] slow_miss fast_miss
+  puts [format "local tree %s: %+.1f ps (slow) and %+.1f ps (fast) from the partitions' insertion after %d delay buffers" \
+    $tap $slow_miss $fast_miss [llength $added]]
+}
+
+proc tap_arrivals {scene} {
+  set arrivals [dict create]
+  dict for {tap tap_cell} [find_taps] {
+    dict set arrivals $tap [clock_arrival [tap_pin $tap $tap_cell] $scene]
+  }
+  return $arrivals
+}
+
+proc tap_spread {} {
+  set lead [dict create]
+  set worst 0.0
+  foreach scene {slow fast} {
+    set arrivals [tap_arrivals $scene]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set worst [expr {max($worst, $latest - [tcl::mathfunc::min {*}[dict values $arrivals]])}]
+    dict for {tap at} $arrivals {
+      add_lead lead $tap [expr {$latest - $at}]
+    }
+  }
+  return [list $worst [lindex [lsort -real -decreasing -stride 2 -index 1 $lead] 0]]
+}
+
+proc balance_taps {limit} {
+  lassign [tap_spread] worst early
+  set added 0
+  while {$added < 8 && $worst > $limit} {
+    set tap_cell [dict get [find_taps] $early]
+    set name [clock_buffer $::env(CTS_DELAY_CELL) [unused_name clk_delay_tap_$early] [inst_location $tap_cell] \
+      [list $tap_cell/A]]
+    set best {}
+    foreach size $::env(CTS_DELAY_SIZES) {
+      replace_cell [get_cells $name] $size
+      estimate_clock_parasitics
+      lappend best [concat [tap_spread] $size]
+    }
+    lassign [lindex [lsort -real -index 0 $best] 0] spread next size
+    if {$spread >= $worst} {
+      drop_clock_buffer $name
+      estimate_clock_parasitics
+      break
+    }
+    replace_cell [get_cells $name] $size
+    estimate_clock_parasitics
+    set worst $spread
+    set early $next
+    incr added
+  }
+  puts [format "taps: spread within %.1f ps at both corners after %d delay buffers" $worst $added]
+}

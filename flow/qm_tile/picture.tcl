@@ -1,0 +1,10 @@
+# LAYOUT PICTURE
+# Run by openroad with QT_QPA_PLATFORM=offscreen on the top's DEF, with the partitions as
+# their abstracts.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+save_image -resolution 0.25 $::env(PICTURE_PNG)

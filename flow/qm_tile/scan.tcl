@@ -1,0 +1,123 @@
+# TOP SCAN CHAINS
+# The top's own flops form one chain per clock domain, after the partitions' chains on the
+# lower scan ports. SCAN_CHAIN_CLOCKS pairs a chain index with the clock port whose flops it
+# takes (10:clk_core 11:clk_reg). Flops are ordered in a snake over bands 10 um tall, west to
+# east in even bands and back in odd ones. SDFH drives QN only, so each link inverts.
+set block [ord::get_db_block]
+set band [ord::microns_to_dbu 10]
+
+# Clock port behind a clock pin, through clock gates, buffers and inverters.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# Removes a net that feeds nothing, with the cells that drove only it.
+proc sweep_dead_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      sweep_dead_net $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock [clock_source [$inst findITerm CLK]]
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $band}]
+  set along [expr {$row % 2 ? -$x : $x}]
+  dict lappend domains $clock [list $row $along [$inst getName] $inst]
+}
+
+set stitched 0
+foreach pair $::env(SCAN_CHAIN_CLOCKS) {
+  lassign [split $pair :] chain clock
+  if {![dict exists $domains $clock]} {
+    error "scan: no scan flop is clocked from $clock for chain $chain"
+  }
+  set members {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 [dict get $domains $clock]]]] {
+    lappend members [lindex $entry 3]
+  }
+  dict unset domains $clock
+
+  # A chain must not end on the first stage of a synchronizer, so the last flop that is
+  # not one moves to the end.
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *first_stage* [[lindex $members $index] getName]]} break
+  }
+  if {$index < 0} {
+    error "scan: chain $chain holds only synchronizer first stages"
+  }
+  set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+
+  # STITCH
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "scan: ports of chain $chain not found"
+  }
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_in connect $previous
+  }
+  foreach inst $members {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_link_[$inst getName]"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # The RTL ties scan_out low; the tie and its buffer go, and the port moves to the last QN.
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  sweep_dead_net $tied
+  incr stitched [llength $members]
+  puts "scan: chain $chain ($clock) has [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+}
+
+if {[dict size $domains]} {
+  error "scan: flops of [join [dict keys $domains] {, }] belong to no chain"
+}
