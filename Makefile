@@ -18,7 +18,7 @@ CI_OUT := build/ci
 VIEWS := build/views
 
 .PHONY: views
-views: qm_port-abstract qm_central-abstract top-final
+views: qm_port-abstract qm_central-abstract top-eco top-abstract top-gds
 	bash scripts/collect_views.sh $(VIEWS)
 
 # SIGN-OFF

@@ -53,6 +53,11 @@ if {![info exists ::env(ABSTRACT_VIEW)]} {
 }
 set_load 10 [all_outputs]
 
+# The top times this partition by its timing model, whose output slew then
+# includes the wire inside the partition. Keep the outputs sharp here, or the
+# top's cells see more than their 320 ps limit (seen on xq_flit_data).
+set_max_transition 150 [all_outputs]
+
 # BOUNDARY BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

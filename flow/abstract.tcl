@@ -24,5 +24,34 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  set lef_file $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # The bloated obstructions reach 23 nm past the outline and cover the edge
+  # pins, so the top's router cannot reach them. Clip them to the outline.
+  set die [[ord::get_db_block] getDieArea]
+  set width [ord::dbu_to_microns [$die xMax]]
+  set height [ord::dbu_to_microns [$die yMax]]
+  set handle [open $lef_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set clipped {}
+  set in_obstruction 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      set x0 [expr {max(0.0, $x0)}]
+      set y0 [expr {max(0.0, $y0)}]
+      set x1 [expr {min($width, $x1)}]
+      set y1 [expr {min($height, $y1)}]
+      set line [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent $x0 $y0 $x1 $y1]
+    }
+    lappend clipped $line
+  }
+  set handle [open $lef_file w]
+  puts -nonewline $handle [join $clipped "\n"]
+  close $handle
 }

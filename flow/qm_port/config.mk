@@ -12,7 +12,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # FLOORPLAN
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/qm_port/macros.tcl
 export MACRO_PLACE_HALO = 2 2
-export MACRO_PIN_CHANNEL = 20
+export MACRO_PIN_CHANNEL = 12
 export MACRO_BACK_GAP = 2
 export MACRO_PAIR_GAP = 2
 export MACRO_EDGE_MARGIN = 0

@@ -29,12 +29,14 @@ set row_width [expr {$row_width + $pairs * $::env(MACRO_PIN_CHANNEL) + ($pairs -
 set row_width [expr {$row_width + $::env(MACRO_EAST_COLUMN)}]
 
 # OUTLINE
-# Width is set by the macro row or by a square, whichever is wider. Width steps
-# by 0.432 um (sites and M5 tracks), height by 2.16 um (rows and M4 tracks).
+# Width is set by the macro row, so that the logic band above it is as tall as
+# the area needs and the four ports stack into a square tile. A partition
+# without macros is square. Width steps by 0.432 um (sites and M5 tracks),
+# height by 2.16 um (rows and M4 tracks).
 if {[info exists ::env(PARTITION_OUTLINE)]} {
   lassign $::env(PARTITION_OUTLINE) width height
 } else {
-  set width [expr {max($row_width, sqrt($core_area))}]
+  set width [expr {[llength $macros] ? $row_width : sqrt($core_area)}]
   set width [expr {ceil($width / 0.432) * 0.432}]
   set height [expr {ceil($core_area / $width / 2.16) * 2.16}]
 }
