@@ -1,6 +1,11 @@
 # TOP LEVEL TOOLS
 TOP_PNR = laypnr -exit
 TOP_STA = laypnr -exit
+ECO_PNR = laypnr -exit
+
+# The router's hold repair pads ends that already meet the margin unless told not to; at the
+# top that took over 1,000 buffers in one ECO round where 62 closed every end.
+export HOLD_REPAIR_ARGS = -hold_missed_only
 
 TOP_RTL ?= rtl/qm_pkg.sv rtl/qm_sync.sv rtl/qm_reset_sync.sv rtl/qm_clock_gate.sv rtl/qm_register_port.sv \
   rtl/qm_config_bus.sv rtl/qm_station.sv rtl/qm_tile.sv
@@ -19,7 +24,7 @@ FLAT_TIMING_DIR ?= build/qm_tile-flat
 flat-timing:
 	@mkdir -p $(FLAT_TIMING_DIR)
 	for corner in slow fast; do \
-	  FLAT_CORNER=$$corner FLAT_TIMING_DIR=$(FLAT_TIMING_DIR) FLAT_TOP_DIR=$(TOP_DIR) \
+	  FLAT_CORNER=$$corner FLAT_TIMING_DIR=$(FLAT_TIMING_DIR) FLAT_TOP_DIR=$(TOP_DIR) FLAT_TOP_STAGE=$(TOP_HANDOFF) \
 	    $(TOP_STA) -threads $(NUM_CORES) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/flat_timing_$$corner.log 2>&1 \
 	    || { tail -5 $(FLAT_TIMING_DIR)/flat_timing_$$corner.log; exit 1; }; \
 	  grep '^FLAT ' $(FLAT_TIMING_DIR)/flat_timing_$$corner.log; \
