@@ -190,8 +190,11 @@ bank, its address is already in the head register of that bank.
 Descriptors and requests
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A packet's descriptor is its egress port, VC and length. Each queue has a
-descriptor FIFO of four entries in flops and a count of missing descriptors.
+A packet's descriptor is its egress port, VC and length. Each standard queue
+has a descriptor FIFO of sixteen entries in flops, each isolation queue one of
+four, and every queue has a count of missing descriptors. The standard queues
+need the deeper FIFO because hot packets at their head, before isolation takes
+them over, let a short FIFO overflow into the slow path below.
 
 * At lookup, a head flit's descriptor is pushed into its queue's FIFO if the
   missing count is zero and the FIFO is not full. Otherwise the missing count
@@ -214,7 +217,9 @@ of its FIFO and whose egress port is on that output. A queue is eligible if it
 is not waiting for a marker, not in Xoff, and the central partition's credit
 flag for the output and the packet's VC is set. A queue may have requests
 outstanding on one output only at a time, so its packets are granted in queue
-order. Standard queues are served before isolation queues, and round-robin
+order. A queue whose last outstanding request is granted in a cycle may request
+on another output in that same cycle, because the granted packet enters the
+read list first. Standard queues are served before isolation queues, and round-robin
 applies within each class.
 
 A request is a pulse of ``xq_req_valid[o]`` with ``xq_req_vc`` and

@@ -5,7 +5,9 @@ module qm_port_request
   parameter int ISO_QUEUES = 16,
   parameter int QUEUES = VCS + ISO_QUEUES,
   parameter int QUEUE_BITS = $clog2(QUEUES),
-  parameter int DESC_BITS = HOP_BITS + VC_BITS + LENGTH_BITS
+  parameter int DESC_BITS = HOP_BITS + VC_BITS + LENGTH_BITS,
+  parameter int STANDARD_DEPTH = 16,
+  parameter int ISO_DEPTH = 4
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -43,7 +45,6 @@ module qm_port_request
   input  logic                               read_issue
 );
 
-  localparam int FIFO_DEPTH = 4;
   localparam int MISSING_BITS = 10;
   localparam int OUTSTANDING = 6;
   localparam int READ_LIST_DEPTH = 16;
@@ -69,8 +70,8 @@ module qm_port_request
   end
 
   // QUEUE STATE
-  logic [DESC_BITS-1:0]    fifo [QUEUES][FIFO_DEPTH];       // entry 0 is the front
-  logic [2:0]              fifo_count [QUEUES];
+  logic [QUEUES-1:0]       fifo_filled;
+  logic [QUEUES-1:0]       fifo_full;
   logic [MISSING_BITS-1:0] missing [QUEUES];
   logic [2:0]              outstanding [QUEUES];
   logic [1:0]              request_output [QUEUES];
@@ -89,23 +90,23 @@ module qm_port_request
 
   // ELIGIBILITY
   logic [QUEUES-1:0] eligible;
+  logic [QUEUES-1:0] last_granted;      // the only outstanding request is granted now
   logic [1:0]        front_output [QUEUES];
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       logic [VC_BITS-1:0] vc;
-      front[q] = fifo[q][0];
       front_output[q] = front[q][DESC_BITS-1 -: 2];
       vc = front[q][LENGTH_BITS +: VC_BITS];
-      eligible[q] = fifo_count[q] != '0
+      eligible[q] = fifo_filled[q]
                   && !queue_hold[q]
                   && credit_ok_q[{front_output[q], vc}]
-                  && (outstanding[q] == '0 || request_output[q] == front_output[q])
+                  && (outstanding[q] == '0 || request_output[q] == front_output[q] || last_granted[q])
                   && waiting_room[front_output[q]]
                   && list_room;
     end
     for (int v = 0; v < VCS; v++) begin
-      front_valid[v] = fifo_count[v] != '0;
+      front_valid[v] = fifo_filled[v];
       front_egress[v*HOP_BITS +: HOP_BITS] = front[v][DESC_BITS-1 -: HOP_BITS];
     end
   end
@@ -194,6 +195,9 @@ module qm_port_request
   always_comb begin
     granted = waiting_front[grant_output_q];
     granted_queue = granted[ENTRY_BITS-1 -: QUEUE_BITS];
+    for (int q = 0; q < QUEUES; q++) begin
+      last_granted[q] = grant_valid_q && granted_queue == QUEUE_BITS'(q) && outstanding[q] == 3'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -306,70 +310,92 @@ module qm_port_request
   end
 
   // DESCRIPTOR FIFOS
-  // The request decision arrives late, so each count has both of its next values ready and the request picks one.
+  logic [QUEUES-1:0] head_here;
+  logic [QUEUES-1:0] push_lookup;
+  logic [QUEUES-1:0] push_refill;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      head_here[q] = select_valid && select_head && select_queue == QUEUE_BITS'(q);
+      push_lookup[q] = head_here[q] && missing[q] == '0 && !fifo_full[q];
+      push_refill[q] = refill_valid && refill_queue == QUEUE_BITS'(q);
+    end
+  end
+
+  // Standard queues take the backlog of a blocked head, so their FIFOs are deeper.
+  for (genvar q = 0; q < QUEUES; q++) begin : g_fifo
+    localparam int DEPTH = q < VCS ? STANDARD_DEPTH : ISO_DEPTH;
+    localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+    logic [DESC_BITS-1:0]  entry [DEPTH];     // entry 0 is the front
+    logic [COUNT_BITS-1:0] count;
+    logic                  push;
+    logic [DESC_BITS-1:0]  pushed;
+
+    assign push = push_lookup[q] || push_refill[q];
+    assign pushed = push_lookup[q] ? select_desc : refill_desc;
+    assign front[q] = entry[0];
+    assign fifo_filled[q] = count != '0;
+    assign fifo_full[q] = count == COUNT_BITS'(DEPTH);
+
+    // The request decision arrives late, so the count has both of its next values ready and the request picks one.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= '0;
+        for (int k = 0; k < DEPTH; k++) begin
+          entry[k] <= '0;
+        end
+      end else begin
+        logic [COUNT_BITS-1:0] count_kept;
+        for (int k = 0; k < DEPTH; k++) begin
+          if (pop[q]) begin
+            if (push && count == COUNT_BITS'(k + 1)) begin
+              entry[k] <= pushed;
+            end else if (k < DEPTH - 1) begin
+              entry[k] <= entry[(k + 1) % DEPTH];
+            end
+          end else if (push && count == COUNT_BITS'(k)) begin
+            entry[k] <= pushed;
+          end
+        end
+        count_kept = count + COUNT_BITS'(push);
+        count <= pop[q] ? count_kept - 1'b1 : count_kept;
+      end
+    end
+  end
+
+  // REQUEST STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int q = 0; q < QUEUES; q++) begin
-        fifo_count[q] <= '0;
         missing[q] <= '0;
         outstanding[q] <= '0;
         request_output[q] <= '0;
         pending[q] <= '0;
-        for (int k = 0; k < FIFO_DEPTH; k++) begin
-          fifo[q][k] <= '0;
-        end
       end
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
-        logic                    head_here;
-        logic                    push_lookup;
-        logic                    push_refill;
-        logic                    push;
-        logic [DESC_BITS-1:0]    pushed;
-        logic                    requested;
         logic                    granted_here;
         logic                    done_here;
-        logic [2:0]              count_kept;
         logic [2:0]              outstanding_kept;
         logic [PENDING_BITS-1:0] pending_kept;
-        head_here = select_valid && select_head && select_queue == QUEUE_BITS'(q);
-        push_lookup = head_here && missing[q] == '0 && fifo_count[q] != 3'(FIFO_DEPTH);
-        push_refill = refill_valid && refill_queue == QUEUE_BITS'(q);
-        push = push_lookup || push_refill;
-        pushed = push_lookup ? select_desc : refill_desc;
-        requested = pop[q];
         granted_here = grant_valid_q && granted_queue == QUEUE_BITS'(q);
         done_here = packet_done && packet_queue == QUEUE_BITS'(q);
-
-        for (int k = 0; k < FIFO_DEPTH; k++) begin
-          if (requested) begin
-            if (push && fifo_count[q] == 3'(k + 1)) begin
-              fifo[q][k] <= pushed;
-            end else if (k < FIFO_DEPTH - 1) begin
-              fifo[q][k] <= fifo[q][(k + 1) % FIFO_DEPTH];
-            end
-          end else if (push && fifo_count[q] == 3'(k)) begin
-            fifo[q][k] <= pushed;
-          end
-        end
-        if (requested) begin
+        if (pop[q]) begin
           request_output[q] <= front_output[q];
         end
-
-        count_kept = fifo_count[q] + 3'(push);
         outstanding_kept = outstanding[q] - 3'(granted_here);
         pending_kept = pending[q] - PENDING_BITS'(done_here);
-        fifo_count[q] <= requested ? count_kept - 1'b1 : count_kept;
-        outstanding[q] <= requested ? outstanding_kept + 1'b1 : outstanding_kept;
-        pending[q] <= requested ? pending_kept + 1'b1 : pending_kept;
-        missing[q] <= missing[q] + MISSING_BITS'(head_here && !push_lookup) - MISSING_BITS'(push_refill);
+        outstanding[q] <= pop[q] ? outstanding_kept + 1'b1 : outstanding_kept;
+        pending[q] <= pop[q] ? pending_kept + 1'b1 : pending_kept;
+        missing[q] <= missing[q] + MISSING_BITS'(head_here[q] && !push_lookup[q]) - MISSING_BITS'(push_refill[q]);
       end
     end
   end
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      refill_ok[q] = pending[q] == PENDING_BITS'(1) && fifo_count[q] == '0 && missing[q] != '0;
+      refill_ok[q] = pending[q] == PENDING_BITS'(1) && !fifo_filled[q] && missing[q] != '0;
     end
   end
 
