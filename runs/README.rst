@@ -1,0 +1,83 @@
+Runs
+====
+
+One row per run that decided something. Figures are from the run named, on
+the RTL of the commit given; setup and hold are sign-off's at the slow and
+fast corner unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS setup (ps)
+     - TNS setup (ps)
+     - WNS hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 01
+     - ``qm_port``
+     - 030a3b5
+     - global route, failed
+     - --
+     - --
+     - --
+     - 13,344
+     - --
+     - --
+   * - 02
+     - ``qm_central``
+     - 91fb9fa
+     - global route
+     - --
+     - --
+     - --
+     - 1,132
+     - --
+     - --
+   * - 03
+     - ``qm_port``
+     - cb427e4
+     - final
+     - +59.8
+     - 0
+     - +6.8
+     - 207
+     - 0
+     - 4,606
+   * - 03
+     - ``qm_central``
+     - cb427e4
+     - final
+     - +27.7
+     - 0
+     - +7.0
+     - 7
+     - 0
+     - 6,115
+   * - 04
+     - ``qm_tile``
+     - cb427e4
+     - detailed route, failed
+     - +108 (global route)
+     - --
+     - +2.3
+     - 0
+     - 3,161
+     - --
+   * - 05
+     - ``qm_tile``
+     - cb427e4
+     - ECO
+     - +148.7
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - --
+
+Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
+``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``.
