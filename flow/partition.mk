@@ -13,7 +13,12 @@ PARTITIONS := qm_port qm_central
 rtl_files = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/$(1).json))
 
 # STAGE RUNS
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The top's settings are exported by its own make fragment when both are
+# read from the project makefile. Some of them (SC_LEF, the library lists)
+# the platform only sets when they are unset, so they are taken out of the
+# partitions' environment.
+TOP_CONFIG_EXPORTS = $(shell sed -n 's/^export[[:space:]]\{1,\}\([A-Z_0-9]\{1,\}\).*/\1/p' $(PROJECT_ROOT)/flow/qm_tile/config.mk)
+orfs = env $(addprefix -u ,$(TOP_CONFIG_EXPORTS)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PARTITION_MK_DIR)/$(1)/config.mk \
   WORK_HOME=$(BUILD_ROOT)/$(1) FLOW_VARIANT=base \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOOL_THREADS) $(2)
@@ -139,8 +144,13 @@ $(call stamps,qm_port)/ci-place.done: $(call stamps,qm_port)/ci-place.inputs
 	  > $(BUILD_ROOT)/qm_port/ci/checks.log 2>&1 || { tail -30 $(BUILD_ROOT)/qm_port/ci/checks.log; exit 1; }
 	cp $< $@
 
+# The netlist and work folder can be pointed elsewhere to run the check on
+# another netlist, such as a broken copy that must fail.
+CI_EQUIV_NETLIST ?= $(BUILD_ROOT)/qm_port/ci/placed.v
+CI_EQUIV_DIR ?= $(BUILD_ROOT)/equiv/qm_port
 $(call stamps,qm_port)/ci-equiv.inputs: $(call stamps,qm_port)/ci-place.done FORCE
-	$(call hash_inputs,qm_port,ci-place,$(TOOLS_DIR)equiv.job $(BUILD_ROOT)/qm_port/ci/placed.v)
+	$(call hash_inputs,qm_port,ci-place,$(TOOLS_DIR)equiv.job $(TOOLS_DIR)equiv_layout.job \
+	  $(BUILD_ROOT)/synth/qm_port/synth.v $(CI_EQUIV_NETLIST))
 $(call stamps,qm_port)/ci-equiv.done: $(call stamps,qm_port)/ci-equiv.inputs
-	$(call equivalence,qm_port,$(BUILD_ROOT)/qm_port/equiv,$(call rtl_files,qm_port),$(BUILD_ROOT)/qm_port/ci/placed.v,$(BUILD_ROOT)/synth/qm_port/stages)
+	$(call equivalence,qm_port,$(CI_EQUIV_DIR),$(call rtl_files,qm_port),$(BUILD_ROOT)/synth/qm_port,$(CI_EQUIV_NETLIST))
 	cp $< $@
