@@ -30,20 +30,40 @@ EQUIV_LIBS = $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2[1
   $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(ASAP7_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 # EQUIVALENCE
-# $(call equivalence,TOP,WORK_DIR,RTL_FILES,NETLIST,STAGES_DIR)
-# The checker refuses paths through links and inputs in its own folder, so it
-# runs in the real folder with its inputs one level below.
+# $(call equivalence,TOP,WORK_DIR,RTL_FILES,SYNTH_DIR,NETLIST)
+# Two proofs run side by side: the RTL against the synthesis netlist with the
+# synthesis stages as hints, and that netlist against the placed one register
+# by register. Each is bounded by its budget_wall_s and by EQUIV_TIMEOUT_S.
+# The checker refuses paths through links and inputs in its own folder, so
+# each proof runs in the real folder with its inputs one level below.
+EQUIV_THREADS ?= 2
+EQUIV_TIMEOUT_S ?= 720
+equiv_libs = $(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),"$(lib)"))
+equiv_scan_out = sed -e '/^module $(1)\b/,/;/s/\bscan_out\s*,//' \
+  -e 's/^\(\s*\)output\(\s*\[[0-9:]*\]\s*scan_out\s*;\)/\1wire\2/' $(2) > $(3)
+
 define equivalence
-	rm -rf $(2) && mkdir -p $(2)/in
+	rm -rf $(2) && mkdir -p $(2)/rtl/in $(2)/layout/in
 	TMPDIR=/tmp $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-	  --remove-port scan_out --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(3) \
-	  > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
-	sed -e '/^module $(1)\b/,/;/s/\bscan_out\s*,//' -e 's/^\(\s*\)output\(\s*\[[0-9:]*\]\s*scan_out\s*;\)/\1wire\2/' \
-	  $(4) > $(2)/in/net.v
-	cp -r $(5) $(2)/in/stages
-	sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(TOOL_THREADS)|g' \
-	  -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),"$(lib)"))|' \
-	  $(TOOLS_DIR)equiv.job > $(2)/job.yaml
-	cd $$(realpath $(2)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; status=$$?; \
-	  tail -5 equiv.log; exit $$status
+	  --findings $(2)/rtl/in/findings.txt -o $(2)/rtl/in/ref.v $(3) \
+	  > $(2)/rtl/ref.log 2>&1 || { tail -20 $(2)/rtl/ref.log; exit 1; }
+	grep '^x ' $(2)/rtl/in/findings.txt || true
+	cp $(4)/synth.v $(2)/rtl/in/net.v
+	cp -r $(4)/stages $(2)/rtl/in/stages
+	$(call equiv_scan_out,$(1),$(4)/synth.v,$(2)/layout/in/synth.v)
+	$(call equiv_scan_out,$(1),$(5),$(2)/layout/in/placed.v)
+	for step in rtl layout; do \
+	  job=$(TOOLS_DIR)equiv.job; [ $$step = layout ] && job=$(TOOLS_DIR)equiv_layout.job; \
+	  sed -e '/^#/d' -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|g' \
+	    -e 's|@LIBS@|$(equiv_libs)|' $$job > $(2)/$$step/job.yaml || exit 1; \
+	done
+	cd $$(realpath $(2)) && for step in rtl layout; do \
+	  ( cd $$step && timeout $(EQUIV_TIMEOUT_S) $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; echo $$? > status ) & \
+	done; wait; \
+	failed=0; for step in rtl layout; do \
+	  status=$$(cat $$step/status 2>/dev/null); \
+	  grep -h 'Verdict:' $$step/equiv.log || tail -5 $$step/equiv.log; \
+	  echo "equivalence $$step: exit $${status:-none}"; \
+	  [ "$$status" = 0 ] || failed=1; \
+	done; exit $$failed
 endef
