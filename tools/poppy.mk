@@ -8,7 +8,10 @@ ASAP7_MACRO_MODELS ?= $(ASAP7_VERILOG)/fakeram_256x128.v $(ASAP7_VERILOG)/fakera
 POPPY_MODELS = $(addprefix -v ,$(ASAP7_CELL_MODELS) $(ASAP7_MACRO_MODELS))
 
 # Four-state reset check. Modules come from rtl/ by name; files in
-# XCHECK_EXTRA are read first and take precedence.
+# XCHECK_EXTRA are read first and take precedence. The RTL's invariant
+# assertions are dropped here: this bench holds inputs and the SRAM models'
+# read data unknown on purpose, which the assertions would read as failures.
+# The two-state testbench checks them.
 XCHECK_OUT ?= build/xcheck
 XCHECK_EXTRA ?=
 
@@ -16,7 +19,7 @@ XCHECK_EXTRA ?=
 xcheck:
 	@mkdir -p $(XCHECK_OUT)
 	@test -n "$(ASAP7_CELL_MODELS)" || { echo "xcheck: no cell models under $(ASAP7_VERILOG)"; exit 1; }
-	$(POPPY) sim --top qm_xcheck_tb --seed $(SEED) -y rtl +libext+.sv $(POPPY_MODELS) \
+	$(POPPY) sim --top qm_xcheck_tb --seed $(SEED) --no-assert -y rtl +libext+.sv $(POPPY_MODELS) \
 	  rtl/qm_pkg.sv $(XCHECK_EXTRA) tb/qm_xcheck_tb.sv > $(XCHECK_OUT)/xcheck.log 2>&1 \
 	  || { tail -n 30 $(XCHECK_OUT)/xcheck.log; echo "xcheck: FAIL (simulator exit)"; exit 1; }
 	@grep -qx 'XCHECK PASS' $(XCHECK_OUT)/xcheck.log \
