@@ -35,13 +35,20 @@ SCAN_TOP ?= $(SCAN_LEVEL)
 SCAN_CLOCKS ?= clk_core clk_reg
 SCAN_OUT ?= build/$(SCAN_LEVEL)/scan_shift
 
+# The kit ships models of its RVT cells only. The LVT and SLVT cells have the
+# same functions under other suffixes, so run-time copies are made with the
+# suffix changed.
+SCAN_VT_MODELS = $(SCAN_OUT)/models/cells_L.v $(SCAN_OUT)/models/cells_SL.v
+
 .PHONY: scan-shift
 scan-shift:
-	@mkdir -p $(SCAN_OUT)
+	@mkdir -p $(SCAN_OUT)/models
+	cat $(ASAP7_CELL_MODELS) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $(SCAN_OUT)/models/cells_L.v
+	cat $(ASAP7_CELL_MODELS) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $(SCAN_OUT)/models/cells_SL.v
 	$(PYTHON) scripts/scan_shift.py --top $(SCAN_TOP) --out $(SCAN_OUT) --seed $(SEED) \
 	  $(addprefix --netlist ,$(SCAN_NETLISTS)) $(addprefix --clock ,$(SCAN_CLOCKS)) \
-	  $(addprefix --cells ,$(ASAP7_CELL_MODELS) $(ASAP7_MACRO_MODELS))
-	$(POPPY) sim --top scan_shift_tb --seed $(SEED) -nospecify $(POPPY_MODELS) \
+	  $(addprefix --cells ,$(ASAP7_CELL_MODELS) $(SCAN_VT_MODELS) $(ASAP7_MACRO_MODELS))
+	$(POPPY) sim --top scan_shift_tb --seed $(SEED) -nospecify $(POPPY_MODELS) $(addprefix -v ,$(SCAN_VT_MODELS)) \
 	  $(SCAN_NETLISTS) $(SCAN_OUT)/scan_shift_tb.sv > $(SCAN_OUT)/scan_shift.log 2>&1 \
 	  || { tail -n 30 $(SCAN_OUT)/scan_shift.log; echo "scan-shift: FAIL (simulator exit)"; exit 1; }
 	@grep -v '^chain' $(SCAN_OUT)/scan_shift.log | tail -n 3
