@@ -80,6 +80,14 @@ $(TOP_DIR)/qm_tile.png: $(TOP_DIR)/$(TOP_HANDOFF).odb $(TOP_SCRIPTS)/picture.tcl
 	  openroad -no_init -no_splash -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 
+# The README's picture of the tile, committed, at 0.6 um a pixel.
+.PHONY: readme-picture
+readme-picture: $(TOP_DIR)/$(TOP_HANDOFF).odb $(TOP_SCRIPTS)/picture.tcl
+	@mkdir -p doc/images
+	PICTURE_DEF=$(TOP_DIR)/$(TOP_HANDOFF).def PICTURE_PNG=doc/images/qm_tile.png PICTURE_RESOLUTION=0.6 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(TOP_SCRIPTS)/picture.tcl \
+	  > $(TOP_LOGS)/readme_picture.log 2>&1 || { tail -20 $(TOP_LOGS)/readme_picture.log; exit 1; }
+
 # TILE VIEWS
 # LEF and Liberty per corner, one corner a session, from constraints without port drivers.
 $(TOP_DIR)/views/qm_tile.lef: $(TOP_DIR)/$(TOP_HANDOFF).odb $(TOP_SCRIPTS)/abstract.tcl
