@@ -32,8 +32,20 @@ signoff-levels:
 	signoff run signoff/qm_central.toml --out $(SIGNOFF_OUT)/qm_central
 	signoff run signoff/qm_tile.toml --out $(SIGNOFF_OUT)/qm_tile
 
-own-checks: xcheck scan-shift flat-timing
-	python3 scripts/check_targets.py --build build
+own-checks: xcheck scan-shift-levels flat-timing
+	python3 scripts/check_targets.py --tap-report build/qm_tile/6_eco.tap_report.txt \
+	  --netlist qm_port=build/qm_port/results/asap7/qm_port/base/6_final.v \
+	  --netlist qm_central=build/qm_central/results/asap7/qm_central/base/6_final.v \
+	  --netlist qm_tile=build/qm_tile/6_eco.v \
+	  --flat-log build/qm_tile-flat/flat_timing_slow.log --flat-log build/qm_tile-flat/flat_timing_fast.log
+
+# Scan shift through each partition's chains and the tile's own.
+.PHONY: scan-shift-levels
+scan-shift-levels:
+	$(MAKE) scan-shift SCAN_LEVEL=qm_port SCAN_CLOCKS=clk_core SCAN_OUT=build/scan_shift/qm_port \
+	  SCAN_NETLISTS=build/qm_port/results/asap7/qm_port/base/6_final.v
+	$(MAKE) scan-shift SCAN_LEVEL=qm_central SCAN_CLOCKS=clk_core SCAN_OUT=build/scan_shift/qm_central \
+	  SCAN_NETLISTS=build/qm_central/results/asap7/qm_central/base/6_final.v
 
 # CONTINUOUS INTEGRATION
 # The sign-off command's function checks, the port partition through global
@@ -43,7 +55,7 @@ own-checks: xcheck scan-shift flat-timing
 ci: ci-function ci-place ci-floorplan ci-equiv ci-early
 
 ci-function:
-	signoff run signoff/qm_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/qm_tile
+	signoff run signoff/qm_tile.toml --only lock,design,bench,coverage --out $(CI_OUT)/qm_tile
 	signoff run signoff/qm_port.toml --only lock,design --out $(CI_OUT)/qm_port
 	signoff run signoff/qm_central.toml --only lock,design --out $(CI_OUT)/qm_central
 

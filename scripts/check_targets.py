@@ -93,10 +93,32 @@ def check_clock(report, failures, rows):
             failures.append(f"clock: {figure} {value:.1f} ps over {limit:.0f} ps")
 
 
+def check_flat(logs, failures, rows):
+    if not logs:
+        failures.append("flat timing: no log given")
+    for path in logs:
+        if not os.path.isfile(path):
+            failures.append(f"flat timing: no log at {path}")
+            continue
+        found = re.findall(r"^FLAT (\w+) (setup|hold) wns (-?[\d.]+) tns (-?[\d.]+) port_to_central (-?[\d.]+) \S+ "
+                           r"central_to_port (-?[\d.]+)", open(path).read(), re.M)
+        if len(found) != 2:
+            failures.append(f"flat timing: expected a setup and a hold line in {path}, found {len(found)}")
+            continue
+        for corner, kind, wns, tns, port_to_central, central_to_port in found:
+            worst = min(float(wns), float(port_to_central), float(central_to_port))
+            rows.append(("qm_tile", f"flat {kind} WNS, {corner} corner", f"{float(wns):.1f} ps", "0 ps"))
+            rows.append(("qm_tile", f"flat {kind}, partitions, {corner}",
+                         f"{min(float(port_to_central), float(central_to_port)):.1f} ps", "0 ps"))
+            if worst < 0.0:
+                failures.append(f"flat timing: {kind} at the {corner} corner misses by {-worst:.1f} ps")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH")
     parser.add_argument("--tap-report", required=True)
+    parser.add_argument("--flat-log", action="append", default=[])
     arguments = parser.parse_args()
     netlists = dict(item.split("=", 1) for item in arguments.netlist)
     failures = []
@@ -111,6 +133,7 @@ def main():
             continue
         check_level(level, netlists[level], areas, classes, failures, rows)
     check_clock(arguments.tap_report, failures, rows)
+    check_flat(arguments.flat_log, failures, rows)
     for level, figure, value, limit in rows:
         print(f"{level:<11} {figure:<32} {value:>9}  limit {limit}")
     for failure in failures:
