@@ -61,7 +61,8 @@ ci-function:
 
 ci-floorplan: ci-place
 	python3 scripts/check_floorplan.py --level qm_port --stage placed \
-	  --def build/qm_port/ci/placed.def --config flow/qm_port/config.mk
+	  --def build/qm_port/ci/placed.def --config flow/qm_port/config.mk \
+	  --synth-netlist build/synth/qm_port/synth.v
 
 ci-early: ci-place qm_central-synth build/qm_tile/1_synth.v
 	signoff run signoff/qm_port.toml --early build/qm_port/ci/placed.def --out $(CI_OUT)/qm_port.early

@@ -11,7 +11,7 @@ import sys
 # those of the plan: port macros in facing pairs, partitions mirrored at the top.
 LEVELS = {
     "qm_port": {
-        "utilization": (0.50, 0.54),
+        "utilization": (0.51, 0.53),
         "top_layer": "M5",
         "pin_layers": {"M4", "M5"},
         "sides": [("rx_", "W"), ("xq_", "E")],
@@ -130,6 +130,24 @@ def read_config(path):
     return settings
 
 
+# The outline is sized from synthesis, before flops become scan flops and the
+# flow adds buffers, so utilization is judged on the synthesized netlist.
+def netlist_area(path, sizes, failures):
+    area = 0.0
+    unknown = set()
+    for master in re.findall(r"^\s*([A-Za-z_]\w*)\s+\\?\S+\s*\(", open(path).read(), re.M):
+        if master in ("module", "input", "output", "wire", "inout", "assign"):
+            continue
+        if master in sizes:
+            width, height = sizes[master]
+            area += width * height
+        else:
+            unknown.add(master)
+    if unknown:
+        failures.append(f"utilization: no LEF for {sorted(unknown)[:5]} in the synthesized netlist")
+    return area
+
+
 def edge_of(x, y, die, tolerance):
     x0, y0, x1, y1 = die
     distances = {"W": x - x0, "E": x1 - x, "S": y - y0, "N": y1 - y}
@@ -188,6 +206,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
+    parser.add_argument("--synth-netlist")
     arguments = parser.parse_args()
     target = LEVELS[arguments.level]
     failures = []
@@ -239,10 +258,17 @@ def main():
             used += width * height
         if unknown:
             failures.append(f"utilization: no LEF for {sorted(unknown)[:5]}")
+        placed = used
+        if arguments.synth_netlist:
+            if not os.path.isfile(arguments.synth_netlist):
+                failures.append(f"utilization: no synthesized netlist at {arguments.synth_netlist}")
+            else:
+                used = netlist_area(arguments.synth_netlist, sizes, failures)
         utilization = used / core_area
         low, high = target["utilization"]
         notes.append(f"utilization {utilization:.3f} of a {core_x1 - core_x0:.1f} x {core_y1 - core_y0:.1f} um core "
-                     f"by the synthesized cells and macros, {(used + inserted) / core_area:.3f} with the flow's own cells")
+                     f"by the synthesized netlist and macros; the placed design is at {placed / core_area:.3f} "
+                     f"with scan flops, {(placed + inserted) / core_area:.3f} with the flow's own cells too")
         setting = settings.get("PARTITION_UTILIZATION")
         if low > 0.0 and (setting is None or abs(float(setting) - 0.52) > 1e-6):
             failures.append(f"utilization: PARTITION_UTILIZATION is {setting}, target 0.52")

@@ -6,6 +6,13 @@ synth = "build/synth/qm_central/synth.v"
 def = "build/qm_central/results/asap7/qm_central/base/6_final.def"
 gds = "build/qm_central/results/asap7/qm_central/base/6_final.gds"
 
+# memories of the port partitions, which the tile bench holds as RTL
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qm_central.sdc"]
@@ -28,3 +35,9 @@ output_ns = [-0.020, 0.614]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
+
+# The workload run stays a listed miss (its same-output victim phase), and a
+# failing run gives no activity, so power is taken from the random-traffic
+# run until the workload run passes.
+[power]
+workload = "test=order,seed=1"
