@@ -59,7 +59,7 @@ gave DR-13 to DR-16.
      - medium
      - Every notification is answered with allocated, present or dropped, and
        a drop clears the token.
-     - bench run ``test=table_full``; message model
+     - bench run ``test=xon_xoff``; message model
    * - DR-6
      - A marker holding slot (A,17) misses the read issued in the allocation
        cycle. The slot is reused for the new queue's first flit, which then
@@ -128,7 +128,7 @@ gave DR-13 to DR-16.
      - The set is the first hop plus the VC, modulo the number of sets, so a
        root's VCs spread over both sets while a key and its prefixes of one
        VC share a set.
-     - bench run ``test=table_full``
+     - bench run ``test=xon_xoff``
    * - DR-14
      - With one root token per port and egress port, a notification for VC0
        sets the token and VC1 is never notified. With the port's own
