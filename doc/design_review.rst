@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements alone. Each
 finding was worked as a concrete case, the plan was changed, and a test or run
 covers it. Later changes to the architecture get the same review: the change
 of DR-12 was reviewed again against the requirements and the plan alone, which
-gave DR-13 to DR-16.
+gave DR-13 to DR-16. A second review of the plan gave DR-17 to DR-20; its
+first case, packets of two VCs interleaved in one isolation queue, is DR-12.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +156,40 @@ gave DR-13 to DR-16.
        the downstream's release restarts the queue. Merging messages by
        egress port and queue number is the planned fix.
      - open, listed in the README
+   * - DR-17
+     - The upstream switch is reset alone while port 0 forwards the fourth
+       flit of a 16-flit packet. The link has no state input, so the port
+       sees only an idle link, output 1 is held for a tail that never comes,
+       and the upstream restarts with no credits that the port would return.
+     - high
+     - None in this revision. The planned fix is a receive link-up input
+       that closes open packets with an error-marked tail and returns the
+       free slots as credits.
+     - open, listed in the README
+   * - DR-18
+     - Four outputs deliver Xon, Xoff, isolation and release messages for one
+       port in the same cycles with no flow control on the message channel.
+       A lost Xon leaves its isolation queue in Xoff for good.
+     - high
+     - As DR-16: drops are counted, and the buffer is eight deep. Flow
+       control on the message channel is the planned fix.
+     - open, listed in the README
+   * - DR-19
+     - One-flit packets arrive at full rate for one output and a credit pause
+       leaves 64 of them queued. Descriptors beyond the FIFO come only from
+       the link words of read tails, so the backlog drains at about one
+       packet per five cycles while input continues at full rate.
+     - medium
+     - Partly: the standard queues hold sixteen descriptors and the victim
+       run no longer reaches the slow path. A backlog beyond sixteen packets
+       still does.
+     - bench run ``test=workload``; a line-rate run after a stall is not yet
+       in the bench
+   * - DR-20
+     - A read is in flight in the core domain when the register domain is
+       reset alone. A write issued in the first cycle after the reset takes
+       the read's acknowledge and is lost.
+     - medium
+     - None in this revision. The planned fix is a flush handshake with the
+       core side before the register side accepts a request.
+     - bench run ``test=reg_reset`` covers only an idle register port; open
