@@ -30,16 +30,16 @@ central partition was rebuilt too, since its first run had read them.
      - 5,014
    * - placed cells
      - 33,898
-     - CENTRAL_PLACED
-     - TILE_PLACED
+     - 42,419
+     - --
    * - setup WNS, func SS
      - +38.3 ps
-     - CENTRAL_SETUP
-     - TILE_SETUP
+     - +26.4 ps
+     - +598 ps (own paths)
    * - hold WNS, func FF
      - +13.2 ps
-     - CENTRAL_HOLD
-     - TILE_HOLD
+     - +9.5 ps
+     - +2.3 ps
    * - global-route overflow before detailed route
      - 37
      - 4
@@ -50,8 +50,8 @@ central partition was rebuilt too, since its first run had read them.
      - 0
    * - clock latency, skew (sign-off)
      - 292 ps, 23 ps
-     - CENTRAL_CLOCK
-     - TILE_CLOCK
+     - 237 ps, 13 ps
+     - see the tap report
 
 Lines from the port's sign-off::
 

@@ -79,5 +79,38 @@ fast corner unless the row says otherwise.
      - 0
      - --
 
+   * - 06
+     - ``qm_port``
+     - 5047970
+     - sign-off
+     - +38.3
+     - 0
+     - +13.2
+     - 37
+     - 0
+     - 4,911
+   * - 06
+     - ``qm_central``
+     - 5047970
+     - sign-off
+     - +26.4
+     - 0
+     - +9.5
+     - 4
+     - 0
+     - 6,156
+   * - 06
+     - ``qm_tile``
+     - 5047970
+     - sign-off
+     - +598
+     - 0
+     - +2.3
+     - 4
+     - 0
+     - --
+
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
-``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``.
+``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,
+``06-final-hierarchy.rst``. Layout pictures of the partitions are in
+``images/``, and the tile's is ``doc/images/qm_tile.png``.
