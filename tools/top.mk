@@ -18,6 +18,18 @@ $(TOP_DIR)/1_synth.v: $(TOP_RTL) $(SDC_FILE) $(SLOW_LIB_FILES) tools/top.mk
 	  --sdc $(SDC_FILE) --sdc-dir /opt/signoff -o $@ $(TOP_RTL) > $(TOP_DIR)/logs/synth.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/synth.log; exit 1; }
 
+# The early checks in CI run on a top netlist with the partitions as black
+# boxes, since CI builds no partition views.
+TOP_CI_DIR ?= build/qm_tile/ci
+TOP_PARTITION_RTL = $(filter-out $(TOP_RTL),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+$(TOP_CI_DIR)/1_synth.v: $(TOP_RTL) $(TOP_PARTITION_RTL) $(SDC_FILE) tools/top.mk
+	@mkdir -p $(TOP_CI_DIR)
+	TMPDIR=/tmp gatesyn --top qm_tile --threads $(NUM_CORES) --same-polarity --blackbox qm_port --blackbox qm_central \
+	  $(foreach lib,$(filter-out build/%,$(SLOW_LIB_FILES)),--lib $(lib)) \
+	  $(foreach cell,$(filter-out ICG*,$(DONT_USE_CELLS)),--dont-use '$(cell)') \
+	  --sdc $(SDC_FILE) --sdc-dir /opt/signoff -o $@ $(TOP_RTL) $(TOP_PARTITION_RTL) > $(TOP_CI_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(TOP_CI_DIR)/synth.log; exit 1; }
+
 # FLAT TIMING
 # One session a corner: setup and hold at the slow corner, then at the fast one.
 FLAT_TIMING_DIR ?= build/qm_tile-flat
