@@ -64,7 +64,7 @@ ci-floorplan: ci-place
 	  --def build/qm_port/ci/placed.def --config flow/qm_port/config.mk \
 	  --synth-netlist build/synth/qm_port/synth.v
 
-ci-early: ci-place qm_central-synth build/qm_tile/1_synth.v
+ci-early: ci-place qm_central-synth build/qm_tile/ci/1_synth.v
 	signoff run signoff/qm_port.toml --early build/qm_port/ci/placed.def --out $(CI_OUT)/qm_port.early
 	signoff run signoff/qm_central.toml --early build/synth/qm_central/synth.v --out $(CI_OUT)/qm_central.early
-	signoff run signoff/qm_tile.toml --early build/qm_tile/1_synth.v --out $(CI_OUT)/qm_tile.early
+	signoff run signoff/qm_tile.toml --early build/qm_tile/ci/1_synth.v --out $(CI_OUT)/qm_tile.early
