@@ -31,11 +31,11 @@ central partition was rebuilt too, since its first run had read them.
    * - placed cells
      - 33,898
      - 42,419
-     - --
+     - 10,914
    * - setup WNS, func SS
      - +38.3 ps
      - +26.4 ps
-     - +598 ps (own paths)
+     - +142.8 ps
    * - hold WNS, func FF
      - +13.2 ps
      - +9.5 ps
@@ -76,6 +76,8 @@ What failed and what followed:
 - The tap report after the ECO gives an insertion of 504 ps and a tap spread of
   17.0 ps, but a skew across both levels of 169 ps at SS: the port's own tree
   spreads its registers over 148 to 316 ps below its clock pin. Open.
+- Static IR drop at the workload's power: port 0.34% (52.8 mW), central
+  0.25% (12.8 mW), top 1.82% (16.1 mW), against 0.5%, 0.5% and 2.0%.
 - The tile's ``lvs`` found 1,740 n-wells without a tap, the first at
   x = 196.6 um, y = 236 to 242 um, above the central partition. Open; not
   diagnosed.

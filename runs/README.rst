@@ -103,12 +103,12 @@ fast corner unless the row says otherwise.
      - ``qm_tile``
      - 5047970
      - sign-off
-     - +598
+     - +142.8
      - 0
      - +2.3
      - 4
      - 0
-     - --
+     - 1,334
 
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,

@@ -11,9 +11,10 @@ central partition (`qm_central`) and a top (`qm_tile`), with 24 SRAM macros.
 ![Tile layout, drawn by make readme-picture](doc/images/qm_tile.png)
 
 **Status: not signed off.** No level gives SIGNOFF PASS. Timing at every
-corner and mode, routing, DRC, placement, the power grid, static IR drop,
+corner and mode, routing, DRC, LVS, placement, the power grid, static IR drop,
 equivalence, the RTL check and the constraint checks pass at both partitions,
-and timing, routing and the constraint checks pass at the top. The open items
+and all of these but LVS pass at the top, whose DRC had not finished when
+this README was written. The open items
 are listed below and, row by row, in `signoff/pending`. The RTL was frozen at
 commit 5047970 ("Deepen the standard queues' descriptor FIFOs"); later RTL
 changes need a reason from a report, a review or a failing test. The figures
@@ -24,7 +25,7 @@ layout built from commit eb6883d, with the sign-off setups of the commit that ca
 
 | Target (the specification's) | Result | Source |
 |---|---|---|
-| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met at every level: port +38.3 ps, central +26.4 ps, top +598 ps (the top's own paths; partitions by their views) | sign-off `slack` |
+| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met at every level: port +38.3 ps, central +26.4 ps, top +142.8 ps (the top timed with the partitions' views) | sign-off `slack` |
 | hold at FF (and SS, TT) | met at every level at FF: port +13.2 ps, central +9.5 ps, top +2.3 ps | sign-off `slack` |
 | flat timing across both levels | setup met (+26.1 ps SS); hold misses by 14.1 ps at FF on the `tx*_data` outputs; paths between partitions hold +56.5 ps at FF | `make flat-timing` |
 | receive inputs 400 ps, link outputs 450 ps, tile outputs 560 ps, register port 40% | held by the top's constraints | sign-off `sdc` (top) |
@@ -35,11 +36,11 @@ layout built from commit eb6883d, with the sign-off setups of the commit that ca
 | skew 100 ps across both levels | **169 ps (SS), 112 ps (FF): missed** | tap report |
 | tap-to-tap spread 25 ps | 17.0 ps (SS) | tap report |
 | hold buffers within 10% of cell area | port 1.8%, central 3.9%, top 7.8% | `scripts/check_targets.py` |
-| static IR drop: 0.5% per partition, 2.0% at the top | port 0.34%, central 0.25%, top not yet judged | sign-off `ir`, activity of the random-traffic run |
+| static IR drop: 0.5% per partition, 2.0% at the top | port 0.34%, central 0.25%, top 1.82% | sign-off `ir`, activity of the random-traffic run |
 | line rate under permutation traffic (goal 99.9%) | 100.00% | bench `FIGURE line_rate_pct` |
 | cold flows beside a 4:1 victim (goal 95%) | 95.50%; **79.12% with some cold flows on the victim's output: missed** | bench `FIGURE victim_rate_pct` |
 | receive pin to tile output without contention, at most 13 cycles | 11 cycles | bench `FIGURE latency_cycles` |
-| cells, about 116,000 placed (estimates 21,000 / 20,000 / 12,000) | synthesized 29,241 per port, 33,001 central, 5,014 top; placed 33,898 per port and 42,419 central (178,000 in the partitions alone): above the estimate | synthesis, sign-off `placement` |
+| cells, about 116,000 placed (estimates 21,000 / 20,000 / 12,000) | synthesized 29,241 per port, 33,001 central, 5,014 top; placed 33,898 per port, 42,419 central and 10,914 top (189,000 in all): above the estimate | synthesis, sign-off `placement` |
 
 ## Closed and open
 
@@ -48,8 +49,8 @@ Closed at both partitions: `lock`, `design`, `size`, `structure`, `equiv`,
 `corners`, `electrical`, `slack`, `clocks`, `sdc`, `constrained`,
 `exceptions`, `power`, `ir`, `drc`, `lvs`. Closed at the top: `lock`,
 `design`, `size`, `structure`, `equiv`, `rtl`, `crossings`, `placement`,
-`grid`, `macros`, `parasitics`, `corners`, `electrical`, `slack`, `clocks`,
-`sdc`, `constrained`, `exceptions`. Of the project's own checks, the
+`grid`, `macros`, `routing`, `parasitics`, `corners`, `electrical`, `slack`,
+`clocks`, `sdc`, `constrained`, `exceptions`, `power`, `ir`. Of the project's own checks, the
 Murphi models (`make model`), the four-state reset check, the scan shift
 through both partitions' chains, the floorplan and scan check and CI's
 equivalence proof of the placed port netlist pass, and the targets check
@@ -68,8 +69,8 @@ Open, with their rows in `signoff/pending`:
   spreads its registers over 148 to 316 ps below its clock pin.
 - Flat timing misses hold by 14.1 ps at FF on the tile outputs, which the
   top's own sign-off does not show.
-- The `record` check has rows for the port; the other levels' rows were
-  written by partial runs.
+- The rows of `runs/signoff.csv` were written by partial runs (`--only` with
+  `--record`) of run 06, not by one whole run.
 - Review cases without a fix in this revision: lost downstream messages
   (DR-16, DR-18), an upstream reset alone (DR-17), a backlog beyond sixteen
   short packets (DR-19) and an interrupted register access (DR-20).
