@@ -276,7 +276,7 @@ correct. The bench now isolates and stops each of the three VCs. The order
 failures of port 0 were between packets of one egress port with different
 later hops, which the interface lets overtake each other.
 
-The workload stays a miss and stands in ``tb/pending``. In the first victim
+The workload stays a miss and stands in ``signoff/pending``. In the first victim
 window the receive links hold no VC0 credit for most of the time, so each
 port holds all 128 VC0 slots, and the cold VC0 flows on those links wait for
 slots that the hot flows toward egress port 5 take. In the second window the
@@ -290,7 +290,8 @@ debug print (``+debug=250``) shows the credits::
     cycle 11000: state: outstanding 115; link 0 credits 1/0/128/128 ...
                 link 2 credits 10/0/128/128 ...
 
-Both windows must reach 95%. The first reaches 92.32% and the second 80.10%.
+Both windows must reach 95%. On the frozen RTL (run 06) the first reaches
+95.50% and the second 79.12%.
 
 Limits of the bench
 -------------------
