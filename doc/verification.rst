@@ -186,7 +186,8 @@ workload and by the cold flows that share the victim's output.
 Results
 -------
 
-The runs below were made on the RTL that holds isolation queues per VC and
+The figures below are those of the frozen RTL (commit 5047970, sign-off run
+06); the run times were measured on the RTL that holds isolation queues per VC and
 gives the central partition turns and root tokens per VC. The simulator runs
 the tile at about 2,300 core cycles per second, so the runs are kept short:
 70,000 cycles in all. Run three at a time on a loaded machine (load 10 to 25
@@ -202,12 +203,12 @@ seconds, although a single run of its build is as fast as ours.
      - Figures
      - Seconds
    * - ``workload``
-     - fails: cold flows below 95%
-     - line rate 100.00%, victim 92.32%, same output 80.10%, 12,525 cycles
+     - fails: same-output cold flows below 95%
+     - line rate 100.00%, victim 95.50%, same output 79.12%
      - 5.7
    * - ``no_isolation``
      - passes
-     - 59.51%
+     - 60.64%
      - 2.4
    * - ``order``
      - passes
@@ -261,7 +262,7 @@ the specification moved three results:
      - Now
    * - ``workload``
      - victim 66.22%, same output 54.71%
-     - victim 92.32%, same output 80.10%
+     - victim 95.50%, same output 79.12% (frozen RTL, run 06)
    * - ``xon_xoff``
      - ``DROPPED_NOTIFY`` stayed zero for a full set
      - passes
