@@ -6,7 +6,7 @@ export FLOW_HOME
 include tools/tools.mk
 include flow/partition.mk
 include flow/top.mk
-include tools/poppy.mk
+include tools/simulator.mk
 include model/model.mk
 
 LEVELS := qm_port qm_central qm_tile
