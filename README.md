@@ -14,8 +14,7 @@ central partition (`qm_central`) and a top (`qm_tile`), with 24 SRAM macros.
 corner and mode, routing, DRC, LVS, placement, the power grid, static IR drop,
 equivalence, the RTL check and the constraint checks pass at both partitions,
 and all of these but LVS pass at the top, whose DRC had not finished when
-this README was written. The open items
-are listed below and, row by row, in `signoff/pending`. The RTL was frozen at
+this README was written. The open items are listed below and, row by row, in `signoff/pending`. The RTL was frozen at
 commit 5047970 ("Deepen the standard queues' descriptor FIFOs"); later RTL
 changes need a reason from a report, a review or a failing test. The figures
 come from the sign-off runs of run 06 (`runs/06-final-hierarchy.rst`) on the
@@ -45,12 +44,15 @@ layout built from commit eb6883d, with the sign-off setups of the commit that ca
 ## Closed and open
 
 Closed at both partitions: `lock`, `design`, `size`, `structure`, `equiv`,
-`rtl`, `crossings`, `placement`, `grid`, `macros`, `routing`, `parasitics`,
+`rtl`, `crossings`, `placement`, `grid`, `macros` (the port's; the central
+partition has none), `routing`, `parasitics`,
 `corners`, `electrical`, `slack`, `clocks`, `sdc`, `constrained`,
 `exceptions`, `power`, `ir`, `drc`, `lvs`. Closed at the top: `lock`,
 `design`, `size`, `structure`, `equiv`, `rtl`, `crossings`, `placement`,
 `grid`, `macros`, `routing`, `parasitics`, `corners`, `electrical`, `slack`,
-`clocks`, `sdc`, `constrained`, `exceptions`, `power`, `ir`. Of the project's own checks, the
+`clocks`, `sdc`, `constrained`, `exceptions`, `power`, `ir`. `structure`,
+`crossings` (top), `power` and `ir` were closed by `--only` runs after the
+configuration fixes of run 06. Of the project's own checks, the
 Murphi models (`make model`), the four-state reset check, the scan shift
 through both partitions' chains, the floorplan and scan check and CI's
 equivalence proof of the placed port netlist pass, and the targets check
