@@ -81,3 +81,5 @@ What failed and what followed:
 - The tile's ``lvs`` found 1,740 n-wells without a tap, the first at
   x = 196.6 um, y = 236 to 242 um, above the central partition. Open; not
   diagnosed.
+- The top's DRC was stopped unfinished, after about 90 minutes and 133
+  checked windows, to land the run. It has no result.
