@@ -51,10 +51,18 @@ register port is synchronous to ``clk_reg`` (250 MHz), which is asynchronous to
      - in
      - 256
      - flit contents
+   * - ``rx{p}_error``
+     - in
+     - 1
+     - with a tail flit, the packet is corrupt
+   * - ``rx{p}_link_up``
+     - in
+     - 1
+     - the upstream's output is out of reset (its ``tx{o}_link_up``)
    * - ``rx{p}_ready``
      - out
      - 1
-     - the link is up
+     - the receive side is out of reset
    * - ``rx{p}_credit``
      - out
      - 4
@@ -63,18 +71,26 @@ register port is synchronous to ``clk_reg`` (250 MHz), which is asynchronous to
      - out
      - 1, 64
      - message to the upstream switch
+   * - ``rx{p}_msg_ready``
+     - in
+     - 1
+     - the upstream takes the message offered
    * - ``tx{o}_valid``
      - out
      - 1
      - a flit leaves on tile output o (o = 0..3)
-   * - ``tx{o}_vc``, ``tx{o}_head``, ``tx{o}_tail``, ``tx{o}_data``
+   * - ``tx{o}_vc``, ``tx{o}_head``, ``tx{o}_tail``, ``tx{o}_error``, ``tx{o}_data``
      - out
-     - 2, 1, 1, 256
+     - 2, 1, 1, 1, 256
      - as on the receive link
    * - ``tx{o}_link_up``
      - out
      - 1
      - the output is out of reset
+   * - ``tx{o}_ready``
+     - in
+     - 1
+     - the downstream's receive side is out of reset (its ``rx{p}_ready``)
    * - ``tx{o}_credit``
      - in
      - 4
@@ -83,6 +99,10 @@ register port is synchronous to ``clk_reg`` (250 MHz), which is asynchronous to
      - in
      - 1, 64
      - message from the downstream side, naming a port of this tile
+   * - ``tx{o}_msg_ready``
+     - out
+     - 1
+     - the tile takes the message offered
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
      - 1, 1, 16, 32
@@ -128,12 +148,14 @@ same VC.
 Receive link
 ------------
 
-A flit is transferred in a cycle in which ``rx{p}_valid`` and ``rx{p}_ready``
-are both high. The upstream sends a flit on VC v only while it holds a credit
-for v, and each flit uses one credit. The allotment is 128 credits per VC, so
-that the four VCs together use the port's 512 slots. A credit is returned on
-``rx{p}_credit[v]`` when a slot that held a flit of VC v is freed, which is
-when the flit has been read out of the port or has been dropped.
+A flit is transferred in a cycle in which ``rx{p}_valid``, ``rx{p}_ready``
+and ``rx{p}_link_up`` are all high. The upstream starts a packet on VC v only
+while it holds credits for all of the packet's flits on v (virtual
+cut-through, as the tile outputs do), and each flit uses one credit. The
+allotment is 128 credits per VC, so that the four VCs together use the
+port's 512 slots. A credit is returned on ``rx{p}_credit[v]`` when a slot that
+held a flit of VC v is freed, which is when the flit has been read out of the
+port or has been dropped.
 
 Each VC has at most one open packet. A head flit opens a packet and a tail flit
 closes it. The port drops and counts (register ``DROPPED_BODY``):
@@ -141,19 +163,40 @@ closes it. The port drops and counts (register ``DROPPED_BODY``):
 * a body or tail flit on a VC without an open packet,
 * a head flit on a VC whose packet is still open, together with the flits that
   follow it on that VC up to and including its tail. The open packet stays
-  open.
+  open,
+* a head flit whose length exceeds the credits of its VC that the port has
+  returned and not yet seen used, together with the flits that follow it on
+  that VC up to and including its tail.
 
 Dropped flits return their credit. The length field of a head flit must equal
 the number of flits of its packet. The outcome of a packet whose length field
-is wrong is undefined.
+is wrong is undefined. ``rx{p}_error`` is read with a tail flit only. The tail
+is stored with the mark and leaves the tile with ``tx{o}_error`` high.
+
+Each VC has a count of credits to return. One credit per VC leaves in every
+cycle in which its count is not zero and the link is up (``rx{p}_ready`` and
+``rx{p}_link_up`` high). The count grows by one for each freed slot of the
+VC. In the cycle after the link comes up, the count of each VC is set to 128
+less the slots that its flits occupy in the port. After a core reset the
+port is empty, so all four bits of ``rx{p}_credit`` are high for the first
+128 cycles once the link is up. Flits may be sent as soon as credits have been
+received.
 
 ``rx{p}_ready`` is low while the core domain is in reset. The upstream then
 takes the link as down: it drops the rest of any packet it has partly sent and
-clears its credit counts to zero. Each VC has a count of credits to return, which is 128 in the cycle after
-``rx{p}_ready`` rises and grows by one for each freed slot. One credit per VC
-leaves in every cycle in which the count is not zero, so all four bits of
-``rx{p}_credit`` are high for the first 128 cycles after the link comes up.
-Flits may be sent as soon as credits have been received.
+clears its credit counts to zero.
+
+``rx{p}_link_up`` low means that the upstream is in reset. The port then
+accepts no flit, returns no credit and sends no message. Each VC whose packet
+is open when the link goes down is closed by the port: it appends filler flits
+(data zero) on that VC up to the length of the packet, the last of them a
+tail marked as corrupt. The filler flits use the slots for which the upstream
+held credits, so they always fit. They are counted in ``FLITS_IN``, and each
+packet closed so is counted in ``CLOSED_PACKETS``. The port also discards the
+messages that it has not yet sent upstream and takes every isolation queue as
+not propagated, since the upstream has lost its own queues. A queue that holds
+more than ``PROPAGATE_THRESHOLD`` flits once the link is up again is
+propagated anew.
 
 Tile outputs
 ------------
@@ -165,7 +208,16 @@ the output holds credits for all of its flits on its VC (virtual cut-through),
 and each flit uses one credit. Credit counts are zero after a core reset.
 ``tx{o}_link_up`` rises when the output leaves reset, and the downstream then
 returns its free slots as credits. The tile holds at most 255 credits per
-output and VC, so a downstream must not return more.
+output and VC, so a downstream must not return more. ``tx{o}_error`` is high
+with a tail whose packet is corrupt, and low with every other flit.
+
+While ``tx{o}_ready`` is low, the downstream is in reset. The output then sends
+nothing, ignores ``tx{o}_credit`` and clears its credit counts to zero. A
+packet that has partly left is discarded up to its tail: its remaining flits
+are read out of the port and dropped. They are counted in
+``DISCARDED_FLITS`` of the central partition and not in its ``FLITS_OUT``,
+and they leave the backlog counts as sent flits do. Packets that have not
+started wait for credits, which the downstream returns once it is up again.
 
 Flits of one packet leave in order. Packets that entered on the same link and
 VC with the same route key (the same next three hops) leave in the order in
@@ -182,15 +234,22 @@ Each link accepts one flit per cycle and each tile output sends one flit per
 cycle. Under permutation traffic (each link sends to one tile output, each
 output receives from one link) at full load, every link and output runs at one
 flit per cycle for every packet length from 1 to 16 flits, with no idle cycle
-once the credits have been returned. When one egress port is offered four
+once the credits have been returned. The rate also holds after a stall: when
+a pause of an output's credits leaves a backlog of packets toward it in a
+port, one-flit packets included, the port sends toward that output at one
+flit per cycle once the credits are back, while its link goes on at one flit
+per cycle. When one egress port is offered four
 times the rate at which its downstream drains it, flows toward other egress
 ports keep at least 95% of their offered rate, provided isolation is enabled.
 
 Congestion messages
 -------------------
 
-Messages are 64 bits. A message is valid in the cycle in which its valid bit is
-high, and it is not acknowledged. Fields that a kind does not use are zero.
+Messages are 64 bits. A message is transferred in a cycle in which its valid
+and ready bits are both high. A sender keeps the message and its valid bit
+until it is transferred. The tile drops no message that it has taken, and
+holds ``tx{o}_msg_ready`` low while the core domain is in reset. Fields that
+a kind does not use are zero.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +317,11 @@ The port sends on ``rx{p}_msg``:
   released.
 
 Messages of one queue leave in the order isolation, Xoff and Xon pairs,
-release. The order between queues is free. At most one message leaves per cycle.
+release, and the release of a queue leaves before the isolation of the next
+queue that takes its number. An Xoff whose Xon falls due before it has left may
+be withdrawn together with that Xon. The order between queues is free. At most
+one message leaves per cycle. No message falls due while ``rx{p}_link_up`` is
+low.
 
 The VC of a message is the VC that its flows use on this switch's receive
 links, so the fabric keeps a packet on one VC from hop to hop.
@@ -369,6 +432,11 @@ bits, wrap around, and are cleared by a write of any value.
      - RO
      - 0
      - flits held in the port
+   * - 0x18
+     - ``CLOSED_PACKETS``
+     - counter
+     - 0
+     - packets closed by the port when ``rx{p}_link_up`` fell
 
 .. list-table:: Central registers (target 4)
    :header-rows: 1
@@ -399,10 +467,10 @@ bits, wrap around, and are cleared by a write of any value.
      - 0
      - notifications sent to the ports
    * - 0x12
-     - ``DROPPED_MESSAGES``
+     - ``DISCARDED_FLITS``
      - counter
      - 0
-     - downstream messages dropped for a full buffer
+     - flits discarded at outputs whose ``tx{o}_ready`` was low
    * - 0x14 to 0x17
      - ``FLITS_OUT``
      - counter
@@ -448,16 +516,24 @@ top through two flops of its own clock.
 A core reset alone, also in mid-traffic, discards every flit held in the
 tile, frees every isolation queue, and returns every register of targets 0 to
 5 to its reset value. While it lasts, ``rx{p}_ready``, ``rx{p}_credit``,
-``rx{p}_msg_valid``, ``tx{o}_valid`` and ``tx{o}_link_up`` are low, no flit is
-accepted and no register request is acknowledged. After it, the links return
-their allotments as described above, the outputs wait for credits, and a
-waiting register request is carried out. The port accepts a flit in every cycle in which ``rx{p}_ready`` is high,
-the first one included.
+``rx{p}_msg_valid``, ``tx{o}_valid``, ``tx{o}_link_up`` and
+``tx{o}_msg_ready`` are low, no flit or message is accepted and no register
+request is acknowledged. After it, the links return their allotments as
+described above, the outputs wait for credits, and a waiting register request
+is carried out. The port accepts a flit in every cycle in which ``rx{p}_ready``
+and ``rx{p}_link_up`` are high, the first one included.
+
+A reset of a neighbor is seen on ``rx{p}_link_up`` (the upstream) and on
+``tx{o}_ready`` (the downstream), with the outcomes given under "Receive link"
+and "Tile outputs". Either may fall and rise in any cycle, also in mid-packet.
 
 A register port reset alone abandons an outstanding request, whose
 acknowledge is never given. The core domain and its registers are not
-affected, but a write that the core domain has already taken may complete. The
-first request taken after the reset is served normally.
+affected. An access that the core domain has already taken is finished
+there, so a write may still take effect, and its acknowledge is discarded.
+A request taken after the reset waits until the core domain has finished or
+discarded the interrupted access, and is then carried out and acknowledged
+normally, in the same way as a request that waits for a core reset to end.
 
 Scan
 ----
