@@ -17,6 +17,7 @@ module qm_central
   input  logic [VC_BITS-1:0]                       xq0_flit_vc,
   input  logic                                     xq0_flit_head,
   input  logic                                     xq0_flit_tail,
+  input  logic                                     xq0_flit_error,
   input  logic [HOP_BITS-1:0]                      xq0_flit_egress,
   input  logic [FLIT_BITS-1:0]                     xq0_flit_data,
   input  logic                                     xq0_enqueue_valid,
@@ -48,6 +49,7 @@ module qm_central
   input  logic [VC_BITS-1:0]                       xq1_flit_vc,
   input  logic                                     xq1_flit_head,
   input  logic                                     xq1_flit_tail,
+  input  logic                                     xq1_flit_error,
   input  logic [HOP_BITS-1:0]                      xq1_flit_egress,
   input  logic [FLIT_BITS-1:0]                     xq1_flit_data,
   input  logic                                     xq1_enqueue_valid,
@@ -79,6 +81,7 @@ module qm_central
   input  logic [VC_BITS-1:0]                       xq2_flit_vc,
   input  logic                                     xq2_flit_head,
   input  logic                                     xq2_flit_tail,
+  input  logic                                     xq2_flit_error,
   input  logic [HOP_BITS-1:0]                      xq2_flit_egress,
   input  logic [FLIT_BITS-1:0]                     xq2_flit_data,
   input  logic                                     xq2_enqueue_valid,
@@ -110,6 +113,7 @@ module qm_central
   input  logic [VC_BITS-1:0]                       xq3_flit_vc,
   input  logic                                     xq3_flit_head,
   input  logic                                     xq3_flit_tail,
+  input  logic                                     xq3_flit_error,
   input  logic [HOP_BITS-1:0]                      xq3_flit_egress,
   input  logic [FLIT_BITS-1:0]                     xq3_flit_data,
   input  logic                                     xq3_enqueue_valid,
@@ -137,44 +141,56 @@ module qm_central
   output logic [VC_BITS-1:0]                       tx0_vc,
   output logic                                     tx0_head,
   output logic                                     tx0_tail,
+  output logic                                     tx0_error,
   output logic [FLIT_BITS-1:0]                     tx0_data,
   output logic                                     tx0_link_up,
+  input  logic                                     tx0_ready,
   input  logic [VCS-1:0]                           tx0_credit,
   input  logic                                     tx0_msg_valid,
   input  logic [MSG_BITS-1:0]                      tx0_msg,
+  output logic                                     tx0_msg_ready,
 
   // TILE OUTPUT 1
   output logic                                     tx1_valid,
   output logic [VC_BITS-1:0]                       tx1_vc,
   output logic                                     tx1_head,
   output logic                                     tx1_tail,
+  output logic                                     tx1_error,
   output logic [FLIT_BITS-1:0]                     tx1_data,
   output logic                                     tx1_link_up,
+  input  logic                                     tx1_ready,
   input  logic [VCS-1:0]                           tx1_credit,
   input  logic                                     tx1_msg_valid,
   input  logic [MSG_BITS-1:0]                      tx1_msg,
+  output logic                                     tx1_msg_ready,
 
   // TILE OUTPUT 2
   output logic                                     tx2_valid,
   output logic [VC_BITS-1:0]                       tx2_vc,
   output logic                                     tx2_head,
   output logic                                     tx2_tail,
+  output logic                                     tx2_error,
   output logic [FLIT_BITS-1:0]                     tx2_data,
   output logic                                     tx2_link_up,
+  input  logic                                     tx2_ready,
   input  logic [VCS-1:0]                           tx2_credit,
   input  logic                                     tx2_msg_valid,
   input  logic [MSG_BITS-1:0]                      tx2_msg,
+  output logic                                     tx2_msg_ready,
 
   // TILE OUTPUT 3
   output logic                                     tx3_valid,
   output logic [VC_BITS-1:0]                       tx3_vc,
   output logic                                     tx3_head,
   output logic                                     tx3_tail,
+  output logic                                     tx3_error,
   output logic [FLIT_BITS-1:0]                     tx3_data,
   output logic                                     tx3_link_up,
+  input  logic                                     tx3_ready,
   input  logic [VCS-1:0]                           tx3_credit,
   input  logic                                     tx3_msg_valid,
   input  logic [MSG_BITS-1:0]                      tx3_msg,
+  output logic                                     tx3_msg_ready,
 
   // REGISTER BUS
   input  logic                                     cfg_valid,
@@ -442,5 +458,15 @@ module qm_central
     .detection_enable (detection_enable),
     .output_threshold (output_threshold)
   );
+
+  // DOWNSTREAM LINK STATE
+  assign tx0_error = 1'b0;
+  assign tx1_error = 1'b0;
+  assign tx2_error = 1'b0;
+  assign tx3_error = 1'b0;
+  assign tx0_msg_ready = rst_n;
+  assign tx1_msg_ready = rst_n;
+  assign tx2_msg_ready = rst_n;
+  assign tx3_msg_ready = rst_n;
 
 endmodule

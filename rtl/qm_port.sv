@@ -15,11 +15,14 @@ module qm_port
   input  logic [VC_BITS-1:0]                   rx_vc,
   input  logic                                 rx_head,
   input  logic                                 rx_tail,
+  input  logic                                 rx_error,
   input  logic [FLIT_BITS-1:0]                 rx_data,
+  input  logic                                 rx_link_up,
   output logic                                 rx_ready,
   output logic [VCS-1:0]                       rx_credit,
   output logic                                 rx_msg_valid,
   output logic [MSG_BITS-1:0]                  rx_msg,
+  input  logic                                 rx_msg_ready,
 
   // TO CENTRAL
   output logic [OUTPUTS-1:0]                   xq_req_valid,
@@ -30,6 +33,7 @@ module qm_port
   output logic [VC_BITS-1:0]                   xq_flit_vc,
   output logic                                 xq_flit_head,
   output logic                                 xq_flit_tail,
+  output logic                                 xq_flit_error,
   output logic [HOP_BITS-1:0]                  xq_flit_egress,
   output logic [FLIT_BITS-1:0]                 xq_flit_data,
   output logic                                 xq_enqueue_valid,
@@ -305,5 +309,8 @@ module qm_port
     .event_release        (event_release),
     .active_queues        (entry_valid)
   );
+
+  // LINK STATE
+  assign xq_flit_error = 1'b0;
 
 endmodule

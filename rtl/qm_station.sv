@@ -11,6 +11,7 @@ module qm_station
   input  logic [VC_BITS-1:0]   vc_in,
   input  logic                 head_in,
   input  logic                 tail_in,
+  input  logic                 error_in,
   input  logic [FLIT_BITS-1:0] data_in,
   input  logic                 link_up_in,
 
@@ -19,6 +20,7 @@ module qm_station
   output logic [VC_BITS-1:0]   vc_out,
   output logic                 head_out,
   output logic                 tail_out,
+  output logic                 error_out,
   output logic [FLIT_BITS-1:0] data_out,
   output logic                 link_up_out
 );
@@ -33,12 +35,14 @@ module qm_station
       vc_out <= '0;
       head_out <= 1'b0;
       tail_out <= 1'b0;
+      error_out <= 1'b0;
       link_up_out <= 1'b0;
     end else begin
       valid_out <= valid_in;
       vc_out <= vc_in;
       head_out <= head_in;
       tail_out <= tail_in;
+      error_out <= error_in;
       link_up_out <= link_up_in;
     end
   end

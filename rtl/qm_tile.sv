@@ -15,88 +15,112 @@ module qm_tile
   input  logic [VC_BITS-1:0]                       rx0_vc,
   input  logic                                     rx0_head,
   input  logic                                     rx0_tail,
+  input  logic                                     rx0_error,
   input  logic [FLIT_BITS-1:0]                     rx0_data,
+  input  logic                                     rx0_link_up,
   output logic                                     rx0_ready,
   output logic [VCS-1:0]                           rx0_credit,
   output logic                                     rx0_msg_valid,
   output logic [MSG_BITS-1:0]                      rx0_msg,
+  input  logic                                     rx0_msg_ready,
 
   // RECEIVE LINK 1
   input  logic                                     rx1_valid,
   input  logic [VC_BITS-1:0]                       rx1_vc,
   input  logic                                     rx1_head,
   input  logic                                     rx1_tail,
+  input  logic                                     rx1_error,
   input  logic [FLIT_BITS-1:0]                     rx1_data,
+  input  logic                                     rx1_link_up,
   output logic                                     rx1_ready,
   output logic [VCS-1:0]                           rx1_credit,
   output logic                                     rx1_msg_valid,
   output logic [MSG_BITS-1:0]                      rx1_msg,
+  input  logic                                     rx1_msg_ready,
 
   // RECEIVE LINK 2
   input  logic                                     rx2_valid,
   input  logic [VC_BITS-1:0]                       rx2_vc,
   input  logic                                     rx2_head,
   input  logic                                     rx2_tail,
+  input  logic                                     rx2_error,
   input  logic [FLIT_BITS-1:0]                     rx2_data,
+  input  logic                                     rx2_link_up,
   output logic                                     rx2_ready,
   output logic [VCS-1:0]                           rx2_credit,
   output logic                                     rx2_msg_valid,
   output logic [MSG_BITS-1:0]                      rx2_msg,
+  input  logic                                     rx2_msg_ready,
 
   // RECEIVE LINK 3
   input  logic                                     rx3_valid,
   input  logic [VC_BITS-1:0]                       rx3_vc,
   input  logic                                     rx3_head,
   input  logic                                     rx3_tail,
+  input  logic                                     rx3_error,
   input  logic [FLIT_BITS-1:0]                     rx3_data,
+  input  logic                                     rx3_link_up,
   output logic                                     rx3_ready,
   output logic [VCS-1:0]                           rx3_credit,
   output logic                                     rx3_msg_valid,
   output logic [MSG_BITS-1:0]                      rx3_msg,
+  input  logic                                     rx3_msg_ready,
 
   // TILE OUTPUT 0
   output logic                                     tx0_valid,
   output logic [VC_BITS-1:0]                       tx0_vc,
   output logic                                     tx0_head,
   output logic                                     tx0_tail,
+  output logic                                     tx0_error,
   output logic [FLIT_BITS-1:0]                     tx0_data,
   output logic                                     tx0_link_up,
+  input  logic                                     tx0_ready,
   input  logic [VCS-1:0]                           tx0_credit,
   input  logic                                     tx0_msg_valid,
   input  logic [MSG_BITS-1:0]                      tx0_msg,
+  output logic                                     tx0_msg_ready,
 
   // TILE OUTPUT 1
   output logic                                     tx1_valid,
   output logic [VC_BITS-1:0]                       tx1_vc,
   output logic                                     tx1_head,
   output logic                                     tx1_tail,
+  output logic                                     tx1_error,
   output logic [FLIT_BITS-1:0]                     tx1_data,
   output logic                                     tx1_link_up,
+  input  logic                                     tx1_ready,
   input  logic [VCS-1:0]                           tx1_credit,
   input  logic                                     tx1_msg_valid,
   input  logic [MSG_BITS-1:0]                      tx1_msg,
+  output logic                                     tx1_msg_ready,
 
   // TILE OUTPUT 2
   output logic                                     tx2_valid,
   output logic [VC_BITS-1:0]                       tx2_vc,
   output logic                                     tx2_head,
   output logic                                     tx2_tail,
+  output logic                                     tx2_error,
   output logic [FLIT_BITS-1:0]                     tx2_data,
   output logic                                     tx2_link_up,
+  input  logic                                     tx2_ready,
   input  logic [VCS-1:0]                           tx2_credit,
   input  logic                                     tx2_msg_valid,
   input  logic [MSG_BITS-1:0]                      tx2_msg,
+  output logic                                     tx2_msg_ready,
 
   // TILE OUTPUT 3
   output logic                                     tx3_valid,
   output logic [VC_BITS-1:0]                       tx3_vc,
   output logic                                     tx3_head,
   output logic                                     tx3_tail,
+  output logic                                     tx3_error,
   output logic [FLIT_BITS-1:0]                     tx3_data,
   output logic                                     tx3_link_up,
+  input  logic                                     tx3_ready,
   input  logic [VCS-1:0]                           tx3_credit,
   input  logic                                     tx3_msg_valid,
   input  logic [MSG_BITS-1:0]                      tx3_msg,
+  output logic                                     tx3_msg_ready,
 
   // REGISTER PORT
   input  logic                                     reg_req,
@@ -133,6 +157,7 @@ module qm_tile
   logic [VC_BITS-1:0]                   xq0_flit_vc;
   logic                                 xq0_flit_head;
   logic                                 xq0_flit_tail;
+  logic                                 xq0_flit_error;
   logic [HOP_BITS-1:0]                  xq0_flit_egress;
   logic [FLIT_BITS-1:0]                 xq0_flit_data;
   logic                                 xq0_enqueue_valid;
@@ -163,6 +188,7 @@ module qm_tile
   logic [VC_BITS-1:0]                   xq1_flit_vc;
   logic                                 xq1_flit_head;
   logic                                 xq1_flit_tail;
+  logic                                 xq1_flit_error;
   logic [HOP_BITS-1:0]                  xq1_flit_egress;
   logic [FLIT_BITS-1:0]                 xq1_flit_data;
   logic                                 xq1_enqueue_valid;
@@ -193,6 +219,7 @@ module qm_tile
   logic [VC_BITS-1:0]                   xq2_flit_vc;
   logic                                 xq2_flit_head;
   logic                                 xq2_flit_tail;
+  logic                                 xq2_flit_error;
   logic [HOP_BITS-1:0]                  xq2_flit_egress;
   logic [FLIT_BITS-1:0]                 xq2_flit_data;
   logic                                 xq2_enqueue_valid;
@@ -223,6 +250,7 @@ module qm_tile
   logic [VC_BITS-1:0]                   xq3_flit_vc;
   logic                                 xq3_flit_head;
   logic                                 xq3_flit_tail;
+  logic                                 xq3_flit_error;
   logic [HOP_BITS-1:0]                  xq3_flit_egress;
   logic [FLIT_BITS-1:0]                 xq3_flit_data;
   logic                                 xq3_enqueue_valid;
@@ -249,8 +277,10 @@ module qm_tile
   logic [VC_BITS-1:0]                   central_tx0_vc;
   logic                                 central_tx0_head;
   logic                                 central_tx0_tail;
+  logic                                 central_tx0_error;
   logic [FLIT_BITS-1:0]                 central_tx0_data;
   logic                                 central_tx0_link_up;
+  logic                                 tx0_ready_q;
   logic [VCS-1:0]                       tx0_credit_q;
   logic                                 tx0_msg_valid_q;
   logic [MSG_BITS-1:0]                  tx0_msg_q;
@@ -259,8 +289,10 @@ module qm_tile
   logic [VC_BITS-1:0]                   central_tx1_vc;
   logic                                 central_tx1_head;
   logic                                 central_tx1_tail;
+  logic                                 central_tx1_error;
   logic [FLIT_BITS-1:0]                 central_tx1_data;
   logic                                 central_tx1_link_up;
+  logic                                 tx1_ready_q;
   logic [VCS-1:0]                       tx1_credit_q;
   logic                                 tx1_msg_valid_q;
   logic [MSG_BITS-1:0]                  tx1_msg_q;
@@ -269,8 +301,10 @@ module qm_tile
   logic [VC_BITS-1:0]                   central_tx2_vc;
   logic                                 central_tx2_head;
   logic                                 central_tx2_tail;
+  logic                                 central_tx2_error;
   logic [FLIT_BITS-1:0]                 central_tx2_data;
   logic                                 central_tx2_link_up;
+  logic                                 tx2_ready_q;
   logic [VCS-1:0]                       tx2_credit_q;
   logic                                 tx2_msg_valid_q;
   logic [MSG_BITS-1:0]                  tx2_msg_q;
@@ -279,8 +313,10 @@ module qm_tile
   logic [VC_BITS-1:0]                   central_tx3_vc;
   logic                                 central_tx3_head;
   logic                                 central_tx3_tail;
+  logic                                 central_tx3_error;
   logic [FLIT_BITS-1:0]                 central_tx3_data;
   logic                                 central_tx3_link_up;
+  logic                                 tx3_ready_q;
   logic [VCS-1:0]                       tx3_credit_q;
   logic                                 tx3_msg_valid_q;
   logic [MSG_BITS-1:0]                  tx3_msg_q;
@@ -354,11 +390,14 @@ module qm_tile
     .rx_vc             (rx0_vc),
     .rx_head           (rx0_head),
     .rx_tail           (rx0_tail),
+    .rx_error          (rx0_error),
     .rx_data           (rx0_data),
+    .rx_link_up        (rx0_link_up),
     .rx_ready          (rx0_ready),
     .rx_credit         (rx0_credit),
     .rx_msg_valid      (rx0_msg_valid),
     .rx_msg            (rx0_msg),
+    .rx_msg_ready      (rx0_msg_ready),
     .xq_req_valid      (xq0_req_valid),
     .xq_req_vc         (xq0_req_vc),
     .xq_req_length     (xq0_req_length),
@@ -367,6 +406,7 @@ module qm_tile
     .xq_flit_vc        (xq0_flit_vc),
     .xq_flit_head      (xq0_flit_head),
     .xq_flit_tail      (xq0_flit_tail),
+    .xq_flit_error     (xq0_flit_error),
     .xq_flit_egress    (xq0_flit_egress),
     .xq_flit_data      (xq0_flit_data),
     .xq_enqueue_valid  (xq0_enqueue_valid),
@@ -406,11 +446,14 @@ module qm_tile
     .rx_vc             (rx1_vc),
     .rx_head           (rx1_head),
     .rx_tail           (rx1_tail),
+    .rx_error          (rx1_error),
     .rx_data           (rx1_data),
+    .rx_link_up        (rx1_link_up),
     .rx_ready          (rx1_ready),
     .rx_credit         (rx1_credit),
     .rx_msg_valid      (rx1_msg_valid),
     .rx_msg            (rx1_msg),
+    .rx_msg_ready      (rx1_msg_ready),
     .xq_req_valid      (xq1_req_valid),
     .xq_req_vc         (xq1_req_vc),
     .xq_req_length     (xq1_req_length),
@@ -419,6 +462,7 @@ module qm_tile
     .xq_flit_vc        (xq1_flit_vc),
     .xq_flit_head      (xq1_flit_head),
     .xq_flit_tail      (xq1_flit_tail),
+    .xq_flit_error     (xq1_flit_error),
     .xq_flit_egress    (xq1_flit_egress),
     .xq_flit_data      (xq1_flit_data),
     .xq_enqueue_valid  (xq1_enqueue_valid),
@@ -458,11 +502,14 @@ module qm_tile
     .rx_vc             (rx2_vc),
     .rx_head           (rx2_head),
     .rx_tail           (rx2_tail),
+    .rx_error          (rx2_error),
     .rx_data           (rx2_data),
+    .rx_link_up        (rx2_link_up),
     .rx_ready          (rx2_ready),
     .rx_credit         (rx2_credit),
     .rx_msg_valid      (rx2_msg_valid),
     .rx_msg            (rx2_msg),
+    .rx_msg_ready      (rx2_msg_ready),
     .xq_req_valid      (xq2_req_valid),
     .xq_req_vc         (xq2_req_vc),
     .xq_req_length     (xq2_req_length),
@@ -471,6 +518,7 @@ module qm_tile
     .xq_flit_vc        (xq2_flit_vc),
     .xq_flit_head      (xq2_flit_head),
     .xq_flit_tail      (xq2_flit_tail),
+    .xq_flit_error     (xq2_flit_error),
     .xq_flit_egress    (xq2_flit_egress),
     .xq_flit_data      (xq2_flit_data),
     .xq_enqueue_valid  (xq2_enqueue_valid),
@@ -510,11 +558,14 @@ module qm_tile
     .rx_vc             (rx3_vc),
     .rx_head           (rx3_head),
     .rx_tail           (rx3_tail),
+    .rx_error          (rx3_error),
     .rx_data           (rx3_data),
+    .rx_link_up        (rx3_link_up),
     .rx_ready          (rx3_ready),
     .rx_credit         (rx3_credit),
     .rx_msg_valid      (rx3_msg_valid),
     .rx_msg            (rx3_msg),
+    .rx_msg_ready      (rx3_msg_ready),
     .xq_req_valid      (xq3_req_valid),
     .xq_req_vc         (xq3_req_vc),
     .xq_req_length     (xq3_req_length),
@@ -523,6 +574,7 @@ module qm_tile
     .xq_flit_vc        (xq3_flit_vc),
     .xq_flit_head      (xq3_flit_head),
     .xq_flit_tail      (xq3_flit_tail),
+    .xq_flit_error     (xq3_flit_error),
     .xq_flit_egress    (xq3_flit_egress),
     .xq_flit_data      (xq3_flit_data),
     .xq_enqueue_valid  (xq3_enqueue_valid),
@@ -567,6 +619,7 @@ module qm_tile
     .xq0_flit_vc        (xq0_flit_vc),
     .xq0_flit_head      (xq0_flit_head),
     .xq0_flit_tail      (xq0_flit_tail),
+    .xq0_flit_error     (xq0_flit_error),
     .xq0_flit_egress    (xq0_flit_egress),
     .xq0_flit_data      (xq0_flit_data),
     .xq0_enqueue_valid  (xq0_enqueue_valid),
@@ -596,6 +649,7 @@ module qm_tile
     .xq1_flit_vc        (xq1_flit_vc),
     .xq1_flit_head      (xq1_flit_head),
     .xq1_flit_tail      (xq1_flit_tail),
+    .xq1_flit_error     (xq1_flit_error),
     .xq1_flit_egress    (xq1_flit_egress),
     .xq1_flit_data      (xq1_flit_data),
     .xq1_enqueue_valid  (xq1_enqueue_valid),
@@ -625,6 +679,7 @@ module qm_tile
     .xq2_flit_vc        (xq2_flit_vc),
     .xq2_flit_head      (xq2_flit_head),
     .xq2_flit_tail      (xq2_flit_tail),
+    .xq2_flit_error     (xq2_flit_error),
     .xq2_flit_egress    (xq2_flit_egress),
     .xq2_flit_data      (xq2_flit_data),
     .xq2_enqueue_valid  (xq2_enqueue_valid),
@@ -654,6 +709,7 @@ module qm_tile
     .xq3_flit_vc        (xq3_flit_vc),
     .xq3_flit_head      (xq3_flit_head),
     .xq3_flit_tail      (xq3_flit_tail),
+    .xq3_flit_error     (xq3_flit_error),
     .xq3_flit_egress    (xq3_flit_egress),
     .xq3_flit_data      (xq3_flit_data),
     .xq3_enqueue_valid  (xq3_enqueue_valid),
@@ -679,38 +735,50 @@ module qm_tile
     .tx0_vc             (central_tx0_vc),
     .tx0_head           (central_tx0_head),
     .tx0_tail           (central_tx0_tail),
+    .tx0_error          (central_tx0_error),
     .tx0_data           (central_tx0_data),
     .tx0_link_up        (central_tx0_link_up),
+    .tx0_ready          (tx0_ready_q),
     .tx0_credit         (tx0_credit_q),
     .tx0_msg_valid      (tx0_msg_valid_q),
     .tx0_msg            (tx0_msg_q),
+    .tx0_msg_ready      (tx0_msg_ready),
     .tx1_valid          (central_tx1_valid),
     .tx1_vc             (central_tx1_vc),
     .tx1_head           (central_tx1_head),
     .tx1_tail           (central_tx1_tail),
+    .tx1_error          (central_tx1_error),
     .tx1_data           (central_tx1_data),
     .tx1_link_up        (central_tx1_link_up),
+    .tx1_ready          (tx1_ready_q),
     .tx1_credit         (tx1_credit_q),
     .tx1_msg_valid      (tx1_msg_valid_q),
     .tx1_msg            (tx1_msg_q),
+    .tx1_msg_ready      (tx1_msg_ready),
     .tx2_valid          (central_tx2_valid),
     .tx2_vc             (central_tx2_vc),
     .tx2_head           (central_tx2_head),
     .tx2_tail           (central_tx2_tail),
+    .tx2_error          (central_tx2_error),
     .tx2_data           (central_tx2_data),
     .tx2_link_up        (central_tx2_link_up),
+    .tx2_ready          (tx2_ready_q),
     .tx2_credit         (tx2_credit_q),
     .tx2_msg_valid      (tx2_msg_valid_q),
     .tx2_msg            (tx2_msg_q),
+    .tx2_msg_ready      (tx2_msg_ready),
     .tx3_valid          (central_tx3_valid),
     .tx3_vc             (central_tx3_vc),
     .tx3_head           (central_tx3_head),
     .tx3_tail           (central_tx3_tail),
+    .tx3_error          (central_tx3_error),
     .tx3_data           (central_tx3_data),
     .tx3_link_up        (central_tx3_link_up),
+    .tx3_ready          (tx3_ready_q),
     .tx3_credit         (tx3_credit_q),
     .tx3_msg_valid      (tx3_msg_valid_q),
     .tx3_msg            (tx3_msg_q),
+    .tx3_msg_ready      (tx3_msg_ready),
     .cfg_valid          (cfg_valid[PORTS]),
     .cfg_write          (cfg_write),
     .cfg_address        (cfg_address),
@@ -728,12 +796,14 @@ module qm_tile
     .vc_in       (central_tx0_vc),
     .head_in     (central_tx0_head),
     .tail_in     (central_tx0_tail),
+    .error_in    (central_tx0_error),
     .data_in     (central_tx0_data),
     .link_up_in  (central_tx0_link_up),
     .valid_out   (tx0_valid),
     .vc_out      (tx0_vc),
     .head_out    (tx0_head),
     .tail_out    (tx0_tail),
+    .error_out   (tx0_error),
     .data_out    (tx0_data),
     .link_up_out (tx0_link_up)
   );
@@ -746,12 +816,14 @@ module qm_tile
     .vc_in       (central_tx1_vc),
     .head_in     (central_tx1_head),
     .tail_in     (central_tx1_tail),
+    .error_in    (central_tx1_error),
     .data_in     (central_tx1_data),
     .link_up_in  (central_tx1_link_up),
     .valid_out   (tx1_valid),
     .vc_out      (tx1_vc),
     .head_out    (tx1_head),
     .tail_out    (tx1_tail),
+    .error_out   (tx1_error),
     .data_out    (tx1_data),
     .link_up_out (tx1_link_up)
   );
@@ -764,12 +836,14 @@ module qm_tile
     .vc_in       (central_tx2_vc),
     .head_in     (central_tx2_head),
     .tail_in     (central_tx2_tail),
+    .error_in    (central_tx2_error),
     .data_in     (central_tx2_data),
     .link_up_in  (central_tx2_link_up),
     .valid_out   (tx2_valid),
     .vc_out      (tx2_vc),
     .head_out    (tx2_head),
     .tail_out    (tx2_tail),
+    .error_out   (tx2_error),
     .data_out    (tx2_data),
     .link_up_out (tx2_link_up)
   );
@@ -782,12 +856,14 @@ module qm_tile
     .vc_in       (central_tx3_vc),
     .head_in     (central_tx3_head),
     .tail_in     (central_tx3_tail),
+    .error_in    (central_tx3_error),
     .data_in     (central_tx3_data),
     .link_up_in  (central_tx3_link_up),
     .valid_out   (tx3_valid),
     .vc_out      (tx3_vc),
     .head_out    (tx3_head),
     .tail_out    (tx3_tail),
+    .error_out   (tx3_error),
     .data_out    (tx3_data),
     .link_up_out (tx3_link_up)
   );
@@ -796,28 +872,36 @@ module qm_tile
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       tx0_credit_q <= '0;
+      tx0_ready_q <= 1'b0;
       tx0_msg_valid_q <= 1'b0;
       tx0_msg_q <= '0;
       tx1_credit_q <= '0;
+      tx1_ready_q <= 1'b0;
       tx1_msg_valid_q <= 1'b0;
       tx1_msg_q <= '0;
       tx2_credit_q <= '0;
+      tx2_ready_q <= 1'b0;
       tx2_msg_valid_q <= 1'b0;
       tx2_msg_q <= '0;
       tx3_credit_q <= '0;
+      tx3_ready_q <= 1'b0;
       tx3_msg_valid_q <= 1'b0;
       tx3_msg_q <= '0;
     end else begin
       tx0_credit_q <= tx0_credit;
+      tx0_ready_q <= tx0_ready;
       tx0_msg_valid_q <= tx0_msg_valid;
       tx0_msg_q <= tx0_msg;
       tx1_credit_q <= tx1_credit;
+      tx1_ready_q <= tx1_ready;
       tx1_msg_valid_q <= tx1_msg_valid;
       tx1_msg_q <= tx1_msg;
       tx2_credit_q <= tx2_credit;
+      tx2_ready_q <= tx2_ready;
       tx2_msg_valid_q <= tx2_msg_valid;
       tx2_msg_q <= tx2_msg;
       tx3_credit_q <= tx3_credit;
+      tx3_ready_q <= tx3_ready;
       tx3_msg_valid_q <= tx3_msg_valid;
       tx3_msg_q <= tx3_msg;
     end

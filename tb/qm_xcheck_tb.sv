@@ -22,20 +22,26 @@ module qm_xcheck_tb;
   logic [PORTS-1:0]                rx_head;
   logic [PORTS-1:0]                rx_tail;
   logic [PORTS-1:0][FLIT_BITS-1:0] rx_data;
+  logic [PORTS-1:0]                rx_error;
+  logic [PORTS-1:0]                rx_link_up;
   logic [PORTS-1:0]                rx_ready;
   logic [PORTS-1:0][VCS-1:0]       rx_credit;
   logic [PORTS-1:0]                rx_msg_valid;
   logic [PORTS-1:0][MSG_BITS-1:0]  rx_msg;
+  logic [PORTS-1:0]                rx_msg_ready;
 
   logic [OUTPUTS-1:0]                tx_valid;
   logic [OUTPUTS-1:0][VC_BITS-1:0]   tx_vc;
   logic [OUTPUTS-1:0]                tx_head;
   logic [OUTPUTS-1:0]                tx_tail;
   logic [OUTPUTS-1:0][FLIT_BITS-1:0] tx_data;
+  logic [OUTPUTS-1:0]                tx_error;
   logic [OUTPUTS-1:0]                tx_link_up;
+  logic [OUTPUTS-1:0]                tx_ready;
   logic [OUTPUTS-1:0][VCS-1:0]       tx_credit;
   logic [OUTPUTS-1:0]                tx_msg_valid;
   logic [OUTPUTS-1:0][MSG_BITS-1:0]  tx_msg;
+  logic [OUTPUTS-1:0]                tx_msg_ready;
 
   logic        reg_req;
   logic        reg_write;
@@ -63,74 +69,98 @@ module qm_xcheck_tb;
     .rx0_vc        (rx_vc[0]),
     .rx0_head      (rx_head[0]),
     .rx0_tail      (rx_tail[0]),
+    .rx0_error     (rx_error[0]),
     .rx0_data      (rx_data[0]),
+    .rx0_link_up   (rx_link_up[0]),
     .rx0_ready     (rx_ready[0]),
     .rx0_credit    (rx_credit[0]),
     .rx0_msg_valid (rx_msg_valid[0]),
     .rx0_msg       (rx_msg[0]),
+    .rx0_msg_ready (rx_msg_ready[0]),
     .rx1_valid     (rx_valid[1]),
     .rx1_vc        (rx_vc[1]),
     .rx1_head      (rx_head[1]),
     .rx1_tail      (rx_tail[1]),
+    .rx1_error     (rx_error[1]),
     .rx1_data      (rx_data[1]),
+    .rx1_link_up   (rx_link_up[1]),
     .rx1_ready     (rx_ready[1]),
     .rx1_credit    (rx_credit[1]),
     .rx1_msg_valid (rx_msg_valid[1]),
     .rx1_msg       (rx_msg[1]),
+    .rx1_msg_ready (rx_msg_ready[1]),
     .rx2_valid     (rx_valid[2]),
     .rx2_vc        (rx_vc[2]),
     .rx2_head      (rx_head[2]),
     .rx2_tail      (rx_tail[2]),
+    .rx2_error     (rx_error[2]),
     .rx2_data      (rx_data[2]),
+    .rx2_link_up   (rx_link_up[2]),
     .rx2_ready     (rx_ready[2]),
     .rx2_credit    (rx_credit[2]),
     .rx2_msg_valid (rx_msg_valid[2]),
     .rx2_msg       (rx_msg[2]),
+    .rx2_msg_ready (rx_msg_ready[2]),
     .rx3_valid     (rx_valid[3]),
     .rx3_vc        (rx_vc[3]),
     .rx3_head      (rx_head[3]),
     .rx3_tail      (rx_tail[3]),
+    .rx3_error     (rx_error[3]),
     .rx3_data      (rx_data[3]),
+    .rx3_link_up   (rx_link_up[3]),
     .rx3_ready     (rx_ready[3]),
     .rx3_credit    (rx_credit[3]),
     .rx3_msg_valid (rx_msg_valid[3]),
     .rx3_msg       (rx_msg[3]),
+    .rx3_msg_ready (rx_msg_ready[3]),
     .tx0_valid     (tx_valid[0]),
     .tx0_vc        (tx_vc[0]),
     .tx0_head      (tx_head[0]),
     .tx0_tail      (tx_tail[0]),
+    .tx0_error     (tx_error[0]),
     .tx0_data      (tx_data[0]),
     .tx0_link_up   (tx_link_up[0]),
+    .tx0_ready     (tx_ready[0]),
     .tx0_credit    (tx_credit[0]),
     .tx0_msg_valid (tx_msg_valid[0]),
     .tx0_msg       (tx_msg[0]),
+    .tx0_msg_ready (tx_msg_ready[0]),
     .tx1_valid     (tx_valid[1]),
     .tx1_vc        (tx_vc[1]),
     .tx1_head      (tx_head[1]),
     .tx1_tail      (tx_tail[1]),
+    .tx1_error     (tx_error[1]),
     .tx1_data      (tx_data[1]),
     .tx1_link_up   (tx_link_up[1]),
+    .tx1_ready     (tx_ready[1]),
     .tx1_credit    (tx_credit[1]),
     .tx1_msg_valid (tx_msg_valid[1]),
     .tx1_msg       (tx_msg[1]),
+    .tx1_msg_ready (tx_msg_ready[1]),
     .tx2_valid     (tx_valid[2]),
     .tx2_vc        (tx_vc[2]),
     .tx2_head      (tx_head[2]),
     .tx2_tail      (tx_tail[2]),
+    .tx2_error     (tx_error[2]),
     .tx2_data      (tx_data[2]),
     .tx2_link_up   (tx_link_up[2]),
+    .tx2_ready     (tx_ready[2]),
     .tx2_credit    (tx_credit[2]),
     .tx2_msg_valid (tx_msg_valid[2]),
     .tx2_msg       (tx_msg[2]),
+    .tx2_msg_ready (tx_msg_ready[2]),
     .tx3_valid     (tx_valid[3]),
     .tx3_vc        (tx_vc[3]),
     .tx3_head      (tx_head[3]),
     .tx3_tail      (tx_tail[3]),
+    .tx3_error     (tx_error[3]),
     .tx3_data      (tx_data[3]),
     .tx3_link_up   (tx_link_up[3]),
+    .tx3_ready     (tx_ready[3]),
     .tx3_credit    (tx_credit[3]),
     .tx3_msg_valid (tx_msg_valid[3]),
     .tx3_msg       (tx_msg[3]),
+    .tx3_msg_ready (tx_msg_ready[3]),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
@@ -175,6 +205,10 @@ module qm_xcheck_tb;
     rx_head = 'x;
     rx_tail = 'x;
     rx_data = 'x;
+    rx_error = 'x;
+    rx_link_up = 'x;
+    rx_msg_ready = 'x;
+    tx_ready = 'x;
     tx_credit = 'x;
     tx_msg_valid = 'x;
     tx_msg = 'x;
@@ -187,6 +221,9 @@ module qm_xcheck_tb;
     check_outputs("in reset");
 
     rx_valid = '0;
+    rx_link_up = '1;
+    rx_msg_ready = '1;
+    tx_ready = '1;
     tx_credit = '0;
     tx_msg_valid = '0;
     @(negedge clk_reg);
