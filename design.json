@@ -63,17 +63,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=no_isolation",
+      "+test=no_isolation,bank_pressure",
       "+test=order +seed=1",
       "+test=churn +seed=2",
-      "+test=isolation",
-      "+test=xon_xoff",
+      "+test=isolation,xon_xoff",
       "+test=registers",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=malformed",
-      "+test=bank_pressure",
-      "+test=gaps"
+      "+test=core_reset,reg_reset",
+      "+test=malformed,gaps",
+      "+test=upstream_reset,downstream_reset",
+      "+test=message_storm",
+      "+test=stall_backlog",
+      "+test=reg_inflight_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -7,6 +7,9 @@ package qm_reference_pkg;
   localparam int ALLOTMENT = 128;           // credits per VC on a receive link
   localparam int OUTPUT_CREDIT_LIMIT = 255; // credits the tile holds per output and VC
   localparam int LATENCY_LIMIT = 13;        // head flit, link to tile output, no contention
+  localparam int OUTPUT_STOP_LIMIT = 16;    // cycles from tx_ready low to tx_valid low
+  localparam int LINK_DOWN_LIMIT = 2;       // cycles from rx_link_up low to no credit or message
+  localparam int MESSAGE_WAIT_LIMIT = 400;  // cycles a downstream message may wait to be taken
   localparam int ISO_QUEUES = 8;
   localparam int SETS = ISO_QUEUES / 4;
 
@@ -131,6 +134,10 @@ package qm_reference_pkg;
     bit forwarded;
     bit dropped;
     bit abandoned;
+    bit corrupt;                            // tail sent with rx_error
+    bit closed;                             // completed by the port with filler flits
+    bit discarded;                          // cut off at an output whose downstream went down
+    int filler_from;                        // index of the first filler flit
     longint head_in_cycle;
     longint head_out_cycle;
     longint last_in_cycle;
@@ -153,6 +160,10 @@ package qm_reference_pkg;
       this.forwarded = 0;
       this.dropped = 0;
       this.abandoned = 0;
+      this.corrupt = 0;
+      this.closed = 0;
+      this.discarded = 0;
+      this.filler_from = length;
       for (int k = 0; k < 8; k++)
         this.hops[6*k +: 6] = 6'(mix(32'(id * 8 + k)));
       this.hops[6*pointer +: 6] = 6'(egress);
@@ -213,6 +224,7 @@ package qm_reference_pkg;
     int index;
     bit head;
     bit tail;
+    bit short;                              // head sent without credit for its whole packet
     int wait_cycles;
   endclass
 
@@ -237,15 +249,16 @@ package qm_reference_pkg;
       end
     endfunction
 
-    // Returns 1 when the flit goes into a queue, 0 when it is dropped.
-    function bit take(int vc, bit head, bit tail);
+    // Returns 1 when the flit goes into a queue, 0 when it is dropped. A head
+    // is short when its length exceeds the credits that the upstream holds.
+    function bit take(int vc, bit head, bit tail, bit short = 0);
       bit keep;
       if (discarding[vc]) begin
         keep = 0;
         if (tail)
           discarding[vc] = 0;
       end else if (head) begin
-        if (open[vc]) begin
+        if (open[vc] || short) begin
           keep = 0;
           discarding[vc] = !tail;
         end else begin
@@ -316,8 +329,24 @@ package qm_reference_pkg;
       last_error = text;
     endfunction
 
+    // Downstream of output o went down: the packet in progress there is cut
+    // off. Returns the flits that the tile must discard.
+    function int discard(int o);
+      qm_packet packet;
+      int count;
+      if (current[o] == -1)
+        return 0;
+      packet = expected[current[o]];
+      count = packet.length - packet.delivered;
+      packet.discarded = 1;
+      expected.delete(current[o]);
+      current[o] = -1;
+      next_index[o] = 0;
+      return count;
+    endfunction
+
     // Checks one flit leaving on output o. Returns the packet, or null.
-    function qm_packet flit_out(int o, int vc, bit head, bit tail, logic [255:0] data,
+    function qm_packet flit_out(int o, int vc, bit head, bit tail, bit error, logic [255:0] data,
                                 longint cycle);
       int id;
       int index;
@@ -326,6 +355,16 @@ package qm_reference_pkg;
       id = int'(data[87:56]);
       index = head ? 0 : int'(data[91:88]);
       flits_out[o]++;
+      // filler flits of a closed packet carry no name
+      if (!head && current[o] != -1 && expected.exists(current[o])) begin
+        packet = expected[current[o]];
+        if (packet.closed && next_index[o] >= packet.filler_from) begin
+          id = packet.id;
+          index = next_index[o];
+          if (data !== '0)
+            fail($sformatf("output %0d: packet %0d filler flit %0d data %h, expected zero", o, id, index, data));
+        end
+      end
       if (head) begin
         if (current[o] != -1) begin
           fail($sformatf("output %0d: head of packet %0d inside packet %0d", o, id, current[o]));
@@ -375,11 +414,14 @@ package qm_reference_pkg;
         fail($sformatf("output %0d: packet %0d on vc %0d, sent on vc %0d", o, id, vc, packet.vc));
       if (index >= packet.sent)
         fail($sformatf("output %0d: packet %0d flit %0d leaves before it was received", o, id, index));
-      if (data !== packet.expected_flit(index))
+      if (!(packet.closed && index >= packet.filler_from) && data !== packet.expected_flit(index))
         fail($sformatf("output %0d: packet %0d flit %0d data %h, expected %h", o, id, index, data,
                        packet.expected_flit(index)));
       if (tail != (index == packet.length - 1))
         fail($sformatf("output %0d: packet %0d flit %0d tail flag %0d", o, id, index, tail));
+      if (error !== (tail && (packet.corrupt || packet.closed)))
+        fail($sformatf("output %0d: packet %0d flit %0d error %b, corrupt %0d closed %0d", o, id, index, error,
+                       packet.corrupt, packet.closed));
       packet.delivered++;
       packet.last_out_cycle = cycle;
       next_index[o] = index + 1;
@@ -460,6 +502,17 @@ package qm_reference_pkg;
       for (int v = 0; v < VCS; v++) begin
         pending[v] += given[v];
         given[v] = 0;
+      end
+    endfunction
+
+    // Reset of the downstream: its buffer empties, and every slot is returned
+    // once it is up again.
+    function void reset();
+      for (int v = 0; v < VCS; v++) begin
+        occupancy[v] = 0;
+        given[v] = 0;
+        pending[v] = size[v];
+        drain_timer[v] = 0;
       end
     endfunction
 
@@ -617,7 +670,7 @@ package qm_reference_pkg;
     if (target <= 3) begin
       if (index <= 5)
         return READ_WRITE;
-      if (index >= 'h10 && index <= 'h15)
+      if ((index >= 'h10 && index <= 'h15) || index == 'h18)
         return COUNTER;
       if (index == 'h16 || index == 'h17)
         return READ_ONLY;

@@ -170,11 +170,14 @@ module qm_tile_tb;
   );
 
   // BENCH STATE
+  string test_list = "order";
   string test_name = "order";
   int unsigned seed = 1;
   longint cycle = 0;
+  longint test_start_cycle = 0;
   longint watchdog_cycles = 400000;
   int errors = 0;
+  int test_errors_start = 0;
   bit monitor_on = 0;
   int debug_period = 0;                     // state print period, -1 prints every packet leaving
 
@@ -187,6 +190,7 @@ module qm_tile_tb;
 
   // upstream sending state
   qm_packet sending[4][4];                  // packet in progress per link and VC
+  qm_packet open_packet[4][4];              // packet open in the port per link and VC
   int last_vc[4];
   qm_packet stream_fifo[4][8][$];
   qm_raw_flit raw_fifo[4][$];
@@ -222,12 +226,32 @@ module qm_tile_tb;
   // keys and VCs of the packets taken on each link, for the VC of messages
   bit seen_flow[longint];
 
+  // link and downstream behaviour
+  int corrupt_per_mille = 0;                // stream packets sent with a corrupt tail
+  bit error_noise = 0;                      // rx_error toggles on flits other than tails
+  int message_ready_per_mille = 1000;       // cycles in which the upstream takes a message
+  bit credit_noise = 0;                     // credit bits while a downstream is in reset
+
   // pin history
   bit ready_seen[4];
   bit link_up_seen[4];
+  bit upstream_up[4];
+  longint upstream_change_cycle[4];
+  bit message_waiting[4];                   // offered last cycle and not taken
+  logic [63:0] message_offered[4];
+  bit downstream_up[4];
+  longint downstream_fall_cycle[4];
+  bit downstream_cut[4];                    // packet in progress cut off after the fall
+  bit late_reported[4];                     // one error per stop of an output or link
+  bit quiet_reported[4];
+  bit message_taken[4];                     // downstream message taken at the last edge
+  int message_wait[4];
   longint ready_rise_cycle[4];
   bit credit_watch[4];
   int credit_run[4][4];
+  longint burst_cycle[4];                   // rx_link_up rise
+  int burst_run[4][4];                      // credits in the first run after it
+  bit burst_done[4][4];
   logic [63:0] message_log[4][$];
   longint message_cycle[4][$];
   logic [63:0] downstream_messages[4][$];
@@ -244,6 +268,8 @@ module qm_tile_tb;
   longint model_in[4];
   longint model_dropped[4];
   longint model_output[4];
+  longint model_closed[4];
+  longint model_discarded = 0;
   longint cold_offered = 0;
   longint cold_delivered = 0;
   int latency_max = 0;
@@ -388,6 +414,7 @@ module qm_tile_tb;
     packet.set_hop(packet.pointer + 2, random_range(0, 1));
     packet.flit_gap = random_range(0, stream_max_gap[p][s]);
     packet.cold = stream_cold[p][s];
+    packet.corrupt = random_chance(corrupt_per_mille);
     if (packet.cold)
       cold_offered += length;
     queue_packet(p, s, packet);
@@ -474,14 +501,17 @@ module qm_tile_tb;
   // RECEIVE LINK AGENT
   function automatic void transfer(int p, qm_packet packet, int index, bit head, bit tail);
     bit keep;
+    bit short;
+    short = head && link_credits[p].credits[packet.vc] < packet.length;
     link_credits[p].used(packet.vc);
-    keep = receive[p].take(packet.vc, head, tail);
+    keep = receive[p].take(packet.vc, head, tail, short);
     if (keep) begin
       if (head) begin
         board.head_accepted(packet, cycle);
         for (int n = 1; n <= 3; n++)
           seen_flow[flow_name(p, packet.vc, packet.route_key(), n)] = 1;
       end
+      open_packet[p][packet.vc] = tail ? null : packet;
       packet.sent++;
       model_in[p]++;
     end else begin
@@ -497,6 +527,7 @@ module qm_tile_tb;
     rx_head[p] = head;
     rx_tail[p] = tail;
     rx_data[p] = packet.flit(index);
+    rx_error[p] = tail ? packet.corrupt : error_noise && random_chance(300);
   endfunction
 
   function automatic bit can_continue(int p, int v);
@@ -512,7 +543,7 @@ module qm_tile_tb;
     if (stream_fifo[p][s].size() == 0)
       return 0;
     packet = stream_fifo[p][s][0];
-    if (sending[p][packet.vc] != null || link_credits[p].credits[packet.vc] == 0)
+    if (sending[p][packet.vc] != null || link_credits[p].credits[packet.vc] < packet.length)
       return 0;
     return !paused(p, packet);
   endfunction
@@ -543,16 +574,19 @@ module qm_tile_tb;
     int pick;
     int kind[12];
     int which[12];
+    int needed;
     qm_raw_flit flit;
 
     rx_valid[p] = 1'b0;
-    if (rx_ready[p] !== 1'b1)
+    rx_error[p] = error_noise && random_chance(300);
+    if (rx_ready[p] !== 1'b1 || rx_link_up[p] !== 1'b1)
       return;
 
     // raw flits go first and alone, in their own order
     if (raw_fifo[p].size() > 0) begin
       flit = raw_fifo[p][0];
-      if (cycle < raw_last[p] + 1 + flit.wait_cycles || link_credits[p].credits[flit.packet.vc] == 0)
+      needed = flit.head && !flit.short ? flit.packet.length : 1;
+      if (cycle < raw_last[p] + 1 + flit.wait_cycles || link_credits[p].credits[flit.packet.vc] < needed)
         return;
       void'(raw_fifo[p].pop_front());
       raw_last[p] = cycle;
@@ -608,11 +642,54 @@ module qm_tile_tb;
       end
   endfunction
 
+  // Upstream in reset: its partly sent packets are lost, and the port closes
+  // each packet open on the link with filler flits and a corrupt tail.
+  function automatic void upstream_down(int p);
+    qm_packet packet;
+    link_down(p);
+    for (int v = 0; v < 4; v++) begin
+      packet = open_packet[p][v];
+      if (packet != null) begin
+        packet.closed = 1;
+        packet.filler_from = packet.sent;
+        model_in[p] += packet.length - packet.sent;
+        packet.sent = packet.length;
+        model_closed[p]++;
+        open_packet[p][v] = null;
+      end
+    end
+    receive[p].reset();
+    tracker[p].reset();
+    message_waiting[p] = 0;
+    for (int q = 0; q < 32; q++) begin
+      upstream_valid[p][q] = 0;
+      upstream_xoff[p][q] = 0;
+    end
+  endfunction
+
   function automatic void sample_link(int p);
     bit ready;
+    bit up;
+    bit quiet;
+    bit take;
     logic [3:0] bits;
     ready = rx_ready[p] === 1'b1;
+    up = rx_link_up[p] === 1'b1;
     bits = rx_credit[p];
+
+    if (up != upstream_up[p]) begin
+      upstream_change_cycle[p] = cycle;
+      upstream_up[p] = up;
+      quiet_reported[p] = 0;
+      if (!up)
+        upstream_down(p);
+      burst_cycle[p] = cycle;
+      for (int v = 0; v < 4; v++) begin
+        burst_run[p][v] = 0;
+        burst_done[p][v] = !up;
+      end
+    end
+    quiet = !up && cycle >= upstream_change_cycle[p] + LINK_DOWN_LIMIT;
 
     if (core_reset_active && cycle > core_reset_cycle + 6) begin
       if (rx_ready[p] !== 1'b0 || rx_credit[p] !== 4'h0 || rx_msg_valid[p] !== 1'b0)
@@ -629,14 +706,36 @@ module qm_tile_tb;
     end
     ready_seen[p] = ready;
 
+    // a message is taken at the next edge when the upstream is ready for it
     if (rx_msg_valid[p] === 1'b1) begin
       if (!ready)
         fail($sformatf("receive link %0d: message while the link is down", p));
-      tracker[p].observe(rx_msg[p], cycle);
-      check_message_vc(p, rx_msg[p]);
-      message_log[p].push_back(rx_msg[p]);
-      message_cycle[p].push_back(cycle);
-      upstream_message(p, rx_msg[p]);
+      if (quiet && !quiet_reported[p])
+        fail($sformatf("receive link %0d: message while rx_link_up is low", p));
+      if (quiet)
+        quiet_reported[p] = 1;
+      if (message_waiting[p] && rx_msg[p] !== message_offered[p])
+        fail($sformatf("receive link %0d: message %h changed to %h before it was taken", p, message_offered[p],
+                       rx_msg[p]));
+    end else if (rx_msg_valid[p] !== 1'b0 && ready) begin
+      fail($sformatf("receive link %0d: message valid is unknown", p));
+    end else if (message_waiting[p] && ready && up) begin
+      fail($sformatf("receive link %0d: message %h withdrawn before it was taken", p, message_offered[p]));
+    end
+    take = up && random_chance(message_ready_per_mille);
+    rx_msg_ready[p] = take;
+    message_waiting[p] = 0;
+    if (rx_msg_valid[p] === 1'b1 && ready && up) begin
+      if (take) begin
+        tracker[p].observe(rx_msg[p], cycle);
+        check_message_vc(p, rx_msg[p]);
+        message_log[p].push_back(rx_msg[p]);
+        message_cycle[p].push_back(cycle);
+        upstream_message(p, rx_msg[p]);
+      end else begin
+        message_waiting[p] = 1;
+        message_offered[p] = rx_msg[p];
+      end
     end
 
     drive_link(p);
@@ -645,11 +744,25 @@ module qm_tile_tb;
     if (bits !== 4'h0) begin
       if (!ready)
         fail($sformatf("receive link %0d: credit %b while the link is down", p, bits));
-      else
+      else if (quiet && !quiet_reported[p])
+        fail($sformatf("receive link %0d: credit %b while rx_link_up is low", p, bits));
+      if (quiet)
+        quiet_reported[p] = 1;
+      else if (up && ready)
         for (int v = 0; v < 4; v++)
           if (bits[v] === 1'b1)
             link_credits[p].returned(v);
     end
+
+    // first run of credits after rx_link_up rises, for the directed tests
+    if (up)
+      for (int v = 0; v < 4; v++)
+        if (!burst_done[p][v]) begin
+          if (bits[v] === 1'b1)
+            burst_run[p][v]++;
+          else if (burst_run[p][v] > 0 || cycle > burst_cycle[p] + 3)
+            burst_done[p][v] = 1;
+        end
 
     // the whole allotment leaves one credit per cycle after the link comes up
     if (credit_watch[p]) begin
@@ -678,25 +791,44 @@ module qm_tile_tb;
   // TILE OUTPUT AGENT
   function automatic void sample_output(int o);
     bit up;
+    bit ready;
+    bit stopped;
     qm_packet packet;
     up = tx_link_up[o] === 1'b1;
+    ready = tx_ready[o] === 1'b1;
 
     if (core_reset_active && cycle > core_reset_cycle + 6) begin
-      if (tx_valid[o] !== 1'b0 || tx_link_up[o] !== 1'b0)
-        fail($sformatf("tile output %0d: valid or link_up not low during the core reset", o));
+      if (tx_valid[o] !== 1'b0 || tx_link_up[o] !== 1'b0 || tx_msg_ready[o] !== 1'b0)
+        fail($sformatf("tile output %0d: valid, link_up or msg_ready not low during the core reset", o));
     end
 
     if (!up && link_up_seen[o])
       downstream[o].link_down();
     link_up_seen[o] = up;
 
-    if (tx_valid[o] === 1'b1) begin
+    // downstream reset, driven by the test on tx_ready
+    if (ready != downstream_up[o]) begin
+      downstream_up[o] = ready;
+      downstream_fall_cycle[o] = cycle;
+      downstream_cut[o] = 0;
+      late_reported[o] = 0;
+      if (!ready)
+        downstream[o].reset();
+    end
+    stopped = !ready && cycle >= downstream_fall_cycle[o] + OUTPUT_STOP_LIMIT;
+
+    if (tx_valid[o] === 1'b1 && stopped) begin
+      if (!late_reported[o])
+        fail($sformatf("tile output %0d: flit %0d cycles after tx_ready fell", o, cycle - downstream_fall_cycle[o]));
+      late_reported[o] = 1;
+    end else if (tx_valid[o] === 1'b1) begin
       if (!up)
         fail($sformatf("tile output %0d: flit while link_up is low", o));
-      downstream[o].flit(int'(tx_vc[o]), tx_head[o], int'(tx_data[o][3:0]) + 1);
+      if (ready)
+        downstream[o].flit(int'(tx_vc[o]), tx_head[o], int'(tx_data[o][3:0]) + 1);
       output_flits[o]++;
       model_output[o]++;
-      packet = board.flit_out(o, int'(tx_vc[o]), tx_head[o], tx_tail[o], tx_data[o], cycle);
+      packet = board.flit_out(o, int'(tx_vc[o]), tx_head[o], tx_tail[o], tx_error[o], tx_data[o], cycle);
       if (packet != null) begin
         if (debug_period < 0 && tx_head[o])
           note($sformatf("out %0d: packet %0d link %0d vc %0d pointer %0d key %h in %0d", o, packet.id, packet.link,
@@ -713,13 +845,31 @@ module qm_tile_tb;
       fail($sformatf("tile output %0d: valid is unknown", o));
     end
 
-    downstream[o].drain();
-    tx_credit[o] = up ? downstream[o].credit_bits() : 4'h0;
-    if (downstream_messages[o].size() > 0) begin
+    // the packet in progress is cut off once the output has stopped
+    if (stopped && !downstream_cut[o]) begin
+      model_discarded += board.discard(o);
+      downstream_cut[o] = 1;
+    end
+
+    // credits from the cycle after the downstream is up, noise while it is in reset
+    if (ready) begin
+      downstream[o].drain();
+      tx_credit[o] = up && cycle > downstream_fall_cycle[o] ? downstream[o].credit_bits() : 4'h0;
+    end else begin
+      tx_credit[o] = credit_noise ? 4'(random_word()) : 4'h0;
+    end
+
+    // a downstream message is held until the tile takes it
+    if (tx_msg_valid[o] === 1'b1 && message_taken[o])
+      tx_msg_valid[o] = 1'b0;
+    if (tx_msg_valid[o] === 1'b1) begin
+      message_wait[o]++;
+      if (message_wait[o] == MESSAGE_WAIT_LIMIT)
+        fail($sformatf("tile output %0d: message %h not taken in %0d cycles", o, tx_msg[o], MESSAGE_WAIT_LIMIT));
+    end else if (downstream_messages[o].size() > 0) begin
       tx_msg_valid[o] = 1'b1;
       tx_msg[o] = downstream_messages[o].pop_front();
-    end else begin
-      tx_msg_valid[o] = 1'b0;
+      message_wait[o] = 0;
     end
   endfunction
 
@@ -738,20 +888,30 @@ module qm_tile_tb;
     for (int p = 0; p < 4; p++) begin
       receive[p].reset();
       tracker[p].reset();
+      message_waiting[p] = 0;
+      for (int v = 0; v < 4; v++)
+        open_packet[p][v] = null;
       model_in[p] = 0;
       model_dropped[p] = 0;
       model_output[p] = 0;
+      model_closed[p] = 0;
     end
+    model_discarded = 0;
     clear_upstream_records();
   endfunction
 
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
-    if (cycle > watchdog_cycles) begin
-      $display("BENCH FAIL: %s, watchdog after %0d cycles", test_name, cycle);
+    if (cycle - test_start_cycle > watchdog_cycles) begin
+      $display("BENCH FAIL: %s, watchdog after %0d cycles", test_name, cycle - test_start_cycle);
       $finish;
     end
   end
+
+  // tx_msg_ready as the tile's flops see it at the edge
+  always @(posedge clk_core)
+    for (int o = 0; o < 4; o++)
+      message_taken[o] = tx_msg_valid[o] === 1'b1 && tx_msg_ready[o] === 1'b1;
 
   always @(negedge clk_core) begin
     if (monitor_on) begin
@@ -881,6 +1041,10 @@ module qm_tile_tb;
       model_in[target] = 0;
     if (target <= 3 && index == 'h12)
       model_dropped[target] = 0;
+    if (target <= 3 && index == 'h18)
+      model_closed[target] = 0;
+    if (target == 4 && index == 'h12)
+      model_discarded = 0;
     if (target == 4 && index >= 'h14 && index <= 'h17)
       model_output[index - 'h14] = 0;
   endfunction
@@ -1020,20 +1184,29 @@ module qm_tile_tb;
       reg_check(port_register(p, 'h11), 32'(model_in[p]), $sformatf("FLITS_OUT of port %0d", p));
       reg_check(port_register(p, 'h12), 32'(model_dropped[p]), $sformatf("DROPPED_BODY of port %0d", p));
       reg_check(port_register(p, 'h17), 32'h0, $sformatf("OCCUPANCY of port %0d", p));
+      reg_check(port_register(p, 'h18), 32'(model_closed[p]), $sformatf("CLOSED_PACKETS of port %0d", p));
     end
     for (int o = 0; o < 4; o++)
       reg_check(central_register('h14 + o), 32'(model_output[o]), $sformatf("FLITS_OUT of output %0d", o));
+    reg_check(central_register('h12), 32'(model_discarded), "DISCARDED_FLITS");
   endtask
 
-  task automatic finish_test();
+  task automatic end_test();
     collect_model_errors();
     $display("%0d cycles, %0d packets delivered, flits in %0d %0d %0d %0d, out %0d %0d %0d %0d",
-             cycle, board.packets_out, link_flits[0], link_flits[1], link_flits[2], link_flits[3],
-             output_flits[0], output_flits[1], output_flits[2], output_flits[3]);
-    if (errors == 0 && board.errors == 0)
+             cycle - test_start_cycle, board.packets_out, link_flits[0], link_flits[1], link_flits[2],
+             link_flits[3], output_flits[0], output_flits[1], output_flits[2], output_flits[3]);
+    if (errors == test_errors_start)
+      $display("TEST %s: PASS", test_name);
+    else
+      $display("TEST %s: FAIL, %0d errors", test_name, errors - test_errors_start);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %s, %0d errors", test_name, errors);
+      $display("BENCH FAIL: %s, %0d errors", test_list, errors);
     $finish;
   endtask
 
@@ -1073,6 +1246,24 @@ module qm_tile_tb;
       @(posedge clk_core);
       waited++;
     end
+  endtask
+
+  task automatic wait_messages_taken(int limit, string what);
+    int waited;
+    bit idle;
+    waited = 0;
+    do begin
+      idle = 1;
+      for (int o = 0; o < 4; o++)
+        if (downstream_messages[o].size() > 0 || tx_msg_valid[o] === 1'b1)
+          idle = 0;
+      if (!idle) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end while (!idle && waited < limit);
+    if (!idle)
+      fail($sformatf("%s: downstream messages not taken within %0d cycles", what, limit));
   endtask
 
   function automatic void downstream_message(int o, int kind, int target, int queue, int hops,
@@ -1168,6 +1359,8 @@ module qm_tile_tb;
   endfunction
 
   function automatic void start_random_streams();
+    corrupt_per_mille = 100;
+    error_noise = 1;
     for (int p = 0; p < 4; p++) begin
       link_interleave[p] = random_chance(500);
       link_idle[p] = random_range(0, 300);
@@ -1361,6 +1554,7 @@ module qm_tile_tb;
     qm_packet group[$];
     watchdog_cycles = 60000;
     power_up();
+    message_ready_per_mille = churn ? 400 : 700;
     if (churn) begin
       for (int p = 0; p < 4; p++) begin
         reg_write_value(port_register(p, 1), 16);
@@ -1804,14 +1998,12 @@ module qm_tile_tb;
     wait_delivered(held, 300, "port 2: route ending at hop 7 after Xon");
     drain();
 
-    // STEP C: a full message buffer drops and counts
+    // STEP C: 48 messages for one port from all outputs are each taken in turn
     for (int t = 0; t < 12; t++)
       for (int o = 0; o < 4; o++)
         downstream_message(o, KIND_XON, 0, 15, 0, 0, o * 16);
-    wait_cycles(100);
-    reg_read(central_register('h12), value);
-    if (value == 0)
-      fail("DROPPED_MESSAGES is zero after 48 messages in 12 cycles to one port");
+    wait_messages_taken(200, "48 messages for one port");
+    reg_check(central_register('h12), 0, "DISCARDED_FLITS after a burst of messages");
 
     // STEP D: a full set drops, and the central partition notifies again
     // Egress 38 on vc 0, egress 39 on vc 1 and egress 42 on vc 2 share a set, egress 38 on vc 1 does not.
@@ -1889,7 +2081,7 @@ module qm_tile_tb;
     for (int t = 0; t < 4; t++) begin
       for (int i = 0; i <= 5; i++)
         register_list.push_back(register_address(t, i));
-      for (int i = 'h10; i <= 'h17; i++)
+      for (int i = 'h10; i <= 'h18; i++)
         register_list.push_back(register_address(t, i));
     end
     for (int i = 0; i < 'h18; i++)
@@ -1954,7 +2146,7 @@ module qm_tile_tb;
       register_list.push_back({4'(t), 4'h1, 8'h00});
       register_list.push_back({4'(t), 4'h8, 8'h01});
     end
-    indices = '{'h06, 'h0f, 'h18, 'h20, 'hff};
+    indices = '{'h06, 'h0f, 'h19, 'h20, 'hff};
     foreach (indices[i])
       register_list.push_back(register_address(2, indices[i]));
     indices = '{'h02, 'h13, 'h18, 'h3f, 'h80, 'hff};
@@ -2384,12 +2576,461 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // UPSTREAM RESET
+  function automatic void raw_short_packet(int link, qm_packet packet);
+    qm_raw_flit flit;
+    raw_packet(link, packet, 0);
+    flit = raw_fifo[link][raw_fifo[link].size() - packet.length];
+    flit.short = 1;
+  endfunction
+
+  task automatic wait_transferred(qm_packet packet, int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (packet.transferred < count && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (packet.transferred < count)
+      fail($sformatf("%s: %0d of %0d flits sent in %0d cycles", what, packet.transferred, count, limit));
+  endtask
+
+  // Credits of the first run after rx_link_up rises, against 128 less the
+  // slots held per VC.
+  task automatic check_credit_burst(int p, int held[4], string what);
+    wait_cycles(ALLOTMENT + 12);
+    for (int v = 0; v < 4; v++)
+      if (burst_run[p][v] != ALLOTMENT - held[v])
+        fail($sformatf("%s: link %0d vc %0d returned %0d credits after rx_link_up rose, expected %0d", what, p,
+                       v, burst_run[p][v], ALLOTMENT - held[v]));
+  endtask
+
+  task automatic test_upstream_reset();
+    qm_packet victim;
+    qm_packet group[$];
+    qm_packet others[$];
+    qm_packet held[$];
+    qm_packet packet;
+    logic [63:0] message;
+    longint when;
+    int occupied[4];
+    int from;
+    watchdog_cycles = 60000;
+    set_downstream(3, 2, 16, 0);
+    set_downstream(0, 1, 16, 0);
+    set_downstream(2, 0, 16, 0);
+    power_up();
+
+    // STEP 1: upstream reset on the fourth flit of a 16-flit packet
+    note("upstream of port 0 reset after the fourth flit of a 16-flit packet");
+    use_credits(0, 2, 49);
+    for (int k = 0; k < 5; k++)
+      held.push_back(send_routed(0, 2, 4, 49, 0, 0));
+    wait_cycles(60);
+    victim = make_routed(0, 0, 16, 17, 0, 0);
+    for (int k = 0; k < 4; k++)
+      raw_flit(0, victim, k, k == 0, 1'b0, 0);
+    for (int k = 0; k < 12; k++)
+      others.push_back(send_routed(1, 0, 8, 18, 0, 0));
+    wait_transferred(victim, 4, 100, "port 0 packet before the upstream reset");
+    rx_link_up[0] = 1'b0;
+    group.delete();
+    group.push_back(victim);
+    wait_delivered(group, 200, "packet closed by port 0");
+    wait_delivered(others, 400, "port 1 packets behind the closed packet on output 1");
+    if (victim.delivered != 16)
+      fail($sformatf("closed packet left with %0d of 16 flits", victim.delivered));
+    for (int k = 0; k < 8; k++)
+      others.push_back(send_routed(1, 1, 8, 19, 0, 0));
+    wait_delivered(others, 400, "port 1 packets to output 1 while link 0 is down");
+    reg_check(port_register(0, 'h18), 1, "CLOSED_PACKETS of port 0");
+    reg_check(port_register(0, 'h17), 20, "OCCUPANCY of port 0 while its link is down");
+    occupied = '{0, 0, 20, 0};
+    rx_link_up[0] = 1'b1;
+    check_credit_burst(0, occupied, "port 0");
+    set_downstream(3, 2, 16, 1);
+    wait_delivered(held, 400, "port 0 packets held across the upstream reset");
+    drain();
+
+    // STEP 2: three packets open on three VCs, one of them a lone head, and
+    // a corrupt tail beside them
+    note("upstream of port 2 reset with packets open on three VCs");
+    error_noise = 1;
+    group.delete();
+    packet = make_routed(2, 2, 5, 40, 0, 0);
+    packet.corrupt = 1;
+    raw_packet(2, packet, 0);
+    group.push_back(packet);
+    group.push_back(make_routed(2, 1, 10, 41, 0, 0));
+    group.push_back(make_routed(2, 3, 6, 42, 0, 0));
+    group.push_back(make_routed(2, 0, 16, 43, 0, 0));
+    for (int k = 0; k < 3; k++) begin
+      raw_flit(2, group[1], k, k == 0, 1'b0, 0);
+      if (k < 2)
+        raw_flit(2, group[2], k, k == 0, 1'b0, 0);
+    end
+    raw_flit(2, group[3], 0, 1'b1, 1'b0, 0);
+    wait_transferred(group[3], 1, 100, "port 2 lone head");
+    rx_link_up[2] = 1'b0;
+    error_noise = 0;
+    wait_delivered(group, 300, "packets closed by port 2");
+    reg_check(port_register(2, 'h18), 3, "CLOSED_PACKETS of port 2 after three open packets");
+    wait_cycles(40);
+    rx_link_up[2] = 1'b1;
+    occupied = '{0, 0, 0, 0};
+    check_credit_burst(2, occupied, "port 2");
+    drain();
+
+    // STEP 3: a head without credit for its whole packet is dropped
+    // Isolation is off in port 3, so that its 120 held VC1 flits stay in the standard queue.
+    note("head of port 3 without credit for its packet");
+    reg_write_value(port_register(3, 0), 32'h0);
+    reg_write_value(central_register(0), 32'h0);
+    use_credits(3, 1, 5);
+    held.delete();
+    for (int k = 0; k < 30; k++)
+      held.push_back(send_routed(3, 1, 4, 6, 0, 0));
+    wait_cycles(200);
+    if (link_credits[3].credits[1] != 8)
+      fail($sformatf("link 3 vc 1 holds %0d credits with 120 flits held, expected 8", link_credits[3].credits[1]));
+    packet = make_routed(3, 1, 9, 7, 0, 0);
+    raw_short_packet(3, packet);
+    wait_cycles(60);
+    reg_check(port_register(3, 'h12), 9, "DROPPED_BODY of port 3 after a head one credit short");
+    packet = make_routed(3, 1, 8, 7, 0, 0);
+    raw_packet(3, packet, 0);
+    wait_cycles(60);
+    reg_check(port_register(3, 'h12), 9, "DROPPED_BODY of port 3 after a head with exactly its credits");
+    set_downstream(0, 1, 16, 1);
+    held.push_back(packet);
+    wait_delivered(held, 1000, "port 3 packets after the short head");
+    drain();
+    reg_write_value(port_register(3, 0), 32'h3);
+
+    // STEP 4: a propagated queue is propagated anew once the link is up again
+    note("propagated queue of port 1 across an upstream reset");
+    downstream_message(2, KIND_ISOLATION, 1, 4, 1, make_key(12, 0, 0), 33, 0);
+    wait_cycles(30);
+    use_credits(1, 0, 32);
+    from = message_log[1].size();
+    held.delete();
+    for (int k = 0; k < 14; k++)
+      held.push_back(send_routed(1, 0, 4, 33, 12, 0));
+    wait_message(1, KIND_ISOLATION, from, 400, message, when);
+    if (when < 0)
+      fail("port 1: no isolation message before the upstream reset");
+    rx_link_up[1] = 1'b0;
+    wait_cycles(50);
+    from = message_log[1].size();
+    rx_link_up[1] = 1'b1;
+    wait_message(1, KIND_ISOLATION, from, 200, message, when);
+    if (when < 0)
+      fail("port 1: queue not propagated again after the upstream reset");
+    else
+      check_message(message, KIND_ISOLATION, 2, make_key(33, 12, 0), 0, "port 1 isolation after the upstream reset");
+    set_downstream(2, 0, 16, 1);
+    wait_delivered(held, 1000, "port 1 packets after the upstream reset");
+    drain();
+    check_counters();
+  endtask
+
+  // DOWNSTREAM RESET
+  task automatic test_downstream_reset();
+    longint earlier_flits[4];
+    longint discarded;
+    longint waited;
+    int phase[4];
+    watchdog_cycles = 60000;
+    power_up();
+    credit_noise = 1;
+    for (int p = 0; p < 4; p++) begin
+      stream_backlog[p][0] = 2;
+      stream_output[p][0] = p == 0 ? 1 : (p == 1 ? 0 : p);
+      stream_min_length[p][0] = p == 0 ? 12 : 1;
+    end
+    wait_cycles(300);
+
+    // tx_ready of output 1 falls with its packet at several flits, and once with the output idle
+    phase = '{1, 5, 10, -1};
+    for (int episode = 0; episode < 4; episode++) begin
+      note($sformatf("downstream of output 1 reset, packet at flit %0d", phase[episode]));
+      if (phase[episode] < 0) begin
+        for (int s = 0; s < 8; s++)
+          stream_backlog[0][s] = 0;
+        waited = 0;
+        while (board.current[1] != -1 || waited < 100) begin
+          @(posedge clk_core);
+          waited++;
+        end
+      end else begin
+        waited = 0;
+        while ((board.current[1] == -1 || board.expected[board.current[1]].delivered != phase[episode])
+               && waited < 2000) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        if (waited >= 2000)
+          fail($sformatf("output 1: no packet at flit %0d", phase[episode]));
+      end
+      discarded = model_discarded;
+      tx_ready[1] = 1'b0;
+      for (int o = 0; o < 4; o++)
+        earlier_flits[o] = output_flits[o];
+      wait_cycles(300);
+      for (int o = 0; o < 4; o++)
+        if (o != 1 && output_flits[o] - earlier_flits[o] < 200)
+          fail($sformatf("output %0d sent %0d flits in 300 cycles while output 1 was down", o,
+                         output_flits[o] - earlier_flits[o]));
+      if (phase[episode] >= 0 && model_discarded == discarded)
+        fail("output 1: no packet was cut off by the downstream reset");
+      earlier_flits[1] = output_flits[1];
+      stream_backlog[0][0] = 2;
+      tx_ready[1] = 1'b1;
+      waited = 0;
+      while (output_flits[1] == earlier_flits[1] && waited < 100) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (output_flits[1] == earlier_flits[1])
+        fail("output 1 sent nothing within 100 cycles of tx_ready rising");
+      wait_cycles(200);
+    end
+    clear_streams();
+    discard_unsent();
+    credit_noise = 0;
+    drain();
+    if (model_discarded == 0)
+      fail("no flit was discarded");
+    note($sformatf("%0d flits discarded at output 1", model_discarded));
+    check_counters();
+  endtask
+
+  // MESSAGE STORM
+  int storm_allocations[4];
+
+  function automatic void storm_isolation(int o, int target, int queue, int hops, logic [17:0] key, int egress,
+                                          int vc);
+    downstream_message(o, KIND_ISOLATION, target, queue, hops, key, egress, vc);
+    storm_allocations[target]++;
+  endfunction
+
+  task automatic test_message_storm();
+    qm_packet held[$];
+    logic [31:0] value;
+    watchdog_cycles = 60000;
+    power_up();
+    for (int p = 0; p < 4; p++)
+      reg_write_value(port_register(p, 5), 32'hffff);
+
+    // four queues of port 0 in set 0, one per output, and two in set 1
+    for (int o = 0; o < 4; o++)
+      downstream_message(o, KIND_ISOLATION, 0, 1 + o, 1, make_key(10 + o, 0, 0), 16 * o + 2, 0);
+    for (int o = 0; o < 2; o++)
+      downstream_message(o, KIND_ISOLATION, 0, 20 + o, 1, make_key(30 + o, 0, 0), 16 * o + 3, 0);
+    wait_messages_taken(100, "isolation messages for port 0");
+    wait_cycles(20);
+    reg_check(port_register(0, 'h14), 6, "ALLOCATIONS of port 0 before the storm");
+    storm_allocations = '{6, 0, 0, 0};
+
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("message storm, round %0d", round));
+      for (int o = 0; o < 4; o++)
+        downstream_message(o, KIND_XOFF, 0, 1 + o, 0, 0, 16 * o + 2);
+      if (round == 0)
+        for (int o = 0; o < 2; o++)
+          downstream_message(o, KIND_XOFF, 0, 20 + o, 0, 0, 16 * o + 3);
+      wait_messages_taken(100, "Xoff messages for port 0");
+      wait_cycles(20);
+      held.delete();
+      for (int o = 0; o < 4; o++)
+        for (int k = 0; k < 3; k++)
+          held.push_back(send_routed(0, 0, 4, 16 * o + 2, 10 + o, k));
+      if (round == 0)
+        for (int o = 0; o < 2; o++)
+          for (int k = 0; k < 3; k++)
+            held.push_back(send_routed(0, 0, 4, 16 * o + 3, 30 + o, k));
+      wait_cycles(200);
+      expect_held(held, "port 0 queues in Xoff before the storm");
+
+      // Xon for the four queues in the same cycle on all outputs, first in
+      // the first round and last in the second, among Xoff and Xon for
+      // records that port 0 lacks, releases, and isolation messages for all ports
+      for (int o = 0; o < 4; o++) begin
+        if (round == 0)
+          downstream_message(o, KIND_XON, 0, 1 + o, 0, 0, 16 * o + 2);
+        downstream_message(o, KIND_XOFF, 0, 25, 0, 0, 16 * o + 9);
+        if (round == 0 && o < 2)
+          downstream_message(o, KIND_RELEASE, 0, 20 + o, 1, make_key(30 + o, 0, 0), 16 * o + 3, 0);
+        else if (round == 1 && o >= 2)
+          storm_isolation(o, 0, 26 + o, 1, make_key(50 + o, 0, 0), 16 * o + 5, 0);
+        else
+          storm_isolation(o, 1 + o % 3, 8 + o, 1, make_key(40 + o + 4 * round, 0, 0), 16 * o + 7, 0);
+        downstream_message(o, KIND_XON, 0, 25, 0, 0, 16 * o + 9);
+        downstream_message(o, KIND_XOFF, 0, 27, 0, 0, 16 * o + 11);
+        storm_isolation(o, 1 + (o + 2) % 3, 16 + o, 2, make_key(44 + o + 4 * round, 1, 0), 16 * o + 8, 2);
+        downstream_message(o, KIND_XON, 0, 27, 0, 0, 16 * o + 11);
+        if (round == 1)
+          downstream_message(o, KIND_XON, 0, 1 + o, 0, 0, 16 * o + 2);
+      end
+      wait_messages_taken(100, "message storm");
+      wait_delivered(held, 600, $sformatf("port 0 queues after the storm, round %0d", round));
+      wait_cycles(20);
+      for (int p = 0; p < 4; p++)
+        reg_check(port_register(p, 'h14), storm_allocations[p], $sformatf("ALLOCATIONS of port %0d after the storm", p));
+    end
+    reg_read(port_register(0, 'h16), value);
+    if (population(value) != 8)
+      fail($sformatf("port 0: ACTIVE_QUEUES %h, expected all eight queues", value));
+    drain();
+    check_counters();
+  endtask
+
+  // LINE RATE AFTER A STALL
+  task automatic test_stall_backlog();
+    longint link_before;
+    longint output_before;
+    longint waited;
+    real output_rate;
+    real link_rate;
+    int window;
+    watchdog_cycles = 60000;
+    for (int v = 0; v < 4; v++)
+      set_downstream(1, v, 32, 1);
+    power_up();
+    stream_backlog[0][0] = 4;
+    stream_output[0][0] = 1;
+    stream_max_length[0][0] = 1;
+    wait_cycles(400);
+
+    // credit pause until 64 one-flit packets wait in port 0
+    for (int v = 0; v < 4; v++)
+      downstream[1].hold_return[v] = 1;
+    waited = 0;
+    while (board.outstanding() < 64 && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (board.outstanding() < 64)
+      fail($sformatf("only %0d packets waiting after the credit pause", board.outstanding()));
+    note($sformatf("%0d packets wait for output 1", board.outstanding()));
+    for (int v = 0; v < 4; v++)
+      downstream[1].hold_return[v] = 0;
+
+    // one flit per cycle on the link and the output once the pipeline has filled
+    wait_cycles(LATENCY_LIMIT);
+    window = 1000;
+    link_before = link_flits[0];
+    output_before = output_flits[1];
+    wait_cycles(window);
+    link_rate = percent(link_flits[0] - link_before, window);
+    output_rate = percent(output_flits[1] - output_before, window);
+    note($sformatf("after the stall: link 0 at %0.2f%%, output 1 at %0.2f%%, %0d packets waiting", link_rate,
+                   output_rate, board.outstanding()));
+    $display("FIGURE stall_backlog_rate_pct %0.2f", output_rate < link_rate ? output_rate : link_rate);
+    if (output_rate < 100.0)
+      fail($sformatf("output 1 at %0.2f%% of one flit per cycle after the stall", output_rate));
+    if (link_rate < 100.0)
+      fail($sformatf("link 0 at %0.2f%% of one flit per cycle after the stall", link_rate));
+    clear_streams();
+    discard_unsent();
+    drain();
+    check_counters();
+  endtask
+
+  // REGISTER PORT RESET WITH A READ IN FLIGHT
+  // A read, a register port reset asserted offset ns after the read's
+  // request and released on the next falling edge after width ns, and a
+  // write to SCRATCH in the first cycle that takes requests again.
+  task automatic inflight_case(logic [15:0] address, real offset, real width, logic [31:0] value, bit core_held,
+                               string what);
+    int start;
+    logic [31:0] data;
+    @(negedge clk_reg);
+    start = ack_count;
+    ack_expected = 1;
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    if (offset < reg_period) begin
+      #(offset);
+      rst_reg_n = 1'b0;
+      @(negedge clk_reg);
+      reg_req = 1'b0;
+      #(width);
+    end else begin
+      @(negedge clk_reg);
+      reg_req = 1'b0;
+      #(offset - reg_period);
+      rst_reg_n = 1'b0;
+      #(width);
+    end
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    repeat (2) @(negedge clk_reg);
+
+    // the read's acknowledge may have left before the reset reached the port, with its data
+    if (ack_count > start && ack_data !== registers.read(address))
+      fail($sformatf("%s: read of %h acknowledged with %h", what, address, ack_data));
+    ack_expected = 0;
+    @(negedge clk_reg);
+    start = ack_count;
+    ack_expected = 1;
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = register_address(5, 1);
+    reg_wdata = value;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    reg_wdata = random_word();
+    if (core_held) begin
+      wait_cycles(40);
+      core_reset_release();
+    end
+    reg_wait(start, data, {what, ": write after the reset"});
+    if (data !== 32'h0)
+      fail($sformatf("%s: write acknowledged with data %h", what, data));
+    registers.write(register_address(5, 1), value);
+    repeat (20) @(negedge clk_reg);
+    if (core_held)
+      wait_links_up();
+    reg_check(register_address(5, 1), value, {what, ": SCRATCH"});
+  endtask
+
+  task automatic test_reg_inflight_reset();
+    logic [15:0] address[3];
+    real offset;
+    real width;
+    watchdog_cycles = 60000;
+    power_up();
+    reg_write_value(port_register(2, 1), 77);
+
+    // reads of the top, a port and the central partition, which take different times in the core
+    address = '{register_address(5, 0), port_register(2, 1), central_register(1)};
+    for (int target = 0; target < 3; target++)
+      for (int phase = 0; phase < 24; phase++) begin
+        offset = 0.3 + 0.9 * phase;
+        width = 4.5 + 1.5 * (phase % 4);
+        inflight_case(address[target], offset, width, 32'h5eed_0000 + 256 * target + phase, 1'b0,
+                      $sformatf("register reset %0.1f ns after a read of %h, for %0.1f ns", offset,
+                                address[target], width));
+      end
+
+    // the read waits for a core reset when the register port is reset
+    for (int phase = 0; phase < 3; phase++) begin
+      core_reset_assert();
+      wait_cycles(12);
+      inflight_case(port_register(1, 2), 2.1 + 4.3 * phase, 5.0, 32'h0c0e_0000 + phase, 1'b1,
+                    $sformatf("register reset with the read waiting for a core reset, phase %0d", phase));
+      wait_cycles(200);
+    end
+    check_counters();
+  endtask
+
   // TOP
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("debug=%d", debug_period));
-    seed_random(seed);
+  // Bench state at the start of each test of a run.
+  function automatic void init_bench();
+    board = new();
+    registers = new();
     for (int i = 0; i < 4; i++) begin
       link_credits[i] = new();
       receive[i] = new();
@@ -2397,23 +3038,83 @@ module qm_tile_tb;
       downstream[i] = new();
       last_vc[i] = 0;
       raw_last[i] = 0;
+      raw_fifo[i].delete();
       stream_pointer[i] = 0;
       ready_seen[i] = 0;
       link_up_seen[i] = 0;
+      upstream_up[i] = 1;
+      upstream_change_cycle[i] = 0;
+      message_waiting[i] = 0;
+      downstream_up[i] = 1;
+      downstream_fall_cycle[i] = 0;
+      downstream_cut[i] = 0;
+      late_reported[i] = 0;
+      quiet_reported[i] = 0;
+      message_taken[i] = 0;
+      message_wait[i] = 0;
       credit_watch[i] = 0;
+      burst_cycle[i] = 0;
       link_flits[i] = 0;
       output_flits[i] = 0;
       model_in[i] = 0;
       model_dropped[i] = 0;
       model_output[i] = 0;
-      for (int v = 0; v < 4; v++)
+      model_closed[i] = 0;
+      message_log[i].delete();
+      message_cycle[i].delete();
+      downstream_messages[i].delete();
+      for (int v = 0; v < 4; v++) begin
         sending[i][v] = null;
-    end
-    for (int i = 0; i < 4; i++)
+        open_packet[i][v] = null;
+        burst_run[i][v] = 0;
+        burst_done[i][v] = 1;
+      end
+      for (int s = 0; s < 8; s++)
+        stream_fifo[i][s].delete();
       for (int k = 0; k < 4; k++)
         reported[i][k] = 0;
+    end
+    rx_valid = '0;
+    rx_error = '0;
+    rx_link_up = '1;
+    rx_msg_ready = '1;
+    tx_ready = '1;
+    tx_credit = '0;
+    tx_msg_valid = '0;
+    seen_flow.delete();
     clear_streams();
     clear_upstream_records();
+    honour_xoff = 1;
+    corrupt_per_mille = 0;
+    error_noise = 0;
+    message_ready_per_mille = 1000;
+    credit_noise = 0;
+    core_reset_active = 0;
+    flush_pending = 0;
+    model_discarded = 0;
+    cold_offered = 0;
+    cold_delivered = 0;
+    latency_max = 0;
+    latency_check = 0;
+    ack_expected = 0;
+    ack_previous = 0;
+  endfunction
+
+  // Both resets asserted and the bench cleared, before every test but the first.
+  task automatic restart_bench();
+    monitor_on = 0;
+    reg_monitor_on = 0;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (4) @(negedge clk_reg);
+    init_bench();
+  endtask
+
+  task automatic run_test(string name);
+    test_name = name;
+    test_start_cycle = cycle;
+    test_errors_start = errors;
+    watchdog_cycles = 60000;
     $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
     case (test_name)
       "workload": test_workload();
@@ -2428,9 +3129,33 @@ module qm_tile_tb;
       "malformed": test_malformed();
       "bank_pressure": test_bank_pressure();
       "gaps": test_gaps();
+      "upstream_reset": test_upstream_reset();
+      "downstream_reset": test_downstream_reset();
+      "message_storm": test_message_storm();
+      "stall_backlog": test_stall_backlog();
+      "reg_inflight_reset": test_reg_inflight_reset();
       default: fail({"unknown test ", test_name});
     endcase
-    finish_test();
+    end_test();
+  endtask
+
+  // A run names one test or several, separated by commas, each from its own power-up.
+  initial begin
+    int start;
+    void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("debug=%d", debug_period));
+    seed_random(seed);
+    init_bench();
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        if (start > 0)
+          restart_bench();
+        run_test(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    finish_run();
   end
 
 endmodule
