@@ -314,6 +314,15 @@ package qm_reference_pkg;
       return expected.num();
     endfunction
 
+    function int outstanding_to(int o);
+      int count;
+      count = 0;
+      foreach (expected[id])
+        if (output_of(expected[id].egress()) == o)
+          count++;
+      return count;
+    endfunction
+
     // Core reset: every flit held in the tile is discarded.
     function void flush();
       expected.delete();

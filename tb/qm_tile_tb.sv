@@ -231,6 +231,8 @@ module qm_tile_tb;
   bit error_noise = 0;                      // rx_error toggles on flits other than tails
   int message_ready_per_mille = 1000;       // cycles in which the upstream takes a message
   bit credit_noise = 0;                     // credit bits while a downstream is in reset
+  bit upstream_on[4];                       // rx_link_up and tx_ready for the next falling edge
+  bit downstream_on[4];
 
   // pin history
   bit ready_seen[4];
@@ -673,6 +675,7 @@ module qm_tile_tb;
     bit quiet;
     bit take;
     logic [3:0] bits;
+    rx_link_up[p] = upstream_on[p];
     ready = rx_ready[p] === 1'b1;
     up = rx_link_up[p] === 1'b1;
     bits = rx_credit[p];
@@ -794,6 +797,7 @@ module qm_tile_tb;
     bit ready;
     bit stopped;
     qm_packet packet;
+    tx_ready[o] = downstream_on[o];
     up = tx_link_up[o] === 1'b1;
     ready = tx_ready[o] === 1'b1;
 
@@ -2618,7 +2622,7 @@ module qm_tile_tb;
     watchdog_cycles = 60000;
     set_downstream(3, 2, 16, 0);
     set_downstream(0, 1, 16, 0);
-    set_downstream(2, 0, 16, 0);
+    set_downstream(3, 1, 16, 0);
     power_up();
 
     // STEP 1: upstream reset on the fourth flit of a 16-flit packet
@@ -2633,7 +2637,7 @@ module qm_tile_tb;
     for (int k = 0; k < 12; k++)
       others.push_back(send_routed(1, 0, 8, 18, 0, 0));
     wait_transferred(victim, 4, 100, "port 0 packet before the upstream reset");
-    rx_link_up[0] = 1'b0;
+    upstream_on[0] = 0;
     group.delete();
     group.push_back(victim);
     wait_delivered(group, 200, "packet closed by port 0");
@@ -2646,7 +2650,7 @@ module qm_tile_tb;
     reg_check(port_register(0, 'h18), 1, "CLOSED_PACKETS of port 0");
     reg_check(port_register(0, 'h17), 20, "OCCUPANCY of port 0 while its link is down");
     occupied = '{0, 0, 20, 0};
-    rx_link_up[0] = 1'b1;
+    upstream_on[0] = 1;
     check_credit_burst(0, occupied, "port 0");
     set_downstream(3, 2, 16, 1);
     wait_delivered(held, 400, "port 0 packets held across the upstream reset");
@@ -2671,12 +2675,12 @@ module qm_tile_tb;
     end
     raw_flit(2, group[3], 0, 1'b1, 1'b0, 0);
     wait_transferred(group[3], 1, 100, "port 2 lone head");
-    rx_link_up[2] = 1'b0;
+    upstream_on[2] = 0;
     error_noise = 0;
     wait_delivered(group, 300, "packets closed by port 2");
     reg_check(port_register(2, 'h18), 3, "CLOSED_PACKETS of port 2 after three open packets");
     wait_cycles(40);
-    rx_link_up[2] = 1'b1;
+    upstream_on[2] = 1;
     occupied = '{0, 0, 0, 0};
     check_credit_burst(2, occupied, "port 2");
     drain();
@@ -2709,26 +2713,26 @@ module qm_tile_tb;
 
     // STEP 4: a propagated queue is propagated anew once the link is up again
     note("propagated queue of port 1 across an upstream reset");
-    downstream_message(2, KIND_ISOLATION, 1, 4, 1, make_key(12, 0, 0), 33, 0);
+    downstream_message(3, KIND_ISOLATION, 1, 4, 1, make_key(12, 0, 0), 57, 1);
     wait_cycles(30);
-    use_credits(1, 0, 32);
+    use_credits(1, 1, 56);
     from = message_log[1].size();
     held.delete();
     for (int k = 0; k < 14; k++)
-      held.push_back(send_routed(1, 0, 4, 33, 12, 0));
+      held.push_back(send_routed(1, 1, 4, 57, 12, 0));
     wait_message(1, KIND_ISOLATION, from, 400, message, when);
     if (when < 0)
       fail("port 1: no isolation message before the upstream reset");
-    rx_link_up[1] = 1'b0;
+    upstream_on[1] = 0;
     wait_cycles(50);
     from = message_log[1].size();
-    rx_link_up[1] = 1'b1;
+    upstream_on[1] = 1;
     wait_message(1, KIND_ISOLATION, from, 200, message, when);
     if (when < 0)
       fail("port 1: queue not propagated again after the upstream reset");
     else
-      check_message(message, KIND_ISOLATION, 2, make_key(33, 12, 0), 0, "port 1 isolation after the upstream reset");
-    set_downstream(2, 0, 16, 1);
+      check_message(message, KIND_ISOLATION, 2, make_key(57, 12, 0), 1, "port 1 isolation after the upstream reset");
+    set_downstream(3, 1, 16, 1);
     wait_delivered(held, 1000, "port 1 packets after the upstream reset");
     drain();
     check_counters();
@@ -2746,22 +2750,24 @@ module qm_tile_tb;
     for (int p = 0; p < 4; p++) begin
       stream_backlog[p][0] = 2;
       stream_output[p][0] = p == 0 ? 1 : (p == 1 ? 0 : p);
-      stream_min_length[p][0] = p == 0 ? 12 : 1;
+      stream_min_length[p][0] = p == 0 ? 16 : 1;
     end
     wait_cycles(300);
 
     // tx_ready of output 1 falls with its packet at several flits, and once with the output idle
-    phase = '{1, 5, 10, -1};
+    phase = '{1, 4, 8, -1};
     for (int episode = 0; episode < 4; episode++) begin
       note($sformatf("downstream of output 1 reset, packet at flit %0d", phase[episode]));
       if (phase[episode] < 0) begin
         for (int s = 0; s < 8; s++)
           stream_backlog[0][s] = 0;
         waited = 0;
-        while (board.current[1] != -1 || waited < 100) begin
+        while (board.outstanding_to(1) > 0 && waited < 2000) begin
           @(posedge clk_core);
           waited++;
         end
+        if (board.outstanding_to(1) > 0)
+          fail("output 1 not idle within 2000 cycles");
       end else begin
         waited = 0;
         while ((board.current[1] == -1 || board.expected[board.current[1]].delivered != phase[episode])
@@ -2773,7 +2779,7 @@ module qm_tile_tb;
           fail($sformatf("output 1: no packet at flit %0d", phase[episode]));
       end
       discarded = model_discarded;
-      tx_ready[1] = 1'b0;
+      downstream_on[1] = 0;
       for (int o = 0; o < 4; o++)
         earlier_flits[o] = output_flits[o];
       wait_cycles(300);
@@ -2783,9 +2789,10 @@ module qm_tile_tb;
                          output_flits[o] - earlier_flits[o]));
       if (phase[episode] >= 0 && model_discarded == discarded)
         fail("output 1: no packet was cut off by the downstream reset");
+      reg_check(central_register('h12), 32'(model_discarded), "DISCARDED_FLITS while output 1 is down");
       earlier_flits[1] = output_flits[1];
       stream_backlog[0][0] = 2;
-      tx_ready[1] = 1'b1;
+      downstream_on[1] = 1;
       waited = 0;
       while (output_flits[1] == earlier_flits[1] && waited < 100) begin
         @(posedge clk_core);
@@ -3043,6 +3050,8 @@ module qm_tile_tb;
       ready_seen[i] = 0;
       link_up_seen[i] = 0;
       upstream_up[i] = 1;
+      upstream_on[i] = 1;
+      downstream_on[i] = 1;
       upstream_change_cycle[i] = 0;
       message_waiting[i] = 0;
       downstream_up[i] = 1;
