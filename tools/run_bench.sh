@@ -25,9 +25,9 @@ run_one() {
   [ $code -eq 0 ] || verdict=FAIL
   [ "$(tail -n 1 "$log")" = "BENCH PASS" ] || verdict=FAIL
   grep -q '^ERROR' "$log" && verdict=FAIL
-  printf '%-40s %s  exit %d, %d assertion errors, %d s\n' "$name" "$verdict" "$code" \
-    "$(grep -c '^ERROR' "$log")" $((SECONDS - start))
-  grep -E '^TEST |^FIGURE ' "$log" | sed 's/^/    /'
+  # one write per run, so that parallel runs do not interleave their lines
+  printf '%-40s %s  exit %d, %d assertion errors, %d s\n%s\n' "$name" "$verdict" "$code" \
+    "$(grep -c '^ERROR' "$log")" $((SECONDS - start)) "$(grep -E '^TEST |^FIGURE ' "$log" | sed 's/^/    /')"
 }
 export -f run_one
 
