@@ -50,16 +50,16 @@ set core_outside [at_mean_arrival core_clk]
 set reg_outside [at_mean_arrival reg_clk]
 
 # RECEIVE LINKS
-set rx_in [get_ports -regexp {rx[0-3]_(valid|vc|head|tail|data).*}]
-set rx_out [get_ports -regexp {rx[0-3]_(ready|credit|msg_valid|msg).*}]
+set rx_in [get_ports -filter "direction == input" rx*]
+set rx_out [get_ports -filter "direction == output" rx*]
 set_input_delay {*}$core_outside -max 400 $rx_in
 set_input_delay {*}$core_outside -min 0 $rx_in
 set_output_delay {*}$core_outside -max 450 $rx_out
 set_output_delay {*}$core_outside -min 0 $rx_out
 
 # TILE OUTPUTS
-set tx_out [get_ports -regexp {tx[0-3]_(valid|vc|head|tail|data|link_up).*}]
-set tx_in [get_ports -regexp {tx[0-3]_(credit|msg_valid|msg).*}]
+set tx_out [get_ports -filter "direction == output" tx*]
+set tx_in [get_ports -filter "direction == input" tx*]
 set_input_delay {*}$core_outside -max 560 $tx_in
 set_input_delay {*}$core_outside -min 0 $tx_in
 set_output_delay {*}$core_outside -max 560 $tx_out
