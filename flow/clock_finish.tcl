@@ -109,20 +109,42 @@ foreach entry $::sram_clock_pins {
 estimate_parasitics -placement
 
 # A macro that misses its goal by more than 10 ps moves its buffer to a tap
-# that much earlier or later.
+# that much earlier or later. The wire to the new tap changes the delay again,
+# so this repeats. A macro still early then takes delay buffers ahead of its
+# own buffer.
+for {set round 0} {$round < 6} {incr round} {
+  set moved 0
+  foreach entry $::sram_clock_pins {
+    set name [[lindex $entry 0] getName]
+    lassign [dict get $buffers $name] buffer tap_arrival pin_x pin_y
+    set miss [expr {[rise_arrival [get_pins $name/clk]] - $goal}]
+    if {abs($miss) <= 10} continue
+    set input [[$block findInst $buffer] findITerm A]
+    set old_tap [[$input getNet] getName]
+    set others [lsearch -all -inline -not -exact $used $old_tap]
+    set tap [nearest_tap $taps $others [expr {$tap_arrival - $miss}] $pin_x $pin_y]
+    if {$tap eq "" || [[lindex $tap 0] getName] eq $old_tap} continue
+    set used [concat $others [list [[lindex $tap 0] getName]]]
+    $input disconnect
+    $input connect [lindex $tap 0]
+    dict set buffers $name [list $buffer [lindex $tap 3] $pin_x $pin_y]
+    incr moved
+  }
+  estimate_parasitics -placement
+  if {!$moved} break
+}
 foreach entry $::sram_clock_pins {
   set name [[lindex $entry 0] getName]
   lassign [dict get $buffers $name] buffer tap_arrival pin_x pin_y
-  set miss [expr {[rise_arrival [get_pins $name/clk]] - $goal}]
-  if {abs($miss) <= 10} continue
-  set tap [nearest_tap $taps $used [expr {$tap_arrival - $miss}] $pin_x $pin_y]
-  if {$tap eq ""} continue
-  lappend used [[lindex $tap 0] getName]
-  set input [[$block findInst $buffer] findITerm A]
-  $input disconnect
-  $input connect [lindex $tap 0]
+  for {set pad 0} {$pad < 8} {incr pad} {
+    set miss [expr {[rise_arrival [get_pins $name/clk]] - $goal}]
+    if {$miss >= -10} break
+    insert_buffer -load_pins [get_pins $buffer/A] -buffer_cell BUFx2_ASAP7_75t_SL \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+      -buffer_name sram_clock_delay -net_name sram_clock_delay
+    estimate_parasitics -placement
+  }
 }
-estimate_parasitics -placement
 foreach entry $::sram_clock_pins {
   set name [[lindex $entry 0] getName]
   puts [format "clock: %s at %.1f ps, registers at %.1f ps" $name [rise_arrival [get_pins $name/clk]] $insertion]
