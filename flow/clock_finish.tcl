@@ -25,7 +25,7 @@ proc mean_register_arrival {} {
 estimate_parasitics -placement
 
 # INSERTION
-# The partition tree must take CLOCK_INSERTION_PS (250 ps) from the clock pin,
+# The partition tree must take CLOCK_INSERTION_PS from the clock pin,
 # so that the top's taps meet every partition at one latency. A short tree gets
 # buffers at its root, each about 25 ps in the slow corner.
 set insertion [mean_register_arrival]
