@@ -15,60 +15,112 @@ Testbench
 ---------
 
 Every pin is driven and sampled on the falling edge of its clock, so the bench
-has no race with the tile's flops in RTL or in a netlist. The core clock takes
-its period from ``+period_ns``; the register clock runs at 4 ns with an offset
-of its own.
+has no race with the tile's flops in RTL or in a netlist. Tests set
+``rx{p}_link_up`` and ``tx{o}_ready`` through variables that the agents apply
+on the next falling edge. ``tx{o}_msg_ready`` alone is sampled on the rising
+edge, where the tile's flops take the message. The core clock takes its period
+from ``+period_ns``; the register clock runs at 4 ns with an offset of its own.
 
-* Each receive link has an upstream agent. It sends only with a credit, counts
-  the credits it receives, and fails when it would hold more than the
-  allotment of 128 per VC. Packets come from streams (a rate or a backlog per
-  stream, egress ports, VCs, lengths and gaps between flits), or as a directed
-  sequence of flits with any head and tail flags. The agent acts on the
-  tile's messages as an upstream switch would: it records the key and VC of
-  each isolation message and holds packets of that VC that match a queue in
-  Xoff.
+* Each receive link has an upstream agent. It starts a packet on a VC only
+  while it holds credits for all of the packet's flits, counts the credits it
+  receives, and fails when it would hold more than the allotment of 128 per
+  VC. Packets come from streams (a rate or a backlog per stream, egress ports,
+  VCs, lengths and gaps between flits), or as a directed sequence of flits
+  with any head and tail flags. A directed head may be marked short, and is
+  then sent without credit for its whole packet. The agent acts on the tile's
+  messages as an upstream switch would: it records the key and VC of each
+  isolation message and holds packets of that VC that match a queue in Xoff.
+* The upstream agent drives ``rx{p}_link_up`` high unless a test resets the
+  upstream. While it is low the agent sends nothing, drops the rest of its
+  partly sent packets, clears its credits and holds ``rx{p}_msg_ready`` low.
+  In the random runs one packet in ten has a corrupt tail, and
+  ``rx{p}_error`` toggles at random with every other flit and in idle cycles.
+* The upstream agent takes a message in a cycle with ``rx{p}_msg_ready``
+  high. In ``order`` and ``churn`` it is high in 70% and 40% of the cycles.
+  A message that was offered and not taken must be offered again, unchanged,
+  in the next cycle, unless the link went down.
 * Each tile output has a downstream agent. It keeps a buffer per VC that is
   drained at a set period, returns its free slots as credits while
-  ``tx{o}_link_up`` is high, and fails on a flit without credit or on a head
-  that starts without credit for its whole packet.
+  ``tx{o}_link_up`` and ``tx{o}_ready`` are high, and fails on a flit without
+  credit or on a head that starts without credit for its whole packet. When a
+  test lowers ``tx{o}_ready``, the agent's buffer empties, it returns no
+  credit (random credit bits in ``downstream_reset``), and from the cycle
+  after ``tx{o}_ready`` rises it returns every slot again.
+* The downstream agent offers each message on ``tx{o}_msg`` until the tile
+  takes it and fails when one waits longer than 400 cycles.
 * The scoreboard names every flit by the packet number and index in its
   payload. It checks the output (egress port bits 5:4), the VC, the flags,
   every data bit with the head's turn pointer moved on by one, whole packets
   per output, and the order of packets per link, VC and route key. A flit that
-  leaves before it was received fails. Random streams draw the second and
-  third hop from two values each, and half of them draw the egress port from
-  two ports of the output, so that a route key recurs often enough for the
-  order check to matter.
+  leaves before it was received fails. ``tx{o}_error`` must be high with the
+  tail of a corrupt or closed packet and low with every other flit. Random
+  streams draw the second and third hop from two values each, and half of
+  them draw the egress port from two ports of the output, so that a route key
+  recurs often enough for the order check to matter.
+* When the upstream of a link goes down, the scoreboard completes each packet
+  open on that link with filler flits of data zero up to its length, and
+  expects its tail with ``tx{o}_error`` high. When a downstream goes down, the
+  packet in progress on that output is cut off and its remaining flits are
+  counted as discarded.
 * A receive model per link keeps the open-packet record of each VC and
-  predicts every drop, so ``DROPPED_BODY`` and ``FLITS_IN`` are compared with
-  it.
+  predicts every drop, a short head included, so ``DROPPED_BODY``,
+  ``FLITS_IN`` and ``CLOSED_PACKETS`` are compared with it. ``DISCARDED_FLITS``
+  is compared with the flits that the scoreboard cut off.
 * A message tracker per link checks the format of every message on
   ``rx{p}_msg`` and the order isolation, Xoff and Xon pairs, release per queue.
   A release must carry the key and VC of its isolation message, and Xoff and
   Xon carry neither. Every isolation and release message must name a key and
   VC that the link has carried, because the VC of a message is the VC that its
-  flows use on the receive links.
+  flows use on the receive links. When the upstream goes down, every queue of
+  that link is taken as not propagated again.
 * The register agent checks one-cycle acknowledges, zero read data for writes,
   and that no acknowledge comes without a request that must be served.
 
 During a core reset the bench checks that ``rx{p}_ready``, ``rx{p}_credit``,
-``rx{p}_msg_valid``, ``tx{o}_valid`` and ``tx{o}_link_up`` are low from the
-sixth cycle after the pin falls. After every rise of ``rx{p}_ready`` all four
-credit bits must be high within three cycles and stay high for 128 cycles.
-Each run ends with a drain: every packet must have left and every link must
-hold its whole allotment again.
+``rx{p}_msg_valid``, ``tx{o}_valid``, ``tx{o}_link_up`` and
+``tx{o}_msg_ready`` are low from the sixth cycle after the pin falls. After
+every rise of ``rx{p}_ready`` all four credit bits must be high within three
+cycles and stay high for 128 cycles. Each test ends with a drain: every packet
+must have left and every link must hold its whole allotment again.
 
-Runs
-----
+The bounds of the neighbor resets are constants of the reference model:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Constant
+     - Value
+     - Check
+   * - ``LINK_DOWN_LIMIT``
+     - 2 cycles
+     - no credit and no message once ``rx{p}_link_up`` has been low this long
+   * - ``OUTPUT_STOP_LIMIT``
+     - 16 cycles
+     - no flit once ``tx{o}_ready`` has been low this long. The interface
+       note does not give the bound yet, so the value is generous.
+   * - ``MESSAGE_WAIT_LIMIT``
+     - 400 cycles
+     - longest wait of a downstream message for ``tx{o}_msg_ready``
+
+The bench list of the project holds at most twelve runs, so a run may name
+several tests, separated by commas (``+test=malformed,gaps``). Each test starts
+from a power-up of both resets with the bench's state cleared, has its own
+watchdog, and prints ``TEST name: PASS`` or ``TEST name: FAIL, n errors``. The
+run prints ``BENCH PASS`` only when every test passed. ``tools/run_bench.sh``
+runs the whole list four at a time and also fails a run on any assertion
+error of the RTL.
+
+Tests and runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
      - What it checks
      - Review findings
      - Figures
-   * - ``+test=workload``
+   * - ``workload``
      - Permutation traffic at full load, each link to one output, for every
        length from 1 to 16 and for mixed lengths, from an empty tile. Then
        egress port 5 is offered four times its drain rate on VC0 by all links,
@@ -78,26 +130,26 @@ Runs
      - DR-3, DR-4, DR-14
      - ``line_rate_pct``, ``victim_rate_pct``,
        ``victim_same_output_rate_pct``, ``cycles``
-   * - ``+test=no_isolation``
+   * - ``no_isolation``
      - The first victim traffic with port ``CONTROL`` bit 0 low and central
        detection off: cold flows must fall below 95%, no message and no
        allocation may appear, and a downstream isolation message is ignored.
      -
      - ``no_isolation_rate_pct``
-   * - ``+test=order +seed=1``
+   * - ``order``
      - Single packets through an idle tile (head latency at most 13 cycles),
        then random traffic over all links, outputs and VCs, random lengths,
        gaps and interleaving, and random downstream stalls. Counters at the
        end.
      - DR-2, DR-12
      - ``latency_cycles``
-   * - ``+test=churn +seed=2``
+   * - ``churn``
      - As ``order`` with low thresholds and a ``RELEASE_TIME`` of 32, so that
        isolation queues of every VC are allocated and released all the time
        under the scoreboard.
      - DR-6, DR-8, DR-12
      - ``latency_cycles``
-   * - ``+test=isolation``
+   * - ``isolation``
      - Allocation by the port's own detection with the standard queue's VC,
        while packets of the same key on another VC keep leaving. Allocation by
        the central partition's notification on VC2, a second notification when
@@ -114,22 +166,23 @@ Runs
        more than ``RELEASE_TIME``.
      - DR-6, DR-8, DR-12, DR-14
      -
-   * - ``+test=xon_xoff``
+   * - ``xon_xoff``
      - Isolation, Xoff and Xon at their exact levels, release message with the
        isolation message's key and VC. A downstream Xoff stops only the queue
        that recorded its egress port and queue number: the queue of the same
        key on another VC keeps sending, and an Xoff for the VC1 queue leaves
        the VC0 queue of that key alone. Xon and a downstream release resume a
-       queue, and a route that ends at hop 7 matches a key with zero hops. A
-       full message buffer drops and counts. A full set drops an allocation
+       queue, and a route that ends at hop 7 matches a key with zero hops.
+       48 messages for one port in 12 cycles are each taken, and
+       ``DISCARDED_FLITS`` stays zero. A full set drops an allocation
        and counts it, the same egress port on a VC of the other set is still
        allocated, another egress port and VC of the full set is dropped, the
        central partition notifies again after the drop and serves the
        notification once the set has room. With isolation off, notifications
        are dropped and downstream messages ignored.
-     - DR-5, DR-13
+     - DR-5, DR-13, DR-16
      -
-   * - ``+test=registers``
+   * - ``registers``
      - Reset value of every register (``BACKLOG`` of every fourth egress port
        and of ports 61 to 63), unmapped addresses, read-back with the bits each
        register keeps, writes to read-only registers, counters and their
@@ -137,47 +190,125 @@ Runs
        reset and in cycles 1 and 3 after it (ignored) and in cycle 4 (served).
      -
      -
-   * - ``+test=core_reset``
+   * - ``core_reset``
      - Core reset alone in mid-traffic, three times: a read made during the
        reset waits and reads reset values, a write made during the reset takes
        effect after it, and a request in the first register cycle after the
        release is served. Credits restart with the whole allotment, outputs
        restart at zero credits, a packet and a body flit with no open packet
-       are sent in the first cycle allowed.
+       are sent in the first cycle allowed. The traffic carries corrupt tails.
      - DR-7
      -
-   * - ``+test=reg_reset``
+   * - ``reg_reset``
      - Register reset alone in mid-traffic: an abandoned read is never
        acknowledged, an abandoned write may or may not complete, resets at
        every point of a read's round trip, the first request after the reset
        reads correct data, and the core's registers keep their values.
      -
      -
-   * - ``+test=malformed``
+   * - ``malformed``
      - Body and tail flits with no open packet, heads on an open VC with their
        packets, open packets completed after them. Drop counters and credits
        returned for drops.
      - DR-7
      -
-   * - ``+test=bank_pressure``
+   * - ``bank_pressure``
      - Hot flows on VC0 to VC2 hold about 390 of 512 slots in port 0 (no
        output credit, queues from the port's own detection) and in port 2
        (one downstream isolation message and Xoff per VC) while cold packets
        on VC3 run at full rate.
      - DR-1, DR-2
      - ``bank_pressure_rate_pct``
-   * - ``+test=gaps``
+   * - ``gaps``
      - Two packets interleaved flit by flit on two VCs, also with a cycle
        between flits, packets with 5 to 20 cycles between flits, and random
        gaps and interleaving on two links that share outputs with them.
      - DR-2
      -
+   * - ``upstream_reset``
+     - The upstream of port 0 is reset right after the fourth flit of a
+       16-flit packet toward output 1, while port 1 sends to output 1: the
+       packet leaves whole with 12 filler flits and an error-marked tail, and
+       the packets of port 1 keep leaving while link 0 is down. With 20 VC2
+       flits of port 0 held, the first run of credits after the link comes up
+       must be 128, 128, 108 and 128. Packets open on three VCs of port 2 (a
+       lone head among them) are closed at once, beside a corrupt tail that
+       leaves marked. A head whose length exceeds the credits of its VC by one
+       is dropped with its flits, and one of exactly its credits is taken. A
+       propagated queue of port 1 sends its isolation message again once the
+       link is up. ``CLOSED_PACKETS``, ``DROPPED_BODY`` and ``FLITS_IN``.
+     - DR-17
+     -
+   * - ``downstream_reset``
+     - ``tx_ready`` of output 1 falls with a 16-flit packet at flits 1, 4 and
+       8, and once with the output idle, while all links send at full rate.
+       No flit leaves once ``OUTPUT_STOP_LIMIT`` cycles have passed, credit
+       bits sent while it is low are ignored, the other outputs keep sending
+       at least 200 flits in 300 cycles, and output 1 sends again within 100
+       cycles of the rise. ``DISCARDED_FLITS`` after each episode.
+     -
+     -
+   * - ``message_storm``
+     - Six queues of port 0 in Xoff. Xon for four of them arrive on all four
+       outputs in the same cycle, among Xoff and Xon for records that the port
+       lacks, releases of the other two and isolation messages for all ports,
+       first in the first cycle of the storm and then in its sixth. Every queue
+       must send its packets, and every isolation message must allocate.
+     - DR-18
+     -
+   * - ``stall_backlog``
+     - One-flit packets at full rate from link 0 to output 1. Output 1's
+       credits are held until 64 packets wait, then returned. After 13
+       cycles for the pipeline to fill, link 0 and output 1 must run at one
+       flit per cycle over 1,000 cycles.
+     - DR-19
+     - ``stall_backlog_rate_pct``
+   * - ``reg_inflight_reset``
+     - A read of the top, of a port and of the central partition, with a
+       register port reset asserted 0.3 to 21 ns after its request for 4.5 to
+       9 ns, 72 phases in all, and three more with the read waiting for a core
+       reset. A write in the first cycle that takes requests again must be
+       acknowledged once with zero data and read back. An acknowledge before
+       the reset reached the port must carry the read's data.
+     - DR-20
+     -
+
+The twelve runs of the bench list group the tests as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tests
+   * - ``+test=workload``
+     - ``workload``
+   * - ``+test=no_isolation,bank_pressure``
+     - ``no_isolation``, ``bank_pressure``
+   * - ``+test=order +seed=1``
+     - ``order``
+   * - ``+test=churn +seed=2``
+     - ``churn``
+   * - ``+test=isolation,xon_xoff``
+     - ``isolation``, ``xon_xoff``
+   * - ``+test=registers``
+     - ``registers``
+   * - ``+test=core_reset,reg_reset``
+     - ``core_reset``, ``reg_reset``
+   * - ``+test=malformed,gaps``
+     - ``malformed``, ``gaps``
+   * - ``+test=upstream_reset,downstream_reset``
+     - ``upstream_reset``, ``downstream_reset``
+   * - ``+test=message_storm``
+     - ``message_storm``
+   * - ``+test=stall_backlog``
+     - ``stall_backlog``
+   * - ``+test=reg_inflight_reset``
+     - ``reg_inflight_reset``
 
 DR-15 is a rule of the interface and is checked on every message of every
-run. DR-16 has no fix in this revision; ``xon_xoff`` only checks that the
-dropped messages are counted. DR-9, DR-10 and DR-11 concern the clock tree,
-the power grid and hold buffers. No simulation covers them, and they are left
-to the layout's sign-off.
+run. DR-9, DR-10 and DR-11 concern the clock tree, the power grid and hold
+buffers. No simulation covers them, and they are left to the layout's
+sign-off.
 
 The central partition's turns of up to 64 flits have no contract at the pins
 beyond throughput and fairness. They are covered by the line rate of the
@@ -186,70 +317,97 @@ workload and by the cold flows that share the victim's output.
 Results
 -------
 
-The figures below are those of the frozen RTL (commit 5047970, sign-off run
-06); the run times were measured on the RTL that holds isolation queues per VC and
-gives the central partition turns and root tokens per VC. The simulator runs
-the tile at about 2,300 core cycles per second, so the runs are kept short:
-70,000 cycles in all. Run three at a time on a loaded machine (load 10 to 25
-on 15 cores), the twelve runs took 26 to 31 seconds together. Sign-off starts
-them side by side, and on the same machine its runs added up to 48 to 56
-seconds, although a single run of its build is as fast as ours.
+The results below are those of the bench on the RTL of commit 0111f29, in
+which the link-state, error and message-ready pins exist at the tile and
+partition boundaries but are tied to their idle values. Every test of the new
+rules must fail there, and so must every random run, because their corrupt
+tails leave with ``tx{o}_error`` low. The seconds are those of the simulator
+used for the runs, four at a time.
+
+Under that simulator every run also prints 48 assertion errors of the RTL in
+its first 3 ns, before the registered reset has acted, so every run fails
+by ``tools/run_bench.sh``. The sign-off build of the bench starts from zeros
+and reports none.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-     - Figures
+     - First failure, figures
      - Seconds
    * - ``workload``
-     - fails: same-output cold flows below 95%
-     - line rate 100.00%, victim 95.50%, same output 79.12%
-     - 5.7
-   * - ``no_isolation``
-     - passes
-     - 60.64%
-     - 2.4
-   * - ``order``
-     - passes
-     - latency 11 cycles
-     - 2.4
-   * - ``churn``
-     - passes
-     - latency 11 cycles
-     - 2.3
-   * - ``isolation``
-     - passes
-     -
-     - 3.9
-   * - ``xon_xoff``
-     - passes
-     -
-     - 2.3
+     - fails
+     - cold flows at 91.14% and 75.39%; line rate 100.00%
+     - 4
+   * - ``no_isolation,bank_pressure``
+     - both pass
+     - 60.51%, 99.92%
+     - 2
+   * - ``order`` (seed 1)
+     - fails, stopped after 40 errors
+     - a corrupt tail leaves with ``tx_error`` low; latency 11 cycles
+     - 1
+   * - ``churn`` (seed 2)
+     - fails, stopped after 40 errors
+     - as ``order``
+     - 1
+   * - ``isolation,xon_xoff``
+     - ``isolation`` passes, ``xon_xoff`` fails
+     - register 0x12 of the central partition reads 30 (messages dropped)
+       after 48 messages in 12 cycles
+     - 2
    * - ``registers``
      - passes
      -
-     - 4.8
-   * - ``core_reset``
+     - 3
+   * - ``core_reset,reg_reset``
+     - fails, stopped after 40 errors
+     - as ``order``
+     - 2
+   * - ``malformed,gaps``
+     - both pass
+     -
+     - 1
+   * - ``upstream_reset,downstream_reset``
+     - fails, watchdog in ``upstream_reset``
+     - credits on link 0 while ``rx_link_up`` is low; the open packet never
+       closes and output 1 stays held
+     - 3
+   * - ``message_storm``
+     - fails
+     - queues of port 0 stay in Xoff in both rounds, 18 messages dropped
+     - 2
+   * - ``stall_backlog``
+     - fails
+     - output 1 at 78.90% after the stall, link 0 at 100.00%
+     - 1
+   * - ``reg_inflight_reset``
      - passes
      -
-     - 2.1
-   * - ``reg_reset``
-     - passes
-     -
-     - 1.6
-   * - ``malformed``
-     - passes
-     -
-     - 1.1
-   * - ``bank_pressure``
-     - passes
-     - 100.00%
-     - 1.7
-   * - ``gaps``
-     - passes
-     -
-     - 1.2
+     - 2
+
+``reg_inflight_reset`` passes on this RTL: the register port raises a new
+request only once the previous acknowledge level has been seen low, and the
+core domain lowers it within three cycles after the request falls, well
+inside the reset's own time. Its checks were seen to fail with the
+register port's ``outstanding`` flag left out of the reset (no acknowledge for
+the write) and with a deliberately wrong read-back value.
+
+Each of the other new checks was seen to fail once: on this RTL (``tx_error``
+with a corrupt tail, credits while ``rx_link_up`` is low, the closed packet,
+``CLOSED_PACKETS``, the credit run after the link comes up, ``DROPPED_BODY``
+for a short head, flits after ``tx_ready`` fell, the rate after a stall, the
+storm's queues, a message withdrawn before it was taken in ``churn``), and on
+RTL that implements the rules with a wrong expectation or a broken pin (filler
+data expected as ones, 21 held flits expected instead of 20, ``tx0_msg_ready``
+held low, which gives a message not taken in 400 cycles).
+
+The upstream models now start a packet only with credits for all of its
+flits. On the RTL of commit 1177424 the bench before this change gives the
+workload's cold flows 95.50% and 79.12%, as on the frozen RTL (run 06), and
+the present bench gives 91.14% and 75.39%. A cold packet on a link that holds
+few credits of its VC now waits for all of them.
 
 Against the bench written for a single VC per isolation queue, the changes of
 the specification moved three results:
@@ -291,8 +449,8 @@ debug print (``+debug=250``) shows the credits::
     cycle 11000: state: outstanding 115; link 0 credits 1/0/128/128 ...
                 link 2 credits 10/0/128/128 ...
 
-Both windows must reach 95%. On the frozen RTL (run 06) the first reaches
-95.50% and the second 79.12%.
+Both windows must reach 95%. With whole-packet credits at the links the
+first reaches 91.14% and the second 75.39%.
 
 Limits of the bench
 -------------------
@@ -313,6 +471,21 @@ Limits of the bench
   directed runs put several packets on each key they use.
 * An acknowledge is accepted in the two register cycles in which a register
   reset passes its synchronizer.
+* Register port resets in ``reg_inflight_reset`` last at least 4.5 ns, longer
+  than one register clock cycle, because the top takes the reset through two
+  flops of ``clk_reg`` and a shorter pulse may be missed.
+* ``rx{p}_link_up`` and ``tx{o}_ready`` fall only in the directed tests, not
+  in the random runs. A link that goes down while the port is dropping the
+  flits of a dropped head is not tested, because the interface does not say
+  whether the drop ends there.
+* The credits that the port returns after ``rx{p}_link_up`` rises are checked
+  exactly only in ``upstream_reset``, where no slot is freed at that time.
+  Elsewhere the drain checks that every link holds its whole allotment again.
+* A flit that leaves within ``OUTPUT_STOP_LIMIT`` cycles of ``tx{o}_ready``
+  falling counts as sent, and only the packet in progress at the end of that
+  time is expected to be cut off.
+* Random ``rx{p}_msg_ready`` runs only in ``order`` and ``churn``, because
+  the directed tests check message timing within bounds.
 * A threshold written while traffic flows, a counter cleared in the cycle of
   an event and a length field that does not match its packet are not tested.
 * The bank-pressure rate is a figure only, because no rate is specified for
