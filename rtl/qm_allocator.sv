@@ -284,10 +284,22 @@ module qm_allocator
     end
   end
 
-  // CHECKS
-  for (genvar o = 0; o < OUTPUTS; o++) begin : g_check
-    tail_needs_grant: assert property (@(posedge clk) disable iff (!rst_n) tail_passed[o] |-> (in_flight[o] != '0));
-    one_grant_per_output: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant[o]));
+  // INVARIANTS
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;   // checks start once a reset has been applied
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
   end
+
+  for (genvar o = 0; o < OUTPUTS; o++) begin : g_check
+    tail_needs_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      tail_passed[o] |-> (in_flight[o] != '0));
+    one_grant_per_output: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      $onehot0(grant[o]));
+  end
+`endif
 
 endmodule

@@ -150,10 +150,20 @@ module qm_crossbar
     assign tx_data[o] = data_q;
   end
 
-  // CHECKS
+  // INVARIANTS
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;   // checks start once a reset has been applied
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_check
-    flit_from_holder: assert property (@(posedge clk) disable iff (!rst_n)
+    flit_from_holder: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       in_valid[p] |-> (holder[in_output[p]] == 2'(p)));
   end
+`endif
 
 endmodule

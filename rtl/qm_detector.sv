@@ -169,10 +169,20 @@ module qm_detector
     end
   end
 
-  // CHECKS
+  // INVARIANTS
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;   // checks start once a reset has been applied
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_check
-    answer_needs_notification: assert property (@(posedge clk) disable iff (!rst_n)
+    answer_needs_notification: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       answer_valid_q[p] |-> outstanding[p]);
   end
+`endif
 
 endmodule

@@ -158,10 +158,20 @@ module qm_message_router
     end
   end
 
-  // CHECKS
+  // INVARIANTS
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;   // checks start once a reset has been applied
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_check
-    free_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+    free_in_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       g_port[p].free <= COUNT_BITS'(BUFFER_DEPTH));
   end
+`endif
 
 endmodule

@@ -81,8 +81,20 @@ module qm_request_fifo #(
     end
   end
 
-  // CHECKS
-  pop_needs_head: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) (push_valid && !pop) |-> !filled[DEPTH-1]);
+  // INVARIANTS
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;   // checks start once a reset has been applied
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  pop_needs_head: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    pop |-> head_valid);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (push_valid && !pop) |-> !filled[DEPTH-1]);
+`endif
 
 endmodule
