@@ -28,6 +28,8 @@ module qm_config_bus
   logic                        busy;
   logic                        start;
   logic                        finish;
+  logic                        abandoned;
+  logic                        answer;
   logic [3:0]                  target;
   logic                        in_range;
   logic [PORTS:0]              target_select;
@@ -61,9 +63,14 @@ module qm_config_bus
   end
 
   // ISSUE
+  // A request level that falls while its access runs means a register port
+  // reset. The access is finished here, since a write may already have been
+  // issued, but no acknowledge is raised for it. The next request then starts
+  // only once this one is over.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       busy <= 1'b0;
+      abandoned <= 1'b0;
       partition_select <= '0;
       top_select <= 1'b0;
       cfg_valid <= '0;
@@ -72,6 +79,11 @@ module qm_config_bus
         busy <= 1'b1;
       end else if (finish) begin
         busy <= 1'b0;
+      end
+      if (start) begin
+        abandoned <= 1'b0;
+      end else if (busy && !request_sync) begin
+        abandoned <= 1'b1;
       end
       if (start) begin
         partition_select <= target_select;
@@ -131,18 +143,19 @@ module qm_config_bus
   // ACKNOWLEDGE
   // A request to the top or to no register ends in the cycle after it starts.
   assign finish = busy && (partition_select == '0 || (partition_select & ack_capture) != '0);
+  assign answer = finish && request_sync && !abandoned;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       acknowledge_level <= 1'b0;
       held_rdata <= '0;
     end else begin
-      if (finish) begin
+      if (answer) begin
         acknowledge_level <= 1'b1;
       end else if (!request_sync) begin
         acknowledge_level <= 1'b0;
       end
-      if (finish) begin
+      if (answer) begin
         held_rdata <= cfg_write ? '0 : (top_select ? top_rdata : partition_rdata);
       end
     end
