@@ -12,10 +12,12 @@ module qm_allocator
   input  logic [PORTS-1:0][OUTPUTS-1:0][LENGTH_BITS-1:0] req_length,
   input  logic [OUTPUTS-1:0][VCS-1:0]                    credit_return,
   input  logic [OUTPUTS-1:0]                             tail_passed,
+  input  logic [OUTPUTS-1:0]                             output_ready,
   output logic [PORTS-1:0]                               grant_valid,
   output logic [PORTS-1:0][1:0]                          grant_output,
   output logic [OUTPUTS-1:0][VCS-1:0]                    credit_ok,
   output logic [OUTPUTS-1:0][1:0]                        holder,
+  output logic [OUTPUTS-1:0]                             discard,
   output logic                                           link_up
 );
 
@@ -55,6 +57,7 @@ module qm_allocator
   logic [PORTS-1:0][OUTPUTS-1:0][VC_BITS-1:0]     req_vc_q;
   logic [PORTS-1:0][OUTPUTS-1:0][LENGTH_BITS-1:0] req_length_q;
   logic [OUTPUTS-1:0][VCS-1:0]                    credit_return_q;
+  logic [OUTPUTS-1:0]                             ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,11 +65,13 @@ module qm_allocator
       req_vc_q <= '0;
       req_length_q <= '0;
       credit_return_q <= '0;
+      ready_q <= '0;
     end else begin
       req_valid_q <= req_valid;
       req_vc_q <= req_vc;
       req_length_q <= req_length;
       credit_return_q <= credit_return;
+      ready_q <= output_ready;
     end
   end
 
@@ -100,6 +105,25 @@ module qm_allocator
   logic [OUTPUTS-1:0][TURN_BITS-1:0]               turn_flits;
   logic [PORTS-1:0][1:0]                           input_pointer;
 
+  // DOWNSTREAM RESET
+  // While the downstream is down, and afterwards until the last packet granted before has passed, every
+  // flit toward the output is dropped and the output grants nothing. Packets granted before the drop are
+  // discarded whole or from the flit at which it starts, because their credits belonged to the downstream
+  // that was reset.
+  logic [OUTPUTS-1:0] draining;
+
+  assign discard = ~ready_q | draining;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining <= '0;
+    end else begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        draining[o] <= discard[o] & (in_flight[o] != '0);
+      end
+    end
+  end
+
   // ELIGIBILITY
   // A VC whose credit flag is set holds a whole packet of any length, so only the low four bits of the
   // count are compared.
@@ -110,7 +134,8 @@ module qm_allocator
       for (int p = 0; p < PORTS; p++) begin
         logic [3:0] credit_low;
         credit_low = credit[o][head_vc[o][p]][3:0];
-        eligible[o][p] = head_valid[o][p] & (credit_ok[o][head_vc[o][p]] | (credit_low > head_length[o][p]));
+        eligible[o][p] = head_valid[o][p] & ~discard[o]
+                       & (credit_ok[o][head_vc[o][p]] | (credit_low > head_length[o][p]));
       end
     end
   end
@@ -241,7 +266,8 @@ module qm_allocator
 
   // OUTPUT CREDITS
   // The count after a grant and its flag are prepared for every port before the arbitration settles, so
-  // only a select follows the grant.
+  // only a select follows the grant. Credit pulses are captured in the same cycle as the ready level, so
+  // the pulses of a cycle with the downstream down are dropped with the counts.
   logic [OUTPUTS-1:0][VCS-1:0][TX_CREDIT_BITS-1:0]   credit_base;
   logic [OUTPUTS-1:0][PORTS-1:0][TX_CREDIT_BITS-1:0] credit_after;
   logic [OUTPUTS-1:0][VCS-1:0][TX_CREDIT_BITS-1:0]   credit_next;
@@ -278,8 +304,15 @@ module qm_allocator
       credit_ok <= '0;
       link_up <= 1'b0;
     end else begin
-      credit <= credit_next;
-      credit_ok <= credit_ok_next;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        if (ready_q[o]) begin
+          credit[o] <= credit_next[o];
+          credit_ok[o] <= credit_ok_next[o];
+        end else begin
+          credit[o] <= '0;
+          credit_ok[o] <= '0;
+        end
+      end
       link_up <= 1'b1;
     end
   end
@@ -299,6 +332,8 @@ module qm_allocator
       tail_passed[o] |-> (in_flight[o] != '0));
     one_grant_per_output: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       $onehot0(grant[o]));
+    no_grant_while_discarding: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      discard[o] |-> (grant[o] == '0));
   end
 `endif
 

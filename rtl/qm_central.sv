@@ -227,6 +227,7 @@ module qm_central
   logic [PORTS-1:0][VC_BITS-1:0]                  flit_vc;
   logic [PORTS-1:0]                               flit_head;
   logic [PORTS-1:0]                               flit_tail;
+  logic [PORTS-1:0]                               flit_error;
   logic [PORTS-1:0][HOP_BITS-1:0]                 flit_egress;
   logic [PORTS-1:0][FLIT_BITS-1:0]                flit_data;
   logic [PORTS-1:0]                               enqueue_valid;
@@ -256,6 +257,7 @@ module qm_central
   assign flit_vc = {xq3_flit_vc, xq2_flit_vc, xq1_flit_vc, xq0_flit_vc};
   assign flit_head = {xq3_flit_head, xq2_flit_head, xq1_flit_head, xq0_flit_head};
   assign flit_tail = {xq3_flit_tail, xq2_flit_tail, xq1_flit_tail, xq0_flit_tail};
+  assign flit_error = {xq3_flit_error, xq2_flit_error, xq1_flit_error, xq0_flit_error};
   assign flit_egress = {xq3_flit_egress, xq2_flit_egress, xq1_flit_egress, xq0_flit_egress};
   assign flit_data = {xq3_flit_data, xq2_flit_data, xq1_flit_data, xq0_flit_data};
   assign enqueue_valid = {xq3_enqueue_valid, xq2_enqueue_valid, xq1_enqueue_valid, xq0_enqueue_valid};
@@ -301,17 +303,21 @@ module qm_central
 
   // OUTPUT BUNDLES
   logic [OUTPUTS-1:0][VCS-1:0]           credit_return;
+  logic [OUTPUTS-1:0]                    output_ready;
   logic [OUTPUTS-1:0]                    tx_msg_valid;
   logic [OUTPUTS-1:0][MSG_BITS-1:0]      tx_msg;
+  logic [OUTPUTS-1:0]                    tx_msg_ready;
   logic [OUTPUTS-1:0][VCS-1:0]           credit_ok;
   logic                                  link_up;
   logic [OUTPUTS-1:0]                    tx_valid;
   logic [OUTPUTS-1:0][VC_BITS-1:0]       tx_vc;
   logic [OUTPUTS-1:0]                    tx_head;
   logic [OUTPUTS-1:0]                    tx_tail;
+  logic [OUTPUTS-1:0]                    tx_error;
   logic [OUTPUTS-1:0][FLIT_BITS-1:0]     tx_data;
 
   assign credit_return = {tx3_credit, tx2_credit, tx1_credit, tx0_credit};
+  assign output_ready = {tx3_ready, tx2_ready, tx1_ready, tx0_ready};
   assign tx_msg_valid = {tx3_msg_valid, tx2_msg_valid, tx1_msg_valid, tx0_msg_valid};
   assign tx_msg = {tx3_msg, tx2_msg, tx1_msg, tx0_msg};
 
@@ -336,6 +342,10 @@ module qm_central
   assign tx1_tail = tx_tail[1];
   assign tx2_tail = tx_tail[2];
   assign tx3_tail = tx_tail[3];
+  assign tx0_error = tx_error[0];
+  assign tx1_error = tx_error[1];
+  assign tx2_error = tx_error[2];
+  assign tx3_error = tx_error[3];
   assign tx0_data = tx_data[0];
   assign tx1_data = tx_data[1];
   assign tx2_data = tx_data[2];
@@ -344,10 +354,15 @@ module qm_central
   assign tx1_link_up = link_up;
   assign tx2_link_up = link_up;
   assign tx3_link_up = link_up;
+  assign tx0_msg_ready = tx_msg_ready[0];
+  assign tx1_msg_ready = tx_msg_ready[1];
+  assign tx2_msg_ready = tx_msg_ready[2];
+  assign tx3_msg_ready = tx_msg_ready[3];
 
   // ALLOCATOR AND CREDITS
   logic [OUTPUTS-1:0][1:0] holder;
   logic [OUTPUTS-1:0]      tail_passed;
+  logic [OUTPUTS-1:0]      discard;
 
   qm_allocator u_allocator (
     .clk           (clk_core),
@@ -357,16 +372,19 @@ module qm_central
     .req_length    (req_length),
     .credit_return (credit_return),
     .tail_passed   (tail_passed),
+    .output_ready  (output_ready),
     .grant_valid   (grant_valid),
     .grant_output  (grant_output),
     .credit_ok     (credit_ok),
     .holder        (holder),
+    .discard       (discard),
     .link_up       (link_up)
   );
 
   // CROSSBAR
   logic [PORTS-1:0]               passed_valid;
   logic [PORTS-1:0][HOP_BITS-1:0] passed_egress;
+  logic [OUTPUTS-1:0]             discarded;
 
   qm_crossbar u_crossbar (
     .clk           (clk_core),
@@ -377,9 +395,11 @@ module qm_central
     .flit_vc       (flit_vc),
     .flit_head     (flit_head),
     .flit_tail     (flit_tail),
+    .flit_error    (flit_error),
     .flit_egress   (flit_egress),
     .flit_data     (flit_data),
     .holder        (holder),
+    .discard       (discard),
     .tail_passed   (tail_passed),
     .passed_valid  (passed_valid),
     .passed_egress (passed_egress),
@@ -387,6 +407,8 @@ module qm_central
     .tx_vc         (tx_vc),
     .tx_head       (tx_head),
     .tx_tail       (tx_tail),
+    .tx_error      (tx_error),
+    .discarded     (discarded),
     .tx_data       (tx_data)
   );
 
@@ -424,17 +446,15 @@ module qm_central
   );
 
   // MESSAGE ROUTING
-  logic [2:0] dropped_messages;
-
   qm_message_router u_message_router (
     .clk          (clk_core),
     .rst_n        (rst_n),
     .tx_msg_valid (tx_msg_valid),
     .tx_msg       (tx_msg),
+    .tx_msg_ready (tx_msg_ready),
     .msg_ready    (msg_ready),
     .msg_valid    (msg_valid),
-    .msg          (msg),
-    .dropped      (dropped_messages)
+    .msg          (msg)
   );
 
   // REGISTERS
@@ -451,22 +471,12 @@ module qm_central
     .cfg_ack          (cfg_ack),
     .cfg_rdata        (cfg_rdata),
     .notifications    (notify_valid),
-    .dropped_messages (dropped_messages),
+    .discarded_flits  (discarded),
     .flits_out        (tx_valid),
     .root             (root),
     .backlog          (backlog),
     .detection_enable (detection_enable),
     .output_threshold (output_threshold)
   );
-
-  // DOWNSTREAM LINK STATE
-  assign tx0_error = 1'b0;
-  assign tx1_error = 1'b0;
-  assign tx2_error = 1'b0;
-  assign tx3_error = 1'b0;
-  assign tx0_msg_ready = rst_n;
-  assign tx1_msg_ready = rst_n;
-  assign tx2_msg_ready = rst_n;
-  assign tx3_msg_ready = rst_n;
 
 endmodule

@@ -14,7 +14,7 @@ module qm_central_registers
   output logic                                      cfg_ack,
   output logic [31:0]                               cfg_rdata,
   input  logic [PORTS-1:0]                          notifications,
-  input  logic [2:0]                                dropped_messages,
+  input  logic [OUTPUTS-1:0]                        discarded_flits,
   input  logic [OUTPUTS-1:0]                        flits_out,
   input  logic [EGRESS_PORTS-1:0]                   root,
   input  logic [EGRESS_PORTS-1:0][BACKLOG_BITS-1:0] backlog,
@@ -48,9 +48,8 @@ module qm_central_registers
   logic write_control;
   logic write_threshold;
   logic clear_notifications;
-  logic clear_dropped;
+  logic clear_discarded;
   logic [OUTPUTS-1:0] clear_flits_out;
-  logic [2:0]         dropped_events;
 
   always_comb begin
     logic write_strobe;
@@ -58,7 +57,7 @@ module qm_central_registers
     write_control = write_strobe & (request_address == CENTRAL_CONTROL);
     write_threshold = write_strobe & (request_address == CENTRAL_OUTPUT_THRESHOLD);
     clear_notifications = write_strobe & (request_address == CENTRAL_NOTIFICATIONS);
-    clear_dropped = write_strobe & (request_address == CENTRAL_DROPPED_MESSAGES);
+    clear_discarded = write_strobe & (request_address == CENTRAL_DISCARDED_FLITS);
     for (int o = 0; o < OUTPUTS; o++) begin
       clear_flits_out[o] = write_strobe & (request_address == CENTRAL_FLITS_OUT + 8'(o));
     end
@@ -92,14 +91,15 @@ module qm_central_registers
   logic [COUNTERS-1:0]                carry;
   logic [COUNTERS-1:0][3:0]           low_sum;
   logic [2:0]                         notification_events;
+  logic [2:0]                         discarded_events;
   logic [6:0]                         root_count;
   logic [1:0][5:0]                    root_half;
 
   always_comb begin
     events[0] = notification_events;
-    events[1] = dropped_events;
+    events[1] = discarded_events;
     clear[0] = clear_notifications;
-    clear[1] = clear_dropped;
+    clear[1] = clear_discarded;
     for (int o = 0; o < OUTPUTS; o++) begin
       events[2+o] = 3'(flits_out[o]);
       clear[2+o] = clear_flits_out[o];
@@ -113,7 +113,7 @@ module qm_central_registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       notification_events <= '0;
-      dropped_events <= '0;
+      discarded_events <= '0;
       root_count <= '0;
       root_half <= '0;
       count_low <= '0;
@@ -121,7 +121,8 @@ module qm_central_registers
     end else begin
       notification_events <= 3'(notifications[0]) + 3'(notifications[1]) + 3'(notifications[2])
                            + 3'(notifications[3]);
-      dropped_events <= dropped_messages;
+      discarded_events <= 3'(discarded_flits[0]) + 3'(discarded_flits[1]) + 3'(discarded_flits[2])
+                        + 3'(discarded_flits[3]);
       for (int h = 0; h < 2; h++) begin
         logic [5:0] total;
         total = '0;
@@ -152,7 +153,7 @@ module qm_central_registers
     counter_index = 3'd2 + 3'(request_address[1:0]);
     if (request_address == CENTRAL_NOTIFICATIONS) begin
       counter_index = 3'd0;
-    end else if (request_address == CENTRAL_DROPPED_MESSAGES) begin
+    end else if (request_address == CENTRAL_DISCARDED_FLITS) begin
       counter_index = 3'd1;
     end
     counter_value = {count_high[counter_index], count_low[counter_index]};
@@ -167,7 +168,7 @@ module qm_central_registers
         CENTRAL_OUTPUT_THRESHOLD: read_data = 32'(output_threshold);
         CENTRAL_ROOTS: read_data = 32'(root_count);
         CENTRAL_NOTIFICATIONS: read_data = counter_value;
-        CENTRAL_DROPPED_MESSAGES: read_data = counter_value;
+        CENTRAL_DISCARDED_FLITS: read_data = counter_value;
         default: read_data = '0;
       endcase
     end

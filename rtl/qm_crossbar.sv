@@ -10,9 +10,11 @@ module qm_crossbar
   input  logic [PORTS-1:0][VC_BITS-1:0]           flit_vc,
   input  logic [PORTS-1:0]                        flit_head,
   input  logic [PORTS-1:0]                        flit_tail,
+  input  logic [PORTS-1:0]                        flit_error,
   input  logic [PORTS-1:0][HOP_BITS-1:0]          flit_egress,
   input  logic [PORTS-1:0][FLIT_BITS-1:0]         flit_data,
   input  logic [OUTPUTS-1:0][1:0]                 holder,
+  input  logic [OUTPUTS-1:0]                      discard,
   output logic [OUTPUTS-1:0]                      tail_passed,
   output logic [PORTS-1:0]                        passed_valid,
   output logic [PORTS-1:0][HOP_BITS-1:0]          passed_egress,
@@ -20,6 +22,8 @@ module qm_crossbar
   output logic [OUTPUTS-1:0][VC_BITS-1:0]         tx_vc,
   output logic [OUTPUTS-1:0]                      tx_head,
   output logic [OUTPUTS-1:0]                      tx_tail,
+  output logic [OUTPUTS-1:0]                      tx_error,
+  output logic [OUTPUTS-1:0]                      discarded,
   output logic [OUTPUTS-1:0][FLIT_BITS-1:0]       tx_data
 );
 
@@ -29,6 +33,7 @@ module qm_crossbar
   logic [PORTS-1:0][VC_BITS-1:0]   in_vc;
   logic [PORTS-1:0]                in_head;
   logic [PORTS-1:0]                in_tail;
+  logic [PORTS-1:0]                in_error;
   logic [PORTS-1:0][HOP_BITS-1:0]  in_egress;
   logic [PORTS-1:0][FLIT_BITS-1:0] in_data;
 
@@ -55,6 +60,7 @@ module qm_crossbar
     logic [VC_BITS-1:0]   vc_q;
     logic                 head_q;
     logic                 tail_q;
+    logic                 error_q;
     logic [HOP_BITS-1:0]  egress_q;
     logic [FLIT_BITS-1:0] data_q;
 
@@ -64,6 +70,7 @@ module qm_crossbar
         vc_q <= '0;
         head_q <= 1'b0;
         tail_q <= 1'b0;
+        error_q <= 1'b0;
         egress_q <= '0;
         data_q <= '0;
       end else begin
@@ -71,6 +78,7 @@ module qm_crossbar
         vc_q <= flit_vc[p];
         head_q <= flit_head[p];
         tail_q <= flit_tail[p];
+        error_q <= flit_error[p] & flit_tail[p];
         egress_q <= flit_egress[p];
         data_q <= flit_data[p];
       end
@@ -80,6 +88,7 @@ module qm_crossbar
     assign in_vc[p] = vc_q;
     assign in_head[p] = head_q;
     assign in_tail[p] = tail_q;
+    assign in_error[p] = error_q;
     assign in_egress[p] = egress_q;
     assign in_data[p] = data_q;
   end
@@ -99,19 +108,23 @@ module qm_crossbar
   end
 
   // OUTPUT REGISTERS
+  logic [OUTPUTS-1:0] out_flit;
   logic [OUTPUTS-1:0] out_valid_next;
 
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
-      out_valid_next[o] = in_valid[holder[o]] & (in_output[holder[o]] == 2'(o));
+      out_flit[o] = in_valid[holder[o]] & (in_output[holder[o]] == 2'(o));
+      out_valid_next[o] = out_flit[o] & ~discard[o];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_valid <= '0;
+      discarded <= '0;
     end else begin
       tx_valid <= out_valid_next;
+      discarded <= out_flit & discard;
     end
   end
 
@@ -128,6 +141,7 @@ module qm_crossbar
     logic [VC_BITS-1:0]   vc_q;
     logic                 head_q;
     logic                 tail_q;
+    logic                 error_q;
     logic [FLIT_BITS-1:0] data_q;
 
     always_ff @(posedge output_clk) begin
@@ -135,11 +149,13 @@ module qm_crossbar
         vc_q <= '0;
         head_q <= 1'b0;
         tail_q <= 1'b0;
+        error_q <= 1'b0;
         data_q <= '0;
       end else begin
         vc_q <= in_vc[holder[o]];
         head_q <= in_head[holder[o]];
         tail_q <= in_tail[holder[o]];
+        error_q <= in_error[holder[o]];
         data_q <= in_data[holder[o]];
       end
     end
@@ -147,6 +163,7 @@ module qm_crossbar
     assign tx_vc[o] = vc_q;
     assign tx_head[o] = head_q;
     assign tx_tail[o] = tail_q;
+    assign tx_error[o] = error_q;
     assign tx_data[o] = data_q;
   end
 

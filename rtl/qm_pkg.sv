@@ -79,7 +79,7 @@ package qm_pkg;
   localparam logic [7:0] CENTRAL_OUTPUT_THRESHOLD = 8'h01;
   localparam logic [7:0] CENTRAL_ROOTS = 8'h10;
   localparam logic [7:0] CENTRAL_NOTIFICATIONS = 8'h11;
-  localparam logic [7:0] CENTRAL_DROPPED_MESSAGES = 8'h12;
+  localparam logic [7:0] CENTRAL_DISCARDED_FLITS = 8'h12;
   localparam logic [7:0] CENTRAL_FLITS_OUT = 8'h14;   // 0x14 .. 0x17, one per output
   localparam logic [7:0] CENTRAL_BACKLOG = 8'h40;     // 0x40 .. 0x7f, one per egress port
 

@@ -42,7 +42,7 @@ module qm_station
       vc_out <= vc_in;
       head_out <= head_in;
       tail_out <= tail_in;
-      error_out <= error_in;
+      error_out <= error_in & valid_in;
       link_up_out <= link_up_in;
     end
   end

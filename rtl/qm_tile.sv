@@ -284,6 +284,7 @@ module qm_tile
   logic [VCS-1:0]                       tx0_credit_q;
   logic                                 tx0_msg_valid_q;
   logic [MSG_BITS-1:0]                  tx0_msg_q;
+  logic                                 central_tx0_msg_ready;
 
   logic                                 central_tx1_valid;
   logic [VC_BITS-1:0]                   central_tx1_vc;
@@ -296,6 +297,7 @@ module qm_tile
   logic [VCS-1:0]                       tx1_credit_q;
   logic                                 tx1_msg_valid_q;
   logic [MSG_BITS-1:0]                  tx1_msg_q;
+  logic                                 central_tx1_msg_ready;
 
   logic                                 central_tx2_valid;
   logic [VC_BITS-1:0]                   central_tx2_vc;
@@ -308,6 +310,7 @@ module qm_tile
   logic [VCS-1:0]                       tx2_credit_q;
   logic                                 tx2_msg_valid_q;
   logic [MSG_BITS-1:0]                  tx2_msg_q;
+  logic                                 central_tx2_msg_ready;
 
   logic                                 central_tx3_valid;
   logic [VC_BITS-1:0]                   central_tx3_vc;
@@ -320,6 +323,7 @@ module qm_tile
   logic [VCS-1:0]                       tx3_credit_q;
   logic                                 tx3_msg_valid_q;
   logic [MSG_BITS-1:0]                  tx3_msg_q;
+  logic                                 central_tx3_msg_ready;
 
   // RESET SYNCHRONIZERS
   qm_reset_sync u_core_reset_sync (
@@ -742,7 +746,7 @@ module qm_tile
     .tx0_credit         (tx0_credit_q),
     .tx0_msg_valid      (tx0_msg_valid_q),
     .tx0_msg            (tx0_msg_q),
-    .tx0_msg_ready      (tx0_msg_ready),
+    .tx0_msg_ready      (central_tx0_msg_ready),
     .tx1_valid          (central_tx1_valid),
     .tx1_vc             (central_tx1_vc),
     .tx1_head           (central_tx1_head),
@@ -754,7 +758,7 @@ module qm_tile
     .tx1_credit         (tx1_credit_q),
     .tx1_msg_valid      (tx1_msg_valid_q),
     .tx1_msg            (tx1_msg_q),
-    .tx1_msg_ready      (tx1_msg_ready),
+    .tx1_msg_ready      (central_tx1_msg_ready),
     .tx2_valid          (central_tx2_valid),
     .tx2_vc             (central_tx2_vc),
     .tx2_head           (central_tx2_head),
@@ -766,7 +770,7 @@ module qm_tile
     .tx2_credit         (tx2_credit_q),
     .tx2_msg_valid      (tx2_msg_valid_q),
     .tx2_msg            (tx2_msg_q),
-    .tx2_msg_ready      (tx2_msg_ready),
+    .tx2_msg_ready      (central_tx2_msg_ready),
     .tx3_valid          (central_tx3_valid),
     .tx3_vc             (central_tx3_vc),
     .tx3_head           (central_tx3_head),
@@ -778,7 +782,7 @@ module qm_tile
     .tx3_credit         (tx3_credit_q),
     .tx3_msg_valid      (tx3_msg_valid_q),
     .tx3_msg            (tx3_msg_q),
-    .tx3_msg_ready      (tx3_msg_ready),
+    .tx3_msg_ready      (central_tx3_msg_ready),
     .cfg_valid          (cfg_valid[PORTS]),
     .cfg_write          (cfg_write),
     .cfg_address        (cfg_address),
@@ -868,7 +872,24 @@ module qm_tile
     .link_up_out (tx3_link_up)
   );
 
+  // MESSAGE READY STATIONS
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      tx0_msg_ready <= 1'b0;
+      tx1_msg_ready <= 1'b0;
+      tx2_msg_ready <= 1'b0;
+      tx3_msg_ready <= 1'b0;
+    end else begin
+      tx0_msg_ready <= central_tx0_msg_ready;
+      tx1_msg_ready <= central_tx1_msg_ready;
+      tx2_msg_ready <= central_tx2_msg_ready;
+      tx3_msg_ready <= central_tx3_msg_ready;
+    end
+  end
+
   // INPUT STATIONS
+  // A message is taken in a cycle in which the pins show both its valid bit and the ready level, so only
+  // messages that were transferred reach the central partition.
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       tx0_credit_q <= '0;
@@ -890,19 +911,19 @@ module qm_tile
     end else begin
       tx0_credit_q <= tx0_credit;
       tx0_ready_q <= tx0_ready;
-      tx0_msg_valid_q <= tx0_msg_valid;
+      tx0_msg_valid_q <= tx0_msg_valid & tx0_msg_ready;
       tx0_msg_q <= tx0_msg;
       tx1_credit_q <= tx1_credit;
       tx1_ready_q <= tx1_ready;
-      tx1_msg_valid_q <= tx1_msg_valid;
+      tx1_msg_valid_q <= tx1_msg_valid & tx1_msg_ready;
       tx1_msg_q <= tx1_msg;
       tx2_credit_q <= tx2_credit;
       tx2_ready_q <= tx2_ready;
-      tx2_msg_valid_q <= tx2_msg_valid;
+      tx2_msg_valid_q <= tx2_msg_valid & tx2_msg_ready;
       tx2_msg_q <= tx2_msg;
       tx3_credit_q <= tx3_credit;
       tx3_ready_q <= tx3_ready;
-      tx3_msg_valid_q <= tx3_msg_valid;
+      tx3_msg_valid_q <= tx3_msg_valid & tx3_msg_ready;
       tx3_msg_q <= tx3_msg;
     end
   end
