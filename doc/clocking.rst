@@ -9,7 +9,8 @@ clock buffer above the partitions stands in a top-level row.
 
 The register clock ``clk_reg`` (250 MHz) is asynchronous to the core clock and gets an ordinary
 tree from the tree builder. It clocks only the register port's own side, south of the central
-partition.
+partition. The signals that cross between the two clocks are listed in the specification under
+"Register port".
 
 Insertion budget
 ----------------

@@ -219,6 +219,16 @@ are read out of the port and dropped. They are counted in
 and they leave the backlog counts as sent flits do. Packets that have not
 started wait for credits, which the downstream returns once it is up again.
 
+Let ``tx{o}_ready`` be low in cycle n, after a cycle in which it was high.
+Flits may still leave in cycles n to n+3, and ``tx{o}_valid`` is low from
+cycle n+4 for as long as ``tx{o}_ready`` stays low. A credit pulse counts
+only in a cycle in which ``tx{o}_ready`` is high. Every packet that the output
+had already granted to a port is discarded from the flit that would have left
+in cycle n+4 up to its tail, also when it had not started by then, and also
+when ``tx{o}_ready`` rises again before that tail. The output grants no other
+packet until that is done, so the first flit after the discard is a head, sent
+on credits returned after ``tx{o}_ready`` rose.
+
 Flits of one packet leave in order. Packets that entered on the same link and
 VC with the same route key (the same next three hops) leave in the order in
 which they entered. Packets with different route keys may overtake each other,

@@ -319,7 +319,40 @@ granted packets whose tail has not yet passed its input register.
 The crossbar registers each port's flit at its input and each output's flit
 at its output. The output mux is set by the port that holds the output. The
 credit flag ``xq_credit_ok[o*4+v]`` is high while output o holds at least 16
-credits on VC v. ``tx_link_up`` is a flop that rises after reset.
+credits on VC v. ``tx_link_up`` is a flop that rises after reset. The error
+mark of a flit (``xq_flit_error``) is kept with tail flits only and leaves on
+``tx{o}_error``.
+
+Downstream reset
+~~~~~~~~~~~~~~~~
+
+``tx{o}_ready`` and ``tx{o}_credit`` pass the top's input station and the
+allocator's capture register together, so the credit pulses of a cycle are
+judged by the ready level of the same cycle. While the captured level is
+low, the output's credit counts and flags are held at zero and the pulses are
+dropped.
+
+An output discards while its captured ready level is low, and afterwards
+until its count of granted packets in flight is zero. Discarding means:
+
+* every flit that stands in the crossbar input register for the output is
+  dropped instead of being taken into the output register,
+* the output grants nothing, since a new packet would use credits of the
+  downstream that was reset.
+
+The ports are not told. They read their granted packets out at their own
+rate, so the other outputs of a port keep their flow. Dropped flits still
+pass the crossbar input, so they leave the backlog counts and close their
+packets in the allocator as sent flits do. They are counted in
+``DISCARDED_FLITS`` and not in ``FLITS_OUT``.
+
+With the input station, the capture register, the crossbar output register
+and the output station, a flit can still reach the pins in the first four
+cycles in which the pin is low, and none after. Packets granted before the
+output saw the low level are dropped from that point to their tail, whether
+they had started or not. After the discard the output grants again on the
+credits that the downstream has returned since it came up, so the next flit
+at the pins is a head.
 
 Detector
 ~~~~~~~~
@@ -337,14 +370,34 @@ each of them. The token clears when p answers that notification with a drop
 or reports the release of its queue for e and v (``xq_answer_vc``,
 ``xq_release_vc``).
 
+Notifications have their own wires and are never lost. The port holds the
+one notification that may be unanswered in a register until its allocation
+stage takes it, and it answers every notification. A notification answered
+as dropped clears its token, so the detector notifies again at the next
+enqueue event toward the same root, which is its own retry rule.
+
 Message routing
 ~~~~~~~~~~~~~~~
 
-A message on ``tx{o}_msg`` names its target port. Each port has an eight-entry
-buffer, filled round-robin from the outputs, and drained one message per cycle
-while the port's ``xq_msg_ready`` is high. A message that finds its buffer
-full is dropped and counted. Messages from one output to one port keep their
-order.
+A message on ``tx{o}_msg`` names its target port. The tile takes a message
+in a cycle in which the pins show ``tx{o}_msg_valid`` and ``tx{o}_msg_ready``
+high, and the input station passes only messages so taken. Each output has
+an eight-entry buffer that keeps bits 63 to 25 of its messages, the bits
+below being zero in every kind.
+
+The buffer's ready flop is high while at least four places stay free after
+the cycle's arrivals and departures. When the flop is set, four messages may
+still come that the count does not hold: one in the capture register, one in
+the input station, one at the pins, and one at the pins in the next cycle,
+which the new level governs through the ready station. The ready station is
+low during a core reset.
+
+Each port takes the buffer heads that name it in round-robin order among the
+outputs, one message a cycle, while its registered ``xq_msg_ready`` is high.
+A head names one port, so a buffer is taken by at most one port in a cycle.
+The chosen message is registered toward the port. A head whose port is not
+ready holds back the messages behind it in the same buffer. No message is
+dropped, and messages from one output to one port keep their order.
 
 Top
 ---
@@ -365,6 +418,37 @@ qualified data. A core reset returns the acknowledge level to low, so a
 request in flight is carried out again after the reset, and a register reset
 drops the request level.
 
+A request level that falls while the core side runs an access means a
+register reset. The core side finishes that access, so a write may take
+effect, but raises no acknowledge for it, and it starts the next request only
+once the access is over. An acknowledge can therefore rise for an abandoned
+access only in the cycles before the core side sees the level low, and it
+falls one cycle after. That is about three core cycles after the register
+side drops its level, and the register side takes its first request at the
+earliest three ``clk_reg`` cycles later, so a stale acknowledge never meets a
+new request level.
+
+The signals that cross between the clock domains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Kind
+   * - ``request_level``
+     - ``clk_reg`` to ``clk_core``
+     - level, two-flop synchronizer in ``qm_config_bus``
+   * - ``held_write``, ``held_address[15:0]``, ``held_wdata[31:0]``
+     - ``clk_reg`` to ``clk_core``
+     - data, stable while ``request_level`` is high
+   * - ``acknowledge_level``
+     - ``clk_core`` to ``clk_reg``
+     - level, two-flop synchronizer in ``qm_register_port``
+   * - ``held_rdata[31:0]``
+     - ``clk_core`` to ``clk_reg``
+     - data, stable while ``acknowledge_level`` is high
+
 The configuration bus toward each partition is ``cfg_valid``, ``cfg_write``,
 ``cfg_address`` (8 bits) and ``cfg_wdata``, registered at both ends, and the
 partition answers with a one-cycle ``cfg_ack`` and ``cfg_rdata``.
@@ -372,9 +456,11 @@ partition answers with a one-cycle ``cfg_ack`` and ``cfg_rdata``.
 Stations
 ~~~~~~~~
 
-The tile outputs are registered once in the top, north of the central
+The tile outputs (``tx{o}_valid`` to ``tx{o}_link_up`` and
+``tx{o}_msg_ready``) are registered once in the top, north of the central
 partition, on their way to the pins, and the tile output inputs
-(``tx{o}_credit`` and ``tx{o}_msg``) once on their way in. A head flit
+(``tx{o}_ready``, ``tx{o}_credit`` and ``tx{o}_msg``) once on their way in.
+The output station drives ``tx{o}_error`` only together with a valid flit. A head flit
 transferred on a link in cycle 0 is at the tile output pins in cycle 11
 without contention, which leaves two cycles of the 13 for stations on long
 routes.
