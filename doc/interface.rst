@@ -221,8 +221,10 @@ started wait for credits, which the downstream returns once it is up again.
 
 Let ``tx{o}_ready`` be low in cycle n, after a cycle in which it was high.
 Flits may still leave in cycles n to n+3, and ``tx{o}_valid`` is low from
-cycle n+4 for as long as ``tx{o}_ready`` stays low. A credit pulse counts
-only in a cycle in which ``tx{o}_ready`` is high. Every packet that the output
+cycle n+4 for as long as ``tx{o}_ready`` stays low. A low period must
+therefore last at least four cycles, so that the downstream takes none of
+those flits. They count in ``FLITS_OUT``. A credit pulse counts only in a
+cycle in which ``tx{o}_ready`` is high. Every packet that the output
 had already granted to a port is discarded from the flit that would have left
 in cycle n+4 up to its tail, also when it had not started by then, and also
 when ``tx{o}_ready`` rises again before that tail. The output grants no other
