@@ -107,9 +107,8 @@ module qm_allocator
 
   // DOWNSTREAM RESET
   // While the downstream is down, and afterwards until the last packet granted before has passed, every
-  // flit toward the output is dropped and the output grants nothing. Packets granted before the drop are
-  // discarded whole or from the flit at which it starts, because their credits belonged to the downstream
-  // that was reset.
+  // flit toward the output is dropped and the output grants nothing. A packet granted before is dropped
+  // even if its head has not yet left, because its credits belonged to the downstream that was reset.
   logic [OUTPUTS-1:0] draining;
 
   assign discard = ~ready_q | draining;
