@@ -400,12 +400,22 @@ module qm_port_request
   end
 
   // INVARIANTS
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;   // checks start once a reset has been applied
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!grant_valid_q || waiting_count[grant_output_q] != '0);
       assert (list_count <= ($clog2(READ_LIST_DEPTH)+1)'(READ_LIST_DEPTH));
       assert (!grant_valid_q || list_count < ($clog2(READ_LIST_DEPTH)+1)'(READ_LIST_DEPTH));
     end
   end
+`endif
 
 endmodule

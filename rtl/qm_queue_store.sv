@@ -453,12 +453,22 @@ module qm_queue_store
   end
 
   // INVARIANTS
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;   // checks start once a reset has been applied
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!write_valid || reserve_valid[write_bank]);
       assert (!(prev_valid && prev_refill) || prev_word[13]);
       assert (!(prev_valid && prev_known && write_valid && write_queue == prev_queue) || stored[prev_queue] != '0);
     end
   end
+`endif
 
 endmodule
