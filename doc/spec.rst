@@ -207,8 +207,12 @@ them over, let a short FIFO overflow into the slow path below.
 
 The FIFO does not fill under permutation traffic at full load, so requests
 then keep up with arrivals. With a deeper backlog, a queue's requests follow
-its reads, with a bubble of about five cycles per packet, until its backlog of
-missing descriptors is gone.
+its reads, at about one packet every six cycles. The port returns link
+credits only as it reads, so arrivals slow to the same rate and the count of
+missing descriptors does not fall while the upstream keeps sending. After a
+credit pause that leaves 128 one-flit packets in a standard queue, the port
+sends 16 to 17 flits per 100 cycles toward that output, well short of the line
+rate after a stall that the interface note asks for.
 
 For each tile output the port keeps up to six requests outstanding (issued and
 not yet granted). In each cycle it may issue one request per output, for the
