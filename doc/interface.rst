@@ -523,7 +523,9 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_reg_n`` are independent. Each is synchronized in the
-top through two flops of its own clock.
+top through two flops of its own clock. ``rst_core_n`` must be held low for at
+least four ``clk_core`` cycles, so that ``rx{p}_ready`` stays low for as long as
+a neighbor's output needs to see it (see "Tile outputs").
 
 A core reset alone, also in mid-traffic, discards every flit held in the
 tile, frees every isolation queue, and returns every register of targets 0 to
