@@ -7,7 +7,7 @@ package qm_reference_pkg;
   localparam int ALLOTMENT = 128;           // credits per VC on a receive link
   localparam int OUTPUT_CREDIT_LIMIT = 255; // credits the tile holds per output and VC
   localparam int LATENCY_LIMIT = 13;        // head flit, link to tile output, no contention
-  localparam int OUTPUT_STOP_LIMIT = 16;    // cycles from tx_ready low to tx_valid low
+  localparam int OUTPUT_STOP_LIMIT = 4;     // cycles from tx_ready low to tx_valid low
   localparam int LINK_DOWN_LIMIT = 2;       // cycles from rx_link_up low to no credit or message
   localparam int MESSAGE_WAIT_LIMIT = 400;  // cycles a downstream message may wait to be taken
   localparam int ISO_QUEUES = 8;
@@ -137,6 +137,7 @@ package qm_reference_pkg;
     bit corrupt;                            // tail sent with rx_error
     bit closed;                             // completed by the port with filler flits
     bit discarded;                          // cut off at an output whose downstream went down
+    bit discardable;                        // may have been granted when its output stopped
     int filler_from;                        // index of the first filler flit
     longint head_in_cycle;
     longint head_out_cycle;
@@ -163,6 +164,7 @@ package qm_reference_pkg;
       this.corrupt = 0;
       this.closed = 0;
       this.discarded = 0;
+      this.discardable = 0;
       this.filler_from = length;
       for (int k = 0; k < 8; k++)
         this.hops[6*k +: 6] = 6'(mix(32'(id * 8 + k)));
@@ -290,6 +292,7 @@ package qm_reference_pkg;
     int next_index[OUTPUTS];
     int flits_out[OUTPUTS];
     int packets_out;
+    int discarded_flits;
     int errors;
     string last_error;
 
@@ -300,6 +303,7 @@ package qm_reference_pkg;
         flits_out[o] = 0;
       end
       packets_out = 0;
+      discarded_flits = 0;
       errors = 0;
     endfunction
 
@@ -311,20 +315,58 @@ package qm_reference_pkg;
     endfunction
 
     function int outstanding();
-      return expected.num();
+      int count;
+      count = 0;
+      foreach (expected[id])
+        if (!expected[id].discardable)
+          count++;
+      return count;
     endfunction
 
     function int outstanding_to(int o);
       int count;
       count = 0;
       foreach (expected[id])
-        if (output_of(expected[id].egress()) == o)
+        if (output_of(expected[id].egress()) == o && !expected[id].discardable)
           count++;
       return count;
     endfunction
 
+    function int discardable_flits(int o);
+      int count;
+      count = 0;
+      foreach (expected[id])
+        if (output_of(expected[id].egress()) == o && expected[id].discardable)
+          count += expected[id].length;
+      return count;
+    endfunction
+
+    function void drop_whole(qm_packet packet);
+      longint flow;
+      flow = packet.flow();
+      for (int k = 0; k < flow_order[flow].size(); k++)
+        if (flow_order[flow][k] == packet.id) begin
+          flow_order[flow].delete(k);
+          break;
+        end
+      packet.discarded = 1;
+      discarded_flits += packet.length;
+      expected.delete(packet.id);
+    endfunction
+
+    // Packets that may have been discarded whole and have not left by now were.
+    function void settle_discards();
+      int ids[$];
+      foreach (expected[id])
+        if (expected[id].discardable)
+          ids.push_back(id);
+      foreach (ids[i])
+        drop_whole(expected[ids[i]]);
+    endfunction
+
     // Core reset: every flit held in the tile is discarded.
     function void flush();
+      discarded_flits = 0;
       expected.delete();
       flow_order.delete();
       for (int o = 0; o < OUTPUTS; o++) begin
@@ -338,20 +380,25 @@ package qm_reference_pkg;
       last_error = text;
     endfunction
 
-    // Downstream of output o went down: the packet in progress there is cut
-    // off. Returns the flits that the tile must discard.
-    function int discard(int o);
+    // Output o stopped for a downstream reset: the packet in progress there is
+    // cut off, and every packet toward o that has not started may have been
+    // granted already, and then is discarded whole. Which ones were granted
+    // cannot be seen at the pins, so a packet that may have been is taken as
+    // discarded when a later packet of its flow leaves, or when the tile is
+    // drained.
+    function void discard(int o);
       qm_packet packet;
-      int count;
-      if (current[o] == -1)
-        return 0;
-      packet = expected[current[o]];
-      count = packet.length - packet.delivered;
-      packet.discarded = 1;
-      expected.delete(current[o]);
-      current[o] = -1;
-      next_index[o] = 0;
-      return count;
+      if (current[o] != -1) begin
+        packet = expected[current[o]];
+        discarded_flits += packet.length - packet.delivered;
+        packet.discarded = 1;
+        expected.delete(current[o]);
+        current[o] = -1;
+        next_index[o] = 0;
+      end
+      foreach (expected[id])
+        if (output_of(expected[id].egress()) == o && expected[id].delivered == 0)
+          expected[id].discardable = 1;
     endfunction
 
     // Checks one flit leaving on output o. Returns the packet, or null.
@@ -392,6 +439,10 @@ package qm_reference_pkg;
           fail($sformatf("output %0d: packet %0d for egress %0d belongs on output %0d", o, id,
                          packet.egress(), output_of(packet.egress())));
         flow = packet.flow();
+        packet.discardable = 0;
+        while (flow_order[flow].size() > 0 && flow_order[flow][0] != id && expected.exists(flow_order[flow][0])
+               && expected[flow_order[flow][0]].discardable)
+          drop_whole(expected[flow_order[flow][0]]);
         if (flow_order[flow].size() == 0 || flow_order[flow][0] != id)
           fail($sformatf("output %0d: packet %0d of flow link %0d vc %0d key %h out of order (next expected %0d)",
                          o, id, packet.link, packet.vc, packet.route_key(),

@@ -271,7 +271,6 @@ module qm_tile_tb;
   longint model_dropped[4];
   longint model_output[4];
   longint model_closed[4];
-  longint model_discarded = 0;
   longint cold_offered = 0;
   longint cold_delivered = 0;
   int latency_max = 0;
@@ -851,7 +850,7 @@ module qm_tile_tb;
 
     // the packet in progress is cut off once the output has stopped
     if (stopped && !downstream_cut[o]) begin
-      model_discarded += board.discard(o);
+      board.discard(o);
       downstream_cut[o] = 1;
     end
 
@@ -900,7 +899,6 @@ module qm_tile_tb;
       model_output[p] = 0;
       model_closed[p] = 0;
     end
-    model_discarded = 0;
     clear_upstream_records();
   endfunction
 
@@ -1048,7 +1046,7 @@ module qm_tile_tb;
     if (target <= 3 && index == 'h18)
       model_closed[target] = 0;
     if (target == 4 && index == 'h12)
-      model_discarded = 0;
+      board.discarded_flits = 0;
     if (target == 4 && index >= 'h14 && index <= 'h17)
       model_output[index - 'h14] = 0;
   endfunction
@@ -1153,6 +1151,10 @@ module qm_tile_tb;
       @(posedge clk_core);
       waited++;
     end
+    if (board.expected.num() > board.outstanding()) begin
+      wait_cycles(300);
+      board.settle_discards();
+    end
     if (waited >= limit) begin
       fail($sformatf("drain: %0d packets still expected after %0d cycles", board.outstanding(), limit));
       foreach (board.expected[id])
@@ -1192,7 +1194,7 @@ module qm_tile_tb;
     end
     for (int o = 0; o < 4; o++)
       reg_check(central_register('h14 + o), 32'(model_output[o]), $sformatf("FLITS_OUT of output %0d", o));
-    reg_check(central_register('h12), 32'(model_discarded), "DISCARDED_FLITS");
+    reg_check(central_register('h12), 32'(board.discarded_flits), "DISCARDED_FLITS");
   endtask
 
   task automatic end_test();
@@ -2742,6 +2744,7 @@ module qm_tile_tb;
   task automatic test_downstream_reset();
     longint earlier_flits[4];
     longint discarded;
+    logic [31:0] value;
     longint waited;
     int phase[4];
     watchdog_cycles = 60000;
@@ -2778,7 +2781,7 @@ module qm_tile_tb;
         if (waited >= 2000)
           fail($sformatf("output 1: no packet at flit %0d", phase[episode]));
       end
-      discarded = model_discarded;
+      discarded = board.discarded_flits;
       downstream_on[1] = 0;
       for (int o = 0; o < 4; o++)
         earlier_flits[o] = output_flits[o];
@@ -2787,9 +2790,12 @@ module qm_tile_tb;
         if (o != 1 && output_flits[o] - earlier_flits[o] < 200)
           fail($sformatf("output %0d sent %0d flits in 300 cycles while output 1 was down", o,
                          output_flits[o] - earlier_flits[o]));
-      if (phase[episode] >= 0 && model_discarded == discarded)
+      if (phase[episode] >= 0 && board.discarded_flits == discarded)
         fail("output 1: no packet was cut off by the downstream reset");
-      reg_check(central_register('h12), 32'(model_discarded), "DISCARDED_FLITS while output 1 is down");
+      reg_read(central_register('h12), value);
+      if (value < board.discarded_flits || value > board.discarded_flits + board.discardable_flits(1))
+        fail($sformatf("DISCARDED_FLITS reads %0d while output 1 is down, expected %0d to %0d", value,
+                       board.discarded_flits, board.discarded_flits + board.discardable_flits(1)));
       earlier_flits[1] = output_flits[1];
       stream_backlog[0][0] = 2;
       downstream_on[1] = 1;
@@ -2806,9 +2812,9 @@ module qm_tile_tb;
     discard_unsent();
     credit_noise = 0;
     drain();
-    if (model_discarded == 0)
+    if (board.discarded_flits == 0)
       fail("no flit was discarded");
-    note($sformatf("%0d flits discarded at output 1", model_discarded));
+    note($sformatf("%0d flits discarded at output 1", board.discarded_flits));
     check_counters();
   endtask
 
@@ -3100,7 +3106,6 @@ module qm_tile_tb;
     credit_noise = 0;
     core_reset_active = 0;
     flush_pending = 0;
-    model_discarded = 0;
     cold_offered = 0;
     cold_delivered = 0;
     latency_max = 0;
