@@ -95,9 +95,8 @@ The bounds of the neighbor resets are constants of the reference model:
      - 2 cycles
      - no credit and no message once ``rx{p}_link_up`` has been low this long
    * - ``OUTPUT_STOP_LIMIT``
-     - 16 cycles
-     - no flit once ``tx{o}_ready`` has been low this long. The interface
-       note does not give the bound yet, so the value is generous.
+     - 4 cycles
+     - no flit once ``tx{o}_ready`` has been low this long
    * - ``MESSAGE_WAIT_LIMIT``
      - 400 cycles
      - longest wait of a downstream message for ``tx{o}_msg_ready``
@@ -242,8 +241,9 @@ Tests and runs
    * - ``downstream_reset``
      - ``tx_ready`` of output 1 falls with a 16-flit packet at flits 1, 4 and
        8, and once with the output idle, while all links send at full rate.
-       No flit leaves once ``OUTPUT_STOP_LIMIT`` cycles have passed, credit
-       bits sent while it is low are ignored, the other outputs keep sending
+       No flit leaves once ``OUTPUT_STOP_LIMIT`` cycles have passed, the
+       packet in progress is cut off, packets granted before may be discarded
+       whole, credit bits sent while it is low are ignored, the other outputs keep sending
        at least 200 flits in 300 cycles, and output 1 sends again within 100
        cycles of the rise. ``DISCARDED_FLITS`` after each episode.
      -
@@ -317,15 +317,18 @@ workload and by the cold flows that share the victim's output.
 Results
 -------
 
-The results below are those of the bench on the RTL of commit 0111f29, in
-which the link-state, error and message-ready pins exist at the tile and
-partition boundaries but are tied to their idle values. Every test of the new
-rules must fail there, and so must every random run, because their corrupt
-tails leave with ``tx{o}_error`` low. The seconds are those of the simulator
-used for the runs, four at a time.
+The results below are those of the bench on two states of the RTL. At commit
+0111f29 the link-state, error and message-ready pins exist at the tile and
+partition boundaries but are tied to their idle values, so every test of the
+new rules must fail, and so must every random run, because their corrupt
+tails leave with ``tx{o}_error`` low. Commit fd6f8a9 adds the downstream
+reset, ``tx{o}_error`` at the outputs, message buffers behind
+``tx{o}_msg_ready`` and the register port's flush, but not yet the receive
+link's rules. The runs took 1 to 6 seconds each, four at a time.
 
-Under that simulator every run also prints 48 assertion errors of the RTL in
-its first 3 ns, before the registered reset has acted, so every run fails
+Under the simulator used for these runs, every run also prints assertion
+errors of the RTL in its first 3 ns, before the registered reset has acted:
+48 at 0111f29 and 4 (``qm_iso_table``) at fd6f8a9. Every run therefore fails
 by ``tools/run_bench.sh``. The sign-off build of the bench starts from zeros
 and reports none.
 
@@ -333,68 +336,59 @@ and reports none.
    :header-rows: 1
 
    * - Run
-     - Result
-     - First failure, figures
-     - Seconds
+     - 0111f29
+     - fd6f8a9
    * - ``workload``
-     - fails
-     - cold flows at 91.14% and 75.39%; line rate 100.00%
-     - 4
+     - fails: cold flows at 91.14% and 75.39%, line rate 100.00%
+     - the same
    * - ``no_isolation,bank_pressure``
-     - both pass
-     - 60.51%, 99.92%
-     - 2
+     - both pass: 60.51%, 99.92%
+     - the same
    * - ``order`` (seed 1)
-     - fails, stopped after 40 errors
-     - a corrupt tail leaves with ``tx_error`` low; latency 11 cycles
-     - 1
+     - fails: a corrupt tail leaves with ``tx_error`` low; latency 11 cycles
+     - the same, the port drops the mark
    * - ``churn`` (seed 2)
-     - fails, stopped after 40 errors
-     - as ``order``
-     - 1
+     - fails as ``order``
+     - the same
    * - ``isolation,xon_xoff``
-     - ``isolation`` passes, ``xon_xoff`` fails
-     - register 0x12 of the central partition reads 30 (messages dropped)
-       after 48 messages in 12 cycles
-     - 2
+     - ``xon_xoff`` fails: register 0x12 of the central partition reads 30
+       (messages dropped) after 48 messages in 12 cycles
+     - both pass
    * - ``registers``
      - passes
-     -
-     - 3
+     - passes
    * - ``core_reset,reg_reset``
-     - fails, stopped after 40 errors
-     - as ``order``
-     - 2
+     - fails as ``order``
+     - the same
    * - ``malformed,gaps``
      - both pass
-     -
-     - 1
+     - both pass
    * - ``upstream_reset,downstream_reset``
-     - fails, watchdog in ``upstream_reset``
-     - credits on link 0 while ``rx_link_up`` is low; the open packet never
-       closes and output 1 stays held
-     - 3
+     - fails: credits on link 0 while ``rx_link_up`` is low, the open packet
+       never closes and output 1 stays held; watchdog
+     - the same
    * - ``message_storm``
-     - fails
-     - queues of port 0 stay in Xoff in both rounds, 18 messages dropped
-     - 2
+     - fails: queues of port 0 stay in Xoff, 18 messages dropped
+     - passes
    * - ``stall_backlog``
-     - fails
-     - output 1 at 78.90% after the stall, link 0 at 100.00%
-     - 1
+     - fails: output 1 at 78.90% after the stall, link 0 at 100.00%
+     - the same
    * - ``reg_inflight_reset``
      - passes
-     -
-     - 2
+     - passes
 
-``reg_inflight_reset`` passes on this RTL: the register port raises a new
+With the receive link's rules added to fd6f8a9 as well, every run passes
+but ``workload`` and ``stall_backlog``, with the same figures, and
+``downstream_reset`` discards 279 flits at output 1 over its four episodes.
+
+``reg_inflight_reset`` passes at 0111f29: the register port raises a new
 request only once the previous acknowledge level has been seen low, and the
 core domain lowers it within three cycles after the request falls, well
 inside the reset's own time. Its checks were seen to fail with the
 register port's ``outstanding`` flag left out of the reset (no acknowledge for
 the write) and with a deliberately wrong read-back value.
 
-Each of the other new checks was seen to fail once: on this RTL (``tx_error``
+Each of the other new checks was seen to fail once: at 0111f29 (``tx_error``
 with a corrupt tail, credits while ``rx_link_up`` is low, the closed packet,
 ``CLOSED_PACKETS``, the credit run after the link comes up, ``DROPPED_BODY``
 for a short head, flits after ``tx_ready`` fell, the rate after a stall, the
@@ -481,9 +475,12 @@ Limits of the bench
 * The credits that the port returns after ``rx{p}_link_up`` rises are checked
   exactly only in ``upstream_reset``, where no slot is freed at that time.
   Elsewhere the drain checks that every link holds its whole allotment again.
-* A flit that leaves within ``OUTPUT_STOP_LIMIT`` cycles of ``tx{o}_ready``
-  falling counts as sent, and only the packet in progress at the end of that
-  time is expected to be cut off.
+* Which packets an output had granted when ``tx{o}_ready`` fell cannot be
+  seen at the pins. A packet toward it that had not started is taken as
+  discarded whole once a later packet of its flow leaves or the tile has
+  drained, so a packet lost at another time toward that output would be taken
+  as discarded too. ``DISCARDED_FLITS`` is checked exactly at the end of the
+  test, and between the sure and the possible count after each episode.
 * Random ``rx{p}_msg_ready`` runs only in ``order`` and ``churn``, because
   the directed tests check message timing within bounds.
 * A threshold written while traffic flows, a counter cleared in the cycle of
