@@ -304,8 +304,9 @@ For each port and output the central partition keeps a FIFO of six requests
 ``tx{o}_credit`` pulses, down by the packet length at a grant) and a count of
 granted packets whose tail has not yet passed its input register.
 
-* An output may grant the port that holds it again at any time, for the head
-  request of that port when its VC has credit for the whole length. Those
+* An output may grant the port that holds it again while a packet is in
+  flight, for the head request of that port when its VC has credit for the
+  whole length. Those
   flits follow the current packet through the same port, so the output stays
   busy without a gap.
 * An output that has no packet in flight grants the next port in round-robin
@@ -319,6 +320,13 @@ granted packets whose tail has not yet passed its input register.
   bound keeps the ports' shares fair.
 * Each port receives at most one grant per cycle. Ports take turns
   round-robin among the outputs that want to grant them.
+* Each port has a count of the flits granted to it that have not yet passed
+  its crossbar input register. A port is granted only while that count is at
+  most five. Three of those flits are already read and on their way, so the
+  grant reaches the port as it reads its last two flits, and the next packet
+  follows without a gap. An output is not reserved by a port that is still
+  busy with packets for other outputs, because the port reads its packets in
+  grant order and the output would stand idle meanwhile.
 
 The crossbar registers each port's flit at its input and each output's flit
 at its output. The output mux is set by the port that holds the output. The

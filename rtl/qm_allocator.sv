@@ -3,7 +3,8 @@ module qm_allocator
   import qm_pkg::*;
 #(
   parameter int REQUEST_DEPTH = 6,
-  parameter int IN_FLIGHT_BITS = 10
+  parameter int IN_FLIGHT_BITS = 10,
+  parameter int PORT_FLITS_READY = 5
 ) (
   input  logic                                           clk,
   input  logic                                           rst_n,
@@ -12,6 +13,7 @@ module qm_allocator
   input  logic [PORTS-1:0][OUTPUTS-1:0][LENGTH_BITS-1:0] req_length,
   input  logic [OUTPUTS-1:0][VCS-1:0]                    credit_return,
   input  logic [OUTPUTS-1:0]                             tail_passed,
+  input  logic [PORTS-1:0]                               flit_passed,
   input  logic [OUTPUTS-1:0]                             output_ready,
   output logic [PORTS-1:0]                               grant_valid,
   output logic [PORTS-1:0][1:0]                          grant_output,
@@ -23,6 +25,7 @@ module qm_allocator
 
   localparam int REQUEST_BITS = VC_BITS + LENGTH_BITS;
   localparam int TURN_BITS = 7;           // flits of a turn, up to 64 and one packet beyond
+  localparam int PORT_FLITS_BITS = 9;
 
   // First set bit of request at or after pointer, one-hot.
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] pointer);
@@ -123,9 +126,17 @@ module qm_allocator
     end
   end
 
+  // PORT LOAD
+  // Each port counts the flits granted to it that have not yet passed the crossbar input. A port is
+  // granted only while that count is small, so a grant reaches it as its read list runs empty and the
+  // output it names does not wait behind packets for other outputs.
+  logic [PORTS-1:0][PORT_FLITS_BITS-1:0] port_flits;
+  logic [PORTS-1:0]                      port_ready;
+
   // ELIGIBILITY
   // A VC whose credit flag is set holds a whole packet of any length, so only the low four bits of the
   // count are compared.
+  logic [OUTPUTS-1:0][PORTS-1:0] wanted;
   logic [OUTPUTS-1:0][PORTS-1:0] eligible;
 
   always_comb begin
@@ -133,8 +144,9 @@ module qm_allocator
       for (int p = 0; p < PORTS; p++) begin
         logic [3:0] credit_low;
         credit_low = credit[o][head_vc[o][p]][3:0];
-        eligible[o][p] = head_valid[o][p] & ~discard[o]
-                       & (credit_ok[o][head_vc[o][p]] | (credit_low > head_length[o][p]));
+        wanted[o][p] = head_valid[o][p] & ~discard[o]
+                     & (credit_ok[o][head_vc[o][p]] | (credit_low > head_length[o][p]));
+        eligible[o][p] = wanted[o][p] & port_ready[p];
       end
     end
   end
@@ -152,14 +164,16 @@ module qm_allocator
     for (int o = 0; o < OUTPUTS; o++) begin
       logic [3:0] holder_onehot;
       logic       holder_eligible;
+      logic       holder_wanted;
       logic       others;
       logic       busy;
       holder_onehot = 4'b0001 << holder[o];
       holder_eligible = |(eligible[o] & holder_onehot);
+      holder_wanted = |(wanted[o] & holder_onehot);
       others = |(eligible[o] & ~holder_onehot);
       busy = (in_flight[o] != '0) & ~((in_flight[o] == IN_FLIGHT_BITS'(1)) & tail_passed[o]);
       hold[o] = turn_open[o] & holder_eligible & (~turn_flits[o][TURN_BITS-1] | ~others);
-      turn_end[o] = turn_open[o] & others & (~holder_eligible | turn_flits[o][TURN_BITS-1]);
+      turn_end[o] = turn_open[o] & others & (~holder_wanted | turn_flits[o][TURN_BITS-1]);
       if (hold[o]) begin
         offer[o] = holder_onehot;
       end else if (!busy) begin
@@ -201,6 +215,33 @@ module qm_allocator
         if (|chosen[p]) begin
           input_pointer[p] <= encode(chosen[p]) + 2'd1;
         end
+      end
+    end
+  end
+
+  // The count after this cycle's grant is compared for every output before the arbitration settles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_flits <= '0;
+      port_ready <= '1;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        logic [PORT_FLITS_BITS-1:0] kept;
+        logic [PORT_FLITS_BITS-1:0] added;
+        logic                       ready_added;
+        kept = port_flits[p] - PORT_FLITS_BITS'(flit_passed[p]);
+        added = kept;
+        ready_added = 1'b0;
+        for (int o = 0; o < OUTPUTS; o++) begin
+          logic [PORT_FLITS_BITS-1:0] after;
+          after = kept + PORT_FLITS_BITS'(head_length[o][p]) + PORT_FLITS_BITS'(1);
+          if (chosen[p][o]) begin
+            added = after;
+            ready_added = after <= PORT_FLITS_BITS'(PORT_FLITS_READY);
+          end
+        end
+        port_flits[p] <= (|chosen[p]) ? added : kept;
+        port_ready[p] <= (|chosen[p]) ? ready_added : (kept <= PORT_FLITS_BITS'(PORT_FLITS_READY));
       end
     end
   end
@@ -324,6 +365,11 @@ module qm_allocator
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_check
+    flit_needs_port_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      flit_passed[p] |-> (port_flits[p] != '0));
   end
 
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_check

@@ -363,6 +363,7 @@ module qm_central
   logic [OUTPUTS-1:0][1:0] holder;
   logic [OUTPUTS-1:0]      tail_passed;
   logic [OUTPUTS-1:0]      discard;
+  logic [PORTS-1:0]        passed_valid;
 
   qm_allocator u_allocator (
     .clk           (clk_core),
@@ -372,6 +373,7 @@ module qm_central
     .req_length    (req_length),
     .credit_return (credit_return),
     .tail_passed   (tail_passed),
+    .flit_passed   (passed_valid),
     .output_ready  (output_ready),
     .grant_valid   (grant_valid),
     .grant_output  (grant_output),
@@ -382,7 +384,6 @@ module qm_central
   );
 
   // CROSSBAR
-  logic [PORTS-1:0]               passed_valid;
   logic [PORTS-1:0][HOP_BITS-1:0] passed_egress;
   logic [OUTPUTS-1:0]             discarded;
 
