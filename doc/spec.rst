@@ -233,7 +233,8 @@ read list. The port reads the packets of the read list in order, one flit per
 cycle. A flit is read only after it has been written (the queue's written
 count is above its read count). The output register carries a valid bit, the
 output number, the VC, the head and tail flags, the egress port and the data.
-A read may pause inside a packet.
+A read may pause inside a packet. In the cycle after a tail is read, the port
+raises ``xq_tail_valid`` with the packet's output on ``xq_tail_output``.
 
 The head packet of each queue with a request outstanding keeps its
 descriptor in flops until it is granted, so the port can request a queue's
@@ -309,15 +310,18 @@ granted packets whose tail has not yet passed its input register.
   whole length. Those
   flits follow the current packet through the same port, so the output stays
   busy without a gap.
-* An output that has no packet in flight grants the next port in round-robin
-  order that has a request it can serve, and that port then holds it for a
-  turn.
+* An output whose granted packets have all been read grants the next port in
+  round-robin order that has a request it can serve, and that port then
+  holds it for a turn. The output learns of the read of a tail from the
+  port's ``xq_tail_valid`` after its capture register, one cycle before the
+  tail reaches the crossbar input.
 * A turn lasts while the holder has a request that the output can serve, up
   to 64 flits. The output then changes to the next waiting port in
-  round-robin order once its last packet has passed. A change of port costs
-  the five cycles from grant to flit, so turns of many flits keep an output
-  that several ports share close to one flit per cycle, and the 64-flit
-  bound keeps the ports' shares fair.
+  round-robin order once its last tail has been read. A change of port leaves
+  the output idle for three cycles (the tail report, the grant registers of
+  both partitions and the read pipeline), so turns of many flits keep an
+  output that several ports share close to one flit per cycle, and the
+  64-flit bound keeps the ports' shares fair.
 * Each port receives at most one grant per cycle. Ports take turns
   round-robin among the outputs that want to grant them.
 * Each port has a count of the flits granted to it that have not yet passed
@@ -329,7 +333,9 @@ granted packets whose tail has not yet passed its input register.
   grant order and the output would stand idle meanwhile.
 
 The crossbar registers each port's flit at its input and each output's flit
-at its output. The output mux is set by the port that holds the output. The
+at its output. The output mux is set by the port that held the output in the
+previous cycle, because the last tail of the previous holder reaches the
+input register in the cycle after the next port is granted. The
 credit flag ``xq_credit_ok[o*4+v]`` is high while output o holds at least 16
 credits on VC v. ``tx_link_up`` is a flop that rises after reset. The error
 mark of a flit (``xq_flit_error``) is kept with tail flits only and leaves on

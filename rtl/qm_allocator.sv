@@ -11,6 +11,8 @@ module qm_allocator
   input  logic [PORTS-1:0][OUTPUTS-1:0]                  req_valid,
   input  logic [PORTS-1:0][OUTPUTS-1:0][VC_BITS-1:0]     req_vc,
   input  logic [PORTS-1:0][OUTPUTS-1:0][LENGTH_BITS-1:0] req_length,
+  input  logic [PORTS-1:0]                               tail_valid,
+  input  logic [PORTS-1:0][1:0]                          tail_output,
   input  logic [OUTPUTS-1:0][VCS-1:0]                    credit_return,
   input  logic [OUTPUTS-1:0]                             tail_passed,
   input  logic [PORTS-1:0]                               flit_passed,
@@ -61,6 +63,8 @@ module qm_allocator
   logic [PORTS-1:0][OUTPUTS-1:0][LENGTH_BITS-1:0] req_length_q;
   logic [OUTPUTS-1:0][VCS-1:0]                    credit_return_q;
   logic [OUTPUTS-1:0]                             ready_q;
+  logic [PORTS-1:0]                               tail_valid_q;
+  logic [PORTS-1:0][1:0]                          tail_output_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,12 +73,16 @@ module qm_allocator
       req_length_q <= '0;
       credit_return_q <= '0;
       ready_q <= '0;
+      tail_valid_q <= '0;
+      tail_output_q <= '0;
     end else begin
       req_valid_q <= req_valid;
       req_vc_q <= req_vc;
       req_length_q <= req_length;
       credit_return_q <= credit_return;
       ready_q <= output_ready;
+      tail_valid_q <= tail_valid;
+      tail_output_q <= tail_output;
     end
   end
 
@@ -104,6 +112,8 @@ module qm_allocator
   // OUTPUT STATE
   logic [OUTPUTS-1:0][VCS-1:0][TX_CREDIT_BITS-1:0] credit;
   logic [OUTPUTS-1:0][IN_FLIGHT_BITS-1:0]          in_flight;
+  logic [OUTPUTS-1:0][IN_FLIGHT_BITS-1:0]          unread;     // granted packets whose tail is not yet read
+  logic [OUTPUTS-1:0]                              tail_read;
   logic [OUTPUTS-1:0]                              turn_open;
   logic [OUTPUTS-1:0][TURN_BITS-1:0]               turn_flits;
   logic [PORTS-1:0][1:0]                           input_pointer;
@@ -153,9 +163,20 @@ module qm_allocator
 
   // OUTPUT ARBITRATION
   // The holder is granted again while its turn lasts, which chains its packets without a gap. Another
-  // port is taken in round-robin order once the turn has ended and the last packet has passed. A last
-  // tail that stands in its input register already counts as passed, because the output register takes
-  // it in this cycle.
+  // port is taken in round-robin order once the turn has ended and the port has reported the read of
+  // the last tail. That tail reaches the crossbar input in the next cycle, while the crossbar follows
+  // the new holder one cycle after the grant, so it still steers the tail to the output.
+  always_comb begin
+    tail_read = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        if (tail_valid_q[p] && (tail_output_q[p] == 2'(o))) begin
+          tail_read[o] = 1'b1;
+        end
+      end
+    end
+  end
+
   logic [OUTPUTS-1:0][PORTS-1:0] offer;
   logic [OUTPUTS-1:0]            hold;
   logic [OUTPUTS-1:0]            turn_end;
@@ -171,7 +192,7 @@ module qm_allocator
       holder_eligible = |(eligible[o] & holder_onehot);
       holder_wanted = |(wanted[o] & holder_onehot);
       others = |(eligible[o] & ~holder_onehot);
-      busy = (in_flight[o] != '0) & ~((in_flight[o] == IN_FLIGHT_BITS'(1)) & tail_passed[o]);
+      busy = (unread[o] != '0) & ~((unread[o] == IN_FLIGHT_BITS'(1)) & tail_read[o]);
       hold[o] = turn_open[o] & holder_eligible & (~turn_flits[o][TURN_BITS-1] | ~others);
       turn_end[o] = turn_open[o] & others & (~holder_wanted | turn_flits[o][TURN_BITS-1]);
       if (hold[o]) begin
@@ -299,8 +320,16 @@ module qm_allocator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= '0;
+      unread <= '0;
     end else begin
       in_flight <= in_flight_next;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        if ((|grant[o]) && !tail_read[o]) begin
+          unread[o] <= unread[o] + 1'b1;
+        end else if (!(|grant[o]) && tail_read[o]) begin
+          unread[o] <= unread[o] - 1'b1;
+        end
+      end
     end
   end
 
@@ -375,6 +404,10 @@ module qm_allocator
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_check
     tail_needs_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       tail_passed[o] |-> (in_flight[o] != '0));
+    tail_read_needs_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      tail_read[o] |-> (unread[o] != '0));
+    read_before_passed: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      unread[o] <= in_flight[o]);
     one_grant_per_output: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       $onehot0(grant[o]));
     no_grant_while_discarding: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)

@@ -12,6 +12,8 @@ module qm_central
   input  logic [OUTPUTS-1:0]                       xq0_req_valid,
   input  logic [OUTPUTS*VC_BITS-1:0]               xq0_req_vc,
   input  logic [OUTPUTS*LENGTH_BITS-1:0]           xq0_req_length,
+  input  logic                                     xq0_tail_valid,
+  input  logic [1:0]                               xq0_tail_output,
   input  logic                                     xq0_flit_valid,
   input  logic [1:0]                               xq0_flit_output,
   input  logic [VC_BITS-1:0]                       xq0_flit_vc,
@@ -44,6 +46,8 @@ module qm_central
   input  logic [OUTPUTS-1:0]                       xq1_req_valid,
   input  logic [OUTPUTS*VC_BITS-1:0]               xq1_req_vc,
   input  logic [OUTPUTS*LENGTH_BITS-1:0]           xq1_req_length,
+  input  logic                                     xq1_tail_valid,
+  input  logic [1:0]                               xq1_tail_output,
   input  logic                                     xq1_flit_valid,
   input  logic [1:0]                               xq1_flit_output,
   input  logic [VC_BITS-1:0]                       xq1_flit_vc,
@@ -76,6 +80,8 @@ module qm_central
   input  logic [OUTPUTS-1:0]                       xq2_req_valid,
   input  logic [OUTPUTS*VC_BITS-1:0]               xq2_req_vc,
   input  logic [OUTPUTS*LENGTH_BITS-1:0]           xq2_req_length,
+  input  logic                                     xq2_tail_valid,
+  input  logic [1:0]                               xq2_tail_output,
   input  logic                                     xq2_flit_valid,
   input  logic [1:0]                               xq2_flit_output,
   input  logic [VC_BITS-1:0]                       xq2_flit_vc,
@@ -108,6 +114,8 @@ module qm_central
   input  logic [OUTPUTS-1:0]                       xq3_req_valid,
   input  logic [OUTPUTS*VC_BITS-1:0]               xq3_req_vc,
   input  logic [OUTPUTS*LENGTH_BITS-1:0]           xq3_req_length,
+  input  logic                                     xq3_tail_valid,
+  input  logic [1:0]                               xq3_tail_output,
   input  logic                                     xq3_flit_valid,
   input  logic [1:0]                               xq3_flit_output,
   input  logic [VC_BITS-1:0]                       xq3_flit_vc,
@@ -222,6 +230,8 @@ module qm_central
   logic [PORTS-1:0][OUTPUTS-1:0]                  req_valid;
   logic [PORTS-1:0][OUTPUTS-1:0][VC_BITS-1:0]     req_vc;
   logic [PORTS-1:0][OUTPUTS-1:0][LENGTH_BITS-1:0] req_length;
+  logic [PORTS-1:0]                               tail_valid;
+  logic [PORTS-1:0][1:0]                          tail_output;
   logic [PORTS-1:0]                               flit_valid;
   logic [PORTS-1:0][1:0]                          flit_output;
   logic [PORTS-1:0][VC_BITS-1:0]                  flit_vc;
@@ -252,6 +262,8 @@ module qm_central
   assign req_valid = {xq3_req_valid, xq2_req_valid, xq1_req_valid, xq0_req_valid};
   assign req_vc = {xq3_req_vc, xq2_req_vc, xq1_req_vc, xq0_req_vc};
   assign req_length = {xq3_req_length, xq2_req_length, xq1_req_length, xq0_req_length};
+  assign tail_valid = {xq3_tail_valid, xq2_tail_valid, xq1_tail_valid, xq0_tail_valid};
+  assign tail_output = {xq3_tail_output, xq2_tail_output, xq1_tail_output, xq0_tail_output};
   assign flit_valid = {xq3_flit_valid, xq2_flit_valid, xq1_flit_valid, xq0_flit_valid};
   assign flit_output = {xq3_flit_output, xq2_flit_output, xq1_flit_output, xq0_flit_output};
   assign flit_vc = {xq3_flit_vc, xq2_flit_vc, xq1_flit_vc, xq0_flit_vc};
@@ -371,6 +383,8 @@ module qm_central
     .req_valid     (req_valid),
     .req_vc        (req_vc),
     .req_length    (req_length),
+    .tail_valid    (tail_valid),
+    .tail_output   (tail_output),
     .credit_return (credit_return),
     .tail_passed   (tail_passed),
     .flit_passed   (passed_valid),

@@ -107,13 +107,26 @@ module qm_crossbar
     end
   end
 
+  // STEERING
+  // Each output follows its holder one cycle late, because an output changes hands while the last tail
+  // of the previous holder is still on its way to the input register.
+  logic [OUTPUTS-1:0][1:0] steer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      steer <= '0;
+    end else begin
+      steer <= holder;
+    end
+  end
+
   // OUTPUT REGISTERS
   logic [OUTPUTS-1:0] out_flit;
   logic [OUTPUTS-1:0] out_valid_next;
 
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
-      out_flit[o] = in_valid[holder[o]] & (in_output[holder[o]] == 2'(o));
+      out_flit[o] = in_valid[steer[o]] & (in_output[steer[o]] == 2'(o));
       out_valid_next[o] = out_flit[o] & ~discard[o];
     end
   end
@@ -152,11 +165,11 @@ module qm_crossbar
         error_q <= 1'b0;
         data_q <= '0;
       end else begin
-        vc_q <= in_vc[holder[o]];
-        head_q <= in_head[holder[o]];
-        tail_q <= in_tail[holder[o]];
-        error_q <= in_error[holder[o]];
-        data_q <= in_data[holder[o]];
+        vc_q <= in_vc[steer[o]];
+        head_q <= in_head[steer[o]];
+        tail_q <= in_tail[steer[o]];
+        error_q <= in_error[steer[o]];
+        data_q <= in_data[steer[o]];
       end
     end
 
@@ -179,7 +192,7 @@ module qm_crossbar
 
   for (genvar p = 0; p < PORTS; p++) begin : g_check
     flit_from_holder: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      in_valid[p] |-> (holder[in_output[p]] == 2'(p)));
+      in_valid[p] |-> (steer[in_output[p]] == 2'(p)));
   end
 `endif
 

@@ -36,6 +36,8 @@ module qm_port_request
   output logic [OUTPUTS-1:0]                 xq_req_valid,
   output logic [OUTPUTS*VC_BITS-1:0]         xq_req_vc,
   output logic [OUTPUTS*LENGTH_BITS-1:0]     xq_req_length,
+  output logic                               xq_tail_valid,     // a tail was read in the previous cycle
+  output logic [1:0]                         xq_tail_output,
 
   // READ LIST
   output logic                               packet_valid,
@@ -292,6 +294,19 @@ module qm_port_request
       if (read_issue) begin
         flit_index <= packet_last ? '0 : flit_index + 1'b1;
       end
+    end
+  end
+
+  // TAIL REPORT
+  // A flit takes a fixed three cycles from its read to the crossbar input, so the central partition can
+  // hand an output to the next port on this report, one cycle before the tail passes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xq_tail_valid <= 1'b0;
+      xq_tail_output <= '0;
+    end else begin
+      xq_tail_valid <= packet_done;
+      xq_tail_output <= packet_egress[HOP_BITS-1 -: 2];
     end
   end
 

@@ -152,6 +152,8 @@ module qm_tile
   logic [OUTPUTS-1:0]                   xq0_req_valid;
   logic [OUTPUTS*VC_BITS-1:0]           xq0_req_vc;
   logic [OUTPUTS*LENGTH_BITS-1:0]       xq0_req_length;
+  logic                                 xq0_tail_valid;
+  logic [1:0]                           xq0_tail_output;
   logic                                 xq0_flit_valid;
   logic [1:0]                           xq0_flit_output;
   logic [VC_BITS-1:0]                   xq0_flit_vc;
@@ -183,6 +185,8 @@ module qm_tile
   logic [OUTPUTS-1:0]                   xq1_req_valid;
   logic [OUTPUTS*VC_BITS-1:0]           xq1_req_vc;
   logic [OUTPUTS*LENGTH_BITS-1:0]       xq1_req_length;
+  logic                                 xq1_tail_valid;
+  logic [1:0]                           xq1_tail_output;
   logic                                 xq1_flit_valid;
   logic [1:0]                           xq1_flit_output;
   logic [VC_BITS-1:0]                   xq1_flit_vc;
@@ -214,6 +218,8 @@ module qm_tile
   logic [OUTPUTS-1:0]                   xq2_req_valid;
   logic [OUTPUTS*VC_BITS-1:0]           xq2_req_vc;
   logic [OUTPUTS*LENGTH_BITS-1:0]       xq2_req_length;
+  logic                                 xq2_tail_valid;
+  logic [1:0]                           xq2_tail_output;
   logic                                 xq2_flit_valid;
   logic [1:0]                           xq2_flit_output;
   logic [VC_BITS-1:0]                   xq2_flit_vc;
@@ -245,6 +251,8 @@ module qm_tile
   logic [OUTPUTS-1:0]                   xq3_req_valid;
   logic [OUTPUTS*VC_BITS-1:0]           xq3_req_vc;
   logic [OUTPUTS*LENGTH_BITS-1:0]       xq3_req_length;
+  logic                                 xq3_tail_valid;
+  logic [1:0]                           xq3_tail_output;
   logic                                 xq3_flit_valid;
   logic [1:0]                           xq3_flit_output;
   logic [VC_BITS-1:0]                   xq3_flit_vc;
@@ -405,6 +413,8 @@ module qm_tile
     .xq_req_valid      (xq0_req_valid),
     .xq_req_vc         (xq0_req_vc),
     .xq_req_length     (xq0_req_length),
+    .xq_tail_valid     (xq0_tail_valid),
+    .xq_tail_output    (xq0_tail_output),
     .xq_flit_valid     (xq0_flit_valid),
     .xq_flit_output    (xq0_flit_output),
     .xq_flit_vc        (xq0_flit_vc),
@@ -461,6 +471,8 @@ module qm_tile
     .xq_req_valid      (xq1_req_valid),
     .xq_req_vc         (xq1_req_vc),
     .xq_req_length     (xq1_req_length),
+    .xq_tail_valid     (xq1_tail_valid),
+    .xq_tail_output    (xq1_tail_output),
     .xq_flit_valid     (xq1_flit_valid),
     .xq_flit_output    (xq1_flit_output),
     .xq_flit_vc        (xq1_flit_vc),
@@ -517,6 +529,8 @@ module qm_tile
     .xq_req_valid      (xq2_req_valid),
     .xq_req_vc         (xq2_req_vc),
     .xq_req_length     (xq2_req_length),
+    .xq_tail_valid     (xq2_tail_valid),
+    .xq_tail_output    (xq2_tail_output),
     .xq_flit_valid     (xq2_flit_valid),
     .xq_flit_output    (xq2_flit_output),
     .xq_flit_vc        (xq2_flit_vc),
@@ -573,6 +587,8 @@ module qm_tile
     .xq_req_valid      (xq3_req_valid),
     .xq_req_vc         (xq3_req_vc),
     .xq_req_length     (xq3_req_length),
+    .xq_tail_valid     (xq3_tail_valid),
+    .xq_tail_output    (xq3_tail_output),
     .xq_flit_valid     (xq3_flit_valid),
     .xq_flit_output    (xq3_flit_output),
     .xq_flit_vc        (xq3_flit_vc),
@@ -618,6 +634,8 @@ module qm_tile
     .xq0_req_valid      (xq0_req_valid),
     .xq0_req_vc         (xq0_req_vc),
     .xq0_req_length     (xq0_req_length),
+    .xq0_tail_valid     (xq0_tail_valid),
+    .xq0_tail_output    (xq0_tail_output),
     .xq0_flit_valid     (xq0_flit_valid),
     .xq0_flit_output    (xq0_flit_output),
     .xq0_flit_vc        (xq0_flit_vc),
@@ -648,6 +666,8 @@ module qm_tile
     .xq1_req_valid      (xq1_req_valid),
     .xq1_req_vc         (xq1_req_vc),
     .xq1_req_length     (xq1_req_length),
+    .xq1_tail_valid     (xq1_tail_valid),
+    .xq1_tail_output    (xq1_tail_output),
     .xq1_flit_valid     (xq1_flit_valid),
     .xq1_flit_output    (xq1_flit_output),
     .xq1_flit_vc        (xq1_flit_vc),
@@ -678,6 +698,8 @@ module qm_tile
     .xq2_req_valid      (xq2_req_valid),
     .xq2_req_vc         (xq2_req_vc),
     .xq2_req_length     (xq2_req_length),
+    .xq2_tail_valid     (xq2_tail_valid),
+    .xq2_tail_output    (xq2_tail_output),
     .xq2_flit_valid     (xq2_flit_valid),
     .xq2_flit_output    (xq2_flit_output),
     .xq2_flit_vc        (xq2_flit_vc),
@@ -708,6 +730,8 @@ module qm_tile
     .xq3_req_valid      (xq3_req_valid),
     .xq3_req_vc         (xq3_req_vc),
     .xq3_req_length     (xq3_req_length),
+    .xq3_tail_valid     (xq3_tail_valid),
+    .xq3_tail_output    (xq3_tail_output),
     .xq3_flit_valid     (xq3_flit_valid),
     .xq3_flit_output    (xq3_flit_output),
     .xq3_flit_vc        (xq3_flit_vc),
