@@ -302,8 +302,9 @@ Allocator and crossbar
 
 For each port and output the central partition keeps a FIFO of six requests
 (VC and length). Each output has credit counts per VC (8 bits, from
-``tx{o}_credit`` pulses, down by the packet length at a grant) and a count of
-granted packets whose tail has not yet passed its input register.
+``tx{o}_credit`` pulses, down by the packet length at a grant) and two counts
+of granted packets, those whose tail has not yet been read at the port and
+those whose tail has not yet passed its input register.
 
 * An output may grant the port that holds it again while a packet is in
   flight, for the head request of that port when its VC has credit for the
@@ -337,7 +338,10 @@ at its output. The output mux is set by the port that held the output in the
 previous cycle, because the last tail of the previous holder reaches the
 input register in the cycle after the next port is granted. The
 credit flag ``xq_credit_ok[o*4+v]`` is high while output o holds at least 16
-credits on VC v. ``tx_link_up`` is a flop that rises after reset. The error
+credits on VC v beyond the flits of the requests for VC v that wait in its
+FIFOs. A port then rarely issues a request that would stand at the head of a
+FIFO without credit and hold up the requests of other VCs behind it. The
+flag is computed from the registered counts, one cycle after them. ``tx_link_up`` is a flop that rises after reset. The error
 mark of a flit (``xq_flit_error``) is kept with tail flits only and leaves on
 ``tx{o}_error``.
 

@@ -28,6 +28,7 @@ module qm_allocator
   localparam int REQUEST_BITS = VC_BITS + LENGTH_BITS;
   localparam int TURN_BITS = 7;           // flits of a turn, up to 64 and one packet beyond
   localparam int PORT_FLITS_BITS = 9;
+  localparam int PROMISED_BITS = 10;
 
   // First set bit of request at or after pointer, one-hot.
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] pointer);
@@ -111,6 +112,7 @@ module qm_allocator
 
   // OUTPUT STATE
   logic [OUTPUTS-1:0][VCS-1:0][TX_CREDIT_BITS-1:0] credit;
+  logic [OUTPUTS-1:0][VCS-1:0]                     credit_full;   // at least one packet of any length
   logic [OUTPUTS-1:0][IN_FLIGHT_BITS-1:0]          in_flight;
   logic [OUTPUTS-1:0][IN_FLIGHT_BITS-1:0]          unread;     // granted packets whose tail is not yet read
   logic [OUTPUTS-1:0]                              tail_read;
@@ -155,7 +157,7 @@ module qm_allocator
         logic [3:0] credit_low;
         credit_low = credit[o][head_vc[o][p]][3:0];
         wanted[o][p] = head_valid[o][p] & ~discard[o]
-                     & (credit_ok[o][head_vc[o][p]] | (credit_low > head_length[o][p]));
+                     & (credit_full[o][head_vc[o][p]] | (credit_low > head_length[o][p]));
         eligible[o][p] = wanted[o][p] & port_ready[p];
       end
     end
@@ -340,7 +342,7 @@ module qm_allocator
   logic [OUTPUTS-1:0][VCS-1:0][TX_CREDIT_BITS-1:0]   credit_base;
   logic [OUTPUTS-1:0][PORTS-1:0][TX_CREDIT_BITS-1:0] credit_after;
   logic [OUTPUTS-1:0][VCS-1:0][TX_CREDIT_BITS-1:0]   credit_next;
-  logic [OUTPUTS-1:0][VCS-1:0]                       credit_ok_next;
+  logic [OUTPUTS-1:0][VCS-1:0]                       credit_full_next;
 
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
@@ -362,7 +364,7 @@ module qm_allocator
           taken_ok = taken_ok | (hit[p] & (credit_after[o][p] >= TX_CREDIT_BITS'(MAX_PACKET)));
         end
         credit_next[o][v] = (|hit) ? taken : credit_base[o][v];
-        credit_ok_next[o][v] = (|hit) ? taken_ok : (credit_base[o][v] >= TX_CREDIT_BITS'(MAX_PACKET));
+        credit_full_next[o][v] = (|hit) ? taken_ok : (credit_base[o][v] >= TX_CREDIT_BITS'(MAX_PACKET));
       end
     end
   end
@@ -370,19 +372,53 @@ module qm_allocator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= '0;
-      credit_ok <= '0;
+      credit_full <= '0;
       link_up <= 1'b0;
     end else begin
       for (int o = 0; o < OUTPUTS; o++) begin
         if (ready_q[o]) begin
           credit[o] <= credit_next[o];
-          credit_ok[o] <= credit_ok_next[o];
+          credit_full[o] <= credit_full_next[o];
         end else begin
           credit[o] <= '0;
-          credit_ok[o] <= '0;
+          credit_full[o] <= '0;
         end
       end
       link_up <= 1'b1;
+    end
+  end
+
+  // CREDIT FLAGS FOR THE PORTS
+  // The flag of a VC stays low while the requests already waiting for it would use up its credits, so
+  // that a request of another VC does not wait behind one that has no credit. The flag is one cycle
+  // later than the count, which keeps the subtraction off the grant path.
+  logic [OUTPUTS-1:0][VCS-1:0][PROMISED_BITS-1:0] promised;   // flits of the waiting requests
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      promised <= '0;
+      credit_ok <= '0;
+    end else begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        for (int v = 0; v < VCS; v++) begin
+          logic [PROMISED_BITS-1:0] pushed;
+          logic [PROMISED_BITS-1:0] popped;
+          logic [PROMISED_BITS:0]   spare;
+          pushed = '0;
+          popped = '0;
+          for (int p = 0; p < PORTS; p++) begin
+            if (req_valid_q[p][o] && req_vc_q[p][o] == VC_BITS'(v)) begin
+              pushed = pushed + PROMISED_BITS'(req_length_q[p][o]) + PROMISED_BITS'(1);
+            end
+            if (grant[o][p] && head_vc[o][p] == VC_BITS'(v)) begin
+              popped = PROMISED_BITS'(head_length[o][p]) + PROMISED_BITS'(1);
+            end
+          end
+          promised[o][v] <= promised[o][v] + pushed - popped;
+          spare = (PROMISED_BITS+1)'(credit[o][v]) - (PROMISED_BITS+1)'(promised[o][v]);
+          credit_ok[o][v] <= ready_q[o] && !spare[PROMISED_BITS] && spare >= (PROMISED_BITS+1)'(MAX_PACKET);
+        end
+      end
     end
   end
 
