@@ -401,20 +401,24 @@ module qm_allocator
     end else begin
       for (int o = 0; o < OUTPUTS; o++) begin
         for (int v = 0; v < VCS; v++) begin
-          logic [PROMISED_BITS-1:0] pushed;
-          logic [PROMISED_BITS-1:0] popped;
+          logic [PROMISED_BITS-1:0] kept;
+          logic [PROMISED_BITS-1:0] taken;
+          logic [PORTS-1:0]         hit;
           logic [PROMISED_BITS:0]   spare;
-          pushed = '0;
-          popped = '0;
+          kept = promised[o][v];
           for (int p = 0; p < PORTS; p++) begin
             if (req_valid_q[p][o] && req_vc_q[p][o] == VC_BITS'(v)) begin
-              pushed = pushed + PROMISED_BITS'(req_length_q[p][o]) + PROMISED_BITS'(1);
-            end
-            if (grant[o][p] && head_vc[o][p] == VC_BITS'(v)) begin
-              popped = PROMISED_BITS'(head_length[o][p]) + PROMISED_BITS'(1);
+              kept = kept + PROMISED_BITS'(req_length_q[p][o]) + PROMISED_BITS'(1);
             end
           end
-          promised[o][v] <= promised[o][v] + pushed - popped;
+          taken = '0;
+          for (int p = 0; p < PORTS; p++) begin
+            logic [PROMISED_BITS-1:0] after;
+            after = kept - PROMISED_BITS'(head_length[o][p]) - PROMISED_BITS'(1);
+            hit[p] = grant[o][p] & (head_vc[o][p] == VC_BITS'(v));
+            taken = taken | (after & {PROMISED_BITS{hit[p]}});
+          end
+          promised[o][v] <= (|hit) ? taken : kept;
           spare = (PROMISED_BITS+1)'(credit[o][v]) - (PROMISED_BITS+1)'(promised[o][v]);
           credit_ok[o][v] <= ready_q[o] && !spare[PROMISED_BITS] && spare >= (PROMISED_BITS+1)'(MAX_PACKET);
         end
