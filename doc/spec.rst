@@ -233,7 +233,8 @@ read list. The port reads the packets of the read list in order, one flit per
 cycle. A flit is read only after it has been written (the queue's written
 count is above its read count). The output register carries a valid bit, the
 output number, the VC, the head and tail flags, the egress port and the data.
-A read may pause inside a packet.
+A read may pause inside a packet. In the cycle after a tail is read, the port
+raises ``xq_tail_valid`` with the packet's output on ``xq_tail_output``.
 
 The head packet of each queue with a request outstanding keeps its
 descriptor in flops until it is granted, so the port can request a queue's
@@ -301,29 +302,46 @@ Allocator and crossbar
 
 For each port and output the central partition keeps a FIFO of six requests
 (VC and length). Each output has credit counts per VC (8 bits, from
-``tx{o}_credit`` pulses, down by the packet length at a grant) and a count of
-granted packets whose tail has not yet passed its input register.
+``tx{o}_credit`` pulses, down by the packet length at a grant) and two counts
+of granted packets, those whose tail has not yet been read at the port and
+those whose tail has not yet passed its input register.
 
-* An output may grant the port that holds it again at any time, for the head
-  request of that port when its VC has credit for the whole length. Those
+* An output may grant the port that holds it again while a packet is in
+  flight, for the head request of that port when its VC has credit for the
+  whole length. Those
   flits follow the current packet through the same port, so the output stays
   busy without a gap.
-* An output that has no packet in flight grants the next port in round-robin
-  order that has a request it can serve, and that port then holds it for a
-  turn.
+* An output whose granted packets have all been read grants the next port in
+  round-robin order that has a request it can serve, and that port then
+  holds it for a turn. The output learns of the read of a tail from the
+  port's ``xq_tail_valid`` after its capture register, one cycle before the
+  tail reaches the crossbar input.
 * A turn lasts while the holder has a request that the output can serve, up
   to 64 flits. The output then changes to the next waiting port in
-  round-robin order once its last packet has passed. A change of port costs
-  the five cycles from grant to flit, so turns of many flits keep an output
-  that several ports share close to one flit per cycle, and the 64-flit
-  bound keeps the ports' shares fair.
+  round-robin order once its last tail has been read. A change of port leaves
+  the output idle for three cycles (the tail report, the grant registers of
+  both partitions and the read pipeline), so turns of many flits keep an
+  output that several ports share close to one flit per cycle, and the
+  64-flit bound keeps the ports' shares fair.
 * Each port receives at most one grant per cycle. Ports take turns
   round-robin among the outputs that want to grant them.
+* Each port has a count of the flits granted to it that have not yet passed
+  its crossbar input register. A port is granted only while that count is at
+  most five. Three of those flits are already read and on their way, so the
+  grant reaches the port as it reads its last two flits, and the next packet
+  follows without a gap. An output is not reserved by a port that is still
+  busy with packets for other outputs, because the port reads its packets in
+  grant order and the output would stand idle meanwhile.
 
 The crossbar registers each port's flit at its input and each output's flit
-at its output. The output mux is set by the port that holds the output. The
+at its output. The output mux is set by the port that held the output in the
+previous cycle, because the last tail of the previous holder reaches the
+input register in the cycle after the next port is granted. The
 credit flag ``xq_credit_ok[o*4+v]`` is high while output o holds at least 16
-credits on VC v. ``tx_link_up`` is a flop that rises after reset. The error
+credits on VC v beyond the flits of the requests for VC v that wait in its
+FIFOs. A port then rarely issues a request that would stand at the head of a
+FIFO without credit and hold up the requests of other VCs behind it. The
+flag is computed from the registered counts, one cycle after them. ``tx_link_up`` is a flop that rises after reset. The error
 mark of a flit (``xq_flit_error``) is kept with tail flits only and leaves on
 ``tx{o}_error``.
 

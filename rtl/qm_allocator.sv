@@ -3,15 +3,19 @@ module qm_allocator
   import qm_pkg::*;
 #(
   parameter int REQUEST_DEPTH = 6,
-  parameter int IN_FLIGHT_BITS = 10
+  parameter int IN_FLIGHT_BITS = 10,
+  parameter int PORT_FLITS_READY = 5
 ) (
   input  logic                                           clk,
   input  logic                                           rst_n,
   input  logic [PORTS-1:0][OUTPUTS-1:0]                  req_valid,
   input  logic [PORTS-1:0][OUTPUTS-1:0][VC_BITS-1:0]     req_vc,
   input  logic [PORTS-1:0][OUTPUTS-1:0][LENGTH_BITS-1:0] req_length,
+  input  logic [PORTS-1:0]                               tail_valid,
+  input  logic [PORTS-1:0][1:0]                          tail_output,
   input  logic [OUTPUTS-1:0][VCS-1:0]                    credit_return,
   input  logic [OUTPUTS-1:0]                             tail_passed,
+  input  logic [PORTS-1:0]                               flit_passed,
   input  logic [OUTPUTS-1:0]                             output_ready,
   output logic [PORTS-1:0]                               grant_valid,
   output logic [PORTS-1:0][1:0]                          grant_output,
@@ -23,6 +27,8 @@ module qm_allocator
 
   localparam int REQUEST_BITS = VC_BITS + LENGTH_BITS;
   localparam int TURN_BITS = 7;           // flits of a turn, up to 64 and one packet beyond
+  localparam int PORT_FLITS_BITS = 9;
+  localparam int PROMISED_BITS = 10;
 
   // First set bit of request at or after pointer, one-hot.
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] pointer);
@@ -58,6 +64,8 @@ module qm_allocator
   logic [PORTS-1:0][OUTPUTS-1:0][LENGTH_BITS-1:0] req_length_q;
   logic [OUTPUTS-1:0][VCS-1:0]                    credit_return_q;
   logic [OUTPUTS-1:0]                             ready_q;
+  logic [PORTS-1:0]                               tail_valid_q;
+  logic [PORTS-1:0][1:0]                          tail_output_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,12 +74,16 @@ module qm_allocator
       req_length_q <= '0;
       credit_return_q <= '0;
       ready_q <= '0;
+      tail_valid_q <= '0;
+      tail_output_q <= '0;
     end else begin
       req_valid_q <= req_valid;
       req_vc_q <= req_vc;
       req_length_q <= req_length;
       credit_return_q <= credit_return;
       ready_q <= output_ready;
+      tail_valid_q <= tail_valid;
+      tail_output_q <= tail_output;
     end
   end
 
@@ -100,7 +112,10 @@ module qm_allocator
 
   // OUTPUT STATE
   logic [OUTPUTS-1:0][VCS-1:0][TX_CREDIT_BITS-1:0] credit;
+  logic [OUTPUTS-1:0][VCS-1:0]                     credit_full;   // at least one packet of any length
   logic [OUTPUTS-1:0][IN_FLIGHT_BITS-1:0]          in_flight;
+  logic [OUTPUTS-1:0][IN_FLIGHT_BITS-1:0]          unread;     // granted packets whose tail is not yet read
+  logic [OUTPUTS-1:0]                              tail_read;
   logic [OUTPUTS-1:0]                              turn_open;
   logic [OUTPUTS-1:0][TURN_BITS-1:0]               turn_flits;
   logic [PORTS-1:0][1:0]                           input_pointer;
@@ -123,9 +138,17 @@ module qm_allocator
     end
   end
 
+  // PORT LOAD
+  // Each port counts the flits granted to it that have not yet passed the crossbar input. A port is
+  // granted only while that count is small, so a grant reaches it as its read list runs empty and the
+  // output it names does not wait behind packets for other outputs.
+  logic [PORTS-1:0][PORT_FLITS_BITS-1:0] port_flits;
+  logic [PORTS-1:0]                      port_ready;
+
   // ELIGIBILITY
   // A VC whose credit flag is set holds a whole packet of any length, so only the low four bits of the
   // count are compared.
+  logic [OUTPUTS-1:0][PORTS-1:0] wanted;
   logic [OUTPUTS-1:0][PORTS-1:0] eligible;
 
   always_comb begin
@@ -133,17 +156,29 @@ module qm_allocator
       for (int p = 0; p < PORTS; p++) begin
         logic [3:0] credit_low;
         credit_low = credit[o][head_vc[o][p]][3:0];
-        eligible[o][p] = head_valid[o][p] & ~discard[o]
-                       & (credit_ok[o][head_vc[o][p]] | (credit_low > head_length[o][p]));
+        wanted[o][p] = head_valid[o][p] & ~discard[o]
+                     & (credit_full[o][head_vc[o][p]] | (credit_low > head_length[o][p]));
+        eligible[o][p] = wanted[o][p] & port_ready[p];
       end
     end
   end
 
   // OUTPUT ARBITRATION
   // The holder is granted again while its turn lasts, which chains its packets without a gap. Another
-  // port is taken in round-robin order once the turn has ended and the last packet has passed. A last
-  // tail that stands in its input register already counts as passed, because the output register takes
-  // it in this cycle.
+  // port is taken in round-robin order once the turn has ended and the port has reported the read of
+  // the last tail. That tail reaches the crossbar input in the next cycle, while the crossbar follows
+  // the new holder one cycle after the grant, so it still steers the tail to the output.
+  always_comb begin
+    tail_read = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        if (tail_valid_q[p] && (tail_output_q[p] == 2'(o))) begin
+          tail_read[o] = 1'b1;
+        end
+      end
+    end
+  end
+
   logic [OUTPUTS-1:0][PORTS-1:0] offer;
   logic [OUTPUTS-1:0]            hold;
   logic [OUTPUTS-1:0]            turn_end;
@@ -152,14 +187,16 @@ module qm_allocator
     for (int o = 0; o < OUTPUTS; o++) begin
       logic [3:0] holder_onehot;
       logic       holder_eligible;
+      logic       holder_wanted;
       logic       others;
       logic       busy;
       holder_onehot = 4'b0001 << holder[o];
       holder_eligible = |(eligible[o] & holder_onehot);
+      holder_wanted = |(wanted[o] & holder_onehot);
       others = |(eligible[o] & ~holder_onehot);
-      busy = (in_flight[o] != '0) & ~((in_flight[o] == IN_FLIGHT_BITS'(1)) & tail_passed[o]);
+      busy = (unread[o] != '0) & ~((unread[o] == IN_FLIGHT_BITS'(1)) & tail_read[o]);
       hold[o] = turn_open[o] & holder_eligible & (~turn_flits[o][TURN_BITS-1] | ~others);
-      turn_end[o] = turn_open[o] & others & (~holder_eligible | turn_flits[o][TURN_BITS-1]);
+      turn_end[o] = turn_open[o] & others & (~holder_wanted | turn_flits[o][TURN_BITS-1]);
       if (hold[o]) begin
         offer[o] = holder_onehot;
       end else if (!busy) begin
@@ -201,6 +238,33 @@ module qm_allocator
         if (|chosen[p]) begin
           input_pointer[p] <= encode(chosen[p]) + 2'd1;
         end
+      end
+    end
+  end
+
+  // The count after this cycle's grant is compared for every output before the arbitration settles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_flits <= '0;
+      port_ready <= '1;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        logic [PORT_FLITS_BITS-1:0] kept;
+        logic [PORT_FLITS_BITS-1:0] added;
+        logic                       ready_added;
+        kept = port_flits[p] - PORT_FLITS_BITS'(flit_passed[p]);
+        added = kept;
+        ready_added = 1'b0;
+        for (int o = 0; o < OUTPUTS; o++) begin
+          logic [PORT_FLITS_BITS-1:0] after;
+          after = kept + PORT_FLITS_BITS'(head_length[o][p]) + PORT_FLITS_BITS'(1);
+          if (chosen[p][o]) begin
+            added = after;
+            ready_added = after <= PORT_FLITS_BITS'(PORT_FLITS_READY);
+          end
+        end
+        port_flits[p] <= (|chosen[p]) ? added : kept;
+        port_ready[p] <= (|chosen[p]) ? ready_added : (kept <= PORT_FLITS_BITS'(PORT_FLITS_READY));
       end
     end
   end
@@ -258,8 +322,16 @@ module qm_allocator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= '0;
+      unread <= '0;
     end else begin
       in_flight <= in_flight_next;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        if ((|grant[o]) && !tail_read[o]) begin
+          unread[o] <= unread[o] + 1'b1;
+        end else if (!(|grant[o]) && tail_read[o]) begin
+          unread[o] <= unread[o] - 1'b1;
+        end
+      end
     end
   end
 
@@ -270,7 +342,7 @@ module qm_allocator
   logic [OUTPUTS-1:0][VCS-1:0][TX_CREDIT_BITS-1:0]   credit_base;
   logic [OUTPUTS-1:0][PORTS-1:0][TX_CREDIT_BITS-1:0] credit_after;
   logic [OUTPUTS-1:0][VCS-1:0][TX_CREDIT_BITS-1:0]   credit_next;
-  logic [OUTPUTS-1:0][VCS-1:0]                       credit_ok_next;
+  logic [OUTPUTS-1:0][VCS-1:0]                       credit_full_next;
 
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
@@ -292,7 +364,7 @@ module qm_allocator
           taken_ok = taken_ok | (hit[p] & (credit_after[o][p] >= TX_CREDIT_BITS'(MAX_PACKET)));
         end
         credit_next[o][v] = (|hit) ? taken : credit_base[o][v];
-        credit_ok_next[o][v] = (|hit) ? taken_ok : (credit_base[o][v] >= TX_CREDIT_BITS'(MAX_PACKET));
+        credit_full_next[o][v] = (|hit) ? taken_ok : (credit_base[o][v] >= TX_CREDIT_BITS'(MAX_PACKET));
       end
     end
   end
@@ -300,19 +372,57 @@ module qm_allocator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= '0;
-      credit_ok <= '0;
+      credit_full <= '0;
       link_up <= 1'b0;
     end else begin
       for (int o = 0; o < OUTPUTS; o++) begin
         if (ready_q[o]) begin
           credit[o] <= credit_next[o];
-          credit_ok[o] <= credit_ok_next[o];
+          credit_full[o] <= credit_full_next[o];
         end else begin
           credit[o] <= '0;
-          credit_ok[o] <= '0;
+          credit_full[o] <= '0;
         end
       end
       link_up <= 1'b1;
+    end
+  end
+
+  // CREDIT FLAGS FOR THE PORTS
+  // The flag of a VC stays low while the requests already waiting for it would use up its credits, so
+  // that a request of another VC does not wait behind one that has no credit. The flag is one cycle
+  // later than the count, which keeps the subtraction off the grant path.
+  logic [OUTPUTS-1:0][VCS-1:0][PROMISED_BITS-1:0] promised;   // flits of the waiting requests
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      promised <= '0;
+      credit_ok <= '0;
+    end else begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        for (int v = 0; v < VCS; v++) begin
+          logic [PROMISED_BITS-1:0] kept;
+          logic [PROMISED_BITS-1:0] taken;
+          logic [PORTS-1:0]         hit;
+          logic [PROMISED_BITS:0]   spare;
+          kept = promised[o][v];
+          for (int p = 0; p < PORTS; p++) begin
+            if (req_valid_q[p][o] && req_vc_q[p][o] == VC_BITS'(v)) begin
+              kept = kept + PROMISED_BITS'(req_length_q[p][o]) + PROMISED_BITS'(1);
+            end
+          end
+          taken = '0;
+          for (int p = 0; p < PORTS; p++) begin
+            logic [PROMISED_BITS-1:0] after;
+            after = kept - PROMISED_BITS'(head_length[o][p]) - PROMISED_BITS'(1);
+            hit[p] = grant[o][p] & (head_vc[o][p] == VC_BITS'(v));
+            taken = taken | (after & {PROMISED_BITS{hit[p]}});
+          end
+          promised[o][v] <= (|hit) ? taken : kept;
+          spare = (PROMISED_BITS+1)'(credit[o][v]) - (PROMISED_BITS+1)'(promised[o][v]);
+          credit_ok[o][v] <= ready_q[o] && !spare[PROMISED_BITS] && spare >= (PROMISED_BITS+1)'(MAX_PACKET);
+        end
+      end
     end
   end
 
@@ -326,9 +436,18 @@ module qm_allocator
     end
   end
 
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_check
+    flit_needs_port_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      flit_passed[p] |-> (port_flits[p] != '0));
+  end
+
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_check
     tail_needs_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       tail_passed[o] |-> (in_flight[o] != '0));
+    tail_read_needs_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      tail_read[o] |-> (unread[o] != '0));
+    read_before_passed: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      unread[o] <= in_flight[o]);
     one_grant_per_output: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       $onehot0(grant[o]));
     no_grant_while_discarding: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
