@@ -50,8 +50,11 @@ module qm_iso_table
   output logic                                xq_msg_ready,
 
   // UPSTREAM
+  input  logic                                link_up,        // rx_link_up, registered
+  input  logic                                rx_link_up,
   output logic                                rx_msg_valid,
   output logic [MSG_BITS-1:0]                 rx_msg,
+  input  logic                                rx_msg_ready,
 
   // COUNTER EVENTS
   output logic                                event_allocation,
@@ -376,18 +379,37 @@ module qm_iso_table
     end
   end
 
+  // UPSTREAM MESSAGE REGISTER
+  // A message stays in the register until the upstream takes it, and the next one is chosen only
+  // then, so a queue's pending flags are its messages not yet offered and none is lost. rx_msg_ready
+  // is used in the cycle in which it arrives.
+  logic send_load;
+  logic send_go;
+
+  always_comb begin
+    send_load = !rx_msg_valid || rx_msg_ready;
+    send_go = send_any && send_load && link_up;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_msg_valid <= 1'b0;
       rx_msg <= '0;
     end else begin
-      rx_msg_valid <= send_any;
-      rx_msg <= '0;
-      rx_msg[MSG_KIND_LSB +: 4] <= send_any ? send_kind : MSG_NONE;
-      rx_msg[MSG_QUEUE_LSB +: 5] <= 5'(send_entry);
-      rx_msg[MSG_HOPS_LSB +: 2] <= send_hops;
-      rx_msg[MSG_KEY_LSB +: KEY_BITS] <= send_key;
-      rx_msg[MSG_VC_LSB +: VC_BITS] <= send_vc;
+      if (send_load) begin
+        rx_msg_valid <= send_go;
+        rx_msg <= '0;
+        rx_msg[MSG_KIND_LSB +: 4] <= send_go ? send_kind : MSG_NONE;
+        rx_msg[MSG_QUEUE_LSB +: 5] <= 5'(send_entry);
+        rx_msg[MSG_HOPS_LSB +: 2] <= send_hops;
+        rx_msg[MSG_KEY_LSB +: KEY_BITS] <= send_key;
+        rx_msg[MSG_VC_LSB +: VC_BITS] <= send_vc;
+      end
+
+      // the upstream has lost its queues, so a message not yet taken is dropped
+      if (!rx_link_up || !link_up) begin
+        rx_msg_valid <= 1'b0;
+      end
     end
   end
 
@@ -538,7 +560,7 @@ module qm_iso_table
         end
 
         // upstream messages, cancelling a pending Xoff or Xon that has not left
-        sent = send_any && send_entry == ISO_BITS'(i);
+        sent = send_go && send_entry == ISO_BITS'(i);
         if (sent) begin
           case (send_kind)
             MSG_ISOLATION: pend_isolation[i] <= 1'b0;
@@ -547,7 +569,7 @@ module qm_iso_table
             default: pend_release[i] <= 1'b0;
           endcase
         end
-        if (allocated[i] && !propagated[i] && hops[i] != 2'd3 && held[i] > {1'b0, propagate_threshold}) begin
+        if (allocated[i] && link_up && !propagated[i] && hops[i] != 2'd3 && held[i] > {1'b0, propagate_threshold}) begin
           propagated[i] <= 1'b1;
           pend_isolation[i] <= 1'b1;
         end
@@ -610,15 +632,45 @@ module qm_iso_table
           timer[i] <= '0;
         end
       end
+
+      // link down: nothing falls due, and every queue must be propagated anew
+      if (!link_up) begin
+        propagated <= '0;
+        xoff_sent <= '0;
+        pend_isolation <= '0;
+        pend_xoff <= '0;
+        pend_xon <= '0;
+        pend_release <= '0;
+      end
     end
   end
 
   // INVARIANTS
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;   // checks start once a reset has been applied
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(msg_valid_q && buffer_count == 3'(BUFFER_DEPTH) && !message_valid));
-      assert ($onehot0(present_hit));
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
     end
   end
+
+  // an offered message is kept until it is taken or the link goes down
+  logic                offered_valid;
+  logic [MSG_BITS-1:0] offered_msg;
+
+  always_ff @(posedge clk) begin
+    offered_valid <= rst_n && rx_msg_valid && !rx_msg_ready && rx_link_up && link_up;
+    offered_msg <= rx_msg;
+    if (rst_n && reset_seen) begin
+      assert (!(msg_valid_q && buffer_count == 3'(BUFFER_DEPTH) && !message_valid));
+      assert ($onehot0(present_hit));
+      if (offered_valid) begin
+        assert (rx_msg_valid && rx_msg == offered_msg)
+          else $error("upstream message %h lost before it was taken", offered_msg);
+      end
+    end
+  end
+`endif
 
 endmodule

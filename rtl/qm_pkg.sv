@@ -73,6 +73,7 @@ package qm_pkg;
   localparam logic [7:0] PORT_RELEASES = 8'h15;
   localparam logic [7:0] PORT_ACTIVE_QUEUES = 8'h16;
   localparam logic [7:0] PORT_OCCUPANCY = 8'h17;
+  localparam logic [7:0] PORT_CLOSED_PACKETS = 8'h18;
 
   // central registers
   localparam logic [7:0] CENTRAL_CONTROL = 8'h00;

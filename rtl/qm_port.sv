@@ -102,6 +102,7 @@ module qm_port
   logic [QUEUE_BITS-1:0]               write_queue;
   logic                                write_head;
   logic                                write_tail;
+  logic                                write_error;
   logic [VC_BITS-1:0]                  write_vc;
   logic [DESC_BITS-1:0]                write_desc;
   logic [FLIT_BITS-1:0]                write_data;
@@ -126,7 +127,9 @@ module qm_port
   logic [9:0]                          xoff_level;
   logic [9:0]                          xon_level;
   logic [15:0]                         release_time;
+  logic                                link_up;
   logic                                event_drop;
+  logic                                event_closed;
   logic                                event_allocation;
   logic                                event_release;
   logic                                event_dropped_notify;
@@ -142,9 +145,12 @@ module qm_port
     .rx_vc             (rx_vc),
     .rx_head           (rx_head),
     .rx_tail           (rx_tail),
+    .rx_error          (rx_error),
     .rx_data           (rx_data),
+    .rx_link_up        (rx_link_up),
     .rx_ready          (rx_ready),
     .rx_credit         (rx_credit),
+    .link_up           (link_up),
     .entry_valid       (entry_valid),
     .entry_key         (entry_key),
     .entry_hops        (entry_hops),
@@ -161,6 +167,7 @@ module qm_port
     .write_queue       (write_queue),
     .write_head        (write_head),
     .write_tail        (write_tail),
+    .write_error       (write_error),
     .write_vc          (write_vc),
     .write_desc        (write_desc),
     .write_data        (write_data),
@@ -169,7 +176,8 @@ module qm_port
     .xq_enqueue_valid  (xq_enqueue_valid),
     .xq_enqueue_egress (xq_enqueue_egress),
     .xq_enqueue_vc     (xq_enqueue_vc),
-    .event_drop        (event_drop)
+    .event_drop        (event_drop),
+    .event_closed      (event_closed)
   );
 
   // ISOLATION TABLE
@@ -210,8 +218,11 @@ module qm_port
     .xq_release_egress    (xq_release_egress),
     .xq_release_vc        (xq_release_vc),
     .xq_msg_ready         (xq_msg_ready),
+    .link_up              (link_up),
+    .rx_link_up           (rx_link_up),
     .rx_msg_valid         (rx_msg_valid),
     .rx_msg               (rx_msg),
+    .rx_msg_ready         (rx_msg_ready),
     .event_allocation     (event_allocation),
     .event_release        (event_release),
     .event_dropped_notify (event_dropped_notify)
@@ -258,6 +269,7 @@ module qm_port
     .write_queue    (write_queue),
     .write_head     (write_head),
     .write_tail     (write_tail),
+    .write_error    (write_error),
     .write_vc       (write_vc),
     .write_desc     (write_desc),
     .write_data     (write_data),
@@ -278,6 +290,7 @@ module qm_port
     .xq_flit_vc     (xq_flit_vc),
     .xq_flit_head   (xq_flit_head),
     .xq_flit_tail   (xq_flit_tail),
+    .xq_flit_error  (xq_flit_error),
     .xq_flit_egress (xq_flit_egress),
     .xq_flit_data   (xq_flit_data)
   );
@@ -307,10 +320,8 @@ module qm_port
     .event_dropped_notify (event_dropped_notify),
     .event_allocation     (event_allocation),
     .event_release        (event_release),
+    .event_closed         (event_closed),
     .active_queues        (entry_valid)
   );
-
-  // LINK STATE
-  assign xq_flit_error = 1'b0;
 
 endmodule

@@ -16,9 +16,12 @@ module qm_port_receive
   input  logic [VC_BITS-1:0]                    rx_vc,
   input  logic                                  rx_head,
   input  logic                                  rx_tail,
+  input  logic                                  rx_error,
   input  logic [FLIT_BITS-1:0]                  rx_data,
+  input  logic                                  rx_link_up,
   output logic                                  rx_ready,
   output logic [VCS-1:0]                        rx_credit,
+  output logic                                  link_up,           // rx_link_up, registered
 
   // ISOLATION TABLE
   input  logic [ISO_QUEUES-1:0]                 entry_valid,
@@ -41,6 +44,7 @@ module qm_port_receive
   output logic [QUEUE_BITS-1:0]                 write_queue,
   output logic                                  write_head,
   output logic                                  write_tail,
+  output logic                                  write_error,
   output logic [VC_BITS-1:0]                    write_vc,
   output logic [DESC_BITS-1:0]                  write_desc,
   output logic [FLIT_BITS-1:0]                  write_data,
@@ -55,16 +59,36 @@ module qm_port_receive
   output logic [VC_BITS-1:0]                    xq_enqueue_vc,
 
   // COUNTER EVENTS
-  output logic                                  event_drop
+  output logic                                  event_drop,
+  output logic                                  event_closed
 );
 
   localparam int CREDIT_BITS = 9;
+  localparam int HELD_BITS = 10;
+
+  // FILLER SOURCE
+  // Fillers close the packets left open when the link went down. They enter the receive register
+  // in cycles without a link flit and then take the normal path into the queue of their packet.
+  logic                   fill_busy;
+  logic [VC_BITS-1:0]     fill_vc;
+  logic [LENGTH_BITS-1:0] fill_left;              // fillers still to send, the tail included
+  logic                   take;
+  logic                   inject;
+  logic                   fill_last;
+
+  always_comb begin
+    take = rx_valid && rx_link_up;
+    inject = fill_busy && !take;
+    fill_last = fill_left == LENGTH_BITS'(1);
+  end
 
   // RECEIVE REGISTER
   logic                 valid_q;
   logic [VC_BITS-1:0]   vc_q;
   logic                 head_q;
   logic                 tail_q;
+  logic                 error_q;
+  logic                 filler_q;
   logic [FLIT_BITS-1:0] data_q;
   logic                 ready_seen;
   logic                 receive_clk;
@@ -82,18 +106,25 @@ module qm_port_receive
       vc_q <= '0;
       head_q <= 1'b0;
       tail_q <= 1'b0;
+      error_q <= 1'b0;
+      filler_q <= 1'b0;
       ready_seen <= 1'b0;
       rx_ready <= 1'b0;
+      link_up <= 1'b1;
     end else begin
-      valid_q <= rx_valid;
-      vc_q <= rx_vc;
-      head_q <= rx_head;
-      tail_q <= rx_tail;
+      valid_q <= take || inject;
+      vc_q <= take ? rx_vc : fill_vc;
+      head_q <= take && rx_head;
+      tail_q <= take ? rx_tail : fill_last;
+      error_q <= take ? rx_error : fill_last;
+      filler_q <= inject;
       ready_seen <= rx_ready;
       rx_ready <= 1'b1;
+      link_up <= rx_link_up;
     end
   end
 
+  // Filler data is zeroed at the lookup, so the link data register keeps its plain path.
   always_ff @(posedge receive_clk) begin
     if (!rst_n) begin
       data_q <= '0;
@@ -151,10 +182,11 @@ module qm_port_receive
   end
 
   // OPEN-PACKET RECORDS
-  logic [VCS-1:0]        rec_open;
-  logic [VCS-1:0]        rec_discard;
-  logic [QUEUE_BITS-1:0] rec_queue [VCS];
-  logic [HOP_BITS-1:0]   rec_egress [VCS];
+  logic [VCS-1:0]         rec_open;
+  logic [VCS-1:0]         rec_discard;
+  logic [QUEUE_BITS-1:0]  rec_queue [VCS];
+  logic [HOP_BITS-1:0]    rec_egress [VCS];
+  logic [LENGTH_BITS-1:0] rec_left [VCS];           // flits still due after the last one taken
 
   logic                  iso_hit;
   logic [QUEUE_BITS-1:0] iso_queue;
@@ -167,6 +199,22 @@ module qm_port_receive
         iso_queue = iso_queue | QUEUE_BITS'(VCS + i);
       end
     end
+  end
+
+  // CREDITS IN USE
+  // Credits returned and not yet seen used, per VC. A credit counts from the cycle in which it is
+  // registered toward the pin, so the count is never below what a conforming upstream holds.
+  logic [7:0]             outstanding [VCS];
+  logic [VCS-1:0]         outstanding_small;
+  logic [LENGTH_BITS-1:0] length;
+  logic                   too_long;
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      outstanding_small[v] = outstanding[v][7:LENGTH_BITS] == '0;
+    end
+    length = data_q[HEADER_LENGTH_LSB +: LENGTH_BITS];
+    too_long = outstanding_small[vc_q] && length >= outstanding[vc_q][LENGTH_BITS-1:0];
   end
 
   // QUEUE SELECT
@@ -185,7 +233,7 @@ module qm_port_receive
     if (cur_discard) begin
       drop = 1'b1;
     end else if (head_q) begin
-      drop = cur_open;
+      drop = cur_open | too_long;
     end else begin
       drop = !cur_open;
     end
@@ -207,20 +255,32 @@ module qm_port_receive
       for (int v = 0; v < VCS; v++) begin
         rec_queue[v] <= '0;
         rec_egress[v] <= '0;
+        rec_left[v] <= '0;
       end
-    end else if (flit_valid) begin
-      if (cur_discard) begin
-        if (tail_q) begin
-          rec_discard[vc_q] <= 1'b0;
+    end else begin
+      if (flit_valid) begin
+        if (cur_discard) begin
+          if (tail_q) begin
+            rec_discard[vc_q] <= 1'b0;
+          end
+        end else if (head_q && (cur_open || too_long)) begin
+          rec_discard[vc_q] <= !tail_q;
+        end else if (head_q) begin
+          rec_open[vc_q] <= !tail_q;
+          rec_queue[vc_q] <= queue;
+          rec_egress[vc_q] <= egress;
+          rec_left[vc_q] <= length;
+        end else if (cur_open) begin
+          if (tail_q) begin
+            rec_open[vc_q] <= 1'b0;
+          end
+          rec_left[vc_q] <= rec_left[vc_q] - 1'b1;
         end
-      end else if (head_q && cur_open) begin
-        rec_discard[vc_q] <= !tail_q;
-      end else if (head_q) begin
-        rec_open[vc_q] <= !tail_q;
-        rec_queue[vc_q] <= queue;
-        rec_egress[vc_q] <= egress;
-      end else if (cur_open && tail_q) begin
-        rec_open[vc_q] <= 1'b0;
+      end
+
+      // the upstream has dropped the packets that were being discarded
+      if (!link_up) begin
+        rec_discard <= '0;
       end
     end
   end
@@ -234,7 +294,7 @@ module qm_port_receive
     select_valid = accept;
     select_queue = queue;
     select_head = head_q;
-    select_desc = {egress, vc_q, data_q[HEADER_LENGTH_LSB +: LENGTH_BITS]};
+    select_desc = {egress, vc_q, length};
   end
 
   // SELECT COUNTS
@@ -261,11 +321,12 @@ module qm_port_receive
   end
 
   // LOOKUP REGISTER
+  logic                 write_filler;
   logic                 write_clk;
   logic [FLIT_BITS-1:0] data_out;
 
   always_comb begin
-    data_out = data_q;
+    data_out = filler_q ? '0 : data_q;
     if (head_q) begin
       data_out[HEADER_POINTER_LSB +: POINTER_BITS] = pointer + 1'b1;
     end
@@ -284,23 +345,29 @@ module qm_port_receive
       write_queue <= '0;
       write_head <= 1'b0;
       write_tail <= 1'b0;
+      write_error <= 1'b0;
+      write_filler <= 1'b0;
       write_vc <= '0;
       write_desc <= '0;
       xq_enqueue_valid <= 1'b0;
       xq_enqueue_egress <= '0;
       xq_enqueue_vc <= '0;
       event_drop <= 1'b0;
+      event_closed <= 1'b0;
     end else begin
       write_valid <= accept;
       write_queue <= queue;
       write_head <= head_q;
       write_tail <= tail_q;
+      write_error <= tail_q && error_q;
+      write_filler <= filler_q;
       write_vc <= vc_q;
       write_desc <= select_desc;
       xq_enqueue_valid <= accept;
       xq_enqueue_egress <= egress;
       xq_enqueue_vc <= vc_q;
       event_drop <= drop;
+      event_closed <= accept && filler_q && tail_q;
     end
   end
 
@@ -312,27 +379,142 @@ module qm_port_receive
     end
   end
 
+  // FLITS HELD PER VC
+  // Counted from the write register, so that the count is one cycle behind the lookup.
+  logic [HELD_BITS-1:0] held [VCS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int v = 0; v < VCS; v++) begin
+        held[v] <= '0;
+      end
+    end else begin
+      for (int v = 0; v < VCS; v++) begin
+        logic written;
+        logic freed;
+        written = write_valid && write_vc == VC_BITS'(v);
+        freed = free_valid && free_vc == VC_BITS'(v);
+        held[v] <= held[v] + HELD_BITS'(written) - HELD_BITS'(freed);
+      end
+    end
+  end
+
+  // LINK STATE
+  // The port takes the link as open from the recount of its credits until rx_link_up falls. After a
+  // fall it closes the open packets with fillers, and it opens again once the link is up and the last
+  // filler has been counted as held, because the recount must see every filler.
+  logic               link_open;
+  logic [VCS-1:0]     fill_pending;
+  logic               closing;
+  logic               reopen;
+  logic               fill_start;
+  logic [VC_BITS-1:0] fill_first;
+
+  always_comb begin
+    closing = fill_busy || fill_pending != '0 || filler_q || write_filler;
+    reopen = !link_open && link_up && !closing;
+    fill_start = !fill_busy && fill_pending != '0;
+    fill_first = '0;
+    for (int v = VCS-1; v >= 0; v--) begin
+      if (fill_pending[v]) begin
+        fill_first = VC_BITS'(v);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_open <= 1'b1;
+      fill_pending <= '0;
+      fill_busy <= 1'b0;
+      fill_vc <= '0;
+      fill_left <= '0;
+    end else begin
+      if (link_open && !link_up) begin
+        link_open <= 1'b0;
+        fill_pending <= rec_open;
+      end else if (reopen) begin
+        link_open <= 1'b1;
+      end
+
+      if (fill_start) begin
+        fill_busy <= 1'b1;
+        fill_vc <= fill_first;
+        fill_left <= (rec_left[fill_first] == '0) ? LENGTH_BITS'(1) : rec_left[fill_first];
+        fill_pending[fill_first] <= 1'b0;
+      end else if (inject) begin
+        fill_left <= fill_left - 1'b1;
+        if (fill_last) begin
+          fill_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
   // LINK CREDITS
+  // On reopening, a VC has 128 credits less its held flits to return. Credits leave only while the
+  // link is open and up, and the count of credits in use starts again from zero.
   logic [CREDIT_BITS-1:0] credit_count [VCS];
+  logic                   credit_enable;
+
+  assign credit_enable = rx_ready && link_open && link_up && rx_link_up;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_credit <= '0;
       for (int v = 0; v < VCS; v++) begin
         credit_count[v] <= CREDIT_BITS'(VC_ALLOTMENT);
+        outstanding[v] <= '0;
       end
     end else begin
       for (int v = 0; v < VCS; v++) begin
         logic send;
         logic from_drop;
         logic from_free;
-        send = rx_ready && credit_count[v] != '0;
+        logic used;
+        send = credit_enable && credit_count[v] != '0;
         from_drop = drop && vc_q == VC_BITS'(v);
         from_free = free_valid && free_vc == VC_BITS'(v);
+        used = flit_valid && !filler_q && vc_q == VC_BITS'(v) && outstanding[v] != '0;
         rx_credit[v] <= send;
-        credit_count[v] <= credit_count[v] + CREDIT_BITS'(from_drop) + CREDIT_BITS'(from_free) - CREDIT_BITS'(send);
+        if (reopen) begin
+          credit_count[v] <= CREDIT_BITS'(VC_ALLOTMENT) - CREDIT_BITS'(held[v]) + CREDIT_BITS'(from_free);
+        end else begin
+          credit_count[v] <= credit_count[v] + CREDIT_BITS'(from_drop) + CREDIT_BITS'(from_free) - CREDIT_BITS'(send);
+        end
+        if (!link_open) begin
+          outstanding[v] <= '0;
+        end else begin
+          outstanding[v] <= outstanding[v] + 8'(send) - 8'(used);
+        end
       end
     end
   end
+
+  // INVARIANTS
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;   // checks start once a reset has been applied
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      for (int v = 0; v < VCS; v++) begin
+        assert (held[v] <= HELD_BITS'(VC_ALLOTMENT))
+          else $error("vc %0d holds %0d flits, more than its allotment", v, held[v]);
+        assert (outstanding[v] <= 8'(VC_ALLOTMENT));
+      end
+      // a filler always lands in its open packet, and never beyond the packet's length
+      if (flit_valid && filler_q) begin
+        assert (cur_open && !cur_discard && rec_left[vc_q] != '0 && tail_q == (rec_left[vc_q] == LENGTH_BITS'(1)))
+          else $error("filler on vc %0d outside its packet", vc_q);
+      end
+    end
+  end
+`endif
 
 endmodule

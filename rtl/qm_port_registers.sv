@@ -31,10 +31,11 @@ module qm_port_registers
   input  logic                          event_dropped_notify,
   input  logic                          event_allocation,
   input  logic                          event_release,
+  input  logic                          event_closed,
   input  logic [ISO_QUEUES-1:0]         active_queues
 );
 
-  localparam int COUNTERS = 6;
+  localparam int COUNTERS = 7;
   localparam int OCCUPANCY_BITS = 10;
 
   // BUS INPUT REGISTERS
@@ -92,8 +93,12 @@ module qm_port_registers
   // counts in two halves, and the upper half steps when the lower one is all ones.
   logic [31:0]         counter [COUNTERS];
   logic [COUNTERS-1:0] events;
+  logic [7:0]          counter_index [COUNTERS];
 
-  assign events = {event_release, event_allocation, event_dropped_notify, event_drop, event_flit_out, event_flit_in};
+  assign events = {event_closed, event_release, event_allocation, event_dropped_notify, event_drop, event_flit_out,
+                   event_flit_in};
+  assign counter_index = '{PORT_FLITS_IN, PORT_FLITS_OUT, PORT_DROPPED_BODY, PORT_DROPPED_NOTIFY, PORT_ALLOCATIONS,
+                           PORT_RELEASES, PORT_CLOSED_PACKETS};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,7 +107,7 @@ module qm_port_registers
       end
     end else begin
       for (int c = 0; c < COUNTERS; c++) begin
-        if (do_write && address_q == PORT_FLITS_IN + 8'(c)) begin
+        if (do_write && address_q == counter_index[c]) begin
           counter[c] <= '0;
         end else if (events[c]) begin
           counter[c][15:0] <= counter[c][15:0] + 1'b1;
@@ -145,6 +150,7 @@ module qm_port_registers
       PORT_RELEASES: read_value = counter[5];
       PORT_ACTIVE_QUEUES: read_value = 32'(active_queues);
       PORT_OCCUPANCY: read_value = 32'(occupancy);
+      PORT_CLOSED_PACKETS: read_value = counter[6];
       default: read_value = '0;
     endcase
   end

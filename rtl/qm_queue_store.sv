@@ -16,6 +16,7 @@ module qm_queue_store
   input  logic [QUEUE_BITS-1:0]               write_queue,
   input  logic                                write_head,
   input  logic                                write_tail,
+  input  logic                                write_error,
   input  logic [VC_BITS-1:0]                  write_vc,
   input  logic [DESC_BITS-1:0]                write_desc,
   input  logic [FLIT_BITS-1:0]                write_data,
@@ -44,13 +45,16 @@ module qm_queue_store
   output logic [VC_BITS-1:0]                  xq_flit_vc,
   output logic                                xq_flit_head,
   output logic                                xq_flit_tail,
+  output logic                                xq_flit_error,
   output logic [HOP_BITS-1:0]                 xq_flit_egress,
   output logic [FLIT_BITS-1:0]                xq_flit_data
 );
 
-  // Link word fields; a held word keeps bits 25:8 of the link word and a known-successor flag.
-  localparam int HOLD_BITS = 19;
+  // Link word fields; a held word keeps bits 26:8 of the link word and a known-successor flag.
+  localparam int HOLD_BITS = 20;
   localparam int HOLD_KNOWN = 18;
+  localparam int HOLD_ERROR = 19;
+  localparam int LINK_ERROR = 26;
   localparam int HOLD_NEXT_BANK = 0;
   localparam int HOLD_HEAD = 1;
   localparam int HOLD_DESC_VALID = 5;
@@ -69,7 +73,7 @@ module qm_queue_store
   // QUEUE STATE
   logic [ADDRESS_BITS-1:0]     head [QUEUES][BANKS];
   logic [ADDRESS_BITS-1:0]     tail [QUEUES][BANKS];
-  logic [3:0]                  flags [QUEUES][BANKS];     // head, tail and VC of each bank's newest flit
+  logic [4:0]                  flags [QUEUES][BANKS];     // head, tail, VC and error mark of each bank's newest flit
   // Only the newest flit of the bank not written last can have a known successor, so each
   // queue keeps one copy of the successor fields.
   logic [QUEUES-1:0]           next_desc_valid;
@@ -114,7 +118,7 @@ module qm_queue_store
 
   always_comb begin
     if (prev_subtail) begin
-      prev_word = {6'b0, prev_hold[17:0], 8'b0};
+      prev_word = {5'b0, prev_hold[HOLD_ERROR], prev_hold[17:0], 8'b0};
       prev_known = prev_hold[HOLD_KNOWN];
     end else begin
       prev_word = link_rdata[prev_bank];
@@ -190,7 +194,8 @@ module qm_queue_store
         desc_valid = next_desc_valid[write_queue];
         desc = next_desc[write_queue];
       end
-      link_wdata[b] = {6'b0, desc, desc_valid, flags[write_queue][b], last_bank[write_queue], reserve_address[b]};
+      link_wdata[b] = {5'b0, flags[write_queue][b][4], desc, desc_valid, flags[write_queue][b][3:0], last_bank[write_queue],
+                       reserve_address[b]};
     end
   end
 
@@ -233,7 +238,8 @@ module qm_queue_store
   always_comb begin
     read_hold = '0;
     read_hold[HOLD_NEXT_BANK] = !read_bank;
-    read_hold[HOLD_HEAD +: 4] = flags[packet_queue][read_bank];
+    read_hold[HOLD_HEAD +: 4] = flags[packet_queue][read_bank][3:0];
+    read_hold[HOLD_ERROR] = flags[packet_queue][read_bank][4];
     if (last_bank[packet_queue] != read_bank) begin
       read_hold[HOLD_KNOWN] = 1'b1;
       read_hold[HOLD_DESC_VALID] = next_desc_valid[packet_queue];
@@ -310,7 +316,7 @@ module qm_queue_store
           end
           sub_empty[q][write_bank] <= 1'b0;
           tail[q][write_bank] <= reserve_address[write_bank];
-          flags[q][write_bank] <= {write_vc, write_tail, write_head};
+          flags[q][write_bank] <= {write_error, write_vc, write_tail, write_head};
           if (last_bank[q] != write_bank) begin
             next_desc_valid[q] <= write_head;
             next_desc[q] <= desc_to_link(write_desc);
@@ -433,6 +439,7 @@ module qm_queue_store
       xq_flit_vc <= '0;
       xq_flit_head <= 1'b0;
       xq_flit_tail <= 1'b0;
+      xq_flit_error <= 1'b0;
       xq_flit_egress <= '0;
     end else begin
       xq_flit_valid <= prev_valid;
@@ -440,6 +447,7 @@ module qm_queue_store
       xq_flit_vc <= prev_word[11 +: VC_BITS];
       xq_flit_head <= prev_word[9];
       xq_flit_tail <= prev_word[10];
+      xq_flit_error <= prev_word[LINK_ERROR];
       xq_flit_egress <= prev_egress;
     end
   end
