@@ -152,44 +152,54 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
        eight-entry buffer drops one, and a lost Xon keeps a queue stopped
        until the downstream queue is released.
      - low
-     - None in this revision. Drops are counted in ``DROPPED_MESSAGES``, and
-       the downstream's release restarts the queue. Merging messages by
-       egress port and queue number is the planned fix.
-     - open, listed in the README
+     - Both message channels are valid/ready, with ``tx{o}_msg_ready`` and
+       ``rx{p}_msg_ready``. The central partition buffers eight messages per
+       output and raises ready only with room for those in flight, so no
+       message is dropped.
+     - bench runs ``test=message_storm`` and ``test=xon_xoff``
    * - DR-17
      - The upstream switch is reset alone while port 0 forwards the fourth
        flit of a 16-flit packet. The link has no state input, so the port
        sees only an idle link, output 1 is held for a tail that never comes,
        and the upstream restarts with no credits that the port would return.
      - high
-     - None in this revision. The planned fix is a receive link-up input
-       that closes open packets with an error-marked tail and returns the
-       free slots as credits.
-     - open, listed in the README
+     - ``rx{p}_link_up`` input. When it falls, the port closes each open
+       packet with filler flits up to its length, the last an error-marked
+       tail (``tx{o}_error``). A packet may start only with credits for all
+       its flits, so the fillers always fit. When it rises, each VC returns
+       128 less its occupied slots. The mirror case is ``tx{o}_ready``, which
+       discards what an output had granted while its downstream is in reset.
+     - bench run ``test=upstream_reset,downstream_reset``
    * - DR-18
      - Four outputs deliver Xon, Xoff, isolation and release messages for one
        port in the same cycles with no flow control on the message channel.
        A lost Xon leaves its isolation queue in Xoff for good.
      - high
-     - As DR-16: drops are counted, and the buffer is eight deep. Flow
-       control on the message channel is the planned fix.
-     - open, listed in the README
+     - As DR-16. The port sends upstream messages from per-queue state, so a
+       held ``rx{p}_msg_ready`` delays them and loses none. The message model
+       already took the channel as lossless.
+     - bench runs ``test=message_storm``, ``test=order`` and ``test=churn``
+       (random ``rx{p}_msg_ready``)
    * - DR-19
      - One-flit packets arrive at full rate for one output and a credit pause
        leaves 64 of them queued. Descriptors beyond the FIFO come only from
        the link words of read tails, so the backlog drains at about one
        packet per five cycles while input continues at full rate.
      - medium
-     - Partly: the standard queues hold sixteen descriptors and the victim
-       run no longer reaches the slow path. A backlog beyond sixteen packets
-       still does.
-     - bench run ``test=workload``; a line-rate run after a stall is not yet
-       in the bench
+     - Not fixed. The standard queues hold sixteen descriptors, and beyond
+       them a queue's requests follow its reads. A look-ahead that refills
+       at one packet per cycle needs a third access to the single-port link
+       macros, which a write and a read already take at full rate.
+     - bench run ``test=stall_backlog``, a listed miss (79.4% after the
+       stall)
    * - DR-20
      - A read is in flight in the core domain when the register domain is
        reset alone. A write issued in the first cycle after the reset takes
        the read's acknowledge and is lost.
      - medium
-     - None in this revision. The planned fix is a flush handshake with the
-       core side before the register side accepts a request.
-     - bench run ``test=reg_reset`` covers only an idle register port; open
+     - An access whose request level falls while it runs is finished in the
+       core domain but raises no acknowledge, and the next request starts only
+       after it. The bench did not reproduce the lost write on the earlier
+       design, so the test shows the rule holds but not that it caught the
+       fault.
+     - bench run ``test=reg_inflight_reset``
