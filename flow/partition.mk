@@ -18,7 +18,10 @@ rtl_files = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; p
 # the platform only sets when they are unset, so they are taken out of the
 # partitions' environment.
 TOP_CONFIG_EXPORTS = $(shell sed -n 's/^export[[:space:]]\{1,\}\([A-Z_0-9]\{1,\}\).*/\1/p' $(PROJECT_ROOT)/flow/qm_tile/config.mk)
-orfs = env $(addprefix -u ,$(TOP_CONFIG_EXPORTS)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's do- targets name no files of each other, so a parallel make
+# would run them side by side (a fill step once read the previous run's routed
+# database). Each call runs its stages one after another.
+orfs = env $(addprefix -u ,$(TOP_CONFIG_EXPORTS)) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PARTITION_MK_DIR)/$(1)/config.mk \
   WORK_HOME=$(BUILD_ROOT)/$(1) FLOW_VARIANT=base \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOOL_THREADS) $(2)
