@@ -73,7 +73,8 @@ Pipeline
      - Work
    * - 1
      - receive
-     - the link signals are registered at the partition's pins
+     - the link signals, or a filler flit, are registered at the partition's
+       pins
    * - 2
      - lookup
      - open-packet check, route key, isolation table lookup, queue select,
@@ -104,11 +105,41 @@ cycle.
 Receive and lookup
 ~~~~~~~~~~~~~~~~~~
 
-Each VC has one open-packet record: open, discarding and the queue chosen for
-its head. A head flit on a VC with no open packet looks up its route key and
+Each VC has one open-packet record: open, discarding, the queue chosen for
+its head and the number of flits still due, taken from the head's length
+field. A head flit on a VC with no open packet looks up its route key and
 opens the record with its queue. A body or tail flit takes the recorded queue.
 The drops of the interface note are made here, and a dropped flit adds one to
-its VC's credit return count.
+its VC's credit return count. The error mark is taken with tail flits only
+and written with the flit.
+
+For the whole-packet credit rule each VC counts the credits in use: one is
+added when a credit is registered toward ``rx_credit`` and one is taken when a
+flit of the VC reaches the lookup. The count is registered, so the lookup
+compares the head's length with it through a four-way multiplexer and a
+four-bit compare, beside the table lookup. Because a credit counts from the
+cycle before it is on the pin, the count is never below the credits that a
+conforming upstream holds, and such an upstream is never dropped.
+
+The port samples ``rx_link_up`` into a register. A flit is taken only with
+the pin high. When the register falls, the port stops returning credits,
+clears the discarding flags (the upstream has dropped those packets) and
+notes which VCs have an open packet. A small engine then closes them one VC
+at a time, lowest first. It injects filler flits (data zero, the last one a
+tail with the error mark) into the receive register in cycles without a link
+flit, so they take the normal lookup and write path into the packet's queue,
+and they are counted and sent to the central partition like received flits.
+A VC of up to 16 flits is closed in at most 16 cycles, so the four VCs take at
+most 64 cycles.
+
+Each VC counts the flits that it holds in the port, from the write register
+to the freed slot. The port reopens the link when the register is high again
+and the last filler has passed the write register. In that cycle the credit
+return count of each VC is set to 128 less its held flits, and the count of
+credits in use to zero. A link that comes up while fillers are still being
+written therefore returns its first credits up to about 64 cycles late. The
+upstream holds no credit after its own reset, so it cannot send on the link
+before the fillers are in.
 
 The route key is hops ``pointer``, ``pointer+1`` and ``pointer+2`` of the head
 flit. The isolation table has ``ISO_QUEUES`` entries in ``ISO_QUEUES/4`` sets of
@@ -172,7 +203,9 @@ and of flits read. A flit's link word holds:
      - next packet's VC
    * - ``[25:22]``
      - next packet's length minus one
-   * - ``[31:26]``
+   * - ``[26]``
+     - error mark (tail flits)
+   * - ``[31:27]``
      - zero
 
 A flit's link word is written when the next flit of its queue lands in the
@@ -276,7 +309,19 @@ Congestion handling
   and VC) so that the central partition clears its root token.
 * Messages are sent one per cycle on ``rx_msg``. Each queue has pending flags
   for isolation, Xoff, Xon and release, which leave in that order for the
-  queue. Between queues the lowest queue number goes first.
+  queue. Between queues the lowest queue number goes first. The chosen message
+  is loaded into the output register when the register is empty or its
+  message is taken in that cycle (``rx_msg_ready`` high), and its pending flag
+  is cleared then. A message waits in the register for as long as the
+  upstream needs, so none is lost. A queue's number is free for a new
+  allocation only when no flag of the queue is pending, so its release is in
+  the register, or gone, before the isolation of the next queue can be
+  chosen.
+* While the ``rx_link_up`` register is low, the pending flags, the
+  propagated flags and the Xoff-sent flags are cleared, no isolation falls
+  due, and a message in the output register is dropped. Queues that still
+  hold more than ``PROPAGATE_THRESHOLD`` flits are propagated again once the
+  link is up.
 * Downstream messages arrive from the central partition on ``xq_msg``. The port
   keeps a buffer of four and raises ``xq_msg_ready`` while at least two places
   are free.
@@ -285,9 +330,17 @@ Credits
 ~~~~~~~
 
 Each VC has a credit return count of nine bits, set to 128 when the port
-leaves reset. A read of a flit and a drop each add one, and one credit leaves
-per cycle while the count is not zero. ``rx_ready`` is a flop that rises in the
-cycle after the partition's reset register is released.
+leaves reset and to 128 less the VC's held flits when the link reopens. A
+read of a flit and a drop each add one, and one credit leaves per cycle while
+the count is not zero and the link is open and up. ``rx_ready`` is a flop
+that rises in the cycle after the partition's reset register is released.
+
+``rx_credit`` and ``rx_msg_valid`` are flops. Their next values are gated
+with the ``rx_link_up`` pin, so neither is high in the cycle after a cycle
+with ``rx_link_up`` low, but either can be high in the first cycle in which
+``rx_link_up`` is low. A gate from the pin straight to the outputs would not
+fit the partition's input and output budgets (460 ps and 512 ps of the
+1,023 ps period).
 
 Central partition
 -----------------
