@@ -506,6 +506,8 @@ module qm_iso_table
     end else begin
       for (int i = 0; i < ISO_QUEUES; i++) begin
         logic sent;
+        logic sent_xoff;
+        logic sent_xon;
         logic want_off;
         logic want_on;
         logic markers_left;
@@ -560,14 +562,20 @@ module qm_iso_table
         end
 
         // upstream messages, cancelling a pending Xoff or Xon that has not left
-        sent = send_go && send_entry == ISO_BITS'(i);
+        // The kind sent is decoded from the entry's own flags, to keep the encoded choice off this path.
+        sent = send_first[i] && send_load && link_up;
+        sent_xoff = sent && !pend_isolation[i] && pend_xoff[i];
+        sent_xon = sent && !pend_isolation[i] && !pend_xoff[i] && pend_xon[i];
         if (sent) begin
-          case (send_kind)
-            MSG_ISOLATION: pend_isolation[i] <= 1'b0;
-            MSG_XOFF: pend_xoff[i] <= 1'b0;
-            MSG_XON: pend_xon[i] <= 1'b0;
-            default: pend_release[i] <= 1'b0;
-          endcase
+          if (pend_isolation[i]) begin
+            pend_isolation[i] <= 1'b0;
+          end else if (pend_xoff[i]) begin
+            pend_xoff[i] <= 1'b0;
+          end else if (pend_xon[i]) begin
+            pend_xon[i] <= 1'b0;
+          end else begin
+            pend_release[i] <= 1'b0;
+          end
         end
         if (allocated[i] && link_up && !propagated[i] && hops[i] != 2'd3 && held[i] > {1'b0, propagate_threshold}) begin
           propagated[i] <= 1'b1;
@@ -577,7 +585,7 @@ module qm_iso_table
         want_on = allocated[i] && propagated[i] && xoff_sent[i] && held[i] < {1'b0, xon_level};
         if (want_off) begin
           xoff_sent[i] <= 1'b1;
-          if (pend_xon[i] && !(sent && send_kind == MSG_XON)) begin
+          if (pend_xon[i] && !sent_xon) begin
             pend_xon[i] <= 1'b0;
           end else begin
             pend_xoff[i] <= 1'b1;
@@ -585,7 +593,7 @@ module qm_iso_table
         end
         if (want_on) begin
           xoff_sent[i] <= 1'b0;
-          if (pend_xoff[i] && !(sent && send_kind == MSG_XOFF)) begin
+          if (pend_xoff[i] && !sent_xoff) begin
             pend_xoff[i] <= 1'b0;
           end else begin
             pend_xon[i] <= 1'b1;

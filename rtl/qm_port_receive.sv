@@ -453,11 +453,13 @@ module qm_port_receive
 
   // LINK CREDITS
   // On reopening, a VC has 128 credits less its held flits to return. Credits leave only while the
-  // link is open and up, and the count of credits in use starts again from zero.
+  // link is open and up, and the count of credits in use starts again from zero. The rx_link_up pin
+  // gates only the credit flops, to keep it off the counters: a credit that it holds back is counted
+  // as sent, which is harmless because the link then closes and the counts are set anew.
   logic [CREDIT_BITS-1:0] credit_count [VCS];
   logic                   credit_enable;
 
-  assign credit_enable = rx_ready && link_open && link_up && rx_link_up;
+  assign credit_enable = rx_ready && link_open && link_up;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -476,7 +478,7 @@ module qm_port_receive
         from_drop = drop && vc_q == VC_BITS'(v);
         from_free = free_valid && free_vc == VC_BITS'(v);
         used = flit_valid && !filler_q && vc_q == VC_BITS'(v) && outstanding[v] != '0;
-        rx_credit[v] <= send;
+        rx_credit[v] <= send && rx_link_up;
         if (reopen) begin
           credit_count[v] <= CREDIT_BITS'(VC_ALLOTMENT) - CREDIT_BITS'(held[v]) + CREDIT_BITS'(from_free);
         end else begin
