@@ -324,4 +324,22 @@ module qm_port
     .active_queues        (entry_valid)
   );
 
+  // INVARIANTS
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;   // checks start once a reset has been applied
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n && reset_seen) begin
+      assert (!(xq_flit_valid && xq_flit_error && !xq_flit_tail))
+        else $error("error mark on a flit that is not a tail");
+    end
+  end
+`endif
+
 endmodule

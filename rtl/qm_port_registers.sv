@@ -165,4 +165,22 @@ module qm_port_registers
     end
   end
 
+  // INVARIANTS
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;   // checks start once a reset has been applied
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (occupancy <= OCCUPANCY_BITS'(BANKS * BANK_SLOTS))
+        else $error("port holds %0d flits, more than its slots", occupancy);
+    end
+  end
+`endif
+
 endmodule
