@@ -110,7 +110,7 @@ module qm_port_receive
       filler_q <= 1'b0;
       ready_seen <= 1'b0;
       rx_ready <= 1'b0;
-      link_up <= 1'b1;
+      link_up <= 1'b1;                            // see LINK STATE
     end else begin
       valid_q <= take || inject;
       vc_q <= take ? rx_vc : fill_vc;
@@ -403,6 +403,8 @@ module qm_port_receive
   // The port takes the link as open from the recount of its credits until rx_link_up falls. After a
   // fall it closes the open packets with fillers, and it opens again once the link is up and the last
   // filler has been counted as held, because the recount must see every filler.
+  // The link is taken as up and open in reset, so that the allotment leaves as soon as rx_ready is
+  // high. With the pin low, the link closes in the cycle after reset, with no packet open.
   logic               link_open;
   logic [VCS-1:0]     fill_pending;
   logic               closing;
