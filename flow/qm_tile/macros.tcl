@@ -24,10 +24,11 @@ proc track_step {layer_name axis} {
   return [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
 }
 
-# Moves an instance by less than one pitch so that its signal pins on each routing
-# direction lie on the top's tracks.
+# Moves an instance by the least distance that puts its signal pins on the top's tracks on
+# every routing layer that they use. Pins on two layers of one direction (M3 and M5 on the
+# central partition) need a shift that suits both pitches.
 proc snap_to_tracks {inst} {
-  set done {}
+  set wanted [dict create x {} y {}]
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] ne "SIGNAL"} continue
@@ -36,24 +37,41 @@ proc snap_to_tracks {inst} {
         set layer [$geometry getTechLayer]
         if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
         set axis [expr {[$layer getDirection] eq "HORIZONTAL" ? "y" : "x"}]
-        if {$axis in $done} continue
+        if {[dict exists [dict get $wanted $axis] [$layer getName]]} continue
         lassign [track_step [$layer getName] $axis] origin pitch
         set box [$iterm getBBox]
         set centre [expr {$axis eq "y" ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
-        set shift [expr {($origin - $centre) % $pitch}]
-        if {$shift > $pitch / 2} {
-          set shift [expr {$shift - $pitch}]
-        }
-        lassign [$inst getLocation] x y
-        if {$axis eq "y"} {
-          $inst setLocation $x [expr {$y + $shift}]
-        } else {
-          $inst setLocation [expr {$x + $shift}] $y
-        }
-        lappend done $axis
+        dict set wanted $axis [$layer getName] [list [expr {($origin - $centre) % $pitch}] $pitch]
       }
     }
-    if {[llength $done] == 2} break
+  }
+  foreach axis {x y} {
+    set layers [dict get $wanted $axis]
+    if {![dict size $layers]} continue
+    lassign [lindex [dict values $layers] 0] first first_pitch
+    set best ""
+    for {set step -20} {$step <= 20} {incr step} {
+      set shift [expr {$first + $step * $first_pitch}]
+      set fits 1
+      dict for {name need} $layers {
+        lassign $need offset pitch
+        if {($shift - $offset) % $pitch != 0} {
+          set fits 0
+        }
+      }
+      if {$fits && ($best eq "" || abs($shift) < abs($best))} {
+        set best $shift
+      }
+    }
+    if {$best eq ""} {
+      error "[$inst getName]: no shift puts its pins on the tracks of [dict keys $layers]"
+    }
+    lassign [$inst getLocation] x y
+    if {$axis eq "y"} {
+      $inst setLocation $x [expr {$y + $best}]
+    } else {
+      $inst setLocation [expr {$x + $best}] $y
+    }
   }
 }
 
