@@ -63,7 +63,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=no_isolation,bank_pressure",
+      "+test=no_isolation,bank_pressure,full_port",
       "+test=order +seed=1",
       "+test=churn +seed=2",
       "+test=isolation,xon_xoff",
@@ -71,7 +71,7 @@
       "+test=core_reset,reg_reset",
       "+test=malformed,gaps",
       "+test=upstream_reset,downstream_reset",
-      "+test=message_storm",
+      "+test=message_storm,held_messages",
       "+test=stall_backlog",
       "+test=reg_inflight_reset"
     ]

@@ -3039,6 +3039,191 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // UPSTREAM MESSAGES HELD BY RX_MSG_READY
+  // The upstream ignores Xoff here, so that a queue in Xoff can fill again.
+  task automatic test_held_messages();
+    qm_packet group[$];
+    qm_packet others[$];
+    qm_packet held[$];
+    logic [63:0] message;
+    message_t offered;
+    longint when;
+    int from;
+    int queue;
+    int other;
+    watchdog_cycles = 60000;
+    set_downstream(3, 0, 16, 0);
+    set_downstream(2, 1, 16, 0);
+    power_up();
+    honour_xoff = 0;
+    reg_write_value(port_register(1, 2), 8);
+    reg_write_value(port_register(1, 3), 20);
+    reg_write_value(port_register(1, 4), 4);
+    reg_write_value(port_register(1, 5), 32'hffff);
+    use_credits(1, 0, 49);
+    use_credits(1, 1, 33);
+    downstream_message(3, KIND_ISOLATION, 1, 3, 1, make_key(12, 0, 0), 50, 0);
+    downstream_message(2, KIND_ISOLATION, 1, 4, 1, make_key(40, 0, 0), 34, 1);
+    wait_cycles(40);
+    reg_check(port_register(1, 'h14), 2, "ALLOCATIONS of port 1 from two downstream messages");
+
+    // STEP 1: an Xoff due behind an isolation message that waits is withdrawn with its Xon
+    note("port 1: Xoff and Xon fall due while the upstream takes no message");
+    from = message_log[1].size();
+    message_ready_per_mille = 0;
+    for (int k = 0; k < 6; k++)
+      group.push_back(send_routed(1, 0, 4, 50, 12, 0));
+    wait_cycles(100);
+    offered = rx_msg[1];
+    if (rx_msg_valid[1] !== 1'b1 || int'(offered.kind) != KIND_ISOLATION)
+      fail("port 1: no isolation message offered with 24 flits held and PROPAGATE_THRESHOLD 8");
+    queue = int'(offered.queue);
+    set_downstream(3, 0, 16, 1);
+    wait_delivered(group, 400, "port 1 packets while its messages wait");
+    wait_cycles(20);
+    message_ready_per_mille = 1000;
+    wait_cycles(60);
+    if (count_messages(1, KIND_ISOLATION, from) != 1)
+      fail($sformatf("port 1: %0d isolation messages once the upstream took messages again",
+                     count_messages(1, KIND_ISOLATION, from)));
+    if (count_messages(1, KIND_XOFF, from) != count_messages(1, KIND_XON, from))
+      fail("port 1: an Xoff left without its Xon after the queue drained below XON_LEVEL");
+    if (!upstream_valid[1][queue] || upstream_xoff[1][queue])
+      fail($sformatf("port 1: upstream sees queue %0d as %s after it drained", queue,
+                     upstream_valid[1][queue] ? "in Xoff" : "not propagated"));
+
+    // STEP 2: an Xon due behind another queue's message is withdrawn with the next Xoff
+    note("port 1: Xon and Xoff fall due behind another queue's isolation message");
+    set_downstream(3, 0, 16, 0);
+    use_credits(1, 0, 49);
+    group.delete();
+    for (int k = 0; k < 6; k++)
+      group.push_back(send_routed(1, 0, 4, 50, 12, 0));
+    wait_message(1, KIND_XOFF, from, 200, message, when);
+    if (when < 0 || int'(message[57:53]) != queue)
+      fail($sformatf("port 1: no Xoff for queue %0d with 24 flits held", queue));
+    from = message_log[1].size();
+    message_ready_per_mille = 0;
+    for (int k = 0; k < 3; k++)
+      others.push_back(send_routed(1, 1, 4, 34, 40, 0));
+    wait_cycles(80);
+    offered = rx_msg[1];
+    other = int'(offered.queue);
+    if (rx_msg_valid[1] !== 1'b1 || int'(offered.kind) != KIND_ISOLATION || int'(offered.vc) != 1)
+      fail("port 1: no isolation message offered for the vc 1 queue with 12 flits held");
+    set_downstream(3, 0, 16, 1);
+    wait_delivered(group, 400, "port 1 packets of a queue in Xoff");
+    wait_cycles(20);
+    set_downstream(3, 0, 16, 0);
+    use_credits(1, 0, 49);
+    group.delete();
+    for (int k = 0; k < 6; k++)
+      group.push_back(send_routed(1, 0, 4, 50, 12, 0));
+    wait_cycles(100);
+    if (rx_msg_valid[1] !== 1'b1 || rx_msg[1] !== offered)
+      fail("port 1: the waiting isolation message was not kept");
+    message_ready_per_mille = 1000;
+    wait_cycles(60);
+    if (count_messages(1, KIND_ISOLATION, from) != 1)
+      fail("port 1: isolation messages other than the one that waited");
+    if (count_messages(1, KIND_XON, from) != count_messages(1, KIND_XOFF, from))
+      fail("port 1: an Xon left without its Xoff after the queue filled again");
+    if (!upstream_valid[1][queue] || !upstream_xoff[1][queue])
+      fail($sformatf("port 1: upstream does not see queue %0d in Xoff with 24 flits held", queue));
+    if (!upstream_valid[1][other] || upstream_xoff[1][other])
+      fail($sformatf("port 1: upstream does not see queue %0d propagated", other));
+    set_downstream(3, 0, 16, 1);
+    set_downstream(2, 1, 16, 1);
+    foreach (others[i])
+      group.push_back(others[i]);
+    wait_delivered(group, 600, "port 1 packets after the held messages");
+    wait_message(1, KIND_XON, from, 200, message, when);
+    if (when < 0)
+      fail("port 1: no Xon after the queue drained");
+
+    // STEP 3: a record removed by a downstream release is made anew by the next isolation message
+    note("port 2: downstream record renewed after a downstream release");
+    reg_write_value(port_register(2, 5), 32'hffff);
+    downstream_message(2, KIND_ISOLATION, 2, 5, 1, make_key(40, 0, 0), 34, 0);
+    wait_cycles(30);
+    downstream_message(2, KIND_RELEASE, 2, 5, 1, make_key(40, 0, 0), 34, 0);
+    wait_cycles(20);
+    downstream_message(2, KIND_ISOLATION, 2, 9, 1, make_key(40, 0, 0), 34, 0);
+    wait_cycles(30);
+    reg_check(port_register(2, 'h14), 1, "ALLOCATIONS after an isolation message for a present key");
+    downstream_message(2, KIND_XOFF, 2, 5, 0, 0, 34);
+    wait_cycles(20);
+    group.delete();
+    group.push_back(send_routed(2, 0, 4, 34, 40, 50));
+    group.push_back(send_routed(2, 0, 4, 34, 40, 51));
+    wait_delivered(group, 300, "port 2: Xoff naming the released record");
+    downstream_message(2, KIND_XOFF, 2, 9, 0, 0, 34);
+    wait_cycles(20);
+    held.delete();
+    held.push_back(send_routed(2, 0, 4, 34, 40, 52));
+    held.push_back(send_routed(2, 0, 4, 34, 40, 53));
+    wait_cycles(200);
+    expect_held(held, "port 2: queue in Xoff by its renewed record");
+    downstream_message(2, KIND_XON, 2, 9, 0, 0, 34);
+    wait_delivered(held, 300, "port 2: queue after the Xon of its renewed record");
+    drain();
+    check_counters();
+  endtask
+
+  // WHOLE ALLOTMENT HELD
+  // Isolation is off, so that every flit stays in the standard queues.
+  task automatic test_full_port();
+    qm_packet group[$];
+    int waited;
+    bit full;
+    watchdog_cycles = 60000;
+    for (int v = 0; v < 4; v++)
+      set_downstream(1, v, 16, 0);
+    power_up();
+    reg_write_value(port_register(0, 0), 32'h0);
+    reg_write_value(central_register(0), 32'h0);
+    for (int v = 0; v < 4; v++)
+      use_credits(0, v, 17);
+    for (int v = 0; v < 4; v++)
+      for (int k = 0; k < 32; k++)
+        group.push_back(send_routed(0, v, 4, 16 + k % 2, k % 3, 0));
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+      full = 1;
+      foreach (group[i])
+        if (group[i].transferred < group[i].length)
+          full = 0;
+    end while (!full && waited < 1000);
+    if (!full)
+      fail("port 0: 512 flits not sent within 1000 cycles");
+    wait_cycles(100);
+    for (int v = 0; v < 4; v++)
+      if (link_credits[0].credits[v] != 0)
+        fail($sformatf("link 0 vc %0d holds %0d credits with every slot of port 0 taken", v,
+                       link_credits[0].credits[v]));
+    expect_held(group, "port 0: packets toward an output without credit");
+    reg_check(port_register(0, 'h17), 512, "OCCUPANCY of port 0 with every slot taken");
+    reg_check(central_register('h40 + 16), 256, "BACKLOG of egress port 16");
+    reg_check(central_register('h40 + 17), 256, "BACKLOG of egress port 17");
+
+    // the link refills every freed slot while the output drains at half rate
+    note("port 0 full while output 1 drains at half rate");
+    stream_backlog[0][0] = 4;
+    stream_output[0][0] = 1;
+    stream_span[0][0] = 2;
+    for (int v = 0; v < 4; v++)
+      set_downstream(1, v, 16, 8);
+    wait_cycles(1500);
+    clear_streams();
+    for (int v = 0; v < 4; v++)
+      set_downstream(1, v, 16, 1);
+    wait_delivered(group, 2000, "port 0 packets held in every slot");
+    drain();
+    check_counters();
+  endtask
+
   // TOP
   // Bench state at the start of each test of a run.
   function automatic void init_bench();
@@ -3148,6 +3333,8 @@ module qm_tile_tb;
       "message_storm": test_message_storm();
       "stall_backlog": test_stall_backlog();
       "reg_inflight_reset": test_reg_inflight_reset();
+      "held_messages": test_held_messages();
+      "full_port": test_full_port();
       default: fail({"unknown test ", test_name});
     endcase
     end_test();
