@@ -49,7 +49,17 @@
     "instance": "dut.u_central",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=no_isolation,bank_pressure,full_port",
+      "+test=order +seed=1",
+      "+test=churn +seed=2",
+      "+test=isolation,xon_xoff",
+      "+test=registers",
+      "+test=core_reset,reg_reset",
+      "+test=malformed,gaps",
+      "+test=upstream_reset,downstream_reset",
+      "+test=message_storm,held_messages",
+      "+test=reg_inflight_reset"
     ]
   },
   "spec": null,
