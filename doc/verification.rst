@@ -263,6 +263,28 @@ Tests and runs
        flit per cycle over 1,000 cycles.
      - DR-19
      - ``stall_backlog_rate_pct``
+   * - ``held_messages``
+     - The upstream of port 1 takes no message while an isolation message
+       waits. The queue's Xoff falls due behind it and then its Xon, and later
+       its Xon and then its next Xoff fall due behind the isolation message
+       of a VC1 queue. Once messages are taken again, Xoff and Xon must be
+       equal in number and the upstream must see the queue in the state of
+       its level, and the waiting message must be kept unchanged. A
+       downstream record removed by a downstream release is made anew by the
+       next isolation message for the same key and VC, with no allocation:
+       an Xoff of the old queue number leaves the queue alone, one of the new
+       number stops it.
+     -
+     -
+   * - ``full_port``
+     - With isolation off and output 1 holding no credit, link 0 sends 128
+       flits on each VC. Every credit is used, no credit comes back,
+       ``OCCUPANCY`` reads 512 and ``BACKLOG`` 256 for each of the two
+       egress ports. The link then refills every freed slot for 1,500 cycles
+       while output 1 drains at half rate, and every packet must leave
+       intact and in order.
+     -
+     -
    * - ``reg_inflight_reset``
      - A read of the top, of a port and of the central partition, with a
        register port reset asserted 0.3 to 21 ns after its request for 4.5 to
@@ -282,8 +304,8 @@ The twelve runs of the bench list group the tests as follows:
      - Tests
    * - ``+test=workload``
      - ``workload``
-   * - ``+test=no_isolation,bank_pressure``
-     - ``no_isolation``, ``bank_pressure``
+   * - ``+test=no_isolation,bank_pressure,full_port``
+     - ``no_isolation``, ``bank_pressure``, ``full_port``
    * - ``+test=order +seed=1``
      - ``order``
    * - ``+test=churn +seed=2``
@@ -298,8 +320,8 @@ The twelve runs of the bench list group the tests as follows:
      - ``malformed``, ``gaps``
    * - ``+test=upstream_reset,downstream_reset``
      - ``upstream_reset``, ``downstream_reset``
-   * - ``+test=message_storm``
-     - ``message_storm``
+   * - ``+test=message_storm,held_messages``
+     - ``message_storm``, ``held_messages``
    * - ``+test=stall_backlog``
      - ``stall_backlog``
    * - ``+test=reg_inflight_reset``
@@ -397,6 +419,12 @@ RTL that implements the rules with a wrong expectation or a broken pin (filler
 data expected as ones, 21 held flits expected instead of 20, ``tx0_msg_ready``
 held low, which gives a message not taken in 400 cycles).
 
+The checks of ``held_messages`` were seen to fail on copies of the RTL
+that keep a pending Xoff when its Xon falls due, keep a pending Xon when the
+next Xoff falls due, or make no record for a key already present.
+``full_port`` fails on a copy that keeps a bank's reservation after the
+write that fills the bank, which overwrites a held flit.
+
 The upstream models now start a packet only with credits for all of its
 flits. On the RTL of commit 1177424 the bench before this change gives the
 workload's cold flows 95.50% and 79.12%, as on the frozen RTL (run 06), and
@@ -446,6 +474,52 @@ debug print (``+debug=250``) shows the credits::
 Both windows must reach 95%. With whole-packet credits at the links the
 first reaches 91.14% and the second 75.39%.
 
+Coverage
+--------
+
+Coverage of each partition is measured by the sign-off over the runs of its
+own bench list, built with line coverage in Verilator. The partitions' lists
+held the ``workload`` run alone until now. They now hold every run of the
+top's list but ``stall_backlog``, because a failing run stops the
+measurement and that run stays a listed miss. Its one-flit traffic reaches
+nothing that the other runs leave out. The eleven runs take 24 s together
+on an idle machine, and 31 s with other work running beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Workload run alone
+     - All runs but ``stall_backlog``
+   * - ``qm_port``, lines
+     - 91.0% (1,011 of 1,111)
+     - 99.8% (1,109 of 1,111)
+   * - ``qm_port``, branches
+     - 81.8% (296 of 362)
+     - 98.9% (358 of 362)
+   * - ``qm_central``, lines
+     - 94.3% (529 of 561)
+     - 100% (561 of 561)
+   * - ``qm_central``, branches
+     - 88.6% (140 of 158)
+     - 100% (158 of 158)
+
+``held_messages`` and ``full_port`` add the port's withdrawal of a pending
+Xoff or Xon, the renewal of a downstream record and the write of a full
+bank's reservation. Four branches of the port are not reached:
+
+* The release timer of an isolation queue stops at its all-ones value. It
+  gets there only with ``RELEASE_TIME`` at 65,535 and a queue idle that
+  long, which would add about 65,000 cycles to a run.
+* A counter carries into its upper half after 65,535 events. No run counts
+  that many events in one counter.
+* Fillers for an open packet whose remaining count is already zero. That
+  happens only when a head's length field is smaller than its packet,
+  whose outcome the interface leaves undefined.
+* A write that takes the bank being read while the other bank is full. The
+  bank choice cannot be seen at the pins, and ``full_port`` keeps the port
+  full without meeting it.
+
 Limits of the bench
 -------------------
 
@@ -482,7 +556,11 @@ Limits of the bench
   as discarded too. ``DISCARDED_FLITS`` is checked exactly at the end of the
   test, and between the sure and the possible count after each episode.
 * Random ``rx{p}_msg_ready`` runs only in ``order`` and ``churn``, because
-  the directed tests check message timing within bounds.
+  the directed tests check message timing within bounds. ``held_messages``
+  holds it low for whole phases.
+* Whether a pending Xoff and Xon, or Xon and Xoff, are withdrawn or both
+  sent is left open by the interface, so ``held_messages`` checks only that
+  they balance and that the upstream ends in the queue's state.
 * A threshold written while traffic flows, a counter cleared in the cycle of
   an event and a length field that does not match its packet are not tested.
 * The bank-pressure rate is a figure only, because no rate is specified for
