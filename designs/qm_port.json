@@ -59,6 +59,7 @@
       "+test=malformed,gaps",
       "+test=upstream_reset,downstream_reset",
       "+test=message_storm,held_messages",
+      "+test=stall_backlog",
       "+test=reg_inflight_reset"
     ]
   },

@@ -59,8 +59,10 @@ $(1)-route: $(call stamps,$(1))/route.done
 $(1)-final: $(call stamps,$(1))/final.done
 $(1)-abstract: $(call stamps,$(1))/abstract.done
 
+# The design description also holds the bench's runs, which change no layout,
+# so only the contents of the RTL files that it lists are hashed.
 $(call stamps,$(1))/synth.inputs: FORCE
-	$$(call hash_inputs,$(1),,$(call rtl_files,$(1)) $(PROJECT_ROOT)/designs/$(1).json $(PROJECT_ROOT)/constraints/$(1).sdc $(TOOLS_DIR)synth.tcl $(TOOLS_MK))
+	$$(call hash_inputs,$(1),,$(call rtl_files,$(1)) $(PROJECT_ROOT)/constraints/$(1).sdc $(TOOLS_DIR)synth.tcl $(TOOLS_MK))
 $(call stamps,$(1))/synth.done: $(call stamps,$(1))/synth.inputs
 	$$(call synthesize,$(1),$(BUILD_ROOT)/synth/$(1),$(PROJECT_ROOT)/constraints/$(1).sdc,$(call rtl_files,$(1)))
 	rm -f $(call results,$(1))/1_*
