@@ -457,40 +457,49 @@ correct. The bench now isolates and stops each of the three VCs. The order
 failures of port 0 were between packets of one egress port with different
 later hops, which the interface lets overtake each other.
 
-The workload stays a miss and stands in ``signoff/pending``. In the first victim
-window the receive links hold no VC0 credit for most of the time, so each
-port holds all 128 VC0 slots, and the cold VC0 flows on those links wait for
-slots that the hot flows toward egress port 5 take. In the second window the
-links run out of VC1 credits instead, while the cold VC1 flows toward egress
-port 9 share output 0 with the hot flows. How the slots divide between the isolation queue, the standard
-queue and packets in the read list cannot be seen at the pins. The bench's
-debug print (``+debug=250``) shows the credits::
+The allocator was then changed to grant an output only to a port that is
+close to idle, to hand an output over on the port's tail report, and to hold a
+VC's credit flag low while the requests waiting for that VC would use up its
+credits. With those changes (commit 4556ad6) the workload run passes at its
+own seed: 102.03% for the cold flows and 100.39% with some of them on the
+victim's output. Figures above 100% come from backlog that built up before the
+measured window and drains inside it. Seeds 2 to 8, run by hand on the same
+commit, gave 100.42/101.03, 93.13 (same output, a miss), 103.49/99.52,
+99.75/92.89 (same output, a miss), 100.89/98.77, 101.76/95.14 and
+100.07/100.68. The same-output figure therefore still misses 95% at two of
+eight seeds. What is left is mostly the three idle cycles at each change of
+port on an output.
+
+Before those changes the bench gave, in the first victim window, receive links
+that held no VC0 credit for most of the time, so each port held all 128 VC0
+slots, and the cold VC0 flows waited for slots that the hot flows toward
+egress port 5 took. The bench's debug print (``+debug=250``) shows the
+credits::
 
     cycle 7000: state: outstanding 89; link 0 credits 0/72/128/128 ...
                 link 2 credits 0/80/128/128 ...
     cycle 11000: state: outstanding 115; link 0 credits 1/0/128/128 ...
                 link 2 credits 10/0/128/128 ...
 
-Both windows must reach 95%. With whole-packet credits at the links the
-first reaches 91.14% and the second 75.39%.
-
 Coverage
 --------
 
 Coverage of each partition is measured by the sign-off over the runs of its
 own bench list, built with line coverage in Verilator. The partitions' lists
-held the ``workload`` run alone until now. They now hold every run of the
-top's list but ``stall_backlog``, because a failing run stops the
-measurement and that run stays a listed miss. Its one-flit traffic reaches
-nothing that the other runs leave out. The eleven runs take 24 s together
-on an idle machine, and 31 s with other work running beside them.
+held the ``workload`` run alone until now, and now hold every run of the top's
+list. A failing run stops the measurement, so while ``stall_backlog`` stays a
+listed miss the sign-off gives no coverage figure. The figures below were
+measured by the sign-off's coverage check alone (``--only coverage``) with the
+list of commit c79d5db, which left ``stall_backlog`` out. Its one-flit traffic
+reaches nothing that the other runs leave out. The eleven runs take 24 s
+together on an idle machine, and 31 s with other work running beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Partition
      - Workload run alone
-     - All runs but ``stall_backlog``
+     - All runs but ``stall_backlog`` (c79d5db)
    * - ``qm_port``, lines
      - 91.0% (1,011 of 1,111)
      - 99.8% (1,109 of 1,111)
