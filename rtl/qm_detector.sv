@@ -171,10 +171,19 @@ module qm_detector
 
   // INVARIANTS
 `ifndef SYNTHESIS
-  logic reset_seen = 1'b0;   // checks start once a reset has been applied
+  // A random start can hold the registered reset low for a cycle or two
+  // before the synchronizers settle, so the checks start only after a reset
+  // that lasted seven cycles.
+  logic [2:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != '1) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == '1) begin
       reset_seen <= 1'b1;
     end
   end
