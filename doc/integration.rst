@@ -49,8 +49,39 @@ arrival at its port registers. ``clk_reg`` is asynchronous to ``clk_core`` and
 can be shared by the tiles' register ports.
 
 ``rst_core_n`` and ``rst_reg_n`` are synchronized inside the tile, so they can
-be driven asynchronously. A core reset takes three core cycles to reach the
-partitions, and the receive links and tile outputs show it as link down.
+be driven asynchronously. ``rst_core_n`` must stay low for at least four core
+cycles. A core reset takes three core cycles to reach the partitions, and the
+receive links and tile outputs show it as link down.
+
+Links between tiles
+-------------------
+
+Each link carries the state of both ends, so that either switch can be reset
+alone. Connect them as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Upstream output
+     - Downstream receive link
+   * - ``tx{o}_valid``, ``tx{o}_vc``, ``tx{o}_head``, ``tx{o}_tail``,
+       ``tx{o}_error``, ``tx{o}_data``
+     - ``rx{p}_valid``, ``rx{p}_vc``, ``rx{p}_head``, ``rx{p}_tail``,
+       ``rx{p}_error``, ``rx{p}_data``
+   * - ``tx{o}_link_up``
+     - ``rx{p}_link_up``
+   * - ``tx{o}_ready``
+     - ``rx{p}_ready``
+   * - ``tx{o}_credit``
+     - ``rx{p}_credit``
+   * - ``tx{o}_msg_valid``, ``tx{o}_msg``, ``tx{o}_msg_ready``
+     - ``rx{p}_msg_valid``, ``rx{p}_msg``, ``rx{p}_msg_ready``
+
+A link to a device that is not a tile must follow the same rules: packets
+start only with credits for all their flits, ``rx{p}_link_up`` falls while the
+sender is in reset, and both message directions hold a message until it is
+taken. A packet cut short by a reset leaves the tile with ``tx{o}_error`` high
+on its tail, and the end point must drop it.
 
 Timing at the tile boundary
 ---------------------------
