@@ -32,12 +32,16 @@ signoff-levels:
 	signoff run signoff/qm_central.toml --out $(SIGNOFF_OUT)/qm_central
 	signoff run signoff/qm_tile.toml --out $(SIGNOFF_OUT)/qm_tile
 
+# The layout checks need a Python with the klayout module.
+PYTHON_EXE ?= python3
+
 own-checks: xcheck scan-shift-levels flat-timing
 	python3 scripts/check_targets.py --tap-report build/qm_tile/6_eco.tap_report.txt \
 	  --netlist qm_port=build/qm_port/results/asap7/qm_port/base/6_final.v \
 	  --netlist qm_central=build/qm_central/results/asap7/qm_central/base/6_final.v \
 	  --netlist qm_tile=build/qm_tile/6_eco.v \
 	  --flat-log build/qm_tile-flat/flat_timing_slow.log --flat-log build/qm_tile-flat/flat_timing_fast.log
+	$(PYTHON_EXE) scripts/check_wells.py build/qm_tile/6_eco.gds
 
 # Scan shift through each partition's chains and the tile's own.
 .PHONY: scan-shift-levels
