@@ -36,11 +36,8 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
 
-# The workload run stays a listed miss (its same-output victim phase), and a
-# failing run gives no activity, so power is taken from the random-traffic
-# run until the workload run passes.
 [power]
-workload = "+test=order +seed=1"
+workload = "+test=workload"
 
 # UNREAD INPUTS
 [[allow]]

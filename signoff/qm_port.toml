@@ -54,11 +54,8 @@ output_ns = [-0.020, 0.614]
 name = "rst_core_n"
 input_ns = [-0.020, 0.614]
 
-# The workload run stays a listed miss (its same-output victim phase), and a
-# failing run gives no activity, so power is taken from the random-traffic
-# run until the workload run passes.
 [power]
-workload = "+test=order +seed=1"
+workload = "+test=workload"
 
 # UNREAD INPUTS
 [[allow]]
