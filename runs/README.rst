@@ -109,8 +109,38 @@ fast corner unless the row says otherwise.
      - 4
      - 0
      - 1,334
+   * - 07
+     - ``qm_port``
+     - 773a3ac
+     - sign-off
+     - +29.4
+     - 0
+     - +7.4
+     - 45
+     - 0
+     - 5,055
+   * - 07
+     - ``qm_central``
+     - 773a3ac
+     - sign-off
+     - +23.5
+     - 0
+     - +6.9
+     - 43
+     - 0
+     - 6,741
+   * - 07
+     - ``qm_tile``
+     - 773a3ac
+     - sign-off
+     - +45.0
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 1,250
 
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,
-``06-final-hierarchy.rst``. Layout pictures of the partitions are in
+``06-final-hierarchy.rst``, ``07-link-state.rst``. Layout pictures of the partitions are in
 ``images/``, and the tile's is ``doc/images/qm_tile.png``.

@@ -10,77 +10,83 @@ central partition (`qm_central`) and a top (`qm_tile`), with 24 SRAM macros.
 
 ![Tile layout, drawn by make readme-picture](doc/images/qm_tile.png)
 
-**Status: not signed off.** No level gives SIGNOFF PASS. Timing at every
-corner and mode, routing, DRC, LVS, placement, the power grid, static IR drop,
-equivalence, the RTL check and the constraint checks pass at both partitions,
-and all of these but LVS pass at the top, whose DRC had not finished when
-this README was written. The open items are listed below and, row by row, in `signoff/pending`. The RTL was frozen at
-commit 5047970 ("Deepen the standard queues' descriptor FIFOs"); later RTL
-changes need a reason from a report, a review or a failing test. The figures
-come from the sign-off runs of run 06 (`runs/06-final-hierarchy.rst`) on the
-layout built from commit eb6883d, with the sign-off setups of the commit that carries this README.
+**Status: not signed off.** No level gives SIGNOFF PASS. Every check that
+judges the layout passes at both partitions and at the top, DRC at the top
+included, and the top's LVS passes but for its n-well item, which is held open
+as the tool's (see below).
+What keeps every level open is one failing bench run, `stall_backlog` (line
+rate after a stall, review case DR-19): coverage, mutants and gate-level
+simulation are judged only when every run passes. The open items are listed
+below and, row by row, in `signoff/pending`. The figures come from run 07
+(`runs/07-link-state.rst`): the layout built at commit 773a3ac and the sign-off
+runs at commit 5a02813, unless a row names another run.
 
 ## Targets against results
 
 | Target (the specification's) | Result | Source |
 |---|---|---|
-| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met at every level: port +38.3 ps, central +26.4 ps, top +142.8 ps (the top timed with the partitions' views) | sign-off `slack` |
-| hold at FF (and SS, TT) | met at every level at FF: port +13.2 ps, central +9.5 ps, top +2.3 ps | sign-off `slack` |
-| flat timing across both levels | setup met (+26.1 ps SS); hold misses by 14.1 ps at FF on the `tx*_data` outputs; paths between partitions hold +56.5 ps at FF | `make flat-timing` |
-| receive inputs 400 ps, link outputs 450 ps, tile outputs 560 ps, register port 40% | held by the top's constraints | sign-off `sdc` (top) |
-| utilization 52% per partition | port 52.0%, central 51.9% of the outline by the synthesized netlist | floorplan check, flow log |
+| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met at every level: port +29.4 ps, central +23.5 ps, top +45.0 ps (the top timed with the partitions' views) | sign-off `slack` |
+| hold at FF (and SS, TT) | met at every level: port +7.4 ps, central +6.9 ps, top +2.3 ps at FF | sign-off `slack` |
+| flat timing across both levels | setup +14.7 ps (SS), hold +0.7 ps (FF); paths between partitions +346.6 ps setup, +90.5 ps hold | `make flat-timing` |
+| receive inputs 400 ps, link outputs 450 ps, tile outputs 560 ps, register port 40% | held by the top's constraints, every pin by its direction | sign-off `sdc` (top) |
+| utilization 52% per partition | held by the outline, sized from the synthesized netlist | floorplan check, flow log |
 | plain channels at most 12 um | 11.8 um | `doc/floorplan.rst` |
-| SLVT at most 25% of cells per level | port 6.6%, central 5.0%, top 0.0% | `scripts/check_targets.py` |
-| core clock insertion 595 ps from the corner pin | 504 ps (SS) | tap report |
-| skew 100 ps across both levels | **169 ps (SS), 112 ps (FF): missed** | tap report |
-| tap-to-tap spread 25 ps | 17.0 ps (SS) | tap report |
-| hold buffers within 10% of cell area | port 1.8%, central 3.9%, top 7.8% | `scripts/check_targets.py` |
-| static IR drop: 0.5% per partition, 2.0% at the top | port 0.34%, central 0.25%, top 1.82% | sign-off `ir`, activity of the random-traffic run |
+| SLVT at most 25% of cells per level | port 2.6%, central 5.5%, top 0.0% | `scripts/check_targets.py` |
+| core clock insertion 595 ps from the corner pin | 456.2 ps (SS) | tap report |
+| skew 100 ps across both levels | 95.3 ps (SS), 52.2 ps (FF) | tap report |
+| tap-to-tap spread 25 ps | 15.7 ps (SS) | tap report |
+| hold buffers within 10% of cell area | port 1.3%, central 4.2%, top 3.0% | `scripts/check_targets.py` |
+| static IR drop: 0.5% per partition, 2.0% at the top | port 0.38% (54.5 mW), central 0.25% (18.3 mW), top 0.85% | sign-off `ir`, activity of the workload run |
 | line rate under permutation traffic (goal 99.9%) | 100.00% | bench `FIGURE line_rate_pct` |
-| cold flows beside a 4:1 victim (goal 95%) | 95.50%; **79.12% with some cold flows on the victim's output: missed** | bench `FIGURE victim_rate_pct` |
+| cold flows beside a 4:1 victim (goal 95%) | 102.03%, and 100.39% with some cold flows on the victim's output, at the bench's seed; **at seeds 3 and 5 the same-output figure is 93.13% and 92.89%** | bench `FIGURE victim_rate_pct`, runs by hand |
+| one flit per cycle after a stall (the review's case DR-19) | **79.4%: missed** | bench `FIGURE stall_backlog_rate_pct` |
 | receive pin to tile output without contention, at most 13 cycles | 11 cycles | bench `FIGURE latency_cycles` |
-| cells, about 116,000 placed (estimates 21,000 / 20,000 / 12,000) | synthesized 29,241 per port, 33,001 central, 5,014 top; placed 33,898 per port, 42,419 central and 10,914 top (189,000 in all): above the estimate | synthesis, sign-off `placement` |
+| cells, about 116,000 placed (estimates 21,000 / 20,000 / 12,000) | synthesized 30,474 per port, 37,862 central, 5,055 top; placed 34,707 per port and 48,596 central and 9,855 top (197,279 in all): above the estimate | synthesis, sign-off `placement` |
 
 ## Closed and open
 
-Closed at both partitions: `lock`, `design`, `size`, `structure`, `equiv`,
-`rtl`, `crossings`, `placement`, `grid`, `macros` (the port's; the central
-partition has none), `routing`, `parasitics`,
-`corners`, `electrical`, `slack`, `clocks`, `sdc`, `constrained`,
-`exceptions`, `power`, `ir`, `drc`, `lvs`. Closed at the top: `lock`,
-`design`, `size`, `structure`, `equiv`, `rtl`, `crossings`, `placement`,
-`grid`, `macros`, `routing`, `parasitics`, `corners`, `electrical`, `slack`,
-`clocks`, `sdc`, `constrained`, `exceptions`, `power`, `ir`. `structure`,
-`crossings` (top), `power` and `ir` were closed by `--only` runs after the
-configuration fixes of run 06. Of the project's own checks, the
-Murphi models (`make model`), the four-state reset check, the scan shift
-through both partitions' chains, the floorplan and scan check and CI's
-equivalence proof of the placed port netlist pass, and the targets check
-passes but for the two misses in the table.
+Closed at both partitions and at the top: `lock`, `design`, `size`, `structure`, `equiv`, `rtl`, `crossings`,
+`placement`, `grid`, `macros` (the port's and the top's; the central
+partition has none), `routing`, `parasitics`, `corners`, `electrical`,
+`slack`, `clocks`, `sdc`, `constrained`, `exceptions`, `power`, `ir`, `drc`,
+and at both partitions `lvs`. Of the project's own
+checks, the four-state reset check, the scan shift through every chain of both
+partitions and the top, the floorplan and scan check, CI's equivalence proof
+of the placed port netlist, the targets check (17 of 17) and the n-well check
+of the tile's GDS pass. The Murphi models (`make model`) were not rerun after
+the message channel got flow control, which they already took as lossless.
 
 Open, with their rows in `signoff/pending`:
 
-- The workload run fails its same-output victim phase (79%). Coverage,
-  mutants and gate-level simulation need every run to pass, so they are not
-  judged, and power is taken from the random-traffic run meanwhile.
-- Gate-level simulation fires the central partition's concurrent assertions
-  at the first clock edge of a random start, before reset has acted.
-- The top's LVS finds 1,740 n-wells without a tap above the central
-  partition (first at x = 196.6 um, y = 236 um). Not diagnosed.
-- Skew across both levels is 169 ps against 100 ps: the port's own tree
-  spreads its registers over 148 to 316 ps below its clock pin.
-- Flat timing misses hold by 14.1 ps at FF on the tile outputs, which the
-  top's own sign-off does not show.
-- The rows of `runs/signoff.csv` were written by partial runs (`--only` with
-  `--record`) of run 06, not by one whole run.
-- Review cases without a fix in this revision: lost downstream messages
-  (DR-16, DR-18), an upstream reset alone (DR-17), a backlog beyond sixteen
-  short packets (DR-19) and an interrupted register access (DR-20).
+- `stall_backlog` fails (DR-19): after a credit pause leaves 64 one-flit
+  packets queued, the output runs at 79.4% of one flit per cycle. Beyond its
+  sixteen-entry descriptor FIFO a standard queue's requests follow its reads,
+  and a look-ahead that refills at one packet per cycle needs a third access to
+  the single-port link macros. Coverage, mutants and gate-level simulation
+  need every run to pass, so they are open at every level behind it. Over the
+  other runs the coverage check alone gave the port 99.8% of lines and 98.9% of
+  branches and the central partition 100% of both (commit c79d5db).
+- The top's LVS item `wells` reports 1,668 n-wells of the central partition as
+  reaching no tap, all whole rows of the partition at its centre line, though
+  the item says it does not look inside the partitions and the partition's own
+  LVS passes the same wells. This row is the tool's (`tool:` in
+  `signoff/pending`). `scripts/check_wells.py` stands in: it finds a tap cell in
+  each of the tile's 5,340 merged n-wells, and it fails on a copy of the GDS
+  without the central partition's tap cells.
+- The top's `levels` item finds no passing run of either partition, since both
+  partitions are open (above).
+- The workload's same-output figure misses 95% at two of eight seeds (93.13%
+  and 92.89%), run by hand on commit 4556ad6. The bench's own seed passes.
 - Sizes are above the estimates (see the table), and the SRAM timing rests on
   the kit's typical-only macro views, so figures on macro paths are estimates.
 - The locked planned sizes (42,000, 40,000 and 24,000 cells) are twice the
   requirements' estimates, so the `size` check allows more than the estimates
   do.
+
+The second review's cases are in `doc/design_review.rst`: DR-12 (packets of
+two VCs in one isolation queue), DR-16 and DR-18 (lost messages), DR-17 (a
+reset of a neighbor alone) and DR-20 (an interrupted register access) are
+fixed and have directed runs, and DR-19 is the open stall case above.
 
 ## Building
 
