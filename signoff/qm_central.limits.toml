@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at 52% utilization at RTL freeze (10,445 um2), with 3% for the throughput changes to the allocator.
+[[goal]]
+figure = "die_area_um2"
+max = 10750

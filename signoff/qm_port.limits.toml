@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at 52% utilization at RTL freeze (20,249 um2), with 3% for the throughput changes to the request path.
+[[goal]]
+figure = "die_area_um2"
+max = 20850

@@ -52,3 +52,20 @@ min = 99.9
 [[goal]]
 figure = "bench_victim_rate_pct"
 min = 95.0
+
+# Square outline from the partitions, channels and edge rows at RTL freeze (157,959 um2), with 1% for partition growth.
+[[goal]]
+figure = "die_area_um2"
+max = 159500
+
+[[goal]]
+figure = "bench_victim_same_output_rate_pct"
+min = 95.0
+
+[[goal]]
+figure = "bench_stall_backlog_rate_pct"
+min = 99.9
+
+[[goal]]
+figure = "bench_output_contention_rate_pct"
+min = 99.9
