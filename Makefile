@@ -23,14 +23,24 @@ views: qm_port-abstract qm_central-abstract top-eco top-abstract top-gds
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command and the
-# project's own scripts. Partitions first, since the top reads their runs.
+# project's own scripts, which run even when a level is open.
 .PHONY: signoff signoff-levels own-checks
-signoff: views signoff-levels own-checks
+signoff: views
+	status=0; $(MAKE) signoff-levels || status=1; $(MAKE) own-checks || status=1; exit $$status
+
+# The partitions run side by side, and the top after them, since its levels
+# item reads their verdicts. Every level runs even when one before it is open.
+SIGNOFF_PARTITION_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 12
 
 signoff-levels:
-	signoff run signoff/qm_port.toml --out $(SIGNOFF_OUT)/qm_port
-	signoff run signoff/qm_central.toml --out $(SIGNOFF_OUT)/qm_central
-	signoff run signoff/qm_tile.toml --out $(SIGNOFF_OUT)/qm_tile
+	status=0; \
+	signoff run signoff/qm_port.toml -j $(SIGNOFF_PARTITION_CORES) --out $(SIGNOFF_OUT)/qm_port & port=$$!; \
+	signoff run signoff/qm_central.toml -j $(SIGNOFF_PARTITION_CORES) --out $(SIGNOFF_OUT)/qm_central & central=$$!; \
+	wait $$port || status=1; \
+	wait $$central || status=1; \
+	signoff run signoff/qm_tile.toml -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/qm_tile || status=1; \
+	exit $$status
 
 # The layout checks need a Python with the klayout module.
 PYTHON_EXE ?= python3
