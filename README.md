@@ -66,13 +66,16 @@ Open, with their rows in `signoff/pending`:
   need every run to pass, so they are open at every level behind it. Over the
   other runs the coverage check alone gave the port 99.8% of lines and 98.9% of
   branches and the central partition 100% of both (commit c79d5db).
-- The top's LVS item `wells` reports 1,668 n-wells of the central partition as
-  reaching no tap, all whole rows of the partition at its centre line, though
-  the item says it does not look inside the partitions and the partition's own
-  LVS passes the same wells. This row is the tool's (`tool:` in
-  `signoff/pending`). `scripts/check_wells.py` stands in: it finds a tap cell in
-  each of the tile's 5,340 merged n-wells, and it fails on a copy of the GDS
-  without the central partition's tap cells.
+- The top's LVS item `wells` reports 1,668 n-wells as reaching no tap: every
+  n-well of the central partition and 359 of each port's 751. It counts as taps
+  only the tap master that the top places (`TAPCELL_ASAP7_75t_R`), while the
+  partitions use the kit's LVT tap cell (`TAPCELL_ASAP7_75t_L`), which is drawn
+  the same but for its threshold marker. Every one of the 1,668 wells holds
+  partition tap cells, and the central partition's GDS enters the tile
+  unchanged. This row is the tool's (`tool:` in `signoff/pending`), and run 08
+  gives the evidence. `scripts/check_wells.py` stands in: it finds a tap cell in
+  each of the tile's 5,340 merged n-wells, and fails the 3,236 partition wells
+  when only the top's tap master counts.
 - The top's `levels` item finds no passing run of either partition, since both
   partitions are open (above).
 - The workload's same-output figure misses 95% at two of eight seeds (93.13%
