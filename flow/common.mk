@@ -30,6 +30,10 @@ export PARTITION_UTILIZATION = 0.52
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# The top's tap master, so that its wells check, which knows only the taps
+# that the top places, also counts the partitions' taps. The L and R taps
+# differ only in the threshold marker.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
