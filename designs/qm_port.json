@@ -50,17 +50,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=no_isolation,bank_pressure,full_port",
-      "+test=order +seed=1",
-      "+test=churn +seed=2",
-      "+test=isolation,xon_xoff",
-      "+test=registers",
-      "+test=core_reset,reg_reset",
-      "+test=malformed,gaps",
-      "+test=upstream_reset,downstream_reset",
-      "+test=message_storm,held_messages",
+      "+test=output_contention",
       "+test=stall_backlog",
-      "+test=reg_inflight_reset"
+      "+test=order +seed=1",
+      "+test=churn,workload +seed=2",
+      "+test=isolation,xon_xoff,workload +seed=3",
+      "+test=core_reset,reg_reset,workload +seed=4",
+      "+test=malformed,gaps,workload +seed=5",
+      "+test=upstream_reset,downstream_reset,workload +seed=6",
+      "+test=message_storm,held_messages,workload +seed=7",
+      "+test=no_isolation,bank_pressure,full_port,workload +seed=8",
+      "+test=registers,reg_inflight_reset"
     ]
   },
   "spec": null,

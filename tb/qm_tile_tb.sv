@@ -170,6 +170,7 @@ module qm_tile_tb;
   );
 
   // BENCH STATE
+  localparam int VICTIM_DRAIN_LIMIT = 4000;  // cycles for the warm-up's cold backlog to leave
   string test_list = "order";
   string test_name = "order";
   int unsigned seed = 1;
@@ -231,6 +232,7 @@ module qm_tile_tb;
   bit error_noise = 0;                      // rx_error toggles on flits other than tails
   int message_ready_per_mille = 1000;       // cycles in which the upstream takes a message
   bit credit_noise = 0;                     // credit bits while a downstream is in reset
+  int drain_period = 1;                     // downstream drain of the outputs that the rate tests measure
   bit upstream_on[4];                       // rx_link_up and tx_ready for the next falling edge
   bit downstream_on[4];
 
@@ -1428,15 +1430,43 @@ module qm_tile_tb;
   endtask
 
   // WORKLOAD
+  // Cold packets made and not yet delivered, waiting upstream or in the tile.
+  function automatic void cold_waiting(ref qm_packet packets[$]);
+    packets.delete();
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 8; s++)
+        for (int i = 0; i < stream_fifo[p][s].size(); i++)
+          if (stream_fifo[p][s][i].cold)
+            packets.push_back(stream_fifo[p][s][i]);
+      for (int v = 0; v < 4; v++)
+        if (sending[p][v] != null && sending[p][v].cold)
+          packets.push_back(sending[p][v]);
+    end
+    foreach (board.expected[id])
+      if (board.expected[id].cold)
+        packets.push_back(board.expected[id]);
+  endfunction
+
+  function automatic bit all_left(ref qm_packet packets[$]);
+    foreach (packets[i])
+      if (packets[i].delivered < packets[i].length)
+        return 0;
+    return 1;
+  endfunction
+
   // Egress port 5 is offered four times its drain rate from every link. Cold
   // flows share the links and VCs, and with same_output some also share
   // output 0 on VC1.
-  task automatic victim_traffic(output real rate, input int settle, input int window, input bit same_output);
+  task automatic victim_traffic(output real rate, input int settle, input int window, input bit same_output,
+                                input bit steady = 1'b1);
+    qm_packet queued[$];
+    int waited;
+    longint backlog;
     longint offered;
     longint delivered;
     for (int o = 0; o < 4; o++)
       for (int v = 0; v < 4; v++)
-        set_downstream(o, v, 64, 1);
+        set_downstream(o, v, 64, drain_period);
     set_downstream(0, 0, 32, 5);
     for (int p = 0; p < 4; p++) begin
       link_interleave[p] = 0;
@@ -1458,12 +1488,34 @@ module qm_tile_tb;
     end
     honour_xoff = 1;
     wait_cycles(settle);
+
+    // Steady state: the window opens once the cold packets of the warm-up
+    // have left, because flits that queued before it and leave inside it
+    // would lift the rate. Without isolation that backlog never clears.
+    if (steady) begin
+      cold_waiting(queued);
+      waited = 0;
+      while (!all_left(queued) && waited < VICTIM_DRAIN_LIMIT) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (!all_left(queued))
+        fail($sformatf("cold packets of the warm-up still waiting %0d cycles after it", VICTIM_DRAIN_LIMIT));
+      note($sformatf("warm-up backlog of %0d cold packets left %0d cycles after the warm-up", queued.size(),
+                     waited));
+    end
+
+    // A window that ends with fewer cold flits waiting than it began with
+    // is credited with the flits offered in it and no more.
+    backlog = cold_offered - cold_delivered;
     offered = cold_offered;
     delivered = cold_delivered;
     wait_cycles(window);
-    rate = percent(cold_delivered - delivered, cold_offered - offered);
-    note($sformatf("cold flows: %0d flits offered, %0d delivered in %0d cycles",
-                   cold_offered - offered, cold_delivered - delivered, window));
+    offered = cold_offered - offered;
+    delivered = cold_delivered - delivered;
+    rate = percent(delivered < offered ? delivered : offered, offered);
+    note($sformatf("cold flows: %0d flits offered, %0d delivered in %0d cycles, %0d waiting at the opening and %0d at the end",
+                   offered, delivered, window, backlog, cold_offered - cold_delivered));
     for (int p = 0; p < 4; p++)
       note($sformatf("receive link %0d: %0d isolation, %0d Xoff, %0d Xon, %0d release messages", p,
                      tracker[p].count[1], tracker[p].count[3], tracker[p].count[4], tracker[p].count[2]));
@@ -1540,7 +1592,7 @@ module qm_tile_tb;
       reg_write_value(port_register(p, 0), 32'h2);
     reg_write_value(central_register(0), 32'h0);
     downstream_message(1, KIND_ISOLATION, 1, 3, 1, make_key(7, 0, 0), 20);
-    victim_traffic(rate, 1500, 2000, 1'b0);
+    victim_traffic(rate, 1500, 2000, 1'b0, 1'b0);
     $display("FIGURE no_isolation_rate_pct %0.2f", rate);
     if (rate >= 95.0)
       fail($sformatf("cold flows kept %0.2f%% of their offered rate with isolation off", rate));
@@ -2899,54 +2951,147 @@ module qm_tile_tb;
   endtask
 
   // LINE RATE AFTER A STALL
+  // Output 1's credits are held until a backlog waits in port 0, then
+  // returned. Phases of one length each, from one power-up.
   task automatic test_stall_backlog();
+    int lengths[4] = '{1, 2, 5, 16};
+    int wanted;
     longint link_before;
     longint output_before;
     longint waited;
     real output_rate;
     real link_rate;
+    real lowest;
     int window;
     watchdog_cycles = 60000;
     for (int v = 0; v < 4; v++)
-      set_downstream(1, v, 32, 1);
+      set_downstream(1, v, 32, drain_period);
     power_up();
-    stream_backlog[0][0] = 4;
-    stream_output[0][0] = 1;
-    stream_max_length[0][0] = 1;
-    wait_cycles(400);
+    lowest = 100.0;
+    foreach (lengths[k]) begin
+      // Longer packets come from one stream per VC, so that the link sends
+      // whichever VC has credit for a whole packet and no VC blocks the others.
+      for (int v = 0; v < (lengths[k] == 1 ? 1 : 4); v++) begin
+        stream_backlog[0][v] = 4;
+        stream_output[0][v] = 1;
+        stream_vc_mask[0][v] = lengths[k] == 1 ? 4'hf : 1 << v;
+        stream_min_length[0][v] = lengths[k];
+        stream_max_length[0][v] = lengths[k];
+      end
+      wait_cycles(400);
 
-    // credit pause until 64 one-flit packets wait in port 0
-    for (int v = 0; v < 4; v++)
-      downstream[1].hold_return[v] = 1;
-    waited = 0;
-    while (board.outstanding() < 64 && waited < 2000) begin
-      @(posedge clk_core);
-      waited++;
+      // credit pause until 64 packets or 256 flits wait in port 0, whichever is fewer
+      wanted = 256 / lengths[k] < 64 ? 256 / lengths[k] : 64;
+      for (int v = 0; v < 4; v++)
+        downstream[1].hold_return[v] = 1;
+      waited = 0;
+      while (board.outstanding() < wanted && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (board.outstanding() < wanted)
+        fail($sformatf("length %0d: only %0d packets waiting after the credit pause", lengths[k],
+                       board.outstanding()));
+      note($sformatf("length %0d: %0d packets wait for output 1", lengths[k], board.outstanding()));
+      for (int v = 0; v < 4; v++)
+        downstream[1].hold_return[v] = 0;
+
+      // one flit per cycle on the link and the output once the pipeline has filled
+      wait_cycles(LATENCY_LIMIT);
+      window = 1000;
+      link_before = link_flits[0];
+      output_before = output_flits[1];
+      wait_cycles(window);
+      link_rate = percent(link_flits[0] - link_before, window);
+      output_rate = percent(output_flits[1] - output_before, window);
+      note($sformatf("length %0d after the stall: link 0 at %0.2f%%, output 1 at %0.2f%%, %0d packets waiting",
+                     lengths[k], link_rate, output_rate, board.outstanding()));
+      if (output_rate < lowest)
+        lowest = output_rate;
+      if (link_rate < lowest)
+        lowest = link_rate;
+
+      // The one-flit phase keeps its exact check, every cycle of the window
+      // carries a flit. The longer packets are held to 99.9%.
+      if (lengths[k] == 1 ? output_rate < 100.0 : output_rate < 99.9)
+        fail($sformatf("length %0d: output 1 at %0.2f%% of one flit per cycle after the stall", lengths[k],
+                       output_rate));
+      if (lengths[k] == 1 ? link_rate < 100.0 : link_rate < 99.9)
+        fail($sformatf("length %0d: link 0 at %0.2f%% of one flit per cycle after the stall", lengths[k],
+                       link_rate));
+      clear_streams();
+      discard_unsent();
+      drain();
     end
-    if (board.outstanding() < 64)
-      fail($sformatf("only %0d packets waiting after the credit pause", board.outstanding()));
-    note($sformatf("%0d packets wait for output 1", board.outstanding()));
-    for (int v = 0; v < 4; v++)
-      downstream[1].hold_return[v] = 0;
+    $display("FIGURE stall_backlog_rate_pct %0.2f", lowest);
+    check_counters();
+  endtask
 
-    // one flit per cycle on the link and the output once the pipeline has filled
-    wait_cycles(LATENCY_LIMIT);
-    window = 1000;
-    link_before = link_flits[0];
-    output_before = output_flits[1];
-    wait_cycles(window);
-    link_rate = percent(link_flits[0] - link_before, window);
-    output_rate = percent(output_flits[1] - output_before, window);
-    note($sformatf("after the stall: link 0 at %0.2f%%, output 1 at %0.2f%%, %0d packets waiting", link_rate,
-                   output_rate, board.outstanding()));
-    $display("FIGURE stall_backlog_rate_pct %0.2f", output_rate < link_rate ? output_rate : link_rate);
-    if (output_rate < 100.0)
-      fail($sformatf("output 1 at %0.2f%% of one flit per cycle after the stall", output_rate));
-    if (link_rate < 100.0)
-      fail($sformatf("link 0 at %0.2f%% of one flit per cycle after the stall", link_rate));
-    clear_streams();
-    discard_unsent();
-    drain();
+  // OUTPUT SHARED BY FOUR PORTS
+  // Every link sends toward one output, which has credit for all it sends.
+  // Each phase takes its own output and VC, and the last mixes lengths.
+  task automatic test_output_contention();
+    int lengths[5] = '{1, 2, 5, 16, 0};
+    int target;
+    int held[4];
+    bit established;
+    int waited;
+    longint output_before;
+    real rate;
+    real lowest;
+    int window;
+    watchdog_cycles = 60000;
+    power_up();
+    lowest = 100.0;
+    window = 2000;
+    foreach (lengths[k]) begin
+      target = k % 4;
+      for (int v = 0; v < 4; v++)
+        set_downstream(target, v, 128, drain_period);
+      for (int p = 0; p < 4; p++) begin
+        stream_backlog[p][0] = 4;
+        stream_output[p][0] = target;
+        stream_vc_mask[p][0] = 1 << (k % 4);
+        stream_min_length[p][0] = lengths[k] == 0 ? 1 : lengths[k];
+        stream_max_length[p][0] = lengths[k] == 0 ? 16 : lengths[k];
+      end
+
+      // backlog established: every port holds at least 64 flits toward the output
+      waited = 0;
+      do begin
+        @(posedge clk_core);
+        waited++;
+        held = '{0, 0, 0, 0};
+        foreach (board.expected[id])
+          held[board.expected[id].link] += board.expected[id].sent - board.expected[id].delivered;
+        established = held[0] >= 64 && held[1] >= 64 && held[2] >= 64 && held[3] >= 64;
+      end while (!established && waited < 2000);
+      if (!established)
+        fail($sformatf("phase %0d: ports hold only %0d, %0d, %0d and %0d flits toward output %0d", k, held[0],
+                       held[1], held[2], held[3], target));
+
+      // steady state, with the sources still sending
+      output_before = output_flits[target];
+      wait_cycles(window);
+      rate = percent(output_flits[target] - output_before, window);
+      held = '{0, 0, 0, 0};
+      foreach (board.expected[id])
+        held[board.expected[id].link] += board.expected[id].sent - board.expected[id].delivered;
+      note($sformatf("%s: output %0d at %0.2f%% with four ports sending, %0d, %0d, %0d and %0d flits held at the end",
+                     lengths[k] == 0 ? "lengths 1 to 16" : $sformatf("length %0d", lengths[k]), target, rate,
+                     held[0], held[1], held[2], held[3]));
+      if (rate < lowest)
+        lowest = rate;
+      if (rate < 99.9)
+        fail($sformatf("phase %0d: output %0d at %0.2f%% of one flit per cycle with four ports sending", k,
+                       target, rate));
+      clear_streams();
+      discard_unsent();
+      drain();
+      for (int v = 0; v < 4; v++)
+        set_downstream(target, v, 64, 1);
+    end
+    $display("FIGURE output_contention_rate_pct %0.2f", lowest);
     check_counters();
   endtask
 
@@ -3314,6 +3459,7 @@ module qm_tile_tb;
     test_start_cycle = cycle;
     test_errors_start = errors;
     watchdog_cycles = 60000;
+    seed_random(seed);
     $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
     case (test_name)
       "workload": test_workload();
@@ -3332,6 +3478,7 @@ module qm_tile_tb;
       "downstream_reset": test_downstream_reset();
       "message_storm": test_message_storm();
       "stall_backlog": test_stall_backlog();
+      "output_contention": test_output_contention();
       "reg_inflight_reset": test_reg_inflight_reset();
       "held_messages": test_held_messages();
       "full_port": test_full_port();
@@ -3346,7 +3493,7 @@ module qm_tile_tb;
     void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("debug=%d", debug_period));
-    seed_random(seed);
+    void'($value$plusargs("drain_period=%d", drain_period));
     init_bench();
     start = 0;
     for (int i = 0; i <= test_list.len(); i++)
