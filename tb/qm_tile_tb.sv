@@ -3033,6 +3033,7 @@ module qm_tile_tb;
   task automatic test_output_contention();
     int lengths[5] = '{1, 2, 5, 16, 0};
     int target;
+    string phase;
     int held[4];
     bit established;
     int waited;
@@ -3046,6 +3047,7 @@ module qm_tile_tb;
     window = 2000;
     foreach (lengths[k]) begin
       target = k % 4;
+      phase = lengths[k] == 0 ? "lengths 1 to 16" : $sformatf("length %0d", lengths[k]);
       for (int v = 0; v < 4; v++)
         set_downstream(target, v, 128, drain_period);
       for (int p = 0; p < 4; p++) begin
@@ -3067,7 +3069,7 @@ module qm_tile_tb;
         established = held[0] >= 64 && held[1] >= 64 && held[2] >= 64 && held[3] >= 64;
       end while (!established && waited < 2000);
       if (!established)
-        fail($sformatf("phase %0d: ports hold only %0d, %0d, %0d and %0d flits toward output %0d", k, held[0],
+        fail($sformatf("%s: ports hold only %0d, %0d, %0d and %0d flits toward output %0d", phase, held[0],
                        held[1], held[2], held[3], target));
 
       // steady state, with the sources still sending
@@ -3078,12 +3080,11 @@ module qm_tile_tb;
       foreach (board.expected[id])
         held[board.expected[id].link] += board.expected[id].sent - board.expected[id].delivered;
       note($sformatf("%s: output %0d at %0.2f%% with four ports sending, %0d, %0d, %0d and %0d flits held at the end",
-                     lengths[k] == 0 ? "lengths 1 to 16" : $sformatf("length %0d", lengths[k]), target, rate,
-                     held[0], held[1], held[2], held[3]));
+                     phase, target, rate, held[0], held[1], held[2], held[3]));
       if (rate < lowest)
         lowest = rate;
       if (rate < 99.9)
-        fail($sformatf("phase %0d: output %0d at %0.2f%% of one flit per cycle with four ports sending", k,
+        fail($sformatf("%s: output %0d at %0.2f%% of one flit per cycle with four ports sending", phase,
                        target, rate));
       clear_streams();
       discard_unsent();
