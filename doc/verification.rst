@@ -125,7 +125,8 @@ Tests and runs
        egress port 5 is offered four times its drain rate on VC0 by all links,
        with cold flows at the same offered load on the same links, on VC0 and
        VC1, toward outputs 1 to 3. A second window adds cold flows on VC1
-       toward egress port 9 of the victim's output.
+       toward egress port 9 of the victim's output. Both windows are
+       measured in steady state.
      - DR-3, DR-4, DR-14
      - ``line_rate_pct``, ``victim_rate_pct``,
        ``victim_same_output_rate_pct``, ``cycles``
@@ -257,12 +258,20 @@ Tests and runs
      - DR-18
      -
    * - ``stall_backlog``
-     - One-flit packets at full rate from link 0 to output 1. Output 1's
-       credits are held until 64 packets wait, then returned. After 13
-       cycles for the pipeline to fill, link 0 and output 1 must run at one
-       flit per cycle over 1,000 cycles.
+     - Packets at full rate from link 0 to output 1, in phases of 1, 2, 5
+       and 16 flits. Output 1's credits are held until 64 packets or 256
+       flits wait, whichever is fewer, then returned. After 13 cycles for
+       the pipeline to fill, link 0 and output 1 must run at one flit per
+       cycle over 1,000 cycles.
      - DR-19
      - ``stall_backlog_rate_pct``
+   * - ``output_contention``
+     - All four links send toward one output at full rate, with 128 credits
+       per VC downstream, in phases of 1, 2, 5 and 16 flits and of mixed
+       lengths from 1 to 16. The output must send one flit per cycle
+       whichever port its next packet comes from.
+     -
+     - ``output_contention_rate_pct``
    * - ``held_messages``
      - The upstream of port 1 takes no message while an isolation message
        waits. The queue's Xoff falls due behind it and then its Xon, and later
@@ -295,37 +304,56 @@ Tests and runs
      - DR-20
      -
 
-The twelve runs of the bench list group the tests as follows:
+The twelve runs of the bench list group the tests as follows. Each test
+seeds the bench's generator from ``+seed`` at its start (1 by default). The
+workload runs alone at seed 1, which is the run whose activity gives the
+power figures, and at the end of seven other runs at seeds 2 to 8. A seed
+does not give the same figures alone and in a shared run (seed 2 gives
+91.98% alone and 88.18% after ``churn`` for the same-output figure), so
+each run is a case of its own.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Seed
      - Tests
    * - ``+test=workload``
+     - 1
      - ``workload``
-   * - ``+test=no_isolation,bank_pressure,full_port``
-     - ``no_isolation``, ``bank_pressure``, ``full_port``
-   * - ``+test=order +seed=1``
-     - ``order``
-   * - ``+test=churn +seed=2``
-     - ``churn``
-   * - ``+test=isolation,xon_xoff``
-     - ``isolation``, ``xon_xoff``
-   * - ``+test=registers``
-     - ``registers``
-   * - ``+test=core_reset,reg_reset``
-     - ``core_reset``, ``reg_reset``
-   * - ``+test=malformed,gaps``
-     - ``malformed``, ``gaps``
-   * - ``+test=upstream_reset,downstream_reset``
-     - ``upstream_reset``, ``downstream_reset``
-   * - ``+test=message_storm,held_messages``
-     - ``message_storm``, ``held_messages``
+   * - ``+test=output_contention``
+     - 1
+     - ``output_contention``
    * - ``+test=stall_backlog``
+     - 1
      - ``stall_backlog``
-   * - ``+test=reg_inflight_reset``
-     - ``reg_inflight_reset``
+   * - ``+test=order +seed=1``
+     - 1
+     - ``order``
+   * - ``+test=churn,workload +seed=2``
+     - 2
+     - ``churn``, ``workload``
+   * - ``+test=isolation,xon_xoff,workload +seed=3``
+     - 3
+     - ``isolation``, ``xon_xoff``, ``workload``
+   * - ``+test=core_reset,reg_reset,workload +seed=4``
+     - 4
+     - ``core_reset``, ``reg_reset``, ``workload``
+   * - ``+test=malformed,gaps,workload +seed=5``
+     - 5
+     - ``malformed``, ``gaps``, ``workload``
+   * - ``+test=upstream_reset,downstream_reset,workload +seed=6``
+     - 6
+     - ``upstream_reset``, ``downstream_reset``, ``workload``
+   * - ``+test=message_storm,held_messages,workload +seed=7``
+     - 7
+     - ``message_storm``, ``held_messages``, ``workload``
+   * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
+     - 8
+     - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
+   * - ``+test=registers,reg_inflight_reset``
+     - 1
+     - ``registers``, ``reg_inflight_reset``
 
 DR-15 is a rule of the interface and is checked on every message of every
 run. DR-9, DR-10 and DR-11 concern the clock tree, the power grid and hold
@@ -335,6 +363,75 @@ sign-off.
 The central partition's turns of up to 64 flits have no contract at the pins
 beyond throughput and fairness. They are covered by the line rate of the
 workload and by the cold flows that share the victim's output.
+
+Throughput figures
+------------------
+
+Every throughput figure is a count of flits over a window of cycles. A
+window opens only once the traffic it measures is in steady state, and the
+sources keep sending until it closes. A test with phases prints the lowest
+phase as its figure, and each phase must meet the limit on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Phases
+     - Window
+     - Limit
+   * - ``line_rate_pct``
+     - each length from 1 to 16, then mixed lengths, each link to its own
+       output
+     - 160 cycles (512 for mixed lengths), 48 cycles after the sources start,
+       on every link and output
+     - 99.9%
+   * - ``output_contention_rate_pct``
+     - 1, 2, 5 and 16 flits and mixed lengths from 1 to 16, toward outputs
+       0, 1, 2, 3 and 0 on VC0, VC1, VC2, VC3 and VC0
+     - 2,000 cycles at the output, opened once every port holds at least 64
+       flits toward it
+     - 99.9% in every phase
+   * - ``stall_backlog_rate_pct``
+     - 1, 2, 5 and 16 flits, from one power-up
+     - 1,000 cycles, 13 cycles after the credits return, on link 0 and
+       output 1 (the lower of the two)
+     - 100% for one flit, 99.9% for the others
+   * - ``victim_rate_pct``
+     - cold flows on outputs 1 to 3
+     - 2,500 cycles, after a warm-up of 1,500 cycles and once the cold
+       packets made in the warm-up have left
+     - 95%
+   * - ``victim_same_output_rate_pct``
+     - as above, with cold flows on VC1 toward egress port 9 of output 0
+     - 2,000 cycles, after a warm-up of 1,000 cycles, as above
+     - 95%
+
+In ``output_contention`` each phase uses one VC, so that the standard queue
+of that VC in every port holds a backlog beyond its descriptor FIFO. The
+sources keep four packets waiting, and the ports fill to their 128 credits
+of that VC. Each phase ends with a drain, so every flit is still checked by
+the scoreboard and the counters are read at the end.
+
+In ``stall_backlog`` the one-flit phase is the test as it was, with one
+stream on random VCs. The longer packets come from one stream per VC,
+because the upstream starts a packet only with credits for all its flits,
+and a single stream would stop the link whenever the VC at its head lacked
+them, which would measure the bench and not the port.
+
+The victim windows of the workload open only when every cold packet made
+during the warm-up, whether still upstream or in the tile, has left. If
+that takes more than 4,000 cycles the test fails. Figures above 100% came
+from that backlog leaving inside the window. The cold backlog can still be
+a little larger at the opening than at the close, so the figure counts at
+most as many flits delivered as were offered in the window, and cannot
+exceed 100%. Each run prints the flits offered and delivered and the cold
+flits waiting at both ends, so the uncounted part can be seen. Without
+isolation the backlog never clears, and ``no_isolation`` opens its window
+right after the warm-up.
+
+``+drain_period=N`` drains the downstream buffers of the outputs that these
+tests measure at one flit every N cycles per VC instead of every cycle. It
+serves only to see the rate checks fail.
 
 Results
 -------
@@ -481,14 +578,141 @@ credits::
     cycle 11000: state: outstanding 115; link 0 credits 1/0/128/128 ...
                 link 2 credits 10/0/128/128 ...
 
+Throughput runs on the present RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench list was run with ``tools/run_bench.sh`` on the RTL of commit
+ab86448 (unchanged up to 29692df). Seven runs pass. The workload runs at
+seeds 2, 6 and 8 fail, and so do ``output_contention`` and
+``stall_backlog``. All five are listed misses. The runs took 5 to 14 s each
+under the simulator, four at a time, and 115 s added up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``stall_backlog``, output 1
+     - ``output_contention``
+   * - 1 flit
+     - 79.40%, fails
+     - 34.20%, fails
+   * - 2 flits
+     - 99.90%
+     - 55.20%, fails
+   * - 5 flits
+     - 99.60%, fails
+     - 79.00%, fails
+   * - 16 flits
+     - 98.90%, fails
+     - 95.35%, fails
+   * - 1 to 16 flits
+     -
+     - 94.90%, fails
+
+Link 0 runs at 100.00% in every phase of ``stall_backlog``. With 128
+downstream credits per VC in place of 32 the phases give 87.30%, 99.90%,
+99.70% and 98.90%, so the misses of the longer packets are not a shortage of
+downstream credit. In ``output_contention`` every port still holds 113 to 128
+flits toward the output at the end of each window, so the output idles with
+work waiting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - ``victim_rate_pct`` (uncounted)
+     - ``victim_same_output_rate_pct``
+     - Verdict
+   * - ``workload``
+     - 1
+     - 100.00% (101.52%)
+     - 98.75%
+     - passes
+   * - ``churn,workload``
+     - 2
+     - 98.50%
+     - 88.18%
+     - fails
+   * - ``isolation,xon_xoff,workload``
+     - 3
+     - 100.00% (103.61%)
+     - 97.76%
+     - passes
+   * - ``core_reset,reg_reset,workload``
+     - 4
+     - 100.00% (101.85%)
+     - 100.00% (100.02%)
+     - passes
+   * - ``malformed,gaps,workload``
+     - 5
+     - 100.00% (102.27%)
+     - 99.75%
+     - passes
+   * - ``upstream_reset,downstream_reset,workload``
+     - 6
+     - 99.96%
+     - 94.35%
+     - fails
+   * - ``message_storm,held_messages,workload``
+     - 7
+     - 100.00% (102.77%)
+     - 98.44%
+     - passes
+   * - ``no_isolation,bank_pressure,full_port,workload``
+     - 8
+     - 100.00% (100.96%)
+     - 85.36%
+     - fails
+
+The line rate is 100.00% at every seed. At seeds 2, 6 and 8 the cold flits
+waiting grow through the same-output window (1,379 to 2,043, 756 to 1,074
+and 1,815 to 2,640), so the cold flows on the victim's output fall behind
+their offered rate and do not only wait longer. At seed 8 the warm-up's cold
+packets had not all left 4,000 cycles after the warm-up, which fails too.
+The workload alone at seeds 1 to 8 gives 98.75%, 91.98%, 98.47%, 97.15%,
+94.10%, 98.50%, 100.00% and 98.33% for the same-output figure, so the misses
+move with the seed and the run but do not go away.
+
+Failures seen on bad inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``output_contention`` rate per phase
+     - ``+drain_period=8``
+     - every phase fails, 13.45% to 15.55%
+   * - ``output_contention`` backlog before the window
+     - copy of the RTL in the build folder with ``rx3_credit`` tied low
+     - every phase fails, port 3 holds 0 flits
+   * - ``stall_backlog`` rate of the 2-flit phase, which passes on the
+       present RTL
+     - ``+drain_period=8``
+     - fails, output 1 at 49.00% and link 0 at 85.10%
+   * - ``victim_rate_pct`` at 95%, which passes at every seed
+     - ``+drain_period=8``
+     - fails at 21.59%
+   * - ``victim_same_output_rate_pct`` at 95%
+     - the present RTL, seeds 2, 6 and 8
+     - fails, see above
+   * - cold packets of the warm-up left within 4,000 cycles
+     - ``+drain_period=8``, and the present RTL at seed 8
+     - fails in both windows
+
+The other phases of both rate tests fail on the present RTL itself.
+
 Coverage
 --------
 
 Coverage of each partition is measured by the sign-off over the runs of its
 own bench list, built with line coverage in Verilator. The partitions' lists
 held the ``workload`` run alone until now, and now hold every run of the top's
-list. A failing run stops the measurement, so while ``stall_backlog`` stays a
-listed miss the sign-off gives no coverage figure. The figures below were
+list. A failing run stops the measurement, so while the throughput runs stay
+listed misses the sign-off gives no coverage figure. The figures below were
 measured by the sign-off's coverage check alone (``--only coverage``) with the
 list of commit c79d5db, which left ``stall_backlog`` out. Its one-flit traffic
 reaches nothing that the other runs leave out. The eleven runs take 24 s
@@ -574,4 +798,11 @@ Limits of the bench
   an event and a length field that does not match its packet are not tested.
 * The bank-pressure rate is a figure only, because no rate is specified for
   that case. The turn length of the central partition is not measured.
+* ``output_contention`` loads one VC per phase and does not mix VCs on the
+  contended output, and its mixed-length phase is the only one with
+  packets of different lengths from different ports.
+* The victim windows wait for the warm-up's cold packets to leave, which is
+  not the same as a cold backlog at its steady level. In six of the eight
+  runs the first window ends with fewer cold flits waiting than it began
+  with, and the figure leaves 0.96 to 3.61 points uncounted.
 * Scan is not exercised.
