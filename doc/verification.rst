@@ -585,7 +585,11 @@ The bench list was run with ``tools/run_bench.sh`` on the RTL of commit
 ab86448 (unchanged up to 29692df). Seven runs pass. The workload runs at
 seeds 2, 6 and 8 fail, and so do ``output_contention`` and
 ``stall_backlog``. All five are listed misses. The runs took 5 to 14 s each
-under the simulator, four at a time, and 115 s added up.
+under the simulator, four at a time, and 115 s added up. The sign-off's own
+build took 83 s for the list, over its 40 s guideline, which slows gate-level
+simulation and mutants. It reads no figure from a failing run, so its goals
+report ``stall_backlog_rate_pct`` and ``output_contention_rate_pct`` as not
+measured, and its same-output minimum (97.76%) covers the passing seeds only.
 
 .. list-table::
    :header-rows: 1
