@@ -1,7 +1,11 @@
 # SCAN ORDER
-# Flops are taken in a snake over bands 10 um tall, west to east in even bands
-# and back in odd ones, and the order is cut into SCAN_CHAINS chains of equal
-# length. SDFH drives QN only, so each link inverts the shifted value.
+# Flops are grouped by the net on their clock pin, and each group is taken in a
+# snake over bands 10 um tall, west to east in even bands and back in odd ones.
+# The order is cut into SCAN_CHAINS chains of equal length. SDFH drives QN
+# only, so each link inverts the shifted value.
+# Each clock gate gets a subtree of its own, and a link between two of them
+# met up to 26 ps of skew, so a snake across groups needed a hold buffer on
+# about a quarter of the central partition's links.
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set band [ord::microns_to_dbu 10]
@@ -12,11 +16,13 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set row [expr {$y / $band}]
   set along [expr {$row % 2 ? -$x : $x}]
-  lappend keyed [list $row $along [$inst getName] $inst]
+  set clock [[$inst findITerm CLK] getNet]
+  set group [expr {$clock eq "NULL" ? "" : [$clock getName]}]
+  lappend keyed [list $group $row $along [$inst getName] $inst]
 }
 set flops {}
-foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-  lappend flops [lindex $entry 3]
+foreach entry [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 3 $keyed]]]] {
+  lappend flops [lindex $entry 4]
 }
 set count [llength $flops]
 if {$count < $chains} {
