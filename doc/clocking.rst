@@ -152,6 +152,74 @@ derates on both sides cost about 0.05 x (330 + 330) = 33 ps of hold at the slow 
 about 20 ps at the fast corner. The partitions' boundary budgets carry a minimum input delay
 that covers this, so that each partition fixes its own hold.
 
+Flat hold margin
+----------------
+
+The flat timing of run 07 (``make flat-timing``, the top's and the partitions' routed netlists
+linked into one design) leaves +0.7 ps of hold at the fast corner. Paths between partitions are
+not the limit: they have +90.5 ps (central partition to port) and +108.5 ps (port to central
+partition). The twenty worst hold paths of the core clock all run from the output station
+``u_station1`` to the tile outputs ``tx1_data``, at +0.75 to +4.0 ps.
+
+.. list-table:: Worst flat hold path, ``u_station1.data_out[221]`` to ``tx1_data[221]``, fast corner (run 07)
+   :header-rows: 1
+
+   * - Part
+     - Through
+     - Time (ps)
+   * - launch clock, early
+     - trunk, ``clk_htree_root`` (79.6), ``clk_htree_middle``, ``clk_tap_local_north``,
+       ``clk_delay_local_local_north_0``, the station's data gate (158.6), four tree levels
+     - 245.4
+   * - data
+     - ``QN`` 36.2, ``INVx1`` 7.0, port buffer ``output2126`` (``BUFx2``) 16.9, pin 0.4
+     - +60.5
+   * - reference clock, late
+     - trunk, ``clk_htree_root`` (91.7), ``clk_htree_west``, ``clk_tap_u_port0``, the port's
+       tree and write gate to ``u_port0/u_receive.write_data[130]``
+     - 307.2
+   * - uncertainty and reconvergence
+     - 10.0 hold uncertainty, -12.0 for the shared path up to the root
+     - -2.0
+   * - slack
+     -
+     - +0.75
+
+The outputs' minimum delay of 0 counts from the register that the constraints take at the mean
+clock arrival. In the flat design that is a register of a port partition, since the partitions
+hold most of the tile's registers, while the top's own sign-off takes a station register and
+does not list these paths among its ten worst. Four things set the margin:
+
+- The local north tree is matched to the partitions at the slow corner. At the fast corner its
+  registers arrive earlier than the ports' (mean 272.5 ps against 283.8 ps in the tap report of
+  run 07), and the stations' gated branches are its early end (248.5 ps).
+- The gate of ``u_station1`` hangs straight on the local tap's delay buffer. The gates of stations
+  0, 2 and 3 have one or two branch delay buffers in front (``BUFx6f``, ``BUFx12f``,
+  ``BUFx12f`` and ``BUFx6f``), so their registers arrive 2 to 6 ps later.
+- The 5% OCV derates on the launch clock (258 ps before derating) and the reference clock
+  (293 ps) cost 27.5 ps, of which the reconvergence credit for the shared trunk returns 12.0 ps.
+- The output path is only the register, its inverter and the port buffer.
+
+Across the 1,024 ``tx*_data`` outputs the fast corner gives +0.8 ps at least for ``tx1``
+(139 below 10 ps), +5.7 ps for ``tx2``, +7.6 ps for ``tx3`` and +7.8 ps for ``tx0``. At the slow
+corner the same paths have +76 ps or more.
+
+The margin can be made larger cheaply at the top, not in the partitions:
+
+- One delay buffer in front of the data gate of ``u_station1``, as stations 0 and 2 have
+  (``BUFx6f``, 12.4 ps early at the fast corner), brings ``tx1_data`` to about +13 ps. The flat
+  worst is then about +5 ps: ``tx2_data`` at +5.7 ps and the scan links from the stations into
+  the top's other registers from +5.2 ps. The link from station 3 into station 1 (+7.5 ps) loses the same 12 ps and is left to
+  the top's own hold repair. Setup allows it, since the station's outputs have +109.8 ps and
+  its inputs +219.7 ps at the slow corner.
+- Balancing the station branches to within 5 ps at the fast corner, instead of 10 ps at either
+  corner, would do the same by rule.
+- A partition-side hold margin adds nothing here. No partition cell is on these paths, and the
+  paths between partitions already have 90 ps. A larger margin would only add to the 2,047 and
+  386 hold buffers that the central partition and the port already carry on their boundary paths.
+- The top's hold margin of 2 ps does not reach these outputs, because the top times them against
+  its own reference register.
+
 Build and report
 ----------------
 
