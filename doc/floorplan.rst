@@ -325,12 +325,14 @@ What we read from the tables:
   ``BUFx3``). On the inputs its delay is part of the hold margin.
 - Hold buffers are 8.8% of the central partition's cells but 4.2% of its
   area. Half of them pad scan links, because the chains of run 07 were
-  stitched by place alone and ran between flops of different clock gates. In one such link
-  (``u_crossbar.g_output[3]`` into ``g_input[0]``) the capturing flop is clocked
-  26 ps later and needs 9.4 ps of hold on ``SI``. The other half sit on input
-  paths from the ports (1,530) and from the stations (250), behind the
-  synchronous-reset gate of the input register. They are set by the -20 ps
-  minimum input delay of the budgets and the 15 ps hold margin of the flow.
+  stitched by place alone and ran between flops of different clock gates.
+  In one such link (``u_crossbar.g_output[3]`` into ``g_input[0]``) the
+  capturing flop is clocked 26 ps later and needs 9.4 ps of hold on ``SI``.
+  The other half (2,047) sit on boundary paths: 1,956 on inputs, most of them
+  behind the synchronous-reset gate of the input register (1,530 on the
+  crossbar pins from the ports, 250 on the pins from the stations), and 91 on
+  outputs. They are set by the -20 ps minimum delays of the budgets and the
+  15 ps hold margin of the flow.
 - Sizing of the synthesized cells is the largest item by area in both
   partitions (1,182 cells upsized and 3,408 threshold swaps in the central
   partition's repair after the clock tree).
@@ -452,7 +454,7 @@ All three outlines meet the specification's die-area limits. Beside its
 macros, the port's logic fills 37.1% of the rest of its core, while the
 central partition's cells fill 65.0% of a core without macros.
 
-The tile's limit binds the central partition before its own does. The tile
+The tile's limit binds the central partition slightly before its own does. The tile
 side is 2 x 10.8 + 2 x 133.92 + 83.376 + 2 x 11.8 = 396.416 um, rounded up to
 397.44 um. The next step, 399.60 um, gives 159,680 um2 and breaks the limit,
 so the central partition may widen by 1.024 um at most, which is two site
