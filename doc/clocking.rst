@@ -206,12 +206,12 @@ corner the same paths have +76 ps or more.
 
 The margin can be made larger cheaply at the top, not in the partitions:
 
-- One delay buffer in front of the data gate of ``u_station1``, as stations 0 and 2 have
-  (``BUFx6f``, 12.4 ps early at the fast corner), brings ``tx1_data`` to about +13 ps. The flat
-  worst is then about +5 ps: ``tx2_data`` at +5.7 ps and the scan links from the stations into
-  the top's other registers from +5.2 ps. The link from station 3 into station 1 (+7.5 ps) loses the same 12 ps and is left to
-  the top's own hold repair. Setup allows it, since the station's outputs have +109.8 ps and
-  its inputs +219.7 ps at the slow corner.
+- One delay buffer in front of the data gate of ``u_station1``, as station 0 has (``BUFx6f``,
+  12.4 ps early at the fast corner), brings ``tx1_data`` to about +13 ps. The flat worst is then
+  about +5 ps, set by ``tx2_data`` (+5.7 ps) and by the scan links from the stations into the
+  top's other registers (from +5.2 ps). The link from station 3 into station 1 (+7.5 ps) loses
+  the same 12 ps and is left to the top's own hold repair. Setup allows it, since the station's
+  outputs have +109.8 ps and its inputs +219.7 ps at the slow corner.
 - Balancing the station branches to within 5 ps at the fast corner, instead of 10 ps at either
   corner, would do the same by rule.
 - A partition-side hold margin adds nothing here. No partition cell is on these paths, and the
