@@ -388,8 +388,9 @@ to test two changes:
 - The scan chains now take the flops of one clock net at a time, each group in
   the same snake as before. The central partition loses 1,109 cells and
   0.4 points of utilization, and the port loses 201 hold buffers for 52 cells
-  more. This change is in the flow. It has not yet been through detailed
-  routing, sign-off and the scan shift check, which the next full build runs.
+  more. This change is in the flow. The scan shift check passes on both
+  rerun netlists at global routing (two chains each). Detailed routing,
+  equivalence and sign-off are left to the next full build.
 - Port buffers of ``BUFx2_ASAP7_75t_R`` on every pin of the central partition
   ended the clock tree stage with 278 more cells (47,799) than the delay cell,
   because setup repair then inserted 518 buffers instead of 321. The flow
