@@ -13,6 +13,7 @@ module qm_allocator
   input  logic [PORTS-1:0][OUTPUTS-1:0][LENGTH_BITS-1:0] req_length,
   input  logic [PORTS-1:0]                               tail_valid,
   input  logic [PORTS-1:0][1:0]                          tail_output,
+  input  logic [PORTS-1:0]                               read_steady,
   input  logic [OUTPUTS-1:0][VCS-1:0]                    credit_return,
   input  logic [OUTPUTS-1:0]                             tail_passed,
   input  logic [PORTS-1:0]                               flit_passed,
@@ -20,7 +21,6 @@ module qm_allocator
   output logic [PORTS-1:0]                               grant_valid,
   output logic [PORTS-1:0][1:0]                          grant_output,
   output logic [OUTPUTS-1:0][VCS-1:0]                    credit_ok,
-  output logic [OUTPUTS-1:0][1:0]                        holder,
   output logic [OUTPUTS-1:0]                             discard,
   output logic                                           link_up
 );
@@ -29,6 +29,7 @@ module qm_allocator
   localparam int TURN_BITS = 7;           // flits of a turn, up to 64 and one packet beyond
   localparam int PORT_FLITS_BITS = 9;
   localparam int PROMISED_BITS = 10;
+  localparam int DRAIN_FLITS = 4;          // flits that pass in the four cycles before a new head
 
   // First set bit of request at or after pointer, one-hot.
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] pointer);
@@ -66,6 +67,7 @@ module qm_allocator
   logic [OUTPUTS-1:0]                             ready_q;
   logic [PORTS-1:0]                               tail_valid_q;
   logic [PORTS-1:0][1:0]                          tail_output_q;
+  logic [PORTS-1:0]                               read_steady_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,6 +78,7 @@ module qm_allocator
       ready_q <= '0;
       tail_valid_q <= '0;
       tail_output_q <= '0;
+      read_steady_q <= '0;
     end else begin
       req_valid_q <= req_valid;
       req_vc_q <= req_vc;
@@ -84,6 +87,7 @@ module qm_allocator
       ready_q <= output_ready;
       tail_valid_q <= tail_valid;
       tail_output_q <= tail_output;
+      read_steady_q <= read_steady;
     end
   end
 
@@ -111,6 +115,7 @@ module qm_allocator
   end
 
   // OUTPUT STATE
+  logic [OUTPUTS-1:0][1:0]                         holder;
   logic [OUTPUTS-1:0][VCS-1:0][TX_CREDIT_BITS-1:0] credit;
   logic [OUTPUTS-1:0][VCS-1:0]                     credit_full;   // at least one packet of any length
   logic [OUTPUTS-1:0][IN_FLIGHT_BITS-1:0]          in_flight;
@@ -144,6 +149,24 @@ module qm_allocator
   // output it names does not wait behind packets for other outputs.
   logic [PORTS-1:0][PORT_FLITS_BITS-1:0] port_flits;
   logic [PORTS-1:0]                      port_ready;
+  logic [PORTS-1:0]                      port_low;
+
+  // PORT DRAIN
+  // An output goes to the next port before the holder's last tail is read when every flit granted to
+  // the holder will have passed its crossbar input by the time the new head can arrive, four cycles
+  // on. The holder's steady flag, sent two cycles ago, rules out a pause in its reads up to the next
+  // cycle. The flits not yet passed must then fit those reads: at most four in all, and at most one,
+  // two and three of the grants of the last one, two and three cycles, since the port reads a granted
+  // flit two cycles after the grant at the earliest.
+  logic [PORTS-1:0][2:0] recent_flits [2];   // flits of the grants one and two cycles ago, counted up to four
+  logic [PORTS-1:0]      recent_ok;
+  logic [PORTS-1:0]      drained;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      drained[p] = read_steady_q[p] & recent_ok[p] & (flit_passed[p] ? port_ready[p] : port_low[p]);
+    end
+  end
 
   // ELIGIBILITY
   // A VC whose credit flag is set holds a whole packet of any length, so only the low four bits of the
@@ -199,7 +222,7 @@ module qm_allocator
       turn_end[o] = turn_open[o] & others & (~holder_wanted | turn_flits[o][TURN_BITS-1]);
       if (hold[o]) begin
         offer[o] = holder_onehot;
-      end else if (!busy) begin
+      end else if (!busy || drained[holder[o]]) begin
         offer[o] = round_robin(eligible[o], holder[o] + 2'd1);
       end else begin
         offer[o] = '0;
@@ -247,24 +270,45 @@ module qm_allocator
     if (!rst_n) begin
       port_flits <= '0;
       port_ready <= '1;
+      port_low <= '1;
+      recent_flits[0] <= '0;
+      recent_flits[1] <= '0;
+      recent_ok <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         logic [PORT_FLITS_BITS-1:0] kept;
         logic [PORT_FLITS_BITS-1:0] added;
         logic                       ready_added;
+        logic                       low_added;
+        logic [2:0]                 granted_flits;
+        logic                       single;
         kept = port_flits[p] - PORT_FLITS_BITS'(flit_passed[p]);
         added = kept;
         ready_added = 1'b0;
+        low_added = 1'b0;
+        granted_flits = '0;
+        single = 1'b0;
         for (int o = 0; o < OUTPUTS; o++) begin
           logic [PORT_FLITS_BITS-1:0] after;
           after = kept + PORT_FLITS_BITS'(head_length[o][p]) + PORT_FLITS_BITS'(1);
           if (chosen[p][o]) begin
             added = after;
             ready_added = after <= PORT_FLITS_BITS'(PORT_FLITS_READY);
+            low_added = after <= PORT_FLITS_BITS'(DRAIN_FLITS);
+            granted_flits = (head_length[o][p] > LENGTH_BITS'(2)) ? 3'd4 : 3'(head_length[o][p]) + 3'd1;
+            single = head_length[o][p] == '0;
           end
         end
         port_flits[p] <= (|chosen[p]) ? added : kept;
         port_ready[p] <= (|chosen[p]) ? ready_added : (kept <= PORT_FLITS_BITS'(PORT_FLITS_READY));
+        port_low[p] <= (|chosen[p]) ? low_added : (kept <= PORT_FLITS_BITS'(DRAIN_FLITS));
+        recent_flits[0][p] <= granted_flits;
+        recent_flits[1][p] <= recent_flits[0][p];
+        if (|chosen[p]) begin
+          recent_ok[p] <= single && recent_flits[0][p] <= 3'd1 && recent_flits[0][p] + recent_flits[1][p] <= 3'd2;
+        end else begin
+          recent_ok[p] <= recent_flits[0][p] <= 3'd2 && 4'(recent_flits[0][p]) + 4'(recent_flits[1][p]) <= 4'd3;
+        end
       end
     end
   end
@@ -445,9 +489,29 @@ module qm_allocator
     end
   end
 
+  // Tail reports of each port and output: never more than its grants, and all of them in by the time
+  // the port has no granted flit left to pass.
+  logic [PORTS-1:0][OUTPUTS-1:0][7:0] unreported;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unreported <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int o = 0; o < OUTPUTS; o++) begin
+          unreported[p][o] <= unreported[p][o] + 8'(grant[o][p]) - 8'(tail_valid_q[p] && tail_output_q[p] == 2'(o));
+        end
+      end
+    end
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_port_check
     flit_needs_port_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       flit_passed[p] |-> (port_flits[p] != '0));
+    report_needs_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      tail_valid_q[p] |-> (unreported[p][tail_output_q[p]] != '0));
+    reports_complete: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      (port_flits[p] == '0) |-> (unreported[p] == '0));
   end
 
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_check

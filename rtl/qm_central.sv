@@ -14,6 +14,7 @@ module qm_central
   input  logic [OUTPUTS*LENGTH_BITS-1:0]           xq0_req_length,
   input  logic                                     xq0_tail_valid,
   input  logic [1:0]                               xq0_tail_output,
+  input  logic                                     xq0_read_steady,
   input  logic                                     xq0_flit_valid,
   input  logic [1:0]                               xq0_flit_output,
   input  logic [VC_BITS-1:0]                       xq0_flit_vc,
@@ -48,6 +49,7 @@ module qm_central
   input  logic [OUTPUTS*LENGTH_BITS-1:0]           xq1_req_length,
   input  logic                                     xq1_tail_valid,
   input  logic [1:0]                               xq1_tail_output,
+  input  logic                                     xq1_read_steady,
   input  logic                                     xq1_flit_valid,
   input  logic [1:0]                               xq1_flit_output,
   input  logic [VC_BITS-1:0]                       xq1_flit_vc,
@@ -82,6 +84,7 @@ module qm_central
   input  logic [OUTPUTS*LENGTH_BITS-1:0]           xq2_req_length,
   input  logic                                     xq2_tail_valid,
   input  logic [1:0]                               xq2_tail_output,
+  input  logic                                     xq2_read_steady,
   input  logic                                     xq2_flit_valid,
   input  logic [1:0]                               xq2_flit_output,
   input  logic [VC_BITS-1:0]                       xq2_flit_vc,
@@ -116,6 +119,7 @@ module qm_central
   input  logic [OUTPUTS*LENGTH_BITS-1:0]           xq3_req_length,
   input  logic                                     xq3_tail_valid,
   input  logic [1:0]                               xq3_tail_output,
+  input  logic                                     xq3_read_steady,
   input  logic                                     xq3_flit_valid,
   input  logic [1:0]                               xq3_flit_output,
   input  logic [VC_BITS-1:0]                       xq3_flit_vc,
@@ -232,6 +236,7 @@ module qm_central
   logic [PORTS-1:0][OUTPUTS-1:0][LENGTH_BITS-1:0] req_length;
   logic [PORTS-1:0]                               tail_valid;
   logic [PORTS-1:0][1:0]                          tail_output;
+  logic [PORTS-1:0]                               read_steady;
   logic [PORTS-1:0]                               flit_valid;
   logic [PORTS-1:0][1:0]                          flit_output;
   logic [PORTS-1:0][VC_BITS-1:0]                  flit_vc;
@@ -264,6 +269,7 @@ module qm_central
   assign req_length = {xq3_req_length, xq2_req_length, xq1_req_length, xq0_req_length};
   assign tail_valid = {xq3_tail_valid, xq2_tail_valid, xq1_tail_valid, xq0_tail_valid};
   assign tail_output = {xq3_tail_output, xq2_tail_output, xq1_tail_output, xq0_tail_output};
+  assign read_steady = {xq3_read_steady, xq2_read_steady, xq1_read_steady, xq0_read_steady};
   assign flit_valid = {xq3_flit_valid, xq2_flit_valid, xq1_flit_valid, xq0_flit_valid};
   assign flit_output = {xq3_flit_output, xq2_flit_output, xq1_flit_output, xq0_flit_output};
   assign flit_vc = {xq3_flit_vc, xq2_flit_vc, xq1_flit_vc, xq0_flit_vc};
@@ -372,7 +378,6 @@ module qm_central
   assign tx3_msg_ready = tx_msg_ready[3];
 
   // ALLOCATOR AND CREDITS
-  logic [OUTPUTS-1:0][1:0] holder;
   logic [OUTPUTS-1:0]      tail_passed;
   logic [OUTPUTS-1:0]      discard;
   logic [PORTS-1:0]        passed_valid;
@@ -385,6 +390,7 @@ module qm_central
     .req_length    (req_length),
     .tail_valid    (tail_valid),
     .tail_output   (tail_output),
+    .read_steady   (read_steady),
     .credit_return (credit_return),
     .tail_passed   (tail_passed),
     .flit_passed   (passed_valid),
@@ -392,7 +398,6 @@ module qm_central
     .grant_valid   (grant_valid),
     .grant_output  (grant_output),
     .credit_ok     (credit_ok),
-    .holder        (holder),
     .discard       (discard),
     .link_up       (link_up)
   );
@@ -413,7 +418,6 @@ module qm_central
     .flit_error    (flit_error),
     .flit_egress   (flit_egress),
     .flit_data     (flit_data),
-    .holder        (holder),
     .discard       (discard),
     .tail_passed   (tail_passed),
     .passed_valid  (passed_valid),

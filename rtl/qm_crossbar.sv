@@ -1,4 +1,4 @@
-// Registered 4x4 crossbar of 256-bit flits, steered by the port that holds each output.
+// Registered 4x4 crossbar of 256-bit flits, each output taking the one input flit that names it.
 module qm_crossbar
   import qm_pkg::*;
 (
@@ -13,7 +13,6 @@ module qm_crossbar
   input  logic [PORTS-1:0]                        flit_error,
   input  logic [PORTS-1:0][HOP_BITS-1:0]          flit_egress,
   input  logic [PORTS-1:0][FLIT_BITS-1:0]         flit_data,
-  input  logic [OUTPUTS-1:0][1:0]                 holder,
   input  logic [OUTPUTS-1:0]                      discard,
   output logic [OUTPUTS-1:0]                      tail_passed,
   output logic [PORTS-1:0]                        passed_valid,
@@ -36,12 +35,19 @@ module qm_crossbar
   logic [PORTS-1:0]                in_error;
   logic [PORTS-1:0][HOP_BITS-1:0]  in_egress;
   logic [PORTS-1:0][FLIT_BITS-1:0] in_data;
+  logic [OUTPUTS-1:0][PORTS-1:0]   in_select;   // valid flit of the port toward the output
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= '0;
+      in_select <= '0;
     end else begin
       in_valid <= flit_valid;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          in_select[o][p] <= flit_valid[p] && flit_output[p] == 2'(o);
+        end
+      end
     end
   end
 
@@ -107,26 +113,15 @@ module qm_crossbar
     end
   end
 
-  // STEERING
-  // Each output follows its holder one cycle late, because an output changes hands while the last tail
-  // of the previous holder is still on its way to the input register.
-  logic [OUTPUTS-1:0][1:0] steer;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      steer <= '0;
-    end else begin
-      steer <= holder;
-    end
-  end
-
   // OUTPUT REGISTERS
   logic [OUTPUTS-1:0] out_flit;
   logic [OUTPUTS-1:0] out_valid_next;
 
+  // The allocator lets one port at a time send toward an output, but the sending port can change
+  // from one cycle to the next, so each output selects per flit.
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
-      out_flit[o] = in_valid[steer[o]] & (in_output[steer[o]] == 2'(o));
+      out_flit[o] = |in_select[o];
       out_valid_next[o] = out_flit[o] & ~discard[o];
     end
   end
@@ -156,6 +151,26 @@ module qm_crossbar
     logic                 tail_q;
     logic                 error_q;
     logic [FLIT_BITS-1:0] data_q;
+    logic [VC_BITS-1:0]   vc_in;
+    logic                 head_in;
+    logic                 tail_in;
+    logic                 error_in;
+    logic [FLIT_BITS-1:0] data_in;
+
+    always_comb begin
+      vc_in = '0;
+      head_in = 1'b0;
+      tail_in = 1'b0;
+      error_in = 1'b0;
+      data_in = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        vc_in = vc_in | (in_vc[p] & {VC_BITS{in_select[o][p]}});
+        head_in = head_in | (in_head[p] & in_select[o][p]);
+        tail_in = tail_in | (in_tail[p] & in_select[o][p]);
+        error_in = error_in | (in_error[p] & in_select[o][p]);
+        data_in = data_in | (in_data[p] & {FLIT_BITS{in_select[o][p]}});
+      end
+    end
 
     always_ff @(posedge output_clk) begin
       if (!rst_n) begin
@@ -165,11 +180,11 @@ module qm_crossbar
         error_q <= 1'b0;
         data_q <= '0;
       end else begin
-        vc_q <= in_vc[steer[o]];
-        head_q <= in_head[steer[o]];
-        tail_q <= in_tail[steer[o]];
-        error_q <= in_error[steer[o]];
-        data_q <= in_data[steer[o]];
+        vc_q <= vc_in;
+        head_q <= head_in;
+        tail_q <= tail_in;
+        error_q <= error_in;
+        data_q <= data_in;
       end
     end
 
@@ -199,9 +214,36 @@ module qm_crossbar
     end
   end
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_check
-    flit_from_holder: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      in_valid[p] |-> (steer[in_output[p]] == 2'(p)));
+  // A packet toward an output runs from its head to its tail with no flit of another port between.
+  logic [OUTPUTS-1:0]      packet_open;
+  logic [OUTPUTS-1:0][1:0] packet_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_open <= '0;
+      packet_port <= '0;
+    end else begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (in_select[o][p]) begin
+            packet_open[o] <= !in_tail[p];
+            packet_port[o] <= 2'(p);
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar o = 0; o < OUTPUTS; o++) begin : g_check
+    one_port_per_output: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      $onehot0(in_select[o]));
+    select_matches_input: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      out_flit[o] == (|(in_valid & {in_output[3] == 2'(o), in_output[2] == 2'(o), in_output[1] == 2'(o),
+                                    in_output[0] == 2'(o)})));
+    body_from_same_port: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      (out_flit[o] && packet_open[o]) |-> (in_select[o][packet_port[o]] && !(|(in_head & in_select[o]))));
+    head_after_tail: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      (out_flit[o] && !packet_open[o]) |-> (|(in_head & in_select[o])));
   end
 `endif
 

@@ -30,6 +30,7 @@ module qm_port
   output logic [OUTPUTS*LENGTH_BITS-1:0]       xq_req_length,
   output logic                                 xq_tail_valid,
   output logic [1:0]                           xq_tail_output,
+  output logic                                 xq_read_steady,
   output logic                                 xq_flit_valid,
   output logic [1:0]                           xq_flit_output,
   output logic [VC_BITS-1:0]                   xq_flit_vc,
@@ -122,6 +123,7 @@ module qm_port
   logic [HOP_BITS-1:0]                 packet_egress;
   logic                                packet_last;
   logic                                read_issue;
+  logic                                bank_room;
   logic                                isolation_enable;
   logic                                detection_enable;
   logic [9:0]                          input_threshold;
@@ -240,6 +242,10 @@ module qm_port
     .select_queue    (select_queue),
     .select_head     (select_head),
     .select_desc     (select_desc),
+    .write_valid     (write_valid),
+    .write_queue     (write_queue),
+    .write_tail      (write_tail),
+    .bank_room       (bank_room),
     .refill_valid    (refill_valid),
     .refill_queue    (refill_queue),
     .refill_desc     (refill_desc),
@@ -255,6 +261,7 @@ module qm_port
     .xq_req_length   (xq_req_length),
     .xq_tail_valid   (xq_tail_valid),
     .xq_tail_output  (xq_tail_output),
+    .xq_read_steady  (xq_read_steady),
     .packet_valid    (packet_valid),
     .packet_queue    (packet_queue),
     .packet_egress   (packet_egress),
@@ -289,6 +296,7 @@ module qm_port
     .free_valid     (free_valid),
     .free_vc        (free_vc),
     .dequeue_count  (dequeue_count),
+    .bank_room      (bank_room),
     .xq_flit_valid  (xq_flit_valid),
     .xq_flit_output (xq_flit_output),
     .xq_flit_vc     (xq_flit_vc),

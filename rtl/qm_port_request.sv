@@ -18,6 +18,12 @@ module qm_port_request
   input  logic                               select_head,
   input  logic [DESC_BITS-1:0]               select_desc,
 
+  // WRITE STAGE
+  input  logic                               write_valid,
+  input  logic [QUEUE_BITS-1:0]              write_queue,
+  input  logic                               write_tail,
+  input  logic                               bank_room,
+
   // DESCRIPTORS FROM LINK WORDS
   input  logic                               refill_valid,
   input  logic [QUEUE_BITS-1:0]              refill_queue,
@@ -38,6 +44,7 @@ module qm_port_request
   output logic [OUTPUTS*LENGTH_BITS-1:0]     xq_req_length,
   output logic                               xq_tail_valid,     // a tail was read in the previous cycle
   output logic [1:0]                         xq_tail_output,
+  output logic                               xq_read_steady,    // no read pauses in the previous cycle and the three after
 
   // READ LIST
   output logic                               packet_valid,
@@ -310,6 +317,38 @@ module qm_port_request
     end
   end
 
+  // STEADY READS
+  // Reads pause only for a flit not yet written or for a skip at a full bank. The flag promises
+  // neither for four cycles: every requested packet, and so every packet that can be granted before
+  // the promise runs out, has its tail written, and both banks have room for four writes. The
+  // allocator hands an output to the next port on this flag before the holder's last tail is read.
+  logic [MISSING_BITS-1:0] complete [QUEUES];    // packets with their tail written and not yet read
+  logic [QUEUES-1:0]       requested_complete;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      requested_complete[q] = complete[q] >= MISSING_BITS'(pending[q]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xq_read_steady <= 1'b0;
+      for (int q = 0; q < QUEUES; q++) begin
+        complete[q] <= '0;
+      end
+    end else begin
+      xq_read_steady <= bank_room && (&requested_complete);
+      for (int q = 0; q < QUEUES; q++) begin
+        logic tail_written;
+        logic tail_read;
+        tail_written = write_valid && write_tail && write_queue == QUEUE_BITS'(q);
+        tail_read = packet_done && packet_queue == QUEUE_BITS'(q);
+        complete[q] <= complete[q] + MISSING_BITS'(tail_written) - MISSING_BITS'(tail_read);
+      end
+    end
+  end
+
   // IN-FLIGHT PACKETS
   // The count takes the registered requests, one cycle late, and the eligibility limit allows for them.
   always_ff @(posedge clk) begin
@@ -438,6 +477,7 @@ module qm_port_request
       assert (!grant_valid_q || waiting_count[grant_output_q] != '0);
       assert (list_count <= ($clog2(READ_LIST_DEPTH)+1)'(READ_LIST_DEPTH));
       assert (!grant_valid_q || list_count < ($clog2(READ_LIST_DEPTH)+1)'(READ_LIST_DEPTH));
+      assert (!packet_done || complete[packet_queue] != '0);
     end
   end
 `endif

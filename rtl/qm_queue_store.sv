@@ -38,6 +38,7 @@ module qm_queue_store
   output logic                                free_valid,
   output logic [VC_BITS-1:0]                  free_vc,
   output logic [QUEUES*QUEUE_COUNT_BITS-1:0]  dequeue_count,
+  output logic                                bank_room,       // no read can be skipped in this and the next three cycles
 
   // FLIT TOWARD CENTRAL
   output logic                                xq_flit_valid,
@@ -380,17 +381,22 @@ module qm_queue_store
     end
   end
 
+  logic [ADDRESS_BITS:0] spare [BANKS];     // set bits of the free map
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserve_valid <= '0;
       for (int b = 0; b < BANKS; b++) begin
         free_map[b] <= '1;
         reserve_address[b] <= '0;
+        spare[b] <= (ADDRESS_BITS+1)'(BANK_SLOTS);
       end
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         logic load;
+        logic freed;
         load = (!reserve_valid[b] || bank_write[b]) && any_free[b];
+        freed = prev_valid && prev_bank == 1'(b);
         if (load) begin
           reserve_valid[b] <= 1'b1;
           reserve_address[b] <= first_free[b];
@@ -398,12 +404,17 @@ module qm_queue_store
         end else if (bank_write[b]) begin
           reserve_valid[b] <= 1'b0;
         end
-        if (prev_valid && prev_bank == 1'(b)) begin
+        if (freed) begin
           free_map[b][prev_address] <= 1'b1;
         end
+        spare[b] <= spare[b] + (ADDRESS_BITS+1)'(freed) - (ADDRESS_BITS+1)'(load);
       end
     end
   end
+
+  // A bank with its reserved slot and three more takes the writes of four cycles, so neither
+  // bank can be full in that time and no read is skipped.
+  assign bank_room = reserve_valid[0] && reserve_valid[1] && spare[0] >= 3 && spare[1] >= 3;
 
   // CREDITS AND DESCRIPTORS
   always_ff @(posedge clk) begin
@@ -484,6 +495,9 @@ module qm_queue_store
       assert (!write_valid || reserve_valid[write_bank]);
       assert (!(prev_valid && prev_refill) || prev_word[13]);
       assert (!(prev_valid && prev_known && write_valid && write_queue == prev_queue) || stored[prev_queue] != '0);
+      assert (spare[0] == (ADDRESS_BITS+1)'($countones(free_map[0])));
+      assert (spare[1] == (ADDRESS_BITS+1)'($countones(free_map[1])));
+      assert (!bank_room || !skip);
     end
   end
 `endif

@@ -154,6 +154,7 @@ module qm_tile
   logic [OUTPUTS*LENGTH_BITS-1:0]       xq0_req_length;
   logic                                 xq0_tail_valid;
   logic [1:0]                           xq0_tail_output;
+  logic                                 xq0_read_steady;
   logic                                 xq0_flit_valid;
   logic [1:0]                           xq0_flit_output;
   logic [VC_BITS-1:0]                   xq0_flit_vc;
@@ -187,6 +188,7 @@ module qm_tile
   logic [OUTPUTS*LENGTH_BITS-1:0]       xq1_req_length;
   logic                                 xq1_tail_valid;
   logic [1:0]                           xq1_tail_output;
+  logic                                 xq1_read_steady;
   logic                                 xq1_flit_valid;
   logic [1:0]                           xq1_flit_output;
   logic [VC_BITS-1:0]                   xq1_flit_vc;
@@ -220,6 +222,7 @@ module qm_tile
   logic [OUTPUTS*LENGTH_BITS-1:0]       xq2_req_length;
   logic                                 xq2_tail_valid;
   logic [1:0]                           xq2_tail_output;
+  logic                                 xq2_read_steady;
   logic                                 xq2_flit_valid;
   logic [1:0]                           xq2_flit_output;
   logic [VC_BITS-1:0]                   xq2_flit_vc;
@@ -253,6 +256,7 @@ module qm_tile
   logic [OUTPUTS*LENGTH_BITS-1:0]       xq3_req_length;
   logic                                 xq3_tail_valid;
   logic [1:0]                           xq3_tail_output;
+  logic                                 xq3_read_steady;
   logic                                 xq3_flit_valid;
   logic [1:0]                           xq3_flit_output;
   logic [VC_BITS-1:0]                   xq3_flit_vc;
@@ -415,6 +419,7 @@ module qm_tile
     .xq_req_length     (xq0_req_length),
     .xq_tail_valid     (xq0_tail_valid),
     .xq_tail_output    (xq0_tail_output),
+    .xq_read_steady    (xq0_read_steady),
     .xq_flit_valid     (xq0_flit_valid),
     .xq_flit_output    (xq0_flit_output),
     .xq_flit_vc        (xq0_flit_vc),
@@ -473,6 +478,7 @@ module qm_tile
     .xq_req_length     (xq1_req_length),
     .xq_tail_valid     (xq1_tail_valid),
     .xq_tail_output    (xq1_tail_output),
+    .xq_read_steady    (xq1_read_steady),
     .xq_flit_valid     (xq1_flit_valid),
     .xq_flit_output    (xq1_flit_output),
     .xq_flit_vc        (xq1_flit_vc),
@@ -531,6 +537,7 @@ module qm_tile
     .xq_req_length     (xq2_req_length),
     .xq_tail_valid     (xq2_tail_valid),
     .xq_tail_output    (xq2_tail_output),
+    .xq_read_steady    (xq2_read_steady),
     .xq_flit_valid     (xq2_flit_valid),
     .xq_flit_output    (xq2_flit_output),
     .xq_flit_vc        (xq2_flit_vc),
@@ -589,6 +596,7 @@ module qm_tile
     .xq_req_length     (xq3_req_length),
     .xq_tail_valid     (xq3_tail_valid),
     .xq_tail_output    (xq3_tail_output),
+    .xq_read_steady    (xq3_read_steady),
     .xq_flit_valid     (xq3_flit_valid),
     .xq_flit_output    (xq3_flit_output),
     .xq_flit_vc        (xq3_flit_vc),
@@ -636,6 +644,7 @@ module qm_tile
     .xq0_req_length     (xq0_req_length),
     .xq0_tail_valid     (xq0_tail_valid),
     .xq0_tail_output    (xq0_tail_output),
+    .xq0_read_steady    (xq0_read_steady),
     .xq0_flit_valid     (xq0_flit_valid),
     .xq0_flit_output    (xq0_flit_output),
     .xq0_flit_vc        (xq0_flit_vc),
@@ -668,6 +677,7 @@ module qm_tile
     .xq1_req_length     (xq1_req_length),
     .xq1_tail_valid     (xq1_tail_valid),
     .xq1_tail_output    (xq1_tail_output),
+    .xq1_read_steady    (xq1_read_steady),
     .xq1_flit_valid     (xq1_flit_valid),
     .xq1_flit_output    (xq1_flit_output),
     .xq1_flit_vc        (xq1_flit_vc),
@@ -700,6 +710,7 @@ module qm_tile
     .xq2_req_length     (xq2_req_length),
     .xq2_tail_valid     (xq2_tail_valid),
     .xq2_tail_output    (xq2_tail_output),
+    .xq2_read_steady    (xq2_read_steady),
     .xq2_flit_valid     (xq2_flit_valid),
     .xq2_flit_output    (xq2_flit_output),
     .xq2_flit_vc        (xq2_flit_vc),
@@ -732,6 +743,7 @@ module qm_tile
     .xq3_req_length     (xq3_req_length),
     .xq3_tail_valid     (xq3_tail_valid),
     .xq3_tail_output    (xq3_tail_output),
+    .xq3_read_steady    (xq3_read_steady),
     .xq3_flit_valid     (xq3_flit_valid),
     .xq3_flit_output    (xq3_flit_output),
     .xq3_flit_vc        (xq3_flit_vc),
