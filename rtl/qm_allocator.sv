@@ -11,6 +11,7 @@ module qm_allocator
   input  logic [PORTS-1:0][OUTPUTS-1:0]                  req_valid,
   input  logic [PORTS-1:0][OUTPUTS-1:0][VC_BITS-1:0]     req_vc,
   input  logic [PORTS-1:0][OUTPUTS-1:0][LENGTH_BITS-1:0] req_length,
+  input  logic [PORTS-1:0][OUTPUTS-1:0]                  req_whole,
   input  logic [PORTS-1:0]                               tail_valid,
   input  logic [PORTS-1:0][1:0]                          tail_output,
   input  logic [PORTS-1:0]                               read_steady,
@@ -25,7 +26,7 @@ module qm_allocator
   output logic                                           link_up
 );
 
-  localparam int REQUEST_BITS = VC_BITS + LENGTH_BITS;
+  localparam int REQUEST_BITS = 1 + VC_BITS + LENGTH_BITS;
   localparam int TURN_BITS = 7;           // flits of a turn, up to 64 and one packet beyond
   localparam int PORT_FLITS_BITS = 9;
   localparam int PROMISED_BITS = 10;
@@ -63,6 +64,7 @@ module qm_allocator
   logic [PORTS-1:0][OUTPUTS-1:0]                  req_valid_q;
   logic [PORTS-1:0][OUTPUTS-1:0][VC_BITS-1:0]     req_vc_q;
   logic [PORTS-1:0][OUTPUTS-1:0][LENGTH_BITS-1:0] req_length_q;
+  logic [PORTS-1:0][OUTPUTS-1:0]                  req_whole_q;
   logic [OUTPUTS-1:0][VCS-1:0]                    credit_return_q;
   logic [OUTPUTS-1:0]                             ready_q;
   logic [PORTS-1:0]                               tail_valid_q;
@@ -74,6 +76,7 @@ module qm_allocator
       req_valid_q <= '0;
       req_vc_q <= '0;
       req_length_q <= '0;
+      req_whole_q <= '0;
       credit_return_q <= '0;
       ready_q <= '0;
       tail_valid_q <= '0;
@@ -83,6 +86,7 @@ module qm_allocator
       req_valid_q <= req_valid;
       req_vc_q <= req_vc;
       req_length_q <= req_length;
+      req_whole_q <= req_whole;
       credit_return_q <= credit_return;
       ready_q <= output_ready;
       tail_valid_q <= tail_valid;
@@ -96,6 +100,7 @@ module qm_allocator
   logic [OUTPUTS-1:0][PORTS-1:0]                  head_valid;
   logic [OUTPUTS-1:0][PORTS-1:0][VC_BITS-1:0]     head_vc;
   logic [OUTPUTS-1:0][PORTS-1:0][LENGTH_BITS-1:0] head_length;
+  logic [OUTPUTS-1:0][PORTS-1:0]                  head_whole;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
@@ -106,10 +111,10 @@ module qm_allocator
         .clk        (clk),
         .rst_n      (rst_n),
         .push_valid (req_valid_q[p][o]),
-        .push_data  ({req_vc_q[p][o], req_length_q[p][o]}),
+        .push_data  ({req_whole_q[p][o], req_vc_q[p][o], req_length_q[p][o]}),
         .pop        (grant[o][p]),
         .head_valid (head_valid[o][p]),
-        .head_data  ({head_vc[o][p], head_length[o][p]})
+        .head_data  ({head_whole[o][p], head_vc[o][p], head_length[o][p]})
       );
     end
   end
@@ -154,17 +159,20 @@ module qm_allocator
   // PORT DRAIN
   // An output goes to the next port before the holder's last tail is read when every flit granted to
   // the holder will have passed its crossbar input by the time the new head can arrive, four cycles
-  // on. The holder's steady flag, sent two cycles ago, rules out a pause in its reads up to the next
-  // cycle. The flits not yet passed must then fit those reads: at most four in all, and at most one,
-  // two and three of the grants of the last one, two and three cycles, since the port reads a granted
-  // flit two cycles after the grant at the earliest.
+  // on. The holder's steady flag, sent two cycles ago, rules out a pause up to the next cycle in the
+  // reads of the packets that it knew to be granted. The grants of the last four cycles, which it did
+  // not know of, must have been for whole packets. The flits not yet passed must then fit those reads:
+  // at most four in all, and at most one, two and three of the grants of the last one, two and three
+  // cycles, since the port reads a granted flit two cycles after the grant at the earliest.
   logic [PORTS-1:0][2:0] recent_flits [2];   // flits of the grants one and two cycles ago, counted up to four
   logic [PORTS-1:0]      recent_ok;
+  logic [PORTS-1:0][3:0] recent_partial;     // grants of the last four cycles for packets not yet whole
   logic [PORTS-1:0]      drained;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      drained[p] = read_steady_q[p] & recent_ok[p] & (flit_passed[p] ? port_ready[p] : port_low[p]);
+      drained[p] = read_steady_q[p] & recent_ok[p] & (recent_partial[p] == '0)
+                 & (flit_passed[p] ? port_ready[p] : port_low[p]);
     end
   end
 
@@ -274,6 +282,7 @@ module qm_allocator
       recent_flits[0] <= '0;
       recent_flits[1] <= '0;
       recent_ok <= '0;
+      recent_partial <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         logic [PORT_FLITS_BITS-1:0] kept;
@@ -282,12 +291,14 @@ module qm_allocator
         logic                       low_added;
         logic [2:0]                 granted_flits;
         logic                       single;
+        logic                       partial;
         kept = port_flits[p] - PORT_FLITS_BITS'(flit_passed[p]);
         added = kept;
         ready_added = 1'b0;
         low_added = 1'b0;
         granted_flits = '0;
         single = 1'b0;
+        partial = 1'b0;
         for (int o = 0; o < OUTPUTS; o++) begin
           logic [PORT_FLITS_BITS-1:0] after;
           after = kept + PORT_FLITS_BITS'(head_length[o][p]) + PORT_FLITS_BITS'(1);
@@ -297,6 +308,7 @@ module qm_allocator
             low_added = after <= PORT_FLITS_BITS'(DRAIN_FLITS);
             granted_flits = (head_length[o][p] > LENGTH_BITS'(2)) ? 3'd4 : 3'(head_length[o][p]) + 3'd1;
             single = head_length[o][p] == '0;
+            partial = !head_whole[o][p];
           end
         end
         port_flits[p] <= (|chosen[p]) ? added : kept;
@@ -304,6 +316,7 @@ module qm_allocator
         port_low[p] <= (|chosen[p]) ? low_added : (kept <= PORT_FLITS_BITS'(DRAIN_FLITS));
         recent_flits[0][p] <= granted_flits;
         recent_flits[1][p] <= recent_flits[0][p];
+        recent_partial[p] <= {recent_partial[p][2:0], partial};
         if (|chosen[p]) begin
           recent_ok[p] <= single && recent_flits[0][p] <= 3'd1 && recent_flits[0][p] + recent_flits[1][p] <= 3'd2;
         end else begin

@@ -12,6 +12,7 @@ module qm_central
   input  logic [OUTPUTS-1:0]                       xq0_req_valid,
   input  logic [OUTPUTS*VC_BITS-1:0]               xq0_req_vc,
   input  logic [OUTPUTS*LENGTH_BITS-1:0]           xq0_req_length,
+  input  logic [OUTPUTS-1:0]                       xq0_req_whole,
   input  logic                                     xq0_tail_valid,
   input  logic [1:0]                               xq0_tail_output,
   input  logic                                     xq0_read_steady,
@@ -47,6 +48,7 @@ module qm_central
   input  logic [OUTPUTS-1:0]                       xq1_req_valid,
   input  logic [OUTPUTS*VC_BITS-1:0]               xq1_req_vc,
   input  logic [OUTPUTS*LENGTH_BITS-1:0]           xq1_req_length,
+  input  logic [OUTPUTS-1:0]                       xq1_req_whole,
   input  logic                                     xq1_tail_valid,
   input  logic [1:0]                               xq1_tail_output,
   input  logic                                     xq1_read_steady,
@@ -82,6 +84,7 @@ module qm_central
   input  logic [OUTPUTS-1:0]                       xq2_req_valid,
   input  logic [OUTPUTS*VC_BITS-1:0]               xq2_req_vc,
   input  logic [OUTPUTS*LENGTH_BITS-1:0]           xq2_req_length,
+  input  logic [OUTPUTS-1:0]                       xq2_req_whole,
   input  logic                                     xq2_tail_valid,
   input  logic [1:0]                               xq2_tail_output,
   input  logic                                     xq2_read_steady,
@@ -117,6 +120,7 @@ module qm_central
   input  logic [OUTPUTS-1:0]                       xq3_req_valid,
   input  logic [OUTPUTS*VC_BITS-1:0]               xq3_req_vc,
   input  logic [OUTPUTS*LENGTH_BITS-1:0]           xq3_req_length,
+  input  logic [OUTPUTS-1:0]                       xq3_req_whole,
   input  logic                                     xq3_tail_valid,
   input  logic [1:0]                               xq3_tail_output,
   input  logic                                     xq3_read_steady,
@@ -234,6 +238,7 @@ module qm_central
   logic [PORTS-1:0][OUTPUTS-1:0]                  req_valid;
   logic [PORTS-1:0][OUTPUTS-1:0][VC_BITS-1:0]     req_vc;
   logic [PORTS-1:0][OUTPUTS-1:0][LENGTH_BITS-1:0] req_length;
+  logic [PORTS-1:0][OUTPUTS-1:0]                  req_whole;
   logic [PORTS-1:0]                               tail_valid;
   logic [PORTS-1:0][1:0]                          tail_output;
   logic [PORTS-1:0]                               read_steady;
@@ -267,6 +272,7 @@ module qm_central
   assign req_valid = {xq3_req_valid, xq2_req_valid, xq1_req_valid, xq0_req_valid};
   assign req_vc = {xq3_req_vc, xq2_req_vc, xq1_req_vc, xq0_req_vc};
   assign req_length = {xq3_req_length, xq2_req_length, xq1_req_length, xq0_req_length};
+  assign req_whole = {xq3_req_whole, xq2_req_whole, xq1_req_whole, xq0_req_whole};
   assign tail_valid = {xq3_tail_valid, xq2_tail_valid, xq1_tail_valid, xq0_tail_valid};
   assign tail_output = {xq3_tail_output, xq2_tail_output, xq1_tail_output, xq0_tail_output};
   assign read_steady = {xq3_read_steady, xq2_read_steady, xq1_read_steady, xq0_read_steady};
@@ -388,6 +394,7 @@ module qm_central
     .req_valid     (req_valid),
     .req_vc        (req_vc),
     .req_length    (req_length),
+    .req_whole     (req_whole),
     .tail_valid    (tail_valid),
     .tail_output   (tail_output),
     .read_steady   (read_steady),

@@ -42,9 +42,10 @@ module qm_port_request
   output logic [OUTPUTS-1:0]                 xq_req_valid,
   output logic [OUTPUTS*VC_BITS-1:0]         xq_req_vc,
   output logic [OUTPUTS*LENGTH_BITS-1:0]     xq_req_length,
+  output logic [OUTPUTS-1:0]                 xq_req_whole,      // the packet's tail is already written
   output logic                               xq_tail_valid,     // a tail was read in the previous cycle
   output logic [1:0]                         xq_tail_output,
-  output logic                               xq_read_steady,    // no read pauses in the previous cycle and the three after
+  output logic                               xq_read_steady,    // no read of a granted packet pauses in the previous cycle and the three after
 
   // READ LIST
   output logic                               packet_valid,
@@ -86,6 +87,8 @@ module qm_port_request
   logic [1:0]              request_output [QUEUES];
   logic [PENDING_BITS-1:0] pending [QUEUES];
   logic [DESC_BITS-1:0]    front [QUEUES];
+  logic [MISSING_BITS-1:0] complete [QUEUES];    // packets with their tail written and not yet read
+  logic [QUEUES-1:0]       whole;                // the next packet to request has its tail written
 
   // OUTSTANDING REQUESTS PER OUTPUT
   logic [ENTRY_BITS-1:0]   waiting_entry [OUTPUTS][OUTSTANDING];
@@ -178,6 +181,7 @@ module qm_port_request
       xq_req_valid <= '0;
       xq_req_vc <= '0;
       xq_req_length <= '0;
+      xq_req_whole <= '0;
       for (int o = 0; o < OUTPUTS; o++) begin
         standard_pointer[o] <= '0;
         iso_pointer[o] <= '0;
@@ -185,6 +189,7 @@ module qm_port_request
     end else begin
       xq_req_valid <= request;
       for (int o = 0; o < OUTPUTS; o++) begin
+        xq_req_whole[o] <= |(pick[o] & whole);
         xq_req_vc[o*VC_BITS +: VC_BITS] <= chosen_desc[o][LENGTH_BITS +: VC_BITS];
         xq_req_length[o*LENGTH_BITS +: LENGTH_BITS] <= chosen_desc[o][0 +: LENGTH_BITS];
         if (request[o] && chosen_standard[o]) begin
@@ -319,15 +324,19 @@ module qm_port_request
 
   // STEADY READS
   // Reads pause only for a flit not yet written or for a skip at a full bank. The flag promises
-  // neither for four cycles: every requested packet, and so every packet that can be granted before
-  // the promise runs out, has its tail written, and both banks have room for four writes. The
-  // allocator hands an output to the next port on this flag before the holder's last tail is read.
-  logic [MISSING_BITS-1:0] complete [QUEUES];    // packets with their tail written and not yet read
-  logic [QUEUES-1:0]       requested_complete;
+  // neither for four cycles for the packets that the port knows to be granted: each of them has its
+  // tail written, and both banks have room for four writes. Grants still on their way are covered by
+  // the allocator, which knows whether each request was for a packet already whole. The allocator
+  // hands an output to the next port on this before the holder's last tail is read.
+  logic [QUEUES-1:0]       granted_complete;
+  logic [QUEUES-1:0]       tail_written;
 
+  // A packet whose tail is written in the cycle of its request is whole before it can be granted.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      requested_complete[q] = complete[q] >= MISSING_BITS'(pending[q]);
+      tail_written[q] = write_valid && write_tail && write_queue == QUEUE_BITS'(q);
+      granted_complete[q] = complete[q] >= MISSING_BITS'(pending[q] - PENDING_BITS'(outstanding[q]));
+      whole[q] = complete[q] + MISSING_BITS'(tail_written[q]) > MISSING_BITS'(pending[q]);
     end
   end
 
@@ -338,13 +347,11 @@ module qm_port_request
         complete[q] <= '0;
       end
     end else begin
-      xq_read_steady <= bank_room && (&requested_complete);
+      xq_read_steady <= bank_room && (&granted_complete);
       for (int q = 0; q < QUEUES; q++) begin
-        logic tail_written;
         logic tail_read;
-        tail_written = write_valid && write_tail && write_queue == QUEUE_BITS'(q);
         tail_read = packet_done && packet_queue == QUEUE_BITS'(q);
-        complete[q] <= complete[q] + MISSING_BITS'(tail_written) - MISSING_BITS'(tail_read);
+        complete[q] <= complete[q] + MISSING_BITS'(tail_written[q]) - MISSING_BITS'(tail_read);
       end
     end
   end

@@ -152,6 +152,7 @@ module qm_tile
   logic [OUTPUTS-1:0]                   xq0_req_valid;
   logic [OUTPUTS*VC_BITS-1:0]           xq0_req_vc;
   logic [OUTPUTS*LENGTH_BITS-1:0]       xq0_req_length;
+  logic [OUTPUTS-1:0]                   xq0_req_whole;
   logic                                 xq0_tail_valid;
   logic [1:0]                           xq0_tail_output;
   logic                                 xq0_read_steady;
@@ -186,6 +187,7 @@ module qm_tile
   logic [OUTPUTS-1:0]                   xq1_req_valid;
   logic [OUTPUTS*VC_BITS-1:0]           xq1_req_vc;
   logic [OUTPUTS*LENGTH_BITS-1:0]       xq1_req_length;
+  logic [OUTPUTS-1:0]                   xq1_req_whole;
   logic                                 xq1_tail_valid;
   logic [1:0]                           xq1_tail_output;
   logic                                 xq1_read_steady;
@@ -220,6 +222,7 @@ module qm_tile
   logic [OUTPUTS-1:0]                   xq2_req_valid;
   logic [OUTPUTS*VC_BITS-1:0]           xq2_req_vc;
   logic [OUTPUTS*LENGTH_BITS-1:0]       xq2_req_length;
+  logic [OUTPUTS-1:0]                   xq2_req_whole;
   logic                                 xq2_tail_valid;
   logic [1:0]                           xq2_tail_output;
   logic                                 xq2_read_steady;
@@ -254,6 +257,7 @@ module qm_tile
   logic [OUTPUTS-1:0]                   xq3_req_valid;
   logic [OUTPUTS*VC_BITS-1:0]           xq3_req_vc;
   logic [OUTPUTS*LENGTH_BITS-1:0]       xq3_req_length;
+  logic [OUTPUTS-1:0]                   xq3_req_whole;
   logic                                 xq3_tail_valid;
   logic [1:0]                           xq3_tail_output;
   logic                                 xq3_read_steady;
@@ -417,6 +421,7 @@ module qm_tile
     .xq_req_valid      (xq0_req_valid),
     .xq_req_vc         (xq0_req_vc),
     .xq_req_length     (xq0_req_length),
+    .xq_req_whole      (xq0_req_whole),
     .xq_tail_valid     (xq0_tail_valid),
     .xq_tail_output    (xq0_tail_output),
     .xq_read_steady    (xq0_read_steady),
@@ -476,6 +481,7 @@ module qm_tile
     .xq_req_valid      (xq1_req_valid),
     .xq_req_vc         (xq1_req_vc),
     .xq_req_length     (xq1_req_length),
+    .xq_req_whole      (xq1_req_whole),
     .xq_tail_valid     (xq1_tail_valid),
     .xq_tail_output    (xq1_tail_output),
     .xq_read_steady    (xq1_read_steady),
@@ -535,6 +541,7 @@ module qm_tile
     .xq_req_valid      (xq2_req_valid),
     .xq_req_vc         (xq2_req_vc),
     .xq_req_length     (xq2_req_length),
+    .xq_req_whole      (xq2_req_whole),
     .xq_tail_valid     (xq2_tail_valid),
     .xq_tail_output    (xq2_tail_output),
     .xq_read_steady    (xq2_read_steady),
@@ -594,6 +601,7 @@ module qm_tile
     .xq_req_valid      (xq3_req_valid),
     .xq_req_vc         (xq3_req_vc),
     .xq_req_length     (xq3_req_length),
+    .xq_req_whole      (xq3_req_whole),
     .xq_tail_valid     (xq3_tail_valid),
     .xq_tail_output    (xq3_tail_output),
     .xq_read_steady    (xq3_read_steady),
@@ -642,6 +650,7 @@ module qm_tile
     .xq0_req_valid      (xq0_req_valid),
     .xq0_req_vc         (xq0_req_vc),
     .xq0_req_length     (xq0_req_length),
+    .xq0_req_whole      (xq0_req_whole),
     .xq0_tail_valid     (xq0_tail_valid),
     .xq0_tail_output    (xq0_tail_output),
     .xq0_read_steady    (xq0_read_steady),
@@ -675,6 +684,7 @@ module qm_tile
     .xq1_req_valid      (xq1_req_valid),
     .xq1_req_vc         (xq1_req_vc),
     .xq1_req_length     (xq1_req_length),
+    .xq1_req_whole      (xq1_req_whole),
     .xq1_tail_valid     (xq1_tail_valid),
     .xq1_tail_output    (xq1_tail_output),
     .xq1_read_steady    (xq1_read_steady),
@@ -708,6 +718,7 @@ module qm_tile
     .xq2_req_valid      (xq2_req_valid),
     .xq2_req_vc         (xq2_req_vc),
     .xq2_req_length     (xq2_req_length),
+    .xq2_req_whole      (xq2_req_whole),
     .xq2_tail_valid     (xq2_tail_valid),
     .xq2_tail_output    (xq2_tail_output),
     .xq2_read_steady    (xq2_read_steady),
@@ -741,6 +752,7 @@ module qm_tile
     .xq3_req_valid      (xq3_req_valid),
     .xq3_req_vc         (xq3_req_vc),
     .xq3_req_length     (xq3_req_length),
+    .xq3_req_whole      (xq3_req_whole),
     .xq3_tail_valid     (xq3_tail_valid),
     .xq3_tail_output    (xq3_tail_output),
     .xq3_read_steady    (xq3_read_steady),
