@@ -485,6 +485,9 @@ module qm_port_request
       assert (list_count <= ($clog2(READ_LIST_DEPTH)+1)'(READ_LIST_DEPTH));
       assert (!grant_valid_q || list_count < ($clog2(READ_LIST_DEPTH)+1)'(READ_LIST_DEPTH));
       assert (!packet_done || complete[packet_queue] != '0);
+      for (int q = 0; q < QUEUES; q++) begin
+        assert (pending[q] >= PENDING_BITS'(outstanding[q]));
+      end
     end
   end
 `endif
