@@ -99,6 +99,7 @@ module qm_port
   logic                                select_valid;
   logic [QUEUE_BITS-1:0]               select_queue;
   logic                                select_head;
+  logic                                select_tail;
   logic [DESC_BITS-1:0]                select_desc;
   logic [QUEUES*QUEUE_COUNT_BITS-1:0]  select_count;
   logic [QUEUES*QUEUE_COUNT_BITS-1:0]  dequeue_count;
@@ -166,6 +167,7 @@ module qm_port
     .select_valid      (select_valid),
     .select_queue      (select_queue),
     .select_head       (select_head),
+    .select_tail       (select_tail),
     .select_desc       (select_desc),
     .select_count      (select_count),
     .write_valid       (write_valid),
@@ -242,6 +244,7 @@ module qm_port
     .select_valid    (select_valid),
     .select_queue    (select_queue),
     .select_head     (select_head),
+    .select_tail     (select_tail),
     .select_desc     (select_desc),
     .write_valid     (write_valid),
     .write_queue     (write_queue),

@@ -36,6 +36,7 @@ module qm_port_receive
   output logic                                  select_valid,
   output logic [QUEUE_BITS-1:0]                 select_queue,
   output logic                                  select_head,
+  output logic                                  select_tail,
   output logic [DESC_BITS-1:0]                  select_desc,
   output logic [QUEUES*QUEUE_COUNT_BITS-1:0]    select_count,
 
@@ -294,6 +295,7 @@ module qm_port_receive
     select_valid = accept;
     select_queue = queue;
     select_head = head_q;
+    select_tail = tail_q;
     select_desc = {egress, vc_q, length};
   end
 

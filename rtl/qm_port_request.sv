@@ -16,6 +16,7 @@ module qm_port_request
   input  logic                               select_valid,
   input  logic [QUEUE_BITS-1:0]              select_queue,
   input  logic                               select_head,
+  input  logic                               select_tail,
   input  logic [DESC_BITS-1:0]               select_desc,
 
   // WRITE STAGE
@@ -45,7 +46,7 @@ module qm_port_request
   output logic [OUTPUTS-1:0]                 xq_req_whole,      // the packet's tail is already written
   output logic                               xq_tail_valid,     // a tail was read in the previous cycle
   output logic [1:0]                         xq_tail_output,
-  output logic                               xq_read_steady,    // no read of a granted packet pauses in the previous cycle and the three after
+  output logic                               xq_read_steady,    // reads of known grants do not pause from the previous cycle to two cycles on
 
   // READ LIST
   output logic                               packet_valid,
@@ -56,6 +57,7 @@ module qm_port_request
 );
 
   localparam int MISSING_BITS = 10;
+  localparam int COMPLETE_BITS = 8;       // packets of one queue, at most the 128 credits of its VC
   localparam int OUTSTANDING = 6;
   localparam int READ_LIST_DEPTH = 16;
   localparam int PENDING_BITS = 5;
@@ -87,7 +89,7 @@ module qm_port_request
   logic [1:0]              request_output [QUEUES];
   logic [PENDING_BITS-1:0] pending [QUEUES];
   logic [DESC_BITS-1:0]    front [QUEUES];
-  logic [MISSING_BITS-1:0] complete [QUEUES];    // packets with their tail written and not yet read
+  logic [COMPLETE_BITS-1:0] complete [QUEUES];   // packets with their tail written and not yet read
   logic [QUEUES-1:0]       whole;                // the next packet to request has its tail written
 
   // OUTSTANDING REQUESTS PER OUTPUT
@@ -330,13 +332,17 @@ module qm_port_request
   // hands an output to the next port on this before the holder's last tail is read.
   logic [QUEUES-1:0]       granted_complete;
   logic [QUEUES-1:0]       tail_written;
+  logic [QUEUES-1:0]       tail_selected;
 
-  // A packet whose tail is written in the cycle of its request is whole before it can be granted.
+  // A packet whose tail is written in the cycle of its request, or selected at lookup, is whole
+  // before it can be granted.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       tail_written[q] = write_valid && write_tail && write_queue == QUEUE_BITS'(q);
-      granted_complete[q] = complete[q] >= MISSING_BITS'(pending[q] - PENDING_BITS'(outstanding[q]));
-      whole[q] = complete[q] + MISSING_BITS'(tail_written[q]) > MISSING_BITS'(pending[q]);
+      tail_selected[q] = select_valid && select_tail && select_queue == QUEUE_BITS'(q);
+      granted_complete[q] = complete[q] >= COMPLETE_BITS'(pending[q] - PENDING_BITS'(outstanding[q]));
+      whole[q] = complete[q] > COMPLETE_BITS'(pending[q])
+              || (complete[q] == COMPLETE_BITS'(pending[q]) && (tail_written[q] || tail_selected[q]));
     end
   end
 
@@ -351,7 +357,7 @@ module qm_port_request
       for (int q = 0; q < QUEUES; q++) begin
         logic tail_read;
         tail_read = packet_done && packet_queue == QUEUE_BITS'(q);
-        complete[q] <= complete[q] + MISSING_BITS'(tail_written[q]) - MISSING_BITS'(tail_read);
+        complete[q] <= complete[q] + COMPLETE_BITS'(tail_written[q]) - COMPLETE_BITS'(tail_read);
       end
     end
   end
@@ -487,6 +493,7 @@ module qm_port_request
       assert (!packet_done || complete[packet_queue] != '0);
       for (int q = 0; q < QUEUES; q++) begin
         assert (pending[q] >= PENDING_BITS'(outstanding[q]));
+        assert (!tail_written[q] || complete[q] != '1);
       end
     end
   end
