@@ -259,15 +259,36 @@ on another output in that same cycle, because the granted packet enters the
 read list first. Standard queues are served before isolation queues, and round-robin
 applies within each class.
 
-A request is a pulse of ``xq_req_valid[o]`` with ``xq_req_vc`` and
-``xq_req_length`` for that output. A grant names an output and is taken by the
-oldest outstanding request of that output, whose packet is appended to the
-read list. The port reads the packets of the read list in order, one flit per
-cycle. A flit is read only after it has been written (the queue's written
-count is above its read count). The output register carries a valid bit, the
-output number, the VC, the head and tail flags, the egress port and the data.
-A read may pause inside a packet. In the cycle after a tail is read, the port
-raises ``xq_tail_valid`` with the packet's output on ``xq_tail_output``.
+A request is a pulse of ``xq_req_valid[o]`` with ``xq_req_vc``,
+``xq_req_length`` and ``xq_req_whole`` for that output. ``xq_req_whole`` is
+high when the packet's tail is written by the end of the request cycle or
+stands at lookup in that cycle, so the packet is whole before it can be
+granted. A grant names an output and
+is taken by the oldest outstanding request of that output, whose packet is
+appended to the read list. The port reads the packets of the read list in
+order, one flit per cycle. A flit is read only after it has been written (the
+queue's written count is above its read count). The output register carries a
+valid bit, the output number, the VC, the head and tail flags, the egress port
+and the data. In the cycle after a tail is read, the port raises
+``xq_tail_valid`` with the packet's output on ``xq_tail_output``, once for
+every granted packet.
+
+A read pauses inside a packet in two cases only: its flit is not yet written
+(cut-through), or a write finds the write bank full and takes the read bank,
+which skips the read. The port raises the flop ``xq_read_steady`` when
+neither can happen, in the cycle in which it decides and the three after, to
+any packet that it knows to be granted:
+
+* Every packet in the read list has its tail written. Each queue counts the
+  packets whose tail is written and not yet read, and the count must be at
+  least the queue's packets that are granted and not yet read.
+* Each bank holds its reserved slot and at least three more free slots, so
+  the writes of four cycles find room in either bank. Each bank counts the
+  free slots of its bitmap for this.
+
+Grants that are still on their way to the port are not covered by the flag.
+The allocator covers them with ``xq_req_whole`` (see "Allocator and
+crossbar").
 
 The head packet of each queue with a request outstanding keeps its
 descriptor in flops until it is granted, so the port can request a queue's
@@ -354,7 +375,7 @@ Allocator and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~
 
 For each port and output the central partition keeps a FIFO of six requests
-(VC and length). Each output has credit counts per VC (8 bits, from
+(VC, length and ``xq_req_whole``). Each output has credit counts per VC (8 bits, from
 ``tx{o}_credit`` pulses, down by the packet length at a grant) and two counts
 of granted packets, those whose tail has not yet been read at the port and
 those whose tail has not yet passed its input register.
@@ -364,18 +385,12 @@ those whose tail has not yet passed its input register.
   whole length. Those
   flits follow the current packet through the same port, so the output stays
   busy without a gap.
-* An output whose granted packets have all been read grants the next port in
-  round-robin order that has a request it can serve, and that port then
-  holds it for a turn. The output learns of the read of a tail from the
-  port's ``xq_tail_valid`` after its capture register, one cycle before the
-  tail reaches the crossbar input.
+* Otherwise the output grants the next port in round-robin order that has a
+  request it can serve, once the holder has drained (below), and that port
+  then holds it for a turn.
 * A turn lasts while the holder has a request that the output can serve, up
-  to 64 flits. The output then changes to the next waiting port in
-  round-robin order once its last tail has been read. A change of port leaves
-  the output idle for three cycles (the tail report, the grant registers of
-  both partitions and the read pipeline), so turns of many flits keep an
-  output that several ports share close to one flit per cycle, and the
-  64-flit bound keeps the ports' shares fair.
+  to 64 flits, which keeps the ports' shares fair. The output then changes to
+  the next waiting port in round-robin order once the holder has drained.
 * Each port receives at most one grant per cycle. Ports take turns
   round-robin among the outputs that want to grant them.
 * Each port has a count of the flits granted to it that have not yet passed
@@ -386,10 +401,40 @@ those whose tail has not yet passed its input register.
   busy with packets for other outputs, because the port reads its packets in
   grant order and the output would stand idle meanwhile.
 
+A head granted to a new port reaches the crossbar input five cycles after the
+grant at the earliest (the grant registers of both partitions, the read and
+the port's output register). The holder has drained when all the flits
+granted to it are certain to pass its crossbar input within four cycles, so
+the new head follows the last of them with no idle cycle. The allocator takes
+this from its own state and the holder's pins:
+
+* the holder's ``xq_read_steady``, after its capture register, is high, so
+  no read of a packet that the port knew to be granted pauses until the next
+  cycle,
+* every packet granted to the holder in the last four cycles, which the port
+  did not yet know of, was requested with ``xq_req_whole``,
+* at most four of the holder's granted flits have not passed its crossbar
+  input, counting the one that passes in this cycle as passed,
+* the grants of the last one, two and three cycles hold at most one, two and
+  three flits together, because the port reads a granted flit two cycles
+  after the grant at the earliest.
+
+The holder has also drained when all its granted packets have been reported
+read by ``xq_tail_valid`` (after the capture register, with the report of
+this cycle counted). The last tail then reaches the crossbar input in the
+next cycle. This covers a holder whose reads may still pause, and the new
+head then arrives three cycles after the last tail. A pause inside the
+holder's packet therefore only delays the change of port. A pause inside the
+new holder's first packet leaves idle cycles inside that packet at the output,
+which the interface note allows, and its own turn ends by the same rules.
+
 The crossbar registers each port's flit at its input and each output's flit
-at its output. The output mux is set by the port that held the output in the
-previous cycle, because the last tail of the previous holder reaches the
-input register in the cycle after the next port is granted. The
+at its output. Each input register also holds the output that its flit
+names, decoded, and each output takes the flit of the port that names it.
+The sending port can change from one cycle to the next, while the last flits
+of the previous holder are still arriving. The change-of-port rule lets at
+most one port send toward an output in a cycle and keeps each packet whole
+at the output. The
 credit flag ``xq_credit_ok[o*4+v]`` is high while output o holds at least 16
 credits on VC v beyond the flits of the requests for VC v that wait in its
 FIFOs. A port then rarely issues a request that would stand at the head of a
