@@ -419,9 +419,9 @@ this from its own state and the holder's pins:
   three flits together, because the port reads a granted flit two cycles
   after the grant at the earliest.
 
-The holder has also drained when all its granted packets have been reported
-read by ``xq_tail_valid`` (after the capture register, with the report of
-this cycle counted). The last tail then reaches the crossbar input in the
+The holder has also drained when every packet granted on the output has been
+reported read by ``xq_tail_valid`` (after the capture register, with the
+report of this cycle counted). The last tail then reaches the crossbar input in the
 next cycle. This covers a holder whose reads may still pause, and the new
 head then arrives three cycles after the last tail. A pause inside the
 holder's packet therefore only delays the change of port. A pause inside the
