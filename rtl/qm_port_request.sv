@@ -43,7 +43,7 @@ module qm_port_request
   output logic [OUTPUTS-1:0]                 xq_req_valid,
   output logic [OUTPUTS*VC_BITS-1:0]         xq_req_vc,
   output logic [OUTPUTS*LENGTH_BITS-1:0]     xq_req_length,
-  output logic [OUTPUTS-1:0]                 xq_req_whole,      // the packet's tail is already written
+  output logic [OUTPUTS-1:0]                 xq_req_whole,      // the packet is whole before it can be granted
   output logic                               xq_tail_valid,     // a tail was read in the previous cycle
   output logic [1:0]                         xq_tail_output,
   output logic                               xq_read_steady,    // reads of known grants do not pause from the previous cycle to two cycles on
@@ -325,11 +325,9 @@ module qm_port_request
   end
 
   // STEADY READS
-  // Reads pause only for a flit not yet written or for a skip at a full bank. The flag promises
-  // neither for four cycles for the packets that the port knows to be granted: each of them has its
-  // tail written, and both banks have room for four writes. Grants still on their way are covered by
-  // the allocator, which knows whether each request was for a packet already whole. The allocator
-  // hands an output to the next port on this before the holder's last tail is read.
+  // The allocator hands an output to the next port on this flag before the holder's last tail is read.
+  // It promises that no read of a packet known to be granted pauses for four cycles: each such packet
+  // has its tail written, and both banks have room for four writes, so no read is skipped.
   logic [QUEUES-1:0]       granted_complete;
   logic [QUEUES-1:0]       tail_written;
   logic [QUEUES-1:0]       tail_selected;
