@@ -28,8 +28,10 @@ module qm_port
   output logic [OUTPUTS-1:0]                   xq_req_valid,
   output logic [OUTPUTS*VC_BITS-1:0]           xq_req_vc,
   output logic [OUTPUTS*LENGTH_BITS-1:0]       xq_req_length,
+  output logic [OUTPUTS-1:0]                   xq_req_whole,
   output logic                                 xq_tail_valid,
   output logic [1:0]                           xq_tail_output,
+  output logic                                 xq_read_steady,
   output logic                                 xq_flit_valid,
   output logic [1:0]                           xq_flit_output,
   output logic [VC_BITS-1:0]                   xq_flit_vc,
@@ -97,6 +99,7 @@ module qm_port
   logic                                select_valid;
   logic [QUEUE_BITS-1:0]               select_queue;
   logic                                select_head;
+  logic                                select_tail;
   logic [DESC_BITS-1:0]                select_desc;
   logic [QUEUES*QUEUE_COUNT_BITS-1:0]  select_count;
   logic [QUEUES*QUEUE_COUNT_BITS-1:0]  dequeue_count;
@@ -122,6 +125,7 @@ module qm_port
   logic [HOP_BITS-1:0]                 packet_egress;
   logic                                packet_last;
   logic                                read_issue;
+  logic                                bank_room;
   logic                                isolation_enable;
   logic                                detection_enable;
   logic [9:0]                          input_threshold;
@@ -163,6 +167,7 @@ module qm_port
     .select_valid      (select_valid),
     .select_queue      (select_queue),
     .select_head       (select_head),
+    .select_tail       (select_tail),
     .select_desc       (select_desc),
     .select_count      (select_count),
     .write_valid       (write_valid),
@@ -239,7 +244,12 @@ module qm_port
     .select_valid    (select_valid),
     .select_queue    (select_queue),
     .select_head     (select_head),
+    .select_tail     (select_tail),
     .select_desc     (select_desc),
+    .write_valid     (write_valid),
+    .write_queue     (write_queue),
+    .write_tail      (write_tail),
+    .bank_room       (bank_room),
     .refill_valid    (refill_valid),
     .refill_queue    (refill_queue),
     .refill_desc     (refill_desc),
@@ -253,8 +263,10 @@ module qm_port
     .xq_req_valid    (xq_req_valid),
     .xq_req_vc       (xq_req_vc),
     .xq_req_length   (xq_req_length),
+    .xq_req_whole    (xq_req_whole),
     .xq_tail_valid   (xq_tail_valid),
     .xq_tail_output  (xq_tail_output),
+    .xq_read_steady  (xq_read_steady),
     .packet_valid    (packet_valid),
     .packet_queue    (packet_queue),
     .packet_egress   (packet_egress),
@@ -289,6 +301,7 @@ module qm_port
     .free_valid     (free_valid),
     .free_vc        (free_vc),
     .dequeue_count  (dequeue_count),
+    .bank_room      (bank_room),
     .xq_flit_valid  (xq_flit_valid),
     .xq_flit_output (xq_flit_output),
     .xq_flit_vc     (xq_flit_vc),

@@ -16,7 +16,14 @@ module qm_port_request
   input  logic                               select_valid,
   input  logic [QUEUE_BITS-1:0]              select_queue,
   input  logic                               select_head,
+  input  logic                               select_tail,
   input  logic [DESC_BITS-1:0]               select_desc,
+
+  // WRITE STAGE
+  input  logic                               write_valid,
+  input  logic [QUEUE_BITS-1:0]              write_queue,
+  input  logic                               write_tail,
+  input  logic                               bank_room,
 
   // DESCRIPTORS FROM LINK WORDS
   input  logic                               refill_valid,
@@ -36,8 +43,10 @@ module qm_port_request
   output logic [OUTPUTS-1:0]                 xq_req_valid,
   output logic [OUTPUTS*VC_BITS-1:0]         xq_req_vc,
   output logic [OUTPUTS*LENGTH_BITS-1:0]     xq_req_length,
+  output logic [OUTPUTS-1:0]                 xq_req_whole,      // the packet is whole before it can be granted
   output logic                               xq_tail_valid,     // a tail was read in the previous cycle
   output logic [1:0]                         xq_tail_output,
+  output logic                               xq_read_steady,    // reads of known grants do not pause from the previous cycle to two cycles on
 
   // READ LIST
   output logic                               packet_valid,
@@ -48,6 +57,7 @@ module qm_port_request
 );
 
   localparam int MISSING_BITS = 10;
+  localparam int COMPLETE_BITS = 8;       // packets of one queue, at most the 128 credits of its VC
   localparam int OUTSTANDING = 6;
   localparam int READ_LIST_DEPTH = 16;
   localparam int PENDING_BITS = 5;
@@ -79,6 +89,8 @@ module qm_port_request
   logic [1:0]              request_output [QUEUES];
   logic [PENDING_BITS-1:0] pending [QUEUES];
   logic [DESC_BITS-1:0]    front [QUEUES];
+  logic [COMPLETE_BITS-1:0] complete [QUEUES];   // packets with their tail written and not yet read
+  logic [QUEUES-1:0]       whole;                // the next packet to request has its tail written
 
   // OUTSTANDING REQUESTS PER OUTPUT
   logic [ENTRY_BITS-1:0]   waiting_entry [OUTPUTS][OUTSTANDING];
@@ -171,6 +183,7 @@ module qm_port_request
       xq_req_valid <= '0;
       xq_req_vc <= '0;
       xq_req_length <= '0;
+      xq_req_whole <= '0;
       for (int o = 0; o < OUTPUTS; o++) begin
         standard_pointer[o] <= '0;
         iso_pointer[o] <= '0;
@@ -178,6 +191,7 @@ module qm_port_request
     end else begin
       xq_req_valid <= request;
       for (int o = 0; o < OUTPUTS; o++) begin
+        xq_req_whole[o] <= |(pick[o] & whole);
         xq_req_vc[o*VC_BITS +: VC_BITS] <= chosen_desc[o][LENGTH_BITS +: VC_BITS];
         xq_req_length[o*LENGTH_BITS +: LENGTH_BITS] <= chosen_desc[o][0 +: LENGTH_BITS];
         if (request[o] && chosen_standard[o]) begin
@@ -310,6 +324,42 @@ module qm_port_request
     end
   end
 
+  // STEADY READS
+  // The allocator hands an output to the next port on this flag before the holder's last tail is read.
+  // It promises that no read of a packet known to be granted pauses for four cycles: each such packet
+  // has its tail written, and both banks have room for four writes, so no read is skipped.
+  logic [QUEUES-1:0]       granted_complete;
+  logic [QUEUES-1:0]       tail_written;
+  logic [QUEUES-1:0]       tail_selected;
+
+  // A packet whose tail is written in the cycle of its request, or selected at lookup, is whole
+  // before it can be granted.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      tail_written[q] = write_valid && write_tail && write_queue == QUEUE_BITS'(q);
+      tail_selected[q] = select_valid && select_tail && select_queue == QUEUE_BITS'(q);
+      granted_complete[q] = complete[q] >= COMPLETE_BITS'(pending[q] - PENDING_BITS'(outstanding[q]));
+      whole[q] = complete[q] > COMPLETE_BITS'(pending[q])
+              || (complete[q] == COMPLETE_BITS'(pending[q]) && (tail_written[q] || tail_selected[q]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xq_read_steady <= 1'b0;
+      for (int q = 0; q < QUEUES; q++) begin
+        complete[q] <= '0;
+      end
+    end else begin
+      xq_read_steady <= bank_room && (&granted_complete);
+      for (int q = 0; q < QUEUES; q++) begin
+        logic tail_read;
+        tail_read = packet_done && packet_queue == QUEUE_BITS'(q);
+        complete[q] <= complete[q] + COMPLETE_BITS'(tail_written[q]) - COMPLETE_BITS'(tail_read);
+      end
+    end
+  end
+
   // IN-FLIGHT PACKETS
   // The count takes the registered requests, one cycle late, and the eligibility limit allows for them.
   always_ff @(posedge clk) begin
@@ -438,6 +488,11 @@ module qm_port_request
       assert (!grant_valid_q || waiting_count[grant_output_q] != '0);
       assert (list_count <= ($clog2(READ_LIST_DEPTH)+1)'(READ_LIST_DEPTH));
       assert (!grant_valid_q || list_count < ($clog2(READ_LIST_DEPTH)+1)'(READ_LIST_DEPTH));
+      assert (!packet_done || complete[packet_queue] != '0);
+      for (int q = 0; q < QUEUES; q++) begin
+        assert (pending[q] >= PENDING_BITS'(outstanding[q]));
+        assert (!tail_written[q] || complete[q] != '1);
+      end
     end
   end
 `endif

@@ -152,8 +152,10 @@ module qm_tile
   logic [OUTPUTS-1:0]                   xq0_req_valid;
   logic [OUTPUTS*VC_BITS-1:0]           xq0_req_vc;
   logic [OUTPUTS*LENGTH_BITS-1:0]       xq0_req_length;
+  logic [OUTPUTS-1:0]                   xq0_req_whole;
   logic                                 xq0_tail_valid;
   logic [1:0]                           xq0_tail_output;
+  logic                                 xq0_read_steady;
   logic                                 xq0_flit_valid;
   logic [1:0]                           xq0_flit_output;
   logic [VC_BITS-1:0]                   xq0_flit_vc;
@@ -185,8 +187,10 @@ module qm_tile
   logic [OUTPUTS-1:0]                   xq1_req_valid;
   logic [OUTPUTS*VC_BITS-1:0]           xq1_req_vc;
   logic [OUTPUTS*LENGTH_BITS-1:0]       xq1_req_length;
+  logic [OUTPUTS-1:0]                   xq1_req_whole;
   logic                                 xq1_tail_valid;
   logic [1:0]                           xq1_tail_output;
+  logic                                 xq1_read_steady;
   logic                                 xq1_flit_valid;
   logic [1:0]                           xq1_flit_output;
   logic [VC_BITS-1:0]                   xq1_flit_vc;
@@ -218,8 +222,10 @@ module qm_tile
   logic [OUTPUTS-1:0]                   xq2_req_valid;
   logic [OUTPUTS*VC_BITS-1:0]           xq2_req_vc;
   logic [OUTPUTS*LENGTH_BITS-1:0]       xq2_req_length;
+  logic [OUTPUTS-1:0]                   xq2_req_whole;
   logic                                 xq2_tail_valid;
   logic [1:0]                           xq2_tail_output;
+  logic                                 xq2_read_steady;
   logic                                 xq2_flit_valid;
   logic [1:0]                           xq2_flit_output;
   logic [VC_BITS-1:0]                   xq2_flit_vc;
@@ -251,8 +257,10 @@ module qm_tile
   logic [OUTPUTS-1:0]                   xq3_req_valid;
   logic [OUTPUTS*VC_BITS-1:0]           xq3_req_vc;
   logic [OUTPUTS*LENGTH_BITS-1:0]       xq3_req_length;
+  logic [OUTPUTS-1:0]                   xq3_req_whole;
   logic                                 xq3_tail_valid;
   logic [1:0]                           xq3_tail_output;
+  logic                                 xq3_read_steady;
   logic                                 xq3_flit_valid;
   logic [1:0]                           xq3_flit_output;
   logic [VC_BITS-1:0]                   xq3_flit_vc;
@@ -413,8 +421,10 @@ module qm_tile
     .xq_req_valid      (xq0_req_valid),
     .xq_req_vc         (xq0_req_vc),
     .xq_req_length     (xq0_req_length),
+    .xq_req_whole      (xq0_req_whole),
     .xq_tail_valid     (xq0_tail_valid),
     .xq_tail_output    (xq0_tail_output),
+    .xq_read_steady    (xq0_read_steady),
     .xq_flit_valid     (xq0_flit_valid),
     .xq_flit_output    (xq0_flit_output),
     .xq_flit_vc        (xq0_flit_vc),
@@ -471,8 +481,10 @@ module qm_tile
     .xq_req_valid      (xq1_req_valid),
     .xq_req_vc         (xq1_req_vc),
     .xq_req_length     (xq1_req_length),
+    .xq_req_whole      (xq1_req_whole),
     .xq_tail_valid     (xq1_tail_valid),
     .xq_tail_output    (xq1_tail_output),
+    .xq_read_steady    (xq1_read_steady),
     .xq_flit_valid     (xq1_flit_valid),
     .xq_flit_output    (xq1_flit_output),
     .xq_flit_vc        (xq1_flit_vc),
@@ -529,8 +541,10 @@ module qm_tile
     .xq_req_valid      (xq2_req_valid),
     .xq_req_vc         (xq2_req_vc),
     .xq_req_length     (xq2_req_length),
+    .xq_req_whole      (xq2_req_whole),
     .xq_tail_valid     (xq2_tail_valid),
     .xq_tail_output    (xq2_tail_output),
+    .xq_read_steady    (xq2_read_steady),
     .xq_flit_valid     (xq2_flit_valid),
     .xq_flit_output    (xq2_flit_output),
     .xq_flit_vc        (xq2_flit_vc),
@@ -587,8 +601,10 @@ module qm_tile
     .xq_req_valid      (xq3_req_valid),
     .xq_req_vc         (xq3_req_vc),
     .xq_req_length     (xq3_req_length),
+    .xq_req_whole      (xq3_req_whole),
     .xq_tail_valid     (xq3_tail_valid),
     .xq_tail_output    (xq3_tail_output),
+    .xq_read_steady    (xq3_read_steady),
     .xq_flit_valid     (xq3_flit_valid),
     .xq_flit_output    (xq3_flit_output),
     .xq_flit_vc        (xq3_flit_vc),
@@ -634,8 +650,10 @@ module qm_tile
     .xq0_req_valid      (xq0_req_valid),
     .xq0_req_vc         (xq0_req_vc),
     .xq0_req_length     (xq0_req_length),
+    .xq0_req_whole      (xq0_req_whole),
     .xq0_tail_valid     (xq0_tail_valid),
     .xq0_tail_output    (xq0_tail_output),
+    .xq0_read_steady    (xq0_read_steady),
     .xq0_flit_valid     (xq0_flit_valid),
     .xq0_flit_output    (xq0_flit_output),
     .xq0_flit_vc        (xq0_flit_vc),
@@ -666,8 +684,10 @@ module qm_tile
     .xq1_req_valid      (xq1_req_valid),
     .xq1_req_vc         (xq1_req_vc),
     .xq1_req_length     (xq1_req_length),
+    .xq1_req_whole      (xq1_req_whole),
     .xq1_tail_valid     (xq1_tail_valid),
     .xq1_tail_output    (xq1_tail_output),
+    .xq1_read_steady    (xq1_read_steady),
     .xq1_flit_valid     (xq1_flit_valid),
     .xq1_flit_output    (xq1_flit_output),
     .xq1_flit_vc        (xq1_flit_vc),
@@ -698,8 +718,10 @@ module qm_tile
     .xq2_req_valid      (xq2_req_valid),
     .xq2_req_vc         (xq2_req_vc),
     .xq2_req_length     (xq2_req_length),
+    .xq2_req_whole      (xq2_req_whole),
     .xq2_tail_valid     (xq2_tail_valid),
     .xq2_tail_output    (xq2_tail_output),
+    .xq2_read_steady    (xq2_read_steady),
     .xq2_flit_valid     (xq2_flit_valid),
     .xq2_flit_output    (xq2_flit_output),
     .xq2_flit_vc        (xq2_flit_vc),
@@ -730,8 +752,10 @@ module qm_tile
     .xq3_req_valid      (xq3_req_valid),
     .xq3_req_vc         (xq3_req_vc),
     .xq3_req_length     (xq3_req_length),
+    .xq3_req_whole      (xq3_req_whole),
     .xq3_tail_valid     (xq3_tail_valid),
     .xq3_tail_output    (xq3_tail_output),
+    .xq3_read_steady    (xq3_read_steady),
     .xq3_flit_valid     (xq3_flit_valid),
     .xq3_flit_output    (xq3_flit_output),
     .xq3_flit_vc        (xq3_flit_vc),
