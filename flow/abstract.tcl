@@ -1,6 +1,10 @@
 # ONE CORNER
 # Each view is written in a session of its own: with several corners loaded,
-# every view takes the slow corner's clock-to-output.
+# every view takes the slow corner's clock-to-output. The constraints leave out
+# the port drivers only with ABSTRACT_VIEW set.
+if {![info exists ::env(ABSTRACT_VIEW)]} {
+  error "partition views: ABSTRACT_VIEW is not set, so the constraints would drive the ports"
+}
 set corner $::env(ABSTRACT_CORNER)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 foreach vt {L R SL} {

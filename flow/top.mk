@@ -89,12 +89,21 @@ readme-picture: $(TOP_DIR)/$(TOP_HANDOFF).odb $(TOP_SCRIPTS)/picture.tcl
 	  > $(TOP_LOGS)/readme_picture.log 2>&1 || { tail -20 $(TOP_LOGS)/readme_picture.log; exit 1; }
 
 # TILE VIEWS
-# LEF and Liberty per corner, one corner a session, from constraints without port drivers.
-$(TOP_DIR)/views/qm_tile.lef: $(TOP_DIR)/$(TOP_HANDOFF).odb $(TOP_SCRIPTS)/abstract.tcl
-	@mkdir -p $(TOP_DIR)/views
+# LEF and Liberty per corner, one corner a session, from constraints without port drivers. The
+# stamp follows the contents of the database, parasitics, constraints and libraries, so the
+# views can be written from another build's database into a folder of their own.
+TOP_VIEWS_DIR ?= $(TOP_DIR)/views
+$(TOP_VIEWS_DIR)/abstract.sha256: FORCE
+	@mkdir -p $(TOP_VIEWS_DIR)
+	@set -o pipefail; sha256sum $(TOP_DIR)/$(TOP_HANDOFF).odb $(TOP_DIR)/$(TOP_HANDOFF).spef $(SDC_FILE) \
+	  $(TOP_SCRIPTS)/abstract.tcl $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_VIEWS_DIR)/qm_tile.lef: $(TOP_VIEWS_DIR)/abstract.sha256
 	for corner in SS TT FF; do \
-	  ABSTRACT_VIEW=1 ABSTRACT_CORNER=$$corner TOP_DIR=$(TOP_DIR) TOP_HANDOFF=$(TOP_HANDOFF) $(TOP_STA) $(TOP_SCRIPTS)/abstract.tcl \
-	    > $(TOP_LOGS)/abstract_$$corner.log 2>&1 || { tail -20 $(TOP_LOGS)/abstract_$$corner.log; exit 1; }; \
+	  ABSTRACT_VIEW=1 ABSTRACT_CORNER=$$corner TOP_DIR=$(TOP_DIR) TOP_HANDOFF=$(TOP_HANDOFF) VIEWS_DIR=$(TOP_VIEWS_DIR) \
+	    $(TOP_STA) $(TOP_SCRIPTS)/abstract.tcl > $(TOP_VIEWS_DIR)/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_VIEWS_DIR)/abstract_$$corner.log; exit 1; }; \
 	done
 
 # GDS
@@ -127,7 +136,7 @@ top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 top-picture: $(TOP_DIR)/qm_tile.png
-top-abstract: $(TOP_DIR)/views/qm_tile.lef
+top-abstract: $(TOP_VIEWS_DIR)/qm_tile.lef
 top-eco: qm_tile-eco
 .PHONY: top-clock-check
 FORCE:

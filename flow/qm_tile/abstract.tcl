@@ -1,6 +1,11 @@
 # TILE VIEWS
 # One corner a session, with that corner's libraries and partition views alone: with several
 # loaded, every view takes the slow corner's clock-to-output.
+# The constraints leave out the port drivers only with ABSTRACT_VIEW set, and the timing model
+# would count a clock driver into every arc, so the view is not written without it.
+if {![info exists ::env(ABSTRACT_VIEW)]} {
+  error "tile views: ABSTRACT_VIEW is not set, so the constraints would drive the ports"
+}
 set corner $::env(ABSTRACT_CORNER)
 set libraries [dict get [dict create SS $::env(SLOW_LIB_FILES) TT $::env(TYPICAL_LIB_FILES) FF $::env(FAST_LIB_FILES)] $corner]
 foreach library $libraries {
@@ -15,7 +20,7 @@ read_spef $::env(TOP_DIR)/$::env(TOP_HANDOFF).spef
 
 # The timing model counts from the clock pins, so no source latency goes in.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(TOP_DIR)/views/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(TOP_DIR)/views/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
 }
