@@ -6,6 +6,7 @@ export FLOW_HOME
 include tools/tools.mk
 include flow/partition.mk
 include flow/top.mk
+include flow/views.mk
 include tools/simulator.mk
 include model/model.mk
 
@@ -14,12 +15,12 @@ SIGNOFF_OUT := build/signoff
 CI_OUT := build/ci
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of every level.
-VIEWS := build/views
-
+# Every level through its ECO and abstracts first, then the views of flow/views.mk, which read
+# the results in place.
 .PHONY: views
-views: qm_port-abstract qm_central-abstract top-eco top-abstract top-gds
-	bash scripts/collect_views.sh $(VIEWS)
+views: qm_port-abstract qm_central-abstract top-eco
+	$(MAKE) --no-print-directory top-abstract
+	$(MAKE) --no-print-directory views-collect
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command and the
@@ -40,7 +41,7 @@ own-checks: xcheck scan-shift-levels flat-timing
 	  --netlist qm_port=build/qm_port/results/asap7/qm_port/base/6_final.v \
 	  --netlist qm_central=build/qm_central/results/asap7/qm_central/base/6_final.v \
 	  --netlist qm_tile=build/qm_tile/6_eco.v \
-	  --flat-log build/qm_tile-flat/flat_timing_slow.log --flat-log build/qm_tile-flat/flat_timing_fast.log
+	  --flat-log $(FLAT_TIMING_DIR)/flat_timing_slow.log --flat-log $(FLAT_TIMING_DIR)/flat_timing_fast.log
 	$(PYTHON_EXE) scripts/check_wells.py build/qm_tile/6_eco.gds
 
 # Scan shift through each partition's chains and the tile's own.
