@@ -29,16 +29,3 @@ $(TOP_CI_DIR)/1_synth.v: $(TOP_RTL) $(TOP_PARTITION_RTL) $(SDC_FILE) tools/top.m
 	  $(foreach cell,$(filter-out ICG*,$(DONT_USE_CELLS)),--dont-use '$(cell)') \
 	  --sdc $(SDC_FILE) --sdc-dir /opt/signoff -o $@ $(TOP_RTL) $(TOP_PARTITION_RTL) > $(TOP_CI_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(TOP_CI_DIR)/synth.log; exit 1; }
-
-# FLAT TIMING
-# One session a corner: setup and hold at the slow corner, then at the fast one.
-FLAT_TIMING_DIR ?= build/qm_tile-flat
-flat-timing:
-	@mkdir -p $(FLAT_TIMING_DIR)
-	for corner in slow fast; do \
-	  FLAT_CORNER=$$corner FLAT_TIMING_DIR=$(FLAT_TIMING_DIR) FLAT_TOP_DIR=$(TOP_DIR) FLAT_TOP_STAGE=$(TOP_HANDOFF) \
-	    $(TOP_STA) -threads $(NUM_CORES) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/flat_timing_$$corner.log 2>&1 \
-	    || { tail -5 $(FLAT_TIMING_DIR)/flat_timing_$$corner.log; exit 1; }; \
-	  grep '^FLAT ' $(FLAT_TIMING_DIR)/flat_timing_$$corner.log; \
-	done
-.PHONY: flat-timing
