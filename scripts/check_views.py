@@ -106,9 +106,11 @@ def check_gds(directory, failures, cell_gds):
     path = os.path.join(directory, "qm_tile", "qm_tile.gds")
     layout = db.Layout()
     layout.read(path)
-    top = layout.top_cell()
-    if top is None or top.name != "qm_tile":
-        failures.append(f"{path}: top cell is not qm_tile")
+    tops = sorted(cell.name for cell in layout.top_cells())
+    if tops != ["qm_tile"]:
+        failures.append(f"{path}: top cells {tops[:5]}, qm_tile alone expected")
+    top = layout.cell("qm_tile")
+    if top is None:
         return
 
     counts = {}
