@@ -4,38 +4,89 @@ Integration notes
 These notes are for the chip team that places sixteen Doeskin-QM tiles in the
 switch. Pins, messages and registers are specified in the interface note.
 
-Views
------
+Hand-off views
+--------------
 
-``make views`` writes the hand-off views of every level into ``build/views``:
+``make views`` builds every level through its ECO and abstracts, and then
+writes the hand-off views into ``build/views``, one folder a level. Each view
+has a make target of its own, and each stage is redone when the content of its
+inputs changes. The targets in the right-hand column can be pointed at another
+build with ``TOP_DIR``, ``ABSTRACT_DIR`` and ``TOP_VIEWS_DIR`` while they still
+write into ``build/views`` alone.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
-     - Use
-   * - GDS
-     - flat tile, and each partition
-     - stream-in at the chip
+     - File in ``build/views``
+     - Built by, collected by
+   * - GDS of the tile, flat
+     - ``qm_tile/qm_tile.gds``
+     - ``top-eco``, ``views-files``
+   * - GDS of each partition
+     - ``qm_port/qm_port.gds``, ``qm_central/qm_central.gds``
+     - ``qm_port-final``, ``qm_central-final``, ``views-files``
    * - LEF
-     - tile, ``qm_port``, ``qm_central``
-     - chip floorplan and routing
-   * - Liberty (SS, TT, FF)
-     - tile, ``qm_port``, ``qm_central``
-     - chip timing, one view per corner, each written in its own session
+     - ``LEVEL/LEVEL.lef``
+     - ``qm_port-abstract``, ``qm_central-abstract``, ``top-abstract``,
+       ``views-files``
+   * - Liberty, one file per corner
+     - ``LEVEL/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``qm_port-abstract``, ``qm_central-abstract``, ``top-abstract``,
+       ``views-files``
    * - Verilog netlist
-     - each level
-     - chip netlist and equivalence
-   * - SPEF (max and min RC)
-     - each level
-     - flat timing across the levels
-   * - SDC
-     - each level and mode
-     - budgets and exceptions, in ps and fF
+     - ``LEVEL/LEVEL.v``
+     - ``qm_port-final``, ``qm_central-final``, ``top-eco``, ``views-files``
+   * - SPEF, one file per corner
+     - ``LEVEL/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - ``qm_port-final``, ``qm_central-final``, ``top-eco``, ``views-files``
+   * - SDC, one file per mode
+     - ``LEVEL/LEVEL_func.sdc``, ``LEVEL/LEVEL_shift.sdc``
+     - ``views-sdc``
+   * - Partition budgets
+     - ``qm_port/qm_port_budget.sdc``, ``qm_central/qm_central_budget.sdc``,
+       ``budgets.txt``
+     - ``budgets``
+   * - H-tree of ``clk_core``
+     - ``qm_tile/qm_tile_htree.txt``
+     - ``top-cts``, ``views-htree``
+   * - Tap report
+     - ``qm_tile/qm_tile_tap_report.txt``
+     - ``top-eco``, ``views-htree``
+   * - Flat timing, SS and FF, func and shift
+     - ``timing/flat_timing_*.txt`` and ``timing/*.rpt``
+     - ``flat-timing``
 
-The SRAM figures rest on the kit's typical-only macro views, so every timing
-figure that crosses a macro is an estimate at the slow and fast corners.
+``LEVEL`` is ``qm_tile``, ``qm_port`` or ``qm_central``. ``make views-check``
+runs last and fails on any missing or inconsistent view.
+
+Notes on the views:
+
+- The tile's GDS holds the four ``qm_port`` and the one ``qm_central`` layouts
+  and every standard cell, streamed with the platform's layer map. The kit
+  ships no layout for the 24 SRAM macros (``fakeram_256x128`` and
+  ``fakeram7_256x32``), so they are empty cells of those names, to be replaced
+  by the chip's own SRAM layout.
+- Each Liberty file is written in a session with that corner's libraries
+  alone, from constraints without a driving cell. With several corners loaded
+  the fast view would take the slow clock-to-output, and a driving cell would
+  be counted into every arc. The check compares clock-to-output across the
+  three files of each level.
+- The kit has one set of extraction rules, so the three SPEF files of a level
+  hold the same extraction.
+- The SDC files are the constraints as sign-off reads them in each mode,
+  written out by the timer on the routed netlist. The budgets' mean clock
+  arrival therefore appears as a reference register pin, and the files need
+  no other script.
+- The budget files give, for every partition pin, the input or output delay
+  that the rest of the tile takes in the flat timing, worst over the
+  partition's instances and both corners. The comparison with the partitions'
+  own constraints is in the partition budgets note.
+- The H-tree file lists every trunk, H-tree and tap buffer from the corner pin
+  and each net's routed length by layer. It fails when the pin is not in the
+  southwest corner or a net runs below M6 for more than pin access.
+- The SRAM figures rest on the kit's typical-only macro views, so every timing
+  figure that crosses a macro is an estimate at the slow and fast corners.
 
 Clocks and resets
 -----------------

@@ -99,12 +99,22 @@ project's sign-off. The ORFS flow lies in `$FLOW_HOME` and the kit in
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI test command: the sign-off command's function checks, the port partition through global placement with its floorplan and scan check, equivalence, and the early checks of every level |
-| `make views` | every level from RTL to GDS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views` |
+| `make views` | every level from RTL to GDS, and the hand-off views in `build/views` (see below) |
 | `make signoff` | `make views`, then the sign-off command at every level and the project's own checks |
 | `make model` | the two Murphi models (needs the rumur package), outside CI |
 
 `build/` is where every run writes. A stage is redone when the content of its
 inputs changes.
+
+## Hand-off views
+
+`make views` writes the views that chip integration takes into `build/views`:
+the flat GDS of the tile and each partition's GDS, LEF and SS, TT and FF
+Liberty of every level, the netlists, SPEF per corner, SDC per mode, the
+partitions' budgets derived from flat timing, the H-tree with its tap report,
+and the flat timing reports at SS and FF in func and shift. Each view has its
+own make target, listed with its file in
+[Integration notes, Hand-off views](doc/integration.rst#hand-off-views).
 
 ## Documents
 
