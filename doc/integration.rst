@@ -48,7 +48,7 @@ write into ``build/views`` alone.
        ``budgets.txt``
      - ``budgets``
    * - H-tree of ``clk_core``
-     - ``qm_tile/qm_tile_htree.txt``
+     - ``qm_tile/qm_tile_htree.txt``, ``qm_tile/qm_tile_htree_rebuild.txt``
      - ``top-cts``, ``views-htree``
    * - Tap report
      - ``qm_tile/qm_tile_tap_report.txt``
@@ -84,7 +84,10 @@ Notes on the views:
   own constraints is in the partition budgets note.
 - The H-tree file lists every trunk, H-tree and tap buffer from the corner pin
   and each net's routed length by layer. It fails when the pin is not in the
-  southwest corner or a net runs below M6 for more than pin access.
+  southwest corner or a net runs below M6 for more than pin access. The
+  clock tree stage's own script then builds the tree again on the placed
+  database, and every buffer must come out of the same cell and within 2 um
+  of the handed-off one.
 - The SRAM figures rest on the kit's typical-only macro views, so every timing
   figure that crosses a macro is an estimate at the slow and fast corners.
 

@@ -70,15 +70,25 @@ $(VIEWS_STAMPS)/sdc.done: $(VIEWS_STAMPS)/sdc.inputs
 	cp $< $@
 
 # H-TREE
-# The trunk and H-tree as routed, checked against the trunk layers and the corner pin, and the
+# The trunk and H-tree as routed, checked against the trunk layers and the corner pin, then
+# built again by the clock tree stage's script on the placed database and compared, and the
 # tap report of the handed-off database.
+REBUILD_TOLERANCE ?= 2.0
+HTREE_INPUTS = flow/qm_tile/htree_view.tcl flow/qm_tile/htree_rebuild.tcl flow/qm_tile/htree.tcl flow/qm_tile/clock.tcl \
+  flow/qm_tile/load.tcl flow/qm_tile/config.mk $(TOP_DIR)/3_place.odb $(TOP_DIR)/$(TOP_HANDOFF).odb \
+  $(TOP_DIR)/$(TOP_HANDOFF).tap_report.txt $(PARTITION_INSERTION_FILE) $(ADDITIONAL_LEFS)
+
 $(VIEWS_STAMPS)/htree.inputs: FORCE
-	$(call view_inputs,flow/qm_tile/htree_view.tcl flow/qm_tile/config.mk $(TOP_DIR)/$(TOP_HANDOFF).odb \
-	  $(TOP_DIR)/$(TOP_HANDOFF).tap_report.txt)
+	$(call view_inputs,$(HTREE_INPUTS))
 $(VIEWS_STAMPS)/htree.done: $(VIEWS_STAMPS)/htree.inputs
 	@mkdir -p $(VIEWS)/qm_tile $(VIEWS)/logs
 	VIEW_ODB=$(TOP_DIR)/$(TOP_HANDOFF).odb HTREE_VIEW=$(VIEWS)/qm_tile/qm_tile_htree.txt HTREE_WIRES=$(VIEWS)/logs/htree_wires.csv \
 	  $(TOP_STA) flow/qm_tile/htree_view.tcl > $(VIEWS)/logs/htree.log 2>&1 || { tail -30 $(VIEWS)/logs/htree.log; exit 1; }
+	STAGE_INPUT=$(TOP_DIR)/3_place.odb HTREE_VIEW=$(VIEWS)/qm_tile/qm_tile_htree.txt REBUILD_TOLERANCE=$(REBUILD_TOLERANCE) \
+	  REBUILD_REPORT=$(VIEWS)/qm_tile/qm_tile_htree_rebuild.txt \
+	  $(TOP_PNR) flow/qm_tile/htree_rebuild.tcl > $(VIEWS)/logs/htree_rebuild.log 2>&1 \
+	  || { tail -30 $(VIEWS)/logs/htree_rebuild.log; exit 1; }
+	tail -1 $(VIEWS)/qm_tile/qm_tile_htree_rebuild.txt
 	cp $(TOP_DIR)/$(TOP_HANDOFF).tap_report.txt $(VIEWS)/qm_tile/qm_tile_tap_report.txt
 	grep -E '^corner|spread' $(VIEWS)/qm_tile/qm_tile_tap_report.txt
 	cp $< $@
