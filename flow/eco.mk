@@ -18,8 +18,15 @@ define eco_level
 .PHONY: $(1)-eco
 $(1)-eco: $(3).gds
 
-$(3).odb: $(2).odb $(2).spef flow/eco.mk flow/eco.tcl $(wildcard flow/$(1)/eco.tcl) constraints/$(1).sdc
+# Each output reruns when the hash of its inputs' contents changes, never for a date alone.
+$(3).inputs: $(2).odb FORCE
 	@mkdir -p $(dir $(3))
+	@set -o pipefail; { sha256sum $(2).odb $(2).spef flow/eco.mk flow/eco.tcl $(wildcard flow/$(1)/eco.tcl) \
+	  constraints/$(1).sdc $(5) $(6); echo "$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_MODES) $(ECO_SPEF_DIR)"; } \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "ECO of $(1): inputs changed"; fi
+
+$(3).odb: $(3).inputs
 	ECO_LEVEL=$(1) ECO_INPUT=$(2).odb ECO_OUTPUT=$(3) ECO_SDC=constraints/$(1).sdc \
 	  ECO_SPEF_SLOW=$(call eco_spef,$(2),SS) ECO_SPEF_FAST=$(call eco_spef,$(2),FF) \
 	  ECO_SLOW_LIBS="$(5)" ECO_FAST_LIBS="$(6)" FILL_CELLS="$(7)" DONT_USE_CELLS="$(8)" \
@@ -30,7 +37,11 @@ $(3).odb: $(2).odb $(2).spef flow/eco.mk flow/eco.tcl $(wildcard flow/$(1)/eco.t
 
 # The LEF paths of the stream script's technology file must be absolute. The memories have no
 # layout in the kit and stay empty cells.
-$(3).gds: $(3).odb $(9)
+$(3).gds.inputs: $(3).odb FORCE
+	@set -o pipefail; sha256sum $(3).odb $(3).def $(9) $(10) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(3).gds: $(3).gds.inputs
 	sed -e 's,<lef-files>.*</lef-files>,$(foreach lef,$(10),<lef-files>$(abspath $(lef))</lef-files>),' \
 	  $(ECO_PLATFORM)/KLayout/asap7.lyt > $(3).lyt
 	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(1) -rd in_def=$(3).def -rd in_files="$(9)" -rd seal_file="" \
