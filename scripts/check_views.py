@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Check the hand-off views in one folder: every file present, each Liberty view of its own
-corner, the mode SDCs plain, the tile's GDS merged on the platform's layers, and the timing
-reports complete."""
+
 import argparse
 import os
 import re

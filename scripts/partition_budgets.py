@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Write each partition's boundary budgets from the flat timing's figures, and compare them
-with the partition's own constraints."""
+
 import argparse
 import os
 import re
