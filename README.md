@@ -27,7 +27,7 @@ runs at commit 5a02813, unless a row names another run.
 |---|---|---|
 | 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met at every level: port +29.4 ps, central +23.5 ps, top +45.0 ps (the top timed with the partitions' views) | sign-off `slack` |
 | hold at FF (and SS, TT) | met at every level: port +7.4 ps, central +6.9 ps, top +2.3 ps at FF | sign-off `slack` |
-| flat timing across both levels | setup +14.7 ps (SS), hold +0.7 ps (FF); paths between partitions +346.6 ps setup, +90.5 ps hold | `make flat-timing` |
+| flat timing across both levels | func: setup +14.7 ps (SS), hold +0.7 ps (FF); paths between partitions +346.6 ps setup, +90.5 ps hold. shift: setup +5523.5 ps (SS), hold +0.7 ps (FF) | `make flat-timing` |
 | receive inputs 400 ps, link outputs 450 ps, tile outputs 560 ps, register port 40% | held by the top's constraints, every pin by its direction | sign-off `sdc` (top) |
 | utilization 52% per partition | held by the outline, sized from the synthesized netlist | floorplan check, flow log |
 | plain channels at most 12 um | 11.8 um | `doc/floorplan.rst` |
