@@ -10,9 +10,11 @@ Hand-off views
 ``make views`` builds every level through its ECO and abstracts, and then
 writes the hand-off views into ``build/views``, one folder a level. Each view
 has a make target of its own, and each stage is redone when the content of its
-inputs changes. The targets in the right-hand column can be pointed at another
-build with ``TOP_DIR``, ``ABSTRACT_DIR`` and ``TOP_VIEWS_DIR`` while they still
-write into ``build/views`` alone.
+inputs changes. The collecting targets (``views-files``, ``views-sdc``,
+``views-htree``, ``flat-timing``, ``budgets`` and ``views-check``) read the
+levels' results in place, so they can be pointed at another build with
+``TOP_DIR``, ``ABSTRACT_DIR`` and ``TOP_VIEWS_DIR`` and still write into
+``build/views`` alone.
 
 .. list-table::
    :header-rows: 1
