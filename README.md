@@ -27,7 +27,7 @@ runs at commit 5a02813, unless a row names another run.
 |---|---|---|
 | 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met at every level: port +29.4 ps, central +23.5 ps, top +45.0 ps (the top timed with the partitions' views) | sign-off `slack` |
 | hold at FF (and SS, TT) | met at every level: port +7.4 ps, central +6.9 ps, top +2.3 ps at FF | sign-off `slack` |
-| flat timing across both levels | setup +14.7 ps (SS), hold +0.7 ps (FF); paths between partitions +346.6 ps setup, +90.5 ps hold | `make flat-timing` |
+| flat timing across both levels | func: setup +14.7 ps (SS), hold +0.7 ps (FF); paths between partitions +346.6 ps setup, +90.5 ps hold. shift: setup +5523.5 ps (SS), hold +0.7 ps (FF) | `make flat-timing` |
 | receive inputs 400 ps, link outputs 450 ps, tile outputs 560 ps, register port 40% | held by the top's constraints, every pin by its direction | sign-off `sdc` (top) |
 | utilization 52% per partition | held by the outline, sized from the synthesized netlist | floorplan check, flow log |
 | plain channels at most 12 um | 11.8 um | `doc/floorplan.rst` |
@@ -102,12 +102,22 @@ project's sign-off. The ORFS flow lies in `$FLOW_HOME` and the kit in
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI test command: the sign-off command's function checks, the port partition through global placement with its floorplan and scan check, equivalence, and the early checks of every level |
-| `make views` | every level from RTL to GDS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views` |
+| `make views` | every level from RTL to GDS, and the hand-off views in `build/views` (see below) |
 | `make signoff` | `make views`, then the sign-off command at every level and the project's own checks |
 | `make model` | the two Murphi models (needs the rumur package), outside CI |
 
 `build/` is where every run writes. A stage is redone when the content of its
 inputs changes.
+
+## Hand-off views
+
+`make views` writes the views that chip integration takes into `build/views`:
+the flat GDS of the tile and each partition's GDS, LEF and SS, TT and FF
+Liberty of every level, the netlists, SPEF per corner, SDC per mode, the
+partitions' budgets derived from flat timing, the H-tree with its tap report,
+and the flat timing reports at SS and FF in func and shift. Each view has its
+own make target, listed with its file in
+[Integration notes, Hand-off views](doc/integration.rst#hand-off-views).
 
 ## Documents
 
