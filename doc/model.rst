@@ -47,7 +47,10 @@ Checks:
 - A message that the receiving state does not expect stops the run.
 - Deadlock: from every state the flow can drain (liveness).
 
-Result: no error, 4,831,560 states, 169 s on two threads.
+Result: no error, 4,831,560 states, 183 s on two threads. The model already
+takes the message channel as lossless and in order, so the flow control that
+``rx_msg`` gained since changes nothing in it, and the rerun gave the same
+state count.
 
 Pipeline model
 --------------
@@ -74,6 +77,15 @@ the grant as inputs.
   unoccupied and the timer has expired.
 - Credits: the upstream sends a packet only with credit for all its flits, and
   a read returns one credit.
+- Descriptors: a head's descriptor (its sequence number) is pushed into its
+  queue's FIFO of one entry at lookup, or it is missing and kept, with the
+  refill flag, in the previous flit's link word. A grant takes the FIFO's
+  front, and the packet's read starts one cycle later at the earliest.
+- The standard queue's link walker: one prefetch word per bank, which is all
+  that a bank of two slots can offer because a sub-list's tail is never
+  fetched, the scan and the refill of a read in the next cycle. Fetches and
+  scan steps are free choices of the model, so every stall that the hardware
+  adds is covered. The isolation queues refill only from their reads.
 
 Size: one VC, one flow, packets of one or two flits, four slots.
 
@@ -86,16 +98,31 @@ Checks:
 - No flit in lookup, write or an open packet belongs to a released queue.
 - Every read finds a used slot of its own queue and a written link word, and
   every write finds a free slot.
+- Link macros: no bank's link macro is taken twice in a cycle by the flit
+  read, the link-word write and the walker.
+- Prefetch: a buffered word belongs to the flit that is read and still equals
+  the word in the macro, no link word or refill flag is written to a word in
+  a buffer, and the walker fetches only written words of its queue.
+- Descriptors: no push into a full FIFO and no refill without a missing
+  descriptor, packets are read in the order of their descriptors, and a
+  released queue holds no descriptor.
 - Deadlock: from every state the port can drain (liveness).
 
-Result: no error, 168,496 states, 35 s on two threads.
+Result: no error, 627,128 states, 1,005 s on two threads, most of it in the
+liveness check. The walker's free choices are offered only while it runs, so
+that the other states keep their former number of successors.
 
 Left out
 --------
 
-- Back-to-back requests (DR-3) are left out. The grant is taken in the cycle the
-  read starts, with no request and grant latency and no descriptor held for the
-  next packet. DR-3 stays with the bench's line-rate run.
+- Back-to-back requests (DR-3) are left out. One grant is held at a time and
+  its read starts one cycle later at the earliest, so the request and grant
+  latency and the six outstanding requests per output are not modelled. DR-3
+  stays with the bench's line-rate run.
+- One link walker is modelled. The hardware has one per standard queue, and
+  they share only the idle link macros, one fetch per bank and cycle, which
+  the free fetch choice covers for the modelled one. Throughput is not a
+  property of the model. It is measured by the bench's stall-backlog run.
 - The pipeline model has one VC and one flow. With a second flow that matches
   ``[a]`` only, the run passed five minutes (2.4 million states without an
   error when stopped), so the second flow was dropped.

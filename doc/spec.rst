@@ -205,7 +205,9 @@ and of flits read. A flit's link word holds:
      - next packet's length minus one
    * - ``[26]``
      - error mark (tail flits)
-   * - ``[31:27]``
+   * - ``[27]``
+     - refill flag: the next packet's descriptor was not pushed at lookup
+   * - ``[31:28]``
      - zero
 
 A flit's link word is written when the next flit of its queue lands in the
@@ -214,11 +216,88 @@ flit. Until then it is held in the queue's tail register for that bank, and a
 read takes it from there. When the head of the next packet is selected, its
 descriptor is also put into the tail register of the queue's newest flit.
 
-Reading a flit reads the flit macros and the link macro of its bank at one
-address. When the next flit of the queue lies in the same bank, its address
-comes from the link word that the macro returns in the next cycle. That path
-(macro output to macro address, one cycle) is timed. When it lies in the other
-bank, its address is already in the head register of that bank.
+Reading a flit reads the flit macros of its bank at one address. Its link word
+comes from the prefetch buffer of that bank when the queue's link walker
+(below) has fetched it, and otherwise from the link macro of the bank in the
+same access. When the
+next flit of the queue lies in the same bank, its address comes from that link
+word in the next cycle. The path from the macro output to the macro address
+(one cycle) is timed. When the next flit lies in the other bank, its address
+is already in the head register of that bank.
+
+Link walkers
+~~~~~~~~~~~~
+
+Each standard queue has a link walker, which fetches the link words of the
+queue's flits ahead of the reads into two prefetch buffers, one per bank, of
+``PREFETCH_DEPTH`` (4) words each. A walker runs while its queue has missing
+descriptors (see below). A read of the queue whose word is in the buffer of
+its bank takes it from there and leaves that bank's link macro free. Each
+bank's buffer follows the queue's sub-list in that bank through the same-bank
+address of the newest word, starting at the sub-list's head. It stops at the
+sub-list's tail, whose word is still in the tail register. A walker may fetch
+in both banks in one cycle.
+
+Each link macro takes one access per cycle. The flit read's own link access
+comes first, the deferred link-word write second and a walker's fetch last,
+so a walker only uses a macro that is otherwise idle. Among the walkers, the
+one whose queue is being read goes first and the lowest-numbered queue next.
+A write never goes to the bank of a flit read, so the first two never meet in
+one bank. The cases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit read
+     - Write
+     - Link macro of the read bank R
+     - Link macro of the other bank
+     - Walker may fetch in
+   * - none
+     - none, or without a link write
+     - idle
+     - idle
+     - both banks
+   * - none
+     - in bank W, with a link write
+     - (no read bank)
+     - link write in W
+     - the bank that is not W
+   * - in R, word from the macro
+     - none, or without a link write
+     - flit read
+     - idle
+     - the other bank
+   * - in R, word from the macro
+     - in the other bank, with a link write
+     - flit read
+     - link write
+     - neither
+   * - in R, word from the buffer
+     - none, or without a link write
+     - idle
+     - idle
+     - both banks
+   * - in R, word from the buffer
+     - in the other bank, with a link write
+     - idle
+     - link write
+     - R
+
+A write has a link write when its queue already has a flit in the write bank.
+
+A read that is skipped because the write had to take the read bank counts as
+no read. While a walked queue is read at one flit per cycle from its buffers,
+every read in bank R frees R's link macro for the next fetch in R, and the
+write's link word goes to the other bank. The buffers therefore keep their
+level under a full-rate read and write. They gain words in cycles in which a
+bank's link macro is idle, for example during a credit pause or while the
+queue waits for its output. A word is never rewritten while it is in a
+buffer, because it is written once, when the next flit of its bank lands,
+and a walker never fetches a sub-list's tail.
+
+A fetch from an empty buffer waits for one cycle after a read of its queue in
+that bank, because the head register then still takes the read's link word.
 
 Descriptors and requests
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,25 +306,47 @@ A packet's descriptor is its egress port, VC and length. Each standard queue
 has a descriptor FIFO of sixteen entries in flops, each isolation queue one of
 four, and every queue has a count of missing descriptors. The standard queues
 need the deeper FIFO because hot packets at their head, before isolation takes
-them over, let a short FIFO overflow into the slow path below.
+them over, would overflow a short one.
 
 * At lookup, a head flit's descriptor is pushed into its queue's FIFO if the
   missing count is zero and the FIFO is not full. Otherwise the missing count
   grows by one, and the descriptor is only kept in the link word of the
-  previous flit.
-* When the tail of a packet is read, that packet was the last requested
-  packet of its queue, the FIFO is empty and the missing count is not zero, the
-  next-packet descriptor of the tail's link word is pushed and the missing
-  count falls by one.
+  previous flit, with the refill flag set.
+* A walker scans the words in its buffers in queue order, one word per
+  cycle, starting at the read position. A scanned word with the refill flag
+  pushes its next-packet descriptor, and the missing count falls by one. The
+  scan waits while the FIFO is full. With no word scanned, it starts at the
+  queue's oldest bank and waits while the queue is read in this or the
+  previous cycle, because the oldest bank may still change.
+* A read of a word that the scan has not passed (from the macro, a tail
+  register, an unscanned buffer entry or a queue without a walker) pushes a
+  flagged descriptor in the cycle after the read. The scan of that queue
+  waits in that cycle, because a FIFO takes one push per cycle.
+* A walker drops its buffers once its queue has no missing descriptor and
+  the reads have passed every word that it scanned, so that no word is
+  scanned twice.
 
-The FIFO does not fill under permutation traffic at full load, so requests
-then keep up with arrivals. With a deeper backlog, a queue's requests follow
-its reads, at about one packet every six cycles. The port returns link
-credits only as it reads, so arrivals slow to the same rate and the count of
-missing descriptors does not fall while the upstream keeps sending. After a
-credit pause that leaves 128 one-flit packets in a standard queue, the port
-sends 16 to 17 flits per 100 cycles toward that output, well short of the line
-rate after a stall that the interface note asks for.
+Flagged descriptors are pushed in queue order, and no later descriptor is
+pushed at lookup while one is missing, so the FIFO stays in queue order. A
+read that pushes a descriptor finds the FIFO empty, because every packet up to
+the one being read has been requested.
+
+The request loop, from the push of a descriptor through the request
+register, the central partition's capture and grant and the port's grant
+register to the read, takes about six cycles. A queue whose descriptors come
+only from its reads therefore sends one packet in about six cycles. A walker
+keeps the scan ahead of the reads by up to eight flits when the flits
+alternate between banks and four when they lie in one bank, which covers the
+loop for one-flit packets. Longer packets need fewer descriptors per flit. A
+backlog that builds up behind a credit pause fills the buffers during the
+pause. One that builds up while the queue is read fills them in the cycles
+in which the queue is not read.
+
+Isolation queues have no walker and refill only from their reads. Their
+flows are the congested ones, paced by Xoff and the output credits. With
+walkers on the isolation queues as well, the hot flows of the workload run
+held the shared output for longer turns, and the cold flows on that output
+kept 94.4% of their rate, below the 95% that the interface note asks for.
 
 For each tile output the port keeps up to six requests outstanding (issued and
 not yet granted). In each cycle it may issue one request per output, for the

@@ -10,6 +10,14 @@
 -- its distance from the dequeue count. This equals the hardware's modulo
 -- compare as long as the counters are wider than the queue can be long.
 
+-- Descriptors are head sequence numbers. A queue's descriptor FIFO holds
+-- one, so that lookups often find it full and the link-word path carries
+-- the rest. A grant takes the FIFO's front and the read starts one cycle
+-- later at the earliest. The standard queue's link walker, its two prefetch
+-- buffers and its scan run as in the hardware, with its fetches and scan
+-- steps as free choices, so every stall the hardware may add is covered.
+-- The isolation queues refill only from their reads.
+
 const
   ADDRS: 2;                     -- slots per bank
   ENTRIES: 2;                   -- isolation queues
@@ -17,6 +25,7 @@ const
   MAXLEN: 2;                    -- flits per packet
   SEQS: 4;                      -- sequence numbers per flow, modulo
   SLOTS: 2 * ADDRS;
+  PREFETCH: ADDRS - 1;          -- words per prefetch buffer, all that a bank can offer
 
 type
   Bank: 0..1;
@@ -28,6 +37,8 @@ type
   Seq: 0..SEQS-1;
   Count: 0..SLOTS;
   Credit: 0..SLOTS;
+  Depth: 0..PREFETCH;
+  Index: 0..PREFETCH-1;
 
   Flit: record
     flow: FlowId;
@@ -43,6 +54,22 @@ type
     linked: boolean;            -- link word written
     next: Addr;                 -- next flit of the queue in this bank
     succ: Bank;                 -- bank of the next flit in queue order
+    refill: boolean;            -- next packet's descriptor missing at lookup
+    desc: Seq;                  -- that descriptor
+  end;
+
+  Entry: record                 -- prefetched link word
+    addr: Addr;                 -- checker only
+    next: Addr;
+    succ: Bank;
+    refill: boolean;
+    desc: Seq;
+  end;
+
+  Buffer: record
+    count: Depth;
+    scanned: Depth;
+    entry: array[Index] of Entry;
   end;
 
   SubList: record
@@ -68,12 +95,16 @@ type
     last_bank: Bank;
     pending: Count;             -- select count minus dequeue count
     marker: array[QueueId] of Marker;
+    missing: Count;             -- descriptors not pushed at lookup
+    fifo_valid: boolean;        -- descriptor FIFO of one entry
+    fifo_seq: Seq;
   end;
 
   Stage: record
     valid: boolean;
     flit: Flit;
     queue: QueueId;
+    missing: boolean;           -- head whose descriptor was not pushed
   end;
 
 var
@@ -85,6 +116,21 @@ var
   open_queue: QueueId;
   reading: boolean;             -- granted packet whose tail has not been read
   read_queue: QueueId;
+  read_seq: Seq;                -- descriptor of the packet being read
+  granted: boolean;             -- grant taken, read not yet started
+  granted_queue: QueueId;
+  granted_seq: Seq;
+
+  -- link walker of the standard queue
+  walking: boolean;
+  buffer: array[Bank] of Buffer;
+  scan_next: Bank;              -- bank after the last scanned word
+  walked_read: boolean;         -- walked queue read in the previous cycle
+  refill_due: boolean;          -- refill from the previous cycle's read
+  refill_queue: QueueId;
+  refill_seq: Seq;
+  link_use: array[Bank] of 0..3;  -- link macro accesses in this cycle
+  flag_read: boolean;           -- a read took the flag of this cycle's write
 
   -- upstream and checker
   credits: Credit;
@@ -110,9 +156,44 @@ begin
   return ADDRS;
 end;
 
-function Occupied(q: QueueId): boolean;
+procedure ClearBuffers();
 begin
-  return queue[q].pending != 0;
+  for b: Bank do
+    undefine buffer[b];
+    buffer[b].count := 0;
+    buffer[b].scanned := 0;
+  end;
+  undefine scan_next;
+end;
+
+procedure UseLink(b: Bank);
+begin
+  link_use[b] := link_use[b] + 1;
+  assert link_use[b] <= 1 "two accesses to one link macro in a cycle";
+end;
+
+procedure PushDesc(q: QueueId; d: Seq);
+begin
+  assert !queue[q].fifo_valid "descriptor pushed into a full FIFO";
+  assert queue[q].missing > 0 "refill without a missing descriptor";
+  queue[q].fifo_valid := true;
+  queue[q].fifo_seq := d;
+  queue[q].missing := queue[q].missing - 1;
+end;
+
+-- a word in a buffer must still match the link macro
+function InBuffer(b: Bank; a: Addr): boolean;
+begin
+  if walking & queue[0].valid then
+    for i: Index do
+      if i < buffer[b].count then
+        if buffer[b].entry[i].addr = a then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 function MarkersMet(q: QueueId): boolean;
@@ -142,6 +223,9 @@ begin
   undefine queue[q].newest;
   queue[q].last_bank := 1;
   queue[q].pending := 0;
+  queue[q].missing := 0;
+  queue[q].fifo_valid := false;
+  undefine queue[q].fifo_seq;
   for x: QueueId do
     undefine queue[q].marker[x];
     queue[q].marker[x].set := false;
@@ -150,16 +234,61 @@ end;
 
 -- READ
 
+-- The word comes from the prefetch buffer when the walker holds it, else
+-- from the link macro or the tail register. A word the scan has not passed
+-- pushes its flagged descriptor in the next cycle. A tail register takes
+-- the flag of a head written to the same queue in this cycle.
 function ReadFlit(q: QueueId): Flit;
 var o: Bank;
     s: Addr;
     f: Flit;
+    buffered: boolean;
+    scanned: boolean;
+    i: Index;
 begin
   o := queue[q].oldest;
   s := queue[q].sub[o].head;
   assert slot[o][s].used "read of a free slot";
   assert slot[o][s].owner = q "read of another queue's slot";
   f := slot[o][s].flit;
+
+  buffered := walking & q = 0 & buffer[o].count > 0;
+  scanned := false;
+  if buffered then
+    assert buffer[o].entry[0].addr = s "prefetched word of another flit";
+    assert slot[o][s].linked
+           & buffer[o].entry[0].next = slot[o][s].next
+           & buffer[o].entry[0].succ = slot[o][s].succ
+           & buffer[o].entry[0].refill = slot[o][s].refill "prefetched word out of date";
+    scanned := buffer[o].scanned > 0;
+    if scanned then
+      buffer[o].scanned := buffer[o].scanned - 1;
+    else
+      assert buffer[1 - o].scanned = 0 "scan ahead of an unscanned read";
+    end;
+    for k: Index do
+      if k < PREFETCH - 1 then
+        buffer[o].entry[k] := buffer[o].entry[k + 1];
+      end;
+    end;
+    undefine buffer[o].entry[PREFETCH - 1];
+    buffer[o].count := buffer[o].count - 1;
+  else
+    UseLink(o);
+  end;
+
+  if !scanned then
+    if slot[o][s].refill then
+      refill_due := true;
+      refill_queue := q;
+      refill_seq := slot[o][s].desc;
+    elsif write.valid & write.queue = q & write.missing & s = queue[q].sub[o].tail & o = queue[q].newest then
+      refill_due := true;
+      refill_queue := q;
+      refill_seq := write.flit.seq;
+      flag_read := true;
+    end;
+  end;
 
   if s = queue[q].sub[o].tail then
     -- tail of this bank's sub-list: its link is in the tail registers
@@ -205,14 +334,24 @@ begin
   slot[b][a].flit := f;
   slot[b][a].owner := q;
   slot[b][a].linked := false;
+  slot[b][a].refill := false;
+  undefine slot[b][a].desc;
 
   if queue[q].filled then
     n := queue[q].newest;
     queue[q].sub[n].succ_known := true;
     queue[q].sub[n].succ := b;
+    if write.missing then
+      t := queue[q].sub[n].tail;
+      assert !InBuffer(n, t) "flag written to a prefetched word";
+      slot[n][t].refill := true;
+      slot[n][t].desc := f.seq;
+    end;
     if queue[q].sub[b].busy then
       t := queue[q].sub[b].tail;
       assert queue[q].sub[b].succ_known "link word written without its successor bank";
+      assert !InBuffer(b, t) "link word written while prefetched";
+      UseLink(b);
       slot[b][t].linked := true;
       slot[b][t].next := a;
       slot[b][t].succ := queue[q].sub[b].succ;
@@ -227,6 +366,7 @@ begin
     end;
   else
     assert !queue[q].sub[0].busy & !queue[q].sub[1].busy "empty queue with a sub-list";
+    assert !write.missing | flag_read "missing descriptor with no flit to hold it";
     queue[q].oldest := b;
     queue[q].sub[b].busy := true;
     queue[q].sub[b].head := a;
@@ -285,8 +425,11 @@ end;
 -- arrive: 0 idle, 1 next body flit, 2.. head of a new packet (flow, length)
 -- allocate: 0 none, else the key notified this cycle
 -- expire: 0 none, else the entry whose release timer has expired
--- grant: 0 none, 1.. the queue granted when no packet is being read
-procedure Cycle(arrive: 0..1 + FLOWS * MAXLEN; allocate: 0..2; expire: 0..ENTRIES; grant: 0..ENTRIES + 1);
+-- grant: 0 none, 1.. the queue whose front descriptor is granted
+-- fetch: the walker's fetches that the cycle allows, one flag per bank
+-- scan: the walker's scan takes a step if it can
+procedure Cycle(arrive: 0..1 + FLOWS * MAXLEN; allocate: 0..2; expire: 0..ENTRIES; grant: 0..ENTRIES + 1;
+                fetch: 0..3; scan: boolean);
 var read_active: boolean;
     rq: QueueId;
     rb: Bank;
@@ -296,16 +439,67 @@ var read_active: boolean;
     new_entry: QueueId;
     nf: Flit;
     length: 1..MAXLEN;
+    grant_now: boolean;
+    grant_queue: QueueId;
+    grant_seq: Seq;
+    refilled: boolean;
+    full_start: array[QueueId] of boolean;
+    missing_start: array[QueueId] of Count;
+    busy: array[Bank] of boolean;
+    buffered_read: boolean;
+    fetch_now: array[Bank] of boolean;
+    fetch_addr: array[Bank] of Addr;
+    cursor: Addr;
+    sb: Bank;
+    e: Entry;
+    n: Depth;
 begin
+  for b: Bank do
+    link_use[b] := 0;
+  end;
+  flag_read := false;
+  for q: QueueId do
+    if queue[q].valid then
+      full_start[q] := queue[q].fifo_valid;
+      missing_start[q] := queue[q].missing;
+    else
+      full_start[q] := false;
+      missing_start[q] := 0;
+    end;
+  end;
+
+  -- grant of the front descriptor; its read starts in a later cycle
+  grant_now := grant != 0;
+  if grant_now then
+    grant_queue := grant - 1;
+    grant_seq := queue[grant_queue].fifo_seq;
+    queue[grant_queue].fifo_valid := false;
+    undefine queue[grant_queue].fifo_seq;
+  end;
+
+  -- refill taken by the previous cycle's read
+  refilled := false;
+  if refill_due then
+    refilled := refill_queue = 0;
+    PushDesc(refill_queue, refill_seq);
+    refill_due := false;
+    undefine refill_queue;
+    undefine refill_seq;
+  end;
+
   -- read request
   read_active := false;
   if reading then
     rq := read_queue;
     read_active := queue[rq].filled;
-  elsif grant != 0 then
-    rq := grant - 1;
+  elsif granted then
+    rq := granted_queue;
     reading := true;
     read_queue := rq;
+    read_seq := granted_seq;
+    granted := false;
+    undefine granted_queue;
+    undefine granted_seq;
     read_active := queue[rq].filled;
   end;
   if read_active then
@@ -329,14 +523,87 @@ begin
     end;
   end;
 
+  -- link macros: the flit read and the link write come first
+  for b: Bank do
+    busy[b] := false;
+  end;
+  buffered_read := false;
+  if read_active then
+    buffered_read := walking & rq = 0 & buffer[rb].count > 0;
+    busy[rb] := !buffered_read;
+  end;
+  if write.valid then
+    if queue[write.queue].filled & queue[write.queue].sub[wb].busy then
+      busy[wb] := true;
+    end;
+  end;
+
+  -- walker fetches in idle link macros, from the state at the start of the cycle
+  for b: Bank do
+    fetch_now[b] := false;
+    undefine fetch_addr[b];
+    if walking & (b = 0 ? fetch % 2 = 1 : fetch >= 2) & !busy[b] & buffer[b].count < PREFETCH then
+      if queue[0].sub[b].busy then
+        if buffer[b].count > 0 then
+          cursor := buffer[b].entry[buffer[b].count - 1].next;
+        else
+          cursor := queue[0].sub[b].head;
+        end;
+        if cursor != queue[0].sub[b].tail then
+          fetch_now[b] := true;
+          fetch_addr[b] := cursor;
+        end;
+      end;
+    end;
+  end;
+
+  -- scan: one word in queue order; it waits for a refill of the standard
+  -- queue's read, for a full FIFO, and for one cycle after a read of the
+  -- standard queue when it has no scanned word
+  if scan & walking & !refilled then
+    if buffer[0].scanned + buffer[1].scanned = 0 then
+      if !walked_read & queue[0].filled then
+        sb := queue[0].oldest;
+        n := buffer[sb].scanned;
+        if n < buffer[sb].count & !(buffered_read & rb = sb) then
+          e := buffer[sb].entry[n];
+          if !e.refill | !full_start[0] then
+            if e.refill then
+              PushDesc(0, e.desc);
+            end;
+            buffer[sb].scanned := n + 1;
+            scan_next := e.succ;
+          end;
+        end;
+      end;
+    else
+      sb := scan_next;
+      n := buffer[sb].scanned;
+      if n < buffer[sb].count then
+        e := buffer[sb].entry[n];
+        if !e.refill | !full_start[0] then
+          if e.refill then
+            PushDesc(0, e.desc);
+          end;
+          buffer[sb].scanned := n + 1;
+          scan_next := e.succ;
+        end;
+      end;
+    end;
+  end;
+
   -- read
   if read_active then
     f := ReadFlit(rq);
     assert f.seq = out_seq[f.flow] "flit overtaken";
+    if f.head then
+      assert f.seq = read_seq "packet read out of descriptor order";
+    end;
     out_seq[f.flow] := (f.seq + 1) % SEQS;
     if f.tail then
       reading := false;
       undefine read_queue;
+      undefine read_seq;
     end;
   end;
 
@@ -347,6 +614,26 @@ begin
   end;
   undefine write;
   write.valid := false;
+
+  -- walker fetches, after the read and write of the same cycle
+  for b: Bank do
+    if fetch_now[b] then
+      assert slot[b][fetch_addr[b]].used & slot[b][fetch_addr[b]].owner = 0
+             & slot[b][fetch_addr[b]].linked "walker fetched a word not yet written";
+      UseLink(b);
+      n := buffer[b].count;
+      buffer[b].entry[n].addr := fetch_addr[b];
+      buffer[b].entry[n].next := slot[b][fetch_addr[b]].next;
+      buffer[b].entry[n].succ := slot[b][fetch_addr[b]].succ;
+      buffer[b].entry[n].refill := slot[b][fetch_addr[b]].refill;
+      if slot[b][fetch_addr[b]].refill then
+        buffer[b].entry[n].desc := slot[b][fetch_addr[b]].desc;
+      else
+        undefine buffer[b].entry[n].desc;
+      end;
+      buffer[b].count := n + 1;
+    end;
+  end;
 
   -- lookup with the table as it was at the start of the cycle
   if lookup.valid then
@@ -368,6 +655,17 @@ begin
     write.valid := true;
     write.flit := lookup.flit;
     write.queue := sq;
+    write.missing := false;
+    if lookup.flit.head then
+      if missing_start[sq] = 0 & !full_start[sq] then
+        assert !queue[sq].fifo_valid "lookup pushed into a full FIFO";
+        queue[sq].fifo_valid := true;
+        queue[sq].fifo_seq := lookup.flit.seq;
+      else
+        queue[sq].missing := queue[sq].missing + 1;
+        write.missing := true;
+      end;
+    end;
   end;
   undefine lookup;
   lookup.valid := false;
@@ -379,6 +677,8 @@ begin
        & queue[expire].pending = 0
        & !(open_valid & open_queue = expire)
        & !(reading & read_queue = expire) then
+      assert queue[expire].missing = 0 & !queue[expire].fifo_valid
+             & !(granted & granted_queue = expire) "released queue with a descriptor";
       -- a released queue is empty, so every marker in it has been met
       for q: QueueId do
         if queue[q].valid then
@@ -432,6 +732,31 @@ begin
     end;
   end;
 
+  -- grant register
+  if grant_now then
+    assert !granted "second grant before the read started";
+    granted := true;
+    granted_queue := grant_queue;
+    granted_seq := grant_seq;
+  end;
+
+  -- the walker runs while the standard queue has missing descriptors, and
+  -- drops its buffers once the reads have passed its scan
+  if walking then
+    if queue[0].missing = 0 & buffer[0].scanned + buffer[1].scanned = 0 then
+      walking := false;
+      ClearBuffers();
+    end;
+  elsif queue[0].missing > 0 then
+    walking := true;
+  end;
+  walked_read := walking & read_active;
+  if walked_read then
+    walked_read := rq = 0;
+  end;
+  undefine link_use;
+  flag_read := false;
+
   -- link: credit for the whole packet before its head
   if arrive = 1 then
     nf.flow := source_flow;
@@ -483,6 +808,18 @@ startstate "reset"
   undefine open_queue;
   reading := false;
   undefine read_queue;
+  undefine read_seq;
+  granted := false;
+  undefine granted_queue;
+  undefine granted_seq;
+  walking := false;
+  ClearBuffers();
+  walked_read := false;
+  refill_due := false;
+  undefine refill_queue;
+  undefine refill_seq;
+  undefine link_use;
+  flag_read := false;
   credits := SLOTS;
   source_left := 0;
   undefine source_flow;
@@ -495,16 +832,19 @@ end;
 ruleset arrive: 0..1 + FLOWS * MAXLEN;
         allocate: 0..2;
         expire: 0..ENTRIES;
-        grant: 0..ENTRIES + 1 do
+        grant: 0..ENTRIES + 1;
+        fetch: 0..3;
+        scan: boolean do
   rule "cycle"
     (arrive = 1 -> source_left > 0)
     & (arrive >= 2 -> (source_left = 0 & credits >= (arrive - 2) % MAXLEN + 1))
     & (allocate != 0 -> FindKey(allocate) = 0)
     & (expire != 0 -> queue[expire].valid)
-    & (grant != 0 -> (!reading & queue[grant - 1].valid & Occupied(grant - 1) & MarkersMet(grant - 1)))
+    & (grant != 0 -> (!granted & queue[grant - 1].valid & queue[grant - 1].fifo_valid & MarkersMet(grant - 1)))
+    & ((fetch != 0 | scan) -> walking)
   ==>
   begin
-    Cycle(arrive, allocate, expire, grant);
+    Cycle(arrive, allocate, expire, grant, fetch, scan);
   end;
 end;
 
@@ -620,7 +960,8 @@ invariant "each slot on exactly one queue, in order"
 invariant "flits in flight belong to valid queues"
   (write.valid -> queue[write.queue].valid)
   & (open_valid -> queue[open_queue].valid)
-  & (reading -> queue[read_queue].valid);
+  & (reading -> queue[read_queue].valid)
+  & (granted -> queue[granted_queue].valid);
 
 invariant "no flit lost or invented"
   credits + source_left + (lookup.valid ? 1 : 0) + (write.valid ? 1 : 0) + UsedSlots() = SLOTS;
