@@ -230,8 +230,10 @@ Link walkers
 
 Each standard queue has a link walker, which fetches the link words of the
 queue's flits ahead of the reads into two prefetch buffers, one per bank, of
-``PREFETCH_DEPTH`` (4) words each. A walker runs while its queue has missing
-descriptors (see below). A read of the queue whose word is in the buffer of
+``PREFETCH_DEPTH`` (3) words each. A walker runs while its queue has missing
+descriptors (see below). A buffered word keeps 23 of the link word's bits,
+because both VC fields are the standard queue's own and the refill flag
+implies a valid descriptor. A read of the queue whose word is in the buffer of
 its bank takes it from there and leaves that bank's link macro free. Each
 bank's buffer follows the queue's sub-list in that bank through the same-bank
 address of the newest word, starting at the sub-list's head. It stops at the
@@ -335,12 +337,14 @@ The request loop, from the push of a descriptor through the request
 register, the central partition's capture and grant and the port's grant
 register to the read, takes about six cycles. A queue whose descriptors come
 only from its reads therefore sends one packet in about six cycles. A walker
-keeps the scan ahead of the reads by up to eight flits when the flits
-alternate between banks and four when they lie in one bank, which covers the
-loop for one-flit packets. Longer packets need fewer descriptors per flit. A
-backlog that builds up behind a credit pause fills the buffers during the
-pause. One that builds up while the queue is read fills them in the cycles
-in which the queue is not read.
+keeps the scan ahead of the reads by up to six flits when the flits alternate
+between banks and three when they lie in one bank, which covers the loop when
+the four standard queues share the reads. Longer packets need fewer
+descriptors per flit. A backlog that builds up behind a credit pause fills
+the buffers during the pause. One that builds up while the queue is read
+fills them in the cycles in which the queue is not read. A fourth word per
+bank gave the same stall-backlog figures and raised the port's synthesized
+area by another 1.2%, past what its die-area limit allows.
 
 Isolation queues have no walker and refill only from their reads. Their
 flows are the congested ones, paced by Xoff and the output credits. With

@@ -110,10 +110,11 @@ module qm_port
   logic [FLIT_BITS-1:0]                write_data;
   logic                                free_valid;
   logic [VC_BITS-1:0]                  free_vc;
-  logic                                refill_valid;
-  logic [QUEUE_BITS-1:0]               refill_queue;
-  logic [DESC_BITS-1:0]                refill_desc;
-  logic [QUEUES-1:0]                   refill_ok;
+  logic [QUEUES-1:0]                   refill_valid;
+  logic [QUEUES*DESC_BITS-1:0]         refill_desc;
+  logic                                write_missing;
+  logic [QUEUES-1:0]                   queue_missing;
+  logic [QUEUES-1:0]                   queue_full;
   logic [QUEUES-1:0]                   queue_hold;
   logic [VCS-1:0]                      front_valid;
   logic [VCS*HOP_BITS-1:0]             front_egress;
@@ -240,10 +241,11 @@ module qm_port
     .select_queue    (select_queue),
     .select_head     (select_head),
     .select_desc     (select_desc),
+    .write_missing   (write_missing),
     .refill_valid    (refill_valid),
-    .refill_queue    (refill_queue),
     .refill_desc     (refill_desc),
-    .refill_ok       (refill_ok),
+    .queue_missing   (queue_missing),
+    .queue_full      (queue_full),
     .queue_hold      (queue_hold),
     .front_valid     (front_valid),
     .front_egress    (front_egress),
@@ -276,15 +278,16 @@ module qm_port
     .write_error    (write_error),
     .write_vc       (write_vc),
     .write_desc     (write_desc),
+    .write_missing  (write_missing),
     .write_data     (write_data),
     .packet_valid   (packet_valid),
     .packet_queue   (packet_queue),
     .packet_egress  (packet_egress),
     .packet_last    (packet_last),
     .read_issue     (read_issue),
-    .refill_ok      (refill_ok),
+    .queue_missing  (queue_missing),
+    .queue_full     (queue_full),
     .refill_valid   (refill_valid),
-    .refill_queue   (refill_queue),
     .refill_desc    (refill_desc),
     .free_valid     (free_valid),
     .free_vc        (free_vc),

@@ -19,10 +19,11 @@ module qm_port_request
   input  logic [DESC_BITS-1:0]               select_desc,
 
   // DESCRIPTORS FROM LINK WORDS
-  input  logic                               refill_valid,
-  input  logic [QUEUE_BITS-1:0]              refill_queue,
-  input  logic [DESC_BITS-1:0]               refill_desc,
-  output logic [QUEUES-1:0]                  refill_ok,
+  output logic                               write_missing,     // head at write whose descriptor was not pushed
+  input  logic [QUEUES-1:0]                  refill_valid,
+  input  logic [QUEUES*DESC_BITS-1:0]        refill_desc,
+  output logic [QUEUES-1:0]                  queue_missing,
+  output logic [QUEUES-1:0]                  queue_full,
 
   // ELIGIBILITY
   input  logic [QUEUES-1:0]                  queue_hold,        // waiting for a marker or in Xoff
@@ -47,7 +48,7 @@ module qm_port_request
   input  logic                               read_issue
 );
 
-  localparam int MISSING_BITS = 10;
+  localparam int MISSING_BITS = 8;          // a queue holds one VC, so at most VC_ALLOTMENT packets
   localparam int OUTSTANDING = 6;
   localparam int READ_LIST_DEPTH = 16;
   localparam int PENDING_BITS = 5;
@@ -77,7 +78,6 @@ module qm_port_request
   logic [MISSING_BITS-1:0] missing [QUEUES];
   logic [2:0]              outstanding [QUEUES];
   logic [1:0]              request_output [QUEUES];
-  logic [PENDING_BITS-1:0] pending [QUEUES];
   logic [DESC_BITS-1:0]    front [QUEUES];
 
   // OUTSTANDING REQUESTS PER OUTPUT
@@ -333,7 +333,19 @@ module qm_port_request
     for (int q = 0; q < QUEUES; q++) begin
       head_here[q] = select_valid && select_head && select_queue == QUEUE_BITS'(q);
       push_lookup[q] = head_here[q] && missing[q] == '0 && !fifo_full[q];
-      push_refill[q] = refill_valid && refill_queue == QUEUE_BITS'(q);
+      push_refill[q] = refill_valid[q];
+      queue_missing[q] = missing[q] != '0;
+      queue_full[q] = fifo_full[q];
+    end
+  end
+
+  // The flag goes into the previous flit's link word with the descriptor, so that a scan or read
+  // of that word pushes it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_missing <= 1'b0;
+    end else begin
+      write_missing <= |(head_here & ~push_lookup);
     end
   end
 
@@ -348,7 +360,7 @@ module qm_port_request
     logic [DESC_BITS-1:0]  pushed;
 
     assign push = push_lookup[q] || push_refill[q];
-    assign pushed = push_lookup[q] ? select_desc : refill_desc;
+    assign pushed = push_lookup[q] ? select_desc : refill_desc[q*DESC_BITS +: DESC_BITS];
     assign front[q] = entry[0];
     assign fifo_filled[q] = count != '0;
     assign fifo_full[q] = count == COUNT_BITS'(DEPTH);
@@ -386,31 +398,19 @@ module qm_port_request
         missing[q] <= '0;
         outstanding[q] <= '0;
         request_output[q] <= '0;
-        pending[q] <= '0;
       end
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
-        logic                    granted_here;
-        logic                    done_here;
-        logic [2:0]              outstanding_kept;
-        logic [PENDING_BITS-1:0] pending_kept;
+        logic       granted_here;
+        logic [2:0] outstanding_kept;
         granted_here = grant_valid_q && granted_queue == QUEUE_BITS'(q);
-        done_here = packet_done && packet_queue == QUEUE_BITS'(q);
         if (pop[q]) begin
           request_output[q] <= front_output[q];
         end
         outstanding_kept = outstanding[q] - 3'(granted_here);
-        pending_kept = pending[q] - PENDING_BITS'(done_here);
         outstanding[q] <= pop[q] ? outstanding_kept + 1'b1 : outstanding_kept;
-        pending[q] <= pop[q] ? pending_kept + 1'b1 : pending_kept;
         missing[q] <= missing[q] + MISSING_BITS'(head_here[q] && !push_lookup[q]) - MISSING_BITS'(push_refill[q]);
       end
-    end
-  end
-
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      refill_ok[q] = pending[q] == PENDING_BITS'(1) && !fifo_filled[q] && missing[q] != '0;
     end
   end
 
@@ -438,6 +438,12 @@ module qm_port_request
       assert (!grant_valid_q || waiting_count[grant_output_q] != '0);
       assert (list_count <= ($clog2(READ_LIST_DEPTH)+1)'(READ_LIST_DEPTH));
       assert (!grant_valid_q || list_count < ($clog2(READ_LIST_DEPTH)+1)'(READ_LIST_DEPTH));
+      // a refill fills a missing place in order, so it never meets a full FIFO or a lookup push
+      for (int q = 0; q < QUEUES; q++) begin
+        assert (missing[q] <= MISSING_BITS'(VC_ALLOTMENT));
+        assert (!refill_valid[q] || (missing[q] != '0 && !fifo_full[q] && !push_lookup[q]))
+          else $error("refill of queue %0d without a missing descriptor or into a full FIFO", q);
+      end
     end
   end
 `endif

@@ -5,7 +5,8 @@ module qm_queue_store
   parameter int ISO_QUEUES = 16,
   parameter int QUEUES = VCS + ISO_QUEUES,
   parameter int QUEUE_BITS = $clog2(QUEUES),
-  parameter int DESC_BITS = HOP_BITS + VC_BITS + LENGTH_BITS
+  parameter int DESC_BITS = HOP_BITS + VC_BITS + LENGTH_BITS,
+  parameter int PREFETCH_DEPTH = 3
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -19,6 +20,7 @@ module qm_queue_store
   input  logic                                write_error,
   input  logic [VC_BITS-1:0]                  write_vc,
   input  logic [DESC_BITS-1:0]                write_desc,
+  input  logic                                write_missing,
   input  logic [FLIT_BITS-1:0]                write_data,
 
   // READ LIST
@@ -29,10 +31,10 @@ module qm_queue_store
   output logic                                read_issue,
 
   // DESCRIPTORS FROM LINK WORDS
-  input  logic [QUEUES-1:0]                   refill_ok,
-  output logic                                refill_valid,
-  output logic [QUEUE_BITS-1:0]               refill_queue,
-  output logic [DESC_BITS-1:0]                refill_desc,
+  input  logic [QUEUES-1:0]                   queue_missing,
+  input  logic [QUEUES-1:0]                   queue_full,
+  output logic [QUEUES-1:0]                   refill_valid,
+  output logic [QUEUES*DESC_BITS-1:0]         refill_desc,
 
   // FREED SLOTS AND COUNTS
   output logic                                free_valid,
@@ -50,11 +52,18 @@ module qm_queue_store
   output logic [FLIT_BITS-1:0]                xq_flit_data
 );
 
-  // Link word fields; a held word keeps bits 26:8 of the link word and a known-successor flag.
-  localparam int HOLD_BITS = 20;
+  // Link word fields; a held word keeps bits 27:8 of the link word and a known-successor flag.
+  localparam int HOLD_BITS = 21;
   localparam int HOLD_KNOWN = 18;
   localparam int HOLD_ERROR = 19;
+  localparam int HOLD_MISSING = 20;
+  localparam int LINK_DESC_VALID = 13;
   localparam int LINK_ERROR = 26;
+  localparam int LINK_MISSING = 27;
+  localparam int WORD_BITS = 23;                             // buffered link word, see pack_word
+  localparam int ENTRY_BITS = WORD_BITS + ADDRESS_BITS;
+  localparam int COUNT_BITS = $clog2(PREFETCH_DEPTH + 1);
+  localparam int WALKERS = VCS;                              // one per standard queue
   localparam int HOLD_NEXT_BANK = 0;
   localparam int HOLD_HEAD = 1;
   localparam int HOLD_DESC_VALID = 5;
@@ -70,6 +79,16 @@ module qm_queue_store
     return {field[5:0], field[7:6], field[11:8]};
   endfunction
 
+  // A buffered word leaves out both VC fields, which are the standard queue's own, and the
+  // descriptor-valid bit, which only a flagged word needs.
+  function automatic logic [WORD_BITS-1:0] pack_word(input logic [LINK_BITS-1:0] word);
+    return {word[25:22], word[19:14], word[LINK_MISSING], word[LINK_ERROR], word[10:0]};
+  endfunction
+
+  function automatic logic [LINK_BITS-1:0] unpack_word(input logic [WORD_BITS-1:0] entry, input logic [VC_BITS-1:0] vc);
+    return {4'b0, entry[12], entry[11], entry[22:19], vc, entry[18:13], entry[12], vc, entry[10:0]};
+  endfunction
+
   // QUEUE STATE
   logic [ADDRESS_BITS-1:0]     head [QUEUES][BANKS];
   logic [ADDRESS_BITS-1:0]     tail [QUEUES][BANKS];
@@ -77,6 +96,7 @@ module qm_queue_store
   // Only the newest flit of the bank not written last can have a known successor, so each
   // queue keeps one copy of the successor fields.
   logic [QUEUES-1:0]           next_desc_valid;
+  logic [QUEUES-1:0]           next_desc_missing;
   logic [11:0]                 next_desc [QUEUES];
   logic [BANKS-1:0]            sub_empty [QUEUES];
   logic [QUEUES-1:0]           first_bank;
@@ -98,7 +118,9 @@ module qm_queue_store
   logic                    prev_subtail;
   logic [HOLD_BITS-1:0]    prev_hold;
   logic [HOP_BITS-1:0]     prev_egress;
-  logic                    prev_refill;
+  logic                    prev_unscanned;
+  logic                    prev_buffered;
+  logic [WORD_BITS-1:0]    prev_entry;
 
   // MACRO PORTS
   logic [BANKS-1:0]        flit_enable;
@@ -118,11 +140,38 @@ module qm_queue_store
 
   always_comb begin
     if (prev_subtail) begin
-      prev_word = {5'b0, prev_hold[HOLD_ERROR], prev_hold[17:0], 8'b0};
+      prev_word = {4'b0, prev_hold[HOLD_MISSING], prev_hold[HOLD_ERROR], prev_hold[17:0], 8'b0};
       prev_known = prev_hold[HOLD_KNOWN];
+    end else if (prev_buffered) begin
+      prev_word = unpack_word(prev_entry, prev_queue[VC_BITS-1:0]);
+      prev_known = 1'b1;
     end else begin
       prev_word = link_rdata[prev_bank];
       prev_known = 1'b1;
+    end
+  end
+
+  // LINK WALKER STATE
+  // Walker w follows standard queue w while that queue has missing descriptors.
+  logic [WALKERS-1:0]      walking;
+  logic [QUEUE_BITS-1:0]   walked [WALKERS];
+  logic [ENTRY_BITS-1:0]   buffer [WALKERS][BANKS][PREFETCH_DEPTH];   // link word and, for the checks, its address
+  logic [COUNT_BITS-1:0]   buffer_count [WALKERS][BANKS];
+  logic [COUNT_BITS-1:0]   scanned [WALKERS][BANKS];
+  logic [BANKS-1:0]        in_flight [WALKERS];                       // fetched last cycle, word at the macro output
+  logic [ADDRESS_BITS-1:0] in_flight_address [WALKERS][BANKS];
+  logic [ADDRESS_BITS-1:0] last_next [WALKERS][BANKS];                // same-bank successor of the newest word
+  logic [WALKERS-1:0]      scan_next;
+  logic [BANKS-1:0]        buffer_ready [WALKERS];
+  logic [WORD_BITS-1:0]    buffer_front [WALKERS][BANKS];
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      walked[w] = QUEUE_BITS'(w);
+      for (int b = 0; b < BANKS; b++) begin
+        buffer_ready[w][b] = walking[w] && (buffer_count[w][b] != '0 || in_flight[w][b]);
+        buffer_front[w][b] = buffer_count[w][b] != '0 ? buffer[w][b][0][WORD_BITS-1:0] : pack_word(link_rdata[b]);
+      end
     end
   end
 
@@ -153,6 +202,26 @@ module qm_queue_store
     read_wanted = packet_valid && readable[packet_queue];
   end
 
+  // A read of a walked queue takes its link word from the buffer of its bank when there is one.
+  logic [WALKERS-1:0]   read_walker;
+  logic                 buffered_read;
+  logic                 read_scanned;
+  logic [WORD_BITS-1:0] read_word;
+
+  always_comb begin
+    read_word = '0;
+    buffered_read = 1'b0;
+    read_scanned = 1'b0;
+    for (int w = 0; w < WALKERS; w++) begin
+      read_walker[w] = walking[w] && walked[w] == packet_queue;
+      if (read_walker[w]) begin
+        read_word = buffer_front[w][read_bank];
+        buffered_read = buffer_ready[w][read_bank];
+        read_scanned = scanned[w][read_bank] != '0;
+      end
+    end
+  end
+
   // BANK CHOICE
   // A write takes the bank that is not read; when that bank is full it takes the read bank and the read waits.
   logic write_bank;
@@ -171,31 +240,93 @@ module qm_queue_store
     read_issue = read_wanted && !skip;
   end
 
+  // WALKER FETCH
+  // A fetch takes a link macro only when neither the flit read nor the deferred link write uses it,
+  // and the walker of the queue being read goes first, so that it keeps its lead. The address is
+  // the same-bank successor of the newest word, or the sub-list's head when the buffer is empty.
+  // A walker stops at the sub-list's tail, whose word is still in registers.
+  logic [BANKS-1:0]        link_read;
+  logic [WALKERS-1:0]      fetch_wanted [BANKS];
+  logic [WALKERS-1:0]      fetch [BANKS];
+  logic [ADDRESS_BITS-1:0] fetch_address [WALKERS][BANKS];
+  logic [BANKS-1:0]        bank_fetch;
+  logic [ADDRESS_BITS-1:0] bank_fetch_address [BANKS];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [WALKERS-1:0] first;
+      for (int w = 0; w < WALKERS; w++) begin
+        logic head_stale;
+        logic room;
+        head_stale = prev_valid && prev_queue == walked[w] && prev_bank == 1'(b);
+        if (in_flight[w][b]) begin
+          fetch_address[w][b] = link_rdata[b][ADDRESS_BITS-1:0];
+        end else if (buffer_count[w][b] != '0) begin
+          fetch_address[w][b] = last_next[w][b];
+        end else begin
+          fetch_address[w][b] = head[walked[w]][b];
+        end
+        room = COUNT_BITS'(buffer_count[w][b] + COUNT_BITS'(in_flight[w][b])) < COUNT_BITS'(PREFETCH_DEPTH);
+        fetch_wanted[b][w] = walking[w] && queue_missing[walked[w]] && room
+                          && !sub_empty[walked[w]][b]
+                          && fetch_address[w][b] != tail[walked[w]][b]
+                          && !(buffer_count[w][b] == '0 && !in_flight[w][b] && head_stale);
+      end
+      first = fetch_wanted[b] & ~(fetch_wanted[b] - 1'b1);
+      if ((fetch_wanted[b] & read_walker) != '0) begin
+        first = read_walker;
+      end
+      bank_fetch[b] = fetch_wanted[b] != '0 && !link_read[b] && !link_write[b];
+      fetch[b] = bank_fetch[b] ? first : '0;
+      bank_fetch_address[b] = '0;
+      for (int w = 0; w < WALKERS; w++) begin
+        if (first[w]) begin
+          bank_fetch_address[b] = fetch_address[w][b];
+        end
+      end
+    end
+  end
+
   // MACRO CONTROL
   logic [BANKS-1:0] bank_read;
   logic [BANKS-1:0] bank_write;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic        desc_valid;
-      logic [11:0] desc;
       bank_read[b] = read_issue && read_bank == 1'(b);
       bank_write[b] = write_valid && write_bank == 1'(b);
+      link_read[b] = bank_read[b] && !buffered_read;
+      link_write[b] = bank_write[b] && !sub_empty[write_queue][b];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic        desc_valid;
+      logic        desc_missing;
+      logic [11:0] desc;
       flit_enable[b] = bank_read[b] | bank_write[b];
       flit_write[b] = bank_write[b];
       flit_address[b] = bank_read[b] ? read_address : reserve_address[b];
-      link_write[b] = bank_write[b] && !sub_empty[write_queue][b];
-      link_enable[b] = bank_read[b] | link_write[b];
-      link_address[b] = bank_read[b] ? read_address : tail[write_queue][b];
+      link_enable[b] = link_read[b] | link_write[b] | bank_fetch[b];
+      if (link_read[b]) begin
+        link_address[b] = read_address;
+      end else if (link_write[b]) begin
+        link_address[b] = tail[write_queue][b];
+      end else begin
+        link_address[b] = bank_fetch_address[b];
+      end
       if (last_bank[write_queue] == 1'(b)) begin
         desc_valid = write_head;
+        desc_missing = write_head && write_missing;
         desc = desc_to_link(write_desc);
       end else begin
         desc_valid = next_desc_valid[write_queue];
+        desc_missing = next_desc_missing[write_queue];
         desc = next_desc[write_queue];
       end
-      link_wdata[b] = {5'b0, flags[write_queue][b][4], desc, desc_valid, flags[write_queue][b][3:0], last_bank[write_queue],
-                       reserve_address[b]};
+      link_wdata[b] = {4'b0, desc_missing, flags[write_queue][b][4], desc, desc_valid, flags[write_queue][b][3:0],
+                       last_bank[write_queue], reserve_address[b]};
     end
   end
 
@@ -243,10 +374,12 @@ module qm_queue_store
     if (last_bank[packet_queue] != read_bank) begin
       read_hold[HOLD_KNOWN] = 1'b1;
       read_hold[HOLD_DESC_VALID] = next_desc_valid[packet_queue];
+      read_hold[HOLD_MISSING] = next_desc_missing[packet_queue];
       read_hold[HOLD_DESC +: 12] = next_desc[packet_queue];
     end else if (write_valid && write_queue == packet_queue) begin
       read_hold[HOLD_KNOWN] = 1'b1;
       read_hold[HOLD_DESC_VALID] = write_head;
+      read_hold[HOLD_MISSING] = write_head && write_missing;
       read_hold[HOLD_DESC +: 12] = desc_to_link(write_desc);
     end
     read_tail = tail[packet_queue][read_bank];
@@ -262,7 +395,9 @@ module qm_queue_store
       prev_subtail <= 1'b0;
       prev_hold <= '0;
       prev_egress <= '0;
-      prev_refill <= 1'b0;
+      prev_unscanned <= 1'b0;
+      prev_buffered <= 1'b0;
+      prev_entry <= '0;
     end else begin
       prev_valid <= read_issue;
       prev_queue <= packet_queue;
@@ -271,7 +406,9 @@ module qm_queue_store
       prev_subtail <= read_subtail;
       prev_hold <= read_hold;
       prev_egress <= packet_egress;
-      prev_refill <= read_issue && packet_last && refill_ok[packet_queue];
+      prev_unscanned <= !(buffered_read && read_scanned);
+      prev_buffered <= buffered_read;
+      prev_entry <= read_word;
     end
   end
 
@@ -282,6 +419,7 @@ module qm_queue_store
       last_bank <= '0;
       readable <= '0;
       next_desc_valid <= '0;
+      next_desc_missing <= '0;
       for (int q = 0; q < QUEUES; q++) begin
         next_desc[q] <= '0;
         sub_empty[q] <= '1;
@@ -319,6 +457,7 @@ module qm_queue_store
           flags[q][write_bank] <= {write_error, write_vc, write_tail, write_head};
           if (last_bank[q] != write_bank) begin
             next_desc_valid[q] <= write_head;
+            next_desc_missing[q] <= write_head && write_missing;
             next_desc[q] <= desc_to_link(write_desc);
           end
           last_bank[q] <= write_bank;
@@ -416,10 +555,130 @@ module qm_queue_store
     end
   end
 
+  // SCAN
+  // Each walker's scan walks its buffered words in queue order from the read position and pushes
+  // each flagged descriptor. With nothing scanned it starts at the queue's oldest bank, which a read
+  // of that queue in this or the previous cycle may still change, so it waits then. It also waits
+  // while a read of its queue pushes a descriptor, because a FIFO takes one push per cycle.
+  logic                    read_refill;
+  logic [WALKERS-1:0]      scan_start;
+  logic [WALKERS-1:0]      scan_bank;
+  logic [COUNT_BITS-1:0]   scan_index [WALKERS];
+  logic [LINK_BITS-1:0]    scan_word [WALKERS];
+  logic [WALKERS-1:0]      scan_step;
+  logic [WALKERS-1:0]      scan_push;
+
   always_comb begin
-    refill_valid = prev_valid && prev_refill;
-    refill_queue = prev_queue;
-    refill_desc = link_to_desc(prev_word[25:14]);
+    read_refill = prev_valid && prev_unscanned && prev_word[LINK_DESC_VALID] && prev_word[LINK_MISSING];
+    for (int w = 0; w < WALKERS; w++) begin
+      scan_start[w] = scanned[w][0] == '0 && scanned[w][1] == '0;
+      scan_bank[w] = scan_start[w] ? first_bank[walked[w]] : scan_next[w];
+      scan_index[w] = scanned[w][scan_bank[w]];
+      scan_word[w] = unpack_word(buffer[w][scan_bank[w]][scan_index[w][$clog2(PREFETCH_DEPTH)-1:0]][WORD_BITS-1:0],
+                                 VC_BITS'(w));
+      scan_step[w] = walking[w]
+                  && scan_index[w] < buffer_count[w][scan_bank[w]]
+                  && !(read_refill && prev_queue == walked[w])
+                  && !(scan_start[w] && (!readable[walked[w]] || (prev_valid && prev_queue == walked[w])
+                                         || (packet_valid && packet_queue == walked[w])))
+                  && !(scan_word[w][LINK_MISSING] && queue_full[walked[w]]);
+      scan_push[w] = scan_step[w] && scan_word[w][LINK_MISSING];
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      refill_valid[q] = read_refill && prev_queue == QUEUE_BITS'(q);
+      refill_desc[q*DESC_BITS +: DESC_BITS] = link_to_desc(prev_word[25:14]);
+      for (int w = 0; w < WALKERS; w++) begin
+        if (scan_push[w] && walked[w] == QUEUE_BITS'(q)) begin
+          refill_valid[q] = 1'b1;
+          refill_desc[q*DESC_BITS +: DESC_BITS] = link_to_desc(scan_word[w][25:14]);
+        end
+      end
+    end
+  end
+
+  // PREFETCH BUFFERS
+  // A word in flight that the read takes in the cycle it arrives is not stored. A walker drops its
+  // buffers once its queue has no missing descriptor and the reads have passed every scanned word,
+  // so that no word is scanned twice.
+  logic [WALKERS-1:0] leave;
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      leave[w] = walking[w] && !queue_missing[walked[w]] && scan_start[w];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walking <= '0;
+      scan_next <= '0;
+      for (int w = 0; w < WALKERS; w++) begin
+        in_flight[w] <= '0;
+        for (int b = 0; b < BANKS; b++) begin
+          buffer_count[w][b] <= '0;
+          scanned[w][b] <= '0;
+          in_flight_address[w][b] <= '0;
+          last_next[w][b] <= '0;
+          for (int k = 0; k < PREFETCH_DEPTH; k++) begin
+            buffer[w][b][k] <= '0;
+          end
+        end
+      end
+    end else begin
+      for (int w = 0; w < WALKERS; w++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          logic                  pop;
+          logic                  push;
+          logic [ENTRY_BITS-1:0] arrived;
+          logic [COUNT_BITS-1:0] count_kept;
+          logic [COUNT_BITS-1:0] scanned_kept;
+          pop = read_issue && read_walker[w] && buffer_ready[w][b] && read_bank == 1'(b);
+          push = in_flight[w][b] && !(pop && buffer_count[w][b] == '0);
+          arrived = {in_flight_address[w][b], pack_word(link_rdata[b])};
+          for (int k = 0; k < PREFETCH_DEPTH; k++) begin
+            if (pop && buffer_count[w][b] != '0) begin
+              if (push && buffer_count[w][b] == COUNT_BITS'(k + 1)) begin
+                buffer[w][b][k] <= arrived;
+              end else if (k < PREFETCH_DEPTH - 1) begin
+                buffer[w][b][k] <= buffer[w][b][(k + 1) % PREFETCH_DEPTH];
+              end
+            end else if (push && buffer_count[w][b] == COUNT_BITS'(k)) begin
+              buffer[w][b][k] <= arrived;
+            end
+          end
+          count_kept = buffer_count[w][b] + COUNT_BITS'(push);
+          scanned_kept = scanned[w][b] + COUNT_BITS'(scan_step[w] && scan_bank[w] == 1'(b));
+          if (pop && scanned[w][b] != '0) begin
+            scanned_kept = scanned_kept - 1'b1;
+          end
+          if (in_flight[w][b]) begin
+            last_next[w][b] <= link_rdata[b][ADDRESS_BITS-1:0];
+          end
+          if (leave[w]) begin
+            buffer_count[w][b] <= '0;
+            scanned[w][b] <= '0;
+            in_flight[w][b] <= 1'b0;
+          end else begin
+            buffer_count[w][b] <= (pop && buffer_count[w][b] != '0) ? count_kept - 1'b1 : count_kept;
+            scanned[w][b] <= scanned_kept;
+            in_flight[w][b] <= fetch[b][w];
+          end
+          in_flight_address[w][b] <= fetch_address[w][b];
+        end
+        if (scan_step[w]) begin
+          scan_next[w] <= scan_word[w][ADDRESS_BITS];
+        end
+
+        if (leave[w]) begin
+          walking[w] <= 1'b0;
+        end else if (queue_missing[walked[w]]) begin
+          walking[w] <= 1'b1;
+        end
+      end
+    end
   end
 
   // OUTPUT REGISTER
@@ -482,8 +741,37 @@ module qm_queue_store
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert (!write_valid || reserve_valid[write_bank]);
-      assert (!(prev_valid && prev_refill) || prev_word[13]);
+      assert (!(prev_valid && prev_word[LINK_MISSING]) || prev_word[LINK_DESC_VALID]);
+      for (int w = 0; w < WALKERS; w++) begin
+        assert (!scan_push[w] || scan_word[w][LINK_DESC_VALID]);
+      end
       assert (!(prev_valid && prev_known && write_valid && write_queue == prev_queue) || stored[prev_queue] != '0);
+
+      // one access per link macro, and a buffered word is the word of the flit read
+      for (int b = 0; b < BANKS; b++) begin
+        assert (32'(link_read[b]) + 32'(link_write[b]) + 32'(bank_fetch[b]) <= 1)
+          else $error("bank %0d: link macro taken twice in one cycle", b);
+        assert ($countones(fetch[b]) <= 1);
+        for (int w = 0; w < WALKERS; w++) begin
+          logic [ADDRESS_BITS-1:0] front_address;
+          front_address = buffer_count[w][b] != '0 ? buffer[w][b][0][ENTRY_BITS-1 -: ADDRESS_BITS] : in_flight_address[w][b];
+          assert (!(read_issue && read_walker[w] && buffer_ready[w][b] && read_bank == 1'(b)) || front_address == read_address)
+            else $error("bank %0d: buffered link word of address %0d read for address %0d", b, front_address, read_address);
+          // a word is never written while a walker holds it
+          for (int k = 0; k < PREFETCH_DEPTH; k++) begin
+            assert (!(walking[w] && link_write[b] && 32'(k) < 32'(buffer_count[w][b])
+                      && buffer[w][b][k][ENTRY_BITS-1 -: ADDRESS_BITS] == link_address[b]))
+              else $error("bank %0d: link word %0d written while prefetched", b, link_address[b]);
+          end
+          assert (scanned[w][b] <= buffer_count[w][b]);
+        end
+      end
+      for (int w = 0; w < WALKERS; w++) begin
+        // scanned words are a prefix of the queue from the read position
+        assert (!(read_issue && read_walker[w] && buffer_ready[w][read_bank] && scanned[w][read_bank] == '0)
+                || scan_start[w]);
+      end
+      assert (!(read_issue && buffered_read) || !read_subtail);
     end
   end
 `endif
