@@ -246,3 +246,8 @@ The first two are the ``make model-broken`` copies.
    * - Pipeline
      - A full non-read bank does not send the write to the read bank (DR-1).
      - Failed, "no free slot in the write bank", 7 cycles.
+   * - Pipeline
+     - The walker drops its buffers as soon as no descriptor is missing,
+       before the reads have passed its scanned words.
+     - Failed, "descriptor pushed into a full FIFO", 10 cycles. The first
+       version of the walker had this fault, and the model found it.
