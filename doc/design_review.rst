@@ -186,12 +186,12 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
        the link words of read tails, so the backlog drains at about one
        packet per five cycles while input continues at full rate.
      - medium
-     - Not fixed. The standard queues hold sixteen descriptors, and beyond
-       them a queue's requests follow its reads. A look-ahead that refills
-       at one packet per cycle needs a third access to the single-port link
-       macros, which a write and a read already take at full rate.
-     - bench run ``test=stall_backlog``, a listed miss (79.4% after the
-       stall)
+     - Each standard queue has a link walker that prefetches link words
+       into idle link macros, so its reads no longer take a link access and
+       a scan pushes the flagged descriptors ahead of them. Isolation queues
+       still refill from their reads.
+     - bench run ``test=stall_backlog`` (99.9% after the stall with one-flit
+       packets, the missing flit at the start of the window); pipeline model
    * - DR-20
      - A read is in flight in the core domain when the register domain is
        reset alone. A write issued in the first cycle after the reset takes
