@@ -26,10 +26,11 @@ module qm_port_request
   input  logic                               bank_room,
 
   // DESCRIPTORS FROM LINK WORDS
-  input  logic                               refill_valid,
-  input  logic [QUEUE_BITS-1:0]              refill_queue,
-  input  logic [DESC_BITS-1:0]               refill_desc,
-  output logic [QUEUES-1:0]                  refill_ok,
+  output logic                               write_missing,     // head at write whose descriptor was not pushed
+  input  logic [QUEUES-1:0]                  refill_valid,
+  input  logic [QUEUES*DESC_BITS-1:0]        refill_desc,
+  output logic [QUEUES-1:0]                  queue_missing,
+  output logic [QUEUES-1:0]                  queue_full,
 
   // ELIGIBILITY
   input  logic [QUEUES-1:0]                  queue_hold,        // waiting for a marker or in Xoff
@@ -56,7 +57,7 @@ module qm_port_request
   input  logic                               read_issue
 );
 
-  localparam int MISSING_BITS = 10;
+  localparam int MISSING_BITS = 8;          // a queue holds one VC, so at most VC_ALLOTMENT packets
   localparam int COMPLETE_BITS = 8;       // packets of one queue, at most the 128 credits of its VC
   localparam int OUTSTANDING = 6;
   localparam int READ_LIST_DEPTH = 16;
@@ -86,8 +87,8 @@ module qm_port_request
   logic [QUEUES-1:0]       fifo_full;
   logic [MISSING_BITS-1:0] missing [QUEUES];
   logic [2:0]              outstanding [QUEUES];
+  logic [PENDING_BITS-1:0] pending [QUEUES];       // requested and not yet read to the tail
   logic [1:0]              request_output [QUEUES];
-  logic [PENDING_BITS-1:0] pending [QUEUES];
   logic [DESC_BITS-1:0]    front [QUEUES];
   logic [COMPLETE_BITS-1:0] complete [QUEUES];   // packets with their tail written and not yet read
   logic [QUEUES-1:0]       whole;                // the next packet to request has its tail written
@@ -383,7 +384,19 @@ module qm_port_request
     for (int q = 0; q < QUEUES; q++) begin
       head_here[q] = select_valid && select_head && select_queue == QUEUE_BITS'(q);
       push_lookup[q] = head_here[q] && missing[q] == '0 && !fifo_full[q];
-      push_refill[q] = refill_valid && refill_queue == QUEUE_BITS'(q);
+      push_refill[q] = refill_valid[q];
+      queue_missing[q] = missing[q] != '0;
+      queue_full[q] = fifo_full[q];
+    end
+  end
+
+  // The flag goes into the previous flit's link word with the descriptor, so that a scan or read
+  // of that word pushes it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_missing <= 1'b0;
+    end else begin
+      write_missing <= |(head_here & ~push_lookup);
     end
   end
 
@@ -398,7 +411,7 @@ module qm_port_request
     logic [DESC_BITS-1:0]  pushed;
 
     assign push = push_lookup[q] || push_refill[q];
-    assign pushed = push_lookup[q] ? select_desc : refill_desc;
+    assign pushed = push_lookup[q] ? select_desc : refill_desc[q*DESC_BITS +: DESC_BITS];
     assign front[q] = entry[0];
     assign fifo_filled[q] = count != '0;
     assign fifo_full[q] = count == COUNT_BITS'(DEPTH);
@@ -458,12 +471,6 @@ module qm_port_request
     end
   end
 
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      refill_ok[q] = pending[q] == PENDING_BITS'(1) && !fifo_filled[q] && missing[q] != '0;
-    end
-  end
-
   // INVARIANTS
 `ifndef SYNTHESIS
   // A random start can hold the registered reset low for a cycle or two
@@ -492,6 +499,10 @@ module qm_port_request
       for (int q = 0; q < QUEUES; q++) begin
         assert (pending[q] >= PENDING_BITS'(outstanding[q]));
         assert (!tail_written[q] || complete[q] != '1);
+        // a refill fills a missing place in order, so it never meets a full FIFO or a lookup push
+        assert (missing[q] <= MISSING_BITS'(VC_ALLOTMENT));
+        assert (!refill_valid[q] || (missing[q] != '0 && !fifo_full[q] && !push_lookup[q]))
+          else $error("refill of queue %0d without a missing descriptor or into a full FIFO", q);
       end
     end
   end
