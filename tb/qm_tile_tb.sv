@@ -2996,8 +2996,18 @@ module qm_tile_tb;
       for (int v = 0; v < 4; v++)
         downstream[1].hold_return[v] = 0;
 
-      // one flit per cycle on the link and the output once the pipeline has filled
-      wait_cycles(LATENCY_LIMIT);
+      // The window opens at the first flit that leaves after the pause. Until
+      // then the output waits for the downstream's credits, one a cycle per VC,
+      // and a packet goes only with credit for its whole length.
+      output_before = output_flits[1];
+      waited = 0;
+      while (output_flits[1] == output_before && waited < 200) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (output_flits[1] == output_before)
+        fail($sformatf("length %0d: no flit left output 1 within 200 cycles of the credits' return", lengths[k]));
+      note($sformatf("length %0d: first flit out %0d cycles after the credits' return", lengths[k], waited));
       window = 1000;
       link_before = link_flits[0];
       output_before = output_flits[1];
