@@ -18,5 +18,10 @@ export MACRO_PAIR_GAP = 2
 export MACRO_EDGE_MARGIN = 0
 export MACRO_EAST_COLUMN = 10
 
+# The outline was sized at RTL freeze. The link walkers and the early
+# hand-over came later and add 4.5% of cell area, so the height stops at the
+# specification's die area and the floorplan starts a little above 52%.
+export PARTITION_MAX_DIE_AREA = 20850
+
 # SCAN
 export SCAN_CHAINS = 2

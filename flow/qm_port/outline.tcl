@@ -39,6 +39,9 @@ if {[info exists ::env(PARTITION_OUTLINE)]} {
   set width [expr {[llength $macros] ? $row_width : sqrt($core_area)}]
   set width [expr {ceil($width / 0.432) * 0.432}]
   set height [expr {ceil($core_area / $width / 2.16) * 2.16}]
+  if {[info exists ::env(PARTITION_MAX_DIE_AREA)]} {
+    set height [expr {min($height, floor($::env(PARTITION_MAX_DIE_AREA) / $width / 2.16) * 2.16)}]
+  }
 }
 set ::env(DIE_AREA) [list 0 0 $width $height]
 set ::env(CORE_AREA) [list 0 0 $width $height]
