@@ -1,4 +1,4 @@
-// Packet allocator of the crossbar, with request FIFOs, output credit counts and turns of chained grants.
+// Packet allocator of the crossbar.
 module qm_allocator
   import qm_pkg::*;
 #(
@@ -32,7 +32,7 @@ module qm_allocator
   localparam int PROMISED_BITS = 10;
   localparam int DRAIN_FLITS = 4;          // flits that pass in the four cycles before a new head
 
-  // First set bit of request at or after pointer, one-hot.
+  // One-hot request from pointer
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] pointer);
     logic [3:0] pick;
     logic       found;
@@ -131,9 +131,9 @@ module qm_allocator
   logic [PORTS-1:0][1:0]                           input_pointer;
 
   // DOWNSTREAM RESET
-  // While the downstream is down, and afterwards until the last packet granted before has passed, every
-  // flit toward the output is dropped and the output grants nothing. A packet granted before is dropped
-  // even if its head has not yet left, because its credits belonged to the downstream that was reset.
+  // Drop every flit toward the output and grant nothing from a downstream reset until the last packet
+  // granted before it has passed. Such a packet is dropped even before its head leaves, because its
+  // credits belonged to the downstream that was reset.
   logic [OUTPUTS-1:0] draining;
 
   assign discard = ~ready_q | draining;
@@ -149,21 +149,18 @@ module qm_allocator
   end
 
   // PORT LOAD
-  // Each port counts the flits granted to it that have not yet passed the crossbar input. A port is
-  // granted only while that count is small, so a grant reaches it as its read list runs empty and the
-  // output it names does not wait behind packets for other outputs.
+  // Grant a port only while few of its granted flits are still to pass its crossbar input, so that an
+  // output does not wait behind the port's packets for other outputs.
   logic [PORTS-1:0][PORT_FLITS_BITS-1:0] port_flits;
   logic [PORTS-1:0]                      port_ready;
   logic [PORTS-1:0]                      port_low;
 
   // PORT DRAIN
-  // An output goes to the next port before the holder's last tail is read when every flit granted to
-  // the holder will have passed its crossbar input by the time the new head can arrive, four cycles
-  // on. The holder's steady flag, sent two cycles ago, rules out a pause up to the next cycle in the
-  // reads of the packets that it knew to be granted. The grants of the last four cycles, which it did
-  // not know of, must have been for whole packets. The flits not yet passed must then fit those reads:
-  // at most four in all, and at most one, two and three of the grants of the last one, two and three
-  // cycles, since the port reads a granted flit two cycles after the grant at the earliest.
+  // Hand the output over before the holder's last tail is read only if every flit granted to the holder
+  // passes its crossbar input before the new head arrives, four cycles on. The holder's steady flag (sent
+  // two cycles ago) covers the grants it knew of, and the grants of the last four cycles must be for whole
+  // packets. At most four flits may remain, and at most one, two and three from the grants of the last
+  // one, two and three cycles, because a port reads a flit two cycles after its grant at the earliest.
   logic [PORTS-1:0][2:0] recent_flits [2];   // flits of the grants one and two cycles ago, counted up to four
   logic [PORTS-1:0]      recent_ok;
   logic [PORTS-1:0][3:0] recent_partial;     // grants of the last four cycles for packets not yet whole
@@ -177,8 +174,8 @@ module qm_allocator
   end
 
   // ELIGIBILITY
-  // A VC whose credit flag is set holds a whole packet of any length, so only the low four bits of the
-  // count are compared.
+  // Compare only the low four bits of the count, because a set credit flag covers a whole packet of any
+  // length.
   logic [OUTPUTS-1:0][PORTS-1:0] wanted;
   logic [OUTPUTS-1:0][PORTS-1:0] eligible;
 
@@ -195,10 +192,9 @@ module qm_allocator
   end
 
   // OUTPUT ARBITRATION
-  // The holder is granted again while its turn lasts, which chains its packets without a gap. Another
-  // port is taken in round-robin order once the turn has ended and the port has reported the read of
-  // the last tail. That tail reaches the crossbar input in the next cycle, while the crossbar follows
-  // the new holder one cycle after the grant, so it still steers the tail to the output.
+  // Grant the holder again while its turn lasts, and move on round-robin once the turn has ended and the
+  // last tail is reported read. The crossbar follows a new holder one cycle after the grant, so it still
+  // steers that tail to the output.
   always_comb begin
     tail_read = '0;
     for (int p = 0; p < PORTS; p++) begin
@@ -273,7 +269,7 @@ module qm_allocator
     end
   end
 
-  // The count after this cycle's grant is compared for every output before the arbitration settles.
+  // Port flit counts and drain flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_flits <= '0;
@@ -327,9 +323,8 @@ module qm_allocator
   end
 
   // TURNS
-  // The flits of a grant are added to the count of the turn one cycle later, off the arbitration path. A
-  // new turn starts only after the last packet has passed, so no addition of the previous turn is
-  // pending then. The count stops at its top bit, which marks the turn as used up.
+  // Add the flits of a grant to the turn one cycle later, to keep the addition off the arbitration path.
+  // A new turn starts only after the last packet has passed, so no earlier addition is pending then.
   logic [OUTPUTS-1:0][TURN_BITS-1:0] turn_add;
 
   always_ff @(posedge clk) begin
@@ -393,9 +388,9 @@ module qm_allocator
   end
 
   // OUTPUT CREDITS
-  // The count after a grant and its flag are prepared for every port before the arbitration settles, so
-  // only a select follows the grant. Credit pulses are captured in the same cycle as the ready level, so
-  // the pulses of a cycle with the downstream down are dropped with the counts.
+  // Prepare the count and flag after a grant for every port before the arbitration settles, so that only
+  // a select follows the grant. Credit pulses are captured with the ready level, and the pulses of a cycle
+  // with the downstream down are dropped with the counts.
   logic [OUTPUTS-1:0][VCS-1:0][TX_CREDIT_BITS-1:0]   credit_base;
   logic [OUTPUTS-1:0][PORTS-1:0][TX_CREDIT_BITS-1:0] credit_after;
   logic [OUTPUTS-1:0][VCS-1:0][TX_CREDIT_BITS-1:0]   credit_next;
@@ -446,9 +441,9 @@ module qm_allocator
   end
 
   // CREDIT FLAGS FOR THE PORTS
-  // The flag of a VC stays low while the requests already waiting for it would use up its credits, so
-  // that a request of another VC does not wait behind one that has no credit. The flag is one cycle
-  // later than the count, which keeps the subtraction off the grant path.
+  // Hold the flag of a VC low while its waiting requests would use up its credits, so that other VCs do
+  // not wait behind a request without credit. The flag lags the count by one cycle to keep the
+  // subtraction off the grant path.
   logic [OUTPUTS-1:0][VCS-1:0][PROMISED_BITS-1:0] promised;   // flits of the waiting requests
 
   always_ff @(posedge clk) begin
@@ -485,9 +480,8 @@ module qm_allocator
 
   // INVARIANTS
 `ifndef SYNTHESIS
-  // A random start can hold the registered reset low for a cycle or two
-  // before the synchronizers settle, so the checks start only after a reset
-  // that lasted seven cycles.
+  // Start the checks after seven cycles of reset, because a random start can
+  // hold the registered reset low for a cycle or two.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
 
@@ -502,8 +496,7 @@ module qm_allocator
     end
   end
 
-  // Tail reports of each port and output: never more than its grants, and all of them in by the time
-  // the port has no granted flit left to pass.
+  // Tail reports never exceed the grants and are all in once the port has no granted flit left to pass.
   logic [PORTS-1:0][OUTPUTS-1:0][7:0] unreported;
 
   always_ff @(posedge clk) begin

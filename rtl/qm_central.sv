@@ -1,4 +1,4 @@
-// Central partition: crossbar and allocator, output credits, congestion-root detector and message routing.
+// Central partition of the tile.
 module qm_central
   import qm_pkg::*;
 (

@@ -79,8 +79,8 @@ module qm_central_registers
   end
 
   // COUNTERS
-  // Each counter is split into halves. The carry into the high half is taken from the low three bits and
-  // an all-ones flag of the rest, so no carry runs through the low half.
+  // Split each counter into halves and take the carry into the high half from the low three bits and an
+  // all-ones flag of the rest, so that no carry runs through the low half.
   localparam int COUNTERS = 2 + OUTPUTS;
   localparam int HALF_BITS = 16;
 

@@ -1,4 +1,4 @@
-// Core clock side of the register port: target decode, configuration bus and the top's own registers.
+// Core clock side of the register port.
 module qm_config_bus
   import qm_pkg::*;
 (
@@ -50,8 +50,8 @@ module qm_config_bus
   );
 
   // DECODE
-  // The held request is stable while its level is high, so it is read here
-  // without a synchronizer.
+  // Read the held request without a synchronizer, because it is stable while its
+  // level is high.
   assign start = request_sync && !busy && !acknowledge_level;
   assign target = held_address[15:12];
   assign in_range = held_address[11:8] == 4'd0;
@@ -63,10 +63,9 @@ module qm_config_bus
   end
 
   // ISSUE
-  // A request level that falls while its access runs means a register port
-  // reset. The access is finished here, since a write may already have been
-  // issued, but no acknowledge is raised for it. The next request then starts
-  // only once this one is over.
+  // Finish an access whose request level falls, since a write may already have
+  // been issued, but raise no acknowledge, because the fall means a register port
+  // reset. The next request starts only once this access is over.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       busy <= 1'b0;

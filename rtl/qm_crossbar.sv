@@ -1,4 +1,4 @@
-// Registered 4x4 crossbar of 256-bit flits, each output taking the one input flit that names it.
+// Registered 4x4 crossbar of 256-bit flits.
 module qm_crossbar
   import qm_pkg::*;
 (
@@ -51,7 +51,7 @@ module qm_crossbar
     end
   end
 
-  // The gates stay open during reset so that the synchronous reset reaches the gated registers.
+  // Keep the gates open in reset so that the synchronous reset reaches the gated registers.
   for (genvar p = 0; p < PORTS; p++) begin : g_input
     logic input_clk;
 
@@ -117,8 +117,8 @@ module qm_crossbar
   logic [OUTPUTS-1:0] out_flit;
   logic [OUTPUTS-1:0] out_valid_next;
 
-  // The allocator lets one port at a time send toward an output, but the sending port can change
-  // from one cycle to the next, so each output selects per flit.
+  // Select per flit, because the port that sends toward an output can change from one cycle to the
+  // next.
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
       out_flit[o] = |in_select[o];
@@ -197,9 +197,8 @@ module qm_crossbar
 
   // INVARIANTS
 `ifndef SYNTHESIS
-  // A random start can hold the registered reset low for a cycle or two
-  // before the synchronizers settle, so the checks start only after a reset
-  // that lasted seven cycles.
+  // Start the checks after seven cycles of reset, because a random start can
+  // hold the registered reset low for a cycle or two.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
 
@@ -214,7 +213,7 @@ module qm_crossbar
     end
   end
 
-  // A packet toward an output runs from its head to its tail with no flit of another port between.
+  // Packets not interleaved at an output
   logic [OUTPUTS-1:0]      packet_open;
   logic [OUTPUTS-1:0][1:0] packet_port;
 

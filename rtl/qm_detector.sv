@@ -1,4 +1,4 @@
-// Congestion-root detector with backlog counts per egress port, root tokens per VC and notifications to the ports.
+// Congestion-root detector of the central partition.
 module qm_detector
   import qm_pkg::*;
 #(
@@ -63,8 +63,8 @@ module qm_detector
   end
 
   // BACKLOG COUNTERS
-  // The events of a cycle are summed into a delta per counter first and added in the next cycle, to
-  // keep the decode and the carry chain in separate cycles.
+  // Sum the events of a cycle into a delta per counter and add it in the next cycle, to keep the decode
+  // and the carry chain in separate cycles.
   logic [PORTS-1:0][EGRESS_PORTS-1:0] enqueue_hot;
   logic [PORTS-1:0][EGRESS_PORTS-1:0] passed_hot;
   logic [EGRESS_PORTS-1:0][3:0]       delta;
@@ -99,9 +99,9 @@ module qm_detector
   end
 
   // LOOKUP
-  // The root and the token of an enqueue event are looked up one cycle ahead of the notification. A
-  // second event for the same token in the next cycle is held back by the outstanding notification, and
-  // the answer that could clear it comes several cycles later.
+  // Look up the root and token of an enqueue event one cycle ahead of the notification. The outstanding
+  // notification holds back a second event for the token, and the answer that could clear it comes
+  // several cycles later.
   logic [PORTS-1:0][TOKENS-1:0]     token;
   logic [PORTS-1:0]                 candidate;
   logic [PORTS-1:0][TOKEN_BITS-1:0] candidate_token;
@@ -146,8 +146,8 @@ module qm_detector
   end
 
   // ROOT TOKENS
-  // A token set by a notification wins over a release or drop of the same token in that cycle, because
-  // the notification is the newer event.
+  // Let a notification win over a release or drop of the same token in that cycle, because it is the
+  // newer event.
   logic [PORTS-1:0][TOKENS-1:0] token_set;
   logic [PORTS-1:0][TOKENS-1:0] token_clear;
 
@@ -171,9 +171,8 @@ module qm_detector
 
   // INVARIANTS
 `ifndef SYNTHESIS
-  // A random start can hold the registered reset low for a cycle or two
-  // before the synchronizers settle, so the checks start only after a reset
-  // that lasted seven cycles.
+  // Start the checks after seven cycles of reset, because a random start can
+  // hold the registered reset low for a cycle or two.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
 

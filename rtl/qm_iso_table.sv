@@ -1,4 +1,4 @@
-// Isolation table of a port: allocation, markers, release, Xon and Xoff records, and congestion messages.
+// Isolation table of a port.
 module qm_iso_table
   import qm_pkg::*;
 #(
@@ -151,7 +151,7 @@ module qm_iso_table
   end
 
   // MESSAGE BUFFER
-  // Entry 0 is the oldest message, so the table reads it without a multiplexer.
+  // Keep the oldest message in entry 0 so that the table reads it without a multiplexer.
   logic [BUFFER_BITS-1:0] buffer [BUFFER_DEPTH];
   logic [2:0]             buffer_count;
   logic [BUFFER_BITS-1:0] message;
@@ -283,8 +283,8 @@ module qm_iso_table
   end
 
   // RELEASE CHOICE
-  // The entry is chosen before the lookup and the allocation request are known, and a release that
-  // either of them touches waits for the next cycle. That keeps both out of the release path.
+  // Choose the entry before the lookup and the allocation request are known, and defer a release that
+  // either of them touches to the next cycle, to keep both off the release path.
   logic [ISO_QUEUES-1:0] occupied;
   logic [ISO_QUEUES-1:0] ripe;
   logic [ISO_QUEUES-1:0] expired;
@@ -313,9 +313,9 @@ module qm_iso_table
   end
 
   // LATE COPIES
-  // Isolation queue occupancy for the thresholds and the release timer against RELEASE_TIME are
-  // registered, so messages and releases follow them one cycle late.
-  // The standard queues' input threshold is compared here too, and detection takes it a cycle late.
+  // Register the threshold compares of the isolation queues, the release timer compare against
+  // RELEASE_TIME and the input threshold of the standard queues. Messages, releases and detection
+  // follow them one cycle late.
   logic [QUEUE_COUNT_BITS-1:0] held [ISO_QUEUES];
   logic [VCS-1:0]              standard_above;
 
@@ -338,7 +338,7 @@ module qm_iso_table
   end
 
   // UPSTREAM MESSAGE CHOICE
-  // The key fields are selected one-hot per entry, so no single select net fans out to every field flop.
+  // Select the key fields one-hot per entry, so that no select net fans out to every field flop.
   logic [ISO_QUEUES-1:0] pend_any;
   logic [ISO_QUEUES-1:0] send_first;
   logic [ISO_QUEUES-1:0] send_keyed;
@@ -380,9 +380,8 @@ module qm_iso_table
   end
 
   // UPSTREAM MESSAGE REGISTER
-  // A message stays in the register until the upstream takes it, and the next one is chosen only
-  // then, so a queue's pending flags are its messages not yet offered and none is lost. rx_msg_ready
-  // is used in the cycle in which it arrives.
+  // Hold a message until the upstream takes it and choose the next one only then, so that the pending
+  // flags of a queue are its messages not yet offered. rx_msg_ready is used in the cycle it arrives.
   logic send_load;
   logic send_go;
 
@@ -406,7 +405,7 @@ module qm_iso_table
         rx_msg[MSG_VC_LSB +: VC_BITS] <= send_vc;
       end
 
-      // the upstream has lost its queues, so a message not yet taken is dropped
+      // drop a message not yet taken, because the upstream has lost its queues
       if (!rx_link_up || !link_up) begin
         rx_msg_valid <= 1'b0;
       end
@@ -561,8 +560,8 @@ module qm_iso_table
           down_xoff[i] <= 1'b0;
         end
 
-        // upstream messages, cancelling a pending Xoff or Xon that has not left
-        // The kind sent is decoded from the entry's own flags, to keep the encoded choice off this path.
+        // upstream messages and cancels
+        // Decode the kind sent from the entry's flags, to keep the encoded choice off this path.
         sent = send_first[i] && send_load && link_up;
         sent_xoff = sent && !pend_isolation[i] && pend_xoff[i];
         sent_xon = sent && !pend_isolation[i] && !pend_xoff[i] && pend_xon[i];
@@ -600,7 +599,7 @@ module qm_iso_table
           end
         end
 
-        // release, which also meets every marker held on the released queue
+        // release and its markers
         for (int k = 0; k < PEERS; k++) begin
           if (release_any && release_entry == ISO_BITS'(peer_of(i, k))) begin
             peer_valid[i][k] <= 1'b0;
@@ -641,7 +640,7 @@ module qm_iso_table
         end
       end
 
-      // link down: nothing falls due, and every queue must be propagated anew
+      // on link down nothing falls due, and every queue must be propagated again
       if (!link_up) begin
         propagated <= '0;
         xoff_sent <= '0;
@@ -655,9 +654,8 @@ module qm_iso_table
 
   // INVARIANTS
 `ifndef SYNTHESIS
-  // A random start can hold the registered reset low for a cycle or two
-  // before the synchronizers settle, so the checks start only after a reset
-  // that lasted seven cycles.
+  // Start the checks after seven cycles of reset, because a random start can
+  // hold the registered reset low for a cycle or two.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
 
@@ -672,7 +670,7 @@ module qm_iso_table
     end
   end
 
-  // an offered message is kept until it is taken or the link goes down
+  // offered message kept
   logic                offered_valid;
   logic [MSG_BITS-1:0] offered_msg;
 

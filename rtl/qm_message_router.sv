@@ -1,4 +1,4 @@
-// Buffers of downstream messages per tile output, routed round-robin to the ports they name.
+// Router of downstream messages from the tile outputs to the ports.
 module qm_message_router
   import qm_pkg::*;
 #(
@@ -17,14 +17,14 @@ module qm_message_router
   localparam int INDEX_BITS = $clog2(BUFFER_DEPTH);
   localparam int COUNT_BITS = INDEX_BITS + 1;
 
-  // The buffers keep the kind, the target and the fields from the queue number down to the VC. The bits
+  // Store the kind, the target and the fields from the queue number down to the VC, because the bits
   // below the VC are zero in every kind.
   localparam int FIELD_LSB = MSG_VC_LSB;
   localparam int FIELD_BITS = MSG_KIND_LSB - MSG_VC_LSB;
   localparam int STORED_BITS = 4 + FIELD_BITS;
 
-  // Messages that may still arrive after the ready level is computed: three in the pipeline from the pin
-  // (input station, capture, write) and one in the cycle that the pin shows the new level.
+  // Keep room for four messages after the ready level is computed. Three are in the pipeline from the
+  // pin (input station, capture, write) and one arrives in the cycle the pin shows the new level.
   localparam int SKID = 4;
 
   // MESSAGE CAPTURE
@@ -86,8 +86,7 @@ module qm_message_router
   end
 
   // PORT ARBITRATION
-  // Each buffer head names one port, so a buffer is chosen by one port at most. Every port takes the heads
-  // that name it in round-robin order among the outputs, one a cycle while its ready level is high.
+  // Each buffer head names one port, so no two ports take the same buffer.
   logic [PORTS-1:0][OUTPUTS-1:0] request;
   logic [PORTS-1:0][OUTPUTS-1:0] choice;
   logic [PORTS-1:0][1:0]         pointer;
@@ -143,9 +142,8 @@ module qm_message_router
 
   // INVARIANTS
 `ifndef SYNTHESIS
-  // A random start can hold the registered reset low for a cycle or two
-  // before the synchronizers settle, so the checks start only after a reset
-  // that lasted seven cycles.
+  // Start the checks after seven cycles of reset, because a random start can
+  // hold the registered reset low for a cycle or two.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
 

@@ -1,4 +1,4 @@
-// Sizes, field positions, message codes and register indices shared by the queue manager.
+// Shared definitions of the queue manager.
 package qm_pkg;
 
   // LINK AND FLIT

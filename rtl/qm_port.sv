@@ -1,4 +1,4 @@
-// Port partition: receive stage, isolation table, queues in two SRAM banks, dequeue and upstream messages.
+// Port partition of the tile.
 module qm_port
   import qm_pkg::*;
 #(
@@ -346,9 +346,8 @@ module qm_port
 
   // INVARIANTS
 `ifndef SYNTHESIS
-  // A random start can hold the registered reset low for a cycle or two
-  // before the synchronizers settle, so the checks start only after a reset
-  // that lasted seven cycles.
+  // Start the checks after seven cycles of reset, because a random start can
+  // hold the registered reset low for a cycle or two.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
 

@@ -1,4 +1,4 @@
-// Receive register, open-packet records, table lookup, queue select and link credits of a port.
+// Receive stage of a port.
 module qm_port_receive
   import qm_pkg::*;
 #(
@@ -68,8 +68,8 @@ module qm_port_receive
   localparam int HELD_BITS = 10;
 
   // FILLER SOURCE
-  // Fillers close the packets left open when the link went down. They enter the receive register
-  // in cycles without a link flit and then take the normal path into the queue of their packet.
+  // Close the packets left open by a link fall with fillers. They enter the receive register in cycles
+  // without a link flit and take the normal path into the queue of their packet.
   logic                   fill_busy;
   logic [VC_BITS-1:0]     fill_vc;
   logic [LENGTH_BITS-1:0] fill_left;              // fillers still to send, the tail included
@@ -203,8 +203,8 @@ module qm_port_receive
   end
 
   // CREDITS IN USE
-  // Credits returned and not yet seen used, per VC. A credit counts from the cycle in which it is
-  // registered toward the pin, so the count is never below what a conforming upstream holds.
+  // Count a credit from the cycle it is registered toward the pin, so that the count is never below
+  // what a conforming upstream holds.
   logic [7:0]             outstanding [VCS];
   logic [VCS-1:0]         outstanding_small;
   logic [LENGTH_BITS-1:0] length;
@@ -382,7 +382,7 @@ module qm_port_receive
   end
 
   // FLITS HELD PER VC
-  // Counted from the write register, so that the count is one cycle behind the lookup.
+  // Count from the write register, one cycle behind the lookup.
   logic [HELD_BITS-1:0] held [VCS];
 
   always_ff @(posedge clk) begin
@@ -402,11 +402,9 @@ module qm_port_receive
   end
 
   // LINK STATE
-  // The port takes the link as open from the recount of its credits until rx_link_up falls. After a
-  // fall it closes the open packets with fillers, and it opens again once the link is up and the last
-  // filler has been counted as held, because the recount must see every filler.
-  // The link is taken as up and open in reset, so that the allotment leaves as soon as rx_ready is
-  // high. With the pin low, the link closes in the cycle after reset, with no packet open.
+  // Reopen the link after a fall only once it is up and the last filler is counted as held, because the
+  // recount of credits must see every filler. Reset leaves the link up and open, so that the allotment
+  // leaves as soon as rx_ready is high. With the pin low the link closes in the cycle after reset.
   logic               link_open;
   logic [VCS-1:0]     fill_pending;
   logic               closing;
@@ -456,10 +454,8 @@ module qm_port_receive
   end
 
   // LINK CREDITS
-  // On reopening, a VC has 128 credits less its held flits to return. Credits leave only while the
-  // link is open and up, and the count of credits in use starts again from zero. The rx_link_up pin
-  // gates only the credit flops, to keep it off the counters: a credit that it holds back is counted
-  // as sent, which is harmless because the link then closes and the counts are set anew.
+  // Gate only the credit flops with rx_link_up, to keep the pin off the counters. A credit that it holds
+  // back is counted as sent, which is harmless because the link then closes and the counts are set again.
   logic [CREDIT_BITS-1:0] credit_count [VCS];
   logic                   credit_enable;
 
@@ -499,9 +495,8 @@ module qm_port_receive
 
   // INVARIANTS
 `ifndef SYNTHESIS
-  // A random start can hold the registered reset low for a cycle or two
-  // before the synchronizers settle, so the checks start only after a reset
-  // that lasted seven cycles.
+  // Start the checks after seven cycles of reset, because a random start can
+  // hold the registered reset low for a cycle or two.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
 
@@ -523,7 +518,7 @@ module qm_port_receive
           else $error("vc %0d holds %0d flits, more than its allotment", v, held[v]);
         assert (outstanding[v] <= 8'(VC_ALLOTMENT));
       end
-      // a filler always lands in its open packet, and never beyond the packet's length
+      // fillers stay inside their open packet
       if (flit_valid && filler_q) begin
         assert (cur_open && !cur_discard && rec_left[vc_q] != '0 && tail_q == (rec_left[vc_q] == LENGTH_BITS'(1)))
           else $error("filler on vc %0d outside its packet", vc_q);

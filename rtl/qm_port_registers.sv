@@ -1,4 +1,4 @@
-// Settings, counters and status registers of a port on the configuration bus.
+// Registers of a port on the configuration bus.
 module qm_port_registers
   import qm_pkg::*;
 #(
@@ -89,8 +89,8 @@ module qm_port_registers
   end
 
   // COUNTERS
-  // A write of any value clears a counter; an event in the same cycle is lost. Each counter
-  // counts in two halves, and the upper half steps when the lower one is all ones.
+  // A write of any value clears a counter and loses an event of the same cycle. The upper half
+  // of a counter steps when the lower one is all ones.
   logic [31:0]         counter [COUNTERS];
   logic [COUNTERS-1:0] events;
   logic [7:0]          counter_index [COUNTERS];
@@ -167,9 +167,8 @@ module qm_port_registers
 
   // INVARIANTS
 `ifndef SYNTHESIS
-  // A random start can hold the registered reset low for a cycle or two
-  // before the synchronizers settle, so the checks start only after a reset
-  // that lasted seven cycles.
+  // Start the checks after seven cycles of reset, because a random start can
+  // hold the registered reset low for a cycle or two.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
 

@@ -1,4 +1,4 @@
-// Descriptor FIFOs, requests and grants toward the central partition, and the read list of a port.
+// Request side of a port toward the central partition.
 module qm_port_request
   import qm_pkg::*;
 #(
@@ -127,8 +127,8 @@ module qm_port_request
   end
 
   // ARBITRATION
-  // Standard queues go first, and each class is served round-robin per output. The choice is
-  // one-hot, so a queue's pop does not wait for the queue number to be encoded.
+  // Serve standard queues first and each class round-robin per output. Keep the choice one-hot so
+  // that a pop does not wait for the queue number to be encoded.
   logic [1:0]            standard_pointer [OUTPUTS];
   logic [ISO_BITS-1:0]   iso_pointer [OUTPUTS];
   logic [OUTPUTS-1:0]    request;
@@ -295,7 +295,7 @@ module qm_port_request
       logic drop_entry;
       drop_entry = list_count == '0 && packet_done;
       push = grant_valid_q && !drop_entry;
-      // A grant always finds the write slot free, so the entry is written without waiting for the read.
+      // Write the entry without waiting for the read, because a grant always finds the write slot free.
       if (grant_valid_q) begin
         list[list_write] <= granted;
       end
@@ -313,8 +313,8 @@ module qm_port_request
   end
 
   // TAIL REPORT
-  // A flit takes a fixed three cycles from its read to the crossbar input, so the central partition can
-  // hand an output to the next port on this report, one cycle before the tail passes.
+  // A flit takes exactly three cycles from its read to the crossbar input, so the central partition
+  // can hand the output over on this report, one cycle before the tail passes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xq_tail_valid <= 1'b0;
@@ -326,9 +326,9 @@ module qm_port_request
   end
 
   // STEADY READS
-  // The allocator hands an output to the next port on this flag before the holder's last tail is read.
-  // It promises that no read of a packet known to be granted pauses for four cycles: each such packet
-  // has its tail written, and both banks have room for four writes, so no read is skipped.
+  // Raise the flag only when no read of a packet known to be granted can pause for four cycles, because
+  // the allocator hands the output over on it before the last tail is read. Every such packet must have
+  // its tail written, and both banks must have room for four writes.
   logic [QUEUES-1:0]       granted_complete;
   logic [QUEUES-1:0]       tail_written;
   logic [QUEUES-1:0]       tail_selected;
@@ -390,7 +390,7 @@ module qm_port_request
     end
   end
 
-  // The flag goes into the previous flit's link word with the descriptor, so that a scan or read
+  // Store the flag with the descriptor in the link word of the previous flit, so that a scan or read
   // of that word pushes it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -416,7 +416,7 @@ module qm_port_request
     assign fifo_filled[q] = count != '0;
     assign fifo_full[q] = count == COUNT_BITS'(DEPTH);
 
-    // The request decision arrives late, so the count has both of its next values ready and the request picks one.
+    // Prepare both next counts, because the request decision arrives late.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count <= '0;
@@ -473,9 +473,8 @@ module qm_port_request
 
   // INVARIANTS
 `ifndef SYNTHESIS
-  // A random start can hold the registered reset low for a cycle or two
-  // before the synchronizers settle, so the checks start only after a reset
-  // that lasted seven cycles.
+  // Start the checks after seven cycles of reset, because a random start can
+  // hold the registered reset low for a cycle or two.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
 

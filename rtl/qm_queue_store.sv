@@ -1,4 +1,4 @@
-// Queues as linked lists in two single-port SRAM banks, with slot allocation, read path and output register.
+// Queue memory of a port, kept as linked lists in two SRAM banks.
 module qm_queue_store
   import qm_pkg::*;
 #(
@@ -53,7 +53,8 @@ module qm_queue_store
   output logic [FLIT_BITS-1:0]                xq_flit_data
 );
 
-  // Link word fields; a held word keeps bits 27:8 of the link word and a known-successor flag.
+  // Link word fields
+  // A held word keeps bits 27:8 of the link word and a known-successor flag.
   localparam int HOLD_BITS = 21;
   localparam int HOLD_KNOWN = 18;
   localparam int HOLD_ERROR = 19;
@@ -80,7 +81,7 @@ module qm_queue_store
     return {field[5:0], field[7:6], field[11:8]};
   endfunction
 
-  // A buffered word leaves out both VC fields, which are the standard queue's own, and the
+  // Leave both VC fields out of a buffered word, because they are the standard queue's own, and the
   // descriptor-valid bit, which only a flagged word needs.
   function automatic logic [WORD_BITS-1:0] pack_word(input logic [LINK_BITS-1:0] word);
     return {word[25:22], word[19:14], word[LINK_MISSING], word[LINK_ERROR], word[10:0]};
@@ -177,8 +178,8 @@ module qm_queue_store
   end
 
   // READ CANDIDATE
-  // The next address of a queue read in the previous cycle comes from the macro output,
-  // which is the path that limits this cycle.
+  // The next address of a queue read in the previous cycle comes from the macro output.
+  // This is the limiting path of the cycle.
   logic                    prev_same;
   logic                    read_bank;
   logic [ADDRESS_BITS-1:0] read_address;
@@ -224,7 +225,8 @@ module qm_queue_store
   end
 
   // BANK CHOICE
-  // A write takes the bank that is not read; when that bank is full it takes the read bank and the read waits.
+  // A write takes the bank that is not read. When that bank is full it takes the read bank and the
+  // read waits.
   logic write_bank;
   logic skip;
   logic preferred;
@@ -242,10 +244,9 @@ module qm_queue_store
   end
 
   // WALKER FETCH
-  // A fetch takes a link macro only when neither the flit read nor the deferred link write uses it,
-  // and the walker of the queue being read goes first, so that it keeps its lead. The address is
-  // the same-bank successor of the newest word, or the sub-list's head when the buffer is empty.
-  // A walker stops at the sub-list's tail, whose word is still in registers.
+  // Fetch through a link macro only when neither the flit read nor the deferred link write uses it, and
+  // serve the walker of the queue being read first so that it keeps its lead. A walker stops at the
+  // tail of its sub-list, whose word is still in registers.
   logic [BANKS-1:0]        link_read;
   logic [WALKERS-1:0]      fetch_wanted [BANKS];
   logic [WALKERS-1:0]      fetch [BANKS];
@@ -362,7 +363,7 @@ module qm_queue_store
   end
 
   // HELD LINK WORD AT READ
-  // The held word of the flit being read takes this cycle's update, when the queue's next flit is written now.
+  // Forward this cycle's update into the held word when the queue's next flit is written now.
   logic [HOLD_BITS-1:0]    read_hold;
   logic [ADDRESS_BITS-1:0] read_tail;
   logic                    read_subtail;
@@ -488,11 +489,11 @@ module qm_queue_store
   end
 
   // SLOT RESERVATION
-  // Each bank keeps one free slot reserved in flops, so that a write address never waits for a search.
+  // Keep one free slot per bank reserved in flops, so that a write address never waits for a search.
   logic [ADDRESS_BITS-1:0] first_free [BANKS];
   logic [BANKS-1:0]        any_free;
 
-  // The search is a tree of pairs, eight levels deep.
+  // Pair tree, eight levels
   function automatic logic [ADDRESS_BITS:0] first_set(input logic [BANK_SLOTS-1:0] map);
     logic [BANK_SLOTS-1:0]   found [ADDRESS_BITS+1];
     logic [ADDRESS_BITS-1:0] index [ADDRESS_BITS+1][BANK_SLOTS];
@@ -567,10 +568,9 @@ module qm_queue_store
   end
 
   // SCAN
-  // Each walker's scan walks its buffered words in queue order from the read position and pushes
-  // each flagged descriptor. With nothing scanned it starts at the queue's oldest bank, which a read
-  // of that queue in this or the previous cycle may still change, so it waits then. It also waits
-  // while a read of its queue pushes a descriptor, because a FIFO takes one push per cycle.
+  // Hold an empty scan while a read of its queue in this or the previous cycle may still change the
+  // oldest bank. Hold any scan while a read of its queue pushes a descriptor, because a FIFO takes one
+  // push per cycle.
   logic                    read_refill;
   logic [WALKERS-1:0]      scan_start;
   logic [WALKERS-1:0]      scan_bank;
@@ -611,9 +611,8 @@ module qm_queue_store
   end
 
   // PREFETCH BUFFERS
-  // A word in flight that the read takes in the cycle it arrives is not stored. A walker drops its
-  // buffers once its queue has no missing descriptor and the reads have passed every scanned word,
-  // so that no word is scanned twice.
+  // Drop the buffers of a walker only once its queue has no missing descriptor and the reads have
+  // passed every scanned word, so that no word is scanned twice.
   logic [WALKERS-1:0] leave;
 
   always_comb begin
@@ -732,9 +731,8 @@ module qm_queue_store
 
   // INVARIANTS
 `ifndef SYNTHESIS
-  // A random start can hold the registered reset low for a cycle or two
-  // before the synchronizers settle, so the checks start only after a reset
-  // that lasted seven cycles.
+  // Start the checks after seven cycles of reset, because a random start can
+  // hold the registered reset low for a cycle or two.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
 

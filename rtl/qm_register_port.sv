@@ -1,4 +1,4 @@
-// Register clock side of the register port: held request, request level and acknowledge.
+// Register clock side of the register port.
 module qm_register_port (
   input  logic        clk_reg,
   input  logic        rst_reg_n,          // synchronized register reset
@@ -29,9 +29,8 @@ module qm_register_port (
   logic finish;
 
   // RESET
-  // Requests are taken from the third cycle after the synchronized reset is
-  // released. The held request is cleared one cycle after the request level,
-  // so that the core domain never samples it while it changes.
+  // Clear the held request one cycle after the request level, so that the core
+  // domain never samples it while it changes.
   always_ff @(posedge clk_reg) begin
     if (!rst_reg_n) begin
       port_ready <= 1'b0;
@@ -65,7 +64,7 @@ module qm_register_port (
   end
 
   // HANDSHAKE
-  // A request taken right after an acknowledge raises its level only once the
+  // Raise the level of a request taken right after an acknowledge only once the
   // previous acknowledge level has been seen low.
   always_ff @(posedge clk_reg) begin
     if (!rst_reg_n) begin

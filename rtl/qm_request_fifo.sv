@@ -12,8 +12,8 @@ module qm_request_fifo #(
   output logic [WIDTH-1:0] head_data
 );
 
-  // Occupancy is kept as a thermometer (filled[i] is set while entry i holds a request), so the head
-  // flag comes straight from a flop and no count is decoded on the allocation path.
+  // Keep occupancy as a thermometer (filled[i] is set while entry i holds a request), so that the head
+  // flag comes from a flop and no count is decoded on the allocation path.
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [DEPTH-1:0]            filled;
   logic [DEPTH-1:0]            last;
@@ -23,9 +23,8 @@ module qm_request_fifo #(
   assign head_valid = filled[0] | push_valid;
   assign head_data = filled[0] ? entry[0] : push_data;
 
-  // The next state is prepared for both outcomes of the pop, which arrives late from the arbitration and
-  // only selects between them. A request granted in the cycle it arrives at an empty FIFO is never
-  // stored.
+  // Prepare the next state for both outcomes of the pop, because the pop arrives late from the
+  // arbitration.
   logic                        shift;
   logic [DEPTH-1:0][WIDTH-1:0] entry_popped;
   logic [DEPTH-1:0][WIDTH-1:0] entry_kept;
@@ -83,9 +82,8 @@ module qm_request_fifo #(
 
   // INVARIANTS
 `ifndef SYNTHESIS
-  // A random start can hold the registered reset low for a cycle or two
-  // before the synchronizers settle, so the checks start only after a reset
-  // that lasted seven cycles.
+  // Start the checks after seven cycles of reset, because a random start can
+  // hold the registered reset low for a cycle or two.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
 

@@ -1,4 +1,4 @@
-// Reset synchronizer: the tile's asynchronous reset pin becomes a synchronous, active-low reset.
+// Synchronizer of the tile's reset pin.
 module qm_reset_sync (
   input  logic clk,
   input  logic rst_pin_n,
@@ -8,8 +8,8 @@ module qm_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  // No flop of the kit's scan library has an asynchronous reset, so both
-  // assertion and release are taken through the two stages.
+  // Take both assertion and release through the two stages, because no flop of
+  // the kit's scan library has an asynchronous reset.
   always_ff @(posedge clk) begin
     first_stage <= rst_pin_n;
     second_stage <= first_stage;

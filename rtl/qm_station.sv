@@ -1,4 +1,4 @@
-// Output station: one register stage between the central partition and a tile output.
+// Output station between the central partition and a tile output.
 module qm_station
   import qm_pkg::*;
 (
@@ -48,7 +48,7 @@ module qm_station
   end
 
   // DATA
-  // The gate stays open during reset so that the synchronous reset reaches the data flops.
+  // Keep the gate open in reset so that the synchronous reset reaches the data flops.
   assign data_enable = valid_in || !rst_core_n;
 
   qm_clock_gate u_data_gate (

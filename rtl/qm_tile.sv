@@ -1,4 +1,4 @@
-// Queue manager tile: four port partitions, the central partition, output stations and the register port.
+// Top of the queue manager tile.
 module qm_tile
   import qm_pkg::*;
 (
@@ -354,7 +354,7 @@ module qm_tile
     .rst_sync_n (reg_reset_n)
   );
 
-  // The top's own core flops take the reset through one more register, as the
+  // Pass the reset of the top's core flops through one more register, as the
   // partitions do, so that they leave reset in the same cycle.
   always_ff @(posedge clk_core) begin
     if (!core_reset_sync_n) begin
@@ -936,8 +936,8 @@ module qm_tile
   end
 
   // INPUT STATIONS
-  // A message is taken in a cycle in which the pins show both its valid bit and the ready level, so only
-  // messages that were transferred reach the central partition.
+  // Take a message only when the pins show both its valid bit and the ready level, so that only
+  // transferred messages reach the central partition.
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       tx0_credit_q <= '0;
