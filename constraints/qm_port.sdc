@@ -1,7 +1,7 @@
 # MODE
-# Sign-off reads this file once per mode with SIGNOFF_MODE set. The layout flow
-# reads it without, as func with scan_en left free, so that shift paths get
-# their hold repair in the same runs.
+# Sign-off sets SIGNOFF_MODE for each mode. The layout flow reads this file as
+# func with scan_en left free, so that shift paths get their hold repair in the
+# same runs.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -23,7 +23,7 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM macros have a typical view only, so they take 10% at every corner.
+# Derate the SRAM macros by 10% at every corner, because they have a typical view only.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
@@ -31,7 +31,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
 
 # TEST MODE
 if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
-  # Scan enable is held low in functional mode and high in shift mode.
+  # scan_en per mode
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 }
 
@@ -46,16 +46,16 @@ set test_inputs [get_ports {scan_en scan_in*}]
 set test_outputs [get_ports scan_out*]
 
 # BOUNDARY ELECTRICAL
-# Views of the partition are written with ABSTRACT_VIEW set, without drivers,
-# because the timing model would count the driver into every arc.
+# Leave out the drivers for the views (ABSTRACT_VIEW), because the timing model
+# would count the driver into every arc.
 if {![info exists ::env(ABSTRACT_VIEW)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
 
-# The top times this partition by its timing model, whose output slew then
-# includes the wire inside the partition. Keep the outputs sharp here, or the
-# top's cells see more than their 320 ps limit (seen on xq_flit_data).
+# Keep the outputs sharp, because the top's timing model of this partition
+# counts the wire inside into the output slew. Without this the top's cells see
+# more than their 320 ps limit (seen on xq_flit_data).
 set_max_transition 150 [all_outputs]
 
 # BOUNDARY BUDGETS

@@ -1,5 +1,6 @@
-# The flow reads this file with scan_en free, so that shift paths get hold repair.
-# Sign-off names the mode, and the scan enable is then held by case analysis.
+# MODE
+# The flow leaves scan_en free, so that shift paths get hold repair. Sign-off names
+# the mode, and scan_en is then held by case analysis.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -23,12 +24,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# MODE
-# Functional mode: the scan muxes select functional data and every clock gate follows its enable.
+# CASE ANALYSIS
+# functional mode
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
-# Shift mode: every chain shifts, and every clock gate is held open.
+# shift mode, every clock gate open
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
@@ -38,8 +39,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # DRIVE AND LOAD
-# Views of the tile are written without drivers, since the timing model would count the
-# driver into every arc.
+# Leave out the drivers for the views, because the timing model would count the driver
+# into every arc.
 if {![info exists ::env(ABSTRACT_VIEW)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
@@ -74,7 +75,7 @@ set_output_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] $reg_out
 set_output_delay {*}$reg_outside -min 0 $reg_out
 
 # SCAN
-# Chain 11 holds the register clock's flops, so its ports count from that clock.
+# Time chain 11 from the register clock, because it holds that clock's flops.
 set scan_io_delay [expr {0.2 * $core_period}]
 set core_scan_in {}
 set core_scan_out {}
@@ -90,26 +91,24 @@ set_input_delay {*}$reg_outside -max $scan_io_delay [get_ports {scan_in[11]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[11]}]
 set_output_delay {*}$reg_outside -max $scan_io_delay [get_ports {scan_out[11]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[11]}]
-# The flow leaves scan_en free so that shift paths get hold repair. It changes only while the
-# clocks shift at 100 MHz, so its setup is bounded by the shift period there, as in shift mode.
+# Bound scan_en by the shift period in the flow, as in shift mode, because it changes only
+# while the clocks shift at 100 MHz.
 if {$mode eq "flow"} {
   set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # RESETS
-# rst_core_n and rst_reg_n are asynchronous at the tile pins and reach only the two-stage reset
-# synchronizers. Bound them to one period of the clock they enter, and drop hold, which has no
-# meaning for an input with no clock.
+# Bound the asynchronous resets to one period of the clock they enter and drop their hold,
+# because they reach only the two-stage reset synchronizers and have no clock at the pins.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay $reg_period -ignore_clock_latency -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
 
 # REGISTER PORT CROSSING
-# The request level and the acknowledge level cross through two-stage synchronizers, and the
-# address, data and read data are held for the whole handshake. Bound every crossing to one core
-# period, so that the held words settle before the synchronized level can select them, and drop
-# hold, which the handshake makes meaningless between unrelated clocks.
+# Bound every crossing to one core period, so that the held words settle before the synchronized
+# request or acknowledge level selects them. Drop hold, which the handshake makes meaningless
+# between unrelated clocks.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
