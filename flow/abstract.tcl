@@ -1,5 +1,5 @@
 # ONE CORNER
-# Each view is written in a session of its own: with several corners loaded,
+# Write each view in a session of its own, because with several corners loaded
 # every view takes the slow corner's clock-to-output. The constraints leave out
 # the port drivers only with ABSTRACT_VIEW set.
 if {![info exists ::env(ABSTRACT_VIEW)]} {
@@ -31,8 +31,8 @@ if {$corner eq "SS"} {
   set lef_file $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
   write_abstract_lef -bloat_occupied_layers $lef_file
 
-  # The bloated obstructions reach 23 nm past the outline and cover the edge
-  # pins, so the top's router cannot reach them. Clip them to the outline.
+  # Clip the bloated obstructions to the outline, because they reach 23 nm past
+  # it and hide the edge pins from the top's router.
   set die [[ord::get_db_block] getDieArea]
   set width [ord::dbu_to_microns [$die xMax]]
   set height [ord::dbu_to_microns [$die yMax]]

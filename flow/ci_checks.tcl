@@ -15,8 +15,8 @@ set block [ord::get_db_block]
 set failures {}
 
 # CONSTRAINTS
-# Every object query of the constraints must match something, so each query
-# is wrapped to stop on an empty result unless it was asked to be quiet.
+# Wrap each object query to stop on an empty result unless it was asked to be
+# quiet, because every query of the constraints must match something.
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $query ${query}_unchecked
   proc $query {args} [string map [list QUERY $query] {
@@ -46,8 +46,8 @@ if {[string trim $text] ne ""} {
 }
 
 # PLACEMENT AND MACROS
-# Global placement leaves cells off their rows, so this session legalizes them
-# before the placement and supply checks. Nothing is written back.
+# Legalize before the placement and supply checks, because global placement
+# leaves cells off their rows. Nothing is written back.
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   lappend failures "placement: $message"

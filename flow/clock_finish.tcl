@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 
 # ARRIVALS
-# Rising-edge arrival at a pin in the slow corner, midway between early and late.
+# slow-corner rising arrival, mean of early and late
 proc rise_arrival {pin} {
   with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
   if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -25,9 +25,9 @@ proc mean_register_arrival {} {
 estimate_parasitics -placement
 
 # INSERTION
-# The partition tree must take CLOCK_INSERTION_PS from the clock pin,
-# so that the top's taps meet every partition at one latency. A short tree gets
-# buffers at its root, each about 25 ps in the slow corner.
+# Pad a short tree at its root up to CLOCK_INSERTION_PS from the clock pin, so
+# that the top's taps meet every partition at one latency. Each root buffer adds
+# about 25 ps in the slow corner.
 set insertion [mean_register_arrival]
 set root_net [[$block findBTerm clk_core] getNet]
 set added 0
@@ -43,8 +43,7 @@ while {$insertion < $::env(CLOCK_INSERTION_PS) - 15 && $added < 12} {
 puts [format "clock: mean register arrival %.1f ps after %d root buffers" $insertion $added]
 
 # TREE TAPS
-# Every buffer and inverter of the tree, found from the root, with its output
-# net, place and arrival.
+# tree buffers with net, place and arrival
 set taps {}
 set frontier [list $root_net]
 while {[llength $frontier]} {
@@ -66,10 +65,10 @@ while {[llength $frontier]} {
 }
 
 # SRAM CLOCK PINS
-# Each macro gets a buffer of its own beside its clock pin, so that its 25 fF
-# stays off the tree, and that buffer hangs on the nearest tap that leaves the
-# macro SRAM_CLOCK_LEAD_PS ahead of the registers. The inputs then meet the
-# macros' hold without padding. No two macros share a tap.
+# Give each macro a buffer of its own beside its clock pin to keep its 25 fF off
+# the tree, and hang it on the nearest tap that leaves the macro
+# SRAM_CLOCK_LEAD_PS ahead of the registers, so that the inputs meet the macros'
+# hold without padding. No two macros share a tap.
 proc nearest_tap {taps used wanted x y} {
   set best ""
   set best_cost ""
@@ -108,10 +107,9 @@ foreach entry $::sram_clock_pins {
 }
 estimate_parasitics -placement
 
-# A macro that misses its goal by more than 10 ps moves its buffer to a tap
-# that much earlier or later. The wire to the new tap changes the delay again,
-# so this repeats. A macro still early then takes delay buffers ahead of its
-# own buffer.
+# Move the buffer of a macro that misses its goal by more than 10 ps to a tap
+# that much earlier or later, and repeat, because the wire to the new tap changes
+# the delay again. A macro still early takes delay buffers ahead of its buffer.
 for {set round 0} {$round < 6} {incr round} {
   set moved 0
   foreach entry $::sram_clock_pins {
@@ -151,8 +149,8 @@ foreach entry $::sram_clock_pins {
 }
 
 # TIMING REPAIR
-# Port budgets count from the tree's mean arrival, so the constraints are read
-# again now that the tree stands.
+# Read the constraints again now that the tree stands, because the port budgets
+# count from its mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]

@@ -1,11 +1,11 @@
 # CLOCK WIRES
-# The tree is routed on M5 (MIN_CLK_ROUTING_LAYER up), whose resistance is far
-# below the platform's clock estimate.
+# Price clock wires at M5, because the tree is routed from M5 up
+# (MIN_CLK_ROUTING_LAYER) and the platform's clock estimate is far higher.
 set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
-# The macros come off the clock before the tree is built, or the builder puts
-# them on a tree of their own, and go back on an earlier branch afterwards.
+# Take the macros off the clock before the tree is built, or the builder puts
+# them on a tree of their own. They go back on an earlier branch afterwards.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue

@@ -11,8 +11,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export NUM_CORES = 4
 export OR_SEED = 1
 
-# The platform sets DONT_USE_CELLS later with '=', hence the override. Flops
-# without a scan twin are barred as in synthesis. Of the small xp cells only
+# Override DONT_USE_CELLS, because the platform sets it later with '='. Flops
+# without a scan twin are barred as in synthesis, and of the small xp cells only
 # the HB delay cells are freed, for hold repair.
 override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* \
   MAJIxp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* \
@@ -30,9 +30,9 @@ export PARTITION_UTILIZATION = 0.52
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-# The top's tap master, so that its wells check, which knows only the taps
-# that the top places, also counts the partitions' taps. The L and R taps
-# differ only in the threshold marker.
+# Use the top's tap master, so that the top's wells check, which knows only
+# the taps that the top places, also counts the partitions' taps. The L and R
+# taps differ only in the threshold marker.
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -53,13 +53,14 @@ export DONT_BUFFER_PORTS = 0
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# SLVT buffers and a 60 ps slew aim keep the tree near 250 ps. At the
-# libraries' own aim of 33 ps the port partition's tree took ten levels and 290 ps.
+# Aim at 60 ps slew with SLVT buffers to keep the tree near 250 ps. At the
+# libraries' own 33 ps the port partition's tree took ten levels and 290 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 30 \
   -root_buf BUFx24_ASAP7_75t_SL -buf_list "BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL"
 export CLOCK_INSERTION_PS = 250
 export SRAM_CLOCK_LEAD_PS = 50
-# At 8 ps one input path of the port partition missed hold at sign-off by 2 ps.
+# Keep 15 ps of hold margin, because at 8 ps one input path of the port partition
+# missed hold at sign-off by 2 ps.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 

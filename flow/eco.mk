@@ -1,7 +1,6 @@
 # TIMING ECO
-# One target a level: LEVEL-eco repairs the routed database on its extracted parasitics and
-# writes LEVEL's 6_eco.odb, .def, .v, .spef and .gds beside it. ECO_SPEF_DIR may name a
-# sign-off run's parasitics folder (SS.spef and FF.spef) in place of the level's own SPEF.
+# ECO_SPEF_DIR may name a sign-off run's parasitics folder (SS.spef and FF.spef) to use in
+# place of the level's own SPEF.
 ECO_PLATFORM = $(FLOW_HOME)/platforms/asap7
 ECO_LIB_DIR = $(ECO_PLATFORM)/lib/NLDM
 # Sign-off's own extraction read the top's hold up to 3 ps below the ECO's.
@@ -18,7 +17,7 @@ define eco_level
 .PHONY: $(1)-eco
 $(1)-eco: $(3).gds
 
-# Each output reruns when the hash of its inputs' contents changes, never for a date alone.
+# Outputs rerun on a change of their inputs' contents, never on a date alone.
 $(3).inputs: $(2).odb FORCE
 	@mkdir -p $(dir $(3))
 	@set -o pipefail; { sha256sum $(2).odb $(2).spef flow/eco.mk flow/eco.tcl $(wildcard flow/$(1)/eco.tcl) \

@@ -1,4 +1,4 @@
-# A level's own checks after the ECO stand in flow/LEVEL/eco.tcl, where it exists.
+# LEVEL SETTINGS
 set level $::env(ECO_LEVEL)
 set output $::env(ECO_OUTPUT)
 set_thread_count $::env(NUM_CORES)
@@ -41,8 +41,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
-# Hold is repaired once more in each sign-off mode, with that mode's constraints: the mean
-# clock arrival that the port budgets count from moves with the registers that a mode times.
+# Repair hold once more in each sign-off mode with its own constraints, because the mean clock
+# arrival that the port budgets count from moves with the registers that a mode times.
 foreach mode $::env(ECO_MODES) {
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(ECO_SDC)
@@ -51,7 +51,7 @@ foreach mode $::env(ECO_MODES) {
 }
 
 # PLACE THE CHANGES
-# Unchanged cells are locked, so that only new and resized cells move.
+# Lock unchanged cells so that only new and resized cells move.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -72,7 +72,7 @@ foreach inst $locked {
 puts "eco: [llength $changed] new or resized cells"
 
 # ROUTE THE CHANGES
-# Every net on a new, resized or moved cell loses its wires and is routed again.
+# nets of new, resized or moved cells
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -96,7 +96,7 @@ detailed_route -output_drc $output.drc.rpt -bottom_routing_layer $::env(MIN_ROUT
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
 
 # FILL AND VIEWS
-# The database and the DEF are written ahead of extraction, which drops the router's patches.
+# Write the database and the DEF before extraction, which drops the router's patches.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -105,7 +105,7 @@ write_def $output.def
 write_verilog $output.v
 
 # EXTRACTION
-# The platform gives M8 and M9 no resistance; the extraction rules' values are used.
+# Use the extraction rules' values, because the platform gives M8 and M9 no resistance.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -9,18 +9,16 @@ BUILD_ROOT := $(PROJECT_ROOT)/build
 PARTITIONS := qm_port qm_central
 
 # RTL
-# Each partition's sources are those of its design description, package first.
+# sources of the design description, package first
 rtl_files = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/$(1).json))
 
 # STAGE RUNS
-# The top's settings are exported by its own make fragment when both are
-# read from the project makefile. Some of them (SC_LEF, the library lists)
-# the platform only sets when they are unset, so they are taken out of the
-# partitions' environment.
+# Take the top's exported settings out of the partitions' environment, because
+# the platform sets some of them (SC_LEF, the library lists) only when unset.
 TOP_CONFIG_EXPORTS = $(shell sed -n 's/^export[[:space:]]\{1,\}\([A-Z_0-9]\{1,\}\).*/\1/p' $(PROJECT_ROOT)/flow/qm_tile/config.mk)
-# The stock flow's do- targets name no files of each other, so a parallel make
-# would run them side by side (a fill step once read the previous run's routed
-# database). Each call runs its stages one after another.
+# Run the stages of a call one after another, because the stock flow's do-
+# targets name no files of each other and a parallel make would run them side
+# by side (a fill step once read the previous run's routed database).
 orfs = env $(addprefix -u ,$(TOP_CONFIG_EXPORTS)) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PARTITION_MK_DIR)/$(1)/config.mk \
   WORK_HOME=$(BUILD_ROOT)/$(1) FLOW_VARIANT=base \
@@ -28,10 +26,9 @@ orfs = env $(addprefix -u ,$(TOP_CONFIG_EXPORTS)) $(MAKE) -j1 --no-print-directo
 results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 logs = $(BUILD_ROOT)/$(1)/logs/asap7/$(1)/base
 
-# A stage reruns when the hash of its inputs' contents changes, and never for
-# a date alone. STAGE.inputs holds the hash of the files and of the stage
-# before, and is rewritten only when that hash differs, so STAGE.done, which
-# make dates against it, follows the contents.
+# Rerun a stage on a change of its inputs' contents, never on a date alone.
+# STAGE.inputs holds the hash of the files and of the stage before and is
+# rewritten only when that hash differs, and STAGE.done is dated against it.
 stamps = $(BUILD_ROOT)/$(1)/stamps
 # $(call hash_inputs,PARTITION,PREVIOUS_STAGE,FILES)
 define hash_inputs
@@ -59,8 +56,8 @@ $(1)-route: $(call stamps,$(1))/route.done
 $(1)-final: $(call stamps,$(1))/final.done
 $(1)-abstract: $(call stamps,$(1))/abstract.done
 
-# The design description also holds the bench's runs, which change no layout,
-# so only the contents of the RTL files that it lists are hashed.
+# Hash only the RTL files that the design description lists, because its bench
+# runs change no layout.
 $(call stamps,$(1))/synth.inputs: FORCE
 	$$(call hash_inputs,$(1),,$(call rtl_files,$(1)) $(PROJECT_ROOT)/constraints/$(1).sdc $(TOOLS_DIR)synth.tcl $(TOOLS_MK))
 $(call stamps,$(1))/synth.done: $(call stamps,$(1))/synth.inputs
@@ -131,8 +128,6 @@ endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
 
 # CONTINUOUS INTEGRATION
-# The port partition through global placement, with checks on its constraints,
-# macros and supplies, then its netlist against the RTL.
 .PHONY: ci-place ci-equiv
 ci-place: $(call stamps,qm_port)/ci-place.done
 ci-equiv: $(call stamps,qm_port)/ci-equiv.done

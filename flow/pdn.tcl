@@ -15,6 +15,6 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # SRAM GRID
-# The macros' supply pins are M4 bars; the M5 straps that cross them drop onto them.
+# The macros' supply pins are M4 bars, reached by the M5 straps that cross them.
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid sram -layers {M4 M5}

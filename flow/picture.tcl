@@ -1,5 +1,4 @@
 # LAYOUT PICTURE
-# Run by openroad with QT_QPA_PLATFORM=offscreen on a DEF written by the router.
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {

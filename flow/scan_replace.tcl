@@ -1,7 +1,7 @@
 # SCAN FLOPS
-# The kit's SDFH has the pins of DFFHQN and adds SI and SE, so each flop is
-# rebuilt as the SDFH of the same drive and threshold on the same nets. SE goes
-# to scan_en now, SI is stitched once the flops have places.
+# Rebuild each flop as the SDFH of the same drive and threshold on the same
+# nets, since SDFH has the pins of DFFHQN and adds SI and SE. SE goes to
+# scan_en now, and SI is stitched once the flops have places.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]

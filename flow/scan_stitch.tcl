@@ -1,11 +1,8 @@
 # SCAN ORDER
-# Flops are grouped by the net on their clock pin, and each group is taken in a
-# snake over bands 10 um tall, west to east in even bands and back in odd ones.
-# The order is cut into SCAN_CHAINS chains of equal length. SDFH drives QN
-# only, so each link inverts the shifted value.
-# Each clock gate gets a subtree of its own, and a link between two of them
-# met up to 26 ps of skew, so a snake across groups needed a hold buffer on
-# about a quarter of the central partition's links.
+# Group the flops by the net on their clock pin before the snake, because a
+# link between two clock gates' subtrees met up to 26 ps of skew and needed a
+# hold buffer on about a quarter of the central partition's links. SDFH drives
+# QN only, so each link inverts the shifted value.
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set band [ord::microns_to_dbu 10]
@@ -55,7 +52,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # The RTL ties scan_out low; its tie cell goes and the port moves to the last QN.
+  # The RTL ties scan_out low. Its tie cell goes and the port moves to the last QN.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect

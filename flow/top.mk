@@ -29,8 +29,6 @@ $(eval $(call top_stamp,route,$(TOP_COMMON) $(TOP_DIR)/cts.sha256 $(TOP_SCRIPTS)
 $(eval $(call top_stamp,final,$(TOP_COMMON) $(TOP_DIR)/route.sha256 $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/bumps.tcl $(TOP_CLOCK)))
 
 # PARTITION INSERTION
-# Register clock arrivals below each partition's clock pin, measured on its routed database
-# with its own parasitics, one corner a session.
 PARTITION_RESULTS = $(ABSTRACT_DIR)/$(1)/results/asap7/$(1)/base
 $(PARTITION_INSERTION_FILE): $(TOP_SCRIPTS)/insertion.tcl $(foreach level,qm_port qm_central,$(call PARTITION_RESULTS,$(level))/6_final.odb \
   $(call PARTITION_RESULTS,$(level))/6_final.spef) constraints/qm_port.sdc constraints/qm_central.sdc
@@ -44,7 +42,7 @@ $(PARTITION_INSERTION_FILE): $(TOP_SCRIPTS)/insertion.tcl $(foreach level,qm_por
 	mv $@.new $@
 
 # STAGES
-# run_top_stage: stage name, input database, output database
+# $(call run_top_stage,STAGE,INPUT_DB,OUTPUT_DB)
 define run_top_stage
 	STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) TOP_DIR=$(TOP_DIR) $(TOP_PNR) $(TOP_SCRIPTS)/$(1).tcl \
 	  > $(TOP_LOGS)/$(1).log 2>&1 || { tail -20 $(TOP_LOGS)/$(1).log; exit 1; }
@@ -89,9 +87,8 @@ readme-picture: $(TOP_DIR)/$(TOP_HANDOFF).odb $(TOP_SCRIPTS)/picture.tcl
 	  > $(TOP_LOGS)/readme_picture.log 2>&1 || { tail -20 $(TOP_LOGS)/readme_picture.log; exit 1; }
 
 # TILE VIEWS
-# LEF and Liberty per corner, one corner a session, from constraints without port drivers. The
-# stamp follows the contents of the database, parasitics, constraints and libraries, so the
-# views can be written from another build's database into a folder of their own.
+# The stamp follows the contents of the database, parasitics, constraints and libraries, so
+# that the views can be written from another build's database into a folder of their own.
 TOP_VIEWS_DIR ?= $(TOP_DIR)/views
 $(TOP_VIEWS_DIR)/abstract.sha256: FORCE
 	@mkdir -p $(TOP_VIEWS_DIR)
@@ -107,8 +104,7 @@ $(TOP_VIEWS_DIR)/qm_tile.lef: $(TOP_VIEWS_DIR)/abstract.sha256
 	done
 
 # GDS
-# The partitions' own GDS and the cells' are merged under the top's DEF by the open stream
-# script of the flow; LEF paths in the technology file must be absolute. The memories have no
+# LEF paths in the stream script's technology file must be absolute. The memories have no
 # layout in the kit and stay empty cells.
 TOP_GDS_INPUTS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
   $(PORT_GDS) $(CENTRAL_GDS)
@@ -121,8 +117,8 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_GDS_INPUTS)
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
 
 # POWER SOURCES
-# The bump sources in the sign-off configuration follow the outline: the [power] table, which
-# stands last in that file, is replaced by the one that the final stage wrote.
+# Replace the [power] table of the sign-off configuration, which stands last in that file, with
+# the one that the final stage wrote, so that the bump sources follow the outline.
 top-power-sources: $(TOP_DIR)/6_final.odb
 	awk '/^\[power\]/ { exit } { print }' signoff/qm_tile.toml > $(TOP_DIR)/qm_tile.toml.new
 	cat $(TOP_DIR)/power_sources.toml >> $(TOP_DIR)/qm_tile.toml.new

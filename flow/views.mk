@@ -1,8 +1,7 @@
 # HAND-OFF VIEWS
-# Each stage below reruns when the hash of its inputs' contents changes, never for a date: its
-# .inputs stamp is rewritten only when that hash differs, and its .done stamp is dated against
-# it. The stages read the levels' results in place, so they can be pointed at another build
-# (TOP_DIR, ABSTRACT_DIR, TOP_VIEWS_DIR) and still write into VIEWS alone.
+# Stages rerun on a change of their inputs' contents, never on a date. They read the levels'
+# results in place, so they can be pointed at another build (TOP_DIR, ABSTRACT_DIR,
+# TOP_VIEWS_DIR) and still write into VIEWS alone.
 VIEWS ?= build/views
 VIEWS_STAMPS = $(VIEWS)/stamps
 FLAT_TIMING_DIR ?= $(VIEWS)/timing
@@ -38,7 +37,6 @@ views-check:
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_views.py $(VIEWS) $(addprefix --cell-gds ,$(CELL_GDS))
 
 # COPIED VIEWS
-# GDS, LEF, Liberty, netlists and SPEF, as the levels' runs wrote them.
 $(VIEWS_STAMPS)/files.inputs: FORCE
 	$(call view_inputs,scripts/collect_views.sh $(PARTITION_FILES) $(PARTITION_VIEW_FILES) $(TOP_HANDOFF_FILES) $(TOP_VIEW_FILES))
 $(VIEWS_STAMPS)/files.done: $(VIEWS_STAMPS)/files.inputs
@@ -47,7 +45,6 @@ $(VIEWS_STAMPS)/files.done: $(VIEWS_STAMPS)/files.inputs
 	cp $< $@
 
 # MODE SDC
-# Each level's constraints in each mode, written flat on its routed netlist at the slow corner.
 SDC_MODES = func shift
 PARTITION_SS_LIBS = $(call eco_cell_libs,SS) $(ECO_RAM_LIBS)
 SDC_RESULTS = $(TOP_DIR)/$(TOP_HANDOFF) $(PORT_RESULTS)/6_final $(CENTRAL_RESULTS)/6_final
@@ -70,9 +67,6 @@ $(VIEWS_STAMPS)/sdc.done: $(VIEWS_STAMPS)/sdc.inputs
 	cp $< $@
 
 # H-TREE
-# The trunk and H-tree as routed, checked against the trunk layers and the corner pin, then
-# built again by the clock tree stage's script on the placed database and compared, and the
-# tap report of the handed-off database.
 REBUILD_TOLERANCE ?= 2.0
 HTREE_INPUTS = flow/qm_tile/htree_view.tcl flow/qm_tile/htree_rebuild.tcl flow/qm_tile/htree.tcl flow/qm_tile/clock.tcl \
   flow/qm_tile/load.tcl flow/qm_tile/config.mk $(TOP_DIR)/3_place.odb $(TOP_DIR)/$(TOP_HANDOFF).odb \
@@ -94,8 +88,7 @@ $(VIEWS_STAMPS)/htree.done: $(VIEWS_STAMPS)/htree.inputs
 	cp $< $@
 
 # FLAT TIMING
-# Both levels' routed netlists with their own parasitics, one session a corner and mode, two
-# sessions at a time. The func runs also write the figures at every partition pin.
+# The func runs also write the figures at every partition pin.
 FLAT_INPUTS = scripts/flat_timing.tcl constraints/qm_tile.sdc $(TOP_DIR)/$(TOP_HANDOFF).v $(TOP_DIR)/$(TOP_HANDOFF).spef \
   $(foreach results,$(PORT_RESULTS) $(CENTRAL_RESULTS),$(results)/6_final.v $(results)/6_final.spef)
 
@@ -123,8 +116,6 @@ $(VIEWS_STAMPS)/flat.done: $(VIEWS_STAMPS)/flat.inputs
 	cp $< $@
 
 # PARTITION BUDGETS
-# From the flat run's figures at every partition pin, worst over instances and corners, against
-# each partition's own constraints in func mode.
 $(VIEWS_STAMPS)/budgets.inputs: $(VIEWS_STAMPS)/flat.done $(VIEWS_STAMPS)/sdc.done FORCE
 	$(call view_inputs,scripts/partition_budgets.py $(FLAT_TIMING_DIR)/boundary_slow.txt $(FLAT_TIMING_DIR)/boundary_fast.txt \
 	  $(VIEWS)/qm_port/qm_port_func.sdc $(VIEWS)/qm_central/qm_central_func.sdc)

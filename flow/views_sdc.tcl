@@ -1,7 +1,6 @@
 # MODE SDC
-# A level's constraints as sign-off reads them in one mode, written out flat: the mean clock
-# arrival that the port budgets count from becomes a reference pin of the routed netlist, so the
-# file needs no script of the machine's.
+# Write the mean clock arrival that the port budgets count from as a reference pin of the routed
+# netlist, so that the file needs no sign-off script.
 foreach library $::env(SDC_LIBS) {
   read_liberty $library
 }

@@ -1,4 +1,4 @@
 # DEF FOR PICTURES
-# The viewers read DEF only, so the stage's database is written out as one.
+# Write the database as DEF, because the viewers read DEF only.
 read_db $::env(PICTURE_ODB)
 write_def $::env(PICTURE_DEF)

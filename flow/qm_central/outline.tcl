@@ -27,9 +27,9 @@ set pin_height [expr {max([dict get $edge_pins west], [dict get $edge_pins east]
 set pin_width [expr {[dict get $edge_pins north] / $north_pins_per_um + 4.0}]
 
 # OUTLINE
-# The pins set the least width and height; the area at 52% sets the rest.
-# The crossbar's words run mostly east to west on the two horizontal layers
-# (M2, M4), so the outline is taller than wide by PARTITION_ASPECT.
+# The pins set the least width and height, and the area at 52% sets the rest.
+# Make the outline taller than wide by PARTITION_ASPECT, because the crossbar's
+# words run mostly east to west on the horizontal layers (M2, M4).
 # Width steps by 0.432 um (sites and M5 tracks), height by 2.16 um (rows and M4 tracks).
 if {[info exists ::env(PARTITION_OUTLINE)]} {
   lassign $::env(PARTITION_OUTLINE) width height

@@ -18,7 +18,7 @@ set central_pins [pins_named $block {xq_*}]
 set control_pins [pins_named $block {cfg_* scan_* rst_core_n}]
 
 # EDGES
-# Port 0 stands in the southwest quadrant (R0); its west and south edges face
+# Port 0 stands in the southwest quadrant (R0), with its west and south edges on
 # the tile's edges. The link enters on the west edge beside the logic band,
 # the central partition's pins sit on the east edge next to the northeast
 # corner, which is nearest the tile centre, and the clock pin is at that corner.

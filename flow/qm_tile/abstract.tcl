@@ -1,8 +1,8 @@
 # TILE VIEWS
-# One corner a session, with that corner's libraries and partition views alone: with several
-# loaded, every view takes the slow corner's clock-to-output.
-# The constraints leave out the port drivers only with ABSTRACT_VIEW set, and the timing model
-# would count a clock driver into every arc, so the view is not written without it.
+# Write one corner a session with that corner's libraries and partition views alone, because
+# with several loaded every view takes the slow corner's clock-to-output. Keep ABSTRACT_VIEW set,
+# because only then do the constraints leave out the drivers that the timing model would count
+# into every arc.
 if {![info exists ::env(ABSTRACT_VIEW)]} {
   error "tile views: ABSTRACT_VIEW is not set, so the constraints would drive the ports"
 }

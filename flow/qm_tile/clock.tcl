@@ -1,8 +1,7 @@
 # CLOCK TREE QUERIES AND EDITS
-# Shared by the clock tree, route, final and ECO stages. The tree is found again from the
-# names that the clock tree stage gives its buffers: clk_trunk_N, clk_htree_root,
-# clk_htree_BRANCH, clk_tap_TAP (TAP is a partition instance or local_north and local_south)
-# and clk_delay_* for delay buffers.
+# Later stages find the tree by the names that the clock tree stage gives its buffers
+# (clk_trunk_N, clk_htree_root, clk_htree_BRANCH, clk_tap_TAP and clk_delay_*). TAP is a
+# partition instance, local_north or local_south.
 
 proc centre {box} {
   lassign [box_um $box] x0 y0 x1 y1
@@ -25,8 +24,8 @@ proc unused_name {prefix} {
   return ${prefix}_$index
 }
 
-# Inserts a clock buffer and gives it and its output net exactly the names asked for, since
-# insert_buffer appends a number to both. Without load pins it drives every load of the net.
+# Rename the buffer and its output net after insert_buffer, which appends a number to both.
+# Without load pins the buffer drives every load of the net.
 proc clock_buffer {cell name location net_or_loads} {
   set options [list -buffer_cell $cell -location $location -buffer_name $name -net_name ${name}_net]
   if {[llength $net_or_loads] == 1 && [get_nets -quiet $net_or_loads] ne ""} {
@@ -63,7 +62,7 @@ proc mean_arrival {pins scene} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Register clock pins below a clock net, through clock gates and tree buffers.
+# register clock pins below a clock net
 proc register_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -84,7 +83,7 @@ proc register_sinks {net} {
 }
 
 # TAPS
-# Tap name to tap cell; a partition tap's point is the partition's clock pin.
+# Tap name to tap cell. A partition tap's point is the partition's clock pin.
 proc find_taps {} {
   set taps [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -110,7 +109,7 @@ proc tap_pin {tap tap_cell} {
   error "tap $tap_cell drives no partition clock pin"
 }
 
-# The net below a local tap and its delay buffers, whose loads are the tree's branches.
+# net below a local tap and its delay buffers
 proc local_root_net {tap_cell} {
   set net [output_net $tap_cell]
   while {1} {
@@ -127,7 +126,7 @@ proc local_root_net {tap_cell} {
   }
 }
 
-# Branch input pins below a local root net, each with the registers behind it.
+# branch inputs below a local root, with their registers
 proc local_branches {root_net} {
   set branches {}
   foreach iterm [$root_net getITerms] {
@@ -147,8 +146,7 @@ proc local_branches {root_net} {
 }
 
 # PARTITION INSERTION
-# Mean, least and greatest register arrival below each partition's clock pin, per corner, as
-# measured on the partitions' own routed databases.
+# Arrivals below each partition's clock pin, measured on its own routed database.
 proc partition_insertion {master scene figure} {
   set index [lsearch -exact {mean min max} $figure]
   return [lindex [dict get $::partition_insertion $master $scene] $index]
@@ -171,7 +169,7 @@ proc add_lead {name key value} {
   dict set lead $key [expr {$sum + $value}]
 }
 
-# Each step judges both corners, so that a tree balanced at the slow corner does not leave
+# Judge both corners at each step, so that a tree balanced at the slow corner does not leave
 # hold open at the fast one. Delay buffers go in at the input of the earliest branch or tap.
 proc branch_spread {tap_cell} {
   set branches [local_branches [local_root_net $tap_cell]]
@@ -195,7 +193,7 @@ proc branch_spread {tap_cell} {
   return [list $worst [lindex [lsort -real -decreasing -stride 2 -index 1 $lead] 0]]
 }
 
-# Takes a delay buffer out again, its loads back on its input net.
+# delay buffer removal
 proc drop_clock_buffer {name} {
   set inst [[ord::get_db_block] findInst $name]
   set input [[$inst findITerm A] getNet]
@@ -211,7 +209,7 @@ proc drop_clock_buffer {name} {
   set ::clock_tree_cells [lsearch -all -inline -not -exact $::clock_tree_cells $name]
 }
 
-# Each delay buffer takes the size that leaves the least spread; one that helps at no size
+# Each delay buffer takes the size that leaves the least spread. One that helps at no size
 # is taken out again and the balancing stops.
 proc balance_local_branches {tap tap_cell limit} {
   set location [inst_location $tap_cell]
@@ -240,7 +238,7 @@ proc balance_local_branches {tap tap_cell limit} {
   puts [format "branches of %s: within %.1f ps at both corners after %d delay buffers" $tap $worst $added]
 }
 
-# Mean insertion of a local tree from its tap, less the partitions' mean, at each corner.
+# local tree insertion against the partitions' mean
 proc local_tree_miss {tap_cell} {
   set sinks [register_sinks [output_net $tap_cell]]
   set misses {}

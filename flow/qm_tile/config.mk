@@ -63,7 +63,7 @@ export MESH_STRAP_WIDTH = 1.6
 export MESH_PAIR_SPACING = 2.4
 
 # SCAN
-# Chains 0 to 9 run through the partitions; the top's flops take one chain per clock.
+# Chains 0 to 9 run through the partitions, and the top's flops take one chain per clock.
 export SCAN_CHAIN_CLOCKS = 10:clk_core 11:clk_reg
 
 # PLACEMENT
@@ -88,7 +88,7 @@ export SETUP_SLACK_MARGIN = 10
 export ROUTING_LAYER_ADJUSTMENT = 0.2
 
 # FINISHING
-# The ECO stage repairs hold and setup on the extracted final database; its result is handed off.
+# The ECO stage repairs hold and setup on the extracted final database and is handed off.
 TOP_HANDOFF ?= 6_eco
 fill_cells              = FILLERxp5_ASAP7_75t_$(1) FILLER_ASAP7_75t_$(1) DECAPx1_ASAP7_75t_$(1) DECAPx2_ASAP7_75t_$(1) \
                           DECAPx4_ASAP7_75t_$(1) DECAPx6_ASAP7_75t_$(1) DECAPx10_ASAP7_75t_$(1)

@@ -1,6 +1,6 @@
 # TAP REPORT AFTER THE ECO
-# Hold repair may move clock pins' loads and the router may move the trunk, so the taps are
-# measured again on the new extraction.
+# Measure the taps again on the new extraction, because hold repair may move clock pins' loads
+# and the router may move the trunk.
 source flow/qm_tile/clock.tcl
 source flow/qm_tile/tap_report.tcl
 source $::env(PARTITION_INSERTION_FILE)

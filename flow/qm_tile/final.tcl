@@ -11,7 +11,7 @@ global_connect
 check_placement
 
 # VIEWS
-# The database and the DEF are written ahead of extraction, which drops the router's patches.
+# Write the database and the DEF before extraction, which drops the router's patches.
 write_db $::env(STAGE_OUTPUT)
 write_def $::env(TOP_DIR)/6_final.def
 write_verilog $::env(TOP_DIR)/6_final.v
@@ -19,15 +19,15 @@ write_sdc $::env(TOP_DIR)/6_final.sdc
 source flow/qm_tile/bumps.tcl
 
 # EXTRACTION
-# The platform gives M8 and M9 no resistance; the extraction rules' values are used.
+# Use the extraction rules' values, because the platform gives M8 and M9 no resistance.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(TOP_DIR)/6_final.spef
 
 # FUNCTIONAL TIMING
-# Timed as sign-off times it: the functional mode's constraints, and the written SPEF read
-# once for each corner.
+# Time as sign-off does, with the functional mode's constraints and the written SPEF read once
+# for each corner.
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -44,7 +44,7 @@ report_checks -path_delay min -scene fast -format full_clock_expanded
 report_design_area
 
 # CELL MIX
-# The specification caps SLVT at 25% of cells and hold buffers at 10% of cell area; fill, decap
+# The specification caps SLVT at 25% of cells and hold buffers at 10% of cell area. Fill, decap
 # and taps are not counted.
 set counts {L 0 R 0 SL 0}
 set cell_area 0.0

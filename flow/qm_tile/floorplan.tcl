@@ -17,7 +17,7 @@ set central_height [expr {[$central_master getHeight] / double($dbu)}]
 
 # TILE OUTLINE
 # Three columns with channels between them and a margin of top rows along the edges for the
-# port buffers; the square side is a whole number of rows and sites.
+# port buffers. The square side is a whole number of rows and sites.
 set channel $::env(CHANNEL_WIDTH)
 set edge $::env(TILE_EDGE_SPACE)
 set width [expr {2 * $edge + 2 * $port_width + $central_width + 2 * $channel}]
@@ -32,7 +32,7 @@ source $::env(MAKE_TRACKS)
 puts "tile $side x $side um, ports $port_width x $port_height, central $central_width x $central_height"
 
 # SCAN FLOPS
-# The partitions' swap serves here unchanged; the top's chains are stitched after placement.
+# The partitions' swap serves here unchanged. The top's chains are stitched after placement.
 source flow/scan_replace.tcl
 
 source flow/qm_tile/macros.tcl

@@ -1,8 +1,6 @@
 # CORE CLOCK TRUNK AND H-TREE
-# Buffers are placed by hand in top-level rows: a trunk from the corner pin to the root south of
-# the central partition, then a tree whose taps feed each partition's clock pin and the local
-# trees of the top's own registers. Everything is found by query, so the script rebuilds the
-# same tree on any netlist of the tile.
+# Place the buffers by hand in top-level rows. Everything is found by query, so that the script
+# rebuilds the same tree on any netlist of the tile.
 set buffer_cell $::env(CTS_BUF_CELL)
 set clock_port [$block findBTerm clk_core]
 set clock_net [$clock_port getNet]
@@ -97,8 +95,7 @@ if {[llength $south]} {
 
 # BRANCHES
 # One buffer per branch at the root's row, beside the channel that leads to its pair of port
-# clock pins; the middle branch serves the central partition and the local taps. Each tap
-# then sits beside its own clock pin.
+# clock pins. The middle branch serves the central partition and the local taps.
 set branches [dict create]
 dict for {tap spec} $taps {
   lassign $spec branch spot pins

@@ -1,8 +1,5 @@
 # H-TREE REBUILD
-# Builds the trunk and H-tree again with the clock tree stage's own script on the placed
-# database, and compares every buffer with the handed-off tree in the H-tree view. Buffers that
-# later stages add (tap delay buffers) are left out. A buffer that is missing, of another cell or
-# more than REBUILD_TOLERANCE um away fails.
+# Buffers that later stages add (tap delay buffers) are left out of the comparison.
 source flow/qm_tile/load.tcl
 source flow/qm_tile/clock.tcl
 source $::env(PARTITION_INSERTION_FILE)
@@ -26,6 +23,7 @@ if {[dict size $handoff] == 0} {
 }
 
 # COMPARE
+# A buffer fails when it is missing, of another cell or more than REBUILD_TOLERANCE um away.
 set report [open $::env(REBUILD_REPORT) w]
 set failures 0
 set tolerance $::env(REBUILD_TOLERANCE)

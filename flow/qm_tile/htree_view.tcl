@@ -1,7 +1,6 @@
 # H-TREE VIEW
-# The trunk and H-tree of clk_core as handed off: every buffer from the corner pin to the taps,
-# and every net between them with its routed length per layer. Fails when the pin is not in the
-# southwest corner, or when a trunk or H-tree net runs more than pin access below M6.
+# Fail when the pin is not in the southwest corner, or when a trunk or H-tree net runs more than
+# pin access below M6.
 read_db $::env(VIEW_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,7 +27,7 @@ if {$pin_x > $width / 2 || $pin_y > $height / 2 || ($pin_x > $margin && $pin_y >
 }
 
 # TREE
-# From the pin's net down to the taps. Each net on the way must drive tree buffers only.
+# Every net from the pin down to the taps must drive tree buffers only.
 set nets [list [$clock_port getNet]]
 set buffers {}
 for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -60,7 +59,7 @@ foreach inst $buffers {
 }
 
 # ROUTES
-# Pin access drops to the cells' own layers at each end of a net; more than 2 um of wire below
+# Pin access drops to the cells' own layers at each end of a net. More than 2 um of wire below
 # M6 for each pin means the router left the trunk layers.
 set names [lmap net $nets {$net getName}]
 set lengths_file $::env(HTREE_WIRES)

@@ -1,6 +1,5 @@
 # PARTITION TREE INSERTION
-# Register clock arrivals from the partition's clock pin, on its own routed database and
-# extracted parasitics, one corner a session. Macro clock pins are left out.
+# Macro clock pins are left out.
 set corner $::env(INSERTION_CORNER)
 set scene [dict get {SS slow FF fast} $corner]
 set partition $::env(INSERTION_PARTITION)

@@ -1,6 +1,6 @@
 # PARTITION PLACEMENT
 # Ports sit in the quadrants, mirrored so that their crossbar and clock pins face the tile
-# centre; the central partition sits at the centre of the middle column.
+# centre. The central partition sits at the centre of the middle column.
 set tech [ord::get_db_tech]
 set column_height [expr {2 * $port_height + $channel}]
 set row_low [expr {($side - $column_height) / 2.0}]

@@ -1,6 +1,4 @@
 # LAYOUT PICTURE
-# Run by openroad with QT_QPA_PLATFORM=offscreen on the top's DEF, with the partitions as
-# their abstracts.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {

@@ -1,8 +1,6 @@
 # TOP SCAN CHAINS
-# The top's own flops form one chain per clock domain, after the partitions' chains on the
-# lower scan ports. SCAN_CHAIN_CLOCKS pairs a chain index with the clock port whose flops it
-# takes (10:clk_core 11:clk_reg). Flops are ordered in a snake over bands 10 um tall, west to
-# east in even bands and back in odd ones. SDFH drives QN only, so each link inverts.
+# SCAN_CHAIN_CLOCKS pairs a chain index with the clock port whose flops it takes (10:clk_core
+# 11:clk_reg). SDFH drives QN only, so each link inverts.
 set block [ord::get_db_block]
 set band [ord::microns_to_dbu 10]
 
@@ -109,7 +107,7 @@ foreach pair $::env(SCAN_CHAIN_CLOCKS) {
     }
   }
 
-  # The RTL ties scan_out low; the tie and its buffer go, and the port moves to the last QN.
+  # The RTL ties scan_out low. The tie and its buffer go, and the port moves to the last QN.
   set tied [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous

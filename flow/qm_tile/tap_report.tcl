@@ -1,8 +1,6 @@
 # TAP REPORT
-# Arrival of the core clock at the root, at every tap and at the top's registers, per corner,
-# against the insertion budget. Partition flops are taken at their clock pin plus the
-# insertion measured on the partition's own routed database. Returns the number of budgets
-# missed.
+# Partition flops are taken at their clock pin plus the insertion measured on the partition's
+# own routed database.
 proc write_tap_report {file_name parasitics} {
   set report [open $file_name w]
   puts $report "parasitics: $parasitics"
