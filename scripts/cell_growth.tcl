@@ -31,7 +31,7 @@ proc driver {net} {
   return ""
 }
 
-# The first cell ahead of a net that is not a buffer, or the pin that drives it.
+# first non-buffer driver of a net, or its pin
 proc source_of {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     set inst [driver $net]

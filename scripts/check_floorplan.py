@@ -44,8 +44,7 @@ LEVELS = {
     },
 }
 
-# Cells that the layout flow adds: ports' buffers, repair and hold buffers,
-# tie cells, the clock tree and the rows' end and tap cells.
+# cells that the layout flow adds
 INSERTED = re.compile(r"(rebuffer|input|output|hold|split|wire|clone|place|PHY_|TAP_|clkbuf|clkload|cts|"
                       r"delay|ANTENNA|FILLER|DECAP|.*_\d+$)")
 
@@ -130,8 +129,8 @@ def read_config(path):
     return settings
 
 
-# The outline is sized from synthesis, before flops become scan flops and the
-# flow adds buffers, so utilization is judged on the synthesized netlist.
+# Judge utilization on the synthesized netlist, because the outline is sized
+# from synthesis, before flops become scan flops and the flow adds buffers.
 def netlist_area(path, sizes, failures):
     area = 0.0
     unknown = set()

@@ -133,7 +133,7 @@ def check_gds(directory, failures, cell_gds):
     if rams != 24:
         failures.append(f"{path}: {rams} SRAM macros, 24 expected")
 
-    # Layers: the platform's map for every shape the DEF brings, the kit's cell layouts for the rest.
+    # Map the DEF's shapes with the platform's layers and take the rest from the kit's cell layouts.
     mapped = set()
     technology = open(os.path.join(os.environ.get("PLATFORM_DIR", ""), "KLayout", "asap7.lyt")).read()
     for layer, datatype in re.findall(r"'[\w.]+ : (\d+)/(\d+)'", technology):

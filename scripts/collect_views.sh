@@ -12,8 +12,8 @@ top_stage=${TOP_STAGE:-6_eco}
 top_views=${TOP_VIEWS_DIR:-$top_dir/views}
 
 # SOURCES
-# level, view name, source path. The kit has one set of extraction rules, so every corner's
-# SPEF is the level's one extraction.
+# level, view name, source path
+# Every corner's SPEF is the level's one extraction, because the kit has one set of rules.
 declare -a views=()
 for level in qm_port qm_central; do
   results=$build/$level/results/asap7/$level/base

@@ -1,6 +1,4 @@
-# Flat timing of the tile across both levels, one corner a session: the top's and the
-# partitions' routed netlists are linked into one design, each with its own extracted
-# parasitics. Every missing file or unread figure stops the run with an error.
+# SETTINGS
 proc setting {name default} {
   if {[info exists ::env($name)]} {
     return $::env($name)
@@ -120,18 +118,17 @@ foreach side {max min} {
 close $summary
 
 # BOUNDARY FIGURES
-# For every pin of every partition instance: the latest and earliest data arrival on its loads
-# inside (inputs), or the required times at its driver inside (outputs). They count from the
-# clock arrival at the instance's register nearest its mean, late for setup and early for hold
-# as a -reference_pin budget does, so that a budget of the partition is the delay that the rest
-# of the tile takes in front of or behind the pin. Clock reconvergence credit is left out.
+# Count the figures at each partition pin from the clock arrival at the instance's register
+# nearest its mean (late for setup, early for hold), as a -reference_pin budget does. A budget of
+# the partition is then the delay that the rest of the tile takes in front of or behind the pin.
+# Clock reconvergence credit is left out.
 if {$budget_file eq ""} {
   exit
 }
 
-# Early and late figures over the rising and falling edges that core_clk launches: for an
-# arrival the earliest and the latest, for a required time the latest early one and the
-# earliest late one. An edge that no path reaches shows as "---" and is skipped.
+# Over both edges that core_clk launches, take the earliest and latest arrival, or the latest
+# early and the earliest late required time. An edge that no path reaches shows as "---" and is
+# skipped.
 proc edge_figures {command pin} {
   with_output_to_variable text {$command -digits 2 $pin}
   if {![regexp {\(core_clk \^\) r (\S+):(\S+) f (\S+):(\S+)} $text - rise_early rise_late fall_early fall_late]} {
