@@ -5,9 +5,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
-# Rails and M5 straps feed the top's rows; M6 and M7 cross the partitions to reach their M5
-# supply pins. The M8/M9 mesh puts a VDD and VSS pair under every bump column and row, so
-# each bump's footprint lands on a strap of its own rail. The mesh runs out to the die's edge, so
+# Rails and M5 straps feed the top's rows, and M6 and M7 cross the partitions to reach their M5
+# supply pins. Put a VDD and VSS pair of the M8/M9 mesh under every bump column and row, so that
+# each bump's footprint lands on a strap of its own rail. Run the mesh out to the die's edge, so
 # that the bumps along it are fed over their whole pad. Offsets count from the core.
 set pair_offset [expr {$::env(BUMP_PITCH) / 2.0 - $::env(MESH_PAIR_SPACING) / 2.0 - $::env(MESH_STRAP_WIDTH) - $::env(CORE_MARGIN)}]
 define_pdn_grid -name top -voltage_domains CORE
