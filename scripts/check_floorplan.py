@@ -7,8 +7,8 @@ import re
 import sys
 
 # TARGETS BY LEVEL
-# Pin sides name the edge that each port prefix must lie on. Orientations are
-# those of the plan: port macros in facing pairs, partitions mirrored at the top.
+# Pin sides name the edge that each port prefix must lie on. Port macros stand
+# in facing pairs, and the partitions are mirrored at the top.
 LEVELS = {
     "qm_port": {
         "utilization": (0.51, 0.53),
