@@ -231,7 +231,7 @@ module qm_central
     end
   end
 
-  // Scan chains are stitched in the layout.
+  // scan chains stitched in the layout
   assign scan_out = '0;
 
   // PORT BUNDLES

@@ -140,7 +140,7 @@ module qm_config_bus
   end
 
   // ACKNOWLEDGE
-  // A request to the top or to no register ends in the cycle after it starts.
+  // top and unmapped requests, next cycle
   assign finish = busy && (partition_select == '0 || (partition_select & ack_capture) != '0);
   assign answer = finish && request_sync && !abandoned;
 

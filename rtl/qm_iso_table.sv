@@ -151,7 +151,7 @@ module qm_iso_table
   end
 
   // MESSAGE BUFFER
-  // Keep the oldest message in entry 0 so that the table reads it without a multiplexer.
+  // oldest message in entry 0
   logic [BUFFER_BITS-1:0] buffer [BUFFER_DEPTH];
   logic [2:0]             buffer_count;
   logic [BUFFER_BITS-1:0] message;
@@ -338,7 +338,7 @@ module qm_iso_table
   end
 
   // UPSTREAM MESSAGE CHOICE
-  // Select the key fields one-hot per entry, so that no select net fans out to every field flop.
+  // one-hot key select per entry
   logic [ISO_QUEUES-1:0] pend_any;
   logic [ISO_QUEUES-1:0] send_first;
   logic [ISO_QUEUES-1:0] send_keyed;

@@ -86,7 +86,7 @@ module qm_message_router
   end
 
   // PORT ARBITRATION
-  // Each buffer head names one port, so no two ports take the same buffer.
+  // one port per buffer head
   logic [PORTS-1:0][OUTPUTS-1:0] request;
   logic [PORTS-1:0][OUTPUTS-1:0] choice;
   logic [PORTS-1:0][1:0]         pointer;

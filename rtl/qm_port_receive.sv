@@ -382,7 +382,7 @@ module qm_port_receive
   end
 
   // FLITS HELD PER VC
-  // Count from the write register, one cycle behind the lookup.
+  // one cycle behind the lookup
   logic [HELD_BITS-1:0] held [VCS];
 
   always_ff @(posedge clk) begin

@@ -154,7 +154,7 @@ module qm_queue_store
   end
 
   // LINK WALKER STATE
-  // Walker w follows standard queue w while that queue has missing descriptors.
+  // walker w on standard queue w
   logic [WALKERS-1:0]      walking;
   logic [QUEUE_BITS-1:0]   walked [WALKERS];
   logic [ENTRY_BITS-1:0]   buffer [WALKERS][BANKS][PREFETCH_DEPTH];   // link word and, for the checks, its address
@@ -204,7 +204,7 @@ module qm_queue_store
     read_wanted = packet_valid && readable[packet_queue];
   end
 
-  // A read of a walked queue takes its link word from the buffer of its bank when there is one.
+  // link word from the walker buffer
   logic [WALKERS-1:0]   read_walker;
   logic                 buffered_read;
   logic                 read_scanned;

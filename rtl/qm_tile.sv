@@ -977,7 +977,7 @@ module qm_tile
   end
 
   // SCAN
-  // The chains of the top's own flops are stitched in the layout.
+  // top chains stitched in the layout
   assign scan_out[11:10] = '0;
 
 endmodule
