@@ -163,7 +163,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # THRESHOLD MIX AND HOLD CELLS
-# The specification caps SLVT at 25% of cells and hold buffers at 10% of cell area.
+# caps of 25% SLVT cells and 10% hold buffer area
 set counts {L 0 R 0 SL 0}
 set cell_area 0.0
 set hold_area 0.0

@@ -17,7 +17,7 @@ define eco_level
 .PHONY: $(1)-eco
 $(1)-eco: $(3).gds
 
-# Outputs rerun on a change of their inputs' contents, never on a date alone.
+# outputs hashed by content
 $(3).inputs: $(2).odb FORCE
 	@mkdir -p $(dir $(3))
 	@set -o pipefail; { sha256sum $(2).odb $(2).spef flow/eco.mk flow/eco.tcl $(wildcard flow/$(1)/eco.tcl) \

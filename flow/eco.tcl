@@ -51,7 +51,7 @@ foreach mode $::env(ECO_MODES) {
 }
 
 # PLACE THE CHANGES
-# Lock unchanged cells so that only new and resized cells move.
+# lock unchanged cells
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {

@@ -111,7 +111,7 @@ $(call stamps,$(1))/final.done: $(call stamps,$(1))/final.inputs
 	$(call orfs,$(1),do-final do-gds)
 	cp $$< $$@
 
-# One session a corner, each with that corner's libraries alone.
+# one session per corner
 $(call stamps,$(1))/abstract.inputs: $(call stamps,$(1))/final.done FORCE
 	$$(call hash_inputs,$(1),final,$(call flow_config,$(1)) $(PARTITION_MK_DIR)/abstract.tcl $(PROJECT_ROOT)/constraints/$(1).sdc)
 $(call stamps,$(1))/abstract.done: $(call stamps,$(1))/abstract.inputs

@@ -78,7 +78,7 @@ $(TOP_DIR)/qm_tile.png: $(TOP_DIR)/$(TOP_HANDOFF).odb $(TOP_SCRIPTS)/picture.tcl
 	  openroad -no_init -no_splash -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 
-# The README's picture of the tile, committed, at 0.6 um a pixel.
+# README picture, 0.6 um a pixel
 .PHONY: readme-picture
 readme-picture: $(TOP_DIR)/$(TOP_HANDOFF).odb $(TOP_SCRIPTS)/picture.tcl
 	@mkdir -p doc/images

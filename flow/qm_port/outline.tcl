@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $::env(PARTITION_UTILIZATION)}]
 
 # MACRO ROW
-# Each pair of like macros takes two widths and the pin channel between them.
+# two widths and a channel per pair
 set row_width [expr {2 * $::env(MACRO_EDGE_MARGIN)}]
 foreach inst $macros {
   set row_width [expr {$row_width + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]

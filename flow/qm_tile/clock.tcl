@@ -146,7 +146,7 @@ proc local_branches {root_net} {
 }
 
 # PARTITION INSERTION
-# Arrivals below each partition's clock pin, measured on its own routed database.
+# partition arrivals from routed databases
 proc partition_insertion {master scene figure} {
   set index [lsearch -exact {mean min max} $figure]
   return [lindex [dict get $::partition_insertion $master $scene] $index]

@@ -88,7 +88,7 @@ export SETUP_SLACK_MARGIN = 10
 export ROUTING_LAYER_ADJUSTMENT = 0.2
 
 # FINISHING
-# The ECO stage repairs hold and setup on the extracted final database and is handed off.
+# ECO result handed off
 TOP_HANDOFF ?= 6_eco
 fill_cells              = FILLERxp5_ASAP7_75t_$(1) FILLER_ASAP7_75t_$(1) DECAPx1_ASAP7_75t_$(1) DECAPx2_ASAP7_75t_$(1) \
                           DECAPx4_ASAP7_75t_$(1) DECAPx6_ASAP7_75t_$(1) DECAPx10_ASAP7_75t_$(1)

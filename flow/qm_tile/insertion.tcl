@@ -1,5 +1,5 @@
 # PARTITION TREE INSERTION
-# Macro clock pins are left out.
+# macro clock pins left out
 set corner $::env(INSERTION_CORNER)
 set scene [dict get {SS slow FF fast} $corner]
 set partition $::env(INSERTION_PARTITION)

@@ -30,7 +30,7 @@ dict for {tap tap_cell} [find_taps] {
   balance_local_insertion $tap $tap_cell
 }
 
-# The tap delays that were chosen on placement estimates go, and the taps are balanced afresh.
+# tap delays rebalanced from scratch
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match clk_delay_tap_* [$inst getName]]} {
     drop_clock_buffer [$inst getName]

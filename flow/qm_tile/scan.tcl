@@ -4,7 +4,7 @@
 set block [ord::get_db_block]
 set band [ord::microns_to_dbu 10]
 
-# Clock port behind a clock pin, through clock gates, buffers and inverters.
+# clock port behind a clock pin
 proc clock_source {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
@@ -32,7 +32,7 @@ proc clock_source {iterm} {
   return ""
 }
 
-# Removes a net that feeds nothing, with the cells that drove only it.
+# dangling net removal
 proc sweep_dead_net {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]]} return
   set drivers {}

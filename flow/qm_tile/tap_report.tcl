@@ -44,7 +44,7 @@ proc write_tap_report {file_name parasitics} {
     puts $report [format "  trunk %.1f ps, H-tree %.1f ps, insertion %.1f ps, skew across both levels %.1f ps, tap spread %.1f ps" \
       $trunk [expr {$tree_end - $trunk}] $latest $skew $spread]
 
-    # Insertion is budgeted at the slow corner, skew and spread at both.
+    # slow-corner insertion, skew and spread at both
     set budgets [list spread $spread $::env(TAP_SPREAD_LIMIT) skew $skew 100]
     if {$scene eq "slow"} {
       lappend budgets insertion $latest 595
