@@ -100,8 +100,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # HOLD BUFFERS
-# What drives each hold buffer (through buffers), what it feeds, and for a
-# driving gate, what drives that gate's inputs.
+# hold buffer drivers and loads
 foreach inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} continue
   set origin [source_of [input_net $inst]]

@@ -162,7 +162,7 @@ def trace_chains(nets, pins, components):
             sinks.setdefault(net, []).append((inst, pin))
             net_of_pin[(inst, pin)] = net
 
-    # The next scan input or scan output behind a tree of buffers and inverters.
+    # next scan pin behind buffers
     def next_stops(net, depth=0):
         stops = []
         for inst, pin in sinks.get(net, []):

@@ -84,7 +84,7 @@ def main():
         reference = references[instance].split("/", 1)[1]
 
         # BUDGET SDC
-        # The worst over every instance of the level and both corners.
+        # worst over instances and corners
         os.makedirs(os.path.join(arguments.out, level), exist_ok=True)
         sdc_path = os.path.join(arguments.out, level, f"{level}_budget.sdc")
         groups = {}
