@@ -3,20 +3,28 @@ Design review
 
 The plan was reviewed before design work against the requirements alone. Each
 finding was worked as a concrete case, the plan was changed, and a test or run
-covers it. Later changes to the architecture get the same review: the change
+covers it. Later changes to the architecture get the same review. The change
 of DR-12 was reviewed again against the requirements and the plan alone, which
-gave DR-13 to DR-16. A second review of the plan gave DR-17 to DR-20; its
+gave DR-13 to DR-16. A second review of the plan gave DR-17 to DR-20, and its
 first case, packets of two VCs interleaved in one isolation queue, is DR-12.
+
+The last column gives the state at release. A finding is closed when its fix
+is in the design and the runs that cover it pass. The bench runs passed on
+commit 6ec1cf9, all twelve runs of the bench list. The layout findings (DR-9
+to DR-11) were judged on run 07, whose layout predates the link walkers and
+the early hand-over. Those two changes alter the architecture and get the
+same review, and its findings will follow DR-20.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 31 8 27 18 10
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - DR-1
      - Bank B holds about 250 flits that cannot leave while a 16-flit packet
        in bank A is read. A flit arrives every cycle and must go to B, which
@@ -27,7 +35,9 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
        If the bank not being read is full, the write takes the read bank and
        the read skips that cycle. Flits carry a valid bit, so a read may pause
        inside a packet.
-     - bench run ``test=bank_pressure``; pipeline model
+     - bench run ``test=bank_pressure``,
+       pipeline model
+     - closed
    * - DR-2
      - Packets A and B of eight flits arrive interleaved on two VCs, one flit
        every other cycle. Flit 4 of A is read in cycle 10 and written in
@@ -35,7 +45,9 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
      - high
      - A flit is read only after it has been written. An output is held until
        the tail passes, so gaps inside a packet are legal.
-     - bench runs ``test=order`` and ``test=bank_pressure``; pipeline model
+     - bench runs ``test=order`` and ``test=bank_pressure``,
+       pipeline model
+     - closed
    * - DR-3
      - The request and grant loop is four register stages. With one request
        per output and the next descriptor known only from a link word, a port
@@ -44,8 +56,10 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
      - Descriptors are captured at lookup into a FIFO per queue, six requests
        may be outstanding per output, and the central partition chains grants
        to the port that holds an output.
-     - bench run ``test=workload`` (``FIGURE line_rate_pct``); the pipeline
-       model leaves the request and grant delay out
+     - bench run ``test=workload`` (``FIGURE line_rate_pct``, 100.00% at
+       eight seeds). The pipeline model leaves the request and grant delay
+       out.
+     - closed
    * - DR-4
      - Port 2's only request for output 0 is a 16-flit VC0 packet without
        credit, and the VC1 packet behind it waits for 50 cycles or more.
@@ -53,14 +67,18 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
      - A queue is eligible only while its output has credit for a
        maximum-length packet on the packet's VC (credit flag per output and
        VC).
-     - bench runs ``test=workload`` (victim part) and ``test=no_isolation``
+     - bench runs ``test=workload`` (victim part, at least 99.84% at eight
+       seeds) and ``test=no_isolation``
+     - closed
    * - DR-5
      - With four keys in a set, egress 20 becomes a root, the notification is
        dropped and token (1, 20) stays set, so port 1 is never notified again.
      - medium
      - Every notification is answered with allocated, present or dropped, and
        a drop clears the token.
-     - bench run ``test=xon_xoff``; message model
+     - bench run ``test=xon_xoff``,
+       message model
+     - closed
    * - DR-6
      - A marker holding slot (A,17) misses the read issued in the allocation
        cycle. The slot is reused for the new queue's first flit, which then
@@ -68,7 +86,9 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
      - high
      - Markers are counts of selected and dequeued flits per queue, never slot
        addresses.
-     - bench run ``test=isolation``; pipeline model
+     - bench run ``test=isolation``,
+       pipeline model
+     - closed
    * - DR-7
      - A core reset alone discards 100 held VC0 flits without returning
        their credits, so VC0 on rx0 stops for good after 28 more flits.
@@ -78,6 +98,7 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
        start at zero credits with ``tx_link_up``. Orphan body flits are
        dropped and counted.
      - bench runs ``test=core_reset`` and ``test=malformed``
+     - closed
    * - DR-8
      - Isolation queue 5 is empty and its timer expires in cycle t+1, while a
        head flit selected it in cycle t. The flit is stranded, or the queue is
@@ -85,7 +106,9 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
      - high
      - A queue is occupied from queue select (select count above dequeue
        count) and while any VC has a packet open into it.
-     - bench run ``test=isolation``; pipeline model
+     - bench run ``test=isolation``,
+       pipeline model
+     - closed
    * - DR-9
      - The top's registers hang from H-tree nodes and are clocked 150 to 250
        ps before the partitions' flops, so every top-to-partition path needs
@@ -93,7 +116,9 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
      - high
      - The top's registers hang from taps of their own through local trees
        built to the partition trees' insertion.
-     - tap report of the H-tree script and flat timing across both levels
+     - tap report (skew 95.3 ps at SS) and flat timing across both levels
+       (paths between partitions +90.5 ps hold at FF)
+     - closed on run 07
    * - DR-10
      - With VDD and VSS bumps alternating on one 50 um grid, each rail's bumps
        are 70 to 100 um apart and the drop reaches about 5%.
@@ -101,14 +126,17 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
      - Bumps of each rail on a 50 um grid, offset by half a pitch, each bump's
        footprint on the M9 straps as a source. The 2.5% limit is split into
        0.5% per partition and 2.0% at the top.
-     - static IR drop at each level in sign-off
+     - static IR drop at each level in sign-off (port 0.38%, central 0.25%,
+       top 0.85%)
+     - closed on run 07
    * - DR-11
      - SRAM inputs need 50 ps of hold at every corner, about five buffers per
        input, plus scan shift hold, against 10% of the cell area.
      - medium
      - The macros' clock pins are taken about 50 ps ahead of the port's flops
        and hold-buffer area is budgeted per source.
-     - hold-buffer share of the port partition's layout
+     - hold-buffer share of cell area (port 1.3%, central 4.2%, top 3.0%)
+     - closed on run 07
    * - DR-12
      - Packets of two VCs of one flow are open into one isolation queue at
        once. Its single list then holds their flits interleaved, and a head
@@ -118,8 +146,9 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
      - Each isolation queue serves one VC. Its entry holds a VC, the lookup
        matches it, allocations carry it, and the markers are taken on the
        standard queue and the shorter keys of that VC.
-     - bench runs ``test=order`` and ``test=isolation``; smoke sweeps of the
-       port with four VCs interleaved
+     - bench runs ``test=order`` and ``test=isolation``, smoke sweeps of
+       the port with four VCs interleaved
+     - closed
    * - DR-13
      - With sets chosen by the first hop alone, one root reached on four VCs
        takes all four ways of its set. A downstream isolation message for a
@@ -130,6 +159,7 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
        root's VCs spread over both sets while a key and its prefixes of one
        VC share a set.
      - bench run ``test=xon_xoff``
+     - closed
    * - DR-14
      - With one root token per port and egress port, a notification for VC0
        sets the token and VC1 is never notified. With the port's own
@@ -139,6 +169,7 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
      - One token per port, egress port and VC (1,024 flops). Answers and
        release reports carry the VC.
      - bench runs ``test=isolation`` and ``test=workload``
+     - closed, last case not checked
    * - DR-15
      - A message's VC was undefined. If the fabric moved packets between VCs,
        a downstream isolation message would allocate a queue on a VC that the
@@ -147,6 +178,7 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
      - The VC of a message is the VC that its flows use on this switch's
        receive links, and the fabric keeps a packet on one VC.
      - interface note, "Congestion messages"
+     - closed
    * - DR-16
      - Four outputs send twelve messages for one port in three cycles. The
        eight-entry buffer drops one, and a lost Xon keeps a queue stopped
@@ -157,6 +189,7 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
        output and raises ready only with room for those in flight, so no
        message is dropped.
      - bench runs ``test=message_storm`` and ``test=xon_xoff``
+     - closed
    * - DR-17
      - The upstream switch is reset alone while port 0 forwards the fourth
        flit of a 16-flit packet. The link has no state input, so the port
@@ -170,6 +203,7 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
        128 less its occupied slots. The mirror case is ``tx{o}_ready``, which
        discards what an output had granted while its downstream is in reset.
      - bench run ``test=upstream_reset,downstream_reset``
+     - closed
    * - DR-18
      - Four outputs deliver Xon, Xoff, isolation and release messages for one
        port in the same cycles with no flow control on the message channel.
@@ -180,6 +214,7 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
        already took the channel as lossless.
      - bench runs ``test=message_storm``, ``test=order`` and ``test=churn``
        (random ``rx{p}_msg_ready``)
+     - closed
    * - DR-19
      - One-flit packets arrive at full rate for one output and a credit pause
        leaves 64 of them queued. Descriptors beyond the FIFO come only from
@@ -189,9 +224,13 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
      - Each standard queue has a link walker that prefetches link words
        into idle link macros, so its reads no longer take a link access and
        a scan pushes the flagged descriptors ahead of them. Isolation queues
-       still refill from their reads.
-     - bench run ``test=stall_backlog`` (99.9% after the stall with one-flit
-       packets, the missing flit at the start of the window); pipeline model
+       still refill from their reads. An output also passes to the next port
+       before the holder's last tail is read (the early hand-over), so a
+       backlog spread over several ports drains without idle cycles.
+     - bench runs ``test=stall_backlog`` (100% after the stall at 1, 2, 5 and
+       16 flits) and ``test=output_contention`` (100% in every phase), and
+       the pipeline model
+     - closed
    * - DR-20
      - A read is in flight in the core domain when the register domain is
        reset alone. A write issued in the first cycle after the reset takes
@@ -203,3 +242,4 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
        design, so the test shows the rule holds but not that it caught the
        fault.
      - bench run ``test=reg_inflight_reset``
+     - closed, fault not reproduced
