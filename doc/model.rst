@@ -2,8 +2,9 @@ Protocol models
 ===============
 
 The messages between neighbouring isolation queues and the port pipeline that
-reads and writes the queue state are checked in two Murphi models before the
-queue logic is written. ``make model`` generates each verifier with rumur on two
+reads and writes the queue state were checked in two Murphi models before the
+queue logic was written, and again when the link walkers were specified.
+``make model`` generates each verifier with rumur on two
 threads, compiles it and runs it under ``build/model/``. The run fails on any
 error. ``make model-broken`` runs a deliberately broken copy of each model and
 fails unless that copy finds an error.
@@ -47,10 +48,10 @@ Checks:
 - A message that the receiving state does not expect stops the run.
 - Deadlock: from every state the flow can drain (liveness).
 
-Result: no error, 4,831,560 states, 183 s on two threads. The model already
-takes the message channel as lossless and in order, so the flow control that
-``rx_msg`` gained since changes nothing in it, and the rerun gave the same
-state count.
+Result at commit 08827f4: no error, 4,831,560 states, 183 s on two threads.
+The model takes every message channel as lossless and in order, which the
+valid and ready handshake of ``rx{p}_msg`` and ``tx{o}_msg`` now provides, so
+the state count is the same as before that handshake was added.
 
 Pipeline model
 --------------
@@ -108,9 +109,13 @@ Checks:
   released queue holds no descriptor.
 - Deadlock: from every state the port can drain (liveness).
 
-Result: no error, 627,128 states, 1,005 s on two threads, most of it in the
-liveness check. The walker's free choices are offered only while it runs, so
-that the other states keep their former number of successors.
+Result at commit 08827f4: no error, 627,128 states, 1,005 s on two threads,
+most of it in the liveness check. The walker's free choices are offered only
+while it runs, so that the other states keep their former number of
+successors. Before the walker the model had 168,496 states.
+
+Neither model file has changed since commit 08827f4, so these are the results
+of the released models.
 
 Left out
 --------
@@ -119,10 +124,17 @@ Left out
   its read starts one cycle later at the earliest, so the request and grant
   latency and the six outstanding requests per output are not modelled. DR-3
   stays with the bench's line-rate run.
-- One link walker is modelled. The hardware has one per standard queue, and
-  they share only the idle link macros, one fetch per bank and cycle, which
-  the free fetch choice covers for the modelled one. Throughput is not a
-  property of the model. It is measured by the bench's stall-backlog run.
+- One link walker is modelled, with one prefetch word per bank. The hardware
+  has one walker per standard queue with three words per bank, and the
+  walkers share only the idle link macros, one fetch per bank and cycle,
+  which the free fetch choice covers for the modelled one. Throughput is not
+  a property of the model. It is measured by the bench's ``stall_backlog``
+  and ``output_contention`` runs.
+- The central partition's allocator and crossbar are not modelled, so the
+  early hand-over (the port's ``xq_read_steady``, ``xq_req_whole``, the
+  drain rule and the per-flit crossbar select) has no model. It is covered by
+  ``output_contention``, the workload runs and the scoreboard's whole-packet
+  check at every output.
 - The pipeline model has one VC and one flow. With a second flow that matches
   ``[a]`` only, the run passed five minutes (2.4 million states without an
   error when stopped), so the second flow was dropped.
@@ -136,7 +148,7 @@ Left out
 Decisions
 ---------
 
-These were left open by the plan and go into the specification.
+These were left open by the plan and went into the specification.
 
 - A queue counts as occupied in the cycle that a lookup selects it, so a timer
   that expires in that cycle does not release it.
@@ -151,8 +163,8 @@ These were left open by the plan and go into the specification.
   If that bank is full, it writes to the other one.
 - Message channels are lossless and keep their order between one downstream
   port and one upstream port, and between a port and its central partition. A
-  sender holds a message until there is room. ``rx_msg`` has no flow control in
-  the plan, so the buffering sits in the sender.
+  sender holds a message until it is taken, which the valid and ready
+  handshake on both message channels gives at the pins (DR-16, DR-18).
 - An upstream queue stores the downstream queue number it was allocated for.
   Xoff, Xon and release are matched on that number together with the egress port
   of the key's first hop, because queue numbers repeat across downstream ports.
@@ -173,51 +185,68 @@ These were left open by the plan and go into the specification.
   belongs to a queue from input detection. The port reports the release of every
   one-hop queue.
 
-One point is not modelled and must be settled in the specification. An
-isolation queue may take packets of two VCs that arrive interleaved. Its single
-list then interleaves their flits, and a packet read one flit per cycle in list
-order would interleave them as well.
+One point was not modelled and was settled in the specification. An
+isolation queue could take packets of two VCs that arrive interleaved, and its
+single list would then interleave their flits. Each isolation queue now serves
+one VC (DR-12), so it never has two packets open at once.
 
 Counterexamples
 ---------------
 
-Three were found in the pipeline model. Each is a test for the top-level
-testbench. Key 20 stands for ``[a]`` and key ``[20,7]`` for ``[a,x]``.
+The pipeline model found four faults, three before the queue logic was
+written and one in the first version of the link walker. The message model
+found none in the final protocol. Each fault was fixed in the specification
+before the RTL of that part was written. The table gives the bench test that
+covers each one. Key 20 stands for ``[a]`` and key ``[20,7]`` for ``[a,x]``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 34 33 33
 
    * - Finding and fix
-     - Stimulus
-     - Expected outcome
-   * - Release in the cycle a lookup selects the queue strands the flit (DR-8).
-       Fix: occupancy includes this cycle's select.
-     - Allocate a queue for key 20 with the release timer at its minimum and
-       keep it empty. Send a one-flit packet to egress 20 so that its lookup
-       falls in the cycle the timer expires. Sweep the arrival over the three
-       cycles on each side.
-     - The flit leaves on tile output 1. The queue is released only after it
-       left, with its release message. All credits come back.
+     - Bench test
+     - What it checks
+   * - A release in the cycle in which a lookup selects the queue strands
+       the flit (DR-8). Fix: occupancy includes this cycle's select.
+     - ``isolation``, step 5, and the random releases of ``churn``
+       (``RELEASE_TIME`` of 32)
+     - A queue is allocated by a downstream message with ``RELEASE_TIME``
+       at 20, and after its first packet a second one is sent at 21 offsets
+       from 18 to 38 cycles, so that its lookup meets the expiry. Every
+       packet must leave, and ``ALLOCATIONS`` and ``RELEASES`` must each
+       grow by one per offset.
    * - A marker held in a queue that is released in the cycle of its last
-       dequeue is never met. Fix: the release meets every marker in the queue.
-     - Allocate key 20 and hold one flit of route ``[20,7]`` in it. Send an
-       isolation message with key 7 for egress 20, so that ``[20,7]`` is
-       allocated with a marker in queue 20. Set the timer of queue 20 to expire
-       in the cycle its flit is read, sweeping over a few cycles.
-     - Later flits of ``[20,7]`` leave after the first one, and queue
-       ``[20,7]`` is later released. No queue hangs with a marker.
-   * - A flit in lookup in the allocation cycle is not covered by the marker, so
-       the next flit of the flow overtakes it. Fix: the marker takes the select
-       count after this cycle's lookup.
-     - With queue 20 allocated and empty, send single-flit packets A1 and A2 of
-       route ``[20,7]`` on consecutive cycles. Time an isolation message with
-       key 7 for egress 20 so that ``[20,7]`` is allocated in A1's lookup cycle,
-       sweeping over a few cycles. Repeat with no queue for key 20, so that the
-       marker is in the standard queue.
-     - A1 leaves before A2 at the tile output in every case.
-
-The message model found no error in the final protocol.
+       dequeue is never met. Fix: the release meets every marker in the
+       queue.
+     - none
+     - The bench never times a release against a marker held in the
+       released queue. The test would allocate key 20, hold one flit of
+       route ``[20,7]`` in it, allocate ``[20,7]`` by a downstream message
+       with key 7 for egress 20, and set the timer of queue 20 to expire in
+       the cycle its flit is read, sweeping over a few cycles. Later flits
+       of ``[20,7]`` must leave and queue ``[20,7]`` must be released.
+   * - A flit in lookup in the allocation cycle is not covered by the
+       marker, so the next flit of the flow overtakes it. Fix: the marker
+       takes the select count after this cycle's lookup.
+     - ``isolation``, step 4, in part, and the order check of ``churn``
+     - Step 4 allocates a queue behind flits waiting in the standard queue
+       and in a shorter key's queue, and checks that the new queue's packets
+       wait. It does not place a flit in lookup in the allocation cycle.
+       ``churn`` allocates one-hop queues at random under the order check,
+       which meets the standard-queue case only by chance. The directed test
+       (packets A1 and A2 of route ``[20,7]`` on consecutive cycles, the
+       allocation swept over A1's lookup) is not written.
+   * - The walker drops its buffers as soon as no descriptor is missing,
+       before the reads have passed its scanned words, so a word is scanned
+       again and its descriptor pushed into a full FIFO. Fix: the buffers are dropped only once
+       the reads have passed every scanned word.
+     - ``stall_backlog`` and ``output_contention``, with the port's RTL
+       assertion that no refill meets a full FIFO
+     - Both runs keep a standard queue's backlog beyond its sixteen
+       descriptors, so the walkers scan, refill and drop their buffers over
+       and over. A refill into a full FIFO fires the assertion, and the
+       bench script fails any run with an assertion error. A packet read twice
+       would also fail the scoreboard.
 
 Broken variants
 ---------------
