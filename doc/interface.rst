@@ -246,13 +246,27 @@ Each link accepts one flit per cycle and each tile output sends one flit per
 cycle. Under permutation traffic (each link sends to one tile output, each
 output receives from one link) at full load, every link and output runs at one
 flit per cycle for every packet length from 1 to 16 flits, with no idle cycle
-once the credits have been returned. The rate also holds after a stall: when
-a pause of an output's credits leaves a backlog of packets toward it in a
-port, one-flit packets included, the port sends toward that output at one
-flit per cycle once the credits are back, while its link goes on at one flit
-per cycle. When one egress port is offered four
-times the rate at which its downstream drains it, flows toward other egress
-ports keep at least 95% of their offered rate, provided isolation is enabled.
+once the credits have been returned. The rate also holds in two other cases,
+for every packet length from 1 to 16 flits:
+
+* After a stall. When a pause of an output's credits leaves a backlog of
+  packets toward it in a port, the output sends one flit per cycle from the
+  first flit that leaves after the pause, while the port's link goes on at
+  one flit per cycle. That first flit waits until the output holds credits
+  for its whole packet.
+* Under contention. When packets toward one output wait in several ports,
+  the output sends one flit per cycle while it holds credits for them,
+  whichever port its next packet comes from.
+
+Both cases hold for flows that are not isolated. An isolation queue whose
+backlog outgrows its four-entry descriptor FIFO sends about one packet in six
+cycles while it is the only queue read, because isolated flows are paced by
+their congestion root anyway (see the specification, "Descriptors and
+requests").
+
+When one egress port is offered four times the rate at which its downstream
+drains it, flows toward other egress ports keep at least 95% of their offered
+rate, provided isolation is enabled.
 
 Congestion messages
 -------------------

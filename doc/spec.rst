@@ -335,9 +335,7 @@ the one being read has been requested.
 
 The request loop, from the push of a descriptor through the request
 register, the central partition's capture and grant and the port's grant
-register to the read, takes about six cycles. A queue whose descriptors come
-only from its reads therefore sends one packet in about six cycles. A walker
-keeps the scan ahead of the reads by up to six flits when the flits alternate
+register to the read, takes about six cycles. A walker keeps the scan ahead of the reads by up to six flits when the flits alternate
 between banks and three when they lie in one bank, which covers the loop when
 the four standard queues share the reads. Longer packets need fewer
 descriptors per flit. A backlog that builds up behind a credit pause fills
@@ -346,8 +344,10 @@ fills them in the cycles in which the queue is not read. A fourth word per
 bank gave the same stall-backlog figures and raised the port's synthesized
 area by another 1.2%, past what its die-area limit allows.
 
-Isolation queues have no walker and refill only from their reads. Their
-flows are the congested ones, paced by Xoff and the output credits. With
+Isolation queues have no walker and refill only from their reads, so an
+isolation queue that holds more packets than its four descriptors sends one
+packet in about six cycles while it is read alone. Their flows are the
+congested ones, paced by Xoff and the output credits. With
 walkers on the isolation queues as well, the hot flows of the workload run
 held the shared output for longer turns, and the cold flows on that output
 kept 94.4% of their rate, below the 95% that the interface note asks for.
@@ -526,10 +526,11 @@ this from its own state and the holder's pins:
 
 The holder has also drained when every packet granted on the output has been
 reported read by ``xq_tail_valid`` (after the capture register, with the
-report of this cycle counted). The last tail then reaches the crossbar input in the
-next cycle. This covers a holder whose reads may still pause, and the new
-head then arrives three cycles after the last tail. A pause inside the
-holder's packet therefore only delays the change of port. A pause inside the
+report of this cycle counted). The last tail then reaches the crossbar input
+in the next cycle. This second rule serves only a holder whose reads may
+still pause (``xq_read_steady`` low), and the new head then arrives three
+cycles after the last tail. A pause inside the holder's packet therefore only
+delays the change of port. A pause inside the
 new holder's first packet leaves idle cycles inside that packet at the output,
 which the interface note allows, and its own turn ends by the same rules.
 
@@ -623,6 +624,55 @@ A head names one port, so a buffer is taken by at most one port in a cycle.
 The chosen message is registered toward the port. A head whose port is not
 ready holds back the messages behind it in the same buffer. No message is
 dropped, and messages from one output to one port keep their order.
+
+Throughput
+----------
+
+The rates of the interface note rest on three parts of the design:
+
+* Back-to-back packets of one port and output pair: the descriptor FIFOs,
+  six outstanding requests per output and grants to the holder for the cycle
+  after its current tail (DR-3).
+* A backlog beyond a standard queue's descriptor FIFO: the link walkers,
+  which push the flagged descriptors ahead of the reads (DR-19).
+* A change of port on an output: the hand-over before the holder's last
+  tail is read, on ``xq_read_steady`` and ``xq_req_whole``.
+
+The bench list passed on commit 6ec1cf9 with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - Window
+     - Result
+   * - ``workload``, line rate
+     - permutation traffic, each length from 1 to 16 and mixed lengths
+     - 160 cycles per length (512 for mixed lengths) on every link and output
+     - 100.00% at all eight seeds
+   * - ``stall_backlog``
+     - link 0 to output 1, credits held until 64 packets or 256 flits wait,
+       then returned
+     - 1,000 cycles from the first flit that leaves after the pause
+     - 100.00% on link 0 and output 1 at 1, 2, 5 and 16 flits
+   * - ``output_contention``
+     - all four links toward one output at full rate, 128 credits per VC
+       downstream
+     - 2,000 cycles once every port holds at least 64 flits toward the output
+     - 100.00% at 1, 2, 5 and 16 flits and at mixed lengths
+   * - ``workload``, victims
+     - egress port 5 offered four times its drain rate, cold flows beside it
+     - 2,500 cycles (2,000 with cold flows on the victim's output)
+     - other outputs 99.84% at least, the victim's output 100.00%, at all
+       eight seeds
+
+After the credit pause of ``stall_backlog`` the first flit leaves 15 to 25
+cycles after the downstream starts to return credits, one per cycle and VC,
+because a packet is granted only with credits for all its flits and then
+passes the grant and read stages. In
+``output_contention`` every port still holds 113 to 128 flits toward the
+output at the end of each window, so the output had work in every cycle.
 
 Top
 ---
