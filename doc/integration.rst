@@ -1,8 +1,404 @@
 Integration notes
 =================
 
-These notes are for the chip team that places sixteen Doeskin-QM tiles in the
-switch. Pins, messages and registers are specified in the interface note.
+Doeskin-QM is delivered as one hardened tile, ``qm_tile``, a square of
+397.44 um with four ``qm_port`` partitions, one ``qm_central`` partition and
+24 SRAM macros inside. The chip places sixteen of them in the switch. These
+notes give what the chip must provide at the tile's boundary. Pins, messages
+and registers are specified in the interface note, and the outline in the
+floorplan note.
+
+Pins
+----
+
+Pins are placed by edge from the tile's pin script, at least two tracks
+apart and 2 um clear of the corners. The receive links face their own port
+partitions on the side edges (M4), the tile outputs face the column network
+on the north edge (M5), and the register port, resets, scan and both clocks
+are on the south edge (M5). The exact places are in the LEF. The spans below
+are those of run 07, counted from the tile's southwest corner.
+
+Every budget is a delay outside the tile at the slow corner, counted from the
+mean clock arrival at the tile's registers, with 30 ps of setup and 10 ps of
+hold uncertainty and 5% derates. Inputs are timed with a ``BUFx4`` driver and
+outputs with a 4 fF load. The minimum delay is zero on every pin, so the chip
+must not deliver a signal earlier than the clock edge that launched it.
+Every pin is driven by, or captured into, a register close to it.
+
+.. list-table:: West edge, M4
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Count
+     - Span (um, run 07)
+     - Budget
+   * - ``rx0_*``, beside port 0
+     - in, out
+     - 264, 70
+     - y 153.3 to 191.7
+     - input 400 ps, output 450 ps
+   * - ``rx1_*``, beside port 1
+     - in, out
+     - 264, 70
+     - y 205.6 to 244.0
+     - input 400 ps, output 450 ps
+
+.. list-table:: East edge, M4
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Count
+     - Span (um, run 07)
+     - Budget
+   * - ``rx2_*``, beside port 2
+     - in, out
+     - 264, 70
+     - y 153.3 to 191.7
+     - input 400 ps, output 450 ps
+   * - ``rx3_*``, beside port 3
+     - in, out
+     - 264, 70
+     - y 205.6 to 244.0
+     - input 400 ps, output 450 ps
+
+.. list-table:: North edge, M5
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Count
+     - Span (um, run 07)
+     - Budget
+   * - ``tx0_*``
+     - out, in
+     - 264, 70
+     - x 145.8 to 243.2
+     - output 560 ps, input 560 ps
+   * - ``tx1_*``
+     - out, in
+     - 264, 70
+     - x 135.6 to 244.5
+     - output 560 ps, input 560 ps
+   * - ``tx2_*``
+     - out, in
+     - 264, 70
+     - x 126.4 to 246.2
+     - output 560 ps, input 560 ps
+   * - ``tx3_*``
+     - out, in
+     - 264, 70
+     - x 191.2 to 254.5
+     - output 560 ps, input 560 ps
+
+.. list-table:: South edge, M5
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Count
+     - Span (um, run 07)
+     - Budget
+   * - ``clk_core``
+     - in
+     - 1
+     - x 2.0, fixed
+     - see "Clocks"
+   * - ``clk_reg``
+     - in
+     - 1
+     - x 199.9
+     - asynchronous to ``clk_core``
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 50
+     - x 201.3 to 207.4
+     - 40% of the ``clk_reg`` period (1,600 ps)
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 33
+     - x 200.0 to 208.0
+     - 40% of the ``clk_reg`` period (1,600 ps)
+   * - ``rst_core_n``, ``rst_reg_n``
+     - in
+     - 2
+     - x 211.4 and 203.9
+     - asynchronous, at most one period of their own clock to the
+       synchronizer
+   * - ``scan_en``
+     - in
+     - 1
+     - x 194.2
+     - 20% of the ``clk_core`` period (204.6 ps in functional mode)
+   * - ``scan_in[11:0]``
+     - in
+     - 12
+     - x 10.9 to 386.5
+     - 20% of the ``clk_core`` period
+   * - ``scan_out[11:0]``
+     - out
+     - 12
+     - x 144.9 to 252.6
+     - 20% of the ``clk_core`` period
+
+``scan_in[11]`` and ``scan_out[11]`` are timed against ``clk_reg``, because
+chain 11 holds the register clock's flops. In shift mode both clocks run at
+100 MHz. The link and output budgets then keep their values, while the
+register budget grows to 4 ns and the scan budget to 2 ns with the period.
+
+Clocks
+------
+
+``clk_core`` must enter at the pin in the southwest corner (x 2.0 um on the
+south edge), where the chip's clock spine drops. The tile's own trunk and
+H-tree take it to every partition and to the local trees of the top's
+registers. The pin budgets count from the mean arrival at the tile's
+registers, which the constraints take at an output station register (the
+second row of the table below). The chip's registers at
+the other end of each link and output path must be clocked at that arrival,
+or the chip must take the difference out of its own side of the budget. The
+spine should deliver ``clk_core`` to all sixteen tiles with the same arrival.
+
+.. list-table:: Clock from the corner pin to the registers
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - SS (run 07)
+     - FF (run 07)
+   * - insertion to the latest register
+     - 595 ps at SS
+     - 456.2 ps
+     - 290.3 ps
+   * - mean arrival at the top's registers north of the centre, which hold
+       the output stations
+     - 250 ± 25 ps below their tap
+     - 442.7 ps
+     - 272.5 ps
+   * - skew across both levels
+     - 100 ps
+     - 95.3 ps
+     - 52.2 ps
+   * - tap-to-tap spread
+     - 25 ps
+     - 15.7 ps
+     - 14.5 ps
+
+The segments of the insertion budget and how the tree is built are in the
+clocking note. ``clk_reg`` (250 MHz) is asynchronous to ``clk_core`` and
+clocks only the register port's own side. It can be shared by the tiles'
+register ports, and its arrival is free.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous at the pins and each passes
+a two-flop synchronizer of its own clock. Every flop of the tile has a
+synchronous reset, because the kit has no scan flop with an asynchronous
+reset, so the clock of a domain must run while its reset is asserted. Each
+domain can be reset alone, also in mid-traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - While asserted
+     - After release
+   * - ``rst_core_n``
+     - four ``clk_core`` cycles, so that the neighbours see the link down
+     - The partitions see the reset three cycles after the pin falls. Every
+       flit held in the tile is discarded, every isolation queue is freed and
+       every register of targets 0 to 5 returns to its reset value.
+       ``rx{p}_ready``, ``rx{p}_credit``, ``rx{p}_msg_valid``,
+       ``tx{o}_valid``, ``tx{o}_link_up`` and ``tx{o}_msg_ready`` are low,
+       so the upstreams take their links as down and the downstreams get no
+       flit. A register request waits.
+     - Each link returns 128 credits per VC once ``rx{p}_link_up`` is high,
+       the outputs start at zero credits and wait for the downstreams'
+       returns, and a waiting register request is carried out. Thresholds
+       and controls must be written again.
+   * - ``rst_reg_n``
+     - longer than one ``clk_reg`` period (4 ns), so that a rising edge
+       samples it. The testbench applies 4.5 ns and more.
+     - The outstanding register request is abandoned and never
+       acknowledged. An access that the core domain has already taken is
+       finished there, so a write may take effect. Traffic and the core
+       domain's registers are not affected.
+     - ``reg_req`` is ignored for three ``clk_reg`` cycles, then requests are
+       served normally.
+
+Links between tiles
+-------------------
+
+Each link carries the state of both ends, so that either switch can be reset
+alone. Connect them as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Upstream output
+     - Downstream receive link
+   * - ``tx{o}_valid``, ``tx{o}_vc``, ``tx{o}_head``, ``tx{o}_tail``,
+       ``tx{o}_error``, ``tx{o}_data``
+     - ``rx{p}_valid``, ``rx{p}_vc``, ``rx{p}_head``, ``rx{p}_tail``,
+       ``rx{p}_error``, ``rx{p}_data``
+   * - ``tx{o}_link_up``
+     - ``rx{p}_link_up``
+   * - ``tx{o}_ready``
+     - ``rx{p}_ready``
+   * - ``tx{o}_credit``
+     - ``rx{p}_credit``
+   * - ``tx{o}_msg_valid``, ``tx{o}_msg``, ``tx{o}_msg_ready``
+     - ``rx{p}_msg_valid``, ``rx{p}_msg``, ``rx{p}_msg_ready``
+
+A link to a device that is not a tile must follow the same rules: packets
+start only with credits for all their flits, ``rx{p}_link_up`` falls while the
+sender is in reset, and both message directions hold a message until it is
+taken. A packet cut short by a reset leaves the tile with ``tx{o}_error`` high
+on its tail, and the end point must drop it.
+
+Supply
+------
+
+The tile carries VDD and VSS on an M8 and M9 mesh. Both layers have a VDD and
+VSS pair every 25 um (straps 1.6 um wide, 2.4 um apart), so that a pair lies
+under every bump column and row. The mesh runs to the die's edge, and the
+LEF's supply pins are the strap ends there. M7 to M5 straps take the supply
+down to the top's rows and to the partitions' M5 supply pins.
+
+The tile expects the chip's bumps on a 50 um grid for each rail, VDD and VSS
+offset by half a pitch in both directions, with 16 um pads. Counted from the
+tile's southwest corner the VDD bumps stand at 25 + 50i um and the VSS bumps
+at 50 + 50j um in both directions. On the 397.44 um tile that is 64 VDD and
+56 VSS bumps, 7 of the VSS bumps straddling the tile's edge and shared with
+the next tile. Sign-off takes the footprint of each bump on the M9 straps of
+its rail as an ideal source, so a tile placed off this grid must have its IR
+drop checked again.
+
+The static IR drop limit of 2.5% per rail is counted from the bumps and is
+shared out inside the tile, 0.5% inside each partition and 2.0% in the top,
+since the drops of the two levels add. The drop in the package and the chip's
+bump connections is the chip's own and is not part of it.
+
+.. list-table:: Power and static IR drop at the workload run (run 07)
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - IR drop
+     - Limit
+   * - ``qm_port``, each
+     - 54.5 mW
+     - 0.38%
+     - 0.5%
+   * - ``qm_central``
+     - 18.3 mW
+     - 0.25%
+     - 0.5%
+   * - ``qm_tile`` (top)
+     - 5.6 mW
+     - 0.85%
+     - 2.0%
+
+The drops add, so a register of a port sees at most 1.23% below the bump
+(0.85% in the top and 0.38% in the port).
+
+Scan
+----
+
+The tile has twelve scan chains from ``scan_in[i]`` to ``scan_out[i]``, with
+``scan_en`` high only in shift mode, where both clocks run at 100 MHz. Each
+partition's flops are cut into two chains of equal length, stitched by
+location, and the top's flops form one chain per clock. The kit's scan flop
+drives its inverted output only, so each flop of a chain inverts the shifted
+value. The SRAM contents are not on the chains. The lengths below are from
+the stitch step of run 07 and of a build of the released RTL (commit
+ba3fe96, unchanged since), which adds the link walkers' flops to the ports
+and the early hand-over's to the central partition. The stitch step logs the
+length of every chain it builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Through
+     - Clock
+     - Flops each (run 07)
+     - Flops each (ba3fe96)
+   * - 0 to 7
+     - ``u_port0`` to ``u_port3``, two each in port order
+     - ``clk_core``
+     - 3,233
+     - 3,632
+   * - 8, 9
+     - ``u_central``
+     - ``clk_core``
+     - 3,914
+     - 4,000
+   * - 10
+     - top
+     - ``clk_core``
+     - 1,625
+     - 1,625
+   * - 11
+     - top
+     - ``clk_reg``
+     - 89
+     - 89
+
+Estimates
+---------
+
+The kit's SRAM macros (``fakeram_256x128`` and ``fakeram7_256x32``) come with
+a typical view and an abstract only. The following rest on them and are
+estimates:
+
+- SRAM timing. Every corner uses the typical Liberty view with a cell delay
+  derate of 10% (0.90 early, 1.10 late) on the macros, so every timing figure
+  on a path through a macro is an estimate at the slow and fast corners.
+- SRAM power. Each macro is taken at 5 mW (256x128) or 2 mW (256x32), 24 mW
+  per port and 96 mW per tile, so the power and IR drop figures above are
+  estimates.
+- SRAM layout. The kit ships no layout for the macros, so the tile's GDS
+  holds empty cells of those names, and DRC and LVS see nothing inside
+  them. The chip must put its own SRAM layout in their place and check it
+  with the tile.
+
+The top is also timed with the partitions' Liberty views. The flat timing
+across both levels (below) shows that those views hold.
+
+Results
+-------
+
+The figures are those of run 07, whose layout was built at commit 773a3ac,
+before the link walkers and the early hand-over. The README gives the
+figures of the build that is handed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup at SS, 0.63 V, 100 C, 5% OCV
+     - port +29.4 ps, central +23.5 ps, top +45.0 ps
+   * - hold at FF
+     - port +7.4 ps, central +6.9 ps, top +2.3 ps
+   * - flat timing across both levels, func
+     - setup +14.7 ps (SS), hold +0.7 ps (FF)
+   * - flat timing across both levels, shift
+     - setup +5,523.5 ps (SS), hold +0.7 ps (FF)
+   * - DRC
+     - 0 violations at every level (the top on 320 windows of 10 um, a fifth
+       of the die)
+   * - LVS
+     - passes at both partitions. At the top 6 of 7 items pass, and the
+       n-well item is held open as the tool's (run 08).
+   * - static IR drop
+     - see "Supply"
+   * - clock
+     - see "Clocks"
 
 Hand-off views
 --------------
@@ -65,10 +461,8 @@ runs last and fails on any missing or inconsistent view.
 Notes on the views:
 
 - The tile's GDS holds the four ``qm_port`` and the one ``qm_central`` layouts
-  and every standard cell, streamed with the platform's layer map. The kit
-  ships no layout for the 24 SRAM macros (``fakeram_256x128`` and
-  ``fakeram7_256x32``), so they are empty cells of those names, to be replaced
-  by the chip's own SRAM layout.
+  and every standard cell, streamed with the platform's layer map. The SRAM
+  macros are empty cells (see "Estimates").
 - Each Liberty file is written in a session with that corner's libraries
   alone, from constraints without a driving cell. With several corners loaded
   the fast view would take the slow clock-to-output, and a driving cell would
@@ -90,89 +484,9 @@ Notes on the views:
   clock tree stage's own script then builds the tree again on the placed
   database, and every buffer must come out of the same cell and within 2 um
   of the handed-off one.
-- The SRAM figures rest on the kit's typical-only macro views, so every timing
-  figure that crosses a macro is an estimate at the slow and fast corners.
 
-Clocks and resets
------------------
+Not signed off
+--------------
 
-``clk_core`` must enter at the pin in the southwest corner, where the tile's
-spine drops. The tile's own trunk and H-tree take it to every partition, and
-the insertion from that pin to the registers is up to 595 ps at the slow
-corner. The chip's spine should deliver ``clk_core`` to all sixteen tiles with
-the same arrival, because the tile's port budgets count from the mean clock
-arrival at its port registers. ``clk_reg`` is asynchronous to ``clk_core`` and
-can be shared by the tiles' register ports.
-
-``rst_core_n`` and ``rst_reg_n`` are synchronized inside the tile, so they can
-be driven asynchronously. ``rst_core_n`` must stay low for at least four core
-cycles. A core reset takes three core cycles to reach the partitions, and the
-receive links and tile outputs show it as link down.
-
-Links between tiles
--------------------
-
-Each link carries the state of both ends, so that either switch can be reset
-alone. Connect them as follows:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Upstream output
-     - Downstream receive link
-   * - ``tx{o}_valid``, ``tx{o}_vc``, ``tx{o}_head``, ``tx{o}_tail``,
-       ``tx{o}_error``, ``tx{o}_data``
-     - ``rx{p}_valid``, ``rx{p}_vc``, ``rx{p}_head``, ``rx{p}_tail``,
-       ``rx{p}_error``, ``rx{p}_data``
-   * - ``tx{o}_link_up``
-     - ``rx{p}_link_up``
-   * - ``tx{o}_ready``
-     - ``rx{p}_ready``
-   * - ``tx{o}_credit``
-     - ``rx{p}_credit``
-   * - ``tx{o}_msg_valid``, ``tx{o}_msg``, ``tx{o}_msg_ready``
-     - ``rx{p}_msg_valid``, ``rx{p}_msg``, ``rx{p}_msg_ready``
-
-A link to a device that is not a tile must follow the same rules: packets
-start only with credits for all their flits, ``rx{p}_link_up`` falls while the
-sender is in reset, and both message directions hold a message until it is
-taken. A packet cut short by a reset leaves the tile with ``tx{o}_error`` high
-on its tail, and the end point must drop it.
-
-Timing at the tile boundary
----------------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pins
-     - Budget at the tile (SS)
-   * - ``rx*`` inputs
-     - input delay 400 ps
-   * - ``rx*`` outputs (ready, credit, messages)
-     - output delay 450 ps
-   * - ``tx*`` inputs and outputs
-     - input and output delay 560 ps
-   * - ``reg_*``
-     - 40% of the 4 ns register clock period, both ways
-
-Every tile pin is driven by or captured into a flop close to it. The minimum
-input delay is zero, so the chip must not deliver a signal earlier than the
-clock edge that launched it.
-
-Power
------
-
-The tile carries VDD and VSS on an M8 and M9 mesh. It expects bumps of each
-rail on a 50 um grid, with VDD and VSS offset by half a pitch in both
-directions. The static IR drop limit of 2.5% per rail is shared as 0.5% inside
-each partition and 2.0% in the top. The SRAMs are taken at 5 mW (256x128) and
-2 mW (256x32) each.
-
-Scan
-----
-
-The tile has twelve scan chains from ``scan_in`` to ``scan_out``, two per
-partition and one per clock domain of the top, stitched by location.
-``scan_en`` is high only in shift mode, where both clocks run at 100 MHz. The
-SRAM contents are not on the chains.
+The tile is not signed off. The list of open items, each with its figure, is
+in the README.
