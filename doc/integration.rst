@@ -18,9 +18,10 @@ on the north edge (M5), and the register port, resets, scan and both clocks
 are on the south edge (M5). The exact places are in the LEF. The spans below
 are those of run 07, counted from the tile's southwest corner.
 
-Every budget is a delay outside the tile at the slow corner, counted from the
-mean clock arrival at the tile's registers, with 30 ps of setup and 10 ps of
-hold uncertainty and 5% derates. Inputs are timed with a ``BUFx4`` driver and
+Every budget is the longest delay that the chip may take outside the tile,
+counted from the mean clock arrival at the tile's registers. The tile meets
+it at the slow corner with 30 ps of setup and 10 ps of hold uncertainty and
+5% derates. Inputs are timed with a ``BUFx4`` driver and
 outputs with a 4 fF load. The minimum delay is zero on every pin, so the chip
 must not deliver a signal earlier than the clock edge that launched it.
 Every pin is driven by, or captured into, a register close to it.
@@ -488,5 +489,5 @@ Notes on the views:
 Not signed off
 --------------
 
-The tile is not signed off. The list of open items, each with its figure, is
-in the README.
+The items that are not signed off are listed in the README, each with its
+figure.
