@@ -335,8 +335,9 @@ the one being read has been requested.
 
 The request loop, from the push of a descriptor through the request
 register, the central partition's capture and grant and the port's grant
-register to the read, takes about six cycles. A walker keeps the scan ahead of the reads by up to six flits when the flits alternate
-between banks and three when they lie in one bank, which covers the loop when
+register to the read, takes about six cycles. A walker keeps the scan ahead
+of the reads by up to six flits when the flits alternate between banks and
+three when they lie in one bank, which covers the loop when
 the four standard queues share the reads. Longer packets need fewer
 descriptors per flit. A backlog that builds up behind a credit pause fills
 the buffers during the pause. One that builds up while the queue is read
@@ -347,8 +348,8 @@ area by another 1.2%, past what its die-area limit allows.
 Isolation queues have no walker and refill only from their reads, so an
 isolation queue that holds more packets than its four descriptors sends one
 packet in about six cycles while it is read alone. Their flows are the
-congested ones, paced by Xoff and the output credits. With
-walkers on the isolation queues as well, the hot flows of the workload run
+congested ones, paced by Xoff and the output credits. With walkers on the
+isolation queues as well, the hot flows of the workload run
 held the shared output for longer turns, and the cold flows on that output
 kept 94.4% of their rate, below the 95% that the interface note asks for.
 
@@ -530,9 +531,9 @@ report of this cycle counted). The last tail then reaches the crossbar input
 in the next cycle. This second rule serves only a holder whose reads may
 still pause (``xq_read_steady`` low), and the new head then arrives three
 cycles after the last tail. A pause inside the holder's packet therefore only
-delays the change of port. A pause inside the
-new holder's first packet leaves idle cycles inside that packet at the output,
-which the interface note allows, and its own turn ends by the same rules.
+delays the change of port. A pause inside the new holder's first packet
+leaves idle cycles inside that packet at the output, which the interface note
+allows, and its own turn ends by the same rules.
 
 The crossbar registers each port's flit at its input and each output's flit
 at its output. Each input register also holds the output that its flit
@@ -638,7 +639,7 @@ The rates of the interface note rest on three parts of the design:
 * A change of port on an output: the hand-over before the holder's last
   tail is read, on ``xq_read_steady`` and ``xq_req_whole``.
 
-The bench list passed on commit 6ec1cf9 with these figures:
+Every run of the bench list passed on commit 6ec1cf9, with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -670,9 +671,9 @@ The bench list passed on commit 6ec1cf9 with these figures:
 After the credit pause of ``stall_backlog`` the first flit leaves 15 to 25
 cycles after the downstream starts to return credits, one per cycle and VC,
 because a packet is granted only with credits for all its flits and then
-passes the grant and read stages. In
-``output_contention`` every port still holds 113 to 128 flits toward the
-output at the end of each window, so the output had work in every cycle.
+passes the grant and read stages. In ``output_contention`` every port still
+holds 113 to 128 flits toward the output at the end of each window, so the
+output had work in every cycle.
 
 Top
 ---
