@@ -238,8 +238,8 @@ covers each one. Key 20 stands for ``[a]`` and key ``[20,7]`` for ``[a,x]``.
        allocation swept over A1's lookup) is not written.
    * - The walker drops its buffers as soon as no descriptor is missing,
        before the reads have passed its scanned words, so a word is scanned
-       again and its descriptor pushed into a full FIFO. Fix: the buffers are dropped only once
-       the reads have passed every scanned word.
+       again and its descriptor pushed into a full FIFO. Fix: the buffers
+       are dropped only once the reads have passed every scanned word.
      - ``stall_backlog`` and ``output_contention``, with the port's RTL
        assertion that no refill meets a full FIFO
      - Both runs keep a standard queue's backlog beyond its sixteen
