@@ -258,11 +258,6 @@ for every packet length from 1 to 16 flits:
   the output sends one flit per cycle while it holds credits for them,
   whichever port its next packet comes from.
 
-Both cases hold for flows that are not isolated. An isolation queue whose
-backlog outgrows its four-entry descriptor FIFO sends about one packet in six
-cycles while it is the only queue read, because isolated flows are paced by
-their congestion root anyway (see the specification, "Descriptors and
-requests").
 
 When one egress port is offered four times the rate at which its downstream
 drains it, flows toward other egress ports keep at least 95% of their offered
