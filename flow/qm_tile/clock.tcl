@@ -190,7 +190,11 @@ proc branch_spread {tap_cell} {
       add_lead lead [lindex $entry 1] [expr {[lindex $means end 0] - [lindex $entry 0]}]
     }
   }
-  return [list $worst [lindex [lsort -real -decreasing -stride 2 -index 1 $lead] 0]]
+  set total 0.0
+  foreach {pin value} $lead {
+    set total [expr {$total + $value}]
+  }
+  return [list $worst [lindex [lsort -real -decreasing -stride 2 -index 1 $lead] 0] $total]
 }
 
 # delay buffer removal
@@ -213,9 +217,9 @@ proc drop_clock_buffer {name} {
 # is taken out again and the balancing stops.
 proc balance_local_branches {tap tap_cell limit} {
   set location [inst_location $tap_cell]
-  lassign [branch_spread $tap_cell] worst early
+  lassign [branch_spread $tap_cell] worst early total
   set added 0
-  while {$added < 12 && $worst > $limit} {
+  while {$added < 20 && $worst > $limit} {
     set name [clock_buffer $::env(CTS_DELAY_CELL) [unused_name clk_delay_branch] $location [list $early]]
     set best {}
     foreach size $::env(CTS_DELAY_SIZES) {
@@ -223,16 +227,24 @@ proc balance_local_branches {tap tap_cell limit} {
       estimate_clock_parasitics
       lappend best [concat [branch_spread $tap_cell] $size]
     }
-    lassign [lindex [lsort -real -index 0 $best] 0] spread next size
-    if {$spread >= $worst} {
-      drop_clock_buffer $name
-      estimate_clock_parasitics
-      break
+
+    # Several branches can share the earliest arrival, and a buffer on one of them then leaves
+    # the spread as it was. Such a buffer stays when it cuts the branches' total lead without
+    # widening the spread.
+    lassign [lindex [lsort -real -index 0 $best] 0] spread next lead size
+    if {$spread >= $worst - 0.05} {
+      lassign [lindex [lsort -real -index 2 $best] 0] spread next lead size
+      if {$spread > $worst + 0.05 || $lead > $total - 1.0} {
+        drop_clock_buffer $name
+        estimate_clock_parasitics
+        break
+      }
     }
     replace_cell [get_cells $name] $size
     estimate_clock_parasitics
     set worst $spread
     set early $next
+    set total $lead
     incr added
   }
   puts [format "branches of %s: within %.1f ps at both corners after %d delay buffers" $tap $worst $added]

@@ -24,6 +24,15 @@ proc estimate_clock_parasitics {} {
 set clock_tree_cells {}
 unset_dont_touch [get_cells clk_*]
 global_route -start_incremental
+
+# Branch delays chosen on placement estimates can overshoot once the branches are routed, so
+# they go and the branches are balanced afresh.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clk_delay_branch_* [$inst getName]]} {
+    drop_clock_buffer [$inst getName]
+  }
+}
+estimate_clock_parasitics
 dict for {tap tap_cell} [find_taps] {
   if {![string match local_* $tap]} continue
   balance_local_branches $tap $tap_cell 10
