@@ -119,10 +119,11 @@ Left out
   its read starts one cycle later at the earliest, so the request and grant
   latency and the six outstanding requests per output are not modelled. DR-3
   stays with the bench's line-rate run.
-- One link walker is modelled. The hardware has one per standard queue, and
-  they share only the idle link macros, one fetch per bank and cycle, which
-  the free fetch choice covers for the modelled one. Throughput is not a
-  property of the model. It is measured by the bench's stall-backlog run.
+- One link walker is modelled. The hardware has four, each following a
+  standard queue or an isolation queue of its group, and they share only the
+  idle link macros, one fetch per bank and cycle, which the free fetch choice
+  covers for the modelled one. Throughput is not a property of the model. It
+  is measured by the bench's stall-backlog run.
 - The pipeline model has one VC and one flow. With a second flow that matches
   ``[a]`` only, the run passed five minutes (2.4 million states without an
   error when stopped), so the second flow was dropped.

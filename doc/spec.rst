@@ -228,11 +228,25 @@ is already in the head register of that bank.
 Link walkers
 ~~~~~~~~~~~~
 
-Each standard queue has a link walker, which fetches the link words of the
+The port has four link walkers. A walker fetches the link words of one
 queue's flits ahead of the reads into two prefetch buffers, one per bank, of
-``PREFETCH_DEPTH`` (3) words each. A walker runs while its queue has missing
-descriptors (see below). A buffered word keeps 23 of the link word's bits,
-because both VC fields are the standard queue's own and the refill flag
+``PREFETCH_DEPTH`` (3) words each. It runs while that queue has missing
+descriptors (see below).
+
+Walker w serves standard queue w and a group of isolation queues, those whose
+number is w modulo 4 (queues w+4 and w+8 with eight isolation queues). An
+idle walker takes its standard queue when that queue has missing descriptors,
+and otherwise the lowest-numbered queue of its group that has. It keeps the queue
+until the queue has no missing descriptor and the reads have passed every word
+that it scanned. A walker on an isolation queue also leaves it at that point
+when its standard queue misses a descriptor, so the standard queue waits only
+until the reads pass the scanned words. The fixed group means a three-way
+choice of each queue register per walker, which the port's area allows, where
+a free choice among all queues did not (see "Descriptors and requests").
+
+A buffered word keeps 23 of the link word's bits. Both VC fields are left out,
+because a walked queue serves one VC, which the walker records when it takes
+the queue. The descriptor-valid bit is left out, because the refill flag
 implies a valid descriptor. A read of the queue whose word is in the buffer of
 its bank takes it from there and leaves that bank's link macro free. Each
 bank's buffer follows the queue's sub-list in that bank through the same-bank
@@ -306,7 +320,7 @@ Descriptors and requests
 
 A packet's descriptor is its egress port, VC and length. Each standard queue
 has a descriptor FIFO of sixteen entries in flops, each isolation queue one of
-four, and every queue has a count of missing descriptors. The standard queues
+three, and every queue has a count of missing descriptors. The standard queues
 need the deeper FIFO because hot packets at their head, before isolation takes
 them over, would overflow a short one.
 
@@ -346,11 +360,21 @@ fills them in the cycles in which the queue is not read. A fourth word per
 bank gave the same stall-backlog figures and raised the port's synthesized
 area by another 1.2%, past what its die-area limit allows.
 
-Isolation queues have no walker and refill only from their reads. Their
-flows are the congested ones, paced by Xoff and the output credits. With
-walkers on the isolation queues as well, the hot flows of the workload run
-held the shared output for longer turns, and the cold flows on that output
-kept 94.4% of their rate, below the 95% that the interface note asks for.
+An isolation queue refills from its reads alone while the walker of its
+group follows another queue. With that walker, its backlog drains at the rate
+of a standard queue once its markers have left. The walkers' choice of queue
+was paid for by cutting the isolation queues' FIFOs from four entries to
+three. With a free choice among all twelve queues the port's synthesized area
+grew by 2.0%, and with the fixed groups and four-entry FIFOs by 0.4%. An earlier scheme
+gave every isolation queue a walker of its own. It did not fit the area, and
+the cold flows of the workload run kept 94.4% of their rate on the output that
+they share with the hot flows, below the 95% that the interface note asks
+for, because the hot flows held that output for longer turns.
+
+A backlog of one-flit packets whose flits lie in one bank drains below one
+packet per cycle once the FIFO's sixteen descriptors are used. The walker
+is then three flits ahead of the reads in that bank, which does not cover the
+request loop.
 
 For each tile output the port keeps up to six requests outstanding (issued and
 not yet granted). In each cycle it may issue one request per output, for the

@@ -64,7 +64,9 @@ module qm_queue_store
   localparam int WORD_BITS = 23;                             // buffered link word, see pack_word
   localparam int ENTRY_BITS = WORD_BITS + ADDRESS_BITS;
   localparam int COUNT_BITS = $clog2(PREFETCH_DEPTH + 1);
-  localparam int WALKERS = VCS;                              // one per standard queue
+  localparam int WALKERS = VCS;
+  localparam int GROUPS = QUEUES / VCS;                      // queues a walker can follow
+  localparam int GROUP_BITS = $clog2(GROUPS);
   localparam int HOLD_NEXT_BANK = 0;
   localparam int HOLD_HEAD = 1;
   localparam int HOLD_DESC_VALID = 5;
@@ -80,7 +82,7 @@ module qm_queue_store
     return {field[5:0], field[7:6], field[11:8]};
   endfunction
 
-  // A buffered word leaves out both VC fields, which are the standard queue's own, and the
+  // A buffered word leaves out both VC fields, which are the walked queue's own, and the
   // descriptor-valid bit, which only a flagged word needs.
   function automatic logic [WORD_BITS-1:0] pack_word(input logic [LINK_BITS-1:0] word);
     return {word[25:22], word[19:14], word[LINK_MISSING], word[LINK_ERROR], word[10:0]};
@@ -122,6 +124,7 @@ module qm_queue_store
   logic                    prev_unscanned;
   logic                    prev_buffered;
   logic [WORD_BITS-1:0]    prev_entry;
+  logic [VC_BITS-1:0]      prev_walked_vc;
 
   // MACRO PORTS
   logic [BANKS-1:0]        flit_enable;
@@ -144,7 +147,7 @@ module qm_queue_store
       prev_word = {4'b0, prev_hold[HOLD_MISSING], prev_hold[HOLD_ERROR], prev_hold[17:0], 8'b0};
       prev_known = prev_hold[HOLD_KNOWN];
     end else if (prev_buffered) begin
-      prev_word = unpack_word(prev_entry, prev_queue[VC_BITS-1:0]);
+      prev_word = unpack_word(prev_entry, prev_walked_vc);
       prev_known = 1'b1;
     end else begin
       prev_word = link_rdata[prev_bank];
@@ -153,9 +156,10 @@ module qm_queue_store
   end
 
   // LINK WALKER STATE
-  // Walker w follows standard queue w while that queue has missing descriptors.
   logic [WALKERS-1:0]      walking;
+  logic [GROUP_BITS-1:0]   walk_group [WALKERS];
   logic [QUEUE_BITS-1:0]   walked [WALKERS];
+  logic [VC_BITS-1:0]      walked_vc [WALKERS];
   logic [ENTRY_BITS-1:0]   buffer [WALKERS][BANKS][PREFETCH_DEPTH];   // link word and, for the checks, its address
   logic [COUNT_BITS-1:0]   buffer_count [WALKERS][BANKS];
   logic [COUNT_BITS-1:0]   scanned [WALKERS][BANKS];
@@ -168,7 +172,7 @@ module qm_queue_store
 
   always_comb begin
     for (int w = 0; w < WALKERS; w++) begin
-      walked[w] = QUEUE_BITS'(w);
+      walked[w] = QUEUE_BITS'({walk_group[w], VC_BITS'(w)});
       for (int b = 0; b < BANKS; b++) begin
         buffer_ready[w][b] = walking[w] && (buffer_count[w][b] != '0 || in_flight[w][b]);
         buffer_front[w][b] = buffer_count[w][b] != '0 ? buffer[w][b][0][WORD_BITS-1:0] : pack_word(link_rdata[b]);
@@ -208,17 +212,20 @@ module qm_queue_store
   logic                 buffered_read;
   logic                 read_scanned;
   logic [WORD_BITS-1:0] read_word;
+  logic [VC_BITS-1:0]   read_walked_vc;
 
   always_comb begin
     read_word = '0;
     buffered_read = 1'b0;
     read_scanned = 1'b0;
+    read_walked_vc = packet_queue[VC_BITS-1:0];
     for (int w = 0; w < WALKERS; w++) begin
       read_walker[w] = walking[w] && walked[w] == packet_queue;
       if (read_walker[w]) begin
         read_word = buffer_front[w][read_bank];
         buffered_read = buffer_ready[w][read_bank];
         read_scanned = scanned[w][read_bank] != '0;
+        read_walked_vc = walked_vc[w];
       end
     end
   end
@@ -399,6 +406,7 @@ module qm_queue_store
       prev_unscanned <= 1'b0;
       prev_buffered <= 1'b0;
       prev_entry <= '0;
+      prev_walked_vc <= '0;
     end else begin
       prev_valid <= read_issue;
       prev_queue <= packet_queue;
@@ -410,6 +418,7 @@ module qm_queue_store
       prev_unscanned <= !(buffered_read && read_scanned);
       prev_buffered <= buffered_read;
       prev_entry <= read_word;
+      prev_walked_vc <= read_walked_vc;
     end
   end
 
@@ -586,7 +595,7 @@ module qm_queue_store
       scan_bank[w] = scan_start[w] ? first_bank[walked[w]] : scan_next[w];
       scan_index[w] = scanned[w][scan_bank[w]];
       scan_word[w] = unpack_word(buffer[w][scan_bank[w]][scan_index[w][$clog2(PREFETCH_DEPTH)-1:0]][WORD_BITS-1:0],
-                                 VC_BITS'(w));
+                                 walked_vc[w]);
       scan_step[w] = walking[w]
                   && scan_index[w] < buffer_count[w][scan_bank[w]]
                   && !(read_refill && prev_queue == walked[w])
@@ -610,23 +619,41 @@ module qm_queue_store
     end
   end
 
-  // PREFETCH BUFFERS
-  // A word in flight that the read takes in the cycle it arrives is not stored. A walker drops its
-  // buffers once its queue has no missing descriptor and the reads have passed every scanned word,
-  // so that no word is scanned twice.
-  logic [WALKERS-1:0] leave;
+  // WALKER ASSIGNMENT
+  // Walker w serves standard queue w and isolation queues w+4, w+8 and so on. An idle walker takes
+  // its standard queue when that queue has missing descriptors, and otherwise the lowest of its
+  // isolation queues that has. A walker drops its buffers once its queue has no missing descriptor
+  // and the reads have passed every scanned word, so that no word is scanned twice. On an isolation
+  // queue it also drops them at that point when its standard queue misses a descriptor.
+  logic [WALKERS-1:0]    leave;
+  logic [WALKERS-1:0]    yield_walk;
+  logic [WALKERS-1:0]    iso_found;
+  logic [GROUP_BITS-1:0] iso_group [WALKERS];
 
   always_comb begin
     for (int w = 0; w < WALKERS; w++) begin
-      leave[w] = walking[w] && !queue_missing[walked[w]] && scan_start[w];
+      yield_walk[w] = walk_group[w] != '0 && queue_missing[w];
+      leave[w] = walking[w] && (!queue_missing[walked[w]] || yield_walk[w]) && scan_start[w];
+      iso_found[w] = 1'b0;
+      iso_group[w] = '0;
+      for (int g = GROUPS - 1; g >= 1; g--) begin
+        if (queue_missing[g*VCS + w]) begin
+          iso_found[w] = 1'b1;
+          iso_group[w] = GROUP_BITS'(g);
+        end
+      end
     end
   end
 
+  // PREFETCH BUFFERS
+  // A word in flight that the read takes in the cycle it arrives is not stored.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walking <= '0;
       scan_next <= '0;
       for (int w = 0; w < WALKERS; w++) begin
+        walk_group[w] <= '0;
+        walked_vc[w] <= VC_BITS'(w);
         in_flight[w] <= '0;
         for (int b = 0; b < BANKS; b++) begin
           buffer_count[w][b] <= '0;
@@ -685,8 +712,14 @@ module qm_queue_store
 
         if (leave[w]) begin
           walking[w] <= 1'b0;
-        end else if (queue_missing[walked[w]]) begin
+        end else if (!walking[w] && queue_missing[w]) begin
           walking[w] <= 1'b1;
+          walk_group[w] <= '0;
+          walked_vc[w] <= VC_BITS'(w);
+        end else if (!walking[w] && iso_found[w]) begin
+          walking[w] <= 1'b1;
+          walk_group[w] <= iso_group[w];
+          walked_vc[w] <= flags[iso_group[w]*VCS + w][last_bank[iso_group[w]*VCS + w]][3:2];
         end
       end
     end
@@ -778,6 +811,15 @@ module qm_queue_store
               else $error("bank %0d: link word %0d written while prefetched", b, link_address[b]);
           end
           assert (scanned[w][b] <= buffer_count[w][b]);
+        end
+      end
+      for (int w = 0; w < WALKERS; w++) begin
+        // an isolation queue serves one VC, which its buffered words leave out
+        assert (!walking[w] || sub_empty[walked[w]] == '1 || flags[walked[w]][last_bank[walked[w]]][3:2] == walked_vc[w])
+          else $error("walker %0d: queue %0d holds VC %0d flits, walked as VC %0d", w, walked[w],
+                      flags[walked[w]][last_bank[walked[w]]][3:2], walked_vc[w]);
+        for (int v = w + 1; v < WALKERS; v++) begin
+          assert (!(walking[w] && walking[v] && walked[w] == walked[v]));
         end
       end
       for (int w = 0; w < WALKERS; w++) begin
