@@ -176,6 +176,12 @@ module qm_queue_store
       for (int b = 0; b < BANKS; b++) begin
         buffer_ready[w][b] = walking[w] && (buffer_count[w][b] != '0 || in_flight[w][b]);
         buffer_front[w][b] = buffer_count[w][b] != '0 ? buffer[w][b][0][WORD_BITS-1:0] : pack_word(link_rdata[b]);
+        last_next[w][b] = '0;
+        for (int k = 0; k < PREFETCH_DEPTH; k++) begin
+          if (buffer_count[w][b] == COUNT_BITS'(k + 1)) begin
+            last_next[w][b] = buffer[w][b][k][ADDRESS_BITS-1:0];
+          end
+        end
       end
     end
   end
@@ -659,7 +665,6 @@ module qm_queue_store
           buffer_count[w][b] <= '0;
           scanned[w][b] <= '0;
           in_flight_address[w][b] <= '0;
-          last_next[w][b] <= '0;
           for (int k = 0; k < PREFETCH_DEPTH; k++) begin
             buffer[w][b][k] <= '0;
           end
@@ -691,9 +696,6 @@ module qm_queue_store
           scanned_kept = scanned[w][b] + COUNT_BITS'(scan_step[w] && scan_bank[w] == 1'(b));
           if (pop && scanned[w][b] != '0) begin
             scanned_kept = scanned_kept - 1'b1;
-          end
-          if (in_flight[w][b]) begin
-            last_next[w][b] <= link_rdata[b][ADDRESS_BITS-1:0];
           end
           if (leave[w]) begin
             buffer_count[w][b] <= '0;
