@@ -124,12 +124,11 @@ Left out
   its read starts one cycle later at the earliest, so the request and grant
   latency and the six outstanding requests per output are not modelled. DR-3
   stays with the bench's line-rate run.
-- One link walker is modelled, with one prefetch word per bank. The hardware
-  has one walker per standard queue with three words per bank, and the
-  walkers share only the idle link macros, one fetch per bank and cycle,
-  which the free fetch choice covers for the modelled one. Throughput is not
-  a property of the model. It is measured by the bench's ``stall_backlog``
-  and ``output_contention`` runs.
+- One link walker is modelled. The hardware has four, each following a
+  standard queue or an isolation queue of its group, and they share only the
+  idle link macros, one fetch per bank and cycle, which the free fetch choice
+  covers for the modelled one. Throughput is not a property of the model. It
+  is measured by the bench's stall-backlog run.
 - The central partition's allocator and crossbar are not modelled, so the
   early hand-over (the port's ``xq_read_steady``, ``xq_req_whole``, the
   drain rule and the per-flit crossbar select) has no model. It is covered by
