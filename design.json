@@ -63,9 +63,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=output_contention",
-      "+test=stall_backlog",
-      "+test=order +seed=1",
+      "+test=output_contention,handover_gap",
+      "+test=stall_backlog,stall_isolated,stall_one_bank",
+      "+test=order,walker_drain,walker_scan +seed=1",
       "+test=churn,workload +seed=2",
       "+test=isolation,xon_xoff,workload +seed=3",
       "+test=core_reset,reg_reset,workload +seed=4",
@@ -73,7 +73,7 @@
       "+test=upstream_reset,downstream_reset,workload +seed=6",
       "+test=message_storm,held_messages,workload +seed=7",
       "+test=no_isolation,bank_pressure,full_port,workload +seed=8",
-      "+test=registers,reg_inflight_reset"
+      "+test=registers,reg_inflight_reset,iso_refill,full_resume"
     ]
   },
   "spec": "doc/spec.rst",

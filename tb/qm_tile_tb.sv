@@ -3037,6 +3037,356 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // DESIGN REVIEW OF THE LINK WALKERS AND THE EARLY HAND-OVER
+  // Each round starts from a power-up. Held outputs return no credit until
+  // the test releases them, and port 0 can run with isolation off so that
+  // its backlogs stay in the standard queues that the walkers serve.
+  task automatic review_start(int round, logic [3:0] held, bit isolation, int measured);
+    if (round > 0)
+      restart_bench();
+    if (measured >= 0)
+      for (int v = 0; v < 4; v++)
+        set_downstream(measured, v, 32, drain_period);
+    for (int o = 0; o < 4; o++)
+      for (int v = 0; v < 4; v++)
+        downstream[o].hold_return[v] = held[o];
+    power_up();
+    if (!isolation) begin
+      reg_write_value(port_register(0, 0), 32'h0);
+      reg_write_value(central_register(0), 32'h0);
+    end
+  endtask
+
+  function automatic void hold_output(int o, bit hold);
+    for (int v = 0; v < 4; v++)
+      downstream[o].hold_return[v] = hold;
+  endfunction
+
+  task automatic wait_sent(qm_packet packets[$], int limit, string what);
+    int waited;
+    bit done;
+    waited = 0;
+    do begin
+      done = 1;
+      foreach (packets[i])
+        if (packets[i].transferred < packets[i].length)
+          done = 0;
+      if (!done) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end while (!done && waited < limit);
+    if (!done)
+      fail($sformatf("%s: packets not sent within %0d cycles", what, limit));
+  endtask
+
+  task automatic wait_output_flit(int o, int limit, string what);
+    longint counted;
+    int waited;
+    counted = output_flits[o];
+    waited = 0;
+    while (output_flits[o] == counted && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (output_flits[o] == counted)
+      fail($sformatf("%s: no flit on output %0d within %0d cycles", what, o, limit));
+  endtask
+
+  // Rate of an output over its next count flits, from the first of them to
+  // the last, as a percentage of one flit per cycle.
+  task automatic backlog_rate(int o, int count, int limit, output real rate, output longint first);
+    longint counted;
+    longint last;
+    int waited;
+    counted = output_flits[o];
+    waited = 0;
+    while (output_flits[o] == counted && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    first = cycle;
+    while (output_flits[o] < counted + count && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    last = cycle;
+    rate = percent(output_flits[o] - counted, last - first + 1);
+    if (output_flits[o] < counted + count)
+      fail($sformatf("output %0d: %0d of %0d flits left within %0d cycles", o, output_flits[o] - counted, count,
+                     limit));
+  endtask
+
+  // Finding 2: a backlog that the port's own detection splits between the
+  // standard queue of VC0 and an isolation queue, behind a credit pause.
+  task automatic test_stall_isolated();
+    qm_packet group[$];
+    logic [31:0] value;
+    longint first;
+    real rate;
+    watchdog_cycles = 20000;
+    review_start(0, 4'b0001, 1'b1, 0);
+    for (int k = 0; k < 128; k++)
+      group.push_back(send_routed(0, 0, 1, 5, 0, 0));
+    wait_sent(group, 400, "128 packets toward egress port 5");
+    wait_cycles(100);
+    reg_read(port_register(0, 'h14), value);
+    note($sformatf("128 packets wait for output 0, %0d isolation queue allocated", value));
+    hold_output(0, 0);
+    backlog_rate(0, 128, 3000, rate, first);
+    note($sformatf("output 0 at %0.2f%% from cycle %0d", rate, first));
+    $display("FIGURE stall_isolated_rate_pct %0.2f", rate);
+    if (rate < 99.9)
+      fail($sformatf("output 0 at %0.2f%% of one flit per cycle for a backlog in an isolation queue", rate));
+    drain();
+    check_counters();
+  endtask
+
+  // Finding 3: while VC1's backlog is read at one flit per cycle, VC0 flits
+  // arrive every other cycle and all land in the bank not being read. Output
+  // 0 is then released with the link at full rate toward a held output.
+  task automatic test_stall_one_bank();
+    int lengths[4] = '{1, 2, 4, 16};
+    qm_packet loaded[$];
+    qm_packet backlog[$];
+    qm_packet packet;
+    longint first;
+    longint link_start;
+    longint resumed;
+    real rate;
+    real lowest;
+    watchdog_cycles = 60000;
+    lowest = 100.0;
+    foreach (lengths[k]) begin
+      review_start(k, 4'b0111, 1'b0, 0);
+      loaded.delete();
+      backlog.delete();
+      for (int i = 0; i < 128; i++)
+        loaded.push_back(send_routed(0, 1, 1, 19, 0, 0));
+      wait_sent(loaded, 400, "VC1 backlog toward output 1");
+      wait_cycles(50);
+
+      hold_output(1, 0);
+      wait_output_flit(1, 200, "VC1 backlog");
+      for (int i = 0; i < 64 / lengths[k]; i++) begin
+        packet = make_routed(0, 0, lengths[k], 5, i % 2, 0);
+        raw_packet(0, packet, 1);
+        backlog.push_back(packet);
+      end
+      wait_sent(backlog, 400, "VC0 flits every other cycle");
+      wait_delivered(loaded, 400, "VC1 backlog");
+
+      // link at full rate on VC2 and VC3 toward held output 2
+      for (int v = 2; v < 4; v++) begin
+        stream_backlog[0][v] = 4;
+        stream_output[0][v] = 2;
+        stream_vc_mask[0][v] = 1 << v;
+        stream_min_length[0][v] = 1;
+        stream_max_length[0][v] = 1;
+      end
+      wait_cycles(8);
+      link_start = link_flits[0];
+      resumed = cycle;
+      hold_output(0, 0);
+      backlog_rate(0, 64, 3000, rate, first);
+      note($sformatf("length %0d: output 0 at %0.2f%% for a backlog in one bank from cycle %0d, link 0 sent %0d flits in %0d cycles",
+                     lengths[k], rate, first, link_flits[0] - link_start, cycle - resumed));
+      if (rate < lowest)
+        lowest = rate;
+      if (rate < 99.9)
+        fail($sformatf("length %0d: output 0 at %0.2f%% of one flit per cycle for a backlog in one bank",
+                       lengths[k], rate));
+      clear_streams();
+      discard_unsent();
+      hold_output(2, 0);
+      drain();
+      check_counters();
+    end
+    $display("FIGURE stall_one_bank_rate_pct %0.2f", lowest);
+  endtask
+
+  // Finding 1: VC0 and VC1 backlogs read interleaved. More VC0 heads arrive
+  // while VC0 is read, one every one to three cycles with a VC1 head after
+  // every third, so the VC0 FIFO fills again and its walker starts in the
+  // middle of the drain, at a different point in each round.
+  task automatic test_walker_drain();
+    qm_packet group[$];
+    qm_packet packet;
+    watchdog_cycles = 80000;
+    for (int round = 0; round < 12; round++) begin
+      review_start(round, 4'b0011, 1'b0, -1);
+      group.delete();
+      for (int i = 0; i < 40; i++)
+        group.push_back(send_routed(0, 1, 1, 19, i % 2, 0));
+      for (int i = 0; i < 16; i++)
+        group.push_back(send_routed(0, 0, 1, 5, i % 2, 0));
+      wait_sent(group, 400, "VC0 and VC1 backlogs");
+      wait_cycles(40);
+      hold_output(0, 0);
+      hold_output(1, 0);
+      wait_output_flit(0, 200, "VC0 backlog");
+      wait_cycles(round % 4);
+      for (int i = 0; i < 20 + 2 * round; i++) begin
+        packet = make_routed(0, 0, 1, 5, i % 2, 0);
+        raw_packet(0, packet, round % 3);
+        group.push_back(packet);
+        if (i % 3 == 2) begin
+          packet = make_routed(0, 1, 1, 19, i % 2, 0);
+          raw_packet(0, packet, 0);
+          group.push_back(packet);
+        end
+      end
+      wait_delivered(group, 2000, $sformatf("round %0d", round));
+      drain();
+      check_counters();
+    end
+  endtask
+
+  // Finding 4: two-flit packets in a walked queue, with VC1 interleaved flit
+  // by flit on the link, read while the link keeps writing.
+  task automatic test_walker_scan();
+    watchdog_cycles = 60000;
+    for (int round = 0; round < 6; round++) begin
+      review_start(round, 4'b0011, 1'b0, -1);
+      link_interleave[0] = 1;
+      for (int s = 0; s < 2; s++) begin
+        stream_backlog[0][s] = 4;
+        stream_output[0][s] = s;
+        stream_span[0][s] = 2;
+        stream_vc_mask[0][s] = 1 << s;
+        stream_min_length[0][s] = s == 1 && round % 2 == 1 ? 1 : 2;
+        stream_max_length[0][s] = s == 1 && round % 2 == 1 ? 3 : 2;
+      end
+      wait_cycles(100 + 20 * round);
+      hold_output(0, 0);
+      hold_output(1, 0);
+      wait_cycles(300);
+      clear_streams();
+      discard_unsent();
+      drain();
+      check_counters();
+    end
+  endtask
+
+  // Finding 5: an isolation queue with four descriptors in its FIFO and one
+  // missing. A new head reaches the lookup at a different cycle in each
+  // round, around the read of the flagged tail.
+  task automatic test_iso_refill();
+    qm_packet group[$];
+    watchdog_cycles = 80000;
+    for (int round = 0; round < 24; round++) begin
+      review_start(round, 4'b0001, 1'b1, -1);
+      downstream_message(0, KIND_ISOLATION, 0, 5, 1, make_key(40, 0, 0), 5, 0);
+      wait_cycles(30);
+      reg_check(port_register(0, 'h14), 1, "ALLOCATIONS after the downstream isolation message");
+      group.delete();
+      for (int i = 0; i < 5; i++)
+        group.push_back(send_routed(0, 0, 1, 5, 40, 0));
+      wait_sent(group, 100, "five packets of the isolation queue");
+      wait_cycles(20);
+      hold_output(0, 0);
+      wait_cycles(12 + round);
+      for (int i = 0; i < 3; i++)
+        group.push_back(send_routed(0, 0, 1, 5, 40, 0));
+      wait_delivered(group, 400, $sformatf("round %0d", round));
+      drain();
+      check_counters();
+    end
+  endtask
+
+  // Finding 6: port 0 full on all four VCs with every output held, then the
+  // outputs released one at a time while ports 1 to 3 send to them as well.
+  // Port 0 runs without isolation, so that no Xoff holds its top-up packets.
+  task automatic test_full_resume();
+    int order[4];
+    qm_packet packet;
+    logic [31:0] value;
+    watchdog_cycles = 60000;
+    for (int round = 0; round < 2; round++) begin
+      review_start(round, 4'b1111, 1'b0, -1);
+      link_interleave[0] = 1;
+      for (int v = 0; v < 4; v++) begin
+        stream_backlog[0][v] = 2;
+        stream_vc_mask[0][v] = 1 << v;
+      end
+      for (int p = 1; p < 4; p++) begin
+        link_interleave[p] = random_chance(500);
+        stream_backlog[p][0] = 2;
+        stream_span[p][0] = 2;
+      end
+      wait_cycles(600);
+
+      // top up each VC with a packet of exactly its remaining credits
+      for (int v = 0; v < 4; v++) begin
+        stream_backlog[0][v] = 0;
+        stream_fifo[0][v].delete();
+      end
+      wait_cycles(20);
+      for (int v = 0; v < 4; v++)
+        if (link_credits[0].credits[v] > 0)
+          packet = send_routed(0, v, link_credits[0].credits[v], random_range(0, 63), 0, 0);
+      wait_cycles(100);
+      reg_read(port_register(0, 'h17), value);
+      note($sformatf("round %0d: port 0 holds %0d flits with every output held", round, value));
+      if (value != 512)
+        fail($sformatf("round %0d: port 0 holds %0d flits, expected all 512", round, value));
+
+      // the link refills every freed slot while the outputs resume
+      for (int v = 0; v < 4; v++)
+        stream_backlog[0][v] = 2;
+      order = '{0, 1, 2, 3};
+      if (round > 0)
+        order.shuffle();
+      foreach (order[k]) begin
+        hold_output(order[k], 0);
+        wait_cycles(150);
+      end
+      wait_cycles(400);
+      clear_streams();
+      discard_unsent();
+      drain();
+      check_counters();
+    end
+  endtask
+
+  // Finding 7: port 0 holds output 0 when output 1 grants it a two-flit
+  // packet whose tail comes late, and output 0 then grants it a one-flit
+  // packet. Port 1 waits for output 0 throughout, so output 0 changes port.
+  task automatic test_handover_gap();
+    qm_packet group[$];
+    qm_packet packet;
+    qm_packet split;
+    watchdog_cycles = 60000;
+    review_start(0, 4'b0000, 1'b1, -1);
+    stream_backlog[1][0] = 4;
+    stream_output[1][0] = 0;
+    stream_vc_mask[1][0] = 4'b0010;
+    stream_min_length[1][0] = 1;
+    stream_max_length[1][0] = 4;
+    for (int gap = 1; gap <= 8; gap++)
+      for (int lead = 0; lead < 4; lead++)
+        for (int held = 1; held <= 3; held++) begin
+          group.delete();
+          for (int i = 0; i < held; i++) begin
+            packet = make_routed(0, 0, 1 + i % 2, 5, 0, 0);
+            raw_packet(0, packet, 0);
+            group.push_back(packet);
+          end
+          split = make_routed(0, 2, 2, 21, 0, 0);
+          packet = make_routed(0, 3, 1, 6, 0, 0);
+          raw_flit(0, split, 0, 1'b1, 1'b0, 0);
+          raw_flit(0, packet, 0, 1'b1, 1'b1, lead);
+          raw_flit(0, split, 1, 1'b0, 1'b1, gap);
+          group.push_back(split);
+          group.push_back(packet);
+          wait_delivered(group, 400, $sformatf("gap %0d, lead %0d, %0d packets held", gap, lead, held));
+        end
+    clear_streams();
+    discard_unsent();
+    drain();
+    check_counters();
+  endtask
+
   // OUTPUT SHARED BY FOUR PORTS
   // Every link sends toward one output, which has credit for all it sends.
   // Each phase takes its own output and VC, and the last mixes lengths.
@@ -3489,6 +3839,13 @@ module qm_tile_tb;
       "downstream_reset": test_downstream_reset();
       "message_storm": test_message_storm();
       "stall_backlog": test_stall_backlog();
+      "stall_isolated": test_stall_isolated();
+      "stall_one_bank": test_stall_one_bank();
+      "walker_drain": test_walker_drain();
+      "walker_scan": test_walker_scan();
+      "iso_refill": test_iso_refill();
+      "full_resume": test_full_resume();
+      "handover_gap": test_handover_gap();
       "output_contention": test_output_contention();
       "reg_inflight_reset": test_reg_inflight_reset();
       "held_messages": test_held_messages();
