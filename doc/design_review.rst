@@ -7,6 +7,9 @@ covers it. Later changes to the architecture get the same review: the change
 of DR-12 was reviewed again against the requirements and the plan alone, which
 gave DR-13 to DR-16. A second review of the plan gave DR-17 to DR-20; its
 first case, packets of two VCs interleaved in one isolation queue, is DR-12.
+The link walkers and the early hand-over were reviewed against the
+requirements, the specification and the change alone, which gave DR-21 to
+DR-32 below.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +206,98 @@ first case, packets of two VCs interleaved in one isolation queue, is DR-12.
        design, so the test shows the rule holds but not that it caught the
        fault.
      - bench run ``test=reg_inflight_reset``
+
+Link walkers and early hand-over
+--------------------------------
+
+Seven findings are cases that the bench now runs. The other five are notes on
+margins and on the text. The throughput rule that DR-22 and DR-23 test is the
+specification's: a queue's backlog drains at one packet per cycle for packets
+of 1 to 16 flits, whether it built up behind a credit pause or not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 20 30
+
+   * - ID
+     - Finding
+     - Test or run
+     - State
+   * - DR-21
+     - The text does not say what happens to a fetch whose word the read takes
+       in the cycle it arrives (a read of word n frees the bank's link macro,
+       the walker fetches n' in the same bank, and n' is read in the next
+       cycle). A stored copy would stay in the buffer as a stale word. The RTL
+       takes a fetch in flight as a buffer entry and does not store such a
+       word. A drop of the buffers while a fetch is in flight is the same
+       case.
+     - ``walker_drain``
+     - passes; the text of "Link walkers" is unchanged
+   * - DR-22
+     - A stall backlog of 128 one-flit packets toward egress port 5 with the
+       default ``INPUT_THRESHOLD`` of 64 is split by the port's own detection,
+       and the half in the isolation queue drains at about one packet per six
+       cycles, because isolation queues have no walker.
+     - ``stall_isolated``
+     - fails at 30.33%, a listed miss
+   * - DR-23
+     - A VC0 backlog written every other cycle while VC1 is read at one flit
+       per cycle lies in one bank, so its walker keeps only three words ahead
+       of the reads. It is released with the link at full rate toward a held
+       output.
+     - ``stall_one_bank``
+     - fails at 64.00% for one-flit and 65.98% for two-flit packets, a listed
+       miss; 4 and 16 flits pass at 100.00%
+   * - DR-24
+     - A scan and a read of the same flagged word in one cycle could push its
+       descriptor twice.
+     - ``walker_scan``, with the RTL's assertions on refill pushes and the
+       missing count
+     - passes
+   * - DR-25
+     - The text does not say whether the missing count falls in the cycle of
+       a read's push or after it, which matters when a new head of an
+       isolation queue with a full FIFO reaches the lookup in the cycle after
+       the flagged tail is read.
+     - ``iso_refill``
+     - passes
+   * - DR-26
+     - The reserved slot in the steady-flag rule was not defined. Two ports
+       could send toward one output in one cycle if a read were skipped after
+       the flag was raised.
+     - ``full_resume``, with the crossbar's assertion of one port per output
+     - passes, but no read was skipped in the test, so the flag's bank
+       condition was not exercised
+   * - DR-27
+     - The drain conditions could be read per port or per output. Port 0
+       holds output 0, output 1 grants it a two-flit packet whose tail is
+       not yet written, and output 0 grants it a one-flit packet two cycles
+       later while port 1 waits for output 0.
+     - ``handover_gap``
+     - passes
+   * - DR-28
+     - The hand-over constants assume no station between a port and the
+       central partition.
+     - no test; the stations of the RTL sit at the tile outputs only
+     - note
+   * - DR-29
+     - A single walked queue with alternating banks has zero or one cycle of
+       slack.
+     - ``stall_backlog``
+     - note; passes at 100.00% for every length
+   * - DR-30
+     - A walker that starts with empty buffers under a full-rate read and
+       write does not fetch until the reads leave a gap.
+     - ``walker_drain`` starts a walker in the middle of a drain
+     - note
+   * - DR-31
+     - The table of bank cases leaves out a read whose link word comes from a
+       tail register.
+     - ``walker_drain`` and ``walker_scan`` drain their queues to the last
+       flit
+     - note; the table is unchanged
+   * - DR-32
+     - ``xq_read_steady`` is one flag per port, so a cut-through packet for
+       any output turns the early hand-over off for every output of the port.
+     - ``handover_gap`` (the late tail of the two-flit packet)
+     - note; the cost is not measured

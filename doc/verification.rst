@@ -303,6 +303,65 @@ Tests and runs
        the reset reached the port must carry the read's data.
      - DR-20
      -
+   * - ``stall_isolated``
+     - Output 0 holds no credit while link 0 sends 128 one-flit VC0 packets
+       toward egress port 5 with the default thresholds, so the port's own
+       detection moves the later half into an isolation queue. Output 0 must
+       then send all 128 at one flit per cycle, counted from its first flit
+       to its last.
+     - DR-22
+     - ``stall_isolated_rate_pct``
+   * - ``stall_one_bank``
+     - With isolation off and outputs 0 to 2 held, VC1 is loaded with 128
+       flits toward output 1 and released. From its first flit out, 64 VC0
+       flits toward output 0 arrive every other cycle, so they land in the
+       bank not being read. Link 0 then runs at full rate on VC2 and VC3
+       toward output 2, and output 0 is released and must send the 64 flits at
+       one flit per cycle. Phases of 1, 2, 4 and 16 flits per VC0 packet, each
+       from its own power-up.
+     - DR-23
+     - ``stall_one_bank_rate_pct``
+   * - ``walker_drain``
+     - Twelve rounds with isolation off. VC1 holds 40 and VC0 16 one-flit
+       packets toward outputs 1 and 0, which are then released together.
+       After VC0's first flit leaves, 20 to 42 more VC0 heads follow one every
+       one to three cycles, with a VC1 head after every third, so VC0's FIFO
+       fills again and its walker starts while the queue is read. Each round
+       ends with the counters.
+     - DR-21
+     -
+   * - ``walker_scan``
+     - Six rounds with isolation off. Two-flit VC0 packets toward output 0
+       and VC1 packets of 2 (or 1 to 3) flits toward output 1 are interleaved
+       flit by flit on link 0 while both outputs are held for 100 to 200
+       cycles, and keep coming for 300 cycles after the release.
+     - DR-24
+     -
+   * - ``iso_refill``
+     - A downstream isolation message allocates a VC0 queue in port 0. Five
+       one-flit packets of its key wait for output 0, four with their
+       descriptors in the FIFO and one flagged. Three more heads follow 12 to
+       35 cycles after the release, one cycle later in each of 24 rounds, so
+       that one round puts a head in the lookup in the cycle after the
+       flagged tail is read.
+     - DR-25
+     -
+   * - ``full_resume``
+     - With every output held, link 0 fills port 0 with random packets on all
+       four VCs and tops up each VC to exactly its credits (``OCCUPANCY`` 512)
+       while links 1 to 3 send at random. The outputs are released one at a
+       time, 150 cycles apart, while every link keeps sending. Two rounds, the
+       second in a random order. Port 0 runs with isolation off.
+     - DR-26
+     -
+   * - ``handover_gap``
+     - Link 1 keeps packets of 1 to 4 flits waiting for output 0. Link 0
+       sends one to three packets toward output 0, then the head of a
+       two-flit packet toward output 1, a one-flit packet toward output 0
+       0 to 3 cycles later and the two-flit packet's tail 1 to 8 cycles after
+       that, in all 96 combinations.
+     - DR-27
+     -
 
 The twelve runs of the bench list group the tests as follows. Each test
 seeds the bench's generator from ``+seed`` at its start (1 by default). The
@@ -321,15 +380,15 @@ each run is a case of its own.
    * - ``+test=workload``
      - 1
      - ``workload``
-   * - ``+test=output_contention``
+   * - ``+test=output_contention,handover_gap``
      - 1
-     - ``output_contention``
-   * - ``+test=stall_backlog``
+     - ``output_contention``, ``handover_gap``
+   * - ``+test=stall_backlog,stall_isolated,stall_one_bank``
      - 1
-     - ``stall_backlog``
-   * - ``+test=order +seed=1``
+     - ``stall_backlog``, ``stall_isolated``, ``stall_one_bank``
+   * - ``+test=order,walker_drain,walker_scan +seed=1``
      - 1
-     - ``order``
+     - ``order``, ``walker_drain``, ``walker_scan``
    * - ``+test=churn,workload +seed=2``
      - 2
      - ``churn``, ``workload``
@@ -351,9 +410,9 @@ each run is a case of its own.
    * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
      - 8
      - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
-   * - ``+test=registers,reg_inflight_reset``
+   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume``
      - 1
-     - ``registers``, ``reg_inflight_reset``
+     - ``registers``, ``reg_inflight_reset``, ``iso_refill``, ``full_resume``
 
 DR-15 is a rule of the interface and is checked on every message of every
 run. DR-9, DR-10 and DR-11 concern the clock tree, the power grid and hold
@@ -396,6 +455,14 @@ phase as its figure, and each phase must meet the limit on its own.
      - 1,000 cycles, 13 cycles after the credits return, on link 0 and
        output 1 (the lower of the two)
      - 100% for one flit, 99.9% for the others
+   * - ``stall_isolated_rate_pct``
+     - 128 one-flit packets, half of them in an isolation queue
+     - output 0 from its first flit after the pause to the 128th
+     - 99.9%
+   * - ``stall_one_bank_rate_pct``
+     - 1, 2, 4 and 16 flits, each from its own power-up
+     - output 0 from its first flit after the pause to the 64th
+     - 99.9% in every phase
    * - ``victim_rate_pct``
      - cold flows on outputs 1 to 3
      - 2,500 cycles, after a warm-up of 1,500 cycles and once the cold
@@ -431,7 +498,10 @@ right after the warm-up.
 
 ``+drain_period=N`` drains the downstream buffers of the outputs that these
 tests measure at one flit every N cycles per VC instead of every cycle. It
-serves only to see the rate checks fail.
+serves only to see the rate checks fail. In ``stall_isolated`` and
+``stall_one_bank`` it drains output 0, whose downstream then holds 32 slots
+per VC, so the 64 and 128 flits of their backlogs need credits that only the
+drain returns.
 
 Results
 -------
@@ -678,6 +748,51 @@ The workload alone at seeds 1 to 8 gives 98.75%, 91.98%, 98.47%, 97.15%,
 94.10%, 98.50%, 100.00% and 98.33% for the same-output figure, so the misses
 move with the seed and the run but do not go away.
 
+Review tests on the present RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tests of DR-21 to DR-27 were run on the RTL of commit 6ec1cf9 with the
+whole list through ``tools/run_bench.sh``. Eleven runs pass, with the same
+figures as before the tests were added. The stall run fails on its two new
+tests, both listed misses. The runs took 9 to 18 s each, four at a time, and
+39 s in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Result
+   * - ``stall_isolated``
+     - fails at 30.33%: the 128 packets leave between cycles 479 and 900,
+       about 64 at one per cycle and then one in about six cycles
+   * - ``stall_one_bank``
+     - fails at 64.00% (1 flit) and 65.98% (2 flits), passes at 100.00% (4
+       and 16 flits); link 0 sends one flit per cycle through every window
+   * - ``walker_drain``
+     - passes, 12 rounds
+   * - ``walker_scan``
+     - passes, 6 rounds
+   * - ``iso_refill``
+     - passes, 24 rounds
+   * - ``full_resume``
+     - passes; ``OCCUPANCY`` reads 512 before the outputs resume in both rounds
+   * - ``handover_gap``
+     - passes, 96 cases
+
+No design fault was found. In ``stall_isolated`` one isolation queue is
+allocated, and its packets leave at the pace of the reads that refill its
+descriptors, as "Link walkers" says of isolation queues. The misses of
+``stall_one_bank`` agree with the same section: a walker keeps three words
+ahead in one bank, which does not cover the request loop when every one or
+two flits need a descriptor.
+
+Which bank a flit takes and whether a read is skipped cannot be seen at the
+pins. A copy of the RTL with the port's bank-room condition forced high
+raised no assertion in ``full_resume`` (the port asserts that no read is
+skipped while it holds), so the test never skipped a read, and the bank part
+of the steady flag stays unexercised. Nor do the pins show that
+``stall_one_bank`` put every VC0 flit in one bank.
+
 Failures seen on bad inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -706,6 +821,37 @@ Failures seen on bad inputs
    * - cold packets of the warm-up left within 4,000 cycles
      - ``+drain_period=8``, and the present RTL at seed 8
      - fails in both windows
+
+   * - ``stall_isolated`` rate
+     - the present RTL, and ``+drain_period=8``
+     - fails at 30.33%, and at 14.19%
+   * - ``stall_one_bank`` rate per phase, whose 4 and 16-flit phases pass on
+       the present RTL
+     - ``+drain_period=8``
+     - every phase fails, 16.71% to 23.79%
+   * - ``walker_drain`` order and single delivery
+     - copy of the RTL that stores a fetched word which the read takes in the
+       cycle it arrives
+     - fails in round 11: a VC1 packet leaves twice and later ones out of
+       order, and one is never delivered
+   * - ``walker_scan``
+     - copy of the RTL that pushes a read's flagged descriptor even when the
+       scan has passed the word
+     - fails: watchdog, with the port's refill assertions
+   * - ``iso_refill``
+     - copy of the RTL in which a head pushes its descriptor at lookup while
+       one is missing if a refill push comes in the same cycle
+     - fails in round 15: a packet is never delivered
+   * - ``full_resume`` and its fill check
+     - copy of the RTL that keeps a bank's reservation after the write that
+       fills the bank, and the first version of the test, without the top-up
+     - fails: body flits with no packet started on outputs 0 and 3, and port
+       0 held 494 flits
+   * - ``handover_gap``
+     - copy of the RTL whose drain rule leaves out the grants of packets not
+       yet whole
+     - fails: wrong data where a head was due and body flits with no packet
+       started on output 0, with the crossbar's assertion
 
 The other phases of both rate tests fail on the present RTL itself.
 

@@ -3117,7 +3117,7 @@ module qm_tile_tb;
                      limit));
   endtask
 
-  // Finding 2: a backlog that the port's own detection splits between the
+  // DR-22: a backlog that the port's own detection splits between the
   // standard queue of VC0 and an isolation queue, behind a credit pause.
   task automatic test_stall_isolated();
     qm_packet group[$];
@@ -3142,7 +3142,7 @@ module qm_tile_tb;
     check_counters();
   endtask
 
-  // Finding 3: while VC1's backlog is read at one flit per cycle, VC0 flits
+  // DR-23: while VC1's backlog is read at one flit per cycle, VC0 flits
   // arrive every other cycle and all land in the bank not being read. Output
   // 0 is then released with the link at full rate toward a held output.
   task automatic test_stall_one_bank();
@@ -3205,7 +3205,7 @@ module qm_tile_tb;
     $display("FIGURE stall_one_bank_rate_pct %0.2f", lowest);
   endtask
 
-  // Finding 1: VC0 and VC1 backlogs read interleaved. More VC0 heads arrive
+  // DR-21: VC0 and VC1 backlogs read interleaved. More VC0 heads arrive
   // while VC0 is read, one every one to three cycles with a VC1 head after
   // every third, so the VC0 FIFO fills again and its walker starts in the
   // middle of the drain, at a different point in each round.
@@ -3242,7 +3242,7 @@ module qm_tile_tb;
     end
   endtask
 
-  // Finding 4: two-flit packets in a walked queue, with VC1 interleaved flit
+  // DR-24: two-flit packets in a walked queue, with VC1 interleaved flit
   // by flit on the link, read while the link keeps writing.
   task automatic test_walker_scan();
     watchdog_cycles = 60000;
@@ -3268,7 +3268,7 @@ module qm_tile_tb;
     end
   endtask
 
-  // Finding 5: an isolation queue with four descriptors in its FIFO and one
+  // DR-25: an isolation queue with four descriptors in its FIFO and one
   // missing. A new head reaches the lookup at a different cycle in each
   // round, around the read of the flagged tail.
   task automatic test_iso_refill();
@@ -3294,7 +3294,7 @@ module qm_tile_tb;
     end
   endtask
 
-  // Finding 6: port 0 full on all four VCs with every output held, then the
+  // DR-26: port 0 full on all four VCs with every output held, then the
   // outputs released one at a time while ports 1 to 3 send to them as well.
   // Port 0 runs without isolation, so that no Xoff holds its top-up packets.
   task automatic test_full_resume();
@@ -3349,7 +3349,7 @@ module qm_tile_tb;
     end
   endtask
 
-  // Finding 7: port 0 holds output 0 when output 1 grants it a two-flit
+  // DR-27: port 0 holds output 0 when output 1 grants it a two-flit
   // packet whose tail comes late, and output 0 then grants it a one-flit
   // packet. Port 1 waits for output 0 throughout, so output 0 changes port.
   task automatic test_handover_gap();
