@@ -327,23 +327,24 @@ Tests and runs
        After VC0's first flit leaves, 20 to 42 more VC0 heads follow one every
        one to three cycles, with a VC1 head after every third, so VC0's FIFO
        fills again and its walker starts while the queue is read. Each round
-       ends with the counters.
+       ends with ``FLITS_IN`` and ``FLITS_OUT`` of port 0, and the last with
+       every counter.
      - DR-21
      -
    * - ``walker_scan``
-     - Six rounds with isolation off. Two-flit VC0 packets toward output 0
+     - Four rounds with isolation off. Two-flit VC0 packets toward output 0
        and VC1 packets of 2 (or 1 to 3) flits toward output 1 are interleaved
-       flit by flit on link 0 while both outputs are held for 100 to 200
+       flit by flit on link 0 while both outputs are held for 100 to 160
        cycles, and keep coming for 300 cycles after the release.
      - DR-24
      -
    * - ``iso_refill``
      - A downstream isolation message allocates a VC0 queue in port 0. Five
        one-flit packets of its key wait for output 0, four with their
-       descriptors in the FIFO and one flagged. Three more heads follow 12 to
-       35 cycles after the release, one cycle later in each of 24 rounds, so
+       descriptors in the FIFO and one flagged. Three more heads follow 21 to
+       32 cycles after the release, one cycle later in each of 12 rounds, so
        that one round puts a head in the lookup in the cycle after the
-       flagged tail is read.
+       flagged tail is read. Counters as in ``walker_drain``.
      - DR-25
      -
    * - ``full_resume``
@@ -754,8 +755,10 @@ Review tests on the present RTL
 The tests of DR-21 to DR-27 were run on the RTL of commit 6ec1cf9 with the
 whole list through ``tools/run_bench.sh``. Eleven runs pass, with the same
 figures as before the tests were added. The stall run fails on its two new
-tests, both listed misses. The runs took 9 to 18 s each, four at a time, and
-39 s in all.
+tests, both listed misses. The runs took 11 to 17 s each, four at a time.
+The sign-off's bench check took 115 s for the list, of which the seven new
+tests take about 18 s, so the list is further over its 40 s guideline than
+before.
 
 .. list-table::
    :header-rows: 1
@@ -771,9 +774,9 @@ tests, both listed misses. The runs took 9 to 18 s each, four at a time, and
    * - ``walker_drain``
      - passes, 12 rounds
    * - ``walker_scan``
-     - passes, 6 rounds
+     - passes, 4 rounds
    * - ``iso_refill``
-     - passes, 24 rounds
+     - passes, 12 rounds
    * - ``full_resume``
      - passes; ``OCCUPANCY`` reads 512 before the outputs resume in both rounds
    * - ``handover_gap``
@@ -841,7 +844,8 @@ Failures seen on bad inputs
    * - ``iso_refill``
      - copy of the RTL in which a head pushes its descriptor at lookup while
        one is missing if a refill push comes in the same cycle
-     - fails in round 15: a packet is never delivered
+     - fails in round 6: a packet is never delivered, and ``FLITS_OUT`` of
+       port 0 reads 7 for 8 flits in
    * - ``full_resume`` and its fill check
      - copy of the RTL that keeps a bank's reservation after the write that
        fills the bank, and the first version of the test, without the top-up
