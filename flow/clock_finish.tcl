@@ -13,7 +13,7 @@ proc mean_register_arrival {} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} continue
+    if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
     set arrival [rise_arrival $pin]
     if {$arrival ne ""} {
       set sum [expr {$sum + $arrival}]

@@ -23,7 +23,7 @@ read_spef $results/6_final.spef
 
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
-  if {[get_property [$pin instance] is_macro]} continue
+  if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
   with_output_to_variable text {report_arrival -digits 2 [get_full_name $pin]}
   if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text - early late]} {
     lappend arrivals [expr {($early + $late) / 2.0}]
