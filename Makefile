@@ -70,7 +70,7 @@ scan-shift-levels:
 ci: ci-function ci-place ci-floorplan ci-equiv ci-early
 
 ci-function:
-	signoff run signoff/qm_tile.toml --only lock,design,bench,coverage --out $(CI_OUT)/qm_tile
+	signoff run signoff/qm_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/qm_tile
 	signoff run signoff/qm_port.toml --only lock,design --out $(CI_OUT)/qm_port
 	signoff run signoff/qm_central.toml --only lock,design --out $(CI_OUT)/qm_central
 
