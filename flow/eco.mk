@@ -21,6 +21,7 @@ $(1)-eco: $(3).gds
 $(3).inputs: $(2).odb FORCE
 	@mkdir -p $(dir $(3))
 	@set -o pipefail; { sha256sum $(2).odb $(2).spef flow/eco.mk flow/eco.tcl $(wildcard flow/$(1)/eco.tcl) \
+	  $(if $(filter qm_tile,$(1)),flow/qm_tile/tap_report.tcl $(PARTITION_INSERTION_FILE)) \
 	  constraints/$(1).sdc $(5) $(6); echo "$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_MODES) $(ECO_SPEF_DIR)"; } \
 	  | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "ECO of $(1): inputs changed"; fi
