@@ -6,8 +6,8 @@ module qm_port_request
   parameter int QUEUES = VCS + ISO_QUEUES,
   parameter int QUEUE_BITS = $clog2(QUEUES),
   parameter int DESC_BITS = HOP_BITS + VC_BITS + LENGTH_BITS,
-  parameter int STANDARD_DEPTH = 16,
-  parameter int ISO_DEPTH = 3
+  parameter int STANDARD_DEPTH = 4,
+  parameter int ISO_DEPTH = 2
 ) (
   input  logic                               clk,
   input  logic                               rst_n,

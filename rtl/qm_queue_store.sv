@@ -6,7 +6,7 @@ module qm_queue_store
   parameter int QUEUES = VCS + ISO_QUEUES,
   parameter int QUEUE_BITS = $clog2(QUEUES),
   parameter int DESC_BITS = HOP_BITS + VC_BITS + LENGTH_BITS,
-  parameter int PREFETCH_DEPTH = 3
+  parameter int POOL_DEPTH = 8
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -64,7 +64,8 @@ module qm_queue_store
   localparam int LINK_MISSING = 27;
   localparam int WORD_BITS = 23;                             // buffered link word, see pack_word
   localparam int ENTRY_BITS = WORD_BITS + ADDRESS_BITS;
-  localparam int COUNT_BITS = $clog2(PREFETCH_DEPTH + 1);
+  localparam int COUNT_BITS = $clog2(POOL_DEPTH + 1);
+  localparam int POOL_BITS = $clog2(POOL_DEPTH);
   localparam int WALKERS = VCS;
   localparam int GROUPS = QUEUES / VCS;                      // queues a walker can follow
   localparam int GROUP_BITS = $clog2(GROUPS);
@@ -161,28 +162,42 @@ module qm_queue_store
   logic [GROUP_BITS-1:0]   walk_group [WALKERS];
   logic [QUEUE_BITS-1:0]   walked [WALKERS];
   logic [VC_BITS-1:0]      walked_vc [WALKERS];
-  logic [ENTRY_BITS-1:0]   buffer [WALKERS][BANKS][PREFETCH_DEPTH];   // link word and, for the checks, its address
+  logic [ENTRY_BITS-1:0]   pool [WALKERS][POOL_DEPTH];                // link word and, for the checks, its address
   logic [COUNT_BITS-1:0]   buffer_count [WALKERS][BANKS];
   logic [COUNT_BITS-1:0]   scanned [WALKERS][BANKS];
   logic [BANKS-1:0]        in_flight [WALKERS];                       // fetched last cycle, word at the macro output
   logic [ADDRESS_BITS-1:0] in_flight_address [WALKERS][BANKS];
-  logic [ADDRESS_BITS-1:0] last_next [WALKERS][BANKS];                // same-bank successor of the newest word
   logic [WALKERS-1:0]      scan_next;
+  logic [WALKERS-1:0]      held_push;                                 // successor descriptor taken from a tail register
+  logic [QUEUES-1:0]       held_clear;
+
+  // WORDS OF EACH BANK IN THE POOL
+  // Bank 0 keeps its words from entry 0 up and bank 1 from the last entry down, each oldest first,
+  // so that either bank can use the words that the other leaves free.
+  function automatic logic [POOL_BITS-1:0] pool_index(input int bank, input logic [COUNT_BITS-1:0] position);
+    return bank == 0 ? POOL_BITS'(position) : POOL_BITS'(POOL_DEPTH - 1 - 32'(position));
+  endfunction
+
+  logic [COUNT_BITS-1:0]   pool_count [WALKERS];
+  logic [POOL_DEPTH-1:0]   in_bank [WALKERS][BANKS];
+  logic [BANKS-1:0]        unscanned_found [WALKERS];
+  logic [ADDRESS_BITS-1:0] last_next [WALKERS][BANKS];                // same-bank successor of the newest word
   logic [BANKS-1:0]        buffer_ready [WALKERS];
   logic [WORD_BITS-1:0]    buffer_front [WALKERS][BANKS];
 
   always_comb begin
     for (int w = 0; w < WALKERS; w++) begin
       walked[w] = QUEUE_BITS'({walk_group[w], VC_BITS'(w)});
+      pool_count[w] = buffer_count[w][0] + buffer_count[w][1];
       for (int b = 0; b < BANKS; b++) begin
-        buffer_ready[w][b] = walking[w] && (buffer_count[w][b] != '0 || in_flight[w][b]);
-        buffer_front[w][b] = buffer_count[w][b] != '0 ? buffer[w][b][0][WORD_BITS-1:0] : pack_word(link_rdata[b]);
-        last_next[w][b] = '0;
-        for (int k = 0; k < PREFETCH_DEPTH; k++) begin
-          if (buffer_count[w][b] == COUNT_BITS'(k + 1)) begin
-            last_next[w][b] = buffer[w][b][k][ADDRESS_BITS-1:0];
-          end
+        for (int k = 0; k < POOL_DEPTH; k++) begin
+          in_bank[w][b][k] = b == 0 ? 32'(k) < 32'(buffer_count[w][0]) : 32'(k) >= POOL_DEPTH - 32'(buffer_count[w][1]);
         end
+        unscanned_found[w][b] = scanned[w][b] < buffer_count[w][b];
+        last_next[w][b] = pool[w][pool_index(b, buffer_count[w][b] - 1'b1)][ADDRESS_BITS-1:0];
+        buffer_ready[w][b] = walking[w] && (buffer_count[w][b] != '0 || in_flight[w][b]);
+        buffer_front[w][b] = buffer_count[w][b] != '0 ? pool[w][pool_index(b, '0)][WORD_BITS-1:0]
+                                                       : pack_word(link_rdata[b]);
       end
     end
   end
@@ -260,6 +275,19 @@ module qm_queue_store
   // Fetch through a link macro only when neither the flit read nor the deferred link write uses it, and
   // serve the walker of the queue being read first so that it keeps its lead. A walker stops at the
   // tail of its sub-list, whose word is still in registers.
+  // Both banks share a walker's pool, and either bank may fetch while a word is free. The room is
+  // taken from registers alone, because the fetch decision is on the path from the macro output to the
+  // macro address. Two words can therefore arrive for the last free entry, and the pool update keeps
+  // the one of the bank with fewer words. The other is fetched again.
+  logic [WALKERS-1:0] room;
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      room[w] = (COUNT_BITS+1)'(pool_count[w]) + (COUNT_BITS+1)'(in_flight[w][0]) + (COUNT_BITS+1)'(in_flight[w][1])
+              < (COUNT_BITS+1)'(POOL_DEPTH);
+    end
+  end
+
   logic [BANKS-1:0]        link_read;
   logic [WALKERS-1:0]      fetch_wanted [BANKS];
   logic [WALKERS-1:0]      fetch [BANKS];
@@ -272,7 +300,6 @@ module qm_queue_store
       logic [WALKERS-1:0] first;
       for (int w = 0; w < WALKERS; w++) begin
         logic head_stale;
-        logic room;
         head_stale = prev_valid && prev_queue == walked[w] && prev_bank == 1'(b);
         if (in_flight[w][b]) begin
           fetch_address[w][b] = link_rdata[b][ADDRESS_BITS-1:0];
@@ -281,8 +308,7 @@ module qm_queue_store
         end else begin
           fetch_address[w][b] = head[walked[w]][b];
         end
-        room = COUNT_BITS'(buffer_count[w][b] + COUNT_BITS'(in_flight[w][b])) < COUNT_BITS'(PREFETCH_DEPTH);
-        fetch_wanted[b][w] = walking[w] && queue_missing[walked[w]] && room
+        fetch_wanted[b][w] = walking[w] && queue_missing[walked[w]] && room[w]
                           && !sub_empty[walked[w]][b]
                           && fetch_address[w][b] != tail[walked[w]][b]
                           && !(buffer_count[w][b] == '0 && !in_flight[w][b] && head_stale);
@@ -337,7 +363,7 @@ module qm_queue_store
         desc = desc_to_link(write_desc);
       end else begin
         desc_valid = next_desc_valid[write_queue];
-        desc_missing = next_desc_missing[write_queue];
+        desc_missing = next_desc_missing[write_queue] && !held_clear[write_queue];
         desc = next_desc[write_queue];
       end
       link_wdata[b] = {4'b0, desc_missing, flags[write_queue][b][4], desc, desc_valid, flags[write_queue][b][3:0],
@@ -389,7 +415,7 @@ module qm_queue_store
     if (last_bank[packet_queue] != read_bank) begin
       read_hold[HOLD_KNOWN] = 1'b1;
       read_hold[HOLD_DESC_VALID] = next_desc_valid[packet_queue];
-      read_hold[HOLD_MISSING] = next_desc_missing[packet_queue];
+      read_hold[HOLD_MISSING] = next_desc_missing[packet_queue] && !held_clear[packet_queue];
       read_hold[HOLD_DESC +: 12] = next_desc[packet_queue];
     end else if (write_valid && write_queue == packet_queue) begin
       read_hold[HOLD_KNOWN] = 1'b1;
@@ -476,11 +502,15 @@ module qm_queue_store
             next_desc_valid[q] <= write_head;
             next_desc_missing[q] <= write_head && write_missing;
             next_desc[q] <= desc_to_link(write_desc);
+          end else if (held_clear[q]) begin
+            next_desc_missing[q] <= 1'b0;
           end
           last_bank[q] <= write_bank;
           if (stored[q] == '0) begin
             first_bank[q] <= write_bank;
           end
+        end else if (held_clear[q]) begin
+          next_desc_missing[q] <= 1'b0;
         end
 
         if (read_here) begin
@@ -589,7 +619,6 @@ module qm_queue_store
   logic                    read_refill;
   logic [WALKERS-1:0]      scan_start;
   logic [WALKERS-1:0]      scan_bank;
-  logic [COUNT_BITS-1:0]   scan_index [WALKERS];
   logic [LINK_BITS-1:0]    scan_word [WALKERS];
   logic [WALKERS-1:0]      scan_step;
   logic [WALKERS-1:0]      scan_push;
@@ -599,16 +628,50 @@ module qm_queue_store
     for (int w = 0; w < WALKERS; w++) begin
       scan_start[w] = scanned[w][0] == '0 && scanned[w][1] == '0;
       scan_bank[w] = scan_start[w] ? first_bank[walked[w]] : scan_next[w];
-      scan_index[w] = scanned[w][scan_bank[w]];
-      scan_word[w] = unpack_word(buffer[w][scan_bank[w]][scan_index[w][$clog2(PREFETCH_DEPTH)-1:0]][WORD_BITS-1:0],
+      scan_word[w] = unpack_word(pool[w][pool_index(32'(scan_bank[w]), scanned[w][scan_bank[w]])][WORD_BITS-1:0],
                                  walked_vc[w]);
       scan_step[w] = walking[w]
-                  && scan_index[w] < buffer_count[w][scan_bank[w]]
+                  && unscanned_found[w][scan_bank[w]]
                   && !(read_refill && prev_queue == walked[w])
                   && !(scan_start[w] && (!readable[walked[w]] || (prev_valid && prev_queue == walked[w])
                                          || (packet_valid && packet_queue == walked[w])))
                   && !(scan_word[w][LINK_MISSING] && queue_full[walked[w]]);
       scan_push[w] = scan_step[w] && scan_word[w][LINK_MISSING];
+    end
+  end
+
+  // HELD WORD SCAN
+  // A scan that has passed every buffered word of a bank and stands at that bank's sub-list tail
+  // takes the tail's successor descriptor from the queue's registers. Its refill flag is then
+  // cleared, so that neither the link write of that word nor a read of it pushes the descriptor
+  // again. The tail address is compared with the walker's own registers only, to keep the macro
+  // output out of this path.
+  always_comb begin
+    held_clear = '0;
+    for (int w = 0; w < WALKERS; w++) begin
+      logic                    bank;
+      logic [QUEUE_BITS-1:0]   queue;
+      logic [ADDRESS_BITS-1:0] position;
+      logic                    head_stale;
+      bank = scan_bank[w];
+      queue = walked[w];
+      position = buffer_count[w][bank] != '0 ? last_next[w][bank] : head[queue][bank];
+      head_stale = buffer_count[w][bank] == '0 && prev_valid && prev_queue == queue && prev_bank == bank;
+      held_push[w] = walking[w]
+                  && !unscanned_found[w][bank]
+                  && !in_flight[w][bank]
+                  && !sub_empty[queue][bank]
+                  && last_bank[queue] != bank
+                  && next_desc_missing[queue]
+                  && position == tail[queue][bank]
+                  && !head_stale
+                  && !(read_refill && prev_queue == queue)
+                  && !(scan_start[w] && (!readable[queue] || (prev_valid && prev_queue == queue)
+                                         || (packet_valid && packet_queue == queue)))
+                  && !queue_full[queue];
+      if (held_push[w]) begin
+        held_clear[queue] = 1'b1;
+      end
     end
   end
 
@@ -621,6 +684,10 @@ module qm_queue_store
           refill_valid[q] = 1'b1;
           refill_desc[q*DESC_BITS +: DESC_BITS] = link_to_desc(scan_word[w][25:14]);
         end
+      end
+      if (held_clear[q]) begin
+        refill_valid[q] = 1'b1;
+        refill_desc[q*DESC_BITS +: DESC_BITS] = link_to_desc(next_desc[q]);
       end
     end
   end
@@ -651,8 +718,57 @@ module qm_queue_store
     end
   end
 
-  // PREFETCH BUFFERS
-  // A word in flight that the read takes in the cycle it arrives is not stored.
+  // POOL UPDATE
+  // A read takes the oldest word of its bank and moves the rest of that bank one entry toward its
+  // end, and the arrivals are put behind the newest words. A word in flight that the read takes in
+  // the cycle it arrives is not stored.
+  logic [ENTRY_BITS-1:0] pool_next [WALKERS][POOL_DEPTH];
+  logic [COUNT_BITS-1:0] count_next [WALKERS][BANKS];
+  logic [COUNT_BITS-1:0] scanned_next [WALKERS][BANKS];
+  logic [BANKS-1:0]      dropped [WALKERS];                         // arrival refetched for want of room
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      logic [BANKS-1:0]      pop;
+      logic [BANKS-1:0]      push;
+      logic [COUNT_BITS-1:0] kept [BANKS];
+      for (int b = 0; b < BANKS; b++) begin
+        pop[b] = read_issue && read_walker[w] && read_bank == 1'(b) && buffer_count[w][b] != '0;
+        push[b] = in_flight[w][b] && !(read_issue && read_walker[w] && read_bank == 1'(b) && buffer_count[w][b] == '0);
+        kept[b] = buffer_count[w][b] - COUNT_BITS'(pop[b]);
+      end
+      dropped[w] = '0;
+      if (push == 2'b11 && 32'(kept[0]) + 32'(kept[1]) == POOL_DEPTH - 1) begin
+        dropped[w][buffer_count[w][1] > buffer_count[w][0] ? 1 : 0] = 1'b1;
+      end
+      push = push & ~dropped[w];
+
+      for (int k = 0; k < POOL_DEPTH; k++) begin
+        if (32'(k) < 32'(kept[0])) begin
+          pool_next[w][k] = pop[0] ? pool[w][(k + 1) % POOL_DEPTH] : pool[w][k];
+        end else if (push[0] && 32'(k) == 32'(kept[0])) begin
+          pool_next[w][k] = {in_flight_address[w][0], pack_word(link_rdata[0])};
+        end else if (POOL_DEPTH - 1 - k < 32'(kept[1])) begin
+          pool_next[w][k] = pop[1] ? pool[w][(k + POOL_DEPTH - 1) % POOL_DEPTH] : pool[w][k];
+        end else if (push[1] && POOL_DEPTH - 1 - k == 32'(kept[1])) begin
+          pool_next[w][k] = {in_flight_address[w][1], pack_word(link_rdata[1])};
+        end else begin
+          pool_next[w][k] = pool[w][k];
+        end
+      end
+
+      for (int b = 0; b < BANKS; b++) begin
+        scanned_next[w][b] = scanned[w][b] + COUNT_BITS'(scan_step[w] && scan_bank[w] == 1'(b))
+                           - COUNT_BITS'(pop[b] && scanned[w][b] != '0);
+        count_next[w][b] = kept[b] + COUNT_BITS'(push[b]);
+        if (leave[w]) begin
+          scanned_next[w][b] = '0;
+          count_next[w][b] = '0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walking <= '0;
@@ -661,51 +777,24 @@ module qm_queue_store
         walk_group[w] <= '0;
         walked_vc[w] <= VC_BITS'(w);
         in_flight[w] <= '0;
+        for (int k = 0; k < POOL_DEPTH; k++) begin
+          pool[w][k] <= '0;
+        end
         for (int b = 0; b < BANKS; b++) begin
           buffer_count[w][b] <= '0;
           scanned[w][b] <= '0;
           in_flight_address[w][b] <= '0;
-          for (int k = 0; k < PREFETCH_DEPTH; k++) begin
-            buffer[w][b][k] <= '0;
-          end
         end
       end
     end else begin
       for (int w = 0; w < WALKERS; w++) begin
+        for (int k = 0; k < POOL_DEPTH; k++) begin
+          pool[w][k] <= pool_next[w][k];
+        end
         for (int b = 0; b < BANKS; b++) begin
-          logic                  pop;
-          logic                  push;
-          logic [ENTRY_BITS-1:0] arrived;
-          logic [COUNT_BITS-1:0] count_kept;
-          logic [COUNT_BITS-1:0] scanned_kept;
-          pop = read_issue && read_walker[w] && buffer_ready[w][b] && read_bank == 1'(b);
-          push = in_flight[w][b] && !(pop && buffer_count[w][b] == '0);
-          arrived = {in_flight_address[w][b], pack_word(link_rdata[b])};
-          for (int k = 0; k < PREFETCH_DEPTH; k++) begin
-            if (pop && buffer_count[w][b] != '0) begin
-              if (push && buffer_count[w][b] == COUNT_BITS'(k + 1)) begin
-                buffer[w][b][k] <= arrived;
-              end else if (k < PREFETCH_DEPTH - 1) begin
-                buffer[w][b][k] <= buffer[w][b][(k + 1) % PREFETCH_DEPTH];
-              end
-            end else if (push && buffer_count[w][b] == COUNT_BITS'(k)) begin
-              buffer[w][b][k] <= arrived;
-            end
-          end
-          count_kept = buffer_count[w][b] + COUNT_BITS'(push);
-          scanned_kept = scanned[w][b] + COUNT_BITS'(scan_step[w] && scan_bank[w] == 1'(b));
-          if (pop && scanned[w][b] != '0) begin
-            scanned_kept = scanned_kept - 1'b1;
-          end
-          if (leave[w]) begin
-            buffer_count[w][b] <= '0;
-            scanned[w][b] <= '0;
-            in_flight[w][b] <= 1'b0;
-          end else begin
-            buffer_count[w][b] <= (pop && buffer_count[w][b] != '0) ? count_kept - 1'b1 : count_kept;
-            scanned[w][b] <= scanned_kept;
-            in_flight[w][b] <= fetch[b][w];
-          end
+          buffer_count[w][b] <= count_next[w][b];
+          scanned[w][b] <= scanned_next[w][b];
+          in_flight[w][b] <= !leave[w] && fetch[b][w];
           in_flight_address[w][b] <= fetch_address[w][b];
         end
         if (scan_step[w]) begin
@@ -802,13 +891,14 @@ module qm_queue_store
         assert ($countones(fetch[b]) <= 1);
         for (int w = 0; w < WALKERS; w++) begin
           logic [ADDRESS_BITS-1:0] front_address;
-          front_address = buffer_count[w][b] != '0 ? buffer[w][b][0][ENTRY_BITS-1 -: ADDRESS_BITS] : in_flight_address[w][b];
+          front_address = buffer_count[w][b] != '0 ? pool[w][pool_index(b, '0)][ENTRY_BITS-1 -: ADDRESS_BITS]
+                                                   : in_flight_address[w][b];
           assert (!(read_issue && read_walker[w] && buffer_ready[w][b] && read_bank == 1'(b)) || front_address == read_address)
             else $error("bank %0d: buffered link word of address %0d read for address %0d", b, front_address, read_address);
           // a word is never written while a walker holds it
-          for (int k = 0; k < PREFETCH_DEPTH; k++) begin
-            assert (!(walking[w] && link_write[b] && 32'(k) < 32'(buffer_count[w][b])
-                      && buffer[w][b][k][ENTRY_BITS-1 -: ADDRESS_BITS] == link_address[b]))
+          for (int k = 0; k < POOL_DEPTH; k++) begin
+            assert (!(walking[w] && link_write[b] && in_bank[w][b][k]
+                      && pool[w][k][ENTRY_BITS-1 -: ADDRESS_BITS] == link_address[b]))
               else $error("bank %0d: link word %0d written while prefetched", b, link_address[b]);
           end
           assert (scanned[w][b] <= buffer_count[w][b]);
@@ -827,6 +917,10 @@ module qm_queue_store
         // scanned words are a prefix of the queue from the read position
         assert (!(read_issue && read_walker[w] && buffer_ready[w][read_bank] && scanned[w][read_bank] == '0)
                 || scan_start[w]);
+        // the banks' words fit the pool, and at most one arrival is beyond it
+        assert (32'(pool_count[w]) <= POOL_DEPTH);
+        assert (32'(pool_count[w]) + 32'(in_flight[w][0]) + 32'(in_flight[w][1]) <= POOL_DEPTH + 1)
+          else $error("walker %0d: %0d words held and %0b in flight", w, pool_count[w], in_flight[w]);
       end
       assert (!(read_issue && buffered_read) || !read_subtail);
     end
