@@ -279,15 +279,18 @@ of 1 to 16 flits, whether it built up behind a credit pause or not.
        and the half in the isolation queue drains at about one packet per six
        cycles, because isolation queues have no walker.
      - ``stall_isolated``
-     - fails at 30.33%, a listed miss
+     - fails at 95.52% (30.33% before the walkers took isolation queues,
+       80.00% before the shared pools), a listed miss; the rest is one
+       request loop after the marker leaves
    * - DR-23
      - A VC0 backlog written every other cycle while VC1 is read at one flit
        per cycle lies in one bank, so its walker keeps only three words ahead
        of the reads. It is released with the link at full rate toward a held
        output.
      - ``stall_one_bank``
-     - fails at 64.00% for one-flit and 65.98% for two-flit packets, a listed
-       miss; 4 and 16 flits pass at 100.00%
+     - fails at 92.75% for one-flit and two-flit packets (64.00% and 65.98%
+       before the shared pools), a listed miss; 4 and 16 flits pass at
+       100.00%
    * - DR-24
      - A scan and a read of the same flagged word in one cycle could push its
        descriptor twice.

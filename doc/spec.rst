@@ -217,7 +217,7 @@ read takes it from there. When the head of the next packet is selected, its
 descriptor is also put into the tail register of the queue's newest flit.
 
 Reading a flit reads the flit macros of its bank at one address. Its link word
-comes from the prefetch buffer of that bank when the queue's link walker
+comes from the pool of the queue's link walker when the walker
 (below) has fetched it, and otherwise from the link macro of the bank in the
 same access. When the
 next flit of the queue lies in the same bank, its address comes from that link
@@ -229,9 +229,9 @@ Link walkers
 ~~~~~~~~~~~~
 
 The port has four link walkers. A walker fetches the link words of one
-queue's flits ahead of the reads into two prefetch buffers, one per bank, of
-``PREFETCH_DEPTH`` (3) words each. It runs while that queue has missing
-descriptors (see below).
+queue's flits ahead of the reads into a pool of ``POOL_DEPTH`` (8) words that
+both banks share. It runs while that queue has missing descriptors (see
+below).
 
 Walker w serves standard queue w and a group of isolation queues, those whose
 number is w modulo 4 (queues w+4 and w+8 with eight isolation queues). An
@@ -247,12 +247,23 @@ a free choice among all queues did not (see "Descriptors and requests").
 A buffered word keeps 23 of the link word's bits. Both VC fields are left out,
 because a walked queue serves one VC, which the walker records when it takes
 the queue. The descriptor-valid bit is left out, because the refill flag
-implies a valid descriptor. A read of the queue whose word is in the buffer of
-its bank takes it from there and leaves that bank's link macro free. Each
-bank's buffer follows the queue's sub-list in that bank through the same-bank
-address of the newest word, starting at the sub-list's head. It stops at the
+implies a valid descriptor. A read of the queue whose word is in the pool
+takes it from there and leaves that bank's link macro free. The words of each
+bank follow the queue's sub-list in that bank through the same-bank address
+of the newest word, starting at the sub-list's head. They stop at the
 sub-list's tail, whose word is still in the tail register. A walker may fetch
 in both banks in one cycle.
+
+Bank 0 keeps its words from the pool's first entry up and bank 1 from its
+last entry down, each oldest first, so either bank can use the entries that
+the other leaves free. A read takes the oldest word of its bank, and the
+bank's other words move one entry toward its end of the pool. A walker
+fetches while its stored words and its fetches in flight number fewer than
+``POOL_DEPTH``. The count is taken from registers, because the fetch decision
+lies on the path from the macro output to the macro address. Two words can
+therefore arrive for the last free entry. The word of the bank that holds
+fewer words is kept, and the other is dropped and fetched again. No fetch is
+made in that cycle, because the count already includes both words.
 
 Each link macro takes one access per cycle. The flit read's own link access
 comes first, the deferred link-word write second and a walker's fetch last,
@@ -289,56 +300,65 @@ one bank. The cases are:
      - flit read
      - link write
      - neither
-   * - in R, word from the buffer
+   * - in R, word from the pool
      - none, or without a link write
      - idle
      - idle
      - both banks
-   * - in R, word from the buffer
+   * - in R, word from the pool
      - in the other bank, with a link write
      - idle
      - link write
      - R
 
-A write has a link write when its queue already has a flit in the write bank.
+A write has a link write when its queue already has a flit in the write
+bank. A walker's fetch also needs a free pool entry, as above.
 
 A read that is skipped because the write had to take the read bank counts as
-no read. While a walked queue is read at one flit per cycle from its buffers,
+no read. While a walked queue is read at one flit per cycle from its pool,
 every read in bank R frees R's link macro for the next fetch in R, and the
-write's link word goes to the other bank. The buffers therefore keep their
-level under a full-rate read and write. They gain words in cycles in which a
-bank's link macro is idle, for example during a credit pause or while the
-queue waits for its output. A word is never rewritten while it is in a
-buffer, because it is written once, when the next flit of its bank lands,
-and a walker never fetches a sub-list's tail.
+write's link word goes to the other bank. The pool therefore keeps its level
+under a full-rate read and write. It gains words in cycles in which a bank's
+link macro is idle, for example during a credit pause or while the queue
+waits for its output. A word is never rewritten while it is in the pool,
+because it is written once, when the next flit of its bank lands, and a
+walker never fetches a sub-list's tail.
 
-A fetch from an empty buffer waits for one cycle after a read of its queue in
-that bank, because the head register then still takes the read's link word.
+A fetch in a bank with no word in the pool waits for one cycle after a read
+of its queue in that bank, because the head register then still takes the
+read's link word.
 
 Descriptors and requests
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A packet's descriptor is its egress port, VC and length. Each standard queue
-has a descriptor FIFO of sixteen entries in flops, each isolation queue one of
-three, and every queue has a count of missing descriptors. The standard queues
-need the deeper FIFO because hot packets at their head, before isolation takes
-them over, would overflow a short one.
+has a descriptor FIFO of four entries in flops, each isolation queue one of
+two, and every queue has a count of missing descriptors. A descriptor that
+does not fit is found again by the queue's walker, so the FIFO only has to
+carry the requests of the first cycles after a pause, until the scan leads.
 
 * At lookup, a head flit's descriptor is pushed into its queue's FIFO if the
   missing count is zero and the FIFO is not full. Otherwise the missing count
   grows by one, and the descriptor is only kept in the link word of the
   previous flit, with the refill flag set.
-* A walker scans the words in its buffers in queue order, one word per
+* A walker scans the words in its pool in queue order, one word per
   cycle, starting at the read position. A scanned word with the refill flag
   pushes its next-packet descriptor, and the missing count falls by one. The
   scan waits while the FIFO is full. With no word scanned, it starts at the
   queue's oldest bank and waits while the queue is read in this or the
   previous cycle, because the oldest bank may still change.
+* When the scan has passed every word of a bank in the pool and the next
+  word in that bank is the sub-list's tail, the tail's word is still in its
+  register. If that bank is not the one written last, the queue's registers
+  already hold the successor's descriptor and refill flag. The scan then
+  pushes that descriptor and clears the flag, so that neither the later link
+  write of the word nor a read of it pushes the descriptor again. The scan
+  stays at the tail, whose word it passes once it is written and fetched.
 * A read of a word that the scan has not passed (from the macro, a tail
-  register, an unscanned buffer entry or a queue without a walker) pushes a
+  register, an unscanned pool entry or a queue without a walker) pushes a
   flagged descriptor in the cycle after the read. The scan of that queue
   waits in that cycle, because a FIFO takes one push per cycle.
-* A walker drops its buffers once its queue has no missing descriptor and
+* A walker drops its pool once its queue has no missing descriptor and
   the reads have passed every word that it scanned, so that no word is
   scanned twice.
 
@@ -349,31 +369,70 @@ the one being read has been requested.
 
 The request loop, from the push of a descriptor through the request
 register, the central partition's capture and grant and the port's grant
-register to the read, takes about six cycles. A walker keeps the scan ahead
-of the reads by up to six flits when the flits alternate between banks and
-three when they lie in one bank, which covers the loop when
-the four standard queues share the reads. Longer packets need fewer
+register to the read, takes about six cycles. Under a full-rate read a
+walker holds seven words ahead of the reads, one of them in flight, whether
+they lie in one bank or in both. This covers the loop for one-flit packets. Longer packets need fewer
 descriptors per flit. A backlog that builds up behind a credit pause fills
-the buffers during the pause. One that builds up while the queue is read
-fills them in the cycles in which the queue is not read. A fourth word per
-bank gave the same stall-backlog figures and raised the port's synthesized
-area by another 1.2%, past what its die-area limit allows.
+the pool during the pause. One that builds up while the queue is read fills
+it in the cycles in which the queue is not read.
+
+The port's synthesized area sets the pool's size. We measured these
+variants against the 10,966 um2 of the per-bank buffers of three words with
+sixteen-entry FIFOs, and a limit of 40 um2 more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Walker words
+     - FIFO entries (standard, isolation)
+     - Area (um2)
+     - ``stall_one_bank``, one flit
+   * - 3 per bank
+     - 4, 3
+     - 10,699.3
+     - 52.03%
+   * - 7 per bank
+     - 4, 3
+     - 11,134.6
+     - 100.00%
+   * - pool of 9
+     - 2, 2
+     - 11,019.0
+     - 100.00%
+   * - pool of 8
+     - 4, 2
+     - 10,965.9
+     - 92.75%
+
+All four include the scan of a tail register. The two variants at 100.00%
+are over the limit. Two-entry standard FIFOs with a pool of eight left the
+stall-backlog run at 99.40%.
 
 An isolation queue refills from its reads alone while the walker of its
 group follows another queue. With that walker, its backlog drains at the rate
 of a standard queue once its markers have left. The walkers' choice of queue
 was paid for by cutting the isolation queues' FIFOs from four entries to
-three. With a free choice among all twelve queues the port's synthesized area
+three, and the shared pools by cutting them to two. With a free choice among all twelve queues the port's synthesized area
 grew by 2.0%, and with the fixed groups and four-entry FIFOs by 0.4%. An earlier scheme
 gave every isolation queue a walker of its own. It did not fit the area, and
 the cold flows of the workload run kept 94.4% of their rate on the output that
 they share with the hot flows, below the 95% that the interface note asks
 for, because the hot flows held that output for longer turns.
 
-A backlog of one-flit packets whose flits lie in one bank drains below one
-packet per cycle once the FIFO's sixteen descriptors are used. The walker
-is then three flits ahead of the reads in that bank, which does not cover the
-request loop.
+Two backlogs still drain below one packet per cycle:
+
+* A backlog of one- or two-flit packets whose flits lie in one bank leaves
+  at 92.75% (``stall_one_bank``). The scan keeps its lead through the
+  backlog, but the pool fills with that bank's words during the pause. The
+  backlog's last flits alternate between banks, and the other bank's link
+  macro takes a link write in every cycle of the test, so the first word of
+  that bank is read from the macro. The descriptors behind it wait for the
+  request loop, which costs five cycles.
+* A backlog that the port's own detection splits between a standard queue
+  and an isolation queue leaves at 95.52% (``stall_isolated``). The isolation
+  queue may request only once its marker has left, that is, once the
+  standard queue's last packet of the flow is read. The request loop then
+  costs six cycles.
 
 For each tile output the port keeps up to six requests outstanding (issued and
 not yet granted). In each cycle it may issue one request per output, for the

@@ -859,6 +859,89 @@ Failures seen on bad inputs
 
 The other phases of both rate tests fail on the present RTL itself.
 
+Shared walker pools
+~~~~~~~~~~~~~~~~~~~
+
+We traced both listed misses in the simulator at commit fe559f6 and found
+three causes:
+
+- The request loop (descriptor push to the read of that packet) is longer
+  than the scan's lead of six words over alternating banks, so a standard
+  queue's backlog lost one cycle in eight flits once its FIFO's sixteen
+  descriptors were used. In one bank the lead is three words.
+- The last packets of a backlog whose descriptor sits in a tail register
+  were only pushed after the read of that word, which cost one request loop
+  (five cycles) at the end of every backlog.
+- An isolation queue may request only once its marker has left, so the
+  change from the standard queue to the isolation queue costs one request
+  loop (six cycles) whatever the walkers do.
+
+The change gives each walker one pool of eight words for both banks, lets the
+scan push the successor descriptor that a tail register holds, and cuts the
+FIFOs to four (standard) and two (isolation) entries to pay for it, as
+"Descriptors and requests" in the specification describes. The whole list
+was run with ``tools/run_bench.sh`` before (fe559f6) and after (1074a86), and
+the port was synthesized with ``make qm_port-synth``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fe559f6
+     - 1074a86
+   * - ``stall_isolated_rate_pct``
+     - 80.00
+     - 95.52
+   * - ``stall_one_bank``, 1 / 2 / 4 / 16 flits
+     - 64.00 / 65.98 / 100.00 / 100.00
+     - 92.75 / 92.75 / 100.00 / 100.00
+   * - ``stall_backlog_rate_pct``, ``output_contention_rate_pct``
+     - 100.00, 100.00
+     - 100.00, 100.00
+   * - workload at seeds 1 to 8: line rate, victims, victims on the same
+       output
+     - 100.00 at every seed
+     - 100.00 at every seed
+   * - workload ``cycles`` at seeds 1 to 8
+     - 12516, 18311, 26423, 22015, 19474, 19489, 16989, 24377
+     - 13189, 17930, 26474, 21649, 19139, 19476, 17279, 24596
+   * - ``bank_pressure_rate_pct``
+     - 99.92
+     - 100.00
+   * - ``no_isolation_rate_pct`` (must stay below 95)
+     - 61.41
+     - 58.44
+   * - port area (um2)
+     - 10,966
+     - 10,965.9, with 3 ps of slack
+
+Eleven runs pass and the stall run fails on its two tests, which stay listed
+misses. With three-entry standard FIFOs, the victims on the same output fell
+to 99.64% at seed 1 and ``output_contention`` to 99.95%, both still passing.
+Gate-level simulation, coverage, mutants and the layout were not run on this
+change.
+
+The new checks were seen to fail on copies of the RTL in the build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - pool holds at most ``POOL_DEPTH`` words
+     - both arrivals stored when one entry is free
+     - fails in ``walker_scan``, with the scoreboard (a head inside a
+       packet)
+   * - at most one arrival beyond the pool
+     - room counted without the bank 1 fetch in flight
+     - fails in ``stall_isolated``, with a watchdog
+   * - the tail register's descriptor pushed once (the port's refill
+       assertion)
+     - refill flag not cleared after the scan pushes it
+     - fails in ``walker_drain`` and ``stall_backlog``, with the port's
+       refill and missing-count assertions and the scoreboard
+
 Coverage
 --------
 
