@@ -275,16 +275,21 @@ module qm_queue_store
   // Fetch through a link macro only when neither the flit read nor the deferred link write uses it, and
   // serve the walker of the queue being read first so that it keeps its lead. A walker stops at the
   // tail of its sub-list, whose word is still in registers.
-  // Both banks share a walker's pool, and either bank may fetch while a word is free. The room is
-  // taken from registers alone, because the fetch decision is on the path from the macro output to the
-  // macro address. Two words can therefore arrive for the last free entry, and the pool update keeps
-  // the one of the bank with fewer words. The other is fetched again.
-  logic [WALKERS-1:0] room;
+  // Both banks share a walker's pool. A bank may fetch while a word is free and it holds fewer than
+  // all but one, so that the other bank's next word still finds an entry when a backlog that lay in
+  // one bank comes to alternate. The room is taken from registers alone, because the fetch decision
+  // is on the path from the macro output to the macro address. Two words can therefore arrive for
+  // the last free entry, and the pool update keeps the one of the bank with fewer words. The other is
+  // fetched again.
+  logic [BANKS-1:0] room [WALKERS];
 
   always_comb begin
     for (int w = 0; w < WALKERS; w++) begin
-      room[w] = (COUNT_BITS+1)'(pool_count[w]) + (COUNT_BITS+1)'(in_flight[w][0]) + (COUNT_BITS+1)'(in_flight[w][1])
-              < (COUNT_BITS+1)'(POOL_DEPTH);
+      for (int b = 0; b < BANKS; b++) begin
+        room[w][b] = (COUNT_BITS+1)'(pool_count[w]) + (COUNT_BITS+1)'(in_flight[w][0]) + (COUNT_BITS+1)'(in_flight[w][1])
+                     < (COUNT_BITS+1)'(POOL_DEPTH)
+                  && (COUNT_BITS+1)'(buffer_count[w][b]) + (COUNT_BITS+1)'(in_flight[w][b]) < (COUNT_BITS+1)'(POOL_DEPTH - 1);
+      end
     end
   end
 
@@ -308,7 +313,7 @@ module qm_queue_store
         end else begin
           fetch_address[w][b] = head[walked[w]][b];
         end
-        fetch_wanted[b][w] = walking[w] && queue_missing[walked[w]] && room[w]
+        fetch_wanted[b][w] = walking[w] && queue_missing[walked[w]] && room[w][b]
                           && !sub_empty[walked[w]][b]
                           && fetch_address[w][b] != tail[walked[w]][b]
                           && !(buffer_count[w][b] == '0 && !in_flight[w][b] && head_stale);
@@ -902,6 +907,9 @@ module qm_queue_store
               else $error("bank %0d: link word %0d written while prefetched", b, link_address[b]);
           end
           assert (scanned[w][b] <= buffer_count[w][b]);
+          // a bank leaves the other at least one entry
+          assert (32'(buffer_count[w][b]) + 32'(in_flight[w][b]) < POOL_DEPTH)
+            else $error("walker %0d: bank %0d holds %0d words", w, b, buffer_count[w][b]);
         end
       end
       for (int w = 0; w < WALKERS; w++) begin
