@@ -288,9 +288,9 @@ of 1 to 16 flits, whether it built up behind a credit pause or not.
        of the reads. It is released with the link at full rate toward a held
        output.
      - ``stall_one_bank``
-     - fails at 92.75% for one-flit and two-flit packets (64.00% and 65.98%
-       before the shared pools), a listed miss; 4 and 16 flits pass at
-       100.00%
+     - passes at 100.00% for every length since the shared pools (64.00%
+       for one-flit and 65.98% for two-flit packets before); its run stays a
+       listed miss for ``stall_isolated``
    * - DR-24
      - A scan and a read of the same flagged word in one cycle could push its
        descriptor twice.

@@ -258,9 +258,12 @@ Bank 0 keeps its words from the pool's first entry up and bank 1 from its
 last entry down, each oldest first, so either bank can use the entries that
 the other leaves free. A read takes the oldest word of its bank, and the
 bank's other words move one entry toward its end of the pool. A walker
-fetches while its stored words and its fetches in flight number fewer than
-``POOL_DEPTH``. The count is taken from registers, because the fetch decision
-lies on the path from the macro output to the macro address. Two words can
+fetches in a bank while its stored words and its fetches in flight number
+fewer than ``POOL_DEPTH``, and those of that bank fewer than
+``POOL_DEPTH`` - 1. The other bank thus always finds an entry for its next
+word, which a backlog that lay in one bank needs when its last flits
+alternate between banks. The counts are taken from registers, because the
+fetch decision lies on the path from the macro output to the macro address. Two words can
 therefore arrive for the last free entry. The word of the bank that holds
 fewer words is kept, and the other is dropped and fetched again. No fetch is
 made in that cycle, because the count already includes both words.
@@ -399,14 +402,18 @@ sixteen-entry FIFOs, and a limit of 40 um2 more:
      - 2, 2
      - 11,019.0
      - 100.00%
-   * - pool of 8
+   * - pool of 8, up to 8 in one bank
      - 4, 2
      - 10,965.9
      - 92.75%
+   * - pool of 8, up to 7 in one bank
+     - 4, 2
+     - 10,962.8
+     - 100.00%
 
-All four include the scan of a tail register. The two variants at 100.00%
-are over the limit. Two-entry standard FIFOs with a pool of eight left the
-stall-backlog run at 99.40%.
+All five include the scan of a tail register, and the last is the design.
+Two-entry standard FIFOs with a pool of eight that one bank could fill left
+the stall-backlog run at 99.40%.
 
 An isolation queue refills from its reads alone while the walker of its
 group follows another queue. With that walker, its backlog drains at the rate
@@ -419,20 +426,11 @@ the cold flows of the workload run kept 94.4% of their rate on the output that
 they share with the hot flows, below the 95% that the interface note asks
 for, because the hot flows held that output for longer turns.
 
-Two backlogs still drain below one packet per cycle:
-
-* A backlog of one- or two-flit packets whose flits lie in one bank leaves
-  at 92.75% (``stall_one_bank``). The scan keeps its lead through the
-  backlog, but the pool fills with that bank's words during the pause. The
-  backlog's last flits alternate between banks, and the other bank's link
-  macro takes a link write in every cycle of the test, so the first word of
-  that bank is read from the macro. The descriptors behind it wait for the
-  request loop, which costs five cycles.
-* A backlog that the port's own detection splits between a standard queue
-  and an isolation queue leaves at 95.52% (``stall_isolated``). The isolation
-  queue may request only once its marker has left, that is, once the
-  standard queue's last packet of the flow is read. The request loop then
-  costs six cycles.
+A backlog that the port's own detection splits between a standard queue and
+an isolation queue still drains below one packet per cycle, at 95.52%
+(``stall_isolated``). The isolation queue may request only once its marker
+has left, that is, once the standard queue's last packet of the flow is read.
+The request loop then costs six cycles.
 
 For each tile output the port keeps up to six requests outstanding (issued and
 not yet granted). In each cycle it may issue one request per output, for the

@@ -869,19 +869,20 @@ three causes:
   than the scan's lead of six words over alternating banks, so a standard
   queue's backlog lost one cycle in eight flits once its FIFO's sixteen
   descriptors were used. In one bank the lead is three words.
-- The last packets of a backlog whose descriptor sits in a tail register
-  were only pushed after the read of that word, which cost one request loop
-  (five cycles) at the end of every backlog.
+- A missing descriptor that sits in a tail register was only pushed after
+  the read of that word, which cost one request loop (five cycles) at the
+  end of a backlog.
 - An isolation queue may request only once its marker has left, so the
   change from the standard queue to the isolation queue costs one request
   loop (six cycles) whatever the walkers do.
 
-The change gives each walker one pool of eight words for both banks, lets the
-scan push the successor descriptor that a tail register holds, and cuts the
-FIFOs to four (standard) and two (isolation) entries to pay for it, as
-"Descriptors and requests" in the specification describes. The whole list
-was run with ``tools/run_bench.sh`` before (fe559f6) and after (1074a86), and
-the port was synthesized with ``make qm_port-synth``:
+The change gives each walker one pool of eight words for both banks, of
+which one bank may hold seven, lets the scan push the successor descriptor
+that a tail register holds, and cuts the FIFOs to four (standard) and two
+(isolation) entries to pay for it, as "Descriptors and requests" in the
+specification describes. The whole list was run with ``tools/run_bench.sh``
+before (fe559f6), with the pool alone (1074a86) and with the bank limit
+(3a1d43a), and the port was synthesized with ``make qm_port-synth``:
 
 .. list-table::
    :header-rows: 1
@@ -889,37 +890,56 @@ the port was synthesized with ``make qm_port-synth``:
    * - Figure
      - fe559f6
      - 1074a86
+     - 3a1d43a
    * - ``stall_isolated_rate_pct``
      - 80.00
+     - 95.52
      - 95.52
    * - ``stall_one_bank``, 1 / 2 / 4 / 16 flits
      - 64.00 / 65.98 / 100.00 / 100.00
      - 92.75 / 92.75 / 100.00 / 100.00
-   * - ``stall_backlog_rate_pct``, ``output_contention_rate_pct``
-     - 100.00, 100.00
-     - 100.00, 100.00
-   * - workload at seeds 1 to 8: line rate, victims, victims on the same
-       output
+     - 100.00 at every length
+   * - ``stall_backlog_rate_pct``
+     - 100.00
+     - 100.00
+     - 100.00
+   * - ``output_contention_rate_pct`` (must reach 99.9)
+     - 100.00
+     - 100.00
+     - 99.90
+   * - workload at seeds 1 to 8, line rate
      - 100.00 at every seed
      - 100.00 at every seed
+     - 100.00 at every seed
+   * - workload victims, seeds 1 to 8 (must reach 95)
+     - 100.00 at every seed
+     - 100.00 at every seed
+     - 99.87 at seed 8, else 100.00
+   * - workload victims on the same output (must reach 95)
+     - 100.00 at every seed
+     - 100.00 at every seed
+     - 99.68 at seed 1, else 100.00
    * - workload ``cycles`` at seeds 1 to 8
      - 12516, 18311, 26423, 22015, 19474, 19489, 16989, 24377
      - 13189, 17930, 26474, 21649, 19139, 19476, 17279, 24596
+     - 13039, 18166, 27554, 21193, 19232, 19483, 17252, 24644
    * - ``bank_pressure_rate_pct``
      - 99.92
+     - 100.00
      - 100.00
    * - ``no_isolation_rate_pct`` (must stay below 95)
      - 61.41
      - 58.44
+     - 58.44
    * - port area (um2)
      - 10,966
      - 10,965.9, with 3 ps of slack
+     - 10,962.8, with 1 ps of slack
 
-Eleven runs pass and the stall run fails on its two tests, which stay listed
-misses. With three-entry standard FIFOs, the victims on the same output fell
-to 99.64% at seed 1 and ``output_contention`` to 99.95%, both still passing.
-Gate-level simulation, coverage, mutants and the layout were not run on this
-change.
+At 3a1d43a eleven runs pass, and the stall run fails on ``stall_isolated``
+alone, so it stays a listed miss. ``output_contention`` passes on its bound
+in the phase of lengths 1 to 16. Gate-level simulation, coverage, mutants,
+the sign-off's own bench check and the layout were not run on this change.
 
 The new checks were seen to fail on copies of the RTL in the build folder:
 
@@ -936,6 +956,9 @@ The new checks were seen to fail on copies of the RTL in the build folder:
    * - at most one arrival beyond the pool
      - room counted without the bank 1 fetch in flight
      - fails in ``stall_isolated``, with a watchdog
+   * - a bank leaves the other at least one pool entry
+     - the RTL of 1074a86
+     - fails in ``stall_one_bank``, a bank holding eight words
    * - the tail register's descriptor pushed once (the port's refill
        assertion)
      - refill flag not cleared after the scan pushes it
