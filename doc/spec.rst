@@ -370,14 +370,14 @@ pushed at lookup while one is missing, so the FIFO stays in queue order. A
 read that pushes a descriptor finds the FIFO empty, because every packet up to
 the one being read has been requested.
 
-The request loop, from the push of a descriptor through the request
-register, the central partition's capture and grant and the port's grant
-register to the read, takes about six cycles. Under a full-rate read a
-walker holds seven words ahead of the reads, one of them in flight, whether
-they lie in one bank or in both. This covers the loop for one-flit packets. Longer packets need fewer
-descriptors per flit. A backlog that builds up behind a credit pause fills
-the pool during the pause. One that builds up while the queue is read fills
-it in the cycles in which the queue is not read.
+The request loop, from the push of a descriptor through the request register,
+the central partition's capture and grant and the port's grant register to the
+read, takes about six cycles. Under a full-rate read a walker holds seven
+words ahead of the reads, one of them in flight, whether they lie in one bank
+or in both. This covers the loop for one-flit packets. Longer packets need
+fewer descriptors per flit. A backlog that builds up behind a credit pause
+fills the pool during the pause. One that builds up while the queue is read
+fills it in the cycles in which the queue is not read.
 
 The port's synthesized area sets the pool's size. We measured these
 variants against the 10,966 um2 of the per-bank buffers of three words with
@@ -415,16 +415,17 @@ All five include the scan of a tail register, and the last is the design.
 Two-entry standard FIFOs with a pool of eight that one bank could fill left
 the stall-backlog run at 99.40%.
 
-An isolation queue refills from its reads alone while the walker of its
-group follows another queue. With that walker, its backlog drains at the rate
-of a standard queue once its markers have left. The walkers' choice of queue
-was paid for by cutting the isolation queues' FIFOs from four entries to
-three, and the shared pools by cutting them to two. With a free choice among all twelve queues the port's synthesized area
-grew by 2.0%, and with the fixed groups and four-entry FIFOs by 0.4%. An earlier scheme
-gave every isolation queue a walker of its own. It did not fit the area, and
-the cold flows of the workload run kept 94.4% of their rate on the output that
-they share with the hot flows, below the 95% that the interface note asks
-for, because the hot flows held that output for longer turns.
+An isolation queue refills from its reads alone while the walker of its group
+follows another queue. With that walker, its backlog drains at the rate of a
+standard queue once its markers have left. The walkers' choice of queue was
+paid for by cutting the isolation queues' FIFOs from four entries to three,
+and the shared pools by cutting them to two. With a free choice among all
+twelve queues the port's synthesized area grew by 2.0%, and with the fixed
+groups and four-entry FIFOs by 0.4%. An earlier scheme gave every isolation
+queue a walker of its own. It did not fit the area, and the cold flows of the
+workload run kept 94.4% of their rate on the output that they share with the
+hot flows, below the 95% that the interface note asks for, because the hot
+flows held that output for longer turns.
 
 A backlog that the port's own detection splits between a standard queue and
 an isolation queue still drains below one packet per cycle, at 95.52%
