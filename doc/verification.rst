@@ -938,8 +938,10 @@ before (fe559f6), with the pool alone (1074a86) and with the bank limit
 
 At 3a1d43a eleven runs pass, and the stall run fails on ``stall_isolated``
 alone, so it stays a listed miss. ``output_contention`` passes on its bound
-in the phase of lengths 1 to 16. Gate-level simulation, coverage, mutants,
-the sign-off's own bench check and the layout were not run on this change.
+in the phase of lengths 1 to 16. The sign-off's bench check (``--only
+design,bench``) gave the same figures under its own simulator, with 15 of 16
+items passing and the listed run open. Gate-level simulation, coverage,
+mutants and the layout were not run on this change.
 
 The new checks were seen to fail on copies of the RTL in the build folder:
 
