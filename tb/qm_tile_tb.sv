@@ -3092,6 +3092,31 @@ module qm_tile_tb;
       for (int v = 0; v < 4; v++)
         set_downstream(target, v, 64, 1);
     end
+
+    // GAPS INSIDE PACKETS
+    // Idle cycles between the flits of a packet, at a load that keeps the
+    // ports' queues short, so that packets are requested and granted before
+    // their tails are written. No rate is measured here, the scoreboard and
+    // the crossbar's assertions judge the phase.
+    target = 1;
+    for (int v = 0; v < 4; v++)
+      set_downstream(target, v, 128, 1);
+    for (int p = 0; p < 4; p++) begin
+      stream_rate[p][0] = 240;
+      stream_output[p][0] = target;
+      stream_vc_mask[p][0] = 4'hf;
+      stream_max_gap[p][0] = 3;
+      stream_min_length[p][0] = 2;
+      stream_max_length[p][0] = 3;
+    end
+    output_before = output_flits[target];
+    wait_cycles(4000);
+    note($sformatf("gaps inside packets: %0d flits left output %0d in 4000 cycles", output_flits[target] - output_before,
+                   target));
+    clear_streams();
+    drain();
+    for (int v = 0; v < 4; v++)
+      set_downstream(target, v, 64, 1);
     $display("FIGURE output_contention_rate_pct %0.2f", lowest);
     check_counters();
   endtask
