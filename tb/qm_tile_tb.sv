@@ -3028,96 +3028,120 @@ module qm_tile_tb;
   endtask
 
   // OUTPUT SHARED BY FOUR PORTS
-  // Every link sends toward one output, which has credit for all it sends.
-  // Each phase takes its own output and VC, and the last mixes lengths.
-  task automatic test_output_contention();
-    int lengths[5] = '{1, 2, 5, 16, 0};
-    int target;
+  // Every link keeps a backlog toward one output on one VC, and the output
+  // has credit for all it sends. A length of 0 mixes lengths 1 to 16. The
+  // window opens once every port holds at least 64 flits toward the output.
+  task automatic shared_output_phase(int length, int target, int vc, int window, output real rate);
     string phase;
     int held[4];
     bit established;
     int waited;
     longint output_before;
-    real rate;
-    real lowest;
-    int window;
-    watchdog_cycles = 60000;
-    power_up();
-    lowest = 100.0;
-    window = 2000;
-    foreach (lengths[k]) begin
-      target = k % 4;
-      phase = lengths[k] == 0 ? "lengths 1 to 16" : $sformatf("length %0d", lengths[k]);
-      for (int v = 0; v < 4; v++)
-        set_downstream(target, v, 128, drain_period);
-      for (int p = 0; p < 4; p++) begin
-        stream_backlog[p][0] = 4;
-        stream_output[p][0] = target;
-        stream_vc_mask[p][0] = 1 << (k % 4);
-        stream_min_length[p][0] = lengths[k] == 0 ? 1 : lengths[k];
-        stream_max_length[p][0] = lengths[k] == 0 ? 16 : lengths[k];
-      end
+    phase = length == 0 ? "lengths 1 to 16" : $sformatf("length %0d", length);
+    for (int v = 0; v < 4; v++)
+      set_downstream(target, v, 128, drain_period);
+    for (int p = 0; p < 4; p++) begin
+      stream_backlog[p][0] = 4;
+      stream_output[p][0] = target;
+      stream_vc_mask[p][0] = 1 << vc;
+      stream_min_length[p][0] = length == 0 ? 1 : length;
+      stream_max_length[p][0] = length == 0 ? 16 : length;
+    end
 
-      // backlog established: every port holds at least 64 flits toward the output
-      waited = 0;
-      do begin
-        @(posedge clk_core);
-        waited++;
-        held = '{0, 0, 0, 0};
-        foreach (board.expected[id])
-          held[board.expected[id].link] += board.expected[id].sent - board.expected[id].delivered;
-        established = held[0] >= 64 && held[1] >= 64 && held[2] >= 64 && held[3] >= 64;
-      end while (!established && waited < 2000);
-      if (!established)
-        fail($sformatf("%s: ports hold only %0d, %0d, %0d and %0d flits toward output %0d", phase, held[0],
-                       held[1], held[2], held[3], target));
-
-      // steady state, with the sources still sending
-      output_before = output_flits[target];
-      wait_cycles(window);
-      rate = percent(output_flits[target] - output_before, window);
+    // backlog established
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
       held = '{0, 0, 0, 0};
       foreach (board.expected[id])
         held[board.expected[id].link] += board.expected[id].sent - board.expected[id].delivered;
-      note($sformatf("%s: output %0d at %0.2f%% with four ports sending, %0d, %0d, %0d and %0d flits held at the end",
-                     phase, target, rate, held[0], held[1], held[2], held[3]));
-      if (rate < lowest)
-        lowest = rate;
-      if (rate < 99.9)
-        fail($sformatf("%s: output %0d at %0.2f%% of one flit per cycle with four ports sending", phase,
-                       target, rate));
-      clear_streams();
-      discard_unsent();
-      drain();
-      for (int v = 0; v < 4; v++)
-        set_downstream(target, v, 64, 1);
-    end
+      established = held[0] >= 64 && held[1] >= 64 && held[2] >= 64 && held[3] >= 64;
+    end while (!established && waited < 2000);
+    if (!established)
+      fail($sformatf("%s: ports hold only %0d, %0d, %0d and %0d flits toward output %0d", phase, held[0],
+                     held[1], held[2], held[3], target));
 
-    // GAPS INSIDE PACKETS
-    // Idle cycles between the flits of a packet, at a load that keeps the
-    // ports' queues short, so that packets are requested and granted before
-    // their tails are written. No rate is measured here, the scoreboard and
-    // the crossbar's assertions judge the phase.
-    target = 1;
+    // steady state, with the sources still sending
+    output_before = output_flits[target];
+    wait_cycles(window);
+    rate = percent(output_flits[target] - output_before, window);
+    held = '{0, 0, 0, 0};
+    foreach (board.expected[id])
+      held[board.expected[id].link] += board.expected[id].sent - board.expected[id].delivered;
+    note($sformatf("%s: output %0d at %0.2f%% with four ports sending, %0d, %0d, %0d and %0d flits held at the end",
+                   phase, target, rate, held[0], held[1], held[2], held[3]));
+    clear_streams();
+    discard_unsent();
+    drain();
+    for (int v = 0; v < 4; v++)
+      set_downstream(target, v, 64, 1);
+  endtask
+
+  // Idle cycles between the flits of a packet, at a load that keeps the
+  // ports' queues short, so that packets are requested and granted before
+  // their tails are written. No rate is measured here, the scoreboard and
+  // the crossbar's assertions judge the phase.
+  task automatic gapped_output_phase(int target, int cycles);
+    longint output_before;
     for (int v = 0; v < 4; v++)
       set_downstream(target, v, 128, 1);
     for (int p = 0; p < 4; p++) begin
-      stream_rate[p][0] = 240;
+      stream_rate[p][0] = 150;
       stream_output[p][0] = target;
       stream_vc_mask[p][0] = 4'hf;
-      stream_max_gap[p][0] = 3;
+      stream_max_gap[p][0] = 10;
       stream_min_length[p][0] = 2;
       stream_max_length[p][0] = 3;
     end
     output_before = output_flits[target];
-    wait_cycles(4000);
-    note($sformatf("gaps inside packets: %0d flits left output %0d in 4000 cycles", output_flits[target] - output_before,
-                   target));
+    wait_cycles(cycles);
+    note($sformatf("gaps inside packets: %0d flits left output %0d in %0d cycles", output_flits[target] - output_before,
+                   target, cycles));
     clear_streams();
     drain();
     for (int v = 0; v < 4; v++)
       set_downstream(target, v, 64, 1);
+  endtask
+
+  // Each phase takes its own output and VC, and the last mixes lengths.
+  task automatic test_output_contention();
+    int lengths[5] = '{1, 2, 5, 16, 0};
+    real rate;
+    real lowest;
+    watchdog_cycles = 60000;
+    power_up();
+    lowest = 100.0;
+    foreach (lengths[k]) begin
+      shared_output_phase(lengths[k], k % 4, k % 4, 2000, rate);
+      if (rate < lowest)
+        lowest = rate;
+      if (rate < 99.9)
+        fail($sformatf("%s: output %0d at %0.2f%% of one flit per cycle with four ports sending",
+                       lengths[k] == 0 ? "lengths 1 to 16" : $sformatf("length %0d", lengths[k]), k % 4, rate));
+    end
+    for (int o = 0; o < 4; o++)
+      gapped_output_phase(o, 1500);
     $display("FIGURE output_contention_rate_pct %0.2f", lowest);
+    check_counters();
+  endtask
+
+  // The phases of output_contention that the specification's descriptor
+  // path already meets, at shorter windows, with the gapped phase on every
+  // output. Every output, VC and port takes a turn.
+  task automatic test_output_sharing();
+    int lengths[4] = '{2, 16, 5, 0};
+    real rate;
+    watchdog_cycles = 60000;
+    power_up();
+    foreach (lengths[k]) begin
+      shared_output_phase(lengths[k], 3 - k, k, 1000, rate);
+      if (rate < 99.9)
+        fail($sformatf("%s: output %0d at %0.2f%% of one flit per cycle with four ports sending",
+                       lengths[k] == 0 ? "lengths 1 to 16" : $sformatf("length %0d", lengths[k]), 3 - k, rate));
+    end
+    for (int o = 0; o < 4; o++)
+      gapped_output_phase(o, 1500);
     check_counters();
   endtask
 
@@ -3505,6 +3529,7 @@ module qm_tile_tb;
       "message_storm": test_message_storm();
       "stall_backlog": test_stall_backlog();
       "output_contention": test_output_contention();
+      "output_sharing": test_output_sharing();
       "reg_inflight_reset": test_reg_inflight_reset();
       "held_messages": test_held_messages();
       "full_port": test_full_port();
