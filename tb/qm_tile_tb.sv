@@ -3145,6 +3145,50 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // ROOT TOKENS OF EVERY PORT
+  // Each port in turn holds a backlog toward a root on a VC of its own. The
+  // notification allocates a queue, its release clears the root token, and
+  // the same backlog again must be notified again.
+  task automatic test_root_tokens();
+    qm_packet group[$];
+    int target;
+    int vc;
+    int egress;
+    int notifications;
+    watchdog_cycles = 60000;
+    for (int p = 0; p < 4; p++)
+      set_downstream((p + 1) % 4, p, 16, 1);
+    power_up();
+    reg_write_value(central_register(0), 32'h1);
+    notifications = 0;
+    for (int p = 0; p < 4; p++) begin
+      target = (p + 1) % 4;
+      vc = p;
+      egress = target * 16 + 9;
+      reg_write_value(port_register(p, 0), 32'h1);
+      reg_write_value(port_register(p, 2), 24);
+      for (int round = 1; round <= 2; round++) begin
+        set_downstream(target, vc, 16, 0);
+        use_credits(p, vc, egress);
+        group.delete();
+        for (int k = 0; k < 25; k++)
+          group.push_back(send_routed(p, vc, 4, egress, 1, 1));
+        wait_cycles(300);
+        notifications++;
+        reg_check(central_register('h11), notifications,
+                  $sformatf("NOTIFICATIONS after port %0d made egress port %0d a root on vc %0d, round %0d", p,
+                            egress, vc, round));
+        reg_check(port_register(p, 'h14), round, $sformatf("ALLOCATIONS of port %0d, round %0d", p, round));
+        set_downstream(target, vc, 16, 1);
+        drain();
+        wait_cycles(256 + 100);
+        reg_check(port_register(p, 'h15), round, $sformatf("RELEASES of port %0d, round %0d", p, round));
+      end
+    end
+    reg_check(central_register('h10), 0, "ROOTS with no flit held");
+    check_counters();
+  endtask
+
   // REGISTER PORT RESET WITH A READ IN FLIGHT
   // A read, a register port reset asserted offset ns after the read's
   // request and released on the next falling edge after width ns, and a
@@ -3530,6 +3574,7 @@ module qm_tile_tb;
       "stall_backlog": test_stall_backlog();
       "output_contention": test_output_contention();
       "output_sharing": test_output_sharing();
+      "root_tokens": test_root_tokens();
       "reg_inflight_reset": test_reg_inflight_reset();
       "held_messages": test_held_messages();
       "full_port": test_full_port();
