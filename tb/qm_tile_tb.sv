@@ -3145,6 +3145,33 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // OUTPUT CREDITS AT THEIR LIMIT
+  // Sixteen slots per VC, drained one flit in 25 cycles, so that each
+  // 16-flit packet waits for the last credit it needs. Each link sends on a
+  // VC of its own toward one output at a time, and the downstream agent
+  // fails a head that starts without credit for its whole packet.
+  task automatic test_output_credits();
+    watchdog_cycles = 60000;
+    for (int o = 0; o < 4; o++)
+      for (int v = 0; v < 4; v++)
+        set_downstream(o, v, 16, 25);
+    power_up();
+    for (int o = 0; o < 4; o++) begin
+      for (int p = 0; p < 4; p++) begin
+        stream_backlog[p][0] = 2;
+        stream_output[p][0] = o;
+        stream_vc_mask[p][0] = 1 << p;
+        stream_min_length[p][0] = 16;
+        stream_max_length[p][0] = 16;
+      end
+      wait_cycles(600);
+      clear_streams();
+      discard_unsent();
+      drain();
+    end
+    check_counters();
+  endtask
+
   // ROOT TOKENS OF EVERY PORT
   // Each port in turn holds a backlog toward a root on a VC of its own. The
   // notification allocates a queue, its release clears the root token, and
@@ -3575,6 +3602,7 @@ module qm_tile_tb;
       "output_contention": test_output_contention();
       "output_sharing": test_output_sharing();
       "root_tokens": test_root_tokens();
+      "output_credits": test_output_credits();
       "reg_inflight_reset": test_reg_inflight_reset();
       "held_messages": test_held_messages();
       "full_port": test_full_port();
