@@ -3167,6 +3167,8 @@ module qm_tile_tb;
       wait_cycles(600);
       clear_streams();
       discard_unsent();
+      for (int v = 0; v < 4; v++)
+        set_downstream(o, v, 16, 1);
       drain();
     end
     check_counters();
