@@ -3146,31 +3146,53 @@ module qm_tile_tb;
   endtask
 
   // OUTPUT CREDITS AT THEIR LIMIT
-  // Sixteen slots per VC, drained one flit in 25 cycles, so that each
-  // 16-flit packet waits for the last credit it needs. Each link sends on a
-  // VC of its own toward one output at a time, and the downstream agent
-  // fails a head that starts without credit for its whole packet.
+  // Each link sends on a VC of its own toward one output at a time. A first
+  // 16-flit packet per VC takes all sixteen credits, the downstream then
+  // returns exactly fifteen, and the second packet of each VC must wait for
+  // the sixteenth.
   task automatic test_output_credits();
+    qm_packet first[$];
+    qm_packet second[$];
+    int waited;
     watchdog_cycles = 60000;
     for (int o = 0; o < 4; o++)
       for (int v = 0; v < 4; v++)
-        set_downstream(o, v, 16, 25);
+        set_downstream(o, v, 16, 1);
     power_up();
     for (int o = 0; o < 4; o++) begin
-      for (int p = 0; p < 4; p++) begin
-        stream_backlog[p][0] = 2;
-        stream_output[p][0] = o;
-        stream_vc_mask[p][0] = 1 << p;
-        stream_min_length[p][0] = 16;
-        stream_max_length[p][0] = 16;
-      end
-      wait_cycles(600);
-      clear_streams();
-      discard_unsent();
+      first.delete();
+      second.delete();
       for (int v = 0; v < 4; v++)
-        set_downstream(o, v, 16, 1);
-      drain();
+        downstream[o].hold_return[v] = 1;
+      for (int p = 0; p < 4; p++)
+        first.push_back(send_packet(p, p, 16, o * 16 + p));
+      wait_delivered(first, 300, $sformatf("output %0d: first packets", o));
+      for (int p = 0; p < 4; p++)
+        second.push_back(send_packet(p, p, 16, o * 16 + p));
+      wait_cycles(5);
+
+      // fifteen credits back on every VC
+      for (int v = 0; v < 4; v++)
+        downstream[o].hold_return[v] = 0;
+      waited = 0;
+      while (downstream[o].given[0] < 15 && waited < 100) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      for (int v = 0; v < 4; v++) begin
+        downstream[o].hold_return[v] = 1;
+        if (downstream[o].given[v] != 15)
+          fail($sformatf("output %0d vc %0d: %0d credits returned, the test needs 15", o, v,
+                         downstream[o].given[v]));
+      end
+      wait_cycles(100);
+      expect_held(second, $sformatf("output %0d: 16-flit packets with 15 credits", o));
+
+      for (int v = 0; v < 4; v++)
+        downstream[o].hold_return[v] = 0;
+      wait_delivered(second, 300, $sformatf("output %0d: packets after the sixteenth credit", o));
     end
+    drain();
     check_counters();
   endtask
 
