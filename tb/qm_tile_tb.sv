@@ -3029,8 +3029,9 @@ module qm_tile_tb;
 
   // OUTPUT SHARED BY FOUR PORTS
   // Every link keeps a backlog toward one output on one VC, and the output
-  // has credit for all it sends. A length of 0 mixes lengths 1 to 16. The
-  // window opens once every port holds at least 64 flits toward the output.
+  // has credit for all it sends. A length of 0 mixes lengths 1 to 16, and a
+  // VC of -1 mixes VCs. The window opens once every port holds at least 64
+  // flits toward the output.
   task automatic shared_output_phase(int length, int target, int vc, int window, output real rate);
     string phase;
     int held[4];
@@ -3043,7 +3044,7 @@ module qm_tile_tb;
     for (int p = 0; p < 4; p++) begin
       stream_backlog[p][0] = 4;
       stream_output[p][0] = target;
-      stream_vc_mask[p][0] = 1 << vc;
+      stream_vc_mask[p][0] = vc < 0 ? 4'hf : 1 << vc;
       stream_min_length[p][0] = length == 0 ? 1 : length;
       stream_max_length[p][0] = length == 0 ? 16 : length;
     end
@@ -3130,15 +3131,17 @@ module qm_tile_tb;
   // path already meets, at shorter windows, with the gapped phase on every
   // output. Every output, VC and port takes a turn.
   task automatic test_output_sharing();
-    int lengths[4] = '{2, 16, 5, 0};
+    int lengths[8] = '{2, 16, 5, 0, 0, 0, 0, 0};
+    int outputs[8] = '{3, 2, 1, 0, 3, 2, 1, 0};
+    int vcs[8] = '{0, 1, 2, 3, -1, -1, -1, -1};
     real rate;
     watchdog_cycles = 60000;
     power_up();
     foreach (lengths[k]) begin
-      shared_output_phase(lengths[k], 3 - k, k, 1000, rate);
+      shared_output_phase(lengths[k], outputs[k], vcs[k], 600, rate);
       if (rate < 99.9)
         fail($sformatf("%s: output %0d at %0.2f%% of one flit per cycle with four ports sending",
-                       lengths[k] == 0 ? "lengths 1 to 16" : $sformatf("length %0d", lengths[k]), 3 - k, rate));
+                       lengths[k] == 0 ? "lengths 1 to 16" : $sformatf("length %0d", lengths[k]), outputs[k], rate));
     end
     for (int o = 0; o < 4; o++)
       gapped_output_phase(o, 1500);
