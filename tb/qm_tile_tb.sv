@@ -3467,6 +3467,7 @@ module qm_tile_tb;
   // Isolation is off, so that every flit stays in the standard queues.
   task automatic test_full_port();
     qm_packet group[$];
+    qm_packet others[$];
     int waited;
     bit full;
     watchdog_cycles = 60000;
@@ -3477,6 +3478,13 @@ module qm_tile_tb;
     reg_write_value(central_register(0), 32'h0);
     for (int v = 0; v < 4; v++)
       use_credits(0, v, 17);
+
+    // port 0 holds every output before it fills
+    for (int o = 0; o < 4; o++)
+      if (o != 1)
+        for (int length = 1; length <= 4; length++)
+          others.push_back(send_packet(0, o, length, o * 16 + 3));
+    wait_delivered(others, 300, "port 0: packets toward outputs 0, 2 and 3");
     for (int v = 0; v < 4; v++)
       for (int k = 0; k < 32; k++)
         group.push_back(send_routed(0, v, 4, 16 + k % 2, k % 3, 0));
@@ -3500,6 +3508,14 @@ module qm_tile_tb;
     reg_check(port_register(0, 'h17), 512, "OCCUPANCY of port 0 with every slot taken");
     reg_check(central_register('h40 + 16), 256, "BACKLOG of egress port 16");
     reg_check(central_register('h40 + 17), 256, "BACKLOG of egress port 17");
+
+    // A full port cannot promise steady reads, so the outputs that it held
+    // change port on its tail reports alone.
+    others.delete();
+    for (int o = 0; o < 4; o++)
+      if (o != 1)
+        others.push_back(send_packet(1, o, 4, o * 16 + 5));
+    wait_delivered(others, 300, "link 1: packets toward the outputs that the full port 0 held");
 
     // the link refills every freed slot while the output drains at half rate
     note("port 0 full while output 1 drains at half rate");
