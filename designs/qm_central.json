@@ -52,7 +52,7 @@
       "+test=workload",
       "+test=output_contention",
       "+test=stall_backlog",
-      "+test=order +seed=1",
+      "+test=order,output_sharing +seed=1",
       "+test=churn,workload +seed=2",
       "+test=isolation,xon_xoff,workload +seed=3",
       "+test=core_reset,reg_reset,workload +seed=4",
@@ -60,7 +60,7 @@
       "+test=upstream_reset,downstream_reset,workload +seed=6",
       "+test=message_storm,held_messages,workload +seed=7",
       "+test=no_isolation,bank_pressure,full_port,workload +seed=8",
-      "+test=registers,reg_inflight_reset"
+      "+test=registers,reg_inflight_reset,root_tokens,output_credits"
     ]
   },
   "spec": null,
