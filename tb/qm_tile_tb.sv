@@ -3201,29 +3201,37 @@ module qm_tile_tb;
 
   // ROOT TOKENS OF EVERY PORT
   // Each port in turn holds a backlog toward a root on a VC of its own. The
-  // notification allocates a queue, its release clears the root token, and
-  // the same backlog again must be notified again.
+  // notification allocates a queue, which takes the later packets behind a
+  // marker and is propagated with the VC of the notification. Its release
+  // clears the root token, so the same backlog again must be notified again.
+  // A third round takes the root on a VC of the other set.
   task automatic test_root_tokens();
     qm_packet group[$];
+    logic [63:0] message;
+    longint when;
     int target;
     int vc;
     int egress;
+    int from;
     int notifications;
     watchdog_cycles = 60000;
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       set_downstream((p + 1) % 4, p, 16, 1);
+      set_downstream((p + 1) % 4, (p + 2) % 4, 16, 1);
+    end
     power_up();
     reg_write_value(central_register(0), 32'h1);
     notifications = 0;
     for (int p = 0; p < 4; p++) begin
       target = (p + 1) % 4;
-      vc = p;
       egress = target * 16 + 9;
       reg_write_value(port_register(p, 0), 32'h1);
       reg_write_value(port_register(p, 2), 24);
-      for (int round = 1; round <= 2; round++) begin
+      for (int round = 1; round <= 3; round++) begin
+        vc = round < 3 ? p : (p + 2) % 4;
         set_downstream(target, vc, 16, 0);
         use_credits(p, vc, egress);
+        from = message_log[p].size();
         group.delete();
         for (int k = 0; k < 25; k++)
           group.push_back(send_routed(p, vc, 4, egress, 1, 1));
@@ -3233,9 +3241,18 @@ module qm_tile_tb;
                   $sformatf("NOTIFICATIONS after port %0d made egress port %0d a root on vc %0d, round %0d", p,
                             egress, vc, round));
         reg_check(port_register(p, 'h14), round, $sformatf("ALLOCATIONS of port %0d, round %0d", p, round));
+        for (int k = 0; k < 14; k++)
+          group.push_back(send_routed(p, vc, 4, egress, 1, 1));
+        wait_message(p, KIND_ISOLATION, from, 600, message, when, vc);
+        if (when < 0)
+          fail($sformatf("port %0d: no isolation message on vc %0d, round %0d", p, vc, round));
+        else
+          check_message(message, KIND_ISOLATION, 1, make_key(egress, 0, 0), vc,
+                        $sformatf("port %0d isolation, round %0d", p, round));
         set_downstream(target, vc, 16, 1);
         drain();
-        wait_cycles(256 + 100);
+        expect_release(p, from, 256, group, make_key(egress, 0, 0), 1, vc,
+                       $sformatf("port %0d release, round %0d", p, round));
         reg_check(port_register(p, 'h15), round, $sformatf("RELEASES of port %0d, round %0d", p, round));
       end
     end
