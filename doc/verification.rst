@@ -269,9 +269,41 @@ Tests and runs
      - All four links send toward one output at full rate, with 128 credits
        per VC downstream, in phases of 1, 2, 5 and 16 flits and of mixed
        lengths from 1 to 16. The output must send one flit per cycle
-       whichever port its next packet comes from.
+       whichever port its next packet comes from. A last phase on each
+       output has the links leave up to ten idle cycles between the flits
+       of their 2- and 3-flit packets at 15% of the link rate each, so that
+       packets are requested and granted before their tails are written.
+       It has no rate bar and is judged by the scoreboard and the crossbar's
+       assertions.
      -
      - ``output_contention_rate_pct``
+   * - ``output_sharing``
+     - The phases of ``output_contention`` that pass on the present RTL
+       (2, 5 and 16 flits and mixed lengths, one VC each) on other outputs
+       and VCs, over 600 cycles each at 99.9%, then mixed lengths on all
+       four VCs on every output and the gapped phase on every output. The
+       sign-off's mutants and coverage read only runs that pass, so this
+       test keeps the change of port before the last tail under them while
+       ``output_contention`` is a listed miss.
+     -
+     -
+   * - ``root_tokens``
+     - Each port in turn holds 25 packets of 4 flits toward a root (egress
+       port 9 of the next output) on a VC of its own, twice, and then on a
+       VC of the other set. Each time the central partition must notify
+       once and the port allocate once, the queue must take the next
+       packets and send its isolation message with the notified VC, and its
+       release message must follow the drain. The second notification
+       shows that the port's release cleared its root token.
+     -
+     -
+   * - ``output_credits``
+     - Sixteen downstream slots per VC on each output in turn. A first
+       16-flit packet per VC takes all credits, the downstream returns
+       exactly 15, and the second packet of each VC must wait 100 cycles
+       for the sixteenth credit.
+     -
+     -
    * - ``held_messages``
      - The upstream of port 1 takes no message while an isolation message
        waits. The queue's Xoff falls due behind it and then its Xon, and later
@@ -289,9 +321,12 @@ Tests and runs
      - With isolation off and output 1 holding no credit, link 0 sends 128
        flits on each VC. Every credit is used, no credit comes back,
        ``OCCUPANCY`` reads 512 and ``BACKLOG`` 256 for each of the two
-       egress ports. The link then refills every freed slot for 1,500 cycles
-       while output 1 drains at half rate, and every packet must leave
-       intact and in order.
+       egress ports. Port 0 held outputs 0, 2 and 3 before it filled, and a
+       packet of link 1 toward each of them must leave within 300 cycles,
+       because a full port never reports steady reads and the outputs
+       change port on its tail reports. The link then refills every freed
+       slot for 1,500 cycles while output 1 drains at half rate, and every
+       packet must leave intact and in order.
      -
      -
    * - ``reg_inflight_reset``
@@ -327,9 +362,9 @@ each run is a case of its own.
    * - ``+test=stall_backlog``
      - 1
      - ``stall_backlog``
-   * - ``+test=order +seed=1``
+   * - ``+test=order,output_sharing +seed=1``
      - 1
-     - ``order``
+     - ``order``, ``output_sharing``
    * - ``+test=churn,workload +seed=2``
      - 2
      - ``churn``, ``workload``
@@ -351,9 +386,10 @@ each run is a case of its own.
    * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
      - 8
      - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
-   * - ``+test=registers,reg_inflight_reset``
+   * - ``+test=registers,reg_inflight_reset,root_tokens,output_credits``
      - 1
-     - ``registers``, ``reg_inflight_reset``
+     - ``registers``, ``reg_inflight_reset``, ``root_tokens``,
+       ``output_credits``
 
 DR-15 is a rule of the interface and is checked on every message of every
 run. DR-9, DR-10 and DR-11 concern the clock tree, the power grid and hold
@@ -706,6 +742,24 @@ Failures seen on bad inputs
    * - cold packets of the warm-up left within 4,000 cycles
      - ``+drain_period=8``, and the present RTL at seed 8
      - fails in both windows
+   * - gapped phase of ``output_contention`` and ``output_sharing``
+     - copy of the RTL in the build folder whose allocator hands an output
+       over without the whole-packet rule (``recent_partial`` left out of
+       ``drained``)
+     - both fail in the gapped phase of output 0: a head of one port
+       inside a packet of another, 40 scoreboard errors and the crossbar's
+       ``head_after_tail`` assertion
+   * - ``output_sharing`` rate per phase
+     - ``+drain_period=8``
+     - every phase fails, 11.17% to 21.17%
+   * - ``full_port``, outputs taken from the full port
+     - copy of the RTL in the build folder with output 2's count of unread
+       tails starting at 512, so that the output changes port only on
+       steady reads
+     - fails, link 1's packets not delivered within 300 cycles
+   * - ``root_tokens`` and ``output_credits``
+     - mutants of the central partition and the port (see "Mutants")
+     - fail as listed there
 
 The other phases of both rate tests fail on the present RTL itself.
 
@@ -757,6 +811,181 @@ bank's reservation. Four branches of the port are not reached:
   bank choice cannot be seen at the pins, and ``full_port`` keeps the port
   full without meeting it.
 
+Mutants
+-------
+
+The sign-off draws 30 mutants over all modules of a partition and 20 more in
+its control logic, and at least 26 and 14 of them must make a run fail or
+hang. It draws only when every run of the list passes with no mutant on, so
+while ``output_contention`` and ``stall_backlog`` are listed misses the
+check stays open. We ran it with those two runs taken out of the three
+bench lists in a working copy (never committed), with
+``signoff run signoff/NAME.toml --only mutants``. The central partition was
+run first, because its RTL is settled, and then the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Draw
+     - Before (b02edee)
+     - After
+   * - ``qm_central``
+     - all modules
+     - 20 of 30
+     - 25 of 30 (b24030f)
+   * - ``qm_central``
+     - control
+     - 15 of 20
+     - 18 of 20 (b24030f)
+   * - ``qm_port``
+     - all modules
+     - 20 of 30
+     - 24 of 30 (69e8eeb)
+   * - ``qm_port``
+     - control
+     - 17 of 20
+     - 17 of 20 (69e8eeb)
+
+The after column gives the commit of the bench that the draw used, with
+the same two runs taken out. The draw repeats itself, because each mutant
+follows from the text of its own expression, so the same mutants were met
+again. Both partitions stay below the 26 of 30 of the whole draw. What
+survives is listed below with the reason, and it is mostly logic whose
+effect the pins cannot show in a short run.
+
+The new tests lengthen the ten runs that the sign-off used from 80 s to
+114 s in its own build of the bench, on a machine that was busier during
+the second draw: the seven runs that did not change took 27% longer there.
+At equal load the new tests add about 10 s, most of it in
+``output_sharing``. Under the team's simulator (see "Tools"), one run at a
+time, the twelve runs of the list take 55 s together.
+
+Survivors of the first draw of the central partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it breaks
+     - Answer
+   * - 3, ``qm_detector``: bit 5 of port 2's captured release token
+       inverted
+     - a release of port 2 clears the token of another egress port, so the
+       root is never notified to port 2 again
+     - ``root_tokens``: the second notification of port 2 is missing
+   * - 19, ``qm_detector``: port 2's notification candidate stuck at 0
+     - port 2 is never notified
+     - ``root_tokens``: no notification for port 2. In the draw after the
+       change the seed-8 workload run failed first, with the same-output
+       victim figure at 92.11%.
+   * - 9, ``qm_allocator``: the partial flag of one port and output stuck
+       at 0
+     - the change of port before the last tail for a packet not yet whole
+     - gapped phase of ``output_sharing``
+   * - 18, ``qm_allocator``: port 3 never counted as drained
+     - three idle cycles at every change of port after port 3
+     - rate phases of ``output_sharing`` (84.50% for 2 flits)
+   * - 27, ``qm_request_fifo``: a request pushed in the cycle of a pop
+       is lost in one FIFO
+     - a granted request carries the length and VC of an older one
+     - ``output_sharing``: packets out of shape and a drain that never ends
+   * - 97 (control), ``qm_allocator``: VC0 count of one output reset to 1
+     - one extra credit after reset and after each downstream reset
+     - ``output_credits``: a 16-flit head leaves with 15 credits
+   * - 106 (control), ``qm_request_fifo``: every stored entry overwritten
+       by a push with a pop
+     - requests of port 3 toward output 3 lose their VC and length
+     - mixed-VC phases of ``output_sharing``
+   * - 8 and 16, ``qm_allocator``: a turn that never closes on one output
+     - a holder that ran out of requests keeps its turn if a new request
+       comes before the change of port. Turns still end at 64 flits and
+       the shares stay fair, so only the order of ports changes.
+     - none at the pins. A check of the round-robin order would need the
+       requests, which the pins do not show.
+   * - 20, ``qm_allocator``: output 1's VC0 credit flag low in the cycle
+       after a grant
+     - a grant a cycle later when the count's low four bits do not cover
+       the next packet. The port's read-ahead of up to five flits hides the
+       lost cycle. A sweep of 1-flit line rate over every count modulo 16
+       (tried and not kept) sent a flit in every cycle.
+     - none found
+   * - 6, ``qm_clock_gate``: port 2's crossbar input gate always open
+     - nothing at the pins, because every output register takes only valid
+       selected flits. The proof did not finish within its time.
+     - none, equivalent at the pins
+   * - 23, ``qm_central_registers``: bit 26 of the counter read data stuck
+       at 0
+     - counts from 2^26 events upward
+     - none in a short run
+   * - 101 (control), ``qm_request_fifo``: the last-entry flag of the top
+       slot inverted for port 3 and output 2
+     - only a push and a pop in one cycle with all six entries filled,
+       which no run reached
+     - none found
+   * - 105 (control), ``qm_allocator``: bit 9 of output 2's count of unread
+       tails inverted
+     - the count may stay above zero, so the output changes port only on
+       steady reads. The check added to ``full_port`` catches a copy whose
+       count stays above zero, but not this mutant.
+     - none found
+
+Survivors of the first draw of the port (port 0 of the tile bench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it breaks
+     - Answer
+   * - 1, ``qm_port_request``: queue 0's whole flag stuck at 1
+     - requests of VC0's standard queue always marked whole
+     - gapped phase of ``output_sharing``
+   * - 18, ``qm_port_request``: the reset of the written-packet counts
+       inverted
+     - whole flags and steady reads wrong from reset on
+     - rate phases of ``output_sharing`` (59.17% for 2 flits)
+   * - 31, ``qm_port_request``: the whole flag read from the count of
+       another queue
+     - standard queues never whole, isolation queues whole too early
+     - rate phases of ``output_sharing`` (99.50% for 2 flits)
+   * - 15, ``qm_iso_table``: bit 1 of a notification's VC stuck at 1
+     - a notification for VC0 or VC1 allocates a queue on VC2 or VC3
+     - ``root_tokens``: no isolation message on VC0 for port 0
+   * - 12, ``qm_port_request``: queue 10 counted as having every granted
+       packet written
+     - steady reads claimed while that isolation queue waits for a flit,
+       which needs queue 10 to hold a gapped packet under contention
+     - none found
+   * - 23, ``qm_port_request``: bit 0 of an output's isolation pointer
+       stuck at 0
+     - round-robin among isolation queues can repeat the odd queue, but the
+       receive link's credits, shared by the queues of one VC, even out the
+       shares. Two queues on one output split 152 and 151 flits with and
+       without the mutant (tried and not kept).
+     - none found
+   * - 26, ``qm_iso_table``: one bit of an isolation queue's count
+       inverted where the standard marker takes its VC's count
+     - nothing, because the VC index reaches only the standard queues 0
+       to 3
+     - none, equivalent
+   * - 13 and 21, ``qm_queue_store`` and ``qm_port_request``: a reset write
+       of ``next_desc`` or ``request_output`` to the wrong place or value
+     - nothing, because both are written before they are read
+     - none, equivalent
+   * - 4, ``qm_port_registers``: bit 21 of ``DROPPED_BODY`` read as 0
+     - counts from 2^21 dropped flits upward
+     - none in a short run
+   * - 93 (control), ``qm_queue_store``: ``sub_empty`` without reset
+     - a core reset in mid-traffic leaves sub-queues marked not empty
+     - none found. The core resets of ``core_reset`` do not catch it.
+   * - 104 and 108 (control), ``qm_iso_table``: an open packet into a
+       queue not counted as occupying it
+     - a queue may be released while a packet into it is open, on the
+       queue and VC of the mutant only
+     - none found. ``isolation`` tests this race on one queue and VC
+       only.
+
 Limits of the bench
 -------------------
 
@@ -803,8 +1032,11 @@ Limits of the bench
 * The bank-pressure rate is a figure only, because no rate is specified for
   that case. The turn length of the central partition is not measured.
 * ``output_contention`` loads one VC per phase and does not mix VCs on the
-  contended output, and its mixed-length phase is the only one with
-  packets of different lengths from different ports.
+  contended output. Mixed VCs under contention are run only in
+  ``output_sharing``.
+* The order in which ports take an output is checked only through the
+  rates of the contention tests, not per turn, because the turn length and
+  the round-robin state cannot be seen at the pins.
 * The victim windows wait for the warm-up's cold packets to leave, which is
   not the same as a cold backlog at its steady level. In six of the eight
   runs the first window ends with fewer cold flits waiting than it began
