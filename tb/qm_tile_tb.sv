@@ -3105,7 +3105,8 @@ module qm_tile_tb;
       set_downstream(target, v, 64, 1);
   endtask
 
-  // Each phase takes its own output and VC, and the last mixes lengths.
+  // Each phase takes its own output and VC, and the last mixes lengths. The
+  // gapped phase follows on every output, outside the figure.
   task automatic test_output_contention();
     int lengths[5] = '{1, 2, 5, 16, 0};
     real rate;
