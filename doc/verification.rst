@@ -861,6 +861,10 @@ At equal load the new tests add about 10 s, most of it in
 ``output_sharing``. Under the team's simulator (see "Tools"), one run at a
 time, the twelve runs of the list take 55 s together.
 
+The tile's own draw (``signoff/qm_tile.toml``) was run only after the
+change, at 594ce38 with the same two runs taken out. It had not finished
+when these notes were written, so the tile has no mutant figure yet.
+
 Survivors of the first draw of the central partition:
 
 .. list-table::
