@@ -862,8 +862,11 @@ At equal load the new tests add about 10 s, most of it in
 time, the twelve runs of the list take 55 s together.
 
 The tile's own draw (``signoff/qm_tile.toml``) was run only after the
-change, at 594ce38 with the same two runs taken out. It had not finished
-when these notes were written, so the tile has no mutant figure yet.
+change, at 594ce38 with the same two runs taken out. It caught 23 of 30 over
+all modules and 13 of 20 in control logic, below both bars. Its survivors,
+mostly in the isolation tables' message state (``pend_xon``, ``xoff_sent``,
+``peer_valid``, ``down_queue``), the link stations and lost resets, are not
+yet analysed.
 
 Survivors of the first draw of the central partition:
 
