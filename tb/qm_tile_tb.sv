@@ -3398,71 +3398,236 @@ module qm_tile_tb;
   endtask
 
   // OUTPUT SHARED BY FOUR PORTS
-  // Every link sends toward one output, which has credit for all it sends.
-  // Each phase takes its own output and VC, and the last mixes lengths.
-  task automatic test_output_contention();
-    int lengths[5] = '{1, 2, 5, 16, 0};
-    int target;
+  // Every link keeps a backlog toward one output on one VC, and the output
+  // has credit for all it sends. A length of 0 mixes lengths 1 to 16, and a
+  // VC of -1 mixes VCs. The window opens once every port holds at least 64
+  // flits toward the output.
+  task automatic shared_output_phase(int length, int target, int vc, int window, output real rate);
     string phase;
     int held[4];
     bit established;
     int waited;
     longint output_before;
-    real rate;
-    real lowest;
-    int window;
-    watchdog_cycles = 60000;
-    power_up();
-    lowest = 100.0;
-    window = 2000;
-    foreach (lengths[k]) begin
-      target = k % 4;
-      phase = lengths[k] == 0 ? "lengths 1 to 16" : $sformatf("length %0d", lengths[k]);
-      for (int v = 0; v < 4; v++)
-        set_downstream(target, v, 128, drain_period);
-      for (int p = 0; p < 4; p++) begin
-        stream_backlog[p][0] = 4;
-        stream_output[p][0] = target;
-        stream_vc_mask[p][0] = 1 << (k % 4);
-        stream_min_length[p][0] = lengths[k] == 0 ? 1 : lengths[k];
-        stream_max_length[p][0] = lengths[k] == 0 ? 16 : lengths[k];
-      end
+    phase = length == 0 ? "lengths 1 to 16" : $sformatf("length %0d", length);
+    for (int v = 0; v < 4; v++)
+      set_downstream(target, v, 128, drain_period);
+    for (int p = 0; p < 4; p++) begin
+      stream_backlog[p][0] = 4;
+      stream_output[p][0] = target;
+      stream_vc_mask[p][0] = vc < 0 ? 4'hf : 1 << vc;
+      stream_min_length[p][0] = length == 0 ? 1 : length;
+      stream_max_length[p][0] = length == 0 ? 16 : length;
+    end
 
-      // backlog established: every port holds at least 64 flits toward the output
-      waited = 0;
-      do begin
-        @(posedge clk_core);
-        waited++;
-        held = '{0, 0, 0, 0};
-        foreach (board.expected[id])
-          held[board.expected[id].link] += board.expected[id].sent - board.expected[id].delivered;
-        established = held[0] >= 64 && held[1] >= 64 && held[2] >= 64 && held[3] >= 64;
-      end while (!established && waited < 2000);
-      if (!established)
-        fail($sformatf("%s: ports hold only %0d, %0d, %0d and %0d flits toward output %0d", phase, held[0],
-                       held[1], held[2], held[3], target));
-
-      // steady state, with the sources still sending
-      output_before = output_flits[target];
-      wait_cycles(window);
-      rate = percent(output_flits[target] - output_before, window);
+    // backlog established
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
       held = '{0, 0, 0, 0};
       foreach (board.expected[id])
         held[board.expected[id].link] += board.expected[id].sent - board.expected[id].delivered;
-      note($sformatf("%s: output %0d at %0.2f%% with four ports sending, %0d, %0d, %0d and %0d flits held at the end",
-                     phase, target, rate, held[0], held[1], held[2], held[3]));
+      established = held[0] >= 64 && held[1] >= 64 && held[2] >= 64 && held[3] >= 64;
+    end while (!established && waited < 2000);
+    if (!established)
+      fail($sformatf("%s: ports hold only %0d, %0d, %0d and %0d flits toward output %0d", phase, held[0],
+                     held[1], held[2], held[3], target));
+
+    // steady state, with the sources still sending
+    output_before = output_flits[target];
+    wait_cycles(window);
+    rate = percent(output_flits[target] - output_before, window);
+    held = '{0, 0, 0, 0};
+    foreach (board.expected[id])
+      held[board.expected[id].link] += board.expected[id].sent - board.expected[id].delivered;
+    note($sformatf("%s: output %0d at %0.2f%% with four ports sending, %0d, %0d, %0d and %0d flits held at the end",
+                   phase, target, rate, held[0], held[1], held[2], held[3]));
+    clear_streams();
+    discard_unsent();
+    drain();
+    for (int v = 0; v < 4; v++)
+      set_downstream(target, v, 64, 1);
+  endtask
+
+  // Idle cycles between the flits of a packet, at a load that keeps the
+  // ports' queues short, so that packets are requested and granted before
+  // their tails are written. No rate is measured here, the scoreboard and
+  // the crossbar's assertions judge the phase.
+  task automatic gapped_output_phase(int target, int cycles);
+    longint output_before;
+    for (int v = 0; v < 4; v++)
+      set_downstream(target, v, 128, 1);
+    for (int p = 0; p < 4; p++) begin
+      stream_rate[p][0] = 150;
+      stream_output[p][0] = target;
+      stream_vc_mask[p][0] = 4'hf;
+      stream_max_gap[p][0] = 10;
+      stream_min_length[p][0] = 2;
+      stream_max_length[p][0] = 3;
+    end
+    output_before = output_flits[target];
+    wait_cycles(cycles);
+    note($sformatf("gaps inside packets: %0d flits left output %0d in %0d cycles", output_flits[target] - output_before,
+                   target, cycles));
+    clear_streams();
+    drain();
+    for (int v = 0; v < 4; v++)
+      set_downstream(target, v, 64, 1);
+  endtask
+
+  // Each phase takes its own output and VC, and the last mixes lengths. The
+  // gapped phase follows on every output, outside the figure.
+  task automatic test_output_contention();
+    int lengths[5] = '{1, 2, 5, 16, 0};
+    real rate;
+    real lowest;
+    watchdog_cycles = 60000;
+    power_up();
+    lowest = 100.0;
+    foreach (lengths[k]) begin
+      shared_output_phase(lengths[k], k % 4, k % 4, 2000, rate);
       if (rate < lowest)
         lowest = rate;
       if (rate < 99.9)
-        fail($sformatf("%s: output %0d at %0.2f%% of one flit per cycle with four ports sending", phase,
-                       target, rate));
-      clear_streams();
-      discard_unsent();
-      drain();
-      for (int v = 0; v < 4; v++)
-        set_downstream(target, v, 64, 1);
+        fail($sformatf("%s: output %0d at %0.2f%% of one flit per cycle with four ports sending",
+                       lengths[k] == 0 ? "lengths 1 to 16" : $sformatf("length %0d", lengths[k]), k % 4, rate));
     end
+    for (int o = 0; o < 4; o++)
+      gapped_output_phase(o, 1500);
     $display("FIGURE output_contention_rate_pct %0.2f", lowest);
+    check_counters();
+  endtask
+
+  // The phases of output_contention that the specification's descriptor
+  // path already meets, at shorter windows, with the gapped phase on every
+  // output. Every output, VC and port takes a turn.
+  task automatic test_output_sharing();
+    int lengths[8] = '{2, 16, 5, 0, 0, 0, 0, 0};
+    int outputs[8] = '{3, 2, 1, 0, 3, 2, 1, 0};
+    int vcs[8] = '{0, 1, 2, 3, -1, -1, -1, -1};
+    real rate;
+    watchdog_cycles = 60000;
+    power_up();
+    foreach (lengths[k]) begin
+      shared_output_phase(lengths[k], outputs[k], vcs[k], 600, rate);
+      if (rate < 99.9)
+        fail($sformatf("%s: output %0d at %0.2f%% of one flit per cycle with four ports sending",
+                       lengths[k] == 0 ? "lengths 1 to 16" : $sformatf("length %0d", lengths[k]), outputs[k], rate));
+    end
+    for (int o = 0; o < 4; o++)
+      gapped_output_phase(o, 1500);
+    check_counters();
+  endtask
+
+  // OUTPUT CREDITS AT THEIR LIMIT
+  // Each link sends on a VC of its own toward one output at a time. A first
+  // 16-flit packet per VC takes all sixteen credits, the downstream then
+  // returns exactly fifteen, and the second packet of each VC must wait for
+  // the sixteenth.
+  task automatic test_output_credits();
+    qm_packet first[$];
+    qm_packet second[$];
+    int waited;
+    watchdog_cycles = 60000;
+    for (int o = 0; o < 4; o++)
+      for (int v = 0; v < 4; v++)
+        set_downstream(o, v, 16, 1);
+    power_up();
+    for (int o = 0; o < 4; o++) begin
+      first.delete();
+      second.delete();
+      for (int v = 0; v < 4; v++)
+        downstream[o].hold_return[v] = 1;
+      for (int p = 0; p < 4; p++)
+        first.push_back(send_packet(p, p, 16, o * 16 + p));
+      wait_delivered(first, 300, $sformatf("output %0d: first packets", o));
+      for (int p = 0; p < 4; p++)
+        second.push_back(send_packet(p, p, 16, o * 16 + p));
+      wait_cycles(5);
+
+      // fifteen credits back on every VC
+      for (int v = 0; v < 4; v++)
+        downstream[o].hold_return[v] = 0;
+      waited = 0;
+      while (downstream[o].given[0] < 15 && waited < 100) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      for (int v = 0; v < 4; v++) begin
+        downstream[o].hold_return[v] = 1;
+        if (downstream[o].given[v] != 15)
+          fail($sformatf("output %0d vc %0d: %0d credits returned, the test needs 15", o, v,
+                         downstream[o].given[v]));
+      end
+      wait_cycles(100);
+      expect_held(second, $sformatf("output %0d: 16-flit packets with 15 credits", o));
+
+      for (int v = 0; v < 4; v++)
+        downstream[o].hold_return[v] = 0;
+      wait_delivered(second, 300, $sformatf("output %0d: packets after the sixteenth credit", o));
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // ROOT TOKENS OF EVERY PORT
+  // Each port in turn holds a backlog toward a root on a VC of its own. The
+  // notification allocates a queue, which takes the later packets behind a
+  // marker and is propagated with the VC of the notification. Its release
+  // clears the root token, so the same backlog again must be notified again.
+  // A third round takes the root on a VC of the other set.
+  task automatic test_root_tokens();
+    qm_packet group[$];
+    logic [63:0] message;
+    longint when;
+    int target;
+    int vc;
+    int egress;
+    int from;
+    int notifications;
+    watchdog_cycles = 60000;
+    for (int p = 0; p < 4; p++) begin
+      set_downstream((p + 1) % 4, p, 16, 1);
+      set_downstream((p + 1) % 4, (p + 2) % 4, 16, 1);
+    end
+    power_up();
+    reg_write_value(central_register(0), 32'h1);
+    notifications = 0;
+    for (int p = 0; p < 4; p++) begin
+      target = (p + 1) % 4;
+      egress = target * 16 + 9;
+      reg_write_value(port_register(p, 0), 32'h1);
+      reg_write_value(port_register(p, 2), 24);
+      for (int round = 1; round <= 3; round++) begin
+        vc = round < 3 ? p : (p + 2) % 4;
+        set_downstream(target, vc, 16, 0);
+        use_credits(p, vc, egress);
+        from = message_log[p].size();
+        group.delete();
+        for (int k = 0; k < 25; k++)
+          group.push_back(send_routed(p, vc, 4, egress, 1, 1));
+        wait_cycles(300);
+        notifications++;
+        reg_check(central_register('h11), notifications,
+                  $sformatf("NOTIFICATIONS after port %0d made egress port %0d a root on vc %0d, round %0d", p,
+                            egress, vc, round));
+        reg_check(port_register(p, 'h14), round, $sformatf("ALLOCATIONS of port %0d, round %0d", p, round));
+        for (int k = 0; k < 14; k++)
+          group.push_back(send_routed(p, vc, 4, egress, 1, 1));
+        wait_message(p, KIND_ISOLATION, from, 600, message, when, vc);
+        if (when < 0)
+          fail($sformatf("port %0d: no isolation message on vc %0d, round %0d", p, vc, round));
+        else
+          check_message(message, KIND_ISOLATION, 1, make_key(egress, 0, 0), vc,
+                        $sformatf("port %0d isolation, round %0d", p, round));
+        set_downstream(target, vc, 16, 1);
+        drain();
+        expect_release(p, from, 256, group, make_key(egress, 0, 0), 1, vc,
+                       $sformatf("port %0d release, round %0d", p, round));
+        reg_check(port_register(p, 'h15), round, $sformatf("RELEASES of port %0d, round %0d", p, round));
+      end
+    end
+    reg_check(central_register('h10), 0, "ROOTS with no flit held");
     check_counters();
   endtask
 
@@ -3690,6 +3855,7 @@ module qm_tile_tb;
   // Isolation is off, so that every flit stays in the standard queues.
   task automatic test_full_port();
     qm_packet group[$];
+    qm_packet others[$];
     int waited;
     bit full;
     watchdog_cycles = 60000;
@@ -3700,6 +3866,13 @@ module qm_tile_tb;
     reg_write_value(central_register(0), 32'h0);
     for (int v = 0; v < 4; v++)
       use_credits(0, v, 17);
+
+    // port 0 holds every output before it fills
+    for (int o = 0; o < 4; o++)
+      if (o != 1)
+        for (int length = 1; length <= 4; length++)
+          others.push_back(send_packet(0, o, length, o * 16 + 3));
+    wait_delivered(others, 300, "port 0: packets toward outputs 0, 2 and 3");
     for (int v = 0; v < 4; v++)
       for (int k = 0; k < 32; k++)
         group.push_back(send_routed(0, v, 4, 16 + k % 2, k % 3, 0));
@@ -3723,6 +3896,14 @@ module qm_tile_tb;
     reg_check(port_register(0, 'h17), 512, "OCCUPANCY of port 0 with every slot taken");
     reg_check(central_register('h40 + 16), 256, "BACKLOG of egress port 16");
     reg_check(central_register('h40 + 17), 256, "BACKLOG of egress port 17");
+
+    // A full port cannot promise steady reads, so the outputs that it held
+    // change port on its tail reports alone.
+    others.delete();
+    for (int o = 0; o < 4; o++)
+      if (o != 1)
+        others.push_back(send_packet(1, o, 4, o * 16 + 5));
+    wait_delivered(others, 300, "link 1: packets toward the outputs that the full port 0 held");
 
     // the link refills every freed slot while the output drains at half rate
     note("port 0 full while output 1 drains at half rate");
@@ -3857,6 +4038,9 @@ module qm_tile_tb;
       "full_resume": test_full_resume();
       "handover_gap": test_handover_gap();
       "output_contention": test_output_contention();
+      "output_sharing": test_output_sharing();
+      "root_tokens": test_root_tokens();
+      "output_credits": test_output_credits();
       "reg_inflight_reset": test_reg_inflight_reset();
       "held_messages": test_held_messages();
       "full_port": test_full_port();
