@@ -67,11 +67,11 @@
       "+test=stall_backlog",
       "+test=order +seed=1",
       "+test=churn,workload +seed=2",
-      "+test=isolation,xon_xoff,workload +seed=3",
-      "+test=core_reset,reg_reset,workload +seed=4",
-      "+test=malformed,gaps,workload +seed=5",
-      "+test=upstream_reset,downstream_reset,workload +seed=6",
-      "+test=message_storm,held_messages,workload +seed=7",
+      "+test=isolation,xon_xoff,notify_low_vc,workload +seed=3",
+      "+test=core_reset,reg_reset,reset_backlog,workload +seed=4",
+      "+test=malformed,gaps,open_tail,workload +seed=5",
+      "+test=upstream_reset,downstream_reset,open_queues,workload +seed=6",
+      "+test=message_storm,held_messages,iso_turns,workload +seed=7",
       "+test=no_isolation,bank_pressure,full_port,workload +seed=8",
       "+test=registers,reg_inflight_reset"
     ]

@@ -3456,6 +3456,233 @@ module qm_tile_tb;
   endfunction
 
   // Both resets asserted and the bench cleared, before every test but the first.
+  // NOTIFICATIONS ON VC0 AND VC1
+  task automatic test_notify_low_vc();
+    qm_packet group[$];
+    qm_packet later[$];
+    logic [63:0] message;
+    longint when;
+    int from;
+    watchdog_cycles = 40000;
+    set_downstream(1, 0, 16, 0);
+    set_downstream(1, 1, 16, 0);
+    power_up();
+    reg_write_value(port_register(0, 0), 32'h1);
+    reg_write_value(port_register(0, 2), 24);
+    reg_write_value(central_register(0), 32'h1);
+    use_credits(0, 0, 18);
+    use_credits(0, 1, 18);
+    from = message_log[0].size();
+    for (int k = 0; k < 25; k++)
+      group.push_back(send_routed(0, 0, 4, 17, 1, 1));
+    wait_cycles(300);
+    reg_check(central_register('h11), 1, "NOTIFICATIONS after egress port 17 became a root on vc 0");
+    reg_check(port_register(0, 'h14), 1, "ALLOCATIONS of port 0 after the notification on vc 0");
+    for (int k = 0; k < 20; k++)
+      later.push_back(send_routed(0, 1, 4, 17, 1, 1));
+    for (int k = 0; k < 14; k++)
+      group.push_back(send_routed(0, 0, 4, 17, 1, 1));
+    for (int v = 0; v <= 1; v++) begin
+      wait_message(0, KIND_ISOLATION, from, 600, message, when, v);
+      if (when < 0)
+        fail($sformatf("port 0: no isolation message for the queue notified on vc %0d", v));
+      else
+        check_message(message, KIND_ISOLATION, 1, make_key(17, 0, 0), v, "port 0 isolation");
+    end
+    if (count_messages(0, KIND_ISOLATION, from) != 2)
+      fail("port 0: isolation messages other than one per VC of the root");
+    reg_check(port_register(0, 'h14), 2, "ALLOCATIONS of port 0, one queue per VC of the root");
+    set_downstream(1, 0, 16, 1);
+    set_downstream(1, 1, 16, 1);
+    drain();
+    expect_release(0, from, 256, group, make_key(17, 0, 0), 1, 0, "port 0 release on vc 0");
+    expect_release(0, from, 256, later, make_key(17, 0, 0), 1, 1, "port 0 release on vc 1");
+    check_counters();
+  endtask
+
+  // CORE RESET WITH EVERY QUEUE BACKLOGGED
+  // Fill the standard queues of port 0 in both banks, reset the core, and then write every queue again
+  // in the same cycles, so that a queue that kept its old state links its first flit behind another's.
+  task automatic test_reset_backlog();
+    qm_packet fresh[$];
+    logic [31:0] value;
+    watchdog_cycles = 40000;
+    for (int v = 0; v < 4; v++)
+      set_downstream(1, v, 16, 0);
+    power_up();
+    reg_write_value(port_register(0, 0), 32'h2);
+    reg_write_value(central_register(0), 32'h0);
+    for (int round = 0; round < 6; round++)
+      for (int v = 0; v < 4; v++)
+        void'(send_packet(0, v, 16, 16 + v));
+    wait_cycles(600);
+    reg_read(port_register(0, 'h17), value);
+    if (value < 32'd300)
+      fail($sformatf("port 0: OCCUPANCY %0d before the core reset, expected a backlog on every VC", value));
+
+    core_reset_assert();
+    wait_cycles(12);
+    clear_streams();
+    for (int s = 0; s < 8; s++)
+      stream_fifo[0][s].delete();
+    for (int v = 0; v < 4; v++)
+      set_downstream(1, v, 16, 1);
+    wait_cycles(30);
+    core_reset_release();
+    wait_links_up();
+    wait_cycles(50);
+
+    for (int round = 0; round < 4; round++)
+      for (int v = 0; v < 4; v++)
+        for (int o = 1; o < 3; o++)
+          fresh.push_back(send_packet(0, v, 1 + 5 * round, 16 * o + v));
+    wait_delivered(fresh, 2000, "port 0: packets on every VC after a core reset with a backlog");
+    drain();
+    check_counters();
+  endtask
+
+  // HAND-OVER WHILE A TAIL IS ON THE LINK
+  // Port 0 holds back the tail of each packet toward output 1 while the other links keep that output
+  // busy, so its packets are granted before they are whole. The first phase uses the standard queue of
+  // VC0, and the second the queue in the third way of the second set, which three downstream messages
+  // fill in order.
+  task automatic test_open_tail();
+    qm_packet packet;
+    int egress[3] = '{17, 17, 19};
+    int vc[3] = '{0, 2, 0};
+    watchdog_cycles = 40000;
+    power_up();
+    reg_write_value(central_register(0), 32'h0);
+    reg_write_value(port_register(0, 5), 16'hffff);
+    for (int i = 0; i < 3; i++)
+      downstream_message(1, KIND_ISOLATION, 0, i + 1, 1, make_key(9, 0, 0), egress[i], vc[i]);
+    wait_cycles(20);
+    reg_check(port_register(0, 'h14), 3, "ALLOCATIONS after three messages for the second set");
+    for (int p = 1; p < 4; p++)
+      for (int s = 0; s < 2; s++) begin
+        stream_rate[p][s] = 150;
+        stream_output[p][s] = 1;
+        stream_vc_mask[p][s] = 4'h3;
+        stream_min_length[p][s] = 2;
+        stream_max_length[p][s] = 6;
+      end
+    wait_cycles(200);
+
+    for (int phase = 0; phase < 2; phase++)
+      for (int round = 0; round < 24; round++) begin
+        if (phase == 0)
+          packet = make_packet(0, 0, 2 + round % 6, 16 + round % 16);
+        else
+          packet = make_routed(0, 0, 2 + round % 6, 19, 9, 0);
+        for (int k = 0; k < packet.length; k++)
+          raw_flit(0, packet, k, k == 0, k == packet.length - 1,
+                   k == packet.length - 1 ? 8 + 4 * (round % 6) : 0);
+        raw_flit(0, make_packet(0, 1, 1, 32), 0, 1'b1, 1'b1, 12);
+      end
+    wait_cycles(4000);
+    drain();
+    check_counters();
+  endtask
+
+  // OPEN PACKETS IN THE FIRST SET
+  // Four downstream messages fill the first set of port 0 in order, so the queues of VC3 and VC0 take
+  // its second and fourth ways. A packet open into either must hold its queue past RELEASE_TIME. The
+  // port reads one packet at a time, so the second head leaves only after the first tail and its
+  // remaining flits are held back until well after that.
+  task automatic test_open_queues();
+    qm_packet first;
+    qm_packet second;
+    qm_packet group[$];
+    logic [31:0] value;
+    int egress[4] = '{6, 23, 6, 40};
+    int vc[4] = '{0, 3, 2, 0};
+    watchdog_cycles = 20000;
+    power_up();
+    reg_write_value(central_register(0), 32'h0);
+    reg_write_value(port_register(0, 5), 60);
+    for (int i = 0; i < 4; i++)
+      downstream_message(egress[i] / 16, KIND_ISOLATION, 0, i + 1, 1, make_key(9, 0, 0), egress[i], vc[i]);
+    wait_cycles(20);
+    first = make_routed(0, vc[1], 3, egress[1], 9, 0);
+    second = make_routed(0, vc[3], 3, egress[3], 9, 0);
+    raw_flit(0, first, 0, 1'b1, 1'b0, 0);
+    raw_flit(0, second, 0, 1'b1, 1'b0, 0);
+    raw_flit(0, first, 1, 1'b0, 1'b0, 150);
+    raw_flit(0, first, 2, 1'b0, 1'b1, 150);
+    raw_flit(0, second, 1, 1'b0, 1'b0, 300);
+    raw_flit(0, second, 2, 1'b0, 1'b1, 0);
+    group.push_back(first);
+    group.push_back(second);
+    reg_check(port_register(0, 'h14), 4, "ALLOCATIONS after four messages for the first set");
+
+    while (first.delivered == 0)
+      wait_cycles(1);
+    wait_cycles(100);
+    reg_read(port_register(0, 'h16), value);
+    if (population(value) != 2)
+      fail($sformatf("port 0: ACTIVE_QUEUES %h with a packet open on vc 3 past RELEASE_TIME", value));
+    reg_check(port_register(0, 'h15), 2, "RELEASES while a packet is open on vc 3");
+
+    while (second.delivered == 0)
+      wait_cycles(1);
+    wait_cycles(100);
+    reg_read(port_register(0, 'h16), value);
+    if (population(value) != 1)
+      fail($sformatf("port 0: ACTIVE_QUEUES %h with a packet open on vc 0 past RELEASE_TIME", value));
+    reg_check(port_register(0, 'h15), 3, "RELEASES while a packet is open on vc 0");
+
+    wait_delivered(group, 600, "open packets of the first set");
+    wait_cycles(150);
+    reg_check(port_register(0, 'h15), 4, "RELEASES after the open packets closed");
+    drain();
+    check_counters();
+  endtask
+
+  // TURNS AMONG ISOLATION QUEUES
+  // Two queues of port 0 toward output 2 fill while its credits are held. Once credits return, the
+  // queues must take turns, so neither empties while the other still holds more than two packets.
+  task automatic test_iso_turns();
+    qm_packet first[$];
+    qm_packet second[$];
+    int left_first;
+    int left_second;
+    int waited;
+    watchdog_cycles = 20000;
+    set_downstream(2, 0, 16, 0);
+    power_up();
+    reg_write_value(central_register(0), 32'h0);
+    reg_write_value(port_register(0, 5), 4000);
+    use_credits(0, 0, 40);
+    downstream_message(2, KIND_ISOLATION, 0, 1, 1, make_key(9, 0, 0), 32, 0);
+    downstream_message(2, KIND_ISOLATION, 0, 2, 1, make_key(9, 0, 0), 34, 0);
+    wait_cycles(20);
+    reg_check(port_register(0, 'h14), 2, "ALLOCATIONS for two keys toward output 2");
+    for (int k = 0; k < 8; k++) begin
+      first.push_back(send_routed(0, 0, 4, 32, 9, 0));
+      second.push_back(send_routed(0, 0, 4, 34, 9, 0));
+    end
+    wait_cycles(300);
+    set_downstream(2, 0, 16, 1);
+    waited = 0;
+    do begin
+      wait_cycles(1);
+      waited++;
+      left_first = 0;
+      left_second = 0;
+      foreach (first[i])
+        if (first[i].delivered < first[i].length)
+          left_first++;
+      foreach (second[i])
+        if (second[i].delivered < second[i].length)
+          left_second++;
+    end while (left_first > 0 && left_second > 0 && waited < 2000);
+    if (left_first > 2 || left_second > 2)
+      fail($sformatf("port 0: one isolation queue toward output 2 emptied while the other held %0d packets",
+                     left_first + left_second));
+    drain();
+    check_counters();
+  endtask
+
   task automatic restart_bench();
     monitor_on = 0;
     reg_monitor_on = 0;
@@ -3493,6 +3720,11 @@ module qm_tile_tb;
       "reg_inflight_reset": test_reg_inflight_reset();
       "held_messages": test_held_messages();
       "full_port": test_full_port();
+      "notify_low_vc": test_notify_low_vc();
+      "reset_backlog": test_reset_backlog();
+      "open_tail": test_open_tail();
+      "open_queues": test_open_queues();
+      "iso_turns": test_iso_turns();
       default: fail({"unknown test ", test_name});
     endcase
     end_test();
