@@ -3501,8 +3501,8 @@ module qm_tile_tb;
   endtask
 
   // CORE RESET WITH EVERY QUEUE BACKLOGGED
-  // Fill the standard queues of port 0 in both banks, reset the core, and then write every queue again
-  // in the same cycles, so that a queue that kept its old state links its first flit behind another's.
+  // Fill the standard queues of port 0 in both banks, reset the core, and then write every queue again,
+  // VC0 last, so that a queue that kept its old state starts from a slot that another queue took.
   task automatic test_reset_backlog();
     qm_packet fresh[$];
     logic [31:0] value;
@@ -3533,7 +3533,7 @@ module qm_tile_tb;
     wait_cycles(50);
 
     for (int round = 0; round < 4; round++)
-      for (int v = 0; v < 4; v++)
+      for (int v = 3; v >= 0; v--)
         for (int o = 1; o < 3; o++)
           fresh.push_back(send_packet(0, v, 1 + 5 * round, 16 * o + v));
     wait_delivered(fresh, 2000, "port 0: packets on every VC after a core reset with a backlog");
@@ -3542,8 +3542,8 @@ module qm_tile_tb;
   endtask
 
   // HAND-OVER WHILE A TAIL IS ON THE LINK
-  // Port 0 holds back the tail of each packet toward output 1 while the other links keep that output
-  // busy, so its packets are granted before they are whole. The first phase uses the standard queue of
+  // Port 0 holds back the tail of each packet toward output 1 by 30 to 80 cycles while the other links
+  // keep that output busy, so its packets are granted before they are whole. The first phase uses the standard queue of
   // VC0, and the second the queue in the third way of the second set, which three downstream messages
   // fill in order.
   task automatic test_open_tail();
@@ -3560,7 +3560,7 @@ module qm_tile_tb;
     reg_check(port_register(0, 'h14), 3, "ALLOCATIONS after three messages for the second set");
     for (int p = 1; p < 4; p++)
       for (int s = 0; s < 2; s++) begin
-        stream_rate[p][s] = 150;
+        stream_rate[p][s] = 120;
         stream_output[p][s] = 1;
         stream_vc_mask[p][s] = 4'h3;
         stream_min_length[p][s] = 2;
@@ -3576,7 +3576,7 @@ module qm_tile_tb;
           packet = make_routed(0, 0, 2 + round % 6, 19, 9, 0);
         for (int k = 0; k < packet.length; k++)
           raw_flit(0, packet, k, k == 0, k == packet.length - 1,
-                   k == packet.length - 1 ? 8 + 4 * (round % 6) : 0);
+                   k == packet.length - 1 ? 30 + 10 * (round % 6) : 0);
         raw_flit(0, make_packet(0, 1, 1, 32), 0, 1'b1, 1'b1, 12);
       end
     wait_cycles(4000);
@@ -3585,8 +3585,9 @@ module qm_tile_tb;
   endtask
 
   // OPEN PACKETS IN THE FIRST SET
-  // Four downstream messages fill the first set of port 0 in order, so the queues of VC3 and VC0 take
-  // its second and fourth ways. A packet open into either must hold its queue past RELEASE_TIME. The
+  // Four downstream messages fill the first set of port 0 one at a time, so the queues of VC3 and VC0
+  // take its second and fourth ways. The messages arrive on three outputs and would be taken in any
+  // order if sent together. A packet open into either must hold its queue past RELEASE_TIME. The
   // port reads one packet at a time, so the second head leaves only after the first tail and its
   // remaining flits are held back until well after that.
   task automatic test_open_queues();
@@ -3600,9 +3601,10 @@ module qm_tile_tb;
     power_up();
     reg_write_value(central_register(0), 32'h0);
     reg_write_value(port_register(0, 5), 60);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 4; i++) begin
       downstream_message(egress[i] / 16, KIND_ISOLATION, 0, i + 1, 1, make_key(9, 0, 0), egress[i], vc[i]);
-    wait_cycles(20);
+      wait_cycles(8);
+    end
     first = make_routed(0, vc[1], 3, egress[1], 9, 0);
     second = make_routed(0, vc[3], 3, egress[3], 9, 0);
     raw_flit(0, first, 0, 1'b1, 1'b0, 0);
@@ -3640,13 +3642,17 @@ module qm_tile_tb;
 
   // TURNS AMONG ISOLATION QUEUES
   // Two queues of port 0 toward output 2 fill while its credits are held. Once credits return, the
-  // queues must take turns, so neither empties while the other still holds more than two packets.
+  // queues must take turns, so no three packets of one queue may leave in a row while the other
+  // still holds one.
   task automatic test_iso_turns();
     qm_packet first[$];
     qm_packet second[$];
-    int left_first;
-    int left_second;
-    int waited;
+    longint first_last;
+    longint second_last;
+    longint window_end;
+    int run;
+    int longest;
+    int last_group;
     watchdog_cycles = 20000;
     set_downstream(2, 0, 16, 0);
     power_up();
@@ -3663,23 +3669,33 @@ module qm_tile_tb;
     end
     wait_cycles(300);
     set_downstream(2, 0, 16, 1);
-    waited = 0;
-    do begin
-      wait_cycles(1);
-      waited++;
-      left_first = 0;
-      left_second = 0;
-      foreach (first[i])
-        if (first[i].delivered < first[i].length)
-          left_first++;
-      foreach (second[i])
-        if (second[i].delivered < second[i].length)
-          left_second++;
-    end while (left_first > 0 && left_second > 0 && waited < 2000);
-    if (left_first > 2 || left_second > 2)
-      fail($sformatf("port 0: one isolation queue toward output 2 emptied while the other held %0d packets",
-                     left_first + left_second));
     drain();
+
+    // departures in order, up to the last packet of the queue that empties first
+    first_last = 0;
+    second_last = 0;
+    foreach (first[i])
+      if (first[i].head_out_cycle > first_last)
+        first_last = first[i].head_out_cycle;
+    foreach (second[i])
+      if (second[i].head_out_cycle > second_last)
+        second_last = second[i].head_out_cycle;
+    window_end = first_last < second_last ? first_last : second_last;
+    run = 0;
+    longest = 0;
+    last_group = -1;
+    for (longint c = 0; c <= window_end; c++)
+      for (int g = 0; g < 2; g++)
+        foreach (first[i])
+          if ((g == 0 ? first[i].head_out_cycle : second[i].head_out_cycle) == c) begin
+            run = (g == last_group) ? run + 1 : 1;
+            last_group = g;
+            if (run > longest)
+              longest = run;
+          end
+    if (longest > 2)
+      fail($sformatf("port 0: %0d packets of one isolation queue toward output 2 left in a row while the other waited",
+                     longest));
     check_counters();
   endtask
 
