@@ -53,7 +53,7 @@
       "+test=output_contention",
       "+test=stall_backlog",
       "+test=order +seed=1",
-      "+test=churn,workload +seed=2",
+      "+test=churn,marker_vc3,workload +seed=2",
       "+test=isolation,xon_xoff,notify_low_vc,workload +seed=3",
       "+test=core_reset,reg_reset,reset_backlog,workload +seed=4",
       "+test=malformed,gaps,open_tail,workload +seed=5",

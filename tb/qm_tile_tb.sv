@@ -3699,6 +3699,41 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // MARKER OF A VC3 QUEUE IN THE LAST WAY
+  // Four downstream messages fill the second set of port 0 one at a time, the last on VC3 while VC3's
+  // standard queue holds packets, so the new queue must wait for exactly those packets.
+  task automatic test_marker_vc3();
+    qm_packet group[$];
+    qm_packet later[$];
+    int egress[4] = '{17, 17, 19, 36};
+    int vc[4] = '{0, 2, 0, 3};
+    watchdog_cycles = 20000;
+    set_downstream(1, 3, 16, 0);
+    power_up();
+    reg_write_value(central_register(0), 32'h0);
+    reg_write_value(port_register(0, 5), 4000);
+    use_credits(0, 3, 20);
+    for (int k = 0; k < 3; k++)
+      group.push_back(send_routed(0, 3, 4, 20, 0, 0));
+    wait_cycles(100);
+    for (int i = 0; i < 4; i++) begin
+      downstream_message(egress[i] / 16, KIND_ISOLATION, 0, i + 1, 1, make_key(44, 0, 0), egress[i], vc[i]);
+      wait_cycles(8);
+    end
+    wait_cycles(30);
+    for (int k = 0; k < 2; k++)
+      later.push_back(send_routed(0, 3, 4, 36, 44, 1));
+    wait_cycles(300);
+    reg_check(port_register(0, 'h14), 4, "ALLOCATIONS after four messages for the second set");
+    expect_held(later, "port 0: packets of a VC3 queue behind its marker");
+    set_downstream(1, 3, 16, 1);
+    foreach (later[i])
+      group.push_back(later[i]);
+    wait_delivered(group, 1000, "port 0: VC3 packets after the standard queue drained");
+    drain();
+    check_counters();
+  endtask
+
   task automatic restart_bench();
     monitor_on = 0;
     reg_monitor_on = 0;
@@ -3741,6 +3776,7 @@ module qm_tile_tb;
       "open_tail": test_open_tail();
       "open_queues": test_open_queues();
       "iso_turns": test_iso_turns();
+      "marker_vc3": test_marker_vc3();
       default: fail({"unknown test ", test_name});
     endcase
     end_test();
