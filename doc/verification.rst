@@ -303,6 +303,46 @@ Tests and runs
        the reset reached the port must carry the read's data.
      - DR-20
      -
+   * - ``notify_low_vc``
+     - The central partition notifies port 0 of a root on VC0 and then on
+       VC1. Each VC gets its own queue, whose isolation and release
+       messages carry that VC.
+     -
+     -
+   * - ``reset_backlog``
+     - With output 1 holding no credit, port 0 holds six 16-flit packets on
+       every VC when the core is reset. Packets of 1 to 16 flits then arrive
+       on all four VCs, VC0 last, and must leave intact.
+     -
+     -
+   * - ``open_tail``
+     - Port 0 holds back the tail of each packet by 30 to 80 cycles while
+       links 1 to 3 keep output 1 busy at 72% of its rate, so its packets
+       are granted before they are whole. The first phase uses VC0's standard queue, the second
+       the isolation queue in the third way of the second set.
+     -
+     -
+   * - ``open_queues``
+     - Four downstream messages, eight cycles apart, fill the first set of
+       port 0. A packet open on VC3 in its second way and then one open on
+       VC0 in its fourth way must each keep their queue past
+       ``RELEASE_TIME`` (60), while the two idle queues are released.
+     -
+     -
+   * - ``marker_vc3``
+     - Four downstream messages, eight cycles apart, fill the second set of
+       port 0, the last on VC3 while VC3's standard queue holds packets
+       behind a stalled output. The new queue's packets must wait for
+       exactly those packets and leave once they have.
+     -
+     -
+   * - ``iso_turns``
+     - Two isolation queues of port 0 toward output 2 each fill with eight
+       packets while the output holds no credit. Once credits return, no
+       three packets of one queue may leave in a row while the other still
+       holds one.
+     -
+     -
 
 The twelve runs of the bench list group the tests as follows. Each test
 seeds the bench's generator from ``+seed`` at its start (1 by default). The
@@ -330,24 +370,25 @@ each run is a case of its own.
    * - ``+test=order +seed=1``
      - 1
      - ``order``
-   * - ``+test=churn,workload +seed=2``
+   * - ``+test=churn,marker_vc3,workload +seed=2``
      - 2
-     - ``churn``, ``workload``
-   * - ``+test=isolation,xon_xoff,workload +seed=3``
+     - ``churn``, ``marker_vc3``, ``workload``
+   * - ``+test=isolation,xon_xoff,notify_low_vc,workload +seed=3``
      - 3
-     - ``isolation``, ``xon_xoff``, ``workload``
-   * - ``+test=core_reset,reg_reset,workload +seed=4``
+     - ``isolation``, ``xon_xoff``, ``notify_low_vc``, ``workload``
+   * - ``+test=core_reset,reg_reset,reset_backlog,workload +seed=4``
      - 4
-     - ``core_reset``, ``reg_reset``, ``workload``
-   * - ``+test=malformed,gaps,workload +seed=5``
+     - ``core_reset``, ``reg_reset``, ``reset_backlog``, ``workload``
+   * - ``+test=malformed,gaps,open_tail,workload +seed=5``
      - 5
-     - ``malformed``, ``gaps``, ``workload``
-   * - ``+test=upstream_reset,downstream_reset,workload +seed=6``
+     - ``malformed``, ``gaps``, ``open_tail``, ``workload``
+   * - ``+test=upstream_reset,downstream_reset,open_queues,workload +seed=6``
      - 6
-     - ``upstream_reset``, ``downstream_reset``, ``workload``
-   * - ``+test=message_storm,held_messages,workload +seed=7``
+     - ``upstream_reset``, ``downstream_reset``, ``open_queues``,
+       ``workload``
+   * - ``+test=message_storm,held_messages,iso_turns,workload +seed=7``
      - 7
-     - ``message_storm``, ``held_messages``, ``workload``
+     - ``message_storm``, ``held_messages``, ``iso_turns``, ``workload``
    * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
      - 8
      - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
@@ -756,6 +797,119 @@ bank's reservation. Four branches of the port are not reached:
 * A write that takes the bank being read while the other bank is full. The
   bank choice cannot be seen at the pins, and ``full_port`` keeps the port
   full without meeting it.
+
+Mutants
+-------
+
+The sign-off's mutants check on ``qm_port`` draws 30 mutants over all modules
+of the partition and 20 more in its control logic, and counts a mutant as
+caught when a run of the bench list fails or hangs. The bars are 26 of 30
+and 14 of 20. Run r08 on commit 670dc64 caught 22 of 30 and 17 of 20. Only
+``dut.u_port0`` carries the mutant, so every test below works on port 0.
+
+Several survivors sit in one way of the isolation table. A set is the first
+hop plus the VC modulo two. The specification leaves open which free way an
+allocation takes, and the RTL takes the lowest, so these tests send their
+downstream messages one at a time to place each queue in a known way. Their
+checks hold whichever way is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What it breaks
+     - Answer
+   * - all 1
+     - ``u_request.whole[0]`` stuck at 1
+     - A VC0 packet granted before its tail is written counts as whole, so
+       the output is handed over while the tail is still on the link.
+     - ``open_tail``, first phase
+   * - all 4
+     - bit 21 of ``DROPPED_BODY`` stuck at 0
+     - The counter reads wrong only after 2,097,152 dropped body flits.
+     - None. At one drop per cycle that is over 2 ms of core time, far
+       beyond the 40 s that the whole list may take.
+   * - all 13
+     - ``u_request.granted_complete[10]`` stuck at 1
+     - The port reports steady reads while a packet of queue 10 (third way
+       of the second set) waits for its tail, so the output can be handed
+       over before that tail passes.
+     - ``open_tail``, second phase
+   * - all 15
+     - reset write of ``u_store.next_desc[7]`` goes to entry 3
+     - Entry 7 keeps its descriptor through a core reset. That descriptor is
+       only written to the link RAM beside a cleared valid bit, and a walker
+       takes a descriptor only from a word whose valid and missing bits are
+       set, so nothing at the pins changes.
+     - None, equivalent
+   * - all 19
+     - ``u_table.notify_vc_q[1]`` stuck at 1
+     - A notification on VC0 or VC1 allocates a queue on VC2 or VC3.
+     - ``notify_low_vc``
+   * - all 25
+     - reset value of ``u_request.request_output[7]`` is 2
+     - Nothing. The value is compared only while the queue has requests
+       outstanding, and the first request writes it.
+     - None, equivalent
+   * - all 28
+     - bit 0 of ``iso_pointer`` of output 2 stuck at 0
+     - After a grant to an odd way the pointer falls back one way, so that
+       queue is granted again until it empties.
+     - ``iso_turns``, which catches it under ``tools/run_bench.sh`` but not
+       under Verilator in the sign-off (still a survivor)
+   * - all 31
+     - bit 4 of VC3's ``selected`` count inverted where the queue in the
+       last way of the second set loads its standard marker
+     - The marker is off by 16, so a VC3 queue allocated there while VC3's
+       standard queue holds packets waits for 16 packets that never come.
+     - ``marker_vc3``
+   * - control 93
+     - lost reset of ``u_store.sub_empty``
+     - A queue that held flits at a core reset links its first new flit
+       behind a stale tail instead of starting a new list.
+     - ``reset_backlog``
+   * - control 106
+     - open packet on VC0 ignored for entry 3 in ``u_table.occupied``
+     - The queue in the fourth way of the first set is released while a
+       packet into it is open.
+     - ``open_queues``
+   * - control 110
+     - open packet on VC3 ignored for entry 1 in ``u_table.occupied``
+     - The queue in the second way of the first set is released while a
+       packet into it is open.
+     - ``open_queues``
+
+The sign-off's mutants check was run again (``--only mutants``, 784 s) on
+commit 9bf1d95, with the tests above in the list and the RTL unchanged since
+670dc64. The same mutants were drawn. Every run passed with no mutant on, in 33.2 s
+of simulation together (32.9 s for r08).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - r08, commit 670dc64
+     - Commit 9bf1d95
+   * - all modules
+     - 26 of 30
+     - 22 of 30
+     - 26 of 30
+   * - control logic
+     - 14 of 20
+     - 17 of 20
+     - 20 of 20
+
+The survivors left are 4, 15 and 25, which no test can catch, and 28. Each
+new check was also seen to fail under ``tools/run_bench.sh`` on a copy of the
+RTL with its survivor written in by hand, and to pass on the RTL as it is.
+For example, ``reset_backlog`` reports a body flit with no packet started on
+output 1, and ``iso_turns`` reports four packets of one queue in a row. Under
+Verilator the departures of ``iso_turns`` come in another order, and with
+survivor 28 no three packets of one queue leave in a row, so it stays open. A
+check on each queue's share of the first departures would be the next step.
+The twelve runs pass under ``tools/run_bench.sh`` on commit 9bf1d95.
 
 Limits of the bench
 -------------------

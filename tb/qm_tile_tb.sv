@@ -3543,9 +3543,9 @@ module qm_tile_tb;
 
   // HAND-OVER WHILE A TAIL IS ON THE LINK
   // Port 0 holds back the tail of each packet toward output 1 by 30 to 80 cycles while the other links
-  // keep that output busy, so its packets are granted before they are whole. The first phase uses the standard queue of
-  // VC0, and the second the queue in the third way of the second set, which three downstream messages
-  // fill in order.
+  // keep that output busy, so its packets are granted before they are whole. The first phase uses the
+  // standard queue of VC0, and the second the queue in the third way of the second set, which three
+  // downstream messages fill in order.
   task automatic test_open_tail();
     qm_packet packet;
     int egress[3] = '{17, 17, 19};
