@@ -260,9 +260,9 @@ Tests and runs
    * - ``stall_backlog``
      - Packets at full rate from link 0 to output 1, in phases of 1, 2, 5
        and 16 flits. Output 1's credits are held until 64 packets or 256
-       flits wait, whichever is fewer, then returned. After 13 cycles for
-       the pipeline to fill, link 0 and output 1 must run at one flit per
-       cycle over 1,000 cycles.
+       flits wait, whichever is fewer, then returned. From the first flit
+       that leaves after the pause, link 0 and output 1 must run at one
+       flit per cycle over 1,000 cycles.
      - DR-19
      - ``stall_backlog_rate_pct``
    * - ``output_contention``
@@ -278,13 +278,12 @@ Tests and runs
      -
      - ``output_contention_rate_pct``
    * - ``output_sharing``
-     - The phases of ``output_contention`` that pass on the present RTL
-       (2, 5 and 16 flits and mixed lengths, one VC each) on other outputs
-       and VCs, over 600 cycles each at 99.9%, then mixed lengths on all
-       four VCs on every output and the gapped phase on every output. The
-       sign-off's mutants and coverage read only runs that pass, so this
-       test keeps the change of port before the last tail under them while
-       ``output_contention`` is a listed miss.
+     - The 2-, 16- and 5-flit phases of ``output_contention`` on outputs
+       3, 2 and 1 (VC0, VC1 and VC2) and mixed lengths on output 0 (VC3),
+       over 600 cycles each at 99.9%, then mixed lengths on all four VCs on
+       every output and the gapped phase on every output. Every output, VC
+       and port takes a turn, and every request FIFO holds requests of
+       different VCs and lengths.
      -
      -
    * - ``root_tokens``
@@ -343,7 +342,7 @@ Tests and runs
        toward egress port 5 with the default thresholds, so the port's own
        detection moves the later half into an isolation queue. Output 0 must
        then send all 128 at one flit per cycle, counted from its first flit
-       to its last.
+       to its last. A listed miss.
      - DR-22
      - ``stall_isolated_rate_pct``
    * - ``stall_one_bank``
@@ -397,6 +396,7 @@ Tests and runs
        0 to 3 cycles later and the two-flit packet's tail 1 to 8 cycles after
        that, in all 96 combinations.
      - DR-27
+     -
    * - ``notify_low_vc``
      - The central partition notifies port 0 of a root on VC0 and then on
        VC1. Each VC gets its own queue, whose isolation and release
@@ -438,67 +438,47 @@ Tests and runs
      -
      -
 
-The twelve runs of the bench list group the tests as follows. Each test
-seeds the bench's generator from ``+seed`` at its start (1 by default). The
-workload runs alone at seed 1, which is the run whose activity gives the
-power figures, and at the end of seven other runs at seeds 2 to 8. A seed
-does not give the same figures alone and in a shared run (seed 2 gives
-91.98% alone and 88.18% after ``churn`` for the same-output figure), so
-each run is a case of its own.
+
+The bench list holds twelve runs. Each test seeds the bench's generator from
+``+seed`` at its start (1 by default). The workload runs alone at seed 1,
+which is the run whose activity gives the power figures, and at the end of
+seven other runs at seeds 2 to 8. A seed does not give the same figures alone
+and in a shared run, so each run is a case of its own.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Seed
      - Tests
    * - ``+test=workload``
-     - 1
      - ``workload``
-   * - ``+test=output_contention,handover_gap``
-     - 1
-     - ``output_contention``, ``handover_gap``
-   * - ``+test=stall_backlog,stall_isolated,stall_one_bank``
-     - 1
-     - ``stall_backlog``, ``stall_isolated``, ``stall_one_bank``
-   * - ``+test=order,walker_drain,walker_scan +seed=1``
-     - 1
-     - ``order``, ``walker_drain``, ``walker_scan``
-     - ``stall_backlog``
-   * - ``+test=order,output_sharing +seed=1``
-     - 1
-     - ``order``, ``output_sharing``
-   * - ``+test=churn,workload +seed=2``
-     - ``order``
+   * - ``+test=output_contention,handover_gap,stall_backlog``
+     - ``output_contention``, ``handover_gap``, ``stall_backlog``
+   * - ``+test=stall_isolated,stall_one_bank``
+     - ``stall_isolated``, ``stall_one_bank``
+   * - ``+test=order,walker_drain,walker_scan,output_sharing +seed=1``
+     - ``order``, ``walker_drain``, ``walker_scan``, ``output_sharing``
    * - ``+test=churn,marker_vc3,workload +seed=2``
-     - 2
      - ``churn``, ``marker_vc3``, ``workload``
    * - ``+test=isolation,xon_xoff,notify_low_vc,workload +seed=3``
-     - 3
      - ``isolation``, ``xon_xoff``, ``notify_low_vc``, ``workload``
    * - ``+test=core_reset,reg_reset,reset_backlog,workload +seed=4``
-     - 4
      - ``core_reset``, ``reg_reset``, ``reset_backlog``, ``workload``
    * - ``+test=malformed,gaps,open_tail,workload +seed=5``
-     - 5
      - ``malformed``, ``gaps``, ``open_tail``, ``workload``
    * - ``+test=upstream_reset,downstream_reset,open_queues,workload +seed=6``
-     - 6
      - ``upstream_reset``, ``downstream_reset``, ``open_queues``,
        ``workload``
    * - ``+test=message_storm,held_messages,iso_turns,workload +seed=7``
-     - 7
      - ``message_storm``, ``held_messages``, ``iso_turns``, ``workload``
    * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
-     - 8
      - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
-   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume``
-     - 1
-     - ``registers``, ``reg_inflight_reset``, ``iso_refill``, ``full_resume``
-   * - ``+test=registers,reg_inflight_reset,root_tokens,output_credits``
-     - 1
-     - ``registers``, ``reg_inflight_reset``, ``root_tokens``,
-       ``output_credits``
+   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits``
+     - ``registers``, ``reg_inflight_reset``, ``iso_refill``,
+       ``full_resume``, ``root_tokens``, ``output_credits``
+
+The stall backlogs of DR-22 and DR-23 run on their own, so that the listed
+miss of ``stall_isolated`` does not hide the figure of ``stall_backlog``.
 
 DR-15 is a rule of the interface and is checked on every message of every
 run. DR-9, DR-10 and DR-11 concern the clock tree, the power grid and hold
@@ -538,8 +518,8 @@ phase as its figure, and each phase must meet the limit on its own.
      - 99.9% in every phase
    * - ``stall_backlog_rate_pct``
      - 1, 2, 5 and 16 flits, from one power-up
-     - 1,000 cycles, 13 cycles after the credits return, on link 0 and
-       output 1 (the lower of the two)
+     - 1,000 cycles from the first flit out after the credits return, on
+       link 0 and output 1 (the lower of the two)
      - 100% for one flit, 99.9% for the others
    * - ``stall_isolated_rate_pct``
      - 128 one-flit packets, half of them in an isolation queue
@@ -558,29 +538,37 @@ phase as its figure, and each phase must meet the limit on its own.
      - as above, with cold flows on VC1 toward egress port 9 of output 0
      - 2,000 cycles, after a warm-up of 1,000 cycles, as above
      - 95%
+   * - ``no_isolation_rate_pct``
+     - the first victim traffic with isolation off
+     - 2,000 cycles right after a warm-up of 1,500 cycles
+     - below 95%
+   * - ``bank_pressure_rate_pct``
+     - cold VC3 packets beside hot flows that hold about 390 slots
+     - 1,200 cycles on outputs 1 and 3 (the lower of the two), after 1,500
+       cycles of fill
+     - none, a figure only
 
 In ``output_contention`` each phase uses one VC, so that the standard queue
 of that VC in every port holds a backlog beyond its descriptor FIFO. The
 sources keep four packets waiting, and the ports fill to their 128 credits
-of that VC. Each phase ends with a drain, so every flit is still checked by
-the scoreboard and the counters are read at the end.
+of that VC. The gapped phase follows on every output, outside the figure.
+Each phase ends with a drain, so every flit is still checked by the
+scoreboard and the counters are read at the end.
 
-In ``stall_backlog`` the one-flit phase is the test as it was, with one
-stream on random VCs. The longer packets come from one stream per VC,
-because the upstream starts a packet only with credits for all its flits,
-and a single stream would stop the link whenever the VC at its head lacked
-them, which would measure the bench and not the port.
+In ``stall_backlog`` the one-flit phase has one stream on random VCs. The
+longer packets come from one stream per VC, because the upstream starts a
+packet only with credits for all its flits, and a single stream would stop
+the link whenever the VC at its head lacked them, which would measure the
+bench and not the port.
 
 The victim windows of the workload open only when every cold packet made
 during the warm-up, whether still upstream or in the tile, has left. If
-that takes more than 4,000 cycles the test fails. Figures above 100% came
-from that backlog leaving inside the window. The cold backlog can still be
-a little larger at the opening than at the close, so the figure counts at
+that takes more than 4,000 cycles the test fails. The cold backlog can still
+be a little larger at the opening than at the close, so the figure counts at
 most as many flits delivered as were offered in the window, and cannot
 exceed 100%. Each run prints the flits offered and delivered and the cold
-flits waiting at both ends, so the uncounted part can be seen. Without
-isolation the backlog never clears, and ``no_isolation`` opens its window
-right after the warm-up.
+flits waiting at both ends. Without isolation the backlog never clears, and
+``no_isolation`` opens its window right after the warm-up.
 
 ``+drain_period=N`` drains the downstream buffers of the outputs that these
 tests measure at one flit every N cycles per VC instead of every cycle. It
@@ -592,297 +580,99 @@ drain returns.
 Results
 -------
 
-The results below are those of the bench on two states of the RTL. At commit
-0111f29 the link-state, error and message-ready pins exist at the tile and
-partition boundaries but are tied to their idle values, so every test of the
-new rules must fail, and so must every random run, because their corrupt
-tails leave with ``tx{o}_error`` low. Commit fd6f8a9 adds the downstream
-reset, ``tx{o}_error`` at the outputs, message buffers behind
-``tx{o}_msg_ready`` and the register port's flush, but not yet the receive
-link's rules. The runs took 1 to 6 seconds each, four at a time.
-
-Under the simulator used for these runs, every run also prints assertion
-errors of the RTL in its first 3 ns, before the registered reset has acted:
-48 at 0111f29 and 4 (``qm_iso_table``) at fd6f8a9. Every run therefore fails
-by ``tools/run_bench.sh``. The sign-off build of the bench starts from zeros
-and reports none.
+The whole list was run with ``tools/run_bench.sh`` on the RTL and bench of
+commit fef9580. Eleven runs pass. The stall run fails on ``stall_isolated``
+alone, which is a listed miss. No run printed an assertion error of the RTL.
+The runs took 3 to 7 s each, four at a time, and 65 s added up, over the
+list's guideline of 40 s.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - 0111f29
-     - fd6f8a9
-   * - ``workload``
-     - fails: cold flows at 91.14% and 75.39%, line rate 100.00%
-     - the same
-   * - ``no_isolation,bank_pressure``
-     - both pass: 60.51%, 99.92%
-     - the same
-   * - ``order`` (seed 1)
-     - fails: a corrupt tail leaves with ``tx_error`` low; latency 11 cycles
-     - the same, the port drops the mark
-   * - ``churn`` (seed 2)
-     - fails as ``order``
-     - the same
-   * - ``isolation,xon_xoff``
-     - ``xon_xoff`` fails: register 0x12 of the central partition reads 30
-       (messages dropped) after 48 messages in 12 cycles
-     - both pass
-   * - ``registers``
-     - passes
-     - passes
-   * - ``core_reset,reg_reset``
-     - fails as ``order``
-     - the same
-   * - ``malformed,gaps``
-     - both pass
-     - both pass
-   * - ``upstream_reset,downstream_reset``
-     - fails: credits on link 0 while ``rx_link_up`` is low, the open packet
-       never closes and output 1 stays held; watchdog
-     - the same
-   * - ``message_storm``
-     - fails: queues of port 0 stay in Xoff, 18 messages dropped
-     - passes
-   * - ``stall_backlog``
-     - fails: output 1 at 78.90% after the stall, link 0 at 100.00%
-     - the same
-   * - ``reg_inflight_reset``
-     - passes
-     - passes
-
-With the receive link's rules added to fd6f8a9 as well, every run passes
-but ``workload`` and ``stall_backlog``, with the same figures, and
-``downstream_reset`` discards 279 flits at output 1 over its four episodes.
-
-``reg_inflight_reset`` passes at 0111f29: the register port raises a new
-request only once the previous acknowledge level has been seen low, and the
-core domain lowers it within three cycles after the request falls, well
-inside the reset's own time. Its checks were seen to fail with the
-register port's ``outstanding`` flag left out of the reset (no acknowledge for
-the write) and with a deliberately wrong read-back value.
-
-Each of the other new checks was seen to fail once: at 0111f29 (``tx_error``
-with a corrupt tail, credits while ``rx_link_up`` is low, the closed packet,
-``CLOSED_PACKETS``, the credit run after the link comes up, ``DROPPED_BODY``
-for a short head, flits after ``tx_ready`` fell, the rate after a stall, the
-storm's queues, a message withdrawn before it was taken in ``churn``), and on
-RTL that implements the rules with a wrong expectation or a broken pin (filler
-data expected as ones, 21 held flits expected instead of 20, ``tx0_msg_ready``
-held low, which gives a message not taken in 400 cycles).
-
-The checks of ``held_messages`` were seen to fail on copies of the RTL
-that keep a pending Xoff when its Xon falls due, keep a pending Xon when the
-next Xoff falls due, or make no record for a key already present.
-``full_port`` fails on a copy that keeps a bank's reservation after the
-write that fills the bank, which overwrites a held flit.
-
-The upstream models now start a packet only with credits for all of its
-flits. On the RTL of commit 1177424 the bench before this change gives the
-workload's cold flows 95.50% and 79.12%, as on the frozen RTL (run 06), and
-the present bench gives 91.14% and 75.39%. A cold packet on a link that holds
-few credits of its VC now waits for all of them.
-
-Against the bench written for a single VC per isolation queue, the changes of
-the specification moved three results:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Before
-     - Now
-   * - ``workload``
-     - victim 66.22%, same output 54.71%
-     - victim 95.50%, same output 79.12% (frozen RTL, run 06)
-   * - ``xon_xoff``
-     - ``DROPPED_NOTIFY`` stayed zero for a full set
-     - passes
-   * - ``bank_pressure``
-     - order broken in ports 0 and 2, packets left a queue in Xoff
-     - passes
-
-The port 2 part of ``bank_pressure`` had sent one isolation message and one
-Xoff for the key of the hot flows, on VC0. Under the present rule that Xoff
-stops only the VC0 queue, so the VC1 and VC2 packets that kept leaving were
-correct. The bench now isolates and stops each of the three VCs. The order
-failures of port 0 were between packets of one egress port with different
-later hops, which the interface lets overtake each other.
-
-The allocator was then changed to grant an output only to a port that is
-close to idle, to hand an output over on the port's tail report, and to hold a
-VC's credit flag low while the requests waiting for that VC would use up its
-credits. With those changes (commit 4556ad6) the workload run passes at its
-own seed: 102.03% for the cold flows and 100.39% with some of them on the
-victim's output. Figures above 100% come from backlog that built up before the
-measured window and drains inside it. Seeds 2 to 8, run by hand on the same
-commit, gave 100.42/101.03, 93.13 (same output, a miss), 103.49/99.52,
-99.75/92.89 (same output, a miss), 100.89/98.77, 101.76/95.14 and
-100.07/100.68. The same-output figure therefore still misses 95% at two of
-eight seeds. What is left is mostly the three idle cycles at each change of
-port on an output.
-
-Before those changes the bench gave, in the first victim window, receive links
-that held no VC0 credit for most of the time, so each port held all 128 VC0
-slots, and the cold VC0 flows waited for slots that the hot flows toward
-egress port 5 took. The bench's debug print (``+debug=250``) shows the
-credits::
-
-    cycle 7000: state: outstanding 89; link 0 credits 0/72/128/128 ...
-                link 2 credits 0/80/128/128 ...
-    cycle 11000: state: outstanding 115; link 0 credits 1/0/128/128 ...
-                link 2 credits 10/0/128/128 ...
-
-Throughput runs on the present RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The bench list was run with ``tools/run_bench.sh`` on the RTL of commit
-ab86448 (unchanged up to 29692df). Seven runs pass. The workload runs at
-seeds 2, 6 and 8 fail, and so do ``output_contention`` and
-``stall_backlog``. All five are listed misses. The runs took 5 to 14 s each
-under the simulator, four at a time, and 115 s added up. The sign-off's own
-build took 83 s for the list, over its 40 s guideline, which slows gate-level
-simulation and mutants. It reads no figure from a failing run, so its goals
-report ``stall_backlog_rate_pct`` and ``output_contention_rate_pct`` as not
-measured, and its same-output minimum (97.76%) covers the passing seeds only.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Phase
-     - ``stall_backlog``, output 1
-     - ``output_contention``
-   * - 1 flit
-     - 79.40%, fails
-     - 34.20%, fails
-   * - 2 flits
-     - 99.90%
-     - 55.20%, fails
-   * - 5 flits
-     - 99.60%, fails
-     - 79.00%, fails
-   * - 16 flits
-     - 98.90%, fails
-     - 95.35%, fails
-   * - 1 to 16 flits
-     -
-     - 94.90%, fails
-
-Link 0 runs at 100.00% in every phase of ``stall_backlog``. With 128
-downstream credits per VC in place of 32 the phases give 87.30%, 99.90%,
-99.70% and 98.90%, so the misses of the longer packets are not a shortage of
-downstream credit. In ``output_contention`` every port still holds 113 to 128
-flits toward the output at the end of each window, so the output idles with
-work waiting.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Seed
-     - ``victim_rate_pct`` (uncounted)
-     - ``victim_same_output_rate_pct``
+     - Figures
      - Verdict
    * - ``workload``
-     - 1
-     - 100.00% (101.52%)
-     - 98.75%
+     - line rate 100.00%, victims 100.00%, same output 99.68%, 13,039
+       cycles
      - passes
-   * - ``churn,workload``
-     - 2
-     - 98.50%
-     - 88.18%
-     - fails
-   * - ``isolation,xon_xoff,workload``
-     - 3
-     - 100.00% (103.61%)
-     - 97.76%
+   * - ``output_contention,handover_gap,stall_backlog``
+     - ``output_contention`` 99.90%, ``stall_backlog`` 100.00%
      - passes
-   * - ``core_reset,reg_reset,workload``
-     - 4
-     - 100.00% (101.85%)
-     - 100.00% (100.02%)
+   * - ``stall_isolated,stall_one_bank``
+     - ``stall_isolated`` 95.52%, ``stall_one_bank`` 100.00%
+     - fails, a listed miss
+   * - ``order,walker_drain,walker_scan,output_sharing`` (seed 1)
+     - latency 11 cycles
      - passes
-   * - ``malformed,gaps,workload``
-     - 5
-     - 100.00% (102.27%)
-     - 99.75%
+   * - ``churn,marker_vc3,workload`` (seed 2)
+     - latency 11 cycles, line rate 100.00%, victims 100.00%, same output
+       100.00%
      - passes
-   * - ``upstream_reset,downstream_reset,workload``
-     - 6
-     - 99.96%
-     - 94.35%
-     - fails
-   * - ``message_storm,held_messages,workload``
-     - 7
-     - 100.00% (102.77%)
-     - 98.44%
+   * - ``isolation,xon_xoff,notify_low_vc,workload`` (seed 3)
+     - line rate 100.00%, victims 100.00%, same output 100.00%
      - passes
-   * - ``no_isolation,bank_pressure,full_port,workload``
-     - 8
-     - 100.00% (100.96%)
-     - 85.36%
-     - fails
+   * - ``core_reset,reg_reset,reset_backlog,workload`` (seed 4)
+     - line rate 100.00%, victims 100.00%, same output 100.00%
+     - passes
+   * - ``malformed,gaps,open_tail,workload`` (seed 5)
+     - line rate 100.00%, victims 100.00%, same output 100.00%
+     - passes
+   * - ``upstream_reset,downstream_reset,open_queues,workload`` (seed 6)
+     - line rate 100.00%, victims 100.00%, same output 100.00%
+     - passes
+   * - ``message_storm,held_messages,iso_turns,workload`` (seed 7)
+     - line rate 100.00%, victims 100.00%, same output 100.00%
+     - passes
+   * - ``no_isolation,bank_pressure,full_port,workload`` (seed 8)
+     - ``no_isolation`` 58.44%, ``bank_pressure`` 100.00%, line rate
+       100.00%, victims 100.00%, same output 99.86%
+     - passes
+   * - ``registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits``
+     - none
+     - passes
 
-The line rate is 100.00% at every seed. At seeds 2, 6 and 8 the cold flits
-waiting grow through the same-output window (1,379 to 2,043, 756 to 1,074
-and 1,815 to 2,640), so the cold flows on the victim's output fall behind
-their offered rate and do not only wait longer. At seed 8 the warm-up's cold
-packets had not all left 4,000 cycles after the warm-up, which fails too.
-The workload alone at seeds 1 to 8 gives 98.75%, 91.98%, 98.47%, 97.15%,
-94.10%, 98.50%, 100.00% and 98.33% for the same-output figure, so the misses
-move with the seed and the run but do not go away.
+Listed miss
+~~~~~~~~~~~
 
-Review tests on the present RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+``stall_isolated`` (DR-22) gives 95.52% against its bar of 99.9%. The port's
+own detection moves the later half of the 128 packets into an isolation
+queue, and that queue may request only once its marker has been read, as
+"Descriptors and requests" in the specification requires. The change from
+the standard queue to the isolation queue therefore costs one request loop
+of idle cycles at the output, whatever the walkers do. The run stays in the
+list, and the sign-off's bench, coverage, mutants and gate-level checks stay
+open behind it.
 
-The tests of DR-21 to DR-27 were run on the RTL of commit 6ec1cf9 with the
-whole list through ``tools/run_bench.sh``. Eleven runs pass, with the same
-figures as before the tests were added. The stall run fails on its two new
-tests, both listed misses. The runs took 11 to 17 s each, four at a time.
-The sign-off's bench check took 115 s for the list, of which the seven new
-tests take about 18 s, so the list is further over its 40 s guideline than
-before.
+The figure moved with the walker changes as follows. ``stall_one_bank``
+passes since 3a1d43a, which leaves the other bank one entry of a walker's
+pool.
 
 .. list-table::
    :header-rows: 1
 
-   * - Test
-     - Result
-   * - ``stall_isolated``
-     - fails at 30.33%: the 128 packets leave between cycles 479 and 900,
-       about 64 at one per cycle and then one in about six cycles
-   * - ``stall_one_bank``
-     - fails at 64.00% (1 flit) and 65.98% (2 flits), passes at 100.00% (4
-       and 16 flits); link 0 sends one flit per cycle through every window
-   * - ``walker_drain``
-     - passes, 12 rounds
-   * - ``walker_scan``
-     - passes, 4 rounds
-   * - ``iso_refill``
-     - passes, 12 rounds
-   * - ``full_resume``
-     - passes; ``OCCUPANCY`` reads 512 before the outputs resume in both rounds
-   * - ``handover_gap``
-     - passes, 96 cases
-
-No design fault was found. In ``stall_isolated`` one isolation queue is
-allocated, and its packets leave at the pace of the reads that refill its
-descriptors, as "Link walkers" says of isolation queues. The misses of
-``stall_one_bank`` agree with the same section: a walker keeps three words
-ahead in one bank, which does not cover the request loop when every one or
-two flits need a descriptor.
+   * - Figure
+     - fe559f6
+     - 1074a86 (shared pools)
+     - 3a1d43a (bank limit)
+   * - ``stall_isolated_rate_pct``
+     - 80.00
+     - 95.52
+     - 95.52
+   * - ``stall_one_bank``, 1 / 2 / 4 / 16 flits
+     - 64.00 / 65.98 / 100.00 / 100.00
+     - 92.75 / 92.75 / 100.00 / 100.00
+     - 100.00 at every length
 
 Which bank a flit takes and whether a read is skipped cannot be seen at the
-pins. A copy of the RTL with the port's bank-room condition forced high
-raised no assertion in ``full_resume`` (the port asserts that no read is
-skipped while it holds), so the test never skipped a read, and the bank part
-of the steady flag stays unexercised. Nor do the pins show that
-``stall_one_bank`` put every VC0 flit in one bank.
+pins, so ``stall_one_bank`` does not show that every VC0 flit went to one
+bank, and the bank part of the port's steady flag is not exercised.
 
 Failures seen on bad inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every check below was seen to fail on the bad input given. A copy of the RTL
+means a copy in the build folder, never committed.
 
 .. list-table::
    :header-rows: 1
@@ -894,217 +684,132 @@ Failures seen on bad inputs
      - ``+drain_period=8``
      - every phase fails, 13.45% to 15.55%
    * - ``output_contention`` backlog before the window
-     - copy of the RTL in the build folder with ``rx3_credit`` tied low
+     - copy of the RTL with ``rx3_credit`` tied low
      - every phase fails, port 3 holds 0 flits
-   * - ``stall_backlog`` rate of the 2-flit phase, which passes on the
-       present RTL
+   * - ``stall_backlog`` rate
      - ``+drain_period=8``
-     - fails, output 1 at 49.00% and link 0 at 85.10%
-   * - ``victim_rate_pct`` at 95%, which passes at every seed
+     - fails, output 1 at 49.00% and link 0 at 85.10% (2 flits)
+   * - ``stall_isolated`` rate
      - ``+drain_period=8``
-     - fails at 21.59%
-   * - ``victim_same_output_rate_pct`` at 95%
-     - the present RTL, seeds 2, 6 and 8
-     - fails, see above
-   * - cold packets of the warm-up left within 4,000 cycles
-     - ``+drain_period=8``, and the present RTL at seed 8
-     - fails in both windows
-   * - gapped phase of ``output_contention`` and ``output_sharing``
-     - copy of the RTL in the build folder whose allocator hands an output
-       over without the whole-packet rule (``recent_partial`` left out of
-       ``drained``)
-     - both fail in the gapped phase of output 0: a head of one port
-       inside a packet of another, 40 scoreboard errors and the crossbar's
-       ``head_after_tail`` assertion
+     - fails at 14.19%
+   * - ``stall_one_bank`` rate per phase
+     - ``+drain_period=8``
+     - every phase fails, 16.71% to 23.79%
    * - ``output_sharing`` rate per phase
      - ``+drain_period=8``
      - every phase fails, 11.17% to 21.17%
-   * - ``full_port``, outputs taken from the full port
-     - copy of the RTL in the build folder with output 2's count of unread
-       tails starting at 512, so that the output changes port only on
-       steady reads
-     - fails, link 1's packets not delivered within 300 cycles
-   * - ``root_tokens`` and ``output_credits``
-     - mutants of the central partition and the port (see "Mutants")
-     - fail as listed there
-
-   * - ``stall_isolated`` rate
-     - the present RTL, and ``+drain_period=8``
-     - fails at 30.33%, and at 14.19%
-   * - ``stall_one_bank`` rate per phase, whose 4 and 16-flit phases pass on
-       the present RTL
+   * - ``victim_rate_pct`` at 95%
      - ``+drain_period=8``
-     - every phase fails, 16.71% to 23.79%
+     - fails at 21.59%
+   * - cold packets of the warm-up left within 4,000 cycles
+     - ``+drain_period=8``
+     - fails in both windows
+   * - gapped phase of ``output_contention`` and ``output_sharing``
+     - copy of the RTL whose allocator hands an output over without the
+       whole-packet rule (``recent_partial`` left out of ``drained``)
+     - both fail on output 0: a head of one port inside a packet of
+       another, 40 scoreboard errors and the crossbar's
+       ``head_after_tail`` assertion
+   * - ``full_port``, outputs taken from the full port
+     - copy of the RTL with output 2's count of unread tails starting at
+       512, so that the output changes port only on steady reads
+     - fails, link 1's packets not delivered within 300 cycles
+   * - ``full_port``
+     - copy of the RTL that keeps a bank's reservation after the write that
+       fills the bank
+     - fails, a held flit is overwritten
    * - ``walker_drain`` order and single delivery
-     - copy of the RTL that stores a fetched word which the read takes in the
-       cycle it arrives
+     - copy of the RTL that stores a fetched word which the read takes in
+       the cycle it arrives
      - fails in round 11: a VC1 packet leaves twice and later ones out of
        order, and one is never delivered
    * - ``walker_scan``
-     - copy of the RTL that pushes a read's flagged descriptor even when the
-       scan has passed the word
+     - copy of the RTL that pushes a read's flagged descriptor even when
+       the scan has passed the word
      - fails: watchdog, with the port's refill assertions
    * - ``iso_refill``
-     - copy of the RTL in which a head pushes its descriptor at lookup while
-       one is missing if a refill push comes in the same cycle
+     - copy of the RTL in which a head pushes its descriptor at lookup
+       while one is missing if a refill push comes in the same cycle
      - fails in round 6: a packet is never delivered, and ``FLITS_OUT`` of
        port 0 reads 7 for 8 flits in
    * - ``full_resume`` and its fill check
      - copy of the RTL that keeps a bank's reservation after the write that
-       fills the bank, and the first version of the test, without the top-up
-     - fails: body flits with no packet started on outputs 0 and 3, and port
-       0 held 494 flits
+       fills the bank, and the first version of the test, without the
+       top-up
+     - fails: body flits with no packet started on outputs 0 and 3, and
+       port 0 held 494 flits
    * - ``handover_gap``
-     - copy of the RTL whose drain rule leaves out the grants of packets not
-       yet whole
+     - copy of the RTL whose drain rule leaves out the grants of packets
+       not yet whole
      - fails: wrong data where a head was due and body flits with no packet
        started on output 0, with the crossbar's assertion
-
-The other phases of both rate tests fail on the present RTL itself.
-
-Shared walker pools
-~~~~~~~~~~~~~~~~~~~
-
-We traced both listed misses in the simulator at commit fe559f6 and found
-three causes:
-
-- The request loop (descriptor push to the read of that packet) is longer
-  than the scan's lead of six words over alternating banks, so a standard
-  queue's backlog lost one cycle in eight flits once its FIFO's sixteen
-  descriptors were used. In one bank the lead is three words.
-- A missing descriptor that sits in a tail register was only pushed after
-  the read of that word, which cost one request loop (five cycles) at the
-  end of a backlog.
-- An isolation queue may request only once its marker has left, so the
-  change from the standard queue to the isolation queue costs one request
-  loop (six cycles) whatever the walkers do.
-
-The change gives each walker one pool of eight words for both banks, of
-which one bank may hold seven, lets the scan push the successor descriptor
-that a tail register holds, and cuts the FIFOs to four (standard) and two
-(isolation) entries to pay for it, as "Descriptors and requests" in the
-specification describes. The whole list was run with ``tools/run_bench.sh``
-before (fe559f6), with the pool alone (1074a86) and with the bank limit
-(3a1d43a), and the port was synthesized with ``make qm_port-synth``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - fe559f6
-     - 1074a86
-     - 3a1d43a
-   * - ``stall_isolated_rate_pct``
-     - 80.00
-     - 95.52
-     - 95.52
-   * - ``stall_one_bank``, 1 / 2 / 4 / 16 flits
-     - 64.00 / 65.98 / 100.00 / 100.00
-     - 92.75 / 92.75 / 100.00 / 100.00
-     - 100.00 at every length
-   * - ``stall_backlog_rate_pct``
-     - 100.00
-     - 100.00
-     - 100.00
-   * - ``output_contention_rate_pct`` (must reach 99.9)
-     - 100.00
-     - 100.00
-     - 99.90
-   * - workload at seeds 1 to 8, line rate
-     - 100.00 at every seed
-     - 100.00 at every seed
-     - 100.00 at every seed
-   * - workload victims, seeds 1 to 8 (must reach 95)
-     - 100.00 at every seed
-     - 100.00 at every seed
-     - 99.87 at seed 8, else 100.00
-   * - workload victims on the same output (must reach 95)
-     - 100.00 at every seed
-     - 100.00 at every seed
-     - 99.68 at seed 1, else 100.00
-   * - workload ``cycles`` at seeds 1 to 8
-     - 12516, 18311, 26423, 22015, 19474, 19489, 16989, 24377
-     - 13189, 17930, 26474, 21649, 19139, 19476, 17279, 24596
-     - 13039, 18166, 27554, 21193, 19232, 19483, 17252, 24644
-   * - ``bank_pressure_rate_pct``
-     - 99.92
-     - 100.00
-     - 100.00
-   * - ``no_isolation_rate_pct`` (must stay below 95)
-     - 61.41
-     - 58.44
-     - 58.44
-   * - port area (um2)
-     - 10,966
-     - 10,965.9, with 3 ps of slack
-     - 10,962.8, with 1 ps of slack
-
-At 3a1d43a eleven runs pass, and the stall run fails on ``stall_isolated``
-alone, so it stays a listed miss. ``output_contention`` passes on its bound
-in the phase of lengths 1 to 16. The sign-off's bench check (``--only
-design,bench``) gave the same figures under its own simulator, with 15 of 16
-items passing and the listed run open. Gate-level simulation, coverage,
-mutants and the layout were not run on this change.
-
-The new checks were seen to fail on copies of the RTL in the build folder:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Bad input
-     - Result
-   * - pool holds at most ``POOL_DEPTH`` words
-     - both arrivals stored when one entry is free
+   * - pool holds at most ``POOL_DEPTH`` words (port assertion)
+     - copy of the RTL that stores both arrivals when one entry is free
      - fails in ``walker_scan``, with the scoreboard (a head inside a
        packet)
-   * - at most one arrival beyond the pool
-     - room counted without the bank 1 fetch in flight
+   * - at most one arrival beyond the pool (port assertion)
+     - copy of the RTL that counts room without the bank 1 fetch in flight
      - fails in ``stall_isolated``, with a watchdog
-   * - a bank leaves the other at least one pool entry
+   * - a bank leaves the other at least one pool entry (port assertion)
      - the RTL of 1074a86
      - fails in ``stall_one_bank``, a bank holding eight words
-   * - the tail register's descriptor pushed once (the port's refill
+   * - the tail register's descriptor pushed once (port's refill
        assertion)
-     - refill flag not cleared after the scan pushes it
+     - copy of the RTL whose refill flag is not cleared after the scan
+       pushes it
      - fails in ``walker_drain`` and ``stall_backlog``, with the port's
        refill and missing-count assertions and the scoreboard
+   * - ``held_messages``
+     - copies of the RTL that keep a pending Xoff when its Xon falls due,
+       keep a pending Xon when the next Xoff falls due, or make no record
+       for a key already present
+     - fails in each case
+   * - ``reg_inflight_reset``
+     - copy of the RTL with the register port's ``outstanding`` flag left
+       out of the reset, and a wrong read-back value
+     - fails: no acknowledge for the write, and the read-back
+   * - link-state, error and message-ready checks
+     - the RTL of 0111f29, with those pins tied to their idle values
+     - ``tx_error`` with a corrupt tail, credits while ``rx_link_up`` is
+       low, the closed packet, ``CLOSED_PACKETS``, the credit run after
+       the link comes up, ``DROPPED_BODY`` for a short head, flits after
+       ``tx_ready`` fell and the storm's queues each fail
+   * - the same checks against a wrong expectation or a broken pin
+     - filler data expected as ones, 21 held flits expected instead of 20,
+       ``tx0_msg_ready`` held low
+     - each fails, the last with a message not taken in 400 cycles
+   * - ``root_tokens``, ``output_credits``, ``notify_low_vc``,
+       ``reset_backlog``, ``open_tail``, ``open_queues``, ``marker_vc3``
+       and ``iso_turns``
+     - mutants of the central partition and the port, and copies of the
+       RTL with each survivor written in by hand
+     - fail as listed under "Mutants"
 
 Coverage
 --------
 
 Coverage of each partition is measured by the sign-off over the runs of its
-own bench list, built with line coverage in Verilator. The partitions' lists
-held the ``workload`` run alone until now, and now hold every run of the top's
-list. A failing run stops the measurement, so while the throughput runs stay
-listed misses the sign-off gives no coverage figure. The figures below were
-measured by the sign-off's coverage check alone (``--only coverage``) with the
-list of commit c79d5db, which left ``stall_backlog`` out. Its one-flit traffic
-reaches nothing that the other runs leave out. The eleven runs take 24 s
-together on an idle machine, and 31 s with other work running beside them.
+own bench list, built with line coverage in Verilator. A failing run stops
+the measurement, so while ``stall_isolated`` is a listed miss the sign-off
+gives no coverage figure. The figures below were measured by the sign-off's
+coverage check alone (``--only coverage``) with the list of commit c79d5db,
+which left ``stall_backlog`` out, and predate the review tests and the shared
+walker pools.
 
 .. list-table::
    :header-rows: 1
 
    * - Partition
-     - Workload run alone
-     - All runs but ``stall_backlog`` (c79d5db)
-   * - ``qm_port``, lines
-     - 91.0% (1,011 of 1,111)
+     - Lines
+     - Branches
+   * - ``qm_port``
      - 99.8% (1,109 of 1,111)
-   * - ``qm_port``, branches
-     - 81.8% (296 of 362)
      - 98.9% (358 of 362)
-   * - ``qm_central``, lines
-     - 94.3% (529 of 561)
+   * - ``qm_central``
      - 100% (561 of 561)
-   * - ``qm_central``, branches
-     - 88.6% (140 of 158)
      - 100% (158 of 158)
 
-``held_messages`` and ``full_port`` add the port's withdrawal of a pending
-Xoff or Xon, the renewal of a downstream record and the write of a full
-bank's reservation. Four branches of the port are not reached:
+Four branches of the port were not reached:
 
 * The release timer of an isolation queue stops at its all-ones value. It
   gets there only with ``RELEASE_TIME`` at 65,535 and a queue idle that
@@ -1123,70 +828,61 @@ Mutants
 
 The sign-off draws 30 mutants over all modules of a partition and 20 more in
 its control logic, and at least 26 and 14 of them must make a run fail or
-hang. It draws only when every run of the list passes with no mutant on, so
-while ``output_contention`` and ``stall_backlog`` are listed misses the
-check stays open. We ran it with those two runs taken out of the three
-bench lists in a working copy (never committed), with
-``signoff run signoff/NAME.toml --only mutants``. The central partition was
-run first, because its RTL is settled, and then the port.
-The sign-off's mutants check on ``qm_port`` draws 30 mutants over all modules
-of the partition and 20 more in its control logic, and counts a mutant as
-caught when a run of the bench list fails or hangs. The bars are 26 of 30
-and 14 of 20. Run r08 on commit 670dc64 caught 22 of 30 and 17 of 20. Only
-``dut.u_port0`` carries the mutant, so every test below works on port 0.
-
-Several survivors sit in one way of the isolation table. A set is the first
-hop plus the VC modulo two. The specification leaves open which free way an
-allocation takes, and the RTL takes the lowest, so these tests send their
-downstream messages one at a time to place each queue in a known way. Their
-checks hold whichever way is taken.
+hang. It draws only when every run of the list passes with no mutant on, and
+``stall_isolated`` is a listed miss, so the check stays open. Every figure
+below was made with ``signoff run signoff/NAME.toml --only mutants`` on a
+local copy of the bench lists with the runs that failed at the time left
+out (``output_contention`` and ``stall_backlog``, which left ten runs), and
+that copy was never committed. All of them predate the shared walker pools
+of 3a1d43a, so none was made on the released RTL. The draw repeats itself,
+because each mutant follows from the text of its own expression.
 
 .. list-table::
    :header-rows: 1
 
    * - Partition
-     - Draw
-     - Before (b02edee)
-     - After
+     - Bench commit
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
    * - ``qm_central``
-     - all modules
+     - b02edee
      - 20 of 30
-     - 25 of 30 (b24030f)
-   * - ``qm_central``
-     - control
      - 15 of 20
-     - 18 of 20 (b24030f)
+   * - ``qm_central``
+     - b24030f, with ``output_sharing``, ``root_tokens`` and
+       ``output_credits``
+     - 25 of 30
+     - 18 of 20
    * - ``qm_port``
-     - all modules
+     - b02edee
      - 20 of 30
-     - 24 of 30 (69e8eeb)
-   * - ``qm_port``
-     - control
      - 17 of 20
-     - 17 of 20 (69e8eeb)
+   * - ``qm_port``
+     - 69e8eeb
+     - 24 of 30
+     - 17 of 20
+   * - ``qm_port``
+     - 670dc64 (sign-off run r08)
+     - 22 of 30
+     - 17 of 20
+   * - ``qm_port``
+     - 9bf1d95, with ``notify_low_vc``, ``reset_backlog``, ``open_tail``,
+       ``open_queues``, ``iso_turns`` and ``marker_vc3``
+     - 26 of 30
+     - 20 of 20
+   * - ``qm_tile``
+     - 594ce38
+     - 23 of 30
+     - 13 of 20
 
-The after column gives the commit of the bench that the draw used, with
-the same two runs taken out. The draw repeats itself, because each mutant
-follows from the text of its own expression, so the same mutants were met
-again. Both partitions stay below the 26 of 30 of the whole draw. What
-survives is listed below with the reason, and it is mostly logic whose
-effect the pins cannot show in a short run.
+Only the port's draw at 9bf1d95 meets both bars. Its RTL is that of
+670dc64, and every run of its ten passed with no mutant on, in 33.2 s of
+simulation together. The tile's survivors, mostly in the isolation tables'
+message state (``pend_xon``, ``xoff_sent``, ``peer_valid``,
+``down_queue``), the link stations and lost resets, are not yet analysed.
 
-The new tests lengthen the ten runs that the sign-off used from 80 s to
-114 s in its own build of the bench, on a machine that was busier during
-the second draw: the seven runs that did not change took 27% longer there.
-At equal load the new tests add about 10 s, most of it in
-``output_sharing``. Under the team's simulator (see "Tools"), one run at a
-time, the twelve runs of the list take 55 s together.
-
-The tile's own draw (``signoff/qm_tile.toml``) was run only after the
-change, at 594ce38 with the same two runs taken out. It caught 23 of 30 over
-all modules and 13 of 20 in control logic, below both bars. Its survivors,
-mostly in the isolation tables' message state (``pend_xon``, ``xoff_sent``,
-``peer_valid``, ``down_queue``), the link stations and lost resets, are not
-yet analysed.
-
-Survivors of the first draw of the central partition:
+Survivors of the central partition's draw at b02edee, with the test that
+now catches each or the reason none does:
 
 .. list-table::
    :header-rows: 1
@@ -1201,9 +897,7 @@ Survivors of the first draw of the central partition:
      - ``root_tokens``: the second notification of port 2 is missing
    * - 19, ``qm_detector``: port 2's notification candidate stuck at 0
      - port 2 is never notified
-     - ``root_tokens``: no notification for port 2. In the draw after the
-       change the seed-8 workload run failed first, with the same-output
-       victim figure at 92.11%.
+     - ``root_tokens``: no notification for port 2
    * - 9, ``qm_allocator``: the partial flag of one port and output stuck
        at 0
      - the change of port before the last tail for a packet not yet whole
@@ -1255,61 +949,13 @@ Survivors of the first draw of the central partition:
        count stays above zero, but not this mutant.
      - none found
 
-Survivors of the first draw of the port (port 0 of the tile bench):
+
+Survivors of the port's run r08, with the same columns (only ``dut.u_port0``
+carries the mutant, so every test works on port 0):
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
-     - What it breaks
-     - Answer
-   * - 1, ``qm_port_request``: queue 0's whole flag stuck at 1
-     - requests of VC0's standard queue always marked whole
-     - gapped phase of ``output_sharing``
-   * - 18, ``qm_port_request``: the reset of the written-packet counts
-       inverted
-     - whole flags and steady reads wrong from reset on
-     - rate phases of ``output_sharing`` (59.17% for 2 flits)
-   * - 31, ``qm_port_request``: the whole flag read from the count of
-       another queue
-     - standard queues never whole, isolation queues whole too early
-     - rate phases of ``output_sharing`` (99.50% for 2 flits)
-   * - 15, ``qm_iso_table``: bit 1 of a notification's VC stuck at 1
-     - a notification for VC0 or VC1 allocates a queue on VC2 or VC3
-     - ``root_tokens``: no isolation message on VC0 for port 0
-   * - 12, ``qm_port_request``: queue 10 counted as having every granted
-       packet written
-     - steady reads claimed while that isolation queue waits for a flit,
-       which needs queue 10 to hold a gapped packet under contention
-     - none found
-   * - 23, ``qm_port_request``: bit 0 of an output's isolation pointer
-       stuck at 0
-     - round-robin among isolation queues can repeat the odd queue, but the
-       receive link's credits, shared by the queues of one VC, even out the
-       shares. Two queues on one output split 152 and 151 flits with and
-       without the mutant (tried and not kept).
-     - none found
-   * - 26, ``qm_iso_table``: one bit of an isolation queue's count
-       inverted where the standard marker takes its VC's count
-     - nothing, because the VC index reaches only the standard queues 0
-       to 3
-     - none, equivalent
-   * - 13 and 21, ``qm_queue_store`` and ``qm_port_request``: a reset write
-       of ``next_desc`` or ``request_output`` to the wrong place or value
-     - nothing, because both are written before they are read
-     - none, equivalent
-   * - 4, ``qm_port_registers``: bit 21 of ``DROPPED_BODY`` read as 0
-     - counts from 2^21 dropped flits upward
-     - none in a short run
-   * - 93 (control), ``qm_queue_store``: ``sub_empty`` without reset
-     - a core reset in mid-traffic leaves sub-queues marked not empty
-     - none found. The core resets of ``core_reset`` do not catch it.
-   * - 104 and 108 (control), ``qm_iso_table``: an open packet into a
-       queue not counted as occupying it
-     - a queue may be released while a packet into it is open, on the
-       queue and VC of the mutant only
-     - none found. ``isolation`` tests this race on one queue and VC
-       only.
    * - Mutant
      - Change
      - What it breaks
@@ -1374,36 +1020,14 @@ Survivors of the first draw of the port (port 0 of the tile bench):
        packet into it is open.
      - ``open_queues``
 
-The sign-off's mutants check was run again (``--only mutants``, 784 s) on
-commit 9bf1d95, with the tests above in the list and the RTL unchanged since
-670dc64. The same mutants were drawn. Every run passed with no mutant on, in 33.2 s
-of simulation together (32.9 s for r08).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Draw
-     - Bar
-     - r08, commit 670dc64
-     - Commit 9bf1d95
-   * - all modules
-     - 26 of 30
-     - 22 of 30
-     - 26 of 30
-   * - control logic
-     - 14 of 20
-     - 17 of 20
-     - 20 of 20
-
-The survivors left are 4, 15 and 25, which no test can catch, and 28. Each
-new check was also seen to fail under ``tools/run_bench.sh`` on a copy of the
-RTL with its survivor written in by hand, and to pass on the RTL as it is.
-For example, ``reset_backlog`` reports a body flit with no packet started on
-output 1, and ``iso_turns`` reports four packets of one queue in a row. Under
-Verilator the departures of ``iso_turns`` come in another order, and with
-survivor 28 no three packets of one queue leave in a row, so it stays open. A
-check on each queue's share of the first departures would be the next step.
-The twelve runs pass under ``tools/run_bench.sh`` on commit 9bf1d95.
+The survivors left at 9bf1d95 are 4, 15 and 25, which no test can catch,
+and 28. Each new check was also seen to fail under ``tools/run_bench.sh`` on
+a copy of the RTL with its survivor written in by hand, and to pass on the
+RTL as it is. For example, ``reset_backlog`` reports a body flit with no
+packet started on output 1, and ``iso_turns`` reports four packets of one
+queue in a row. Under Verilator the departures of ``iso_turns`` come in
+another order, and with survivor 28 no three packets of one queue leave in a
+row, so it stays open.
 
 Limits of the bench
 -------------------
@@ -1457,7 +1081,5 @@ Limits of the bench
   rates of the contention tests, not per turn, because the turn length and
   the round-robin state cannot be seen at the pins.
 * The victim windows wait for the warm-up's cold packets to leave, which is
-  not the same as a cold backlog at its steady level. In six of the eight
-  runs the first window ends with fewer cold flits waiting than it began
-  with, and the figure leaves 0.96 to 3.61 points uncounted.
+  not the same as a cold backlog at its steady level.
 * Scan is not exercised.
