@@ -380,8 +380,9 @@ fills the pool during the pause. One that builds up while the queue is read
 fills it in the cycles in which the queue is not read.
 
 The port's synthesized area sets the pool's size. We measured these
-variants against the 10,966 um2 of the per-bank buffers of three words with
-sixteen-entry FIFOs, and a limit of 40 um2 more:
+variants against the 10,966 um2 of the previous design, with buffers of
+three words per bank and FIFOs of sixteen (standard) and three (isolation)
+entries, and a limit of 40 um2 more:
 
 .. list-table::
    :header-rows: 1
@@ -428,10 +429,8 @@ hot flows, below the 95% that the interface note asks for, because the hot
 flows held that output for longer turns.
 
 A backlog that the port's own detection splits between a standard queue and
-an isolation queue still drains below one packet per cycle, at 95.52%
-(``stall_isolated``). The isolation queue may request only once its marker
-has left, that is, once the standard queue's last packet of the flow is read.
-The request loop then costs six cycles.
+an isolation queue still drains below one packet per cycle (see
+"Throughput").
 
 For each tile output the port keeps up to six requests outstanding (issued and
 not yet granted). In each cycle it may issue one request per output, for the
@@ -711,20 +710,22 @@ Throughput
 
 The rates of the interface note rest on three parts of the design:
 
-* Back-to-back packets of one port and output pair: the descriptor FIFOs,
-  six outstanding requests per output and grants to the holder for the cycle
+* Back-to-back packets of one port and output pair: the descriptor FIFOs
+  (four entries for a standard queue, two for an isolation queue), six
+  outstanding requests per output and grants to the holder for the cycle
   after its current tail (DR-3).
-* A backlog beyond a standard queue's descriptor FIFO: the link walkers,
-  which push the flagged descriptors ahead of the reads (DR-19).
+* A backlog beyond a queue's descriptor FIFO: the link walkers, each with a
+  pool of eight words shared by both banks, which push the flagged
+  descriptors ahead of the reads (DR-19, DR-23).
 * A change of port on an output: the hand-over before the holder's last
   tail is read, on ``xq_read_steady`` and ``xq_req_whole``.
 
-Every run of the bench list passed on commit 6ec1cf9, with these figures:
+The bench list was run on commit fef9580, with these figures:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Test
      - Traffic
      - Window
      - Result
@@ -737,15 +738,25 @@ Every run of the bench list passed on commit 6ec1cf9, with these figures:
        then returned
      - 1,000 cycles from the first flit that leaves after the pause
      - 100.00% on link 0 and output 1 at 1, 2, 5 and 16 flits
+   * - ``stall_one_bank``
+     - 64 VC0 flits in the bank not being read, released while link 0 runs
+       at full rate
+     - output 0 from its first flit to the 64th
+     - 100.00% at 1, 2, 4 and 16 flits
    * - ``output_contention``
      - all four links toward one output at full rate, 128 credits per VC
        downstream
      - 2,000 cycles once every port holds at least 64 flits toward the output
-     - 100.00% at 1, 2, 5 and 16 flits and at mixed lengths
+     - 99.90% at mixed lengths, 100.00% at 1, 2, 5 and 16 flits
+   * - ``stall_isolated``
+     - 128 one-flit packets, the later half moved into an isolation queue by
+       the port's own detection
+     - output 0 from its first flit to the 128th
+     - 95.52%, a listed miss
    * - ``workload``, victims
      - egress port 5 offered four times its drain rate, cold flows beside it
      - 2,500 cycles (2,000 with cold flows on the victim's output)
-     - other outputs 99.84% at least, the victim's output 100.00%, at all
+     - other outputs 100.00%, the victim's output 99.68% at least, at all
        eight seeds
 
 After the credit pause of ``stall_backlog`` the first flit leaves 15 to 25
@@ -754,6 +765,13 @@ because a packet is granted only with credits for all its flits and then
 passes the grant and read stages. In ``output_contention`` every port still
 holds 113 to 128 flits toward the output at the end of each window, so the
 output had work in every cycle.
+
+``stall_isolated`` misses the 99.9% of the interface note. An isolation
+queue requests only once its marker has been read, that is, once the
+standard queue's last packet of the flow is read. Its first descriptor then
+goes through the request loop, and the output stands idle for six cycles
+(128 flits in 134 cycles). No walker can hide this, because the request
+itself waits for the marker.
 
 Top
 ---
