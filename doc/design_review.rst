@@ -12,11 +12,11 @@ requirements, the specification and the change alone, which gave DR-21 to
 DR-32 below.
 
 The last column gives the state at release. A finding is closed when its fix
-is in the design and the runs that cover it pass. The bench runs passed on
-commit 6ec1cf9, all twelve runs of the bench list. The layout findings (DR-9
-to DR-11) were judged on run 07, whose layout predates the link walkers and
-the early hand-over. Those two changes alter the architecture and get the
-same review, and its findings will follow DR-20.
+is in the design and the runs that cover it pass. On the released RTL and
+bench (commit fef9580) eleven of the twelve runs of the bench list pass, and
+the stall run fails on ``stall_isolated`` alone, a listed miss (DR-22). The
+layout findings (DR-9 to DR-11) were judged on run 07, whose layout predates
+the link walkers and the early hand-over.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +70,8 @@ same review, and its findings will follow DR-20.
      - A queue is eligible only while its output has credit for a
        maximum-length packet on the packet's VC (credit flag per output and
        VC).
-     - bench runs ``test=workload`` (victim part, at least 99.84% at eight
-       seeds) and ``test=no_isolation``
+     - bench runs ``test=workload`` (victim part, 100.00% at eight seeds)
+       and ``test=no_isolation``
      - closed
    * - DR-5
      - With four keys in a set, egress 20 becomes a root, the notification is
@@ -205,7 +205,7 @@ same review, and its findings will follow DR-20.
        its flits, so the fillers always fit. When it rises, each VC returns
        128 less its occupied slots. The mirror case is ``tx{o}_ready``, which
        discards what an output had granted while its downstream is in reset.
-     - bench run ``test=upstream_reset,downstream_reset``
+     - bench tests ``upstream_reset`` and ``downstream_reset``
      - closed
    * - DR-18
      - Four outputs deliver Xon, Xoff, isolation and release messages for one
@@ -224,15 +224,16 @@ same review, and its findings will follow DR-20.
        the link words of read tails, so the backlog drains at about one
        packet per five cycles while input continues at full rate.
      - medium
-     - Each standard queue has a link walker that prefetches link words
-       into idle link macros, so its reads no longer take a link access and
-       a scan pushes the flagged descriptors ahead of them. Isolation queues
-       still refill from their reads. An output also passes to the next port
-       before the holder's last tail is read (the early hand-over), so a
-       backlog spread over several ports drains without idle cycles.
-     - bench runs ``test=stall_backlog`` (100% after the stall at 1, 2, 5 and
-       16 flits) and ``test=output_contention`` (100% in every phase), and
-       the pipeline model
+     - Four link walkers, each for a standard queue and a fixed group of
+       isolation queues, prefetch link words from idle link macros into a
+       pool of eight words that both banks share, so the reads no longer
+       take a link access and a scan pushes the flagged descriptors ahead of
+       them. An output also passes to the next port before the holder's last
+       tail is read (the early hand-over), so a backlog spread over several
+       ports drains without idle cycles.
+     - bench tests ``stall_backlog`` (100.00% after the stall at 1, 2, 5 and
+       16 flits) and ``output_contention`` (99.90% at mixed lengths,
+       100.00% in the other phases), and the pipeline model
      - closed
    * - DR-20
      - A read is in flight in the core domain when the register domain is
@@ -267,30 +268,29 @@ of 1 to 16 flits, whether it built up behind a credit pause or not.
      - The text does not say what happens to a fetch whose word the read takes
        in the cycle it arrives (a read of word n frees the bank's link macro,
        the walker fetches n' in the same bank, and n' is read in the next
-       cycle). A stored copy would stay in the buffer as a stale word. The RTL
-       takes a fetch in flight as a buffer entry and does not store such a
-       word. A drop of the buffers while a fetch is in flight is the same
-       case.
+       cycle). A stored copy would stay in the pool as a stale word. The RTL
+       counts a fetch in flight as a pool entry and does not store such a
+       word. A drop of the pool while a fetch is in flight is the same case.
      - ``walker_drain``
-     - passes; the text of "Link walkers" is unchanged
+     - passes, and the text of "Link walkers" is unchanged
    * - DR-22
      - A stall backlog of 128 one-flit packets toward egress port 5 with the
        default ``INPUT_THRESHOLD`` of 64 is split by the port's own detection,
        and the half in the isolation queue drains at about one packet per six
        cycles, because isolation queues have no walker.
      - ``stall_isolated``
-     - fails at 95.52% (30.33% before the walkers took isolation queues,
-       80.00% before the shared pools), a listed miss; the rest is one
-       request loop after the marker leaves
+     - fails at 95.52%, a listed miss (30.33% before the walkers took
+       isolation queues, 80.00% before the shared pools). What is left is
+       one request loop after the marker is read.
    * - DR-23
      - A VC0 backlog written every other cycle while VC1 is read at one flit
        per cycle lies in one bank, so its walker keeps only three words ahead
        of the reads. It is released with the link at full rate toward a held
        output.
      - ``stall_one_bank``
-     - passes at 100.00% for every length since the shared pools (64.00%
-       for one-flit and 65.98% for two-flit packets before); its run stays a
-       listed miss for ``stall_isolated``
+     - passes at 100.00% for every length since the bank limit of
+       3a1d43a (64.00% for one-flit and 65.98% for two-flit packets before
+       the shared pools). Its run fails on ``stall_isolated``.
    * - DR-24
      - A scan and a read of the same flagged word in one cycle could push its
        descriptor twice.
@@ -321,13 +321,13 @@ of 1 to 16 flits, whether it built up behind a credit pause or not.
    * - DR-28
      - The hand-over constants assume no station between a port and the
        central partition.
-     - no test; the stations of the RTL sit at the tile outputs only
+     - no test, because the stations of the RTL sit at the tile outputs only
      - note
    * - DR-29
      - A single walked queue with alternating banks has zero or one cycle of
        slack.
      - ``stall_backlog``
-     - note; passes at 100.00% for every length
+     - note, passes at 100.00% for every length
    * - DR-30
      - A walker that starts with empty buffers under a full-rate read and
        write does not fetch until the reads leave a gap.
@@ -338,9 +338,9 @@ of 1 to 16 flits, whether it built up behind a credit pause or not.
        tail register.
      - ``walker_drain`` and ``walker_scan`` drain their queues to the last
        flit
-     - note; the table is unchanged
+     - note, the table is unchanged
    * - DR-32
      - ``xq_read_steady`` is one flag per port, so a cut-through packet for
        any output turns the early hand-over off for every output of the port.
      - ``handover_gap`` (the late tail of the two-flit packet)
-     - note; the cost is not measured
+     - note, the cost is not measured

@@ -124,11 +124,20 @@ Left out
   its read starts one cycle later at the earliest, so the request and grant
   latency and the six outstanding requests per output are not modelled. DR-3
   stays with the bench's line-rate run.
-- One link walker is modelled. The hardware has four, each following a
-  standard queue or an isolation queue of its group, and they share only the
-  idle link macros, one fetch per bank and cycle, which the free fetch choice
-  covers for the modelled one. Throughput is not a property of the model. It
-  is measured by the bench's stall-backlog run.
+- The pipeline model has one link walker, on the standard queue. The
+  hardware has four, each following a standard queue or an isolation queue
+  of its group, and they share only the idle link macros, one fetch per bank
+  and cycle, which the free fetch choice covers for the modelled one. The
+  isolation queues of the model refill from their reads alone.
+- The walkers' shared pool is not modelled. The model keeps one prefetch
+  word per bank, as the walker first specified did, while the hardware keeps
+  eight words that both banks share, with at most seven in one bank and a
+  word dropped and fetched again when two arrive for the last entry. The
+  scan's push of the descriptor held in a tail register is not modelled
+  either. These are covered by the bench (``walker_drain``, ``walker_scan``,
+  ``stall_one_bank``) and by the port's assertions on the pool.
+- Throughput is not a property of the model. It is measured by the bench's
+  stall-backlog runs.
 - The central partition's allocator and crossbar are not modelled, so the
   early hand-over (the port's ``xq_read_steady``, ``xq_req_whole``, the
   drain rule and the per-flit crossbar select) has no model. It is covered by
@@ -235,14 +244,14 @@ covers each one. Key 20 stands for ``[a]`` and key ``[20,7]`` for ``[a,x]``.
        which meets the standard-queue case only by chance. The directed test
        (packets A1 and A2 of route ``[20,7]`` on consecutive cycles, the
        allocation swept over A1's lookup) is not written.
-   * - The walker drops its buffers as soon as no descriptor is missing,
-       before the reads have passed its scanned words, so a word is scanned
-       again and its descriptor pushed into a full FIFO. Fix: the buffers
-       are dropped only once the reads have passed every scanned word.
+   * - The walker drops its buffered words as soon as no descriptor is
+       missing, before the reads have passed its scanned words, so a word is
+       scanned again and its descriptor pushed into a full FIFO. Fix: the
+       words are dropped only once the reads have passed every scanned word.
      - ``stall_backlog`` and ``output_contention``, with the port's RTL
        assertion that no refill meets a full FIFO
-     - Both runs keep a standard queue's backlog beyond its sixteen
-       descriptors, so the walkers scan, refill and drop their buffers over
+     - Both tests keep a standard queue's backlog beyond its four
+       descriptors, so the walkers scan, refill and drop their pools over
        and over. A refill into a full FIFO fires the assertion, and the
        bench script fails any run with an assertion error. A packet read twice
        would also fail the scoreboard.
