@@ -258,7 +258,6 @@ for every packet length from 1 to 16 flits:
   the output sends one flit per cycle while it holds credits for them,
   whichever port its next packet comes from.
 
-
 When one egress port is offered four times the rate at which its downstream
 drains it, flows toward other egress ports keep at least 95% of their offered
 rate, provided isolation is enabled.
@@ -481,7 +480,7 @@ bits, wrap around, and are cleared by a write of any value.
      - ``ROOTS``
      - RO
      - 0
-     - egress ports that are congestion roots now
+     - number of egress ports that are congestion roots now (0 to 64)
    * - 0x11
      - ``NOTIFICATIONS``
      - counter

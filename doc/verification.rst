@@ -1033,7 +1033,7 @@ Limits of the bench
 -------------------
 
 * ``ROOTS`` is checked for its reset value and for zero with no flit held
-  only, because its format for 64 egress ports is not given.
+  only. The bench does not predict the number of roots while traffic flows.
 * Which isolation queue number an allocation takes is not predicted. The
   bench checks that messages and ``ACTIVE_QUEUES`` agree on it.
 * Message timing is checked within bounds: release not before
