@@ -25,9 +25,13 @@ horizontal edge (south in the R0 orientation of port 0).
   overflowed by 13,344 (run 01).
 - The row is 133.6 um wide: 83.6 um of macros, three 12 um channels, two 2 um
   gaps between pairs and a 10 um column at the east end for the crossbar pins.
-  The outline takes the row's width, and its height follows from 52%
-  utilization of the synthesized cells and macros, so the logic band above
-  the 84 um macros is about 65 um tall.
+  The outline takes the row's width. Its height is held at the
+  specification's die-area limit of 20,850 um2, which gives 133.92 x
+  155.52 um (72 rows, 20,827 um2). The synthesized netlist of the released
+  RTL, cells and macros, fills 52.6% of it at the floorplan, a little above
+  the 52% target, because the link walkers and the early hand-over came
+  after the outline was sized. The logic band above the 84 um macros is
+  about 69 um tall.
 - Link pins (``rx_``) are on the west edge, crossbar pins (``xq_``) on the
   east edge near the northeast corner, and the clock pin at the northeast
   corner, nearest the tile centre. Pins use M4 on the side edges and M5 on
@@ -71,7 +75,9 @@ Tile
      - 335.8
      - 2 x 10.8 + 2 x 151.20 + 11.8
 
-The outlines are those of run 07. The side is rounded up to a whole number of
+The outlines are those of run 07. The port has since grown to 155.52 um
+(see "Port partition"), which makes the height before squaring 344.4 um, so
+the width still sets the side. The side is rounded up to a whole number of
 rows and sites (2.16 um), which gives 397.44 um. The west and east
 columns are set by the port width, so about 60 um of the square's height is
 left above and below the ports, where the top's stations, pin buffers and
@@ -415,7 +421,9 @@ Utilization
 
 Each outline is sized from the synthesized netlist at 52% utilization,
 counting cells and macros, and rounded up to whole sites and rows. The 52%
-target is held there, at the floorplan. The routed figure is what the layout
+target is held there, at the floorplan. The port is the exception: its
+height stops at the die-area limit, and the released RTL fills 52.6% of
+it. The routed figure is what the layout
 ended with and is not held to 52%. Sign-off's utilization counts tap and end
 cap cells, as the routed column does.
 
@@ -461,4 +469,5 @@ side is 2 x 10.8 + 2 x 133.92 + 83.376 + 2 x 11.8 = 396.416 um, rounded up to
 so the central partition may widen by 1.024 um at most, which is two site
 steps (84.24 um wide and, at the 1.5 aspect, 127.44 um tall, 10,736 um2). The
 port's width is set by its macro row, so it grows in height only. Two more
-rows (155.52 um, 20,827 um2) stay inside both limits.
+rows (155.52 um, 20,827 um2) stay inside both limits, and the port now takes
+them.

@@ -315,10 +315,14 @@ partition's flops are cut into two chains of equal length, stitched by
 location, and the top's flops form one chain per clock. The kit's scan flop
 drives its inverted output only, so each flop of a chain inverts the shifted
 value. The SRAM contents are not on the chains. The lengths below are from
-the stitch step of run 07 and of a build of the released RTL (commit
-ba3fe96, unchanged since), which adds the link walkers' flops to the ports
-and the early hand-over's to the central partition. The stitch step logs the
-length of every chain it builds.
+the stitch step of run 07 and of a build of commit ba3fe96, which adds the
+link walkers' flops to the ports and the early hand-over's to the central
+partition. The port's RTL has changed since ba3fe96. Its walkers now also
+serve the isolation queues and share a pool of eight link words between both
+banks, and its descriptor FIFOs have four entries (standard queues) and two
+(isolation queues) instead of sixteen and four, so the port's chains of the
+released RTL will differ. The stitch step logs the length of every chain it
+builds.
 
 .. list-table::
    :header-rows: 1
