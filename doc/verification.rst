@@ -374,11 +374,11 @@ Tests and runs
      -
    * - ``iso_refill``
      - A downstream isolation message allocates a VC0 queue in port 0. Five
-       one-flit packets of its key wait for output 0, four with their
-       descriptors in the FIFO and one flagged. Three more heads follow 21 to
-       32 cycles after the release, one cycle later in each of 12 rounds, so
-       that one round puts a head in the lookup in the cycle after the
-       flagged tail is read. Counters as in ``walker_drain``.
+       one-flit packets of its key wait for output 0, more than the queue's
+       FIFO holds, so the last of them are flagged. Three more heads follow
+       21 to 32 cycles after the release, one cycle later in each of 12
+       rounds, so that the heads meet the reads of the flagged tails at a
+       different cycle in each round. Counters as in ``walker_drain``.
      - DR-25
      -
    * - ``full_resume``
@@ -1082,4 +1082,9 @@ Limits of the bench
   the round-robin state cannot be seen at the pins.
 * The victim windows wait for the warm-up's cold packets to leave, which is
   not the same as a cold backlog at its steady level.
+* The sweep of ``iso_refill`` was set when an isolation queue's FIFO held
+  four descriptors, so that one round put a head in the lookup in the cycle
+  after the one flagged tail was read. With the two-entry FIFOs of the
+  released RTL three tails are flagged, and whether a round still meets
+  that cycle was not checked.
 * Scan is not exercised.
