@@ -40,11 +40,11 @@ Trunk, H-tree and the trees below the taps share one budget:
      - 595
      -
 
-The trunk length follows from the floorplan. With the partition outlines of the current views
-(ports 157.68 x 123.12 um, central partition 79.49 x 118.8 um, 11.8 um channels and a 10.8 um
-margin) the tile is 440.64 um square, and the three columns stand at the middle of its height.
-The root sits one channel below the central partition, so the trunk runs about 218 um east and
-145 um north, which the trunk spacing splits into three stages.
+The trunk length follows from the floorplan. With the outlines of the release build (ports
+133.92 x 155.52 um, central partition 84.24 x 127.44 um, 11.8 um channels and a 10.8 um margin)
+the tile is 397.44 um square. The root sits one channel below the central partition, at
+(198.67, 123.12) um, so the trunk runs about 197 um east on M6 and 118 um north on M7 from the
+corner pin, in two stages.
 
 H-tree and taps
 ---------------
