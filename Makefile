@@ -33,14 +33,16 @@ signoff: views
 # item reads their verdicts. Every level runs even when one before it is open.
 SIGNOFF_PARTITION_CORES ?= 6
 SIGNOFF_TOP_CORES ?= 12
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv instead of comparing them.
+SIGNOFF_FLAGS ?=
 
 signoff-levels:
 	status=0; \
-	signoff run signoff/qm_port.toml -j $(SIGNOFF_PARTITION_CORES) --out $(SIGNOFF_OUT)/qm_port & port=$$!; \
-	signoff run signoff/qm_central.toml -j $(SIGNOFF_PARTITION_CORES) --out $(SIGNOFF_OUT)/qm_central & central=$$!; \
+	signoff run signoff/qm_port.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_PARTITION_CORES) --out $(SIGNOFF_OUT)/qm_port & port=$$!; \
+	signoff run signoff/qm_central.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_PARTITION_CORES) --out $(SIGNOFF_OUT)/qm_central & central=$$!; \
 	wait $$port || status=1; \
 	wait $$central || status=1; \
-	signoff run signoff/qm_tile.toml -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/qm_tile || status=1; \
+	signoff run signoff/qm_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/qm_tile || status=1; \
 	exit $$status
 
 # The layout checks need a Python with the klayout module.

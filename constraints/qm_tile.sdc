@@ -25,7 +25,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # CASE ANALYSIS
-# functional mode
+# Hold scan_en low in functional mode, so the scan muxes take functional data.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -271,7 +271,16 @@ def main():
         setting = settings.get("PARTITION_UTILIZATION")
         if low > 0.0 and (setting is None or abs(float(setting) - 0.52) > 1e-6):
             failures.append(f"utilization: PARTITION_UTILIZATION is {setting}, target 0.52")
-        if not low <= utilization <= high:
+        # An outline held at the die-area limit may start above the band, but only when one more
+        # height step would break that limit.
+        limit = settings.get("PARTITION_MAX_DIE_AREA")
+        area = (core_x1 - core_x0) * (core_y1 - core_y0)
+        held = (limit is not None and utilization > high and area <= float(limit)
+                and (core_x1 - core_x0) * (core_y1 - core_y0 + 2.16) > float(limit))
+        if held:
+            notes.append(f"utilization above {high:.2f}: the outline of {area:.0f} um2 is held at the die-area "
+                         f"limit of {float(limit):.0f} um2")
+        elif not low <= utilization <= high:
             failures.append(f"utilization {utilization:.3f} outside {low:.2f} to {high:.2f}")
 
     # PIN SIDES
