@@ -16,7 +16,8 @@ apart and 2 um clear of the corners. The receive links face their own port
 partitions on the side edges (M4), the tile outputs face the column network
 on the north edge (M5), and the register port, resets, scan and both clocks
 are on the south edge (M5). The exact places are in the LEF. The spans below
-are those of run 07, counted from the tile's southwest corner.
+are those of the tile's LEF from run 10 (commit 44c2be0), counted from the
+tile's southwest corner.
 
 Every budget is the longest delay that the chip may take outside the tile,
 counted from the mean clock arrival at the tile's registers. The tile meets
@@ -32,7 +33,7 @@ Every pin is driven by, or captured into, a register close to it.
    * - Pins
      - Direction
      - Count
-     - Span (um, run 07)
+     - Span (um, run 10)
      - Budget
    * - ``rx0_*``, beside port 0
      - in, out
@@ -51,7 +52,7 @@ Every pin is driven by, or captured into, a register close to it.
    * - Pins
      - Direction
      - Count
-     - Span (um, run 07)
+     - Span (um, run 10)
      - Budget
    * - ``rx2_*``, beside port 2
      - in, out
@@ -70,27 +71,27 @@ Every pin is driven by, or captured into, a register close to it.
    * - Pins
      - Direction
      - Count
-     - Span (um, run 07)
+     - Span (um, run 10)
      - Budget
    * - ``tx0_*``
      - out, in
      - 264, 70
-     - x 145.8 to 243.2
+     - x 153.8 to 247.2
      - output 560 ps, input 560 ps
    * - ``tx1_*``
      - out, in
      - 264, 70
-     - x 135.6 to 244.5
+     - x 152.6 to 248.2
      - output 560 ps, input 560 ps
    * - ``tx2_*``
      - out, in
      - 264, 70
-     - x 126.4 to 246.2
+     - x 150.0 to 251.0
      - output 560 ps, input 560 ps
    * - ``tx3_*``
      - out, in
      - 264, 70
-     - x 191.2 to 254.5
+     - x 139.0 to 267.2
      - output 560 ps, input 560 ps
 
 .. list-table:: South edge, M5
@@ -99,7 +100,7 @@ Every pin is driven by, or captured into, a register close to it.
    * - Pins
      - Direction
      - Count
-     - Span (um, run 07)
+     - Span (um, run 10)
      - Budget
    * - ``clk_core``
      - in
@@ -109,28 +110,28 @@ Every pin is driven by, or captured into, a register close to it.
    * - ``clk_reg``
      - in
      - 1
-     - x 199.9
+     - x 162.3
      - asynchronous to ``clk_core``
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
      - 50
-     - x 201.3 to 207.4
+     - x 161.7 to 169.6
      - 40% of the ``clk_reg`` period (1,600 ps)
    * - ``reg_ack``, ``reg_rdata``
      - out
      - 33
-     - x 200.0 to 208.0
+     - x 161.9 to 165.3
      - 40% of the ``clk_reg`` period (1,600 ps)
    * - ``rst_core_n``, ``rst_reg_n``
      - in
      - 2
-     - x 211.4 and 203.9
+     - x 170.6 and 161.6
      - asynchronous, at most one period of their own clock to the
        synchronizer
    * - ``scan_en``
      - in
      - 1
-     - x 194.2
+     - x 181.6
      - 20% of the ``clk_core`` period (204.6 ps in functional mode)
    * - ``scan_in[11:0]``
      - in
@@ -140,7 +141,7 @@ Every pin is driven by, or captured into, a register close to it.
    * - ``scan_out[11:0]``
      - out
      - 12
-     - x 144.9 to 252.6
+     - x 144.4 to 253.0
      - 20% of the ``clk_core`` period
 
 ``scan_in[11]`` and ``scan_out[11]`` are timed against ``clk_reg``, because
@@ -166,26 +167,27 @@ spine should deliver ``clk_core`` to all sixteen tiles with the same arrival.
 
    * - Figure
      - Budget
-     - SS (run 07)
-     - FF (run 07)
+     - SS (run 10)
+     - FF (run 10)
    * - insertion to the latest register
      - 595 ps at SS
-     - 456.2 ps
-     - 290.3 ps
+     - 450.6 ps
+     - 295.5 ps
    * - mean arrival at the top's registers north of the centre, which hold
        the output stations
      - 250 ± 25 ps below their tap
-     - 442.7 ps
-     - 272.5 ps
+     - 424.7 ps (230.3 ps below the tap)
+     - 267.8 ps (135.8 ps below the tap)
    * - skew across both levels
      - 100 ps
-     - 95.3 ps
-     - 52.2 ps
+     - 84.9 ps
+     - 70.9 ps
    * - tap-to-tap spread
      - 25 ps
-     - 15.7 ps
-     - 14.5 ps
+     - 15.9 ps
+     - 14.6 ps
 
+The figures are those of the tap report of run 10, extracted after the ECO.
 The segments of the insertion budget and how the tree is built are in the
 clocking note. ``clk_reg`` (250 MHz) is asynchronous to ``clk_core`` and
 clocks only the register port's own side. It can be shared by the tiles'
@@ -283,28 +285,34 @@ shared out inside the tile, 0.5% inside each partition and 2.0% in the top,
 since the drops of the two levels add. The drop in the package and the chip's
 bump connections is the chip's own and is not part of it.
 
-.. list-table:: Power and static IR drop at the workload run (run 07)
+.. list-table:: Power and static IR drop at the workload run
    :header-rows: 1
 
    * - Level
+     - Run
      - Power
      - IR drop
      - Limit
    * - ``qm_port``, each
-     - 54.5 mW
-     - 0.38%
+     - 10
+     - 55.4 mW
+     - 0.33%
      - 0.5%
    * - ``qm_central``
-     - 18.3 mW
+     - 10
+     - 17.7 mW
      - 0.25%
      - 0.5%
    * - ``qm_tile`` (top)
+     - 07
      - 5.6 mW
      - 0.85%
      - 2.0%
 
-The drops add, so a register of a port sees at most 1.23% below the bump
-(0.85% in the top and 0.38% in the port).
+The top's sign-off of run 10 had not finished when these notes were written,
+so its row is that of run 07. The drops add, so a register of a port sees at
+most 1.18% below the bump (0.85% in the top, run 07, and 0.33% in the port,
+run 10).
 
 Scan
 ----
@@ -314,15 +322,12 @@ The tile has twelve scan chains from ``scan_in[i]`` to ``scan_out[i]``, with
 partition's flops are cut into two chains of equal length, stitched by
 location, and the top's flops form one chain per clock. The kit's scan flop
 drives its inverted output only, so each flop of a chain inverts the shifted
-value. The SRAM contents are not on the chains. The lengths below are from
-the stitch step of run 07 and of a build of commit ba3fe96, which adds the
-link walkers' flops to the ports and the early hand-over's to the central
-partition. The port's RTL has changed since ba3fe96. Its walkers now also
-serve the isolation queues and share a pool of eight link words between both
-banks, and its descriptor FIFOs have four entries (standard queues) and two
-(isolation queues) instead of sixteen and four, so the port's chains of the
-released RTL will differ. The stitch step logs the length of every chain it
-builds.
+value. The SRAM contents are not on the chains. The lengths of run 10 were
+traced through the partitions' routed netlists from ``scan_in`` to
+``scan_out``, and those of the top are from the stitch step's log. Every
+flop of each partition is on a chain. The port's chains grew from run 07 with
+the link walkers and the shared walker pool, and the central partition's with
+the early hand-over.
 
 .. list-table::
    :header-rows: 1
@@ -331,12 +336,12 @@ builds.
      - Through
      - Clock
      - Flops each (run 07)
-     - Flops each (ba3fe96)
+     - Flops each (run 10)
    * - 0 to 7
      - ``u_port0`` to ``u_port3``, two each in port order
      - ``clk_core``
      - 3,233
-     - 3,632
+     - 3,325
    * - 8, 9
      - ``u_central``
      - ``clk_core``
@@ -377,9 +382,11 @@ across both levels (below) shows that those views hold.
 Results
 -------
 
-The figures are those of run 07, whose layout was built at commit 773a3ac,
-before the link walkers and the early hand-over. The README gives the
-figures of the build that is handed off.
+The partitions' figures and the flat timing are those of run 10, built at
+commit 44c2be0. The top's sign-off of run 10 had not finished, so the top's
+figures are still those of run 07 (commit 773a3ac, before the link walkers
+and the early hand-over). The README gives the figures of the build that is
+handed off.
 
 .. list-table::
    :header-rows: 1
@@ -387,19 +394,19 @@ figures of the build that is handed off.
    * - Check
      - Result
    * - setup at SS, 0.63 V, 100 C, 5% OCV
-     - port +29.4 ps, central +23.5 ps, top +45.0 ps
+     - port +40.1 ps, central +24.7 ps (run 10), top +45.0 ps (run 07)
    * - hold at FF
-     - port +7.4 ps, central +6.9 ps, top +2.3 ps
-   * - flat timing across both levels, func
-     - setup +14.7 ps (SS), hold +0.7 ps (FF)
-   * - flat timing across both levels, shift
-     - setup +5,523.5 ps (SS), hold +0.7 ps (FF)
+     - port +12.9 ps, central +8.0 ps (run 10), top +2.3 ps (run 07)
+   * - flat timing across both levels, func (run 10)
+     - setup +15.9 ps (SS), hold +3.2 ps (FF)
+   * - flat timing across both levels, shift (run 10)
+     - setup +5,502.8 ps (SS), hold +3.2 ps (FF)
    * - DRC
-     - 0 violations at every level (the top on 320 windows of 10 um, a fifth
-       of the die)
+     - 0 violations at both partitions (run 10). The top had 0 on 320
+       windows of 10 um, a fifth of the die (run 07).
    * - LVS
-     - passes at both partitions. At the top 6 of 7 items pass, and the
-       n-well item is held open as the tool's (run 08).
+     - passes at both partitions (run 10). At the top 6 of 7 items pass, and
+       the n-well item is held open as the tool's (run 08).
    * - static IR drop
      - see "Supply"
    * - clock
