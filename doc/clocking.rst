@@ -40,11 +40,12 @@ Trunk, H-tree and the trees below the taps share one budget:
      - 595
      -
 
-The trunk length follows from the floorplan. With the outlines of the release build (ports
+The trunk length follows from the floorplan. With the outlines of run 10 (ports
 133.92 x 155.52 um, central partition 84.24 x 127.44 um, 11.8 um channels and a 10.8 um margin)
 the tile is 397.44 um square. The root sits one channel below the central partition, at
-(198.67, 123.12) um, so the trunk runs about 197 um east on M6 and 118 um north on M7 from the
-corner pin, in two stages.
+(198.67, 123.12) um, so the trunk runs east on M6 and north on M7 from the corner pin, in two
+stages. Routed in run 10, it has 194.4 um of M6 and 122.9 um of M7, the pin's short net
+included.
 
 H-tree and taps
 ---------------
@@ -125,8 +126,9 @@ The branches to the west and east taps are long and the middle branch is short, 
 not arrive together on their own. A delay buffer goes in ahead of the tap that is earliest over
 both corners, sized for the least spread, until the spread is within 20 ps at both corners.
 
-Placement estimates price the M6 and M7 trunk at about twice its routed delay (220 ps against
-130 ps in the run below), and taps balanced on them come out up to 43 ps apart once routed.
+Placement estimates price the M6 and M7 trunk at about twice its routed delay (195.4 ps against
+104.4 ps after global routing at the slow corner in run 10), and taps balanced on them come out
+up to 43 ps apart once routed.
 The route stage therefore takes out every tap delay buffer after global routing and balances
 the taps again on the routed wires. The local trees are checked again at the same point. Each
 new buffer is placed and routed before it is measured.
@@ -155,70 +157,64 @@ that covers this, so that each partition fixes its own hold.
 Flat hold margin
 ----------------
 
-The flat timing of run 07 (``make flat-timing``, the top's and the partitions' routed netlists
-linked into one design) leaves +0.7 ps of hold at the fast corner. Paths between partitions are
-not the limit: they have +90.5 ps (central partition to port) and +108.5 ps (port to central
-partition). The twenty worst hold paths of the core clock all run from the output station
-``u_station1`` to the tile outputs ``tx1_data``, at +0.75 to +4.0 ps.
+The flat timing of run 10 (``make flat-timing``, the top's and the partitions' routed netlists
+linked into one design) leaves +3.2 ps of hold at the fast corner and +15.9 ps of setup at the
+slow corner. Paths between partitions are not the limit:
 
-.. list-table:: Worst flat hold path, ``u_station1.data_out[221]`` to ``tx1_data[221]``, fast corner (run 07)
+.. list-table:: Flat timing between partitions, func mode (run 10)
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - port to central partition
+     - +318.5
+     - +110.3
+   * - central partition to port
+     - +415.1
+     - +78.1
+
+Ten of the twenty worst hold paths of the core clock run from the message inputs ``tx0_msg``
+and ``tx1_msg`` into the top's message registers, at +3.2 to +9.7 ps. The other ten are scan
+links between the output stations and those registers, at +7.9 to +9.8 ps. The station outputs
+to ``tx*_data``, the worst paths of run 07 at +0.75 ps, are no longer among them.
+
+.. list-table:: Worst flat hold path, ``tx1_msg[57]`` to ``tx1_msg_q[57]``, fast corner (run 10)
    :header-rows: 1
 
    * - Part
      - Through
      - Time (ps)
-   * - launch clock, early
-     - trunk, ``clk_htree_root`` (79.6), ``clk_htree_middle``, ``clk_tap_local_north``,
-       ``clk_delay_local_local_north_0``, the station's data gate (158.6), four tree levels
-     - 245.4
+   * - reference clock, early
+     - trunk, ``clk_htree_root`` (79.3), ``clk_htree_middle`` (93.3), ``clk_tap_u_central``, the
+       central partition's tree to ``u_central/u_allocator.credit[0]``
+     - 243.5
    * - data
-     - ``QN`` 36.2, ``INVx1`` 7.0, port buffer ``output2126`` (``BUFx2``) 16.9, pin 0.4
-     - +60.5
-   * - reference clock, late
-     - trunk, ``clk_htree_root`` (91.7), ``clk_htree_west``, ``clk_tap_u_port0``, the port's
-       tree and write gate to ``u_port0/u_receive.write_data[130]``
-     - 307.2
-   * - uncertainty and reconvergence
-     - 10.0 hold uncertainty, -12.0 for the shared path up to the root
-     - -2.0
+     - pin 7.2, port buffer ``input1248`` (``BUFx2``) 27.1, reset gate ``AND2x2`` 12.7
+     - +47.1
+   * - capture clock, late
+     - trunk, ``clk_htree_root`` (91.2), ``clk_htree_middle`` (107.2), ``clk_tap_local_north``,
+       three delay buffers, the plain branch buffer and three tree levels
+     - 274.8
+   * - uncertainty and hold time
+     - 10.0 hold uncertainty, 2.6 library hold time, no reconvergence credit
+     - -12.6
    * - slack
      -
-     - +0.75
+     - +3.2
 
-The outputs' minimum delay of 0 counts from the register that the constraints take at the mean
-clock arrival. In the flat design that is a register of a port partition, since the partitions
-hold most of the tile's registers, while the top's own sign-off takes a station register and
-does not list these paths among its ten worst. Four things set the margin:
+The inputs' minimum delay of 0 counts from the register that the constraints take at the mean
+clock arrival. In the flat design that is now a register of the central partition, while the
+top's own sign-off takes a station register. Three things set the margin:
 
-- The local north tree is matched to the partitions at the slow corner. At the fast corner its
-  registers arrive earlier than the ports' (mean 272.5 ps against 283.8 ps in the tap report of
-  run 07), and the stations' gated branches are its early end (248.5 ps).
-- The gate of ``u_station1`` hangs straight on the local tap's delay buffer. The gates of stations
-  0, 2 and 3 have one or two branch delay buffers in front (``BUFx6f``, ``BUFx12f``,
-  ``BUFx12f`` and ``BUFx6f``), so their registers arrive 2 to 6 ps later.
-- The 5% OCV derates on the launch clock (258 ps before derating) and the reference clock
-  (293 ps) cost 27.5 ps, of which the reconvergence credit for the shared trunk returns 12.0 ps.
-- The output path is only the register, its inverter and the port buffer.
+- The message registers hang on the plain branch of the local north tree, whose late end
+  (277.8 ps at the fast corner in the tap report) lies beyond the central partition's (270.9 ps).
+- The reference clock and the capture clock share the trunk, the root and the middle branch, but
+  the report takes no reconvergence credit between the reference pin and the capturing register.
+  The derates on that shared part cost 13.9 ps (93.3 ps early against 107.2 ps late).
+- The input path is only the port buffer and the synchronous-reset gate in front of the register.
 
-Across the 1,024 ``tx*_data`` outputs the fast corner gives +0.8 ps at least for ``tx1``
-(139 below 10 ps), +5.7 ps for ``tx2``, +7.6 ps for ``tx3`` and +7.8 ps for ``tx0``. At the slow
-corner the same paths have +76 ps or more.
-
-The margin can be made larger cheaply at the top, not in the partitions:
-
-- One delay buffer in front of the data gate of ``u_station1``, as station 0 has (``BUFx6f``,
-  12.4 ps early at the fast corner), brings ``tx1_data`` to about +13 ps. The flat worst is then
-  about +5 ps, set by ``tx2_data`` (+5.7 ps) and by the scan links from the stations into the
-  top's other registers (from +5.2 ps). The link from station 3 into station 1 (+7.5 ps) loses
-  the same 12 ps and is left to the top's own hold repair. Setup allows it, since the station's
-  outputs have +109.8 ps and its inputs +219.7 ps at the slow corner.
-- Balancing the station branches to within 5 ps at the fast corner, instead of 10 ps at either
-  corner, would do the same by rule.
-- A partition-side hold margin adds nothing here. No partition cell is on these paths, and the
-  paths between partitions already have 90 ps. A larger margin would only add to the 2,047 and
-  386 hold buffers that the central partition and the port already carry on their boundary paths.
-- The top's hold margin of 2 ps does not reach these outputs, because the top times them against
-  its own reference register.
+At the slow corner the worst hold of the core clock is +8.8 ps, on ``tx1_msg[33]``.
 
 Build and report
 ----------------
@@ -253,12 +249,11 @@ or skew at either corner, insertion at the slow corner) or lacks a verdict.
 Figures
 -------
 
-The figures come from top runs on the partition views of this iteration. Run pre-1 used the
-views as written. Its detailed route left 3,161 violations, because both partitions' abstracts
-extend their M1 to M5 obstructions 23 nm beyond the outline on the north and south edges, over
-the pins there. Runs pre-2 and pre-3 used copies of the same views with the obstructions cut
-back to the outline, and routed clean. The table gives run pre-3, extracted after the ECO. Its
-figures hold for the views as written once their obstructions are fixed.
+The table gives run 10 (commit 44c2be0), extracted after the ECO. The partitions' trees are
+measured on their own routed databases of the same run. Both partitions' abstracts are clipped to
+their outlines when they are written, because the obstructions reach 23 nm beyond the north and
+south edges, over the pins there, and left 3,161 routing violations at the top when unclipped
+(run pre-1).
 
 .. list-table::
    :header-rows: 1
@@ -267,34 +262,35 @@ figures hold for the views as written once their obstructions are fixed.
      - Slow corner (ps)
      - Fast corner (ps)
    * - ``qm_port`` tree (mean, range)
-     - 243.6 (158.6 to 270.6)
-     - 164.0 (110.1 to 185.3)
+     - 241.8 (231.0 to 261.0)
+     - 155.4 (145.4 to 166.2)
    * - ``qm_central`` tree (mean, range)
-     - 231.6 (225.4 to 240.6)
-     - 146.0 (141.6 to 153.2)
+     - 231.7 (225.1 to 240.6)
+     - 147.1 (142.0 to 153.5)
    * - Trunk
-     - 116.9
-     - 80.4
+     - 91.9
+     - 65.5
    * - H-tree
-     - 98.6
-     - 63.9
+     - 102.5
+     - 66.5
    * - Tap spread
-     - 16.5
-     - 15.6
+     - 15.9
+     - 14.6
    * - Local trees from their taps (north, south)
-     - 236.9, 240.9
-     - 137.3, 141.0
+     - 230.3, 229.0
+     - 135.8, 131.0
    * - Insertion
-     - 481.6
-     - 327.3
+     - 450.6
+     - 295.5
    * - Skew across both levels
-     - 113.7
-     - 76.7
+     - 84.9
+     - 70.9
 
-In run pre-1 the clock tree stage's estimate put the trunk at 220.6 ps and insertion at
-642.6 ps, and after global routing the taps that had been balanced on those estimates were
-43.4 ps apart. Balanced again on the routed wires they came to 18.5 ps.
+Every budget is met at both corners. The clock tree stage's estimate put the trunk at 195.4 ps
+and insertion at 621.5 ps at the slow corner, and after global routing the taps that had been
+balanced on those estimates were 43.5 ps apart. Balanced again on the routed wires they came to
+18.1 ps, and to 15.9 ps after detailed routing and the ECO.
 
-Skew misses its budget at the slow corner because the port partition's own registers spread
-over 112 ps, and its early registers set the low end. The top cannot close this by delaying
-its taps, since the late end is set by the same partition.
+The handed-off H-tree has 14 buffers on 8 nets, every net on M6 and M7 apart from pin access,
+and the clock tree stage's script built 13 of them again on the placed database, each of the
+same cell and within 1.3 um of the handed-off one. The tap delay buffer is not in the rebuild.
