@@ -27,11 +27,11 @@ horizontal edge (south in the R0 orientation of port 0).
   gaps between pairs and a 10 um column at the east end for the crossbar pins.
   The outline takes the row's width. Its height is held at the
   specification's die-area limit of 20,850 um2, which gives 133.92 x
-  155.52 um (72 rows, 20,827 um2). The synthesized netlist of the released
-  RTL, cells and macros, fills 52.6% of it at the floorplan, a little above
-  the 52% target, because the link walkers and the early hand-over came
-  after the outline was sized. The logic band above the 84 um macros is
-  about 69 um tall.
+  155.52 um (72 rows, 20,827 um2). The synthesized netlist of run 10, cells
+  and macros, fills 53.3% of it at the floorplan, a little above the 52%
+  target, because the link walkers and the shared walker pool came after the
+  outline was sized. The logic band above the 84 um macros is about 69 um
+  tall.
 - Link pins (``rx_``) are on the west edge, crossbar pins (``xq_``) on the
   east edge near the northeast corner, and the clock pin at the northeast
   corner, nearest the tile centre. Pins use M4 on the side edges and M5 on
@@ -43,25 +43,25 @@ Central partition
 The central partition has about 3,100 signal pins: about 430 per port on the
 west and east edges and 1,324 toward the tile outputs on the north edge. Its
 pins were planned by edge and layer before the outline was fixed. The outline
-is 1.5 times taller than wide (83.4 x 125.3 um in run 07) at 52% utilization,
-which gives the port pins long enough edges. A square outline overflowed by
+is 1.5 times taller than wide (84.24 x 127.44 um in run 10, 51.2% at the
+floorplan), which gives the port pins long enough edges. A square outline overflowed by
 1,132 at the side pin rows (run 02).
 
 Tile
 ----
 
-.. list-table::
+.. list-table:: Tile outline (run 10)
    :header-rows: 1
 
    * - Quantity
      - Value (um)
      - From
    * - port outline
-     - 133.92 x 151.20
-     - macro row and 52% utilization
+     - 133.92 x 155.52
+     - macro row, height held at the die-area limit
    * - central outline
-     - 83.376 x 125.28
-     - pin edges and 52% utilization
+     - 84.24 x 127.44
+     - pin edges at 52% utilization, widened by two sites
    * - channels between partitions
      - 11.8
      - at most 12 um (the specification's limit)
@@ -69,19 +69,19 @@ Tile
      - 10.8
      - five rows
    * - tile width
-     - 396.4
-     - 2 x 10.8 + 2 x 133.92 + 83.376 + 2 x 11.8
+     - 397.28
+     - 2 x 10.8 + 2 x 133.92 + 84.24 + 2 x 11.8
    * - tile height before squaring
-     - 335.8
-     - 2 x 10.8 + 2 x 151.20 + 11.8
+     - 344.4
+     - 2 x 10.8 + 2 x 155.52 + 11.8
 
-The outlines are those of run 07. The port has since grown to 155.52 um
-(see "Port partition"), which makes the height before squaring 344.4 um, so
-the width still sets the side. The side is rounded up to a whole number of
-rows and sites (2.16 um), which gives 397.44 um. The west and east
-columns are set by the port width, so about 60 um of the square's height is
-left above and below the ports, where the top's stations, pin buffers and
-local clock trees stand.
+The width sets the side, which is rounded up to a whole number of rows and
+sites (2.16 um) and gives 397.44 um. The placement of run 10 puts the
+remaining 0.16 um into the side margins (10.88 um) and leaves channels of
+11.73 um (west), 11.87 um (east) and 11.78 um (between the ports of a
+column). The west and east columns are set by the port width, so 37.3 um of
+the square's height is left above and below the ports, where the top's
+stations, pin buffers and local clock trees stand.
 
 Partitions route on M1 to M5 and carry their supply pins on M5. The top
 routes up to M7 and may route over the partitions on M6 and M7. M8 and M9
@@ -90,11 +90,12 @@ carry the power mesh.
 Cell growth by cause
 --------------------
 
-The central partition grows from 37,862 synthesized cells to 48,596 placed
-cells in run 07, and the port partition from 30,474 to 34,707. We counted the
-growth from the stage databases of run 07 with ``scripts/cell_growth.tcl``
-and ``scripts/cell_growth.py``. Each instance is charged to the first stage
-whose database holds it, and to a cause by its name and by what it connects:
+The central partition grows from 38,434 synthesized cells to 48,192 placed
+cells in run 10, and the port partition from 34,863 to 39,743. We counted the
+growth from the stage databases of run 10 with ``scripts/cell_growth.tcl``
+and ``scripts/cell_growth.py``, which read the build folder and write their
+tables elsewhere. Each instance is charged to the first stage whose database
+holds it, and to a cause by its name and by what it connects:
 
 - Boundary buffers lie between a pin and the first cell that is not a buffer.
   They are the port buffers and every repair buffer on those nets.
@@ -107,8 +108,9 @@ whose database holds it, and to a cause by its name and by what it connects:
 
 Tap and end cap cells are left out of the placed count, as sign-off counts.
 A negative entry is a synthesized cell that repair took out or rebuilt.
+Detailed routing adds no cell in either partition.
 
-.. list-table:: Central partition, cells added by stage (run 07)
+.. list-table:: Central partition, cells added by stage (run 10)
    :header-rows: 1
 
    * - Stage
@@ -128,7 +130,7 @@ A negative entry is a synthesized cell that repair took out or rebuilt.
      -
      -
      - +9
-     - 37,871
+     - 38,443
    * - scan stitch
      -
      -
@@ -137,54 +139,54 @@ A negative entry is a synthesized cell that repair took out or rebuilt.
      -
      -
      - -2
-     - 37,869
+     - 38,441
    * - global placement
-     - +3,757
-     - +592
-     - +1,557
+     - +3,460
+     - +527
+     - +1,847
      -
      -
      -
-     - -240
-     - 43,535
+     - -259
+     - 44,016
    * - design repair
-     - +61
-     -
+     - +22
+     - +1
      - +1
      -
      -
      -
      -
-     - 43,597
+     - 44,040
    * - clock tree
-     - +202
-     - +94
-     -
-     - +25
-     - +3,312
-     - +301
-     -
-     - 47,531
+     - +134
+     - +123
+     - -38
+     - +339
+     - +2,406
+     - +355
+     - -230
+     - 47,129
    * - global route
-     - +15
-     - +36
+     - +48
+     - +52
+     - -6
+     - +86
+     - +919
      -
-     - +40
-     - +974
-     -
-     -
-     - 48,596
+     - -36
+     - 48,192
    * - total
-     - 4,035
-     - 722
-     - 1,558
-     - 65
-     - 4,286
-     - 301
-     - -233
-     - +10,734
+     - 3,664
+     - 703
+     - 1,804
+     - 425
+     - 3,325
+     - 355
+     - -518
+     - +9,758
 
-.. list-table:: Port partition, cells added by stage (run 07)
+.. list-table:: Port partition, cells added by stage (run 10)
    :header-rows: 1
 
    * - Stage
@@ -203,8 +205,8 @@ A negative entry is a synthesized cell that repair took out or rebuilt.
      -
      -
      -
-     - +11
-     - 30,485
+     - +9
+     - 34,872
    * - scan stitch
      -
      -
@@ -213,146 +215,146 @@ A negative entry is a synthesized cell that repair took out or rebuilt.
      -
      -
      - -2
-     - 30,483
+     - 34,870
    * - global placement
-     - +1,086
-     - +422
-     - +1,309
+     - +1,014
+     - +460
+     - +1,955
      -
      -
      -
-     - -111
-     - 33,189
+     - -195
+     - 38,104
    * - design repair
-     - +9
      - +1
-     - +43
+     -
+     - +45
      -
      -
      -
      -
-     - 33,242
+     - 38,150
    * - clock tree
      - +11
-     - +182
-     - -80
-     - +514
-     - +631
-     - +162
-     - -377
-     - 34,285
-   * - global route
-     - +8
-     - +24
-     - -1
-     - +61
-     - +374
+     - +117
      -
-     - -44
-     - 34,707
+     - +86
+     - +531
+     - +263
+     -
+     - 39,158
+   * - global route
+     -
+     -
+     - +13
+     - +108
+     - +581
+     -
+     - -117
+     - 39,743
    * - total
-     - 1,114
-     - 629
-     - 1,271
-     - 575
-     - 1,005
-     - 162
-     - -523
-     - +4,233
+     - 1,026
+     - 577
+     - 2,013
+     - 194
+     - 1,112
+     - 263
+     - -305
+     - +4,880
 
-Taps and end caps add 1,627 cells to the central partition (699 taps, 928 end
-caps) and 3,706 to the port (696 taps, 3,010 end caps, most of them at the
-rows that the macros cut). The port's timing repair rebuilt 421 synthesized
-gates, so its net share is about 150 cells.
+Taps and end caps add 1,655 cells to the central partition (711 taps, 944 end
+caps) and 3,778 to the port (736 taps, 3,042 end caps, most of them at the
+rows that the macros cut).
 
-.. list-table:: Hold buffers by the path they sit on (run 07)
+.. list-table:: Hold buffers by the path they sit on (run 10)
    :header-rows: 1
 
    * - Path
      - Central
      - Port
    * - scan shift, ``QN`` to the next ``SI``
-     - 2,207
-     - 450
+     - 1,005
+     - 311
    * - boundary, from an input pin or to an output pin
-     - 2,047
-     - 386
+     - 2,302
+     - 643
    * - scan enable
-     - 32
-     - 11
+     - 18
+     - 33
    * - inside the partition
      - 0
-     - 158
+     - 125
 
-.. list-table:: Routed cell area by cause (run 07)
+The floorplan step swaps every flop for its scan twin after the outline has
+been sized, so the outline counts the plain flops and the swap appears as a
+cause of its own below.
+
+.. list-table:: Routed cell area by cause (run 10)
    :header-rows: 1
 
    * - Cause
      - Central (um2)
      - Port (um2)
-   * - synthesized cells as floorplanned
-     - 5,398.1
-     - 4,198.4
-   * - sizing of the synthesized cells
-     - +551.4
-     - +444.5
+   * - synthesized cells as the outline was sized
+     - 5,501.8
+     - 4,771.0
+   * - scan flops swapped in at the floorplan
+     - +583.2
+     - +484.8
+   * - repair of the synthesized cells, sizing less the cells taken out
+     - -56.6
+     - -1.9
    * - boundary buffers
-     - +272.2
-     - +83.7
+     - +250.5
+     - +71.1
    * - hold buffers
-     - +281.1
-     - +66.0
+     - +219.9
+     - +74.4
    * - design repair and scan enable tree
-     - +176.2
-     - +173.2
+     - +203.0
+     - +206.9
    * - timing repair buffers
-     - +4.1
-     - +57.3
+     - +39.7
+     - +19.3
    * - clock tree
-     - +57.9
-     - +31.3
+     - +52.5
+     - +34.4
    * - taps, end caps and ties
-     - +47.8
-     - +108.6
+     - +48.7
+     - +110.6
    * - routed
-     - 6,788.9
-     - 5,163.0
+     - 6,842.6
+     - 5,770.7
 
 What we read from the tables:
 
 - In the central partition the boundary is the largest single cause. Its
-  3,112 signal pins carry 4,035 buffers and 2,047 hold buffers, 57% of the
-  growth. Each output has the register's inverter and then 1.5 (``tx``) to 1.8
-  (``xq``) buffers, each input 1.2 buffers.
-- Port buffering takes the smallest buffer that is not barred, which is the
-  delay cell ``HB1xp67_ASAP7_75t_SL``. On the outputs it cannot drive the
-  10 fF load within the 150 ps transition limit, so repair puts a second
-  buffer behind most of them (``tx0_data[5]``: inverter, ``HB1xp67``,
-  ``BUFx3``). On the inputs its delay is part of the hold margin.
-- Hold buffers are 8.8% of the central partition's cells but 4.2% of its
-  area. Half of them pad scan links, because the chains of run 07 were
-  stitched by place alone and ran between flops of different clock gates.
-  In one such link (``u_crossbar.g_output[3]`` into ``g_input[0]``) the
-  capturing flop is clocked 26 ps later and needs 9.4 ps of hold on ``SI``.
-  The other half (2,047) sit on boundary paths: 1,956 on inputs, most of them
-  behind the synchronous-reset gate of the input register (1,530 on the
-  crossbar pins from the ports, 250 on the pins from the stations), and 91 on
-  outputs. They are set by the -20 ps minimum delays of the budgets and the
-  15 ps hold margin of the flow.
-- Sizing of the synthesized cells is the largest item by area in both
-  partitions (1,182 cells upsized and 3,408 threshold swaps in the central
-  partition's repair after the clock tree).
-- Distance between pins and logic adds little. The central partition's output
-  registers sit 38 to 49 um from the north pins, and the chains there are no
-  longer than on the port's side edge.
+  3,664 boundary buffers and 2,302 boundary hold buffers are 61% of the
+  growth.
+- Of those hold buffers, 1,933 sit on inputs, most of them behind the
+  synchronous-reset gate of the input register (1,547 on the crossbar pins
+  from the ports, 186 on the pins from the stations), and 369 on outputs
+  (269 ``tx``, 100 ``xq``). They are set by the -20 ps minimum delays of the
+  budgets and the 15 ps hold margin of the flow.
+- Hold buffers are 6.9% of the central partition's cells but 3.2% of its
+  area. Scan shift now takes 1,005 of them, against 2,207 in run 07, because
+  the chains are stitched by clock group (see below).
+- The swap to scan flops is the largest item by area in both partitions.
+  Net of the cells that repair took out, the synthesized cells end slightly
+  smaller than they were floorplanned.
+- In run 07 port buffering took the smallest buffer that is not barred, the
+  delay cell ``HB1xp67_ASAP7_75t_SL``, which cannot drive the 10 fF output load
+  within the 150 ps transition limit, so repair put a second buffer behind
+  most outputs. We have not traced the output chains of run 10 in the same
+  way.
 
 The pins of the central partition and of the ports are each placed to their
 own logic, so the two orders do not match across the channel (rank
-correlation -0.32 to +0.03 by port). The 1,696 nets between the ports and the
-central partition are 33.5 um long on average at the top, against 11.9 um
-straight across, and 313 of them exceed the 50 um of wire that the 10 fF
-output load stands for. This costs top-level wire (56.7 mm against 20.2 mm),
-not cells in either partition.
+correlation -0.32 to +0.03 by port in run 07). In run 07 the 1,696 nets
+between the ports and the central partition were 33.5 um long on average at
+the top, against 11.9 um straight across, and 313 of them exceeded the 50 um
+of wire that the 10 fF output load stands for. This costs top-level wire
+(56.7 mm against 20.2 mm), not cells in either partition.
 
 We reran both partitions from the floorplan of run 07 through global routing
 to test two changes:
@@ -394,9 +396,9 @@ to test two changes:
 - The scan chains now take the flops of one clock net at a time, each group in
   the same snake as before. The central partition loses 1,109 cells and
   0.4 points of utilization, and the port loses 201 hold buffers for 52 cells
-  more. This change is in the flow. The scan shift check passes on both
-  rerun netlists at global routing (two chains each). Detailed routing,
-  equivalence and sign-off are left to the next full build.
+  more. This change is in the flow, and run 10 is the first full build with
+  it. Its scan-shift hold buffers are 1,005 in the central partition (2,207
+  in run 07) and 311 in the port (450).
 - Port buffers of ``BUFx2_ASAP7_75t_R`` on every pin of the central partition
   ended the clock tree stage with 278 more cells (47,799) than the delay cell,
   because setup repair then inserted 518 buffers instead of 321. The flow
@@ -406,9 +408,9 @@ Two more changes would act on the boundary, and neither is made yet:
 
 - The minimum input and output delays of -20 ps come from the slow corner's
   OCV (see "Partition budgets", Hold), but hold binds at the fast corner, where
-  the paths between partitions keep +90.5 ps in the flat timing of run 07 and
-  the slow corner keeps +220 ps. Budgets sized for the fast corner would
-  release part of the central partition's 2,047 boundary hold buffers. The
+  the paths between partitions keep +78.1 ps in the flat timing of run 10 and
+  the slow corner keeps +204.4 ps. Budgets sized for the fast corner would
+  release part of the central partition's 2,302 boundary hold buffers. The
   budgets are changed only with the reason written into "Partition budgets"
   and both partitions rebuilt.
 - Ordering the crossbar pins by name on both sides, with the order reversed
@@ -422,52 +424,55 @@ Utilization
 Each outline is sized from the synthesized netlist at 52% utilization,
 counting cells and macros, and rounded up to whole sites and rows. The 52%
 target is held there, at the floorplan. The port is the exception: its
-height stops at the die-area limit, and the released RTL fills 52.6% of
-it. The routed figure is what the layout
+height stops at the die-area limit, and the netlist of run 10 fills 53.3%
+of it. The central partition was widened by two sites to the tile's limit
+(see below), so it starts at 51.2%. The routed figure is what the layout
 ended with and is not held to 52%. Sign-off's utilization counts tap and end
 cap cells, as the routed column does.
 
-.. list-table:: Utilization and die area (run 07)
+.. list-table:: Utilization and die area
    :header-rows: 1
 
    * - Level
      - Die (um)
      - Die area (um2)
-     - Floorplan
+     - Floorplan (run 10)
      - Routed
      - Die-area limit (um2)
      - Headroom (um2)
    * - ``qm_port``
-     - 133.92 x 151.20
-     - 20,248.7
-     - 51.9% (4,198.4 cells, 6,320.2 macros)
-     - 56.7% (5,163.0 cells)
+     - 133.92 x 155.52
+     - 20,827.2
+     - 53.3% (4,771.0 cells, 6,320.2 macros)
+     - 58.1% (5,770.7 cells, run 10)
      - 20,850
-     - 601.3 (2.9%)
+     - 22.8 (0.1%)
    * - ``qm_central``
-     - 83.376 x 125.28
-     - 10,445.3
-     - 51.7% (5,398.1 cells)
-     - 65.0% (6,788.9 cells)
+     - 84.24 x 127.44
+     - 10,735.5
+     - 51.2% (5,501.8 cells)
+     - 63.7% (6,842.6 cells, run 10)
      - 10,750
-     - 304.7 (2.8%)
+     - 14.5 (0.1%)
    * - ``qm_tile``
      - 397.44 x 397.44
      - 157,958.6
      -
-     - 59.6%
+     - 59.6% (run 07)
      - 159,500
      - 1,541.4 (1.0%)
 
 All three outlines meet the specification's die-area limits. Beside its
-macros, the port's logic fills 37.1% of the rest of its core, while the
-central partition's cells fill 65.0% of a core without macros.
+macros, the port's logic fills 39.8% of the rest of its core, while the
+central partition's cells fill 63.7% of a core without macros. The top's
+routed figure will be replaced when its sign-off of run 10 has finished.
 
-The tile's limit binds the central partition slightly before its own does. The tile
-side is 2 x 10.8 + 2 x 133.92 + 83.376 + 2 x 11.8 = 396.416 um, rounded up to
+The tile's limit binds the central partition slightly before its own does.
+With the central width of run 07 (83.376 um) the side came to
+2 x 10.8 + 2 x 133.92 + 83.376 + 2 x 11.8 = 396.416 um, rounded up to
 397.44 um. The next step, 399.60 um, gives 159,680 um2 and breaks the limit,
-so the central partition may widen by 1.024 um at most, which is two site
-steps (84.24 um wide and, at the 1.5 aspect, 127.44 um tall, 10,736 um2). The
-port's width is set by its macro row, so it grows in height only. Two more
-rows (155.52 um, 20,827 um2) stay inside both limits, and the port now takes
-them.
+so the central partition could widen by 1.024 um at most, which is two site
+steps (84.24 um wide and, at the 1.5 aspect, 127.44 um tall, 10,736 um2).
+The port's width is set by its macro row, so it grows in height only. Two
+more rows (155.52 um, 20,827 um2) stay inside both limits. Run 10 takes both
+steps.
