@@ -164,7 +164,7 @@ top's wire and buffers.
 The table compares the worst figure of each group with the partition's
 constraints. A margin is positive when the budget covers the flat timing
 (maximum delays) or asks for no more hold than the flat timing gives (minimum
-delays). The figures come from the run 07 layout.
+delays). The figures come from the layout of run 10 (commit 44c2be0).
 
 .. list-table::
    :header-rows: 1
@@ -182,161 +182,164 @@ delays). The figures come from the run 07 layout.
      - ``rx_*`` in
      - 264
      - 460
-     - 446.9
-     - 13.1
+     - 412.9
+     - 47.1
      - -20
-     - 12.9
-     - 32.9
+     - -10.2
+     - 9.8
    * - ``qm_port``
      - ``rx_*`` out
      - 70
      - 512
-     - 482.0
-     - 30.0
+     - 506.7
+     - 5.3
      - -20
-     - 25.9
-     - 45.9
+     - 54.0
+     - 74.0
    * - ``qm_port``
      - ``xq_*`` in
      - 60
      - 614
-     - 330.4
-     - 283.6
+     - 291.0
+     - 323.0
      - -20
-     - 49.7
-     - 69.7
+     - 40.9
+     - 60.9
    * - ``qm_port``
      - ``xq_*`` out
-     - 331
+     - 336
      - 614
-     - 297.0
-     - 317.0
+     - 341.5
+     - 272.5
      - -20
-     - 88.1
-     - 108.1
+     - 97.2
+     - 117.2
    * - ``qm_port``
      - ``cfg_*`` in
      - 26
      - 614
-     - 456.3
-     - 157.7
+     - 498.8
+     - 115.2
      - -20
-     - 54.6
-     - 74.6
+     - 24.7
+     - 44.7
    * - ``qm_port``
      - ``cfg_*`` out
      - 33
      - 614
-     - 236.1
-     - 377.9
+     - 271.7
+     - 342.3
      - -20
-     - 19.2
-     - 39.2
+     - 54.1
+     - 74.1
    * - ``qm_port``
      - ``rst_core_n``
      - 1
      - 614
-     - 401.6
-     - 212.4
+     - 374.4
+     - 239.6
      - -20
-     - 91.2
-     - 111.2
+     - 76.9
+     - 96.9
    * - ``qm_port``
      - ``scan_*`` in, out
      - 2, 2
      - 614
-     - 487.1, 406.0
-     - 126.9, 208.0
+     - 397.1, 450.1
+     - 216.9, 163.9
      - -20
-     - 34.5, 51.9
-     - 54.5, 71.9
+     - 13.6, 79.4
+     - 33.6, 99.4
    * - ``qm_central``
      - ``xq*_*`` in
-     - 1324
+     - 1344
      - 614
-     - 355.4
-     - 258.6
+     - 338.3
+     - 275.7
      - -20
-     - 69.3
-     - 89.3
+     - 74.6
+     - 94.6
    * - ``qm_central``
      - ``xq*_*`` out
      - 240
      - 614
-     - 265.4
-     - 348.6
+     - 226.1
+     - 387.9
      - -20
-     - 77.4
-     - 97.4
+     - 62.1
+     - 82.1
    * - ``qm_central``
      - ``tx*_*`` in
      - 180
      - 614
-     - 333.4
-     - 280.6
+     - 322.2
+     - 291.8
      - -20
-     - 43.8
-     - 63.8
+     - 53.3
+     - 73.3
    * - ``qm_central``
      - ``tx*_*`` out
      - 1056
      - 614
-     - 268.3
-     - 345.7
+     - 307.5
+     - 306.5
      - -20
-     - 21.8
-     - 41.8
+     - 34.4
+     - 54.4
    * - ``qm_central``
      - ``cfg_*`` in
      - 20
      - 614
-     - 297.4
-     - 316.6
+     - 283.7
+     - 330.3
      - -20
-     - 43.9
-     - 63.9
+     - 35.5
+     - 55.5
    * - ``qm_central``
      - ``cfg_*`` out
      - 33
      - 614
-     - 52.6
-     - 561.4
+     - 44.2
+     - 569.8
      - -20
-     - 26.9
-     - 46.9
+     - 33.8
+     - 53.8
    * - ``qm_central``
      - ``rst_core_n``
      - 1
      - 614
-     - 206.3
-     - 407.7
+     - 204.5
+     - 409.5
      - -20
-     - 63.7
-     - 83.7
+     - 67.0
+     - 87.0
    * - ``qm_central``
      - ``scan_*`` in, out
      - 2, 2
      - 614
-     - 283.7, 289.5
-     - 330.3, 324.5
+     - 274.6, 274.9
+     - 339.4, 339.1
      - -20
-     - 38.9, 45.7
-     - 58.9, 65.7
+     - 29.8, 75.0
+     - 49.8, 95.0
 
-Every budget holds. The receive link inputs are the closest, with 13.1 ps to
-spare: the top's wire and buffers from the tile pins, together with the offset
-between the top's registers (which the tile pins' 400 ps count from) and the
-port's reference register, take 46.9 ps of the 60 ps that we set aside. The
-shares between partitions are far from their 614 ps, since the partition pins
-face each other across 11.8 um channels.
+Every budget holds. The receive link outputs are the closest, with 5.3 ps to
+spare on their maximum delay, and the receive link inputs are the closest on
+hold, where the earliest arrival of -10.2 ps leaves 9.8 ps to the -20 ps
+minimum. On the receive link inputs the top's wire and buffers from the tile
+pins, together with the offset between the top's registers (which the tile
+pins' 400 ps count from) and the port's reference register, take 12.9 ps of
+the 60 ps that we set aside. The shares between partitions are far from
+their 614 ps, since the partition pins face each other across 11.8 um
+channels.
 
 Counted from the mean arrival itself rather than from the reference register's
-late arrival, the receive link inputs would read 478.5 ps, over budget. The
-reference register's early and late arrivals lie 32 ps either side of the mean
-at SS under the 5% derates, so the count must follow the way the budgets are
-applied.
+late arrival, the receive link inputs would read 444.1 ps (``u_port3``,
+``rx_data[240]``). The reference register's early and late arrivals lie 31 ps
+either side of the mean at SS under the 5% derates, so the count must follow
+the way the budgets are applied.
 
-Pins with no timed path in the flat run get no budget and are listed at the
+Pins with no timed path in the flat run of run 10 get no budget and are listed at the
 end of each file. They are bits that the receiving side does not read (16
 ``cfg_wdata`` bits and 33 of the 64 ``xq_msg`` bits of the port, 22
 ``cfg_wdata`` bits and 25 bits of each ``tx*_msg`` input of the central
