@@ -368,8 +368,8 @@ estimates:
 - SRAM timing. Every corner uses the typical Liberty view with a cell delay
   derate of 10% (0.90 early, 1.10 late) on the macros, so every timing figure
   on a path through a macro is an estimate at the slow and fast corners.
-- SRAM power. Each macro is taken at 5 mW (256x128) or 2 mW (256x32), 24 mW
-  per port and 96 mW per tile, so the power and IR drop figures above are
+- SRAM power. The macros' power comes from their typical view (41.2 mW of
+  the port's 55.4 mW in run 10), so the power and IR drop figures above are
   estimates.
 - SRAM layout. The kit ships no layout for the macros, so the tile's GDS
   holds empty cells of those names, and DRC and LVS see nothing inside
