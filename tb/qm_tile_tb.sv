@@ -3595,7 +3595,7 @@ module qm_tile_tb;
     notifications = 0;
     for (int p = 0; p < 4; p++) begin
       target = (p + 1) % 4;
-      egress = target * 16 + 9;
+      egress = target * 16 + (p % 2 == 0 ? 1 : 9);
       reg_write_value(port_register(p, 0), 32'h1);
       reg_write_value(port_register(p, 2), 24);
       for (int round = 1; round <= 3; round++) begin
@@ -3725,7 +3725,6 @@ module qm_tile_tb;
   task automatic test_held_messages();
     qm_packet group[$];
     qm_packet others[$];
-    qm_packet held[$];
     logic [63:0] message;
     message_t offered;
     longint when;
@@ -3823,30 +3822,7 @@ module qm_tile_tb;
       fail("port 1: no Xon after the queue drained");
 
     // STEP 3: a record removed by a downstream release is made anew by the next isolation message
-    note("port 2: downstream record renewed after a downstream release");
-    reg_write_value(port_register(2, 5), 32'hffff);
-    downstream_message(2, KIND_ISOLATION, 2, 5, 1, make_key(40, 0, 0), 34, 0);
-    wait_cycles(30);
-    downstream_message(2, KIND_RELEASE, 2, 5, 1, make_key(40, 0, 0), 34, 0);
-    wait_cycles(20);
-    downstream_message(2, KIND_ISOLATION, 2, 9, 1, make_key(40, 0, 0), 34, 0);
-    wait_cycles(30);
-    reg_check(port_register(2, 'h14), 1, "ALLOCATIONS after an isolation message for a present key");
-    downstream_message(2, KIND_XOFF, 2, 5, 0, 0, 34);
-    wait_cycles(20);
-    group.delete();
-    group.push_back(send_routed(2, 0, 4, 34, 40, 50));
-    group.push_back(send_routed(2, 0, 4, 34, 40, 51));
-    wait_delivered(group, 300, "port 2: Xoff naming the released record");
-    downstream_message(2, KIND_XOFF, 2, 9, 0, 0, 34);
-    wait_cycles(20);
-    held.delete();
-    held.push_back(send_routed(2, 0, 4, 34, 40, 52));
-    held.push_back(send_routed(2, 0, 4, 34, 40, 53));
-    wait_cycles(200);
-    expect_held(held, "port 2: queue in Xoff by its renewed record");
-    downstream_message(2, KIND_XON, 2, 9, 0, 0, 34);
-    wait_delivered(held, 300, "port 2: queue after the Xon of its renewed record");
+    renewed_record(2);
     drain();
     check_counters();
   endtask
@@ -3995,6 +3971,166 @@ module qm_tile_tb;
     ack_expected = 0;
     ack_previous = 0;
   endfunction
+
+  // MESSAGES AND MARKERS OF EVERY PORT
+  // A downstream release removes the record of a queue, and the next isolation message for its key
+  // makes the record anew under the new queue number.
+  task automatic renewed_record(int p);
+    qm_packet group[$];
+    qm_packet held[$];
+    logic [31:0] allocations;
+    note($sformatf("port %0d: downstream record renewed after a downstream release", p));
+    reg_write_value(port_register(p, 5), 32'hffff);
+    reg_read(port_register(p, 'h14), allocations);
+    downstream_message(2, KIND_ISOLATION, p, 5, 1, make_key(40, 0, 0), 34, 0);
+    wait_cycles(30);
+    downstream_message(2, KIND_RELEASE, p, 5, 1, make_key(40, 0, 0), 34, 0);
+    wait_cycles(20);
+    downstream_message(2, KIND_ISOLATION, p, 9, 1, make_key(40, 0, 0), 34, 0);
+    wait_cycles(30);
+    reg_check(port_register(p, 'h14), allocations + 1,
+              $sformatf("ALLOCATIONS of port %0d after an isolation message for a present key", p));
+    downstream_message(2, KIND_XOFF, p, 5, 0, 0, 34);
+    wait_cycles(20);
+    group.push_back(send_routed(p, 0, 4, 34, 40, 50));
+    group.push_back(send_routed(p, 0, 4, 34, 40, 51));
+    wait_delivered(group, 300, $sformatf("port %0d: Xoff naming the released record", p));
+    downstream_message(2, KIND_XOFF, p, 9, 0, 0, 34);
+    wait_cycles(20);
+    held.push_back(send_routed(p, 0, 4, 34, 40, 52));
+    held.push_back(send_routed(p, 0, 4, 34, 40, 53));
+    wait_cycles(200);
+    expect_held(held, $sformatf("port %0d: queue in Xoff by its renewed record", p));
+    downstream_message(2, KIND_XON, p, 9, 0, 0, 34);
+    wait_delivered(held, 300, $sformatf("port %0d: queue after the Xon of its renewed record", p));
+  endtask
+
+  // The queue of a longer key waits until the flits of its key that the queue of the shorter key
+  // held at its allocation have left. An Xoff from downstream holds those flits.
+  task automatic shorter_key_marker(int p);
+    qm_packet group[$];
+    logic [31:0] allocations;
+    note($sformatf("port %0d: packets of a longer key behind a shorter key's queue in Xoff", p));
+    reg_read(port_register(p, 'h14), allocations);
+    downstream_message(2, KIND_ISOLATION, p, 9, 1, make_key(44, 0, 0), 36, 1);
+    wait_cycles(30);
+    downstream_message(2, KIND_XOFF, p, 9, 0, 0, 36);
+    wait_cycles(20);
+    group.push_back(send_routed(p, 1, 4, 36, 44, 52));
+    group.push_back(send_routed(p, 1, 4, 36, 44, 52));
+    wait_cycles(40);
+    downstream_message(2, KIND_ISOLATION, p, 10, 2, make_key(44, 52, 0), 36, 1);
+    wait_cycles(30);
+    group.push_back(send_routed(p, 1, 4, 36, 44, 52));
+    group.push_back(send_routed(p, 1, 4, 36, 44, 52));
+    wait_cycles(300);
+    expect_held(group, $sformatf("port %0d: packets behind a marker in a shorter key's queue", p));
+    reg_check(port_register(p, 'h14), allocations + 2, $sformatf("ALLOCATIONS of port %0d, two keys", p));
+    downstream_message(2, KIND_XON, p, 9, 0, 0, 36);
+    wait_delivered(group, 1000, $sformatf("port %0d after the Xon of the shorter key", p));
+  endtask
+
+  // Two queues of one set, so in two ways, pass PROPAGATE_THRESHOLD and XOFF_LEVEL while the upstream
+  // takes no message. Then the first queue's Xon waits while the second drains and fills again, so the
+  // second one's Xon must be withdrawn with its next Xoff.
+  task automatic held_isolations(int p);
+    qm_packet first[$];
+    qm_packet second[$];
+    message_t message;
+    int from;
+    int queue[2];
+    note($sformatf("port %0d: two queues propagated while the upstream takes no message", p));
+    reg_write_value(port_register(p, 2), 8);
+    reg_write_value(port_register(p, 3), 20);
+    reg_write_value(port_register(p, 4), 4);
+    reg_write_value(port_register(p, 5), 32'hffff);
+    set_downstream(3, 0, 16, 0);
+    set_downstream(2, 0, 16, 0);
+    use_credits(p, 0, 49);
+    use_credits(p, 0, 33);
+    downstream_message(3, KIND_ISOLATION, p, 3, 1, make_key(12, 0, 0), 48, 0);
+    wait_cycles(30);
+    downstream_message(2, KIND_ISOLATION, p, 4, 1, make_key(12, 0, 0), 32, 0);
+    wait_cycles(30);
+
+    // ISOLATION AND XOFF OF BOTH
+    from = message_log[p].size();
+    message_ready_per_mille = 0;
+    for (int k = 0; k < 6; k++) begin
+      first.push_back(send_routed(p, 0, 4, 48, 12, 0));
+      second.push_back(send_routed(p, 0, 4, 32, 12, 0));
+    end
+    wait_cycles(100);
+    message_ready_per_mille = 1000;
+    wait_cycles(100);
+    if (count_messages(p, KIND_ISOLATION, from) != 2 || count_messages(p, KIND_XOFF, from) != 2)
+      fail($sformatf("port %0d: %0d isolation and %0d Xoff messages for two queues of 24 flits", p,
+                     count_messages(p, KIND_ISOLATION, from), count_messages(p, KIND_XOFF, from)));
+    queue = '{-1, -1};
+    for (int i = from; i < message_log[p].size(); i++) begin
+      message = message_log[p][i];
+      if (int'(message.kind) == KIND_ISOLATION)
+        queue[int'(message.key[17:12]) == 48 ? 0 : 1] = int'(message.queue);
+    end
+    wait_cycles(200);
+    for (int n = 0; n < 2; n++)
+      if (queue[n] < 0 || !upstream_valid[p][queue[n]] || !upstream_xoff[p][queue[n]])
+        fail($sformatf("port %0d: upstream does not see queue %0d in Xoff with 24 flits held", p, queue[n]));
+
+    // XON WITHDRAWN BEHIND THE OTHER QUEUE'S XON
+    from = message_log[p].size();
+    message_ready_per_mille = 0;
+    set_downstream(3, 0, 16, 1);
+    wait_delivered(first, 400, $sformatf("port %0d: first queue", p));
+    wait_cycles(20);
+    message = rx_msg[p];
+    if (rx_msg_valid[p] !== 1'b1 || int'(message.kind) != KIND_XON || int'(message.queue) != queue[0])
+      fail($sformatf("port %0d: no Xon offered for queue %0d after it drained", p, queue[0]));
+    set_downstream(2, 0, 16, 1);
+    wait_delivered(second, 400, $sformatf("port %0d: second queue", p));
+    wait_cycles(20);
+    set_downstream(2, 0, 16, 0);
+    use_credits(p, 0, 33);
+    second.delete();
+    for (int k = 0; k < 6; k++)
+      second.push_back(send_routed(p, 0, 4, 32, 12, 0));
+    wait_cycles(100);
+    message_ready_per_mille = 1000;
+    wait_cycles(60);
+    if (count_messages(p, KIND_XON, from) != 1 || count_messages(p, KIND_XOFF, from) != 0)
+      fail($sformatf("port %0d: %0d Xon and %0d Xoff messages, only the first queue's Xon expected", p,
+                     count_messages(p, KIND_XON, from), count_messages(p, KIND_XOFF, from)));
+    if (queue[0] >= 0 && (!upstream_valid[p][queue[0]] || upstream_xoff[p][queue[0]]))
+      fail($sformatf("port %0d: upstream does not see queue %0d out of Xoff after it drained", p, queue[0]));
+    if (queue[1] >= 0 && (!upstream_valid[p][queue[1]] || !upstream_xoff[p][queue[1]]))
+      fail($sformatf("port %0d: upstream does not see queue %0d in Xoff after it filled again", p, queue[1]));
+
+    // RELEASE OF BOTH
+    from = message_log[p].size();
+    reg_write_value(port_register(p, 5), 64);
+    set_downstream(2, 0, 16, 1);
+    set_downstream(3, 0, 16, 1);
+    wait_delivered(second, 400, $sformatf("port %0d: second queue filled again", p));
+    wait_cycles(200);
+    if (count_messages(p, KIND_XON, from) != 1 || count_messages(p, KIND_RELEASE, from) != 2)
+      fail($sformatf("port %0d: %0d Xon and %0d release messages after both queues drained", p,
+                     count_messages(p, KIND_XON, from), count_messages(p, KIND_RELEASE, from)));
+  endtask
+
+  task automatic test_port_messages();
+    watchdog_cycles = 60000;
+    set_downstream(2, 0, 16, 1);
+    set_downstream(3, 0, 16, 1);
+    power_up();
+    honour_xoff = 0;
+    for (int p = 0; p < 4; p++) begin
+      renewed_record(p);
+      shorter_key_marker(p);
+      held_isolations(p);
+    end
+    drain();
+    check_counters();
+  endtask
 
   // Both resets asserted and the bench cleared, before every test but the first.
   // NOTIFICATIONS ON VC0 AND VC1
@@ -4328,6 +4464,7 @@ module qm_tile_tb;
       "open_queues": test_open_queues();
       "iso_turns": test_iso_turns();
       "marker_vc3": test_marker_vc3();
+      "port_messages": test_port_messages();
       default: fail({"unknown test ", test_name});
     endcase
     end_test();
