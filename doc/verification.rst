@@ -288,7 +288,9 @@ Tests and runs
      -
    * - ``root_tokens``
      - Each port in turn holds 25 packets of 4 flits toward a root (egress
-       port 9 of the next output) on a VC of its own, twice, and then on a
+       port 1 of the next output for ports 0 and 2, egress port 9 for ports
+       1 and 3, so that bit 3 of the token takes both values) on a VC of its
+       own, twice, and then on a
        VC of the other set. Each time the central partition must notify
        once and the port allocate once, the queue must take the next
        packets and send its isolation message with the notified VC, and its
@@ -437,6 +439,24 @@ Tests and runs
        holds one.
      -
      -
+   * - ``port_messages``
+     - Three cases on each port in turn. First, the record renewal of
+       ``held_messages``. Second, a queue of a two-hop key is held by an
+       Xoff from downstream with two packets in it, and a queue of the
+       three-hop key that extends it is then allocated. Its two packets
+       must wait 300 cycles behind the shorter key's packets. Third, once
+       for each of the two sets, four queues fill the set's four ways to 24
+       flits, one toward each output, while the upstream takes no message
+       (``PROPAGATE_THRESHOLD`` 8, ``XOFF_LEVEL`` 20, ``XON_LEVEL`` 4).
+       All four isolation messages and Xoffs must follow once messages are
+       taken again, and the upstream must still see every queue in Xoff 200
+       cycles later. With messages held again, the queue of the first way
+       drains and its Xon waits, and the queue of the second way drains and
+       fills again, so its Xon must be withdrawn by its next Xoff. Once
+       messages are taken, only the first way's Xon may follow, and after
+       the last drain one Xon and four releases.
+     -
+     -
 
 
 The bench list holds twelve runs. Each test seeds the bench's generator from
@@ -469,8 +489,9 @@ and in a shared run, so each run is a case of its own.
    * - ``+test=upstream_reset,downstream_reset,open_queues,workload +seed=6``
      - ``upstream_reset``, ``downstream_reset``, ``open_queues``,
        ``workload``
-   * - ``+test=message_storm,held_messages,iso_turns,workload +seed=7``
-     - ``message_storm``, ``held_messages``, ``iso_turns``, ``workload``
+   * - ``+test=message_storm,held_messages,iso_turns,port_messages,workload +seed=7``
+     - ``message_storm``, ``held_messages``, ``iso_turns``,
+       ``port_messages``, ``workload``
    * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
      - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
    * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits``

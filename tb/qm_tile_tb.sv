@@ -4030,52 +4030,68 @@ module qm_tile_tb;
     wait_delivered(group, 1000, $sformatf("port %0d after the Xon of the shorter key", p));
   endtask
 
-  // Two queues of one set, so in two ways, pass PROPAGATE_THRESHOLD and XOFF_LEVEL while the upstream
-  // takes no message. Then the first queue's Xon waits while the second drains and fills again, so the
-  // second one's Xon must be withdrawn with its next Xoff.
-  task automatic held_isolations(int p);
+  // Four queues fill one set, one toward each output, and pass PROPAGATE_THRESHOLD and XOFF_LEVEL while
+  // the upstream takes no message. Then the first queue's Xon waits while the second drains and fills
+  // again, so the second one's Xon must be withdrawn by its next Xoff.
+  task automatic held_isolations(int p, int set);
+    int egress[4] = '{48 + set, 32 + set, 4 + set, 20 + set};
+    qm_packet way_packets[4][$];
     qm_packet first[$];
     qm_packet second[$];
     message_t message;
     int from;
-    int queue[2];
-    note($sformatf("port %0d: two queues propagated while the upstream takes no message", p));
+    int queue[4];
+    note($sformatf("port %0d: four queues of set %0d propagated while the upstream takes no message", p, set));
+
+    // Idle queues left by the earlier cases are released first, so that the four take ways 0 to 3.
+    reg_write_value(port_register(p, 5), 16);
+    wait_cycles(80);
     reg_write_value(port_register(p, 2), 8);
     reg_write_value(port_register(p, 3), 20);
     reg_write_value(port_register(p, 4), 4);
     reg_write_value(port_register(p, 5), 32'hffff);
-    set_downstream(3, 0, 16, 0);
-    set_downstream(2, 0, 16, 0);
-    use_credits(p, 0, 49);
-    use_credits(p, 0, 33);
-    downstream_message(3, KIND_ISOLATION, p, 3, 1, make_key(12, 0, 0), 48, 0);
-    wait_cycles(30);
-    downstream_message(2, KIND_ISOLATION, p, 4, 1, make_key(12, 0, 0), 32, 0);
-    wait_cycles(30);
+    for (int w = 0; w < 4; w++) begin
+      set_downstream(egress[w] / 16, 0, 16, 0);
+      use_credits(p, 0, egress[w] + 1);
+    end
+    for (int w = 0; w < 4; w++) begin
+      downstream_message(egress[w] / 16, KIND_ISOLATION, p, 3 + w, 1, make_key(12, 0, 0), egress[w], 0);
+      wait_cycles(30);
+    end
 
-    // ISOLATION AND XOFF OF BOTH
+    // ISOLATION AND XOFF OF ALL FOUR
     from = message_log[p].size();
     message_ready_per_mille = 0;
-    for (int k = 0; k < 6; k++) begin
-      first.push_back(send_routed(p, 0, 4, 48, 12, 0));
-      second.push_back(send_routed(p, 0, 4, 32, 12, 0));
-    end
-    wait_cycles(100);
+    for (int k = 0; k < 6; k++)
+      for (int w = 0; w < 4; w++)
+        way_packets[w].push_back(send_routed(p, 0, 4, egress[w], 12, 0));
+    wait_cycles(150);
     message_ready_per_mille = 1000;
     wait_cycles(100);
-    if (count_messages(p, KIND_ISOLATION, from) != 2 || count_messages(p, KIND_XOFF, from) != 2)
-      fail($sformatf("port %0d: %0d isolation and %0d Xoff messages for two queues of 24 flits", p,
+    if (count_messages(p, KIND_ISOLATION, from) != 4 || count_messages(p, KIND_XOFF, from) != 4)
+      fail($sformatf("port %0d: %0d isolation and %0d Xoff messages for four queues of 24 flits", p,
                      count_messages(p, KIND_ISOLATION, from), count_messages(p, KIND_XOFF, from)));
-    queue = '{-1, -1};
+    queue = '{-1, -1, -1, -1};
     for (int i = from; i < message_log[p].size(); i++) begin
       message = message_log[p][i];
       if (int'(message.kind) == KIND_ISOLATION)
-        queue[int'(message.key[17:12]) == 48 ? 0 : 1] = int'(message.queue);
+        for (int w = 0; w < 4; w++)
+          if (int'(message.key[17:12]) == egress[w])
+            queue[w] = int'(message.queue);
     end
     wait_cycles(200);
-    for (int n = 0; n < 2; n++)
-      if (queue[n] < 0 || !upstream_valid[p][queue[n]] || !upstream_xoff[p][queue[n]])
-        fail($sformatf("port %0d: upstream does not see queue %0d in Xoff with 24 flits held", p, queue[n]));
+    for (int w = 0; w < 4; w++)
+      if (queue[w] < 0 || !upstream_valid[p][queue[w]] || !upstream_xoff[p][queue[w]])
+        fail($sformatf("port %0d: upstream does not see queue %0d in Xoff with 24 flits held", p, queue[w]));
+
+    // the queues toward outputs 0 and 1 drain and stay idle
+    set_downstream(0, 0, 16, 1);
+    set_downstream(1, 0, 16, 1);
+    wait_delivered(way_packets[2], 400, $sformatf("port %0d: queue toward output 0", p));
+    wait_delivered(way_packets[3], 400, $sformatf("port %0d: queue toward output 1", p));
+    wait_cycles(60);
+    first = way_packets[0];
+    second = way_packets[1];
 
     // XON WITHDRAWN BEHIND THE OTHER QUEUE'S XON
     from = message_log[p].size();
@@ -4090,10 +4106,10 @@ module qm_tile_tb;
     wait_delivered(second, 400, $sformatf("port %0d: second queue", p));
     wait_cycles(20);
     set_downstream(2, 0, 16, 0);
-    use_credits(p, 0, 33);
+    use_credits(p, 0, 34);
     second.delete();
     for (int k = 0; k < 6; k++)
-      second.push_back(send_routed(p, 0, 4, 32, 12, 0));
+      second.push_back(send_routed(p, 0, 4, egress[1], 12, 0));
     wait_cycles(100);
     message_ready_per_mille = 1000;
     wait_cycles(60);
@@ -4105,28 +4121,29 @@ module qm_tile_tb;
     if (queue[1] >= 0 && (!upstream_valid[p][queue[1]] || !upstream_xoff[p][queue[1]]))
       fail($sformatf("port %0d: upstream does not see queue %0d in Xoff after it filled again", p, queue[1]));
 
-    // RELEASE OF BOTH
+    // RELEASE OF ALL FOUR
     from = message_log[p].size();
     reg_write_value(port_register(p, 5), 64);
     set_downstream(2, 0, 16, 1);
     set_downstream(3, 0, 16, 1);
     wait_delivered(second, 400, $sformatf("port %0d: second queue filled again", p));
     wait_cycles(200);
-    if (count_messages(p, KIND_XON, from) != 1 || count_messages(p, KIND_RELEASE, from) != 2)
-      fail($sformatf("port %0d: %0d Xon and %0d release messages after both queues drained", p,
+    if (count_messages(p, KIND_XON, from) != 1 || count_messages(p, KIND_RELEASE, from) != 4)
+      fail($sformatf("port %0d: %0d Xon and %0d release messages after every queue drained", p,
                      count_messages(p, KIND_XON, from), count_messages(p, KIND_RELEASE, from)));
   endtask
 
   task automatic test_port_messages();
     watchdog_cycles = 60000;
-    set_downstream(2, 0, 16, 1);
-    set_downstream(3, 0, 16, 1);
+    for (int o = 0; o < 4; o++)
+      set_downstream(o, 0, 16, 1);
     power_up();
     honour_xoff = 0;
     for (int p = 0; p < 4; p++) begin
       renewed_record(p);
       shorter_key_marker(p);
-      held_isolations(p);
+      held_isolations(p, 0);
+      held_isolations(p, 1);
     end
     drain();
     check_counters();
