@@ -805,6 +805,12 @@ means a copy in the build folder, never committed.
      - mutants of the central partition and the port, and copies of the
        RTL with each survivor written in by hand
      - fail as listed under "Mutants"
+   * - ``port_messages``
+     - mutants 1 and 29 of the tile's draw at f62b6f5 (an isolation message
+       of port 0's fourth way dropped while another waits, and a lost Xoff
+       state in port 2's last way)
+     - the seed 7 run stops at its time limit with the first and reports 40
+       errors in ``port_messages`` with the second
 
 Coverage
 --------
@@ -853,10 +859,18 @@ hang. It draws only when every run of the list passes with no mutant on, and
 ``stall_isolated`` is a listed miss, so the check stays open. Every figure
 below was made with ``signoff run signoff/NAME.toml --only mutants`` on a
 local copy of the bench lists with the runs that failed at the time left
-out (``output_contention`` and ``stall_backlog``, which left ten runs), and
-that copy was never committed. All of them predate the shared walker pools
-of 3a1d43a, so none was made on the released RTL. The draw repeats itself,
-because each mutant follows from the text of its own expression.
+out, and that copy was never committed. Up to the tile's draw at 594ce38
+these were ``output_contention`` and ``stall_backlog``, which left ten
+runs, and those draws predate the shared walker pools of 3a1d43a. The tile's
+draw at f62b6f5 was made on the released RTL with only the
+``stall_isolated`` run left out, which left eleven runs. The draw repeats
+itself, because each mutant follows from the text of its own expression.
+
+A mutant changes one bit of one instance. In the tile's draw an isolation
+table mutant therefore names one entry of one port (for example the
+``sent`` flag of entry 3 of port 0), and a test catches it only if that
+port uses that entry in that way. ``port_messages`` runs its cases on every
+port and fills every way of both sets for that reason.
 
 .. list-table::
    :header-rows: 1
@@ -895,12 +909,66 @@ because each mutant follows from the text of its own expression.
      - 594ce38
      - 23 of 30
      - 13 of 20
+   * - ``qm_tile``
+     - f62b6f5, with ``port_messages`` and the new egress ports of
+       ``root_tokens``
+     - 27 of 30, provisional
+     - open, at least 6 of the first 15 survived
 
-Only the port's draw at 9bf1d95 meets both bars. Its RTL is that of
-670dc64, and every run of its ten passed with no mutant on, in 33.2 s of
-simulation together. The tile's survivors, mostly in the isolation tables'
-message state (``pend_xon``, ``xoff_sent``, ``peer_valid``,
-``down_queue``), the link stations and lost resets, are not yet analysed.
+The port's draw at 9bf1d95 meets both bars. Its RTL is that of 670dc64,
+and every run of its ten passed with no mutant on, in 33.2 s of simulation
+together. The tile's draw at f62b6f5 had not finished when this was
+written. Its runs had covered every mutant of the all-modules draw and
+control mutants 90 to 104. Mutants 3, 15, 23 and 24, which survived every
+run, were proved equivalent in the draw at 594ce38, and the 27 of 30 above
+counts them so. Mutants whose last run was stopped by its time limit are
+counted as caught (a hang). In control logic 90, 94, 100, 101, 102 and 104
+survived, which already reaches the bar's limit of six, so that bar is not
+met unless the proofs remove some of them. Mutants 1 (the ``sent`` flag of
+entry 3 of port 0) and 29 (``xoff_sent`` of entry 7 of port 2), which
+survived the list of 0230d81, are caught by the four-way case of
+``port_messages``. The run stops at its time limit with the first and
+reports 40 errors in ``port_messages`` with the second. The central
+partition was not drawn again on the released RTL, so its last figures are
+those of b24030f.
+
+The tile's draw at f62b6f5 ran on the released RTL. Its eleven runs passed
+with no mutant on, in 59.4 s of Verilator wall time together (324 us of
+simulated time, 3.6 to 8.2 s a run). ``port_messages`` adds 18,355 cycles to
+the seed 7 run, which took 5.9 s. Survivors of that draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it breaks
+     - Answer
+   * - all 4, ``u_port0.u_store``: bit 3 of one bank's pool count stuck
+       at 0 where the two banks' counts are added
+     - Nothing. A bank's count never exceeds seven, because the bank limit
+       leaves the other bank one of the eight entries (port assertion), so
+       bit 3 is always zero.
+     - None, equivalent in every reachable state
+   * - all 14, ``u_station0``: reset value of ``vc_out`` is 1
+     - ``tx0_vc`` reads 1 during a core reset and in the first cycle after
+       it, while ``tx0_valid`` is low.
+     - None. The interface gives ``tx{o}_vc`` a meaning only with a flit.
+   * - all 30, ``u_port1.u_store``: reset write of ``next_desc[7]`` goes to
+       entry 5
+     - Entry 7 keeps its descriptor through a core reset. As for the port's
+       survivor 15 below, that descriptor is used only beside a cleared
+       valid or missing bit, so nothing at the pins changes.
+     - None, equivalent
+   * - control 90, ``u_port0.u_table``: one peer flag cleared in every
+       cycle, as if its peer were released
+     - A queue allocated in that way does not wait for the packets of its
+       key in that one peer way, so it may overtake them.
+     - Not caught. ``port_messages`` places the longer key in the second
+       way of the second set with its peer in the first way, which is one
+       of the twelve pairs of a port.
+   * - control 94, 100, 101, 102 and 104
+     - not yet analysed
+     - not yet analysed
 
 Survivors of the central partition's draw at b02edee, with the test that
 now catches each or the reason none does:
