@@ -912,25 +912,19 @@ port and fills every way of both sets for that reason.
    * - ``qm_tile``
      - f62b6f5, with ``port_messages`` and the new egress ports of
        ``root_tokens``
-     - 27 of 30, provisional
-     - open, at least 6 of the first 15 survived
+     - 27 of 30
+     - 14 of 20
 
 The port's draw at 9bf1d95 meets both bars. Its RTL is that of 670dc64,
 and every run of its ten passed with no mutant on, in 33.2 s of simulation
-together. The tile's draw at f62b6f5 had not finished when this was
-written. Its runs had covered every mutant of the all-modules draw and
-control mutants 90 to 104. Mutants 3, 15, 23 and 24, which survived every
-run, were proved equivalent in the draw at 594ce38, and the 27 of 30 above
-counts them so. Mutants whose last run was stopped by its time limit are
-counted as caught (a hang). In control logic 90, 94, 100, 101, 102 and 104
-survived, which already reaches the bar's limit of six, so that bar is not
-met unless the proofs remove some of them. Mutants 1 (the ``sent`` flag of
-entry 3 of port 0) and 29 (``xoff_sent`` of entry 7 of port 2), which
-survived the list of 0230d81, are caught by the four-way case of
-``port_messages``. The run stops at its time limit with the first and
-reports 40 errors in ``port_messages`` with the second. The central
-partition was not drawn again on the released RTL, so its last figures are
-those of b24030f.
+together. The tile's draw at f62b6f5 meets both bars as well, with 27 of
+30 over all modules (mutants 3, 15, 23 and 24 proved equivalent) and 14 of
+20 in control logic. Mutants 1 (the ``sent`` flag of entry 3 of port 0)
+and 29 (``xoff_sent`` of entry 7 of port 2), which survived the list of
+0230d81, are caught by the four-way case of ``port_messages``. The run stops
+at its time limit with the first and reports 40 errors in
+``port_messages`` with the second. The central partition was not drawn
+again on the released RTL, so its last figures are those of b24030f.
 
 The tile's draw at f62b6f5 ran on the released RTL. Its eleven runs passed
 with no mutant on, in 59.4 s of Verilator wall time together (324 us of
@@ -966,9 +960,20 @@ the seed 7 run, which took 5.9 s. Survivors of that draw:
      - Not caught. ``port_messages`` places the longer key in the second
        way of the second set with its peer in the first way, which is one
        of the twelve pairs of a port.
-   * - control 94, 100, 101, 102 and 104
-     - not yet analysed
-     - not yet analysed
+   * - control 94, ``qm_request_fifo`` of port 1 and output 2: free flag
+       of the last entry ignores that the entry is filled
+     - Only a push into a full FIFO without a pop, which the FIFO's
+       ``no_overflow`` assertion rules out.
+     - None, equivalent in every reachable state
+   * - control 102, ``u_port1.u_table``: one peer marker compare inverted
+     - As control 90, for port 1: the queue stops waiting for that peer
+       way at once.
+     - Not caught, for the reason given for control 90
+   * - control 100 (``u_port0.u_store``, ``held_clear[9]`` stuck at 0 where
+       it clears ``next_desc_missing``), 101 (lost reset of port 2's select
+       counts) and 104 (``u_port3.u_table.vc`` reset inverted)
+     - not analysed yet
+     - not analysed yet
 
 Survivors of the central partition's draw at b02edee, with the test that
 now catches each or the reason none does:
