@@ -288,7 +288,9 @@ Tests and runs
      -
    * - ``root_tokens``
      - Each port in turn holds 25 packets of 4 flits toward a root (egress
-       port 9 of the next output) on a VC of its own, twice, and then on a
+       port 1 of the next output for ports 0 and 2, egress port 9 for ports
+       1 and 3, so that bit 3 of the token takes both values) on a VC of its
+       own, twice, and then on a
        VC of the other set. Each time the central partition must notify
        once and the port allocate once, the queue must take the next
        packets and send its isolation message with the notified VC, and its
@@ -437,6 +439,24 @@ Tests and runs
        holds one.
      -
      -
+   * - ``port_messages``
+     - Three cases on each port in turn. First, the record renewal of
+       ``held_messages``. Second, a queue of a two-hop key is held by an
+       Xoff from downstream with two packets in it, and a queue of the
+       three-hop key that extends it is then allocated. Its two packets
+       must wait 300 cycles behind the shorter key's packets. Third, once
+       for each of the two sets, four queues fill the set's four ways to 24
+       flits, one toward each output, while the upstream takes no message
+       (``PROPAGATE_THRESHOLD`` 8, ``XOFF_LEVEL`` 20, ``XON_LEVEL`` 4).
+       All four isolation messages and Xoffs must follow once messages are
+       taken again, and the upstream must still see every queue in Xoff 200
+       cycles later. With messages held again, the queue of the first way
+       drains and its Xon waits, and the queue of the second way drains and
+       fills again, so its Xon must be withdrawn by its next Xoff. Once
+       messages are taken, only the first way's Xon may follow, and after
+       the last drain one Xon and four releases.
+     -
+     -
 
 
 The bench list holds twelve runs. Each test seeds the bench's generator from
@@ -469,8 +489,9 @@ and in a shared run, so each run is a case of its own.
    * - ``+test=upstream_reset,downstream_reset,open_queues,workload +seed=6``
      - ``upstream_reset``, ``downstream_reset``, ``open_queues``,
        ``workload``
-   * - ``+test=message_storm,held_messages,iso_turns,workload +seed=7``
-     - ``message_storm``, ``held_messages``, ``iso_turns``, ``workload``
+   * - ``+test=message_storm,held_messages,iso_turns,port_messages,workload +seed=7``
+     - ``message_storm``, ``held_messages``, ``iso_turns``,
+       ``port_messages``, ``workload``
    * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
      - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
    * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits``
@@ -784,6 +805,12 @@ means a copy in the build folder, never committed.
      - mutants of the central partition and the port, and copies of the
        RTL with each survivor written in by hand
      - fail as listed under "Mutants"
+   * - ``port_messages``
+     - mutants 1 and 29 of the tile's draw at f62b6f5 (an isolation message
+       of port 0's fourth way dropped while another waits, and a lost Xoff
+       state in port 2's last way)
+     - the seed 7 run stops at its time limit with the first and reports 40
+       errors in ``port_messages`` with the second
 
 Coverage
 --------
@@ -832,10 +859,18 @@ hang. It draws only when every run of the list passes with no mutant on, and
 ``stall_isolated`` is a listed miss, so the check stays open. Every figure
 below was made with ``signoff run signoff/NAME.toml --only mutants`` on a
 local copy of the bench lists with the runs that failed at the time left
-out (``output_contention`` and ``stall_backlog``, which left ten runs), and
-that copy was never committed. All of them predate the shared walker pools
-of 3a1d43a, so none was made on the released RTL. The draw repeats itself,
-because each mutant follows from the text of its own expression.
+out, and that copy was never committed. Up to the tile's draw at 594ce38
+these were ``output_contention`` and ``stall_backlog``, which left ten
+runs, and those draws predate the shared walker pools of 3a1d43a. The tile's
+draw at f62b6f5 was made on the released RTL with only the
+``stall_isolated`` run left out, which left eleven runs. The draw repeats
+itself, because each mutant follows from the text of its own expression.
+
+A mutant changes one bit of one instance. In the tile's draw an isolation
+table mutant therefore names one entry of one port (for example the
+``sent`` flag of entry 3 of port 0), and a test catches it only if that
+port uses that entry in that way. ``port_messages`` runs its cases on every
+port and fills every way of both sets for that reason.
 
 .. list-table::
    :header-rows: 1
@@ -874,12 +909,71 @@ because each mutant follows from the text of its own expression.
      - 594ce38
      - 23 of 30
      - 13 of 20
+   * - ``qm_tile``
+     - f62b6f5, with ``port_messages`` and the new egress ports of
+       ``root_tokens``
+     - 27 of 30
+     - 14 of 20
 
-Only the port's draw at 9bf1d95 meets both bars. Its RTL is that of
-670dc64, and every run of its ten passed with no mutant on, in 33.2 s of
-simulation together. The tile's survivors, mostly in the isolation tables'
-message state (``pend_xon``, ``xoff_sent``, ``peer_valid``,
-``down_queue``), the link stations and lost resets, are not yet analysed.
+The port's draw at 9bf1d95 meets both bars. Its RTL is that of 670dc64,
+and every run of its ten passed with no mutant on, in 33.2 s of simulation
+together. The tile's draw at f62b6f5 meets both bars as well, with 27 of
+30 over all modules (mutants 3, 15, 23 and 24 proved equivalent) and 14 of
+20 in control logic. Mutants 1 (the ``sent`` flag of entry 3 of port 0)
+and 29 (``xoff_sent`` of entry 7 of port 2), which survived the list of
+0230d81, are caught by the four-way case of ``port_messages``. The run stops
+at its time limit with the first and reports 40 errors in
+``port_messages`` with the second. The central partition was not drawn
+again on the released RTL, so its last figures are those of b24030f.
+
+The tile's draw at f62b6f5 ran on the released RTL. Its eleven runs passed
+with no mutant on, in 59.4 s of Verilator wall time together (324 us of
+simulated time, 3.6 to 8.2 s a run). ``port_messages`` adds 18,355 cycles to
+the seed 7 run, which took 5.9 s. Survivors of that draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it breaks
+     - Answer
+   * - all 4, ``u_port0.u_store``: bit 3 of one bank's pool count stuck
+       at 0 where the two banks' counts are added
+     - Nothing. A bank's count never exceeds seven, because the bank limit
+       leaves the other bank one of the eight entries (port assertion), so
+       bit 3 is always zero.
+     - None, equivalent in every reachable state
+   * - all 14, ``u_station0``: reset value of ``vc_out`` is 1
+     - ``tx0_vc`` reads 1 during a core reset and in the first cycle after
+       it, while ``tx0_valid`` is low.
+     - None. The interface gives ``tx{o}_vc`` a meaning only with a flit.
+   * - all 30, ``u_port1.u_store``: reset write of ``next_desc[7]`` goes to
+       entry 5
+     - Entry 7 keeps its descriptor through a core reset. As for the port's
+       survivor 15 below, that descriptor is used only beside a cleared
+       valid or missing bit, so nothing at the pins changes.
+     - None, equivalent
+   * - control 90, ``u_port0.u_table``: one peer flag cleared in every
+       cycle, as if its peer were released
+     - A queue allocated in that way does not wait for the packets of its
+       key in that one peer way, so it may overtake them.
+     - Not caught. ``port_messages`` places the longer key in the second
+       way of the second set with its peer in the first way, which is one
+       of the twelve pairs of a port.
+   * - control 94, ``qm_request_fifo`` of port 1 and output 2: free flag
+       of the last entry ignores that the entry is filled
+     - Only a push into a full FIFO without a pop, which the FIFO's
+       ``no_overflow`` assertion rules out.
+     - None, equivalent in every reachable state
+   * - control 102, ``u_port1.u_table``: one peer marker compare inverted
+     - As control 90, for port 1: the queue stops waiting for that peer
+       way at once.
+     - Not caught, for the reason given for control 90
+   * - control 100 (``u_port0.u_store``, ``held_clear[9]`` stuck at 0 where
+       it clears ``next_desc_missing``), 101 (lost reset of port 2's select
+       counts) and 104 (``u_port3.u_table.vc`` reset inverted)
+     - not analysed yet
+     - not analysed yet
 
 Survivors of the central partition's draw at b02edee, with the test that
 now catches each or the reason none does:
