@@ -74,8 +74,12 @@ the grant as inputs.
   skips that cycle.
 - A flit is read only after it has been written. A grant may name a queue whose
   head is still in lookup or write, and the read then waits.
-- Select and dequeue counts per queue, markers as counts, release when
-  unoccupied and the timer has expired.
+- Select and dequeue counts per queue and release when unoccupied and the
+  timer has expired. A marker counts the packets of its queue that were
+  selected before the allocation and are not yet granted, and the isolation
+  queue is granted only after all its markers have left. The model has one
+  output, whose grants follow its requests in order, so a request and its
+  grant are one step.
 - Credits: the upstream sends a packet only with credit for all its flits, and
   a read returns one credit.
 - Descriptors: a head's descriptor (its sequence number) is pushed into its
@@ -114,8 +118,9 @@ most of it in the liveness check. The walker's free choices are offered only
 while it runs, so that the other states keep their former number of
 successors. Before the walker the model had 168,496 states.
 
-Neither model file has changed since commit 08827f4, so these are the results
-of the released models.
+With markers that count the packets not yet granted, the pipeline model
+passed with no error: 497,752 states, 1,084 s on one thread. The message
+model has not changed since commit 08827f4.
 
 Left out
 --------
@@ -149,6 +154,10 @@ Left out
 - The receive register, which is a plain delay, and the four tile outputs. One
   read stream serves them, and Xoff and output credits appear only as a grant
   that is not given.
+- A marked packet for another output than the isolation queue's. The model
+  has one output, so the rule that a queue has requests outstanding on one
+  output only, which keeps such a packet behind the flow's earlier packets,
+  is argued in the specification's "Ordering" section and not checked here.
 - Reset, body flits without an open packet, and the register port.
 - In the message model, the upstream port's own upstream, message routing in
   the central partitions, and more than one port per tile.

@@ -485,16 +485,73 @@ flits.
 Ordering
 ~~~~~~~~
 
-Each queue counts the flits selected into it at lookup and the flits read
-(dequeued) from it. When an isolation queue is allocated, it takes a marker on
-the standard queue of its VC and on each allocated isolation queue of its set
-and VC whose key is a shorter prefix of its own. A marker is the select count of that queue
-including the flit selected in the allocation cycle. The marker leaves when the
-queue's dequeue count reaches it, and a marker on an empty queue is met at
-once. Counts are 11 bits and compared modulo 2048, which is more than a queue
-can hold. The queue is waiting until all its markers have left, and active
-after that. Slot addresses are never used as markers, because a freed slot can
-be reused by the new queue itself.
+When an isolation queue is allocated, it takes a marker on the standard queue
+of its VC and on each allocated isolation queue of its set and VC whose key
+is a shorter prefix of its own. A marker counts the packets of that queue
+whose head was selected up to the allocation cycle and that are not yet
+requested. It is loaded in the cycle after the allocation with the queue's
+missing count plus its FIFO count, less a request of the queue in that cycle,
+and falls by one with each later request of the queue. The marker leaves at
+zero, so a marker on a queue with nothing left to request is met at once. The
+queue is waiting until all its markers have left, and active after that. Its
+first request comes two cycles after the last marked request at the earliest.
+
+Every packet of the flow that was selected before the allocation lies in a
+marked queue, up to its marker, and no later one does. The rule keeps the
+flow in order for three reasons:
+
+* A queue's packets are requested in queue order, so the marked packets are
+  the first that the queue requests after the allocation.
+* The grants of one output are taken by its oldest outstanding request, and
+  the port reads its packets in grant order. A marked packet for the isolation
+  queue's output is therefore read before the queue's first packet.
+* A marked packet for another output does not belong to the flow, because the
+  first hop of a key is the egress port. When it was requested, every earlier
+  packet of its queue for the isolation queue's output had been granted,
+  because a queue has requests outstanding on one output only at a time.
+
+The other events that touch a marked packet or the isolation queue are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Event
+     - Why the flow stays in order
+   * - Markers on several queues
+     - Each marker counts its own queue, and the queue waits for all of them.
+       A shorter-prefix queue that is still waiting has not requested, so it
+       holds its own marker and the longer-prefix queue waits too.
+   * - Open packet at the allocation
+     - Its head was selected, so it is marked. Its later flits follow the
+       open-packet record into the marked queue, and a request made before its
+       tail is written keeps its place in the read list.
+   * - Xoff on the isolation queue
+     - It holds the queue's requests only. The markers keep counting.
+   * - Xoff on a marked isolation queue
+     - That queue does not request, so the marker stays and the longer-prefix
+       queue waits.
+   * - Release
+     - A released queue holds no flit and no open packet, so all its packets
+       have been requested and every marker on it is zero. The release also
+       clears those markers, so a new queue of the same number is not counted.
+   * - Core reset
+     - The queues, markers, requests and the central partition's request
+       FIFOs start empty together.
+   * - Receive link down
+     - The fillers close an open packet in its recorded queue with the length
+       of its head, so a request of that packet stands. Requests and grants
+       are not touched.
+   * - Downstream reset
+     - The output drops the flits of packets granted before it saw the low
+       level and grants nothing while it discards. Later grants keep request
+       order, so a packet may be lost but not overtaken.
+   * - Early change of port
+     - It decides only which port an output serves next. A port's packets for
+       one output still pass the crossbar input in its read order.
+
+The select and dequeue counts of each queue (11 bits, compared modulo 2048)
+give its occupancy for release, propagation, Xoff and Xon.
 
 Congestion handling
 ~~~~~~~~~~~~~~~~~~~

@@ -6,9 +6,10 @@
 -- [a,y] and matches [a] only. The receive register is a plain delay and is
 -- left out: a flit from the link enters lookup directly.
 
--- Select and dequeue counts are kept as their difference, and a marker as
--- its distance from the dequeue count. This equals the hardware's modulo
--- compare as long as the counters are wider than the queue can be long.
+-- Select and dequeue counts are kept as their difference. A marker counts
+-- the packets of its queue, up to the marker, that are not yet granted. One
+-- output is modelled, whose grants follow its requests in order, so the
+-- request is merged with the grant.
 
 -- Descriptors are head sequence numbers. A queue's descriptor FIFO holds
 -- one, so that lookups often find it full and the link-word path carries
@@ -82,7 +83,7 @@ type
 
   Marker: record
     set: boolean;
-    ahead: Count;               -- flits between the dequeue count and the marker
+    ahead: Count;               -- packets up to the marker not yet granted
   end;
 
   Queue: record
@@ -310,13 +311,6 @@ begin
   undefine slot[o][s];
   slot[o][s].used := false;
   queue[q].pending := queue[q].pending - 1;
-  for m: QueueId do
-    if queue[m].valid then
-      if queue[m].marker[q].set then
-        queue[m].marker[q].ahead := queue[m].marker[q].ahead - 1;
-      end;
-    end;
-  end;
   credits := credits + 1;
   return f;
 end;
@@ -453,6 +447,7 @@ var read_active: boolean;
     sb: Bank;
     e: Entry;
     n: Depth;
+    unrequested: Count;
 begin
   for b: Bank do
     link_use[b] := 0;
@@ -475,6 +470,13 @@ begin
     grant_seq := queue[grant_queue].fifo_seq;
     queue[grant_queue].fifo_valid := false;
     undefine queue[grant_queue].fifo_seq;
+    for m: QueueId do
+      if queue[m].valid then
+        if queue[m].marker[grant_queue].set then
+          queue[m].marker[grant_queue].ahead := queue[m].marker[grant_queue].ahead - 1;
+        end;
+      end;
+    end;
   end;
 
   -- refill taken by the previous cycle's read
@@ -690,8 +692,9 @@ begin
     end;
   end;
 
-  -- allocation: markers record the select counts after this cycle's lookup,
-  -- because the flit in lookup still saw the old table
+  -- allocation: markers count the packets not yet granted after this
+  -- cycle's grant and lookup, because the flit in lookup still saw the old
+  -- table
   if allocate != 0 then
     if FindKey(allocate) = 0 then
       new_entry := 0;
@@ -707,9 +710,10 @@ begin
         for x: QueueId do
           if x != new_entry & queue[x].valid then
             if x = 0 | queue[x].key < allocate then
-              if queue[x].pending != 0 then
+              unrequested := queue[x].missing + (queue[x].fifo_valid ? 1 : 0);
+              if unrequested != 0 then
                 queue[new_entry].marker[x].set := true;
-                queue[new_entry].marker[x].ahead := queue[x].pending;
+                queue[new_entry].marker[x].ahead := unrequested;
               end;
             end;
           end;
@@ -718,7 +722,7 @@ begin
     end;
   end;
 
-  -- markers leave when the dequeue count reaches them
+  -- markers leave when their last packet is granted
   for q: QueueId do
     if queue[q].valid then
       for x: QueueId do
