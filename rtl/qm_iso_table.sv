@@ -12,6 +12,8 @@ module qm_iso_table
   // QUEUE COUNTS
   input  logic [QUEUES*QUEUE_COUNT_BITS-1:0]  select_count,
   input  logic [QUEUES*QUEUE_COUNT_BITS-1:0]  dequeue_count,
+  input  logic [QUEUES*UNREQUESTED_BITS-1:0]  queue_unrequested,
+  input  logic [QUEUES-1:0]                   queue_request,
   input  logic [VCS-1:0]                      open_valid,
   input  logic [VCS*QUEUE_BITS-1:0]           open_queue,
   input  logic [ISO_QUEUES-1:0]               lookup_match,
@@ -75,12 +77,14 @@ module qm_iso_table
   logic [QUEUE_COUNT_BITS-1:0] selected [QUEUES];
   logic [QUEUE_COUNT_BITS-1:0] dequeued [QUEUES];
   logic [QUEUE_COUNT_BITS-1:0] occupancy [QUEUES];
+  logic [UNREQUESTED_BITS-1:0] unrequested [QUEUES];   // after this cycle's request
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       selected[q] = select_count[q*QUEUE_COUNT_BITS +: QUEUE_COUNT_BITS];
       dequeued[q] = dequeue_count[q*QUEUE_COUNT_BITS +: QUEUE_COUNT_BITS];
       occupancy[q] = selected[q] - dequeued[q];
+      unrequested[q] = queue_unrequested[q*UNREQUESTED_BITS +: UNREQUESTED_BITS] - UNREQUESTED_BITS'(queue_request[q]);
     end
   end
 
@@ -102,10 +106,8 @@ module qm_iso_table
   logic [ISO_QUEUES-1:0]       pend_xoff;
   logic [ISO_QUEUES-1:0]       pend_xon;
   logic [ISO_QUEUES-1:0]       pend_release;
-  logic [ISO_QUEUES-1:0]       standard_valid;
-  logic [QUEUE_COUNT_BITS-1:0] standard_marker [ISO_QUEUES];
-  logic [PEERS-1:0]            peer_valid [ISO_QUEUES];
-  logic [QUEUE_COUNT_BITS-1:0] peer_marker [ISO_QUEUES][PEERS];
+  logic [UNREQUESTED_BITS-1:0] standard_ahead [ISO_QUEUES];          // packets up to the marker not yet requested
+  logic [UNREQUESTED_BITS-1:0] peer_ahead [ISO_QUEUES][PEERS];
 
   function automatic int peer_of(input int entry, input int k);
     return (entry / WAYS) * WAYS + ((entry % WAYS) + 1 + k) % WAYS;
@@ -248,6 +250,7 @@ module qm_iso_table
   logic                  present;
   logic [SET_BITS-1:0]   want_set;
   logic [ISO_QUEUES-1:0] free_way;
+  logic [ISO_QUEUES-1:0] other_walker;   // free, and not in the group of the walker of its VC's standard queue
   logic                  found_free;
   logic [ISO_BITS-1:0]   new_entry;
   logic                  do_allocate;
@@ -264,9 +267,12 @@ module qm_iso_table
     end
     present = |present_hit;
     found_free = |free_way;
+    for (int i = 0; i < ISO_QUEUES; i++) begin
+      other_walker[i] = free_way[i] && (VCS + i) % VCS != 32'(want_vc);
+    end
     new_entry = '0;
     for (int i = ISO_QUEUES-1; i >= 0; i--) begin
-      if (free_way[i]) begin
+      if (other_walker != '0 ? other_walker[i] : free_way[i]) begin
         new_entry = ISO_BITS'(i);
       end
     end
@@ -488,7 +494,6 @@ module qm_iso_table
       pend_xoff <= '0;
       pend_xon <= '0;
       pend_release <= '0;
-      standard_valid <= '0;
       for (int i = 0; i < ISO_QUEUES; i++) begin
         key[i] <= '0;
         hops[i] <= '0;
@@ -496,10 +501,9 @@ module qm_iso_table
         down_egress[i] <= '0;
         down_queue[i] <= '0;
         timer[i] <= '0;
-        peer_valid[i] <= '0;
-        standard_marker[i] <= '0;
+        standard_ahead[i] <= '0;
         for (int k = 0; k < PEERS; k++) begin
-          peer_marker[i][k] <= '0;
+          peer_ahead[i][k] <= '0;
         end
       end
     end else begin
@@ -512,23 +516,30 @@ module qm_iso_table
         logic markers_left;
 
         // markers
+        // Markers hold all ones from the allocation to the load, except a peer marker without a peer.
         if (loading[i]) begin
           loading[i] <= 1'b0;
-          standard_marker[i] <= selected[QUEUE_BITS'(vc[i])];
+          standard_ahead[i] <= unrequested[QUEUE_BITS'(vc[i])];
           for (int k = 0; k < PEERS; k++) begin
-            peer_marker[i][k] <= selected[VCS + peer_of(i, k)];
+            peer_ahead[i][k] <= peer_ahead[i][k][0] ? unrequested[VCS + peer_of(i, k)] : '0;
           end
         end else begin
-          if (dequeued[QUEUE_BITS'(vc[i])] == standard_marker[i]) begin
-            standard_valid[i] <= 1'b0;
+          if (queue_request[QUEUE_BITS'(vc[i])] && standard_ahead[i] != '0) begin
+            standard_ahead[i] <= standard_ahead[i] - 1'b1;
           end
           for (int k = 0; k < PEERS; k++) begin
-            if (dequeued[VCS + peer_of(i, k)] == peer_marker[i][k]) begin
-              peer_valid[i][k] <= 1'b0;
+            if (queue_request[VCS + peer_of(i, k)] && peer_ahead[i][k] != '0) begin
+              peer_ahead[i][k] <= peer_ahead[i][k] - 1'b1;
             end
           end
         end
-        markers_left = loading[i] || standard_valid[i] || peer_valid[i] != '0;
+        // Let the queue request in the cycle after its last marked request, to keep the output busy.
+        markers_left = loading[i]
+                    || (standard_ahead[i] != '0 && !(standard_ahead[i] == 1 && queue_request[QUEUE_BITS'(vc[i])]));
+        for (int k = 0; k < PEERS; k++) begin
+          markers_left = markers_left
+                      || (peer_ahead[i][k] != '0 && !(peer_ahead[i][k] == 1 && queue_request[VCS + peer_of(i, k)]));
+        end
         if (allocated[i] && !markers_left) begin
           waiting[i] <= 1'b0;
         end
@@ -602,15 +613,17 @@ module qm_iso_table
         // release and its markers
         for (int k = 0; k < PEERS; k++) begin
           if (release_any && release_entry == ISO_BITS'(peer_of(i, k))) begin
-            peer_valid[i][k] <= 1'b0;
+            peer_ahead[i][k] <= '0;
           end
         end
         if (release_any && release_entry == ISO_BITS'(i)) begin
           allocated[i] <= 1'b0;
           waiting[i] <= 1'b0;
           loading[i] <= 1'b0;
-          standard_valid[i] <= 1'b0;
-          peer_valid[i] <= '0;
+          standard_ahead[i] <= '0;
+          for (int k = 0; k < PEERS; k++) begin
+            peer_ahead[i][k] <= '0;
+          end
           down_valid[i] <= 1'b0;
           down_xoff[i] <= 1'b0;
           propagated[i] <= 1'b0;
@@ -628,8 +641,10 @@ module qm_iso_table
           key[i] <= want_key;
           hops[i] <= want_hops;
           vc[i] <= want_vc;
-          standard_valid[i] <= 1'b1;
-          peer_valid[i] <= new_peer_valid;
+          standard_ahead[i] <= '1;
+          for (int k = 0; k < PEERS; k++) begin
+            peer_ahead[i][k] <= {UNREQUESTED_BITS{new_peer_valid[k]}};
+          end
           down_valid[i] <= use_message;
           down_egress[i] <= message_egress;
           down_queue[i] <= message_queue;
@@ -680,6 +695,19 @@ module qm_iso_table
     if (rst_n && reset_seen) begin
       assert (!(msg_valid_q && buffer_count == 3'(BUFFER_DEPTH) && !message_valid));
       assert ($onehot0(present_hit));
+      for (int i = 0; i < ISO_QUEUES; i++) begin
+        assert (!queue_request[VCS+i] || !waiting[i])
+          else $error("isolation queue %0d requested before its markers were met", VCS + i);
+        // a marker counts part of its queue's unrequested packets, so it can never ask for more
+        if (allocated[i] && !loading[i]) begin
+          assert (standard_ahead[i] <= queue_unrequested[vc[i]*UNREQUESTED_BITS +: UNREQUESTED_BITS])
+            else $error("marker of queue %0d ahead of standard queue %0d", VCS + i, vc[i]);
+          for (int k = 0; k < PEERS; k++) begin
+            assert (peer_ahead[i][k] <= queue_unrequested[(VCS + peer_of(i, k))*UNREQUESTED_BITS +: UNREQUESTED_BITS])
+              else $error("marker of queue %0d ahead of queue %0d", VCS + i, VCS + peer_of(i, k));
+          end
+        end
+      end
       if (offered_valid) begin
         assert (rx_msg_valid && rx_msg == offered_msg)
           else $error("upstream message %h lost before it was taken", offered_msg);

@@ -31,6 +31,7 @@ package qm_pkg;
   localparam int ADDRESS_BITS = 8;
   localparam int LINK_BITS = 32;
   localparam int QUEUE_COUNT_BITS = 11;   // select and dequeue counts
+  localparam int UNREQUESTED_BITS = 8;    // packets of a queue not yet requested, at most 128 plus a FIFO
 
   // MESSAGES
   localparam int MSG_BITS = 64;

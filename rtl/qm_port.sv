@@ -119,6 +119,8 @@ module qm_port
   logic [QUEUES-1:0]                   queue_missing;
   logic [QUEUES-1:0]                   queue_full;
   logic [QUEUES-1:0]                   queue_hold;
+  logic [QUEUES*UNREQUESTED_BITS-1:0]  queue_unrequested;
+  logic [QUEUES-1:0]                   queue_request;
   logic [VCS-1:0]                      front_valid;
   logic [VCS*HOP_BITS-1:0]             front_egress;
   logic                                packet_valid;
@@ -213,6 +215,8 @@ module qm_port
     .entry_hops           (entry_hops),
     .entry_vc             (entry_vc),
     .queue_hold           (queue_hold),
+    .queue_unrequested    (queue_unrequested),
+    .queue_request        (queue_request),
     .xq_notify_valid      (xq_notify_valid),
     .xq_notify_egress     (xq_notify_egress),
     .xq_notify_vc         (xq_notify_vc),
@@ -257,6 +261,8 @@ module qm_port
     .queue_missing   (queue_missing),
     .queue_full      (queue_full),
     .queue_hold      (queue_hold),
+    .queue_unrequested (queue_unrequested),
+    .queue_request   (queue_request),
     .front_valid     (front_valid),
     .front_egress    (front_egress),
     .xq_credit_ok    (xq_credit_ok),

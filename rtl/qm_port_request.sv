@@ -34,6 +34,8 @@ module qm_port_request
 
   // ELIGIBILITY
   input  logic [QUEUES-1:0]                  queue_hold,        // waiting for a marker or in Xoff
+  output logic [QUEUES*UNREQUESTED_BITS-1:0] queue_unrequested, // heads selected up to the previous cycle and not yet requested
+  output logic [QUEUES-1:0]                  queue_request,     // the front packet is requested in this cycle
   output logic [VCS-1:0]                     front_valid,       // standard queues, for detection
   output logic [VCS*HOP_BITS-1:0]            front_egress,
 
@@ -177,6 +179,8 @@ module qm_port_request
       end
     end
   end
+
+  assign queue_request = pop;
 
   // REQUEST REGISTERS
   always_ff @(posedge clk) begin
@@ -415,6 +419,7 @@ module qm_port_request
     assign front[q] = entry[0];
     assign fifo_filled[q] = count != '0;
     assign fifo_full[q] = count == COUNT_BITS'(DEPTH);
+    assign queue_unrequested[q*UNREQUESTED_BITS +: UNREQUESTED_BITS] = UNREQUESTED_BITS'(missing[q]) + UNREQUESTED_BITS'(count);
 
     // Prepare both next counts, because the request decision arrives late.
     always_ff @(posedge clk) begin
