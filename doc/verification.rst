@@ -430,6 +430,14 @@ Tests and runs
        exactly those packets and leave once they have.
      -
      -
+   * - ``marker_other_output``
+     - VC0's standard queue of port 0 passes ``INPUT_THRESHOLD`` with 64
+       one-flit packets for egress port 5 and then one for egress port 19,
+       whose output holds no credit. Once output 0 has drained the standard
+       queue, the isolation queue of port 5 must wait for the request of the
+       packet for port 19, and leave after it.
+     -
+     -
    * - ``iso_turns``
      - Two isolation queues of port 0 toward output 2 each fill with eight
        packets while the output holds no credit. Once credits return, no
@@ -458,8 +466,8 @@ and in a shared run, so each run is a case of its own.
      - ``stall_isolated``, ``stall_one_bank``
    * - ``+test=order,walker_drain,walker_scan,output_sharing +seed=1``
      - ``order``, ``walker_drain``, ``walker_scan``, ``output_sharing``
-   * - ``+test=churn,marker_vc3,workload +seed=2``
-     - ``churn``, ``marker_vc3``, ``workload``
+   * - ``+test=churn,marker_vc3,marker_other_output,workload +seed=2``
+     - ``churn``, ``marker_vc3``, ``marker_other_output``, ``workload``
    * - ``+test=isolation,xon_xoff,notify_low_vc,workload +seed=3``
      - ``isolation``, ``xon_xoff``, ``notify_low_vc``, ``workload``
    * - ``+test=core_reset,reg_reset,reset_backlog,workload +seed=4``

@@ -4275,6 +4275,36 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // MARKER ON A PACKET FOR ANOTHER OUTPUT
+  // VC0's standard queue passes INPUT_THRESHOLD with a packet for output 1, whose credits are held. The
+  // new queue of egress port 5 must wait for that packet's request after output 0 has drained.
+  task automatic test_marker_other_output();
+    qm_packet group[$];
+    qm_packet other[$];
+    qm_packet later[$];
+    watchdog_cycles = 20000;
+    review_start(0, 4'b0011, 1'b1, -1);
+    reg_write_value(central_register(0), 32'h0);
+    for (int k = 0; k < 64; k++)
+      group.push_back(send_routed(0, 0, 1, 5, 0, 0));
+    other.push_back(send_routed(0, 0, 1, 19, 0, 0));
+    wait_sent(other, 400, "64 packets toward egress port 5 and one toward egress port 19");
+    wait_cycles(100);
+    reg_check(port_register(0, 'h14), 1, "ALLOCATIONS after VC0 passed INPUT_THRESHOLD");
+    for (int k = 0; k < 16; k++)
+      later.push_back(send_routed(0, 0, 1, 5, 0, 0));
+    wait_sent(later, 400, "16 packets toward egress port 5 after the allocation");
+    hold_output(0, 0);
+    wait_delivered(group, 1000, "port 0: standard queue packets for output 0");
+    wait_cycles(200);
+    expect_held(later, "port 0: packets of a new queue behind a marked packet for output 1");
+    hold_output(1, 0);
+    wait_delivered(other, 1000, "port 0: the marked packet for output 1");
+    wait_delivered(later, 1000, "port 0: packets of the new queue after its last marked packet");
+    drain();
+    check_counters();
+  endtask
+
   task automatic restart_bench();
     monitor_on = 0;
     reg_monitor_on = 0;
@@ -4328,6 +4358,7 @@ module qm_tile_tb;
       "open_queues": test_open_queues();
       "iso_turns": test_iso_turns();
       "marker_vc3": test_marker_vc3();
+      "marker_other_output": test_marker_other_output();
       default: fail({"unknown test ", test_name});
     endcase
     end_test();
