@@ -156,6 +156,13 @@ An isolation queue serves one VC, so it never has two packets open at once
 and its single list is read a packet at a time. Flows of one key on several
 VCs take one entry for each VC.
 
+A new entry takes the lowest free way of its set whose queue is outside the
+group of the walker that serves the standard queue of its VC (see "Link
+walkers"), and the lowest free way if there is none. Its backlog is then
+scanned by another walker while the standard queue's walker still follows
+the flow's older packets, because the standard queue holds its walker until
+its last scanned word is read.
+
 Queues are numbered 0 to 3 for the standard queues (by VC) and 4 to
 ``3+ISO_QUEUES`` for the isolation queues. Isolation queue i has the message
 queue number i minus 4.
@@ -413,12 +420,18 @@ entries, and a limit of 40 um2 more:
      - 100.00%
 
 All five include the scan of a tail register, and the last is the design.
+With the markers of "Ordering" counted in packets (8 bits in place of an
+11-bit count and a valid flag) and the way choice of "Receive and lookup",
+the port synthesizes to 10,968.0 um2 with 6,522 registers, against 10,962.8
+um2 and 6,650 registers before.
 Two-entry standard FIFOs with a pool of eight that one bank could fill left
 the stall-backlog run at 99.40%.
 
 An isolation queue refills from its reads alone while the walker of its group
 follows another queue. With that walker, its backlog drains at the rate of a
-standard queue once its markers have left. The walkers' choice of queue was
+standard queue once its markers have left. The choice of way above keeps the
+port's own isolation queue out of the group of the standard queue that it
+splits, whenever the set has a free way outside it. The walkers' choice of queue was
 paid for by cutting the isolation queues' FIFOs from four entries to three,
 and the shared pools by cutting them to two. With a free choice among all
 twelve queues the port's synthesized area grew by 2.0%, and with the fixed
@@ -429,8 +442,8 @@ hot flows, below the 95% that the interface note asks for, because the hot
 flows held that output for longer turns.
 
 A backlog that the port's own detection splits between a standard queue and
-an isolation queue still drains below one packet per cycle (see
-"Throughput").
+an isolation queue drains at one packet per cycle when the isolation queue's
+walker is free (see "Throughput").
 
 For each tile output the port keeps up to six requests outstanding (issued and
 not yet granted). In each cycle it may issue one request per output, for the
@@ -493,8 +506,10 @@ requested. It is loaded in the cycle after the allocation with the queue's
 missing count plus its FIFO count, less a request of the queue in that cycle,
 and falls by one with each later request of the queue. The marker leaves at
 zero, so a marker on a queue with nothing left to request is met at once. The
-queue is waiting until all its markers have left, and active after that. Its
-first request comes two cycles after the last marked request at the earliest.
+queue is waiting until all its markers have left, and active after that. The
+waiting flag is cleared in the cycle of the last marked request, so the
+queue's first request can follow it in the next cycle without an idle request
+cycle on the output.
 
 Every packet of the flow that was selected before the allocation lies in a
 marked queue, up to its marker, and no later one does. The rule keeps the
@@ -777,7 +792,7 @@ The rates of the interface note rest on three parts of the design:
 * A change of port on an output: the hand-over before the holder's last
   tail is read, on ``xq_read_steady`` and ``xq_req_whole``.
 
-The bench list was run on commit fef9580, with these figures:
+The bench list was run on commit c409382, with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -804,17 +819,16 @@ The bench list was run on commit fef9580, with these figures:
      - all four links toward one output at full rate, 128 credits per VC
        downstream
      - 2,000 cycles once every port holds at least 64 flits toward the output
-     - 99.90% at mixed lengths, 100.00% at 1, 2, 5 and 16 flits
+     - 99.95% at mixed lengths, 100.00% at 1, 2, 5 and 16 flits
    * - ``stall_isolated``
      - 128 one-flit packets, the later half moved into an isolation queue by
        the port's own detection
      - output 0 from its first flit to the 128th
-     - 95.52%, a listed miss
+     - 100.00%
    * - ``workload``, victims
      - egress port 5 offered four times its drain rate, cold flows beside it
      - 2,500 cycles (2,000 with cold flows on the victim's output)
-     - other outputs 100.00%, the victim's output 99.68% at least, at all
-       eight seeds
+     - 100.00% on every output at all eight seeds
 
 After the credit pause of ``stall_backlog`` the first flit leaves 15 to 25
 cycles after the downstream starts to return credits, one per cycle and VC,
@@ -823,12 +837,32 @@ passes the grant and read stages. In ``output_contention`` every port still
 holds 113 to 128 flits toward the output at the end of each window, so the
 output had work in every cycle.
 
-``stall_isolated`` misses the 99.9% of the interface note. An isolation
-queue requests only once its marker has been read, that is, once the
-standard queue's last packet of the flow is read. Its first descriptor then
-goes through the request loop, and the output stands idle for six cycles
-(128 flits in 134 cycles). No walker can hide this, because the request
-itself waits for the marker.
+In ``stall_isolated`` the standard queue of VC0 holds the first 69 packets
+and isolation queue 9 the other 59. The isolation queue makes its first
+request in the cycle after the standard queue's last, and its walker (walker
+1) has filled its pool during the pause, so the output carries 128 flits in
+128 cycles. Each of the two parts of the change leaves one cause of idle
+cycles in place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - ``stall_isolated``
+     - Cause of the idle cycles
+   * - markers met when read (released)
+     - 95.52%
+     - the first request waits for the marked packet's read
+   * - markers met when requested, lowest free way
+     - 95.52%
+     - queue 8 shares walker 0 with the standard queue, which keeps it
+       until its last scanned word is read
+   * - as above, way outside the standard queue's walker group
+     - 99.22%
+     - the waiting flag cleared one cycle after the last marked request
+   * - as above, flag cleared in the cycle of that request
+     - 100.00%
+     -
 
 Top
 ---

@@ -588,6 +588,32 @@ drain returns.
 Results
 -------
 
+On commit c409382, with the markers of the specification's "Ordering"
+section, every run of the list passes. The runs were started one at a time
+(81 s in all), and no run printed an assertion error. The figures that
+changed against fef9580 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fef9580
+     - c409382
+   * - ``stall_isolated_rate_pct``
+     - 95.52
+     - 100.00
+   * - ``output_contention_rate_pct`` (mixed lengths)
+     - 99.90
+     - 99.95
+   * - ``victim_same_output_rate_pct``, ``workload`` and seed 8
+     - 99.68 and 99.86
+     - 100.00 and 100.00
+   * - ``cycles`` of ``workload``
+     - 13,039
+     - 12,966
+
+Every other figure is unchanged. The table below is the released state.
+
 The whole list was run with ``tools/run_bench.sh`` on the RTL and bench of
 commit fef9580. Eleven runs pass. The stall run fails on ``stall_isolated``
 alone, which is a listed miss. No run printed an assertion error of the RTL.
@@ -786,6 +812,19 @@ means a copy in the build folder, never committed.
      - filler data expected as ones, 21 held flits expected instead of 20,
        ``tx0_msg_ready`` held low
      - each fails, the last with a message not taken in 400 cycles
+   * - ``marker_other_output`` and the scoreboard's flow order
+     - copy of the RTL whose standard-queue markers start at zero
+     - ``marker_other_output`` fails with 16 packets of the new queue out
+       early, and ``isolation`` and ``marker_vc3`` fail with packets out of
+       order at the scoreboard
+   * - a marker never above its queue's unrequested packets (port
+       assertion)
+     - copy of the RTL that loads the standard-queue marker two packets high
+     - fails in ``marker_other_output`` on every cycle with the marker set,
+       and the run hangs
+   * - no request from a waiting isolation queue (port assertion)
+     - copy of the RTL whose hold ignores the waiting flag
+     - fails in ``marker_other_output``, 16 times
    * - ``root_tokens``, ``output_credits``, ``notify_low_vc``,
        ``reset_backlog``, ``open_tail``, ``open_queues``, ``marker_vc3``
        and ``iso_turns``
