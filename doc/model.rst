@@ -119,8 +119,10 @@ while it runs, so that the other states keep their former number of
 successors. Before the walker the model had 168,496 states.
 
 With markers that count the packets not yet granted, the pipeline model
-passed with no error: 497,752 states, 1,084 s on one thread. The message
-model has not changed since commit 08827f4.
+passed with no error: 497,752 states, 1,084 s on one thread. Its broken copy
+of ``make model-broken`` still fails with a flit overtaken, and so does a
+copy whose markers leave out the packet in the queue's descriptor FIFO. The
+message model has not changed since commit 08827f4.
 
 Left out
 --------
