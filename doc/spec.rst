@@ -156,6 +156,13 @@ An isolation queue serves one VC, so it never has two packets open at once
 and its single list is read a packet at a time. Flows of one key on several
 VCs take one entry for each VC.
 
+A new entry takes the lowest free way of its set whose queue is outside the
+group of the walker that serves the standard queue of its VC (see "Link
+walkers"), and the lowest free way if there is none. Its backlog is then
+scanned by another walker while the standard queue's walker still follows
+the flow's older packets, because the standard queue holds its walker until
+its last scanned word is read.
+
 Queues are numbered 0 to 3 for the standard queues (by VC) and 4 to
 ``3+ISO_QUEUES`` for the isolation queues. Isolation queue i has the message
 queue number i minus 4.
@@ -413,12 +420,18 @@ entries, and a limit of 40 um2 more:
      - 100.00%
 
 All five include the scan of a tail register, and the last is the design.
+With the markers of "Ordering" counted in packets (8 bits in place of an
+11-bit count and a valid flag) and the way choice of "Receive and lookup",
+the port synthesizes to 10,968.0 um2 with 6,522 registers, against 10,962.8
+um2 and 6,650 registers before.
 Two-entry standard FIFOs with a pool of eight that one bank could fill left
 the stall-backlog run at 99.40%.
 
 An isolation queue refills from its reads alone while the walker of its group
 follows another queue. With that walker, its backlog drains at the rate of a
-standard queue once its markers have left. The walkers' choice of queue was
+standard queue once its markers have left. The choice of way above keeps the
+port's own isolation queue out of the group of the standard queue that it
+splits, whenever the set has a free way outside it. The walkers' choice of queue was
 paid for by cutting the isolation queues' FIFOs from four entries to three,
 and the shared pools by cutting them to two. With a free choice among all
 twelve queues the port's synthesized area grew by 2.0%, and with the fixed
@@ -429,8 +442,8 @@ hot flows, below the 95% that the interface note asks for, because the hot
 flows held that output for longer turns.
 
 A backlog that the port's own detection splits between a standard queue and
-an isolation queue still drains below one packet per cycle (see
-"Throughput").
+an isolation queue drains at one packet per cycle when the isolation queue's
+walker is free (see "Throughput").
 
 For each tile output the port keeps up to six requests outstanding (issued and
 not yet granted). In each cycle it may issue one request per output, for the
@@ -485,16 +498,75 @@ flits.
 Ordering
 ~~~~~~~~
 
-Each queue counts the flits selected into it at lookup and the flits read
-(dequeued) from it. When an isolation queue is allocated, it takes a marker on
-the standard queue of its VC and on each allocated isolation queue of its set
-and VC whose key is a shorter prefix of its own. A marker is the select count of that queue
-including the flit selected in the allocation cycle. The marker leaves when the
-queue's dequeue count reaches it, and a marker on an empty queue is met at
-once. Counts are 11 bits and compared modulo 2048, which is more than a queue
-can hold. The queue is waiting until all its markers have left, and active
-after that. Slot addresses are never used as markers, because a freed slot can
-be reused by the new queue itself.
+When an isolation queue is allocated, it takes a marker on the standard queue
+of its VC and on each allocated isolation queue of its set and VC whose key
+is a shorter prefix of its own. A marker counts the packets of that queue
+whose head was selected up to the allocation cycle and that are not yet
+requested. It is loaded in the cycle after the allocation with the queue's
+missing count plus its FIFO count, less a request of the queue in that cycle,
+and falls by one with each later request of the queue. The marker leaves at
+zero, so a marker on a queue with nothing left to request is met at once. The
+queue is waiting until all its markers have left, and active after that. The
+waiting flag is cleared in the cycle of the last marked request, so the
+queue's first request can follow it in the next cycle without an idle request
+cycle on the output.
+
+Every packet of the flow that was selected before the allocation lies in a
+marked queue, up to its marker, and no later one does. The rule keeps the
+flow in order for three reasons:
+
+* A queue's packets are requested in queue order, so the marked packets are
+  the first that the queue requests after the allocation.
+* The grants of one output are taken by its oldest outstanding request, and
+  the port reads its packets in grant order. A marked packet for the isolation
+  queue's output is therefore read before the queue's first packet.
+* A marked packet for another output does not belong to the flow, because the
+  first hop of a key is the egress port. When it was requested, every earlier
+  packet of its queue for the isolation queue's output had been granted,
+  because a queue has requests outstanding on one output only at a time.
+
+The other events that touch a marked packet or the isolation queue are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Event
+     - Why the flow stays in order
+   * - Markers on several queues
+     - Each marker counts its own queue, and the queue waits for all of them.
+       A shorter-prefix queue that is still waiting has not requested, so it
+       holds its own marker and the longer-prefix queue waits too.
+   * - Open packet at the allocation
+     - Its head was selected, so it is marked. Its later flits follow the
+       open-packet record into the marked queue, and a request made before its
+       tail is written keeps its place in the read list.
+   * - Xoff on the isolation queue
+     - It holds the queue's requests only. The markers keep counting.
+   * - Xoff on a marked isolation queue
+     - That queue does not request, so the marker stays and the longer-prefix
+       queue waits.
+   * - Release
+     - A released queue holds no flit and no open packet, so all its packets
+       have been requested and every marker on it is zero. The release also
+       clears those markers, so a new queue of the same number is not counted.
+   * - Core reset
+     - The queues, markers, requests and the central partition's request
+       FIFOs start empty together.
+   * - Receive link down
+     - The fillers close an open packet in its recorded queue with the length
+       of its head, so a request of that packet stands. Requests and grants
+       are not touched.
+   * - Downstream reset
+     - The output drops the flits of packets granted before it saw the low
+       level and grants nothing while it discards. Later grants keep request
+       order, so a packet may be lost but not overtaken.
+   * - Early change of port
+     - It decides only which port an output serves next. A port's packets for
+       one output still pass the crossbar input in its read order.
+
+The select and dequeue counts of each queue (11 bits, compared modulo 2048)
+give its occupancy for release, propagation, Xoff and Xon.
 
 Congestion handling
 ~~~~~~~~~~~~~~~~~~~
@@ -720,7 +792,7 @@ The rates of the interface note rest on three parts of the design:
 * A change of port on an output: the hand-over before the holder's last
   tail is read, on ``xq_read_steady`` and ``xq_req_whole``.
 
-The bench list was run on commit fef9580, with these figures:
+The bench list was run on commit c409382, with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -747,17 +819,16 @@ The bench list was run on commit fef9580, with these figures:
      - all four links toward one output at full rate, 128 credits per VC
        downstream
      - 2,000 cycles once every port holds at least 64 flits toward the output
-     - 99.90% at mixed lengths, 100.00% at 1, 2, 5 and 16 flits
+     - 99.95% at mixed lengths, 100.00% at 1, 2, 5 and 16 flits
    * - ``stall_isolated``
      - 128 one-flit packets, the later half moved into an isolation queue by
        the port's own detection
      - output 0 from its first flit to the 128th
-     - 95.52%, a listed miss
+     - 100.00%
    * - ``workload``, victims
      - egress port 5 offered four times its drain rate, cold flows beside it
      - 2,500 cycles (2,000 with cold flows on the victim's output)
-     - other outputs 100.00%, the victim's output 99.68% at least, at all
-       eight seeds
+     - 100.00% on every output at all eight seeds
 
 After the credit pause of ``stall_backlog`` the first flit leaves 15 to 25
 cycles after the downstream starts to return credits, one per cycle and VC,
@@ -766,12 +837,32 @@ passes the grant and read stages. In ``output_contention`` every port still
 holds 113 to 128 flits toward the output at the end of each window, so the
 output had work in every cycle.
 
-``stall_isolated`` misses the 99.9% of the interface note. An isolation
-queue requests only once its marker has been read, that is, once the
-standard queue's last packet of the flow is read. Its first descriptor then
-goes through the request loop, and the output stands idle for six cycles
-(128 flits in 134 cycles). No walker can hide this, because the request
-itself waits for the marker.
+In ``stall_isolated`` the standard queue of VC0 holds the first 69 packets
+and isolation queue 9 the other 59. The isolation queue makes its first
+request in the cycle after the standard queue's last, and its walker (walker
+1) has filled its pool during the pause, so the output carries 128 flits in
+128 cycles. Each of the two parts of the change leaves one cause of idle
+cycles in place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - ``stall_isolated``
+     - Cause of the idle cycles
+   * - markers met when read (released)
+     - 95.52%
+     - the first request waits for the marked packet's read
+   * - markers met when requested, lowest free way
+     - 95.52%
+     - queue 8 shares walker 0 with the standard queue, which keeps it
+       until its last scanned word is read
+   * - as above, way outside the standard queue's walker group
+     - 99.22%
+     - the waiting flag cleared one cycle after the last marked request
+   * - as above, flag cleared in the cycle of that request
+     - 100.00%
+     -
 
 Top
 ---
