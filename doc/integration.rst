@@ -265,11 +265,12 @@ on its tail, and the end point must drop it.
 Supply
 ------
 
-The tile carries VDD and VSS on an M8 and M9 mesh. Both layers have a VDD and
-VSS pair every 25 um (straps 1.6 um wide, 2.4 um apart), so that a pair lies
-under every bump column and row. The mesh runs to the die's edge, and the
-LEF's supply pins are the strap ends there. M7 to M5 straps take the supply
-down to the top's rows and to the partitions' M5 supply pins.
+The tile carries VDD and VSS on an M8 and M9 mesh. Both layers have six VDD
+and VSS pairs per bump pitch, one every 8.33 um (straps 2.0 um wide, 2.0 um
+apart), and a pair lies under every bump column and row. The mesh runs to the
+die's edge, and the LEF's supply pins are the strap ends there. M7 to M5
+straps take the supply down to the top's rows and to the partitions' M5 supply
+pins.
 
 The tile expects the chip's bumps on a 50 um grid for each rail, VDD and VSS
 offset by half a pitch in both directions, with 16 um pads. Counted from the

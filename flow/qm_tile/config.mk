@@ -59,8 +59,10 @@ export IO_PLACER_V      = M5
 # POWER GRID
 export BUMP_PITCH       = 50
 export BUMP_SIZE        = 16
-export MESH_STRAP_WIDTH = 1.6
-export MESH_PAIR_SPACING = 2.4
+export MESH_STRAP_WIDTH = 2.0
+export MESH_PAIR_SPACING = 2.0
+# Must be even, so that pairs stay under the bumps of both rails.
+export MESH_PAIRS_PER_BUMP = 6
 
 # SCAN
 # Chains 0 to 9 run through the partitions, and the top's flops take one chain per clock.
