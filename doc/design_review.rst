@@ -13,7 +13,7 @@ DR-32 below.
 
 The last column gives the state at release. A finding is closed when its fix
 is in the design and the runs that cover it pass. On the released RTL and
-bench (commit fef9580) eleven of the twelve runs of the bench list pass, and
+bench (release 1.0, commit 44c2be0) eleven of the twelve runs of the bench list pass, and
 the stall run fails on ``stall_isolated`` alone, a listed miss (DR-22). With
 the markers met at the request (commit c409382) all twelve runs pass. The
 layout findings (DR-9 to DR-11) were judged on run 07, whose layout predates
