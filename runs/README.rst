@@ -139,8 +139,40 @@ fast corner unless the row says otherwise.
      - 0
      - 0
      - 1,250
+   * - 10
+     - ``qm_port``
+     - 44c2be0
+     - sign-off
+     - +40.1
+     - 0
+     - +12.9
+     - 48
+     - 0
+     - 5,661
+   * - 10
+     - ``qm_central``
+     - 44c2be0
+     - sign-off
+     - +24.7
+     - 0
+     - +8.0
+     - 36
+     - 0
+     - 6,794
+   * - 10
+     - ``qm_tile``
+     - 44c2be0
+     - sign-off, ``ir`` failed
+     - +75.9
+     - 0
+     - +3.1
+     - 4
+     - 0
+     - 1,311
 
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,
-``06-final-hierarchy.rst``, ``07-link-state.rst``. Layout pictures of the partitions are in
+``06-final-hierarchy.rst``, ``07-link-state.rst``, ``08-wells.rst``,
+``09-throughput.rst``, ``10-release.rst``, ``11-marker-rule.rst``. Runs 08, 09 and 11
+reached no sign-off of their own, so they have no row. Layout pictures of the partitions are in
 ``images/``, and the tile's is ``doc/images/qm_tile.png``.

@@ -10,86 +10,113 @@ central partition (`qm_central`) and a top (`qm_tile`), with 24 SRAM macros.
 
 ![Tile layout, drawn by make readme-picture](doc/images/qm_tile.png)
 
-**Status: not signed off.** No level gives SIGNOFF PASS. Every check that
-judges the layout passes at both partitions and at the top, DRC at the top
-included, and the top's LVS passes but for its n-well item, which is held open
-as the tool's (see below).
-What keeps every level open is one failing bench run, `stall_backlog` (line
-rate after a stall, review case DR-19): coverage, mutants and gate-level
-simulation are judged only when every run passes. The open items are listed
-below and, row by row, in `signoff/pending`. The figures come from run 07
-(`runs/07-link-state.rst`): the layout built at commit 773a3ac and the sign-off
-runs at commit 5a02813, unless a row names another run.
+**Status: not signed off.** Release 1.0 is commit 44c2be0. Its `make signoff`
+run from a clean checkout (run 10, `runs/10-release.rst`) gives SIGNOFF OPEN at
+both partitions, where every check that judges the layout passes and what
+stays open is one failing bench run (`stall_isolated`, 95.52% of line rate)
+with the coverage, mutant and gate-level checks that wait for it. The top
+gives SIGNOFF FAIL: its static IR drop (`ir`) misses in the first run that
+counts the partitions' power at the top, and it is otherwise open behind the
+same bench run (`bench`, `coverage`, `mutants`, `gatesim`) and the partitions'
+verdicts (`levels`); its DRC and LVS pass, the `wells` item included. Since the release, commit 526eea2 changes the marker rule
+so that every bench run passes (run 11, `runs/11-marker-rule.rst`); that RTL
+is not yet laid out or signed off. The open items are listed below and, row
+by row, in `signoff/pending`. Figures come from run 10 at 44c2be0 unless a row
+names another run.
 
 ## Targets against results
 
 | Target (the specification's) | Result | Source |
 |---|---|---|
-| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met at every level: port +29.4 ps, central +23.5 ps, top +45.0 ps (the top timed with the partitions' views) | sign-off `slack` |
-| hold at FF (and SS, TT) | met at every level: port +7.4 ps, central +6.9 ps, top +2.3 ps at FF | sign-off `slack` |
-| flat timing across both levels | func: setup +14.7 ps (SS), hold +0.7 ps (FF); paths between partitions +346.6 ps setup, +90.5 ps hold. shift: setup +5523.5 ps (SS), hold +0.7 ps (FF) | `make flat-timing` |
-| receive inputs 400 ps, link outputs 450 ps, tile outputs 560 ps, register port 40% | held by the top's constraints, every pin by its direction | sign-off `sdc` (top) |
-| utilization 52% per partition | held by the outline, sized from the synthesized netlist | floorplan check, flow log |
+| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met: port +40.1 ps, central +24.7 ps, top +75.9 ps (the partitions by their views) | sign-off `slack`, run 10 |
+| hold at FF (and SS, TT) | met: port +12.9 ps, central +8.0 ps, top +3.1 ps | sign-off `slack`, run 10 |
+| flat timing across both levels | func and shift: setup +15.9 ps (SS), hold +3.2 ps (FF); between partitions +318.5 ps setup (SS), +78.1 ps hold (FF) | flat timing of `make views`, run 10 |
+| receive inputs 400 ps, link outputs 450 ps, tile outputs 560 ps, register port 40% | held by the top's constraints, every pin by its direction; every partition budget holds against flat timing | sign-off `sdc`, `doc/budgets.rst` |
+| utilization 52% per partition, at the floorplan | central 51.2%; port 52.6% by the synthesized netlist, its outline held at the die-area limit since the walkers came after RTL freeze | floorplan check, flow log |
+| die area (the specification's limits) | port 20,827 um2 (20,850), central 10,735.5 um2 (10,750), tile 157,959 um2 (159,500) | sign-off `goals` |
 | plain channels at most 12 um | 11.8 um | `doc/floorplan.rst` |
-| SLVT at most 25% of cells per level | port 2.6%, central 5.5%, top 0.0% | `scripts/check_targets.py` |
-| core clock insertion 595 ps from the corner pin | 456.2 ps (SS) | tap report |
-| skew 100 ps across both levels | 95.3 ps (SS), 52.2 ps (FF) | tap report |
-| tap-to-tap spread 25 ps | 15.7 ps (SS) | tap report |
-| hold buffers within 10% of cell area | port 1.3%, central 4.2%, top 3.0% | `scripts/check_targets.py` |
-| static IR drop: 0.5% per partition, 2.0% at the top | port 0.38% (54.5 mW), central 0.25% (18.3 mW), top 0.85% | sign-off `ir`, activity of the workload run |
-| line rate under permutation traffic (goal 99.9%) | 100.00% | bench `FIGURE line_rate_pct` |
-| cold flows beside a 4:1 victim (goal 95%) | 102.03%, and 100.39% with some cold flows on the victim's output, at the bench's seed; **at seeds 3 and 5 the same-output figure is 93.13% and 92.89%** | bench `FIGURE victim_rate_pct`, runs by hand |
-| one flit per cycle after a stall (the review's case DR-19) | **79.4%: missed** | bench `FIGURE stall_backlog_rate_pct` |
-| receive pin to tile output without contention, at most 13 cycles | 11 cycles | bench `FIGURE latency_cycles` |
-| cells, about 116,000 placed (estimates 21,000 / 20,000 / 12,000) | synthesized 30,474 per port, 37,862 central, 5,055 top; placed 34,707 per port and 48,596 central and 9,855 top (197,279 in all): above the estimate | synthesis, sign-off `placement` |
+| SLVT at most 25% of cells per level | port 6.5%, central 3.0%, top 0.0% | `scripts/check_targets.py`, run 10 |
+| core clock insertion 595 ps from the corner pin | 450.6 ps (SS) | tap report, run 10 |
+| skew 100 ps across both levels | 84.9 ps (SS), 70.9 ps (FF) | tap report, run 10 |
+| tap-to-tap spread 25 ps | 15.9 ps (SS), 14.6 ps (FF) | tap report, run 10 |
+| hold buffers within 10% of cell area | port 1.3%, central 3.2%, top 5.9% | `scripts/check_targets.py`, run 10 |
+| static IR drop: 0.5% per partition, 2.0% at the top | port 0.33% (55.4 mW), central 0.25% (17.7 mW); **top 5.72% (VDD) and 6.20% (VSS): missed**, with the partitions' power counted at the top for the first time (245 mW in all) | sign-off `ir`, activity of the workload run |
+| line rate under permutation traffic (99.9%) | 100.00% at eight seeds | bench `FIGURE line_rate_pct` |
+| cold flows beside a 4:1 victim (95%), in steady state | 100.00% on other outputs and at least 99.68% on the victim's output, at each of eight seeds | bench `victim_rate_pct`, `victim_same_output_rate_pct` |
+| all four ports toward one output (99.9%) | 99.90% (lowest of lengths 1, 2, 5, 16 and mixed) | bench `output_contention_rate_pct` |
+| drain after a credit pause (99.9%) | 100.00% at 1, 2, 5 and 16 flits | bench `stall_backlog_rate_pct` |
+| a backlog split into an isolation queue (99.9%, design review DR-22) | **95.52%: missed** at 44c2be0; 100.00% at 526eea2 (run 11) | bench `stall_isolated_rate_pct` |
+| a backlog in one bank (99.9%, DR-23) | 100.00% | bench `stall_one_bank_rate_pct` |
+| receive pin to tile output without contention, at most 13 cycles | 11 cycles | bench `latency_cycles` |
+| cells, about 116,000 placed | synthesized 34,863 per port, 38,434 central; placed 39,743 per port, 48,192 central and 10,604 at the top (217,768 in all) | sign-off `size`, `placement` |
 
 ## Closed and open
 
-Closed at both partitions and at the top: `lock`, `design`, `size`, `structure`, `equiv`, `rtl`, `crossings`,
-`placement`, `grid`, `macros` (the port's and the top's; the central
-partition has none), `routing`, `parasitics`, `corners`, `electrical`,
-`slack`, `clocks`, `sdc`, `constrained`, `exceptions`, `power`, `ir`, `drc`,
-and at both partitions `lvs`. Of the project's own
-checks, the four-state reset check, the scan shift through every chain of both
-partitions and the top, the floorplan and scan check, CI's equivalence proof
-of the placed port netlist, the targets check (17 of 17) and the n-well check
-of the tile's GDS pass. The Murphi models (`make model`) were not rerun after
-the message channel got flow control, which they already took as lossless.
+Closed at both partitions in run 10: `lock`, `design`, `size`, `equiv`, `rtl`,
+`structure`, `crossings`, `placement`, `macros` (the port's; the central
+partition has none), `grid`, `routing`, `power`, `ir`, `drc`, `lvs`,
+`corners`, `parasitics`, `slack`, `clocks`, `electrical`, `sdc`,
+`constrained`, `exceptions` and `goals`. Closed at the top in run 10: `lock`, `design`, `size`, `equiv`, `rtl`, `structure`, `crossings`, `placement`, `macros`, `grid`, `routing`, `power`, `drc`, `lvs`, `corners`, `parasitics`, `slack`, `clocks`, `electrical`, `sdc`, `constrained`, `exceptions`, `goals`. Of the project's own
+checks, `make signoff` ran the four-state reset check, the scan shift through
+both partitions' chains, the targets check (17 of 17) and the n-well check of
+the tile's GDS (5,412 wells, each with a tap) in run 10, and all passed; CI's
+floorplan and scan check, equivalence proof of the placed port netlist and
+early checks of every level pass at 44c2be0. Both Murphi models pass (`make model`,
+`doc/model.rst`). CI (`bash .ci/run`) passed in a fresh clone with an empty
+HOME at 44c2be0 (5 of 5 steps).
 
-Open, with their rows in `signoff/pending`:
+Open, with their rows in `signoff/pending` (which holds the rows for the next
+run, at the current commit):
 
-- `stall_backlog` fails (DR-19): after a credit pause leaves 64 one-flit
-  packets queued, the output runs at 79.4% of one flit per cycle. Beyond its
-  sixteen-entry descriptor FIFO a standard queue's requests follow its reads,
-  and a look-ahead that refills at one packet per cycle needs a third access to
-  the single-port link macros. Coverage, mutants and gate-level simulation
-  need every run to pass, so they are open at every level behind it. Over the
-  other runs the coverage check alone gave the port 99.8% of lines and 98.9% of
-  branches and the central partition 100% of both (commit c79d5db).
-- The top's LVS item `wells` reports 1,668 n-wells as reaching no tap: every
-  n-well of the central partition and 359 of each port's 751. It counts as taps
-  only the tap master that the top places (`TAPCELL_ASAP7_75t_R`), while the
-  partitions use the kit's LVT tap cell (`TAPCELL_ASAP7_75t_L`), which is drawn
-  the same but for its threshold marker. Every one of the 1,668 wells holds
-  partition tap cells, and the central partition's GDS enters the tile
-  unchanged. This row is the tool's (`tool:` in `signoff/pending`), and run 08
-  gives the evidence. `scripts/check_wells.py` stands in: it finds a tap cell in
-  each of the tile's 5,340 merged n-wells, and fails the 3,236 partition wells
-  when only the top's tap master counts.
-- The top's `levels` item finds no passing run of either partition, since both
-  partitions are open (above).
-- The workload's same-output figure misses 95% at two of eight seeds (93.13%
-  and 92.89%), run by hand on commit 4556ad6. The bench's own seed passes.
-- Sizes are above the estimates (see the table), and the SRAM timing rests on
-  the kit's typical-only macro views, so figures on macro paths are estimates.
+- The top's static IR drop (`ir`) was 5.72% (VDD) and 6.20% (VSS) in run 10,
+  against 2.0%. Run 10 was the first to count each partition with its own
+  run's power (245 mW in all, against the top's own 5.6 mW before), and the
+  check feeds each partition's current into its M5 pins along one row. Most
+  of the drop lies in the top's M7 and M6 straps. Commit bfc00a0 densifies M6,
+  M7 and the M8-M9 mesh, which gave 1.69% and 1.82% in the check's own
+  analysis on a regridded copy of run 10's database; that grid is not yet
+  built, routed or checked for DRC.
+- `stall_isolated` fails at the release (DR-22, 95.52%): an isolation queue
+  requested only once its marker had been read. Three designs of the
+  descriptor path were built (run 09) and the third kept; a fourth, the marker
+  rule of run 11, gives 100.00% at 526eea2 in simulation and has not been
+  laid out. At the release, coverage, mutants and gate-level simulation wait
+  behind this run at every level. Gate-level simulation in run 10 passed
+  every other run on both netlists of both partitions from three random
+  starts and from all ones.
+- Mutants. With every run passing at 526eea2 (function checks alone, run
+  11), the port's draw caught 22 of 30 over all modules, 26 needed, and 18 of
+  20 in control logic; the central partition's caught 26 of 30 and 18 of 20, both bars met. The tile's draw at f62b6f5 (older RTL,
+  the failing run left out of a local copy of the lists) met both bars, 27 of
+  30 and 14 of 20. The survivors and the tests that answer them are in
+  `doc/verification.rst`. Coverage at 526eea2 passes: the port reaches
+  99.86% of lines and 99.10% of branches, and the central partition 100% of both.
+- The top's `levels` item needs passing partition runs.
+- The SRAM timing and power rest on the kit's typical-only macro views, so
+  figures on macro paths are estimates, and the SRAM macros are empty cells
+  in the GDS.
 - The locked planned sizes (42,000, 40,000 and 24,000 cells) are twice the
   requirements' estimates, so the `size` check allows more than the estimates
   do.
 
-The second review's cases are in `doc/design_review.rst`: DR-12 (packets of
-two VCs in one isolation queue), DR-16 and DR-18 (lost messages), DR-17 (a
-reset of a neighbor alone) and DR-20 (an interrupted register access) are
-fixed and have directed runs, and DR-19 is the open stall case above.
+Closed this round: the top's LVS item `wells`, which counted as taps only the
+tap master that the top places (run 08), now passes, since the partitions
+place the same master; the three idle cycles at each change of port on an
+output and the slow drain of a deep backlog are gone (run 09), and with them
+the workload's same-output misses at three of eight seeds.
+
+## Release 1.0
+
+Release 1.0 is commit 44c2be0. It rests on run 10, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout: it was started at fef9580,
+stopped before any sign-off result when CI showed a missing exception reason
+in the top's constraints, and resumed at 44c2be0, which rebuilt the top and
+reused the partitions' stages, whose inputs had not changed. Verdicts:
+qm_port SIGNOFF OPEN, qm_central SIGNOFF OPEN, qm_tile SIGNOFF FAIL (fails on `ir`). 1.0
+is **not signed off**: the open items above stand with their figures and
+causes. The release bars (`signoff run --release`) were not run at any
+level: each run takes as long as the sign-off itself, and every open item
+fails them. The hand-off views below come from the same build.
 
 ## Building
 
@@ -103,7 +130,7 @@ project's sign-off. The ORFS flow lies in `$FLOW_HOME` and the kit in
 |---|---|
 | `bash .ci/run` | the CI test command: the sign-off command's function checks, the port partition through global placement with its floorplan and scan check, equivalence, and the early checks of every level |
 | `make views` | every level from RTL to GDS, and the hand-off views in `build/views` (see below) |
-| `make signoff` | `make views`, then the sign-off command at every level and the project's own checks |
+| `make signoff` | `make views`, then the sign-off command at every level and the project's own checks; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make model` | the two Murphi models (needs the rumur package), outside CI |
 
 `build/` is where every run writes. A stage is redone when the content of its
