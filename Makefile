@@ -16,9 +16,12 @@ CI_OUT := build/ci
 
 # HAND-OFF VIEWS
 # Every level through its ECO and abstracts first, then the views of flow/views.mk, which read
-# the results in place.
+# the results in place. The partitions build side by side; the top's synthesis
+# needs their timing views, so it starts after them.
 .PHONY: views
-views: qm_port-abstract qm_central-abstract top-eco
+views:
+	$(MAKE) --no-print-directory -j2 qm_port-abstract qm_central-abstract
+	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory top-abstract
 	$(MAKE) --no-print-directory views-collect
 
