@@ -43,7 +43,8 @@ while {$insertion < $::env(CLOCK_INSERTION_PS) - 15 && $added < 12} {
 puts [format "clock: mean register arrival %.1f ps after %d root buffers" $insertion $added]
 
 # TREE TAPS
-# tree buffers with net, place and arrival
+# Tree buffers with net, place and arrival. The root's delay buffers are no
+# taps, because a macro hung there loads the whole tree's root.
 set taps {}
 set frontier [list $root_net]
 while {[llength $frontier]} {
@@ -55,10 +56,11 @@ while {[llength $frontier]} {
     if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend frontier [$output getNet]
+        if {[string match clock_delay* [$inst getName]]} continue
         set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
         lassign [$inst getLocation] x y
         lappend taps [list [$output getNet] $x $y [rise_arrival $pin]]
-        lappend frontier [$output getNet]
       }
     }
   }
