@@ -61,6 +61,7 @@ foreach {net_name start} [list VDD [expr {$pitch / 2.0}] VSS $pitch] {
 set toml [open $::env(TOP_DIR)/power_sources.toml w]
 puts $toml "\[power\]"
 puts $toml {mode = "func"}
+puts $toml {workload = "+test=workload"}
 dict for {net_name points} $sources {
   puts $toml "sources.$net_name = \[[join $points {, }]\]"
 }
