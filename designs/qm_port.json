@@ -57,10 +57,10 @@
       "+test=isolation,xon_xoff,notify_low_vc,workload +seed=3",
       "+test=core_reset,reg_reset,reset_backlog,workload +seed=4",
       "+test=malformed,gaps,open_tail,workload +seed=5",
-      "+test=upstream_reset,downstream_reset,open_queues,workload +seed=6",
+      "+test=upstream_reset,downstream_reset,open_queues,way_records,workload +seed=6",
       "+test=message_storm,held_messages,iso_turns,port_messages,workload +seed=7",
       "+test=no_isolation,bank_pressure,full_port,workload +seed=8",
-      "+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits"
+      "+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways"
     ]
   },
   "spec": null,

@@ -4458,6 +4458,133 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // RECORDS AND VCS OF EVERY WAY
+  // Downstream messages fill both sets of each port way by way, with queues on VC1, VC2, VC1 and VC3.
+  // Each record is removed by a downstream release and made anew under another queue number. An Xoff
+  // of the old number must leave every queue alone and one of the new number must hold it, so a queue
+  // that kept the old number or lost its VC lets its packets through.
+  task automatic test_way_records();
+    int vc[8];
+    int egress[8];
+    qm_packet passing[$];
+    qm_packet held[$];
+    logic [31:0] allocations;
+    watchdog_cycles = 20000;
+    for (int i = 0; i < 8; i++) begin
+      vc[i] = i % 4 == 1 ? 2 : (i % 4 == 3 ? 3 : 1);
+      egress[i] = 16 * (i % 4) + 4 + 2 * (i / 4) + (i / 4 + vc[i]) % 2;
+    end
+    power_up();
+    reg_write_value(central_register(0), 32'h0);
+    for (int p = 0; p < 4; p++) begin
+      note($sformatf("port %0d: records renewed in all eight ways", p));
+      reg_write_value(port_register(p, 5), 32'hffff);
+      reg_read(port_register(p, 'h14), allocations);
+      for (int i = 0; i < 8; i++) begin
+        downstream_message(egress[i] / 16, KIND_ISOLATION, p, 1 + i, 1, make_key(20 + i, 0, 0), egress[i], vc[i]);
+        wait_cycles(10);
+        if (i % 4 == 3)
+          reg_check(port_register(p, 'h16), i == 3 ? 32'h0f : 32'hff,
+                    $sformatf("ACTIVE_QUEUES of port %0d after four messages for set %0d", p, i / 4));
+      end
+
+      // RELEASED AND RENEWED
+      for (int i = 0; i < 8; i++)
+        downstream_message(egress[i] / 16, KIND_RELEASE, p, 1 + i, 1, make_key(20 + i, 0, 0), egress[i], vc[i]);
+      wait_messages_taken(400, $sformatf("port %0d: downstream releases", p));
+      wait_cycles(20);
+      for (int i = 0; i < 8; i++)
+        downstream_message(egress[i] / 16, KIND_ISOLATION, p, 17 + i, 1, make_key(20 + i, 0, 0), egress[i], vc[i]);
+      wait_messages_taken(400, $sformatf("port %0d: isolation messages for present keys", p));
+      wait_cycles(20);
+      reg_check(port_register(p, 'h14), allocations + 8,
+                $sformatf("ALLOCATIONS of port %0d after the records were renewed", p));
+
+      // XOFF OF THE OLD NUMBERS
+      passing.delete();
+      for (int i = 0; i < 8; i++)
+        downstream_message(egress[i] / 16, KIND_XOFF, p, 1 + i, 0, 0, egress[i]);
+      wait_messages_taken(400, $sformatf("port %0d: Xoff of the released records", p));
+      wait_cycles(20);
+      for (int i = 0; i < 8; i++)
+        passing.push_back(send_routed(p, vc[i], 4, egress[i], 20 + i, 50));
+      wait_delivered(passing, 400, $sformatf("port %0d: Xoff naming released records", p));
+
+      // XOFF OF THE NEW NUMBERS
+      held.delete();
+      for (int i = 0; i < 8; i++)
+        downstream_message(egress[i] / 16, KIND_XOFF, p, 17 + i, 0, 0, egress[i]);
+      wait_messages_taken(400, $sformatf("port %0d: Xoff of the renewed records", p));
+      wait_cycles(20);
+      for (int i = 0; i < 8; i++)
+        held.push_back(send_routed(p, vc[i], 4, egress[i], 20 + i, 51));
+      wait_cycles(200);
+      expect_held(held, $sformatf("port %0d: queues in Xoff by their renewed records", p));
+      for (int i = 0; i < 8; i++)
+        downstream_message(egress[i] / 16, KIND_XON, p, 17 + i, 0, 0, egress[i]);
+      wait_delivered(held, 600, $sformatf("port %0d: queues after the Xon of their renewed records", p));
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // PEER MARKERS IN THE FIRST SET
+  // A queue of a three-hop key waits for the packets of its two-hop prefix that a queue of the same set
+  // and VC held at its allocation. The prefix queue is held by an Xoff from downstream. Idle queues of
+  // other keys first take the ways in idle_ways, so that the longer key gets long_way.
+  task automatic peer_marker_case(int p, int vc, int egress, int hop, int short_way, int long_way,
+                                  logic [3:0] idle_ways);
+    qm_packet group[$];
+    logic [31:0] active;
+    note($sformatf("port %0d: prefix queue in way %0d, longer key in way %0d", p, short_way, long_way));
+    downstream_message(egress / 16, KIND_ISOLATION, p, 9, 1, make_key(hop, 0, 0), egress, vc);
+    wait_cycles(30);
+    downstream_message(egress / 16, KIND_XOFF, p, 9, 0, 0, egress);
+    wait_cycles(20);
+    for (int k = 0; k < 2; k++)
+      group.push_back(send_routed(p, vc, 4, egress, hop, 52));
+    wait_cycles(40);
+    for (int w = 0; w < 4; w++)
+      if (idle_ways[w]) begin
+        downstream_message(egress / 16, KIND_ISOLATION, p, 11 + w, 1, make_key(hop + 1 + w, 0, 0),
+                           egress + 2 + 2 * w, vc);
+        wait_cycles(10);
+      end
+    downstream_message(egress / 16, KIND_ISOLATION, p, 10, 2, make_key(hop, 52, 0), egress, vc);
+    wait_cycles(30);
+    active = 32'(idle_ways) | (32'h1 << short_way) | (32'h1 << long_way);
+    reg_check(port_register(p, 'h16), active,
+              $sformatf("ACTIVE_QUEUES of port %0d with the longer key in way %0d", p, long_way));
+    for (int k = 0; k < 2; k++)
+      group.push_back(send_routed(p, vc, 4, egress, hop, 52));
+    wait_cycles(300);
+    expect_held(group, $sformatf("port %0d: longer key in way %0d behind its prefix in way %0d", p, long_way,
+                                 short_way));
+    downstream_message(egress / 16, KIND_XON, p, 9, 0, 0, egress);
+    wait_delivered(group, 1000, $sformatf("port %0d after the Xon of the prefix queue", p));
+  endtask
+
+  // Two arrangements that port_messages does not reach: the prefix in the first way and the longer key
+  // in the third (VC1), and the prefix in the second way and the longer key in the first (VC0).
+  task automatic test_peer_ways();
+    watchdog_cycles = 20000;
+    power_up();
+    reg_write_value(central_register(0), 32'h0);
+    for (int p = 0; p < 4; p++) begin
+      reg_write_value(port_register(p, 5), 32'hffff);
+      peer_marker_case(p, 1, 37, 44, 0, 2, 4'b0000);
+
+      // the idle queues leave before the second arrangement
+      reg_write_value(port_register(p, 5), 16);
+      wait_cycles(100);
+      reg_check(port_register(p, 'h16), 0, $sformatf("ACTIVE_QUEUES of port %0d after the releases", p));
+      reg_write_value(port_register(p, 5), 32'hffff);
+      peer_marker_case(p, 0, 38, 45, 1, 0, 4'b1100);
+    end
+    drain();
+    check_counters();
+  endtask
+
   task automatic restart_bench();
     monitor_on = 0;
     reg_monitor_on = 0;
@@ -4513,6 +4640,8 @@ module qm_tile_tb;
       "marker_vc3": test_marker_vc3();
       "port_messages": test_port_messages();
       "marker_other_output": test_marker_other_output();
+      "way_records": test_way_records();
+      "peer_ways": test_peer_ways();
       default: fail({"unknown test ", test_name});
     endcase
     end_test();
