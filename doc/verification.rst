@@ -465,6 +465,26 @@ Tests and runs
        the last drain one Xon and four releases.
      -
      -
+   * - ``way_records``
+     - Downstream messages fill both sets of each port in turn, way by way,
+       with queues on VC1, VC2, VC1 and VC3, and ``ACTIVE_QUEUES`` must show
+       each set full. Every record is then removed by a downstream release
+       and made anew under another queue number with no allocation. An
+       Xoff of each old number must leave its queue sending, and an Xoff
+       of each new number must hold its packets for 200 cycles until the
+       Xon.
+     -
+     -
+   * - ``peer_ways``
+     - On each port, a queue of a three-hop key must wait 300 cycles behind
+       the packets of its two-hop prefix, held by a downstream Xoff in the
+       same set, in two ways of the first set that ``port_messages`` does
+       not use: the prefix in the first way and the longer key in the
+       third (VC1), and the prefix in the second way and the longer key in
+       the first (VC0), after two idle queues took the third and fourth.
+       ``ACTIVE_QUEUES`` must show each queue in its way.
+     -
+     -
 
 
 The bench list holds twelve runs. Each test seeds the bench's generator from
@@ -494,17 +514,17 @@ and in a shared run, so each run is a case of its own.
      - ``core_reset``, ``reg_reset``, ``reset_backlog``, ``workload``
    * - ``+test=malformed,gaps,open_tail,workload +seed=5``
      - ``malformed``, ``gaps``, ``open_tail``, ``workload``
-   * - ``+test=upstream_reset,downstream_reset,open_queues,workload +seed=6``
+   * - ``+test=upstream_reset,downstream_reset,open_queues,way_records,workload +seed=6``
      - ``upstream_reset``, ``downstream_reset``, ``open_queues``,
-       ``workload``
+       ``way_records``, ``workload``
    * - ``+test=message_storm,held_messages,iso_turns,port_messages,workload +seed=7``
      - ``message_storm``, ``held_messages``, ``iso_turns``,
        ``port_messages``, ``workload``
    * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
      - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
-   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits``
+   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways``
      - ``registers``, ``reg_inflight_reset``, ``iso_refill``,
-       ``full_resume``, ``root_tokens``, ``output_credits``
+       ``full_resume``, ``root_tokens``, ``output_credits``, ``peer_ways``
 
 The stall backlogs of DR-22 and DR-23 run on their own, so that the listed
 miss of ``stall_isolated`` does not hide the figure of ``stall_backlog``.
@@ -858,6 +878,23 @@ means a copy in the build folder, never committed.
        state in port 2's last way)
      - the seed 7 run stops at its time limit with the first and reports 40
        errors in ``port_messages`` with the second
+   * - ``way_records``
+     - copies of the RTL in which no entry 0 takes the new queue number when
+       its record is renewed, or no entry 6 takes its VC at allocation
+       (the tile's survivors 27 and 103, in every port), and those mutants
+       in the tile's draw at 6b72295
+     - with the first, each port's packets through an Xoff of its released
+       records are not delivered within 400 cycles and the run ends at the
+       watchdog. With the second, a packet of the VC1 queue in way 2 of the
+       second set leaves while its renewed record holds it in Xoff, in
+       every port. The draw fails as listed under "Mutants".
+   * - ``peer_ways``
+     - copies of the RTL in which entry 0 ignores its marker on way 1, or
+       entry 2 loses its marker on way 0 (the tile's survivors 25 and 99,
+       in every port), and those mutants in the tile's draw at 6b72295
+     - on every port, both packets of the longer key leave while they had
+       to wait, and the scoreboard reports them out of order in their flow.
+       The draw fails as listed under "Mutants".
 
 Coverage
 --------
@@ -917,7 +954,8 @@ A mutant changes one bit of one instance. In the tile's draw an isolation
 table mutant therefore names one entry of one port (for example the
 ``sent`` flag of entry 3 of port 0), and a test catches it only if that
 port uses that entry in that way. ``port_messages`` runs its cases on every
-port and fills every way of both sets for that reason.
+port and fills every way of both sets for that reason, and ``way_records``
+and ``peer_ways`` run on every port as well.
 
 .. list-table::
    :header-rows: 1
@@ -961,10 +999,18 @@ port and fills every way of both sets for that reason.
        ``root_tokens``
      - 27 of 30
      - 14 of 20
+   * - ``qm_tile``
+     - 62c86e9, the marker rule of 1298579, all twelve runs
+     - 25 of 30
+     - 15 of 20
+   * - ``qm_tile``
+     - 6b72295, with ``way_records`` and ``peer_ways``
+     - 27 of 30
+     - 17 of 20
 
 The port's draw at 9bf1d95 meets both bars. Its RTL is that of 670dc64,
 and every run of its ten passed with no mutant on, in 33.2 s of simulation
-together. The tile's draw at f62b6f5 meets both bars as well, with 27 of
+together. The tile's draw at f62b6f5 met both bars as well, with 27 of
 30 over all modules (mutants 3, 15, 23 and 24 proved equivalent) and 14 of
 20 in control logic. Mutants 1 (the ``sent`` flag of entry 3 of port 0)
 and 29 (``xoff_sent`` of entry 7 of port 2), which survived the list of
@@ -973,10 +1019,33 @@ at its time limit with the first and reports 40 errors in
 ``port_messages`` with the second. The central partition was not drawn
 again on the released RTL, so its last figures are those of b24030f.
 
-The tile's draw at f62b6f5 ran on the released RTL. Its eleven runs passed
-with no mutant on, in 59.4 s of Verilator wall time together (324 us of
-simulated time, 3.6 to 8.2 s a run). ``port_messages`` adds 18,355 cycles to
-the seed 7 run, which took 5.9 s. Survivors of that draw:
+The tile's draw at f62b6f5 ran on the released RTL with eleven runs, in
+59.4 s of Verilator wall time together. The marker rule of 1298579 changed
+the port after that, and the draw moved with it. The tile's two later draws
+were made by the sign-off's own command on the full list of twelve runs,
+with no local copy. At 62c86e9 (``--only
+lock,design,bench,coverage,mutants -j 3``) every run passed with no mutant
+on, in 137 s of Verilator wall time together, and the draw caught 25 of 30
+over all modules (mutants 3, 15, 23 and 24 proved equivalent), below the
+bar, and 15 of 20 in control logic.
+
+At 6b72295 (``--only lock,design,bench,mutants -j 3``) ``way_records`` adds
+3,305 cycles to the seed 6 run and ``peer_ways`` 5,658 cycles to the
+register run. Every run passed with no mutant on, in 134 s together, and
+the draw catches 27 of 30 over all modules and 17 of 20 in control logic,
+which meets both bars. The four survivors that the new tests answer fail
+as follows:
+
+* All 25 and control 99: ``peer_ways`` reports both packets of the longer
+  key out of order and left while they had to wait, on port 1 in the
+  second arrangement and on port 3 in the first.
+* All 27: the seed 6 run ends at the watchdog of ``way_records``, because
+  port 1's packets through an Xoff of a released record are never sent.
+* Control 103: a packet of port 3's VC1 queue in the third way of the
+  second set leaves while its renewed record holds it in Xoff.
+
+Survivors of the tile's draw at 62c86e9, with the test that now catches
+each or the reason none does:
 
 .. list-table::
    :header-rows: 1
@@ -994,33 +1063,57 @@ the seed 7 run, which took 5.9 s. Survivors of that draw:
      - ``tx0_vc`` reads 1 during a core reset and in the first cycle after
        it, while ``tx0_valid`` is low.
      - None. The interface gives ``tx{o}_vc`` a meaning only with a flit.
-   * - all 30, ``u_port1.u_store``: reset write of ``next_desc[7]`` goes to
-       entry 5
-     - Entry 7 keeps its descriptor through a core reset. As for the port's
-       survivor 15 below, that descriptor is used only beside a cleared
-       valid or missing bit, so nothing at the pins changes.
+   * - all 25, ``u_port1.u_table``: the marker of entry 0 on its peer in
+       way 1 ignored for the waiting flag
+     - A queue of a longer key in the first way of the first set does not
+       wait for the packets of its prefix queue in the second way, so it
+       overtakes them.
+     - ``peer_ways``, second arrangement
+   * - all 27, ``u_port1.u_table``: entry 0 keeps its old queue number
+       when an isolation message renews its downstream record
+     - After a downstream release and a new isolation message for the same
+       key and VC, an Xoff of the new number is ignored and one of the old
+       number stops the queue.
+     - ``way_records``
+   * - all 31, ``u_port1.u_store``: reset write of ``next_desc[7]`` goes
+       to entry 5
+     - Entry 7 keeps its descriptor through a core reset. That descriptor
+       is used only beside a cleared valid or missing bit, so nothing at
+       the pins changes.
      - None, equivalent
-   * - control 90, ``u_port0.u_table``: one peer flag cleared in every
-       cycle, as if its peer were released
-     - A queue allocated in that way does not wait for the packets of its
-       key in that one peer way, so it may overtake them.
-     - Not caught. ``port_messages`` places the longer key in the second
-       way of the second set with its peer in the first way, which is one
-       of the twelve pairs of a port.
-   * - control 94, ``qm_request_fifo`` of port 1 and output 2: free flag
+   * - control 93, ``qm_request_fifo`` of port 1 and output 2: free flag
        of the last entry ignores that the entry is filled
      - Only a push into a full FIFO without a pop, which the FIFO's
        ``no_overflow`` assertion rules out.
      - None, equivalent in every reachable state
-   * - control 102, ``u_port1.u_table``: one peer marker compare inverted
-     - As control 90, for port 1: the queue stops waiting for that peer
-       way at once.
-     - Not caught, for the reason given for control 90
-   * - control 100 (``u_port0.u_store``, ``held_clear[9]`` stuck at 0 where
-       it clears ``next_desc_missing``), 101 (lost reset of port 2's select
-       counts) and 104 (``u_port3.u_table.vc`` reset inverted)
-     - not analysed yet
-     - not analysed yet
+   * - control 99, ``u_port3.u_table``: the marker of entry 2 on its peer
+       in way 0 rewritten in every cycle with the value of an allocation
+       elsewhere, which is zero unless a longer key is being allocated
+     - A queue of a longer key in the third way of the first set does not
+       wait for its prefix queue in the first way.
+     - ``peer_ways``, first arrangement
+   * - control 100, ``u_port0.u_store``: ``held_clear[9]`` stuck at 0
+       where a write into the bank of the queue's newest flit clears
+       ``next_desc_missing``
+     - Only when the walker pushes the held successor descriptor of queue 9
+       (the second way of the second set) in the same cycle as a write to
+       that queue into the bank of its newest flit. The missing flag then
+       stays set, and the descriptor can be pushed a second time.
+     - Not caught. A sweep that drained that queue's backlog at one flit
+       every one to three cycles while its packets kept arriving was tried
+       and not kept. A probe in a copy of the RTL saw three held pushes of
+       queue 9 in its 8,555 cycles, none of them beside a write to the
+       queue.
+   * - control 101, ``u_port2.u_receive``: the select count of queue 5
+       counts a flit taken in the first cycle of a core reset
+     - Nothing. The count is cleared in the next cycle of the reset, and
+       the interface holds ``rst_core_n`` low for at least four cycles.
+     - None, equivalent under every reset that the interface allows
+   * - control 103, ``u_port3.u_table``: the allocation never writes the
+       VC of entry 6, whose enable takes the inverted reset
+     - A queue in the third way of the second set keeps VC0, so the
+       packets of its key on another VC pass it by.
+     - ``way_records``, whose queue in that way is on VC1
 
 Survivors of the central partition's draw at b02edee, with the test that
 now catches each or the reason none does:
@@ -1228,4 +1321,8 @@ Limits of the bench
   after the one flagged tail was read. With the two-entry FIFOs of the
   released RTL three tails are flagged, and whether a round still meets
   that cycle was not checked.
+* Peer markers are checked for two of the twelve way pairs of a set: the
+  longer key in the third way behind its prefix in the first (both sets)
+  and in the first way behind the second (first set only). A fault in the
+  marker of another pair is not caught.
 * Scan is not exercised.
