@@ -4458,6 +4458,150 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // TURNS OF ONE-FLIT ISOLATION QUEUES
+  // As iso_turns, with one-flit packets and the whole downstream buffer, so that both queues can
+  // request in every cycle once credits return and the order of departures is the order of the
+  // round-robin choice.
+  task automatic test_iso_rotation();
+    qm_packet first[$];
+    qm_packet second[$];
+    int order[$];
+    int run;
+    int longest;
+    int left[2];
+    watchdog_cycles = 20000;
+    hold_output(2, 1);
+    power_up();
+    reg_write_value(central_register(0), 32'h0);
+    reg_write_value(port_register(0, 5), 4000);
+    downstream_message(2, KIND_ISOLATION, 0, 1, 1, make_key(9, 0, 0), 32, 0);
+    downstream_message(2, KIND_ISOLATION, 0, 2, 1, make_key(9, 0, 0), 34, 0);
+    wait_cycles(20);
+    reg_check(port_register(0, 'h14), 2, "ALLOCATIONS for two keys toward output 2");
+    for (int k = 0; k < 16; k++) begin
+      first.push_back(send_routed(0, 0, 1, 32, 9, 0));
+      second.push_back(send_routed(0, 0, 1, 34, 9, 0));
+    end
+    wait_cycles(200);
+    hold_output(2, 0);
+    wait_delivered(first, 1000, "port 0: first isolation queue toward output 2");
+    wait_delivered(second, 1000, "port 0: second isolation queue toward output 2");
+
+    // departures in cycle order, while both queues hold packets
+    for (longint c = 0; c <= cycle; c++) begin
+      foreach (first[i])
+        if (first[i].head_out_cycle == c)
+          order.push_back(0);
+      foreach (second[i])
+        if (second[i].head_out_cycle == c)
+          order.push_back(1);
+    end
+    left = '{16, 16};
+    run = 0;
+    longest = 0;
+    foreach (order[i]) begin
+      if (left[0] == 0 || left[1] == 0)
+        break;
+      run = (i > 0 && order[i] == order[i - 1]) ? run + 1 : 1;
+      if (run > longest)
+        longest = run;
+      left[order[i]]--;
+    end
+    note($sformatf("port 0: longest run of one isolation queue toward output 2 is %0d packets", longest));
+    if (longest > 2)
+      fail($sformatf("port 0: %0d one-flit packets of one isolation queue left in a row while the other waited",
+                     longest));
+    drain();
+    check_counters();
+  endtask
+
+  // OPEN PACKETS IN THE SECOND AND FOURTH WAYS
+  // As open_queues, with two VC1 queues allocated first, so that the VC3 queue takes the second way
+  // of the first set and the VC0 queue its fourth way.
+  task automatic test_open_ways();
+    qm_packet first;
+    qm_packet second;
+    qm_packet group[$];
+    logic [31:0] value;
+    int egress[4] = '{7, 23, 39, 40};
+    int vc[4] = '{1, 3, 1, 0};
+    watchdog_cycles = 20000;
+    power_up();
+    reg_write_value(central_register(0), 32'h0);
+    reg_write_value(port_register(0, 5), 60);
+    for (int i = 0; i < 4; i++) begin
+      downstream_message(egress[i] / 16, KIND_ISOLATION, 0, i + 1, 1, make_key(9, 0, 0), egress[i], vc[i]);
+      wait_cycles(8);
+    end
+    first = make_routed(0, vc[1], 3, egress[1], 9, 0);
+    second = make_routed(0, vc[3], 3, egress[3], 9, 0);
+    raw_flit(0, first, 0, 1'b1, 1'b0, 0);
+    raw_flit(0, second, 0, 1'b1, 1'b0, 0);
+    raw_flit(0, first, 1, 1'b0, 1'b0, 150);
+    raw_flit(0, first, 2, 1'b0, 1'b1, 150);
+    raw_flit(0, second, 1, 1'b0, 1'b0, 300);
+    raw_flit(0, second, 2, 1'b0, 1'b1, 0);
+    group.push_back(first);
+    group.push_back(second);
+    reg_check(port_register(0, 'h14), 4, "ALLOCATIONS after four messages for the first set");
+
+    while (first.delivered == 0)
+      wait_cycles(1);
+    wait_cycles(100);
+    reg_read(port_register(0, 'h16), value);
+    if (value != 32'h0a)
+      fail($sformatf("port 0: ACTIVE_QUEUES %h with packets open on vc 3 in way 1 and vc 0 in way 3", value));
+    reg_check(port_register(0, 'h15), 2, "RELEASES while a packet is open on vc 3");
+
+    while (second.delivered == 0)
+      wait_cycles(1);
+    wait_cycles(100);
+    reg_read(port_register(0, 'h16), value);
+    if (value != 32'h08)
+      fail($sformatf("port 0: ACTIVE_QUEUES %h with a packet open on vc 0 in way 3", value));
+    reg_check(port_register(0, 'h15), 3, "RELEASES while a packet is open on vc 0");
+
+    wait_delivered(group, 600, "open packets of the first set");
+    wait_cycles(150);
+    reg_check(port_register(0, 'h15), 4, "RELEASES after the open packets closed");
+    drain();
+    check_counters();
+  endtask
+
+  // BACKLOG OF AN ISOLATION QUEUE IN THE FOURTH WAY
+  // Three downstream messages fill the first set's second to fourth ways with VC0 queues toward
+  // output 2. The fourth way's queue is in the group of walker 3, which nothing else uses, so its
+  // backlog of one-flit packets behind a credit pause must leave at one flit per cycle.
+  task automatic test_iso_backlog();
+    qm_packet group[$];
+    real rate;
+    longint first;
+    int egress[3] = '{32, 34, 36};
+    watchdog_cycles = 20000;
+    hold_output(2, 1);
+    power_up();
+    reg_write_value(central_register(0), 32'h0);
+    reg_write_value(port_register(0, 5), 4000);
+    for (int i = 0; i < 3; i++) begin
+      downstream_message(2, KIND_ISOLATION, 0, i + 1, 1, make_key(9, 0, 0), egress[i], 0);
+      wait_cycles(8);
+    end
+    wait_cycles(20);
+    reg_check(port_register(0, 'h16), 32'h0e, "ACTIVE_QUEUES after three messages for the first set");
+    for (int k = 0; k < 48; k++)
+      group.push_back(send_routed(0, 0, 1, 36, 9, 0));
+    wait_sent(group, 400, "48 packets toward egress port 36");
+    wait_cycles(100);
+    hold_output(2, 0);
+    backlog_rate(2, 48, 1000, rate, first);
+    note($sformatf("port 0: backlog of the fourth way's queue left output 2 at %0.2f%%", rate));
+    if (rate < 99.9)
+      fail($sformatf("port 0: backlog of the fourth way's queue left output 2 at %0.2f%% of one flit per cycle",
+                     rate));
+    drain();
+    check_counters();
+  endtask
+
   task automatic restart_bench();
     monitor_on = 0;
     reg_monitor_on = 0;
@@ -4513,6 +4657,9 @@ module qm_tile_tb;
       "marker_vc3": test_marker_vc3();
       "port_messages": test_port_messages();
       "marker_other_output": test_marker_other_output();
+      "iso_rotation": test_iso_rotation();
+      "open_ways": test_open_ways();
+      "iso_backlog": test_iso_backlog();
       default: fail({"unknown test ", test_name});
     endcase
     end_test();
