@@ -4602,6 +4602,56 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // WALKER THAT JOINS A STANDARD QUEUE AT ITS LAST PACKETS
+  // The VC0 queue in the third way of port 0's first set is in the group of walker 2 and holds four
+  // one-flit packets behind a credit pause, so walker 2 stays with it. Seven one-flit VC2 packets
+  // then wait for output 1, whose credits return first, so VC2's standard queue refills from its
+  // reads alone. Output 2 is released 3 to 7 cycles later, one more in each round, and walker 2
+  // joins the standard queue when its last packet's descriptor lies in the tail register of the
+  // oldest bank. The scan must push it at once, so the last packet leaves in the cycle after the
+  // one before it, within one more cycle.
+  task automatic test_walker_join();
+    qm_packet blocked[$];
+    qm_packet standard[$];
+    longint gap;
+    for (int round = 0; round < 5; round++) begin
+      if (round > 0)
+        restart_bench();
+      blocked.delete();
+      standard.delete();
+      watchdog_cycles = 20000;
+      hold_output(1, 1);
+      hold_output(2, 1);
+      power_up();
+      reg_write_value(central_register(0), 32'h0);
+      reg_write_value(port_register(0, 5), 4000);
+      downstream_message(2, KIND_ISOLATION, 0, 1, 1, make_key(9, 0, 0), 32, 0);
+      wait_cycles(8);
+      downstream_message(2, KIND_ISOLATION, 0, 2, 1, make_key(9, 0, 0), 34, 0);
+      wait_cycles(20);
+      reg_check(port_register(0, 'h16), 32'h06, "ACTIVE_QUEUES with the second and third ways of the first set");
+      for (int k = 0; k < 4; k++)
+        blocked.push_back(send_routed(0, 0, 1, 34, 9, 0));
+      wait_sent(blocked, 200, "four packets toward egress port 34");
+      wait_cycles(20);
+      for (int k = 0; k < 7; k++)
+        standard.push_back(send_packet(0, 2, 1, 18));
+      wait_sent(standard, 200, "seven vc 2 packets toward egress port 18");
+      wait_cycles(50);
+      hold_output(1, 0);
+      wait_cycles(3 + round);
+      hold_output(2, 0);
+      wait_delivered(standard, 1000, "port 0: vc 2 packets toward output 1");
+      wait_delivered(blocked, 1000, "port 0: packets of the third way's queue");
+      gap = standard[6].head_out_cycle - standard[5].head_out_cycle;
+      note($sformatf("round %0d: last vc 2 packet left %0d cycles after the one before", round, gap));
+      if (gap > 2)
+        fail($sformatf("round %0d: last vc 2 packet of port 0 left %0d cycles after the one before", round, gap));
+      drain();
+    end
+    check_counters();
+  endtask
+
   task automatic restart_bench();
     monitor_on = 0;
     reg_monitor_on = 0;
@@ -4660,6 +4710,7 @@ module qm_tile_tb;
       "iso_rotation": test_iso_rotation();
       "open_ways": test_open_ways();
       "iso_backlog": test_iso_backlog();
+      "walker_join": test_walker_join();
       default: fail({"unknown test ", test_name});
     endcase
     end_test();
