@@ -4461,57 +4461,71 @@ module qm_tile_tb;
   // TURNS OF ONE-FLIT ISOLATION QUEUES
   // As iso_turns, with one-flit packets and the whole downstream buffer, so that both queues can
   // request in every cycle once credits return and the order of departures is the order of the
-  // round-robin choice.
+  // round-robin choice. VC0 queues toward output 2 take the ways of a set from the second on, and
+  // the rounds pair the second and third ways of the first set, its third and fourth, and the
+  // third and fourth of the second set.
   task automatic test_iso_rotation();
+    int keys[3][3] = '{'{32, 34, -1}, '{32, 34, 36}, '{33, 35, 37}};
+    int pair[3][2] = '{'{32, 34}, '{34, 36}, '{35, 37}};
     qm_packet first[$];
     qm_packet second[$];
     int order[$];
     int run;
     int longest;
     int left[2];
-    watchdog_cycles = 20000;
-    hold_output(2, 1);
-    power_up();
-    reg_write_value(central_register(0), 32'h0);
-    reg_write_value(port_register(0, 5), 4000);
-    downstream_message(2, KIND_ISOLATION, 0, 1, 1, make_key(9, 0, 0), 32, 0);
-    downstream_message(2, KIND_ISOLATION, 0, 2, 1, make_key(9, 0, 0), 34, 0);
-    wait_cycles(20);
-    reg_check(port_register(0, 'h14), 2, "ALLOCATIONS for two keys toward output 2");
-    for (int k = 0; k < 16; k++) begin
-      first.push_back(send_routed(0, 0, 1, 32, 9, 0));
-      second.push_back(send_routed(0, 0, 1, 34, 9, 0));
-    end
-    wait_cycles(200);
-    hold_output(2, 0);
-    wait_delivered(first, 1000, "port 0: first isolation queue toward output 2");
-    wait_delivered(second, 1000, "port 0: second isolation queue toward output 2");
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0)
+        restart_bench();
+      first.delete();
+      second.delete();
+      order.delete();
+      watchdog_cycles = 20000;
+      hold_output(2, 1);
+      power_up();
+      reg_write_value(central_register(0), 32'h0);
+      reg_write_value(port_register(0, 5), 4000);
+      for (int i = 0; i < 3; i++)
+        if (keys[round][i] >= 0) begin
+          downstream_message(2, KIND_ISOLATION, 0, i + 1, 1, make_key(9, 0, 0), keys[round][i], 0);
+          wait_cycles(8);
+        end
+      wait_cycles(20);
+      for (int k = 0; k < 16; k++) begin
+        first.push_back(send_routed(0, 0, 1, pair[round][0], 9, 0));
+        second.push_back(send_routed(0, 0, 1, pair[round][1], 9, 0));
+      end
+      wait_cycles(200);
+      hold_output(2, 0);
+      wait_delivered(first, 1000, "port 0: first isolation queue toward output 2");
+      wait_delivered(second, 1000, "port 0: second isolation queue toward output 2");
 
-    // departures in cycle order, while both queues hold packets
-    for (longint c = 0; c <= cycle; c++) begin
-      foreach (first[i])
-        if (first[i].head_out_cycle == c)
-          order.push_back(0);
-      foreach (second[i])
-        if (second[i].head_out_cycle == c)
-          order.push_back(1);
-    end
-    left = '{16, 16};
-    run = 0;
-    longest = 0;
-    foreach (order[i]) begin
-      if (left[0] == 0 || left[1] == 0)
-        break;
-      run = (i > 0 && order[i] == order[i - 1]) ? run + 1 : 1;
-      if (run > longest)
-        longest = run;
-      left[order[i]]--;
-    end
-    note($sformatf("port 0: longest run of one isolation queue toward output 2 is %0d packets", longest));
-    if (longest > 2)
-      fail($sformatf("port 0: %0d one-flit packets of one isolation queue left in a row while the other waited",
+      // departures in cycle order, while both queues hold packets
+      for (longint c = 0; c <= cycle; c++) begin
+        foreach (first[i])
+          if (first[i].head_out_cycle == c)
+            order.push_back(0);
+        foreach (second[i])
+          if (second[i].head_out_cycle == c)
+            order.push_back(1);
+      end
+      left = '{16, 16};
+      run = 0;
+      longest = 0;
+      foreach (order[i]) begin
+        if (left[0] == 0 || left[1] == 0)
+          break;
+        run = (i > 0 && order[i] == order[i - 1]) ? run + 1 : 1;
+        if (run > longest)
+          longest = run;
+        left[order[i]]--;
+      end
+      note($sformatf("round %0d: longest run of one isolation queue toward output 2 is %0d packets", round,
                      longest));
-    drain();
+      if (longest > 2)
+        fail($sformatf("round %0d: %0d one-flit packets of one isolation queue left in a row while the other waited",
+                       round, longest));
+      drain();
+    end
     check_counters();
   endtask
 
