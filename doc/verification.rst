@@ -447,6 +447,43 @@ Tests and runs
        holds one.
      -
      -
+   * - ``iso_rotation``
+     - As ``iso_turns`` with sixteen one-flit packets per queue and the
+       whole downstream buffer, so that both queues can request in every
+       cycle. Three rounds pair the second and third ways of the first
+       set, its third and fourth, and the third and fourth of the second
+       set. While both queues hold packets, no three packets of one queue
+       may leave in a row. The RTL alternates them exactly.
+     -
+     -
+   * - ``open_ways``
+     - As ``open_queues``, with two VC1 queues allocated first, so that the
+       VC3 queue takes the second way of the first set and the VC0 queue
+       its fourth way. ``ACTIVE_QUEUES`` must read exactly those two ways
+       while their packets are open past ``RELEASE_TIME`` (60), and then the
+       fourth way alone.
+     -
+     -
+   * - ``iso_backlog``
+     - Three downstream messages fill the second to fourth ways of port 0's
+       first set with VC0 queues toward output 2. 48 one-flit packets of the
+       fourth way's key wait behind a credit pause and must then leave
+       output 2 at 99.9% of one flit per cycle, counted from the first to
+       the last.
+     -
+     -
+   * - ``walker_join``
+     - The VC0 queue in the third way of port 0's first set holds four
+       one-flit packets behind a credit pause, so walker 2 stays with it
+       while seven one-flit VC2 packets wait for output 1. Output 1 is
+       released first, so VC2's standard queue refills from its reads
+       alone, and output 2 follows 3 to 7 cycles later, one more in each of
+       five rounds. Walker 2 then joins the standard queue with the last
+       packet's descriptor in the tail register of the oldest bank, and
+       the last packet must leave at most two cycles after the one before
+       it.
+     -
+     -
    * - ``port_messages``
      - Three cases on each port in turn. First, the record renewal of
        ``held_messages``. Second, a queue of a two-hop key is held by an
@@ -480,16 +517,19 @@ and in a shared run, so each run is a case of its own.
      - Tests
    * - ``+test=workload``
      - ``workload``
-   * - ``+test=output_contention,handover_gap,stall_backlog``
-     - ``output_contention``, ``handover_gap``, ``stall_backlog``
-   * - ``+test=stall_isolated,stall_one_bank``
-     - ``stall_isolated``, ``stall_one_bank``
-   * - ``+test=order,walker_drain,walker_scan,output_sharing +seed=1``
-     - ``order``, ``walker_drain``, ``walker_scan``, ``output_sharing``
+   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways``
+     - ``output_contention``, ``handover_gap``, ``stall_backlog``,
+       ``open_ways``
+   * - ``+test=stall_isolated,stall_one_bank,iso_backlog``
+     - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``
+   * - ``+test=order,walker_drain,walker_scan,output_sharing,walker_join +seed=1``
+     - ``order``, ``walker_drain``, ``walker_scan``, ``output_sharing``,
+       ``walker_join``
    * - ``+test=churn,marker_vc3,marker_other_output,workload +seed=2``
      - ``churn``, ``marker_vc3``, ``marker_other_output``, ``workload``
-   * - ``+test=isolation,xon_xoff,notify_low_vc,workload +seed=3``
-     - ``isolation``, ``xon_xoff``, ``notify_low_vc``, ``workload``
+   * - ``+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation +seed=3``
+     - ``isolation``, ``xon_xoff``, ``notify_low_vc``, ``workload``,
+       ``iso_rotation``
    * - ``+test=core_reset,reg_reset,reset_backlog,workload +seed=4``
      - ``core_reset``, ``reg_reset``, ``reset_backlog``, ``workload``
    * - ``+test=malformed,gaps,open_tail,workload +seed=5``
@@ -858,6 +898,27 @@ means a copy in the build folder, never committed.
        state in port 2's last way)
      - the seed 7 run stops at its time limit with the first and reports 40
        errors in ``port_messages`` with the second
+   * - ``iso_rotation``
+     - copy of the RTL with bit 0 of ``iso_pointer`` left out of the
+       round-robin compare (the port's survivor 31 at 62c86e9)
+     - fails, 16 packets of one queue leave in a row (``iso_turns`` reports
+       3 on the same copy)
+   * - ``open_ways``
+     - copies of the RTL in which ``occupied`` ignores an open VC0 packet
+       for entry 3, or an open VC3 packet for entry 1 (the port's control
+       survivors 106 and 110)
+     - fails with either: ``ACTIVE_QUEUES`` reads 0 or 8 where 8 or 0x0a
+       is due, and ``RELEASES`` is one high. ``open_queues`` passes on both
+       copies.
+   * - ``iso_backlog``
+     - copy of the RTL whose walker 3 never takes queue 7 (the port's
+       survivor 30)
+     - fails, the backlog leaves output 2 at 17.27%
+   * - ``walker_join``
+     - copies of the RTL whose walker 2 makes no held push with an empty
+       scan, or compares the pool's stale newest word with the tail when
+       its bank has no word in the pool (the port's survivors 25 and 32)
+     - fails in every round, the last packet 6 cycles after the one before
 
 Coverage
 --------
@@ -951,6 +1012,15 @@ port and fills every way of both sets for that reason.
      - 9bf1d95, with ``notify_low_vc``, ``reset_backlog``, ``open_tail``,
        ``open_queues``, ``iso_turns`` and ``marker_vc3``
      - 26 of 30
+     - 20 of 20
+   * - ``qm_port``
+     - 62c86e9 (RTL of run 11)
+     - 22 of 30
+     - 18 of 20
+   * - ``qm_port``
+     - 09391bd, with ``iso_rotation`` (one pair of ways), ``open_ways``,
+       ``iso_backlog`` and ``walker_join``
+     - 25 of 30
      - 20 of 20
    * - ``qm_tile``
      - 594ce38
@@ -1169,6 +1239,93 @@ packet started on output 1, and ``iso_turns`` reports four packets of one
 queue in a row. Under Verilator the departures of ``iso_turns`` come in
 another order, and with survivor 28 no three packets of one queue leave in a
 row, so it stays open.
+
+The marker rule that counts requests (run 11) and the walker changes before
+it moved the port's draw. We drew it again at 62c86e9, whose RTL is that of
+run 11, with ``signoff run signoff/qm_port.toml --only
+lock,design,bench,coverage,mutants -j 3`` and the whole list of twelve runs,
+which all passed with no mutant on. It caught 22 of 30 over all modules
+(mutant 26 proved equivalent, 5 and 6 set aside) and 18 of 20 in control
+logic. Walker 2 serves standard queue 2 and isolation queues 6 and 10, which
+are the third ways of the two sets. Survivors of that draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What it breaks
+     - Answer
+   * - all 0
+     - ``u_store.yield_walk[2]`` stuck at 0
+     - Walker 2 keeps an isolation queue of its group when VC2's standard
+       queue misses a descriptor. The hand-back acts only once the reads
+       have passed every scanned word while the isolation queue still
+       misses one, which needs that queue to be read with an empty pool.
+     - None found. Variations of ``walker_join`` with 4-, 8- and 16-flit
+       packets in the isolation queue and 0 to 40 cycles between the two
+       releases gave the same departures with and without the change.
+   * - all 4
+     - bit 21 of ``DROPPED_BODY`` stuck at 0 in the read data
+     - The counter reads wrong only after 2,097,152 dropped body flits.
+     - None. At one drop per cycle that is over 2 ms of core time.
+   * - all 18
+     - reset write of one ``u_store.next_desc`` entry goes to another
+       entry (address bit 2 inverted)
+     - As survivor 15 of r08, the entry keeps a descriptor through a core
+       reset that is only used beside cleared valid and missing bits.
+     - None, equivalent
+   * - all 28
+     - reset value of one ``u_request.request_output`` entry is 2
+     - As survivor 25 of r08, nothing. The first request writes it.
+     - None, equivalent
+   * - all 25
+     - walker 2 makes no held push while its scan is empty
+     - A queue that walker 2 joins with the next descriptor held in the
+       tail register of its oldest bank pushes it only when that word is
+       read, one request loop later.
+     - ``walker_join``
+   * - all 32
+     - walker 2's held push compares the pool's newest word of the bank
+       with the tail even when that bank has no word in the pool
+     - The held push is missed, as above, or made on a stale address.
+     - ``walker_join``
+   * - all 30
+     - walker 3 never takes queue 7 as an isolation queue
+     - The queue in the fourth way of the first set refills from its reads
+       alone, so a backlog of one-flit packets leaves at one packet per
+       request loop.
+     - ``iso_backlog``
+   * - all 31
+     - bit 0 of ``iso_pointer`` stuck at 0 in the round-robin compare
+     - As survivor 28 of r08. ``iso_turns`` still misses it under
+       Verilator.
+     - ``iso_rotation``
+   * - control 106 and 110
+     - ``u_table.occupied`` ignores an open VC0 packet for entry 3, or an
+       open VC3 packet for entry 1 (survivors 106 and 110 of r08)
+     - A queue is released while a packet into it is open.
+     - ``open_ways``. With the way choice of the specification's "Receive
+       and lookup" section, ``open_queues`` puts its VC3 queue in the first
+       way and its VC0 queue in the third, so it no longer reaches them.
+
+The same command at 09391bd, where the list carries ``open_ways``,
+``iso_backlog``, ``walker_join`` and ``iso_rotation`` with its first pair of
+ways only, drew the same mutants. Every run passed with no mutant on (146 s
+of runs together under the sign-off's coverage build, on a loaded machine).
+It caught 25 of 30 over all modules, one short of the bar, and 20 of 20 in
+control logic. ``walker_join`` caught 25 and 32 in the seed 1 run,
+``iso_backlog`` caught 30 and ``open_ways`` caught 106 and 110. Survivors 0,
+4, 18, 28 and 31 remain.
+
+``iso_rotation`` at 09391bd paired the second and third ways of the first
+set. Under Verilator it gave exact turns with and without survivor 31,
+although the simulator's copy of the RTL with the whole compare changed
+failed it with 16 packets in a row. The mutant's netlist takes bit 0 from
+``iso_pointer`` of output 2 into the adder of the compare only, so the
+compares that Yosys simplifies keep the true bit. 7fc6445 runs
+``iso_rotation`` over three pairs of ways that include the fourth ways of
+both sets.
 
 Limits of the bench
 -------------------
