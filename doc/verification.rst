@@ -1311,8 +1311,8 @@ are the third ways of the two sets. Survivors of that draw:
 
 The same command at 09391bd, where the list carries ``open_ways``,
 ``iso_backlog``, ``walker_join`` and ``iso_rotation`` with its first pair of
-ways only, drew the same mutants. Every run passed with no mutant on (146 s
-of runs together under the sign-off's coverage build, on a loaded machine).
+ways only, drew the same mutants. Every run passed with no mutant on, in
+146 s of runs together by the sign-off's count on a loaded machine.
 It caught 25 of 30 over all modules, one short of the bar, and 20 of 20 in
 control logic. ``walker_join`` caught 25 and 32 in the seed 1 run,
 ``iso_backlog`` caught 30 and ``open_ways`` caught 106 and 110. Survivors 0,
