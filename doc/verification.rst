@@ -1300,7 +1300,7 @@ are the third ways of the two sets. Survivors of that draw:
      - bit 0 of ``iso_pointer`` stuck at 0 in the round-robin compare
      - As survivor 28 of r08. ``iso_turns`` still misses it under
        Verilator.
-     - ``iso_rotation``
+     - ``iso_rotation`` at 7fc6445, not yet judged by a draw (see below)
    * - control 106 and 110
      - ``u_table.occupied`` ignores an open VC0 packet for entry 3, or an
        open VC3 packet for entry 1 (survivors 106 and 110 of r08)
@@ -1325,7 +1325,8 @@ failed it with 16 packets in a row. The mutant's netlist takes bit 0 from
 ``iso_pointer`` of output 2 into the adder of the compare only, so the
 compares that Yosys simplifies keep the true bit. 7fc6445 runs
 ``iso_rotation`` over three pairs of ways that include the fourth ways of
-both sets.
+both sets. It passes on the RTL under the simulator, and neither a draw nor
+a Verilator run with survivor 31 on has judged it yet.
 
 Limits of the bench
 -------------------
