@@ -42,24 +42,26 @@ qm_port,synth_cells,34863
 qm_port,timed_endpoints,28744
 qm_port,wire_length_um,343636
 qm_tile,bench_bank_pressure_rate_pct,100
-qm_tile,bench_cycles,13039
+qm_tile,bench_cycles,12966
 qm_tile,bench_latency_cycles,11
 qm_tile,bench_line_rate_pct,100
 qm_tile,bench_no_isolation_rate_pct,58.44
-qm_tile,bench_output_contention_rate_pct,99.9
+qm_tile,bench_output_contention_rate_pct,99.95
 qm_tile,bench_stall_backlog_rate_pct,100
+qm_tile,bench_stall_isolated_rate_pct,100
+qm_tile,bench_stall_one_bank_rate_pct,100
 qm_tile,bench_victim_rate_pct,100
-qm_tile,bench_victim_same_output_rate_pct,99.68
-qm_tile,cell_area_um2,1310.77
+qm_tile,bench_victim_same_output_rate_pct,100
+qm_tile,cell_area_um2,1231.88
 qm_tile,core_area_um2,156246
 qm_tile,die_area_um2,157959
 qm_tile,excepted_endpoints,352
 qm_tile,exceptions,10
-qm_tile,hold_slack_ns,0.003126
+qm_tile,hold_slack_ns,0.003889
 qm_tile,max_delays_ns,15.023
 qm_tile,period_ns,1.023
 qm_tile,power_mw,244.994
-qm_tile,setup_slack_ns,0.075923
+qm_tile,setup_slack_ns,0.038803
 qm_tile,synth_cells,5046
 qm_tile,timed_endpoints,15544
-qm_tile,wire_length_um,328038
+qm_tile,wire_length_um,331201
