@@ -1,13 +1,15 @@
 name,figure,value
 qm_central,bench_bank_pressure_rate_pct,100
-qm_central,bench_cycles,13039
+qm_central,bench_cycles,12966
 qm_central,bench_latency_cycles,11
 qm_central,bench_line_rate_pct,100
 qm_central,bench_no_isolation_rate_pct,58.44
-qm_central,bench_output_contention_rate_pct,99.9
+qm_central,bench_output_contention_rate_pct,99.95
 qm_central,bench_stall_backlog_rate_pct,100
+qm_central,bench_stall_isolated_rate_pct,100
+qm_central,bench_stall_one_bank_rate_pct,100
 qm_central,bench_victim_rate_pct,100
-qm_central,bench_victim_same_output_rate_pct,99.68
+qm_central,bench_victim_same_output_rate_pct,100
 qm_central,cell_area_um2,6794.38
 qm_central,core_area_um2,10735.5
 qm_central,die_area_um2,10735.5
@@ -21,14 +23,16 @@ qm_central,synth_cells,38434
 qm_central,timed_endpoints,34926
 qm_central,wire_length_um,322101
 qm_port,bench_bank_pressure_rate_pct,100
-qm_port,bench_cycles,13039
+qm_port,bench_cycles,12966
 qm_port,bench_latency_cycles,11
 qm_port,bench_line_rate_pct,100
 qm_port,bench_no_isolation_rate_pct,58.44
-qm_port,bench_output_contention_rate_pct,99.9
+qm_port,bench_output_contention_rate_pct,99.95
 qm_port,bench_stall_backlog_rate_pct,100
+qm_port,bench_stall_isolated_rate_pct,100
+qm_port,bench_stall_one_bank_rate_pct,100
 qm_port,bench_victim_rate_pct,100
-qm_port,bench_victim_same_output_rate_pct,99.68
+qm_port,bench_victim_same_output_rate_pct,100
 qm_port,cell_area_um2,5660.54
 qm_port,core_area_um2,20827.2
 qm_port,die_area_um2,20827.2
