@@ -157,91 +157,73 @@ that covers this, so that each partition fixes its own hold.
 Flat hold margin
 ----------------
 
-The flat timing of run 10 (``make flat-timing``, the top's and the partitions' routed netlists
-linked into one design) leaves +3.2 ps of hold at the fast corner and +15.9 ps of setup at the
-slow corner. Paths between partitions are not the limit:
+The flat timing of run 13 (``make flat-timing``, the top's and the partitions' routed netlists
+linked into one design) leaves +0.02 ps of hold at the fast corner and +15.9 ps of setup at the
+slow corner, in func and shift alike. Run 10 left +3.2 ps of hold. Paths between partitions are
+not the limit:
 
-.. list-table:: Flat timing between partitions, func mode (run 10)
+.. list-table:: Flat timing between partitions, func mode
    :header-rows: 1
 
    * - Paths
-     - Setup at SS (ps)
-     - Hold at FF (ps)
+     - Setup at SS, run 13 (ps)
+     - Hold at FF, run 13 (ps)
+     - Setup at SS, run 10 (ps)
+     - Hold at FF, run 10 (ps)
    * - port to central partition
+     - +299.3
+     - +129.1
      - +318.5
      - +110.3
    * - central partition to port
+     - +421.2
+     - +66.1
      - +415.1
      - +78.1
 
-Ten of the twenty worst hold paths of the core clock run from the message inputs ``tx0_msg``
-and ``tx1_msg`` into the top's message registers, at +3.2 to +9.7 ps. The other ten are scan
-links between the output stations and those registers, at +7.9 to +9.8 ps. The station outputs
-to ``tx*_data``, the worst paths of run 07 at +0.75 ps, are no longer among them.
+The worst hold paths of the core clock run from the message inputs ``tx{o}_msg`` into the top's
+message registers, as in run 10.
 
-.. list-table:: Worst flat hold path, ``tx1_msg[57]`` to ``tx1_msg_q[57]``, fast corner (run 10)
+.. list-table:: Worst flat hold path, ``tx0_msg[1]`` to ``tx0_msg_q[1]``, fast corner (run 13)
    :header-rows: 1
 
    * - Part
      - Through
      - Time (ps)
    * - reference clock, early
-     - trunk, ``clk_htree_root`` (79.3), ``clk_htree_middle`` (93.3), ``clk_tap_u_central``, the
-       central partition's tree to ``u_central/u_allocator.credit[0]``
-     - 243.5
+     - trunk, ``clk_htree_root`` (88.2), ``clk_htree_middle`` (103.2), ``clk_tap_u_central``, the
+       central partition's tree to ``u_central/u_detector.backlog[106]``
+     - 256.0
    * - data
-     - pin 7.2, port buffer ``input1248`` (``BUFx2``) 27.1, reset gate ``AND2x2`` 12.7
-     - +47.1
+     - pin 6.2, port buffer ``input1137`` (``BUFx2``) 41.2, reset gate ``AND2x2`` 17.1
+     - +64.7
    * - capture clock, late
-     - trunk, ``clk_htree_root`` (91.2), ``clk_htree_middle`` (107.2), ``clk_tap_local_north``,
+     - trunk, ``clk_htree_root`` (101.1), ``clk_htree_middle`` (118.1), ``clk_tap_local_north``,
        three delay buffers, the plain branch buffer and three tree levels
-     - 274.8
+     - 306.4
    * - uncertainty and hold time
-     - 10.0 hold uncertainty, 2.6 library hold time, no reconvergence credit
-     - -12.6
+     - 10.0 hold uncertainty, 4.3 library hold time, no reconvergence credit
+     - -14.3
    * - slack
      -
-     - +3.2
+     - +0.02
 
 The inputs' minimum delay of 0 counts from the register that the constraints take at the mean
-clock arrival. In the flat design that is now a register of the central partition, while the
-top's own sign-off takes a station register. Three things set the margin:
+clock arrival. In the flat design that is a register of the central partition, while the top's
+own sign-off takes a station register and keeps +3.9 ps. Three things set the margin:
 
-- The message registers hang on the plain branch of the local north tree, whose late end
-  (277.8 ps at the fast corner in the tap report) lies beyond the central partition's (270.9 ps).
+- The message registers hang on the plain branch of the local north tree, whose late end lies
+  50.3 ps beyond the reference register in this path (31.3 ps in run 10). The local trees grew by
+  about 16 ps from run 10 to meet the ports' later registers, and the central partition's tree
+  did not change. The input path is longer than in run 10 (64.7 against 47.1 ps), which made up all
+  but 0.02 ps of it.
 - The reference clock and the capture clock share the trunk, the root and the middle branch, but
   the report takes no reconvergence credit between the reference pin and the capturing register.
-  The derates on that shared part cost 13.9 ps (93.3 ps early against 107.2 ps late).
+  The derates on that shared part cost 14.9 ps (103.2 ps early against 118.1 ps late).
 - The input path is only the port buffer and the synchronous-reset gate in front of the register.
 
-At the slow corner the worst hold of the core clock is +8.8 ps, on ``tx1_msg[33]``.
-
-Build and report
-----------------
-
-The tree is built by the clock tree stage of the top flow, from the placed database and by
-query alone, so it rebuilds from a clean checkout. The tap report gives the arrival at the root,
-at every tap and at the top's registers, and the figures for trunk, H-tree, insertion, skew and
-tap spread, at the slow and fast corners. It is written four times:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Report
-     - Parasitics
-     - Use
-   * - ``tap_report_cts.txt``
-     - placement estimates
-     - first balance only
-   * - ``tap_report_global_route.txt``
-     - global routes, before the taps are balanced again
-     - shows what the estimates missed
-   * - ``tap_report_route.txt``
-     - global routes, after balancing and repair
-     - the balance that is routed
-   * - ``6_final.tap_report.txt`` and ``6_eco.tap_report.txt``
-     - extracted after detailed routing, and after the ECO
-     - the figures that count
+The margin meets the target (0 ps) and leaves nothing. A delay cell on each message input at the
+top would give it margin, and is not in this build.
 
 ``make top-clock-check`` fails when the handed-off database's report misses a budget (spread
 or skew at either corner, insertion at the slow corner) or lacks a verdict.
@@ -249,42 +231,58 @@ or skew at either corner, insertion at the slow corner) or lacks a verdict.
 Figures
 -------
 
-The table gives run 10 (commit 44c2be0), extracted after the ECO. The partitions' trees are
-measured on their own routed databases of the same run. Both partitions' abstracts are clipped to
-their outlines when they are written, because the obstructions reach 23 nm beyond the north and
-south edges, over the pins there, and left 3,161 routing violations at the top when unclipped
-(run pre-1).
+The table gives run 13 (the release build of commit 9d01109), extracted after the ECO, with run
+10 (commit 44c2be0) beside it. The partitions' trees are measured on their own routed databases
+of the same run. Both partitions' abstracts are clipped to their outlines when they are written,
+because the obstructions reach 23 nm beyond the north and south edges, over the pins there, and
+left 3,161 routing violations at the top when unclipped (run pre-1).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Slow corner (ps)
-     - Fast corner (ps)
+     - Slow corner, run 13 (ps)
+     - Fast corner, run 13 (ps)
+     - Slow corner, run 10 (ps)
    * - ``qm_port`` tree (mean, range)
+     - 250.0 (240.2 to 276.1)
+     - 166.3 (159.1 to 183.4)
      - 241.8 (231.0 to 261.0)
-     - 155.4 (145.4 to 166.2)
    * - ``qm_central`` tree (mean, range)
      - 231.7 (225.1 to 240.6)
      - 147.1 (142.0 to 153.5)
+     - 231.7 (225.1 to 240.6)
    * - Trunk
+     - 102.2
+     - 73.6
      - 91.9
-     - 65.5
    * - H-tree
+     - 111.0
+     - 72.2
      - 102.5
-     - 66.5
    * - Tap spread
+     - 18.3
+     - 16.8
      - 15.9
-     - 14.6
    * - Local trees from their taps (north, south)
+     - 246.5, 242.4
+     - 138.9, 141.7
      - 230.3, 229.0
-     - 135.8, 131.0
    * - Insertion
+     - 481.2
+     - 324.0
      - 450.6
-     - 295.5
    * - Skew across both levels
+     - 61.2
+     - 53.0
      - 84.9
-     - 70.9
+
+The port's tree grew with the marker rule's netlist, and in the first build of run 12 it was
+288.2 ps, because the step that hangs each SRAM on a tree net had put one on the net after the
+root's delay buffers, whose 23 fF slowed the whole tree. The root's delay buffers are no
+candidate taps since then. The skew across both levels fell from 84.9 to 61.2 ps because the
+earliest registers of run 10, on the southern local tree (365.7 ps), now arrive with the rest of
+that tree (446.9 to 451.5 ps).
 
 Every budget is met at both corners. The clock tree stage's estimate put the trunk at 195.4 ps
 and insertion at 621.5 ps at the slow corner, and after global routing the taps that had been

@@ -11,13 +11,14 @@ The link walkers and the early hand-over were reviewed against the
 requirements, the specification and the change alone, which gave DR-21 to
 DR-32 below.
 
-The last column gives the state at release. A finding is closed when its fix
-is in the design and the runs that cover it pass. On the released RTL and
-bench (release 1.0, commit 44c2be0) eleven of the twelve runs of the bench list pass, and
-the stall run fails on ``stall_isolated`` alone, a listed miss (DR-22). With
-the markers met at the request (commit c409382) all twelve runs pass. The
-layout findings (DR-9 to DR-11) were judged on run 07, whose layout predates
-the link walkers and the early hand-over.
+The last column gives the state at release 1.1 (commit 9d01109), whose RTL
+meets the markers at the request (commit c409382). Every run of the bench
+list passes there, at the partitions' release runs and in gate-level
+simulation of both partitions' netlists (run 13). A finding is closed when
+its fix is in the design and the runs that cover it pass. At release 1.0
+(commit 44c2be0) the stall run failed on ``stall_isolated`` alone (DR-22).
+The layout findings (DR-9 to DR-11) were judged on run 07, whose layout
+predates the link walkers and the early hand-over.
 
 .. list-table::
    :header-rows: 1
@@ -280,11 +281,12 @@ of 1 to 16 flits, whether it built up behind a credit pause or not.
        and the half in the isolation queue drains at about one packet per six
        cycles, because isolation queues have no walker.
      - ``stall_isolated``
-     - fails at 95.52% on the released RTL, a listed miss (30.33% before
-       the walkers took isolation queues, 80.00% before the shared pools),
-       because the first request waits for the marked packet's read. Passes
-       at 100.00% since c409382, which meets a marker at the request and
-       gives the isolation queue a walker other than its standard queue's.
+     - passes at 100.00% since c409382, which meets a marker at the
+       request and gives the isolation queue a walker other than its
+       standard queue's (run 13). It failed at 95.52% at release 1.0,
+       because the first request waited for the marked packet's read
+       (30.33% before the walkers took isolation queues, 80.00% before the
+       shared pools).
    * - DR-23
      - A VC0 backlog written every other cycle while VC1 is read at one flit
        per cycle lies in one bank, so its walker keeps only three words ahead
@@ -293,8 +295,8 @@ of 1 to 16 flits, whether it built up behind a credit pause or not.
      - ``stall_one_bank``
      - passes at 100.00% for every length since the bank limit of
        3a1d43a (64.00% for one-flit and 65.98% for two-flit packets before
-       the shared pools). Its run fails on ``stall_isolated`` on the
-       released RTL and passes since c409382.
+       the shared pools). Its run failed on ``stall_isolated`` at release
+       1.0 and passes since c409382.
    * - DR-24
      - A scan and a read of the same flagged word in one cycle could push its
        descriptor twice.

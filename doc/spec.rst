@@ -850,7 +850,7 @@ cycles in place:
    * - Design
      - ``stall_isolated``
      - Cause of the idle cycles
-   * - markers met when read (released)
+   * - markers met when read (release 1.0)
      - 95.52%
      - the first request waits for the marked packet's read
    * - markers met when requested, lowest free way

@@ -1034,6 +1034,10 @@ and ``peer_ways`` run on every port as well.
        ``output_credits``
      - 25 of 30
      - 18 of 20
+   * - ``qm_central``
+     - 9d01109, release run 13
+     - 26 of 30
+     - 18 of 20
    * - ``qm_port``
      - b02edee
      - 20 of 30
@@ -1058,6 +1062,10 @@ and ``peer_ways`` run on every port as well.
    * - ``qm_port``
      - 09391bd, with ``iso_rotation`` (one pair of ways), ``open_ways``,
        ``iso_backlog`` and ``walker_join``
+     - 25 of 30
+     - 20 of 20
+   * - ``qm_port``
+     - 9d01109, release run 13, with ``iso_rotation`` over three pairs
      - 25 of 30
      - 20 of 20
    * - ``qm_tile``
@@ -1420,6 +1428,26 @@ compares that Yosys simplifies keep the true bit. 7fc6445 runs
 ``iso_rotation`` over three pairs of ways that include the fourth ways of
 both sets. It passes on the RTL under the simulator, and neither a draw nor
 a Verilator run with survivor 31 on has judged it yet.
+
+The release run (run 13, ``signoff run signoff/qm_port.toml --release`` at
+9d01109, with ``iso_rotation`` over three pairs) drew the same mutants again
+and caught 25 of 30 over all modules and 20 of 20 in control logic, so
+``iso_rotation`` does not catch survivor 31 either. The mutant's netlist
+shows why no test can:
+
+.. code-block:: text
+
+   assign _00877_ = _06054_[0] & ~(_01010_[31]);          // _06054_ = iso_pointer[2]
+   assign _06055_ = 3'h4 + { _06054_[2:1], _00877_ };
+   assign _06056_ = 3'h4 > _06055_;                       // bit 4 of iso_above
+
+The changed adder feeds only the compare of queue 4, the first isolation
+queue, toward output 2. That compare asks whether 4 is above 4 plus the
+pointer, which is false for every pointer, with bit 0 or without it, so
+survivor 31 is equivalent. The check's proof of it (a sequential proof of the
+whole partition, limited to 20 s of processor time) ended undecided, and an
+undecided proof counts as a survivor. Survivors 0, 4, 18, 28 and 31 remain,
+and the port's draw stays one short of the bar.
 
 Limits of the bench
 -------------------
