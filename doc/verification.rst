@@ -484,6 +484,18 @@ Tests and runs
        it.
      -
      -
+   * - ``walker_yield``
+     - As ``walker_join``, with outputs 1 and 2 held. Port 0 fills the
+       descriptor FIFOs of VC2's standard queue and of the VC0 queue in the
+       third way of the first set, and then sends a third packet into the
+       isolation queue and 44 more one-flit VC2 packets toward output 1.
+       Walker 2 takes the isolation queue at its first missing descriptor
+       and must give it up for the standard queue, which misses one in the
+       next cycle. Once output 1 is released, the 48 VC2 packets must leave
+       it at 99.9% of one flit per cycle, counted from the first to the
+       last, while output 2 still holds the isolation queue.
+     -
+     -
    * - ``port_messages``
      - Three cases on each port in turn. First, the record renewal of
        ``held_messages``. Second, a queue of a two-hop key is held by an
@@ -542,9 +554,9 @@ and in a shared run, so each run is a case of its own.
        ``open_ways``
    * - ``+test=stall_isolated,stall_one_bank,iso_backlog``
      - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``
-   * - ``+test=order,walker_drain,walker_scan,output_sharing,walker_join +seed=1``
+   * - ``+test=order,walker_drain,walker_scan,output_sharing,walker_join,walker_yield +seed=1``
      - ``order``, ``walker_drain``, ``walker_scan``, ``output_sharing``,
-       ``walker_join``
+       ``walker_join``, ``walker_yield``
    * - ``+test=churn,marker_vc3,marker_other_output,workload +seed=2``
      - ``churn``, ``marker_vc3``, ``marker_other_output``, ``workload``
    * - ``+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation +seed=3``
@@ -956,6 +968,10 @@ means a copy in the build folder, never committed.
        scan, or compares the pool's stale newest word with the tail when
        its bank has no word in the pool (the port's survivors 25 and 32)
      - fails in every round, the last packet 6 cycles after the one before
+   * - ``walker_yield``
+     - copy of the RTL whose walker 2 never gives an isolation queue back
+       to its standard queue (the port's survivor 0)
+     - fails, the VC2 backlog leaves output 1 at 17.91%
 
 Coverage
 --------
@@ -1360,12 +1376,17 @@ are the third ways of the two sets. Survivors of that draw:
    * - all 0
      - ``u_store.yield_walk[2]`` stuck at 0
      - Walker 2 keeps an isolation queue of its group when VC2's standard
-       queue misses a descriptor. The hand-back acts only once the reads
-       have passed every scanned word while the isolation queue still
-       misses one, which needs that queue to be read with an empty pool.
-     - None found. Variations of ``walker_join`` with 4-, 8- and 16-flit
-       packets in the isolation queue and 0 to 40 cycles between the two
-       releases gave the same departures with and without the change.
+       queue misses a descriptor. The hand-back acts only while no scanned
+       word is left in the pool and the isolation queue still misses one.
+       Under a drain the scan leads the reads, so this happens mainly in
+       the cycles after the walker takes the queue, before its first word
+       is scanned. With the change, VC2's standard queue refills from its
+       reads alone for as long as the isolation queue waits.
+     - ``walker_yield``. Variations of ``walker_join`` with 4-, 8- and
+       16-flit packets in the isolation queue and 0 to 40 cycles between
+       the two releases gave the same departures with and without the
+       change, because the walker left the isolation queue only once it
+       missed no descriptor.
    * - all 4
      - bit 21 of ``DROPPED_BODY`` stuck at 0 in the read data
      - The counter reads wrong only after 2,097,152 dropped body flits.
@@ -1446,8 +1467,12 @@ queue, toward output 2. That compare asks whether 4 is above 4 plus the
 pointer, which is false for every pointer, with bit 0 or without it, so
 survivor 31 is equivalent. The check's proof of it (a sequential proof of the
 whole partition, limited to 20 s of processor time) ended undecided, and an
-undecided proof counts as a survivor. Survivors 0, 4, 18, 28 and 31 remain,
-and the port's draw stays one short of the bar.
+undecided proof counts as a survivor. Survivors 0, 4, 18, 28 and 31 remained
+at 9d01109, one short of the bar.
+
+``walker_yield`` answers survivor 0 and joins the seed 1 run. It passes on
+the RTL under the simulator and fails on a copy of the RTL with the
+survivor written in by hand, as listed above. No draw has judged it yet.
 
 Limits of the bench
 -------------------

@@ -4793,6 +4793,52 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // WALKER HANDED BACK TO ITS STANDARD QUEUE
+  // Walker 2 takes the VC0 queue in the third way of port 0's first set when that queue misses its
+  // first descriptor, and VC2's standard queue misses one a cycle later, before the walker has
+  // scanned a word. The walker must hand itself back at once, so the VC2 backlog leaves output 1 at
+  // one flit per cycle while the isolation queue waits behind output 2's credit pause.
+  task automatic test_walker_yield();
+    qm_packet blocked[$];
+    qm_packet standard[$];
+    real rate;
+    longint first;
+    watchdog_cycles = 20000;
+    hold_output(1, 1);
+    hold_output(2, 1);
+    power_up();
+    reg_write_value(central_register(0), 32'h0);
+    reg_write_value(port_register(0, 5), 4000);
+    downstream_message(2, KIND_ISOLATION, 0, 1, 1, make_key(9, 0, 0), 32, 0);
+    wait_cycles(8);
+    downstream_message(2, KIND_ISOLATION, 0, 2, 1, make_key(9, 0, 0), 34, 0);
+    wait_cycles(20);
+    reg_check(port_register(0, 'h16), 32'h06, "ACTIVE_QUEUES with the second and third ways of the first set");
+
+    // both descriptor FIFOs full, then the two misses back to back
+    for (int k = 0; k < 4; k++)
+      standard.push_back(send_packet(0, 2, 1, 18));
+    for (int k = 0; k < 3; k++)
+      blocked.push_back(send_routed(0, 0, 1, 34, 9, 0));
+    for (int k = 0; k < 44; k++)
+      standard.push_back(send_packet(0, 2, 1, 18));
+    wait_sent(standard, 400, "48 vc 2 packets toward egress port 18");
+    wait_sent(blocked, 400, "three packets toward egress port 34");
+    wait_cycles(50);
+
+    hold_output(1, 0);
+    backlog_rate(1, 48, 1000, rate, first);
+    note($sformatf("port 0: vc 2 backlog left output 1 at %0.2f%% with walker 2's isolation queue held", rate));
+    if (rate < 99.9)
+      fail($sformatf("port 0: vc 2 backlog left output 1 at %0.2f%% of one flit per cycle beside a held isolation queue",
+                     rate));
+    hold_output(2, 0);
+    wait_delivered(standard, 1000, "port 0: vc 2 packets toward output 1");
+    wait_delivered(blocked, 1000, "port 0: packets of the third way's queue");
+    drain();
+    check_counters();
+  endtask
+
   task automatic restart_bench();
     monitor_on = 0;
     reg_monitor_on = 0;
@@ -4854,6 +4900,7 @@ module qm_tile_tb;
       "open_ways": test_open_ways();
       "iso_backlog": test_iso_backlog();
       "walker_join": test_walker_join();
+      "walker_yield": test_walker_yield();
       default: fail({"unknown test ", test_name});
     endcase
     end_test();
