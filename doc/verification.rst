@@ -344,7 +344,8 @@ Tests and runs
        toward egress port 5 with the default thresholds, so the port's own
        detection moves the later half into an isolation queue. Output 0 must
        then send all 128 at one flit per cycle, counted from its first flit
-       to its last. A listed miss.
+       to its last. It failed at release 1.0 (95.52%) and passes since
+       c409382.
      - DR-22
      - ``stall_isolated_rate_pct``
    * - ``stall_one_bank``
@@ -705,7 +706,10 @@ changed against fef9580 are:
      - 13,039
      - 12,966
 
-Every other figure is unchanged. The table below is the released state.
+Every other figure is unchanged. The table below is the state of release
+1.0. At release 1.1 every run of the list passes in the sign-off's own bench
+check at each partition (run 13), and the tests added since then pass as
+well.
 
 The whole list was run with ``tools/run_bench.sh`` on the RTL and bench of
 commit fef9580. Eleven runs pass. The stall run fails on ``stall_isolated``
@@ -978,11 +982,8 @@ Coverage
 
 Coverage of each partition is measured by the sign-off over the runs of its
 own bench list, built with line coverage in Verilator. A failing run stops
-the measurement, so while ``stall_isolated`` is a listed miss the sign-off
-gives no coverage figure. The figures below were measured by the sign-off's
-coverage check alone (``--only coverage``) with the list of commit c79d5db,
-which left ``stall_backlog`` out, and predate the review tests and the shared
-walker pools.
+the measurement. The figures below are those of the partitions' release runs
+(run 13, commit 9d01109), where every run passes.
 
 .. list-table::
    :header-rows: 1
@@ -991,11 +992,11 @@ walker pools.
      - Lines
      - Branches
    * - ``qm_port``
-     - 99.8% (1,109 of 1,111)
-     - 98.9% (358 of 362)
+     - 99.86% (1,385 of 1,387)
+     - 99.10% (438 of 442)
    * - ``qm_central``
-     - 100% (561 of 561)
-     - 100% (158 of 158)
+     - 100% (646 of 646)
+     - 100% (183 of 183)
 
 Four branches of the port were not reached:
 
@@ -1016,9 +1017,9 @@ Mutants
 
 The sign-off draws 30 mutants over all modules of a partition and 20 more in
 its control logic, and at least 26 and 14 of them must make a run fail or
-hang. It draws only when every run of the list passes with no mutant on, and
-``stall_isolated`` is a listed miss, so the check stays open. Every figure
-below was made with ``signoff run signoff/NAME.toml --only mutants`` on a
+hang. It draws only when every run of the list passes with no mutant on.
+Until c409382 ``stall_isolated`` failed, and every figure up to the tile's
+draw at f62b6f5 was made with ``signoff run signoff/NAME.toml --only mutants`` on a
 local copy of the bench lists with the runs that failed at the time left
 out, and that copy was never committed. Up to the tile's draw at 594ce38
 these were ``output_contention`` and ``stall_backlog``, which left ten
