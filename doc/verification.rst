@@ -1085,6 +1085,10 @@ and ``peer_ways`` run on every port as well.
      - 9d01109, release run 13, with ``iso_rotation`` over three pairs
      - 25 of 30
      - 20 of 20
+   * - ``qm_port``
+     - 9e54f76, with ``walker_yield``
+     - 26 of 30
+     - 20 of 20
    * - ``qm_tile``
      - 594ce38
      - 23 of 30
@@ -1423,7 +1427,8 @@ are the third ways of the two sets. Survivors of that draw:
      - bit 0 of ``iso_pointer`` stuck at 0 in the round-robin compare
      - As survivor 28 of r08. ``iso_turns`` still misses it under
        Verilator.
-     - ``iso_rotation`` at 7fc6445, not yet judged by a draw (see below)
+     - None, equivalent; ``iso_rotation`` was judged by the draws at
+       9d01109 and 9e54f76 and leaves it (see below)
    * - control 106 and 110
      - ``u_table.occupied`` ignores an open VC0 packet for entry 3, or an
        open VC3 packet for entry 1 (survivors 106 and 110 of r08)
@@ -1473,7 +1478,14 @@ at 9d01109, one short of the bar.
 
 ``walker_yield`` answers survivor 0 and joins the seed 1 run. It passes on
 the RTL under the simulator and fails on a copy of the RTL with the
-survivor written in by hand, as listed above. No draw has judged it yet.
+survivor written in by hand, as listed above. The sign-off command's draw
+at 9e54f76 (``signoff run signoff/qm_port.toml --only
+lock,design,bench,coverage,mutants -j 4``, on a fresh build) drew the same
+mutants. Every run passed with no mutant on, in 157 s together, and the draw
+caught 26 of 30 over all modules and 20 of 20 in control logic, which meets
+both bars. ``walker_yield`` catches survivor 0. Survivors 4, 18, 28 and 31
+remain, for the reasons given above; the bench figures were those of
+``runs/signoff.csv``.
 
 Limits of the bench
 -------------------
