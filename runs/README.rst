@@ -199,10 +199,72 @@ fast corner unless the row says otherwise.
      - --
      - --
      - 1,232
+   * - 13
+     - ``qm_port``
+     - 526eea2
+     - release sign-off, FAIL (mutants 25 of 30, record)
+     - +51.0
+     - 0
+     - +9.5
+     - --
+     - 0
+     - 5,665
+   * - 13
+     - ``qm_central``
+     - 526eea2
+     - release sign-off, FAIL (record)
+     - +24.7
+     - 0
+     - +8.0
+     - --
+     - 0
+     - 6,794
+   * - 13
+     - ``qm_tile``
+     - 526eea2
+     - release sign-off, stopped by a shutdown of the machine
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 14
+     - ``qm_port``
+     - 526eea2
+     - release sign-off at 9e54f76, SIGNOFF PASS
+     - +51.0
+     - 0
+     - +9.5
+     - --
+     - 0
+     - 5,665
+   * - 14
+     - ``qm_central``
+     - 526eea2
+     - release sign-off at 9e54f76, SIGNOFF PASS
+     - +24.7
+     - 0
+     - +8.0
+     - --
+     - 0
+     - 6,794
+   * - 14
+     - ``qm_tile``
+     - 526eea2
+     - release sign-off at 9e54f76, SIGNOFF PASS
+     - +38.8
+     - 0
+     - +3.9
+     - --
+     - 0
+     - 1,232
 
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,
 ``06-final-hierarchy.rst``, ``07-link-state.rst``, ``08-wells.rst``,
-``09-throughput.rst``, ``10-release.rst``, ``11-marker-rule.rst``, ``12-dense-grid.rst``. Runs 08, 09 and 11
-reached no sign-off of their own, so they have no row. Layout pictures of the partitions are in
-``images/``, and the tile's is ``doc/images/qm_tile.png``.
+``09-throughput.rst``, ``10-release.rst``, ``11-marker-rule.rst``,
+``12-dense-grid.rst``, ``13-release.rst``, ``14-release.rst``. Runs 08, 09
+and 11 reached no sign-off of their own, so they have no row. Layout
+pictures of the partitions are in ``images/``, and the tile's is
+``doc/images/qm_tile.png``.
