@@ -157,7 +157,7 @@ that covers this, so that each partition fixes its own hold.
 Flat hold margin
 ----------------
 
-The flat timing of run 13 (``make flat-timing``, the top's and the partitions' routed netlists
+The flat timing of run 14 (``make flat-timing``, the top's and the partitions' routed netlists
 linked into one design) leaves +0.02 ps of hold at the fast corner and +15.9 ps of setup at the
 slow corner, in func and shift alike. Run 10 left +3.2 ps of hold. Paths between partitions are
 not the limit:
@@ -166,8 +166,8 @@ not the limit:
    :header-rows: 1
 
    * - Paths
-     - Setup at SS, run 13 (ps)
-     - Hold at FF, run 13 (ps)
+     - Setup at SS, run 14 (ps)
+     - Hold at FF, run 14 (ps)
      - Setup at SS, run 10 (ps)
      - Hold at FF, run 10 (ps)
    * - port to central partition
@@ -184,7 +184,7 @@ not the limit:
 The worst hold paths of the core clock run from the message inputs ``tx{o}_msg`` into the top's
 message registers, as in run 10.
 
-.. list-table:: Worst flat hold path, ``tx0_msg[1]`` to ``tx0_msg_q[1]``, fast corner (run 13)
+.. list-table:: Worst flat hold path, ``tx0_msg[1]`` to ``tx0_msg_q[1]``, fast corner (run 14)
    :header-rows: 1
 
    * - Part
@@ -231,7 +231,7 @@ or skew at either corner, insertion at the slow corner) or lacks a verdict.
 Figures
 -------
 
-The table gives run 13 (the release build of commit 9d01109), extracted after the ECO, with run
+The table gives run 14 (the release build of commit 9e54f76), extracted after the ECO, with run
 10 (commit 44c2be0) beside it. The partitions' trees are measured on their own routed databases
 of the same run. Both partitions' abstracts are clipped to their outlines when they are written,
 because the obstructions reach 23 nm beyond the north and south edges, over the pins there, and
@@ -241,8 +241,8 @@ left 3,161 routing violations at the top when unclipped (run pre-1).
    :header-rows: 1
 
    * - Figure
-     - Slow corner, run 13 (ps)
-     - Fast corner, run 13 (ps)
+     - Slow corner, run 14 (ps)
+     - Fast corner, run 14 (ps)
      - Slow corner, run 10 (ps)
    * - ``qm_port`` tree (mean, range)
      - 250.0 (240.2 to 276.1)

@@ -11,10 +11,10 @@ The link walkers and the early hand-over were reviewed against the
 requirements, the specification and the change alone, which gave DR-21 to
 DR-32 below.
 
-The last column gives the state at release 1.1 (commit 9d01109), whose RTL
+The last column gives the state at release 1.1 (commit 9e54f76), whose RTL
 meets the markers at the request (commit c409382). Every run of the bench
-list passes there, at the partitions' release runs and in gate-level
-simulation of both partitions' netlists (run 13). A finding is closed when
+list passes there, in every level's release run and in gate-level
+simulation of every level's netlist (run 14). A finding is closed when
 its fix is in the design and the runs that cover it pass. At release 1.0
 (commit 44c2be0) the stall run failed on ``stall_isolated`` alone (DR-22).
 The layout findings (DR-9 to DR-11) were judged on run 07, whose layout
@@ -283,7 +283,7 @@ of 1 to 16 flits, whether it built up behind a credit pause or not.
      - ``stall_isolated``
      - passes at 100.00% since c409382, which meets a marker at the
        request and gives the isolation queue a walker other than its
-       standard queue's (run 13). It failed at 95.52% at release 1.0,
+       standard queue's (run 14). It failed at 95.52% at release 1.0,
        because the first request waited for the marked packet's read
        (30.33% before the walkers took isolation queues, 80.00% before the
        shared pools).

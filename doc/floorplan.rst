@@ -424,7 +424,7 @@ Utilization
 Each outline is sized from the synthesized netlist at 52% utilization,
 counting cells and macros, and rounded up to whole sites and rows. The 52%
 target is held there, at the floorplan. The port is the exception: its
-height stops at the die-area limit, and the netlist of run 10 fills 53.3%
+height stops at the die-area limit, and the netlist of run 14 fills 53.3%
 of it. The central partition was widened by two sites to the tile's limit
 (see below), so it starts at 51.2%. The routed figure is what the layout
 ended with and is not held to 52%. Sign-off's utilization counts tap and end
@@ -436,36 +436,39 @@ cap cells, as the routed column does.
    * - Level
      - Die (um)
      - Die area (um2)
-     - Floorplan (run 10)
-     - Routed
+     - Floorplan (run 14)
+     - Routed (sign-off, run 14)
      - Die-area limit (um2)
      - Headroom (um2)
    * - ``qm_port``
      - 133.92 x 155.52
      - 20,827.2
-     - 53.3% (4,771.0 cells, 6,320.2 macros)
-     - 58.1% (5,770.7 cells, run 10)
+     - 53.3% (4,776.3 cells, 6,320.2 macros)
+     - 58.1% (5,775.3 cells, 6,320.2 macros)
      - 20,850
      - 22.8 (0.1%)
    * - ``qm_central``
      - 84.24 x 127.44
      - 10,735.5
      - 51.2% (5,501.8 cells)
-     - 63.7% (6,842.6 cells, run 10)
+     - 63.7% (6,842.6 cells)
      - 10,750
      - 14.5 (0.1%)
    * - ``qm_tile``
      - 397.44 x 397.44
      - 157,958.6
      -
-     - 59.6% (run 07)
+     - 61.2% of the core (1,588.2 cells, 94,044.5 macros and partitions)
      - 159,500
      - 1,541.4 (1.0%)
 
 All three outlines meet the specification's die-area limits. Beside its
 macros, the port's logic fills 39.8% of the rest of its core, while the
-central partition's cells fill 63.7% of a core without macros. The top's
-routed figure will be replaced when its sign-off of run 10 has finished.
+central partition's cells fill 63.7% of a core without macros. The cell
+areas of the routed column count tap and end cap cells, as sign-off's
+utilization does, and are derived from it. The port
+stays 1.3 points above the 52% target at the floorplan, for the reason given
+above.
 
 The tile's limit binds the central partition slightly before its own does.
 With the central width of run 07 (83.376 um) the side came to

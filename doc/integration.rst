@@ -167,27 +167,28 @@ spine should deliver ``clk_core`` to all sixteen tiles with the same arrival.
 
    * - Figure
      - Budget
-     - SS (run 10)
-     - FF (run 10)
+     - SS (run 14)
+     - FF (run 14)
    * - insertion to the latest register
      - 595 ps at SS
-     - 450.6 ps
-     - 295.5 ps
+     - 481.2 ps
+     - 324.0 ps
    * - mean arrival at the top's registers north of the centre, which hold
        the output stations
      - 250 ± 25 ps below their tap
-     - 424.7 ps (230.3 ps below the tap)
-     - 267.8 ps (135.8 ps below the tap)
+     - 459.7 ps (246.5 ps below the tap)
+     - 284.6 ps (138.9 ps below the tap)
    * - skew across both levels
      - 100 ps
-     - 84.9 ps
-     - 70.9 ps
+     - 61.2 ps
+     - 53.0 ps
    * - tap-to-tap spread
      - 25 ps
-     - 15.9 ps
-     - 14.6 ps
+     - 18.3 ps
+     - 16.8 ps
 
-The figures are those of the tap report of run 10, extracted after the ECO.
+The figures are those of the tap report of run 14, the release build,
+extracted after the ECO.
 The segments of the insertion budget and how the tree is built are in the
 clocking note. ``clk_reg`` (250 MHz) is asynchronous to ``clk_core`` and
 clocks only the register port's own side. It can be shared by the tiles'
@@ -295,25 +296,25 @@ bump connections is the chip's own and is not part of it.
      - IR drop
      - Limit
    * - ``qm_port``, each
-     - 10
-     - 55.4 mW
+     - 13
+     - 55.3 mW
      - 0.33%
      - 0.5%
    * - ``qm_central``
-     - 10
-     - 17.7 mW
+     - 13
+     - 17.8 mW
      - 0.25%
      - 0.5%
-   * - ``qm_tile`` (top)
-     - 07
-     - 5.6 mW
-     - 0.85%
+   * - ``qm_tile``, the partitions included
+     - 13
+     - 244.3 mW
+     - 1.51% (VDD), 1.75% (VSS)
      - 2.0%
 
-The top's sign-off of run 10 had not finished when these notes were written,
-so its row is that of run 07. The drops add, so a register of a port sees at
-most 1.18% below the bump (0.85% in the top, run 07, and 0.33% in the port,
-run 10).
+The top's check counts each partition with the power of its own run and
+feeds that current into the partition's M5 supply pins. The drops add, so a
+register of a port sees at most 2.08% below the bumps (1.75% in the top and
+0.33% in the port), inside the 2.5% of the whole.
 
 Scan
 ----
@@ -323,12 +324,12 @@ The tile has twelve scan chains from ``scan_in[i]`` to ``scan_out[i]``, with
 partition's flops are cut into two chains of equal length, stitched by
 location, and the top's flops form one chain per clock. The kit's scan flop
 drives its inverted output only, so each flop of a chain inverts the shifted
-value. The SRAM contents are not on the chains. The lengths of run 10 were
-traced through the partitions' routed netlists from ``scan_in`` to
-``scan_out``, and those of the top are from the stitch step's log. Every
-flop of each partition is on a chain. The port's chains grew from run 07 with
-the link walkers and the shared walker pool, and the central partition's with
-the early hand-over.
+value. The SRAM contents are not on the chains. The partitions' lengths of
+run 14 are those that the scan shift check traced through their routed
+netlists from ``scan_in`` to ``scan_out``, and those of the top are from the
+stitch step's log. Every flop of each partition is on a chain. The port's
+chains are shorter than in run 10 because the marker rule removed 128 of its
+flops.
 
 .. list-table::
    :header-rows: 1
@@ -336,17 +337,17 @@ the early hand-over.
    * - Chains
      - Through
      - Clock
-     - Flops each (run 07)
      - Flops each (run 10)
+     - Flops each (run 14)
    * - 0 to 7
      - ``u_port0`` to ``u_port3``, two each in port order
      - ``clk_core``
-     - 3,233
      - 3,325
+     - 3,261
    * - 8, 9
      - ``u_central``
      - ``clk_core``
-     - 3,914
+     - 4,000
      - 4,000
    * - 10
      - top
@@ -370,7 +371,7 @@ estimates:
   derate of 10% (0.90 early, 1.10 late) on the macros, so every timing figure
   on a path through a macro is an estimate at the slow and fast corners.
 - SRAM power. The macros' power comes from their typical view (41.2 mW of
-  the port's 55.4 mW in run 10), so the power and IR drop figures above are
+  the port's 55.3 mW in run 14), so the power and IR drop figures above are
   estimates.
 - SRAM layout. The kit ships no layout for the macros, so the tile's GDS
   holds empty cells of those names, and DRC and LVS see nothing inside
@@ -383,11 +384,8 @@ across both levels (below) shows that those views hold.
 Results
 -------
 
-The partitions' figures and the flat timing are those of run 10, built at
-commit 44c2be0. The top's sign-off of run 10 had not finished, so the top's
-figures are still those of run 07 (commit 773a3ac, before the link walkers
-and the early hand-over). The README gives the figures of the build that is
-handed off.
+The figures are those of run 14, the release build of commit 9e54f76, judged
+by the sign-off command under the release bars.
 
 .. list-table::
    :header-rows: 1
@@ -395,23 +393,29 @@ handed off.
    * - Check
      - Result
    * - setup at SS, 0.63 V, 100 C, 5% OCV
-     - port +40.1 ps, central +24.7 ps (run 10), top +45.0 ps (run 07)
+     - port +51.0 ps, central +24.7 ps, top +38.8 ps
    * - hold at FF
-     - port +12.9 ps, central +8.0 ps (run 10), top +2.3 ps (run 07)
-   * - flat timing across both levels, func (run 10)
-     - setup +15.9 ps (SS), hold +3.2 ps (FF)
-   * - flat timing across both levels, shift (run 10)
-     - setup +5,502.8 ps (SS), hold +3.2 ps (FF)
+     - port +9.5 ps, central +8.0 ps, top +3.9 ps
+   * - flat timing across both levels, func
+     - setup +15.9 ps (SS), hold +0.02 ps (FF)
+   * - flat timing across both levels, shift
+     - setup +5,542.7 ps (SS), hold +0.02 ps (FF)
    * - DRC
-     - 0 violations at both partitions (run 10). The top had 0 on 320
-       windows of 10 um, a fifth of the die (run 07).
+     - 0 violations at every level, on the windows that the sign-off
+       command draws (320 of 1,600 at the top, 45 of 224 at the port, 36 of
+       117 at the central partition)
    * - LVS
-     - passes at both partitions (run 10). At the top 6 of 7 items pass, and
-       the n-well item is held open as the tool's (run 08).
+     - passes at every level
    * - static IR drop
      - see "Supply"
    * - clock
      - see "Clocks"
+
+Every level gives SIGNOFF PASS under the release bars in run 14: qm_port
+with 29 checks passed, qm_central with 28 and qm_tile with 30, the top's
+check of its partitions' verdicts among them. The figures on SRAM paths and
+the power and IR drop rest on the typical-only macro views above and are
+estimates.
 
 Hand-off views
 --------------
@@ -498,8 +502,11 @@ Notes on the views:
   database, and every buffer must come out of the same cell and within 2 um
   of the handed-off one.
 
-Not signed off
+Sign-off state
 --------------
 
-The items that are not signed off are listed in the README, each with its
-figure.
+Release 1.1 (commit 9e54f76, run 14) is signed off at every level; nothing
+stands in ``signoff/pending``. What the README lists under "Closed and open"
+for the hand-off holds here too: the flat hold margin of +0.02 ps at FF on
+the message inputs, DRC judged on a sample of windows, and the estimates
+that rest on the typical-only SRAM views.

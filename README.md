@@ -10,113 +10,99 @@ central partition (`qm_central`) and a top (`qm_tile`), with 24 SRAM macros.
 
 ![Tile layout, drawn by make readme-picture](doc/images/qm_tile.png)
 
-**Status: not signed off.** Release 1.0 is commit 44c2be0. Its `make signoff`
-run from a clean checkout (run 10, `runs/10-release.rst`) gives SIGNOFF OPEN at
-both partitions, where every check that judges the layout passes and what
-stays open is one failing bench run (`stall_isolated`, 95.52% of line rate)
-with the coverage, mutant and gate-level checks that wait for it. The top
-gives SIGNOFF FAIL: its static IR drop (`ir`) misses in the first run that
-counts the partitions' power at the top, and it is otherwise open behind the
-same bench run (`bench`, `coverage`, `mutants`, `gatesim`) and the partitions'
-verdicts (`levels`); its DRC and LVS pass, the `wells` item included. Since the release, commit 526eea2 changes the marker rule
-so that every bench run passes (run 11, `runs/11-marker-rule.rst`); that RTL
-is not yet laid out or signed off. The open items are listed below and, row
-by row, in `signoff/pending`. Figures come from run 10 at 44c2be0 unless a row
-names another run.
+**Status: signed off at every level.** Release 1.1 is commit 9e54f76. Its
+build is run 14 (`runs/14-release.rst`): `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout, which laid out every level,
+wrote the hand-off views, judged each level with the sign-off command under
+the release bars and ran the project's own checks. Verdicts: qm_port SIGNOFF
+PASS (29 checks passed), qm_central SIGNOFF PASS (28 passed), qm_tile SIGNOFF
+PASS (30 passed), and every project check passed. Figures come from run 14
+unless a row names another run; its layout is that of runs 12 and 13.
 
 ## Targets against results
 
 | Target (the specification's) | Result | Source |
 |---|---|---|
-| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met: port +40.1 ps, central +24.7 ps, top +75.9 ps (the partitions by their views) | sign-off `slack`, run 10 |
-| hold at FF (and SS, TT) | met: port +12.9 ps, central +8.0 ps, top +3.1 ps | sign-off `slack`, run 10 |
-| flat timing across both levels | func and shift: setup +15.9 ps (SS), hold +3.2 ps (FF); between partitions +318.5 ps setup (SS), +78.1 ps hold (FF) | flat timing of `make views`, run 10 |
+| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met: port +51.0 ps, central +24.7 ps, top +38.8 ps (the partitions by their views) | sign-off `slack`, run 14 |
+| hold at FF (and SS, TT) | met: port +9.5 ps, central +8.0 ps, top +3.9 ps | sign-off `slack`, run 14 |
+| flat timing across both levels | func and shift: setup +15.9 ps (SS), hold +0.02 ps (FF); between partitions +299.3 ps setup (SS), +66.1 ps hold (FF) | flat timing of `make views`, run 14 |
 | receive inputs 400 ps, link outputs 450 ps, tile outputs 560 ps, register port 40% | held by the top's constraints, every pin by its direction; every partition budget holds against flat timing | sign-off `sdc`, `doc/budgets.rst` |
-| utilization 52% per partition, at the floorplan | central 51.2%; port 52.6% by the synthesized netlist, its outline held at the die-area limit since the walkers came after RTL freeze | floorplan check, flow log |
+| utilization 52% per partition, at the floorplan | central 51.2%; port **53.3%, 1.3 points above**: sized at 52% from its first synthesis, its outline then held at the die-area limit when the link walkers came after RTL freeze; routed 58.1% and 63.7% | floorplan log and sign-off `placement`, run 14 |
 | die area (the specification's limits) | port 20,827 um2 (20,850), central 10,735.5 um2 (10,750), tile 157,959 um2 (159,500) | sign-off `goals` |
 | plain channels at most 12 um | 11.8 um | `doc/floorplan.rst` |
-| SLVT at most 25% of cells per level | port 6.5%, central 3.0%, top 0.0% | `scripts/check_targets.py`, run 10 |
-| core clock insertion 595 ps from the corner pin | 450.6 ps (SS) | tap report, run 10 |
-| skew 100 ps across both levels | 84.9 ps (SS), 70.9 ps (FF) | tap report, run 10 |
-| tap-to-tap spread 25 ps | 15.9 ps (SS), 14.6 ps (FF) | tap report, run 10 |
-| hold buffers within 10% of cell area | port 1.3%, central 3.2%, top 5.9% | `scripts/check_targets.py`, run 10 |
-| static IR drop: 0.5% per partition, 2.0% at the top | port 0.33% (55.4 mW), central 0.25% (17.7 mW); **top 5.72% (VDD) and 6.20% (VSS): missed**, with the partitions' power counted at the top for the first time (245 mW in all) | sign-off `ir`, activity of the workload run |
+| SLVT at most 25% of cells per level | port 7.8%, central 3.0%, top 0.0% | `scripts/check_targets.py`, run 14 |
+| core clock insertion 595 ps from the corner pin | 481.2 ps (SS) | tap report, run 14 |
+| skew 100 ps across both levels | 61.2 ps (SS), 53.0 ps (FF) | tap report, run 14 |
+| tap-to-tap spread 25 ps | 18.3 ps (SS), 16.8 ps (FF) | tap report, run 14 |
+| hold buffers within 10% of cell area | port 1.2%, central 3.2%, top 4.3% | `scripts/check_targets.py`, run 14 |
+| static IR drop: 0.5% per partition, 2.0% at the top | port 0.33% (55.3 mW), central 0.25% (17.8 mW), top 1.51% (VDD) and 1.75% (VSS) with the partitions' power (244.3 mW in all) | sign-off `ir`, activity of the workload run |
 | line rate under permutation traffic (99.9%) | 100.00% at eight seeds | bench `FIGURE line_rate_pct` |
-| cold flows beside a 4:1 victim (95%), in steady state | 100.00% on other outputs and at least 99.68% on the victim's output, at each of eight seeds | bench `victim_rate_pct`, `victim_same_output_rate_pct` |
-| all four ports toward one output (99.9%) | 99.90% (lowest of lengths 1, 2, 5, 16 and mixed) | bench `output_contention_rate_pct` |
+| cold flows beside a 4:1 victim (95%), in steady state | 100.00% on other outputs and on the victim's output, at each of eight seeds | bench `victim_rate_pct`, `victim_same_output_rate_pct` |
+| all four ports toward one output (99.9%) | 99.95% (lowest of lengths 1, 2, 5, 16 and mixed) | bench `output_contention_rate_pct` |
 | drain after a credit pause (99.9%) | 100.00% at 1, 2, 5 and 16 flits | bench `stall_backlog_rate_pct` |
-| a backlog split into an isolation queue (99.9%, design review DR-22) | **95.52%: missed** at 44c2be0; 100.00% at 526eea2 (run 11) | bench `stall_isolated_rate_pct` |
+| a backlog split into an isolation queue (99.9%, design review DR-22) | 100.00% | bench `stall_isolated_rate_pct` |
 | a backlog in one bank (99.9%, DR-23) | 100.00% | bench `stall_one_bank_rate_pct` |
 | receive pin to tile output without contention, at most 13 cycles | 11 cycles | bench `latency_cycles` |
-| cells, about 116,000 placed | synthesized 34,863 per port, 38,434 central; placed 39,743 per port, 48,192 central and 10,604 at the top (217,768 in all) | sign-off `size`, `placement` |
+| cells, about 116,000 placed | synthesized 35,375 per port, 38,434 central; placed 40,273 per port, 48,192 central and 9,718 at the top | sign-off `size`, `placement` |
+| coverage, 90% of lines and branches | port 99.86% / 99.10%, central 100% / 100%, tile 99.91% / 99.42% | sign-off `coverage` |
+| mutants, 85% of 30 over all modules and 70% of 20 in control logic | port 26 of 30 and 20 of 20, central 26 of 30 and 18 of 20, tile 27 of 30 and 17 of 20 | sign-off `mutants` |
 
 ## Closed and open
 
-Closed at both partitions in run 10: `lock`, `design`, `size`, `equiv`, `rtl`,
-`structure`, `crossings`, `placement`, `macros` (the port's; the central
-partition has none), `grid`, `routing`, `power`, `ir`, `drc`, `lvs`,
-`corners`, `parasitics`, `slack`, `clocks`, `electrical`, `sdc`,
-`constrained`, `exceptions` and `goals`. Closed at the top in run 10: `lock`, `design`, `size`, `equiv`, `rtl`, `structure`, `crossings`, `placement`, `macros`, `grid`, `routing`, `power`, `drc`, `lvs`, `corners`, `parasitics`, `slack`, `clocks`, `electrical`, `sdc`, `constrained`, `exceptions`, `goals`. Of the project's own
-checks, `make signoff` ran the four-state reset check, the scan shift through
-both partitions' chains, the targets check (17 of 17) and the n-well check of
-the tile's GDS (5,412 wells, each with a tap) in run 10, and all passed; CI's
-floorplan and scan check, equivalence proof of the placed port netlist and
-early checks of every level pass at 44c2be0. Both Murphi models pass (`make model`,
-`doc/model.rst`). CI (`bash .ci/run`) passed in a fresh clone with an empty
-HOME at 44c2be0 (5 of 5 steps).
+Closed, by run 14 at 9e54f76: every check of the sign-off command under the
+release bars at all three levels (qm_port 29 passed, qm_central 28, qm_tile
+30, the rest not applicable), with no row in `signoff/pending`. Among them:
+setup and hold at SS, TT and FF in func and shift, DRC and LVS, static IR
+drop, the bench with every throughput figure, coverage, mutants, gate-level
+simulation, equivalence, and the top's check of its partitions' verdicts
+(`levels`). The project's own checks ran on the same build and passed: the
+four-state reset check, the scan shift through both partitions' chains
+(2 x 3,261 and 2 x 4,000 flops), the targets check (17 of 17) and the n-well
+check of the tile's GDS (5,412 wells, each with a tap). Both Murphi models
+pass (`make model`, `doc/model.rst`; not rerun in run 14). CI (`bash
+.ci/run`) passed in a fresh clone with an empty HOME at 1c118d3 (5 of 5
+steps).
 
-Open, with their rows in `signoff/pending` (which holds the rows for the next
-run, at the current commit):
+Closed since release 1.0: the top's static IR drop (5.72% and 6.20% in run
+10; 1.51% and 1.75% with the denser grid of bfc00a0 and bump sources on both
+straps under each pad); `stall_isolated` (95.52% at release 1.0, 100.00% with
+the marker rule); the port's clock tree, which had lost 46 ps to an SRAM hung
+on its root (run 12); the tile's mutant draw, with `way_records` and
+`peer_ways`; and the port's, with `walker_yield`.
 
-- The top's static IR drop (`ir`) was 5.72% (VDD) and 6.20% (VSS) in run 10,
-  against 2.0%. Run 10 was the first to count each partition with its own
-  run's power (245 mW in all, against the top's own 5.6 mW before), and the
-  check feeds each partition's current into its M5 pins along one row. Most
-  of the drop lies in the top's M7 and M6 straps. Commit bfc00a0 densifies M6,
-  M7 and the M8-M9 mesh, which gave 1.69% and 1.82% in the check's own
-  analysis on a regridded copy of run 10's database; that grid is not yet
-  built, routed or checked for DRC.
-- `stall_isolated` fails at the release (DR-22, 95.52%): an isolation queue
-  requested only once its marker had been read. Three designs of the
-  descriptor path were built (run 09) and the third kept; a fourth, the marker
-  rule of run 11, gives 100.00% at 526eea2 in simulation and has not been
-  laid out. At the release, coverage, mutants and gate-level simulation wait
-  behind this run at every level. Gate-level simulation in run 10 passed
-  every other run on both netlists of both partitions from three random
-  starts and from all ones.
-- Mutants. With every run passing at 526eea2 (function checks alone, run
-  11), the port's draw caught 22 of 30 over all modules, 26 needed, and 18 of
-  20 in control logic; the central partition's caught 26 of 30 and 18 of 20, both bars met. The tile's draw at f62b6f5 (older RTL,
-  the failing run left out of a local copy of the lists) met both bars, 27 of
-  30 and 14 of 20. The survivors and the tests that answer them are in
-  `doc/verification.rst`. Coverage at 526eea2 passes: the port reaches
-  99.86% of lines and 99.10% of branches, and the central partition 100% of both.
-- The top's `levels` item needs passing partition runs.
+Nothing is open against the sign-off command. What the hand-off should know:
+
+- The flat hold margin at FF is +0.02 ps, on the top's message inputs
+  (`tx0_msg` into `tx0_msg_q`), whose input delay counts from a central
+  register that sits 50 ps ahead of the top's local tree. It meets the
+  target and leaves nothing; the top's own sign-off keeps +3.9 ps there
+  (`doc/clocking.rst`, "Flat hold margin").
+- DRC judges a sample of windows that the sign-off command draws: 320 of
+  1,600 at the top, 45 of 224 at the port and 36 of 117 at the central
+  partition. The other windows were not checked.
 - The SRAM timing and power rest on the kit's typical-only macro views, so
   figures on macro paths are estimates, and the SRAM macros are empty cells
   in the GDS.
-- The locked planned sizes (42,000, 40,000 and 24,000 cells) are twice the
-  requirements' estimates, so the `size` check allows more than the estimates
-  do.
+- The locked cell ceilings (42,000, 40,000 and 24,000 cells) stand as the
+  plan keeps them; the design holds about twice the requirements' cell
+  estimates (219,002 placed cells over all levels, against about 116,000),
+  with `ISO_QUEUES` at 8, its smallest allowed value.
+- Four mutants survive at each partition and three at the top;
+  `doc/verification.rst` gives each with its reasoning (the port's survivor
+  31 is shown equivalent from the draw's netlist).
 
-Closed this round: the top's LVS item `wells`, which counted as taps only the
-tap master that the top places (run 08), now passes, since the partitions
-place the same master; the three idle cycles at each change of port on an
-output and the slow drain of a deep backlog are gone (run 09), and with them
-the workload's same-output misses at three of eight seeds.
+## Release 1.1
 
-## Release 1.0
+Release 1.1 is commit 9e54f76, built and judged by run 14, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout (started 12:01 UTC, on
+2026-12-21, 2 h 47 min): qm_port SIGNOFF PASS, qm_central SIGNOFF PASS,
+qm_tile SIGNOFF PASS. The commits after it change documents only. The hand-off views below come
+from the same build.
 
-Release 1.0 is commit 44c2be0. It rests on run 10, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout: it was started at fef9580,
-stopped before any sign-off result when CI showed a missing exception reason
-in the top's constraints, and resumed at 44c2be0, which rebuilt the top and
-reused the partitions' stages, whose inputs had not changed. Verdicts:
-qm_port SIGNOFF OPEN, qm_central SIGNOFF OPEN, qm_tile SIGNOFF FAIL (fails on `ir`). 1.0
-is **not signed off**: the open items above stand with their figures and
-causes. The release bars (`signoff run --release`) were not run at any
-level: each run takes as long as the sign-off itself, and every open item
-fails them. The hand-off views below come from the same build.
+Run 13, the first attempt at 1.1, was stopped by a shutdown of the machine
+before the top was judged (`runs/13-release.rst`). Release 1.0 (commit
+44c2be0, run 10) is superseded. It was not signed off: both partitions were
+open behind `stall_isolated`, and the top failed its IR drop.
 
 ## Building
 
