@@ -124,6 +124,11 @@ of ``make model-broken`` still fails with a flit overtaken, and so does a
 copy whose markers leave out the packet in the queue's descriptor FIFO. The
 message model has not changed since commit 08827f4.
 
+Both models were run again at commit 2402991, on the models of release 1.1,
+with ``make -j2 model`` on two threads each: the message model passed with no
+error, 4,831,560 states in 164 s, and the pipeline model with no error,
+497,752 states in 841 s.
+
 Left out
 --------
 

@@ -59,9 +59,9 @@ simulation, equivalence, and the top's check of its partitions' verdicts
 four-state reset check, the scan shift through both partitions' chains
 (2 x 3,261 and 2 x 4,000 flops), the targets check (17 of 17) and the n-well
 check of the tile's GDS (5,412 wells, each with a tap). Both Murphi models
-pass (`make model`, `doc/model.rst`; not rerun in run 14). CI (`bash
-.ci/run`) passed in a fresh clone with an empty HOME at 1c118d3 (5 of 5
-steps).
+pass (`make model` at 2402991, `doc/model.rst`). CI (`bash
+.ci/run`) passed in a fresh clone with an empty HOME at 1c118d3 and again at
+2402991, the README and notes of this release (5 of 5 steps each).
 
 Closed since release 1.0: the top's static IR drop (5.72% and 6.20% in run
 10; 1.51% and 1.75% with the denser grid of bfc00a0 and bump sources on both
