@@ -708,8 +708,8 @@ changed against fef9580 are:
 
 Every other figure is unchanged. The table below is the state of release
 1.0. At release 1.1 every run of the list passes in the sign-off's own bench
-check at each partition (run 13), and the tests added since then pass as
-well.
+check and in gate-level simulation at every level (run 14, with
+``walker_yield``).
 
 The whole list was run with ``tools/run_bench.sh`` on the RTL and bench of
 commit fef9580. Eleven runs pass. The stall run fails on ``stall_isolated``
