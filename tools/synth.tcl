@@ -45,11 +45,25 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# CLOCK GATING
+# Where a level sets SYNTH_GATING_MIN_BITS, register groups of at least that
+# many bits that share an enable get an integrated clock gate in place of their
+# hold multiplexers. The gates come with their test enable tied low, and the
+# layout flow puts it on scan_en with the scan flops.
+if {[info exists ::env(SYNTH_GATING_MIN_BITS)] && $::env(SYNTH_GATING_MIN_BITS) > 0} {
+  unset_dont_use ICGx1_ASAP7_75t_R
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(SYNTH_GATING_MIN_BITS)
+}
+
 # DESIGN
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out_dir/stages
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)]} {
+  set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out_dir/stages
 
 # REPORTS
 report_results > $out_dir/results.rpt
