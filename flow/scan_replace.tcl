@@ -31,6 +31,53 @@ foreach inst $flops {
   [$scan_flop findITerm SE] connect $scan_enable
 }
 
+# CLOCK GATES
+# Synthesis ties the test enable of the clock gates that it adds low. Each goes
+# on scan_en, so that shift clocks every register behind a gate.
+# The floorplan has by then given each of those pins a tie cell of its own, which
+# drives nothing once the pin has moved, so such tie cells go.
+set gates 0
+set old_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  if {$old_net ne $scan_enable} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {$old_net ne "NULL"} {
+      lappend old_nets $old_net
+    }
+    incr gates
+  }
+}
+set ties 0
+foreach net [lsort -unique $old_nets] {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } else {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  set all_ties [expr {[llength $drivers] > 0}]
+  foreach driver $drivers {
+    if {![string match TIE* [[$driver getMaster] getName]]} {
+      set all_ties 0
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0 && $all_ties} {
+    foreach driver $drivers {
+      odb::dbInst_destroy $driver
+      incr ties
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan: $gates clock gates' test enables put on scan_en, $ties tie cells left without loads removed"
+
 set other_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

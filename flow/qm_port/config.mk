@@ -18,10 +18,10 @@ export MACRO_PAIR_GAP = 2
 export MACRO_EDGE_MARGIN = 0
 export MACRO_EAST_COLUMN = 10
 
-# The outline was sized at RTL freeze. The link walkers and the early
-# hand-over came later and add 4.5% of cell area, so the height stops at the
-# specification's die area and the floorplan starts a little above 52%.
-export PARTITION_MAX_DIE_AREA = 20850
+# The outline is fixed by the tile's floorplan, as released: 133.92 x 155.52 um
+# (20,827.2 um2, under the die-area limit of 20,850 um2). The logic is sized to
+# fit it at 52%.
+export PARTITION_OUTLINE = 133.92 155.52
 
 # SCAN
 export SCAN_CHAINS = 2
