@@ -112,7 +112,7 @@ $(VIEWS_STAMPS)/flat.done: $(VIEWS_STAMPS)/flat.inputs
 	  done; \
 	done; \
 	[ $$failed = 0 ]
-	grep -h '^FLAT \|^GROUP ' $(addprefix $(FLAT_TIMING_DIR)/flat_timing_,slow.txt fast.txt slow_shift.txt fast_shift.txt)
+	grep -h '^FLAT \|^GROUP \|^MESSAGE ' $(addprefix $(FLAT_TIMING_DIR)/flat_timing_,slow.txt fast.txt slow_shift.txt fast_shift.txt)
 	cp $< $@
 
 # PARTITION BUDGETS

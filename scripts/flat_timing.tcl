@@ -45,17 +45,26 @@ read_verilog [need $central_dir/6_final.v]
 read_verilog [need $top_dir/$top_stage.v]
 link_design qm_tile
 
-# CONSTRAINTS
+# PARASITICS AND CONSTRAINTS
+# The parasitics come first, as in sign-off's own sessions, because the
+# constraints place the port budgets at the mean clock arrival of the registers,
+# which must be measured on the extracted wires. Without them the reference
+# register was picked on unannotated wires and could lie some 20 ps from the
+# extracted mean. They are read again after the constraints, whose loads and
+# drivers would otherwise be timed on the first reading alone.
+proc read_parasitics {top_spef instances} {
+  read_spef [need $top_spef]
+  dict for {instance spef} $instances {
+    read_spef -path $instance [need $spef]
+  }
+}
+read_parasitics $top_dir/$top_stage.spef $instances
+
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc [need constraints/qm_tile.sdc]
 set_propagated_clock [all_clocks]
-
-# PARASITICS
-read_spef [need $top_dir/$top_stage.spef]
-dict for {instance spef} $instances {
-  read_spef -path $instance [need $spef]
-}
+read_parasitics $top_dir/$top_stage.spef $instances
 
 # REPORTS
 proc figure {pattern command} {
@@ -91,6 +100,18 @@ foreach side {max min} {
   lassign [worst_path $side $central_out $port_in] to_port to_port_slack
   set line [format "FLAT %s %s wns %.1f tns %.1f port_to_central %.1f (%s) central_to_port %.1f (%s) mode %s" \
     $corner $check $worst $total $to_central_slack $to_central $to_port_slack $to_port $mode]
+  puts $line
+  puts $summary $line
+
+  # The tile's message inputs, which carry delay cells for their hold.
+  with_output_to_variable text {
+    report_checks -path_delay $side -from [get_ports -filter "direction == input" tx*_msg*] -format end \
+      -group_path_count 1
+  }
+  if {![regexp {\n\s*(\S+)\s+\(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $text - message_end message_slack]} {
+    error "flat timing: no $check path from the message inputs: $text"
+  }
+  set line [format "MESSAGE %s %s slack %.1f (%s) mode %s" $corner $check $message_slack $message_end $mode]
   puts $line
   puts $summary $line
 
