@@ -11,7 +11,7 @@ import sys
 # in facing pairs, and the partitions are mirrored at the top.
 LEVELS = {
     "qm_port": {
-        "utilization": (0.51, 0.53),
+        "utilization": 0.52,
         "top_layer": "M5",
         "pin_layers": {"M4", "M5"},
         "sides": [("rx_", "W"), ("xq_", "E")],
@@ -22,7 +22,7 @@ LEVELS = {
         "chains": 2,
     },
     "qm_central": {
-        "utilization": (0.0, 0.54),
+        "utilization": 0.52,
         "top_layer": "M5",
         "pin_layers": {"M4", "M5"},
         "sides": [("xq0_", "W"), ("xq1_", "W"), ("xq2_", "E"), ("xq3_", "E"), ("tx", "N"),
@@ -32,7 +32,7 @@ LEVELS = {
         "chains": 2,
     },
     "qm_tile": {
-        "utilization": (0.0, 1.0),
+        "utilization": None,
         "top_layer": "M7",
         "pin_layers": {"M4", "M5", "M6", "M7"},
         "sides": [("rx0_", "W"), ("rx1_", "W"), ("rx2_", "E"), ("rx3_", "E"), ("tx", "N"),
@@ -206,6 +206,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
     parser.add_argument("--synth-netlist")
+    parser.add_argument("--utilization-only", action="store_true",
+                        help="judge only the utilization, as on a routed database whose pins and chains the "
+                             "layout checks judge")
     arguments = parser.parse_args()
     target = LEVELS[arguments.level]
     failures = []
@@ -229,6 +232,8 @@ def main():
     if top_layer != target["top_layer"]:
         failures.append(f"routing layers: MAX_ROUTING_LAYER is {top_layer}, target {target['top_layer']}")
     for name, (x, y, layer) in pins.items():
+        if arguments.utilization_only:
+            break
         if layer not in target["pin_layers"] and name not in ("VDD", "VSS"):
             failures.append(f"pin {name} on {layer}, outside {sorted(target['pin_layers'])}")
 
@@ -264,24 +269,23 @@ def main():
             else:
                 used = netlist_area(arguments.synth_netlist, sizes, failures)
         utilization = used / core_area
-        low, high = target["utilization"]
-        notes.append(f"utilization {utilization:.3f} of a {core_x1 - core_x0:.1f} x {core_y1 - core_y0:.1f} um core "
-                     f"by the synthesized netlist and macros; the placed design is at {placed / core_area:.3f} "
-                     f"with scan flops, {(placed + inserted) / core_area:.3f} with the flow's own cells too")
-        setting = settings.get("PARTITION_UTILIZATION")
-        if low > 0.0 and (setting is None or abs(float(setting) - 0.52) > 1e-6):
-            failures.append(f"utilization: PARTITION_UTILIZATION is {setting}, target 0.52")
-        # An outline held at the die-area limit may start above the band, but only when one more
-        # height step would break that limit.
-        limit = settings.get("PARTITION_MAX_DIE_AREA")
-        area = (core_x1 - core_x0) * (core_y1 - core_y0)
-        held = (limit is not None and utilization > high and area <= float(limit)
-                and (core_x1 - core_x0) * (core_y1 - core_y0 + 2.16) > float(limit))
-        if held:
-            notes.append(f"utilization above {high:.2f}: the outline of {area:.0f} um2 is held at the die-area "
-                         f"limit of {float(limit):.0f} um2")
-        elif not low <= utilization <= high:
-            failures.append(f"utilization {utilization:.3f} outside {low:.2f} to {high:.2f}")
+        bound = target["utilization"]
+        notes.append(f"utilization {utilization:.4f} of a {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um core "
+                     f"by the synthesized netlist and macros ({used:.1f} um2); the placed design is at "
+                     f"{placed / core_area:.3f} with scan flops, {(placed + inserted) / core_area:.3f} with the "
+                     f"flow's own cells too")
+        # Every partition is held to the specification's 52% at the floorplan, in its outline, with no
+        # exemption. The top's core holds the partitions and is not a partition.
+        if bound is not None:
+            setting = settings.get("PARTITION_UTILIZATION")
+            if setting is None or abs(float(setting) - bound) > 1e-6:
+                failures.append(f"utilization: PARTITION_UTILIZATION is {setting}, target {bound}")
+            if utilization > bound:
+                failures.append(f"utilization {100 * utilization:.2f}% above {100 * bound:.1f}%: "
+                                f"{used - bound * core_area:.1f} um2 too much for the outline")
+
+    if arguments.utilization_only:
+        return report(arguments.level, notes, failures)
 
     # PIN SIDES
     tolerance = 1.0
@@ -374,14 +378,18 @@ def main():
         if on_chain != flops:
             failures.append(f"scan: {on_chain} flops on chains, {flops} flops placed")
 
+    return report(arguments.level, notes, failures)
+
+
+def report(level, notes, failures):
     for note in notes:
         print(f"note: {note}")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
-        print(f"floorplan check of {arguments.level}: {len(failures)} failed")
+        print(f"floorplan check of {level}: {len(failures)} failed")
         return 1
-    print(f"floorplan check of {arguments.level}: PASS")
+    print(f"floorplan check of {level}: PASS")
     return 0
 
 

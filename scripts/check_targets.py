@@ -67,7 +67,7 @@ def check_level(level, netlist, areas, classes, failures, rows):
     if share > SLVT_SHARE:
         failures.append(f"{level}: SLVT share {100 * share:.1f}% over {100 * SLVT_SHARE:.0f}%")
     total = sum(areas[master] for master, _name in cells)
-    hold = sum(areas[master] for master, name in cells if re.match(r"hold\d+", name.split("/")[-1]))
+    hold = sum(areas[master] for master, name in cells if re.match(r"hold(_message_|_output_)?\d+", name.split("/")[-1]))
     rows.append((level, "hold buffer share of cell area", f"{100 * hold / total:.1f}%",
                  f"{100 * HOLD_BUFFER_SHARE:.0f}%"))
     if hold / total > HOLD_BUFFER_SHARE:
