@@ -17,7 +17,7 @@ qm_central,excepted_endpoints,0
 qm_central,exceptions,1
 qm_central,hold_slack_ns,0.007978
 qm_central,period_ns,1.023
-qm_central,power_mw,17.7108
+qm_central,power_mw,17.7974
 qm_central,setup_slack_ns,0.024669
 qm_central,synth_cells,38434
 qm_central,timed_endpoints,34926
@@ -33,18 +33,18 @@ qm_port,bench_stall_isolated_rate_pct,100
 qm_port,bench_stall_one_bank_rate_pct,100
 qm_port,bench_victim_rate_pct,100
 qm_port,bench_victim_same_output_rate_pct,100
-qm_port,cell_area_um2,5660.54
+qm_port,cell_area_um2,5484.24
 qm_port,core_area_um2,20827.2
 qm_port,die_area_um2,20827.2
 qm_port,excepted_endpoints,0
 qm_port,exceptions,1
-qm_port,hold_slack_ns,0.012865
+qm_port,hold_slack_ns,0.013119
 qm_port,period_ns,1.023
-qm_port,power_mw,55.4329
-qm_port,setup_slack_ns,0.040149
-qm_port,synth_cells,34863
-qm_port,timed_endpoints,28744
-qm_port,wire_length_um,343636
+qm_port,power_mw,51.5091
+qm_port,setup_slack_ns,0.043602
+qm_port,synth_cells,30751
+qm_port,timed_endpoints,29204
+qm_port,wire_length_um,316349
 qm_tile,bench_bank_pressure_rate_pct,100
 qm_tile,bench_cycles,12966
 qm_tile,bench_latency_cycles,11
@@ -56,16 +56,16 @@ qm_tile,bench_stall_isolated_rate_pct,100
 qm_tile,bench_stall_one_bank_rate_pct,100
 qm_tile,bench_victim_rate_pct,100
 qm_tile,bench_victim_same_output_rate_pct,100
-qm_tile,cell_area_um2,1231.88
+qm_tile,cell_area_um2,1321.57
 qm_tile,core_area_um2,156246
 qm_tile,die_area_um2,157959
 qm_tile,excepted_endpoints,352
 qm_tile,exceptions,10
-qm_tile,hold_slack_ns,0.003889
+qm_tile,hold_slack_ns,0.002935
 qm_tile,max_delays_ns,15.023
 qm_tile,period_ns,1.023
-qm_tile,power_mw,244.994
-qm_tile,setup_slack_ns,0.038803
+qm_tile,power_mw,229.501
+qm_tile,setup_slack_ns,0.046585
 qm_tile,synth_cells,5046
 qm_tile,timed_endpoints,15544
-qm_tile,wire_length_um,331201
+qm_tile,wire_length_um,327757
