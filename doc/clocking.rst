@@ -157,73 +157,63 @@ that covers this, so that each partition fixes its own hold.
 Flat hold margin
 ----------------
 
-The flat timing of run 14 (``make flat-timing``, the top's and the partitions' routed netlists
-linked into one design) leaves +0.02 ps of hold at the fast corner and +15.9 ps of setup at the
-slow corner, in func and shift alike. Run 10 left +3.2 ps of hold. Paths between partitions are
-not the limit:
+``make flat-timing`` links the top's and the partitions' routed netlists into one design and
+times it at SS and FF in func and shift. Since release 1.2 it reads the parasitics before the
+constraints, and again after them, as the sign-off command's own timing sessions do. The order
+matters because the constraints place every port budget at the mean clock arrival of the
+registers (``at_mean_arrival``), which must be measured on the extracted wires. Up to release 1.1
+the script read the constraints first, and so took its reference register on unannotated wires:
+a register of the central partition, about 50 ps ahead of the top's local tree, against which
+the message inputs ``tx{o}_msg`` read +0.02 ps of hold at FF. The run 14 build, timed again with
+the parasitics first, reads otherwise:
 
-.. list-table:: Flat timing between partitions, func mode
+.. list-table:: Flat hold and the message inputs, func mode (shift gives the same figures)
    :header-rows: 1
 
-   * - Paths
-     - Setup at SS, run 14 (ps)
-     - Hold at FF, run 14 (ps)
-     - Setup at SS, run 10 (ps)
-     - Hold at FF, run 10 (ps)
-   * - port to central partition
-     - +299.3
-     - +129.1
-     - +318.5
-     - +110.3
-   * - central partition to port
-     - +421.2
-     - +66.1
-     - +415.1
-     - +78.1
+   * - Figure (ps)
+     - Run 14, constraints first
+     - Run 14, parasitics first
+     - Run 16 (release 1.2)
+   * - worst hold at FF
+     - +0.02 (``tx0_msg[1]``)
+     - +2.8 (``u_station2.data_out[166]`` to ``tx2_data[166]``)
+     - +5.1 (a scan path between two stations)
+   * - worst hold at SS
+     - +0.7 (``tx3_msg[58]``)
+     - +21.4 (``tx3_msg[58]``)
+     - +15.0 (a scan input of the core reset synchronizer)
+   * - message inputs, hold at FF / SS
+     - +0.02 / +0.7
+     - +22.9 / +21.4
+     - +28.1 / +51.3
+   * - message inputs, setup at SS
+     - not reported
+     - +104.3
+     - +60.3
+   * - worst setup at SS
+     - +15.9
+     - +15.9
+     - +15.9
 
-The worst hold paths of the core clock run from the message inputs ``tx{o}_msg`` into the top's
-message registers, as in run 10.
+Release 1.2 adds two sets of delay cells at the top, in the route stage ahead of timing repair,
+named as hold buffers and counted as such (8.9% of the top's cell area, against the 10% limit):
 
-.. list-table:: Worst flat hold path, ``tx0_msg[1]`` to ``tx0_msg_q[1]``, fast corner (run 14)
-   :header-rows: 1
+- An ``HB2xp67`` behind the input buffer of each message input bit and valid (260 cells), about
+  19 ps at FF and 45 ps at SS. The message registers hang on the plain branch of the local north
+  tree, so the margin of these inputs rests on how far that branch lies from the reference
+  register, which moved by about 50 ps between the two ways of timing run 14. The cells keep them
+  above +5 ps at every corner in both modes, and their setup at SS stays +60.3 ps inside the
+  560 ps input budget.
+- An ``HB1xp67`` in front of the output buffer of each driven tile output ``tx{o}_*`` (1,056
+  cells), about 12 ps at FF. The output stations hang on the top's own trees, which at FF lie
+  about 25 ps ahead of the port partitions' registers, and those make most of the tile's mean
+  arrival. A trial build without these cells left the station outputs at -1.9 ps at FF, and
+  with the top's repair margin raised from 5 to 15 ps still at -2.2 ps (run 15).
 
-   * - Part
-     - Through
-     - Time (ps)
-   * - reference clock, early
-     - trunk, ``clk_htree_root`` (88.2), ``clk_htree_middle`` (103.2), ``clk_tap_u_central``, the
-       central partition's tree to ``u_central/u_detector.backlog[106]``
-     - 256.0
-   * - data
-     - pin 6.2, port buffer ``input1137`` (``BUFx2``) 41.2, reset gate ``AND2x2`` 17.1
-     - +64.7
-   * - capture clock, late
-     - trunk, ``clk_htree_root`` (101.1), ``clk_htree_middle`` (118.1), ``clk_tap_local_north``,
-       three delay buffers, the plain branch buffer and three tree levels
-     - 306.4
-   * - uncertainty and hold time
-     - 10.0 hold uncertainty, 4.3 library hold time, no reconvergence credit
-     - -14.3
-   * - slack
-     -
-     - +0.02
-
-The inputs' minimum delay of 0 counts from the register that the constraints take at the mean
-clock arrival. In the flat design that is a register of the central partition, while the top's
-own sign-off takes a station register and keeps +3.9 ps. Three things set the margin:
-
-- The message registers hang on the plain branch of the local north tree, whose late end lies
-  50.3 ps beyond the reference register in this path (31.3 ps in run 10). The local trees grew by
-  about 16 ps from run 10 to meet the ports' later registers, and the central partition's tree
-  did not change. The input path is longer than in run 10 (64.7 against 47.1 ps), which made up all
-  but 0.02 ps of it.
-- The reference clock and the capture clock share the trunk, the root and the middle branch, but
-  the report takes no reconvergence credit between the reference pin and the capturing register.
-  The derates on that shared part cost 14.9 ps (103.2 ps early against 118.1 ps late).
-- The input path is only the port buffer and the synchronous-reset gate in front of the register.
-
-The margin meets the target (0 ps) and leaves nothing. A delay cell on each message input at the
-top would give it margin, and is not in this build.
+The receive link inputs of the port partition take a minimum input delay of -45 ps, 25 ps below
+the other boundary budgets, for the same reason on the other side: with the synthesis clock
+gates of release 1.2 the port's receive data registers lie later in its tree, and a trial build
+missed their flat hold by 7.4 ps at FF with -20 ps (run 15).
 
 ``make top-clock-check`` fails when the handed-off database's report misses a budget (spread
 or skew at either corner, insertion at the slow corner) or lacks a verdict.
@@ -231,9 +221,9 @@ or skew at either corner, insertion at the slow corner) or lacks a verdict.
 Figures
 -------
 
-The table gives run 14 (the release build of commit 9e54f76), extracted after the ECO, with run
-10 (commit 44c2be0) beside it. The partitions' trees are measured on their own routed databases
-of the same run. Both partitions' abstracts are clipped to their outlines when they are written,
+The table gives run 16 (the release build of release 1.2), extracted after the ECO, with run 14
+(release 1.1) beside it. The partitions' trees are measured on their own routed databases of the
+same run. Both partitions' abstracts are clipped to their outlines when they are written,
 because the obstructions reach 23 nm beyond the north and south edges, over the pins there, and
 left 3,161 routing violations at the top when unclipped (run pre-1).
 
@@ -241,41 +231,58 @@ left 3,161 routing violations at the top when unclipped (run pre-1).
    :header-rows: 1
 
    * - Figure
+     - Slow corner, run 16 (ps)
+     - Fast corner, run 16 (ps)
      - Slow corner, run 14 (ps)
      - Fast corner, run 14 (ps)
-     - Slow corner, run 10 (ps)
    * - ``qm_port`` tree (mean, range)
+     - 273.9 (260.0 to 286.5)
+     - 181.3 (169.4 to 195.3)
      - 250.0 (240.2 to 276.1)
      - 166.3 (159.1 to 183.4)
-     - 241.8 (231.0 to 261.0)
    * - ``qm_central`` tree (mean, range)
      - 231.7 (225.1 to 240.6)
      - 147.1 (142.0 to 153.5)
      - 231.7 (225.1 to 240.6)
+     - 147.1 (142.0 to 153.5)
    * - Trunk
+     - 102.3
+     - 73.6
      - 102.2
      - 73.6
-     - 91.9
    * - H-tree
+     - 110.7
+     - 71.9
      - 111.0
      - 72.2
-     - 102.5
    * - Tap spread
+     - 18.1
+     - 16.6
      - 18.3
      - 16.8
-     - 15.9
    * - Local trees from their taps (north, south)
+     - 263.9, 262.0
+     - 150.8, 145.0
      - 246.5, 242.4
      - 138.9, 141.7
-     - 230.3, 229.0
    * - Insertion
+     - 491.1
+     - 335.6
      - 481.2
      - 324.0
-     - 450.6
    * - Skew across both levels
+     - 71.2
+     - 64.6
      - 61.2
      - 53.0
-     - 84.9
+
+The port's tree of release 1.2 holds 546 clock gates that synthesis added. Built, it came to
+226 ps by the placement estimate, under the pad threshold of 235 ps (``CLOCK_INSERTION_PS`` less
+15 ps), so one root buffer of about 25 ps went in and it ends at 273.9 ps, inside the plan's
+250 +/- 25 ps. A trial without that buffer (234 ps) moved the flat timing's reference register
+and cost the tile's outputs more hold than it saved elsewhere (run 15). The local trees follow
+the partitions' insertion, so they grew with it, and so did insertion and skew; both stay well
+inside their budgets.
 
 The port's tree grew with the marker rule's netlist, and in the first build of run 12 it was
 288.2 ps, because the step that hangs each SRAM on a tree net had put one on the net after the

@@ -25,13 +25,14 @@ horizontal edge (south in the R0 orientation of port 0).
   overflowed by 13,344 (run 01).
 - The row is 133.6 um wide: 83.6 um of macros, three 12 um channels, two 2 um
   gaps between pairs and a 10 um column at the east end for the crossbar pins.
-  The outline takes the row's width. Its height is held at the
-  specification's die-area limit of 20,850 um2, which gives 133.92 x
-  155.52 um (72 rows, 20,827 um2). The synthesized netlist of run 10, cells
-  and macros, fills 53.3% of it at the floorplan, a little above the 52%
-  target, because the link walkers and the shared walker pool came after the
-  outline was sized. The logic band above the 84 um macros is about 69 um
-  tall.
+  The outline takes the row's width, and its height stops under the
+  specification's die-area limit of 20,850 um2: 133.92 x 155.52 um (72 rows,
+  20,827 um2). The tile's floorplan fixes it, and the flow sets it as such.
+  The link walkers and the shared walker pool came after the outline was
+  sized and took the netlist to 53.3% of it (releases 1.0 and 1.1); from
+  release 1.2 synthesis gates the clocks of the port's register groups, and
+  the netlist fills 51.8% of it at the floorplan (see "Utilization"). The
+  logic band above the 84 um macros is about 69 um tall.
 - Link pins (``rx_``) are on the west edge, crossbar pins (``xq_``) on the
   east edge near the northeast corner, and the clock pin at the northeast
   corner, nearest the tile centre. Pins use M4 on the side edges and M5 on
@@ -58,7 +59,7 @@ Tile
      - From
    * - port outline
      - 133.92 x 155.52
-     - macro row, height held at the die-area limit
+     - macro row, height under the die-area limit
    * - central outline
      - 84.24 x 127.44
      - pin edges at 52% utilization, widened by two sites
@@ -423,12 +424,16 @@ Utilization
 
 Each outline is sized from the synthesized netlist at 52% utilization,
 counting cells and macros, and rounded up to whole sites and rows. The 52%
-target is held there, at the floorplan. The port is the exception: its
-height stops at the die-area limit, and the netlist of run 14 fills 53.3%
-of it. The central partition was widened by two sites to the tile's limit
-(see below), so it starts at 51.2%. The routed figure is what the layout
-ended with and is not held to 52%. Sign-off's utilization counts tap and end
-cap cells, as the routed column does.
+target is held there, at the floorplan, and ``scripts/check_floorplan.py``
+fails any partition above it, in CI on the placed port and in the own checks
+of ``make signoff`` on both partitions. The port's outline is the released
+one, which the tile's floorplan fixes; up to release 1.1 its netlist filled
+53.3% of it, and from release 1.2 synthesis gates the clocks of its register
+groups (the specification, "Clock gating and scan"), which leaves 51.8%. The
+central partition was widened by two sites to the tile's limit (see below),
+so it starts at 51.2%. The routed figure is what the layout ended with and is
+not held to 52%. Sign-off's utilization counts tap and end cap cells, as the
+routed column does.
 
 .. list-table:: Utilization and die area
    :header-rows: 1
@@ -436,15 +441,15 @@ cap cells, as the routed column does.
    * - Level
      - Die (um)
      - Die area (um2)
-     - Floorplan (run 14)
-     - Routed (sign-off, run 14)
+     - Floorplan (run 16)
+     - Routed (sign-off, run 16)
      - Die-area limit (um2)
      - Headroom (um2)
    * - ``qm_port``
      - 133.92 x 155.52
      - 20,827.2
-     - 53.3% (4,776.3 cells, 6,320.2 macros)
-     - 58.1% (5,775.3 cells, 6,320.2 macros)
+     - 51.8% (4,460.5 cells, 6,320.2 macros); 53.3% in run 14
+     - 57.2% (5,594.4 cells, 6,320.2 macros); 58.1% in run 14
      - 20,850
      - 22.8 (0.1%)
    * - ``qm_central``
@@ -458,17 +463,18 @@ cap cells, as the routed column does.
      - 397.44 x 397.44
      - 157,958.6
      -
-     - 61.2% of the core (1,588.2 cells, 94,044.5 macros and partitions)
+     - 61.3% of the core (1,677.9 cells, 94,044.5 macros and partitions);
+       61.2% in run 14
      - 159,500
      - 1,541.4 (1.0%)
 
-All three outlines meet the specification's die-area limits. Beside its
-macros, the port's logic fills 39.8% of the rest of its core, while the
+All three outlines meet the specification's die-area limits, and both
+partitions meet the 52% target at the floorplan. Beside its macros, the
+port's logic fills 38.6% of the rest of its core (39.8% in run 14), while the
 central partition's cells fill 63.7% of a core without macros. The cell
 areas of the routed column count tap and end cap cells, as sign-off's
-utilization does, and are derived from it. The port
-stays 1.3 points above the 52% target at the floorplan, for the reason given
-above.
+utilization does, and are derived from it. The central partition's layout
+is the same in runs 14 and 16.
 
 The tile's limit binds the central partition slightly before its own does.
 With the central width of run 07 (83.376 um) the side came to

@@ -167,28 +167,28 @@ spine should deliver ``clk_core`` to all sixteen tiles with the same arrival.
 
    * - Figure
      - Budget
-     - SS (run 14)
-     - FF (run 14)
+     - SS (run 16)
+     - FF (run 16)
    * - insertion to the latest register
      - 595 ps at SS
-     - 481.2 ps
-     - 324.0 ps
+     - 491.1 ps
+     - 335.6 ps
    * - mean arrival at the top's registers north of the centre, which hold
        the output stations
      - 250 ± 25 ps below their tap
-     - 459.7 ps (246.5 ps below the tap)
-     - 284.6 ps (138.9 ps below the tap)
+     - 476.9 ps (263.9 ps below the tap)
+     - 296.4 ps (150.8 ps below the tap)
    * - skew across both levels
      - 100 ps
-     - 61.2 ps
-     - 53.0 ps
+     - 71.2 ps
+     - 64.6 ps
    * - tap-to-tap spread
      - 25 ps
-     - 18.3 ps
-     - 16.8 ps
+     - 18.1 ps
+     - 16.6 ps
 
-The figures are those of the tap report of run 14, the release build,
-extracted after the ECO.
+The figures are those of the tap report of run 16, the release build of
+release 1.2, extracted after the ECO.
 The segments of the insertion budget and how the tree is built are in the
 clocking note. ``clk_reg`` (250 MHz) is asynchronous to ``clk_core`` and
 clocks only the register port's own side. It can be shared by the tiles'
@@ -296,25 +296,25 @@ bump connections is the chip's own and is not part of it.
      - IR drop
      - Limit
    * - ``qm_port``, each
-     - 13
-     - 55.3 mW
-     - 0.33%
+     - 16
+     - 51.5 mW
+     - 0.34%
      - 0.5%
    * - ``qm_central``
-     - 13
+     - 16
      - 17.8 mW
      - 0.25%
      - 0.5%
    * - ``qm_tile``, the partitions included
-     - 13
-     - 244.3 mW
-     - 1.51% (VDD), 1.75% (VSS)
+     - 16
+     - 229.5 mW
+     - 1.40% (VDD) and 1.63% (VSS)BOTH
      - 2.0%
 
 The top's check counts each partition with the power of its own run and
 feeds that current into the partition's M5 supply pins. The drops add, so a
-register of a port sees at most 2.08% below the bumps (1.75% in the top and
-0.33% in the port), inside the 2.5% of the whole.
+register of a port sees at most 1.97% below the bumps (1.40% (VDD) and 1.63% (VSS)MAX in the top and
+0.34% in the port), inside the 2.5% of the whole.
 
 Scan
 ----
@@ -325,7 +325,7 @@ partition's flops are cut into two chains of equal length, stitched by
 location, and the top's flops form one chain per clock. The kit's scan flop
 drives its inverted output only, so each flop of a chain inverts the shifted
 value. The SRAM contents are not on the chains. The partitions' lengths of
-run 14 are those that the scan shift check traced through their routed
+run 16 are those that the scan shift check traced through their routed
 netlists from ``scan_in`` to ``scan_out``, and those of the top are from the
 stitch step's log. Every flop of each partition is on a chain. The port's
 chains are shorter than in run 10 because the marker rule removed 128 of its
@@ -338,7 +338,7 @@ flops.
      - Through
      - Clock
      - Flops each (run 10)
-     - Flops each (run 14)
+     - Flops each (run 16)
    * - 0 to 7
      - ``u_port0`` to ``u_port3``, two each in port order
      - ``clk_core``
@@ -371,7 +371,7 @@ estimates:
   derate of 10% (0.90 early, 1.10 late) on the macros, so every timing figure
   on a path through a macro is an estimate at the slow and fast corners.
 - SRAM power. The macros' power comes from their typical view (41.2 mW of
-  the port's 55.3 mW in run 14), so the power and IR drop figures above are
+  the port's 51.5 mW in run 16), so the power and IR drop figures above are
   estimates.
 - SRAM layout. The kit ships no layout for the macros, so the tile's GDS
   holds empty cells of those names, and DRC and LVS see nothing inside
@@ -384,8 +384,9 @@ across both levels (below) shows that those views hold.
 Results
 -------
 
-The figures are those of run 14, the release build of commit 9e54f76, judged
-by the sign-off command under the release bars.
+The figures are those of run 16, the release build of commit 0699def
+(release 1.2), judged by the sign-off command in a whole run that recorded
+its figures.
 
 .. list-table::
    :header-rows: 1
@@ -393,17 +394,16 @@ by the sign-off command under the release bars.
    * - Check
      - Result
    * - setup at SS, 0.63 V, 100 C, 5% OCV
-     - port +51.0 ps, central +24.7 ps, top +38.8 ps
+     - port +43.6 ps, central +24.7 ps, top +46.6 ps
    * - hold at FF
-     - port +9.5 ps, central +8.0 ps, top +3.9 ps
+     - port +13.1 ps, central +8.0 ps, top +2.9 ps
    * - flat timing across both levels, func
-     - setup +15.9 ps (SS), hold +0.02 ps (FF)
+     - setup +15.9 ps (SS), hold +5.1 ps (FF)
    * - flat timing across both levels, shift
-     - setup +5,542.7 ps (SS), hold +0.02 ps (FF)
+     - setup +5,491.6 ps (SS), hold +5.1 ps (FF)
    * - DRC
      - 0 violations at every level, on the windows that the sign-off
-       command draws (320 of 1,600 at the top, 45 of 224 at the port, 36 of
-       117 at the central partition)
+       command draws (320 of 1,600 windows at the top, 45 of 224 at the port and 36 of 117 at the central partition)
    * - LVS
      - passes at every level
    * - static IR drop
@@ -411,8 +411,8 @@ by the sign-off command under the release bars.
    * - clock
      - see "Clocks"
 
-Every level gives SIGNOFF PASS under the release bars in run 14: qm_port
-with 29 checks passed, qm_central with 28 and qm_tile with 30, the top's
+Every level gives SIGNOFF PASS in run 16: qm_port with 28 checks
+passed, qm_central with 27 and qm_tile with 29, the top's
 check of its partitions' verdicts among them. The figures on SRAM paths and
 the power and IR drop rest on the typical-only macro views above and are
 estimates.
@@ -505,8 +505,8 @@ Notes on the views:
 Sign-off state
 --------------
 
-Release 1.1 (commit 9e54f76, run 14) is signed off at every level; nothing
+Release 1.2 (commit 0699def, run 16) is signed off at every level; nothing
 stands in ``signoff/pending``. What the README lists under "Closed and open"
-for the hand-off holds here too: the flat hold margin of +0.02 ps at FF on
-the message inputs, DRC judged on a sample of windows, and the estimates
-that rest on the typical-only SRAM views.
+for the hand-off holds here too: the tile's hold buffers at 8.9% of its cell
+area, DRC judged on a sample of windows, and the estimates that rest on the
+typical-only SRAM views.

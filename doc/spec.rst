@@ -947,6 +947,20 @@ stations. The gate's test enable is ``scan_en``. SRAMs, clock gates and
 synchronizers are behind wrappers (``qm_sram_256x128``, ``qm_sram_256x32``,
 ``qm_clock_gate``, ``qm_sync`` and ``qm_reset_sync``).
 
+In the port partition, synthesis also gates the clock of every other register
+group of eight bits or more that shares an enable (the walker pool, the
+request FIFOs and waiting entries, queue heads and tails, next-descriptor
+links, counters, the isolation table's entries and the like), with the kit's
+``ICGx1`` in place of the group's hold multiplexers; in release 1.2 that gave
+546 gates over 3,792 of the 6,522 flops, beside the 768 behind the RTL's own
+gates. The gated registers load in the same cycles as in the RTL: the
+equivalence proof of the synthesized netlist against the RTL takes the gates
+as enables. The layout flow puts each such gate's test enable on ``scan_en``
+with the scan flops, so that shift clocks every register. This takes the port
+to 52% utilization in its outline at the floorplan (see the floorplan note,
+"Utilization"). The central partition and the top keep only the gates of the
+RTL.
+
 Every flop is on a scan chain, stitched by location per partition and per
 clock domain. Each partition has two chains, and the top one per clock. The
 RTL declares the scan ports, and a partition's ``scan_out`` is tied low until

@@ -709,7 +709,11 @@ changed against fef9580 are:
 Every other figure is unchanged. The table below is the state of release
 1.0. At release 1.1 every run of the list passes in the sign-off's own bench
 check and in gate-level simulation at every level (run 14, with
-``walker_yield``).
+``walker_yield``). At release 1.2 (run 16), with the same RTL and bench and
+the port's netlist carrying the clock gates of synthesis, every run passes
+there again, and the mutant draws came out as at release 1.1: the port 26 of
+30 and 20 of 20, the central partition 26 of 30 and 18 of 20, the tile 27 of
+30 and 17 of 20.
 
 The whole list was run with ``tools/run_bench.sh`` on the RTL and bench of
 commit fef9580. Eleven runs pass. The stall run fails on ``stall_isolated``

@@ -259,12 +259,64 @@ fast corner unless the row says otherwise.
      - --
      - 0
      - 1,232
+   * - 15
+     - ``qm_port``
+     - 526eea2
+     - trial build H, sign-off's timing and layout groups
+     - +43.6
+     - 0
+     - +13.1
+     - --
+     - --
+     - 5,484
+   * - 15
+     - ``qm_tile``
+     - 526eea2
+     - trial build H, sign-off's timing group
+     - +46.6
+     - 0
+     - +2.9
+     - --
+     - --
+     - 1,322
+   * - 16
+     - ``qm_port``
+     - 526eea2
+     - release sign-off at 0699def (recording), SIGNOFF PASS
+     - +43.6
+     - 0
+     - +13.1
+     - --
+     - 0
+     - 5,484
+   * - 16
+     - ``qm_central``
+     - 526eea2
+     - release sign-off at 0699def (recording), SIGNOFF PASS
+     - +24.7
+     - 0
+     - +8.0
+     - --
+     - 0
+     - 6,794
+   * - 16
+     - ``qm_tile``
+     - 526eea2
+     - release sign-off at 0699def (recording), SIGNOFF PASS
+     - +46.6
+     - 0
+     - +2.9
+     - --
+     - 0
+     - 1,322
 
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,
 ``06-final-hierarchy.rst``, ``07-link-state.rst``, ``08-wells.rst``,
 ``09-throughput.rst``, ``10-release.rst``, ``11-marker-rule.rst``,
-``12-dense-grid.rst``, ``13-release.rst``, ``14-release.rst``. Runs 08, 09
-and 11 reached no sign-off of their own, so they have no row. Layout
+``12-dense-grid.rst``, ``13-release.rst``, ``14-release.rst``,
+``15-area-recovery.rst``, ``16-release.rst``. Runs 08, 09 and 11 reached no
+sign-off of their own, so they have no row; of run 15's trial builds only the
+last went through sign-off's groups. Layout
 pictures of the partitions are in ``images/``, and the tile's is
 ``doc/images/qm_tile.png``.

@@ -10,32 +10,34 @@ central partition (`qm_central`) and a top (`qm_tile`), with 24 SRAM macros.
 
 ![Tile layout, drawn by make readme-picture](doc/images/qm_tile.png)
 
-**Status: signed off at every level.** Release 1.1 is commit 9e54f76. Its
-build is run 14 (`runs/14-release.rst`): `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout, which laid out every level,
-wrote the hand-off views, judged each level with the sign-off command under
-the release bars and ran the project's own checks. Verdicts: qm_port SIGNOFF
-PASS (29 checks passed), qm_central SIGNOFF PASS (28 passed), qm_tile SIGNOFF
-PASS (30 passed), and every project check passed. Figures come from run 14
-unless a row names another run; its layout is that of runs 12 and 13.
+**Status: signed off at every level.** Release 1.2 is commit 0699def. Its
+build is run 16 (`runs/16-release.rst`): `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout, which laid out every level,
+wrote the hand-off views, judged each level with the sign-off command and ran
+the project's own checks. Verdicts: qm_port SIGNOFF PASS (28 checks
+passed), qm_central SIGNOFF PASS (27 passed), qm_tile SIGNOFF PASS
+(29 passed), and every project check passed. The run recorded its figures
+in `runs/signoff.csv` instead of comparing them, since the area recovery moved
+them (see "Release 1.2"). Figures come from run 16 unless a row names another
+run.
 
 ## Targets against results
 
 | Target (the specification's) | Result | Source |
 |---|---|---|
-| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met: port +51.0 ps, central +24.7 ps, top +38.8 ps (the partitions by their views) | sign-off `slack`, run 14 |
-| hold at FF (and SS, TT) | met: port +9.5 ps, central +8.0 ps, top +3.9 ps | sign-off `slack`, run 14 |
-| flat timing across both levels | func and shift: setup +15.9 ps (SS), hold +0.02 ps (FF); between partitions +299.3 ps setup (SS), +66.1 ps hold (FF) | flat timing of `make views`, run 14 |
+| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met: port +43.6 ps, central +24.7 ps, top +46.6 ps (the partitions by their views) | sign-off `slack`, run 16 |
+| hold at FF (and SS, TT) | met: port +13.1 ps, central +8.0 ps, top +2.9 ps | sign-off `slack`, run 16 |
+| flat timing across both levels | func and shift: setup +15.9 ps (SS), hold +5.1 ps (FF) and +15.0 ps (SS); the message inputs +28.1 ps (FF) and +51.3 ps (SS); between partitions +301.3 ps setup (SS), +56.5 ps hold (FF) | flat timing of `make views`, run 16 |
 | receive inputs 400 ps, link outputs 450 ps, tile outputs 560 ps, register port 40% | held by the top's constraints, every pin by its direction; every partition budget holds against flat timing | sign-off `sdc`, `doc/budgets.rst` |
-| utilization 52% per partition, at the floorplan | central 51.2%; port **53.3%, 1.3 points above**: sized at 52% from its first synthesis, its outline then held at the die-area limit when the link walkers came after RTL freeze; routed 58.1% and 63.7% | floorplan log and sign-off `placement`, run 14 |
+| utilization 52% per partition, at the floorplan | met: port 51.8% (53.3% in release 1.1), central 51.2%, in the released outlines; routed 57.2% and 63.7% | `scripts/check_floorplan.py` and sign-off `placement`, run 16 |
 | die area (the specification's limits) | port 20,827 um2 (20,850), central 10,735.5 um2 (10,750), tile 157,959 um2 (159,500) | sign-off `goals` |
 | plain channels at most 12 um | 11.8 um | `doc/floorplan.rst` |
-| SLVT at most 25% of cells per level | port 7.8%, central 3.0%, top 0.0% | `scripts/check_targets.py`, run 14 |
-| core clock insertion 595 ps from the corner pin | 481.2 ps (SS) | tap report, run 14 |
-| skew 100 ps across both levels | 61.2 ps (SS), 53.0 ps (FF) | tap report, run 14 |
-| tap-to-tap spread 25 ps | 18.3 ps (SS), 16.8 ps (FF) | tap report, run 14 |
-| hold buffers within 10% of cell area | port 1.2%, central 3.2%, top 4.3% | `scripts/check_targets.py`, run 14 |
-| static IR drop: 0.5% per partition, 2.0% at the top | port 0.33% (55.3 mW), central 0.25% (17.8 mW), top 1.51% (VDD) and 1.75% (VSS) with the partitions' power (244.3 mW in all) | sign-off `ir`, activity of the workload run |
+| SLVT at most 25% of cells per level | port 13.3%, central 3.0%, top 0.0% | `scripts/check_targets.py`, run 16 |
+| core clock insertion 595 ps from the corner pin | 491.1 ps (SS) | tap report, run 16 |
+| skew 100 ps across both levels | 71.2 ps (SS), 64.6 ps (FF) | tap report, run 16 |
+| tap-to-tap spread 25 ps | 18.1 ps (SS), 16.6 ps (FF) | tap report, run 16 |
+| hold buffers within 10% of cell area | port 2.0%, central 3.2%, top 8.9% (the tile's 1,316 input and output delay cells among them) | `scripts/check_targets.py`, run 16 |
+| static IR drop: 0.5% per partition, 2.0% at the top | port 0.34% (51.5 mW), central 0.25% (17.8 mW), top 1.40% (VDD) and 1.63% (VSS) with the partitions' power (229.5 mW in all) | sign-off `ir`, activity of the workload run |
 | line rate under permutation traffic (99.9%) | 100.00% at eight seeds | bench `FIGURE line_rate_pct` |
 | cold flows beside a 4:1 victim (95%), in steady state | 100.00% on other outputs and on the victim's output, at each of eight seeds | bench `victim_rate_pct`, `victim_same_output_rate_pct` |
 | all four ports toward one output (99.9%) | 99.95% (lowest of lengths 1, 2, 5, 16 and mixed) | bench `output_contention_rate_pct` |
@@ -43,66 +45,91 @@ unless a row names another run; its layout is that of runs 12 and 13.
 | a backlog split into an isolation queue (99.9%, design review DR-22) | 100.00% | bench `stall_isolated_rate_pct` |
 | a backlog in one bank (99.9%, DR-23) | 100.00% | bench `stall_one_bank_rate_pct` |
 | receive pin to tile output without contention, at most 13 cycles | 11 cycles | bench `latency_cycles` |
-| cells, about 116,000 placed | synthesized 35,375 per port, 38,434 central; placed 40,273 per port, 48,192 central and 9,718 at the top | sign-off `size`, `placement` |
+| cells, about 116,000 placed | synthesized 30,751 per port, 38,434 central; placed 37,027 per port, 48,192 central and 11,132 at the top | sign-off `size`, `placement` |
 | coverage, 90% of lines and branches | port 99.86% / 99.10%, central 100% / 100%, tile 99.91% / 99.42% | sign-off `coverage` |
 | mutants, 85% of 30 over all modules and 70% of 20 in control logic | port 26 of 30 and 20 of 20, central 26 of 30 and 18 of 20, tile 27 of 30 and 17 of 20 | sign-off `mutants` |
 
 ## Closed and open
 
-Closed, by run 14 at 9e54f76: every check of the sign-off command under the
-release bars at all three levels (qm_port 29 passed, qm_central 28, qm_tile
-30, the rest not applicable), with no row in `signoff/pending`. Among them:
-setup and hold at SS, TT and FF in func and shift, DRC and LVS, static IR
-drop, the bench with every throughput figure, coverage, mutants, gate-level
-simulation, equivalence, and the top's check of its partitions' verdicts
-(`levels`). The project's own checks ran on the same build and passed: the
-four-state reset check, the scan shift through both partitions' chains
-(2 x 3,261 and 2 x 4,000 flops), the targets check (17 of 17) and the n-well
-check of the tile's GDS (5,412 wells, each with a tap). Both Murphi models
-pass (`make model` at 2402991, `doc/model.rst`). CI (`bash
-.ci/run`) passed in a fresh clone with an empty HOME at 1c118d3 and again at
-2402991, the README and notes of this release (5 of 5 steps each).
+Closed, by run 16 at 0699def: every check of the sign-off command at all
+three levels (qm_port 28 passed, qm_central 27, qm_tile 29,
+the rest not applicable), with no row in `signoff/pending`. Among them: setup
+and hold at SS, TT and FF in func and shift, DRC and LVS, static IR drop, the
+bench with every throughput figure, coverage, mutants, gate-level simulation,
+equivalence, and the top's check of its partitions' verdicts (`levels`). The
+project's own checks ran on the same build and passed: the four-state reset
+check, the scan shift through both partitions' chains (2 x 3,261 and 2 x
+4,000 flops), the targets check (17 of 17), the n-well check of the tile's
+GDS (5,412 wells, each with a tap) and the floorplan check of both
+partitions at 52%. CI (`bash .ci/run`) passed at 0699def in a fresh clone
+with an empty HOME (5 of 5 steps, 31 min). Both Murphi models pass (`make
+model` at 2402991, `doc/model.rst`; the RTL has not changed since).
 
-Closed since release 1.0: the top's static IR drop (5.72% and 6.20% in run
-10; 1.51% and 1.75% with the denser grid of bfc00a0 and bump sources on both
-straps under each pad); `stall_isolated` (95.52% at release 1.0, 100.00% with
-the marker rule); the port's clock tree, which had lost 46 ps to an SRAM hung
-on its root (run 12); the tile's mutant draw, with `way_records` and
-`peer_ways`; and the port's, with `walker_yield`.
+Closed since release 1.1: the port's utilization at the floorplan, 51.8%
+against 53.3%, in the same outline, with the RTL and the bench unchanged
+(`runs/15-area-recovery.rst`); and the flat hold margin, now +5.1 ps at FF
+and +15.0 ps at SS, with the message inputs at +28.1 ps and +51.3 ps. Release
+1.1's +0.02 ps came partly from the flat timing script, which picked its
+reference register before reading the parasitics; timed as sign-off does,
+that build reads +2.8 ps at FF, on a station output.
 
 Nothing is open against the sign-off command. What the hand-off should know:
 
-- The flat hold margin at FF is +0.02 ps, on the top's message inputs
-  (`tx0_msg` into `tx0_msg_q`), whose input delay counts from a central
-  register that sits 50 ps ahead of the top's local tree. It meets the
-  target and leaves nothing; the top's own sign-off keeps +3.9 ps there
-  (`doc/clocking.rst`, "Flat hold margin").
-- DRC judges a sample of windows that the sign-off command draws: 320 of
-  1,600 at the top, 45 of 224 at the port and 36 of 117 at the central
-  partition. The other windows were not checked.
+- The port's setup margin at SS fell from +51.0 ps to +43.6 ps. Its worst
+  path now runs from the receive link input `rx_link_up` to
+  `u_receive.vc_q[1]`, through the hold cells that the receive inputs' new
+  minimum delay of -45 ps asks for, and the port's mean clock arrival, which
+  the input budgets count from, lies 26 ps later than in release 1.1 (its
+  tree holds the clock gates and one root buffer more).
+- The top's hold buffers are 8.9% of its cell area against the 10% limit,
+  since the 1,316 delay cells on the tile's message inputs and outputs count
+  as hold buffers. The top's own hold margin at FF is +2.9 ps (+3.9 ps in
+  release 1.1).
+- The port's SLVT share rose from 7.8% to 13.3% of its cells (limit 25%).
+- DRC judges a sample of windows that the sign-off command draws: 320 of 1,600 windows at the top, 45 of 224 at the port and 36 of 117 at the central partition.
+  The other windows were not checked.
 - The SRAM timing and power rest on the kit's typical-only macro views, so
   figures on macro paths are estimates, and the SRAM macros are empty cells
   in the GDS.
 - The locked cell ceilings (42,000, 40,000 and 24,000 cells) stand as the
   plan keeps them; the design holds about twice the requirements' cell
-  estimates (219,002 placed cells over all levels, against about 116,000),
-  with `ISO_QUEUES` at 8, its smallest allowed value.
-- Four mutants survive at each partition and three at the top;
+  estimates (207,432 placed cells over all levels, against about
+  116,000), with `ISO_QUEUES` at 8, its smallest allowed value.
+- Four mutants survive at each partition and three at the top, the same
+  as in release 1.1, since the RTL and the bench have not changed;
   `doc/verification.rst` gives each with its reasoning (the port's survivor
   31 is shown equivalent from the draw's netlist).
+- Release 1.2 was judged in a run that recorded its figures (`--record`),
+  not in one under `--release`, which would have compared them with release
+  1.1's; see "Release 1.2".
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 9e54f76, built and judged by run 14, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout (started 12:01 UTC, on
-2026-12-21, 2 h 47 min): qm_port SIGNOFF PASS, qm_central SIGNOFF PASS,
-qm_tile SIGNOFF PASS. The commits after it change documents only. The hand-off views below come
-from the same build.
+Release 1.2 is commit 0699def, built and judged by run 16, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout (started 21:31 UTC on
+2026-12-21, 2 h 33 min): qm_port SIGNOFF PASS, qm_central SIGNOFF PASS,
+qm_tile SIGNOFF PASS. It recovers the port partition's area to 51.8% of its
+outline at the floorplan (53.3% in release 1.1), with the RTL and the bench
+unchanged, by clock gates that synthesis puts on the port's register groups,
+and gives the tile's message inputs and outputs delay cells for their flat
+hold. `runs/15-area-recovery.rst` records the trial builds that chose these
+changes, and `runs/16-release.rst` the release run with a before-and-after
+table per level. The commits after 0699def change documents and the recorded
+figures only. The hand-off views below come from the same build.
 
-Run 13, the first attempt at 1.1, was stopped by a shutdown of the machine
-before the top was judged (`runs/13-release.rst`). Release 1.0 (commit
-44c2be0, run 10) is superseded. It was not signed off: both partitions were
-open behind `stall_isolated`, and the top failed its IR drop.
+The run used `--record` and not `--release`: the area recovery moved the
+figures that `runs/signoff.csv` holds by more than the `record` check's 2%
+(the port's power by 7%, and the tile's with it), and that check compares
+with the file in every run that does not record. The tile's power counts its
+partitions only in a whole run of every level (a run of the top's layout
+checks alone recorded 5.7 mW), so recording it took a whole run. The figures
+of run 16 are now in that file. By the sign-off command's help, `--release`
+adds only that nothing may be open; no row stands in `signoff/pending`, and
+no fault or extra bench is configured. A run under `--release` at 0699def,
+which would compare with the recorded figures, has not been made.
+
+Release 1.1 (commit 9e54f76, run 14) is superseded and stays buildable from
+its commit. Release 1.0 (commit 44c2be0, run 10) was not signed off.
 
 ## Building
 
