@@ -63,14 +63,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # receive link from the tile pins
-# The minimum is 25 ps below the other inputs' -20 ps. The tile's inputs reach
-# these registers through one port buffer at the top, and the flat timing of
-# both levels measures them from a register of the central partition, whose tree
-# is shorter than this one's: with -20 ps the receive data registers, behind
-# their clock gate, missed hold there by 7.4 ps at FF (trial build of release
-# 1.2, whose synthesis adds clock gates here).
 set_input_delay {*}$outside -max 460 $link_inputs
-set_input_delay {*}$outside -min -45 $link_inputs
+set_input_delay {*}$outside -min -20 $link_inputs
 set_output_delay {*}$outside -max 512 $link_outputs
 set_output_delay {*}$outside -min -20 $link_outputs
 

@@ -26,14 +26,14 @@ estimate_parasitics -placement
 
 # INSERTION
 # Pad a short tree at its root up to CLOCK_INSERTION_PS from the clock pin, so
-# that the top's taps meet every partition at one latency. Each root buffer adds
-# about 25 ps in the slow corner.
+# that the top's taps meet every partition at one latency. A BUFx4_ASAP7_75t_R
+# root buffer adds about 25 ps in the slow corner.
 set insertion [mean_register_arrival]
 set root_net [[$block findBTerm clk_core] getNet]
 set added 0
 while {$insertion < $::env(CLOCK_INSERTION_PS) - 15 && $added < 12} {
   set location [[$block findBTerm clk_core] getBBox]
-  insert_buffer -net [get_nets [$root_net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+  insert_buffer -net [get_nets [$root_net getName]] -buffer_cell $::env(CLOCK_ROOT_DELAY_CELL) \
     -location [list [ord::dbu_to_microns [$location xMin]] [ord::dbu_to_microns [$location yMin]]] \
     -buffer_name clock_delay -net_name clock_delay
   incr added

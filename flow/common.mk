@@ -57,7 +57,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # libraries' own 33 ps the port partition's tree took ten levels and 290 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 30 \
   -root_buf BUFx24_ASAP7_75t_SL -buf_list "BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL"
-export CLOCK_INSERTION_PS = 250
+export CLOCK_INSERTION_PS ?= 250
+export CLOCK_ROOT_DELAY_CELL ?= BUFx4_ASAP7_75t_R
 export SRAM_CLOCK_LEAD_PS = 50
 # Keep 15 ps of hold margin, because at 8 ps one input path of the port partition
 # missed hold at sign-off by 2 ps.

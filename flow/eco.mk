@@ -3,8 +3,9 @@
 # place of the level's own SPEF.
 ECO_PLATFORM = $(FLOW_HOME)/platforms/asap7
 ECO_LIB_DIR = $(ECO_PLATFORM)/lib/NLDM
-# Sign-off's own extraction read the top's hold up to 3 ps below the ECO's.
-ECO_HOLD_MARGIN ?= 5
+# Sign-off's own extraction read the top's hold up to 3 ps below the ECO's, and flat timing of
+# both levels must keep 5 ps, so the ECO repairs to 8 ps.
+ECO_HOLD_MARGIN ?= 8
 ECO_SETUP_MARGIN ?= 0
 ECO_MODES ?= func shift
 eco_fill = FILLERxp5_ASAP7_75t_$(1) FILLER_ASAP7_75t_$(1) DECAPx1_ASAP7_75t_$(1) DECAPx2_ASAP7_75t_$(1) \

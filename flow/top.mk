@@ -106,8 +106,7 @@ $(TOP_VIEWS_DIR)/qm_tile.lef: $(TOP_VIEWS_DIR)/abstract.sha256
 # GDS
 # LEF paths in the stream script's technology file must be absolute. The memories have no
 # layout in the kit and stay empty cells.
-TOP_GDS_INPUTS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-  $(PORT_GDS) $(CENTRAL_GDS)
+TOP_GDS_INPUTS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PORT_GDS) $(CENTRAL_GDS)
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_GDS_INPUTS)
 	sed -e 's,<lef-files>.*</lef-files>,$(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),<lef-files>$(abspath $(lef))</lef-files>),' \

@@ -148,18 +148,34 @@ proc local_branches {root_net} {
 # PARTITION INSERTION
 # partition arrivals from routed databases
 proc partition_insertion {master scene figure} {
-  set index [lsearch -exact {mean min max} $figure]
+  set index [lsearch -exact {mean min max registers} $figure]
   return [lindex [dict get $::partition_insertion $master $scene] $index]
 }
 
-proc target_insertion {scene} {
+# The tile's mean register arrival, taken over the partitions' registers, which are 95% of
+# the tile's: each partition's clock pin plus its measured tree, weighted by its registers.
+proc target_arrival {scene} {
   set total 0.0
-  set count 0
-  dict for {master corners} $::partition_insertion {
-    set total [expr {$total + [partition_insertion $master $scene mean]}]
-    incr count
+  set registers 0
+  dict for {tap tap_cell} [find_taps] {
+    if {[string match local_* $tap]} continue
+    set pin [tap_pin $tap $tap_cell]
+    set master [[[[ord::get_db_block] findInst [lindex [split $pin /] 0]] getMaster] getName]
+    set count [partition_insertion $master $scene registers]
+    set total [expr {$total + $count * ([clock_arrival $pin $scene] + [partition_insertion $master $scene mean])}]
+    incr registers $count
   }
-  return [expr {$total / $count}]
+  return [expr {$total / $registers}]
+}
+
+# SLVT cells are barred from the top's logic and freed while the local trees are built
+proc local_cells_usable {usable} {
+  set cells [get_lib_cells [lsort -unique [concat $::env(LOCAL_TREE_BUFFERS) $::env(LOCAL_DELAY_SIZES)]]]
+  if {$usable} {
+    unset_dont_use $cells
+  } else {
+    set_dont_use $cells
+  }
 }
 
 # BALANCE
@@ -220,9 +236,9 @@ proc balance_local_branches {tap tap_cell limit} {
   lassign [branch_spread $tap_cell] worst early total
   set added 0
   while {$added < 20 && $worst > $limit} {
-    set name [clock_buffer $::env(CTS_DELAY_CELL) [unused_name clk_delay_branch] $location [list $early]]
+    set name [clock_buffer $::env(LOCAL_DELAY_CELL) [unused_name clk_delay_branch] $location [list $early]]
     set best {}
-    foreach size $::env(CTS_DELAY_SIZES) {
+    foreach size $::env(LOCAL_DELAY_SIZES) {
       replace_cell [get_cells $name] $size
       estimate_clock_parasitics
       lappend best [concat [branch_spread $tap_cell] $size]
@@ -250,26 +266,38 @@ proc balance_local_branches {tap tap_cell limit} {
   puts [format "branches of %s: within %.1f ps at both corners after %d delay buffers" $tap $worst $added]
 }
 
-# local tree insertion against the partitions' mean
+# local tree arrival against the tile's mean
 proc local_tree_miss {tap_cell} {
   set sinks [register_sinks [output_net $tap_cell]]
   set misses {}
   foreach scene {slow fast} {
-    set tree [expr {[mean_arrival $sinks $scene] - [clock_arrival $tap_cell/Y $scene]}]
-    lappend misses [expr {$tree - [target_insertion $scene]}]
+    lappend misses [expr {[mean_arrival $sinks $scene] - [target_arrival $scene]}]
   }
   return $misses
 }
 
+proc worse_miss {misses} {
+  return [tcl::mathfunc::max {*}[lmap miss $misses {expr {abs($miss)}}]]
+}
+
+# Delay buffers go in after the tap while they bring the worse corner nearer. The local trees'
+# fast-to-slow ratio is not quite the partitions', so the two corners may end on either side.
 proc balance_local_insertion {tap tap_cell} {
   set location [inst_location $tap_cell]
+  set misses [local_tree_miss $tap_cell]
   set added {}
-  for {set round 0} {$round < 40} {incr round} {
-    lassign [local_tree_miss $tap_cell] slow_miss fast_miss
-    if {$slow_miss >= -10 || $fast_miss >= -6} break
+  while {[llength $added] < 40 && [tcl::mathfunc::min {*}$misses] < 0} {
     set root [local_root_net $tap_cell]
-    lappend added [clock_buffer $::env(CTS_LEAF_CELL) [unused_name clk_delay_local_$tap] $location [$root getName]]
+    set name [clock_buffer $::env(LOCAL_DELAY_CELL) [unused_name clk_delay_local_$tap] $location [$root getName]]
     estimate_clock_parasitics
+    set next [local_tree_miss $tap_cell]
+    if {[worse_miss $next] >= [worse_miss $misses]} {
+      drop_clock_buffer $name
+      estimate_clock_parasitics
+      break
+    }
+    lappend added $name
+    set misses $next
   }
 
   # The last delay buffer takes the drive that lands nearest at both corners.
@@ -281,17 +309,16 @@ proc balance_local_insertion {tap tap_cell} {
   }
   if {$last ne ""} {
     set best {}
-    foreach size $::env(CTS_DELAY_SIZES) {
+    foreach size $::env(LOCAL_DELAY_SIZES) {
       replace_cell [get_cells $last] $size
       estimate_clock_parasitics
-      lassign [local_tree_miss $tap_cell] slow_miss fast_miss
-      lappend best [list [expr {max(abs($slow_miss), abs($fast_miss))}] $size]
+      lappend best [list [worse_miss [local_tree_miss $tap_cell]] $size]
     }
     replace_cell [get_cells $last] [lindex [lsort -real -index 0 $best] 0 1]
     estimate_clock_parasitics
   }
   lassign [local_tree_miss $tap_cell] slow_miss fast_miss
-  puts [format "local tree %s: %+.1f ps (slow) and %+.1f ps (fast) from the partitions' insertion after %d delay buffers" \
+  puts [format "local tree %s: %+.1f ps (slow) and %+.1f ps (fast) from the tile's mean arrival after %d delay buffers" \
     $tap $slow_miss $fast_miss [llength $added]]
 }
 

@@ -25,20 +25,23 @@ CENTRAL_GDS            ?= $(ABSTRACT_DIR)/qm_central/results/asap7/qm_central/ba
 LIB_DIR                 = $(PLATFORM_DIR)/lib/NLDM
 export TECH_LEF         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF           = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PORT_LEF) $(CENTRAL_LEF)
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                          $(PORT_LEF) $(CENTRAL_LEF)
 vt_libs                 = $(LIB_DIR)/asap7sc7p5t_AO_$(2)_$(1)_nldm_211120.lib.gz \
                           $(LIB_DIR)/asap7sc7p5t_INVBUF_$(2)_$(1)_nldm_220122.lib.gz \
                           $(LIB_DIR)/asap7sc7p5t_OA_$(2)_$(1)_nldm_211120.lib.gz \
                           $(LIB_DIR)/asap7sc7p5t_SEQ_$(2)_$(1)_nldm_220123.lib \
                           $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(2)_$(1)_nldm_211120.lib.gz
-corner_libs             = $(call vt_libs,$(1),RVT) $(call vt_libs,$(1),LVT)
+# SLVT buffers are read for the local clock trees alone (see CLOCK TREE below).
+clock_libs              = $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_$(1)_nldm_220122.lib.gz
+corner_libs             = $(call vt_libs,$(1),RVT) $(call vt_libs,$(1),LVT) $(call clock_libs,$(1))
 export SLOW_LIB_FILES   = $(call corner_libs,SS) $(PORT_LIB_SLOW) $(CENTRAL_LIB_SLOW)
 export TYPICAL_LIB_FILES = $(call corner_libs,TT) $(PORT_LIB_TYPICAL) $(CENTRAL_LIB_TYPICAL)
 export FAST_LIB_FILES   = $(call corner_libs,FF) $(PORT_LIB_FAST) $(CENTRAL_LIB_FAST)
 # Of the small xp cells only the HB delay cells are freed, for hold repair. Flops without a
-# scan twin are barred.
+# scan twin are barred, and SLVT serves the local clock trees only.
 export DONT_USE_CELLS   = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* N*xp*_ASAP7* \
-                          O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+                          O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL
 export SET_RC_TCL       = $(PLATFORM_DIR)/setRC.tcl
 export RCX_RULES        = $(PLATFORM_DIR)/rcx_patterns.rules
 export MAKE_TRACKS      = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -79,11 +82,20 @@ export CTS_BUF_CELL     = BUFx16f_ASAP7_75t_L
 export CTS_LEAF_CELL    = BUFx4_ASAP7_75t_L
 export CTS_DELAY_CELL   = BUFx2_ASAP7_75t_L
 export CTS_DELAY_SIZES  = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The local trees are built of SLVT buffers like the partitions' trees, whose fast-corner
+# delay is a larger share of the slow one than LVT's. Built of LVT they met the port trees at
+# SS and came 25 ps early at FF (run 16).
+export LOCAL_TREE_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export LOCAL_TREE_ROOT  = BUFx16f_ASAP7_75t_SL
+export LOCAL_DELAY_CELL = BUFx4_ASAP7_75t_SL
+export LOCAL_DELAY_SIZES = BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CLOCK_TRUNK_LAYERS = M6-M7
 export TRUNK_BUFFER_SPACING = 160
 export PARTITION_INSERTION_FILE ?= $(TOP_DIR)/partition_insertion.tcl
 export TAP_SPREAD_LIMIT = 25
-export HOLD_SLACK_MARGIN = 2
+# Flat timing of both levels must keep 5 ps of hold, and reads the top's own paths within
+# a few ps of its sign-off.
+export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 10
 
 # ROUTING
@@ -94,4 +106,4 @@ export ROUTING_LAYER_ADJUSTMENT = 0.2
 TOP_HANDOFF ?= 6_eco
 fill_cells              = FILLERxp5_ASAP7_75t_$(1) FILLER_ASAP7_75t_$(1) DECAPx1_ASAP7_75t_$(1) DECAPx2_ASAP7_75t_$(1) \
                           DECAPx4_ASAP7_75t_$(1) DECAPx6_ASAP7_75t_$(1) DECAPx10_ASAP7_75t_$(1)
-export FILL_CELLS       = $(call fill_cells,R) $(call fill_cells,L)
+export FILL_CELLS       = $(call fill_cells,R) $(call fill_cells,L) $(call fill_cells,SL)

@@ -18,7 +18,7 @@ estimate_parasitics -placement
 # LOCAL TREES
 # Under each local tap the ungated registers get a branch buffer of their own, so that they and
 # every clock gate form separate branches that can be balanced against each other.
-set local_delay_cell $::env(CTS_LEAF_CELL)
+set local_delay_cell $::env(LOCAL_DELAY_CELL)
 set reg_net [[[$block findBTerm clk_reg] getNet] getName]
 
 set tree_nets [list $reg_net]
@@ -57,7 +57,9 @@ foreach iterm [[$block findNet $reg_net] getITerms] {
     lappend tree_nets [[output_net [$inst getName]] getName]
   }
 }
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 16 -max_skew 20
+local_cells_usable 1
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 16 -max_skew 20 \
+  -root_buf $::env(LOCAL_TREE_ROOT) -buf_list $::env(LOCAL_TREE_BUFFERS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -70,6 +72,7 @@ dict for {tap spec} $taps {
   if {![string match local_* $tap]} continue
   balance_local_insertion $tap [lindex $spec 3]
 }
+local_cells_usable 0
 
 # The trunk and the H-tree run on M6 and M7, so they are priced at M6 while the taps are
 # balanced. The route stage balances them again on routed wires.

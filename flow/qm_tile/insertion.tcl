@@ -33,9 +33,9 @@ if {[llength $arrivals] < 100} {
   error "insertion: only [llength $arrivals] register clock arrivals in $partition"
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set line [format "dict set partition_insertion %s %s {%.1f %.1f %.1f}" $partition $scene $mean \
-  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+set line [format "dict set partition_insertion %s %s {%.1f %.1f %.1f %d}" $partition $scene $mean \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
 puts $line
 set out [open $::env(INSERTION_OUTPUT) a]
-puts $out "$line ;# [llength $arrivals] registers"
+puts $out "$line ;# mean, least and greatest arrival, registers"
 close $out
