@@ -72,3 +72,22 @@ define equivalence
 	  [ "$$status" = 0 ] || failed=1; \
 	done; exit $$failed
 endef
+
+# $(call final_equivalence,TOP,WORK_DIR,RTL_FILES,SYNTH_DIR,NETLIST)
+# One proof of the routed netlist against the RTL, registers free, from a
+# reset of two clocks. The synthesis stages serve as hints only. Scan is held
+# off and scan_out is taken off both sides.
+define final_equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	TMPDIR=/tmp $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(3) \
+	  > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	grep '^x ' $(2)/in/findings.txt || true
+	cp -r $(4)/stages $(2)/in/stages
+	$(call equiv_scan_out,$(1),$(5),$(2)/in/final.v)
+	sed -e '/^#/d' -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(TOOL_THREADS)|g' \
+	  -e 's|@LIBS@|$(equiv_libs)|' $(TOOLS_DIR)equiv_final.job > $(2)/job.yaml
+	cd $$(realpath $(2)) && { timeout $(EQUIV_TIMEOUT_S) $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  grep -h 'Verdict:' equiv.log || tail -5 equiv.log; \
+	  echo "equivalence of the routed $(1) with the RTL: exit $$status"; exit $$status; }
+endef
