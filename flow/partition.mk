@@ -154,3 +154,15 @@ $(call stamps,qm_port)/ci-equiv.inputs: $(call stamps,qm_port)/ci-place.done FOR
 $(call stamps,qm_port)/ci-equiv.done: $(call stamps,qm_port)/ci-equiv.inputs
 	$(call equivalence,qm_port,$(CI_EQUIV_DIR),$(call rtl_files,qm_port),$(BUILD_ROOT)/synth/qm_port,$(CI_EQUIV_NETLIST))
 	cp $< $@
+
+# CENTRAL PARTITION EQUIVALENCE
+# The routed qm_central netlist against the RTL in one proof. The sign-off's
+# own comparison leaves the root counter's halves to random cycles. The
+# netlist and the synthesis folder can be pointed at another build, such as a
+# release build, or at a broken copy that must fail.
+CENTRAL_EQUIV_NETLIST ?= $(call results,qm_central)/6_final.v
+CENTRAL_EQUIV_SYNTH_DIR ?= $(BUILD_ROOT)/synth/qm_central
+CENTRAL_EQUIV_DIR ?= $(BUILD_ROOT)/equiv/qm_central
+.PHONY: central-equiv
+central-equiv:
+	$(call final_equivalence,qm_central,$(CENTRAL_EQUIV_DIR),$(call rtl_files,qm_central),$(CENTRAL_EQUIV_SYNTH_DIR),$(CENTRAL_EQUIV_NETLIST))
