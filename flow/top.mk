@@ -78,13 +78,24 @@ $(TOP_DIR)/qm_tile.png: $(TOP_DIR)/$(TOP_HANDOFF).odb $(TOP_SCRIPTS)/picture.tcl
 	  openroad -no_init -no_splash -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 
-# README picture, 0.6 um a pixel
+# README PICTURE
+# Drawn from a finished top with the partitions' macros, by default this
+# build's. README_PICTURE_BUILD draws it from another build folder as it
+# stands, such as a release build, and rebuilds nothing.
+README_PICTURE_BUILD ?=
+readme_picture_root = $(or $(README_PICTURE_BUILD),$(ABSTRACT_DIR))
+readme_picture_top = $(if $(README_PICTURE_BUILD),$(README_PICTURE_BUILD)/qm_tile,$(TOP_DIR))
 .PHONY: readme-picture
-readme-picture: $(TOP_DIR)/$(TOP_HANDOFF).odb $(TOP_SCRIPTS)/picture.tcl
-	@mkdir -p doc/images
-	PICTURE_DEF=$(TOP_DIR)/$(TOP_HANDOFF).def PICTURE_PNG=doc/images/qm_tile.png PICTURE_RESOLUTION=0.6 \
+readme-picture: $(TOP_SCRIPTS)/picture.tcl $(if $(README_PICTURE_BUILD),,$(TOP_DIR)/$(TOP_HANDOFF).odb)
+	@mkdir -p doc/images $(TOP_LOGS)
+	PICTURE_DEF=$(readme_picture_top)/$(TOP_HANDOFF).def PICTURE_PNG=doc/images/qm_tile.png \
+	  ADDITIONAL_LEFS="$(filter-out $(PORT_LEF) $(CENTRAL_LEF),$(ADDITIONAL_LEFS)) \
+	    $(readme_picture_root)/qm_port/views/qm_port.lef $(readme_picture_root)/qm_central/views/qm_central.lef" \
+	  PICTURE_MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef" \
+	  PICTURE_PARTITION_DEFS=$(readme_picture_root)/qm_port/results/asap7/qm_port/base/6_final.def \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(TOP_SCRIPTS)/picture.tcl \
 	  > $(TOP_LOGS)/readme_picture.log 2>&1 || { tail -20 $(TOP_LOGS)/readme_picture.log; exit 1; }
+	grep 'macros of' $(TOP_LOGS)/readme_picture.log
 
 # TILE VIEWS
 # The stamp follows the contents of the database, parasitics, constraints and libraries, so
