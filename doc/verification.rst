@@ -1491,6 +1491,282 @@ both bars. ``walker_yield`` catches survivor 0. Survivors 4, 18, 28 and 31
 remain, for the reasons given above; the bench figures were those of
 ``runs/signoff.csv``.
 
+Equivalence
+-----------
+
+The sign-off compares the routed netlist of every level twice: with the
+synthesis netlist (check ``equiv``) and with the RTL (check ``rtl``). A
+compare point is an output pin, a macro input, or the next state, clock or
+reset of a register. A point that the comparison cannot decide is written to
+the check's ``points.txt`` and left to random runs. In run 16 the files hold
+the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``equiv/points.txt``
+     - ``rtl/points.txt``
+     - Points of ``rtl`` proved
+   * - ``qm_port``
+     - empty
+     - empty
+     - all: 439 outputs, 6,522 registers, 642 macro inputs
+   * - ``qm_central``
+     - empty
+     - 10 lines, ``undecided registers u_registers.root_half[i]`` for i = 0 to
+       4 and 6 to 10
+     - 25,451 of 25,461: 1,461 outputs, 7,990 of 8,000 next states, every
+       clock and reset
+   * - ``qm_tile``
+     - empty
+     - empty
+     - all: 1,369 outputs, 1,714 registers, 3,287 macro inputs (the
+       partitions' pins)
+
+For the ten open points of the central partition the check ran 64 random
+runs of 20,000 cycles and saw no difference. It passes on that, and its note
+says "not a full proof".
+
+Why ``root_half`` stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``root_half`` in ``qm_central_registers`` holds two 6-bit counts, each the
+number of congestion roots among 32 of the 64 egress ports, that is the sum of
+32 one-bit flags of ``u_detector.root``. It is read only through
+``root_count``, the sum of both halves, which the ``ROOTS`` register returns.
+The halves are plain registers. They are reset to zero synchronously, all
+twelve bits keep their names in the routed netlist (scan flops
+``u_registers.root_half[i]``), and synthesis neither merged nor retimed them.
+How a register is read does not matter for its next-state point either,
+because that point compares only the logic in front of the register.
+
+That logic is what the comparison gives up on. Synthesis builds each sum as a
+tree of full adders (15 in front of bit 0 and 25 in front of bit 2 in the
+routed netlist), while the RTL adds the 32 flags one after another. Bit 0 of a
+half is then the parity of 32 flags and bits 1 to 4 are the higher bits of the
+same sum, so the comparison has to show two differently built XOR trees
+equal, which is the hard case for a SAT-based sweep. Bits 5 and 11 are set
+only when all 32 flags of a half are set, and both were proved. We read the
+ten points as a limit of the comparison and not as a difference.
+
+Proof at the pins
+~~~~~~~~~~~~~~~~~
+
+``make central-equiv`` proves the routed ``qm_central`` netlist against the
+RTL in one proof of the equivalence checker, with the registers free: from
+two clocks of reset on, every output except ``scan_out`` must be equal in
+every cycle, with ``scan_en`` held at 0. The synthesis stages serve as hints
+only. ``CENTRAL_EQUIV_NETLIST`` and ``CENTRAL_EQUIV_SYNTH_DIR`` point it at
+another build. The job and the checker's own lines are in "Tools", section
+"Equivalence". The target is not part of ``make signoff`` or CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, on run 16's ``qm_central``
+     - Result
+   * - sign-off ``rtl``, every point alone
+     - 25,451 of 25,461 proved, 10 on random runs
+   * - ``make central-equiv CENTRAL_EQUIV_SYNTH_DIR=.../rel16-build/synth/qm_central
+       CENTRAL_EQUIV_NETLIST=.../6_final.v``
+     - equivalent, 1,461 outputs, 33 s on four threads
+   * - the same on a copy with the NOR2 ``_46006_`` in front of
+       ``root_half[0]``, ``[2]`` and ``[5]`` made an OR2
+     - not equivalent at ``cfg_rdata[1]``, 268 s, the target fails
+   * - the same with a netlist path that does not exist
+     - the target fails at once
+   * - by hand, the two proofs of ``ci-equiv`` on the central partition's
+       netlists: the RTL against the synthesis netlist with the registers
+       free, and the synthesis netlist against the routed one register by
+       register
+     - both equivalent (30 s and 6 s)
+
+The proof shows that the routed netlist returns the RTL's root count, and
+every other output, from reset on. It does not pair the netlist's
+``root_half`` with the RTL's bit by bit. A job with the registers paired one
+to one found no partner for most registers, because the reference names its
+word-level registers by cell. The step from the synthesis netlist to the
+routed one is proved register by register by the sign-off's ``equiv`` check
+(8,000 of 8,000 next states). States that no reset reaches and the scan mode
+remain outside every proof.
+
+What the sign-off's notes leave out
+-----------------------------------
+
+Each check of the sign-off command writes notes beside its items in
+``report.json``. It tells what the check assumed, sampled or estimated, or
+what it did not look at, and in run 16 every check with a note passed or was
+not applicable. The table takes every note of run 16's three reports, with
+the survivors of the mutant draws and the checks that were not applicable
+grouped, and names the project check, if any, that covers what the note
+leaves out. The project's own checks are those that
+``make signoff`` runs after the sign-off: flat timing, scan shift, the
+four-state reset check (``xcheck``), the targets check, the n-well check and
+the floorplan check. ``make central-equiv`` runs on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, levels
+     - Note
+     - Left out or estimated
+     - Covered by
+   * - ``bench``, all
+     - the runs took 141 to 154 s, over the 40 s guideline
+     - nothing, but gate-level simulation and mutants take longer
+     - not needed
+   * - ``bench``, port and central
+     - tested through a level above (``qm_tile_tb.dut.u_port0`` to
+       ``u_port3``, ``dut.u_central``)
+     - a partition has no bench of its own, so its pins see only what the
+       tile drives
+     - nothing, since the partitions' equivalence checks compare netlists
+       and not behaviour
+   * - ``mutants``, port
+     - mutants 5 and 6 set aside by rule, without proof, and redrawn
+     - whether the bench would catch them
+     - nothing
+   * - ``mutants``, all
+     - survivors (port 4, 18, 28 and 31, central 6, 16, 20, 23, 101 and 105,
+       tile 4, 14, 31, 93, 100 and 101)
+     - faults in those places that no test catches
+     - no check, but each survivor is reasoned under "Mutants"
+   * - ``size``, tile
+     - cells inside ``qm_central`` and ``qm_port`` not counted
+     - nothing at the top
+     - each partition's own ``size`` check
+   * - ``equiv`` and ``rtl``, all
+     - compared only with ``scan_en`` = 0, and ``scan_out`` not compared
+     - the scan muxes, the chains, the scan enable of the clock gates and
+       every ``scan_out`` pin
+     - in part: scan shift moves a pattern through both chains of each
+       partition's routed netlist (2 x 3,261 and 2 x 4,000 flops) at zero
+       delay, and sign-off times the shift mode. The top's own two chains
+       (``scan_out[11:10]``) and capture are not simulated
+   * - ``rtl``, central
+     - not a full proof: 10 of 25,461 points on random cycles
+     - the next states of ``u_registers.root_half``
+     - ``make central-equiv``, at the pins from reset (see "Equivalence")
+   * - ``structure``, port (49) and central (122)
+     - unread inputs that are listed
+     - the upper write data bits of the configuration bus and message bits
+       that are zero or unused by the message format, which the
+       configuration lists with its reasons
+     - nothing beyond the listed reasons
+   * - ``crossings``, all
+     - mode shift only shifts scan chains, and was not searched
+     - clock crossings in shift mode
+     - in part: scan shift and the shift-mode timing, one clock each
+   * - ``crossings``, all
+     - an input timed against a clock is taken as synchronous unless listed
+     - a pin that is in truth asynchronous but has an input delay. The
+       interface makes the link pins synchronous to ``clk_core`` and the
+       register port to ``clk_reg``, and the tile lists both resets and the
+       register port handshake
+     - nothing
+   * - ``crossings``, tile
+     - structure only: Gray coding, pulse widths and data stability left to
+       the bench
+     - whether the handshake data is stable when captured and whether a
+       pulse can be missed
+     - the bench's register and reset tests, at zero delay, so no
+       metastability is simulated
+   * - ``frozen``, all
+     - the configuration freezes nothing
+     - nothing
+     - not needed
+   * - ``macros``, central and tile
+     - no macro at this level (central), and the SRAMs are not placed at the
+       top, so their views were not compared there (tile)
+     - nothing at those levels
+     - the port's own ``macros`` check
+   * - ``routing``, all
+     - nets with a non-default rule held to the LEF's spacing
+     - the double spacing of ``CTS_NDR_0`` on M1 to M5, with which some
+       clock nets were routed (9 in each partition, 35 at the top)
+     - nothing, but the extraction reads the wires as they are, so the clock
+       figures include the spacing they got
+   * - ``antenna``, all
+     - the kit has no antenna rules
+     - antenna ratios, everywhere
+     - nothing
+   * - ``power``, all
+     - activity from a run without cell delays, so glitch power is left out
+     - the power of glitches
+     - nothing
+   * - ``power``, port
+     - the SRAMs' power is what their Liberty states (41.2 mW of 51.5 mW)
+     - SRAM power, and so the power and IR drop figures, are estimates
+     - nothing (see "Estimates" in the integration notes)
+   * - ``power``, tile
+     - each ``qm_port`` counts with the 51.51 mW and ``qm_central`` with the
+       17.8 mW of its own run
+     - the four ports are counted alike and not with each instance's own
+       activity
+     - nothing
+   * - ``ir``, all
+     - static, with ideal supplies at the partitions' M5 pin shapes or at the
+       top's bump points
+     - dynamic drop and the resistance beyond those points
+     - nothing
+   * - ``drc`` and ``lvs``, port
+     - the SRAMs are black boxes taken as their LEF pins
+     - everything inside the SRAMs, for which the kit has no layout
+     - nothing, and the chip must check its own SRAM layout
+   * - ``drc``, all
+     - the deck ran on 45 of 224 windows (port), 36 of 117 (central) and 320
+       of 1,600 (tile)
+     - every rule of the deck in the other windows
+     - in part: the n-well check takes the whole tile GDS for one rule, a tap
+       in every n-well (5,412 wells)
+   * - ``drc``, all
+     - 15,263 (port), 13,005 (central) and 533,615 (tile) markers in 9, 9 and
+       13 rules that stock blocks break too are not judged
+     - those rules
+     - nothing
+   * - ``lvs``, all
+     - no LVS deck: metal and vias traced to the cells' pins, no device
+       extracted
+     - the devices and the cells' own layout, while connectivity is checked
+     - nothing (the n-well check sees taps only)
+   * - ``lvs``, tile
+     - ``qm_central`` and ``qm_port`` traced to their pins, not inside
+     - the partitions' insides at the top
+     - each partition's own ``lvs`` check
+   * - ``corners``, all
+     - one set of RC rules serves the slow and the fast corner
+     - RC corners: the wire capacitance is the same at SS and FF (52.6 pF in
+       the port)
+     - nothing, since the flat timing reads the same SPEF
+   * - ``slack``, port
+     - paths through the SRAMs are estimates, their views are typical only
+     - SRAM timing at SS and FF
+     - nothing, since the flat timing uses the same views
+   * - ``slack``, tile
+     - the partitions are timed by their Liberty views, not flat
+     - paths across the partition boundaries in the partitions' own wires
+     - flat timing, SS and FF in func and shift: setup +15.9 ps (SS), hold
+       +5.1 ps (FF). The TT corner is not timed flat
+   * - ``electrical``, all
+     - neither Liberty nor the SDC limits fanout
+     - fanout, while slew and capacitance are checked
+     - nothing
+   * - ``constrained``, tile
+     - ``rst_core_n`` and ``rst_reg_n`` timed by ``set_max_delay`` alone
+     - a budget for the reset pins
+     - in part: ``xcheck`` shows at RTL that both resets bring the tile out
+       of an unknown state, but no check times them
+   * - ``rebuilt``, ``levels``, ``faults``, all
+     - no ``[[rebuilt]]`` view, no hardened macro without a netlist (the
+       partitions), no ``[[fault]]`` listed
+     - nothing, and ``faults`` injected none in this run
+     - not needed
+   * - ``record``, all
+     - 23 or 24 figures written to ``runs/signoff.csv``, not compared
+     - any comparison of run 16's figures with an earlier run
+     - nothing, and no run under ``--release`` has been made at 0699def
+
 Limits of the bench
 -------------------
 

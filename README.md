@@ -8,7 +8,13 @@ toward a congestion root are moved into isolation queues so that they cannot
 block other flows. The tile is built as four port partitions (`qm_port`), one
 central partition (`qm_central`) and a top (`qm_tile`), with 24 SRAM macros.
 
-![Tile layout, drawn by make readme-picture](doc/images/qm_tile.png)
+![Tile layout of run 16, drawn by make readme-picture](doc/images/qm_tile.png)
+
+The picture is run 16's top (`make readme-picture
+README_PICTURE_BUILD=` the release build folder) with the supply mesh, fill
+and signal routing left out: the four port partitions with their SRAM rows
+along the outer edges, the central partition between them, the channels, and
+the stations' cells above the central partition.
 
 **Status: signed off at every level.** Release 1.2 is commit 0699def. Its
 build is run 16 (`runs/16-release.rst`): `make signoff
@@ -103,6 +109,26 @@ Nothing is open against the sign-off command. What the hand-off should know:
   not in one under `--release`, which would have compared them with release
   1.1's; see "Release 1.2".
 
+The sign-off's own notes name what it did not check or only estimated.
+The verification notes ("What the sign-off's notes leave out") go through
+every note of run 16's three reports; in short:
+
+| Left out or estimated by the sign-off | Covered by a project check |
+|---|---|
+| scan mode in equivalence (`scan_en` held at 0, `scan_out` not compared) | in part: scan shift through both partitions' chains; the top's own two chains are not shifted |
+| 10 of the central partition's 25,461 compare points (`u_registers.root_half`), left to random runs | `make central-equiv`, outside `make signoff`: run 16's routed netlist proved equal to the RTL at its pins from reset |
+| the top timed with the partitions' Liberty views, not flat | flat timing at SS and FF, func and shift |
+| DRC on sampled windows, and markers in rules that stock blocks break not judged | in part: the n-well check over the whole tile GDS, for its one rule |
+| antenna rules, which the kit lacks | none |
+| LVS traced without device extraction, and the partitions only to their pins at the top | the partitions' own LVS for their insides; none for devices |
+| SRAM timing, power and layout (typical-only views, empty cells) | none, estimates |
+| one set of RC rules for the slow and the fast corner | none |
+| power from activity without cell delays (no glitch power), static IR drop with ideal supplies | none |
+| crossings in shift mode, and synchronizers checked for structure only | none |
+| unread inputs listed in the configuration (49 at the port, 122 at the central partition) | none beyond the listed reasons |
+| spacing of the clock nets' non-default rule, and fanout | none |
+| the reset pins, timed by `set_max_delay` alone | the four-state reset check, functionally only |
+
 ## Release 1.2
 
 Release 1.2 is commit 0699def, built and judged by run 16, `make signoff
@@ -145,6 +171,7 @@ project's sign-off. The ORFS flow lies in `$FLOW_HOME` and the kit in
 | `make views` | every level from RTL to GDS, and the hand-off views in `build/views` (see below) |
 | `make signoff` | `make views`, then the sign-off command at every level and the project's own checks; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make model` | the two Murphi models (needs the rumur package), outside CI |
+| `make central-equiv` | the routed central partition against the RTL in one proof, outside CI; `CENTRAL_EQUIV_NETLIST` and `CENTRAL_EQUIV_SYNTH_DIR` point it at another build |
 
 `build/` is where every run writes. A stage is redone when the content of its
 inputs changes.
