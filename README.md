@@ -10,9 +10,9 @@ central partition (`qm_central`) and a top (`qm_tile`), with 24 SRAM macros.
 
 ![Tile layout of run 16, drawn by make readme-picture](doc/images/qm_tile.png)
 
-The picture is run 16's top (`make readme-picture
-README_PICTURE_BUILD=` the release build folder) with the supply mesh, fill
-and signal routing left out: the four port partitions with their SRAM rows
+The picture is run 16's top, drawn from its build folder with `make
+readme-picture README_PICTURE_BUILD=DIR`, with the supply mesh, fill and
+signal routing left out: the four port partitions with their SRAM rows
 along the outer edges, the central partition between them, the channels, and
 the stations' cells above the central partition.
 
