@@ -11,6 +11,7 @@
     "rtl/qm_detector.sv",
     "rtl/qm_iso_table.sv",
     "rtl/qm_message_router.sv",
+    "rtl/qm_metal_revision.sv",
     "rtl/qm_port.sv",
     "rtl/qm_port_receive.sv",
     "rtl/qm_port_registers.sv",

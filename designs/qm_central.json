@@ -29,6 +29,7 @@
     "files": [
       "rtl/qm_config_bus.sv",
       "rtl/qm_iso_table.sv",
+      "rtl/qm_metal_revision.sv",
       "rtl/qm_port.sv",
       "rtl/qm_port_receive.sv",
       "rtl/qm_port_registers.sv",

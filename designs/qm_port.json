@@ -35,6 +35,7 @@
       "rtl/qm_crossbar.sv",
       "rtl/qm_detector.sv",
       "rtl/qm_message_router.sv",
+      "rtl/qm_metal_revision.sv",
       "rtl/qm_register_port.sv",
       "rtl/qm_request_fifo.sv",
       "rtl/qm_reset_sync.sv",

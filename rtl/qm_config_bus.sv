@@ -40,6 +40,7 @@ module qm_config_bus
   logic [31:0]                 partition_rdata;
   logic [31:0]                 top_rdata;
   logic [31:0]                 scratch;
+  logic [7:0]                  metal_revision;
 
   // REQUEST SYNCHRONIZER
   qm_sync u_request_sync (
@@ -123,9 +124,15 @@ module qm_config_bus
   end
 
   // TOP REGISTERS
+  // The revision byte comes from tie cells that a metal change can swap, so it
+  // is an instance of its own rather than a constant.
+  qm_metal_revision u_metal_revision (
+    .revision (metal_revision)
+  );
+
   always_comb begin
     case (cfg_address)
-      TOP_IDENTITY: top_rdata = IDENTITY_VALUE;
+      TOP_IDENTITY: top_rdata = {IDENTITY_VALUE[31:8], metal_revision};
       TOP_SCRATCH:  top_rdata = scratch;
       default:      top_rdata = '0;
     endcase
