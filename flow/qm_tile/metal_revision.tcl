@@ -64,10 +64,11 @@ if {[lsort -integer [dict keys $ties]] ne {0 1 2 3 4 5 6 7}} {
 # The opposite tie stays unconnected until a metal change moves the bit onto it.
 set revision 0
 dict for {bit tie} $ties {
+  # A net may not share its name with a cell in the sign-off's netlist reader.
   $tie rename metal_revision_$bit
   foreach iterm [$tie getITerms] {
     if {[$iterm isOutputSignal]} {
-      [$iterm getNet] rename metal_revision_$bit
+      [$iterm getNet] rename metal_revision_${bit}_net
     }
   }
   regexp {^(TIELO|TIEHI)(.*)$} [[$tie getMaster] getName] -> kind rest
@@ -157,7 +158,7 @@ set revision_cells {}
 set revision_nets {}
 dict for {bit tie} $ties {
   lappend revision_cells metal_revision_$bit metal_revision_${bit}_opposite
-  lappend revision_nets metal_revision_$bit
+  lappend revision_nets metal_revision_${bit}_net
 }
 set_dont_touch [get_cells $revision_cells]
 set_dont_touch [get_nets $revision_nets]
