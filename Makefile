@@ -58,6 +58,7 @@ own-checks: xcheck scan-shift-levels flat-timing
 	  --netlist qm_tile=build/qm_tile/6_eco.v \
 	  --flat-log $(FLAT_TIMING_DIR)/flat_timing_slow.log --flat-log $(FLAT_TIMING_DIR)/flat_timing_fast.log
 	$(PYTHON_EXE) scripts/check_wells.py build/qm_tile/6_eco.gds
+	python3 scripts/check_metal_revision.py --def build/qm_tile/6_eco.def
 	for level in qm_port qm_central; do \
 	  python3 scripts/check_floorplan.py --level $$level --utilization-only \
 	    --def build/$$level/results/asap7/$$level/base/6_final.def --config flow/$$level/config.mk \
