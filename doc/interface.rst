@@ -514,12 +514,41 @@ bits, wrap around, and are cleared by a write of any value.
      - ``IDENTITY``
      - RO
      - 0x51430100
-     - block identity and revision
+     - block identity and revision, in the fields below
    * - 0x01
      - ``SCRATCH``
      - RW
      - 0
      - no function
+
+.. list-table:: ``IDENTITY`` fields
+   :header-rows: 1
+
+   * - Bits
+     - Value in release 1.2
+     - Set by
+     - Meaning
+   * - 31:24
+     - 0x51
+     - RTL
+     - block identity, first byte
+   * - 23:16
+     - 0x43
+     - RTL
+     - block identity, second byte
+   * - 15:8
+     - 0x01
+     - RTL
+     - design revision
+   * - 7:0
+     - 0x00
+     - metal layers
+     - metal revision
+
+The metal revision is driven by eight tie cells in the layout, and a later
+revision can change it by a change of the metal layers alone, as the
+specification describes under "Register port". It is 0x00 in release 1.2, so
+``IDENTITY`` reads 0x51430100 there.
 
 Register writes and traffic can meet on one resource. A threshold written
 while traffic flows takes effect within eight core cycles of the acknowledge.

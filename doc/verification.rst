@@ -981,6 +981,71 @@ means a copy in the build folder, never committed.
        to its standard queue (the port's survivor 0)
      - fails, the VC2 backlog leaves output 1 at 17.91%
 
+Metal revision
+~~~~~~~~~~~~~~
+
+The low byte of ``IDENTITY`` comes from eight tie cells that a change of the
+metal layers can move (see "Register port" in the specification). We checked
+it on a trial build on branch ``revision``, from the RTL of commit 1875416
+with the partitions of release 1.2 unchanged, as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - top synthesis
+     - 5,096 cells (5,051 in release 1.2), eight ``TIELOx1_ASAP7_75t_R`` in
+       ``u_config_bus.u_metal_revision``, one for each bit
+   * - ``make views``
+     - passes. The sixteen ties reach ``6_eco`` named, in place and under
+       dont_touch, and the tap report meets every budget
+   * - sign-off ``equiv``, ``rtl`` and ``structure`` on the handed-off top
+     - pass, with nothing left unproved
+   * - sign-off ``lock``, ``design`` and ``bench`` on the RTL
+     - pass, 16 of 16 bench items, with the figures of release 1.2
+   * - the metal revision check of the own checks on ``6_eco.def``
+     - passes, revision 0x00, each tie drives ``held_rdata[N]`` alone
+   * - the bench's ``registers`` test in the simulator on the handed-off
+       netlist, with the partitions as RTL
+     - passes
+   * - the same with bit 3 moved to its TIEHI (``set_metal_revision.py``)
+     - every ``IDENTITY`` read gives 0x51430108 (four errors of the test,
+       which expects 0x51430100), and nothing else differs
+   * - the same move made in the layout by the router, on a copy of the
+       handed-off database
+     - only the net ``metal_revision_3_net`` is routed again (V1, M2, V2
+       and M3), the router reports no violation, the check reads 0x08, and
+       the sign-off's ``frozen`` check with ``keep = ["base_layers"]``
+       against ``6_eco.def`` passes with 0 changes (its figures give one
+       net rerouted, no cell moved or resized, and one cell added and one
+       removed)
+
+The metal revision check was seen to fail on these inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Result
+   * - release 1.2 (run 16), ``6_eco.def``
+     - fails, no ``metal_revision_N`` cell for any of the eight bits
+   * - copy of the trial ``6_eco.def`` with ``metal_revision_5_opposite``
+       one site to the right
+     - fails, the pair of bit 5 does not abut. The sign-off's ``frozen``
+       check fails on the same copy (the cell gone and new)
+   * - copy with the nets of bits 1 and 2 crossed at their ties
+     - fails, each tie reaches the other bit's ``held_rdata``
+   * - copy with both ties of bit 6 on its net
+     - fails, two ties drive the net
+   * - copy without ``metal_revision_4``
+     - fails, the cell is missing
+
+Not run on this build: the rest of the sign-off (timing, layout and decks),
+gate-level simulation of the whole bench list, coverage and mutants, the
+flat timing and the other own checks. The top's hold buffers take 9.9% of
+its cell area after the ECO (8.9% in release 1.2), against the limit of 10%.
+
 Coverage
 --------
 
