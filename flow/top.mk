@@ -73,6 +73,20 @@ top-clock-check: $(TOP_DIR)/$(TOP_HANDOFF).odb
 	  if grep ': MISSED' $$report; then echo "$$report: the clock tree misses a budget"; exit 1; fi; \
 	  echo "$$report: every clock budget met"
 
+# METAL REVISION CHANGE
+# A copy of the handed-off layout with the IDENTITY metal revision set to METAL_REVISION
+# (make top-metal-revision METAL_REVISION=0x08), changed in the metal layers alone.
+METAL_REVISION ?= 0x00
+METAL_REVISION_DIR = $(TOP_DIR)/metal_revision_$(METAL_REVISION)
+.PHONY: top-metal-revision
+top-metal-revision: $(TOP_DIR)/$(TOP_HANDOFF).odb
+	@mkdir -p $(METAL_REVISION_DIR)
+	METAL_REVISION=$(METAL_REVISION) STAGE_INPUT=$< STAGE_OUTPUT=$(METAL_REVISION_DIR)/$(TOP_HANDOFF) \
+	  $(TOP_PNR) $(TOP_SCRIPTS)/metal_revision_eco.tcl > $(METAL_REVISION_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(METAL_REVISION_DIR)/eco.log; exit 1; }
+	grep 'metal revision:' $(METAL_REVISION_DIR)/eco.log
+	python3 scripts/check_metal_revision.py --def $(METAL_REVISION_DIR)/$(TOP_HANDOFF).def --revision $(METAL_REVISION)
+
 # PICTURE
 $(TOP_DIR)/qm_tile.png: $(TOP_DIR)/$(TOP_HANDOFF).odb $(TOP_SCRIPTS)/picture.tcl
 	PICTURE_DEF=$(TOP_DIR)/$(TOP_HANDOFF).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \

@@ -112,6 +112,7 @@ def registers_behind(net, components, nets, pin_net, outputs, clocked):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--revision", type=lambda text: int(text, 0))
     args = parser.parse_args()
     if not os.path.isfile(args.def_path):
         print(f"metal revision: no layout at {args.def_path}")
@@ -162,6 +163,8 @@ def main():
               f"({cells[name][2] / units:.3f}, {cells[name][3] / units:.3f}) um drives held_rdata[{bit}], "
               f"the other tie of the pair is open and beside it")
 
+    if args.revision is not None and not failures and revision != args.revision:
+        failures.append(f"the layout sets 0x{revision:02x}, 0x{args.revision:02x} expected")
     for failure in failures:
         print(f"metal revision: {failure}")
     if failures:
