@@ -953,7 +953,9 @@ To set bit N to 1, dont_touch is lifted from the pair and the net, the net
 ``metal_revision_N_net`` is taken off the ``L`` pin of ``metal_revision_N``
 and put on the ``H`` pin of ``metal_revision_N_opposite``, dont_touch is set
 again and the net is routed again. The cells keep their names, and the former
-tie is left with its output open. A bit is set back to 0 the same way. Only the wires and vias of the changed nets move, in
+tie is left with its output open. A bit is set back to 0 the same way. The
+flow's ``top-metal-revision`` target makes such a change on a copy of the
+handed-off layout and checks the value that it then sets. Only the wires and vias of the changed nets move, in
 V1, M2, V2 and M3 beside the pair in that build. The cells, their places,
 their own M1 and the fill stay, so the sign-off's frozen check of such a
 change keeps ``base_layers``. The low byte of ``IDENTITY_VALUE`` takes the new

@@ -1012,14 +1012,16 @@ with the partitions of release 1.2 unchanged, as follows:
    * - the same with bit 3 moved to its TIEHI (``set_metal_revision.py``)
      - every ``IDENTITY`` read gives 0x51430108 (four errors of the test,
        which expects 0x51430100), and nothing else differs
-   * - the same move made in the layout by the router, on a copy of the
-       handed-off database
-     - only the net ``metal_revision_3_net`` is routed again (V1, M2, V2
-       and M3), the router reports no violation, the check reads 0x08, and
-       the sign-off's ``frozen`` check with ``keep = ["base_layers"]``
-       against ``6_eco.def`` passes with 0 changes (its figures give one
-       net rerouted, no cell moved or resized, and one cell added and one
-       removed)
+   * - ``make top-metal-revision`` with 0x08 and with 0x81, on a copy of
+       the handed-off database
+     - only the moved nets are routed again (V1, M2, V2 and M3), the router
+       reports no violation and the check reads 0x08 and 0x81. The
+       sign-off's ``frozen`` check with ``keep = ["base_layers"]`` against
+       ``6_eco.def`` passes with 0 changes on both (its figures give one and
+       two nets rerouted, no cell moved or resized, and as many cells added
+       and removed)
+   * - the bench's ``registers`` test on the routed 0x81 netlist
+     - every ``IDENTITY`` read gives 0x51430181
 
 The metal revision check was seen to fail on these inputs:
 

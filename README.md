@@ -144,6 +144,7 @@ project's sign-off. The ORFS flow lies in `$FLOW_HOME` and the kit in
 | `bash .ci/run` | the CI test command: the sign-off command's function checks, the port partition through global placement with its floorplan and scan check, equivalence, and the early checks of every level |
 | `make views` | every level from RTL to GDS, and the hand-off views in `build/views` (see below) |
 | `make signoff` | `make views`, then the sign-off command at every level and the project's own checks; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make top-metal-revision METAL_REVISION=0x08` | a copy of the handed-off tile in `build/qm_tile/metal_revision_0x08` with the `IDENTITY` metal revision set by the metal layers alone (see "Register port" in the specification) |
 | `make model` | the two Murphi models (needs the rumur package), outside CI |
 
 `build/` is where every run writes. A stage is redone when the content of its
