@@ -525,7 +525,7 @@ bits, wrap around, and are cleared by a write of any value.
    :header-rows: 1
 
    * - Bits
-     - Value in release 1.2
+     - Value
      - Set by
      - Meaning
    * - 31:24
@@ -547,8 +547,8 @@ bits, wrap around, and are cleared by a write of any value.
 
 The metal revision is driven by eight tie cells in the layout, and a later
 revision can change it by a change of the metal layers alone, as the
-specification describes under "Register port". It is 0x00 in release 1.2, so
-``IDENTITY`` reads 0x51430100 there.
+specification describes under "Register port". It is 0x00 until such a
+change, so ``IDENTITY`` reads 0x51430100.
 
 Register writes and traffic can meet on one resource. A threshold written
 while traffic flows takes effect within eight core cycles of the acknowledge.

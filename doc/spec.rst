@@ -923,8 +923,8 @@ block identity (0x51 and 0x43 in bits 31:16) and the design revision (0x01 in
 bits 15:8) from the RTL constant ``IDENTITY_VALUE``, and the metal revision in
 bits 7:0. The metal revision comes from ``qm_metal_revision`` in
 ``qm_config_bus``, which is kept through synthesis as eight tie cells, one for
-each bit, so that it can be changed by the metal layers alone. It is 0x00 in
-release 1.2, so ``IDENTITY`` reads 0x51430100.
+each bit, so that it can be changed by the metal layers alone. It is 0x00
+until such a change, so ``IDENTITY`` reads 0x51430100.
 
 The cells of bit N in the layout are:
 
@@ -932,7 +932,7 @@ The cells of bit N in the layout are:
    :header-rows: 1
 
    * - Cell
-     - Kind in release 1.2
+     - Kind at 0x00
      - Output
    * - ``metal_revision_N``
      - ``TIELOx1_ASAP7_75t_R``
@@ -945,21 +945,22 @@ The cells of bit N in the layout are:
 The opposite tie abuts its bit's tie in the same row. All sixteen cells are
 placed after global placement, stay fixed from then on and are under
 dont_touch, with the eight nets, so repair, the clock tree, routing, the ECO
-and the fill leave them as they are. In release 1.2 the eight pairs lie side
-by side in one row at about (163.4, 129.1) um from the tile's southwest
-corner (trial build on branch ``revision``).
+and the fill leave them as they are. In the trial build on branch
+``revision`` the eight pairs lie side by side in one row at about
+(163.4, 129.1) um from the tile's southwest corner.
 
 To set bit N to 1, dont_touch is lifted from the pair and the net, the net
 ``metal_revision_N_net`` is taken off the ``L`` pin of ``metal_revision_N``
 and put on the ``H`` pin of ``metal_revision_N_opposite``, dont_touch is set
 again and the net is routed again. The cells keep their names, and the former
-tie is left with its output open. A bit is set back to 0 the same way. The
-flow's ``top-metal-revision`` target makes such a change on a copy of the
-handed-off layout and checks the value that it then sets. Only the wires and vias of the changed nets move, in
-V1, M2, V2 and M3 beside the pair in that build. The cells, their places,
-their own M1 and the fill stay, so the sign-off's frozen check of such a
-change keeps ``base_layers``. The low byte of ``IDENTITY_VALUE`` takes the new
-value in the same change, so that the RTL and the layout agree again.
+tie is left with its output open. A bit is set back to 0 the same way. Only
+the wires and vias of the changed nets move, in V1, M2, V2 and M3 beside the
+pair in that build. The cells, their places, their own M1 and the fill stay,
+so the sign-off's frozen check of such a change keeps ``base_layers``. The
+low byte of ``IDENTITY_VALUE`` takes the new value in the same change, so that
+the RTL and the layout agree again. The flow's ``top-metal-revision`` target
+makes such a change on a copy of the handed-off layout and checks the value
+that it then sets.
 
 Stations
 ~~~~~~~~
