@@ -1006,6 +1006,12 @@ with the partitions of release 1.2 unchanged, as follows:
      - pass, 16 of 16 bench items, with the figures of release 1.2
    * - the metal revision check of the own checks on ``6_eco.def``
      - passes, revision 0x00, each tie drives ``held_rdata[N]`` alone
+   * - the targets check, with the flat timing of ``make views``
+     - 17 of 17 met, flat hold +5.1 ps at the fast corner as in release
+       1.2, the top's hold buffers at 9.9% of its cell area (8.9% in
+       release 1.2) against the limit of 10%
+   * - the four-state reset check and the n-well check of the tile's GDS
+     - pass, 5,412 wells, each with a tap
    * - the bench's ``registers`` test in the simulator on the handed-off
        netlist, with the partitions as RTL
      - passes
@@ -1044,9 +1050,10 @@ The metal revision check was seen to fail on these inputs:
      - fails, the cell is missing
 
 Not run on this build: the rest of the sign-off (timing, layout and decks),
-gate-level simulation of the whole bench list, coverage and mutants, the
-flat timing and the other own checks. The top's hold buffers take 9.9% of
-its cell area after the ECO (8.9% in release 1.2), against the limit of 10%.
+gate-level simulation of the whole bench list, coverage and mutants, and the
+scan shift through the partitions, whose layouts are those of release 1.2.
+The top's hold buffer share is 0.1 points under its limit, so a later change
+of the top's logic may need its hold repair looked at again.
 
 Coverage
 --------
