@@ -1034,7 +1034,7 @@ The metal revision check was seen to fail on these inputs:
 .. list-table::
    :header-rows: 1
 
-   * - Layout
+   * - Input
      - Result
    * - release 1.2 (run 16), ``6_eco.def``
      - fails, no ``metal_revision_N`` cell for any of the eight bits
@@ -1048,6 +1048,9 @@ The metal revision check was seen to fail on these inputs:
      - fails, two ties drive the net
    * - copy without ``metal_revision_4``
      - fails, the cell is missing
+   * - the placement stage on release 1.2's top netlist (its revision step,
+       not the check)
+     - stops, ``tie cells for bits , 0 to 7 expected``
 
 Not run on this build: the rest of the sign-off (timing, layout and decks),
 gate-level simulation of the whole bench list, coverage and mutants, and the
