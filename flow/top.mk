@@ -23,7 +23,8 @@ TOP_CLOCK = $(TOP_SCRIPTS)/clock.tcl $(TOP_SCRIPTS)/tap_report.tcl $(PARTITION_I
 
 $(eval $(call top_stamp,floorplan,$(TOP_COMMON) $(TOP_NETLIST) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) \
   $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/macros.tcl $(TOP_SCRIPTS)/pins.tcl $(TOP_SCRIPTS)/pdn.tcl flow/scan_replace.tcl))
-$(eval $(call top_stamp,place,$(TOP_COMMON) $(TOP_DIR)/floorplan.sha256 $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan.tcl))
+$(eval $(call top_stamp,place,$(TOP_COMMON) $(TOP_DIR)/floorplan.sha256 $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan.tcl \
+  $(TOP_SCRIPTS)/metal_revision.tcl))
 $(eval $(call top_stamp,cts,$(TOP_COMMON) $(TOP_DIR)/place.sha256 $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/htree.tcl $(TOP_CLOCK)))
 $(eval $(call top_stamp,route,$(TOP_COMMON) $(TOP_DIR)/cts.sha256 $(TOP_SCRIPTS)/route.tcl $(TOP_CLOCK)))
 $(eval $(call top_stamp,final,$(TOP_COMMON) $(TOP_DIR)/route.sha256 $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/bumps.tcl $(TOP_CLOCK)))
@@ -71,6 +72,20 @@ top-clock-check: $(TOP_DIR)/$(TOP_HANDOFF).odb
 	  if [ "$$verdicts" != 5 ]; then echo "$$report: $$verdicts budget verdicts, 5 expected"; exit 1; fi; \
 	  if grep ': MISSED' $$report; then echo "$$report: the clock tree misses a budget"; exit 1; fi; \
 	  echo "$$report: every clock budget met"
+
+# METAL REVISION CHANGE
+# A copy of the handed-off layout with the IDENTITY metal revision set to METAL_REVISION
+# (make top-metal-revision METAL_REVISION=0x08), changed in the metal layers alone.
+METAL_REVISION ?= 0x00
+METAL_REVISION_DIR = $(TOP_DIR)/metal_revision_$(METAL_REVISION)
+.PHONY: top-metal-revision
+top-metal-revision: $(TOP_DIR)/$(TOP_HANDOFF).odb
+	@mkdir -p $(METAL_REVISION_DIR)
+	METAL_REVISION=$(METAL_REVISION) STAGE_INPUT=$< STAGE_OUTPUT=$(METAL_REVISION_DIR)/$(TOP_HANDOFF) \
+	  $(TOP_PNR) $(TOP_SCRIPTS)/metal_revision_eco.tcl > $(METAL_REVISION_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(METAL_REVISION_DIR)/eco.log; exit 1; }
+	grep 'metal revision:' $(METAL_REVISION_DIR)/eco.log
+	python3 scripts/check_metal_revision.py --def $(METAL_REVISION_DIR)/$(TOP_HANDOFF).def --revision $(METAL_REVISION)
 
 # PICTURE
 $(TOP_DIR)/qm_tile.png: $(TOP_DIR)/$(TOP_HANDOFF).odb $(TOP_SCRIPTS)/picture.tcl
