@@ -92,10 +92,17 @@ Partition insertion
 The partitions' tree insertion is measured, not assumed. Before the clock tree stage, the flow
 reads each partition's routed database with its own extracted parasitics, one corner a session,
 and takes the mean, least and greatest arrival at its registers from its clock pin (macro clock
-pins left out). The local trees are built to the mean of the two partitions' means, and the tap
-report adds each partition's figures below its tap. The partitions' Liberty views carry the
-same tree as their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, with the derates
-applied.
+pins left out), with the number of registers. The tap report adds each partition's figures below
+its tap. The partitions' Liberty views carry the same tree as their ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, with the derates applied.
+
+Both partitions build their trees of SLVT buffers and pad a short tree at its root up to
+``CLOCK_INSERTION_PS``. The port partition's tree holds the 546 clock gates that synthesis adds
+since release 1.2 and ends near 273 ps at SS with one root buffer. The central partition's tree
+alone comes to about 231 ps, so from release 1.3 its root is padded with SLVT delay buffers
+(``BUFx2_ASAP7_75t_SL``) to about 290 ps, which covers its tap's 9 ps lead as well. Its
+registers then meet the port partitions' within about 10 ps at both corners, where they were
+51 ps ahead at SS and 45 ps at FF in release 1.2.
 
 Local trees
 -----------
@@ -103,21 +110,29 @@ Local trees
 The top's own registers must not be clocked ahead of the partitions' flops. Hung straight from
 the H-tree they would arrive about 230 ps early, and every path from the top into a partition
 would need that much hold delay. Each local tap therefore feeds a tree that is built to the
-partitions' insertion:
+tile's mean arrival, taken as the mean over the partitions' registers (each partition's clock
+pin plus its measured tree, weighted by its registers), which hold 95% of the tile's:
 
 - Below each local tap, the ungated registers get a branch buffer of their own, and each clock
   gate (one per output station) forms a separate branch.
-- The tree builder builds every branch.
+- The tree builder builds every branch of SLVT buffers.
 - Early branches get a delay buffer at their input, sized for the least spread, while the
   branches differ by more than 10 ps at either corner. A buffer that helps at no size is taken
   out again, and balancing stops there.
-- Delay buffers right after the tap then bring the local tree to the partitions' insertion. They
-  stop as soon as either corner comes within reach, and the last one takes the drive that misses
-  least at the worse corner.
+- SLVT delay buffers right after the tap then bring the local tree to the tile's mean arrival.
+  They go in while they bring the worse corner nearer, and the last one takes the drive that
+  misses least at the worse corner.
 
-The ratio of fast to slow delay differs between the partitions' trees (SLVT) and the local trees,
-so a local tree can match the partitions at one corner only. We accept a miss of up to 15 ps at
-each corner, well inside the ± 25 ps band.
+The fast corner's delay is a larger share of the slow one in SLVT than in LVT (about 0.61
+against 0.58 for a ``BUFx4``), and the partitions' trees, long and wire-heavy, reach 0.66. Built
+of LVT up to release 1.2, the local north tree met the port trees at SS and came 25 ps early at
+FF, which left the output stations' hold short at the tile's outputs. Built of SLVT and measured
+against the tile's mean rather than a partition tree alone, both local trees end within a few
+ps of the mean at both corners. SLVT cells are barred from the top's logic and repair
+(``DONT_USE_CELLS``) and freed only while the local trees are built and balanced.
+
+Placement estimates misprice the H-tree, so the route stage takes out every branch and local
+delay buffer and balances the local trees again on global routes.
 
 Tap balance
 -----------

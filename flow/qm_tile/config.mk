@@ -93,9 +93,8 @@ export CLOCK_TRUNK_LAYERS = M6-M7
 export TRUNK_BUFFER_SPACING = 160
 export PARTITION_INSERTION_FILE ?= $(TOP_DIR)/partition_insertion.tcl
 export TAP_SPREAD_LIMIT = 25
-# Flat timing of both levels must keep 5 ps of hold, and reads the top's own paths within
-# a few ps of its sign-off.
-export HOLD_SLACK_MARGIN = 6
+# The ECO repairs hold to 8 ps on extracted wires, so the route stage keeps a small margin.
+export HOLD_SLACK_MARGIN = 2
 export SETUP_SLACK_MARGIN = 10
 
 # ROUTING

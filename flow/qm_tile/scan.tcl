@@ -32,6 +32,29 @@ proc clock_source {iterm} {
   return ""
 }
 
+# clock gate nearest a clock pin, or "" for an ungated pin
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
 # dangling net removal
 proc sweep_dead_net {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]]} return
@@ -55,14 +78,18 @@ proc sweep_dead_net {net} {
   odb::dbNet_destroy $net
 }
 
+# The flops behind each clock gate form one run of the chain, so that a link crosses between
+# two branches of the tree only where one run ends. Stitched across branches by place alone,
+# the stations' links needed 542 hold buffers (trial build of release 1.3).
 set domains [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set clock [clock_source [$inst findITerm CLK]]
+  set gate [clock_gate [$inst findITerm CLK]]
   lassign [$inst getLocation] x y
   set row [expr {$y / $band}]
   set along [expr {$row % 2 ? -$x : $x}]
-  dict lappend domains $clock [list $row $along [$inst getName] $inst]
+  dict lappend domains $clock [list $gate $row $along [$inst getName] $inst]
 }
 
 set stitched 0
@@ -72,8 +99,10 @@ foreach pair $::env(SCAN_CHAIN_CLOCKS) {
     error "scan: no scan flop is clocked from $clock for chain $chain"
   }
   set members {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 [dict get $domains $clock]]]] {
-    lappend members [lindex $entry 3]
+  set order [lsort -index 3 [dict get $domains $clock]]
+  set order [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $order]]]
+  foreach entry $order {
+    lappend members [lindex $entry 4]
   }
   dict unset domains $clock
 
