@@ -44,10 +44,16 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/pins.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export PLACE_DENSITY = 0.56
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export DONT_BUFFER_PORTS = 0
+
+# SPARE CELLS
+# Clusters come within 22 um of every row, which leaves 3 um of the 25 um reach for legalizing.
+export SPARE_VT = R
+export SPARE_REACH = 22
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl

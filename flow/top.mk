@@ -23,7 +23,7 @@ TOP_CLOCK = $(TOP_SCRIPTS)/clock.tcl $(TOP_SCRIPTS)/tap_report.tcl $(PARTITION_I
 
 $(eval $(call top_stamp,floorplan,$(TOP_COMMON) $(TOP_NETLIST) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) \
   $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/macros.tcl $(TOP_SCRIPTS)/pins.tcl $(TOP_SCRIPTS)/pdn.tcl flow/scan_replace.tcl))
-$(eval $(call top_stamp,place,$(TOP_COMMON) $(TOP_DIR)/floorplan.sha256 $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan.tcl))
+$(eval $(call top_stamp,place,$(TOP_COMMON) $(TOP_DIR)/floorplan.sha256 $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan.tcl flow/spares.tcl))
 $(eval $(call top_stamp,cts,$(TOP_COMMON) $(TOP_DIR)/place.sha256 $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/htree.tcl $(TOP_CLOCK)))
 $(eval $(call top_stamp,route,$(TOP_COMMON) $(TOP_DIR)/cts.sha256 $(TOP_SCRIPTS)/route.tcl $(TOP_CLOCK)))
 $(eval $(call top_stamp,final,$(TOP_COMMON) $(TOP_DIR)/route.sha256 $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/bumps.tcl $(TOP_CLOCK)))

@@ -11,3 +11,7 @@ export IO_PLACER_V = M3 M5
 
 # SCAN
 export SCAN_CHAINS = 2
+
+# SPARE CELLS
+# An 18 um grid gives 35 clusters, 57 um2, about 1% of the cell area.
+export SPARE_PITCH = 18

@@ -25,3 +25,7 @@ export PARTITION_OUTLINE = 133.92 155.52
 
 # SCAN
 export SCAN_CHAINS = 2
+
+# SPARE CELLS
+# A 32 um grid gives 24 clusters, 39 um2, which the 52% budget at the floorplan still holds.
+export SPARE_PITCH = 32

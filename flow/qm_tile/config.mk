@@ -74,6 +74,14 @@ export PLACE_DENSITY    = 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# SPARE CELLS
+# The clusters follow the top's own logic, which stands in the channels around the central
+# partition, and come within 22 um of each of its cells.
+export SPARE_TARGETS    = u_station* u_register_port* u_config_bus* u_core_reset_sync* u_reg_reset_sync*
+export SPARE_PITCH      = 30
+export SPARE_REACH      = 22
+export SPARE_VT         = R
+
 # CLOCK TREE
 export CTS_BUF_CELL     = BUFx16f_ASAP7_75t_L
 export CTS_LEAF_CELL    = BUFx4_ASAP7_75t_L

@@ -24,6 +24,7 @@ puts "[llength $port_buffers] port buffers kept"
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+source flow/spares.tcl
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
