@@ -130,7 +130,8 @@ def read_config(path):
 
 
 # Judge utilization on the synthesized netlist, because the outline is sized
-# from synthesis, before flops become scan flops and the flow adds buffers.
+# from synthesis, before flops become scan flops and the flow adds buffers. The
+# spare cells, which the layout adds, count too.
 def netlist_area(path, sizes, failures):
     area = 0.0
     unknown = set()
@@ -248,6 +249,7 @@ def main():
         core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
         used = 0.0
         inserted = 0.0
+        spares = 0.0
         unknown = set()
         for name, (master, *_rest) in components.items():
             if master not in sizes:
@@ -256,6 +258,10 @@ def main():
             if re.match(r"(TAPCELL|FILLER|DECAP)", master):
                 continue
             width, height = sizes[master]
+            if name.startswith("spare_"):
+                spares += width * height
+                used += width * height
+                continue
             if INSERTED.match(name):
                 inserted += width * height
                 continue
@@ -267,11 +273,12 @@ def main():
             if not os.path.isfile(arguments.synth_netlist):
                 failures.append(f"utilization: no synthesized netlist at {arguments.synth_netlist}")
             else:
-                used = netlist_area(arguments.synth_netlist, sizes, failures)
+                used = netlist_area(arguments.synth_netlist, sizes, failures) + spares
         utilization = used / core_area
         bound = target["utilization"]
         notes.append(f"utilization {utilization:.4f} of a {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um core "
-                     f"by the synthesized netlist and macros ({used:.1f} um2); the placed design is at "
+                     f"by the synthesized netlist, the spare cells ({spares:.1f} um2) and macros "
+                     f"({used:.1f} um2); the placed design is at "
                      f"{placed / core_area:.3f} with scan flops, {(placed + inserted) / core_area:.3f} with the "
                      f"flow's own cells too")
         # Every partition is held to the specification's 52% at the floorplan, in its outline, with no
@@ -374,7 +381,8 @@ def main():
             if end is None or length == 0:
                 failures.append(f"scan: chain from {scan_in} does not reach a scan_out")
         on_chain = sum(length for _start, _end, length in chains)
-        flops = sum(1 for value in components.values() if re.match(r"(DFF|SDF)", value[0]))
+        flops = sum(1 for name, value in components.items()
+                    if re.match(r"(DFF|SDF)", value[0]) and not name.startswith("spare_"))
         if on_chain != flops:
             failures.append(f"scan: {on_chain} flops on chains, {flops} flops placed")
 

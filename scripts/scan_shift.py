@@ -297,6 +297,7 @@ def trace(modules, cells, top, options):
     flop = re.compile(options.flop_cells)
     inverter = re.compile(options.inverter_cells)
     buffer = re.compile(options.buffer_cells)
+    spare = re.compile(options.spare_cells)
 
     loads = {}
     flops = []
@@ -305,7 +306,7 @@ def trace(modules, cells, top, options):
         for pin, net in pins.items():
             if directions.get(pin) == "input":
                 loads.setdefault(nets.find(net), []).append((cell, name, pin, pins))
-        if flop.match(cell):
+        if flop.match(cell) and not spare.search(name):
             flops.append(name)
 
     top_module = modules[top]
@@ -467,6 +468,7 @@ def main():
     parser.add_argument("--cell-output", default="Y")
     parser.add_argument("--inverting-outputs", default="QN")
     parser.add_argument("--flop-cells", default=r"(SDF|DFF)\w*_ASAP7")
+    parser.add_argument("--spare-cells", default=r"(^|[./])spare_\d+_", help="instances that no chain holds")
     parser.add_argument("--inverter-cells", default=r"(INV|CKINV)\w*_ASAP7")
     parser.add_argument("--buffer-cells", default=r"(BUF|HB)\w*_ASAP7")
     parser.add_argument("--margin", type=int, default=64, help="bits checked on every chain")
