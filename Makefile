@@ -51,7 +51,7 @@ signoff-levels:
 # The layout checks need a Python with the klayout module.
 PYTHON_EXE ?= python3
 
-own-checks: xcheck scan-shift-levels flat-timing
+own-checks: xcheck scan-shift-levels flat-timing spares-check
 	python3 scripts/check_targets.py --tap-report build/qm_tile/6_eco.tap_report.txt \
 	  --netlist qm_port=build/qm_port/results/asap7/qm_port/base/6_final.v \
 	  --netlist qm_central=build/qm_central/results/asap7/qm_central/base/6_final.v \
@@ -63,6 +63,23 @@ own-checks: xcheck scan-shift-levels flat-timing
 	    --def build/$$level/results/asap7/$$level/base/6_final.def --config flow/$$level/config.mk \
 	    --synth-netlist build/synth/$$level/synth.v || exit 1; \
 	done
+
+# Spare clusters at every level, against the plan. SPARE_BUILD may name another build.
+SPARE_BUILD ?= build
+.PHONY: spares-check spares-picture
+spares-check:
+	status=0; \
+	for level in qm_port qm_central; do \
+	  python3 scripts/check_spares.py --level $$level \
+	    --def $(SPARE_BUILD)/$$level/results/asap7/$$level/base/6_final.def || status=1; \
+	done; \
+	python3 scripts/check_spares.py --level qm_tile --def $(SPARE_BUILD)/qm_tile/$(TOP_HANDOFF).def || status=1; \
+	exit $$status
+
+# One port partition with its clusters marked, for the floorplan notes.
+spares-picture: build/qm_port/results/asap7/qm_port/base/6_final.def flow/spares_picture.py
+	PLATFORM_DIR=$(ASAP7_DIR) PICTURE_DEF=$< PICTURE_PNG=doc/images/qm_port_spares.png \
+	  $(PYTHON_EXE) flow/spares_picture.py
 
 # Scan shift through each partition's chains and the tile's own.
 .PHONY: scan-shift-levels

@@ -23,13 +23,14 @@ PARTITION_VIEW_FILES = $(foreach level,qm_port qm_central,$(ABSTRACT_DIR)/$(leve
 TOP_VIEW_FILES = $(TOP_VIEWS_DIR)/qm_tile.lef $(foreach corner,SS TT FF,$(TOP_VIEWS_DIR)/qm_tile_$(corner).lib)
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: views-collect views-files views-sdc views-htree flat-timing budgets views-check
-views-collect: views-files views-sdc views-htree flat-timing budgets
+.PHONY: views-collect views-files views-sdc views-htree views-spares flat-timing budgets views-check
+views-collect: views-files views-sdc views-htree views-spares flat-timing budgets
 	$(MAKE) --no-print-directory views-check
 
 views-files: $(VIEWS_STAMPS)/files.done
 views-sdc: $(VIEWS_STAMPS)/sdc.done
 views-htree: $(VIEWS_STAMPS)/htree.done
+views-spares: $(VIEWS_STAMPS)/spares.done
 flat-timing: $(VIEWS_STAMPS)/flat.done
 budgets: $(VIEWS_STAMPS)/budgets.done
 
@@ -85,6 +86,21 @@ $(VIEWS_STAMPS)/htree.done: $(VIEWS_STAMPS)/htree.inputs
 	tail -1 $(VIEWS)/qm_tile/qm_tile_htree_rebuild.txt
 	cp $(TOP_DIR)/$(TOP_HANDOFF).tap_report.txt $(VIEWS)/qm_tile/qm_tile_tap_report.txt
 	grep -E '^corner|spread' $(VIEWS)/qm_tile/qm_tile_tap_report.txt
+	cp $< $@
+
+# SPARE CELLS
+# Each level's spares with master and place, read from the database that is handed off and
+# checked against the plan on the way.
+SPARE_DEFS = qm_port=$(PORT_RESULTS)/6_final.def qm_central=$(CENTRAL_RESULTS)/6_final.def \
+  qm_tile=$(TOP_DIR)/$(TOP_HANDOFF).def
+
+$(VIEWS_STAMPS)/spares.inputs: FORCE
+	$(call view_inputs,scripts/check_spares.py scripts/check_floorplan.py $(foreach level,$(SPARE_DEFS),$(lastword $(subst =, ,$(level)))))
+$(VIEWS_STAMPS)/spares.done: $(VIEWS_STAMPS)/spares.inputs
+	for entry in $(SPARE_DEFS); do \
+	  level=$${entry%%=*}; mkdir -p $(VIEWS)/$$level; \
+	  python3 scripts/check_spares.py --level $$level --def $${entry#*=} --csv $(VIEWS)/$$level/$${level}_spares.csv || exit 1; \
+	done
 	cp $< $@
 
 # FLAT TIMING

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import csv
 import os
 import re
 import sys
@@ -9,6 +10,7 @@ LEVELS = ("qm_port", "qm_central", "qm_tile")
 CORNERS = ("SS", "TT", "FF")
 MODES = {"func": ("1023", "0"), "shift": ("10000", "1")}
 NOMINAL_VOLTAGE = {"SS": 0.63, "TT": 0.70, "FF": 0.77}
+SPARE_COLUMNS = ["cluster", "instance", "master", "x_um", "y_um", "orient"]
 
 
 def expected_files(level):
@@ -16,6 +18,7 @@ def expected_files(level):
     names += [f"{level}_{corner}.lib" for corner in CORNERS]
     names += [f"{level}_{corner}.spef" for corner in CORNERS]
     names += [f"{level}_{mode}.sdc" for mode in MODES]
+    names.append(f"{level}_spares.csv")
     if level != "qm_tile":
         names.append(f"{level}_budget.sdc")
     else:
@@ -63,6 +66,23 @@ def check_liberty(directory, level, failures):
                             f"({values[0]}, {values[1]}, {values[2]} ps), so a view holds another corner's figures")
         else:
             print(f"{level}: clock-to-output of {pins.pop()} {values[0]:.1f} / {values[1]:.1f} / {values[2]:.1f} ps (FF / TT / SS)")
+
+
+def check_spares(path, failures):
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0] != SPARE_COLUMNS:
+        failures.append(f"{path}: header is not {','.join(SPARE_COLUMNS)}")
+        return
+    spares = rows[1:]
+    if not spares:
+        failures.append(f"{path}: no spare cells")
+    for row in spares:
+        if len(row) != len(SPARE_COLUMNS) or not row[1].startswith("spare_") or "_ASAP7_75t_" not in row[2]:
+            failures.append(f"{path}: unreadable row {row}")
+            return
+    clusters = len({row[0] for row in spares})
+    print(f"{os.path.basename(path)}: {len(spares)} spare cells in {clusters} clusters")
 
 
 def check_lef(path, level, failures):
@@ -205,6 +225,9 @@ def main():
             sdc = os.path.join(directory, f"{level}_{mode}.sdc")
             if os.path.isfile(sdc):
                 check_sdc(sdc, mode, failures)
+        spares = os.path.join(directory, f"{level}_spares.csv")
+        if os.path.isfile(spares):
+            check_spares(spares, failures)
         netlist = os.path.join(directory, f"{level}.v")
         if os.path.isfile(netlist) and not re.search(rf"^module {level}\b", open(netlist).read(), re.M):
             failures.append(f"{netlist}: no module {level}")
