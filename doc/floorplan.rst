@@ -431,9 +431,12 @@ one, which the tile's floorplan fixes; up to release 1.1 its netlist filled
 53.3% of it, and from release 1.2 synthesis gates the clocks of its register
 groups (the specification, "Clock gating and scan"), which leaves 51.8%. The
 central partition was widened by two sites to the tile's limit (see below),
-so it starts at 51.2%. The routed figure is what the layout ended with and is
-not held to 52%. Sign-off's utilization counts tap and end cap cells, as the
-routed column does.
+so it starts at 51.2%. The spare cells that the layout adds after global
+placement (the specification, "Spare cells") count toward the 52% as well,
+because they take the same rows: the check adds the final layout's
+``spare_*`` cells to the synthesized netlist. The routed figure is what the
+layout ended with and is not held to 52%. Sign-off's utilization counts tap
+and end cap cells, as the routed column does.
 
 .. list-table:: Utilization and die area
    :header-rows: 1
@@ -476,6 +479,31 @@ areas of the routed column count tap and end cap cells, as sign-off's
 utilization does, and are derived from it. The central partition's layout
 is the same in runs 14 and 16.
 
+With the spare clusters, in the same outlines (trial build on branch
+spares, whose synthesized netlists equal run 16's):
+
+.. list-table:: Utilization at the floorplan with spares (trial build on branch spares)
+   :header-rows: 1
+
+   * - Level
+     - Netlist and macros (um2)
+     - Spares (um2)
+     - Floorplan
+     - Headroom to 52% (um2)
+   * - ``qm_port``
+     - 10,780.6
+     - 39.2 (24 clusters)
+     - 51.95%
+     - 10.3
+   * - ``qm_central``
+     - 5,501.8
+     - 57.2 (35 clusters)
+     - 51.78%
+     - 23.5
+
+The port had about 49 um2 left under 52%, so its clusters are planned at
+0.9% of its synthesized cell area and the central partition's at 1.0%.
+
 The tile's limit binds the central partition slightly before its own does.
 With the central width of run 07 (83.376 um) the side came to
 2 x 10.8 + 2 x 133.92 + 83.376 + 2 x 11.8 = 396.416 um, rounded up to
@@ -485,3 +513,64 @@ steps (84.24 um wide and, at the 1.5 aspect, 127.44 um tall, 10,736 um2).
 The port's width is set by its macro row, so it grows in height only. Two
 more rows (155.52 um, 20,827 um2) stay inside both limits. Run 10 takes both
 steps.
+
+Spare clusters
+--------------
+
+Each level carries spare clusters for metal-only fixes (the specification,
+"Spare cells"). We place them on the rows where a fix is likely to need
+them, and let detailed placement legalize them with the rest of the logic.
+A legalized cluster spans at most 7.1 um along its row and 1.6 um across
+rows. The figures below are from the trial build on branch spares.
+
+.. figure:: images/qm_port_spares.png
+   :width: 60%
+
+   Port partition with its 24 spare clusters in red, drawn by ``make
+   spares-picture`` from the final layout. SRAM macros are green.
+
+- In the port partition, on a grid of 32 um, 13 clusters stand in the logic
+  band above the SRAM row, 3 in the logic above the link macros, and 8 in
+  the channels between the SRAMs and in the east column. The channels are under soft blockages that keep logic
+  out of the SRAM pin channels, but the flow legalizes buffers and some
+  logic there, so they are standard-cell area. Only the macros and their
+  2 um halos are kept free.
+- In the central partition, 35 clusters cover the whole core on a grid of
+  18 um.
+- At the top, 17 clusters follow the top's own logic: 11 along the north
+  edge and in the channel above the central partition, where the output
+  stations stand, 3 in the west channel beside the central partition, where
+  the configuration bus runs, and 3 south of it, beside the register port
+  and the reset synchronizers.
+
+.. list-table:: Spare clusters (trial build on branch spares)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area (um2)
+     - Share of the level's standard cells
+     - Farthest from a cluster (um)
+   * - ``qm_port``
+     - 24
+     - 336
+     - 39.2
+     - 0.88% of the synthesized netlist, 0.71% of the final layout's
+     - 22.5 (row)
+   * - ``qm_central``
+     - 35
+     - 490
+     - 57.2
+     - 1.04% of the synthesized netlist, 0.84% of the final layout's
+     - 13.7 (row)
+   * - ``qm_tile``
+     - 17
+     - 238
+     - 27.8
+     - 1.97% of the final layout's
+     - 18.9 (top logic cell)
+
+The top's share is above the 1% that the partitions keep, because its own
+logic is small (1,411.5 um2 of cells, most of them hold buffers) and is
+spread along 390 um of channel, so the reach sets the count there.

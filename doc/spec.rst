@@ -961,7 +961,106 @@ to 52% utilization in its outline at the floorplan (see the floorplan note,
 "Utilization"). The central partition and the top keep only the gates of the
 RTL.
 
-Every flop is on a scan chain, stitched by location per partition and per
-clock domain. Each partition has two chains, and the top one per clock. The
+Every flop but the spare flops is on a scan chain, stitched by location per
+partition and per clock domain. Each partition has two chains, and the top one per clock. The
 RTL declares the scan ports, and a partition's ``scan_out`` is tied low until
 the chains are stitched in the layout.
+
+Spare cells
+-----------
+
+Every level carries clusters of spare cells, so that a late fix can be made
+by a change of metal alone while the base layers stay as built (the sign-off
+command's frozen check with ``keep = ["base_layers"]``). Each cluster holds
+the cells below, all in RVT (``_ASAP7_75t_R``), the threshold that most of
+each level's logic uses. The top's libraries and its GDS merge take only RVT
+and LVT cells, so the same mix serves there.
+
+.. list-table:: One spare cluster (1.633 um2)
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Use in a fix
+   * - ``spare_NN_flop_a``, ``spare_NN_flop_b``
+     - ``DFFHQNx1``
+     - a register (``D``, ``CLK``, ``QN``)
+   * - ``spare_NN_nand``
+     - ``NAND2x1``
+     - two-input NAND
+   * - ``spare_NN_nor``
+     - ``NOR2x1``
+     - two-input NOR
+   * - ``spare_NN_inv_a``, ``spare_NN_inv_b``
+     - ``INVx1``
+     - inverters
+   * - ``spare_NN_buf``
+     - ``BUFx2``
+     - buffer
+   * - ``spare_NN_aoi``
+     - ``AOI22x1``
+     - AND-OR-invert
+   * - ``spare_NN_oai``
+     - ``OAI22x1``
+     - OR-AND-invert
+   * - ``spare_NN_ao``
+     - ``AO22x1``
+     - AND-OR, and with an inverter a 2:1 multiplexer
+   * - ``spare_NN_xor``
+     - ``XOR2x2``
+     - exclusive OR
+   * - ``spare_NN_tiehi``, ``spare_NN_tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - constants
+   * - ``spare_NN_tie``
+     - ``TIELOx1``
+     - holds the cluster's inputs
+
+The kit has no multiplexer cell. A 2:1 multiplexer ``Y = S ? B : A`` is
+``AO22x1`` with ``A1 = A``, ``A2`` on ``S`` through ``INVx1``, ``B1 = B`` and
+``B2 = S``, all in one cluster. ``XOR2x2`` is used because it is smaller than
+``XOR2x1`` in this library (0.160 against 0.175 um2). None of these masters is
+in the flows' ``DONT_USE_CELLS``, which bars the small xp cells, the flops
+without a scan twin and ``DFFHQx4``.
+
+Every signal input of a cluster, the flops' ``D`` and ``CLK`` included, is on
+the net ``spare_NN_tie_lo`` of its own tie cell, and no output is connected.
+The spare flops are therefore off the clock tree and on no scan chain. The
+gates, the tie cells and the tie nets are under ``dont_touch``. The flops are
+not, because a flop under ``dont_touch`` stops the clock tree builder
+(ODB-0370). Every spare is on the level's ``VDD`` and ``VSS``.
+
+The clusters are placed after global placement and legalized with the rest
+of the logic. In a partition they stand on a square grid over the rows that
+no macro or halo covers, one at the free point nearest the middle of each
+grid square. At the top they follow the top's own logic (the output stations
+``u_station*``, the register port, the configuration bus and the reset
+synchronizers), one per grid square that holds such cells. A further cluster
+goes wherever a row (partition) or a top logic cell would still lie more than
+22 um from a cluster. The bound that verification holds is 25 um from the
+centre of the nearest cluster, which leaves 3 um for legalization.
+
+.. list-table:: Spare clusters per level
+   :header-rows: 1
+
+   * - Level
+     - Grid (um)
+     - Clusters planned
+   * - ``qm_port``
+     - 32
+     - 24
+   * - ``qm_central``
+     - 18
+     - 35
+   * - ``qm_tile``
+     - 30
+     - 17
+
+The trial build on branch spares placed exactly the planned clusters, and
+the floorplan note gives its counts, areas and distances ("Spare
+clusters"). The port's spares must fit the 52% utilization at the floorplan (the
+floorplan note, "Utilization"), which leaves it about 49 um2, so its grid is
+the widest of the partitions. The top's count is set by the reach bound,
+because its own logic is thin and spread along the channels north and south
+of the central partition.
+

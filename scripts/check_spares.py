@@ -22,7 +22,7 @@ TIED = {"flop_a", "flop_b", "nand", "nor", "inv_a", "inv_b", "buf", "aoi", "oai"
 LEVELS = {
     "qm_port": {"clusters": 24, "vt": "R", "targets": None},
     "qm_central": {"clusters": 35, "vt": "R", "targets": None},
-    "qm_tile": {"clusters": 20, "vt": "R",
+    "qm_tile": {"clusters": 17, "vt": "R",
                 "targets": ("u_station", "u_register_port", "u_config_bus", "u_core_reset_sync", "u_reg_reset_sync")},
 }
 REACH_UM = 25.0
