@@ -1491,6 +1491,51 @@ both bars. ``walker_yield`` catches survivor 0. Survivors 4, 18, 28 and 31
 remain, for the reasons given above; the bench figures were those of
 ``runs/signoff.csv``.
 
+Spare cells
+-----------
+
+``make spares-check`` runs ``scripts/check_spares.py`` on the handed-off DEF
+of each level (the partitions' ``6_final.def`` and the top's ``6_eco.def``),
+and the own checks of ``make signoff`` run it too. It fails a level whose
+clusters are fewer than the specification plans, whose cells differ from the
+cluster's mix or threshold, whose inputs are not on their own cluster's tie
+net, whose outputs drive a net, whose area is under 0.5% of the level's
+standard cells, or where a partition row or a cell of the top's own logic
+lies farther from a cluster than the specification's reach. The hand-off
+views write the same check's list of spares (``LEVEL_spares.csv``).
+
+Release 1.2 carries no spares, and its layout fails the check at every level
+(``make spares-check SPARE_BUILD=/var/cache/doeskin-qm/rel16-build``, the
+run 16 build):
+
+.. code-block:: text
+
+   FAIL 0 clusters, 24 planned
+   FAIL no cluster within 25 um of any of the 50829 row points
+   FAIL spares are 0.00% of the standard-cell area, under 0.5%
+   spare check of qm_port: 3 failed
+   spare check of qm_central: 3 failed
+   spare check of qm_tile: 3 failed
+
+Two more bad inputs were made from the trial build on branch spares. A copy
+of the port's final DEF without its four clusters nearest the south edge
+fails on the count and on the reach::
+
+   FAIL 20 clusters, 24 planned
+   FAIL row points at (65.8, 0.0) lie 50.5 um from the nearest cluster, above 25 um
+
+A port placed with a 24 um grid (38 clusters, 62.1 um2) fails the floorplan
+check, which now counts the spares::
+
+   FAIL utilization 52.06% above 52.0%: 12.5 um2 too much for the outline
+
+On the trial build itself, every level passes the spare check and both
+partitions pass the floorplan check (see the floorplan note, "Utilization"
+and "Spare clusters"). A read of the final databases found every spare
+placed and on ``VDD`` and ``VSS``, every spare gate under ``dont_touch`` and
+no spare flop under it (336 spares in the port, 490 in the central
+partition, 238 at the top).
+
 Limits of the bench
 -------------------
 
