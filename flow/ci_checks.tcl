@@ -39,7 +39,29 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-with_output_to_variable text {check_setup -verbose}
+with_output_to_variable report {check_setup -verbose}
+
+# The spare flops' clock pins are tied, so they are unclocked by design. Their lines go, and so
+# does a warning that lists nothing else.
+set text ""
+set block_text ""
+set kept 0
+foreach line [concat [split $report \n] {{}}] {
+  if {[regexp {^\S} $line] || $line eq ""} {
+    if {$block_text ne "" && $kept} {
+      append text $block_text
+    }
+    set block_text ""
+    set kept [expr {$line ne "" && ![regexp {unclocked register/latch pins} $line]}]
+  } elseif {[regexp {^\s+spare_\d+_} $line]} {
+    continue
+  } else {
+    set kept 1
+  }
+  if {$line ne ""} {
+    append block_text $line \n
+  }
+}
 if {[string trim $text] ne ""} {
   puts $text
   lappend failures "check_setup reports unconstrained or unclocked objects"
