@@ -1032,8 +1032,8 @@ not, because a flop under ``dont_touch`` stops the clock tree builder
 
 The clusters are placed after global placement and legalized with the rest
 of the logic. In a partition they stand on a square grid over the rows that
-no macro or halo covers, one at the free point nearest the middle of each
-grid square. At the top they follow the top's own logic (the output stations
+no macro or halo covers, one in each grid square, at the free row point
+nearest the centroid of the square's free rows. At the top they follow the top's own logic (the output stations
 ``u_station*``, the register port, the configuration bus and the reset
 synchronizers), one per grid square that holds such cells. A further cluster
 goes wherever a row (partition) or a top logic cell would still lie more than

@@ -1534,7 +1534,49 @@ partitions pass the floorplan check (see the floorplan note, "Utilization"
 and "Spare clusters"). A read of the final databases found every spare
 placed and on ``VDD`` and ``VSS``, every spare gate under ``dont_touch`` and
 no spare flop under it (336 spares in the port, 490 in the central
-partition, 238 at the top).
+partition, 238 at the top). Between detailed placement and the handed-off
+database no spare changed its master or a connection at any level. The
+legalizations after the clock tree moved some of them before routing: 50 of
+the port's by up to 1.9 um, 79 of the central partition's by up to 2.8 um and
+75 of the top's by up to 1.3 um. They are left free to move there, and the
+reach is judged on the final places.
+
+The trial build's own checks and sign-off runs, each in its own folder:
+
+.. list-table:: Trial build on branch spares
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/qm_port.toml --only equiv,rtl,structure,placement,grid,routing,lvs,drc,electrical,constrained -j 4``
+     - SIGNOFF PARTIAL, 10 of 10 passed
+   * - ``signoff run signoff/qm_central.toml --only equiv,rtl,structure,placement,grid,routing,lvs,drc -j 2``
+     - CENTRAL_RESULT
+   * - ``make scan-shift-levels``
+     - pass, 2 x 3,261 port flops and 2 x 4,000 central flops on chains, the
+       spare flops left out
+   * - ``scripts/check_floorplan.py`` on both partitions
+     - pass, port 51.95%, central 51.78%
+   * - ``make spares-check`` and the views' check
+     - pass at every level
+   * - flat timing of ``make views``
+     - func and shift: setup +16.9 ps (SS), hold +5.2 ps (FF) and +15.4 ps
+       (SS), against +15.9, +5.1 and +15.0 ps in run 16
+   * - the top's tap report
+     - every clock budget met, skew 62.8 ps, tap spread 16.7 ps
+   * - CI's placement checks (``flow/ci_checks.tcl``) on the placed port
+     - pass
+
+The scan shift's tracer, with its spare pattern cleared, fails on the port
+as it should (``48 of 6570 flops are on no chain, such as spare_00_flop_a``).
+CI's ``check_setup`` had reported the 48 spare flops' clock pins as
+unclocked. Those lines are now left out, and a made-up report with one real
+register among the spares still keeps that register. The sign-off command's
+``constrained`` check needs no entry for the spares. Not run on the trial
+build: the sign-off command at the top, the partitions' other checks
+(slack, power, IR, antenna, gate-level simulation, crossings and the rest),
+the central partition's ``electrical`` and ``constrained``, and CI itself
+(``bash .ci/run``).
 
 Limits of the bench
 -------------------
