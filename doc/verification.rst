@@ -1551,7 +1551,7 @@ The trial build's own checks and sign-off runs, each in its own folder:
    * - ``signoff run signoff/qm_port.toml --only equiv,rtl,structure,placement,grid,routing,lvs,drc,electrical,constrained -j 4``
      - SIGNOFF PARTIAL, 10 of 10 passed
    * - ``signoff run signoff/qm_central.toml --only equiv,rtl,structure,placement,grid,routing,lvs,drc -j 2``
-     - CENTRAL_RESULT
+     - SIGNOFF PARTIAL, 8 of 8 passed
    * - ``make scan-shift-levels``
      - pass, 2 x 3,261 port flops and 2 x 4,000 central flops on chains, the
        spare flops left out
@@ -1567,7 +1567,9 @@ The trial build's own checks and sign-off runs, each in its own folder:
    * - CI's placement checks (``flow/ci_checks.tcl``) on the placed port
      - pass
 
-The scan shift's tracer, with its spare pattern cleared, fails on the port
+DRC judged the windows that the sign-off command draws, 45 of 224 at the
+port and 36 of 117 at the central partition. The scan shift's tracer, with
+its spare pattern cleared, fails on the port
 as it should (``48 of 6570 flops are on no chain, such as spare_00_flop_a``).
 CI's ``check_setup`` had reported the 48 spare flops' clock pins as
 unclocked. Those lines are now left out, and a made-up report with one real
