@@ -1033,12 +1033,13 @@ not, because a flop under ``dont_touch`` stops the clock tree builder
 The clusters are placed after global placement and legalized with the rest
 of the logic. In a partition they stand on a square grid over the rows that
 no macro or halo covers, one in each grid square, at the free row point
-nearest the centroid of the square's free rows. At the top they follow the top's own logic (the output stations
-``u_station*``, the register port, the configuration bus and the reset
-synchronizers), one per grid square that holds such cells. A further cluster
-goes wherever a row (partition) or a top logic cell would still lie more than
-22 um from a cluster. The bound that verification holds is 25 um from the
-centre of the nearest cluster, which leaves 3 um for legalization.
+nearest the centroid of the square's free rows. At the top they follow the
+top's own logic (the output stations ``u_station*``, the register port, the
+configuration bus and the reset synchronizers), one in each grid square that
+holds such cells, at the free row point nearest their centroid. A further
+cluster goes wherever a row (partition) or a top logic cell would still lie
+more than 22 um from a cluster. The bound that verification holds is 25 um
+from the centre of the nearest cluster, which leaves 3 um for legalization.
 
 .. list-table:: Spare clusters per level
    :header-rows: 1
@@ -1058,9 +1059,9 @@ centre of the nearest cluster, which leaves 3 um for legalization.
 
 The trial build on branch spares placed exactly the planned clusters, and
 the floorplan note gives its counts, areas and distances ("Spare
-clusters"). The port's spares must fit the 52% utilization at the floorplan (the
-floorplan note, "Utilization"), which leaves it about 49 um2, so its grid is
-the widest of the partitions. The top's count is set by the reach bound,
+clusters"). The port's spares must fit the 52% utilization at the floorplan
+(the floorplan note, "Utilization"), which leaves it about 49 um2, so its
+grid is the widest of the partitions. The top's count is set by the reach bound,
 because its own logic is thin and spread along the channels north and south
 of the central partition.
 
