@@ -520,8 +520,8 @@ Spare clusters
 Each level carries spare clusters for metal-only fixes (the specification,
 "Spare cells"). We place them on the rows where a fix is likely to need
 them, and let detailed placement legalize them with the rest of the logic.
-A legalized cluster spans at most 7.1 um along its row and 1.6 um across
-rows. The figures below are from the trial build on branch spares.
+In the port, the cells of a legalized cluster start within 7.1 um of each
+other along the rows and within 1.6 um across them. The figures below are from the trial build on branch spares.
 
 .. figure:: images/qm_port_spares.png
    :width: 60%
@@ -531,10 +531,10 @@ rows. The figures below are from the trial build on branch spares.
 
 - In the port partition, on a grid of 32 um, 13 clusters stand in the logic
   band above the SRAM row, 3 in the logic above the link macros, and 8 in
-  the channels between the SRAMs and in the east column. The channels are under soft blockages that keep logic
-  out of the SRAM pin channels, but the flow legalizes buffers and some
-  logic there, so they are standard-cell area. Only the macros and their
-  2 um halos are kept free.
+  the channels between the SRAMs and in the east column. The channels are
+  under soft blockages that keep logic out of the SRAM pin channels, but
+  the flow legalizes buffers and some logic there, so they are
+  standard-cell area. Only the macros and their 2 um halos are kept free.
 - In the central partition, 35 clusters cover the whole core on a grid of
   18 um.
 - At the top, 17 clusters follow the top's own logic: 11 along the north
