@@ -1564,8 +1564,11 @@ The trial build's own checks and sign-off runs, each in its own folder:
        (SS), against +15.9, +5.1 and +15.0 ps in run 16
    * - the top's tap report
      - every clock budget met, skew 62.8 ps, tap spread 16.7 ps
-   * - CI's placement checks (``flow/ci_checks.tcl``) on the placed port
+   * - CI's placement checks (``flow/ci_checks.tcl``) on the placed port,
+       and its floorplan check
      - pass
+   * - ``signoff run signoff/qm_port.toml --early`` on that placed port
+     - SIGNOFF PARTIAL, 5 of 5 passed
 
 DRC judged the windows that the sign-off command draws, 45 of 224 at the
 port and 36 of 117 at the central partition. The scan shift's tracer, with
@@ -1577,8 +1580,9 @@ register among the spares still keeps that register. The sign-off command's
 ``constrained`` check needs no entry for the spares. Not run on the trial
 build: the sign-off command at the top, the partitions' other checks
 (slack, power, IR, antenna, gate-level simulation, crossings and the rest),
-the central partition's ``electrical`` and ``constrained``, and CI itself
-(``bash .ci/run``).
+the central partition's ``electrical`` and ``constrained``, and CI as a
+whole (``bash .ci/run``) with its equivalence step and the other levels'
+early runs.
 
 Limits of the bench
 -------------------
