@@ -1844,6 +1844,99 @@ the floorplan check. ``make central-equiv`` runs on its own.
      - any comparison of run 16's figures with an earlier run
      - nothing, and no run under ``--release`` has been made at 0699def
 
+Spare cells
+-----------
+
+``make spares-check`` runs ``scripts/check_spares.py`` on the handed-off DEF
+of each level (the partitions' ``6_final.def`` and the top's ``6_eco.def``),
+and the own checks of ``make signoff`` run it too. It fails a level whose
+clusters are fewer than the specification plans, whose cells differ from the
+cluster's mix or threshold, whose inputs are not on their own cluster's tie
+net, whose outputs drive a net, whose area is under 0.5% of the level's
+standard cells, or where a partition row or a cell of the top's own logic
+lies farther from a cluster than the specification's reach. The hand-off
+views write the same check's list of spares (``LEVEL_spares.csv``).
+
+Release 1.2 carries no spares, and its layout fails the check at every level
+(``make spares-check SPARE_BUILD=/var/cache/doeskin-qm/rel16-build``, the
+run 16 build):
+
+.. code-block:: text
+
+   FAIL 0 clusters, 24 planned
+   FAIL no cluster within 25 um of any of the 50829 row points
+   FAIL spares are 0.00% of the standard-cell area, under 0.5%
+   spare check of qm_port: 3 failed
+   spare check of qm_central: 3 failed
+   spare check of qm_tile: 3 failed
+
+Two more bad inputs were made from the trial build on branch spares. A copy
+of the port's final DEF without its four clusters nearest the south edge
+fails on the count and on the reach::
+
+   FAIL 20 clusters, 24 planned
+   FAIL row points at (65.8, 0.0) lie 50.5 um from the nearest cluster, above 25 um
+
+A port placed with a 24 um grid (38 clusters, 62.1 um2) fails the floorplan
+check, which now counts the spares::
+
+   FAIL utilization 52.06% above 52.0%: 12.5 um2 too much for the outline
+
+On the trial build itself, every level passes the spare check and both
+partitions pass the floorplan check (see the floorplan note, "Utilization"
+and "Spare clusters"). A read of the final databases found every spare
+placed and on ``VDD`` and ``VSS``, every spare gate under ``dont_touch`` and
+no spare flop under it (336 spares in the port, 490 in the central
+partition, 238 at the top). Between detailed placement and the handed-off
+database no spare changed its master or a connection at any level. The
+legalizations after the clock tree moved some of them before routing: 50 of
+the port's by up to 1.9 um, 79 of the central partition's by up to 2.8 um and
+75 of the top's by up to 1.3 um. They are left free to move there, and the
+reach is judged on the final places.
+
+The trial build's own checks and sign-off runs, each in its own folder:
+
+.. list-table:: Trial build on branch spares
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/qm_port.toml --only equiv,rtl,structure,placement,grid,routing,lvs,drc,electrical,constrained -j 4``
+     - SIGNOFF PARTIAL, 10 of 10 passed
+   * - ``signoff run signoff/qm_central.toml --only equiv,rtl,structure,placement,grid,routing,lvs,drc -j 2``
+     - SIGNOFF PARTIAL, 8 of 8 passed
+   * - ``make scan-shift-levels``
+     - pass, 2 x 3,261 port flops and 2 x 4,000 central flops on chains, the
+       spare flops left out
+   * - ``scripts/check_floorplan.py`` on both partitions
+     - pass, port 51.95%, central 51.78%
+   * - ``make spares-check`` and the views' check
+     - pass at every level
+   * - flat timing of ``make views``
+     - func and shift: setup +16.9 ps (SS), hold +5.2 ps (FF) and +15.4 ps
+       (SS), against +15.9, +5.1 and +15.0 ps in run 16
+   * - the top's tap report
+     - every clock budget met, skew 62.8 ps, tap spread 16.7 ps
+   * - CI's placement checks (``flow/ci_checks.tcl``) on the placed port,
+       and its floorplan check
+     - pass
+   * - ``signoff run signoff/qm_port.toml --early`` on that placed port
+     - SIGNOFF PARTIAL, 5 of 5 passed
+
+DRC judged the windows that the sign-off command draws, 45 of 224 at the
+port and 36 of 117 at the central partition. The scan shift's tracer, with
+its spare pattern cleared, fails on the port
+as it should (``48 of 6570 flops are on no chain, such as spare_00_flop_a``).
+CI's ``check_setup`` had reported the 48 spare flops' clock pins as
+unclocked. Those lines are now left out, and a made-up report with one real
+register among the spares still keeps that register. The sign-off command's
+``constrained`` check needs no entry for the spares. Not run on the trial
+build: the sign-off command at the top, the partitions' other checks
+(slack, power, IR, antenna, gate-level simulation, crossings and the rest),
+the central partition's ``electrical`` and ``constrained``, and CI as a
+whole (``bash .ci/run``) with its equivalence step and the other levels'
+early runs.
+
 Limits of the bench
 -------------------
 

@@ -12,6 +12,10 @@ export IO_PLACER_V = M3 M5
 # SCAN
 export SCAN_CHAINS = 2
 
+# SPARE CELLS
+# An 18 um grid gives 35 clusters, 57 um2, about 1% of the cell area.
+export SPARE_PITCH = 18
+
 # CLOCK TREE
 # The tile balances every tree to the port partitions' registers, which lie about
 # 42 ps later than this partition's at SS and behind a tap about 9 ps later, so the
