@@ -18,9 +18,8 @@ export SPARE_PITCH = 18
 
 # CLOCK TREE
 # The tile balances every tree to the port partitions' registers, which lie about
-# 42 ps later than this partition's at SS and behind a tap about 9 ps later, so the
-# root is padded to about 290 ps once routed. The placement estimate reads about
-# 14 ps high here. SLVT delay buffers keep the fast corner's share of the padding
-# near the port trees' own.
-export CLOCK_INSERTION_PS = 315
+# 40 ps later than this partition's at SS, so the root is padded to about 275 ps once
+# routed. The placement estimate reads about 14 ps high here. SLVT delay buffers keep
+# the fast corner's share of the padding near the port trees' own.
+export CLOCK_INSERTION_PS = 300
 export CLOCK_ROOT_DELAY_CELL = BUFx2_ASAP7_75t_SL

@@ -29,3 +29,10 @@ export SCAN_CHAINS = 2
 # SPARE CELLS
 # A 32 um grid gives 24 clusters, 39 um2, which the 52% budget at the floorplan still holds.
 export SPARE_PITCH = 32
+
+# CLOCK TREE
+# The tree with its clock gates comes to about 235 ps by the placement estimate, on the
+# threshold of the root pad, and 227 ps or 274 ps once routed, without or with the pad. The
+# higher target always takes one root buffer, so that the tile's other trees can be built to
+# the port trees' arrival.
+export CLOCK_INSERTION_PS = 265

@@ -25,15 +25,17 @@ set clock_tree_cells {}
 unset_dont_touch [get_cells clk_*]
 global_route -start_incremental
 
-# Branch and local delays chosen on placement estimates can overshoot once the branches are
-# routed, so they go and the local trees are balanced afresh. The local trees meet the tile's
-# mean arrival, which the estimates place up to 60 ps off at the south tap.
+# Tap, branch and local delays chosen on placement estimates can overshoot once the trees are
+# routed, so they go and are balanced afresh, the taps first. The local trees meet the tile's
+# mean arrival, which the partitions' taps set, and a local tap's own delay lies above them.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^clk_delay_(branch|local)_} [$inst getName]]} {
+  if {[regexp {^clk_delay_(tap|branch|local)_} [$inst getName]]} {
     drop_clock_buffer [$inst getName]
   }
 }
 estimate_clock_parasitics
+balance_taps [expr {0.8 * $::env(TAP_SPREAD_LIMIT)}]
+
 local_cells_usable 1
 dict for {tap tap_cell} [find_taps] {
   if {![string match local_* $tap]} continue
@@ -41,15 +43,6 @@ dict for {tap tap_cell} [find_taps] {
   balance_local_insertion $tap $tap_cell
 }
 local_cells_usable 0
-
-# tap delays rebalanced from scratch
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clk_delay_tap_* [$inst getName]]} {
-    drop_clock_buffer [$inst getName]
-  }
-}
-estimate_clock_parasitics
-balance_taps [expr {0.8 * $::env(TAP_SPREAD_LIMIT)}]
 
 # TIMING REPAIR
 foreach inst [[ord::get_db_block] getInsts] {
