@@ -41,12 +41,11 @@ uncertainty on both sides covers 20 ps. We split the remaining 42 ps evenly:
 Each partition then fixes its own boundary hold, and the top only has to keep
 its taps within 25 ps of each other.
 
-One input group takes more. From release 1.2 the port's receive link inputs
-have a minimum delay of -45 ps: synthesis then gates the clocks of the port's
-register groups, the receive data registers lie later in the port's tree, and
-a trial build with -20 ps missed their hold in the flat timing by 7.4 ps at FF
-(run 15). These inputs come from the tile pins through one buffer at the top,
-so nothing else in front of them adds delay.
+Release 1.2 gave the port's receive link inputs a minimum delay of -45 ps, because
+the port's trees had grown with their clock gates and the receive data registers
+captured late against the tile's mean arrival. Release 1.3 balances the central
+partition and the top's local trees to the port trees instead (Clocking of the
+tile, "Flat hold margin"), and these inputs are back at -20 ps.
 
 Port partition
 --------------
@@ -62,7 +61,7 @@ Port partition
    * - ``rx_valid``, ``rx_vc``, ``rx_head``, ``rx_tail``, ``rx_data``
      - in
      - 460
-     - -45 (-20 up to release 1.1)
+     - -20 (-45 in release 1.2)
      - 55%
    * - ``rx_ready``, ``rx_credit``, ``rx_msg_valid``, ``rx_msg``
      - out

@@ -98,11 +98,11 @@ its tap. The partitions' Liberty views carry the same tree as their ``min_clock_
 
 Both partitions build their trees of SLVT buffers and pad a short tree at its root up to
 ``CLOCK_INSERTION_PS``. The port partition's tree holds the 546 clock gates that synthesis adds
-since release 1.2 and ends near 273 ps at SS with one root buffer. The central partition's tree
+since release 1.2 and ends near 263 ps at SS with one root buffer. The central partition's tree
 alone comes to about 231 ps, so from release 1.3 its root is padded with SLVT delay buffers
-(``BUFx2_ASAP7_75t_SL``) to about 290 ps, which covers its tap's 9 ps lead as well. Its
-registers then meet the port partitions' within about 10 ps at both corners, where they were
-51 ps ahead at SS and 45 ps at FF in release 1.2.
+(``BUFx2_ASAP7_75t_SL``) to about 273 ps, which covers its tap's 9 ps lead as well. Its
+registers then meet the port partitions' within about 2 ps at both corners, where they were
+52 ps ahead at SS and 45 ps at FF in release 1.2.
 
 Local trees
 -----------
@@ -189,46 +189,56 @@ the parasitics first, reads otherwise:
      - Run 14, constraints first
      - Run 14, parasitics first
      - Run 16 (release 1.2)
+     - Run 17 (release 1.3)
    * - worst hold at FF
      - +0.02 (``tx0_msg[1]``)
      - +2.8 (``u_station2.data_out[166]`` to ``tx2_data[166]``)
      - +5.1 (a scan path between two stations)
+     - +9.6 (a scan path between two stations)
    * - worst hold at SS
      - +0.7 (``tx3_msg[58]``)
      - +21.4 (``tx3_msg[58]``)
      - +15.0 (a scan input of the core reset synchronizer)
+     - +36.4 (``tx0_msg[41]``)
    * - message inputs, hold at FF / SS
      - +0.02 / +0.7
      - +22.9 / +21.4
      - +28.1 / +51.3
+     - +13.2 / +36.4
    * - message inputs, setup at SS
      - not reported
      - +104.3
      - +60.3
+     - +130.2
    * - worst setup at SS
      - +15.9
      - +15.9
      - +15.9
+     - +14.9
 
-Release 1.2 adds two sets of delay cells at the top, in the route stage ahead of timing repair,
-named as hold buffers and counted as such (8.9% of the top's cell area, against the 10% limit):
+Release 1.2 met the flat hold margin with two sets of delay cells at the top, 260 on the message
+inputs and 1,056 in front of the tile's outputs, named as hold buffers (8.9% of the top's cell
+area), and with a minimum input delay of -45 ps on the port partition's receive link inputs,
+25 ps below the other boundary budgets. All three made up for clock arrivals. The port trees,
+whose registers make most of the tile's mean arrival, had grown by 24 ps with their clock gates,
+while the central partition's registers stayed 51 ps ahead of them at SS and 45 ps at FF, and the
+local trees, built of LVT to the mean of the two partitions' trees, came 25 ps early at FF. The
+output stations then launched early against the mean, and the receive data registers, late in
+the port's tree, captured late against it.
 
-- An ``HB2xp67`` behind the input buffer of each message input bit and valid (260 cells), about
-  19 ps at FF and 45 ps at SS. The message registers hang on the plain branch of the local north
-  tree, so the margin of these inputs rests on how far that branch lies from the reference
-  register, which moved by about 50 ps between the two ways of timing run 14. The cells keep them
-  above +5 ps at every corner in both modes, and their setup at SS stays +60.3 ps inside the
-  560 ps input budget.
-- An ``HB1xp67`` in front of the output buffer of each driven tile output ``tx{o}_*`` (1,056
-  cells), about 12 ps at FF. The output stations hang on the top's own trees, which at FF lie
-  about 25 ps ahead of the port partitions' registers, and those make most of the tile's mean
-  arrival. A trial build without these cells left the station outputs at -1.9 ps at FF, and
-  with the top's repair margin raised from 5 to 15 ps still at -2.2 ps (run 15).
+From release 1.3 the arrivals are balanced instead (see "Partition insertion" and "Local
+trees"), the delay cells are gone and the receive link inputs take the -20 ps of the other
+budgets. The top's scan chain also runs through one clock gate's flops after another, so that
+its links cross between branches only five times. The route stage keeps a repair margin of 2 ps
+and the ECO repairs hold to 8 ps on the extracted wires.
 
-The receive link inputs of the port partition take a minimum input delay of -45 ps, 25 ps below
-the other boundary budgets, for the same reason on the other side: with the synthesis clock
-gates of release 1.2 the port's receive data registers lie later in its tree, and a trial build
-missed their flat hold by 7.4 ps at FF with -20 ps (run 15).
+Run 17 keeps at least +9.6 ps of flat hold at FF and +36.4 ps at SS in both modes, with no
+delay cell on the tile's inputs or outputs. The message inputs keep +13.2 ps at FF, less than
+the cells gave them in release 1.2 but above the 5 ps that flat timing must keep. Flat setup
+at SS is 1.0 ps below run 16, on a path inside the central partition's allocator
+(``u_allocator.promised[110]`` to ``u_allocator.promised[118]``, +14.9 ps), whose layout changed
+with its spare clusters and padded root. The paths between partitions keep +357.7 ps of setup
+at SS and +95.6 ps of hold at FF.
 
 ``make top-clock-check`` fails when the handed-off database's report misses a budget (spread
 or skew at either corner, insertion at the slow corner) or lacks a verdict.
@@ -236,8 +246,8 @@ or skew at either corner, insertion at the slow corner) or lacks a verdict.
 Figures
 -------
 
-The table gives run 16 (the release build of release 1.2), extracted after the ECO, with run 14
-(release 1.1) beside it. The partitions' trees are measured on their own routed databases of the
+The table gives run 17 (the build of release 1.3), extracted after the ECO, with run 16
+(release 1.2) beside it. The partitions' trees are measured on their own routed databases of the
 same run. Both partitions' abstracts are clipped to their outlines when they are written,
 because the obstructions reach 23 nm beyond the north and south edges, over the pins there, and
 left 3,161 routing violations at the top when unclipped (run pre-1).
@@ -246,71 +256,71 @@ left 3,161 routing violations at the top when unclipped (run pre-1).
    :header-rows: 1
 
    * - Figure
+     - Slow corner, run 17 (ps)
+     - Fast corner, run 17 (ps)
      - Slow corner, run 16 (ps)
      - Fast corner, run 16 (ps)
-     - Slow corner, run 14 (ps)
-     - Fast corner, run 14 (ps)
    * - ``qm_port`` tree (mean, range)
+     - 262.8 (250.5 to 273.3)
+     - 163.9 (152.2 to 174.3)
      - 273.9 (260.0 to 286.5)
      - 181.3 (169.4 to 195.3)
-     - 250.0 (240.2 to 276.1)
-     - 166.3 (159.1 to 183.4)
    * - ``qm_central`` tree (mean, range)
-     - 231.7 (225.1 to 240.6)
-     - 147.1 (142.0 to 153.5)
+     - 273.0 (264.4 to 281.4)
+     - 175.0 (168.4 to 180.6)
      - 231.7 (225.1 to 240.6)
      - 147.1 (142.0 to 153.5)
    * - Trunk
+     - 102.6
+     - 73.8
      - 102.3
      - 73.6
-     - 102.2
-     - 73.6
    * - H-tree
+     - 110.8
+     - 72.0
      - 110.7
      - 71.9
-     - 111.0
-     - 72.2
    * - Tap spread
+     - 18.0
+     - 16.6
      - 18.1
      - 16.6
-     - 18.3
-     - 16.8
-   * - Local trees from their taps (north, south)
-     - 263.9, 262.0
-     - 150.8, 145.0
-     - 246.5, 242.4
-     - 138.9, 141.7
+   * - Tile's mean arrival (partitions' registers)
+     - 467.2
+     - 303.6
+     - 465.9
+     - 310.4
+   * - ``qm_central`` registers against that mean
+     - +1.2
+     - +0.6
+     - -39.4
+     - -34.4
+   * - Local trees' registers against that mean (north, south)
+     - -6.2, -7.1
+     - -5.2, -6.6
+     - +11.0, +3.0
+     - -14.0, -30.3
    * - Insertion
+     - 478.5
+     - 314.8
      - 491.1
      - 335.6
-     - 481.2
-     - 324.0
    * - Skew across both levels
+     - 29.2
+     - 24.6
      - 71.2
      - 64.6
-     - 61.2
-     - 53.0
 
-The port's tree of release 1.2 holds 546 clock gates that synthesis added. Built, it came to
-226 ps by the placement estimate, under the pad threshold of 235 ps (``CLOCK_INSERTION_PS`` less
-15 ps), so one root buffer of about 25 ps went in and it ends at 273.9 ps, inside the plan's
-250 +/- 25 ps. A trial without that buffer (234 ps) moved the flat timing's reference register
-and cost the tile's outputs more hold than it saved elsewhere (run 15). The local trees follow
-the partitions' insertion, so they grew with it, and so did insertion and skew; both stay well
-inside their budgets.
+The run 16 means are computed here from its tap report in the same way. Every budget is met at
+both corners, and every register group lies within 8 ps of the tile's mean at both. The port's
+tree takes one root buffer (``BUFx4_ASAP7_75t_R``) as in release 1.2. With the spare
+clusters in, its placement estimate came to 238 ps, over the pad threshold, and a trial build
+without the buffer routed it at 227 ps, so the port's target was raised to 265 ps, which always
+pads once. The central partition's root takes five ``BUFx2_ASAP7_75t_SL``.
 
-The port's tree grew with the marker rule's netlist, and in the first build of run 12 it was
-288.2 ps, because the step that hangs each SRAM on a tree net had put one on the net after the
-root's delay buffers, whose 23 fF slowed the whole tree. The root's delay buffers are no
-candidate taps since then. The skew across both levels fell from 84.9 to 61.2 ps because the
-earliest registers of run 10, on the southern local tree (365.7 ps), now arrive with the rest of
-that tree (446.9 to 451.5 ps).
+The clock tree stage's estimate prices the trunk at about twice its routed delay, so taps and
+local trees balanced on it are balanced again on the routed wires, the taps first. In a trial
+build that balanced the local trees first, the route stage then took out the south tap's delay
+buffer, and the south tree ended 25 ps early once extracted.
 
-Every budget is met at both corners. The clock tree stage's estimate put the trunk at 195.4 ps
-and insertion at 621.5 ps at the slow corner, and after global routing the taps that had been
-balanced on those estimates were 43.5 ps apart. Balanced again on the routed wires they came to
-18.1 ps, and to 15.9 ps after detailed routing and the ECO.
-
-The handed-off H-tree has 14 buffers on 8 nets, every net on M6 and M7 apart from pin access,
-and the clock tree stage's script built 13 of them again on the placed database, each of the
-same cell and within 1.3 um of the handed-off one. The tap delay buffer is not in the rebuild.
+The handed-off H-tree has 14 buffers on 8 nets, every net on M6 and M7 apart from pin access.

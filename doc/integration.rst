@@ -167,28 +167,30 @@ spine should deliver ``clk_core`` to all sixteen tiles with the same arrival.
 
    * - Figure
      - Budget
-     - SS (run 16)
-     - FF (run 16)
+     - SS (run 17)
+     - FF (run 17)
    * - insertion to the latest register
      - 595 ps at SS
-     - 491.1 ps
-     - 335.6 ps
+     - 478.5 ps
+     - 314.8 ps
    * - mean arrival at the top's registers north of the centre, which hold
        the output stations
-     - 250 ± 25 ps below their tap
-     - 476.9 ps (263.9 ps below the tap)
-     - 296.4 ps (150.8 ps below the tap)
+     - within 51 ps of the tile's mean arrival
+     - 461.0 ps (the tile's mean 467.2 ps)
+     - 298.4 ps (the tile's mean 303.6 ps)
    * - skew across both levels
      - 100 ps
-     - 71.2 ps
-     - 64.6 ps
+     - 29.2 ps
+     - 24.6 ps
    * - tap-to-tap spread
      - 25 ps
-     - 18.1 ps
+     - 18.0 ps
      - 16.6 ps
 
-The figures are those of the tap report of run 16, the release build of
-release 1.2, extracted after the ECO.
+The figures are those of the tap report of run 17, the build of release 1.3,
+extracted after the ECO. From release 1.3 the central partition and the top's
+local trees are built to the port partitions' arrival, so every register group
+of the tile lies within 8 ps of the mean at both corners.
 The segments of the insertion budget and how the tree is built are in the
 clocking note. ``clk_reg`` (250 MHz) is asynchronous to ``clk_core`` and
 clocks only the register port's own side. It can be shared by the tiles'
@@ -471,6 +473,9 @@ levels' results in place, so they can be pointed at another build with
    * - Flat timing, SS and FF, func and shift
      - ``timing/flat_timing_*.txt`` and ``timing/*.rpt``
      - ``flat-timing``
+   * - Spare cells with master and place
+     - ``LEVEL/LEVEL_spares.csv``
+     - ``qm_port-final``, ``qm_central-final``, ``top-eco``, ``views-spares``
 
 ``LEVEL`` is ``qm_tile``, ``qm_port`` or ``qm_central``. ``make views-check``
 runs last and fails on any missing or inconsistent view.
@@ -501,6 +506,22 @@ Notes on the views:
   clock tree stage's own script then builds the tree again on the placed
   database, and every buffer must come out of the same cell and within 2 um
   of the handed-off one.
+
+Late changes
+------------
+
+From release 1.3 every level carries spare clusters for a fix in metal alone,
+listed per level in ``LEVEL_spares.csv`` with cluster, cell, master and place
+(the specification, "Spare cells"). The top's ``IDENTITY`` register returns a
+metal revision in its low byte, 0x00 in this release. Each of its eight bits is
+driven by a ``TIELOx1`` cell with a ``TIEHIx1`` beside it, so that a later
+revision moves the bit's connection from one tie to the other in the metal and
+via layers alone (the specification, "Register port").
+``make top-metal-revision METAL_REVISION=VALUE`` makes such a change on a copy
+of the handed-off database and checks the value it reads.
+
+The top's local clock trees are built of SLVT buffers, so the tile's GDS merge
+takes the kit's SLVT cell layout beside the RVT and LVT ones.
 
 Sign-off state
 --------------

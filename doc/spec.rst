@@ -1006,9 +1006,11 @@ to 52% utilization in its outline at the floorplan (see the floorplan note,
 RTL.
 
 Every flop but the spare flops is on a scan chain, stitched by location per
-partition and per clock domain. Each partition has two chains, and the top one per clock. The
-RTL declares the scan ports, and a partition's ``scan_out`` is tied low until
-the chains are stitched in the layout.
+partition and per clock domain. Each partition has two chains, and the top one
+per clock. The top's core clock chain takes the flops behind each clock gate as
+one run, so that it crosses between branches of the clock tree only where a
+run ends. The RTL declares the scan ports, and a partition's ``scan_out`` is
+tied low until the chains are stitched in the layout.
 
 Spare cells
 -----------
@@ -1017,8 +1019,7 @@ Every level carries clusters of spare cells, so that a late fix can be made
 by a change of metal alone while the base layers stay as built (the sign-off
 command's frozen check with ``keep = ["base_layers"]``). Each cluster holds
 the cells below, all in RVT (``_ASAP7_75t_R``), the threshold that most of
-each level's logic uses. The top's libraries and its GDS merge take only RVT
-and LVT cells, so the same mix serves there.
+each level's logic uses, the top included.
 
 .. list-table:: One spare cluster (1.633 um2)
    :header-rows: 1
@@ -1071,8 +1072,7 @@ Every signal input of a cluster, the flops' ``D`` and ``CLK`` included, is on
 the net ``spare_NN_tie_lo`` of its own tie cell, and no output is connected.
 The spare flops are therefore off the clock tree and on no scan chain. The
 gates, the tie cells and the tie nets are under ``dont_touch``. The flops are
-not, because a flop under ``dont_touch`` stops the clock tree builder
-(ODB-0370). Every spare is on the level's ``VDD`` and ``VSS``.
+not, because a flop under ``dont_touch`` stops the clock tree builder. Every spare is on the level's ``VDD`` and ``VSS``.
 
 The clusters are placed after global placement and legalized with the rest
 of the logic. In a partition they stand on a square grid over the rows that
@@ -1101,8 +1101,10 @@ from the centre of the nearest cluster, which leaves 3 um for legalization.
      - 30
      - 17
 
-The trial build on branch spares placed exactly the planned clusters, and
-the floorplan note gives its counts, areas and distances ("Spare
+The check holds each level to at least its planned clusters. Run 17 placed
+exactly those in the partitions and 24 at the top, where the grid squares
+that hold the top's logic depend on its placement and the reach rule adds
+the rest. The floorplan note gives the counts, areas and distances ("Spare
 clusters"). The port's spares must fit the 52% utilization at the floorplan
 (the floorplan note, "Utilization"), which leaves it about 49 um2, so its
 grid is the widest of the partitions. The top's count is set by the reach bound,

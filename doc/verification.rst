@@ -706,8 +706,11 @@ changed against fef9580 are:
      - 13,039
      - 12,966
 
-Every other figure is unchanged. The table below is the state of release
-1.0. At release 1.1 every run of the list passes in the sign-off's own bench
+Every other figure is unchanged. At release 1.3 (run 17), whose RTL adds only
+the metal revision module and whose bench is unchanged, every run passes in
+the sign-off's bench check and in gate-level simulation at every level, with
+the spare cells and the revision ties in the netlists. The table below is the
+state of release 1.0. At release 1.1 every run of the list passes in the sign-off's own bench
 check and in gate-level simulation at every level (run 14, with
 ``walker_yield``). At release 1.2 (run 16), with the same RTL and bench and
 the port's netlist carrying the clock gates of synthesis, every run passes
@@ -1658,6 +1661,12 @@ another build. The job and the checker's own lines are in "Tools", section
        free, and the synthesis netlist against the routed one register by
        register
      - both equivalent (30 s and 6 s)
+   * - sign-off ``rtl`` on run 17's ``qm_central``, with its spare
+       clusters and padded clock root
+     - the same 10 points on random runs, ``points.txt`` as in run 16; the
+       other levels' files are empty again
+   * - ``make central-equiv`` on run 17's ``qm_central``
+     - equivalent, 27 s
 
 The proof shows that the routed netlist returns the RTL's root count, and
 every other output, from reset on. It does not pair the netlist's
