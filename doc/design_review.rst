@@ -14,8 +14,9 @@ DR-32 below.
 The last column gives the state at release 1.1 (commit 9e54f76), whose RTL
 meets the markers at the request (commit c409382). Every run of the bench
 list passes there, in every level's release run and in gate-level
-simulation of every level's netlist (run 14), and again at release 1.2
-(commit 0699def, run 16), whose RTL is the same. A finding is closed when
+simulation of every level's netlist (run 14), again at release 1.2
+(commit 0699def, run 16), whose RTL is the same, and at release 1.3 (run 17),
+whose RTL adds only the metal revision module. A finding is closed when
 its fix is in the design and the runs that cover it pass. At release 1.0
 (commit 44c2be0) the stall run failed on ``stall_isolated`` alone (DR-22).
 The layout findings (DR-9 to DR-11) were judged on run 07, whose layout

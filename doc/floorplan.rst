@@ -444,65 +444,42 @@ and end cap cells, as the routed column does.
    * - Level
      - Die (um)
      - Die area (um2)
-     - Floorplan (run 16)
-     - Routed (sign-off, run 16)
+     - Floorplan with spares (run 17)
+     - Routed (sign-off, run 17)
      - Die-area limit (um2)
      - Headroom (um2)
    * - ``qm_port``
      - 133.92 x 155.52
      - 20,827.2
-     - 51.8% (4,460.5 cells, 6,320.2 macros); 53.3% in run 14
-     - 57.2% (5,594.4 cells, 6,320.2 macros); 58.1% in run 14
+     - 51.95% (4,460.5 cells, 39.2 spares, 6,320.2 macros); 51.8% without
+       spares in run 16, 53.3% in run 14
+     - 57.2% (5,489.0 cells, 6,320.2 macros); 57.2% in run 16
      - 20,850
      - 22.8 (0.1%)
    * - ``qm_central``
      - 84.24 x 127.44
      - 10,735.5
-     - 51.2% (5,501.8 cells)
-     - 63.7% (6,842.6 cells)
+     - 51.78% (5,501.8 cells, 57.2 spares); 51.2% in run 16
+     - 64.0% (6,822.0 cells); 63.7% in run 16
      - 10,750
      - 14.5 (0.1%)
    * - ``qm_tile``
      - 397.44 x 397.44
      - 157,958.6
      -
-     - 61.3% of the core (1,677.9 cells, 94,044.5 macros and partitions);
-       61.2% in run 14
+     - 61.2% of the core (1,648.9 cells, 94,044.5 macros and partitions); 61.3% in run 16
      - 159,500
      - 1,541.4 (1.0%)
 
 All three outlines meet the specification's die-area limits, and both
-partitions meet the 52% target at the floorplan. Beside its macros, the
-port's logic fills 38.6% of the rest of its core (39.8% in run 14), while the
-central partition's cells fill 63.7% of a core without macros. The cell
-areas of the routed column count tap and end cap cells, as sign-off's
-utilization does, and are derived from it. The central partition's layout
-is the same in runs 14 and 16.
-
-With the spare clusters, in the same outlines (trial build on branch
-spares, whose synthesized netlists equal run 16's):
-
-.. list-table:: Utilization at the floorplan with spares (trial build on branch spares)
-   :header-rows: 1
-
-   * - Level
-     - Netlist and macros (um2)
-     - Spares (um2)
-     - Floorplan
-     - Headroom to 52% (um2)
-   * - ``qm_port``
-     - 10,780.6
-     - 39.2 (24 clusters)
-     - 51.95%
-     - 10.3
-   * - ``qm_central``
-     - 5,501.8
-     - 57.2 (35 clusters)
-     - 51.78%
-     - 23.5
+partitions meet the 52% target at the floorplan with their spare cells. The
+cell areas of the routed column count tap and end cap cells, as sign-off's
+utilization does, and are derived from it. The synthesized netlists of both
+partitions are those of run 16.
 
 The port had about 49 um2 left under 52%, so its clusters are planned at
-0.9% of its synthesized cell area and the central partition's at 1.0%.
+0.9% of its synthesized cell area and the central partition's at 1.0%. The
+port is left 10.3 um2 under 52%, the central partition 23.5 um2.
 
 The tile's limit binds the central partition slightly before its own does.
 With the central width of run 07 (83.376 um) the side came to
@@ -521,7 +498,8 @@ Each level carries spare clusters for metal-only fixes (the specification,
 "Spare cells"). We place them on the rows where a fix is likely to need
 them, and let detailed placement legalize them with the rest of the logic.
 In the port, the cells of a legalized cluster start within 7.1 um of each
-other along the rows and within 1.6 um across them. The figures below are from the trial build on branch spares.
+other along the rows and within 1.6 um across them (trial build on branch
+spares). The figures below are from run 17.
 
 .. figure:: images/qm_port_spares.png
    :width: 60%
@@ -537,13 +515,14 @@ other along the rows and within 1.6 um across them. The figures below are from t
   standard-cell area. Only the macros and their 2 um halos are kept free.
 - In the central partition, 35 clusters cover the whole core on a grid of
   18 um.
-- At the top, 17 clusters follow the top's own logic: 11 along the north
-  edge and in the channel above the central partition, where the output
-  stations stand, 3 in the west channel beside the central partition, where
-  the configuration bus runs, and 3 south of it, beside the register port
-  and the reset synchronizers.
+- At the top, 24 clusters follow the top's own logic along the north edge and
+  in the channel above the central partition, where the output stations
+  stand, in the west channel beside the central partition, where the
+  configuration bus runs, and south of it, beside the register port and the
+  reset synchronizers. A trial build on branch spares, whose top placed its
+  logic otherwise, took 17.
 
-.. list-table:: Spare clusters (trial build on branch spares)
+.. list-table:: Spare clusters (run 17)
    :header-rows: 1
 
    * - Level
@@ -563,14 +542,14 @@ other along the rows and within 1.6 um across them. The figures below are from t
      - 490
      - 57.2
      - 1.04% of the synthesized netlist, 0.84% of the final layout's
-     - 13.7 (row)
+     - 13.8 (row)
    * - ``qm_tile``
-     - 17
-     - 238
-     - 27.8
-     - 1.97% of the final layout's
-     - 18.9 (top logic cell)
+     - 24
+     - 336
+     - 39.2
+     - 3.03% of the final layout's
+     - 16.4 (top logic cell)
 
 The top's share is above the 1% that the partitions keep, because its own
-logic is small (1,411.5 um2 of cells, most of them hold buffers) and is
+logic is small (1,292.5 um2 of standard cells in the final layout) and is
 spread along 390 um of channel, so the reach sets the count there.

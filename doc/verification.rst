@@ -1012,7 +1012,8 @@ with the partitions of release 1.2 unchanged, as follows:
    * - the targets check, with the flat timing of ``make views``
      - 17 of 17 met, flat hold +5.1 ps at the fast corner as in release
        1.2, the top's hold buffers at 9.9% of its cell area (8.9% in
-       release 1.2) against the limit of 10%
+       release 1.2) against the limit of 10%, with release 1.2's delay cells
+       still in the flow (run 17, with the balanced clock, has 0.8%)
    * - the four-state reset check and the n-well check of the tile's GDS
      - pass, 5,412 wells, each with a tap
    * - the bench's ``registers`` test in the simulator on the handed-off

@@ -309,13 +309,43 @@ fast corner unless the row says otherwise.
      - --
      - 0
      - 1,322
+   * - 17
+     - ``qm_port``
+     - 1875416
+     - release 1.3 sign-off at 8ffa29d (recording), SIGNOFF PASS
+     - +40.3
+     - 0
+     - +10.7
+     - --
+     - 0
+     - 5,489
+   * - 17
+     - ``qm_central``
+     - 1875416
+     - release 1.3 sign-off at 8ffa29d (recording), SIGNOFF PASS
+     - +20.6
+     - 0
+     - +10.1
+     - --
+     - 0
+     - 6,822
+   * - 17
+     - ``qm_tile``
+     - 1875416
+     - release 1.3 sign-off at 8ffa29d (recording), SIGNOFF PASS
+     - +84.2
+     - 0
+     - +8.5
+     - --
+     - 0
+     - 1,293
 
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,
 ``06-final-hierarchy.rst``, ``07-link-state.rst``, ``08-wells.rst``,
 ``09-throughput.rst``, ``10-release.rst``, ``11-marker-rule.rst``,
 ``12-dense-grid.rst``, ``13-release.rst``, ``14-release.rst``,
-``15-area-recovery.rst``, ``16-release.rst``. Runs 08, 09 and 11 reached no
+``15-area-recovery.rst``, ``16-release.rst``, ``17-base-layers.rst``. Runs 08, 09 and 11 reached no
 sign-off of their own, so they have no row; of run 15's trial builds only the
 last went through sign-off's groups. Layout
 pictures of the partitions are in ``images/``, and the tile's is
