@@ -298,25 +298,25 @@ bump connections is the chip's own and is not part of it.
      - IR drop
      - Limit
    * - ``qm_port``, each
-     - 16
-     - 51.5 mW
-     - 0.34%
+     - 17
+     - 51.4 mW
+     - 0.33%
      - 0.5%
    * - ``qm_central``
-     - 16
-     - 17.8 mW
-     - 0.25%
+     - 17
+     - 17.7 mW
+     - 0.23%
      - 0.5%
    * - ``qm_tile``, the partitions included
-     - 16
-     - 229.5 mW
-     - 1.40% (VDD) and 1.63% (VSS)BOTH
+     - 17
+     - 229.3 mW
+     - 1.40% (VDD) and 1.62% (VSS)
      - 2.0%
 
 The top's check counts each partition with the power of its own run and
 feeds that current into the partition's M5 supply pins. The drops add, so a
-register of a port sees at most 1.97% below the bumps (1.40% (VDD) and 1.63% (VSS)MAX in the top and
-0.34% in the port), inside the 2.5% of the whole.
+register of a port sees at most 1.95% below the bumps (1.62% in the top and
+0.33% in the port), inside the 2.5% of the whole.
 
 Scan
 ----
@@ -327,7 +327,7 @@ partition's flops are cut into two chains of equal length, stitched by
 location, and the top's flops form one chain per clock. The kit's scan flop
 drives its inverted output only, so each flop of a chain inverts the shifted
 value. The SRAM contents are not on the chains. The partitions' lengths of
-run 16 are those that the scan shift check traced through their routed
+run 17 are those that the scan shift check traced through their routed
 netlists from ``scan_in`` to ``scan_out``, and those of the top are from the
 stitch step's log. Every flop of each partition is on a chain. The port's
 chains are shorter than in run 10 because the marker rule removed 128 of its
@@ -340,7 +340,7 @@ flops.
      - Through
      - Clock
      - Flops each (run 10)
-     - Flops each (run 16)
+     - Flops each (run 17)
    * - 0 to 7
      - ``u_port0`` to ``u_port3``, two each in port order
      - ``clk_core``
@@ -373,7 +373,7 @@ estimates:
   derate of 10% (0.90 early, 1.10 late) on the macros, so every timing figure
   on a path through a macro is an estimate at the slow and fast corners.
 - SRAM power. The macros' power comes from their typical view (41.2 mW of
-  the port's 51.5 mW in run 16), so the power and IR drop figures above are
+  the port's 51.4 mW in run 17), so the power and IR drop figures above are
   estimates.
 - SRAM layout. The kit ships no layout for the macros, so the tile's GDS
   holds empty cells of those names, and DRC and LVS see nothing inside
@@ -386,9 +386,9 @@ across both levels (below) shows that those views hold.
 Results
 -------
 
-The figures are those of run 16, the release build of commit 0699def
-(release 1.2), judged by the sign-off command in a whole run that recorded
-its figures.
+The figures are those of run 17, the build of release 1.3 (commit bd74bbc,
+layout of 8ffa29d), judged by the sign-off command in a whole run that
+recorded its figures.
 
 .. list-table::
    :header-rows: 1
@@ -396,16 +396,16 @@ its figures.
    * - Check
      - Result
    * - setup at SS, 0.63 V, 100 C, 5% OCV
-     - port +43.6 ps, central +24.7 ps, top +46.6 ps
+     - port +40.3 ps, central +20.6 ps, top +84.2 ps
    * - hold at FF
-     - port +13.1 ps, central +8.0 ps, top +2.9 ps
-   * - flat timing across both levels, func
-     - setup +15.9 ps (SS), hold +5.1 ps (FF)
-   * - flat timing across both levels, shift
-     - setup +5,491.6 ps (SS), hold +5.1 ps (FF)
+     - port +10.7 ps, central +10.1 ps, top +8.5 ps
+   * - flat timing across both levels, func and shift
+     - setup +14.9 ps (SS), hold +9.6 ps (FF) and +36.4 ps (SS)
    * - DRC
      - 0 violations at every level, on the windows that the sign-off
-       command draws (320 of 1,600 windows at the top, 45 of 224 at the port and 36 of 117 at the central partition)
+       command draws (320 of 1,600 windows at the top, 45 of 224 at the port
+       and 36 of 117 at the central partition), and on a second draw at both
+       partitions
    * - LVS
      - passes at every level
    * - static IR drop
@@ -413,11 +413,10 @@ its figures.
    * - clock
      - see "Clocks"
 
-Every level gives SIGNOFF PASS in run 16: qm_port with 28 checks
-passed, qm_central with 27 and qm_tile with 29, the top's
-check of its partitions' verdicts among them. The figures on SRAM paths and
-the power and IR drop rest on the typical-only macro views above and are
-estimates.
+Every level gives SIGNOFF PASS in run 17: qm_port with 28 checks passed,
+qm_central with 27 and qm_tile with 29, the top's check of its partitions'
+verdicts among them. The figures on SRAM paths and the power and IR drop rest
+on the typical-only macro views above and are estimates.
 
 Hand-off views
 --------------
@@ -526,8 +525,9 @@ takes the kit's SLVT cell layout beside the RVT and LVT ones.
 Sign-off state
 --------------
 
-Release 1.2 (commit 0699def, run 16) is signed off at every level; nothing
-stands in ``signoff/pending``. What the README lists under "Closed and open"
-for the hand-off holds here too: the tile's hold buffers at 8.9% of its cell
-area, DRC judged on a sample of windows, and the estimates that rest on the
-typical-only SRAM views.
+Release 1.3 (commit bd74bbc, run 17) is signed off at every level in a run
+that recorded its figures; nothing stands in ``signoff/pending``. The run
+under ``--release`` from a clean checkout, which compares with those figures,
+is still to be made. What the README lists under "Closed and open" for the
+hand-off holds here too: DRC judged on samples of windows, and the estimates
+that rest on the typical-only SRAM views.
