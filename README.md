@@ -85,8 +85,8 @@ draw of DRC windows (`--seed 2`) on the same build passed at the port (45
 windows, 16 of them also in run 17's draw) and the central partition (36
 windows, 10 shared); the top's second draw had not ended when this was
 written (see "Open"). CI
-(`bash .ci/run`) passed at e2050a4 in a fresh clone with an empty HOME (5 of
-5 steps, 24 min). Both Murphi models pass (`make model` at 2402991,
+(`bash .ci/run`) passed at c645dc0, the release commit with its documents,
+in a fresh clone with an empty HOME (5 of 5 steps, 25 min). Both Murphi models pass (`make model` at 2402991,
 `doc/model.rst`; the RTL has changed since only by the revision module).
 
 Closed since release 1.2: spare clusters at every level, counted in the
@@ -120,14 +120,15 @@ What the hand-off should know:
   growth of its netlist breaks the target.
 - The top's spares are 3.0% of its standard-cell area, above the 1% of the
   partitions, because its own logic is small and spread along 390 um of
-  channel, and the 25 um reach sets the count there. The planned counts in
-  `scripts/check_spares.py` follow this build; the top's could change with
-  its placement.
+  channel, and the 25 um reach sets the count there. The spare check holds
+  the top to at least 17 clusters, the count of a trial build; run 17
+  placed 24, and the count follows the top's placement.
 - The local trees end 5 to 7 ps early of the tile's mean once extracted,
   since they are balanced on global routes.
 - DRC judges samples of windows that the sign-off command draws: 320 of
   1,600 windows at the top, 45 of 224 at the port and 36 of 117 at the
-  central partition in each draw, and two draws were run. The other windows
+  central partition in each draw, two draws at the partitions and one at
+  the top so far. The other windows
   were not checked.
 - The SRAM timing and power rest on the kit's typical-only macro views, so
   figures on macro paths are estimates, and the SRAM macros are empty cells
