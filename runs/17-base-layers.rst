@@ -216,8 +216,9 @@ lower left corner in um, read from the device layer of each window's clip.
   97.3), (45.5, 28.8), (49.9, 9.3), (49.9, 48.3), (63.6, 0.1), (63.7,
   48.3), (63.7, 117.3), (63.9, 38.5), (73.0, 87.6), (73.0, 97.3), (73.0,
   107.2), (73.0, 117.3), (73.1, 9.3).
-- ``qm_tile``: lvs passes; the drc of the second draw had not ended when
-  this record was written.
+- ``qm_tile``: lvs passes. The drc of the second draw was stopped at
+  landing, after the deck had run on 180 of its 320 windows at two threads,
+  and gave no verdict.
 
 Before and after
 ----------------
@@ -326,4 +327,4 @@ top's setup and hold rose by 37.6 ps and 5.6 ps. The top's SLVT share is its
 local clock trees' buffers.
 
 Not run in this record: the run under ``--release``, which judges the
-release from a clean checkout, and the end of the top's second DRC draw.
+release from a clean checkout, and a whole second DRC draw at the top.

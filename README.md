@@ -83,8 +83,8 @@ the tile's GDS, the floorplan check of both partitions at 52% with the spare
 cells, the spare check of every level and the metal revision check. A second
 draw of DRC windows (`--seed 2`) on the same build passed at the port (45
 windows, 16 of them also in run 17's draw) and the central partition (36
-windows, 10 shared); the top's second draw had not ended when this was
-written (see "Open"). CI
+windows, 10 shared); the top's second draw was stopped at landing, after the deck had run on 180
+of its 320 windows at two threads, so it gave no verdict (see "Open"). CI
 (`bash .ci/run`) passed at c645dc0, the release commit with its documents,
 in a fresh clone with an empty HOME (5 of 5 steps, 25 min). Both Murphi models pass (`make model` at 2402991,
 `doc/model.rst`; the RTL has changed since only by the revision module).
@@ -101,7 +101,9 @@ receive inputs' -45 ps are gone, the top's hold buffers fell from 8.9% to
 Open:
 
 - The top's second draw of DRC windows (`signoff run signoff/qm_tile.toml
-  --only decks --seed 2`) had not ended when this was written.
+  --only decks --seed 2`) was stopped at landing with no verdict: at two
+  threads beside run 17 it had run 180 of 320 windows in 2 h 25 min. It is
+  to be run again on more threads.
 - Release 1.3 is not yet judged by `make signoff SIGNOFF_FLAGS=--release`
   from a clean checkout at its commit. That run compares every figure with
   run 17's and takes about two and a half hours.
