@@ -207,9 +207,12 @@ of another packet leaves on that output before its tail. Cycles with
 the output holds credits for all of its flits on its VC (virtual cut-through),
 and each flit uses one credit. Credit counts are zero after a core reset.
 ``tx{o}_link_up`` rises when the output leaves reset, and the downstream then
-returns its free slots as credits. The tile holds at most 255 credits per
-output and VC, so a downstream must not return more. ``tx{o}_error`` is high
-with a tail whose packet is corrupt, and low with every other flit.
+returns its free slots as credits. The downstream's allotment must be at
+least 16 credits per VC, the longest packet, and at most 255, which is what
+the tile holds per output and VC. With fewer than 16, no packet leaves on
+that VC, however short (the specification, "Allocator and crossbar").
+``tx{o}_error`` is high with a tail whose packet is corrupt, and low with
+every other flit.
 
 While ``tx{o}_ready`` is low, the downstream is in reset. The output then sends
 nothing, ignores ``tx{o}_credit`` and clears its credit counts to zero. A
