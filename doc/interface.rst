@@ -363,7 +363,8 @@ A request is a one-cycle pulse of ``reg_req``. ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` are taken in that cycle. The tile answers with a one-cycle pulse
 of ``reg_ack``, with ``reg_rdata`` valid in that cycle (zero for a write). One
 request may be outstanding, and a ``reg_req`` before the acknowledge of the
-previous one is ignored. ``reg_req`` is also ignored while ``rst_reg_n`` is
+previous one is ignored. A ``reg_req`` in the cycle of ``reg_ack`` starts the
+next request. ``reg_req`` is also ignored while ``rst_reg_n`` is
 asserted or in the cycles that the register port takes to leave reset (three
 ``clk_reg`` cycles after ``rst_reg_n`` is released). A request made while the
 core domain is in reset waits, and is carried out and acknowledged after the
