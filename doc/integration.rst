@@ -228,10 +228,11 @@ domain can be reset alone, also in mid-traffic.
    * - ``rst_reg_n``
      - longer than one ``clk_reg`` period (4 ns), so that a rising edge
        samples it. The testbench applies 4.5 ns and more.
-     - The outstanding register request is abandoned and never
-       acknowledged. An access that the core domain has already taken is
-       finished there, so a write may take effect. Traffic and the core
-       domain's registers are not affected.
+     - The outstanding register request is abandoned at the ``clk_reg``
+       edge that the interface note gives under "Resets". An access that
+       the core domain has already taken is finished there, so a write may
+       take effect. Traffic and the core domain's registers are not
+       affected.
      - ``reg_req`` is ignored for three ``clk_reg`` cycles, then requests are
        served normally.
 

@@ -364,11 +364,11 @@ A request is a one-cycle pulse of ``reg_req``. ``reg_write``, ``reg_addr`` and
 of ``reg_ack``, with ``reg_rdata`` valid in that cycle (zero for a write). One
 request may be outstanding, and a ``reg_req`` before the acknowledge of the
 previous one is ignored. A ``reg_req`` in the cycle of ``reg_ack`` starts the
-next request. ``reg_req`` is also ignored while ``rst_reg_n`` is
-asserted or in the cycles that the register port takes to leave reset (three
-``clk_reg`` cycles after ``rst_reg_n`` is released). A request made while the
-core domain is in reset waits, and is carried out and acknowledged after the
-core reset ends, against the registers' reset values.
+next request. ``reg_req`` is also ignored while the register port reset acts
+(see "Resets") or in the cycles that the register port takes to leave reset
+(three ``clk_reg`` cycles after ``rst_reg_n`` is released). A request made
+while the core domain is in reset waits, and is carried out and acknowledged
+after the core reset ends, against the registers' reset values.
 
 ``reg_addr[15:12]`` selects the target: 0 to 3 the port partitions, 4 the
 central partition, 5 the top. ``reg_addr[7:0]`` selects the register. An
@@ -582,10 +582,13 @@ A reset of a neighbor is seen on ``rx{p}_link_up`` (the upstream) and on
 ``tx{o}_ready`` (the downstream), with the outcomes given under "Receive link"
 and "Tile outputs". Either may fall and rise in any cycle, also in mid-packet.
 
-A register port reset alone abandons an outstanding request, whose
-acknowledge is never given. The core domain and its registers are not
-affected. An access that the core domain has already taken is finished
-there, so a write may still take effect, and its acknowledge is discarded.
+A register port reset alone abandons the outstanding request. The reset
+acts at the second rising edge of ``clk_reg`` after the first one that finds
+``rst_reg_n`` low. Until that edge the port works as before, so ``reg_ack``
+may still be given for that request, and none is given after it. The core
+domain and its registers are not affected. An access that the core domain
+has already taken is finished there, so a write may still take effect, and
+its acknowledge is discarded.
 A request taken after the reset waits until the core domain has finished or
 discarded the interrupted access, and is then carried out and acknowledged
 normally, in the same way as a request that waits for a core reset to end.
