@@ -178,8 +178,10 @@ cycle in which its count is not zero and the link is up (``rx{p}_ready`` and
 ``rx{p}_link_up`` high). The count grows by one for each freed slot of the
 VC. In the cycle after the link comes up, the count of each VC is set to 128
 less the slots that its flits occupy in the port. After a core reset the
-port is empty, so all four bits of ``rx{p}_credit`` are high for the first
-128 cycles once the link is up. Flits may be sent as soon as credits have been
+port is empty, so all four bits of ``rx{p}_credit`` are high for 128 cycles.
+They start one cycle after ``rx{p}_ready`` rises if ``rx{p}_link_up`` is
+already high, and else three cycles after the first cycle with
+``rx{p}_link_up`` high. Flits may be sent as soon as credits have been
 received.
 
 ``rx{p}_ready`` is low while the core domain is in reset. The upstream then
