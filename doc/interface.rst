@@ -189,7 +189,8 @@ takes the link as down: it drops the rest of any packet it has partly sent and
 clears its credit counts to zero.
 
 ``rx{p}_link_up`` low means that the upstream is in reset. The port then
-accepts no flit, returns no credit and sends no message. Each VC whose packet
+accepts no flit, and returns no credit and sends no message from the second
+cycle in which the pin is low. Each VC whose packet
 is open when the link goes down is closed by the port: it appends filler flits
 (data zero) on that VC up to the length of the packet, the last of them a
 tail marked as corrupt. The filler flits use the slots for which the upstream
