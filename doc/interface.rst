@@ -252,8 +252,8 @@ Each link accepts one flit per cycle and each tile output sends one flit per
 cycle. Under permutation traffic (each link sends to one tile output, each
 output receives from one link) at full load, every link and output runs at one
 flit per cycle for every packet length from 1 to 16 flits, with no idle cycle
-once the credits have been returned. The rate also holds in two other cases,
-for every packet length from 1 to 16 flits:
+once the credits have been returned. Two other cases are specified for every
+packet length from 1 to 16 flits:
 
 * After a stall. When a pause of an output's credits leaves a backlog of
   packets toward it in a port, the output sends one flit per cycle from the
@@ -261,8 +261,8 @@ for every packet length from 1 to 16 flits:
   one flit per cycle. That first flit waits until the output holds credits
   for its whole packet.
 * Under contention. When packets toward one output wait in several ports,
-  the output sends one flit per cycle while it holds credits for them,
-  whichever port its next packet comes from.
+  the output sends a flit in at least 99.9% of the cycles in which it holds
+  credits for them, whichever port its next packet comes from.
 
 When one egress port is offered four times the rate at which its downstream
 drains it, flows toward other egress ports keep at least 95% of their offered

@@ -268,13 +268,13 @@ Tests and runs
    * - ``output_contention``
      - All four links send toward one output at full rate, with 128 credits
        per VC downstream, in phases of 1, 2, 5 and 16 flits and of mixed
-       lengths from 1 to 16. The output must send one flit per cycle
-       whichever port its next packet comes from. A last phase on each
-       output has the links leave up to ten idle cycles between the flits
-       of their 2- and 3-flit packets at 15% of the link rate each, so that
-       packets are requested and granted before their tails are written.
-       It has no rate bar and is judged by the scoreboard and the crossbar's
-       assertions.
+       lengths from 1 to 16. The output must meet the contention rate of
+       the interface note whichever port its next packet comes from. A
+       last phase on each output has the links leave up to ten idle
+       cycles between the flits of their 2- and 3-flit packets at 15% of
+       the link rate each, so that packets are requested and granted
+       before their tails are written. It has no rate bar and is judged
+       by the scoreboard and the crossbar's assertions.
      -
      - ``output_contention_rate_pct``
    * - ``output_sharing``

@@ -47,7 +47,7 @@ unless a row names another run.
 | static IR drop: 0.5% per partition, 2.0% at the top | port 0.33% (51.4 mW), central 0.23% (17.7 mW), top 1.40% (VDD) and 1.62% (VSS) with the partitions' power (229.3 mW in all) | sign-off `ir`, activity of the workload run |
 | line rate under permutation traffic (99.9%) | 100.00% at eight seeds | bench `FIGURE line_rate_pct` |
 | cold flows beside a 4:1 victim (95%), in steady state | 100.00% on other outputs and on the victim's output, at each of eight seeds | bench `victim_rate_pct`, `victim_same_output_rate_pct` |
-| all four ports toward one output (99.9%) | 99.95% (lowest of lengths 1, 2, 5, 16 and mixed) | bench `output_contention_rate_pct` |
+| all four ports toward one output (a flit in 99.9% of the cycles with credits, Interface, "Latency and throughput") | 99.95% (lowest of lengths 1, 2, 5, 16 and mixed) | bench `output_contention_rate_pct` |
 | drain after a credit pause (99.9%) | 100.00% at 1, 2, 5 and 16 flits | bench `stall_backlog_rate_pct` |
 | a backlog split into an isolation queue (99.9%, design review DR-22) | 100.00% | bench `stall_isolated_rate_pct` |
 | a backlog in one bank (99.9%, DR-23) | 100.00% | bench `stall_one_bank_rate_pct` |
