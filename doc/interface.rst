@@ -264,6 +264,12 @@ packet length from 1 to 16 flits:
   the output sends a flit in at least 99.9% of the cycles in which it holds
   credits for them, whichever port its next packet comes from.
 
+These rates hold for links that send the flits of each packet in consecutive
+cycles. When a link leaves gaps inside its packets, as it does when it
+interleaves packets of several VCs, an output can start a packet before its
+last flits have arrived, so cycles with ``tx{o}_valid`` low may occur inside
+packets.
+
 When one egress port is offered four times the rate at which its downstream
 drains it, flows toward other egress ports keep at least 95% of their offered
 rate, provided isolation is enabled.
