@@ -318,9 +318,10 @@ An isolation queue is allocated in one of three ways:
   its oldest packet and the standard queue's VC is allocated, if none exists.
 * The central partition's detection: the flits held in the tile toward an
   egress port exceed ``OUTPUT_THRESHOLD``, which makes that port a congestion
-  root. The next flit that a port receives toward it makes the central
-  partition notify that port, once for each VC, and the port allocates a queue with that
-  one-hop key and the VC of that flit.
+  root. A flit that a port receives toward it three or more cycles after the
+  flit that made it a root makes the central partition notify that port,
+  once for each VC, when no notification to that port is unanswered. The
+  port allocates a queue with that one-hop key and the VC of that flit.
 * A downstream isolation message on ``tx{o}_msg`` with key K of n hops (n = 1
   or 2) and VC v, naming port p and coming back through egress port e. Port p
   allocates the key made of e followed by K (n + 1 hops) with VC v, and records
