@@ -445,7 +445,10 @@ bits, wrap around, and are cleared by a write of any value.
      - ``DROPPED_NOTIFY``
      - counter
      - 0
-     - allocations dropped for a full set or with isolation disabled
+     - allocations dropped for a full set or with isolation disabled,
+       every notification answered as dropped included. A downstream
+       isolation message that arrives with isolation disabled is ignored
+       and not counted.
    * - 0x14
      - ``ALLOCATIONS``
      - counter
