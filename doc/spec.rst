@@ -467,9 +467,9 @@ appended to the read list. The port reads the packets of the read list in
 order, one flit per cycle. A flit is read only after it has been written (the
 queue's written count is above its read count). The output register carries a
 valid bit, the output number, the VC, the head and tail flags, the egress port
-and the data. In the cycle after a tail is read, the port raises
-``xq_tail_valid`` with the packet's output on ``xq_tail_output``, once for
-every granted packet.
+and the data. In the cycle after a tail is read, one cycle before the output
+register holds it (``xq_flit_tail``), the port raises ``xq_tail_valid`` with
+the packet's output on ``xq_tail_output``, once for every granted packet.
 
 A read pauses inside a packet in two cases only: its flit is not yet written
 (cut-through), or a write finds the write bank full and takes the read bank,
