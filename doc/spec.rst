@@ -589,7 +589,9 @@ Congestion handling
   unoccupied and clears when it is occupied. At ``RELEASE_TIME`` the entry is
   freed, a release message is sent upstream if the queue was propagated, and a
   queue with a one-hop key reports its release on ``xq_release`` (egress port
-  and VC) so that the central partition clears its root token.
+  and VC) so that the central partition clears its root token. The release
+  clears a pending Xoff and keeps a pending Xon, whose Xoff has already left.
+  The send order puts that Xon ahead of the release.
 * Messages are sent one per cycle on ``rx_msg``. Each queue has pending flags
   for isolation, Xoff, Xon and release, which leave in that order for the
   queue. Between queues the lowest queue number goes first. The chosen message

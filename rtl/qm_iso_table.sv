@@ -629,7 +629,6 @@ module qm_iso_table
           propagated[i] <= 1'b0;
           xoff_sent[i] <= 1'b0;
           pend_xoff[i] <= 1'b0;
-          pend_xon[i] <= 1'b0;
           pend_release[i] <= propagated[i];
         end
 
