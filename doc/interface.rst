@@ -310,9 +310,17 @@ An isolation queue is allocated in one of three ways:
   partition notify that port, once for each VC, and the port allocates a queue with that
   one-hop key and the VC of that flit.
 * A downstream isolation message on ``tx{o}_msg`` with key K of n hops (n = 1
-  or 2) and VC v, naming port p and coming back through egress port e. Port p
-  allocates the key made of e followed by K (n + 1 hops) with VC v, and records
-  the sender's queue number. A message with n of 0 or 3 is ignored.
+  or 2), VC v and the sender's queue number q, naming port p and coming back
+  through egress port e. Port p allocates the key made of e followed by K
+  (n + 1 hops) with VC v, and records (e, q). A message with n of 0 or 3 is
+  ignored.
+
+When port p already holds that key and VC, the isolation message allocates
+nothing and sets the queue's record to (e, q) with no Xoff. A message that
+repeats the recorded (e, q) changes nothing. A record of another queue number
+is therefore moved to q, and a later release or Xoff of the old number leaves
+the queue alone. This is the case when the downstream has given the key a new
+queue before the release of its old one has reached the tile.
 
 A key and VC that are already allocated in the port are not allocated again.
 An allocation needs a free entry in its set. The set is the first hop plus the

@@ -610,6 +610,11 @@ Congestion handling
 * Downstream messages arrive from the central partition on ``xq_msg``. The port
   keeps a buffer of four and raises ``xq_msg_ready`` while at least two places
   are free.
+* A downstream isolation message for a key and VC that the table holds sets
+  the entry's record to the message's egress port and queue number and clears
+  its Xoff, unless the record already names both. A record of the old number
+  is moved because the downstream may send the isolation of a new queue for
+  the key before the release of the old one.
 
 Credits
 ~~~~~~~

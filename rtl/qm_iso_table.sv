@@ -564,7 +564,9 @@ module qm_iso_table
             down_xoff[i] <= 1'b0;
           end
         end
-        if (use_message && present_hit[i] && !down_valid[i]) begin
+        // An isolation for another number of a held key can overtake the release of the old number,
+        // so the record moves to the new number and drops the old Xoff.
+        if (use_message && present_hit[i] && !record_hit[i]) begin
           down_valid[i] <= 1'b1;
           down_egress[i] <= message_egress;
           down_queue[i] <= message_queue;
