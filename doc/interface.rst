@@ -357,10 +357,19 @@ links, so the fabric keeps a packet on one VC from hop to hop.
 
 A downstream Xoff naming port p, egress e and queue q stops every isolation
 queue of port p that recorded (e, q) from starting packets. Xon resumes them.
-A downstream release naming (e, q) removes that record and its Xoff. An
-isolation queue is released when it has held no flit, and no packet on any VC
-has been open into it, for ``RELEASE_TIME`` consecutive cycles. A flit that has
-been selected into a queue counts as held from that cycle on.
+A downstream release naming (e, q) removes that record and its Xoff.
+
+A reset of the downstream of output o removes every record whose egress port
+is on output o, together with its Xoff, because that downstream has lost its
+queues and will send no Xon or release for them. The records are removed
+before any message taken on ``tx{o}_msg`` from the cycle in which
+``tx{o}_ready`` falls is applied, so the downstream can isolate again as soon
+as it is up. The queues that the removal frees from Xoff send their packets
+once the output has credits again.
+
+An isolation queue is released when it has held no flit, and no packet on any
+VC has been open into it, for ``RELEASE_TIME`` consecutive cycles. A flit that
+has been selected into a queue counts as held from that cycle on.
 
 Register port
 -------------
@@ -584,8 +593,9 @@ is carried out. The port accepts a flit in every cycle in which ``rx{p}_ready``
 and ``rx{p}_link_up`` are high, the first one included.
 
 A reset of a neighbor is seen on ``rx{p}_link_up`` (the upstream) and on
-``tx{o}_ready`` (the downstream), with the outcomes given under "Receive link"
-and "Tile outputs". Either may fall and rise in any cycle, also in mid-packet.
+``tx{o}_ready`` (the downstream), with the outcomes given under "Receive link",
+"Tile outputs" and "Congestion messages". Either may fall and rise in any
+cycle, also in mid-packet.
 
 A register port reset alone abandons an outstanding request, whose
 acknowledge is never given. The core domain and its registers are not

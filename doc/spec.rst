@@ -615,6 +615,10 @@ Congestion handling
   its Xoff, unless the record already names both. A record of the old number
   is moved because the downstream may send the isolation of a new queue for
   the key before the release of the old one.
+* A downstream reset arrives on ``xq_msg`` as kind 8, with the output in the
+  top two bits of the egress field (see "Message routing"). It clears the
+  valid bit and the Xoff of every record whose egress port is on that output.
+  The entries stay allocated and are released by their timers.
 
 Credits
 ~~~~~~~
@@ -725,11 +729,12 @@ until its count of granted packets in flight is zero. Discarding means:
 * the output grants nothing, since a new packet would use credits of the
   downstream that was reset.
 
-The ports are not told. They read their granted packets out at their own
-rate, so the other outputs of a port keep their flow. Dropped flits still
-pass the crossbar input, so they leave the backlog counts and close their
-packets in the allocator as sent flits do. They are counted in
-``DISCARDED_FLITS`` and not in ``FLITS_OUT``.
+The ports are not told of the discard. They read their granted packets out
+at their own rate, so the other outputs of a port keep their flow. Dropped
+flits still pass the crossbar input, so they leave the backlog counts and
+close their packets in the allocator as sent flits do. They are counted in
+``DISCARDED_FLITS`` and not in ``FLITS_OUT``. The message router tells the
+ports that the downstream has lost its queues (see "Message routing").
 
 With the input station, the capture register, the crossbar output register
 and the output station, a flit can still reach the pins in the first four
@@ -768,18 +773,32 @@ A message on ``tx{o}_msg`` names its target port. The tile takes a message
 in a cycle in which the pins show ``tx{o}_msg_valid`` and ``tx{o}_msg_ready``
 high, and the input station passes only messages so taken. Each output has
 an eight-entry buffer that keeps bits 63 to 25 of its messages, the bits
-below being zero in every kind.
+below being zero in every kind, and two flags, one for a message and one for
+a downstream reset ahead of it.
 
-The buffer's ready flop is high while at least four places stay free after
+The buffer's ready flop is high while at least five places stay free after
 the cycle's arrivals and departures. When the flop is set, four messages may
 still come that the count does not hold: one in the capture register, one in
 the input station, one at the pins, and one at the pins in the next cycle,
-which the new level governs through the ready station. The ready station is
-low during a core reset.
+which the new level governs through the ready station. The fifth place takes
+the entry of a downstream reset. The ready station is low during a core
+reset.
+
+The router captures each output's ready level from the input station in step
+with the messages. A fall of the captured level writes an entry with the reset
+flag, which holds the message captured in the same cycle, if there is one,
+behind the reset. Every port therefore sees the reset after each message of
+that output taken before the fall and before each one taken from the cycle of
+the fall on. The reset is offered to all four ports as a message of kind 8
+with the output number in bits 32 and 31 (the top of the egress field). Each
+port takes it once, and several may take it in the same cycle. Once all four
+have, the entry's message is offered, or an entry without a message leaves in
+the next cycle, which keeps the reset off the buffer's count and ready paths.
+A message of kind 8 at the pins is stored as kind 0, which the ports ignore.
 
 Each port takes the buffer heads that name it in round-robin order among the
 outputs, one message a cycle, while its registered ``xq_msg_ready`` is high.
-A head names one port, so a buffer is taken by at most one port in a cycle.
+A message names one port, so it is taken by at most one port in a cycle.
 The chosen message is registered toward the port. A head whose port is not
 ready holds back the messages behind it in the same buffer. No message is
 dropped, and messages from one output to one port keep their order.

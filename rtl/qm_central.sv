@@ -478,6 +478,7 @@ module qm_central
     .tx_msg_valid (tx_msg_valid),
     .tx_msg       (tx_msg),
     .tx_msg_ready (tx_msg_ready),
+    .output_ready (output_ready),
     .msg_ready    (msg_ready),
     .msg_valid    (msg_valid),
     .msg          (msg)

@@ -201,12 +201,14 @@ module qm_iso_table
   // DOWNSTREAM RECORDS
   logic message_isolation;
   logic [ISO_QUEUES-1:0] record_hit;
+  logic [ISO_QUEUES-1:0] output_hit;
 
   always_comb begin
     message_isolation = message_valid && message_kind == MSG_ISOLATION
                      && (message_hops == 2'd1 || message_hops == 2'd2) && isolation_enable;
     for (int i = 0; i < ISO_QUEUES; i++) begin
       record_hit[i] = down_valid[i] && down_egress[i] == message_egress && down_queue[i] == message_queue;
+      output_hit[i] = down_egress[i][HOP_BITS-1 -: 2] == message_egress[HOP_BITS-1 -: 2];
     end
   end
 
@@ -563,6 +565,10 @@ module qm_iso_table
             down_valid[i] <= 1'b0;
             down_xoff[i] <= 1'b0;
           end
+        end
+        if (message_valid && message_kind == MSG_DOWN_RESET && output_hit[i]) begin
+          down_valid[i] <= 1'b0;
+          down_xoff[i] <= 1'b0;
         end
         // An isolation for another number of a held key can overtake the release of the old number,
         // so the record moves to the new number and drops the old Xoff.

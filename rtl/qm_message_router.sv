@@ -9,6 +9,7 @@ module qm_message_router
   input  logic [OUTPUTS-1:0]                tx_msg_valid,
   input  logic [OUTPUTS-1:0][MSG_BITS-1:0]  tx_msg,
   output logic [OUTPUTS-1:0]                tx_msg_ready,
+  input  logic [OUTPUTS-1:0]                output_ready,
   input  logic [PORTS-1:0]                  msg_ready,
   output logic [PORTS-1:0]                  msg_valid,
   output logic [PORTS-1:0][MSG_BITS-1:0]    msg
@@ -25,60 +26,103 @@ module qm_message_router
 
   // Keep room for four messages after the ready level is computed. Three are in the pipeline from the
   // pin (input station, capture, write) and one arrives in the cycle the pin shows the new level.
-  localparam int SKID = 4;
+  // One more place is kept for the entry of a downstream reset, which needs no message.
+  localparam int SKID = 5;
 
   // MESSAGE CAPTURE
+  // A fall of tx_ready is captured with the message of the same pin cycle and goes ahead of it. A pin
+  // message of the kind that the router uses for a downstream reset is passed on as no message.
   logic [OUTPUTS-1:0]                  arrive_valid;
+  logic [OUTPUTS-1:0]                  arrive_reset;
   logic [OUTPUTS-1:0][STORED_BITS-1:0] arrive_data;
+  logic [OUTPUTS-1:0]                  output_up;
   logic [PORTS-1:0]                    ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrive_valid <= '0;
+      arrive_reset <= '0;
       arrive_data <= '0;
+      output_up <= '0;
       ready_q <= '0;
     end else begin
       arrive_valid <= tx_msg_valid;
+      arrive_reset <= output_up & ~output_ready;
+      output_up <= output_ready;
       ready_q <= msg_ready;
       for (int o = 0; o < OUTPUTS; o++) begin
         arrive_data[o] <= tx_msg[o][FIELD_LSB+:STORED_BITS];
+        if (tx_msg[o][MSG_KIND_LSB+:4] == MSG_DOWN_RESET) begin
+          arrive_data[o][STORED_BITS-1-:4] <= MSG_NONE;
+        end
       end
     end
   end
 
   // OUTPUT BUFFERS
+  // An entry holds a message, a downstream reset ahead of it, or both. The reset goes to every port,
+  // and the message follows once all four have taken it. An entry without a message leaves in the
+  // cycle after its reset is done, to keep the reset's completion off the pop and ready paths.
   logic [OUTPUTS-1:0]                  head_valid;
+  logic [OUTPUTS-1:0]                  head_reset;
+  logic [OUTPUTS-1:0]                  head_message;
   logic [OUTPUTS-1:0][STORED_BITS-1:0] head_data;
   logic [OUTPUTS-1:0][1:0]             head_target;
+  logic [OUTPUTS-1:0][PORTS-1:0]       reset_taken;   // ports that have the head's reset
+  logic [OUTPUTS-1:0]                  reset_last;
   logic [OUTPUTS-1:0]                  pop;
+  logic [PORTS-1:0][OUTPUTS-1:0]       choice;
 
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
     logic [BUFFER_DEPTH-1:0][STORED_BITS-1:0] entry;
+    logic [BUFFER_DEPTH-1:0]                  entry_reset;
+    logic [BUFFER_DEPTH-1:0]                  entry_message;
     logic [INDEX_BITS-1:0]                    head;
     logic [INDEX_BITS-1:0]                    tail;
     logic [COUNT_BITS-1:0]                    count;
     logic [COUNT_BITS-1:0]                    count_next;
+    logic                                     write;
+    logic [PORTS-1:0]                         taken;
+    logic                                     done;   // head's reset taken by every port
 
     assign head_valid[o] = count != '0;
+    assign head_reset[o] = head_valid[o] && entry_reset[head] && !done;
+    assign reset_taken[o] = taken;
+    assign head_message[o] = entry_message[head];
     assign head_data[o] = entry[head];
     assign head_target[o] = head_data[o][MSG_TARGET_LSB-FIELD_LSB+:2];
-    assign count_next = count + COUNT_BITS'(arrive_valid[o]) - COUNT_BITS'(pop[o]);
+    assign write = arrive_valid[o] | arrive_reset[o];
+    assign count_next = count + COUNT_BITS'(write) - COUNT_BITS'(pop[o]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry <= '0;
+        entry_reset <= '0;
+        entry_message <= '0;
         head <= '0;
         tail <= '0;
         count <= '0;
+        taken <= '0;
+        done <= 1'b0;
         tx_msg_ready[o] <= 1'b0;
       end else begin
-        if (arrive_valid[o]) begin
+        if (write) begin
           entry[tail] <= arrive_data[o];
+          entry_reset[tail] <= arrive_reset[o];
+          entry_message[tail] <= arrive_valid[o];
           tail <= tail + 1'b1;
         end
         if (pop[o]) begin
           head <= head + 1'b1;
         end
+        if (pop[o] || reset_last[o]) begin
+          taken <= '0;
+        end else if (head_reset[o]) begin
+          for (int p = 0; p < PORTS; p++) begin
+            taken[p] <= taken[p] | choice[p][o];
+          end
+        end
+        done <= !pop[o] && (done || reset_last[o]);
         count <= count_next;
         tx_msg_ready[o] <= count_next <= COUNT_BITS'(BUFFER_DEPTH - SKID);
       end
@@ -86,9 +130,8 @@ module qm_message_router
   end
 
   // PORT ARBITRATION
-  // one port per buffer head
+  // one port per message, every port for a downstream reset
   logic [PORTS-1:0][OUTPUTS-1:0] request;
-  logic [PORTS-1:0][OUTPUTS-1:0] choice;
   logic [PORTS-1:0][1:0]         pointer;
 
   always_comb begin
@@ -97,7 +140,8 @@ module qm_message_router
       found = 1'b0;
       choice[p] = '0;
       for (int o = 0; o < OUTPUTS; o++) begin
-        request[p][o] = head_valid[o] & (head_target[o] == 2'(p)) & ready_q[p];
+        request[p][o] = ready_q[p] & (head_reset[o] ? !reset_taken[o][p]
+                                                    : head_valid[o] & head_message[o] & (head_target[o] == 2'(p)));
       end
       for (int k = 0; k < OUTPUTS; k++) begin
         logic [1:0] index;
@@ -109,10 +153,15 @@ module qm_message_router
       end
     end
     for (int o = 0; o < OUTPUTS; o++) begin
-      pop[o] = 1'b0;
+      logic [PORTS-1:0] reached;
+      logic             chosen;
+      chosen = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        pop[o] = pop[o] | choice[p][o];
+        reached[p] = reset_taken[o][p] | choice[p][o];
+        chosen = chosen | choice[p][o];
       end
+      reset_last[o] = head_reset[o] && reached == '1;
+      pop[o] = !head_reset[o] && (head_message[o] ? chosen : head_valid[o]);
     end
   end
 
@@ -125,9 +174,13 @@ module qm_message_router
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         logic [STORED_BITS-1:0] chosen;
+        logic [STORED_BITS-1:0] down_reset;
         chosen = '0;
         for (int o = 0; o < OUTPUTS; o++) begin
-          chosen = chosen | (choice[p][o] ? head_data[o] : '0);
+          down_reset = '0;
+          down_reset[STORED_BITS-1-:4] = MSG_DOWN_RESET;
+          down_reset[MSG_EGRESS_LSB-FIELD_LSB+HOP_BITS-2+:2] = 2'(o);
+          chosen = chosen | (choice[p][o] ? (head_reset[o] ? down_reset : head_data[o]) : '0);
           if (choice[p][o]) begin
             pointer[p] <= 2'(o + 1);
           end
@@ -160,9 +213,11 @@ module qm_message_router
 
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_check
     no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      arrive_valid[o] |-> (g_output[o].count < COUNT_BITS'(BUFFER_DEPTH)) || pop[o]);
-    one_port_per_buffer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      $onehot0({choice[3][o], choice[2][o], choice[1][o], choice[0][o]}));
+      g_output[o].write |-> (g_output[o].count < COUNT_BITS'(BUFFER_DEPTH)) || pop[o]);
+    one_port_per_message: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !head_reset[o] |-> $onehot0({choice[3][o], choice[2][o], choice[1][o], choice[0][o]}));
+    reset_once_per_port: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      head_reset[o] |-> ({choice[3][o], choice[2][o], choice[1][o], choice[0][o]} & reset_taken[o]) == '0);
   end
 `endif
 

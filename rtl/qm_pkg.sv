@@ -48,6 +48,7 @@ package qm_pkg;
   localparam logic [3:0] MSG_RELEASE = 4'd2;
   localparam logic [3:0] MSG_XOFF = 4'd3;
   localparam logic [3:0] MSG_XON = 4'd4;
+  localparam logic [3:0] MSG_DOWN_RESET = 4'd8;   // router to ports only, egress bits [5:4] name the output
 
   // notification answers to the central partition
   localparam logic [1:0] ANSWER_ALLOCATED = 2'd0;
