@@ -346,11 +346,12 @@ The port sends on ``rx{p}_msg``:
 
 Messages of one queue leave in the order isolation, Xoff and Xon pairs,
 release, and the release of a queue leaves before the isolation of the next
-queue that takes its number. An Xoff whose Xon falls due before it has left may
-be withdrawn together with that Xon. The release of a queue does not withdraw
-an Xon whose Xoff has already left, so that Xon leaves before the release. The
-order between queues is free. At most one message leaves per cycle. No message
-falls due while ``rx{p}_link_up`` is low.
+queue that takes its number. An Xoff whose Xon falls due before it has left
+may be withdrawn together with that Xon. An Xoff that has left is followed by
+its Xon before the release of its queue, also when the queue is released
+before its level has been seen below ``XON_LEVEL``. The order between queues
+is free. At most one message leaves per cycle. No message falls due while
+``rx{p}_link_up`` is low.
 
 The VC of a message is the VC that its flows use on this switch's receive
 links, so the fabric keeps a packet on one VC from hop to hop.

@@ -590,8 +590,10 @@ Congestion handling
   freed, a release message is sent upstream if the queue was propagated, and a
   queue with a one-hop key reports its release on ``xq_release`` (egress port
   and VC) so that the central partition clears its root token. The release
-  clears a pending Xoff and keeps a pending Xon, whose Xoff has already left.
-  The send order puts that Xon ahead of the release.
+  withdraws a pending Xoff. When the Xoff has already left, the release keeps
+  a pending Xon, or raises one, because the registered occupancy can show the
+  level below ``XON_LEVEL`` only after the release (``RELEASE_TIME`` 0, or
+  ``XON_LEVEL`` 0). The send order puts that Xon ahead of the release.
 * Messages are sent one per cycle on ``rx_msg``. Each queue has pending flags
   for isolation, Xoff, Xon and release, which leave in that order for the
   queue. Between queues the lowest queue number goes first. The chosen message

@@ -638,6 +638,11 @@ module qm_iso_table
           xoff_sent[i] <= 1'b0;
           pend_xoff[i] <= 1'b0;
           pend_release[i] <= propagated[i];
+          // An Xoff that has left gets its Xon ahead of the release, also when the late copy of the
+          // occupancy has not yet let the Xon fall due. A pending Xoff is withdrawn instead.
+          if (xoff_sent[i] && (!pend_xoff[i] || sent_xoff)) begin
+            pend_xon[i] <= 1'b1;
+          end
         end
 
         // allocation
