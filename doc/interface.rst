@@ -323,9 +323,17 @@ An isolation queue is allocated in one of three ways:
   once for each VC, when no notification to that port is unanswered. The
   port allocates a queue with that one-hop key and the VC of that flit.
 * A downstream isolation message on ``tx{o}_msg`` with key K of n hops (n = 1
-  or 2) and VC v, naming port p and coming back through egress port e. Port p
-  allocates the key made of e followed by K (n + 1 hops) with VC v, and records
-  the sender's queue number. A message with n of 0 or 3 is ignored.
+  or 2), VC v and the sender's queue number q, naming port p and coming back
+  through egress port e. Port p allocates the key made of e followed by K
+  (n + 1 hops) with VC v, and records (e, q). A message with n of 0 or 3 is
+  ignored.
+
+When port p already holds that key and VC, the isolation message allocates
+nothing and sets the queue's record to (e, q) with no Xoff. A message that
+repeats the recorded (e, q) changes nothing. A record of another queue number
+is therefore moved to q, and a later release or Xoff of the old number leaves
+the queue alone. This is the case when the downstream has given the key a new
+queue before the release of its old one has reached the tile.
 
 A key and VC that are already allocated in the port are not allocated again.
 An allocation needs a free entry in its set. The set is the first hop plus the
@@ -351,20 +359,31 @@ The port sends on ``rx{p}_msg``:
 
 Messages of one queue leave in the order isolation, Xoff and Xon pairs,
 release, and the release of a queue leaves before the isolation of the next
-queue that takes its number. An Xoff whose Xon falls due before it has left may
-be withdrawn together with that Xon. The order between queues is free. At most
-one message leaves per cycle. No message falls due while ``rx{p}_link_up`` is
-low.
+queue that takes its number. An Xoff whose Xon falls due before it has left
+may be withdrawn together with that Xon. An Xoff that has left is followed by
+its Xon before the release of its queue, also when the queue is released
+before its level has been seen below ``XON_LEVEL``. The order between queues
+is free. At most one message leaves per cycle. No message falls due while
+``rx{p}_link_up`` is low.
 
 The VC of a message is the VC that its flows use on this switch's receive
 links, so the fabric keeps a packet on one VC from hop to hop.
 
 A downstream Xoff naming port p, egress e and queue q stops every isolation
 queue of port p that recorded (e, q) from starting packets. Xon resumes them.
-A downstream release naming (e, q) removes that record and its Xoff. An
-isolation queue is released when it has held no flit, and no packet on any VC
-has been open into it, for ``RELEASE_TIME`` consecutive cycles. A flit that has
-been selected into a queue counts as held from that cycle on.
+A downstream release naming (e, q) removes that record and its Xoff.
+
+A reset of the downstream of output o removes every record whose egress port
+is on output o, together with its Xoff, because that downstream has lost its
+queues and will send no Xon or release for them. The records are removed
+before any message taken on ``tx{o}_msg`` from the cycle in which
+``tx{o}_ready`` falls is applied, so the downstream can isolate again as soon
+as it is up. The queues that the removal frees from Xoff send their packets
+once the output has credits again.
+
+An isolation queue is released when it has held no flit, and no packet on any
+VC has been open into it, for ``RELEASE_TIME`` consecutive cycles. A flit that
+has been selected into a queue counts as held from that cycle on.
 
 Register port
 -------------
@@ -592,8 +611,9 @@ is carried out. The port accepts a flit in every cycle in which ``rx{p}_ready``
 and ``rx{p}_link_up`` are high, the first one included.
 
 A reset of a neighbor is seen on ``rx{p}_link_up`` (the upstream) and on
-``tx{o}_ready`` (the downstream), with the outcomes given under "Receive link"
-and "Tile outputs". Either may fall and rise in any cycle, also in mid-packet.
+``tx{o}_ready`` (the downstream), with the outcomes given under "Receive link",
+"Tile outputs" and "Congestion messages". Either may fall and rise in any
+cycle, also in mid-packet.
 
 A register port reset alone abandons the outstanding request. The reset
 acts at the second rising edge of ``clk_reg`` after the first one that finds
