@@ -879,9 +879,19 @@ and raises an acknowledge level. That level crosses back through a two-flop
 synchronizer. The register side then pulses ``reg_ack`` with the held data and
 drops the request level, and the core side drops its acknowledge level when it
 sees the request level low. The held address, data and read data cross as
-qualified data. A core reset returns the acknowledge level to low, so a
-request in flight is carried out again after the reset, and a register reset
-drops the request level.
+qualified data. A register reset drops the request level.
+
+The core reset leaves the acknowledge level, the held read data and the
+request synchronizer alone, because the register side may already have the
+acknowledge in its synchronizer. A request whose acknowledge rose before the
+reset is therefore answered with the data taken then, and its acknowledge
+falls only when the core side sees the request level low, as without a reset.
+A request whose access the reset cuts short raised no acknowledge, so it is
+carried out again after the reset against the reset values. The core side
+starts an access only while its acknowledge level is low, and it loads the
+held read data only in the cycle in which it raises that level. The read data
+therefore never change while the register side can see the acknowledge, in
+any combination of the two resets.
 
 A request level that falls while the core side runs an access means a
 register reset. The core side finishes that access, so a write may take
@@ -903,7 +913,8 @@ The signals that cross between the clock domains are:
      - Kind
    * - ``request_level``
      - ``clk_reg`` to ``clk_core``
-     - level, two-flop synchronizer in ``qm_config_bus``
+     - level, two-flop synchronizer in ``qm_config_bus``, which the core
+       reset does not clear
    * - ``held_write``, ``held_address[15:0]``, ``held_wdata[31:0]``
      - ``clk_reg`` to ``clk_core``
      - data, stable while ``request_level`` is high
@@ -912,7 +923,8 @@ The signals that cross between the clock domains are:
      - level, two-flop synchronizer in ``qm_register_port``
    * - ``held_rdata[31:0]``
      - ``clk_core`` to ``clk_reg``
-     - data, stable while ``acknowledge_level`` is high
+     - data, loaded as ``acknowledge_level`` rises and stable until the
+       register side has dropped ``request_level``, also through a core reset
 
 The configuration bus toward each partition is ``cfg_valid``, ``cfg_write``,
 ``cfg_address`` (8 bits) and ``cfg_wdata``, registered at both ends, and the

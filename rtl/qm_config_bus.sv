@@ -43,9 +43,11 @@ module qm_config_bus
   logic [7:0]                  metal_revision;
 
   // REQUEST SYNCHRONIZER
+  // Not cleared by the core reset, because the acknowledge below falls only
+  // once the request level is really seen low.
   qm_sync u_request_sync (
     .clk      (clk_core),
-    .rst_n    (rst_core_n),
+    .rst_n    (1'b1),
     .async_in (request_level),
     .sync_out (request_sync)
   );
@@ -151,19 +153,21 @@ module qm_config_bus
   assign finish = busy && (partition_select == '0 || (partition_select & ack_capture) != '0);
   assign answer = finish && request_sync && !abandoned;
 
+  // The acknowledge and its word are left out of the core reset. The register
+  // side may already hold the acknowledge in its synchronizer, so the word must
+  // stay until that side drops its request level, and no new access can start
+  // before then.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (answer && rst_core_n) begin
+      acknowledge_level <= 1'b1;
+    end else if (!request_sync) begin
       acknowledge_level <= 1'b0;
-      held_rdata <= '0;
-    end else begin
-      if (answer) begin
-        acknowledge_level <= 1'b1;
-      end else if (!request_sync) begin
-        acknowledge_level <= 1'b0;
-      end
-      if (answer) begin
-        held_rdata <= cfg_write ? '0 : (top_select ? top_rdata : partition_rdata);
-      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (answer && rst_core_n) begin
+      held_rdata <= cfg_write ? '0 : (top_select ? top_rdata : partition_rdata);
     end
   end
 
