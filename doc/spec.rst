@@ -115,11 +115,18 @@ and written with the flit.
 
 For the whole-packet credit rule each VC counts the credits in use: one is
 added when a credit is registered toward ``rx_credit`` and one is taken when a
-flit of the VC reaches the lookup. The count is registered, so the lookup
-compares the head's length with it through a four-way multiplexer and a
-four-bit compare, beside the table lookup. Because a credit counts from the
-cycle before it is on the pin, the count is never below the credits that a
-conforming upstream holds, and such an upstream is never dropped.
+flit of the VC from the link reaches the lookup, dropped or not. The count is
+registered, so the lookup compares the head's length with it through a
+four-way multiplexer and a four-bit compare, beside the table lookup. Because
+a credit counts from the cycle before it is on the pin, the count is never
+below the credits that a conforming upstream holds, and such an upstream is
+never dropped.
+
+An upstream that sends flits without credit takes the count below zero, and
+it stays there until the credits of those flits, which are dropped, come back.
+The count is therefore signed (nine bits), and a head that meets a negative
+count is dropped. Since every flit is charged, the count follows the credits
+that the upstream holds after any number of over-long packets.
 
 The port samples ``rx_link_up`` into a register. A flit is taken only with
 the pin high. When the register falls, the port stops returning credits,

@@ -204,18 +204,22 @@ module qm_port_receive
 
   // CREDITS IN USE
   // Count a credit from the cycle it is registered toward the pin, so that the count is never below
-  // what a conforming upstream holds.
-  logic [7:0]             outstanding [VCS];
+  // what a conforming upstream holds. Every flit is charged, also one sent without credit, so the
+  // count goes below zero until the credits of its dropped flits come back.
+  logic signed [8:0]      outstanding [VCS];
+  logic [VCS-1:0]         outstanding_negative;
   logic [VCS-1:0]         outstanding_small;
   logic [LENGTH_BITS-1:0] length;
   logic                   too_long;
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
+      outstanding_negative[v] = outstanding[v][8];
       outstanding_small[v] = outstanding[v][7:LENGTH_BITS] == '0;
     end
     length = data_q[HEADER_LENGTH_LSB +: LENGTH_BITS];
-    too_long = outstanding_small[vc_q] && length >= outstanding[vc_q][LENGTH_BITS-1:0];
+    too_long = outstanding_negative[vc_q]
+             || (outstanding_small[vc_q] && length >= outstanding[vc_q][LENGTH_BITS-1:0]);
   end
 
   // QUEUE SELECT
@@ -477,7 +481,7 @@ module qm_port_receive
         send = credit_enable && credit_count[v] != '0;
         from_drop = drop && vc_q == VC_BITS'(v);
         from_free = free_valid && free_vc == VC_BITS'(v);
-        used = flit_valid && !filler_q && vc_q == VC_BITS'(v) && outstanding[v] != '0;
+        used = flit_valid && !filler_q && vc_q == VC_BITS'(v);
         rx_credit[v] <= send && rx_link_up;
         if (reopen) begin
           credit_count[v] <= CREDIT_BITS'(VC_ALLOTMENT) - CREDIT_BITS'(held[v]) + CREDIT_BITS'(from_free);
@@ -487,7 +491,7 @@ module qm_port_receive
         if (!link_open) begin
           outstanding[v] <= '0;
         end else begin
-          outstanding[v] <= outstanding[v] + 8'(send) - 8'(used);
+          outstanding[v] <= outstanding[v] + 9'(send) - 9'(used);
         end
       end
     end
@@ -516,7 +520,8 @@ module qm_port_receive
       for (int v = 0; v < VCS; v++) begin
         assert (held[v] <= HELD_BITS'(VC_ALLOTMENT))
           else $error("vc %0d holds %0d flits, more than its allotment", v, held[v]);
-        assert (outstanding[v] <= 8'(VC_ALLOTMENT));
+        assert (outstanding[v] <= 9'sd128 && outstanding[v] >= -9'sd128)
+          else $error("vc %0d has %0d credits in use", v, outstanding[v]);
       end
       // fillers stay inside their open packet
       if (flit_valid && filler_q) begin
