@@ -205,21 +205,21 @@ module qm_port_receive
   // CREDITS IN USE
   // Count a credit from the cycle it is registered toward the pin, so that the count is never below
   // what a conforming upstream holds. Every flit is charged, also one sent without credit, so the
-  // count goes below zero until the credits of its dropped flits come back.
+  // count can go below zero until the credits of its dropped flits come back. A negative count is read
+  // as zero before the VC multiplexer, which keeps the sign off the path after it.
   logic signed [8:0]      outstanding [VCS];
-  logic [VCS-1:0]         outstanding_negative;
-  logic [VCS-1:0]         outstanding_small;
+  logic [VCS-1:0]         outstanding_small;           // below 16, negative included
+  logic [LENGTH_BITS-1:0] outstanding_low [VCS];
   logic [LENGTH_BITS-1:0] length;
   logic                   too_long;
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      outstanding_negative[v] = outstanding[v][8];
-      outstanding_small[v] = outstanding[v][7:LENGTH_BITS] == '0;
+      outstanding_small[v] = outstanding[v][8] || outstanding[v][7:LENGTH_BITS] == '0;
+      outstanding_low[v] = outstanding[v][8] ? '0 : outstanding[v][LENGTH_BITS-1:0];
     end
     length = data_q[HEADER_LENGTH_LSB +: LENGTH_BITS];
-    too_long = outstanding_negative[vc_q]
-             || (outstanding_small[vc_q] && length >= outstanding[vc_q][LENGTH_BITS-1:0]);
+    too_long = outstanding_small[vc_q] && length >= outstanding_low[vc_q];
   end
 
   // QUEUE SELECT
