@@ -156,9 +156,10 @@ module qm_config_bus
   // The acknowledge and its word are left out of the core reset. The register
   // side may already hold the acknowledge in its synchronizer, so the word must
   // stay until that side drops its request level, and no new access can start
-  // before then.
+  // before then. An answer in the first cycle of a reset is still taken, since
+  // it comes from registers of before the reset.
   always_ff @(posedge clk_core) begin
-    if (answer && rst_core_n) begin
+    if (answer) begin
       acknowledge_level <= 1'b1;
     end else if (!request_sync) begin
       acknowledge_level <= 1'b0;
@@ -166,7 +167,7 @@ module qm_config_bus
   end
 
   always_ff @(posedge clk_core) begin
-    if (answer && rst_core_n) begin
+    if (answer) begin
       held_rdata <= cfg_write ? '0 : (top_select ? top_rdata : partition_rdata);
     end
   end
