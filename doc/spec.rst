@@ -115,11 +115,18 @@ and written with the flit.
 
 For the whole-packet credit rule each VC counts the credits in use: one is
 added when a credit is registered toward ``rx_credit`` and one is taken when a
-flit of the VC reaches the lookup. The count is registered, so the lookup
-compares the head's length with it through a four-way multiplexer and a
-four-bit compare, beside the table lookup. Because a credit counts from the
-cycle before it is on the pin, the count is never below the credits that a
-conforming upstream holds, and such an upstream is never dropped.
+flit of the VC from the link reaches the lookup, dropped or not. The count is
+registered, so the lookup compares the head's length with it through a
+four-way multiplexer and a four-bit compare, beside the table lookup. Because
+a credit counts from the cycle before it is on the pin, the count is never
+below the credits that a conforming upstream holds, and such an upstream is
+never dropped.
+
+An upstream that sends flits without credit takes the count below zero, and
+it stays there until the credits of those flits, which are dropped, come back.
+The count is therefore signed (nine bits), and a head that meets a negative
+count is dropped. Since every flit is charged, the count follows the credits
+that the upstream holds after any number of over-long packets.
 
 The port samples ``rx_link_up`` into a register. A flit is taken only with
 the pin high. When the register falls, the port stops returning credits,
@@ -907,9 +914,19 @@ and raises an acknowledge level. That level crosses back through a two-flop
 synchronizer. The register side then pulses ``reg_ack`` with the held data and
 drops the request level, and the core side drops its acknowledge level when it
 sees the request level low. The held address, data and read data cross as
-qualified data. A core reset returns the acknowledge level to low, so a
-request in flight is carried out again after the reset, and a register reset
-drops the request level.
+qualified data. A register reset drops the request level.
+
+The core reset leaves the acknowledge level, the held read data and the
+request synchronizer alone, because the register side may already have the
+acknowledge in its synchronizer. A request whose acknowledge rose before the
+reset is therefore answered with the data taken then, and its acknowledge
+falls only when the core side sees the request level low, as without a reset.
+A request whose access the reset cuts short raised no acknowledge, so it is
+carried out again after the reset against the reset values. The core side
+starts an access only while its acknowledge level is low, and it loads the
+held read data only in the cycle in which it raises that level. The read data
+therefore never change while the register side can see the acknowledge, in
+any combination of the two resets.
 
 A request level that falls while the core side runs an access means a
 register reset. The core side finishes that access, so a write may take
@@ -931,7 +948,8 @@ The signals that cross between the clock domains are:
      - Kind
    * - ``request_level``
      - ``clk_reg`` to ``clk_core``
-     - level, two-flop synchronizer in ``qm_config_bus``
+     - level, two-flop synchronizer in ``qm_config_bus``, which the core
+       reset does not clear
    * - ``held_write``, ``held_address[15:0]``, ``held_wdata[31:0]``
      - ``clk_reg`` to ``clk_core``
      - data, stable while ``request_level`` is high
@@ -940,7 +958,8 @@ The signals that cross between the clock domains are:
      - level, two-flop synchronizer in ``qm_register_port``
    * - ``held_rdata[31:0]``
      - ``clk_core`` to ``clk_reg``
-     - data, stable while ``acknowledge_level`` is high
+     - data, loaded as ``acknowledge_level`` rises and stable until the
+       register side has dropped ``request_level``, also through a core reset
 
 The configuration bus toward each partition is ``cfg_valid``, ``cfg_write``,
 ``cfg_address`` (8 bits) and ``cfg_wdata``, registered at both ends, and the
