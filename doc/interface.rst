@@ -605,9 +605,12 @@ tile, frees every isolation queue, and returns every register of targets 0 to
 5 to its reset value. While it lasts, ``rx{p}_ready``, ``rx{p}_credit``,
 ``rx{p}_msg_valid``, ``tx{o}_valid``, ``tx{o}_link_up`` and
 ``tx{o}_msg_ready`` are low, no flit or message is accepted and no register
-request is acknowledged. After it, the links return their allotments as
-described above, the outputs wait for credits, and a waiting register request
-is carried out. The port accepts a flit in every cycle in which ``rx{p}_ready``
+access is carried out. A register access that the core domain finished before
+its reset acted is still acknowledged with its data, also while ``rst_core_n``
+is low, and a write so acknowledged is then undone by the reset. An access that
+the reset cuts short is not acknowledged. After the reset, the links return
+their allotments as described above, the outputs wait for credits, and a
+waiting or cut register request is carried out. The port accepts a flit in every cycle in which ``rx{p}_ready``
 and ``rx{p}_link_up`` are high, the first one included.
 
 A reset of a neighbor is seen on ``rx{p}_link_up`` (the upstream) and on
