@@ -331,9 +331,11 @@ module qm_port_request
 
   // STEADY READS
   // Raise the flag only when no read of a packet known to be granted can pause for four cycles, because
-  // the allocator hands the output over on it before the last tail is read. Every such packet must have
-  // its tail written, and both banks must have room for four writes.
+  // the allocator hands the output over on it before the last tail is read. Every such packet, and the
+  // one whose grant arrives in this cycle, must have its tail written, and both banks must have room for
+  // four writes.
   logic [QUEUES-1:0]       granted_complete;
+  logic [QUEUES-1:0]       grant_arriving;
   logic [QUEUES-1:0]       tail_written;
   logic [QUEUES-1:0]       tail_selected;
 
@@ -343,7 +345,9 @@ module qm_port_request
     for (int q = 0; q < QUEUES; q++) begin
       tail_written[q] = write_valid && write_tail && write_queue == QUEUE_BITS'(q);
       tail_selected[q] = select_valid && select_tail && select_queue == QUEUE_BITS'(q);
-      granted_complete[q] = complete[q] >= COMPLETE_BITS'(pending[q] - PENDING_BITS'(outstanding[q]));
+      grant_arriving[q] = grant_valid_q && granted_queue == QUEUE_BITS'(q);
+      granted_complete[q] = grant_arriving[q] ? complete[q] > COMPLETE_BITS'(pending[q] - PENDING_BITS'(outstanding[q]))
+                                              : complete[q] >= COMPLETE_BITS'(pending[q] - PENDING_BITS'(outstanding[q]));
       whole[q] = complete[q] > COMPLETE_BITS'(pending[q])
               || (complete[q] == COMPLETE_BITS'(pending[q]) && (tail_written[q] || tail_selected[q]));
     end
