@@ -153,25 +153,30 @@ module qm_allocator
   // output does not wait behind the port's packets for other outputs.
   logic [PORTS-1:0][PORT_FLITS_BITS-1:0] port_flits;
   logic [PORTS-1:0]                      port_ready;
-  logic [PORTS-1:0]                      port_low;
 
   // PORT DRAIN
-  // Hand the output over before the holder's last tail is read only if every flit granted to the holder
-  // passes its crossbar input before the new head arrives, four cycles on. The holder's steady flag (sent
-  // two cycles ago) covers the grants it knew of, and the grants of the last four cycles must be for whole
-  // packets. At most four flits may remain, and at most one, two and three from the grants of the last
-  // one, two and three cycles, because a port reads a flit two cycles after its grant at the earliest.
+  // Hand the output over before the holder's last tail is read only if every flit of the holder's packets
+  // for the output passes its crossbar input before the new head arrives, four cycles on. The holder's
+  // steady flag (sent two cycles ago) covers its grants up to four cycles ago, and the grants of the last
+  // three cycles must be for whole packets. At most four flits may remain up to the last one for the
+  // output, and at most one, two and three from the grants of the last one, two and three cycles, because
+  // a port reads a flit two cycles after its grant at the earliest.
   logic [PORTS-1:0][2:0] recent_flits [2];   // flits of the grants one and two cycles ago, counted up to four
   logic [PORTS-1:0]      recent_ok;
-  logic [PORTS-1:0][3:0] recent_partial;     // grants of the last four cycles for packets not yet whole
-  logic [PORTS-1:0]      drained;
+  logic [PORTS-1:0][2:0] recent_partial;     // grants of the last three cycles for packets not yet whole
 
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      drained[p] = read_steady_q[p] & recent_ok[p] & (recent_partial[p] == '0)
-                 & (flit_passed[p] ? port_ready[p] : port_low[p]);
-    end
-  end
+  // HOLDER REACH
+  // The port reads in grant order, so the packets granted to the holder after its last one for the
+  // output do not delay the output. The output keeps its own copy of the holder's recent grants, taken
+  // at its last grant and aged without the later ones, and counts the holder's flits up to and including
+  // its last flit for the output.
+  logic [OUTPUTS-1:0][PORT_FLITS_BITS-1:0] reach;
+  logic [OUTPUTS-1:0]                      reach_ready;
+  logic [OUTPUTS-1:0]                      reach_low;
+  logic [OUTPUTS-1:0][2:0]                 reach_flits [2];
+  logic [OUTPUTS-1:0]                      reach_ok;
+  logic [OUTPUTS-1:0][2:0]                 reach_partial;
+  logic [OUTPUTS-1:0]                      drained;
 
   // ELIGIBILITY
   // Compare only the low four bits of the count, because a set credit flag covers a whole packet of any
@@ -192,9 +197,9 @@ module qm_allocator
   end
 
   // OUTPUT ARBITRATION
-  // Grant the holder again while its turn lasts, and move on round-robin once the turn has ended and the
-  // last tail is reported read. The crossbar follows a new holder one cycle after the grant, so it still
-  // steers that tail to the output.
+  // Grant the holder again while its turn lasts, and move on round-robin once the holder has drained for
+  // the output or its last tail is reported read. The crossbar follows a new holder one cycle after the
+  // grant, so it still steers that tail to the output.
   always_comb begin
     tail_read = '0;
     for (int p = 0; p < PORTS; p++) begin
@@ -203,6 +208,16 @@ module qm_allocator
           tail_read[o] = 1'b1;
         end
       end
+    end
+  end
+
+  // A holder that cannot be granted now and whose latest grant went to another output reads that packet
+  // before its next one for this output, so its turn ends as soon as another port can be served.
+  logic [OUTPUTS-1:0] holder_own;
+
+  always_comb begin
+    for (int o = 0; o < OUTPUTS; o++) begin
+      holder_own[o] = input_pointer[holder[o]] == 2'(o + 1);
     end
   end
 
@@ -223,10 +238,12 @@ module qm_allocator
       others = |(eligible[o] & ~holder_onehot);
       busy = (unread[o] != '0) & ~((unread[o] == IN_FLIGHT_BITS'(1)) & tail_read[o]);
       hold[o] = turn_open[o] & holder_eligible & (~turn_flits[o][TURN_BITS-1] | ~others);
-      turn_end[o] = turn_open[o] & others & (~holder_wanted | turn_flits[o][TURN_BITS-1]);
+      turn_end[o] = turn_open[o] & others & (~holder_wanted | turn_flits[o][TURN_BITS-1] | (~holder_own[o] & ~holder_eligible));
+      drained[o] = read_steady_q[holder[o]] & (flit_passed[holder[o]] ? reach_ready[o] : reach_low[o])
+                 & reach_ok[o] & (reach_partial[o] == '0);
       if (hold[o]) begin
         offer[o] = holder_onehot;
-      end else if (!busy || drained[holder[o]]) begin
+      end else if (!busy || drained[o]) begin
         offer[o] = round_robin(eligible[o], holder[o] + 2'd1);
       end else begin
         offer[o] = '0;
@@ -270,11 +287,41 @@ module qm_allocator
   end
 
   // Port flit counts and drain flags
+  logic [OUTPUTS-1:0][PORTS-1:0][PORT_FLITS_BITS-1:0] grant_after;   // port's flits after a grant of the output
+  logic [OUTPUTS-1:0][PORTS-1:0]                      grant_ready;
+  logic [OUTPUTS-1:0][PORTS-1:0]                      grant_low;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        grant_after[o][p] = port_flits[p] - PORT_FLITS_BITS'(flit_passed[p]) + PORT_FLITS_BITS'(head_length[o][p])
+                          + PORT_FLITS_BITS'(1);
+        grant_ready[o][p] = grant_after[o][p] <= PORT_FLITS_BITS'(PORT_FLITS_READY);
+        grant_low[o][p] = grant_after[o][p] <= PORT_FLITS_BITS'(DRAIN_FLITS);
+      end
+    end
+  end
+
+  // Recent-grant state of each port after a grant of each output, ready before the grant settles
+  logic [OUTPUTS-1:0][PORTS-1:0][2:0] grant_flits;
+  logic [OUTPUTS-1:0][PORTS-1:0]      grant_ok;
+  logic [PORTS-1:0]                   idle_ok;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      idle_ok[p] = recent_flits[0][p] <= 3'd2 && 4'(recent_flits[0][p]) + 4'(recent_flits[1][p]) <= 4'd3;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        grant_flits[o][p] = (head_length[o][p] > LENGTH_BITS'(2)) ? 3'd4 : 3'(head_length[o][p]) + 3'd1;
+        grant_ok[o][p] = head_length[o][p] == '0 && recent_flits[0][p] <= 3'd1
+                       && recent_flits[0][p] + recent_flits[1][p] <= 3'd2;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_flits <= '0;
       port_ready <= '1;
-      port_low <= '1;
       recent_flits[0] <= '0;
       recent_flits[1] <= '0;
       recent_ok <= '0;
@@ -284,39 +331,66 @@ module qm_allocator
         logic [PORT_FLITS_BITS-1:0] kept;
         logic [PORT_FLITS_BITS-1:0] added;
         logic                       ready_added;
-        logic                       low_added;
-        logic [2:0]                 granted_flits;
-        logic                       single;
+        logic [2:0]                 flits_added;
+        logic                       ok_added;
         logic                       partial;
         kept = port_flits[p] - PORT_FLITS_BITS'(flit_passed[p]);
         added = kept;
         ready_added = 1'b0;
-        low_added = 1'b0;
-        granted_flits = '0;
-        single = 1'b0;
+        flits_added = '0;
+        ok_added = 1'b0;
         partial = 1'b0;
         for (int o = 0; o < OUTPUTS; o++) begin
-          logic [PORT_FLITS_BITS-1:0] after;
-          after = kept + PORT_FLITS_BITS'(head_length[o][p]) + PORT_FLITS_BITS'(1);
           if (chosen[p][o]) begin
-            added = after;
-            ready_added = after <= PORT_FLITS_BITS'(PORT_FLITS_READY);
-            low_added = after <= PORT_FLITS_BITS'(DRAIN_FLITS);
-            granted_flits = (head_length[o][p] > LENGTH_BITS'(2)) ? 3'd4 : 3'(head_length[o][p]) + 3'd1;
-            single = head_length[o][p] == '0;
+            added = grant_after[o][p];
+            ready_added = grant_ready[o][p];
+            flits_added = grant_flits[o][p];
+            ok_added = grant_ok[o][p];
             partial = !head_whole[o][p];
           end
         end
         port_flits[p] <= (|chosen[p]) ? added : kept;
         port_ready[p] <= (|chosen[p]) ? ready_added : (kept <= PORT_FLITS_BITS'(PORT_FLITS_READY));
-        port_low[p] <= (|chosen[p]) ? low_added : (kept <= PORT_FLITS_BITS'(DRAIN_FLITS));
-        recent_flits[0][p] <= granted_flits;
+        recent_flits[0][p] <= flits_added;
         recent_flits[1][p] <= recent_flits[0][p];
-        recent_partial[p] <= {recent_partial[p][2:0], partial};
-        if (|chosen[p]) begin
-          recent_ok[p] <= single && recent_flits[0][p] <= 3'd1 && recent_flits[0][p] + recent_flits[1][p] <= 3'd2;
-        end else begin
-          recent_ok[p] <= recent_flits[0][p] <= 3'd2 && 4'(recent_flits[0][p]) + 4'(recent_flits[1][p]) <= 4'd3;
+        recent_partial[p] <= {recent_partial[p][1:0], partial};
+        recent_ok[p] <= (|chosen[p]) ? ok_added : idle_ok[p];
+      end
+    end
+  end
+
+  // The reach restarts at the granted port's new count and state, and otherwise ages as if the holder
+  // had no further grant.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reach <= '0;
+      reach_ready <= '1;
+      reach_low <= '1;
+      reach_flits[0] <= '0;
+      reach_flits[1] <= '0;
+      reach_ok <= '0;
+      reach_partial <= '0;
+    end else begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        logic [PORT_FLITS_BITS-1:0] left;
+        left = reach[o] - PORT_FLITS_BITS'(flit_passed[holder[o]] && reach[o] != '0);
+        reach[o] <= left;
+        reach_ready[o] <= left <= PORT_FLITS_BITS'(PORT_FLITS_READY);
+        reach_low[o] <= left <= PORT_FLITS_BITS'(DRAIN_FLITS);
+        reach_flits[0][o] <= '0;
+        reach_flits[1][o] <= reach_flits[0][o];
+        reach_ok[o] <= reach_flits[0][o] <= 3'd2 && 4'(reach_flits[0][o]) + 4'(reach_flits[1][o]) <= 4'd3;
+        reach_partial[o] <= {reach_partial[o][1:0], 1'b0};
+        for (int p = 0; p < PORTS; p++) begin
+          if (grant[o][p]) begin
+            reach[o] <= grant_after[o][p];
+            reach_ready[o] <= grant_ready[o][p];
+            reach_low[o] <= grant_low[o][p];
+            reach_flits[0][o] <= grant_flits[o][p];
+            reach_flits[1][o] <= recent_flits[0][p];
+            reach_ok[o] <= grant_ok[o][p];
+            reach_partial[o] <= {recent_partial[p][1:0], !head_whole[o][p]};
+          end
         end
       end
     end
@@ -527,6 +601,8 @@ module qm_allocator
       tail_read[o] |-> (unread[o] != '0));
     read_before_passed: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       unread[o] <= in_flight[o]);
+    reach_within_port: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      reach[o] <= port_flits[holder[o]]);
     one_grant_per_output: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       $onehot0(grant[o]));
     no_grant_while_discarding: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
