@@ -251,6 +251,8 @@ module qm_iso_table
   logic [SET_BITS-1:0]   want_set;
   logic [ISO_QUEUES-1:0] free_way;
   logic [ISO_QUEUES-1:0] other_walker;   // free, and not in the group of the walker of its VC's standard queue
+  logic [ISO_QUEUES-1:0] spare_walker;   // also in a group without an allocated isolation queue
+  logic [VCS-1:0]        group_taken;
   logic                  found_free;
   logic [ISO_BITS-1:0]   new_entry;
   logic                  do_allocate;
@@ -267,12 +269,17 @@ module qm_iso_table
     end
     present = |present_hit;
     found_free = |free_way;
+    group_taken = '0;
+    for (int i = 0; i < ISO_QUEUES; i++) begin
+      group_taken[i % VCS] = group_taken[i % VCS] | allocated[i];
+    end
     for (int i = 0; i < ISO_QUEUES; i++) begin
       other_walker[i] = free_way[i] && (VCS + i) % VCS != 32'(want_vc);
+      spare_walker[i] = other_walker[i] && !group_taken[i % VCS];
     end
     new_entry = '0;
     for (int i = ISO_QUEUES-1; i >= 0; i--) begin
-      if (other_walker != '0 ? other_walker[i] : free_way[i]) begin
+      if (spare_walker != '0 ? spare_walker[i] : other_walker != '0 ? other_walker[i] : free_way[i]) begin
         new_entry = ISO_BITS'(i);
       end
     end
