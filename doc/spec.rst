@@ -156,12 +156,15 @@ An isolation queue serves one VC, so it never has two packets open at once
 and its single list is read a packet at a time. Flows of one key on several
 VCs take one entry for each VC.
 
-A new entry takes the lowest free way of its set whose queue is outside the
+A new entry takes the lowest free way of its set whose queue lies outside the
 group of the walker that serves the standard queue of its VC (see "Link
-walkers"), and the lowest free way if there is none. Its backlog is then
-scanned by another walker while the standard queue's walker still follows
-the flow's older packets, because the standard queue holds its walker until
-its last scanned word is read.
+walkers") and in a group without an allocated isolation queue. Failing that
+it takes the lowest free way outside the standard queue's group, and else the
+lowest free way. Its backlog is then scanned by another walker while the
+standard queue's walker still follows the flow's older packets, because the
+standard queue holds its walker until its last scanned word is read. Another
+isolation queue can hold a walker as long, and one in Xoff or without credit
+is read slowly.
 
 Queues are numbered 0 to 3 for the standard queues (by VC) and 4 to
 ``3+ISO_QUEUES`` for the isolation queues. Isolation queue i has the message
@@ -479,7 +482,8 @@ any packet that it knows to be granted:
 
 * Every packet in the read list has its tail written. Each queue counts the
   packets whose tail is written and not yet read, and the count must be at
-  least the queue's packets that are granted and not yet read.
+  least the queue's packets that are granted and not yet read, the arriving
+  grant included.
 * Each bank holds its reserved slot and at least three more free slots, so
   the writes of four cycles find room in either bank. Each bank counts the
   free slots of its bitmap for this.
@@ -646,8 +650,11 @@ those whose tail has not yet passed its input register.
   request it can serve, once the holder has drained (below), and that port
   then holds it for a turn.
 * A turn lasts while the holder has a request that the output can serve, up
-  to 64 flits, which keeps the ports' shares fair. The output then changes to
-  the next waiting port in round-robin order once the holder has drained.
+  to 64 flits, which keeps the ports' shares fair. It also ends when the
+  holder cannot be granted in this cycle and its latest grant went to
+  another output, because its next packet for this output would follow that
+  packet. The output then changes to the next waiting port in round-robin
+  order once the holder has drained.
 * Each port receives at most one grant per cycle. Ports take turns
   round-robin among the outputs that want to grant them.
 * Each port has a count of the flits granted to it that have not yet passed
@@ -660,21 +667,27 @@ those whose tail has not yet passed its input register.
 
 A head granted to a new port reaches the crossbar input five cycles after the
 grant at the earliest (the grant registers of both partitions, the read and
-the port's output register). The holder has drained when all the flits
-granted to it are certain to pass its crossbar input within four cycles, so
-the new head follows the last of them with no idle cycle. The allocator takes
-this from its own state and the holder's pins:
+the port's output register). The holder has drained for an output when all
+its flits for that output are certain to pass its crossbar input within four
+cycles, so the new head follows the last of them with no idle cycle. Since
+the port reads in grant order, only the holder's grants up to its last one
+for the output count. At each grant the output records the holder's flit
+count after the grant and a copy of the holder's grants of the last three
+cycles, and then ages both without the holder's later grants. The allocator
+takes the rest from the holder's pins:
 
 * the holder's ``xq_read_steady``, after its capture register, is high, so
   no read of a packet that the port knew to be granted pauses until the next
   cycle,
-* every packet granted to the holder in the last four cycles, which the port
-  did not yet know of, was requested with ``xq_req_whole``,
-* at most four of the holder's granted flits have not passed its crossbar
-  input, counting the one that passes in this cycle as passed,
-* the grants of the last one, two and three cycles hold at most one, two and
-  three flits together, because the port reads a granted flit two cycles
-  after the grant at the earliest.
+* every packet granted to the holder in the last three cycles, up to its last
+  grant for the output, was requested with ``xq_req_whole``, because the
+  flag covers only the grants that had reached the port when it was set,
+* at most four of the holder's flits up to its last one for the output have
+  not passed its crossbar input, counting the one that passes in this cycle
+  as passed,
+* the holder's grants of the last one, two and three cycles up to that grant
+  hold at most one, two and three flits together, because the port reads a
+  granted flit two cycles after the grant at the earliest.
 
 The holder has also drained when every packet granted on the output has been
 reported read by ``xq_tail_valid`` (after the capture register, with the
