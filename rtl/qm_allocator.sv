@@ -153,6 +153,7 @@ module qm_allocator
   // output does not wait behind the port's packets for other outputs.
   logic [PORTS-1:0][PORT_FLITS_BITS-1:0] port_flits;
   logic [PORTS-1:0]                      port_ready;
+  logic [PORTS-1:0]                      port_low;
 
   // PORT DRAIN
   // Hand the output over before the holder's last tail is read only if every flit of the holder's packets
@@ -167,16 +168,45 @@ module qm_allocator
 
   // HOLDER REACH
   // The port reads in grant order, so the packets granted to the holder after its last one for the
-  // output do not delay the output. The output keeps its own copy of the holder's recent grants, taken
-  // at its last grant and aged without the later ones, and counts the holder's flits up to and including
-  // its last flit for the output.
+  // output do not delay the output. In the cycle after its grant the output takes the holder's count and
+  // recent grants from the port's registers, and from then on keeps its own copy, aged without the
+  // holder's later grants. Registering the grant first keeps the copy off the grant path.
+  logic [OUTPUTS-1:0]                      output_granted;   // the output granted in the previous cycle
   logic [OUTPUTS-1:0][PORT_FLITS_BITS-1:0] reach;
   logic [OUTPUTS-1:0]                      reach_ready;
   logic [OUTPUTS-1:0]                      reach_low;
   logic [OUTPUTS-1:0][2:0]                 reach_flits [2];
   logic [OUTPUTS-1:0]                      reach_ok;
   logic [OUTPUTS-1:0][2:0]                 reach_partial;
+  logic [OUTPUTS-1:0][PORT_FLITS_BITS-1:0] held_count;
+  logic [OUTPUTS-1:0]                      held_ready;
+  logic [OUTPUTS-1:0]                      held_low;
+  logic [OUTPUTS-1:0][2:0]                 held_flits [2];
+  logic [OUTPUTS-1:0]                      held_ok;
+  logic [OUTPUTS-1:0][2:0]                 held_partial;
   logic [OUTPUTS-1:0]                      drained;
+
+  always_comb begin
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (output_granted[o]) begin
+        held_count[o] = port_flits[holder[o]];
+        held_ready[o] = port_ready[holder[o]];
+        held_low[o] = port_low[holder[o]];
+        held_flits[0][o] = recent_flits[0][holder[o]];
+        held_flits[1][o] = recent_flits[1][holder[o]];
+        held_ok[o] = recent_ok[holder[o]];
+        held_partial[o] = recent_partial[holder[o]];
+      end else begin
+        held_count[o] = reach[o];
+        held_ready[o] = reach_ready[o];
+        held_low[o] = reach_low[o];
+        held_flits[0][o] = reach_flits[0][o];
+        held_flits[1][o] = reach_flits[1][o];
+        held_ok[o] = reach_ok[o];
+        held_partial[o] = reach_partial[o];
+      end
+    end
+  end
 
   // ELIGIBILITY
   // Compare only the low four bits of the count, because a set credit flag covers a whole packet of any
@@ -239,8 +269,8 @@ module qm_allocator
       busy = (unread[o] != '0) & ~((unread[o] == IN_FLIGHT_BITS'(1)) & tail_read[o]);
       hold[o] = turn_open[o] & holder_eligible & (~turn_flits[o][TURN_BITS-1] | ~others);
       turn_end[o] = turn_open[o] & others & (~holder_wanted | turn_flits[o][TURN_BITS-1] | (~holder_own[o] & ~holder_eligible));
-      drained[o] = read_steady_q[holder[o]] & (flit_passed[holder[o]] ? reach_ready[o] : reach_low[o])
-                 & reach_ok[o] & (reach_partial[o] == '0);
+      drained[o] = read_steady_q[holder[o]] & (flit_passed[holder[o]] ? held_ready[o] : held_low[o])
+                 & held_ok[o] & (held_partial[o] == '0);
       if (hold[o]) begin
         offer[o] = holder_onehot;
       end else if (!busy || drained[o]) begin
@@ -322,6 +352,7 @@ module qm_allocator
     if (!rst_n) begin
       port_flits <= '0;
       port_ready <= '1;
+      port_low <= '1;
       recent_flits[0] <= '0;
       recent_flits[1] <= '0;
       recent_ok <= '0;
@@ -331,12 +362,14 @@ module qm_allocator
         logic [PORT_FLITS_BITS-1:0] kept;
         logic [PORT_FLITS_BITS-1:0] added;
         logic                       ready_added;
+        logic                       low_added;
         logic [2:0]                 flits_added;
         logic                       ok_added;
         logic                       partial;
         kept = port_flits[p] - PORT_FLITS_BITS'(flit_passed[p]);
         added = kept;
         ready_added = 1'b0;
+        low_added = 1'b0;
         flits_added = '0;
         ok_added = 1'b0;
         partial = 1'b0;
@@ -344,6 +377,7 @@ module qm_allocator
           if (chosen[p][o]) begin
             added = grant_after[o][p];
             ready_added = grant_ready[o][p];
+            low_added = grant_low[o][p];
             flits_added = grant_flits[o][p];
             ok_added = grant_ok[o][p];
             partial = !head_whole[o][p];
@@ -351,6 +385,7 @@ module qm_allocator
         end
         port_flits[p] <= (|chosen[p]) ? added : kept;
         port_ready[p] <= (|chosen[p]) ? ready_added : (kept <= PORT_FLITS_BITS'(PORT_FLITS_READY));
+        port_low[p] <= (|chosen[p]) ? low_added : (kept <= PORT_FLITS_BITS'(DRAIN_FLITS));
         recent_flits[0][p] <= flits_added;
         recent_flits[1][p] <= recent_flits[0][p];
         recent_partial[p] <= {recent_partial[p][1:0], partial};
@@ -359,10 +394,10 @@ module qm_allocator
     end
   end
 
-  // The reach restarts at the granted port's new count and state, and otherwise ages as if the holder
-  // had no further grant.
+  // Age the holder's state as if it had no further grant
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      output_granted <= '0;
       reach <= '0;
       reach_ready <= '1;
       reach_low <= '1;
@@ -373,25 +408,15 @@ module qm_allocator
     end else begin
       for (int o = 0; o < OUTPUTS; o++) begin
         logic [PORT_FLITS_BITS-1:0] left;
-        left = reach[o] - PORT_FLITS_BITS'(flit_passed[holder[o]] && reach[o] != '0);
+        output_granted[o] <= |grant[o];
+        left = held_count[o] - PORT_FLITS_BITS'(flit_passed[holder[o]] && held_count[o] != '0);
         reach[o] <= left;
         reach_ready[o] <= left <= PORT_FLITS_BITS'(PORT_FLITS_READY);
         reach_low[o] <= left <= PORT_FLITS_BITS'(DRAIN_FLITS);
         reach_flits[0][o] <= '0;
-        reach_flits[1][o] <= reach_flits[0][o];
-        reach_ok[o] <= reach_flits[0][o] <= 3'd2 && 4'(reach_flits[0][o]) + 4'(reach_flits[1][o]) <= 4'd3;
-        reach_partial[o] <= {reach_partial[o][1:0], 1'b0};
-        for (int p = 0; p < PORTS; p++) begin
-          if (grant[o][p]) begin
-            reach[o] <= grant_after[o][p];
-            reach_ready[o] <= grant_ready[o][p];
-            reach_low[o] <= grant_low[o][p];
-            reach_flits[0][o] <= grant_flits[o][p];
-            reach_flits[1][o] <= recent_flits[0][p];
-            reach_ok[o] <= grant_ok[o][p];
-            reach_partial[o] <= {recent_partial[p][1:0], !head_whole[o][p]};
-          end
-        end
+        reach_flits[1][o] <= held_flits[0][o];
+        reach_ok[o] <= held_flits[0][o] <= 3'd2 && 4'(held_flits[0][o]) + 4'(held_flits[1][o]) <= 4'd3;
+        reach_partial[o] <= {held_partial[o][1:0], 1'b0};
       end
     end
   end
@@ -602,7 +627,7 @@ module qm_allocator
     read_before_passed: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       unread[o] <= in_flight[o]);
     reach_within_port: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      reach[o] <= port_flits[holder[o]]);
+      held_count[o] <= port_flits[holder[o]]);
     one_grant_per_output: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       $onehot0(grant[o]));
     no_grant_while_discarding: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
