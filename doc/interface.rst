@@ -315,7 +315,8 @@ An isolation queue is allocated in one of three ways:
 
 * The port's own detection: a standard queue holds more than
   ``INPUT_THRESHOLD`` flits. A queue with the one-hop key of the egress port of
-  its oldest packet and the standard queue's VC is allocated, if none exists.
+  its oldest packet not yet requested from the central partition and the
+  standard queue's VC is allocated, if none exists.
 * The central partition's detection: the flits held in the tile toward an
   egress port exceed ``OUTPUT_THRESHOLD``, which makes that port a congestion
   root. A flit that a port receives toward it three or more cycles after the

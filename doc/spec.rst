@@ -590,8 +590,9 @@ Congestion handling
   dropped, in the cycle in which it is processed. The central partition sends
   no further notification to the port until the answer has arrived.
 * The port's own detection takes the standard queues in turn. A standard queue
-  above ``INPUT_THRESHOLD`` whose oldest packet's descriptor is known asks for
-  the one-hop key of that packet's egress port, with the queue's VC.
+  above ``INPUT_THRESHOLD`` whose front descriptor is known (its oldest packet
+  not yet requested) asks for the one-hop key of that packet's egress port,
+  with the queue's VC.
 * Occupancy is the select count minus the dequeue count. Propagation, Xoff and
   Xon follow the thresholds of the interface note. Xoff and Xon are sent only
   for propagated queues.
