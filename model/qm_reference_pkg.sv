@@ -227,6 +227,7 @@ package qm_reference_pkg;
     bit head;
     bit tail;
     bit short;                              // head sent without credit for its whole packet
+    bit uncredited;                         // sent whether or not the upstream holds a credit
     int wait_cycles;
   endclass
 

@@ -589,7 +589,8 @@ module qm_tile_tb;
     if (raw_fifo[p].size() > 0) begin
       flit = raw_fifo[p][0];
       needed = flit.head && !flit.short ? flit.packet.length : 1;
-      if (cycle < raw_last[p] + 1 + flit.wait_cycles || link_credits[p].credits[flit.packet.vc] < needed)
+      if (cycle < raw_last[p] + 1 + flit.wait_cycles
+          || (!flit.uncredited && link_credits[p].credits[flit.packet.vc] < needed))
         return;
       void'(raw_fifo[p].pop_front());
       raw_last[p] = cycle;
@@ -4839,6 +4840,80 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // OVER-LONG HEADS IN A ROW
+  // Port 0's VC0 holds 127 flits toward output 1, which returns no credit, so the upstream holds one
+  // credit. The upstream then sends packets longer than that in consecutive cycles, without credit for
+  // their body flits. Each must be dropped and counted, and its credits must come back, so that the
+  // port's count stays equal to the upstream's. A one-flit packet on the last credit is then taken.
+  function automatic void raw_uncredited_packet(int link, qm_packet packet);
+    raw_packet(link, packet, 0);
+    for (int k = raw_fifo[link].size() - packet.length; k < raw_fifo[link].size(); k++)
+      raw_fifo[link][k].uncredited = 1;
+  endfunction
+
+  task automatic wait_link_credits(int p, int vc, int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (link_credits[p].credits[vc] != count && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (link_credits[p].credits[vc] != count)
+      fail($sformatf("%s: link %0d vc %0d holds %0d credits, expected %0d", what, p, vc, link_credits[p].credits[vc],
+                     count));
+  endtask
+
+  task automatic test_long_head_repeat();
+    int lengths[5] = '{16, 2, 16, 3, 9};
+    qm_packet held[$];
+    qm_packet packet;
+    logic [31:0] dropped;
+    watchdog_cycles = 20000;
+    set_downstream(1, 0, 16, 0);
+    power_up();
+    reg_write_value(port_register(0, 0), 32'h0);
+    reg_write_value(central_register(0), 32'h0);
+    use_credits(0, 0, 20);
+    for (int k = 0; k < 7; k++)
+      held.push_back(send_routed(0, 0, 16, 20, 0, 0));
+    held.push_back(send_routed(0, 0, 15, 20, 0, 0));
+    wait_link_credits(0, 0, 1, 400, "port 0 with 127 flits held");
+    wait_cycles(40);
+    reg_check(port_register(0, 'h17), 127, "OCCUPANCY of port 0 with 127 flits held");
+    reg_read(port_register(0, 'h12), dropped);
+
+    foreach (lengths[i]) begin
+      note($sformatf("port 0: %0d-flit packet sent on one credit", lengths[i]));
+      packet = make_routed(0, 0, lengths[i], 21, 0, 0);
+      raw_uncredited_packet(0, packet);
+      wait_transferred(packet, lengths[i], 100, "over-long packet");
+      wait_link_credits(0, 0, 1, 100, $sformatf("port 0 after a dropped %0d-flit packet", lengths[i]));
+      wait_cycles(20);
+      dropped += lengths[i];
+      reg_check(port_register(0, 'h12), dropped, $sformatf("DROPPED_BODY after a %0d-flit packet on one credit",
+                                                          lengths[i]));
+      reg_check(port_register(0, 'h17), 127, $sformatf("OCCUPANCY after a %0d-flit packet on one credit", lengths[i]));
+    end
+
+    // the last credit still takes a packet, and a head after it is dropped
+    packet = make_routed(0, 0, 1, 21, 0, 0);
+    raw_packet(0, packet, 0);
+    held.push_back(packet);
+    wait_cycles(40);
+    reg_check(port_register(0, 'h12), dropped, "DROPPED_BODY after a one-flit packet on the last credit");
+    reg_check(port_register(0, 'h17), 128, "OCCUPANCY after a one-flit packet on the last credit");
+    packet = make_routed(0, 0, 1, 21, 0, 0);
+    raw_uncredited_packet(0, packet);
+    wait_cycles(40);
+    reg_check(port_register(0, 'h12), dropped + 1, "DROPPED_BODY after a one-flit packet with no credit");
+    reg_check(port_register(0, 'h17), 128, "OCCUPANCY after a one-flit packet with no credit");
+
+    set_downstream(1, 0, 16, 1);
+    wait_delivered(held, 3000, "port 0 packets after the over-long heads");
+    drain();
+    check_counters();
+  endtask
+
   task automatic restart_bench();
     monitor_on = 0;
     reg_monitor_on = 0;
@@ -4901,6 +4976,7 @@ module qm_tile_tb;
       "iso_backlog": test_iso_backlog();
       "walker_join": test_walker_join();
       "walker_yield": test_walker_yield();
+      "long_head_repeat": test_long_head_repeat();
       default: fail({"unknown test ", test_name});
     endcase
     end_test();
