@@ -4840,6 +4840,76 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // RECORDS OF A DOWNSTREAM THAT IS RESET
+  // Port 1 holds five packets in a queue that output 2's downstream put in Xoff. The downstream is then
+  // reset, which ends its records and their Xoff, so the packets must leave and the queue must be
+  // released as an unlinked queue is. Port 3's record from output 3 stays in Xoff throughout.
+  task automatic test_downstream_reset_records();
+    int widths[3] = '{4, 17, 40};
+    int queues[3] = '{5, 11, 2};
+    qm_packet held[$];
+    qm_packet kept[$];
+    logic [31:0] allocations;
+    logic [31:0] releases;
+    watchdog_cycles = 40000;
+    power_up();
+    reg_write_value(port_register(3, 5), 32'hffff);
+    downstream_message(3, KIND_ISOLATION, 3, 6, 1, make_key(12, 0, 0), 50, 2);
+    wait_cycles(30);
+    downstream_message(3, KIND_XOFF, 3, 6, 0, 0, 50);
+    wait_cycles(20);
+    for (int k = 0; k < 2; k++)
+      kept.push_back(send_routed(3, 2, 4, 50, 12, k));
+
+    for (int episode = 0; episode < 3; episode++) begin
+      note($sformatf("downstream of output 2 reset for %0d cycles with queue %0d of its records in Xoff",
+                     widths[episode], queues[episode]));
+      reg_read(port_register(1, 'h14), allocations);
+      reg_read(port_register(1, 'h15), releases);
+      downstream_message(2, KIND_ISOLATION, 1, queues[episode], 1, make_key(40, 0, 0), 34, 0);
+      wait_cycles(30);
+      reg_check(port_register(1, 'h14), allocations + 1, "ALLOCATIONS of port 1 after the isolation message");
+      downstream_message(2, KIND_XOFF, 1, queues[episode], 0, 0, 34);
+      wait_cycles(20);
+      held.delete();
+      for (int k = 0; k < 5; k++)
+        held.push_back(send_routed(1, 0, 4, 34, 40, 50 + k));
+      wait_cycles(200);
+      expect_held(held, "port 1: queue in Xoff before the downstream reset");
+
+      downstream_on[2] = 0;
+      wait_cycles(widths[episode]);
+      downstream_on[2] = 1;
+      wait_delivered(held, 1000, $sformatf("port 1: queue in Xoff after a downstream reset of %0d cycles",
+                                           widths[episode]));
+
+      // the key is held but unlinked, so a new isolation message links it again
+      if (episode == 2) begin
+        downstream_message(2, KIND_ISOLATION, 1, 9, 1, make_key(40, 0, 0), 34, 0);
+        wait_cycles(20);
+        downstream_message(2, KIND_XOFF, 1, 9, 0, 0, 34);
+        wait_cycles(20);
+        held.delete();
+        for (int k = 0; k < 2; k++)
+          held.push_back(send_routed(1, 0, 4, 34, 40, 60 + k));
+        wait_cycles(200);
+        expect_held(held, "port 1: queue linked again after the downstream reset");
+        reg_check(port_register(1, 'h14), allocations + 1, "ALLOCATIONS of port 1 after the queue was linked again");
+        downstream_message(2, KIND_XON, 1, 9, 0, 0, 34);
+        wait_delivered(held, 300, "port 1: queue after the Xon of its new record");
+      end
+      wait_cycles(256 + 100);
+      reg_check(port_register(1, 'h15), releases + 1, "RELEASES of port 1 after the queue emptied");
+      reg_check(port_register(1, 'h16), 0, "ACTIVE_QUEUES of port 1 after the release");
+    end
+
+    expect_held(kept, "port 3: queue in Xoff from output 3 while output 2 was reset");
+    downstream_message(3, KIND_XON, 3, 6, 0, 0, 50);
+    wait_delivered(kept, 300, "port 3: queue after the Xon from output 3");
+    drain();
+    check_counters();
+  endtask
+
   // OVER-LONG HEADS IN A ROW
   // Port 0's VC0 holds 127 flits toward output 1, which returns no credit, so the upstream holds one
   // credit. The upstream then sends packets longer than that in consecutive cycles, without credit for
@@ -4976,6 +5046,7 @@ module qm_tile_tb;
       "iso_backlog": test_iso_backlog();
       "walker_join": test_walker_join();
       "walker_yield": test_walker_yield();
+      "downstream_reset_records": test_downstream_reset_records();
       "long_head_repeat": test_long_head_repeat();
       default: fail({"unknown test ", test_name});
     endcase
