@@ -4910,6 +4910,89 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // REGISTER READS ACROSS A CORE RESET
+  // One read per case, with a core reset of 4 to 7 cycles from the given number of core cycles after the
+  // register cycle of the request. The request starts on a falling register edge in the given quarter
+  // of the core period. The answer may come before the reset or after it, but always with the value.
+  realtime core_edge_time = 0;
+
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
+
+  task automatic core_reset_read(logic [15:0] address, int phase, int delay, int width, output logic [31:0] data);
+    int start;
+    int quarter;
+    do begin
+      @(negedge clk_reg);
+      quarter = int'($floor(4.0 * ($realtime - core_edge_time) / core_period));
+    end while (quarter != phase);
+    start = ack_count;
+    ack_expected = 1;
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    fork
+      begin
+        @(negedge clk_reg);
+        reg_req = 1'b0;
+        reg_addr = 16'(random_word());
+      end
+      begin
+        @(posedge clk_reg);
+        repeat (delay) @(posedge clk_core);
+        core_reset_assert();
+        repeat (width) @(posedge clk_core);
+        core_reset_release();
+      end
+    join
+    reg_wait(start, data, $sformatf("read of %h with a core reset %0d cycles after it", address, delay));
+    wait_links_up();
+    wait_cycles(ALLOTMENT + 8);
+  endtask
+
+  task automatic test_reg_read_core_reset();
+    logic [15:0] address[3];
+    logic [31:0] expected[3];
+    string name[3];
+    logic [31:0] data;
+    logic [31:0] first_wrong;
+    int wrong;
+    int low;
+    int high;
+    watchdog_cycles = 400000;
+    power_up();
+    address = '{register_address(5, 0), port_register(1, 5), central_register(1)};
+    expected = '{32'h5143_0100, 256, 64};
+    name = '{"IDENTITY", "RELEASE_TIME of port 1", "OUTPUT_THRESHOLD"};
+    reg_write_value(address[1], expected[1]);
+    reg_write_value(address[2], expected[2]);
+
+    for (int target = 0; target < 3; target++)
+      for (int phase = 0; phase < 4; phase++) begin
+        wrong = 0;
+        low = -1;
+        high = -1;
+        first_wrong = 'x;
+        for (int delay = 0; delay < 40; delay++) begin
+          core_reset_read(address[target], phase, delay, 4 + (delay + phase) % 4, data);
+          if (data !== expected[target]) begin
+            if (wrong == 0) begin
+              first_wrong = data;
+              low = delay;
+            end
+            wrong++;
+            high = delay;
+            note($sformatf("%s reads %h with a core reset %0d cycles after the request, phase %0d", name[target],
+                           data, delay, phase));
+          end
+        end
+        if (wrong > 0)
+          fail($sformatf("%s: %0d of 40 reads wrong at phase %0d, core reset %0d to %0d cycles after the request, first %h, expected %h",
+                         name[target], wrong, phase, low, high, first_wrong, expected[target]));
+      end
+    check_counters();
+  endtask
+
   // OVER-LONG HEADS IN A ROW
   // Port 0's VC0 holds 127 flits toward output 1, which returns no credit, so the upstream holds one
   // credit. The upstream then sends packets longer than that in consecutive cycles, without credit for
@@ -5047,6 +5130,7 @@ module qm_tile_tb;
       "walker_join": test_walker_join();
       "walker_yield": test_walker_yield();
       "downstream_reset_records": test_downstream_reset_records();
+      "reg_read_core_reset": test_reg_read_core_reset();
       "long_head_repeat": test_long_head_repeat();
       default: fail({"unknown test ", test_name});
     endcase
