@@ -4993,6 +4993,72 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // ISOLATION MESSAGE FOR A NEW QUEUE NUMBER OF A HELD KEY
+  // The downstream frees its queue 9 of a key and takes the key again in queue 5, whose isolation
+  // message overtakes the release of queue 9. The record must move to queue 5. Later the record moves
+  // from queue 5, then in Xoff, to queue 2, and the queue must start packets again.
+  task automatic test_iso_renumber();
+    qm_packet group[$];
+    logic [31:0] allocations;
+    watchdog_cycles = 20000;
+    power_up();
+    reg_write_value(port_register(3, 5), 32'hffff);
+    reg_read(port_register(3, 'h14), allocations);
+    downstream_message(1, KIND_ISOLATION, 3, 9, 1, make_key(44, 0, 0), 20, 1);
+    wait_cycles(30);
+    reg_check(port_register(3, 'h14), allocations + 1, "ALLOCATIONS of port 3 after the isolation message");
+
+    // STEP 1: Xoff and Xon of the first number
+    downstream_message(1, KIND_XOFF, 3, 9, 0, 0, 20);
+    wait_cycles(20);
+    for (int k = 0; k < 2; k++)
+      group.push_back(send_routed(3, 1, 4, 20, 44, 50 + k));
+    wait_cycles(200);
+    expect_held(group, "port 3: queue in Xoff of queue 9");
+    downstream_message(1, KIND_XON, 3, 9, 0, 0, 20);
+    wait_delivered(group, 300, "port 3: queue after the Xon of queue 9");
+
+    // STEP 2: isolation of queue 5, release of queue 9, Xoff of queue 5
+    downstream_message(1, KIND_ISOLATION, 3, 5, 1, make_key(44, 0, 0), 20, 1);
+    downstream_message(1, KIND_RELEASE, 3, 9, 1, make_key(44, 0, 0), 20, 1);
+    downstream_message(1, KIND_XOFF, 3, 5, 0, 0, 20);
+    wait_messages_taken(200, "port 3: isolation of queue 5 ahead of the release of queue 9");
+    wait_cycles(20);
+    group.delete();
+    for (int k = 0; k < 2; k++)
+      group.push_back(send_routed(3, 1, 4, 20, 44, 52 + k));
+    wait_cycles(200);
+    expect_held(group, "port 3: queue in Xoff of queue 5 after the release of queue 9");
+    reg_check(port_register(3, 'h14), allocations + 1, "ALLOCATIONS of port 3 after the new queue number");
+    downstream_message(1, KIND_XON, 3, 5, 0, 0, 20);
+    wait_delivered(group, 300, "port 3: queue after the Xon of queue 5");
+
+    // STEP 3: the record leaves queue 5 in Xoff for queue 2, without the Xoff
+    downstream_message(1, KIND_XOFF, 3, 5, 0, 0, 20);
+    wait_cycles(20);
+    group.delete();
+    for (int k = 0; k < 2; k++)
+      group.push_back(send_routed(3, 1, 4, 20, 44, 54 + k));
+    wait_cycles(200);
+    expect_held(group, "port 3: queue in Xoff of queue 5");
+    downstream_message(1, KIND_ISOLATION, 3, 2, 1, make_key(44, 0, 0), 20, 1);
+    wait_delivered(group, 300, "port 3: queue after its record moved from queue 5 in Xoff to queue 2");
+    downstream_message(1, KIND_RELEASE, 3, 5, 1, make_key(44, 0, 0), 20, 1);
+    wait_cycles(20);
+    downstream_message(1, KIND_XOFF, 3, 2, 0, 0, 20);
+    wait_cycles(20);
+    group.delete();
+    for (int k = 0; k < 2; k++)
+      group.push_back(send_routed(3, 1, 4, 20, 44, 56 + k));
+    wait_cycles(200);
+    expect_held(group, "port 3: queue in Xoff of queue 2 after the release of queue 5");
+    reg_check(port_register(3, 'h14), allocations + 1, "ALLOCATIONS of port 3 after the second new number");
+    downstream_message(1, KIND_XON, 3, 2, 0, 0, 20);
+    wait_delivered(group, 300, "port 3: queue after the Xon of queue 2");
+    drain();
+    check_counters();
+  endtask
+
   // OVER-LONG HEADS IN A ROW
   // Port 0's VC0 holds 127 flits toward output 1, which returns no credit, so the upstream holds one
   // credit. The upstream then sends packets longer than that in consecutive cycles, without credit for
@@ -5131,6 +5197,7 @@ module qm_tile_tb;
       "walker_yield": test_walker_yield();
       "downstream_reset_records": test_downstream_reset_records();
       "reg_read_core_reset": test_reg_read_core_reset();
+      "iso_renumber": test_iso_renumber();
       "long_head_repeat": test_long_head_repeat();
       default: fail({"unknown test ", test_name});
     endcase
