@@ -5059,6 +5059,131 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // XON BETWEEN AN XOFF AND A RELEASE
+  // The upstream of port 1 takes no message while a queue's Xoff waits in the message register, its
+  // Xon falls due and the queue is released. Then, with a second queue's isolation message waiting,
+  // the Xon of the first queue falls due after its Xoff has gone, and the queue is released again.
+  // Each time the upstream must see Xoff, Xon and release.
+  task automatic expect_sequence(int p, int from, int queue, string what);
+    message_t message;
+    int kinds[$];
+    int wanted[$];
+    string text;
+    bit right;
+    wanted = '{KIND_ISOLATION, KIND_XOFF, KIND_XON, KIND_RELEASE};
+    for (int i = from; i < message_log[p].size(); i++) begin
+      message = message_log[p][i];
+      if (int'(message.queue) == queue)
+        kinds.push_back(int'(message.kind));
+    end
+    text = "";
+    right = kinds.size() == wanted.size();
+    foreach (kinds[i]) begin
+      text = {text, $sformatf(" %0d", kinds[i])};
+      if (i < wanted.size() && kinds[i] != wanted[i])
+        right = 0;
+    end
+    if (!right)
+      fail($sformatf("%s: messages of queue %0d were of kinds%s, expected isolation, Xoff, Xon, release (1 3 4 2)", what,
+                     queue, text));
+  endtask
+
+  task automatic test_xoff_xon_release();
+    qm_packet group[$];
+    qm_packet others[$];
+    logic [63:0] message;
+    message_t offered;
+    longint when;
+    int from;
+    int queue;
+    logic [31:0] releases;
+    watchdog_cycles = 20000;
+    set_downstream(3, 0, 16, 0);
+    set_downstream(2, 1, 16, 0);
+    power_up();
+    reg_write_value(port_register(1, 2), 2);
+    reg_write_value(port_register(1, 3), 6);
+    reg_write_value(port_register(1, 4), 4);
+    reg_write_value(port_register(1, 5), 32'hffff);
+    use_credits(1, 0, 49);
+    downstream_message(3, KIND_ISOLATION, 1, 3, 1, make_key(12, 0, 0), 50, 0);
+    wait_cycles(30);
+
+    // STEP 1: the Xoff waits in the message register
+    note("port 1: Xoff in the message register, then Xon and release fall due");
+    from = message_log[1].size();
+    group.push_back(send_routed(1, 0, 3, 50, 12, 0));
+    wait_message(1, KIND_ISOLATION, from, 200, message, when);
+    queue = -1;
+    if (when < 0) begin
+      fail("port 1: no isolation message with 3 flits held and PROPAGATE_THRESHOLD 2");
+    end else begin
+      check_message(message, KIND_ISOLATION, 2, make_key(50, 12, 0), 0, "port 1 isolation");
+      queue = int'(message[57:53]);
+    end
+    message_ready_per_mille = 0;
+    wait_cycles(4);
+    for (int k = 0; k < 3; k++)
+      group.push_back(send_routed(1, 0, 2, 50, 12, 0));
+    wait_cycles(60);
+    offered = rx_msg[1];
+    if (rx_msg_valid[1] !== 1'b1 || int'(offered.kind) != KIND_XOFF || int'(offered.queue) != queue)
+      fail($sformatf("port 1: message register holds %h with 9 flits held, expected the Xoff of queue %0d",
+                     rx_msg[1], queue));
+    set_downstream(3, 0, 16, 1);
+    wait_delivered(group, 400, "port 1 packets while the Xoff waits");
+    wait_cycles(20);
+    reg_read(port_register(1, 'h15), releases);
+    reg_write_value(port_register(1, 5), 4);
+    wait_cycles(40);
+    reg_check(port_register(1, 'h15), releases + 1, "RELEASES of port 1 while the upstream takes no message");
+    message_ready_per_mille = 1000;
+    wait_cycles(40);
+    expect_sequence(1, from, queue, "port 1 with the Xoff in the register");
+
+    // STEP 2: the Xoff has gone, and another queue's message holds the register
+    note("port 1: Xon and release fall due behind another queue's isolation message");
+    reg_write_value(port_register(1, 5), 32'hffff);
+    set_downstream(3, 0, 16, 0);
+    use_credits(1, 0, 49);
+    use_credits(1, 1, 33);
+    downstream_message(3, KIND_ISOLATION, 1, 3, 1, make_key(12, 0, 0), 50, 0);
+    downstream_message(2, KIND_ISOLATION, 1, 4, 1, make_key(40, 0, 0), 34, 1);
+    wait_cycles(40);
+    group.delete();
+    from = message_log[1].size();
+    for (int k = 0; k < 5; k++)
+      group.push_back(send_routed(1, 0, 2, 50, 12, 0));
+    wait_message(1, KIND_ISOLATION, from, 200, message, when, 0);
+    queue = when < 0 ? -1 : int'(message[57:53]);
+    wait_message(1, KIND_XOFF, from, 200, message, when);
+    if (when < 0 || int'(message[57:53]) != queue)
+      fail($sformatf("port 1: no Xoff of queue %0d with 10 flits held and XOFF_LEVEL 6", queue));
+    message_ready_per_mille = 0;
+    wait_cycles(4);
+    for (int k = 0; k < 2; k++)
+      others.push_back(send_routed(1, 1, 2, 34, 40, 0));
+    wait_cycles(60);
+    offered = rx_msg[1];
+    if (rx_msg_valid[1] !== 1'b1 || int'(offered.kind) != KIND_ISOLATION || int'(offered.vc) != 1)
+      fail($sformatf("port 1: message register holds %h, expected the isolation message of the vc 1 queue",
+                     rx_msg[1]));
+    set_downstream(3, 0, 16, 1);
+    wait_delivered(group, 400, "port 1 packets behind the other queue's message");
+    wait_cycles(20);
+    reg_read(port_register(1, 'h15), releases);
+    reg_write_value(port_register(1, 5), 4);
+    wait_cycles(40);
+    reg_check(port_register(1, 'h15), releases + 1, "RELEASES of port 1 behind the other queue's message");
+    message_ready_per_mille = 1000;
+    wait_cycles(40);
+    expect_sequence(1, from, queue, "port 1 with the Xoff gone");
+    set_downstream(2, 1, 16, 1);
+    wait_delivered(others, 400, "port 1 packets of the vc 1 queue");
+    drain();
+    check_counters();
+  endtask
+
   // OVER-LONG HEADS IN A ROW
   // Port 0's VC0 holds 127 flits toward output 1, which returns no credit, so the upstream holds one
   // credit. The upstream then sends packets longer than that in consecutive cycles, without credit for
@@ -5198,6 +5323,7 @@ module qm_tile_tb;
       "downstream_reset_records": test_downstream_reset_records();
       "reg_read_core_reset": test_reg_read_core_reset();
       "iso_renumber": test_iso_renumber();
+      "xoff_xon_release": test_xoff_xon_release();
       "long_head_repeat": test_long_head_repeat();
       default: fail({"unknown test ", test_name});
     endcase
