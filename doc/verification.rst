@@ -27,7 +27,8 @@ from ``+period_ns``; the register clock runs at 4 ns with an offset of its own.
   VC. Packets come from streams (a rate or a backlog per stream, egress ports,
   VCs, lengths and gaps between flits), or as a directed sequence of flits
   with any head and tail flags. A directed head may be marked short, and is
-  then sent without credit for its whole packet. The agent acts on the tile's
+  then sent without credit for its whole packet, and a directed flit may be
+  sent with no credit at all. The agent acts on the tile's
   messages as an upstream switch would: it records the key and VC of each
   isolation message and holds packets of that VC that match a queue in Xoff.
 * The upstream agent drives ``rx{p}_link_up`` high unless a test resets the
@@ -535,12 +536,61 @@ Tests and runs
        ``ACTIVE_QUEUES`` must show each queue in its way.
      -
      -
+   * - ``downstream_reset_records``
+     - Port 1 holds five packets in a queue that output 2's downstream
+       isolated and put in Xoff. ``tx2_ready`` then falls for 4, 17 and 40
+       cycles in three rounds. Each time the packets must leave within
+       1,000 cycles and the queue must be released 256 cycles after it
+       empties. In the last round a new isolation message for the same key
+       must link the queue again with no allocation, so that its Xoff holds
+       the next packets. A queue of port 3 in Xoff from output 3 must stay
+       held throughout.
+     -
+     -
+   * - ``reg_read_core_reset``
+     - Reads of ``IDENTITY``, of port 1's ``RELEASE_TIME`` and of
+       ``OUTPUT_THRESHOLD``, the last two written with their reset values,
+       each with a core reset of 4 to 7 cycles that starts 0 to 39 core
+       cycles after the register cycle of the request, at four phases of the
+       core clock against the register clock (480 reads). Every read must be
+       acknowledged once with its value, before the reset or after it.
+     -
+     -
+   * - ``iso_renumber``
+     - A downstream record of port 3 is made by queue 9, and queue 9's Xoff
+       and Xon stop and resume it. An isolation message of queue 5 for the
+       same key, the release of queue 9 and an Xoff of queue 5 follow, and
+       the Xoff must hold the queue. An isolation message of queue 2 while
+       queue 5's Xoff holds it must let its packets leave, and after the
+       release of queue 5 an Xoff of queue 2 must hold it. ``ALLOCATIONS``
+       grows by one in all.
+     -
+     -
+   * - ``xoff_xon_release``
+     - Port 1 with ``PROPAGATE_THRESHOLD`` 2, ``XOFF_LEVEL`` 6 and
+       ``XON_LEVEL`` 4. The upstream takes no message while the queue's Xoff
+       waits in the message register, and its Xon falls due and the queue is
+       released once ``RELEASE_TIME`` is lowered to 4. In a second round the
+       Xoff has been taken and the isolation message of a VC1 queue waits.
+       Each time the queue's messages must be isolation, Xoff, Xon and
+       release.
+     -
+     -
+   * - ``long_head_repeat``
+     - Port 0's VC0 holds 127 flits toward output 1, which returns no
+       credit. Packets of 16, 2, 16, 3 and 9 flits then come on the last
+       credit, each in consecutive cycles. Each must be dropped and counted
+       in ``DROPPED_BODY`` and return its credits, with ``OCCUPANCY`` at
+       127. A one-flit packet on the last credit must then be taken and one
+       more with no credit dropped.
+     -
+     -
 
 
 The bench list holds twelve runs. Each test seeds the bench's generator from
 ``+seed`` at its start (1 by default). The workload runs alone at seed 1,
-which is the run whose activity gives the power figures, and at the end of
-seven other runs at seeds 2 to 8. A seed does not give the same figures alone
+which is the run whose activity gives the power figures, and in seven other
+runs at seeds 2 to 8, last in three of them and followed by a test in four. A seed does not give the same figures alone
 and in a shared run, so each run is a case of its own.
 
 .. list-table::
@@ -560,24 +610,26 @@ and in a shared run, so each run is a case of its own.
        ``walker_join``, ``walker_yield``
    * - ``+test=churn,marker_vc3,marker_other_output,workload +seed=2``
      - ``churn``, ``marker_vc3``, ``marker_other_output``, ``workload``
-   * - ``+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation +seed=3``
+   * - ``+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation,iso_renumber +seed=3``
      - ``isolation``, ``xon_xoff``, ``notify_low_vc``, ``workload``,
-       ``iso_rotation``
+       ``iso_rotation``, ``iso_renumber``
    * - ``+test=core_reset,reg_reset,reset_backlog,workload +seed=4``
      - ``core_reset``, ``reg_reset``, ``reset_backlog``, ``workload``
-   * - ``+test=malformed,gaps,open_tail,workload +seed=5``
-     - ``malformed``, ``gaps``, ``open_tail``, ``workload``
-   * - ``+test=upstream_reset,downstream_reset,open_queues,way_records,workload +seed=6``
+   * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat +seed=5``
+     - ``malformed``, ``gaps``, ``open_tail``, ``workload``,
+       ``long_head_repeat``
+   * - ``+test=upstream_reset,downstream_reset,open_queues,way_records,workload,downstream_reset_records +seed=6``
      - ``upstream_reset``, ``downstream_reset``, ``open_queues``,
-       ``way_records``, ``workload``
-   * - ``+test=message_storm,held_messages,iso_turns,port_messages,workload +seed=7``
+       ``way_records``, ``workload``, ``downstream_reset_records``
+   * - ``+test=message_storm,held_messages,iso_turns,port_messages,workload,xoff_xon_release +seed=7``
      - ``message_storm``, ``held_messages``, ``iso_turns``,
-       ``port_messages``, ``workload``
+       ``port_messages``, ``workload``, ``xoff_xon_release``
    * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
      - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
-   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways``
+   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset``
      - ``registers``, ``reg_inflight_reset``, ``iso_refill``,
-       ``full_resume``, ``root_tokens``, ``output_credits``, ``peer_ways``
+       ``full_resume``, ``root_tokens``, ``output_credits``, ``peer_ways``,
+       ``reg_read_core_reset``
 
 The stall backlogs of DR-22 and DR-23 run on their own, so that the listed
 miss of ``stall_isolated`` does not hide the figure of ``stall_backlog``.
