@@ -589,7 +589,8 @@ module qm_tile_tb;
     if (raw_fifo[p].size() > 0) begin
       flit = raw_fifo[p][0];
       needed = flit.head && !flit.short ? flit.packet.length : 1;
-      if (cycle < raw_last[p] + 1 + flit.wait_cycles || link_credits[p].credits[flit.packet.vc] < needed)
+      if (cycle < raw_last[p] + 1 + flit.wait_cycles
+          || (!flit.uncredited && link_credits[p].credits[flit.packet.vc] < needed))
         return;
       void'(raw_fifo[p].pop_front());
       raw_last[p] = cycle;
@@ -4839,6 +4840,424 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // RECORDS OF A DOWNSTREAM THAT IS RESET
+  // Port 1 holds five packets in a queue that output 2's downstream put in Xoff. The downstream is then
+  // reset, which ends its records and their Xoff, so the packets must leave and the queue must be
+  // released as an unlinked queue is. Port 3's record from output 3 stays in Xoff throughout.
+  task automatic test_downstream_reset_records();
+    int widths[3] = '{4, 17, 40};
+    int queues[3] = '{5, 11, 2};
+    qm_packet held[$];
+    qm_packet kept[$];
+    logic [31:0] allocations;
+    logic [31:0] releases;
+    watchdog_cycles = 40000;
+    power_up();
+    reg_write_value(port_register(3, 5), 32'hffff);
+    downstream_message(3, KIND_ISOLATION, 3, 6, 1, make_key(12, 0, 0), 50, 2);
+    wait_cycles(30);
+    downstream_message(3, KIND_XOFF, 3, 6, 0, 0, 50);
+    wait_cycles(20);
+    for (int k = 0; k < 2; k++)
+      kept.push_back(send_routed(3, 2, 4, 50, 12, k));
+
+    for (int episode = 0; episode < 3; episode++) begin
+      note($sformatf("downstream of output 2 reset for %0d cycles with queue %0d of its records in Xoff",
+                     widths[episode], queues[episode]));
+      reg_read(port_register(1, 'h14), allocations);
+      reg_read(port_register(1, 'h15), releases);
+      downstream_message(2, KIND_ISOLATION, 1, queues[episode], 1, make_key(40, 0, 0), 34, 0);
+      wait_cycles(30);
+      reg_check(port_register(1, 'h14), allocations + 1, "ALLOCATIONS of port 1 after the isolation message");
+      downstream_message(2, KIND_XOFF, 1, queues[episode], 0, 0, 34);
+      wait_cycles(20);
+      held.delete();
+      for (int k = 0; k < 5; k++)
+        held.push_back(send_routed(1, 0, 4, 34, 40, 50 + k));
+      wait_cycles(200);
+      expect_held(held, "port 1: queue in Xoff before the downstream reset");
+
+      downstream_on[2] = 0;
+      wait_cycles(widths[episode]);
+      downstream_on[2] = 1;
+      wait_delivered(held, 1000, $sformatf("port 1: queue in Xoff after a downstream reset of %0d cycles",
+                                           widths[episode]));
+
+      // the key is held but unlinked, so a new isolation message links it again
+      if (episode == 2) begin
+        downstream_message(2, KIND_ISOLATION, 1, 9, 1, make_key(40, 0, 0), 34, 0);
+        wait_cycles(20);
+        downstream_message(2, KIND_XOFF, 1, 9, 0, 0, 34);
+        wait_cycles(20);
+        held.delete();
+        for (int k = 0; k < 2; k++)
+          held.push_back(send_routed(1, 0, 4, 34, 40, 60 + k));
+        wait_cycles(200);
+        expect_held(held, "port 1: queue linked again after the downstream reset");
+        reg_check(port_register(1, 'h14), allocations + 1, "ALLOCATIONS of port 1 after the queue was linked again");
+        downstream_message(2, KIND_XON, 1, 9, 0, 0, 34);
+        wait_delivered(held, 300, "port 1: queue after the Xon of its new record");
+      end
+      wait_cycles(256 + 100);
+      reg_check(port_register(1, 'h15), releases + 1, "RELEASES of port 1 after the queue emptied");
+      reg_check(port_register(1, 'h16), 0, "ACTIVE_QUEUES of port 1 after the release");
+    end
+
+    expect_held(kept, "port 3: queue in Xoff from output 3 while output 2 was reset");
+    downstream_message(3, KIND_XON, 3, 6, 0, 0, 50);
+    wait_delivered(kept, 300, "port 3: queue after the Xon from output 3");
+    drain();
+    check_counters();
+  endtask
+
+  // REGISTER READS ACROSS A CORE RESET
+  // One read per case, with a core reset of 4 to 7 cycles from the given number of core cycles after the
+  // register cycle of the request. The request starts on a falling register edge in the given quarter
+  // of the core period. The answer may come before the reset or after it, but always with the value.
+  realtime core_edge_time = 0;
+
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
+
+  task automatic core_reset_read(logic [15:0] address, int phase, int delay, int width, output logic [31:0] data);
+    int start;
+    int quarter;
+    do begin
+      @(negedge clk_reg);
+      quarter = int'($floor(4.0 * ($realtime - core_edge_time) / core_period));
+    end while (quarter != phase);
+    start = ack_count;
+    ack_expected = 1;
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    fork
+      begin
+        @(negedge clk_reg);
+        reg_req = 1'b0;
+        reg_addr = 16'(random_word());
+      end
+      begin
+        @(posedge clk_reg);
+        repeat (delay) @(posedge clk_core);
+        core_reset_assert();
+        repeat (width) @(posedge clk_core);
+        core_reset_release();
+      end
+    join
+    reg_wait(start, data, $sformatf("read of %h with a core reset %0d cycles after it", address, delay));
+    wait_links_up();
+    wait_cycles(ALLOTMENT + 8);
+  endtask
+
+  task automatic test_reg_read_core_reset();
+    logic [15:0] address[3];
+    logic [31:0] expected[3];
+    string name[3];
+    logic [31:0] data;
+    logic [31:0] first_wrong;
+    int wrong;
+    int low;
+    int high;
+    watchdog_cycles = 400000;
+    power_up();
+    address = '{register_address(5, 0), port_register(1, 5), central_register(1)};
+    expected = '{32'h5143_0100, 256, 64};
+    name = '{"IDENTITY", "RELEASE_TIME of port 1", "OUTPUT_THRESHOLD"};
+    reg_write_value(address[1], expected[1]);
+    reg_write_value(address[2], expected[2]);
+
+    for (int target = 0; target < 3; target++)
+      for (int phase = 0; phase < 4; phase++) begin
+        wrong = 0;
+        low = -1;
+        high = -1;
+        first_wrong = 'x;
+        for (int delay = 0; delay < 40; delay++) begin
+          core_reset_read(address[target], phase, delay, 4 + (delay + phase) % 4, data);
+          if (data !== expected[target]) begin
+            if (wrong == 0) begin
+              first_wrong = data;
+              low = delay;
+            end
+            wrong++;
+            high = delay;
+            note($sformatf("%s reads %h with a core reset %0d cycles after the request, phase %0d", name[target],
+                           data, delay, phase));
+          end
+        end
+        if (wrong > 0)
+          fail($sformatf("%s: %0d of 40 reads wrong at phase %0d, core reset %0d to %0d cycles after the request, first %h, expected %h",
+                         name[target], wrong, phase, low, high, first_wrong, expected[target]));
+      end
+    check_counters();
+  endtask
+
+  // ISOLATION MESSAGE FOR A NEW QUEUE NUMBER OF A HELD KEY
+  // The downstream frees its queue 9 of a key and takes the key again in queue 5, whose isolation
+  // message overtakes the release of queue 9. The record must move to queue 5. Later the record moves
+  // from queue 5, then in Xoff, to queue 2, and the queue must start packets again.
+  task automatic test_iso_renumber();
+    qm_packet group[$];
+    logic [31:0] allocations;
+    watchdog_cycles = 20000;
+    power_up();
+    reg_write_value(port_register(3, 5), 32'hffff);
+    reg_read(port_register(3, 'h14), allocations);
+    downstream_message(1, KIND_ISOLATION, 3, 9, 1, make_key(44, 0, 0), 20, 1);
+    wait_cycles(30);
+    reg_check(port_register(3, 'h14), allocations + 1, "ALLOCATIONS of port 3 after the isolation message");
+
+    // STEP 1: Xoff and Xon of the first number
+    downstream_message(1, KIND_XOFF, 3, 9, 0, 0, 20);
+    wait_cycles(20);
+    for (int k = 0; k < 2; k++)
+      group.push_back(send_routed(3, 1, 4, 20, 44, 50 + k));
+    wait_cycles(200);
+    expect_held(group, "port 3: queue in Xoff of queue 9");
+    downstream_message(1, KIND_XON, 3, 9, 0, 0, 20);
+    wait_delivered(group, 300, "port 3: queue after the Xon of queue 9");
+
+    // STEP 2: isolation of queue 5, release of queue 9, Xoff of queue 5
+    downstream_message(1, KIND_ISOLATION, 3, 5, 1, make_key(44, 0, 0), 20, 1);
+    downstream_message(1, KIND_RELEASE, 3, 9, 1, make_key(44, 0, 0), 20, 1);
+    downstream_message(1, KIND_XOFF, 3, 5, 0, 0, 20);
+    wait_messages_taken(200, "port 3: isolation of queue 5 ahead of the release of queue 9");
+    wait_cycles(20);
+    group.delete();
+    for (int k = 0; k < 2; k++)
+      group.push_back(send_routed(3, 1, 4, 20, 44, 52 + k));
+    wait_cycles(200);
+    expect_held(group, "port 3: queue in Xoff of queue 5 after the release of queue 9");
+    reg_check(port_register(3, 'h14), allocations + 1, "ALLOCATIONS of port 3 after the new queue number");
+    downstream_message(1, KIND_XON, 3, 5, 0, 0, 20);
+    wait_delivered(group, 300, "port 3: queue after the Xon of queue 5");
+
+    // STEP 3: the record leaves queue 5 in Xoff for queue 2, without the Xoff
+    downstream_message(1, KIND_XOFF, 3, 5, 0, 0, 20);
+    wait_cycles(20);
+    group.delete();
+    for (int k = 0; k < 2; k++)
+      group.push_back(send_routed(3, 1, 4, 20, 44, 54 + k));
+    wait_cycles(200);
+    expect_held(group, "port 3: queue in Xoff of queue 5");
+    downstream_message(1, KIND_ISOLATION, 3, 2, 1, make_key(44, 0, 0), 20, 1);
+    wait_delivered(group, 300, "port 3: queue after its record moved from queue 5 in Xoff to queue 2");
+    downstream_message(1, KIND_RELEASE, 3, 5, 1, make_key(44, 0, 0), 20, 1);
+    wait_cycles(20);
+    downstream_message(1, KIND_XOFF, 3, 2, 0, 0, 20);
+    wait_cycles(20);
+    group.delete();
+    for (int k = 0; k < 2; k++)
+      group.push_back(send_routed(3, 1, 4, 20, 44, 56 + k));
+    wait_cycles(200);
+    expect_held(group, "port 3: queue in Xoff of queue 2 after the release of queue 5");
+    reg_check(port_register(3, 'h14), allocations + 1, "ALLOCATIONS of port 3 after the second new number");
+    downstream_message(1, KIND_XON, 3, 2, 0, 0, 20);
+    wait_delivered(group, 300, "port 3: queue after the Xon of queue 2");
+    drain();
+    check_counters();
+  endtask
+
+  // XON BETWEEN AN XOFF AND A RELEASE
+  // The upstream of port 1 takes no message while a queue's Xoff waits in the message register, its
+  // Xon falls due and the queue is released. Then, with a second queue's isolation message waiting,
+  // the Xon of the first queue falls due after its Xoff has gone, and the queue is released again.
+  // Each time the upstream must see Xoff, Xon and release.
+  task automatic expect_sequence(int p, int from, int queue, string what);
+    message_t message;
+    int kinds[$];
+    int wanted[$];
+    string text;
+    bit right;
+    wanted = '{KIND_ISOLATION, KIND_XOFF, KIND_XON, KIND_RELEASE};
+    for (int i = from; i < message_log[p].size(); i++) begin
+      message = message_log[p][i];
+      if (int'(message.queue) == queue)
+        kinds.push_back(int'(message.kind));
+    end
+    text = "";
+    right = kinds.size() == wanted.size();
+    foreach (kinds[i]) begin
+      text = {text, $sformatf(" %0d", kinds[i])};
+      if (i < wanted.size() && kinds[i] != wanted[i])
+        right = 0;
+    end
+    if (!right)
+      fail($sformatf("%s: messages of queue %0d were of kinds%s, expected isolation, Xoff, Xon, release (1 3 4 2)", what,
+                     queue, text));
+  endtask
+
+  task automatic test_xoff_xon_release();
+    qm_packet group[$];
+    qm_packet others[$];
+    logic [63:0] message;
+    message_t offered;
+    longint when;
+    int from;
+    int queue;
+    logic [31:0] releases;
+    watchdog_cycles = 20000;
+    set_downstream(3, 0, 16, 0);
+    set_downstream(2, 1, 16, 0);
+    power_up();
+    reg_write_value(port_register(1, 2), 2);
+    reg_write_value(port_register(1, 3), 6);
+    reg_write_value(port_register(1, 4), 4);
+    reg_write_value(port_register(1, 5), 32'hffff);
+    use_credits(1, 0, 49);
+    downstream_message(3, KIND_ISOLATION, 1, 3, 1, make_key(12, 0, 0), 50, 0);
+    wait_cycles(30);
+
+    // STEP 1: the Xoff waits in the message register
+    note("port 1: Xoff in the message register, then Xon and release fall due");
+    from = message_log[1].size();
+    group.push_back(send_routed(1, 0, 3, 50, 12, 0));
+    wait_message(1, KIND_ISOLATION, from, 200, message, when);
+    queue = -1;
+    if (when < 0) begin
+      fail("port 1: no isolation message with 3 flits held and PROPAGATE_THRESHOLD 2");
+    end else begin
+      check_message(message, KIND_ISOLATION, 2, make_key(50, 12, 0), 0, "port 1 isolation");
+      queue = int'(message[57:53]);
+    end
+    message_ready_per_mille = 0;
+    wait_cycles(4);
+    for (int k = 0; k < 3; k++)
+      group.push_back(send_routed(1, 0, 2, 50, 12, 0));
+    wait_cycles(60);
+    offered = rx_msg[1];
+    if (rx_msg_valid[1] !== 1'b1 || int'(offered.kind) != KIND_XOFF || int'(offered.queue) != queue)
+      fail($sformatf("port 1: message register holds %h with 9 flits held, expected the Xoff of queue %0d",
+                     rx_msg[1], queue));
+    set_downstream(3, 0, 16, 1);
+    wait_delivered(group, 400, "port 1 packets while the Xoff waits");
+    wait_cycles(20);
+    reg_read(port_register(1, 'h15), releases);
+    reg_write_value(port_register(1, 5), 4);
+    wait_cycles(40);
+    reg_check(port_register(1, 'h15), releases + 1, "RELEASES of port 1 while the upstream takes no message");
+    message_ready_per_mille = 1000;
+    wait_cycles(40);
+    expect_sequence(1, from, queue, "port 1 with the Xoff in the register");
+
+    // STEP 2: the Xoff has gone, and another queue's message holds the register
+    note("port 1: Xon and release fall due behind another queue's isolation message");
+    reg_write_value(port_register(1, 5), 32'hffff);
+    set_downstream(3, 0, 16, 0);
+    use_credits(1, 0, 49);
+    use_credits(1, 1, 33);
+    downstream_message(3, KIND_ISOLATION, 1, 3, 1, make_key(12, 0, 0), 50, 0);
+    downstream_message(2, KIND_ISOLATION, 1, 4, 1, make_key(40, 0, 0), 34, 1);
+    wait_cycles(40);
+    group.delete();
+    from = message_log[1].size();
+    for (int k = 0; k < 5; k++)
+      group.push_back(send_routed(1, 0, 2, 50, 12, 0));
+    wait_message(1, KIND_ISOLATION, from, 200, message, when, 0);
+    queue = when < 0 ? -1 : int'(message[57:53]);
+    wait_message(1, KIND_XOFF, from, 200, message, when);
+    if (when < 0 || int'(message[57:53]) != queue)
+      fail($sformatf("port 1: no Xoff of queue %0d with 10 flits held and XOFF_LEVEL 6", queue));
+    message_ready_per_mille = 0;
+    wait_cycles(4);
+    for (int k = 0; k < 2; k++)
+      others.push_back(send_routed(1, 1, 2, 34, 40, 0));
+    wait_cycles(60);
+    offered = rx_msg[1];
+    if (rx_msg_valid[1] !== 1'b1 || int'(offered.kind) != KIND_ISOLATION || int'(offered.vc) != 1)
+      fail($sformatf("port 1: message register holds %h, expected the isolation message of the vc 1 queue",
+                     rx_msg[1]));
+    set_downstream(3, 0, 16, 1);
+    wait_delivered(group, 400, "port 1 packets behind the other queue's message");
+    wait_cycles(20);
+    reg_read(port_register(1, 'h15), releases);
+    reg_write_value(port_register(1, 5), 4);
+    wait_cycles(40);
+    reg_check(port_register(1, 'h15), releases + 1, "RELEASES of port 1 behind the other queue's message");
+    message_ready_per_mille = 1000;
+    wait_cycles(40);
+    expect_sequence(1, from, queue, "port 1 with the Xoff gone");
+    set_downstream(2, 1, 16, 1);
+    wait_delivered(others, 400, "port 1 packets of the vc 1 queue");
+    drain();
+    check_counters();
+  endtask
+
+  // OVER-LONG HEADS IN A ROW
+  // Port 0's VC0 holds 127 flits toward output 1, which returns no credit, so the upstream holds one
+  // credit. The upstream then sends packets longer than that in consecutive cycles, without credit for
+  // their body flits. Each must be dropped and counted, and its credits must come back, so that the
+  // port's count stays equal to the upstream's. A one-flit packet on the last credit is then taken.
+  function automatic void raw_uncredited_packet(int link, qm_packet packet);
+    raw_packet(link, packet, 0);
+    for (int k = raw_fifo[link].size() - packet.length; k < raw_fifo[link].size(); k++)
+      raw_fifo[link][k].uncredited = 1;
+  endfunction
+
+  task automatic wait_link_credits(int p, int vc, int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (link_credits[p].credits[vc] != count && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (link_credits[p].credits[vc] != count)
+      fail($sformatf("%s: link %0d vc %0d holds %0d credits, expected %0d", what, p, vc, link_credits[p].credits[vc],
+                     count));
+  endtask
+
+  task automatic test_long_head_repeat();
+    int lengths[5] = '{16, 2, 16, 3, 9};
+    qm_packet held[$];
+    qm_packet packet;
+    logic [31:0] dropped;
+    watchdog_cycles = 20000;
+    set_downstream(1, 0, 16, 0);
+    power_up();
+    reg_write_value(port_register(0, 0), 32'h0);
+    reg_write_value(central_register(0), 32'h0);
+    use_credits(0, 0, 20);
+    for (int k = 0; k < 7; k++)
+      held.push_back(send_routed(0, 0, 16, 20, 0, 0));
+    held.push_back(send_routed(0, 0, 15, 20, 0, 0));
+    wait_link_credits(0, 0, 1, 400, "port 0 with 127 flits held");
+    wait_cycles(40);
+    reg_check(port_register(0, 'h17), 127, "OCCUPANCY of port 0 with 127 flits held");
+    reg_read(port_register(0, 'h12), dropped);
+
+    foreach (lengths[i]) begin
+      note($sformatf("port 0: %0d-flit packet sent on one credit", lengths[i]));
+      packet = make_routed(0, 0, lengths[i], 21, 0, 0);
+      raw_uncredited_packet(0, packet);
+      wait_transferred(packet, lengths[i], 100, "over-long packet");
+      wait_link_credits(0, 0, 1, 100, $sformatf("port 0 after a dropped %0d-flit packet", lengths[i]));
+      wait_cycles(20);
+      dropped += lengths[i];
+      reg_check(port_register(0, 'h12), dropped, $sformatf("DROPPED_BODY after a %0d-flit packet on one credit",
+                                                          lengths[i]));
+      reg_check(port_register(0, 'h17), 127, $sformatf("OCCUPANCY after a %0d-flit packet on one credit", lengths[i]));
+    end
+
+    // the last credit still takes a packet, and a head after it is dropped
+    packet = make_routed(0, 0, 1, 21, 0, 0);
+    raw_packet(0, packet, 0);
+    held.push_back(packet);
+    wait_cycles(40);
+    reg_check(port_register(0, 'h12), dropped, "DROPPED_BODY after a one-flit packet on the last credit");
+    reg_check(port_register(0, 'h17), 128, "OCCUPANCY after a one-flit packet on the last credit");
+    packet = make_routed(0, 0, 1, 21, 0, 0);
+    raw_uncredited_packet(0, packet);
+    wait_cycles(40);
+    reg_check(port_register(0, 'h12), dropped + 1, "DROPPED_BODY after a one-flit packet with no credit");
+    reg_check(port_register(0, 'h17), 128, "OCCUPANCY after a one-flit packet with no credit");
+
+    set_downstream(1, 0, 16, 1);
+    wait_delivered(held, 3000, "port 0 packets after the over-long heads");
+    drain();
+    check_counters();
+  endtask
+
   task automatic restart_bench();
     monitor_on = 0;
     reg_monitor_on = 0;
@@ -4901,6 +5320,11 @@ module qm_tile_tb;
       "iso_backlog": test_iso_backlog();
       "walker_join": test_walker_join();
       "walker_yield": test_walker_yield();
+      "downstream_reset_records": test_downstream_reset_records();
+      "reg_read_core_reset": test_reg_read_core_reset();
+      "iso_renumber": test_iso_renumber();
+      "xoff_xon_release": test_xoff_xon_release();
+      "long_head_repeat": test_long_head_repeat();
       default: fail({"unknown test ", test_name});
     endcase
     end_test();
