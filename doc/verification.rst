@@ -535,6 +535,20 @@ Tests and runs
        ``ACTIVE_QUEUES`` must show each queue in its way.
      -
      -
+   * - ``contention_holder``
+     - Two-flit packets, each sent whole, with 128 credits per VC on every
+       output. In the first round links 0, 1 and 2 send toward output 3 at
+       0.22, 0.33 and 0.37 flits per cycle, and link 2 also toward output 0
+       at 0.30. In the second round links 0 to 3 send toward output 2 at
+       0.10, 0.35, 0.10 and 0.35, and links 1 and 3 also toward outputs 1
+       and 0 at 0.30. Over 5,000 cycles after 1,500 of start, the output
+       must send a flit in 99.9% of the cycles in which a whole packet for
+       it has waited with credit in some port for 20 cycles since its tail
+       came in. Every flow must end the window with at most 24 more flits
+       waiting than at its opening.
+     -
+     - ``contention_holder_busy_pct``,
+       ``contention_holder_worst_flow_pct``
 
 
 The bench list holds twelve runs. Each test seeds the bench's generator from
@@ -550,9 +564,9 @@ and in a shared run, so each run is a case of its own.
      - Tests
    * - ``+test=workload``
      - ``workload``
-   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways``
+   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder``
      - ``output_contention``, ``handover_gap``, ``stall_backlog``,
-       ``open_ways``
+       ``open_ways``, ``contention_holder``
    * - ``+test=stall_isolated,stall_one_bank,iso_backlog``
      - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``
    * - ``+test=order,walker_drain,walker_scan,output_sharing,walker_join,walker_yield +seed=1``
@@ -649,6 +663,15 @@ phase as its figure, and each phase must meet the limit on its own.
      - 1,200 cycles on outputs 1 and 3 (the lower of the two), after 1,500
        cycles of fill
      - none, a figure only
+   * - ``contention_holder_busy_pct``
+     - two rounds, each toward one output from three or four ports
+     - 5,000 cycles after 1,500 of start, counting only the cycles in which
+       a whole packet has waited 20 cycles with credit
+     - 99.9% in every round
+   * - ``contention_holder_worst_flow_pct``
+     - every flow of both rounds
+     - as above
+     - a figure only, each flow is held to at most 24 more waiting flits
 
 In ``output_contention`` each phase uses one VC, so that the standard queue
 of that VC in every port holds a backlog beyond its descriptor FIFO. The
@@ -671,6 +694,11 @@ most as many flits delivered as were offered in the window, and cannot
 exceed 100%. Each run prints the flits offered and delivered and the cold
 flits waiting at both ends. Without isolation the backlog never clears, and
 ``no_isolation`` opens its window right after the warm-up.
+
+The flow rates of ``contention_holder`` are counted per stream, with at
+most as many flits delivered as were offered in the window. A flow that
+keeps its rate can still end the window with a few more packets waiting than
+it began with, so the check bounds that growth rather than the percentage.
 
 ``+drain_period=N`` drains the downstream buffers of the outputs that these
 tests measure at one flit every N cycles per VC instead of every cycle. It

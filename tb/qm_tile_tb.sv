@@ -215,6 +215,10 @@ module qm_tile_tb;
   int stream_pointer[4];
   bit link_interleave[4];
   int link_idle[4];                         // per mille of cycles left idle
+  longint stream_offered[4][8];             // flits made by each stream
+  longint stream_delivered[4][8];           // flits of each stream seen on a tile output
+  longint window_offered[4][8];             // the same when a rate window opened
+  longint window_delivered[4][8];
 
   // upstream view of the port's isolation queues
   bit honour_xoff = 1;
@@ -420,6 +424,7 @@ module qm_tile_tb;
     packet.corrupt = random_chance(corrupt_per_mille);
     if (packet.cold)
       cold_offered += length;
+    stream_offered[p][s] += length;
     queue_packet(p, s, packet);
     return packet;
   endfunction
@@ -835,6 +840,7 @@ module qm_tile_tb;
       model_output[o]++;
       packet = board.flit_out(o, int'(tx_vc[o]), tx_head[o], tx_tail[o], tx_error[o], tx_data[o], cycle);
       if (packet != null) begin
+        stream_delivered[packet.link][packet.stream]++;
         if (debug_period < 0 && tx_head[o])
           note($sformatf("out %0d: packet %0d link %0d vc %0d pointer %0d key %h in %0d", o, packet.id, packet.link,
                          packet.vc, packet.pointer, packet.route_key(), packet.head_in_cycle));
@@ -3942,8 +3948,11 @@ module qm_tile_tb;
         burst_run[i][v] = 0;
         burst_done[i][v] = 1;
       end
-      for (int s = 0; s < 8; s++)
+      for (int s = 0; s < 8; s++) begin
         stream_fifo[i][s].delete();
+        stream_offered[i][s] = 0;
+        stream_delivered[i][s] = 0;
+      end
       for (int k = 0; k < 4; k++)
         reported[i][k] = 0;
     end
@@ -4839,6 +4848,157 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // RATE KEPT BY EACH STREAM
+  function automatic void fixed_flow(int p, int s, int vc, int o, int rate, int length);
+    stream_rate[p][s] = rate;
+    stream_output[p][s] = o;
+    stream_vc_mask[p][s] = 1 << vc;
+    stream_min_length[p][s] = length;
+    stream_max_length[p][s] = length;
+  endfunction
+
+  function automatic void open_flow_window();
+    window_offered = stream_offered;
+    window_delivered = stream_delivered;
+  endfunction
+
+  // Flits of a stream that left in the window as a share of those offered in
+  // it, credited with no more than the offered ones.
+  function automatic real flow_rate(int p, int s);
+    longint offered;
+    longint delivered;
+    offered = stream_offered[p][s] - window_offered[p][s];
+    delivered = stream_delivered[p][s] - window_delivered[p][s];
+    return percent(delivered < offered ? delivered : offered, offered);
+  endfunction
+
+  // A packet counts as waiting once it is whole in its port, has credit for
+  // its length and its tail came in 20 cycles ago. That is longer than the
+  // 13 cycles that an uncontended head takes to leave.
+  function automatic bit packet_waits(int o);
+    qm_packet packet;
+    foreach (board.expected[id]) begin
+      packet = board.expected[id];
+      if (output_of(packet.egress()) == o && packet.sent == packet.length && packet.delivered == 0
+          && !packet.discardable && cycle - packet.last_in_cycle >= 20
+          && downstream[o].given[packet.vc] >= packet.length)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Cycles of the window in which a packet toward output o waits, and those
+  // of them in which the output sent a flit.
+  task automatic busy_window(int o, int window, output longint wanted, output longint busy);
+    longint counted;
+    wanted = 0;
+    busy = 0;
+    repeat (window) begin
+      counted = output_flits[o];
+      @(posedge clk_core);
+      if (packet_waits(o)) begin
+        wanted++;
+        if (output_flits[o] != counted)
+          busy++;
+      end
+    end
+  endtask
+
+  // Worst rate of the running streams over the window that opened last, and
+  // the most that any of them has added to its waiting flits.
+  function automatic real worst_stream(string what, output longint growth);
+    real rate;
+    real worst;
+    longint waiting;
+    worst = 100.0;
+    growth = 0;
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < 8; s++)
+        if (stream_rate[p][s] > 0) begin
+          rate = flow_rate(p, s);
+          waiting = stream_offered[p][s] - stream_delivered[p][s];
+          note($sformatf("%s: link %0d stream %0d toward output %0d at %0.2f%% of %0d flits, %0d waiting at the %s",
+                         what, p, s, stream_output[p][s], rate, stream_offered[p][s] - window_offered[p][s],
+                         window_offered[p][s] - window_delivered[p][s], $sformatf("opening and %0d at the end",
+                         waiting)));
+          if (rate < worst)
+            worst = rate;
+          if (waiting - (window_offered[p][s] - window_delivered[p][s]) > growth)
+            growth = waiting - (window_offered[p][s] - window_delivered[p][s]);
+        end
+    return worst;
+  endfunction
+
+  // OUTPUT HELD BY A PORT THAT ALSO SERVES ANOTHER OUTPUT
+  // Two-flit packets, each sent whole. In the first round port 2 sends
+  // toward outputs 3 and 0, in the second ports 1 and 3 send toward output 2
+  // and toward outputs 1 and 0.
+  task automatic test_contention_holder();
+    int target;
+    longint wanted;
+    longint busy;
+    longint growth;
+    real busy_rate;
+    real worst;
+    real lowest_busy;
+    real lowest_flow;
+    string what;
+    watchdog_cycles = 60000;
+    lowest_busy = 100.0;
+    lowest_flow = 100.0;
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0)
+        restart_bench();
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      power_up();
+      if (round == 0) begin
+        target = 3;
+        fixed_flow(0, 0, 0, 3, 220, 2);
+        fixed_flow(1, 0, 2, 3, 330, 2);
+        fixed_flow(2, 0, 2, 3, 370, 2);
+        fixed_flow(2, 1, 3, 0, 300, 2);
+      end else begin
+        target = 2;
+        fixed_flow(0, 0, 0, 2, 100, 2);
+        fixed_flow(1, 0, 1, 2, 350, 2);
+        fixed_flow(1, 1, 2, 1, 300, 2);
+        fixed_flow(2, 0, 2, 2, 100, 2);
+        fixed_flow(3, 0, 3, 2, 350, 2);
+        fixed_flow(3, 1, 0, 0, 300, 2);
+      end
+      what = $sformatf("round %0d", round);
+      wait_cycles(1500);
+      open_flow_window();
+      busy_window(target, 5000, wanted, busy);
+      busy_rate = wanted == 0 ? 100.0 : percent(busy, wanted);
+      note($sformatf("%s: output %0d sent in %0d of the %0d cycles in which a packet waited for it", what, target,
+                     busy, wanted));
+      worst = worst_stream(what, growth);
+      if (busy_rate < lowest_busy)
+        lowest_busy = busy_rate;
+      if (worst < lowest_flow)
+        lowest_flow = worst;
+      if (busy_rate < 99.9)
+        fail($sformatf("%s: output %0d idle in %0d cycles in which a whole packet waited for it with credit", what,
+                       target, wanted - busy));
+      // A flow keeps its rate when it ends the window with at most 24 more
+      // flits waiting than at the opening. Twelve packets are more than a
+      // steady backlog varies by, and far less than a flow that runs short
+      // loses in 5,000 cycles.
+      if (growth > 24)
+        fail($sformatf("%s: a flow kept only %0.2f%% of its offered rate, %0d more flits waiting than at the opening",
+                       what, worst, growth));
+      clear_streams();
+      discard_unsent();
+      drain();
+      check_counters();
+    end
+    $display("FIGURE contention_holder_busy_pct %0.2f", lowest_busy);
+    $display("FIGURE contention_holder_worst_flow_pct %0.2f", lowest_flow);
+  endtask
+
   task automatic restart_bench();
     monitor_on = 0;
     reg_monitor_on = 0;
@@ -4901,6 +5061,7 @@ module qm_tile_tb;
       "iso_backlog": test_iso_backlog();
       "walker_join": test_walker_join();
       "walker_yield": test_walker_yield();
+      "contention_holder": test_contention_holder();
       default: fail({"unknown test ", test_name});
     endcase
     end_test();
