@@ -74,7 +74,7 @@
       "+test=upstream_reset,downstream_reset,open_queues,way_records,workload +seed=6",
       "+test=message_storm,held_messages,iso_turns,port_messages,workload +seed=7",
       "+test=no_isolation,bank_pressure,full_port,workload +seed=8",
-      "+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways"
+      "+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,hot_spot_cold"
     ]
   },
   "spec": "doc/spec.rst",

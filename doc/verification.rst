@@ -549,6 +549,18 @@ Tests and runs
      -
      - ``contention_holder_busy_pct``,
        ``contention_holder_worst_flow_pct``
+   * - ``hot_spot_cold``
+     - Four-flit packets with isolation enabled. Every link sends toward
+       egress port 6 on VC0 at 0.25 flits per cycle while output 0 frees
+       VC0 slots at 0.25 per cycle. Each link also has two cold flows, at
+       0.35 and 0.20, toward outputs 1 and 2, 2 and 3, 3 and 1, and 1 and
+       0 (the last on VC1), all others on VC0. Each upstream holds the flows
+       in Xoff and starts the flows that it has not isolated before the
+       others. The first round takes fixed egress ports and routes for the
+       cold flows and two more rounds draw them. Over 6,000 cycles after
+       2,500 of settling, every cold flow must keep 95% of its offered rate.
+     -
+     - ``hot_spot_cold_worst_pct``
 
 
 The bench list holds twelve runs. Each test seeds the bench's generator from
@@ -589,9 +601,10 @@ and in a shared run, so each run is a case of its own.
        ``port_messages``, ``workload``
    * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
      - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
-   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways``
+   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,hot_spot_cold``
      - ``registers``, ``reg_inflight_reset``, ``iso_refill``,
-       ``full_resume``, ``root_tokens``, ``output_credits``, ``peer_ways``
+       ``full_resume``, ``root_tokens``, ``output_credits``, ``peer_ways``,
+       ``hot_spot_cold``
 
 The stall backlogs of DR-22 and DR-23 run on their own, so that the listed
 miss of ``stall_isolated`` does not hide the figure of ``stall_backlog``.
@@ -672,6 +685,10 @@ phase as its figure, and each phase must meet the limit on its own.
      - every flow of both rounds
      - as above
      - a figure only, each flow is held to at most 24 more waiting flits
+   * - ``hot_spot_cold_worst_pct``
+     - every cold flow of three rounds
+     - 6,000 cycles right after 2,500 cycles of settling
+     - 95% for every flow
 
 In ``output_contention`` each phase uses one VC, so that the standard queue
 of that VC in every port holds a backlog beyond its descriptor FIFO. The
@@ -695,10 +712,15 @@ exceed 100%. Each run prints the flits offered and delivered and the cold
 flits waiting at both ends. Without isolation the backlog never clears, and
 ``no_isolation`` opens its window right after the warm-up.
 
-The flow rates of ``contention_holder`` are counted per stream, with at
-most as many flits delivered as were offered in the window. A flow that
-keeps its rate can still end the window with a few more packets waiting than
-it began with, so the check bounds that growth rather than the percentage.
+The flow rates of ``contention_holder`` and ``hot_spot_cold`` are counted
+per stream, with at most as many flits delivered as were offered in the
+window. In ``contention_holder`` a flow that keeps its rate can still end the
+window with a few more packets waiting than it began with, so the check
+bounds that growth rather than the percentage. ``hot_spot_cold`` opens its
+window right after the settling, not once the cold backlog of the settling
+has left as in the workload. Cold flits that waited at the opening and
+leave in the window therefore count for it, which makes the check looser
+than the workload's victim windows.
 
 ``+drain_period=N`` drains the downstream buffers of the outputs that these
 tests measure at one flit every N cycles per VC instead of every cycle. It

@@ -222,6 +222,7 @@ module qm_tile_tb;
 
   // upstream view of the port's isolation queues
   bit honour_xoff = 1;
+  bit favour_open = 0;                      // start flows without an isolation record first
   bit upstream_valid[4][32];
   logic [17:0] upstream_key[4][32];
   int upstream_hops[4][32];
@@ -460,6 +461,14 @@ module qm_tile_tb;
     return 0;
   endfunction
 
+  function automatic bit isolated(int p, qm_packet packet);
+    for (int q = 0; q < ISO_QUEUES; q++)
+      if (upstream_valid[p][q] && upstream_vc[p][q] == packet.vc
+          && key_matches(packet.route_key(), upstream_key[p][q], upstream_hops[p][q]))
+        return 1;
+    return 0;
+  endfunction
+
   function automatic void upstream_message(int p, logic [63:0] raw);
     message_t message;
     int q;
@@ -583,6 +592,7 @@ module qm_tile_tb;
     int kind[12];
     int which[12];
     int needed;
+    bit found;
     qm_raw_flit flit;
 
     rx_valid[p] = 1'b0;
@@ -621,17 +631,21 @@ module qm_tile_tb;
       continue_packet(p, which[0]);
       return;
     end
-    for (int k = 0; k < 8; k++) begin
-      int s;
-      s = (stream_pointer[p] + k) % 8;
-      if (can_start(p, s)) begin
-        kind[options] = 1;
-        which[options] = s;
-        options++;
-        if (!link_interleave[p])
-          break;
+    // flows without an isolation record first, when favoured
+    found = 0;
+    for (int pass = favour_open ? 0 : 1; pass < 2 && !found; pass++)
+      for (int k = 0; k < 8; k++) begin
+        int s;
+        s = (stream_pointer[p] + k) % 8;
+        if (can_start(p, s) && (pass == 1 || !isolated(p, stream_fifo[p][s][0]))) begin
+          kind[options] = 1;
+          which[options] = s;
+          options++;
+          found = 1;
+          if (!link_interleave[p])
+            break;
+        end
       end
-    end
     if (options == 0)
       return;
     pick = link_interleave[p] ? random_range(0, options - 1) : options - 1;
@@ -3967,6 +3981,7 @@ module qm_tile_tb;
     clear_streams();
     clear_upstream_records();
     honour_xoff = 1;
+    favour_open = 0;
     corrupt_per_mille = 0;
     error_noise = 0;
     message_ready_per_mille = 1000;
@@ -4999,6 +5014,79 @@ module qm_tile_tb;
     $display("FIGURE contention_holder_worst_flow_pct %0.2f", lowest_flow);
   endtask
 
+  // COLD FLOWS BESIDE A HOT SPOT
+  // Every link sends toward egress port 6 on VC0 at a quarter of a flit per
+  // cycle, four times what its downstream frees, and two cold flows toward
+  // other egress ports. Each upstream holds the flows in Xoff and starts the
+  // flows that it has not isolated first. The first round takes fixed egress
+  // ports and routes for the cold flows, the later rounds draw them.
+  task automatic test_hot_spot_cold();
+    int cold_output[4][2] = '{'{1, 2}, '{2, 3}, '{3, 1}, '{1, 0}};
+    int cold_rate[2] = '{350, 200};
+    int egress;
+    longint wanted;
+    longint busy;
+    longint growth;
+    real worst;
+    real lowest;
+    string what;
+    watchdog_cycles = 90000;
+    lowest = 100.0;
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0)
+        restart_bench();
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 64, 1);
+      set_downstream(0, 0, 64, 4);
+      power_up();
+      favour_open = 1;
+      for (int p = 0; p < 4; p++) begin
+        fixed_flow(p, 0, 0, 0, 250, 4);
+        stream_egress[p][0] = 6;
+        for (int c = 0; c < 2; c++) begin
+          fixed_flow(p, c + 1, p == 3 && c == 1 ? 1 : 0, cold_output[p][c], cold_rate[c], 4);
+          stream_cold[p][c + 1] = 1;
+          if (round == 0) begin
+            egress = cold_output[p][c] * 16 + 8 + p;
+            stream_hop1[p][c + 1] = 0;
+          end else begin
+            do
+              egress = cold_output[p][c] * 16 + random_range(0, 15);
+            while (egress == 6);
+            stream_hop1[p][c + 1] = random_range(0, 63);
+          end
+          stream_egress[p][c + 1] = egress;
+        end
+      end
+      what = $sformatf("round %0d", round);
+      for (int p = 0; p < 4; p++)
+        note($sformatf("%s: link %0d cold flows toward egress ports %0d and %0d, second hops %0d and %0d", what, p,
+                       stream_egress[p][1], stream_egress[p][2], stream_hop1[p][1], stream_hop1[p][2]));
+      wait_cycles(2500);
+      open_flow_window();
+      busy_window(1, 6000, wanted, busy);
+      note($sformatf("%s: output 1 sent in %0d of the %0d cycles in which a packet waited for it", what, busy,
+                     wanted));
+      for (int p = 0; p < 4; p++)
+        stream_rate[p][0] = 0;
+      worst = worst_stream(what, growth);
+      for (int p = 0; p < 4; p++)
+        note($sformatf("%s: receive link %0d: %0d isolation, %0d Xoff, %0d Xon, %0d release messages", what, p,
+                       tracker[p].count[1], tracker[p].count[3], tracker[p].count[4], tracker[p].count[2]));
+      if (worst < lowest)
+        lowest = worst;
+      if (worst < 95.0)
+        fail($sformatf("%s: a cold flow kept only %0.2f%% of its offered rate beside the hot spot", what, worst));
+      clear_streams();
+      discard_unsent();
+      set_downstream(0, 0, 64, 1);
+      drain(40000);
+      check_counters();
+    end
+    $display("FIGURE hot_spot_cold_worst_pct %0.2f", lowest);
+  endtask
+
   task automatic restart_bench();
     monitor_on = 0;
     reg_monitor_on = 0;
@@ -5062,6 +5150,7 @@ module qm_tile_tb;
       "walker_join": test_walker_join();
       "walker_yield": test_walker_yield();
       "contention_holder": test_contention_holder();
+      "hot_spot_cold": test_hot_spot_cold();
       default: fail({"unknown test ", test_name});
     endcase
     end_test();
