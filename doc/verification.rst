@@ -561,6 +561,17 @@ Tests and runs
        2,500 of settling, every cold flow must keep 95% of its offered rate.
      -
      - ``hot_spot_cold_worst_pct``
+   * - ``full_port_drain``
+     - Link p sends packets of one length on the four VCs in turn, each
+       whole, toward output o, whose downstream returns no credit from the
+       power-up until 470 flits wait in port p. Over 2,000 cycles from 200
+       cycles after the first flit that leaves after the pause, output o
+       and link p must run at 99.9% of one flit per cycle while the port
+       stays nearly full. Six rounds, each from its own power-up with the
+       port, the output and up to 63 idle cycles before the traffic drawn,
+       take lengths of 2, 2, 2, 2, 1 and 5 flits.
+     -
+     - ``full_port_drain_rate_pct``, ``full_port_drain_link_pct``
 
 
 The bench list holds twelve runs. Each test seeds the bench's generator from
@@ -579,8 +590,9 @@ and in a shared run, so each run is a case of its own.
    * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder``
      - ``output_contention``, ``handover_gap``, ``stall_backlog``,
        ``open_ways``, ``contention_holder``
-   * - ``+test=stall_isolated,stall_one_bank,iso_backlog``
-     - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``
+   * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain``
+     - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``,
+       ``full_port_drain``
    * - ``+test=order,walker_drain,walker_scan,output_sharing,walker_join,walker_yield +seed=1``
      - ``order``, ``walker_drain``, ``walker_scan``, ``output_sharing``,
        ``walker_join``, ``walker_yield``
@@ -689,6 +701,10 @@ phase as its figure, and each phase must meet the limit on its own.
      - every cold flow of three rounds
      - 6,000 cycles right after 2,500 cycles of settling
      - 95% for every flow
+   * - ``full_port_drain_rate_pct``, ``full_port_drain_link_pct``
+     - 2, 2, 2, 2, 1 and 5 flits, each from its own power-up
+     - 2,000 cycles from 200 cycles after the first flit out after the pause
+     - 99.9% in every round
 
 In ``output_contention`` each phase uses one VC, so that the standard queue
 of that VC in every port holds a backlog beyond its descriptor FIFO. The

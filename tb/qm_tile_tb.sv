@@ -5087,6 +5087,85 @@ module qm_tile_tb;
     $display("FIGURE hot_spot_cold_worst_pct %0.2f", lowest);
   endtask
 
+  // DRAIN OF A NEARLY FULL PORT
+  // Output o returns no credit from the power-up until 470 flits wait in
+  // port p, while link p sends packets of one length on the four VCs in
+  // turn, each whole. Each round draws the port, the output and an idle
+  // start of up to 63 cycles.
+  task automatic test_full_port_drain();
+    int lengths[6] = '{2, 2, 2, 2, 1, 5};
+    int p;
+    int o;
+    int offset;
+    int held;
+    int waited;
+    longint link_before;
+    longint output_before;
+    real output_rate;
+    real link_rate;
+    real lowest_output;
+    real lowest_link;
+    string what;
+    watchdog_cycles = 60000;
+    lowest_output = 100.0;
+    lowest_link = 100.0;
+    foreach (lengths[k]) begin
+      if (k > 0)
+        restart_bench();
+      p = random_range(0, 3);
+      o = random_range(0, 3);
+      offset = random_range(0, 63);
+      what = $sformatf("round %0d, length %0d, port %0d, output %0d, start %0d", k, lengths[k], p, o, offset);
+      for (int v = 0; v < 4; v++)
+        set_downstream(o, v, 128, 1);
+      hold_output(o, 1);
+      power_up();
+      wait_cycles(offset);
+      for (int v = 0; v < 4; v++) begin
+        stream_backlog[p][v] = 4;
+        stream_output[p][v] = o;
+        stream_vc_mask[p][v] = 1 << v;
+        stream_min_length[p][v] = lengths[k];
+        stream_max_length[p][v] = lengths[k];
+      end
+
+      waited = 0;
+      do begin
+        @(posedge clk_core);
+        waited++;
+        held = 0;
+        foreach (board.expected[id])
+          held += board.expected[id].sent - board.expected[id].delivered;
+      end while (held < 470 && waited < 2000);
+      if (held < 470)
+        fail($sformatf("%s: only %0d flits wait after the credit pause", what, held));
+      hold_output(o, 0);
+
+      wait_output_flit(o, 300, what);
+      wait_cycles(200);
+      link_before = link_flits[p];
+      output_before = output_flits[o];
+      wait_cycles(2000);
+      link_rate = percent(link_flits[p] - link_before, 2000);
+      output_rate = percent(output_flits[o] - output_before, 2000);
+      note($sformatf("%s: output at %0.2f%%, link at %0.2f%%", what, output_rate, link_rate));
+      if (output_rate < lowest_output)
+        lowest_output = output_rate;
+      if (link_rate < lowest_link)
+        lowest_link = link_rate;
+      if (output_rate < 99.9)
+        fail($sformatf("%s: output at %0.2f%% of one flit per cycle after the stall", what, output_rate));
+      if (link_rate < 99.9)
+        fail($sformatf("%s: link at %0.2f%% of one flit per cycle after the stall", what, link_rate));
+      clear_streams();
+      discard_unsent();
+      drain();
+      check_counters();
+    end
+    $display("FIGURE full_port_drain_rate_pct %0.2f", lowest_output);
+    $display("FIGURE full_port_drain_link_pct %0.2f", lowest_link);
+  endtask
+
   task automatic restart_bench();
     monitor_on = 0;
     reg_monitor_on = 0;
@@ -5151,6 +5230,7 @@ module qm_tile_tb;
       "walker_yield": test_walker_yield();
       "contention_holder": test_contention_holder();
       "hot_spot_cold": test_hot_spot_cold();
+      "full_port_drain": test_full_port_drain();
       default: fail({"unknown test ", test_name});
     endcase
     end_test();
