@@ -585,6 +585,43 @@ Tests and runs
        more with no credit dropped.
      -
      -
+   * - ``contention_holder``
+     - Two-flit packets, each sent whole, with 128 credits per VC on every
+       output. In the first round links 0, 1 and 2 send toward output 3 at
+       0.22, 0.33 and 0.37 flits per cycle, and link 2 also toward output 0
+       at 0.30. In the second round links 0 to 3 send toward output 2 at
+       0.10, 0.35, 0.10 and 0.35, and links 1 and 3 also toward outputs 1
+       and 0 at 0.30. Over 5,000 cycles after 1,500 of start, the output
+       must send a flit in 99.9% of the cycles in which a whole packet for
+       it has waited with credit in some port for 20 cycles since its tail
+       came in. Every flow must end the window with at most 24 more flits
+       waiting than at its opening.
+     -
+     - ``contention_holder_busy_pct``,
+       ``contention_holder_worst_flow_pct``
+   * - ``hot_spot_cold``
+     - Four-flit packets with isolation enabled. Every link sends toward
+       egress port 6 on VC0 at 0.25 flits per cycle while output 0 frees
+       VC0 slots at 0.25 per cycle. Each link also has two cold flows, at
+       0.35 and 0.20, toward outputs 1 and 2, 2 and 3, 3 and 1, and 1 and
+       0 (the last on VC1), all others on VC0. Each upstream holds the flows
+       in Xoff and starts the flows that it has not isolated before the
+       others. The first round takes fixed egress ports and routes for the
+       cold flows and two more rounds draw them. Over 6,000 cycles after
+       2,500 of settling, every cold flow must keep 95% of its offered rate.
+     -
+     - ``hot_spot_cold_worst_pct``
+   * - ``full_port_drain``
+     - Link p sends packets of one length on the four VCs in turn, each
+       whole, toward output o, whose downstream returns no credit from the
+       power-up until 470 flits wait in port p. Over 2,000 cycles from 200
+       cycles after the first flit that leaves after the pause, output o
+       and link p must run at 99.9% of one flit per cycle while the port
+       stays nearly full. Six rounds, each from its own power-up with the
+       port, the output and up to 63 idle cycles before the traffic drawn,
+       take lengths of 2, 2, 2, 2, 1 and 5 flits.
+     -
+     - ``full_port_drain_rate_pct``, ``full_port_drain_link_pct``
 
 
 The bench list holds twelve runs. Each test seeds the bench's generator from
@@ -600,11 +637,12 @@ and in a shared run, so each run is a case of its own.
      - Tests
    * - ``+test=workload``
      - ``workload``
-   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways``
+   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder``
      - ``output_contention``, ``handover_gap``, ``stall_backlog``,
-       ``open_ways``
-   * - ``+test=stall_isolated,stall_one_bank,iso_backlog``
-     - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``
+       ``open_ways``, ``contention_holder``
+   * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain``
+     - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``,
+       ``full_port_drain``
    * - ``+test=order,walker_drain,walker_scan,output_sharing,walker_join,walker_yield +seed=1``
      - ``order``, ``walker_drain``, ``walker_scan``, ``output_sharing``,
        ``walker_join``, ``walker_yield``
@@ -626,10 +664,10 @@ and in a shared run, so each run is a case of its own.
        ``port_messages``, ``workload``, ``xoff_xon_release``
    * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
      - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
-   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset``
+   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset,hot_spot_cold``
      - ``registers``, ``reg_inflight_reset``, ``iso_refill``,
        ``full_resume``, ``root_tokens``, ``output_credits``, ``peer_ways``,
-       ``reg_read_core_reset``
+       ``reg_read_core_reset``, ``hot_spot_cold``
 
 The stall backlogs of DR-22 and DR-23 run on their own, so that the listed
 miss of ``stall_isolated`` does not hide the figure of ``stall_backlog``.
@@ -701,6 +739,23 @@ phase as its figure, and each phase must meet the limit on its own.
      - 1,200 cycles on outputs 1 and 3 (the lower of the two), after 1,500
        cycles of fill
      - none, a figure only
+   * - ``contention_holder_busy_pct``
+     - two rounds, each toward one output from three or four ports
+     - 5,000 cycles after 1,500 of start, counting only the cycles in which
+       a whole packet has waited 20 cycles with credit
+     - 99.9% in every round
+   * - ``contention_holder_worst_flow_pct``
+     - every flow of both rounds
+     - as above
+     - a figure only, each flow is held to at most 24 more waiting flits
+   * - ``hot_spot_cold_worst_pct``
+     - every cold flow of three rounds
+     - 6,000 cycles right after 2,500 cycles of settling
+     - 95% for every flow
+   * - ``full_port_drain_rate_pct``, ``full_port_drain_link_pct``
+     - 2, 2, 2, 2, 1 and 5 flits, each from its own power-up
+     - 2,000 cycles from 200 cycles after the first flit out after the pause
+     - 99.9% in every round
 
 In ``output_contention`` each phase uses one VC, so that the standard queue
 of that VC in every port holds a backlog beyond its descriptor FIFO. The
@@ -723,6 +778,16 @@ most as many flits delivered as were offered in the window, and cannot
 exceed 100%. Each run prints the flits offered and delivered and the cold
 flits waiting at both ends. Without isolation the backlog never clears, and
 ``no_isolation`` opens its window right after the warm-up.
+
+The flow rates of ``contention_holder`` and ``hot_spot_cold`` are counted
+per stream, with at most as many flits delivered as were offered in the
+window. In ``contention_holder`` a flow that keeps its rate can still end the
+window with a few more packets waiting than it began with, so the check
+bounds that growth rather than the percentage. ``hot_spot_cold`` opens its
+window right after the settling, not once the cold backlog of the settling
+has left as in the workload. Cold flits that waited at the opening and
+leave in the window therefore count for it, which makes the check looser
+than the workload's victim windows.
 
 ``+drain_period=N`` drains the downstream buffers of the outputs that these
 tests measure at one flit every N cycles per VC instead of every cycle. It

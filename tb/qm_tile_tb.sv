@@ -215,9 +215,14 @@ module qm_tile_tb;
   int stream_pointer[4];
   bit link_interleave[4];
   int link_idle[4];                         // per mille of cycles left idle
+  longint stream_offered[4][8];             // flits made by each stream
+  longint stream_delivered[4][8];           // flits of each stream seen on a tile output
+  longint window_offered[4][8];             // the same when a rate window opened
+  longint window_delivered[4][8];
 
   // upstream view of the port's isolation queues
   bit honour_xoff = 1;
+  bit favour_open = 0;                      // start flows without an isolation record first
   bit upstream_valid[4][32];
   logic [17:0] upstream_key[4][32];
   int upstream_hops[4][32];
@@ -420,6 +425,7 @@ module qm_tile_tb;
     packet.corrupt = random_chance(corrupt_per_mille);
     if (packet.cold)
       cold_offered += length;
+    stream_offered[p][s] += length;
     queue_packet(p, s, packet);
     return packet;
   endfunction
@@ -450,6 +456,14 @@ module qm_tile_tb;
       return 0;
     for (int q = 0; q < ISO_QUEUES; q++)
       if (upstream_valid[p][q] && upstream_xoff[p][q] && upstream_vc[p][q] == packet.vc
+          && key_matches(packet.route_key(), upstream_key[p][q], upstream_hops[p][q]))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit isolated(int p, qm_packet packet);
+    for (int q = 0; q < ISO_QUEUES; q++)
+      if (upstream_valid[p][q] && upstream_vc[p][q] == packet.vc
           && key_matches(packet.route_key(), upstream_key[p][q], upstream_hops[p][q]))
         return 1;
     return 0;
@@ -578,6 +592,7 @@ module qm_tile_tb;
     int kind[12];
     int which[12];
     int needed;
+    bit found;
     qm_raw_flit flit;
 
     rx_valid[p] = 1'b0;
@@ -617,17 +632,21 @@ module qm_tile_tb;
       continue_packet(p, which[0]);
       return;
     end
-    for (int k = 0; k < 8; k++) begin
-      int s;
-      s = (stream_pointer[p] + k) % 8;
-      if (can_start(p, s)) begin
-        kind[options] = 1;
-        which[options] = s;
-        options++;
-        if (!link_interleave[p])
-          break;
+    // flows without an isolation record first, when favoured
+    found = 0;
+    for (int pass = favour_open ? 0 : 1; pass < 2 && !found; pass++)
+      for (int k = 0; k < 8; k++) begin
+        int s;
+        s = (stream_pointer[p] + k) % 8;
+        if (can_start(p, s) && (pass == 1 || !isolated(p, stream_fifo[p][s][0]))) begin
+          kind[options] = 1;
+          which[options] = s;
+          options++;
+          found = 1;
+          if (!link_interleave[p])
+            break;
+        end
       end
-    end
     if (options == 0)
       return;
     pick = link_interleave[p] ? random_range(0, options - 1) : options - 1;
@@ -836,6 +855,7 @@ module qm_tile_tb;
       model_output[o]++;
       packet = board.flit_out(o, int'(tx_vc[o]), tx_head[o], tx_tail[o], tx_error[o], tx_data[o], cycle);
       if (packet != null) begin
+        stream_delivered[packet.link][packet.stream]++;
         if (debug_period < 0 && tx_head[o])
           note($sformatf("out %0d: packet %0d link %0d vc %0d pointer %0d key %h in %0d", o, packet.id, packet.link,
                          packet.vc, packet.pointer, packet.route_key(), packet.head_in_cycle));
@@ -3943,8 +3963,11 @@ module qm_tile_tb;
         burst_run[i][v] = 0;
         burst_done[i][v] = 1;
       end
-      for (int s = 0; s < 8; s++)
+      for (int s = 0; s < 8; s++) begin
         stream_fifo[i][s].delete();
+        stream_offered[i][s] = 0;
+        stream_delivered[i][s] = 0;
+      end
       for (int k = 0; k < 4; k++)
         reported[i][k] = 0;
     end
@@ -3959,6 +3982,7 @@ module qm_tile_tb;
     clear_streams();
     clear_upstream_records();
     honour_xoff = 1;
+    favour_open = 0;
     corrupt_per_mille = 0;
     error_noise = 0;
     message_ready_per_mille = 1000;
@@ -5256,6 +5280,307 @@ module qm_tile_tb;
     wait_delivered(held, 3000, "port 0 packets after the over-long heads");
     drain();
     check_counters();
+  // RATE KEPT BY EACH STREAM
+  function automatic void fixed_flow(int p, int s, int vc, int o, int rate, int length);
+    stream_rate[p][s] = rate;
+    stream_output[p][s] = o;
+    stream_vc_mask[p][s] = 1 << vc;
+    stream_min_length[p][s] = length;
+    stream_max_length[p][s] = length;
+  endfunction
+
+  function automatic void open_flow_window();
+    window_offered = stream_offered;
+    window_delivered = stream_delivered;
+  endfunction
+
+  // Flits of a stream that left in the window as a share of those offered in
+  // it, credited with no more than the offered ones.
+  function automatic real flow_rate(int p, int s);
+    longint offered;
+    longint delivered;
+    offered = stream_offered[p][s] - window_offered[p][s];
+    delivered = stream_delivered[p][s] - window_delivered[p][s];
+    return percent(delivered < offered ? delivered : offered, offered);
+  endfunction
+
+  // A packet counts as waiting once it is whole in its port, has credit for
+  // its length and its tail came in 20 cycles ago. That is longer than the
+  // 13 cycles that an uncontended head takes to leave.
+  function automatic bit packet_waits(int o);
+    qm_packet packet;
+    foreach (board.expected[id]) begin
+      packet = board.expected[id];
+      if (output_of(packet.egress()) == o && packet.sent == packet.length && packet.delivered == 0
+          && !packet.discardable && cycle - packet.last_in_cycle >= 20
+          && downstream[o].given[packet.vc] >= packet.length)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Cycles of the window in which a packet toward output o waits, and those
+  // of them in which the output sent a flit.
+  task automatic busy_window(int o, int window, output longint wanted, output longint busy);
+    longint counted;
+    wanted = 0;
+    busy = 0;
+    repeat (window) begin
+      counted = output_flits[o];
+      @(posedge clk_core);
+      if (packet_waits(o)) begin
+        wanted++;
+        if (output_flits[o] != counted)
+          busy++;
+      end
+    end
+  endtask
+
+  // Worst rate of the running streams over the window that opened last, and
+  // the most that any of them has added to its waiting flits.
+  function automatic real worst_stream(string what, output longint growth);
+    real rate;
+    real worst;
+    longint waiting;
+    worst = 100.0;
+    growth = 0;
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < 8; s++)
+        if (stream_rate[p][s] > 0) begin
+          rate = flow_rate(p, s);
+          waiting = stream_offered[p][s] - stream_delivered[p][s];
+          note($sformatf("%s: link %0d stream %0d toward output %0d at %0.2f%% of %0d flits, %0d waiting at the %s",
+                         what, p, s, stream_output[p][s], rate, stream_offered[p][s] - window_offered[p][s],
+                         window_offered[p][s] - window_delivered[p][s], $sformatf("opening and %0d at the end",
+                         waiting)));
+          if (rate < worst)
+            worst = rate;
+          if (waiting - (window_offered[p][s] - window_delivered[p][s]) > growth)
+            growth = waiting - (window_offered[p][s] - window_delivered[p][s]);
+        end
+    return worst;
+  endfunction
+
+  // OUTPUT HELD BY A PORT THAT ALSO SERVES ANOTHER OUTPUT
+  // Two-flit packets, each sent whole. In the first round port 2 sends
+  // toward outputs 3 and 0, in the second ports 1 and 3 send toward output 2
+  // and toward outputs 1 and 0.
+  task automatic test_contention_holder();
+    int target;
+    longint wanted;
+    longint busy;
+    longint growth;
+    real busy_rate;
+    real worst;
+    real lowest_busy;
+    real lowest_flow;
+    string what;
+    watchdog_cycles = 60000;
+    lowest_busy = 100.0;
+    lowest_flow = 100.0;
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0)
+        restart_bench();
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      power_up();
+      if (round == 0) begin
+        target = 3;
+        fixed_flow(0, 0, 0, 3, 220, 2);
+        fixed_flow(1, 0, 2, 3, 330, 2);
+        fixed_flow(2, 0, 2, 3, 370, 2);
+        fixed_flow(2, 1, 3, 0, 300, 2);
+      end else begin
+        target = 2;
+        fixed_flow(0, 0, 0, 2, 100, 2);
+        fixed_flow(1, 0, 1, 2, 350, 2);
+        fixed_flow(1, 1, 2, 1, 300, 2);
+        fixed_flow(2, 0, 2, 2, 100, 2);
+        fixed_flow(3, 0, 3, 2, 350, 2);
+        fixed_flow(3, 1, 0, 0, 300, 2);
+      end
+      what = $sformatf("round %0d", round);
+      wait_cycles(1500);
+      open_flow_window();
+      busy_window(target, 5000, wanted, busy);
+      busy_rate = wanted == 0 ? 100.0 : percent(busy, wanted);
+      note($sformatf("%s: output %0d sent in %0d of the %0d cycles in which a packet waited for it", what, target,
+                     busy, wanted));
+      worst = worst_stream(what, growth);
+      if (busy_rate < lowest_busy)
+        lowest_busy = busy_rate;
+      if (worst < lowest_flow)
+        lowest_flow = worst;
+      if (busy_rate < 99.9)
+        fail($sformatf("%s: output %0d idle in %0d cycles in which a whole packet waited for it with credit", what,
+                       target, wanted - busy));
+      // A flow keeps its rate when it ends the window with at most 24 more
+      // flits waiting than at the opening. Twelve packets are more than a
+      // steady backlog varies by, and far less than a flow that runs short
+      // loses in 5,000 cycles.
+      if (growth > 24)
+        fail($sformatf("%s: a flow kept only %0.2f%% of its offered rate, %0d more flits waiting than at the opening",
+                       what, worst, growth));
+      clear_streams();
+      discard_unsent();
+      drain();
+      check_counters();
+    end
+    $display("FIGURE contention_holder_busy_pct %0.2f", lowest_busy);
+    $display("FIGURE contention_holder_worst_flow_pct %0.2f", lowest_flow);
+  endtask
+
+  // COLD FLOWS BESIDE A HOT SPOT
+  // Every link sends toward egress port 6 on VC0 at a quarter of a flit per
+  // cycle, four times what its downstream frees, and two cold flows toward
+  // other egress ports. Each upstream holds the flows in Xoff and starts the
+  // flows that it has not isolated first. The first round takes fixed egress
+  // ports and routes for the cold flows, the later rounds draw them.
+  task automatic test_hot_spot_cold();
+    int cold_output[4][2] = '{'{1, 2}, '{2, 3}, '{3, 1}, '{1, 0}};
+    int cold_rate[2] = '{350, 200};
+    int egress;
+    longint wanted;
+    longint busy;
+    longint growth;
+    real worst;
+    real lowest;
+    string what;
+    watchdog_cycles = 90000;
+    lowest = 100.0;
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0)
+        restart_bench();
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 64, 1);
+      set_downstream(0, 0, 64, 4);
+      power_up();
+      favour_open = 1;
+      for (int p = 0; p < 4; p++) begin
+        fixed_flow(p, 0, 0, 0, 250, 4);
+        stream_egress[p][0] = 6;
+        for (int c = 0; c < 2; c++) begin
+          fixed_flow(p, c + 1, p == 3 && c == 1 ? 1 : 0, cold_output[p][c], cold_rate[c], 4);
+          stream_cold[p][c + 1] = 1;
+          if (round == 0) begin
+            egress = cold_output[p][c] * 16 + 8 + p;
+            stream_hop1[p][c + 1] = 0;
+          end else begin
+            do
+              egress = cold_output[p][c] * 16 + random_range(0, 15);
+            while (egress == 6);
+            stream_hop1[p][c + 1] = random_range(0, 63);
+          end
+          stream_egress[p][c + 1] = egress;
+        end
+      end
+      what = $sformatf("round %0d", round);
+      for (int p = 0; p < 4; p++)
+        note($sformatf("%s: link %0d cold flows toward egress ports %0d and %0d, second hops %0d and %0d", what, p,
+                       stream_egress[p][1], stream_egress[p][2], stream_hop1[p][1], stream_hop1[p][2]));
+      wait_cycles(2500);
+      open_flow_window();
+      busy_window(1, 6000, wanted, busy);
+      note($sformatf("%s: output 1 sent in %0d of the %0d cycles in which a packet waited for it", what, busy,
+                     wanted));
+      for (int p = 0; p < 4; p++)
+        stream_rate[p][0] = 0;
+      worst = worst_stream(what, growth);
+      for (int p = 0; p < 4; p++)
+        note($sformatf("%s: receive link %0d: %0d isolation, %0d Xoff, %0d Xon, %0d release messages", what, p,
+                       tracker[p].count[1], tracker[p].count[3], tracker[p].count[4], tracker[p].count[2]));
+      if (worst < lowest)
+        lowest = worst;
+      if (worst < 95.0)
+        fail($sformatf("%s: a cold flow kept only %0.2f%% of its offered rate beside the hot spot", what, worst));
+      clear_streams();
+      discard_unsent();
+      set_downstream(0, 0, 64, 1);
+      drain(40000);
+      check_counters();
+    end
+    $display("FIGURE hot_spot_cold_worst_pct %0.2f", lowest);
+  endtask
+
+  // DRAIN OF A NEARLY FULL PORT
+  // Output o returns no credit from the power-up until 470 flits wait in
+  // port p, while link p sends packets of one length on the four VCs in
+  // turn, each whole. Each round draws the port, the output and an idle
+  // start of up to 63 cycles.
+  task automatic test_full_port_drain();
+    int lengths[6] = '{2, 2, 2, 2, 1, 5};
+    int p;
+    int o;
+    int offset;
+    int held;
+    int waited;
+    longint link_before;
+    longint output_before;
+    real output_rate;
+    real link_rate;
+    real lowest_output;
+    real lowest_link;
+    string what;
+    watchdog_cycles = 60000;
+    lowest_output = 100.0;
+    lowest_link = 100.0;
+    foreach (lengths[k]) begin
+      if (k > 0)
+        restart_bench();
+      p = random_range(0, 3);
+      o = random_range(0, 3);
+      offset = random_range(0, 63);
+      what = $sformatf("round %0d, length %0d, port %0d, output %0d, start %0d", k, lengths[k], p, o, offset);
+      for (int v = 0; v < 4; v++)
+        set_downstream(o, v, 128, 1);
+      hold_output(o, 1);
+      power_up();
+      wait_cycles(offset);
+      for (int v = 0; v < 4; v++) begin
+        stream_backlog[p][v] = 4;
+        stream_output[p][v] = o;
+        stream_vc_mask[p][v] = 1 << v;
+        stream_min_length[p][v] = lengths[k];
+        stream_max_length[p][v] = lengths[k];
+      end
+
+      waited = 0;
+      do begin
+        @(posedge clk_core);
+        waited++;
+        held = 0;
+        foreach (board.expected[id])
+          held += board.expected[id].sent - board.expected[id].delivered;
+      end while (held < 470 && waited < 2000);
+      if (held < 470)
+        fail($sformatf("%s: only %0d flits wait after the credit pause", what, held));
+      hold_output(o, 0);
+
+      wait_output_flit(o, 300, what);
+      wait_cycles(200);
+      link_before = link_flits[p];
+      output_before = output_flits[o];
+      wait_cycles(2000);
+      link_rate = percent(link_flits[p] - link_before, 2000);
+      output_rate = percent(output_flits[o] - output_before, 2000);
+      note($sformatf("%s: output at %0.2f%%, link at %0.2f%%", what, output_rate, link_rate));
+      if (output_rate < lowest_output)
+        lowest_output = output_rate;
+      if (link_rate < lowest_link)
+        lowest_link = link_rate;
+      if (output_rate < 99.9)
+        fail($sformatf("%s: output at %0.2f%% of one flit per cycle after the stall", what, output_rate));
+      if (link_rate < 99.9)
+        fail($sformatf("%s: link at %0.2f%% of one flit per cycle after the stall", what, link_rate));
+      clear_streams();
+      discard_unsent();
+      drain();
+      check_counters();
+    end
+    $display("FIGURE full_port_drain_rate_pct %0.2f", lowest_output);
+    $display("FIGURE full_port_drain_link_pct %0.2f", lowest_link);
   endtask
 
   task automatic restart_bench();
@@ -5325,6 +5650,9 @@ module qm_tile_tb;
       "iso_renumber": test_iso_renumber();
       "xoff_xon_release": test_xoff_xon_release();
       "long_head_repeat": test_long_head_repeat();
+      "contention_holder": test_contention_holder();
+      "hot_spot_cold": test_hot_spot_cold();
+      "full_port_drain": test_full_port_drain();
       default: fail({"unknown test ", test_name});
     endcase
     end_test();
