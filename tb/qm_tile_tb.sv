@@ -5280,6 +5280,8 @@ module qm_tile_tb;
     wait_delivered(held, 3000, "port 0 packets after the over-long heads");
     drain();
     check_counters();
+  endtask
+
   // RATE KEPT BY EACH STREAM
   function automatic void fixed_flow(int p, int s, int vc, int o, int rate, int length);
     stream_rate[p][s] = rate;
