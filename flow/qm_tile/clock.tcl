@@ -282,8 +282,14 @@ proc worse_miss {misses} {
 
 # Delay buffers go in after the tap while they bring the worse corner nearer. The local trees'
 # fast-to-slow ratio is not quite the partitions', so the two corners may end on either side.
+# Every net that feeds a tree keeps to the trunk layers, and a local tap sits beside the H-tree,
+# so its delay buffers stand LOCAL_DELAY_OFFSET away from the tap, on the far side from the
+# H-tree root, to leave the root's M6 tracks free.
 proc balance_local_insertion {tap tap_cell} {
-  set location [inst_location $tap_cell]
+  lassign [inst_location $tap_cell] tap_x tap_y
+  set root_y [lindex [inst_location clk_htree_root] 1]
+  set side [expr {$tap_y < $root_y ? -1 : 1}]
+  set location [list $tap_x [expr {$tap_y + $side * $::env(LOCAL_DELAY_OFFSET)}]]
   set misses [local_tree_miss $tap_cell]
   set added {}
   while {[llength $added] < 40 && [tcl::mathfunc::min {*}$misses] < 0} {
