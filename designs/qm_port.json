@@ -51,17 +51,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=output_contention,handover_gap,stall_backlog,open_ways",
-      "+test=stall_isolated,stall_one_bank,iso_backlog",
+      "+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder",
+      "+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain",
       "+test=order,walker_drain,walker_scan,output_sharing,walker_join,walker_yield +seed=1",
       "+test=churn,marker_vc3,marker_other_output,workload +seed=2",
-      "+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation +seed=3",
+      "+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation,iso_renumber +seed=3",
       "+test=core_reset,reg_reset,reset_backlog,workload +seed=4",
-      "+test=malformed,gaps,open_tail,workload +seed=5",
-      "+test=upstream_reset,downstream_reset,open_queues,way_records,workload +seed=6",
-      "+test=message_storm,held_messages,iso_turns,port_messages,workload +seed=7",
+      "+test=malformed,gaps,open_tail,workload,long_head_repeat +seed=5",
+      "+test=upstream_reset,downstream_reset,open_queues,way_records,workload,downstream_reset_records +seed=6",
+      "+test=message_storm,held_messages,iso_turns,port_messages,workload,xoff_xon_release +seed=7",
       "+test=no_isolation,bank_pressure,full_port,workload +seed=8",
-      "+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways"
+      "+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset,hot_spot_cold"
     ]
   },
   "spec": null,
