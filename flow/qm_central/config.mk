@@ -5,6 +5,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # FLOORPLAN
 export PARTITION_ASPECT = 1.5
+# The outline sized at RTL freeze, which the top's floorplan and the die area limit take.
+export PARTITION_OUTLINE = 84.24 127.44
 
 # PINS
 export IO_PLACER_V = M3 M5
