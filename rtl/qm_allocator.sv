@@ -241,13 +241,30 @@ module qm_allocator
     end
   end
 
-  // A holder that cannot be granted now and whose latest grant went to another output reads that packet
-  // before its next one for this output, so its turn ends as soon as another port can be served.
-  logic [OUTPUTS-1:0] holder_own;
+  // HOLDER THAT CANNOT FEED THE OUTPUT
+  // A holder whose latest grant went to another output reads that packet first, so its turn ends once
+  // another port can be served. A drained holder whose latest grant was for this output ranks the output
+  // last at its input and would take another output that has a request of it with a packet of credit,
+  // so it is not offered while another port waits. That request is taken from registers alone, to keep
+  // it off the arbitration path.
+  logic [OUTPUTS-1:0][PORTS-1:0] ready_request;
+  logic [OUTPUTS-1:0][PORTS-1:0] ready_elsewhere;   // a ready request of the port at another output
+  logic [OUTPUTS-1:0]            holder_own;
 
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        ready_request[o][p] = head_valid[o][p] & ~discard[o] & credit_full[o][head_vc[o][p]];
+      end
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
       holder_own[o] = input_pointer[holder[o]] == 2'(o + 1);
+      ready_elsewhere[o] = '0;
+      for (int other = 0; other < OUTPUTS; other++) begin
+        if (other != o) begin
+          ready_elsewhere[o] = ready_elsewhere[o] | ready_request[other];
+        end
+      end
     end
   end
 
@@ -260,6 +277,7 @@ module qm_allocator
       logic [3:0] holder_onehot;
       logic       holder_eligible;
       logic       holder_wanted;
+      logic       holder_pulled;
       logic       others;
       logic       busy;
       holder_onehot = 4'b0001 << holder[o];
@@ -267,10 +285,12 @@ module qm_allocator
       holder_wanted = |(wanted[o] & holder_onehot);
       others = |(eligible[o] & ~holder_onehot);
       busy = (unread[o] != '0) & ~((unread[o] == IN_FLIGHT_BITS'(1)) & tail_read[o]);
-      hold[o] = turn_open[o] & holder_eligible & (~turn_flits[o][TURN_BITS-1] | ~others);
-      turn_end[o] = turn_open[o] & others & (~holder_wanted | turn_flits[o][TURN_BITS-1] | (~holder_own[o] & ~holder_eligible));
       drained[o] = read_steady_q[holder[o]] & (flit_passed[holder[o]] ? held_ready[o] : held_low[o])
                  & held_ok[o] & (held_partial[o] == '0);
+      holder_pulled = |(ready_elsewhere[o] & holder_onehot) & drained[o];
+      hold[o] = turn_open[o] & holder_eligible
+              & (~others | (~turn_flits[o][TURN_BITS-1] & holder_own[o] & ~holder_pulled));
+      turn_end[o] = turn_open[o] & others & (~holder_wanted | turn_flits[o][TURN_BITS-1] | ~holder_own[o]);
       if (hold[o]) begin
         offer[o] = holder_onehot;
       end else if (!busy || drained[o]) begin
