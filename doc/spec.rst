@@ -671,11 +671,17 @@ those whose tail has not yet passed its input register.
   request it can serve, once the holder has drained (below), and that port
   then holds it for a turn.
 * A turn lasts while the holder has a request that the output can serve, up
-  to 64 flits, which keeps the ports' shares fair. It also ends when the
-  holder cannot be granted in this cycle and its latest grant went to
-  another output, because its next packet for this output would follow that
-  packet. The output then changes to the next waiting port in round-robin
+  to 64 flits, which keeps the ports' shares fair. It ends early when another
+  port has such a request and the holder's latest grant went to another
+  output, because the holder reads that packet before its next one for this
+  output. The output then changes to the next waiting port in round-robin
   order once the holder has drained.
+* Once the holder has drained, the output does not grant it again while
+  another port has a request that the output can serve and another output
+  holds a request of the holder at the head of its FIFO, with at least 16
+  credits on that request's VC. After a grant for this output the holder's
+  input arbitration ranks this output last, so the holder would take the
+  other output and leave this one idle. The output is handed over instead.
 * Each port receives at most one grant per cycle. Ports take turns
   round-robin among the outputs that want to grant them.
 * Each port has a count of the flits granted to it that have not yet passed
