@@ -620,22 +620,30 @@ module qm_queue_store
   // SCAN
   // Hold an empty scan while a read of its queue in this or the previous cycle may still change the
   // oldest bank. Hold any scan while a read of its queue pushes a descriptor, because a FIFO takes one
-  // push per cycle.
+  // push per cycle. Hold it also in the cycle in which its walker leaves, because the pool is dropped
+  // then and the read of a word pushed in that cycle would push the descriptor again.
   logic                    read_refill;
   logic [WALKERS-1:0]      scan_start;
   logic [WALKERS-1:0]      scan_bank;
   logic [LINK_BITS-1:0]    scan_word [WALKERS];
   logic [WALKERS-1:0]      scan_step;
   logic [WALKERS-1:0]      scan_push;
+  logic [WALKERS-1:0]      leave;
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      scan_start[w] = scanned[w][0] == '0 && scanned[w][1] == '0;
+    end
+  end
 
   always_comb begin
     read_refill = prev_valid && prev_unscanned && prev_word[LINK_DESC_VALID] && prev_word[LINK_MISSING];
     for (int w = 0; w < WALKERS; w++) begin
-      scan_start[w] = scanned[w][0] == '0 && scanned[w][1] == '0;
       scan_bank[w] = scan_start[w] ? first_bank[walked[w]] : scan_next[w];
       scan_word[w] = unpack_word(pool[w][pool_index(32'(scan_bank[w]), scanned[w][scan_bank[w]])][WORD_BITS-1:0],
                                  walked_vc[w]);
       scan_step[w] = walking[w]
+                  && !leave[w]
                   && unscanned_found[w][scan_bank[w]]
                   && !(read_refill && prev_queue == walked[w])
                   && !(scan_start[w] && (!readable[walked[w]] || (prev_valid && prev_queue == walked[w])
@@ -703,7 +711,6 @@ module qm_queue_store
   // isolation queues that has. A walker drops its buffers once its queue has no missing descriptor
   // and the reads have passed every scanned word, so that no word is scanned twice. On an isolation
   // queue it also drops them at that point when its standard queue misses a descriptor.
-  logic [WALKERS-1:0]    leave;
   logic [WALKERS-1:0]    yield_walk;
   logic [WALKERS-1:0]    iso_found;
   logic [GROUP_BITS-1:0] iso_group [WALKERS];
