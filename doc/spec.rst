@@ -380,7 +380,9 @@ carry the requests of the first cycles after a pause, until the scan leads.
   waits in that cycle, because a FIFO takes one push per cycle.
 * A walker drops its pool once its queue has no missing descriptor and
   the reads have passed every word that it scanned, so that no word is
-  scanned twice.
+  scanned twice. The scan waits in the cycle in which the pool is dropped,
+  because the read of a word scanned in that cycle would find it unscanned
+  and push its descriptor a second time.
 
 Flagged descriptors are pushed in queue order, and no later descriptor is
 pushed at lookup while one is missing, so the FIFO stays in queue order. A
