@@ -796,28 +796,35 @@ A message on ``tx{o}_msg`` names its target port. The tile takes a message
 in a cycle in which the pins show ``tx{o}_msg_valid`` and ``tx{o}_msg_ready``
 high, and the input station passes only messages so taken. Each output has
 an eight-entry buffer that keeps bits 63 to 25 of its messages, the bits
-below being zero in every kind, and two flags, one for a message and one for
-a downstream reset ahead of it.
+below being zero in every kind.
 
 The buffer's ready flop is high while at least five places stay free after
 the cycle's arrivals and departures. When the flop is set, four messages may
 still come that the count does not hold: one in the capture register, one in
 the input station, one at the pins, and one at the pins in the next cycle,
-which the new level governs through the ready station. The fifth place takes
-the entry of a downstream reset. The ready station is low during a core
+which the new level governs through the ready station. The fifth place keeps
+the buffer from filling, so that the position of a downstream reset (below)
+is never mistaken for a full buffer. The ready station is low during a core
 reset.
 
 The router captures each output's ready level from the input station in step
-with the messages. A fall of the captured level writes an entry with the reset
-flag, which holds the message captured in the same cycle, if there is one,
-behind the reset. Every port therefore sees the reset after each message of
-that output taken before the fall and before each one taken from the cycle of
-the fall on. The reset is offered to all four ports as a message of kind 8
-with the output number in bits 32 and 31 (the top of the egress field). Each
-port takes it once, and several may take it in the same cycle. Once all four
-have, the entry's message is offered, or an entry without a message leaves in
-the next cycle, which keeps the reset off the buffer's count and ready paths.
-A message of kind 8 at the pins is stored as kind 0, which the ports ignore.
+with the messages. A downstream reset takes no entry. Each output has a
+pending flag, the buffer position at which the reset falls due and a mask of
+the ports that have taken it. A fall of the captured level sets the flag and
+records the tail position before the message captured in the same cycle, if
+there is one, so that message stays behind the reset. The reset falls due when
+the head reaches that position, and the messages from there on wait until all
+four ports have taken it. Every port therefore sees the reset after each
+message of that output taken before the fall and before each one taken from
+the cycle of the fall on. A second fall before the reset is done moves it to
+the new tail position and clears the mask, since the messages between the two
+falls come from a downstream that is reset again. A port that has already
+taken the earlier reset takes it once more at the new position.
+
+The reset is offered to all four ports as a message of kind 8 with the output
+number in bits 32 and 31 (the top of the egress field). Each port takes it
+once, and several may take it in the same cycle. A message of kind 8 at the
+pins is stored as kind 0, which the ports ignore.
 
 Each port takes the buffer heads that name it in round-robin order among the
 outputs, one message a cycle, while its registered ``xq_msg_ready`` is high.

@@ -25,8 +25,9 @@ module qm_message_router
   localparam int STORED_BITS = 4 + FIELD_BITS;
 
   // Keep room for four messages after the ready level is computed. Three are in the pipeline from the
-  // pin (input station, capture, write) and one arrives in the cycle the pin shows the new level.
-  // One more place is kept for the entry of a downstream reset, which needs no message.
+  // pin (input station, capture, write) and one arrives in the cycle the pin shows the new level. One
+  // place more keeps the buffer from filling, so that the place at which a downstream reset falls due
+  // equals the head only when every message before the reset has left.
   localparam int SKID = 5;
 
   // MESSAGE CAPTURE
@@ -60,69 +61,70 @@ module qm_message_router
   end
 
   // OUTPUT BUFFERS
-  // An entry holds a message, a downstream reset ahead of it, or both. The reset goes to every port,
-  // and the message follows once all four have taken it. An entry without a message leaves in the
-  // cycle after its reset is done, to keep the reset's completion off the pop and ready paths.
+  // A downstream reset takes no entry. It waits at the tail position of its capture cycle, falls due
+  // when the head reaches that position, and holds back the messages behind it until every port has
+  // taken it. A second fall before that moves the reset to the new tail, because the messages between
+  // the two falls are void.
   logic [OUTPUTS-1:0]                  head_valid;
   logic [OUTPUTS-1:0]                  head_reset;
-  logic [OUTPUTS-1:0]                  head_message;
   logic [OUTPUTS-1:0][STORED_BITS-1:0] head_data;
   logic [OUTPUTS-1:0][1:0]             head_target;
-  logic [OUTPUTS-1:0][PORTS-1:0]       reset_taken;   // ports that have the head's reset
+  logic [OUTPUTS-1:0][PORTS-1:0]       reset_taken;   // ports that have the due reset
   logic [OUTPUTS-1:0]                  reset_last;
   logic [OUTPUTS-1:0]                  pop;
   logic [PORTS-1:0][OUTPUTS-1:0]       choice;
 
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
     logic [BUFFER_DEPTH-1:0][STORED_BITS-1:0] entry;
-    logic [BUFFER_DEPTH-1:0]                  entry_reset;
-    logic [BUFFER_DEPTH-1:0]                  entry_message;
     logic [INDEX_BITS-1:0]                    head;
     logic [INDEX_BITS-1:0]                    tail;
     logic [COUNT_BITS-1:0]                    count;
     logic [COUNT_BITS-1:0]                    count_next;
-    logic                                     write;
+    logic                                     pending;
+    logic [INDEX_BITS-1:0]                    reset_position;
     logic [PORTS-1:0]                         taken;
-    logic                                     done;   // head's reset taken by every port
 
     assign head_valid[o] = count != '0;
-    assign head_reset[o] = head_valid[o] && entry_reset[head] && !done;
+    assign head_reset[o] = pending && head == reset_position;
     assign reset_taken[o] = taken;
-    assign head_message[o] = entry_message[head];
     assign head_data[o] = entry[head];
     assign head_target[o] = head_data[o][MSG_TARGET_LSB-FIELD_LSB+:2];
-    assign write = arrive_valid[o] | arrive_reset[o];
-    assign count_next = count + COUNT_BITS'(write) - COUNT_BITS'(pop[o]);
+    assign count_next = count + COUNT_BITS'(arrive_valid[o]) - COUNT_BITS'(pop[o]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry <= '0;
-        entry_reset <= '0;
-        entry_message <= '0;
         head <= '0;
         tail <= '0;
         count <= '0;
+        pending <= 1'b0;
+        reset_position <= '0;
         taken <= '0;
-        done <= 1'b0;
         tx_msg_ready[o] <= 1'b0;
       end else begin
-        if (write) begin
+        if (arrive_valid[o]) begin
           entry[tail] <= arrive_data[o];
-          entry_reset[tail] <= arrive_reset[o];
-          entry_message[tail] <= arrive_valid[o];
           tail <= tail + 1'b1;
         end
         if (pop[o]) begin
           head <= head + 1'b1;
         end
-        if (pop[o] || reset_last[o]) begin
+
+        // reset bookkeeping
+        if (arrive_reset[o]) begin
+          pending <= 1'b1;
+          reset_position <= tail;
+        end else if (reset_last[o]) begin
+          pending <= 1'b0;
+        end
+        if (arrive_reset[o] || reset_last[o]) begin
           taken <= '0;
         end else if (head_reset[o]) begin
           for (int p = 0; p < PORTS; p++) begin
             taken[p] <= taken[p] | choice[p][o];
           end
         end
-        done <= !pop[o] && (done || reset_last[o]);
+
         count <= count_next;
         tx_msg_ready[o] <= count_next <= COUNT_BITS'(BUFFER_DEPTH - SKID);
       end
@@ -141,7 +143,7 @@ module qm_message_router
       choice[p] = '0;
       for (int o = 0; o < OUTPUTS; o++) begin
         request[p][o] = ready_q[p] & (head_reset[o] ? !reset_taken[o][p]
-                                                    : head_valid[o] & head_message[o] & (head_target[o] == 2'(p)));
+                                                    : head_valid[o] & (head_target[o] == 2'(p)));
       end
       for (int k = 0; k < OUTPUTS; k++) begin
         logic [1:0] index;
@@ -161,11 +163,12 @@ module qm_message_router
         chosen = chosen | choice[p][o];
       end
       reset_last[o] = head_reset[o] && reached == '1;
-      pop[o] = !head_reset[o] && (head_message[o] ? chosen : head_valid[o]);
+      pop[o] = !head_reset[o] && chosen;
     end
   end
 
   // PORT OUTPUT REGISTERS
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
@@ -213,7 +216,9 @@ module qm_message_router
 
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_check
     no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      g_output[o].write |-> (g_output[o].count < COUNT_BITS'(BUFFER_DEPTH)) || pop[o]);
+      arrive_valid[o] |-> (g_output[o].count < COUNT_BITS'(BUFFER_DEPTH)) || pop[o]);
+    no_full_at_reset: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      arrive_reset[o] |-> g_output[o].count < COUNT_BITS'(BUFFER_DEPTH));
     one_port_per_message: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !head_reset[o] |-> $onehot0({choice[3][o], choice[2][o], choice[1][o], choice[0][o]}));
     reset_once_per_port: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
