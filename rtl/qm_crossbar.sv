@@ -150,7 +150,7 @@ module qm_crossbar
     logic                 head_q;
     logic                 tail_q;
     logic                 error_q;
-    logic [FLIT_BITS-1:0] data_q;
+    logic [FLIT_BITS-1:0] data_n;   // complement of tx_data
     logic [VC_BITS-1:0]   vc_in;
     logic                 head_in;
     logic                 tail_in;
@@ -172,19 +172,21 @@ module qm_crossbar
       end
     end
 
+    // The data register holds the complement, because the kit's flops have an inverted output only. Its
+    // output then reaches the partition pins without an inverter on each of the 256 bits.
     always_ff @(posedge output_clk) begin
       if (!rst_n) begin
         vc_q <= '0;
         head_q <= 1'b0;
         tail_q <= 1'b0;
         error_q <= 1'b0;
-        data_q <= '0;
+        data_n <= '1;
       end else begin
         vc_q <= vc_in;
         head_q <= head_in;
         tail_q <= tail_in;
         error_q <= error_in;
-        data_q <= data_in;
+        data_n <= ~data_in;
       end
     end
 
@@ -192,7 +194,7 @@ module qm_crossbar
     assign tx_head[o] = head_q;
     assign tx_tail[o] = tail_q;
     assign tx_error[o] = error_q;
-    assign tx_data[o] = data_q;
+    assign tx_data[o] = ~data_n;
   end
 
   // INVARIANTS
