@@ -168,7 +168,6 @@ module qm_message_router
   end
 
   // PORT OUTPUT REGISTERS
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
