@@ -331,19 +331,23 @@ module qm_iso_table
   // Register the threshold compares of the isolation queues, the release timer compare against
   // RELEASE_TIME and the input threshold of the standard queues. Messages, releases and detection
   // follow them one cycle late.
-  logic [QUEUE_COUNT_BITS-1:0] held [ISO_QUEUES];
-  logic [VCS-1:0]              standard_above;
+  logic [ISO_QUEUES-1:0] above_propagate;
+  logic [ISO_QUEUES-1:0] above_xoff;
+  logic [ISO_QUEUES-1:0] below_xon;
+  logic [VCS-1:0]        standard_above;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ripe <= '0;
       standard_above <= '0;
-      for (int i = 0; i < ISO_QUEUES; i++) begin
-        held[i] <= '0;
-      end
+      above_propagate <= '0;
+      above_xoff <= '0;
+      below_xon <= '1;
     end else begin
       for (int i = 0; i < ISO_QUEUES; i++) begin
-        held[i] <= occupancy[VCS+i];
+        above_propagate[i] <= occupancy[VCS+i] > {1'b0, propagate_threshold};
+        above_xoff[i] <= occupancy[VCS+i] > {1'b0, xoff_level};
+        below_xon[i] <= occupancy[VCS+i] < {1'b0, xon_level};
         ripe[i] <= timer[i] >= release_time;
       end
       for (int v = 0; v < VCS; v++) begin
@@ -602,12 +606,12 @@ module qm_iso_table
             pend_release[i] <= 1'b0;
           end
         end
-        if (allocated[i] && link_up && !propagated[i] && hops[i] != 2'd3 && held[i] > {1'b0, propagate_threshold}) begin
+        if (allocated[i] && link_up && !propagated[i] && hops[i] != 2'd3 && above_propagate[i]) begin
           propagated[i] <= 1'b1;
           pend_isolation[i] <= 1'b1;
         end
-        want_off = allocated[i] && propagated[i] && !xoff_sent[i] && held[i] > {1'b0, xoff_level};
-        want_on = allocated[i] && propagated[i] && xoff_sent[i] && held[i] < {1'b0, xon_level};
+        want_off = allocated[i] && propagated[i] && !xoff_sent[i] && above_xoff[i];
+        want_on = allocated[i] && propagated[i] && xoff_sent[i] && below_xon[i];
         if (want_off) begin
           xoff_sent[i] <= 1'b1;
           if (pend_xon[i] && !sent_xon) begin
@@ -645,8 +649,8 @@ module qm_iso_table
           xoff_sent[i] <= 1'b0;
           pend_xoff[i] <= 1'b0;
           pend_release[i] <= propagated[i];
-          // An Xoff that has left gets its Xon ahead of the release, also when the late copy of the
-          // occupancy has not yet let the Xon fall due. A pending Xoff is withdrawn instead.
+          // An Xoff that has left gets its Xon ahead of the release, also when the late XON_LEVEL
+          // compare has not yet let the Xon fall due. A pending Xoff is withdrawn instead.
           if (xoff_sent[i] && (!pend_xoff[i] || sent_xoff)) begin
             pend_xon[i] <= 1'b1;
           end
