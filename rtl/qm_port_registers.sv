@@ -155,13 +155,18 @@ module qm_port_registers
     endcase
   end
 
+  // The read data register holds the complement, because the kit's flops have an inverted output only.
+  logic [31:0] rdata_n;
+
+  assign cfg_rdata = ~rdata_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
-      cfg_rdata <= '0;
+      rdata_n <= '1;
     end else begin
       cfg_ack <= valid_q;
-      cfg_rdata <= (valid_q && !write_q) ? read_value : '0;
+      rdata_n <= (valid_q && !write_q) ? ~read_value : '1;
     end
   end
 
