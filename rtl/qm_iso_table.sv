@@ -401,27 +401,34 @@ module qm_iso_table
   // UPSTREAM MESSAGE REGISTER
   // Hold a message until the upstream takes it and choose the next one only then, so that the pending
   // flags of a queue are its messages not yet offered. rx_msg_ready is used in the cycle it arrives.
-  logic send_load;
-  logic send_go;
+  // The message register holds the complement, because the kit's flops have an inverted output only.
+  // Its output then reaches the pins without an inverter on each bit.
+  logic                send_load;
+  logic                send_go;
+  logic [MSG_BITS-1:0] send_msg;
+  logic [MSG_BITS-1:0] rx_msg_n;
 
   always_comb begin
     send_load = !rx_msg_valid || rx_msg_ready;
     send_go = send_any && send_load && link_up;
+    send_msg = '0;
+    send_msg[MSG_KIND_LSB +: 4] = send_go ? send_kind : MSG_NONE;
+    send_msg[MSG_QUEUE_LSB +: 5] = 5'(send_entry);
+    send_msg[MSG_HOPS_LSB +: 2] = send_hops;
+    send_msg[MSG_KEY_LSB +: KEY_BITS] = send_key;
+    send_msg[MSG_VC_LSB +: VC_BITS] = send_vc;
   end
+
+  assign rx_msg = ~rx_msg_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_msg_valid <= 1'b0;
-      rx_msg <= '0;
+      rx_msg_n <= '1;
     end else begin
       if (send_load) begin
         rx_msg_valid <= send_go;
-        rx_msg <= '0;
-        rx_msg[MSG_KIND_LSB +: 4] <= send_go ? send_kind : MSG_NONE;
-        rx_msg[MSG_QUEUE_LSB +: 5] <= 5'(send_entry);
-        rx_msg[MSG_HOPS_LSB +: 2] <= send_hops;
-        rx_msg[MSG_KEY_LSB +: KEY_BITS] <= send_key;
-        rx_msg[MSG_VC_LSB +: VC_BITS] <= send_vc;
+        rx_msg_n <= ~send_msg;
       end
 
       // drop a message not yet taken, because the upstream has lost its queues
