@@ -595,7 +595,9 @@ Congestion handling
   with the queue's VC.
 * Occupancy is the select count minus the dequeue count. Propagation, Xoff and
   Xon follow the thresholds of the interface note. Xoff and Xon are sent only
-  for propagated queues.
+  for propagated queues. Each isolation queue registers its compares against
+  ``PROPAGATE_THRESHOLD``, ``XOFF_LEVEL`` and ``XON_LEVEL`` as three flags, so
+  these decisions follow the occupancy one cycle late.
 * Release: a queue is occupied when its occupancy is not zero or any VC's open
   packet record names it. Its timer counts the cycles in which it is
   unoccupied and clears when it is occupied. At ``RELEASE_TIME`` the entry is
@@ -603,7 +605,7 @@ Congestion handling
   queue with a one-hop key reports its release on ``xq_release`` (egress port
   and VC) so that the central partition clears its root token. The release
   withdraws a pending Xoff. When the Xoff has already left, the release keeps
-  a pending Xon, or raises one, because the registered occupancy can show the
+  a pending Xon, or raises one, because the registered compare can show the
   level below ``XON_LEVEL`` only after the release (``RELEASE_TIME`` 0, or
   ``XON_LEVEL`` 0). The send order puts that Xon ahead of the release.
 * Messages are sent one per cycle on ``rx_msg``. Each queue has pending flags
