@@ -54,7 +54,10 @@ port runs on ``clk_reg`` at 250 MHz, asynchronous to the core.
 Every flop has a synchronous reset, because the kit has no scan flop with an
 asynchronous reset. The partitions receive ``rst_core_n`` already synchronized
 and register it once more before it fans out. Every port of a partition is
-driven by a flop and, at the other end, captured by a flop. The number of
+driven by a flop and, at the other end, captured by a flop. The kit's flops
+have an inverted output only, so the wide registers at partition pins (the
+crossbar's output data, and ``rx_msg`` and ``cfg_rdata`` of the port) hold the
+complement of their value and drive the pins without inverters. The number of
 isolation queues per port is the parameter ``ISO_QUEUES`` (16 planned, 8 to 24
 in steps of 4). The first synthesis gave 28,400 cells at 8, 42,600 at 16 and
 57,000 at 24, so the build uses 8, the nearest to the 21,000-cell estimate.
