@@ -331,19 +331,23 @@ module qm_iso_table
   // Register the threshold compares of the isolation queues, the release timer compare against
   // RELEASE_TIME and the input threshold of the standard queues. Messages, releases and detection
   // follow them one cycle late.
-  logic [QUEUE_COUNT_BITS-1:0] held [ISO_QUEUES];
-  logic [VCS-1:0]              standard_above;
+  logic [ISO_QUEUES-1:0] above_propagate;
+  logic [ISO_QUEUES-1:0] above_xoff;
+  logic [ISO_QUEUES-1:0] below_xon;
+  logic [VCS-1:0]        standard_above;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ripe <= '0;
       standard_above <= '0;
-      for (int i = 0; i < ISO_QUEUES; i++) begin
-        held[i] <= '0;
-      end
+      above_propagate <= '0;
+      above_xoff <= '0;
+      below_xon <= '1;
     end else begin
       for (int i = 0; i < ISO_QUEUES; i++) begin
-        held[i] <= occupancy[VCS+i];
+        above_propagate[i] <= occupancy[VCS+i] > {1'b0, propagate_threshold};
+        above_xoff[i] <= occupancy[VCS+i] > {1'b0, xoff_level};
+        below_xon[i] <= occupancy[VCS+i] < {1'b0, xon_level};
         ripe[i] <= timer[i] >= release_time;
       end
       for (int v = 0; v < VCS; v++) begin
@@ -397,27 +401,34 @@ module qm_iso_table
   // UPSTREAM MESSAGE REGISTER
   // Hold a message until the upstream takes it and choose the next one only then, so that the pending
   // flags of a queue are its messages not yet offered. rx_msg_ready is used in the cycle it arrives.
-  logic send_load;
-  logic send_go;
+  // The message register holds the complement, because the kit's flops have an inverted output only.
+  // Its output then reaches the pins without an inverter on each bit.
+  logic                send_load;
+  logic                send_go;
+  logic [MSG_BITS-1:0] send_msg;
+  logic [MSG_BITS-1:0] rx_msg_n;
 
   always_comb begin
     send_load = !rx_msg_valid || rx_msg_ready;
     send_go = send_any && send_load && link_up;
+    send_msg = '0;
+    send_msg[MSG_KIND_LSB +: 4] = send_go ? send_kind : MSG_NONE;
+    send_msg[MSG_QUEUE_LSB +: 5] = 5'(send_entry);
+    send_msg[MSG_HOPS_LSB +: 2] = send_hops;
+    send_msg[MSG_KEY_LSB +: KEY_BITS] = send_key;
+    send_msg[MSG_VC_LSB +: VC_BITS] = send_vc;
   end
+
+  assign rx_msg = ~rx_msg_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_msg_valid <= 1'b0;
-      rx_msg <= '0;
+      rx_msg_n <= '1;
     end else begin
       if (send_load) begin
         rx_msg_valid <= send_go;
-        rx_msg <= '0;
-        rx_msg[MSG_KIND_LSB +: 4] <= send_go ? send_kind : MSG_NONE;
-        rx_msg[MSG_QUEUE_LSB +: 5] <= 5'(send_entry);
-        rx_msg[MSG_HOPS_LSB +: 2] <= send_hops;
-        rx_msg[MSG_KEY_LSB +: KEY_BITS] <= send_key;
-        rx_msg[MSG_VC_LSB +: VC_BITS] <= send_vc;
+        rx_msg_n <= ~send_msg;
       end
 
       // drop a message not yet taken, because the upstream has lost its queues
@@ -602,12 +613,12 @@ module qm_iso_table
             pend_release[i] <= 1'b0;
           end
         end
-        if (allocated[i] && link_up && !propagated[i] && hops[i] != 2'd3 && held[i] > {1'b0, propagate_threshold}) begin
+        if (allocated[i] && link_up && !propagated[i] && hops[i] != 2'd3 && above_propagate[i]) begin
           propagated[i] <= 1'b1;
           pend_isolation[i] <= 1'b1;
         end
-        want_off = allocated[i] && propagated[i] && !xoff_sent[i] && held[i] > {1'b0, xoff_level};
-        want_on = allocated[i] && propagated[i] && xoff_sent[i] && held[i] < {1'b0, xon_level};
+        want_off = allocated[i] && propagated[i] && !xoff_sent[i] && above_xoff[i];
+        want_on = allocated[i] && propagated[i] && xoff_sent[i] && below_xon[i];
         if (want_off) begin
           xoff_sent[i] <= 1'b1;
           if (pend_xon[i] && !sent_xon) begin
@@ -645,8 +656,8 @@ module qm_iso_table
           xoff_sent[i] <= 1'b0;
           pend_xoff[i] <= 1'b0;
           pend_release[i] <= propagated[i];
-          // An Xoff that has left gets its Xon ahead of the release, also when the late copy of the
-          // occupancy has not yet let the Xon fall due. A pending Xoff is withdrawn instead.
+          // An Xoff that has left gets its Xon ahead of the release, also when the late XON_LEVEL
+          // compare has not yet let the Xon fall due. A pending Xoff is withdrawn instead.
           if (xoff_sent[i] && (!pend_xoff[i] || sent_xoff)) begin
             pend_xon[i] <= 1'b1;
           end
