@@ -3720,7 +3720,9 @@ module qm_tile_tb;
     reg_write_value(port_register(2, 1), 77);
 
     // reads of the top, a port and the central partition, which take different times in the core
-    address = '{register_address(5, 0), port_register(2, 1), central_register(1)};
+    address[0] = register_address(5, 0);
+    address[1] = port_register(2, 1);
+    address[2] = central_register(1);
     for (int target = 0; target < 3; target++)
       for (int phase = 0; phase < 24; phase++) begin
         offset = 0.3 + 0.9 * phase;
@@ -4985,7 +4987,9 @@ module qm_tile_tb;
     int high;
     watchdog_cycles = 400000;
     power_up();
-    address = '{register_address(5, 0), port_register(1, 5), central_register(1)};
+    address[0] = register_address(5, 0);
+    address[1] = port_register(1, 5);
+    address[2] = central_register(1);
     expected = '{32'h5143_0100, 256, 64};
     name = '{"IDENTITY", "RELEASE_TIME of port 1", "OUTPUT_THRESHOLD"};
     reg_write_value(address[1], expected[1]);
