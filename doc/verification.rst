@@ -799,6 +799,38 @@ drain returns.
 Results
 -------
 
+Open miss: a nearly full port after a stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``full_port_drain`` fails. Its rounds of 2-flit packets run at 100%, but the
+1-flit round gives 91.90% at the output and 92.55% at the link, and the
+5-flit round 97.10% at both, against 99.9%. The run stays in the list, so the
+sign-off's bench and gate-level checks, and the checks that rest on a passing
+bench, stay open behind it.
+
+The cause lies in the memory plan of the specification ("Memory"). Each
+bank takes one access a cycle, so with the output and the link both at one
+flit per cycle every access is used, and each write must go to the bank that
+is not read. The bank of every flit written after the stall is therefore set
+by the read of its arrival cycle. While the port stays within about 20 of its
+512 slots, the free slots of the two banks must stay balanced within those
+few slots, and they do only while the reads alternate banks. Packets of an
+odd length read in another order than they were written (several VC queues
+in turn, isolation queues after standard queues) let the balance drift,
+until the bank not read is full and a read is skipped. Packets of even
+length keep the alternation and pass.
+
+Three mends were tried on scratch copies of the RTL and measured over lengths
+1 to 16, both VC orders, isolation on and off and three starts each: the
+bank choice in read-free cycles and the reuse of freed slots (no measurable
+gain, since in the measured window every write met a read), and a read order
+that picks the queue whose next packet moves the balance toward zero (29
+and, with isolation queues allowed ahead of standard ones, 20 of 60 runs
+still under 99.9%). With fewer credits than slots the margin covers the
+drift: 104 credits per VC passed every run to 20,000 cycles and 96 every run
+to 40,000. That, or a memory of more banks or two-port macros, is a change
+of the interface or of the memory plan, and is left open.
+
 On commit c409382, with the markers of the specification's "Ordering"
 section, every run of the list passes. The runs were started one at a time
 (81 s in all), and no run printed an assertion error. The figures that
