@@ -259,7 +259,11 @@ packet length from 1 to 16 flits:
   packets toward it in a port, the output sends one flit per cycle from the
   first flit that leaves after the pause, while the port's link goes on at
   one flit per cycle. That first flit waits until the output holds credits
-  for its whole packet.
+  for its whole packet. The present design does not meet this rate when the
+  backlog keeps the port within about 20 of its 512 slots and the packets
+  have an odd number of flits: the output then ran at 91.9% (1 flit) and
+  97.1% (5 flits) in the testbench (see the verification notes, "Open miss:
+  a nearly full port after a stall").
 * Under contention. When packets toward one output wait in several ports,
   the output sends a flit in at least 99.9% of the cycles in which it holds
   credits for them, whichever port its next packet comes from.
