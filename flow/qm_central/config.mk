@@ -20,8 +20,8 @@ export SPARE_PITCH = 18
 
 # CLOCK TREE
 # The tile balances every tree to the port partitions' registers, which lie about
-# 40 ps later than this partition's at SS, so the root is padded to about 275 ps once
-# routed. The placement estimate reads about 14 ps high here. SLVT delay buffers keep
+# 30 ps later than this partition's at SS, so the root is padded to about 250 ps once
+# routed. The placement estimate reads about 12 ps high here. SLVT delay buffers keep
 # the fast corner's share of the padding near the port trees' own.
-export CLOCK_INSERTION_PS = 300
+export CLOCK_INSERTION_PS = 260
 export CLOCK_ROOT_DELAY_CELL = BUFx2_ASAP7_75t_SL
