@@ -38,7 +38,25 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# The buffers at the ports are kept from removal, but one far from its port may need a larger
+# size for the slew limit, so they are free for the design repair and kept again after it.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      lappend port_buffers $inst
+      $inst setDoNotTouch 0
+    }
+  }
+}
 repair_design
+foreach inst $port_buffers {
+  $inst setDoNotTouch 1
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # Repair hold once more in each sign-off mode with its own constraints, because the mean clock
