@@ -599,6 +599,15 @@ Tests and runs
      -
      - ``contention_holder_busy_pct``,
        ``contention_holder_worst_flow_pct``
+   * - ``output_shares``
+     - Links 0 and 1 keep a backlog of one-flit packets toward output 0 on
+       VC0. Over 1,000 cycles each link must get at least 45% of the output,
+       which the 64-flit turns share between the ports. The downstream then
+       keeps 72 down to 57 VC0 slots, one step each, so that the credits left
+       after a grant end in every value of their low four bits. At each step
+       the output must send in 99% of 300 cycles.
+     -
+     -
    * - ``hot_spot_cold``
      - Four-flit packets with isolation enabled. Every link sends toward
        egress port 6 on VC0 at 0.25 flits per cycle while output 0 frees
@@ -637,9 +646,9 @@ and in a shared run, so each run is a case of its own.
      - Tests
    * - ``+test=workload``
      - ``workload``
-   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder``
+   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares``
      - ``output_contention``, ``handover_gap``, ``stall_backlog``,
-       ``open_ways``, ``contention_holder``
+       ``open_ways``, ``contention_holder``, ``output_shares``
    * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain``
      - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``,
        ``full_port_drain``

@@ -5371,6 +5371,60 @@ module qm_tile_tb;
   // Two-flit packets, each sent whole. In the first round port 2 sends
   // toward outputs 3 and 0, in the second ports 1 and 3 send toward output 2
   // and toward outputs 1 and 0.
+  // SHARES OF ONE OUTPUT
+  // Links 0 and 1 keep a backlog of 1-flit packets toward output 0 on VC 0.
+  // With 64-flit turns each port gets about half of the output. The downstream
+  // then keeps 72 down to 57 slots, one step each, so that the credits left
+  // after a grant take every value of their low four bits. Above about 75
+  // slots the downstream returns no more than the output uses, and the count
+  // would not move.
+  task automatic test_output_shares();
+    longint delivered[2];
+    longint output_before;
+    real share;
+    real rate;
+    watchdog_cycles = 60000;
+    power_up();
+    for (int v = 0; v < 4; v++)
+      set_downstream(0, v, 128, 1);
+    for (int p = 0; p < 2; p++) begin
+      stream_backlog[p][0] = 8;
+      stream_output[p][0] = 0;
+      stream_vc_mask[p][0] = 4'b0001;
+      stream_min_length[p][0] = 1;
+      stream_max_length[p][0] = 1;
+    end
+    wait_cycles(200);
+
+    // port shares
+    for (int p = 0; p < 2; p++)
+      delivered[p] = stream_delivered[p][0];
+    wait_cycles(1000);
+    for (int p = 0; p < 2; p++) begin
+      share = percent(stream_delivered[p][0] - delivered[p], 1000);
+      note($sformatf("link %0d: %0.1f%% of output 0", p, share));
+      if (share < 45.0)
+        fail($sformatf("link %0d: %0.1f%% of output 0 with two ports sending, expected about half", p, share));
+    end
+
+    // credit counts
+    for (int slots = 72; slots >= 57; slots--) begin
+      set_downstream(0, 0, slots, 1);
+      wait_cycles(100);
+      output_before = output_flits[0];
+      wait_cycles(300);
+      rate = percent(output_flits[0] - output_before, 300);
+      if (rate < 99.0)
+        fail($sformatf("output 0 at %0.2f%% of one flit per cycle with %0d downstream slots on vc 0", rate, slots));
+    end
+    clear_streams();
+    discard_unsent();
+    drain();
+    for (int v = 0; v < 4; v++)
+      set_downstream(0, v, 64, 1);
+    check_counters();
+  endtask
+
   task automatic test_contention_holder();
     int target;
     longint wanted;
@@ -5657,6 +5711,7 @@ module qm_tile_tb;
       "xoff_xon_release": test_xoff_xon_release();
       "long_head_repeat": test_long_head_repeat();
       "contention_holder": test_contention_holder();
+      "output_shares": test_output_shares();
       "hot_spot_cold": test_hot_spot_cold();
       "full_port_drain": test_full_port_drain();
       default: fail({"unknown test ", test_name});
