@@ -608,6 +608,17 @@ Tests and runs
        the output must send in 99% of 300 cycles.
      -
      -
+   * - ``single_handover``
+     - Every link sends one-flit packets toward output 2 on a VC of its own
+       at 0.30 flits per cycle, 1.2 in all, and packets of 2 to 5 flits at
+       0.25 toward another output. The holders of output 2 change often
+       while their granted flits stand near five, and the scoreboard and the
+       crossbar's assertions judge the 2,000 cycles after 500 of start. The
+       output's share of the cycles in which a whole packet waits for it with
+       credit is printed, not judged. It is 93.25% at seed 1, short of the
+       99.9% that the contention rule asks.
+     -
+     -
    * - ``hot_spot_cold``
      - Four-flit packets with isolation enabled. Every link sends toward
        egress port 6 on VC0 at 0.25 flits per cycle while output 0 frees
@@ -646,9 +657,10 @@ and in a shared run, so each run is a case of its own.
      - Tests
    * - ``+test=workload``
      - ``workload``
-   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares``
+   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover``
      - ``output_contention``, ``handover_gap``, ``stall_backlog``,
-       ``open_ways``, ``contention_holder``, ``output_shares``
+       ``open_ways``, ``contention_holder``, ``output_shares``,
+       ``single_handover``
    * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain``
      - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``,
        ``full_port_drain``

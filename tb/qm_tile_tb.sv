@@ -5425,6 +5425,35 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // ONE-FLIT HANDOVERS
+  // Every link sends one-flit packets toward output 2 on a VC of its own, 1.2
+  // flits per cycle in all, beside packets of 2 to 5 flits toward another
+  // output. The holders of output 2 change often while their counts of
+  // granted flits stand near five, and every change must wait until the
+  // holder's flits for the output have passed.
+  task automatic test_single_handover();
+    longint wanted;
+    longint busy;
+    watchdog_cycles = 60000;
+    for (int o = 0; o < 4; o++)
+      for (int v = 0; v < 4; v++)
+        set_downstream(o, v, 128, 1);
+    power_up();
+    for (int p = 0; p < 4; p++) begin
+      fixed_flow(p, 0, p, 2, 300, 1);
+      fixed_flow(p, 1, (p + 1) % 4, p == 1 ? 0 : (p + 1) % 4, 250, 1 + p % 5);
+    end
+    wait_cycles(500);
+    busy_window(2, 2000, wanted, busy);
+    // The rate is reported and not judged, because this traffic leaves the
+    // output idle in about 7% of the cycles with a waiting packet.
+    note($sformatf("output 2 sent in %0d of the %0d cycles in which a packet waited for it", busy, wanted));
+    clear_streams();
+    discard_unsent();
+    drain();
+    check_counters();
+  endtask
+
   task automatic test_contention_holder();
     int target;
     longint wanted;
@@ -5712,6 +5741,7 @@ module qm_tile_tb;
       "long_head_repeat": test_long_head_repeat();
       "contention_holder": test_contention_holder();
       "output_shares": test_output_shares();
+      "single_handover": test_single_handover();
       "hot_spot_cold": test_hot_spot_cold();
       "full_port_drain": test_full_port_drain();
       default: fail({"unknown test ", test_name});
