@@ -619,6 +619,16 @@ Tests and runs
        99.9% that the contention rule asks.
      -
      -
+   * - ``sparse_holder``
+     - One-flit packets. Link 0 sends toward output 0 on VC0 and toward
+       output 1 on VC1 at 0.45 flits per cycle each, and link 1 toward
+       output 0 on VC1 at 0.70. Port 0 then holds output 0 with grants one
+       or two cycles apart. Over 3,000 cycles after 500 of start, the output
+       must send a flit in 99.9% of the cycles in which a whole packet for
+       it has waited with credit in some port for 20 cycles since its tail
+       came in.
+     -
+     -
    * - ``hot_spot_cold``
      - Four-flit packets with isolation enabled. Every link sends toward
        egress port 6 on VC0 at 0.25 flits per cycle while output 0 frees
@@ -657,10 +667,10 @@ and in a shared run, so each run is a case of its own.
      - Tests
    * - ``+test=workload``
      - ``workload``
-   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover``
+   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder``
      - ``output_contention``, ``handover_gap``, ``stall_backlog``,
        ``open_ways``, ``contention_holder``, ``output_shares``,
-       ``single_handover``
+       ``single_handover``, ``sparse_holder``
    * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain``
      - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``,
        ``full_port_drain``

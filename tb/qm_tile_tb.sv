@@ -5454,6 +5454,35 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // HOLDER WITH SPARSE GRANTS
+  // One-flit packets: link 0 at 0.45 flits per cycle toward output 0 and 0.45
+  // toward output 1, and link 1 at 0.70 toward output 0. Port 0 then holds
+  // output 0 with grants one or two cycles apart, and each change of holder
+  // must follow its last flit with no idle cycle.
+  task automatic test_sparse_holder();
+    longint wanted;
+    longint busy;
+    watchdog_cycles = 60000;
+    for (int o = 0; o < 4; o++)
+      for (int v = 0; v < 4; v++)
+        set_downstream(o, v, 128, 1);
+    power_up();
+    fixed_flow(0, 0, 0, 0, 450, 1);
+    fixed_flow(0, 1, 1, 1, 450, 1);
+    fixed_flow(1, 0, 1, 0, 700, 1);
+    wait_cycles(500);
+    busy_window(0, 3000, wanted, busy);
+    note($sformatf("output 0 sent in %0d of the %0d cycles in which a packet waited for it", busy, wanted));
+    if (wanted == 0)
+      fail("no packet waited for output 0, the test needs a backlog");
+    else if (percent(busy, wanted) < 99.9)
+      fail($sformatf("output 0 idle in %0d cycles in which a whole packet waited for it with credit", wanted - busy));
+    clear_streams();
+    discard_unsent();
+    drain();
+    check_counters();
+  endtask
+
   task automatic test_contention_holder();
     int target;
     longint wanted;
@@ -5742,6 +5771,7 @@ module qm_tile_tb;
       "contention_holder": test_contention_holder();
       "output_shares": test_output_shares();
       "single_handover": test_single_handover();
+      "sparse_holder": test_sparse_holder();
       "hot_spot_cold": test_hot_spot_cold();
       "full_port_drain": test_full_port_drain();
       default: fail({"unknown test ", test_name});
