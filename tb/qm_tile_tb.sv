@@ -5367,10 +5367,6 @@ module qm_tile_tb;
     return worst;
   endfunction
 
-  // OUTPUT HELD BY A PORT THAT ALSO SERVES ANOTHER OUTPUT
-  // Two-flit packets, each sent whole. In the first round port 2 sends
-  // toward outputs 3 and 0, in the second ports 1 and 3 send toward output 2
-  // and toward outputs 1 and 0.
   // SHARES OF ONE OUTPUT
   // Links 0 and 1 keep a backlog of 1-flit packets toward output 0 on VC 0.
   // With 64-flit turns each port gets about half of the output. The downstream
@@ -5483,6 +5479,10 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // OUTPUT HELD BY A PORT THAT ALSO SERVES ANOTHER OUTPUT
+  // Two-flit packets, each sent whole. In the first round port 2 sends
+  // toward outputs 3 and 0, in the second ports 1 and 3 send toward output 2
+  // and toward outputs 1 and 0.
   task automatic test_contention_holder();
     int target;
     longint wanted;
