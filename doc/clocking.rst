@@ -97,12 +97,13 @@ its tap. The partitions' Liberty views carry the same tree as their ``min_clock_
 ``max_clock_tree_path`` arcs, with the derates applied.
 
 Both partitions build their trees of SLVT buffers and pad a short tree at its root up to
-``CLOCK_INSERTION_PS``. The port partition's tree holds the 546 clock gates that synthesis adds
-since release 1.2 and ends near 263 ps at SS with one root buffer. The central partition's tree
-alone comes to about 231 ps, so from release 1.3 its root is padded with SLVT delay buffers
-(``BUFx2_ASAP7_75t_SL``) to about 273 ps, which covers its tap's 9 ps lead as well. Its
-registers then meet the port partitions' within about 2 ps at both corners, where they were
-52 ps ahead at SS and 45 ps at FF in release 1.2.
+``CLOCK_INSERTION_PS``. The port partition's tree holds the clock gates that synthesis adds
+and ends at 248.5 ps at SS with one root buffer (run 18). The central partition's root is
+padded with SLVT delay buffers (``BUFx2_ASAP7_75t_SL``) to 260 ps at placement, about 241 ps
+routed, which covers its tap's 7 ps lag behind the port taps. Its registers then span 441.4 to
+461.2 ps at SS, against the ports' 439.2 to 465.1 ps. The padding follows the port trees of the
+present netlists and must be set again when either netlist changes: at the 300 ps that suited
+run 17, run 18's central registers stood 40 ps behind the ports.
 
 Local trees
 -----------
@@ -121,7 +122,9 @@ pin plus its measured tree, weighted by its registers), which hold 95% of the ti
   out again, and balancing stops there.
 - SLVT delay buffers right after the tap then bring the local tree to the tile's mean arrival.
   They go in while they bring the worse corner nearer, and the last one takes the drive that
-  misses least at the worse corner.
+  misses least at the worse corner. They stand 10 um from the tap on the side away from the
+  H-tree root (``LOCAL_DELAY_OFFSET``), because every net that feeds a tree is routed on M6 and
+  M7, and a chain beside the tap took the root's M6 tracks.
 
 The fast corner's delay is a larger share of the slow one in SLVT than in LVT (about 0.61
 against 0.58 for a ``BUFx4``), and the partitions' trees, long and wire-heavy, reach 0.66. Built
@@ -232,13 +235,12 @@ budgets. The top's scan chain also runs through one clock gate's flops after ano
 its links cross between branches only five times. The route stage keeps a repair margin of 2 ps
 and the ECO repairs hold to 8 ps on the extracted wires.
 
-Run 17 keeps at least +9.6 ps of flat hold at FF and +36.4 ps at SS in both modes, with no
-delay cell on the tile's inputs or outputs. The message inputs keep +13.2 ps at FF, less than
-the cells gave them in release 1.2 but above the 5 ps that flat timing must keep. Flat setup
-at SS is 1.0 ps below run 16, on a path inside the central partition's allocator
-(``u_allocator.promised[110]`` to ``u_allocator.promised[118]``, +14.9 ps), whose layout changed
-with its spare clusters and padded root. The paths between partitions keep +357.7 ps of setup
-at SS and +95.6 ps of hold at FF.
+Run 18 keeps +11.2 ps of flat hold at FF and +35.4 ps at SS in both modes, with no delay cell
+on the tile's inputs or outputs, and +11.9 ps on the message inputs at FF. Flat setup at SS is
++18.3 ps, inside the central partition's allocator (``u_allocator.promised[11]`` to
+``promised[18]``). The paths between partitions keep +355.4 ps of setup at SS and +97.1 ps of
+hold at FF. The skew across both levels is 28.7 ps at SS and 25.3 ps at FF, and the tap spread
+12.2 ps and 10.5 ps.
 
 ``make top-clock-check`` fails when the handed-off database's report misses a budget (spread
 or skew at either corner, insertion at the slow corner) or lacks a verdict.

@@ -526,9 +526,13 @@ takes the kit's SLVT cell layout beside the RVT and LVT ones.
 Sign-off state
 --------------
 
-Release 1.3 (commit bd74bbc, run 17) is signed off at every level in a run
-that recorded its figures; nothing stands in ``signoff/pending``. The run
-under ``--release`` from a clean checkout, which compares with those figures,
-is still to be made. What the README lists under "Closed and open" for the
-hand-off holds here too: DRC judged on samples of windows, and the estimates
-that rest on the typical-only SRAM views.
+The current design (commit d8360ce, run 18) is not signed off. The drain of
+a nearly full port after a stall misses its rate (the verification notes,
+"Open miss: a nearly full port after a stall"), so the sign-off's bench,
+gate-level, coverage and mutant checks fail at every level, and the top's
+check of its partitions with them. Every other check passes at all three
+levels. Release 1.3 (commit bd74bbc, run 17) is the last release signed off
+at every level, and it has the defects at the pins that run 18's record
+lists. What the README lists under "Closed and open" for the hand-off holds
+here too: DRC judged on samples of windows, and the estimates that rest on
+the typical-only SRAM views.

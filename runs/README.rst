@@ -339,13 +339,54 @@ fast corner unless the row says otherwise.
      - --
      - 0
      - 1,293
+   * - 18
+     - ``qm_port``
+     - 30537dc
+     - sign-off of the mended RTL (recording), SIGNOFF FAIL: bench miss
+     - +41.4
+     - 0
+     - +8.6
+     - --
+     - 0
+     - 5,495
+   * - 18
+     - ``qm_central``
+     - 30537dc
+     - sign-off of the mended RTL (recording), SIGNOFF FAIL: bench miss
+     - +27.2
+     - 0
+     - +11.4
+     - --
+     - 0
+     - 6,854
+   * - 18
+     - ``qm_tile``
+     - 30537dc
+     - first sign-off, SIGNOFF FAIL: bench miss, one slew over its limit
+     - +62.3
+     - 0
+     - +7.1
+     - --
+     - 0
+     - 1,282
+   * - 18
+     - ``qm_tile``
+     - d8360ce
+     - sign-off after the ECO's slew fix (recording), SIGNOFF FAIL: bench miss
+     - +59.1
+     - 0
+     - +7.1
+     - --
+     - 0
+     - 1,284
 
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,
 ``06-final-hierarchy.rst``, ``07-link-state.rst``, ``08-wells.rst``,
 ``09-throughput.rst``, ``10-release.rst``, ``11-marker-rule.rst``,
 ``12-dense-grid.rst``, ``13-release.rst``, ``14-release.rst``,
-``15-area-recovery.rst``, ``16-release.rst``, ``17-base-layers.rst``. Runs 08, 09 and 11 reached no
+``15-area-recovery.rst``, ``16-release.rst``, ``17-base-layers.rst``,
+``18-pin-defects.rst``. Runs 08, 09 and 11 reached no
 sign-off of their own, so they have no row; of run 15's trial builds only the
 last went through sign-off's groups. Layout
 pictures of the partitions are in ``images/``, and the tile's is
