@@ -221,9 +221,12 @@ port"), and the tile's clock balanced at its arrivals in place of the hold
 fixes of release 1.2 (`doc/clocking.rst`). `runs/17-base-layers.rst` records
 the trial builds and the run, with a before-and-after table per level. The
 commits after 8ffa29d change documents and the recorded figures only, and
-bd74bbc carries run 17's figures in `runs/signoff.csv`. The
-hand-off views below come from the same build, and the spare lists are among
-them.
+bd74bbc carries run 17's figures in `runs/signoff.csv`. Release 1.3 was not
+judged under `--release`. Its defects at the pins are mended on the main line
+since, whose build (run 18) is not signed off and is no release. The hand-off
+views below are those that `make views` builds at the current commit, run
+18's, with the spare lists among them; release 1.3's come from its own
+commit.
 
 Release 1.2 (commit 0699def, run 16) is the previous release and stays
 buildable from its commit; release 1.1 (commit 9e54f76, run 14) too.
