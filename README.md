@@ -59,7 +59,7 @@ are in `runs/signoff.csv`.
 | receive pin to tile output without contention, at most 13 cycles | 11 cycles | bench `latency_cycles` |
 | cells, about 116,000 placed | synthesized 30,406 per port, 36,975 central, 5,092 top; placed 37,025 per port, 46,495 central and 10,119 at the top | sign-off `size`, `placement` |
 | coverage, 90% of lines and branches | not judged by the sign-off, whose coverage needs every run to pass; with `full_port_drain` left out of a scratch copy of the list, the check passed at every level (port 99.72% / 98.89%, central 99.32% / 98.98%; the tile's figures were not kept) | sign-off `coverage`, outside run 18 |
-| mutants, 85% of 30 over all modules and 70% of 20 in control logic | not judged, as above; with `full_port_drain` left out: port 26 of 30 and 20 of 20; central 25 of 30 (83.3%, under the bar) and 16 of 20 at 30537dc, and a draw with the three tests added after run 18 still running at this commit | sign-off `mutants`, outside run 18 |
+| mutants, 85% of 30 over all modules and 70% of 20 in control logic | not judged, as above; with `full_port_drain` left out: port 26 of 30 and 20 of 20; central 25 of 30 (83.3%, under the bar) and 16 of 20 at 30537dc, and, with the three tests added after run 18 (c9707fe), central 26 of 30 (86.7%) and 16 of 20; the tile's draw was not finished | sign-off `mutants`, outside run 18 |
 
 The goals of release 1.3 still hold:
 
@@ -146,8 +146,10 @@ Open:
   list without `full_port_drain`. At the central partition 25 of 30 mutants
   were caught at 30537dc, under the 85% bar; the tests `output_shares`,
   `single_handover` and `sparse_holder` (c9707fe) were written after run 18
-  to catch three of the five survivors, and run only in the simulator's
-  bench so far, not in the sign-off's.
+  to catch three of the five survivors. With them the scratch draw at the
+  central partition caught 26 of 30 (survivor 8 caught, 20 and 30 still
+  alive); they have run in the simulator's bench and that draw, not yet in
+  the sign-off's bench check.
 - The top's second draw of DRC windows was not rerun on the new layout.
 - CI runs the bench, so it fails on `full_port_drain` as the sign-off does.
 
