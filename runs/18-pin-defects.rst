@@ -304,7 +304,7 @@ for them after the run (``output_shares``, ``single_handover``,
 ``sparse_holder``, c9707fe) fail on each of them made by hand in a scratch
 copy of the RTL. A draw on c9707fe with the same scratch list caught 26 of 30 (86.7%) and
 16 of 20: survivor 8 is caught there, while 20 and 30 survive in the
-sign-off's form of them, so the hand-made mutants were not the same changes. Survivor 9 (``turn_open`` held high) changes only which port takes
+sign-off's form of them, so the hand-made mutants were not the same changes. The tile's draw on c9707fe caught 27 of 30 and 17 of 20. Survivor 9 (``turn_open`` held high) changes only which port takes
 an output after its holder pauses, for which the interface gives no rule,
 and survivor 26 (bit 26 of a central counter) needs 16.8 million cycles to
 show.

@@ -59,7 +59,7 @@ are in `runs/signoff.csv`.
 | receive pin to tile output without contention, at most 13 cycles | 11 cycles | bench `latency_cycles` |
 | cells, about 116,000 placed | synthesized 30,406 per port, 36,975 central, 5,092 top; placed 37,025 per port, 46,495 central and 10,119 at the top | sign-off `size`, `placement` |
 | coverage, 90% of lines and branches | not judged by the sign-off, whose coverage needs every run to pass; with `full_port_drain` left out of a scratch copy of the list, the check passed at every level (port 99.72% / 98.89%, central 99.32% / 98.98%; the tile's figures were not kept) | sign-off `coverage`, outside run 18 |
-| mutants, 85% of 30 over all modules and 70% of 20 in control logic | not judged, as above; with `full_port_drain` left out: port 26 of 30 and 20 of 20; central 25 of 30 (83.3%, under the bar) and 16 of 20 at 30537dc, and, with the three tests added after run 18 (c9707fe), central 26 of 30 (86.7%) and 16 of 20; the tile's draw was not finished | sign-off `mutants`, outside run 18 |
+| mutants, 85% of 30 over all modules and 70% of 20 in control logic | not judged, as above; with `full_port_drain` left out: port 26 of 30 and 20 of 20; central 25 of 30 (83.3%, under the bar) and 16 of 20 at 30537dc, and, with the three tests added after run 18 (c9707fe), central 26 of 30 (86.7%) and 16 of 20, the tile 27 of 30 and 17 of 20 | sign-off `mutants`, outside run 18 |
 
 The goals of release 1.3 still hold:
 
