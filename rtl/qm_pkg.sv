@@ -9,7 +9,7 @@ package qm_pkg;
   localparam int OUTPUTS = 4;
   localparam int MAX_PACKET = 16;
   localparam int LENGTH_BITS = 4;         // packet length minus one
-  localparam int VC_ALLOTMENT = 128;      // credits per VC on a receive link
+  localparam int VC_ALLOTMENT = 112;      // credits per VC on a receive link, 448 of the 512 slots
   localparam int TX_CREDIT_BITS = 8;      // credit count per output and VC
 
   // ROUTE
@@ -31,7 +31,7 @@ package qm_pkg;
   localparam int ADDRESS_BITS = 8;
   localparam int LINK_BITS = 32;
   localparam int QUEUE_COUNT_BITS = 11;   // select and dequeue counts
-  localparam int UNREQUESTED_BITS = 8;    // packets of a queue not yet requested, at most 128 plus a FIFO
+  localparam int UNREQUESTED_BITS = 8;    // packets of a queue not yet requested, at most the allotment plus a FIFO
 
   // MESSAGES
   localparam int MSG_BITS = 64;

@@ -60,7 +60,7 @@ module qm_port_request
 );
 
   localparam int MISSING_BITS = 8;          // a queue holds one VC, so at most VC_ALLOTMENT packets
-  localparam int COMPLETE_BITS = 8;       // packets of one queue, at most the 128 credits of its VC
+  localparam int COMPLETE_BITS = 8;       // packets of one queue, at most the credits of its VC
   localparam int OUTSTANDING = 6;
   localparam int READ_LIST_DEPTH = 16;
   localparam int PENDING_BITS = 5;
