@@ -41,8 +41,10 @@ predates the link walkers and the early hand-over.
      - Each queue alternates its flits between banks in cycles without a read.
        If the bank not being read is full, the write takes the read bank and
        the read skips that cycle. Flits carry a valid bit, so a read may pause
-       inside a packet.
-     - bench run ``test=bank_pressure``,
+       inside a packet. Each link is credited 448 of the 512 slots, so that
+       both banks keep free slots while the link and the output run at full
+       rate.
+     - bench runs ``test=bank_pressure`` and ``test=full_port_drain``,
        pipeline model
      - closed
    * - DR-2
@@ -207,7 +209,7 @@ predates the link walkers and the early hand-over.
        packet with filler flits up to its length, the last an error-marked
        tail (``tx{o}_error``). A packet may start only with credits for all
        its flits, so the fillers always fit. When it rises, each VC returns
-       128 less its occupied slots. The mirror case is ``tx{o}_ready``, which
+       its allotment (112) less its occupied slots. The mirror case is ``tx{o}_ready``, which
        discards what an output had granted while its downstream is in reset.
      - bench tests ``upstream_reset`` and ``downstream_reset``
      - closed

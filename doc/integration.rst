@@ -221,7 +221,7 @@ domain can be reset alone, also in mid-traffic.
        ``tx{o}_valid``, ``tx{o}_link_up`` and ``tx{o}_msg_ready`` are low,
        so the upstreams take their links as down and the downstreams get no
        flit. A register request waits.
-     - Each link returns 128 credits per VC once ``rx{p}_link_up`` is high,
+     - Each link returns 112 credits per VC once ``rx{p}_link_up`` is high,
        the outputs start at zero credits and wait for the downstreams'
        returns, and a waiting register request is carried out. Thresholds
        and controls must be written again.

@@ -152,8 +152,9 @@ A flit is transferred in a cycle in which ``rx{p}_valid``, ``rx{p}_ready``
 and ``rx{p}_link_up`` are all high. The upstream starts a packet on VC v only
 while it holds credits for all of the packet's flits on v (virtual
 cut-through, as the tile outputs do), and each flit uses one credit. The
-allotment is 128 credits per VC, so that the four VCs together use the
-port's 512 slots. A credit is returned on ``rx{p}_credit[v]`` when a slot that
+allotment is 112 credits per VC, so that the four VCs together use 448 of the
+port's 512 slots. The other 64 stay free for the choice of bank at full rate
+(specification, "Memory"). A credit is returned on ``rx{p}_credit[v]`` when a slot that
 held a flit of VC v is freed, which is when the flit has been read out of the
 port or has been dropped.
 
@@ -176,9 +177,9 @@ is stored with the mark and leaves the tile with ``tx{o}_error`` high.
 Each VC has a count of credits to return. One credit per VC leaves in every
 cycle in which its count is not zero and the link is up (``rx{p}_ready`` and
 ``rx{p}_link_up`` high). The count grows by one for each freed slot of the
-VC. In the cycle after the link comes up, the count of each VC is set to 128
+VC. In the cycle after the link comes up, the count of each VC is set to 112
 less the slots that its flits occupy in the port. After a core reset the
-port is empty, so all four bits of ``rx{p}_credit`` are high for 128 cycles.
+port is empty, so all four bits of ``rx{p}_credit`` are high for 112 cycles.
 They start one cycle after ``rx{p}_ready`` rises if ``rx{p}_link_up`` is
 already high, and else three cycles after the first cycle with
 ``rx{p}_link_up`` high. Flits may be sent as soon as credits have been
@@ -259,11 +260,10 @@ packet length from 1 to 16 flits:
   packets toward it in a port, the output sends one flit per cycle from the
   first flit that leaves after the pause, while the port's link goes on at
   one flit per cycle. That first flit waits until the output holds credits
-  for its whole packet. The present design does not meet this rate when the
-  backlog keeps the port within about 20 of its 512 slots and the packets
-  have an odd number of flits: the output then ran at 91.9% (1 flit) and
-  97.1% (5 flits) in the testbench (see the verification notes, "Open miss:
-  a nearly full port after a stall").
+  for its whole packet. This holds when the link keeps the port within a
+  few slots of its whole allotment, for a window of 2,000 cycles. Over much
+  longer windows of that load the balance between the banks can drift until
+  a read is skipped (see the verification notes, "Bank headroom").
 * Under contention. When packets toward one output wait in several ports,
   the output sends a flit in at least 99.9% of the cycles in which it holds
   credits for them, whichever port its next packet comes from.

@@ -145,7 +145,7 @@ most 64 cycles.
 Each VC counts the flits that it holds in the port, from the write register
 to the freed slot. The port reopens the link when the register is high again
 and the last filler has passed the write register. In that cycle the credit
-return count of each VC is set to 128 less its held flits, and the count of
+return count of each VC is set to the allotment (112) less its held flits, and the count of
 credits in use to zero. A link that comes up while fillers are still being
 written therefore returns its first credits up to about 64 cycles late. The
 upstream holds no credit after its own reset, so it cannot send on the link
@@ -195,6 +195,20 @@ alternates between banks. If the bank that would take the write is full, the
 write goes to the other bank, and if that is the read bank, the read is skipped
 for that cycle. The macros give their read data in the cycle after the read and
 hold it for one cycle only.
+
+Each receive link is credited 112 slots per VC, 448 in all, so at least 64
+slots stay free. The headroom is sized for a link and an output that both run
+at one flit per cycle. Every cycle then has a read and a write, so the write
+takes the bank that is not read, and each write moves one free slot from the
+read bank to the other bank. The free slots stay balanced while the reads
+alternate between banks as the writes did. Flits that wait in isolation
+queues behind the standard queues, and packets of several queues read in
+another order than they were written, let the balance drift. With all 512
+slots credited only the slots of the credit loop stayed free (about 18), and
+after a stall the port skipped reads in up to one cycle in ten (1-flit
+packets). With 64 more free slots the drift stays inside the headroom over the
+bench's windows, and a credit allotment of 112 still leaves each VC 16 slots
+above the default ``XOFF_LEVEL`` of 96.
 
 Each queue is kept as two sub-lists, one per bank, with a head and a tail
 address per bank, the bank of its oldest flit, and a count of flits written
@@ -644,8 +658,9 @@ Congestion handling
 Credits
 ~~~~~~~
 
-Each VC has a credit return count of nine bits, set to 128 when the port
-leaves reset and to 128 less the VC's held flits when the link reopens. A
+Each VC has a credit return count of nine bits, set to the allotment of 112
+when the port leaves reset and to 112 less the VC's held flits when the link
+reopens. A
 read of a flit and a drop each add one, and one credit leaves per cycle while
 the count is not zero and the link is open and up. ``rx_ready`` is a flop
 that rises in the cycle after the partition's reset register is released.
