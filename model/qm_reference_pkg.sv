@@ -4,7 +4,7 @@ package qm_reference_pkg;
   localparam int LINKS = 4;
   localparam int OUTPUTS = 4;
   localparam int VCS = 4;
-  localparam int ALLOTMENT = 128;           // credits per VC on a receive link
+  localparam int ALLOTMENT = 112;           // credits per VC on a receive link
   localparam int OUTPUT_CREDIT_LIMIT = 255; // credits the tile holds per output and VC
   localparam int LATENCY_LIMIT = 13;        // head flit, link to tile output, no contention
   localparam int OUTPUT_STOP_LIMIT = 4;     // cycles from tx_ready low to tx_valid low
