@@ -2592,11 +2592,11 @@ module qm_tile_tb;
     wait_cycles(1500);
     reg_read(port_register(0, 'h17), value);
     note($sformatf("port 0 holds %0d flits", value));
-    if (value < 380)
+    if (value < 3 * ALLOTMENT - 4)
       fail($sformatf("port 0 holds only %0d flits of the blocked flows", value));
     reg_read(port_register(2, 'h17), value);
     note($sformatf("port 2 holds %0d flits", value));
-    if (value < 380)
+    if (value < 3 * ALLOTMENT - 4)
       fail($sformatf("port 2 holds only %0d flits of the flows in Xoff", value));
     earlier[1] = output_flits[1];
     earlier[3] = output_flits[3];
@@ -2674,8 +2674,8 @@ module qm_tile_tb;
       fail($sformatf("%s: %0d of %0d flits sent in %0d cycles", what, packet.transferred, count, limit));
   endtask
 
-  // Credits of the first run after rx_link_up rises, against 128 less the
-  // slots held per VC.
+  // Credits of the first run after rx_link_up rises, against the allotment
+  // less the slots held per VC.
   task automatic check_credit_burst(int p, int held[4], string what);
     wait_cycles(ALLOTMENT + 12);
     for (int v = 0; v < 4; v++)
@@ -2761,17 +2761,18 @@ module qm_tile_tb;
     drain();
 
     // STEP 3: a head without credit for its whole packet is dropped
-    // Isolation is off in port 3, so that its 120 held VC1 flits stay in the standard queue.
+    // Isolation is off in port 3, so that its held VC1 flits stay in the standard queue.
     note("head of port 3 without credit for its packet");
     reg_write_value(port_register(3, 0), 32'h0);
     reg_write_value(central_register(0), 32'h0);
     use_credits(3, 1, 5);
     held.delete();
-    for (int k = 0; k < 30; k++)
+    for (int k = 0; k < (ALLOTMENT - 8) / 4; k++)
       held.push_back(send_routed(3, 1, 4, 6, 0, 0));
     wait_cycles(200);
     if (link_credits[3].credits[1] != 8)
-      fail($sformatf("link 3 vc 1 holds %0d credits with 120 flits held, expected 8", link_credits[3].credits[1]));
+      fail($sformatf("link 3 vc 1 holds %0d credits with %0d flits held, expected 8", link_credits[3].credits[1],
+                     ALLOTMENT - 8));
     packet = make_routed(3, 1, 9, 7, 0, 0);
     raw_short_packet(3, packet);
     wait_cycles(60);
@@ -3157,14 +3158,14 @@ module qm_tile_tb;
     real rate;
     watchdog_cycles = 20000;
     review_start(0, 4'b0001, 1'b1, 0);
-    for (int k = 0; k < 128; k++)
+    for (int k = 0; k < ALLOTMENT; k++)
       group.push_back(send_routed(0, 0, 1, 5, 0, 0));
-    wait_sent(group, 400, "128 packets toward egress port 5");
+    wait_sent(group, 400, $sformatf("%0d packets toward egress port 5", ALLOTMENT));
     wait_cycles(100);
     reg_read(port_register(0, 'h14), value);
-    note($sformatf("128 packets wait for output 0, %0d isolation queue allocated", value));
+    note($sformatf("%0d packets wait for output 0, %0d isolation queue allocated", ALLOTMENT, value));
     hold_output(0, 0);
-    backlog_rate(0, 128, 3000, rate, first);
+    backlog_rate(0, ALLOTMENT, 3000, rate, first);
     note($sformatf("output 0 at %0.2f%% from cycle %0d", rate, first));
     $display("FIGURE stall_isolated_rate_pct %0.2f", rate);
     if (rate < 99.9)
@@ -3359,8 +3360,8 @@ module qm_tile_tb;
       wait_cycles(100);
       reg_read(port_register(0, 'h17), value);
       note($sformatf("round %0d: port 0 holds %0d flits with every output held", round, value));
-      if (value != 512)
-        fail($sformatf("round %0d: port 0 holds %0d flits, expected all 512", round, value));
+      if (value != 4 * ALLOTMENT)
+        fail($sformatf("round %0d: port 0 holds %0d flits, expected all %0d", round, value, 4 * ALLOTMENT));
 
       // the link refills every freed slot while the outputs resume
       for (int v = 0; v < 4; v++)
@@ -3873,7 +3874,7 @@ module qm_tile_tb;
           others.push_back(send_packet(0, o, length, o * 16 + 3));
     wait_delivered(others, 300, "port 0: packets toward outputs 0, 2 and 3");
     for (int v = 0; v < 4; v++)
-      for (int k = 0; k < 32; k++)
+      for (int k = 0; k < ALLOTMENT / 4; k++)
         group.push_back(send_routed(0, v, 4, 16 + k % 2, k % 3, 0));
     waited = 0;
     do begin
@@ -3885,16 +3886,16 @@ module qm_tile_tb;
           full = 0;
     end while (!full && waited < 1000);
     if (!full)
-      fail("port 0: 512 flits not sent within 1000 cycles");
+      fail($sformatf("port 0: %0d flits not sent within 1000 cycles", 4 * ALLOTMENT));
     wait_cycles(100);
     for (int v = 0; v < 4; v++)
       if (link_credits[0].credits[v] != 0)
-        fail($sformatf("link 0 vc %0d holds %0d credits with every slot of port 0 taken", v,
+        fail($sformatf("link 0 vc %0d holds %0d credits with every credited slot of port 0 taken", v,
                        link_credits[0].credits[v]));
     expect_held(group, "port 0: packets toward an output without credit");
-    reg_check(port_register(0, 'h17), 512, "OCCUPANCY of port 0 with every slot taken");
-    reg_check(central_register('h40 + 16), 256, "BACKLOG of egress port 16");
-    reg_check(central_register('h40 + 17), 256, "BACKLOG of egress port 17");
+    reg_check(port_register(0, 'h17), 4 * ALLOTMENT, "OCCUPANCY of port 0 with every credited slot taken");
+    reg_check(central_register('h40 + 16), 2 * ALLOTMENT, "BACKLOG of egress port 16");
+    reg_check(central_register('h40 + 17), 2 * ALLOTMENT, "BACKLOG of egress port 17");
 
     // A full port cannot promise steady reads, so the outputs that it held
     // change port on its tail reports alone.
@@ -3915,7 +3916,7 @@ module qm_tile_tb;
     clear_streams();
     for (int v = 0; v < 4; v++)
       set_downstream(1, v, 16, 1);
-    wait_delivered(group, 2000, "port 0 packets held in every slot");
+    wait_delivered(group, 2000, "port 0 packets held in every credited slot");
     drain();
     check_counters();
   endtask
@@ -5213,7 +5214,7 @@ module qm_tile_tb;
   endtask
 
   // OVER-LONG HEADS IN A ROW
-  // Port 0's VC0 holds 127 flits toward output 1, which returns no credit, so the upstream holds one
+  // Port 0's VC0 holds ALLOTMENT - 1 flits toward output 1, which returns no credit, so the upstream holds one
   // credit. The upstream then sends packets longer than that in consecutive cycles, without credit for
   // their body flits. Each must be dropped and counted, and its credits must come back, so that the
   // port's count stays equal to the upstream's. A one-flit packet on the last credit is then taken.
@@ -5246,12 +5247,12 @@ module qm_tile_tb;
     reg_write_value(port_register(0, 0), 32'h0);
     reg_write_value(central_register(0), 32'h0);
     use_credits(0, 0, 20);
-    for (int k = 0; k < 7; k++)
-      held.push_back(send_routed(0, 0, 16, 20, 0, 0));
-    held.push_back(send_routed(0, 0, 15, 20, 0, 0));
-    wait_link_credits(0, 0, 1, 400, "port 0 with 127 flits held");
+    for (int k = 0; k < ALLOTMENT - 1; k += 16)
+      held.push_back(send_routed(0, 0, ALLOTMENT - 1 - k < 16 ? ALLOTMENT - 1 - k : 16, 20, 0, 0));
+    wait_link_credits(0, 0, 1, 400, $sformatf("port 0 with %0d flits held", ALLOTMENT - 1));
     wait_cycles(40);
-    reg_check(port_register(0, 'h17), 127, "OCCUPANCY of port 0 with 127 flits held");
+    reg_check(port_register(0, 'h17), ALLOTMENT - 1,
+              $sformatf("OCCUPANCY of port 0 with %0d flits held", ALLOTMENT - 1));
     reg_read(port_register(0, 'h12), dropped);
 
     foreach (lengths[i]) begin
@@ -5264,7 +5265,8 @@ module qm_tile_tb;
       dropped += lengths[i];
       reg_check(port_register(0, 'h12), dropped, $sformatf("DROPPED_BODY after a %0d-flit packet on one credit",
                                                           lengths[i]));
-      reg_check(port_register(0, 'h17), 127, $sformatf("OCCUPANCY after a %0d-flit packet on one credit", lengths[i]));
+      reg_check(port_register(0, 'h17), ALLOTMENT - 1, $sformatf("OCCUPANCY after a %0d-flit packet on one credit",
+                                                                 lengths[i]));
     end
 
     // the last credit still takes a packet, and a head after it is dropped
@@ -5273,12 +5275,12 @@ module qm_tile_tb;
     held.push_back(packet);
     wait_cycles(40);
     reg_check(port_register(0, 'h12), dropped, "DROPPED_BODY after a one-flit packet on the last credit");
-    reg_check(port_register(0, 'h17), 128, "OCCUPANCY after a one-flit packet on the last credit");
+    reg_check(port_register(0, 'h17), ALLOTMENT, "OCCUPANCY after a one-flit packet on the last credit");
     packet = make_routed(0, 0, 1, 21, 0, 0);
     raw_uncredited_packet(0, packet);
     wait_cycles(40);
     reg_check(port_register(0, 'h12), dropped + 1, "DROPPED_BODY after a one-flit packet with no credit");
-    reg_check(port_register(0, 'h17), 128, "OCCUPANCY after a one-flit packet with no credit");
+    reg_check(port_register(0, 'h17), ALLOTMENT, "OCCUPANCY after a one-flit packet with no credit");
 
     set_downstream(1, 0, 16, 1);
     wait_delivered(held, 3000, "port 0 packets after the over-long heads");
@@ -5623,10 +5625,10 @@ module qm_tile_tb;
   endtask
 
   // DRAIN OF A NEARLY FULL PORT
-  // Output o returns no credit from the power-up until 470 flits wait in
-  // port p, while link p sends packets of one length on the four VCs in
-  // turn, each whole. Each round draws the port, the output and an idle
-  // start of up to 63 cycles.
+  // Output o returns no credit from the power-up until port p holds all
+  // but 42 flits of its allotment, while link p sends packets of one length
+  // on the four VCs in turn, each whole. Each round draws the port, the
+  // output and an idle start of up to 63 cycles.
   task automatic test_full_port_drain();
     int lengths[6] = '{2, 2, 2, 2, 1, 5};
     int p;
@@ -5671,8 +5673,8 @@ module qm_tile_tb;
         held = 0;
         foreach (board.expected[id])
           held += board.expected[id].sent - board.expected[id].delivered;
-      end while (held < 470 && waited < 2000);
-      if (held < 470)
+      end while (held < 4 * ALLOTMENT - 42 && waited < 2000);
+      if (held < 4 * ALLOTMENT - 42)
         fail($sformatf("%s: only %0d flits wait after the credit pause", what, held));
       hold_output(o, 0);
 
