@@ -1682,6 +1682,7 @@ module qm_tile_tb;
     int trials;
     logic [31:0] allocations;
     logic [31:0] releases;
+    int first;
     watchdog_cycles = 80000;
     set_downstream(0, 0, 16, 0);
     set_downstream(1, 2, 16, 0);
@@ -1692,13 +1693,16 @@ module qm_tile_tb;
     power_up();
 
     // STEP 1: the port's own detection, propagation, Xoff, Xon and release
-    // Both queues of VC0 share its 128 credits, so XOFF_LEVEL is lowered to 52. The new queue
+    // Both queues of VC0 share its ALLOTMENT credits, so XOFF_LEVEL is lowered to 52, and INPUT_THRESHOLD
+    // to one packet below the standard queue's share, which leaves 60 flits to the new queue. The new queue
     // must take flits within RELEASE_TIME of its allocation, or it is released and taken again.
+    first = (ALLOTMENT - 60) / 4;
     reg_write_value(central_register(0), 0);
+    reg_write_value(port_register(0, 1), 4 * first - 4);
     reg_write_value(port_register(0, 3), 52);
     use_credits(0, 0, 4);
     from = message_log[0].size();
-    for (int k = 0; k < 18; k++)
+    for (int k = 0; k < first; k++)
       group.push_back(send_routed(0, 0, 4, 3, 1, 1));
     wait_cycles(100);
     reg_check(port_register(0, 'h14), 1, "ALLOCATIONS after the port's own detection");
