@@ -3181,6 +3181,8 @@ module qm_tile_tb;
   // DR-23: while VC1's backlog is read at one flit per cycle, VC0 flits
   // arrive every other cycle and all land in the bank not being read. Output
   // 0 is then released with the link at full rate toward a held output.
+  // The VC0 backlog is half of VC1's, so that its last flit arrives before
+  // the VC1 read ends.
   task automatic test_stall_one_bank();
     int lengths[4] = '{1, 2, 4, 16};
     qm_packet loaded[$];
@@ -3191,20 +3193,22 @@ module qm_tile_tb;
     longint resumed;
     real rate;
     real lowest;
+    int flits;
     watchdog_cycles = 60000;
     lowest = 100.0;
     foreach (lengths[k]) begin
       review_start(k, 4'b0111, 1'b0, 0);
       loaded.delete();
       backlog.delete();
-      for (int i = 0; i < 128; i++)
+      for (int i = 0; i < ALLOTMENT; i++)
         loaded.push_back(send_routed(0, 1, 1, 19, 0, 0));
       wait_sent(loaded, 400, "VC1 backlog toward output 1");
       wait_cycles(50);
 
       hold_output(1, 0);
       wait_output_flit(1, 200, "VC1 backlog");
-      for (int i = 0; i < 64 / lengths[k]; i++) begin
+      flits = ALLOTMENT / 2 / lengths[k] * lengths[k];
+      for (int i = 0; i < flits / lengths[k]; i++) begin
         packet = make_routed(0, 0, lengths[k], 5, i % 2, 0);
         raw_packet(0, packet, 1);
         backlog.push_back(packet);
@@ -3224,7 +3228,7 @@ module qm_tile_tb;
       link_start = link_flits[0];
       resumed = cycle;
       hold_output(0, 0);
-      backlog_rate(0, 64, 3000, rate, first);
+      backlog_rate(0, flits, 3000, rate, first);
       note($sformatf("length %0d: output 0 at %0.2f%% for a backlog in one bank from cycle %0d, link 0 sent %0d flits in %0d cycles",
                      lengths[k], rate, first, link_flits[0] - link_start, cycle - resumed));
       if (rate < lowest)
