@@ -23,7 +23,7 @@ from ``+period_ns``; the register clock runs at 4 ns with an offset of its own.
 
 * Each receive link has an upstream agent. It starts a packet on a VC only
   while it holds credits for all of the packet's flits, counts the credits it
-  receives, and fails when it would hold more than the allotment of 128 per
+  receives, and fails when it would hold more than the allotment of 112 per
   VC. Packets come from streams (a rate or a backlog per stream, egress ports,
   VCs, lengths and gaps between flits), or as a directed sequence of flits
   with any head and tail flags. A directed head may be marked short, and is
@@ -81,7 +81,7 @@ During a core reset the bench checks that ``rx{p}_ready``, ``rx{p}_credit``,
 ``rx{p}_msg_valid``, ``tx{o}_valid``, ``tx{o}_link_up`` and
 ``tx{o}_msg_ready`` are low from the sixth cycle after the pin falls. After
 every rise of ``rx{p}_ready`` all four credit bits must be high within three
-cycles and stay high for 128 cycles. Each test ends with a drain: every packet
+cycles and stay high for 112 cycles. Each test ends with a drain: every packet
 must have left and every link must hold its whole allotment again.
 
 The bounds of the neighbor resets are constants of the reference model:
@@ -214,10 +214,10 @@ Tests and runs
      - DR-7
      -
    * - ``bank_pressure``
-     - Hot flows on VC0 to VC2 hold about 390 of 512 slots in port 0 (no
-       output credit, queues from the port's own detection) and in port 2
-       (one downstream isolation message and Xoff per VC) while cold packets
-       on VC3 run at full rate.
+     - Hot flows on VC0 to VC2 hold about 340 of 448 credited slots in
+       port 0 (no output credit, queues from the port's own detection) and
+       in port 2 (one downstream isolation message and Xoff per VC) while
+       cold packets on VC3 run at full rate.
      - DR-1, DR-2
      - ``bank_pressure_rate_pct``
    * - ``gaps``
@@ -232,7 +232,7 @@ Tests and runs
        packet leaves whole with 12 filler flits and an error-marked tail, and
        the packets of port 1 keep leaving while link 0 is down. With 20 VC2
        flits of port 0 held, the first run of credits after the link comes up
-       must be 128, 128, 108 and 128. Packets open on three VCs of port 2 (a
+       must be 112, 112, 92 and 112. Packets open on three VCs of port 2 (a
        lone head among them) are closed at once, beside a corrupt tail that
        leaves marked. A head whose length exceeds the credits of its VC by one
        is dropped with its flits, and one of exactly its credits is taken. A
@@ -320,10 +320,11 @@ Tests and runs
      -
      -
    * - ``full_port``
-     - With isolation off and output 1 holding no credit, link 0 sends 128
-       flits on each VC. Every credit is used, no credit comes back,
-       ``OCCUPANCY`` reads 512 and ``BACKLOG`` 256 for each of the two
-       egress ports. Port 0 held outputs 0, 2 and 3 before it filled, and a
+     - With isolation off and output 1 holding no credit, link 0 sends the
+       allotment of 112 flits on each VC. Every credit is used, no credit
+       comes back, ``OCCUPANCY`` reads 448 (every credited slot) and
+       ``BACKLOG`` 224 for each of the two egress ports. Port 0 held
+       outputs 0, 2 and 3 before it filled, and a
        packet of link 1 toward each of them must leave within 300 cycles,
        because a full port never reports steady reads and the outputs
        change port on its tail reports. The link then refills every freed
@@ -341,20 +342,21 @@ Tests and runs
      - DR-20
      -
    * - ``stall_isolated``
-     - Output 0 holds no credit while link 0 sends 128 one-flit VC0 packets
+     - Output 0 holds no credit while link 0 sends 112 one-flit VC0 packets
        toward egress port 5 with the default thresholds, so the port's own
        detection moves the later half into an isolation queue. Output 0 must
-       then send all 128 at one flit per cycle, counted from its first flit
+       then send all 112 at one flit per cycle, counted from its first flit
        to its last. It failed at release 1.0 (95.52%) and passes since
        c409382.
      - DR-22
      - ``stall_isolated_rate_pct``
    * - ``stall_one_bank``
-     - With isolation off and outputs 0 to 2 held, VC1 is loaded with 128
-       flits toward output 1 and released. From its first flit out, 64 VC0
-       flits toward output 0 arrive every other cycle, so they land in the
-       bank not being read. Link 0 then runs at full rate on VC2 and VC3
-       toward output 2, and output 0 is released and must send the 64 flits at
+     - With isolation off and outputs 0 to 2 held, VC1 is loaded with the
+       allotment of 112 flits toward output 1 and released. From its first
+       flit out, 56 VC0 flits toward output 0 (48 of 16-flit packets) arrive
+       every other cycle, so they all land in the bank not being read before
+       the VC1 read ends. Link 0 then runs at full rate on VC2 and VC3
+       toward output 2, and output 0 is released and must send the VC0 flits at
        one flit per cycle. Phases of 1, 2, 4 and 16 flits per VC0 packet, each
        from its own power-up.
      - DR-23
@@ -387,7 +389,7 @@ Tests and runs
      -
    * - ``full_resume``
      - With every output held, link 0 fills port 0 with random packets on all
-       four VCs and tops up each VC to exactly its credits (``OCCUPANCY`` 512)
+       four VCs and tops up each VC to exactly its credits (``OCCUPANCY`` 448)
        while links 1 to 3 send at random. The outputs are released one at a
        time, 150 cycles apart, while every link keeps sending. Two rounds, the
        second in a random order. Port 0 runs with isolation off.
@@ -577,11 +579,11 @@ Tests and runs
      -
      -
    * - ``long_head_repeat``
-     - Port 0's VC0 holds 127 flits toward output 1, which returns no
+     - Port 0's VC0 holds 111 flits toward output 1, which returns no
        credit. Packets of 16, 2, 16, 3 and 9 flits then come on the last
        credit, each in consecutive cycles. Each must be dropped and counted
        in ``DROPPED_BODY`` and return its credits, with ``OCCUPANCY`` at
-       127. A one-flit packet on the last credit must then be taken and one
+       111. A one-flit packet on the last credit must then be taken and one
        more with no credit dropped.
      -
      -
@@ -644,7 +646,8 @@ Tests and runs
    * - ``full_port_drain``
      - Link p sends packets of one length on the four VCs in turn, each
        whole, toward output o, whose downstream returns no credit from the
-       power-up until 470 flits wait in port p. Over 2,000 cycles from 200
+       power-up until 406 flits wait in port p, 42 short of its 448
+       credited slots. Over 2,000 cycles from 200
        cycles after the first flit that leaves after the pause, output o
        and link p must run at 99.9% of one flit per cycle while the port
        stays nearly full. Six rounds, each from its own power-up with the
@@ -745,12 +748,13 @@ phase as its figure, and each phase must meet the limit on its own.
        link 0 and output 1 (the lower of the two)
      - 100% for one flit, 99.9% for the others
    * - ``stall_isolated_rate_pct``
-     - 128 one-flit packets, half of them in an isolation queue
-     - output 0 from its first flit after the pause to the 128th
+     - 112 one-flit packets, half of them in an isolation queue
+     - output 0 from its first flit after the pause to the 112th
      - 99.9%
    * - ``stall_one_bank_rate_pct``
      - 1, 2, 4 and 16 flits, each from its own power-up
-     - output 0 from its first flit after the pause to the 64th
+     - output 0 from its first flit after the pause to the 56th (48th for
+       16 flits)
      - 99.9% in every phase
    * - ``victim_rate_pct``
      - cold flows on outputs 1 to 3
@@ -766,7 +770,7 @@ phase as its figure, and each phase must meet the limit on its own.
      - 2,000 cycles right after a warm-up of 1,500 cycles
      - below 95%
    * - ``bank_pressure_rate_pct``
-     - cold VC3 packets beside hot flows that hold about 390 slots
+     - cold VC3 packets beside hot flows that hold about 340 slots
      - 1,200 cycles on outputs 1 and 3 (the lower of the two), after 1,500
        cycles of fill
      - none, a figure only
@@ -790,7 +794,7 @@ phase as its figure, and each phase must meet the limit on its own.
 
 In ``output_contention`` each phase uses one VC, so that the standard queue
 of that VC in every port holds a backlog beyond its descriptor FIFO. The
-sources keep four packets waiting, and the ports fill to their 128 credits
+sources keep four packets waiting, and the ports fill to their 112 credits
 of that VC. The gapped phase follows on every output, outside the figure.
 Each phase ends with a drain, so every flit is still checked by the
 scoreboard and the counters are read at the end.
@@ -824,7 +828,7 @@ than the workload's victim windows.
 tests measure at one flit every N cycles per VC instead of every cycle. It
 serves only to see the rate checks fail. In ``stall_isolated`` and
 ``stall_one_bank`` it drains output 0, whose downstream then holds 32 slots
-per VC, so the 64 and 128 flits of their backlogs need credits that only the
+per VC, so the 56 and 112 flits of their backlogs need credits that only the
 drain returns.
 
 Results
@@ -1009,10 +1013,10 @@ means a copy in the build folder, never committed.
      - fails, output 1 at 49.00% and link 0 at 85.10% (2 flits)
    * - ``stall_isolated`` rate
      - ``+drain_period=8``
-     - fails at 14.19%
+     - fails at 15.01%
    * - ``stall_one_bank`` rate per phase
      - ``+drain_period=8``
-     - every phase fails, 16.71% to 23.79%
+     - every phase fails, 18.36% to 31.37%
    * - ``output_sharing`` rate per phase
      - ``+drain_period=8``
      - every phase fails, 11.17% to 21.17%
