@@ -238,6 +238,9 @@ module qm_tile_tb;
   int message_ready_per_mille = 1000;       // cycles in which the upstream takes a message
   bit credit_noise = 0;                     // credit bits while a downstream is in reset
   int drain_period = 1;                     // downstream drain of the outputs that the rate tests measure
+  int drain_window = 2000;                  // measured cycles per round of full_port_drain
+  bit drain_all_lengths = 0;                // full_port_drain takes every length from 1 to 16
+  int one_bank_flits = ALLOTMENT / 2;       // VC0 backlog of stall_one_bank
   bit upstream_on[4];                       // rx_link_up and tx_ready for the next falling edge
   bit downstream_on[4];
 
@@ -3196,6 +3199,10 @@ module qm_tile_tb;
     int flits;
     watchdog_cycles = 60000;
     lowest = 100.0;
+    if (one_bank_flits < lengths[3] || one_bank_flits > ALLOTMENT) begin
+      fail($sformatf("a VC0 backlog of %0d flits, outside %0d to %0d", one_bank_flits, lengths[3], ALLOTMENT));
+      return;
+    end
     foreach (lengths[k]) begin
       review_start(k, 4'b0111, 1'b0, 0);
       loaded.delete();
@@ -3207,7 +3214,7 @@ module qm_tile_tb;
 
       hold_output(1, 0);
       wait_output_flit(1, 200, "VC1 backlog");
-      flits = ALLOTMENT / 2 / lengths[k] * lengths[k];
+      flits = one_bank_flits / lengths[k] * lengths[k];
       for (int i = 0; i < flits / lengths[k]; i++) begin
         packet = make_routed(0, 0, lengths[k], 5, i % 2, 0);
         raw_packet(0, packet, 1);
@@ -5638,7 +5645,7 @@ module qm_tile_tb;
   // on the four VCs in turn, each whole. Each round draws the port, the
   // output and an idle start of up to 63 cycles.
   task automatic test_full_port_drain();
-    int lengths[6] = '{2, 2, 2, 2, 1, 5};
+    int lengths[] = '{2, 2, 2, 2, 1, 5};
     int p;
     int o;
     int offset;
@@ -5651,7 +5658,19 @@ module qm_tile_tb;
     real lowest_output;
     real lowest_link;
     string what;
-    watchdog_cycles = 60000;
+    if (drain_all_lengths) begin
+      lengths = new[16];
+      foreach (lengths[k])
+        lengths[k] = k + 1;
+    end
+    if (drain_window < 1) begin
+      fail($sformatf("a measured window of %0d cycles", drain_window));
+      return;
+    end
+
+    // A passing round spends about 2,000 cycles outside its window. Each
+    // round is given 8,000, which keeps 60,000 for the six default rounds.
+    watchdog_cycles = lengths.size() * (drain_window + 8000);
     lowest_output = 100.0;
     lowest_link = 100.0;
     foreach (lengths[k]) begin
@@ -5690,9 +5709,9 @@ module qm_tile_tb;
       wait_cycles(200);
       link_before = link_flits[p];
       output_before = output_flits[o];
-      wait_cycles(2000);
-      link_rate = percent(link_flits[p] - link_before, 2000);
-      output_rate = percent(output_flits[o] - output_before, 2000);
+      wait_cycles(drain_window);
+      link_rate = percent(link_flits[p] - link_before, drain_window);
+      output_rate = percent(output_flits[o] - output_before, drain_window);
       note($sformatf("%s: output at %0.2f%%, link at %0.2f%%", what, output_rate, link_rate));
       if (output_rate < lowest_output)
         lowest_output = output_rate;
@@ -5796,6 +5815,9 @@ module qm_tile_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("debug=%d", debug_period));
     void'($value$plusargs("drain_period=%d", drain_period));
+    void'($value$plusargs("drain_window=%d", drain_window));
+    drain_all_lengths = $test$plusargs("drain_all_lengths");
+    void'($value$plusargs("one_bank_flits=%d", one_bank_flits));
     init_bench();
     start = 0;
     for (int i = 0; i <= test_list.len(); i++)
