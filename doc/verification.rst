@@ -831,6 +831,24 @@ serves only to see the rate checks fail. In ``stall_isolated`` and
 per VC, so the 56 and 112 flits of their backlogs need credits that only the
 drain returns.
 
+``+drain_window=N`` sets the window of ``full_port_drain`` to N cycles in
+place of 2,000, and ``+drain_all_lengths`` runs one round for each packet
+length from 1 to 16 in place of the six default rounds. The watchdog of the
+test grows with the window and the number of rounds. On commit 532a2e8,
+``+test=full_port_drain +drain_all_lengths +drain_window=20000`` kept the
+output at 100.00% in every round at seeds 11 to 14, but the link fell to
+99.66% (2 flits, seed 11), 99.65% and 99.83% (3 flits, seeds 13 and 14), so
+the test fails at three of the four seeds. In every idle cycle of those
+links the upstream held one VC's flow on an Xoff from the port, and the
+other three VCs lacked credits for a whole packet.
+
+``+one_bank_flits=N`` sets the VC0 backlog of ``stall_one_bank`` to N
+flits, rounded down to whole packets of each phase's length, in place of
+half the allotment. N must lie between 16 and 112, or the test fails. On
+commit 532a2e8, ``+test=stall_one_bank +one_bank_flits=64`` gave 92.75% at
+1, 2 and 4 flits and 100.00% at 16 flits, so the test fails. The default
+backlog of 56 flits passes, while 57 one-flit packets already give 91.94%.
+
 Results
 -------
 
