@@ -852,37 +852,80 @@ backlog of 56 flits passes, while 57 one-flit packets already give 91.94%.
 Results
 -------
 
-Open miss: a nearly full port after a stall
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Bank headroom
+~~~~~~~~~~~~~
 
-``full_port_drain`` fails. Its rounds of 2-flit packets run at 100%, but the
-1-flit round gives 91.90% at the output and 92.55% at the link, and the
-5-flit round 97.10% at both, against 99.9%. The run stays in the list, so the
-sign-off's bench and gate-level checks, and the checks that rest on a passing
-bench, stay open behind it.
+``full_port_drain`` keeps a port within a few slots of its whole allotment
+while the link and the output both run at one flit per cycle. With all 512
+slots credited (run 18, commit d8360ce) it gave 91.90% at the output in its
+1-flit round and 97.10% in its 5-flit round, because the free slots of the
+two banks drifted apart until the bank not read was full (specification,
+"Memory"). With 448 slots credited (commit ea69986) the default run gives
+100.00% at the output and at the link on seeds 1 to 8.
 
-The cause lies in the memory plan of the specification ("Memory"). Each
-bank takes one access a cycle, so with the output and the link both at one
-flit per cycle every access is used, and each write must go to the bank that
-is not read. The bank of every flit written after the stall is therefore set
-by the read of its arrival cycle. While the port stays within about 20 of its
-512 slots, the free slots of the two banks must stay balanced within those
-few slots, and they do only while the reads alternate banks. Packets of an
-odd length read in another order than they were written (several VC queues
-in turn, isolation queues after standard queues) let the balance drift,
-until the bank not read is full and a read is skipped. Packets of even
-length keep the alternation and pass.
+The probe ``+drain_all_lengths +drain_window=20000`` (one round of 20,000
+cycles for each length from 1 to 16) shows where the headroom ends. At seeds
+11 to 22 (commits 532a2e8 and 97326f2, which differ in documents only), 192
+rounds in all, the output fell below 99.9% in two rounds of 3-flit packets
+(99.74% at seed 15, 99.78% at seed 16) and to 99.91% in one of 7-flit
+packets. A trace of seed 15 on a scratch copy of the RTL with a print added
+shows bank skips from about 12,000 cycles into the window, after the free
+slots of the two banks had drifted 82 apart. The link also fell to 99.65% to
+99.83% in five rounds in which the output kept 100.00%. In the three of them
+that were traced (seeds 11, 13 and 14) the upstream held a flow on an Xoff
+from the port's own isolation queue in every idle cycle, which is the
+isolation at work rather than the banks. The balance has no restoring
+force, so the headroom covers the bench's windows and most of the long ones,
+not any length of full-rate load at a nearly full port.
 
-Three mends were tried on scratch copies of the RTL and measured over lengths
-1 to 16, both VC orders, isolation on and off and three starts each: the
-bank choice in read-free cycles and the reuse of freed slots (no measurable
-gain, since in the measured window every write met a read), and a read order
-that picks the queue whose next packet moves the balance toward zero (29
-and, with isolation queues allowed ahead of standard ones, 20 of 60 runs
-still under 99.9%). With fewer credits than slots the margin covers the
-drift: 104 credits per VC passed every run to 20,000 cycles and 96 every run
-to 40,000. That, or a memory of more banks or two-port macros, is a change
-of the interface or of the memory plan, and is left open.
+Open miss: a backlog partly in the write bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``stall_one_bank`` (DR-23) passes with its default backlog of 56 VC0 flits,
+all of which arrive while VC1's 112 flits are read and so land in one bank.
+With ``+one_bank_flits`` of 57 and more, the last VC0 flits arrive after the
+VC1 read has ended, in both banks (commit 532a2e8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - VC0 backlog
+     - 1 flit
+     - 2 flits
+     - 4 flits
+     - 16 flits
+   * - 56 (default)
+     - 100.00
+     - 100.00
+     - 100.00
+     - 100.00
+   * - 57
+     - 91.94
+     - --
+     - --
+     - --
+   * - 64
+     - 92.75
+     - 92.75
+     - 92.75
+     - 100.00
+   * - 112
+     - 94.12
+     - 57.73
+     - 64.37
+     - 97.39
+
+A trace of the 64-flit case shows the cause. While output 0 reads the part
+of the backlog in bank 0, every write of the link (VC2 and VC3 at full rate)
+goes to bank 1 and writes a link word there, so bank 1's link macro has no
+free cycle. VC0's walker wants to fetch the link words of the packets that
+lie in bank 1 and cannot, so their descriptors come only with the reads of
+the flits before them, one request loop too late, and the read list runs dry
+for five cycles. The single-port link macros leave no access for the walker
+in those cycles, so a mend needs more descriptor storage in flops or a
+link memory with a second port. The miss was present with 128 credits per
+VC as well (a 112-flit VC1 backlog with 64 VC0 flits gave the same 92.75%).
+No run of the bench list holds this case.
 
 On commit c409382, with the markers of the specification's "Ordering"
 section, every run of the list passes. The runs were started one at a time
