@@ -620,9 +620,11 @@ Tests and runs
      -
      -
    * - ``sparse_holder``
-     - One-flit packets. Link 0 sends toward output 0 on VC0 and toward
-       output 1 on VC1 at 0.45 flits per cycle each, and link 1 toward
-       output 0 on VC1 at 0.70. Port 0 then holds output 0 with grants one
+     - One-flit packets in four rounds, each from its own power-up, in
+       which ports 0, 1, 2 and 3 hold outputs 0, 2, 1 and 3. In the round of
+       port h and output t, link h sends toward output t on VC0 and toward
+       output t+1 on VC1 at 0.45 flits per cycle each, and link h+1 toward
+       output t on VC1 at 0.70. Port h then holds output t with grants one
        or two cycles apart. Over 3,000 cycles after 500 of start, the output
        must send a flit in 99.9% of the cycles in which a whole packet for
        it has waited with credit in some port for 20 cycles since its tail
@@ -1163,6 +1165,14 @@ means a copy in the build folder, never committed.
      - copy of the RTL whose walker 2 never gives an isolation queue back
        to its standard queue (the port's survivor 0)
      - fails, the VC2 backlog leaves output 1 at 17.91%
+   * - ``sparse_holder``
+     - copies of the RTL in which bit 1 of the sum of the two recent grant
+       counts is stuck at 1 where a one-flit grant is judged, for port 2 and
+       output 1 alone (the central partition's survivor 30) or for every
+       port and output
+     - fails in the round of port 2 and output 1 with the first, and in
+       all four rounds with the second, the output idle in 300 of 3,000
+       cycles each time
 
 Metal revision
 ~~~~~~~~~~~~~~

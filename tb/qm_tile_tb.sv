@@ -5451,32 +5451,45 @@ module qm_tile_tb;
   endtask
 
   // HOLDER WITH SPARSE GRANTS
-  // One-flit packets: link 0 at 0.45 flits per cycle toward output 0 and 0.45
-  // toward output 1, and link 1 at 0.70 toward output 0. Port 0 then holds
-  // output 0 with grants one or two cycles apart, and each change of holder
-  // must follow its last flit with no idle cycle.
+  // One-flit packets: link h at 0.45 flits per cycle toward output t and 0.45
+  // toward output t+1, and link h+1 at 0.70 toward output t. Port h then holds
+  // output t with grants one or two cycles apart, and each change of holder
+  // must follow its last flit with no idle cycle. Each round takes another
+  // port and output, from its own power-up, so that every port holds and
+  // every output is held once.
   task automatic test_sparse_holder();
+    int held_output[4] = '{0, 2, 1, 3};
+    int target;
     longint wanted;
     longint busy;
+    string what;
     watchdog_cycles = 60000;
-    for (int o = 0; o < 4; o++)
-      for (int v = 0; v < 4; v++)
-        set_downstream(o, v, 128, 1);
-    power_up();
-    fixed_flow(0, 0, 0, 0, 450, 1);
-    fixed_flow(0, 1, 1, 1, 450, 1);
-    fixed_flow(1, 0, 1, 0, 700, 1);
-    wait_cycles(500);
-    busy_window(0, 3000, wanted, busy);
-    note($sformatf("output 0 sent in %0d of the %0d cycles in which a packet waited for it", busy, wanted));
-    if (wanted == 0)
-      fail("no packet waited for output 0, the test needs a backlog");
-    else if (percent(busy, wanted) < 99.9)
-      fail($sformatf("output 0 idle in %0d cycles in which a whole packet waited for it with credit", wanted - busy));
-    clear_streams();
-    discard_unsent();
-    drain();
-    check_counters();
+    for (int holder = 0; holder < 4; holder++) begin
+      if (holder > 0)
+        restart_bench();
+      target = held_output[holder];
+      what = $sformatf("port %0d holding output %0d", holder, target);
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      power_up();
+      fixed_flow(holder, 0, 0, target, 450, 1);
+      fixed_flow(holder, 1, 1, (target + 1) % 4, 450, 1);
+      fixed_flow((holder + 1) % 4, 0, 1, target, 700, 1);
+      wait_cycles(500);
+      busy_window(target, 3000, wanted, busy);
+      note($sformatf("%s: output %0d sent in %0d of the %0d cycles in which a packet waited for it", what, target,
+                     busy, wanted));
+      if (wanted == 0)
+        fail($sformatf("%s: no packet waited for output %0d, the test needs a backlog", what, target));
+      else if (percent(busy, wanted) < 99.9)
+        fail($sformatf("%s: output %0d idle in %0d cycles in which a whole packet waited for it with credit", what,
+                       target, wanted - busy));
+      clear_streams();
+      discard_unsent();
+      drain();
+      check_counters();
+    end
   endtask
 
   // OUTPUT HELD BY A PORT THAT ALSO SERVES ANOTHER OUTPUT
