@@ -608,6 +608,15 @@ Tests and runs
        the output must send in 99% of 300 cycles.
      -
      -
+   * - ``credit_steps``
+     - Link o keeps a backlog of one-flit packets toward output o, on VC
+       o+r modulo four in round r, so that the four rounds take every output
+       and VC once. In each round the downstream of every output keeps 72
+       down to 57 slots of that VC, one step each as in ``output_shares``.
+       From 50 cycles after each step, every output must send in 99% of
+       the next 150 cycles.
+     -
+     -
    * - ``single_handover``
      - Every link sends one-flit packets toward output 2 on a VC of its own
        at 0.30 flits per cycle, 1.2 in all, and packets of 2 to 5 flits at
@@ -697,10 +706,10 @@ and in a shared run, so each run is a case of its own.
        ``port_messages``, ``workload``, ``xoff_xon_release``
    * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
      - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
-   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset,hot_spot_cold``
+   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset,hot_spot_cold,credit_steps``
      - ``registers``, ``reg_inflight_reset``, ``iso_refill``,
        ``full_resume``, ``root_tokens``, ``output_credits``, ``peer_ways``,
-       ``reg_read_core_reset``, ``hot_spot_cold``
+       ``reg_read_core_reset``, ``hot_spot_cold``, ``credit_steps``
 
 The stall backlogs of DR-22 and DR-23 run on their own, so that the listed
 miss of ``stall_isolated`` does not hide the figure of ``stall_backlog``.
@@ -1173,6 +1182,12 @@ means a copy in the build folder, never committed.
      - fails in the round of port 2 and output 1 with the first, and in
        all four rounds with the second, the output idle in 300 of 3,000
        cycles each time
+   * - ``credit_steps``
+     - copies of the RTL whose credit flag is low after every grant, for
+       output 1's VC0 alone (the central partition's survivor 20) or for
+       every output and VC
+     - fails in round 3 with the first, and on every output with the
+       second
 
 Metal revision
 ~~~~~~~~~~~~~~

@@ -5421,6 +5421,53 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // CREDIT STEPS OF EVERY OUTPUT AND VC
+  // Link o keeps a backlog of 1-flit packets toward output o on VC o+round,
+  // modulo four, and the downstream of every output keeps 72 down to 57
+  // slots of that VC, as in output_shares. Four rounds take every output and
+  // VC once.
+  task automatic test_credit_steps();
+    int vc;
+    longint output_before[4];
+    real rate;
+    watchdog_cycles = 60000;
+    power_up();
+    for (int round = 0; round < 4; round++) begin
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      for (int p = 0; p < 4; p++) begin
+        stream_backlog[p][0] = 8;
+        stream_output[p][0] = p;
+        stream_vc_mask[p][0] = 1 << ((p + round) % 4);
+        stream_min_length[p][0] = 1;
+        stream_max_length[p][0] = 1;
+      end
+      wait_cycles(200);
+      for (int slots = 72; slots >= 57; slots--) begin
+        for (int o = 0; o < 4; o++)
+          set_downstream(o, (o + round) % 4, slots, 1);
+        wait_cycles(50);
+        output_before = output_flits;
+        wait_cycles(150);
+        for (int o = 0; o < 4; o++) begin
+          vc = (o + round) % 4;
+          rate = percent(output_flits[o] - output_before[o], 150);
+          if (rate < 99.0)
+            fail($sformatf("output %0d at %0.2f%% of one flit per cycle with %0d downstream slots on vc %0d", o, rate,
+                           slots, vc));
+        end
+      end
+      clear_streams();
+      discard_unsent();
+      drain();
+    end
+    for (int o = 0; o < 4; o++)
+      for (int v = 0; v < 4; v++)
+        set_downstream(o, v, 64, 1);
+    check_counters();
+  endtask
+
   // ONE-FLIT HANDOVERS
   // Every link sends one-flit packets toward output 2 on a VC of its own, 1.2
   // flits per cycle in all, beside packets of 2 to 5 flits toward another
@@ -5783,6 +5830,7 @@ module qm_tile_tb;
       "long_head_repeat": test_long_head_repeat();
       "contention_holder": test_contention_holder();
       "output_shares": test_output_shares();
+      "credit_steps": test_credit_steps();
       "single_handover": test_single_handover();
       "sparse_holder": test_sparse_holder();
       "hot_spot_cold": test_hot_spot_cold();
