@@ -640,6 +640,16 @@ Tests and runs
        came in.
      -
      -
+   * - ``lapsed_turn``
+     - One output at a time. Port t takes output t with a two-flit VC0
+       packet whose tail comes about 60 cycles after its head. Port t+1
+       sends three two-flit packets toward the output 10 cycles after that
+       head, and port t a one-flit VC1 packet about 30 cycles after it. The
+       holder had no request when port t+1 began to wait, so its turn ended
+       then (the specification's "Allocator and crossbar"). All three
+       packets of port t+1 must leave before the holder's one-flit packet.
+     -
+     -
    * - ``hot_spot_cold``
      - Four-flit packets with isolation enabled. Every link sends toward
        egress port 6 on VC0 at 0.25 flits per cycle while output 0 frees
@@ -678,10 +688,10 @@ and in a shared run, so each run is a case of its own.
      - Tests
    * - ``+test=workload``
      - ``workload``
-   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder``
+   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder,lapsed_turn``
      - ``output_contention``, ``handover_gap``, ``stall_backlog``,
        ``open_ways``, ``contention_holder``, ``output_shares``,
-       ``single_handover``, ``sparse_holder``
+       ``single_handover``, ``sparse_holder``, ``lapsed_turn``
    * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain``
      - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``,
        ``full_port_drain``
@@ -719,9 +729,11 @@ run. DR-9, DR-10 and DR-11 concern the clock tree, the power grid and hold
 buffers. No simulation covers them, and they are left to the layout's
 sign-off.
 
-The central partition's turns of up to 64 flits have no contract at the pins
-beyond throughput and fairness. They are covered by the line rate of the
-workload and by the cold flows that share the victim's output.
+The 64-flit limit of the central partition's turns has no contract at the
+pins beyond throughput and fairness. It is covered by the line rate of the
+workload, by the cold flows that share the victim's output and by the port
+shares of ``output_shares``. The early end of a turn whose holder runs out
+of requests fixes which port sends next, and ``lapsed_turn`` checks it.
 
 Throughput figures
 ------------------
@@ -1188,6 +1200,12 @@ means a copy in the build folder, never committed.
        every output and VC
      - fails in round 3 with the first, and on every output with the
        second
+   * - ``lapsed_turn``
+     - copies of the RTL in which ``turn_open`` never falls, on output 3
+       alone (the central partition's survivor 9) or on every output
+     - fails on output 3 with the first and on every output with the
+       second, the waiting port's packets leaving after the holder's late
+       one
 
 Metal revision
 ~~~~~~~~~~~~~~

@@ -5539,6 +5539,46 @@ module qm_tile_tb;
     end
   endtask
 
+  // TURN THAT LAPSES
+  // Port t takes output t with a two-flit packet on VC0 whose tail comes
+  // about 60 cycles after its head. Port t+1 sends three packets toward the
+  // output meanwhile, and port t a one-flit packet on VC1 before its tail.
+  // The holder had no request when the other port began to wait, so its
+  // turn ended then, and the waiting port must take the output next.
+  task automatic test_lapsed_turn();
+    qm_packet split;
+    qm_packet late;
+    qm_packet waiting[$];
+    qm_packet group[$];
+    int other;
+    string what;
+    watchdog_cycles = 20000;
+    power_up();
+    for (int t = 0; t < 4; t++) begin
+      other = (t + 1) % 4;
+      what = $sformatf("output %0d held by port %0d", t, t);
+      waiting.delete();
+      split = make_packet(t, 0, 2, 16 * t + 3);
+      late = make_packet(t, 1, 1, 16 * t + 3);
+      raw_flit(t, split, 0, 1'b1, 1'b0, 0);
+      raw_flit(t, late, 0, 1'b1, 1'b1, 30);
+      raw_flit(t, split, 1, 1'b0, 1'b1, 30);
+      wait_cycles(10);
+      for (int i = 0; i < 3; i++)
+        waiting.push_back(send_packet(other, 0, 2, 16 * t + 5));
+      group = waiting;
+      group.push_back(split);
+      group.push_back(late);
+      wait_delivered(group, 1000, what);
+      foreach (waiting[i])
+        if (waiting[i].delivered > 0 && late.delivered > 0 && waiting[i].head_out_cycle > late.head_out_cycle)
+          fail($sformatf("%s: packet %0d of port %0d left in cycle %0d, after the late packet %0d of the holder",
+                         what, waiting[i].id, other, waiting[i].head_out_cycle, late.id));
+    end
+    drain();
+    check_counters();
+  endtask
+
   // OUTPUT HELD BY A PORT THAT ALSO SERVES ANOTHER OUTPUT
   // Two-flit packets, each sent whole. In the first round port 2 sends
   // toward outputs 3 and 0, in the second ports 1 and 3 send toward output 2
@@ -5833,6 +5873,7 @@ module qm_tile_tb;
       "credit_steps": test_credit_steps();
       "single_handover": test_single_handover();
       "sparse_holder": test_sparse_holder();
+      "lapsed_turn": test_lapsed_turn();
       "hot_spot_cold": test_hot_spot_cold();
       "full_port_drain": test_full_port_drain();
       default: fail({"unknown test ", test_name});
