@@ -1363,6 +1363,15 @@ and ``peer_ways`` run on every port as well.
      - 9d01109, release run 13
      - 26 of 30
      - 18 of 20
+   * - ``qm_central``
+     - c9707fe, scratch list without ``full_port_drain``
+     - 26 of 30
+     - 16 of 20
+   * - ``qm_central``
+     - 35d7ad8, with ``credit_steps``, ``lapsed_turn`` and four rounds of
+       ``sparse_holder``, scratch list without ``full_port_drain``
+     - 29 of 30
+     - 16 of 20
    * - ``qm_port``
      - b02edee
      - 20 of 30
@@ -1561,15 +1570,14 @@ now catches each or the reason none does:
      - a holder that ran out of requests keeps its turn if a new request
        comes before the change of port. Turns still end at 64 flits and
        the shares stay fair, so only the order of ports changes.
-     - none at the pins. A check of the round-robin order would need the
-       requests, which the pins do not show.
+     - ``lapsed_turn``, which knows from its own timing that the holder had
+       no request while another port waited (survivor 9 at c9707fe, below)
    * - 20, ``qm_allocator``: output 1's VC0 credit flag low in the cycle
        after a grant
      - a grant a cycle later when the count's low four bits do not cover
-       the next packet. The port's read-ahead of up to five flits hides the
-       lost cycle. A sweep of 1-flit line rate over every count modulo 16
-       (tried and not kept) sent a flit in every cycle.
-     - none found
+       the next packet, which costs a one-flit backlog a cycle after every
+       grant that leaves a multiple of 16 credits
+     - ``credit_steps`` (survivor 20 at c9707fe, below)
    * - 6, ``qm_clock_gate``: port 2's crossbar input gate always open
      - nothing at the pins, because every output register takes only valid
        selected flits. The proof did not finish within its time.
@@ -1589,6 +1597,60 @@ now catches each or the reason none does:
        steady reads. The check added to ``full_port`` catches a copy whose
        count stays above zero, but not this mutant.
      - none found
+
+The central partition's draw on c9707fe, made on a scratch copy of the
+bench list without ``full_port_drain``, caught 26 of 30 over all modules
+and 16 of 20 in control logic. The sign-off's mutated netlist names the
+output and port of each survivor of all modules, and the answers below were
+seen to fail under the simulator on a copy of the RTL with that change
+written in by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What it breaks
+     - Answer
+   * - all 9
+     - the new-holder condition stuck at 1 in the next value of
+       ``turn_open`` of output 3
+     - Output 3's turn never ends. A holder that has run out of requests
+       while another port waits takes the output again with a request that
+       comes before the change of port.
+     - ``lapsed_turn``: the three packets of port 0 leave after the late
+       packet of port 3
+   * - all 20
+     - the credit flag of output 1's VC0 low after every grant on VC0
+     - In the cycle after a grant, a VC0 request waits when the low four
+       bits of the count do not exceed its length, as above.
+     - ``credit_steps``, round 3: output 1 at 68.00%, 58.00%, 60.00% and
+       90.00% with 72, 71, 70 and 57 slots. ``output_shares`` sweeps
+       output 0 alone.
+   * - all 26
+     - bit 26 of the counter read data stuck at 0
+     - Counts of 2^26 and more read wrong.
+     - None. ``FLITS_OUT`` counts at most one flit per cycle and the
+       fastest counters four events per cycle, so a count of 2^26 takes
+       at least 16.8 million cycles, some 30 times the whole list.
+   * - all 30
+     - bit 1 of the sum of port 2's two recent grant counts stuck at 1
+       where a one-flit grant for output 1 is judged
+     - A one-flit grant that follows a single one-flit grant one or two
+       cycles before counts as too many, so output 1 changes port late
+       after a sparse holder.
+     - ``sparse_holder``, round of port 2 and output 1: idle in 300 of
+       3,000 cycles
+
+The draw at 35d7ad8 (``signoff run signoff/qm_central.toml --only mutants
+-j 4`` in a scratch clone whose list leaves out ``full_port_drain``) took the
+same mutants. Every run passed with no mutant on, and the draw caught 29 of
+30 over all modules and 16 of 20 in control logic, with two and one more
+proved equivalent, in 1,389 s on a loaded machine. Survivors 9 and 30 fail
+the contention run and 20 the register run with the lines given above, and
+26 remains. Under Verilator the four rounds of ``sparse_holder`` take 4.9 s,
+``credit_steps`` 3.1 s and ``lapsed_turn`` 0.3 s. The survivors 96, 102, 107
+and 109 in control logic are not answered yet.
 
 
 Survivors of the port's run r08, with the same columns (only ``dut.u_port0``
