@@ -610,6 +610,15 @@ Tests and runs
        the output must send in 99% of 300 cycles.
      -
      -
+   * - ``credit_steps``
+     - Link o keeps a backlog of one-flit packets toward output o, on VC
+       o+r modulo four in round r, so that the four rounds take every output
+       and VC once. In each round the downstream of every output keeps 72
+       down to 57 slots of that VC, one step each as in ``output_shares``.
+       From 50 cycles after each step, every output must send in 99% of
+       the next 150 cycles.
+     -
+     -
    * - ``single_handover``
      - Every link sends one-flit packets toward output 2 on a VC of its own
        at 0.30 flits per cycle, 1.2 in all, and packets of 2 to 5 flits at
@@ -622,13 +631,25 @@ Tests and runs
      -
      -
    * - ``sparse_holder``
-     - One-flit packets. Link 0 sends toward output 0 on VC0 and toward
-       output 1 on VC1 at 0.45 flits per cycle each, and link 1 toward
-       output 0 on VC1 at 0.70. Port 0 then holds output 0 with grants one
+     - One-flit packets in four rounds, each from its own power-up, in
+       which ports 0, 1, 2 and 3 hold outputs 0, 2, 1 and 3. In the round of
+       port h and output t, link h sends toward output t on VC0 and toward
+       output t+1 on VC1 at 0.45 flits per cycle each, and link h+1 toward
+       output t on VC1 at 0.70. Port h then holds output t with grants one
        or two cycles apart. Over 3,000 cycles after 500 of start, the output
        must send a flit in 99.9% of the cycles in which a whole packet for
        it has waited with credit in some port for 20 cycles since its tail
        came in.
+     -
+     -
+   * - ``lapsed_turn``
+     - One output at a time. Port t takes output t with a two-flit VC0
+       packet whose tail comes about 60 cycles after its head. Port t+1
+       sends three two-flit packets toward the output 10 cycles after that
+       head, and port t a one-flit VC1 packet about 30 cycles after it. The
+       holder had no request when port t+1 began to wait, so its turn ended
+       then (the specification's "Allocator and crossbar"). All three
+       packets of port t+1 must leave before the holder's one-flit packet.
      -
      -
    * - ``hot_spot_cold``
@@ -670,10 +691,10 @@ and in a shared run, so each run is a case of its own.
      - Tests
    * - ``+test=workload``
      - ``workload``
-   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder``
+   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder,lapsed_turn``
      - ``output_contention``, ``handover_gap``, ``stall_backlog``,
        ``open_ways``, ``contention_holder``, ``output_shares``,
-       ``single_handover``, ``sparse_holder``
+       ``single_handover``, ``sparse_holder``, ``lapsed_turn``
    * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain``
      - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``,
        ``full_port_drain``
@@ -698,10 +719,10 @@ and in a shared run, so each run is a case of its own.
        ``port_messages``, ``workload``, ``xoff_xon_release``
    * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
      - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
-   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset,hot_spot_cold``
+   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset,hot_spot_cold,credit_steps``
      - ``registers``, ``reg_inflight_reset``, ``iso_refill``,
        ``full_resume``, ``root_tokens``, ``output_credits``, ``peer_ways``,
-       ``reg_read_core_reset``, ``hot_spot_cold``
+       ``reg_read_core_reset``, ``hot_spot_cold``, ``credit_steps``
 
 The stall backlogs of DR-22 and DR-23 run on their own, so that the listed
 miss of ``stall_isolated`` does not hide the figure of ``stall_backlog``.
@@ -711,9 +732,11 @@ run. DR-9, DR-10 and DR-11 concern the clock tree, the power grid and hold
 buffers. No simulation covers them, and they are left to the layout's
 sign-off.
 
-The central partition's turns of up to 64 flits have no contract at the pins
-beyond throughput and fairness. They are covered by the line rate of the
-workload and by the cold flows that share the victim's output.
+The 64-flit limit of the central partition's turns has no contract at the
+pins beyond throughput and fairness. It is covered by the line rate of the
+workload, by the cold flows that share the victim's output and by the port
+shares of ``output_shares``. The early end of a turn whose holder runs out
+of requests fixes which port sends next, and ``lapsed_turn`` checks it.
 
 Throughput figures
 ------------------
@@ -1228,6 +1251,26 @@ means a copy in the build folder, never committed.
      - copy of the RTL whose walker 2 never gives an isolation queue back
        to its standard queue (the port's survivor 0)
      - fails, the VC2 backlog leaves output 1 at 17.91%
+   * - ``sparse_holder``
+     - copies of the RTL in which bit 1 of the sum of the two recent grant
+       counts is stuck at 1 where a one-flit grant is judged, for port 2 and
+       output 1 alone (the central partition's survivor 30) or for every
+       port and output
+     - fails in the round of port 2 and output 1 with the first, and in
+       all four rounds with the second, the output idle in 300 of 3,000
+       cycles each time
+   * - ``credit_steps``
+     - copies of the RTL whose credit flag is low after every grant, for
+       output 1's VC0 alone (the central partition's survivor 20) or for
+       every output and VC
+     - fails in round 3 with the first, and on every output with the
+       second
+   * - ``lapsed_turn``
+     - copies of the RTL in which ``turn_open`` never falls, on output 3
+       alone (the central partition's survivor 9) or on every output
+     - fails on output 3 with the first and on every output with the
+       second, the waiting port's packets leaving after the holder's late
+       one
 
 Metal revision
 ~~~~~~~~~~~~~~
@@ -1385,6 +1428,15 @@ and ``peer_ways`` run on every port as well.
      - 9d01109, release run 13
      - 26 of 30
      - 18 of 20
+   * - ``qm_central``
+     - c9707fe, scratch list without ``full_port_drain``
+     - 26 of 30
+     - 16 of 20
+   * - ``qm_central``
+     - 35d7ad8, with ``credit_steps``, ``lapsed_turn`` and four rounds of
+       ``sparse_holder``, scratch list without ``full_port_drain``
+     - 29 of 30
+     - 16 of 20
    * - ``qm_port``
      - b02edee
      - 20 of 30
@@ -1583,15 +1635,14 @@ now catches each or the reason none does:
      - a holder that ran out of requests keeps its turn if a new request
        comes before the change of port. Turns still end at 64 flits and
        the shares stay fair, so only the order of ports changes.
-     - none at the pins. A check of the round-robin order would need the
-       requests, which the pins do not show.
+     - ``lapsed_turn``, which knows from its own timing that the holder had
+       no request while another port waited (survivor 9 at c9707fe, below)
    * - 20, ``qm_allocator``: output 1's VC0 credit flag low in the cycle
        after a grant
      - a grant a cycle later when the count's low four bits do not cover
-       the next packet. The port's read-ahead of up to five flits hides the
-       lost cycle. A sweep of 1-flit line rate over every count modulo 16
-       (tried and not kept) sent a flit in every cycle.
-     - none found
+       the next packet, which costs a one-flit backlog a cycle after every
+       grant that leaves a multiple of 16 credits
+     - ``credit_steps`` (survivor 20 at c9707fe, below)
    * - 6, ``qm_clock_gate``: port 2's crossbar input gate always open
      - nothing at the pins, because every output register takes only valid
        selected flits. The proof did not finish within its time.
@@ -1611,6 +1662,60 @@ now catches each or the reason none does:
        steady reads. The check added to ``full_port`` catches a copy whose
        count stays above zero, but not this mutant.
      - none found
+
+The central partition's draw on c9707fe, made on a scratch copy of the
+bench list without ``full_port_drain``, caught 26 of 30 over all modules
+and 16 of 20 in control logic. The sign-off's mutated netlist names the
+output and port of each survivor of all modules, and the answers below were
+seen to fail under the simulator on a copy of the RTL with that change
+written in by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What it breaks
+     - Answer
+   * - all 9
+     - the new-holder condition stuck at 1 in the next value of
+       ``turn_open`` of output 3
+     - Output 3's turn never ends. A holder that has run out of requests
+       while another port waits takes the output again with a request that
+       comes before the change of port.
+     - ``lapsed_turn``: the three packets of port 0 leave after the late
+       packet of port 3
+   * - all 20
+     - the credit flag of output 1's VC0 low after every grant on VC0
+     - In the cycle after a grant, a VC0 request waits when the low four
+       bits of the count do not exceed its length, as above.
+     - ``credit_steps``, round 3: output 1 at 68.00%, 58.00%, 60.00% and
+       90.00% with 72, 71, 70 and 57 slots. ``output_shares`` sweeps
+       output 0 alone.
+   * - all 26
+     - bit 26 of the counter read data stuck at 0
+     - Counts of 2^26 and more read wrong.
+     - None. ``FLITS_OUT`` counts at most one flit per cycle and the
+       fastest counters four events per cycle, so a count of 2^26 takes
+       at least 16.8 million cycles, some 30 times the whole list.
+   * - all 30
+     - bit 1 of the sum of port 2's two recent grant counts stuck at 1
+       where a one-flit grant for output 1 is judged
+     - A one-flit grant that follows a single one-flit grant one or two
+       cycles before counts as too many, so output 1 changes port late
+       after a sparse holder.
+     - ``sparse_holder``, round of port 2 and output 1: idle in 300 of
+       3,000 cycles
+
+The draw at 35d7ad8 (``signoff run signoff/qm_central.toml --only mutants
+-j 4`` in a scratch clone whose list leaves out ``full_port_drain``) took the
+same mutants. Every run passed with no mutant on, and the draw caught 29 of
+30 over all modules and 16 of 20 in control logic, with two and one more
+proved equivalent, in 1,389 s on a loaded machine. Survivors 9 and 30 fail
+the contention run and 20 the register run with the lines given above, and
+26 remains. Under Verilator the four rounds of ``sparse_holder`` take 4.9 s,
+``credit_steps`` 3.1 s and ``lapsed_turn`` 0.3 s. The survivors 96, 102, 107
+and 109 in control logic are not answered yet.
 
 
 Survivors of the port's run r08, with the same columns (only ``dut.u_port0``

@@ -5438,6 +5438,53 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // CREDIT STEPS OF EVERY OUTPUT AND VC
+  // Link o keeps a backlog of 1-flit packets toward output o on VC o+round,
+  // modulo four, and the downstream of every output keeps 72 down to 57
+  // slots of that VC, as in output_shares. Four rounds take every output and
+  // VC once.
+  task automatic test_credit_steps();
+    int vc;
+    longint output_before[4];
+    real rate;
+    watchdog_cycles = 60000;
+    power_up();
+    for (int round = 0; round < 4; round++) begin
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      for (int p = 0; p < 4; p++) begin
+        stream_backlog[p][0] = 8;
+        stream_output[p][0] = p;
+        stream_vc_mask[p][0] = 1 << ((p + round) % 4);
+        stream_min_length[p][0] = 1;
+        stream_max_length[p][0] = 1;
+      end
+      wait_cycles(200);
+      for (int slots = 72; slots >= 57; slots--) begin
+        for (int o = 0; o < 4; o++)
+          set_downstream(o, (o + round) % 4, slots, 1);
+        wait_cycles(50);
+        output_before = output_flits;
+        wait_cycles(150);
+        for (int o = 0; o < 4; o++) begin
+          vc = (o + round) % 4;
+          rate = percent(output_flits[o] - output_before[o], 150);
+          if (rate < 99.0)
+            fail($sformatf("output %0d at %0.2f%% of one flit per cycle with %0d downstream slots on vc %0d", o, rate,
+                           slots, vc));
+        end
+      end
+      clear_streams();
+      discard_unsent();
+      drain();
+    end
+    for (int o = 0; o < 4; o++)
+      for (int v = 0; v < 4; v++)
+        set_downstream(o, v, 64, 1);
+    check_counters();
+  endtask
+
   // ONE-FLIT HANDOVERS
   // Every link sends one-flit packets toward output 2 on a VC of its own, 1.2
   // flits per cycle in all, beside packets of 2 to 5 flits toward another
@@ -5468,30 +5515,83 @@ module qm_tile_tb;
   endtask
 
   // HOLDER WITH SPARSE GRANTS
-  // One-flit packets: link 0 at 0.45 flits per cycle toward output 0 and 0.45
-  // toward output 1, and link 1 at 0.70 toward output 0. Port 0 then holds
-  // output 0 with grants one or two cycles apart, and each change of holder
-  // must follow its last flit with no idle cycle.
+  // One-flit packets: link h at 0.45 flits per cycle toward output t and 0.45
+  // toward output t+1, and link h+1 at 0.70 toward output t. Port h then holds
+  // output t with grants one or two cycles apart, and each change of holder
+  // must follow its last flit with no idle cycle. Each round takes another
+  // port and output, from its own power-up, so that every port holds and
+  // every output is held once.
   task automatic test_sparse_holder();
+    int held_output[4] = '{0, 2, 1, 3};
+    int target;
     longint wanted;
     longint busy;
+    string what;
     watchdog_cycles = 60000;
-    for (int o = 0; o < 4; o++)
-      for (int v = 0; v < 4; v++)
-        set_downstream(o, v, 128, 1);
+    for (int holder = 0; holder < 4; holder++) begin
+      if (holder > 0)
+        restart_bench();
+      target = held_output[holder];
+      what = $sformatf("port %0d holding output %0d", holder, target);
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      power_up();
+      fixed_flow(holder, 0, 0, target, 450, 1);
+      fixed_flow(holder, 1, 1, (target + 1) % 4, 450, 1);
+      fixed_flow((holder + 1) % 4, 0, 1, target, 700, 1);
+      wait_cycles(500);
+      busy_window(target, 3000, wanted, busy);
+      note($sformatf("%s: output %0d sent in %0d of the %0d cycles in which a packet waited for it", what, target,
+                     busy, wanted));
+      if (wanted == 0)
+        fail($sformatf("%s: no packet waited for output %0d, the test needs a backlog", what, target));
+      else if (percent(busy, wanted) < 99.9)
+        fail($sformatf("%s: output %0d idle in %0d cycles in which a whole packet waited for it with credit", what,
+                       target, wanted - busy));
+      clear_streams();
+      discard_unsent();
+      drain();
+      check_counters();
+    end
+  endtask
+
+  // TURN THAT LAPSES
+  // Port t takes output t with a two-flit packet on VC0 whose tail comes
+  // about 60 cycles after its head. Port t+1 sends three packets toward the
+  // output meanwhile, and port t a one-flit packet on VC1 before its tail.
+  // The holder had no request when the other port began to wait, so its
+  // turn ended then, and the waiting port must take the output next.
+  task automatic test_lapsed_turn();
+    qm_packet split;
+    qm_packet late;
+    qm_packet waiting[$];
+    qm_packet group[$];
+    int other;
+    string what;
+    watchdog_cycles = 20000;
     power_up();
-    fixed_flow(0, 0, 0, 0, 450, 1);
-    fixed_flow(0, 1, 1, 1, 450, 1);
-    fixed_flow(1, 0, 1, 0, 700, 1);
-    wait_cycles(500);
-    busy_window(0, 3000, wanted, busy);
-    note($sformatf("output 0 sent in %0d of the %0d cycles in which a packet waited for it", busy, wanted));
-    if (wanted == 0)
-      fail("no packet waited for output 0, the test needs a backlog");
-    else if (percent(busy, wanted) < 99.9)
-      fail($sformatf("output 0 idle in %0d cycles in which a whole packet waited for it with credit", wanted - busy));
-    clear_streams();
-    discard_unsent();
+    for (int t = 0; t < 4; t++) begin
+      other = (t + 1) % 4;
+      what = $sformatf("output %0d held by port %0d", t, t);
+      waiting.delete();
+      split = make_packet(t, 0, 2, 16 * t + 3);
+      late = make_packet(t, 1, 1, 16 * t + 3);
+      raw_flit(t, split, 0, 1'b1, 1'b0, 0);
+      raw_flit(t, late, 0, 1'b1, 1'b1, 30);
+      raw_flit(t, split, 1, 1'b0, 1'b1, 30);
+      wait_cycles(10);
+      for (int i = 0; i < 3; i++)
+        waiting.push_back(send_packet(other, 0, 2, 16 * t + 5));
+      group = waiting;
+      group.push_back(split);
+      group.push_back(late);
+      wait_delivered(group, 1000, what);
+      foreach (waiting[i])
+        if (waiting[i].delivered > 0 && late.delivered > 0 && waiting[i].head_out_cycle > late.head_out_cycle)
+          fail($sformatf("%s: packet %0d of port %0d left in cycle %0d, after the late packet %0d of the holder",
+                         what, waiting[i].id, other, waiting[i].head_out_cycle, late.id));
+    end
     drain();
     check_counters();
   endtask
@@ -5799,8 +5899,10 @@ module qm_tile_tb;
       "long_head_repeat": test_long_head_repeat();
       "contention_holder": test_contention_holder();
       "output_shares": test_output_shares();
+      "credit_steps": test_credit_steps();
       "single_handover": test_single_handover();
       "sparse_holder": test_sparse_holder();
+      "lapsed_turn": test_lapsed_turn();
       "hot_spot_cold": test_hot_spot_cold();
       "full_port_drain": test_full_port_drain();
       default: fail({"unknown test ", test_name});
