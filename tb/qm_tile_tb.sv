@@ -5496,6 +5496,65 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // HOLDER WHOSE TURN HAS ENDED
+  // Link h sends a 16-flit packet toward output o with a pause after its
+  // fourth flit, so the output is granted at the head and the packet stays
+  // in flight. Link w sends four 4-flit packets toward the same output once
+  // the head has left, and link h sends a one-flit packet six cycles later,
+  // inside the pause. The holder had no request while port w waited, so its
+  // turn is over and port w must send before the one-flit packet.
+  task automatic test_ended_turn();
+    qm_packet first;
+    qm_packet late;
+    qm_packet waiting[$];
+    qm_packet group[$];
+    qm_packet packet;
+    int h;
+    int w;
+    int waited;
+    string what;
+    watchdog_cycles = 20000;
+    power_up();
+    for (int o = 0; o < 4; o++) begin
+      h = (o + 3) % 4;
+      w = (o + 1) % 4;
+      what = $sformatf("output %0d, holder link %0d, waiting link %0d", o, h, w);
+      first = make_routed(h, 0, 16, o * 16 + 3, 0, 0);
+      for (int k = 0; k < 4; k++)
+        raw_flit(h, first, k, k == 0, 1'b0, 0);
+
+      waited = 0;
+      while (first.delivered == 0 && waited < 40) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (first.delivered == 0)
+        fail($sformatf("%s: the 16-flit head did not leave within 40 cycles", what));
+
+      waiting.delete();
+      for (int i = 0; i < 4; i++) begin
+        packet = make_routed(w, 2, 4, o * 16 + 5, 0, 0);
+        raw_packet(w, packet, 0);
+        waiting.push_back(packet);
+      end
+      wait_cycles(6);
+      late = make_routed(h, 1, 1, o * 16 + 7, 0, 0);
+      raw_flit(h, late, 0, 1'b1, 1'b1, 0);
+      for (int k = 4; k < 16; k++)
+        raw_flit(h, first, k, 1'b0, k == 15, k == 4 ? 3 : 0);
+
+      group = waiting;
+      group.push_back(first);
+      group.push_back(late);
+      wait_delivered(group, 400, what);
+      if (late.delivered > 0 && waiting[0].delivered > 0 && late.head_out_cycle < waiting[0].head_out_cycle)
+        fail($sformatf("%s: the holder's one-flit packet left in cycle %0d, ahead of the waiting port's head in cycle %0d",
+                       what, late.head_out_cycle, waiting[0].head_out_cycle));
+      drain();
+    end
+    check_counters();
+  endtask
+
   // OUTPUT HELD BY A PORT THAT ALSO SERVES ANOTHER OUTPUT
   // Two-flit packets, each sent whole. In the first round port 2 sends
   // toward outputs 3 and 0, in the second ports 1 and 3 send toward output 2
@@ -5801,6 +5860,7 @@ module qm_tile_tb;
       "output_shares": test_output_shares();
       "single_handover": test_single_handover();
       "sparse_holder": test_sparse_holder();
+      "ended_turn": test_ended_turn();
       "hot_spot_cold": test_hot_spot_cold();
       "full_port_drain": test_full_port_drain();
       default: fail({"unknown test ", test_name});
