@@ -631,6 +631,16 @@ Tests and runs
        came in.
      -
      -
+   * - ``ended_turn``
+     - On each output o in turn, link o+3 (modulo 4) sends a 16-flit VC0
+       packet with a pause after its fourth flit, and once its head has
+       left, link o+1 sends four 4-flit VC2 packets toward o. Six cycles
+       later link o+3 sends a one-flit VC1 packet inside the pause, and
+       then the rest of the 16-flit packet. The holder had no request while
+       the other port waited, so its turn has ended, and the first head of
+       link o+1 must leave before the one-flit packet.
+     -
+     -
    * - ``hot_spot_cold``
      - Four-flit packets with isolation enabled. Every link sends toward
        egress port 6 on VC0 at 0.25 flits per cycle while output 0 frees
@@ -670,10 +680,10 @@ and in a shared run, so each run is a case of its own.
      - Tests
    * - ``+test=workload``
      - ``workload``
-   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder``
+   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder,ended_turn``
      - ``output_contention``, ``handover_gap``, ``stall_backlog``,
        ``open_ways``, ``contention_holder``, ``output_shares``,
-       ``single_handover``, ``sparse_holder``
+       ``single_handover``, ``sparse_holder``, ``ended_turn``
    * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain``
      - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``,
        ``full_port_drain``
@@ -713,7 +723,11 @@ sign-off.
 
 The central partition's turns of up to 64 flits have no contract at the pins
 beyond throughput and fairness. They are covered by the line rate of the
-workload and by the cold flows that share the victim's output.
+workload and by the cold flows that share the victim's output. The end of a
+turn whose holder has run out of requests is seen at the pins only when the
+links fix which request comes first. ``ended_turn`` sets up such a case on
+every output, with six cycles between the waiting port's head and the
+holder's next one.
 
 Throughput figures
 ------------------
@@ -1583,8 +1597,10 @@ now catches each or the reason none does:
      - a holder that ran out of requests keeps its turn if a new request
        comes before the change of port. Turns still end at 64 flits and
        the shares stay fair, so only the order of ports changes.
-     - none at the pins. A check of the round-robin order would need the
-       requests, which the pins do not show.
+     - none at that draw. ``ended_turn`` now checks at the pins the change
+       of port that such a turn delays. It fails on mutant 17 of the
+       central partition's draw at 2de9b0a, which has the same effect on
+       output 1, and was not run on these two.
    * - 20, ``qm_allocator``: output 1's VC0 credit flag low in the cycle
        after a grant
      - a grant a cycle later when the count's low four bits do not cover
