@@ -652,6 +652,16 @@ Tests and runs
        packets of port t+1 must leave before the holder's one-flit packet.
      -
      -
+   * - ``ended_turn``
+     - On each output o in turn, link o+3 (modulo 4) sends a 16-flit VC0
+       packet with a pause after its fourth flit, and once its head has
+       left, link o+1 sends four 4-flit VC2 packets toward o. Six cycles
+       later link o+3 sends a one-flit VC1 packet inside the pause, and
+       then the rest of the 16-flit packet. The holder had no request while
+       the other port waited, so its turn has ended, and the first head of
+       link o+1 must leave before the one-flit packet.
+     -
+     -
    * - ``hot_spot_cold``
      - Four-flit packets with isolation enabled. Every link sends toward
        egress port 6 on VC0 at 0.25 flits per cycle while output 0 frees
@@ -691,10 +701,11 @@ and in a shared run, so each run is a case of its own.
      - Tests
    * - ``+test=workload``
      - ``workload``
-   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder,lapsed_turn``
+   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder,lapsed_turn,ended_turn``
      - ``output_contention``, ``handover_gap``, ``stall_backlog``,
        ``open_ways``, ``contention_holder``, ``output_shares``,
-       ``single_handover``, ``sparse_holder``, ``lapsed_turn``
+       ``single_handover``, ``sparse_holder``, ``lapsed_turn``,
+       ``ended_turn``
    * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain``
      - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``,
        ``full_port_drain``
@@ -732,11 +743,14 @@ run. DR-9, DR-10 and DR-11 concern the clock tree, the power grid and hold
 buffers. No simulation covers them, and they are left to the layout's
 sign-off.
 
-The 64-flit limit of the central partition's turns has no contract at the
-pins beyond throughput and fairness. It is covered by the line rate of the
+The central partition's turns of up to 64 flits have no contract at the pins
+beyond throughput and fairness. They are covered by the line rate of the
 workload, by the cold flows that share the victim's output and by the port
-shares of ``output_shares``. The early end of a turn whose holder runs out
-of requests fixes which port sends next, and ``lapsed_turn`` checks it.
+shares of ``output_shares``. The end of a turn whose holder has run out of
+requests is seen at the pins only when the links fix which request comes
+first. ``lapsed_turn`` and ``ended_turn`` set up such cases on every output,
+the second with six cycles between the waiting port's head and the holder's
+next one.
 
 Throughput figures
 ------------------
@@ -1636,7 +1650,9 @@ now catches each or the reason none does:
        comes before the change of port. Turns still end at 64 flits and
        the shares stay fair, so only the order of ports changes.
      - ``lapsed_turn``, which knows from its own timing that the holder had
-       no request while another port waited (survivor 9 at c9707fe, below)
+       no request while another port waited (survivor 9 at c9707fe, below),
+       and ``ended_turn``, which fails on mutant 17 of the draw at 2de9b0a
+       with the same effect on output 1. Neither was run on these two.
    * - 20, ``qm_allocator``: output 1's VC0 credit flag low in the cycle
        after a grant
      - a grant a cycle later when the count's low four bits do not cover
