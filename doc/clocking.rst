@@ -98,12 +98,12 @@ its tap. The partitions' Liberty views carry the same tree as their ``min_clock_
 
 Both partitions build their trees of SLVT buffers and pad a short tree at its root up to
 ``CLOCK_INSERTION_PS``. The port partition's tree holds the clock gates that synthesis adds
-and ends at 248.5 ps at SS with one root buffer (run 18). The central partition's root is
+and ends at 254.7 ps at SS with one root buffer (run 20). The central partition's root is
 padded with SLVT delay buffers (``BUFx2_ASAP7_75t_SL``) to 260 ps at placement, about 241 ps
-routed, which covers its tap's 7 ps lag behind the port taps. Its registers then span 441.4 to
-461.2 ps at SS, against the ports' 439.2 to 465.1 ps. The padding follows the port trees of the
-present netlists and must be set again when either netlist changes: at the 300 ps that suited
-run 17, run 18's central registers stood 40 ps behind the ports.
+routed, which covers its tap's lag behind the port taps. Its registers then span 441.5 to
+461.4 ps at SS, against the ports' 445.2 to 471.5 ps (run 20). The padding follows the port
+trees of the present netlists and must be set again when either netlist changes: at the 300 ps
+that suited run 17, the central registers of the mended netlists stood 40 ps behind the ports.
 
 Local trees
 -----------
@@ -235,12 +235,12 @@ budgets. The top's scan chain also runs through one clock gate's flops after ano
 its links cross between branches only five times. The route stage keeps a repair margin of 2 ps
 and the ECO repairs hold to 8 ps on the extracted wires.
 
-Run 18 keeps +11.2 ps of flat hold at FF and +35.4 ps at SS in both modes, with no delay cell
-on the tile's inputs or outputs, and +11.9 ps on the message inputs at FF. Flat setup at SS is
-+18.3 ps, inside the central partition's allocator (``u_allocator.promised[11]`` to
-``promised[18]``). The paths between partitions keep +355.4 ps of setup at SS and +97.1 ps of
-hold at FF. The skew across both levels is 28.7 ps at SS and 25.3 ps at FF, and the tap spread
-12.2 ps and 10.5 ps.
+Run 20 keeps +8.4 ps of flat hold at FF, on the register port's input ``reg_addr[5]``, and
++33.9 ps at SS in both modes, with no delay cell on the tile's inputs or outputs, and +13.1 ps
+on the message inputs at FF. Flat setup at SS is +18.3 ps, inside the central partition's
+allocator (``u_allocator.promised[11]`` to ``promised[18]``). The paths between partitions keep
++344.1 ps of setup at SS and +94.7 ps of hold at FF. The skew across both levels is 30.8 ps at
+SS and 24.5 ps at FF, and the tap spread 12.3 ps and 10.5 ps.
 
 ``make top-clock-check`` fails when the handed-off database's report misses a budget (spread
 or skew at either corner, insertion at the slow corner) or lacks a verdict.

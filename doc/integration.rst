@@ -526,13 +526,9 @@ takes the kit's SLVT cell layout beside the RVT and LVT ones.
 Sign-off state
 --------------
 
-The current design (commit d8360ce, run 18) is not signed off. The drain of
-a nearly full port after a stall misses its rate (the verification notes,
-"Open miss: a nearly full port after a stall"), so the sign-off's bench,
-gate-level, coverage and mutant checks fail at every level, and the top's
-check of its partitions with them. Every other check passes at all three
-levels. Release 1.3 (commit bd74bbc, run 17) is the last release signed off
-at every level, and it has the defects at the pins that run 18's record
-lists. What the README lists under "Closed and open" for the hand-off holds
-here too: DRC judged on samples of windows, and the estimates that rest on
-the typical-only SRAM views.
+Release 1.4 (the design files of commit 1875f37, run 20) is signed off at
+every level. Each receive link is credited 112 slots per VC, 448 of the
+port's 512, and an upstream must take its allotment from the credits that
+the port returns after reset. What the README lists under "Closed and open"
+for the hand-off holds here too: DRC judged on samples of windows, and the
+estimates that rest on the typical-only SRAM views.

@@ -876,7 +876,7 @@ The rates of the interface note rest on three parts of the design:
 * A change of port on an output: the hand-over before the holder's last
   tail is read, on ``xq_read_steady`` and ``xq_req_whole``.
 
-The bench list was run on commit c409382, with these figures:
+The bench list gives these figures in run 20 (commit 1875f37):
 
 .. list-table::
    :header-rows: 1
@@ -895,36 +895,38 @@ The bench list was run on commit c409382, with these figures:
      - 1,000 cycles from the first flit that leaves after the pause
      - 100.00% on link 0 and output 1 at 1, 2, 5 and 16 flits
    * - ``stall_one_bank``
-     - 64 VC0 flits in the bank not being read, released while link 0 runs
-       at full rate
-     - output 0 from its first flit to the 64th
+     - 56 VC0 flits (half of VC1's allotment) in the bank not being read,
+       released while link 0 runs at full rate
+     - output 0 from its first flit to the 56th
      - 100.00% at 1, 2, 4 and 16 flits
    * - ``output_contention``
      - all four links toward one output at full rate, 128 credits per VC
        downstream
      - 2,000 cycles once every port holds at least 64 flits toward the output
-     - 99.95% at mixed lengths, 100.00% at 1, 2, 5 and 16 flits
+     - 100.00% at mixed lengths and at 1, 2, 5 and 16 flits
    * - ``stall_isolated``
-     - 128 one-flit packets, the later half moved into an isolation queue by
+     - 112 one-flit packets, the later part moved into an isolation queue by
        the port's own detection
-     - output 0 from its first flit to the 128th
+     - output 0 from its first flit to the 112th
      - 100.00%
    * - ``workload``, victims
      - egress port 5 offered four times its drain rate, cold flows beside it
      - 2,500 cycles (2,000 with cold flows on the victim's output)
-     - 100.00% on every output at all eight seeds
+     - 100.00% on the other outputs at all eight seeds, 99.73% lowest on the
+       victim's output
 
 After the credit pause of ``stall_backlog`` the first flit leaves 15 to 25
 cycles after the downstream starts to return credits, one per cycle and VC,
 because a packet is granted only with credits for all its flits and then
-passes the grant and read stages. In ``output_contention`` every port still
-holds 113 to 128 flits toward the output at the end of each window, so the
-output had work in every cycle.
+passes the grant and read stages. With 128 credits per VC (commit c409382),
+every port of ``output_contention`` still held 113 to 128 flits toward the
+output at the end of each window, so the output had work in every cycle.
 
-In ``stall_isolated`` the standard queue of VC0 holds the first 69 packets
-and isolation queue 9 the other 59. The isolation queue makes its first
+With 128 credits per VC (commit c409382), the standard queue of VC0 in
+``stall_isolated`` held the first 69 packets and isolation queue 9 the other
+59. The isolation queue makes its first
 request in the cycle after the standard queue's last, and its walker (walker
-1) has filled its pool during the pause, so the output carries 128 flits in
+1) has filled its pool during the pause, so the output carried 128 flits in
 128 cycles. Each of the two parts of the change leaves one cause of idle
 cycles in place:
 

@@ -1733,6 +1733,17 @@ the contention run and 20 the register run with the lines given above, and
 ``credit_steps`` 3.1 s and ``lapsed_turn`` 0.3 s. The survivors 96, 102, 107
 and 109 in control logic are not answered yet.
 
+The sign-off's own draw in run 19 (commit 5190ca4, with every run of the
+list) caught 25 of 30 at the central partition, under the bar, with 9, 17,
+20, 26 and 30 alive. Mutant 17 inverts port 3's bit where output 1 closes an
+ended turn, which keeps that turn open as 8 and 16 above do, and the
+traffic of the list had moved with the allotment so that no test saw it.
+``ended_turn`` fails on it. In run 20 (commit 1875f37) the central partition
+caught 29 of 30 and 16 of 20, the port 26 of 30 and 18 of 20, and the tile
+27 of 30 and 17 of 20. The port's survivors of run 20 (4, 17, 27 and 32 over all
+modules, 92 and 102 in control logic) and the tile's are not reasoned one by
+one here.
+
 
 Survivors of the port's run r08, with the same columns (only ``dut.u_port0``
 carries the mutant, so every test works on port 0):
