@@ -379,6 +379,66 @@ fast corner unless the row says otherwise.
      - --
      - 0
      - 1,284
+   * - 19
+     - ``qm_port``
+     - 5190ca4
+     - sign-off with 112 credits per VC (figures not committed), SIGNOFF PASS
+     - +45.7
+     - 0
+     - +12.9
+     - --
+     - 0
+     - 5,504
+   * - 19
+     - ``qm_central``
+     - 5190ca4
+     - sign-off with 112 credits per VC (figures not committed), SIGNOFF FAIL: mutants 25 of 30
+     - +27.2
+     - 0
+     - +11.4
+     - --
+     - 0
+     - 6,854
+   * - 19
+     - ``qm_tile``
+     - 5190ca4
+     - sign-off with 112 credits per VC (figures not committed), SIGNOFF FAIL: levels, on the central partition
+     - +51.7
+     - 0
+     - +6.4
+     - --
+     - 0
+     - 1,273
+   * - 20
+     - ``qm_port``
+     - 1875f37
+     - release 1.4 (recording), SIGNOFF PASS
+     - +45.7
+     - 0
+     - +12.9
+     - --
+     - 0
+     - 5,504
+   * - 20
+     - ``qm_central``
+     - 1875f37
+     - release 1.4 (recording), SIGNOFF PASS
+     - +27.2
+     - 0
+     - +11.4
+     - --
+     - 0
+     - 6,854
+   * - 20
+     - ``qm_tile``
+     - 1875f37
+     - release 1.4 (recording), SIGNOFF PASS
+     - +51.7
+     - 0
+     - +6.4
+     - --
+     - 0
+     - 1,273
 
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,
@@ -386,7 +446,7 @@ Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``09-throughput.rst``, ``10-release.rst``, ``11-marker-rule.rst``,
 ``12-dense-grid.rst``, ``13-release.rst``, ``14-release.rst``,
 ``15-area-recovery.rst``, ``16-release.rst``, ``17-base-layers.rst``,
-``18-pin-defects.rst``. Runs 08, 09 and 11 reached no
+``18-pin-defects.rst``, ``19-bank-headroom.rst`` (runs 19 and 20). Runs 08, 09 and 11 reached no
 sign-off of their own, so they have no row; of run 15's trial builds only the
 last went through sign-off's groups. Layout
 pictures of the partitions are in ``images/``, and the tile's is
