@@ -8,79 +8,79 @@ toward a congestion root are moved into isolation queues so that they cannot
 block other flows. The tile is built as four port partitions (`qm_port`), one
 central partition (`qm_central`) and a top (`qm_tile`), with 24 SRAM macros.
 
-![Tile layout of run 18, drawn by make readme-picture](doc/images/qm_tile.png)
+![Tile layout of run 20, drawn by make readme-picture](doc/images/qm_tile.png)
 
-The picture is run 18's top, drawn with `make readme-picture`, with the
+The picture is run 20's top, drawn with `make readme-picture`, with the
 supply mesh, fill and signal routing left out: the four port partitions with
 their SRAM rows along the outer edges, the central partition between them,
 the channels, and the stations' cells above the central partition. One port
 partition with its 24 spare clusters (red) is drawn by `make spares-picture`:
 
-![Port partition of run 18 with its spare clusters](doc/images/qm_port_spares.png)
+![Port partition of run 20 with its spare clusters](doc/images/qm_port_spares.png)
 
-**Status: the current design (commit d8360ce, run 18) is not signed off.**
-It mends seven of eight defects at the tile's pins that release 1.3 had (see
-"Closed and open"), and the testbench holds a test for each of the eight.
-The eighth, the drain of a nearly full port after a stall, misses its 99.9%
-(`full_port_drain` 91.90%), because the memory plan's two single-port banks
-cannot keep their balance when the port stays nearly full with packets of an
-odd length. Its run stays in the bench list, so at every level the sign-off
-command's `bench` and `gatesim` checks fail on that run, `coverage` and
-`mutants` cannot start, and the top's `levels` check fails with its
-partitions. Every other check of the sign-off command passes at all three
-levels, and every project check passes. Release 1.3 (commit bd74bbc, run 17)
-stays the last release that was signed off. Figures come from run 18
-(`runs/18-pin-defects.rst`) unless a row names another run; the run's figures
-are in `runs/signoff.csv`.
+**Status: release 1.4 is signed off at every level.** Run 20, `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit 1875f37, gave qm_port,
+qm_central and qm_tile SIGNOFF PASS, and every project check passed on the
+same build. The release mends the eight defects at the tile's pins that
+release 1.3 had (see "Closed and open"), each with a test in the bench list.
+The drain of a nearly full port is met by crediting 112 slots per VC on
+each receive link in place of 128, so that 64 of the port's 512 slots stay
+free for the choice of bank (Interface, "Receive link"; the specification,
+"Memory"). Probes beyond the bench's own cases show where the design still
+falls short, and "Closed and open" lists them. Figures come from run 20
+(`runs/19-bank-headroom.rst`) unless a row names another run; the run's
+figures are in `runs/signoff.csv`.
 
 ## Targets against results
 
 | Target (the specification's) | Result | Source |
 |---|---|---|
-| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met: port +41.4 ps, central +27.2 ps, top +59.1 ps (the partitions by their views) | sign-off `slack` |
-| hold at FF (and SS, TT) | met: port +8.6 ps, central +11.4 ps, top +7.1 ps | sign-off `slack` |
-| flat timing across both levels | func and shift: setup +18.3 ps (SS), hold +11.2 ps (FF) and +35.4 ps (SS); the message inputs +11.9 ps (FF) and +35.4 ps (SS); between partitions +355.4 ps setup (SS), +97.1 ps hold (FF) | flat timing of `make views` |
+| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met: port +45.7 ps, central +27.2 ps, top +51.7 ps (the partitions by their views) | sign-off `slack` |
+| hold at FF (and SS, TT) | met: port +12.9 ps, central +11.4 ps, top +6.4 ps | sign-off `slack` |
+| flat timing across both levels | func and shift: setup +18.3 ps (SS), hold +8.4 ps (FF) and +33.9 ps (SS); the message inputs +13.1 ps (FF) and +33.9 ps (SS); between partitions +344.1 ps setup (SS), +94.7 ps hold (FF) | flat timing of `make views` |
 | receive inputs 400 ps, link outputs 450 ps, tile outputs 560 ps, register port 40% | held by the top's constraints, every pin by its direction | sign-off `sdc`, `build/views/budgets.txt`, `doc/budgets.rst` |
-| utilization 52% per partition, at the floorplan, spare cells counted | met: port 51.88%, central 51.99%, in the outlines sized at RTL freeze; routed 57.3% and 64.3% | `scripts/check_floorplan.py` and sign-off `placement` |
+| utilization 52% per partition, at the floorplan, spare cells counted | met: port 51.92%, central 51.99%, in the outlines sized at RTL freeze; routed 57.3% and 64.3% | `scripts/check_floorplan.py` and sign-off `placement` |
 | die area (the specification's limits) | port 20,827 um2 (20,850), central 10,735.5 um2 (10,750), tile 157,959 um2 (159,500) | sign-off `goals` |
 | plain channels at most 12 um | 11.8 um | `doc/floorplan.rst` |
-| SLVT at most 25% of cells per level | port 12.0%, central 3.4%, top 1.7% | `scripts/check_targets.py` |
-| core clock insertion 595 ps from the corner pin | 465.7 ps (SS) | tap report |
-| skew 100 ps across both levels | 28.7 ps (SS), 25.3 ps (FF) | tap report |
-| tap-to-tap spread 25 ps | 12.2 ps (SS), 10.5 ps (FF) | tap report |
-| hold buffers within 10% of cell area | port 1.7%, central 3.0%, top 0.8% | `scripts/check_targets.py` |
-| static IR drop: 0.5% per partition, 2.0% at the top | port 0.39% (51.4 mW), central 0.30% (18.0 mW), top 1.62% with the partitions' power (229.9 mW in all) | sign-off `ir`, activity of the workload run |
+| SLVT at most 25% of cells per level | port 13.3%, central 3.4%, top 1.6% | `scripts/check_targets.py` |
+| core clock insertion 595 ps from the corner pin | 471.5 ps (SS) | tap report |
+| skew 100 ps across both levels | 30.8 ps (SS), 24.5 ps (FF) | tap report |
+| tap-to-tap spread 25 ps | 12.3 ps (SS), 10.5 ps (FF) | tap report |
+| hold buffers within 10% of cell area | port 1.5%, central 3.0%, top 0.6% | `scripts/check_targets.py` |
+| static IR drop: 0.5% per partition, 2.0% at the top | port 0.34% (51.7 mW), central 0.30% (18.0 mW), top 1.63% with the partitions' power (230.9 mW in all) | sign-off `ir`, activity of the workload run |
 | line rate under permutation traffic (99.9%) | 100.00% at eight seeds | bench `FIGURE line_rate_pct` |
-| cold flows beside a 4:1 victim (95%), in steady state | 100.00% on other outputs at each of eight seeds, 99.82% lowest on the victim's output; 99.90% lowest beside a hot spot whose cold flows share outputs with it | bench `victim_rate_pct`, `victim_same_output_rate_pct`, `hot_spot_cold_worst_pct` |
-| an output under contention sends in at least 99.9% of the cycles in which it holds credits for waiting packets (Interface, "Latency and throughput") | 100.00% with all four ports toward one output (lowest of lengths 1, 2, 5, 16 and mixed), and 100.00% where the holder also serves another output | bench `output_contention_rate_pct`, `contention_holder_busy_pct` |
-| drain after a credit pause (99.9%) | 100.00% at 1, 2, 5 and 16 flits; **missed** with the port kept nearly full: 91.90% at 1 flit and 97.10% at 5 (100.00% at 2) | bench `stall_backlog_rate_pct`, `full_port_drain_rate_pct` |
+| cold flows beside a 4:1 victim (95%), in steady state | 100.00% on other outputs at each of eight seeds, 99.73% lowest on the victim's output; 100.00% beside a hot spot whose cold flows share outputs with it | bench `victim_rate_pct`, `victim_same_output_rate_pct`, `hot_spot_cold_worst_pct` |
+| an output under contention sends in at least 99.9% of the cycles in which it holds credits for waiting packets (Interface, "Latency and throughput") | 100.00% with all four ports toward one output (lowest of lengths 1, 2, 5, 16 and mixed), and 100.00% where the holder also serves another output; **missed** with one-flit packets from all four ports in `single_handover` (93.25%, printed and not judged, see "Closed and open") | bench `output_contention_rate_pct`, `contention_holder_busy_pct` |
+| drain after a credit pause (99.9%) | 100.00% at 1, 2, 5 and 16 flits, and 100.00% at the output and the link with the port kept within 42 slots of its allotment | bench `stall_backlog_rate_pct`, `full_port_drain_rate_pct`, `full_port_drain_link_pct` |
 | a backlog split into an isolation queue (99.9%, design review DR-22) | 100.00% | bench `stall_isolated_rate_pct` |
-| a backlog in one bank (99.9%, DR-23) | 100.00% | bench `stall_one_bank_rate_pct` |
+| a backlog in one bank (99.9%, DR-23) | 100.00% with the backlog wholly in one bank; **missed** when its later part lies in the bank that takes every write (92.75% to 57.73% in a probe, see "Closed and open") | bench `stall_one_bank_rate_pct` |
 | receive pin to tile output without contention, at most 13 cycles | 11 cycles | bench `latency_cycles` |
-| cells, about 116,000 placed | synthesized 30,406 per port, 36,975 central, 5,092 top; placed 37,025 per port, 46,495 central and 10,119 at the top | sign-off `size`, `placement` |
-| coverage, 90% of lines and branches | not judged by the sign-off, whose coverage needs every run to pass; with `full_port_drain` left out of a scratch copy of the list, the check passed at every level (port 99.72% / 98.89%, central 99.32% / 98.98%; the tile's figures were not kept) | sign-off `coverage`, outside run 18 |
-| mutants, 85% of 30 over all modules and 70% of 20 in control logic | not judged, as above; with `full_port_drain` left out: port 26 of 30 and 20 of 20; central 25 of 30 (83.3%, under the bar) and 16 of 20 at 30537dc, and, with the three tests added after run 18 (c9707fe), central 26 of 30 (86.7%) and 16 of 20, the tile 27 of 30 and 17 of 20 | sign-off `mutants`, outside run 18 |
+| cells, about 116,000 placed | synthesized 30,448 per port, 36,975 central, 5,093 top; placed 36,853 per port, 46,495 central and 10,169 at the top | sign-off `size`, `placement` |
+| coverage, 90% of lines and branches | met: port 99.57% of lines and 98.67% of branches, central 99.32% and 98.98%, tile 99.53% and 98.87% | sign-off `coverage` |
+| mutants, 85% of 30 over all modules and 70% of 20 in control logic | met: port 26 of 30 (86.7%) and 18 of 20, central 29 of 30 and 16 of 20, tile 27 of 30 and 17 of 20 | sign-off `mutants` |
 
 The goals of release 1.3 still hold:
 
-| Goal of release 1.3 | Result, run 18 |
+| Goal of release 1.3 | Result, run 20 |
 |---|---|
-| spare clusters at every level, about 1% of the cell area (at least 0.5%), no row farther than about 25 um from one (at the top, no cell of its own logic) | port 24 clusters, 39.2 um2 (0.71% of its standard cells), farthest row 22.6 um; central 35, 57.2 um2 (0.83%), 13.7 um; top 23, 37.6 um2 (2.93% of its standard cells), farthest logic cell 21.2 um |
+| spare clusters at every level, about 1% of the cell area (at least 0.5%), no row farther than about 25 um from one (at the top, no cell of its own logic) | port 24 clusters, 39.2 um2 (0.71% of its standard cells), farthest row 22.4 um; central 35, 57.2 um2 (0.83%), 13.7 um; top 19, 31.0 um2 (2.44% of its standard cells), farthest logic cell 15.1 um |
 | `IDENTITY`'s low byte a revision that metal alone can set | eight `TIELOx1` cells drive it, each with a `TIEHIx1` beside it; 0x00, so `IDENTITY` reads 0x51430100 |
-| the top's hold buffers at or under 6% of its cell area | 0.8% |
+| the top's hold buffers at or under 6% of its cell area | 0.6% |
 | the receive link inputs back to -20 ps | -20 ps |
-| flat hold at least +5 ps at every corner, func and shift | +11.2 ps (FF), +35.4 ps (SS) |
+| flat hold at least +5 ps at every corner, func and shift | +8.4 ps (FF), +33.9 ps (SS) |
 | flat setup at SS at least +10 ps | +18.3 ps |
 
 ## Closed and open
 
 Closed at the pins since release 1.3, each with a test that failed on
-release 1.3's RTL and passes now (`runs/18-pin-defects.rst`):
+release 1.3's RTL and passes now (`runs/18-pin-defects.rst`,
+`runs/19-bank-headroom.rst`):
 
 - an output whose holder also serves another output no longer idles while
-  other ports hold packets for it (`contention_holder`, 100.00%);
+  other ports hold packets for it (`contention_holder`, every flow at
+  100.00%);
 - cold flows beside a 4:1 hot spot that shares their outputs keep their rate
-  (`hot_spot_cold`, 99.90% lowest, 49.33% before);
+  (`hot_spot_cold`, 100.00% lowest, 49.33% before);
 - a downstream reset ends the isolation records of that downstream and their
   Xoff (`downstream_reset_records`);
 - a register read that meets a core reset returns the right word
@@ -89,110 +89,118 @@ release 1.3's RTL and passes now (`runs/18-pin-defects.rst`):
   (`iso_renumber`);
 - a release no longer withdraws an Xon whose Xoff has left
   (`xoff_xon_release`);
-- a second head longer than the credits is dropped (`long_head_repeat`).
+- a second head longer than the credits is dropped (`long_head_repeat`);
+- a nearly full port drains at one flit per cycle after a stall
+  (`full_port_drain`, 100.00% at the output and the link, 90.05% on release
+  1.3), with 112 credits per VC.
 
 A race in the port's walkers (a descriptor pushed twice when a walker left
 its queue in the cycle of a scan) is mended too. It was seen only under a
 perturbed grant timing in a scratch copy of the RTL, and no test at the pins
-reaches it yet.
+reaches it yet. Tests written to catch surviving mutants of the central
+partition (`output_shares`, `single_handover`, `sparse_holder` in four
+rounds, `lapsed_turn`, `ended_turn` and `credit_steps`) each fail on a copy
+of the RTL with their mutant's change.
 
-Run 18 was `make signoff SIGNOFF_FLAGS=--record` in a clean clone at 30537dc
-(1 h 9 min), and then, after the top's slew fix (d8360ce), the top's ECO,
-views, sign-off and the project's checks again in the same clone; the
-partitions' inputs did not change. Verdicts: qm_port SIGNOFF FAIL (24 passed),
-qm_central SIGNOFF FAIL (23 passed), qm_tile SIGNOFF FAIL (24 passed). At every level the
-failed checks are `bench` and `gatesim` on the run that holds
-`full_port_drain`, and `coverage` and `mutants`, which do not start while a
-run fails; the top's `levels` fails with its partitions. Everything else
-passed: setup and hold at SS, TT and FF in func and shift, slew and
-capacitance, DRC and LVS, static IR drop, equivalence, crossings, the
-floorplan and goals. The project's own checks passed on the same build: the
-four-state reset check, the scan shift through both partitions' chains (2 x
-3,231 and 2 x 4,062 flops), the targets check (17 of 17), the n-well check,
-the floorplan check at 52% with the spare cells, the spare check of every
-level and the metal revision check. `make central-equiv` proved run 18's
-routed central partition equal to the RTL at its pins (10 s).
+Run 20 was `make signoff SIGNOFF_FLAGS=--record` in a clean clone at
+1875f37 with an empty build folder, from 07:03:45 to 08:37:38 UTC on
+2026-12-23 (1 h 34 min, on a machine shared with other runs). Verdicts:
+qm_port SIGNOFF PASS (28 passed), qm_central SIGNOFF PASS (27 passed),
+qm_tile SIGNOFF PASS (29 passed). The project's own checks passed on the
+same build: the four-state reset check, the scan shift through both
+partitions' chains, the targets check (17 of 17), the n-well check, the
+floorplan check at 52% with the spare cells, the spare check of every level
+and the metal revision check. `make central-equiv` proved the routed
+central partition of this layout equal to the RTL at its pins (run 19's
+build, whose DEFs equal run 20's).
 
 Open:
 
-- **The drain of a nearly full port after a stall** (Interface, "Latency and
-  throughput"): 91.90% at 1 flit and 97.10% at 5 flits against 99.9%. Each
-  bank takes one access a cycle, so with the link and the output both at
-  one flit per cycle every write must go to the bank not read, and the bank
-  balance drifts with packets of an odd length read out of their arrival
-  order. Three mends were measured on scratch copies (bank choice and slot
-  reuse, reads ordered by bank balance, fewer credits than slots); only the
-  last meets the rate, with 104 or 96 credits per VC in place of 128, and
-  it, like a memory of more banks or of two-port macros, changes the
-  interface or the memory plan (the verification notes, "Open miss"). The
-  test stays in the bench list, and it holds the sign-off open at every
-  level.
-- Under heavier loads than the bench's, an output can still idle in 1.5% to
-  8% of the cycles in which a packet waits for it, when the other outputs
-  take the ports that it needs in the cycle before (seen on a scratch copy
-  of the bench at 0.98 flits per cycle toward one output). Cold flows whose
-  egress port is drawn per packet beside a hot spot kept 53.7% and 77.9% in
-  a scratch run, because the ports' own detection isolates them and their
-  VC0 credits run out. Neither case is a test of the bench yet.
 - **An output under contention with one-flit packets** from all four ports
   (1.2 flits per cycle toward output 2, beside longer packets toward the
-  other outputs) sent in 93.25% of the cycles in which a packet waited for
-  it, against the 99.9% of Interface, "Latency and throughput". The test
-  `single_handover`, added after run 18 to catch a surviving mutant of the
-  allocator, prints this figure and judges only the packets' order and
-  wholeness; the rate is an open miss of the design.
-- Coverage and mutants of the mended RTL are judged by the sign-off only
-  once every run passes; the figures above come from a scratch copy of the
-  list without `full_port_drain`. At the central partition 25 of 30 mutants
-  were caught at 30537dc, under the 85% bar; the tests `output_shares`,
-  `single_handover` and `sparse_holder` (c9707fe) were written after run 18
-  to catch three of the five survivors. With them the scratch draw at the
-  central partition caught 26 of 30 (survivor 8 caught, 20 and 30 still
-  alive); they have run in the simulator's bench and that draw, not yet in
-  the sign-off's bench check.
-- The top's second draw of DRC windows was not rerun on the new layout.
-- CI runs the bench, so it fails on `full_port_drain` as the sign-off does.
+  other outputs) sends in 92.90% of the cycles in which a packet waits for
+  it (the simulator's bench at 1875f37), against the 99.9% of Interface,
+  "Latency and throughput". `single_handover` prints this figure and judges
+  only the packets' order and wholeness. Under heavier loads than the
+  bench's (0.98 flits per cycle toward one output, a scratch copy of the
+  bench at run 18's RTL) an output idled in 1.5% to 8% of such cycles, when
+  the other outputs took the ports that it needed in the cycle before. A
+  mend needs a lookahead in the allocator, and the central partition has
+  about 1 um2 left at 52%.
+- **A backlog partly in the bank that takes every write** (Interface,
+  "Latency and throughput", and DR-23): with the probe
+  `+test=stall_one_bank +one_bank_flits=64`, the output drains at 92.75%,
+  and at 57.73% with 112 two-flit packets. The link macro of the write bank
+  has no free cycle for the walker, so the descriptors of the packets in
+  that bank come one request loop late (the verification notes, "Open
+  miss: a backlog partly in the write bank"). The test's default backlog,
+  which lies wholly in one bank, passes. No run of the bench list holds
+  the failing case.
+- **The bank balance over long windows**: in 20,000-cycle probes of
+  `full_port_drain` at every length (`+drain_all_lengths
+  +drain_window=20000`, seeds 11 to 22) the output fell below 99.9% in 2 of
+  192 rounds (99.74% and 99.78%, 3-flit packets), after the banks' free
+  slots drifted 82 apart (the verification notes, "Bank headroom"). The
+  bench's 2,000-cycle windows do not reach it.
+- Cold flows whose egress port is drawn per packet beside a hot spot kept
+  53.7% and 77.9% in a scratch run at run 18's RTL, because the ports' own
+  detection isolates them and their VC0 credits run out. No test of the
+  bench holds the case, and it was not measured again with 112 credits.
+- The mutants that survive are given in the verification notes with their
+  reasoning: at the central partition bit 26 of a counter's read data
+  (2^26 events, beyond any run of the bench) and four in control logic.
+- DRC judges sampled windows only. A second draw of the top's windows
+  (`--seed 2`, on run 19's build, whose DEFs equal run 20's) passed; the
+  partitions had one draw each.
+- CI (`bash .ci/run`) passed all five steps in a fresh clone at 1875f37
+  with an empty HOME, in 23 minutes. Release 1.4 was not judged under the
+  sign-off command's `--release` bars, which need a run of their own after
+  the recording run.
 
 What the hand-off should know:
 
 - The worst setup paths at SS are partition inputs: at the port from
-  `cfg_write` into `u_registers.write_q` (+41.4 ps), at the central
-  partition from `xq3_flit_data[99]` into its crossbar's input register
-  (+27.2 ps). Both are judged against the partitions' budgets, and flat
+  `rx_msg_ready` into the isolation table's pending Xon flags (+45.7 ps), at
+  the central partition from `xq3_flit_data[99]` into its crossbar's input
+  register (+27.2 ps). Both are judged against the partitions' budgets, and flat
   timing across both levels keeps +18.3 ps, inside the allocator
   (`u_allocator.promised[11]` to `promised[18]`).
 - The central partition is about 1 um2 under 52% at the floorplan with its
-  spares, and the port about 25 um2, so any growth of the central netlist
+  spares, and the port about 17 um2, so any growth of the central netlist
   breaks the target. Its outline is fixed at the one sized at RTL freeze,
   since its die area limit leaves no room for a wider one.
 - The top's spares are about 3% of its standard-cell area, above the 1% of
   the partitions, because its own logic is small and spread along 390 um of
   channel, and the 25 um reach sets the count there. The spare check holds
-  the top to at least 17 clusters, the count of a trial build; run 18
-  placed 23, and the count follows the top's placement.
+  the top to at least 17 clusters, the count of a trial build; run 20
+  placed 19, and the count follows the top's placement.
 - The local trees are balanced on global routes, and the central
   partition's root padding is set for the port trees of the present
-  netlists (248.5 ps at SS): a change of either netlist needs that padding
+  netlists (254.7 ps at SS): a change of either netlist needs that padding
   checked again in the tap report.
 - DRC judges samples of windows that the sign-off command draws: 320 of
   1,600 windows at the top, 45 of 224 at the port and 36 of 117 at the
-  central partition in each draw, one draw at each level of run 18's
-  layout. The other windows were not checked.
+  central partition in each draw, one draw at each level of run 20's
+  layout. A second draw at the top (`--seed 2`) also passed. The other windows were not checked.
 - The SRAM timing and power rest on the kit's typical-only macro views, so
   figures on macro paths are estimates, and the SRAM macros are empty cells
   in the GDS.
 - The locked cell ceilings (42,000, 40,000 and 24,000 cells) stand as the
   plan keeps them; the design holds about twice the requirements' cell
-  estimates (204,700 placed cells over all levels, against about
+  estimates (204,100 placed cells over all levels, against about
   116,000), with `ISO_QUEUES` at 8, its smallest allowed value.
-- At release 1.3 four mutants survived at each partition and three at the
-  top, and `doc/verification.rst` gives each with its reasoning. The
-  mutants of the mended RTL were drawn only on a scratch copy of the list
-  (see the targets above), and their survivors are not yet reasoned there.
+- Four mutants survive at the port, one at the central partition and
+  three at the top in the draws over all modules. The verification notes
+  reason the central partition's survivors; the port's and the top's
+  survivors of run 20 are not yet reasoned there one by one.
+- The receive allotment is 112 credits per VC. An upstream that counts on
+  128 credits per VC, as release 1.3's interface note gave, takes only the
+  credits that the port returns, so it keeps to the new allotment, but its
+  buffers see 64 fewer slots of the port.
 
 The sign-off's own notes name what it did not check or only estimated.
 The verification notes ("What the sign-off's notes leave out") go through
-every note of run 16's three reports; run 18's notes were not gone through
+every note of run 16's three reports; run 20's notes were not gone through
 one by one. In short:
 
 | Left out or estimated by the sign-off | Covered by a project check |
@@ -211,28 +219,24 @@ one by one. In short:
 | spacing of the clock nets' non-default rule, and fanout | none |
 | the reset pins, timed by `set_max_delay` alone | the four-state reset check, functionally only |
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit bd74bbc, whose layout is that of 8ffa29d, built and
-judged by run 17, `make signoff SIGNOFF_FLAGS=--record` (started 04:20:57 UTC on 2026-12-22, 2 h 42 min):
-qm_port SIGNOFF PASS, qm_central SIGNOFF PASS, qm_tile SIGNOFF PASS (29 passed). It
-prepares the base layers for late changes with the function and the bench
-unchanged: spare clusters at every level (the specification, "Spare cells"),
-`IDENTITY`'s low byte as a metal revision (the specification, "Register
-port"), and the tile's clock balanced at its arrivals in place of the hold
-fixes of release 1.2 (`doc/clocking.rst`). `runs/17-base-layers.rst` records
-the trial builds and the run, with a before-and-after table per level. The
-commits after 8ffa29d change documents and the recorded figures only, and
-bd74bbc carries run 17's figures in `runs/signoff.csv`. Release 1.3 was not
-judged under `--release`. Its defects at the pins are mended on the main line
-since, whose build (run 18) is not signed off and is no release. The hand-off
-views below are those that `make views` builds at the current commit, run
-18's, with the spare lists among them; release 1.3's come from its own
-commit.
+Release 1.4 is the first commit that carries run 20's figures in
+`runs/signoff.csv`. Its RTL, bench, constraints and layout scripts are those
+of 1875f37, which run 20 built and judged: `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder
+(07:03:45 to 08:37:38 UTC on 2026-12-23), qm_port, qm_central and qm_tile SIGNOFF PASS. It mends the
+eight defects at the pins of release 1.3, credits 112 slots per VC on each
+receive link, and carries the tests and probe options named above.
+`runs/19-bank-headroom.rst` records the allotment's measurements, the probes
+and runs 19 and 20. It was not judged under `--release`. The hand-off views below are those that
+`make views` builds at this commit, run 20's, with the spare lists among
+them.
 
-Release 1.2 (commit 0699def, run 16) is the previous release and stays
-buildable from its commit; release 1.1 (commit 9e54f76, run 14) too.
-Release 1.0 (commit 44c2be0, run 10) was not signed off.
+Release 1.3 (commit bd74bbc, run 17) is the previous release and stays
+buildable from its commit, as do release 1.2 (commit 0699def, run 16) and
+release 1.1 (commit 9e54f76, run 14). Release 1.0 (commit 44c2be0, run 10)
+was not signed off.
 
 ## Building
 
