@@ -146,9 +146,10 @@ Open:
   53.7% and 77.9% in a scratch run at run 18's RTL, because the ports' own
   detection isolates them and their VC0 credits run out. No test of the
   bench holds the case, and it was not measured again with 112 credits.
-- The mutants that survive are given in the verification notes with their
-  reasoning: at the central partition bit 26 of a counter's read data
-  (2^26 events, beyond any run of the bench) and four in control logic.
+- Mutant survivors: the central partition's one over all modules, bit 26
+  of a counter's read data, is reasoned in the verification notes (2^26
+  events, beyond any run of the bench). Its four in control logic, and the
+  port's and the top's survivors of run 20, are not reasoned yet.
 - DRC judges sampled windows only. A second draw of the top's windows
   (`--seed 2`, on run 19's build, whose DEFs equal run 20's) passed; the
   partitions had one draw each.
@@ -221,7 +222,7 @@ one by one. In short:
 
 ## Release 1.4
 
-Release 1.4 is the first commit that carries run 20's figures in
+Release 1.4 is commit f85a751, the first that carries run 20's figures in
 `runs/signoff.csv`. Its RTL, bench, constraints and layout scripts are those
 of 1875f37, which run 20 built and judged: `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder
