@@ -223,7 +223,7 @@ one by one. In short:
 ## Release 1.4
 
 Release 1.4 is commit f85a751, the first that carries run 20's figures in
-`runs/signoff.csv`. Its RTL, bench, constraints and layout scripts are those
+`runs/signoff.csv`; the commits after it change documents only. Its RTL, bench, constraints and layout scripts are those
 of 1875f37, which run 20 built and judged: `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder
 (07:03:45 to 08:37:38 UTC on 2026-12-23), qm_port, qm_central and qm_tile SIGNOFF PASS. It mends the
