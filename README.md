@@ -154,9 +154,11 @@ Open:
   (`--seed 2`, on run 19's build, whose DEFs equal run 20's) passed; the
   partitions had one draw each.
 - CI (`bash .ci/run`) passed all five steps in a fresh clone at 1875f37
-  with an empty HOME, in 23 minutes. Release 1.4 was not judged under the
-  sign-off command's `--release` bars, which need a run of their own after
-  the recording run.
+  with an empty HOME, in 23 minutes. Under the sign-off command's
+  `--release` bars, a run of its own at 7dc990f on run 20's build, qm_port
+  and qm_central gave SIGNOFF PASS (29 and 28 passed); the top's release
+  run had not ended when this README was written, so the tile is not yet
+  judged under those bars.
 
 What the hand-off should know:
 
@@ -230,7 +232,8 @@ SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder
 eight defects at the pins of release 1.3, credits 112 slots per VC on each
 receive link, and carries the tests and probe options named above.
 `runs/19-bank-headroom.rst` records the allotment's measurements, the probes
-and runs 19 and 20. It was not judged under `--release`. The hand-off views below are those that
+and runs 19 and 20. Under `--release` (a run of its own at 7dc990f on run 20's build) the
+partitions gave SIGNOFF PASS; the tile's release run had not ended. The hand-off views below are those that
 `make views` builds at this commit, run 20's, with the spare lists among
 them.
 
