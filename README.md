@@ -18,7 +18,8 @@ partition with its 24 spare clusters (red) is drawn by `make spares-picture`:
 
 ![Port partition of run 20 with its spare clusters](doc/images/qm_port_spares.png)
 
-**Status: release 1.4 is signed off at every level.** Run 20, `make signoff
+**Status: release 1.4 is signed off at every level, also under the release
+bars.** Run 20, `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone of commit 1875f37, gave qm_port,
 qm_central and qm_tile SIGNOFF PASS, and every project check passed on the
 same build. The release mends the eight defects at the tile's pins that
@@ -155,10 +156,10 @@ Open:
   partitions had one draw each.
 - CI (`bash .ci/run`) passed all five steps in a fresh clone at 1875f37
   with an empty HOME, in 23 minutes. Under the sign-off command's
-  `--release` bars, a run of its own at 7dc990f on run 20's build, qm_port
-  and qm_central gave SIGNOFF PASS (29 and 28 passed); the top's release
-  run had not ended when this README was written, so the tile is not yet
-  judged under those bars.
+  `--release` bars, in a run of its own at 7dc990f on run 20's build
+  (`make signoff-levels SIGNOFF_FLAGS=--release`, 08:48 to 10:07 UTC),
+  qm_port, qm_central and qm_tile gave SIGNOFF PASS (29, 28 and 30 passed,
+  the recorded figures matching run 20's).
 
 What the hand-off should know:
 
@@ -232,8 +233,8 @@ SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder
 eight defects at the pins of release 1.3, credits 112 slots per VC on each
 receive link, and carries the tests and probe options named above.
 `runs/19-bank-headroom.rst` records the allotment's measurements, the probes
-and runs 19 and 20. Under `--release` (a run of its own at 7dc990f on run 20's build) the
-partitions gave SIGNOFF PASS; the tile's release run had not ended. The hand-off views below are those that
+and runs 19 and 20. Under `--release` (a run of its own at 7dc990f on run 20's build) every
+level gave SIGNOFF PASS. The hand-off views below are those that
 `make views` builds at this commit, run 20's, with the spare lists among
 them.
 
