@@ -157,7 +157,7 @@ Open:
 - CI (`bash .ci/run`) passed all five steps in a fresh clone at 1875f37
   with an empty HOME, in 23 minutes. Under the sign-off command's
   `--release` bars, in a run of its own at 7dc990f on run 20's build
-  (`make signoff-levels SIGNOFF_FLAGS=--release`, 08:48 to 10:07 UTC),
+  (`make signoff-levels SIGNOFF_FLAGS=--release`, 08:48 to 10:06 UTC),
   qm_port, qm_central and qm_tile gave SIGNOFF PASS (29, 28 and 30 passed,
   the recorded figures matching run 20's).
 
