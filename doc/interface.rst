@@ -473,10 +473,8 @@ bits, wrap around, and are cleared by a write of any value.
      - ``DROPPED_NOTIFY``
      - counter
      - 0
-     - allocations dropped for a full set or with isolation disabled,
-       every notification answered as dropped included. A downstream
-       isolation message that arrives with isolation disabled is ignored
-       and not counted.
+     - allocations dropped for a full set, and notifications answered as
+       dropped while isolation is disabled
    * - 0x14
      - ``ALLOCATIONS``
      - counter

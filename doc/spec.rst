@@ -918,17 +918,19 @@ The bench list gives these figures in run 20 (commit 1875f37):
 After the credit pause of ``stall_backlog`` the first flit leaves 15 to 25
 cycles after the downstream starts to return credits, one per cycle and VC,
 because a packet is granted only with credits for all its flits and then
-passes the grant and read stages. With 128 credits per VC (commit c409382),
-every port of ``output_contention`` still held 113 to 128 flits toward the
-output at the end of each window, so the output had work in every cycle.
+passes the grant and read stages. Every port of ``output_contention`` still
+holds 98 to 112 flits toward the output at the end of each window (the
+simulator's bench at 1875f37), so the output has work in every cycle.
 
-With 128 credits per VC (commit c409382), the standard queue of VC0 in
-``stall_isolated`` held the first 69 packets and isolation queue 9 the other
-59. The isolation queue makes its first
-request in the cycle after the standard queue's last, and its walker (walker
-1) has filled its pool during the pause, so the output carried 128 flits in
-128 cycles. Each of the two parts of the change leaves one cause of idle
-cycles in place:
+In ``stall_isolated`` the standard queue of VC0 holds the first packets and
+an isolation queue the rest. The isolation queue makes its first request in
+the cycle after the standard queue's last, and its walker has filled its
+pool during the pause, so the output carries 112 flits in 112 cycles. Two
+rules make this so: a marker is met when its packet is requested, and a new
+queue takes a free way outside the walker group of its VC's standard queue,
+whose waiting flag clears in the cycle of the last marked request. The table
+gives ``stall_isolated`` without them, measured with 128 credits per VC
+(commit c409382):
 
 .. list-table::
    :header-rows: 1

@@ -51,7 +51,7 @@ figures are in `runs/signoff.csv`.
 | static IR drop: 0.5% per partition, 2.0% at the top | port 0.34% (51.7 mW), central 0.30% (18.0 mW), top 1.63% with the partitions' power (230.9 mW in all) | sign-off `ir`, activity of the workload run |
 | line rate under permutation traffic (99.9%) | 100.00% at eight seeds | bench `FIGURE line_rate_pct` |
 | cold flows beside a 4:1 victim (95%), in steady state | 100.00% on other outputs at each of eight seeds, 99.73% lowest on the victim's output; 100.00% beside a hot spot whose cold flows share outputs with it | bench `victim_rate_pct`, `victim_same_output_rate_pct`, `hot_spot_cold_worst_pct` |
-| an output under contention sends in at least 99.9% of the cycles in which it holds credits for waiting packets (Interface, "Latency and throughput") | 100.00% with all four ports toward one output (lowest of lengths 1, 2, 5, 16 and mixed), and 100.00% where the holder also serves another output; **missed** with one-flit packets from all four ports in `single_handover` (93.25%, printed and not judged, see "Closed and open") | bench `output_contention_rate_pct`, `contention_holder_busy_pct` |
+| an output under contention sends in at least 99.9% of the cycles in which it holds credits for waiting packets (Interface, "Latency and throughput") | 100.00% with all four ports toward one output (lowest of lengths 1, 2, 5, 16 and mixed), and 100.00% where the holder also serves another output; **missed** with one-flit packets from all four ports in `single_handover` (92.90% in run 20's bench, printed and not judged, see "Closed and open") | bench `output_contention_rate_pct`, `contention_holder_busy_pct` |
 | drain after a credit pause (99.9%) | 100.00% at 1, 2, 5 and 16 flits, and 100.00% at the output and the link with the port kept within 42 slots of its allotment | bench `stall_backlog_rate_pct`, `full_port_drain_rate_pct`, `full_port_drain_link_pct` |
 | a backlog split into an isolation queue (99.9%, design review DR-22) | 100.00% | bench `stall_isolated_rate_pct` |
 | a backlog in one bank (99.9%, DR-23) | 100.00% with the backlog wholly in one bank; **missed** when its later part lies in the bank that takes every write (92.75% to 57.73% in a probe, see "Closed and open") | bench `stall_one_bank_rate_pct` |
