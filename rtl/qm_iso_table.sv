@@ -270,7 +270,15 @@ module qm_iso_table
                   && (i / WAYS) == 32'(want_set);
     end
     present = |present_hit;
-    found_free = |free_way;
+
+    // Own detection leaves the last free way of a set to notifications and downstream messages,
+    // because its detections of cold egress ports could otherwise hold every way while a root waits.
+    if (use_detect) begin
+      found_free = (free_way & (free_way - 1'b1)) != '0;
+    end else begin
+      found_free = |free_way;
+    end
+
     group_taken = '0;
     for (int i = 0; i < ISO_QUEUES; i++) begin
       group_taken[i % VCS] = group_taken[i % VCS] | allocated[i];
