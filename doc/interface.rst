@@ -348,8 +348,10 @@ A key and VC that are already allocated in the port are not allocated again.
 An allocation needs a free entry in its set. The set is the first hop plus the
 VC, modulo ``ISO_QUEUES``/4, so that one congested egress port reached on
 several VCs spreads over the sets, while a key and its shorter prefixes of one
-VC share a set. When the set is full, the allocation is dropped and counted
-(register ``DROPPED_NOTIFY``). When a new queue is allocated, it takes over
+VC share a set. The port's own detection needs two free entries in the set,
+so that the last one stays for the central partition's notifications and the
+downstream messages. An allocation that finds no entry that it may take is
+dropped and counted (register ``DROPPED_NOTIFY``). When a new queue is allocated, it takes over
 the matching flows from the next flit selected. It sends nothing until every
 flit selected before it, into the standard queue of its VC or into an
 isolation queue of its VC whose key is a shorter prefix of its own, has left
@@ -473,8 +475,8 @@ bits, wrap around, and are cleared by a write of any value.
      - ``DROPPED_NOTIFY``
      - counter
      - 0
-     - allocations dropped for a full set, and notifications answered as
-       dropped while isolation is disabled
+     - allocations dropped for want of a free entry in their set, and
+       notifications answered as dropped while isolation is disabled
    * - 0x14
      - ``ALLOCATIONS``
      - counter

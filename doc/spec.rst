@@ -611,7 +611,13 @@ Congestion handling
 * The port's own detection takes the standard queues in turn. A standard queue
   above ``INPUT_THRESHOLD`` whose front descriptor is known (its oldest packet
   not yet requested) asks for the one-hop key of that packet's egress port,
-  with the queue's VC.
+  with the queue's VC. It allocates only while the set has two free entries.
+  It can name a cold egress port, since a standard queue also grows behind
+  an output that is only busy, and beside a hot spot such detections of cold
+  flows that draw their egress port per packet filled every way of the
+  root's set. The last free entry therefore stays for the central
+  partition's notifications and the downstream messages, whose roots rest on
+  the backlog of the whole tile or of the downstream switch.
 * Occupancy is the select count minus the dequeue count. Propagation, Xoff and
   Xon follow the thresholds of the interface note. Xoff and Xon are sent only
   for propagated queues. Each isolation queue registers its compares against
