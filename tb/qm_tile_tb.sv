@@ -5730,7 +5730,9 @@ module qm_tile_tb;
   // cycle, four times what its downstream frees, and two cold flows toward
   // other egress ports. Each upstream holds the flows in Xoff and starts the
   // flows that it has not isolated first. The first round takes fixed egress
-  // ports and routes for the cold flows, the later rounds draw them.
+  // ports and routes for the cold flows, and rounds 1 and 2 draw them. In the
+  // last round the cold flows toward outputs 1 to 3 draw their egress port
+  // per packet, so that the port's own detection names many cold keys.
   task automatic test_hot_spot_cold();
     int cold_output[4][2] = '{'{1, 2}, '{2, 3}, '{3, 1}, '{1, 0}};
     int cold_rate[2] = '{350, 200};
@@ -5743,7 +5745,7 @@ module qm_tile_tb;
     string what;
     watchdog_cycles = 90000;
     lowest = 100.0;
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       if (round > 0)
         restart_bench();
       for (int o = 0; o < 4; o++)
@@ -5767,6 +5769,8 @@ module qm_tile_tb;
             while (egress == 6);
             stream_hop1[p][c + 1] = random_range(0, 63);
           end
+          if (round == 3 && cold_output[p][c] != 0)
+            egress = -1;
           stream_egress[p][c + 1] = egress;
         end
       end
