@@ -2159,6 +2159,99 @@ module qm_tile_tb;
     drain();
   endtask
 
+  // LAST WAY LEFT BY OWN DETECTION
+  // Link p builds a backlog on each VC v toward egress port 16 + v, so every
+  // one-hop key that the port's own detection asks for falls into set 0.
+  // Output 1 returns no credit on a VC until its key is taken, so no packet
+  // is requested and the standard queue's front descriptor stays known. The
+  // VC3 backlog is left in held.
+  task automatic fill_by_detection(int p, ref qm_packet held[$]);
+    qm_packet group[$];
+    logic [31:0] value;
+    logic [31:0] dropped;
+    for (int v = 0; v < 4; v++) begin
+      set_downstream(1, v, 16, 0);
+      use_credits(p, v, 16 + v);
+    end
+    reg_write_value(port_register(p, 5), 32'hffff);
+    reg_write_value(port_register(p, 1), 8);
+
+    // Each backlog drains once its key is taken. The detection skips the VC
+    // after one that it has just served, so a VC0 backlog left in place would
+    // keep VC1 from ever being looked at.
+    for (int v = 0; v < 3; v++) begin
+      group.delete();
+      for (int k = 0; k < 3; k++)
+        group.push_back(send_routed(p, v, 4, 16 + v, 0, 0));
+      wait_cycles(60);
+      reg_check(port_register(p, 'h14), v + 1,
+                $sformatf("ALLOCATIONS of port %0d after the backlog of vc %0d", p, v));
+      set_downstream(1, v, 16, 1);
+      wait_delivered(group, 300, $sformatf("port %0d backlog of vc %0d after its key was taken", p, v));
+    end
+    reg_check(port_register(p, 'h13), 0, $sformatf("DROPPED_NOTIFY of port %0d with keys already held", p));
+
+    // fourth key refused the last way
+    for (int k = 0; k < 3; k++)
+      held.push_back(send_routed(p, 3, 4, 19, 0, 0));
+    wait_cycles(60);
+    reg_check(port_register(p, 'h14), 3, $sformatf("ALLOCATIONS of port %0d with one way of the set free", p));
+    reg_read(port_register(p, 'h16), value);
+    if (population(value) != 3 || value[31:4] != 0)
+      fail($sformatf("port %0d: ACTIVE_QUEUES %h with three ways of set 0 taken by own detection", p, value));
+    reg_read(port_register(p, 'h13), dropped);
+    if (dropped == 0)
+      fail($sformatf("port %0d: DROPPED_NOTIFY zero after own detection found one free way", p));
+    wait_cycles(100);
+    reg_read(port_register(p, 'h13), value);
+    note($sformatf("port %0d: DROPPED_NOTIFY %0d, and %0d 100 cycles later", p, dropped, value));
+    if (value <= dropped)
+      fail($sformatf("port %0d: DROPPED_NOTIFY stays at %0d while vc 3 is above INPUT_THRESHOLD", p, value));
+    reg_check(port_register(p, 'h14), 3, $sformatf("ALLOCATIONS of port %0d after the detections of vc 3", p));
+  endtask
+
+  task automatic test_detect_reserve();
+    qm_packet held[$];
+    watchdog_cycles = 20000;
+    if (set_of(16, 0) != 0 || set_of(17, 1) != 0 || set_of(18, 2) != 0 || set_of(19, 3) != 0
+        || set_of(20, 0) != 0 || set_of(36, 0) != 0)
+      fail("set function of the reference model");
+    for (int v = 0; v < 4; v++)
+      set_downstream(1, v, 16, 0);
+    power_up();
+    reg_write_value(central_register(0), 32'h0);
+
+    // STEP 1: the last way of port 0 taken by a downstream message
+    fill_by_detection(0, held);
+    downstream_message(2, KIND_ISOLATION, 0, 3, 1, make_key(5, 0, 0), 36, 0);
+    wait_cycles(40);
+    reg_check(port_register(0, 'h14), 4, "ALLOCATIONS of port 0 after a downstream message for set 0");
+    reg_check(port_register(0, 'h16), 32'h0f, "ACTIVE_QUEUES of port 0 with every way of set 0 taken");
+    set_downstream(1, 3, 16, 1);
+    wait_delivered(held, 300, "port 0 backlog of vc 3 after output 1 returned credits");
+    drain();
+
+    // STEP 2: the last way of port 1 taken by a notification
+    // 40 flits toward egress port 20 pass OUTPUT_THRESHOLD, and the 12 held toward egress port 19 do not.
+    held.delete();
+    fill_by_detection(1, held);
+    reg_write_value(central_register(1), 32);
+    reg_write_value(central_register(0), 32'h1);
+    set_downstream(1, 0, 16, 0);
+    use_credits(1, 0, 20);
+    for (int k = 0; k < 10; k++)
+      held.push_back(send_routed(1, 0, 4, 20, 0, 0));
+    wait_cycles(300);
+    reg_check(central_register('h11), 1, "NOTIFICATIONS after egress port 20 became a root");
+    reg_check(port_register(1, 'h14), 4, "ALLOCATIONS of port 1 after the notification for set 0");
+    reg_check(port_register(1, 'h16), 32'h0f, "ACTIVE_QUEUES of port 1 with every way of set 0 taken");
+    set_downstream(1, 0, 16, 1);
+    set_downstream(1, 3, 16, 1);
+    wait_delivered(held, 600, "port 1 backlogs after output 1 returned credits");
+    drain();
+    check_counters();
+  endtask
+
   // REGISTER PORT
   logic [15:0] register_list[$];
 
@@ -5968,6 +6061,7 @@ module qm_tile_tb;
       "lapsed_turn": test_lapsed_turn();
       "ended_turn": test_ended_turn();
       "hot_spot_cold": test_hot_spot_cold();
+      "detect_reserve": test_detect_reserve();
       "full_port_drain": test_full_port_drain();
       default: fail({"unknown test ", test_name});
     endcase
