@@ -568,6 +568,21 @@ Tests and runs
        grows by one in all.
      -
      -
+   * - ``detect_reserve``
+     - With ``INPUT_THRESHOLD`` 8 and output 1 returning no credit, link 0
+       holds three 4-flit packets on each VC v toward egress port 16 + v,
+       so that every one-hop key falls into set 0. The port's own detection
+       must take three ways (``ALLOCATIONS`` 3, three bits of set 0 in
+       ``ACTIVE_QUEUES``) and none for VC3, while ``DROPPED_NOTIFY`` grows
+       (28, then 59 after 100 cycles, in the seed 3 run). A downstream
+       isolation message for key (36, 5) on VC0 must then take the last way
+       (``ACTIVE_QUEUES`` 0x0f). Port 1 repeats the case, and a notification
+       for egress port 20 on VC0, a root at ``OUTPUT_THRESHOLD`` 32, takes
+       its last way. Each VC's backlog drains once its key is taken,
+       because the detection does not reach VC1 while VC0 stays above the
+       threshold (see "Open miss: a detection turn skipped").
+     -
+     -
    * - ``xoff_xon_release``
      - Port 1 with ``PROPAGATE_THRESHOLD`` 2, ``XOFF_LEVEL`` 6 and
        ``XON_LEVEL`` 4. The upstream takes no message while the queue's Xoff
@@ -670,8 +685,13 @@ Tests and runs
        0 (the last on VC1), all others on VC0. Each upstream holds the flows
        in Xoff and starts the flows that it has not isolated before the
        others. The first round takes fixed egress ports and routes for the
-       cold flows and two more rounds draw them. Over 6,000 cycles after
-       2,500 of settling, every cold flow must keep 95% of its offered rate.
+       cold flows and two more rounds draw them. In a fourth round the cold
+       flows toward outputs 1 to 3 draw their egress port per packet among
+       the output's 16, while the flow toward output 0 keeps one. Over 6,000
+       cycles after 2,500 of settling, every cold flow must keep 95% of its
+       offered rate. The last run of the list (seed 1) gives 100.00%. Run
+       alone at other seeds, the fourth round fails at seed 8 (see "Open
+       miss: cold flows drawn per packet").
      -
      - ``hot_spot_cold_worst_pct``
    * - ``full_port_drain``
@@ -714,9 +734,9 @@ and in a shared run, so each run is a case of its own.
        ``walker_join``, ``walker_yield``
    * - ``+test=churn,marker_vc3,marker_other_output,workload +seed=2``
      - ``churn``, ``marker_vc3``, ``marker_other_output``, ``workload``
-   * - ``+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation,iso_renumber +seed=3``
+   * - ``+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation,iso_renumber,detect_reserve +seed=3``
      - ``isolation``, ``xon_xoff``, ``notify_low_vc``, ``workload``,
-       ``iso_rotation``, ``iso_renumber``
+       ``iso_rotation``, ``iso_renumber``, ``detect_reserve``
    * - ``+test=core_reset,reg_reset,reset_backlog,workload +seed=4``
      - ``core_reset``, ``reg_reset``, ``reset_backlog``, ``workload``
    * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat +seed=5``
@@ -821,7 +841,7 @@ phase as its figure, and each phase must meet the limit on its own.
      - as above
      - a figure only, each flow is held to at most 24 more waiting flits
    * - ``hot_spot_cold_worst_pct``
-     - every cold flow of three rounds
+     - every cold flow of four rounds
      - 6,000 cycles right after 2,500 cycles of settling
      - 95% for every flow
    * - ``full_port_drain_rate_pct``, ``full_port_drain_link_pct``
@@ -1088,6 +1108,53 @@ Which bank a flit takes and whether a read is skipped cannot be seen at the
 pins, so ``stall_one_bank`` does not show that every VC0 flit went to one
 bank, and the bank part of the port's steady flag is not exercised.
 
+Open miss: cold flows drawn per packet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``hot_spot_cold`` alone at several seeds on the RTL with the reserved
+way (4958d0b) and on a copy of the RTL before it. The first three rounds kept
+100.00% in every case. The fourth round, in which the cold flows toward
+outputs 1 to 3 draw their egress port per packet, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seeds
+     - Before the reserved way
+     - With the reserved way
+   * - 1 to 4
+     - 59.95%, 74.38%, 79.05%, 79.52%
+     - 100.00%, 98.67%, 98.17%, 99.67%
+   * - 5 to 8
+     - 97.33%, 79.62%, 49.90%, 58.86%
+     - 99.67%, 98.67%, 99.81%, 93.71%
+   * - 9 to 16
+     - not run
+     - 99.33% to 100.00%
+
+Seed 8 fails with the reserved way. The worst flow is link 2's cold flow
+toward output 3 on VC0, whose waiting flits grew from 92 to 224 over the
+window. Output 1, which is offered 0.9 flits per cycle of cold traffic,
+sent in 5,522 of the 6,000 cycles in which a packet waited for it. In that
+round the port's own detection keeps taking and releasing keys of single
+egress ports. Port 0 made 79 allocations and dropped 374 (80 and 384 at
+seed 1), and port 2 made 19 and dropped 101. We have not traced the cause
+further. The bench list runs the test at seed 1, which passes.
+
+Open miss: a detection turn skipped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a probe of ``detect_reserve`` that left link 0's VC0 backlog in place, a
+VC1 backlog of 12 flits toward egress port 17 was not allocated in 1,000
+cycles, although its standard queue was above ``INPUT_THRESHOLD`` and its
+front descriptor was known. A trace shows the detection asking for VC0 alone,
+every fourth cycle. The VC that follows the one just served is passed over in
+the cycle in which that request is taken, so VC1 gets no turn while VC0 stays
+above the threshold, and VC3 none while VC2 does. The specification's
+"Congestion handling" says that the standard queues are taken in turn. No
+check of the bench covers this, and ``detect_reserve`` drains each backlog
+once its key is taken to stay clear of it.
+
 Failures seen on bad inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1285,6 +1352,16 @@ means a copy in the build folder, never committed.
      - fails on output 3 with the first and on every output with the
        second, the waiting port's packets leaving after the holder's late
        one
+   * - fourth round of ``hot_spot_cold``
+     - copy of the RTL before the reserved way (4958d0b's parent), whose
+       own detection may take the last free way of a set
+     - fails at seeds 1 to 4 and 6 to 8 (49.90% to 79.62%), passes at seed
+       5 (97.33%)
+   * - ``detect_reserve``
+     - the same copy
+     - fails with 10 errors, alone and in the seed 3 run: own detection
+       takes the fourth way in ports 0 and 1 (``ALLOCATIONS`` 4,
+       ``ACTIVE_QUEUES`` 0x0f) and ``DROPPED_NOTIFY`` stays at 0
 
 Metal revision
 ~~~~~~~~~~~~~~
