@@ -477,14 +477,16 @@ module qm_iso_table
         notify_pending <= 1'b0;
       end
 
+      // A request taken in this cycle frees the register for the standard queue under the pointer,
+      // so that no queue loses its turn to the one before it.
       detect_pointer <= detect_pointer + 1'b1;
-      if (use_detect) begin
-        detect_pending <= 1'b0;
-      end else if (!detect_pending && isolation_enable && detection_enable && front_valid[detect_pointer]
-                   && standard_above[detect_pointer]) begin
+      if ((use_detect || !detect_pending) && isolation_enable && detection_enable && front_valid[detect_pointer]
+          && standard_above[detect_pointer]) begin
         detect_pending <= 1'b1;
         detect_egress <= front_egress[detect_pointer*HOP_BITS +: HOP_BITS];
         detect_vc <= detect_pointer;
+      end else if (use_detect) begin
+        detect_pending <= 1'b0;
       end
 
       xq_answer_valid <= use_notify;
