@@ -171,6 +171,7 @@ module qm_tile_tb;
 
   // BENCH STATE
   localparam int VICTIM_DRAIN_LIMIT = 4000;  // cycles for the warm-up's cold backlog to leave
+  localparam int TURN_LIMIT = 40;           // cycles from a backlog in place to its own detection
   string test_list = "order";
   string test_name = "order";
   int unsigned seed = 1;
@@ -2248,6 +2249,86 @@ module qm_tile_tb;
     set_downstream(1, 0, 16, 1);
     set_downstream(1, 3, 16, 1);
     wait_delivered(held, 600, "port 1 backlogs after output 1 returned credits");
+    drain();
+    check_counters();
+  endtask
+
+  // DETECTION TURNS
+  // A register read takes about 27 core cycles, so a count that is reached in
+  // time can be seen up to one read after the limit.
+  task automatic wait_allocations(int p, int count, longint since, int limit, string what);
+    logic [31:0] value;
+    do
+      reg_read(port_register(p, 'h14), value);
+    while (value < count && cycle - since < limit);
+    if (value != count)
+      fail($sformatf("port %0d: ALLOCATIONS %0d, %0d cycles after %s, expected %0d", p, value, cycle - since,
+                     what, count));
+    else
+      note($sformatf("port %0d: ALLOCATIONS %0d read %0d cycles after %s", p, count, cycle - since, what));
+  endtask
+
+  // Link p holds backlogs on VC first and first + 2, then on the other two as
+  // well. VC v goes toward egress port 16 + 2v, so each set takes two keys and
+  // keeps room for own detection.
+  task automatic detection_turns(int p, int first);
+    qm_packet held[$];
+    qm_packet group[$];
+    logic [31:0] value;
+    int vc;
+    for (int v = 0; v < 4; v++) begin
+      set_downstream(1, v, 16, 0);
+      use_credits(p, v, 16 + 2 * v);
+    end
+
+    // The new queues stay empty while the backlogs wait in the standard
+    // queues, so RELEASE_TIME is raised to keep them allocated.
+    reg_write_value(port_register(p, 5), 32'hffff);
+    reg_write_value(port_register(p, 1), 8);
+
+    for (int round = 0; round < 2; round++) begin
+      group.delete();
+      for (int pair = 0; pair < 2; pair++) begin
+        vc = (first + round) % 2 + 2 * pair;
+        for (int k = 0; k < 3; k++)
+          group.push_back(send_routed(p, vc, 4, 16 + 2 * vc, 0, 0));
+      end
+      foreach (group[i])
+        wait_transferred(group[i], 4, 200, $sformatf("port %0d backlog of vc %0d", p, group[i].vc));
+      wait_allocations(p, 2 * round + 2, last_in(group), TURN_LIMIT,
+                       $sformatf("the backlogs of vc %0d and vc %0d", group[0].vc, group[3].vc));
+      held = {held, group};
+    end
+
+    reg_read(port_register(p, 'h16), value);
+    if (population(value[3:0]) != 2 || population(value[7:4]) != 2 || value[31:8] != 0)
+      fail($sformatf("port %0d: ACTIVE_QUEUES %h with two keys of own detection in each set", p, value));
+    wait_cycles(100);
+    reg_check(port_register(p, 'h14), 4, $sformatf("ALLOCATIONS of port %0d with every key held", p));
+    reg_check(port_register(p, 'h13), 0, $sformatf("DROPPED_NOTIFY of port %0d with every key held", p));
+    expect_held(held, $sformatf("port %0d backlogs", p));
+
+    for (int v = 0; v < 4; v++)
+      set_downstream(1, v, 16, 1);
+    wait_delivered(held, 600, $sformatf("port %0d backlogs after output 1 returned credits", p));
+  endtask
+
+  task automatic test_detect_turns();
+    watchdog_cycles = 20000;
+    for (int v = 0; v < 4; v++)
+      if (set_of(16 + 2 * v, v) != v % 2)
+        fail("set function of the reference model");
+    for (int v = 0; v < 4; v++)
+      set_downstream(1, v, 16, 0);
+    power_up();
+    reg_write_value(central_register(0), 32'h0);
+
+    // STEP 1: port 0, VC0 and VC2 first
+    detection_turns(0, 0);
+    drain();
+
+    // STEP 2: port 1, VC1 and VC3 first
+    detection_turns(1, 1);
     drain();
     check_counters();
   endtask
@@ -6062,6 +6143,7 @@ module qm_tile_tb;
       "ended_turn": test_ended_turn();
       "hot_spot_cold": test_hot_spot_cold();
       "detect_reserve": test_detect_reserve();
+      "detect_turns": test_detect_turns();
       "full_port_drain": test_full_port_drain();
       default: fail({"unknown test ", test_name});
     endcase
