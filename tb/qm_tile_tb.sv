@@ -2177,9 +2177,9 @@ module qm_tile_tb;
     reg_write_value(port_register(p, 5), 32'hffff);
     reg_write_value(port_register(p, 1), 8);
 
-    // Each backlog drains once its key is taken. The detection skips the VC
-    // after one that it has just served, so a VC0 backlog left in place would
-    // keep VC1 from ever being looked at.
+    // Each backlog drains once its key is taken, so that the test turns on the
+    // reserved way alone. With the backlogs held, an RTL that also skips a
+    // detection turn never asks for VC1 or VC3 and so never reaches the last way.
     for (int v = 0; v < 3; v++) begin
       group.delete();
       for (int k = 0; k < 3; k++)
