@@ -578,9 +578,21 @@ Tests and runs
        isolation message for key (36, 5) on VC0 must then take the last way
        (``ACTIVE_QUEUES`` 0x0f). Port 1 repeats the case, and a notification
        for egress port 20 on VC0, a root at ``OUTPUT_THRESHOLD`` 32, takes
-       its last way. Each VC's backlog drains once its key is taken,
-       because the detection does not reach VC1 while VC0 stays above the
-       threshold (see "Open miss: a detection turn skipped").
+       its last way. Each VC's backlog drains once its key is taken, so
+       that the test turns on the reserved way alone and not on the order
+       of the detection's turns, which ``detect_turns`` checks.
+     -
+     -
+   * - ``detect_turns``
+     - With ``INPUT_THRESHOLD`` 8 and output 1 returning no credit, link 0
+       holds three 4-flit packets on VC0 and VC2 and, once both keys are
+       taken, on VC1 and VC3 as well, each VC v toward egress port 16 + 2v,
+       so that each set takes two keys. The backlogs stay in place, and each
+       pair's keys must be allocated by the port's own detection within one
+       register read of 40 cycles from the last tail in. ``ACTIVE_QUEUES``
+       must then show two ways of each set, and ``ALLOCATIONS`` (4) and
+       ``DROPPED_NOTIFY`` (0) must hold for 100 cycles. Port 1 repeats the
+       case with VC1 and VC3 first.
      -
      -
    * - ``xoff_xon_release``
@@ -734,9 +746,10 @@ and in a shared run, so each run is a case of its own.
        ``walker_join``, ``walker_yield``
    * - ``+test=churn,marker_vc3,marker_other_output,workload +seed=2``
      - ``churn``, ``marker_vc3``, ``marker_other_output``, ``workload``
-   * - ``+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation,iso_renumber,detect_reserve +seed=3``
+   * - ``+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation,iso_renumber,detect_reserve,detect_turns +seed=3``
      - ``isolation``, ``xon_xoff``, ``notify_low_vc``, ``workload``,
-       ``iso_rotation``, ``iso_renumber``, ``detect_reserve``
+       ``iso_rotation``, ``iso_renumber``, ``detect_reserve``,
+       ``detect_turns``
    * - ``+test=core_reset,reg_reset,reset_backlog,workload +seed=4``
      - ``core_reset``, ``reg_reset``, ``reset_backlog``, ``workload``
    * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat +seed=5``
@@ -1141,19 +1154,16 @@ egress ports. Port 0 made 79 allocations and dropped 374 (80 and 384 at
 seed 1), and port 2 made 19 and dropped 101. We have not traced the cause
 further. The bench list runs the test at seed 1, which passes.
 
-Open miss: a detection turn skipped
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Closed miss: a detection turn skipped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In a probe of ``detect_reserve`` that left link 0's VC0 backlog in place, a
-VC1 backlog of 12 flits toward egress port 17 was not allocated in 1,000
-cycles, although its standard queue was above ``INPUT_THRESHOLD`` and its
-front descriptor was known. A trace shows the detection asking for VC0 alone,
-every fourth cycle. The VC that follows the one just served is passed over in
-the cycle in which that request is taken, so VC1 gets no turn while VC0 stays
-above the threshold, and VC3 none while VC2 does. The specification's
-"Congestion handling" says that the standard queues are taken in turn. No
-check of the bench covers this, and ``detect_reserve`` drains each backlog
-once its key is taken to stay clear of it.
+The port's own detection passed over the VC after the one whose request it
+had just taken, so VC1 got no turn while VC0 stayed above
+``INPUT_THRESHOLD``, and VC3 none while VC2 did. Commit 0962f47 lets the
+detection take the standard queue under its pointer in that cycle, and
+``detect_turns`` checks the turns of all four VCs with their backlogs in
+place. With the fix, each pair's allocations are seen on the first read,
+which returns 27 or 28 cycles after the pair's last tail came in.
 
 Failures seen on bad inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1362,6 +1372,12 @@ means a copy in the build folder, never committed.
      - fails with 10 errors, alone and in the seed 3 run: own detection
        takes the fourth way in ports 0 and 1 (``ALLOCATIONS`` 4,
        ``ACTIVE_QUEUES`` 0x0f) and ``DROPPED_NOTIFY`` stays at 0
+   * - ``detect_turns``
+     - copy of the RTL before the detection turn fix (0962f47's parent)
+     - fails with 6 errors, alone and in the seed 3 run: ``ALLOCATIONS``
+       stays at 2 in ports 0 and 1 (``ACTIVE_QUEUES`` 0x03 and 0x30),
+       because VC1 and VC3 of port 0 and VC0 and VC2 of port 1 are never
+       asked for
 
 Metal revision
 ~~~~~~~~~~~~~~
