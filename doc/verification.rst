@@ -1151,8 +1151,31 @@ window. Output 1, which is offered 0.9 flits per cycle of cold traffic,
 sent in 5,522 of the 6,000 cycles in which a packet waited for it. In that
 round the port's own detection keeps taking and releasing keys of single
 egress ports. Port 0 made 79 allocations and dropped 374 (80 and 384 at
-seed 1), and port 2 made 19 and dropped 101. We have not traced the cause
-further. The bench list runs the test at seed 1, which passes.
+seed 1), and port 2 made 19 and dropped 101. The bench list runs the test
+at seed 1, which passes. The fix of the detection turn (0962f47) leaves
+every figure of the table unchanged, because the flows of this test use
+VC0 and VC1 only.
+
+A trace of port 2 at seed 8 shows the cause. Its standard queue of VC0
+holds more than ``INPUT_THRESHOLD`` flits for long stretches, because
+output 1 is busy, so the own detection takes the egress port of the front
+packet, a cold one, every few hundred cycles, and the queue is released
+again 256 cycles after it empties. Each new queue sends nothing until the
+flits that were selected before it have left, and those include the
+packets toward the busy output 1. A cold flow toward the idle output 3
+whose egress ports are taken in turn therefore waits behind output 1 in
+many short spells, and its backlog grows. The hot spot's queue in that
+port was released and taken again by a notification 22 cycles later, so
+the reserved way did its part.
+
+The same round with ``INPUT_THRESHOLD`` written after power-up (a scratch
+copy of the testbench, seeds 1 to 16, which the write shifts against the
+table above) fell below 95% at one seed in 16 with 64 (91.62%) and with 80
+(93.52%), and kept 95.67% or more at every seed with 96. A higher threshold
+trades these false detections for later detection at the inputs, and we
+have left the reset value at 64. A design that lets a new queue wait only
+for the older flits of its own key would remove the cause, at the cost of
+a count per queue and key.
 
 Closed miss: a detection turn skipped
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
