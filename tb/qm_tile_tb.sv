@@ -5056,6 +5056,109 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // WALKER LEAVING IN A SCAN STEP
+  // Walker 2 follows the third way's isolation queue (VC0 toward egress port 34) and gives it back
+  // whenever VC2's standard queue misses a descriptor. Output 1 returns VC2 credits in pauses and
+  // output 2 returns VC0 credits in pauses of another length, so that both queues keep missing
+  // descriptors and the isolation queue's reads pause between VC1 packets toward output 3. The
+  // pause lengths of each round were found by a sweep on a copy of the RTL without the scan hold of
+  // the leave cycle, so that a hand-back falls in the cycle of a scan step on a flagged word. The
+  // traffic draws nothing at random, so the seed does not move these cycles.
+  task automatic test_walker_race();
+    int vc2_pause[4] = '{68, 65, 63, 66};
+    int vc0_pause[4] = '{70, 50, 50, 70};
+    int accumulated;
+    int sent;
+    int length;
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0)
+        restart_bench();
+
+      // Start each round at the same phase of the core and register clocks. The phase moves the
+      // core reset release by a cycle against the bench, and the race needs exact timing.
+      begin
+        realtime rise;
+        longint core_ps;
+        longint reg_ps;
+        longint common_ps;
+        longint a;
+        longint b;
+        longint now_ps;
+        @(posedge clk_core);
+        rise = $realtime;
+        @(posedge clk_core);
+        core_ps = longint'(($realtime - rise) * 1000.0);
+        reg_ps = longint'(reg_period * 1000.0);
+        a = core_ps;
+        b = reg_ps;
+        while (b != 0) begin
+          longint rest;
+          rest = a % b;
+          a = b;
+          b = rest;
+        end
+        common_ps = core_ps / a * reg_ps;
+        now_ps = longint'($realtime * 1000.0);
+        #(real'(common_ps - now_ps % common_ps) / 1000.0);
+      end
+
+      watchdog_cycles = 40000;
+      set_downstream(1, 2, 24, 1);
+      set_downstream(2, 0, 24, 1);
+      power_up();
+      reg_write_value(port_register(0, 0), 32'h1);
+      reg_write_value(central_register(0), 32'h0);
+      reg_write_value(port_register(0, 5), 4000);
+      downstream_message(2, KIND_ISOLATION, 0, 1, 1, make_key(9, 0, 0), 32, 0);
+      wait_cycles(8);
+      downstream_message(2, KIND_ISOLATION, 0, 2, 1, make_key(9, 0, 0), 34, 0);
+      wait_cycles(20);
+      reg_check(port_register(0, 'h16), 32'h06, "ACTIVE_QUEUES with the second and third ways of the first set");
+
+      // VC2 and VC1 in one-flit packets, VC0 with every fourth packet two flits long
+      // The upstream ignores Xoff, so that the isolation queue keeps its backlog. VC0 packets are
+      // made here rather than by a stream, because a stream draws the turn pointer up to 7 and a
+      // packet whose second hop falls off the route misses the isolation key.
+      honour_xoff = 0;
+      link_interleave[0] = 0;
+      link_idle[0] = 0;
+      for (int s = 1; s <= 2; s++) begin
+        stream_min_length[0][s] = 1;
+        stream_max_length[0][s] = 1;
+        stream_hop1[0][s] = 9;
+      end
+      stream_rate[0][1] = 180;
+      stream_egress[0][1] = 18;
+      stream_vc_mask[0][1] = 4'b0100;
+      stream_rate[0][2] = 350;
+      stream_egress[0][2] = 50;
+      stream_vc_mask[0][2] = 4'b0010;
+      accumulated = 0;
+      sent = 0;
+      length = 1;
+      for (int t = 1; t <= 2000; t++) begin
+        wait_cycles(1);
+        accumulated += 460;
+        if (accumulated >= 1000 * length) begin
+          accumulated -= 1000 * length;
+          void'(send_routed(0, 0, length, 34, 9, 0));
+          sent++;
+          length = sent % 4 == 3 ? 2 : 1;
+        end
+        if (t % vc2_pause[round] == 0)
+          downstream[1].hold_return[2] = !downstream[1].hold_return[2];
+        if (t % vc0_pause[round] == 0)
+          downstream[2].hold_return[0] = !downstream[2].hold_return[0];
+      end
+
+      clear_streams();
+      hold_output(1, 0);
+      hold_output(2, 0);
+      drain();
+      check_round(round, 4);
+    end
+  endtask
+
   // RECORDS OF A DOWNSTREAM THAT IS RESET
   // Port 1 holds five packets in a queue that output 2's downstream put in Xoff. The downstream is then
   // reset, which ends its records and their Xoff, so the packets must leave and the queue must be
@@ -6129,6 +6232,7 @@ module qm_tile_tb;
       "iso_backlog": test_iso_backlog();
       "walker_join": test_walker_join();
       "walker_yield": test_walker_yield();
+      "walker_race": test_walker_race();
       "downstream_reset_records": test_downstream_reset_records();
       "reg_read_core_reset": test_reg_read_core_reset();
       "iso_renumber": test_iso_renumber();
