@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder,lapsed_turn,ended_turn",
       "+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain",
-      "+test=order,walker_drain,walker_scan,output_sharing,walker_join,walker_yield +seed=1",
+      "+test=order,walker_drain,walker_scan,output_sharing,walker_join,walker_yield,walker_race +seed=1",
       "+test=churn,marker_vc3,marker_other_output,workload +seed=2",
       "+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation,iso_renumber,detect_reserve,detect_turns +seed=3",
       "+test=core_reset,reg_reset,reset_backlog,workload +seed=4",
