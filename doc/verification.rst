@@ -500,6 +500,22 @@ Tests and runs
        last, while output 2 still holds the isolation queue.
      -
      -
+   * - ``walker_race``
+     - As ``walker_yield``, with the port's own detection off and traffic
+       instead of backlogs. For 2,000 cycles link 0 sends one-flit VC2
+       packets toward output 1 (180 flits per 1,000 cycles), one-flit VC1
+       packets toward output 3 (350) and VC0 packets of the third way's key
+       (460, every fourth packet two flits long). Output 1's VC2 and output 2's VC0 have 24 slots each
+       and return credits in alternating pauses, whose lengths each of four
+       rounds sets (68 and 70, 65 and 50, 63 and 50, 66 and 70 cycles).
+       Both queues keep missing descriptors, so walker 2 gives the
+       isolation queue back and takes it again many times, and in every
+       round one hand-back falls in the cycle of a scan step on a flagged
+       word. Each round starts at the same phase of the two clocks, and
+       the traffic draws nothing at random. The scoreboard, the drain and
+       the assertions must stay clean.
+     -
+     -
    * - ``port_messages``
      - Three cases on each port in turn. First, the record renewal of
        ``held_messages``. Second, a queue of a two-hop key is held by an
@@ -741,9 +757,9 @@ and in a shared run, so each run is a case of its own.
    * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain``
      - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``,
        ``full_port_drain``
-   * - ``+test=order,walker_drain,walker_scan,output_sharing,walker_join,walker_yield +seed=1``
+   * - ``+test=order,walker_drain,walker_scan,output_sharing,walker_join,walker_yield,walker_race +seed=1``
      - ``order``, ``walker_drain``, ``walker_scan``, ``output_sharing``,
-       ``walker_join``, ``walker_yield``
+       ``walker_join``, ``walker_yield``, ``walker_race``
    * - ``+test=churn,marker_vc3,marker_other_output,workload +seed=2``
      - ``churn``, ``marker_vc3``, ``marker_other_output``, ``workload``
    * - ``+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation,iso_renumber,detect_reserve,detect_turns +seed=3``
@@ -1188,6 +1204,46 @@ detection take the standard queue under its pointer in that cycle, and
 place. With the fix, each pair's allocations are seen on the first read,
 which returns 27 or 28 cycles after the pair's last tail came in.
 
+Closed miss: a scan step in the leave cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before 09f4b05 a walker's scan could step in the cycle in which the walker
+dropped its pool. When the word carried the refill flag, its descriptor was
+pushed again by the later read of the word. The race needs an isolation
+queue's first scan step after a pause in its reads to fall in the very cycle
+in which the walker's standard queue misses its first descriptor. It had
+been reached only with an allocator that withheld offers at random or with
+forced walker yields, and no run of the bench list failed without the fix.
+
+We searched traffic at the pins on a copy of the RTL without the fix, with a
+print at the race. A random shape reached it in 3 of 36 runs of 6,000
+cycles. It sent VC0 packets of one to four flits into the third way's queue,
+VC2 packets toward output 1 and VC1 and VC3 packets toward output 2 or 3,
+and drew credit pauses and drain periods on outputs 1 and 2 every 3 to 60
+cycles. In one run the scoreboard saw heads inside packets, and in the
+other two the drain stopped with 47 and 81 packets in the port. With the
+draws replaced by fixed rates and alternating pauses, 9 of 153 pairs of
+pause lengths reached the race. ``walker_race`` runs four of them.
+
+Two things made the rounds move between runs:
+
+* A stream draws its turn pointer up to 7, and a packet whose second hop
+  falls off the route misses the isolation key, so the VC0 packets are made
+  by the test.
+* The simulator rounds the core clock's half period to 0.511 ns, so the
+  core clock runs at 1.022 ns and its phase against the 4 ns register clock
+  repeats every 2,044 ns. The core reset is released 0.37 ns after a
+  register clock edge, so a round that started at another phase could see
+  it taken a cycle earlier or later against the bench, and up to two rounds
+  in four missed the race. Each round now waits for the same phase, taken
+  from the measured clock period.
+
+With both, the race falls in all four rounds at seeds 1, 2, 5 and 9, after
+``order``, after ``walker_join`` and ``walker_yield``, and in the seed 1 run.
+The search and the shape cover walker 2 and port 0 only. The rounds depend
+on exact timing, so a change of the RTL's timing can move the race out of
+them without any check failing.
+
 Failures seen on bad inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1365,6 +1421,15 @@ means a copy in the build folder, never committed.
      - copy of the RTL whose walker 2 never gives an isolation queue back
        to its standard queue (the port's survivor 0)
      - fails, the VC2 backlog leaves output 1 at 17.91%
+   * - ``walker_race``
+     - copy of the RTL whose scan may step in the cycle in which its walker
+       leaves (09f4b05's change undone)
+     - fails alone and in the seed 1 run, the race reached in all four
+       rounds: 89 packets never leave in the fourth round, and about 240
+       assertion errors (a refill of queue 6 into a full FIFO, the missing
+       count below zero, the allocator's ``tail_needs_grant`` and
+       ``read_before_passed``). Every other run of the list passes on that
+       copy.
    * - ``sparse_holder``
      - copies of the RTL in which bit 1 of the sum of the two recent grant
        counts is stuck at 1 where a one-flit grant is judged, for port 2 and
