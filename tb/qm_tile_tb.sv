@@ -4452,6 +4452,67 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // QUEUE COUNTS ACROSS A CORE RESET
+  // Every port holds a backlog on each VC toward output 1, which returns no credit, when the core is reset
+  // with flits still arriving. After the reset each standard queue must count from zero, so 12 held flits
+  // stay below an INPUT_THRESHOLD of 16 and 20 pass it.
+  task automatic test_reset_counts();
+    qm_packet held[$];
+    logic [31:0] value;
+    watchdog_cycles = 20000;
+    hold_output(1, 1);
+    power_up();
+    reg_write_value(central_register(0), 32'h0);
+    for (int round = 0; round < 5; round++)
+      for (int p = 0; p < 4; p++)
+        for (int v = 0; v < 4; v++)
+          void'(send_packet(p, v, 16, 16 + v));
+    wait_cycles(150);
+    for (int p = 0; p < 4; p++) begin
+      reg_read(port_register(p, 'h17), value);
+      if (value < 32'd150)
+        fail($sformatf("port %0d: OCCUPANCY %0d before the core reset, expected a backlog on every VC", p, value));
+    end
+
+    core_reset_assert();
+    wait_cycles(12);
+    clear_streams();
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < 8; s++)
+        stream_fifo[p][s].delete();
+    wait_cycles(30);
+    core_reset_release();
+    wait_links_up();
+    wait_cycles(50);
+
+    // BELOW THE THRESHOLD
+    reg_write_value(central_register(0), 32'h0);
+    for (int p = 0; p < 4; p++)
+      reg_write_value(port_register(p, 1), 16);
+    for (int p = 0; p < 4; p++)
+      for (int v = 0; v < 4; v++)
+        for (int k = 0; k < 3; k++)
+          held.push_back(send_packet(p, v, 4, 16 + v));
+    wait_cycles(4 * TURN_LIMIT);
+    for (int p = 0; p < 4; p++)
+      reg_check(port_register(p, 'h14), 0,
+                $sformatf("ALLOCATIONS of port %0d with 12 flits per VC after the core reset", p));
+
+    // ABOVE THE THRESHOLD
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 2; k++)
+        held.push_back(send_packet(p, 0, 4, 16));
+    wait_cycles(4 * TURN_LIMIT);
+    for (int p = 0; p < 4; p++)
+      reg_check(port_register(p, 'h14), 1,
+                $sformatf("ALLOCATIONS of port %0d with 20 flits on vc 0 after the core reset", p));
+
+    hold_output(1, 0);
+    wait_delivered(held, 2000, "packets held toward output 1 after the core reset");
+    drain();
+    check_counters();
+  endtask
+
   // HAND-OVER WHILE A TAIL IS ON THE LINK
   // Port 0 holds back the tail of each packet toward output 1 by 30 to 80 cycles while the other links
   // keep that output busy, so its packets are granted before they are whole. The first phase uses the
@@ -6219,6 +6280,7 @@ module qm_tile_tb;
       "full_port": test_full_port();
       "notify_low_vc": test_notify_low_vc();
       "reset_backlog": test_reset_backlog();
+      "reset_counts": test_reset_counts();
       "open_tail": test_open_tail();
       "open_queues": test_open_queues();
       "iso_turns": test_iso_turns();
