@@ -415,6 +415,15 @@ Tests and runs
        on all four VCs, VC0 last, and must leave intact.
      -
      -
+   * - ``reset_counts``
+     - With output 1 holding no credit from the power-up and central
+       detection off, every port receives five 16-flit packets on each VC
+       toward it, and the core is reset while they still arrive. After the
+       reset, with ``INPUT_THRESHOLD`` at 16, three 4-flit packets per VC
+       must leave ``ALLOCATIONS`` at 0 in every port, and two more on VC0
+       must raise it to 1.
+     -
+     -
    * - ``open_tail``
      - Port 0 holds back the tail of each packet by 30 to 80 cycles while
        links 1 to 3 keep output 1 busy at 72% of its rate, so its packets
@@ -739,7 +748,7 @@ Tests and runs
 The bench list holds twelve runs. Each test seeds the bench's generator from
 ``+seed`` at its start (1 by default). The workload runs alone at seed 1,
 which is the run whose activity gives the power figures, and in seven other
-runs at seeds 2 to 8, last in three of them and followed by a test in four. A seed does not give the same figures alone
+runs at seeds 2 to 8, last in two of them and followed by a test in five. A seed does not give the same figures alone
 and in a shared run, so each run is a case of its own.
 
 .. list-table::
@@ -766,8 +775,9 @@ and in a shared run, so each run is a case of its own.
      - ``isolation``, ``xon_xoff``, ``notify_low_vc``, ``workload``,
        ``iso_rotation``, ``iso_renumber``, ``detect_reserve``,
        ``detect_turns``
-   * - ``+test=core_reset,reg_reset,reset_backlog,workload +seed=4``
-     - ``core_reset``, ``reg_reset``, ``reset_backlog``, ``workload``
+   * - ``+test=core_reset,reg_reset,reset_backlog,workload,reset_counts +seed=4``
+     - ``core_reset``, ``reg_reset``, ``reset_backlog``, ``workload``,
+       ``reset_counts``
    * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat +seed=5``
      - ``malformed``, ``gaps``, ``open_tail``, ``workload``,
        ``long_head_repeat``
@@ -1466,6 +1476,14 @@ means a copy in the build folder, never committed.
        stays at 2 in ports 0 and 1 (``ACTIVE_QUEUES`` 0x03 and 0x30),
        because VC1 and VC3 of port 0 and VC0 and VC2 of port 1 are never
        asked for
+   * - ``reset_counts``
+     - copy of the RTL whose receive stage leaves its select counts out of
+       the core reset
+     - fails with 4 errors, alone at seed 4: ``ALLOCATIONS`` stays at 0 in
+       every port with 20 flits on VC0, because the counts start unknown.
+       With the counts also set to zero at time zero, it fails with 8
+       errors: each port reads 3 allocations with 12 flits per VC, and
+       still 3 with 20 on VC0
 
 Metal revision
 ~~~~~~~~~~~~~~
