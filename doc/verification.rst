@@ -1939,9 +1939,69 @@ ended turn, which keeps that turn open as 8 and 16 above do, and the
 traffic of the list had moved with the allotment so that no test saw it.
 ``ended_turn`` fails on it. In run 20 (commit 1875f37) the central partition
 caught 29 of 30 and 16 of 20, the port 26 of 30 and 18 of 20, and the tile
-27 of 30 and 17 of 20. The port's survivors of run 20 (4, 17, 27 and 32 over all
-modules, 92 and 102 in control logic) and the tile's are not reasoned one by
-one here.
+27 of 30 and 17 of 20. Run 21 (commit bff718c) drew the same six
+survivors at the port, which we reasoned from the RTL (no copy with a
+survivor written in was simulated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Why no test of the list sees it
+   * - 4
+     - bit 21 of ``DROPPED_BODY``'s read data held at 0
+     - the bit shows only after 2^21 dropped flits, far beyond any run
+   * - 17
+     - the reset loop of ``next_desc`` writes entry q with bit 2 of q
+       inverted
+     - entries 8 to 11 keep their power-up value, and an entry is only
+       used together with its ``next_desc_valid`` flag, which is reset
+   * - 27
+     - the reset value of ``request_output`` is 2 instead of 0
+     - the value is compared only while the queue has outstanding
+       requests, and the first request writes it
+   * - 32
+     - bit 0 of an output's isolation pointer held at 0 in the round robin
+     - an odd-numbered isolation queue that was just served is taken again
+       while it requests, so only the share between two isolation queues
+       of one port toward one output changes, and no test measures that
+       share. This is a gap of the list.
+   * - 92, 102
+     - one input of the free-slot tree of a bank (slot 173 held at 0, slot
+       99 inverted)
+     - the bank never uses that slot, and 255 slots of 256 are more than
+       the bank needs under the allotment's headroom. With slot 99
+       inverted the slot could be taken while full only after it was once
+       written, which the tree never allows.
+
+The tile's draw in run 21 caught 27 of 30 and 17 of 20. Its survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Answer
+   * - 31
+     - the reset loop of port 1's ``next_desc`` writes entry q with bit 1
+       of q inverted
+     - the loop still writes every entry, so the change is equivalent
+   * - 14
+     - the reset value of station 0's VC field is 1
+     - the field is read only with its valid bit, which is reset
+   * - 101
+     - port 2's select counts keep their value through a core reset
+     - ``reset_counts`` (seed 4 run) now fails on a copy of the RTL whose
+       counts go stale at a reset in mid-traffic, in every port
+   * - 4, 93, 100
+     - the top bit of a bank's pool count in port 0, a free flag of one of
+       the central partition's request FIFOs, the clear of one missing
+       flag in port 0
+     - not reasoned
+
+The central partition's four survivors in control logic (96, 102, 107 and
+109, the same in runs 20 and 21) are not reasoned one by one here.
 
 
 Survivors of the port's run r08, with the same columns (only ``dut.u_port0``
