@@ -439,6 +439,36 @@ fast corner unless the row says otherwise.
      - --
      - 0
      - 1,273
+   * - 21
+     - ``qm_port``
+     - bff718c
+     - reserved way and detection turn (recording), SIGNOFF PASS
+     - +41.5
+     - 0
+     - +11.0
+     - --
+     - 0
+     - 5,507
+   * - 21
+     - ``qm_central``
+     - bff718c
+     - reserved way and detection turn (recording), SIGNOFF PASS
+     - +27.2
+     - 0
+     - +11.4
+     - --
+     - 0
+     - 6,854
+   * - 21
+     - ``qm_tile``
+     - bff718c
+     - reserved way and detection turn (recording), SIGNOFF PASS
+     - +62.6
+     - 0
+     - +5.4
+     - --
+     - 0
+     - 1,288
 
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,
@@ -446,7 +476,8 @@ Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``09-throughput.rst``, ``10-release.rst``, ``11-marker-rule.rst``,
 ``12-dense-grid.rst``, ``13-release.rst``, ``14-release.rst``,
 ``15-area-recovery.rst``, ``16-release.rst``, ``17-base-layers.rst``,
-``18-pin-defects.rst``, ``19-bank-headroom.rst`` (runs 19 and 20). Runs 08, 09 and 11 reached no
+``18-pin-defects.rst``, ``19-bank-headroom.rst`` (runs 19 and 20),
+``21-reserved-way.rst``. Runs 08, 09 and 11 reached no
 sign-off of their own, so they have no row; of run 15's trial builds only the
 last went through sign-off's groups. Layout
 pictures of the partitions are in ``images/``, and the tile's is
