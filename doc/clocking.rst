@@ -235,12 +235,13 @@ budgets. The top's scan chain also runs through one clock gate's flops after ano
 its links cross between branches only five times. The route stage keeps a repair margin of 2 ps
 and the ECO repairs hold to 8 ps on the extracted wires.
 
-Run 20 keeps +8.4 ps of flat hold at FF, on the register port's input ``reg_addr[5]``, and
-+33.9 ps at SS in both modes, with no delay cell on the tile's inputs or outputs, and +13.1 ps
-on the message inputs at FF. Flat setup at SS is +18.3 ps, inside the central partition's
-allocator (``u_allocator.promised[11]`` to ``promised[18]``). The paths between partitions keep
-+344.1 ps of setup at SS and +94.7 ps of hold at FF. The skew across both levels is 30.8 ps at
-SS and 24.5 ps at FF, and the tap spread 12.3 ps and 10.5 ps.
+Run 21 keeps +8.5 ps of flat hold at FF, between the stations (``u_station0.data_out[93]`` to
+``u_station1.data_out[114]``), and +34.4 ps at SS in both modes, with no delay cell on the
+tile's inputs or outputs, and +12.7 ps on the message inputs at FF. Flat setup at SS is
++18.3 ps, from the register port's held address into the configuration bus's partition select.
+The paths between partitions keep +314.4 ps of setup at SS and +89.6 ps of hold at FF. The
+skew across both levels is 32.8 ps at SS and 25.8 ps at FF, and the tap spread 12.2 ps and
+11.2 ps.
 
 ``make top-clock-check`` fails when the handed-off database's report misses a budget (spread
 or skew at either corner, insertion at the slow corner) or lacks a verdict.

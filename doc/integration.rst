@@ -526,7 +526,7 @@ takes the kit's SLVT cell layout beside the RVT and LVT ones.
 Sign-off state
 --------------
 
-Release 1.4 (the design files of commit 1875f37, run 20) is signed off at
+Release 1.5 (the design files of commit bff718c, run 21) is signed off at
 every level. Each receive link is credited 112 slots per VC, 448 of the
 port's 512, and an upstream must take its allotment from the credits that
 the port returns after reset. What the README lists under "Closed and open"

@@ -678,7 +678,7 @@ Tests and runs
        while their granted flits stand near five, and the scoreboard and the
        crossbar's assertions judge the 2,000 cycles after 500 of start. The
        output's share of the cycles in which a whole packet waits for it with
-       credit is printed, not judged. It is 92.90% in run 20's bench,
+       credit is printed, not judged. It is 92.90% in the bench of runs 20 and 21,
        short of the 99.9% that the contention rule asks.
      -
      -
