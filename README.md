@@ -8,67 +8,70 @@ toward a congestion root are moved into isolation queues so that they cannot
 block other flows. The tile is built as four port partitions (`qm_port`), one
 central partition (`qm_central`) and a top (`qm_tile`), with 24 SRAM macros.
 
-![Tile layout of run 20, drawn by make readme-picture](doc/images/qm_tile.png)
+![Tile layout of run 21, drawn by make readme-picture](doc/images/qm_tile.png)
 
-The picture is run 20's top, drawn with `make readme-picture`, with the
+The picture is run 21's top, drawn with `make readme-picture`, with the
 supply mesh, fill and signal routing left out: the four port partitions with
 their SRAM rows along the outer edges, the central partition between them,
 the channels, and the stations' cells above the central partition. One port
 partition with its 24 spare clusters (red) is drawn by `make spares-picture`:
 
-![Port partition of run 20 with its spare clusters](doc/images/qm_port_spares.png)
+![Port partition of run 21 with its spare clusters](doc/images/qm_port_spares.png)
 
-**Status: release 1.4 is signed off at every level, also under the release
-bars.** Run 20, `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit 1875f37, gave qm_port,
-qm_central and qm_tile SIGNOFF PASS, and every project check passed on the
-same build. The release mends the eight defects at the tile's pins that
-release 1.3 had (see "Closed and open"), each with a test in the bench list.
-The drain of a nearly full port is met by crediting 112 slots per VC on
-each receive link in place of 128, so that 64 of the port's 512 slots stay
-free for the choice of bank (Interface, "Receive link"; the specification,
-"Memory"). Probes beyond the bench's own cases show where the design still
-falls short, and "Closed and open" lists them. Figures come from run 20
-(`runs/19-bank-headroom.rst`) unless a row names another run; the run's
-figures are in `runs/signoff.csv`.
+**Status: release 1.5 is signed off at every level.** Run 21, `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone (layout at 0962f47, sign-off at
+bff718c, with the same RTL), gave qm_port, qm_central and qm_tile SIGNOFF
+PASS, and every project check passed on the same build.
+A run under the sign-off command's `--release` bars on run 21's build, at
+2e5c848 with the full bench, had not ended when these figures were
+written (see "Closed and open").
+The release keeps the cold flows beside a 4:1 hot spot at their rate when
+they draw their egress port per packet: the port's own detection no longer
+takes the last free way of a set, which it had filled with cold egress
+ports while the central partition's notification of the root was dropped
+(63.62% to 90.00% before, in a probe). It also mends a detection turn that
+one VC lost to another. Probes beyond the bench's own cases show where the
+design still falls short, and "Closed and open" lists them. Figures come
+from run 21 (`runs/21-reserved-way.rst`) unless a row names another run;
+the run's figures are in `runs/signoff.csv`.
 
 ## Targets against results
 
 | Target (the specification's) | Result | Source |
 |---|---|---|
-| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met: port +45.7 ps, central +27.2 ps, top +51.7 ps (the partitions by their views) | sign-off `slack` |
-| hold at FF (and SS, TT) | met: port +12.9 ps, central +11.4 ps, top +6.4 ps | sign-off `slack` |
-| flat timing across both levels | func and shift: setup +18.3 ps (SS), hold +8.4 ps (FF) and +33.9 ps (SS); the message inputs +13.1 ps (FF) and +33.9 ps (SS); between partitions +344.1 ps setup (SS), +94.7 ps hold (FF) | flat timing of `make views` |
+| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met: port +41.5 ps, central +27.2 ps, top +62.6 ps (the partitions by their views) | sign-off `slack` |
+| hold at FF (and SS, TT) | met: port +11.0 ps, central +11.4 ps, top +5.4 ps | sign-off `slack` |
+| flat timing across both levels | func and shift: setup +18.3 ps (SS), hold +8.5 ps (FF) and +34.4 ps (SS); the message inputs' hold +12.7 ps (FF) and +41.0 ps (SS); between partitions +314.4 ps setup (SS), +89.6 ps hold (FF) | flat timing of `make views` |
 | receive inputs 400 ps, link outputs 450 ps, tile outputs 560 ps, register port 40% | held by the top's constraints, every pin by its direction | sign-off `sdc`, `build/views/budgets.txt`, `doc/budgets.rst` |
-| utilization 52% per partition, at the floorplan, spare cells counted | met: port 51.92%, central 51.99%, in the outlines sized at RTL freeze; routed 57.3% and 64.3% | `scripts/check_floorplan.py` and sign-off `placement` |
+| utilization 52% per partition, at the floorplan, spare cells counted | met: port 51.88%, central 51.99%, in the outlines sized at RTL freeze; routed 57.3% and 64.3% | `scripts/check_floorplan.py` and sign-off `placement` |
 | die area (the specification's limits) | port 20,827 um2 (20,850), central 10,735.5 um2 (10,750), tile 157,959 um2 (159,500) | sign-off `goals` |
 | plain channels at most 12 um | 11.8 um | `doc/floorplan.rst` |
-| SLVT at most 25% of cells per level | port 13.3%, central 3.4%, top 1.6% | `scripts/check_targets.py` |
-| core clock insertion 595 ps from the corner pin | 471.5 ps (SS) | tap report |
-| skew 100 ps across both levels | 30.8 ps (SS), 24.5 ps (FF) | tap report |
-| tap-to-tap spread 25 ps | 12.3 ps (SS), 10.5 ps (FF) | tap report |
-| hold buffers within 10% of cell area | port 1.5%, central 3.0%, top 0.6% | `scripts/check_targets.py` |
-| static IR drop: 0.5% per partition, 2.0% at the top | port 0.34% (51.7 mW), central 0.30% (18.0 mW), top 1.63% with the partitions' power (230.9 mW in all) | sign-off `ir`, activity of the workload run |
+| SLVT at most 25% of cells per level | port 8.2%, central 3.4%, top 1.7% | `scripts/check_targets.py` |
+| core clock insertion 595 ps from the corner pin | 474.5 ps (SS) | tap report |
+| skew 100 ps across both levels | 32.8 ps (SS), 25.8 ps (FF) | tap report |
+| tap-to-tap spread 25 ps | 12.2 ps (SS), 11.2 ps (FF) | tap report |
+| hold buffers within 10% of cell area | port 1.6%, central 3.0%, top 0.8% | `scripts/check_targets.py` |
+| static IR drop: 0.5% per partition, 2.0% at the top | port 0.33% (51.4 mW), central 0.30% (18.0 mW), top 1.62% with the partitions' power (229.6 mW in all) | sign-off `ir`, activity of the workload run |
 | line rate under permutation traffic (99.9%) | 100.00% at eight seeds | bench `FIGURE line_rate_pct` |
-| cold flows beside a 4:1 victim (95%), in steady state | 100.00% on other outputs at each of eight seeds, 99.73% lowest on the victim's output; 100.00% beside a hot spot whose cold flows share outputs with it | bench `victim_rate_pct`, `victim_same_output_rate_pct`, `hot_spot_cold_worst_pct` |
-| an output under contention sends in at least 99.9% of the cycles in which it holds credits for waiting packets (Interface, "Latency and throughput") | 100.00% with all four ports toward one output (lowest of lengths 1, 2, 5, 16 and mixed), and 100.00% where the holder also serves another output; **missed** with one-flit packets from all four ports in `single_handover` (92.90% in run 20's bench, printed and not judged, see "Closed and open") | bench `output_contention_rate_pct`, `contention_holder_busy_pct` |
+| cold flows beside a 4:1 victim (95%), in steady state | 100.00% on other outputs at each of eight seeds, 99.73% lowest on the victim's output; 100.00% beside a hot spot whose cold flows share outputs with it, also when they draw their egress port per packet (seed 1); **missed** at one seed of 16 in that case (93.71% at seed 8, see "Closed and open") | bench `victim_rate_pct`, `victim_same_output_rate_pct`, `hot_spot_cold_worst_pct` |
+| an output under contention sends in at least 99.9% of the cycles in which it holds credits for waiting packets (Interface, "Latency and throughput") | 99.95% with all four ports toward one output (lowest of lengths 1, 2, 5, 16 and mixed), and 100.00% where the holder also serves another output; **missed** with one-flit packets from all four ports in `single_handover` (92.90% in run 21's bench, printed and not judged, see "Closed and open") | bench `output_contention_rate_pct`, `contention_holder_busy_pct` |
 | drain after a credit pause (99.9%) | 100.00% at 1, 2, 5 and 16 flits, and 100.00% at the output and the link with the port kept within 42 slots of its allotment | bench `stall_backlog_rate_pct`, `full_port_drain_rate_pct`, `full_port_drain_link_pct` |
 | a backlog split into an isolation queue (99.9%, design review DR-22) | 100.00% | bench `stall_isolated_rate_pct` |
 | a backlog in one bank (99.9%, DR-23) | 100.00% with the backlog wholly in one bank; **missed** when its later part lies in the bank that takes every write (92.75% to 57.73% in a probe, see "Closed and open") | bench `stall_one_bank_rate_pct` |
 | receive pin to tile output without contention, at most 13 cycles | 11 cycles | bench `latency_cycles` |
-| cells, about 116,000 placed | synthesized 30,448 per port, 36,975 central, 5,093 top; placed 36,853 per port, 46,495 central and 10,169 at the top | sign-off `size`, `placement` |
+| cells, about 116,000 placed | synthesized 30,407 per port, 36,975 central, 5,093 top; placed 36,840 per port, 46,495 central and 10,275 at the top | sign-off `size`, `placement` |
 | coverage, 90% of lines and branches | met: port 99.57% of lines and 98.67% of branches, central 99.32% and 98.98%, tile 99.53% and 98.87% | sign-off `coverage` |
-| mutants, 85% of 30 over all modules and 70% of 20 in control logic | met: port 26 of 30 (86.7%) and 18 of 20, central 29 of 30 and 16 of 20, tile 27 of 30 and 17 of 20 | sign-off `mutants` |
+| mutants, 85% of 30 over all modules and 70% of 20 in control logic | met: port 26 of 30 (86.7%) and 18 of 20, central 29 of 30 and 16 of 20, tile 27 of 30 and 17 of 20 (run 21) | sign-off `mutants` |
 
 The goals of release 1.3 still hold:
 
-| Goal of release 1.3 | Result, run 20 |
+| Goal of release 1.3 | Result, run 21 |
 |---|---|
-| spare clusters at every level, about 1% of the cell area (at least 0.5%), no row farther than about 25 um from one (at the top, no cell of its own logic) | port 24 clusters, 39.2 um2 (0.71% of its standard cells), farthest row 22.4 um; central 35, 57.2 um2 (0.83%), 13.7 um; top 19, 31.0 um2 (2.44% of its standard cells), farthest logic cell 15.1 um |
+| spare clusters at every level, about 1% of the cell area (at least 0.5%), no row farther than about 25 um from one (at the top, no cell of its own logic) | port 24 clusters, 39.2 um2 (0.71% of its standard cells), farthest row 22.4 um; central 35, 57.2 um2 (0.83%), 13.7 um; top 23, 37.6 um2 (2.92% of its standard cells), farthest logic cell 16.7 um |
 | `IDENTITY`'s low byte a revision that metal alone can set | eight `TIELOx1` cells drive it, each with a `TIEHIx1` beside it; 0x00, so `IDENTITY` reads 0x51430100 |
-| the top's hold buffers at or under 6% of its cell area | 0.6% |
+| the top's hold buffers at or under 6% of its cell area | 0.8% |
 | the receive link inputs back to -20 ps | -20 ps |
-| flat hold at least +5 ps at every corner, func and shift | +8.4 ps (FF), +33.9 ps (SS) |
+| flat hold at least +5 ps at every corner, func and shift | +8.5 ps (FF), +34.4 ps (SS) |
 | flat setup at SS at least +10 ps | +18.3 ps |
 
 ## Closed and open
@@ -95,32 +98,52 @@ release 1.3's RTL and passes now (`runs/18-pin-defects.rst`,
   (`full_port_drain`, 100.00% at the output and the link, 90.05% on release
   1.3), with 112 credits per VC.
 
-A race in the port's walkers (a descriptor pushed twice when a walker left
-its queue in the cycle of a scan) is mended too. It was seen only under a
-perturbed grant timing in a scratch copy of the RTL, and no test at the pins
-reaches it yet. Tests written to catch surviving mutants of the central
+Closed in release 1.5, each with a test that fails on a copy of the RTL
+without its change (`runs/21-reserved-way.rst`):
+
+- cold flows that draw their egress port per packet beside a 4:1 hot spot
+  keep their rate (a fourth round of `hot_spot_cold`, 100.00% at the
+  bench's seed, 49.90% to 79.62% before at seven seeds of eight), because
+  the port's own detection leaves the last free way of a set to the
+  central partition's notifications and the downstream messages
+  (`detect_reserve`);
+- the port's own detection gives every VC its turn (`detect_turns`);
+- the race in the port's walkers (a descriptor pushed twice when a walker
+  left its queue in the cycle of a scan step), mended in release 1.4, is
+  now reached at the pins (`walker_race`);
+- a core reset in mid-traffic leaves every port's queues empty for
+  detection (`reset_counts`).
+
+Tests written to catch surviving mutants of the central
 partition (`output_shares`, `single_handover`, `sparse_holder` in four
 rounds, `lapsed_turn`, `ended_turn` and `credit_steps`) each fail on a copy
 of the RTL with their mutant's change.
 
-Run 20 was `make signoff SIGNOFF_FLAGS=--record` in a clean clone at
-1875f37 with an empty build folder, from 07:03:45 to 08:37:38 UTC on
-2026-12-23 (1 h 34 min, on a machine shared with other runs). Verdicts:
+Run 21 was `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an
+empty build folder: layout at 0962f47 (12:33 to 12:42 UTC on 2026-12-23),
+sign-off at bff718c, whose RTL and layout inputs are the same (12:44 to
+about 15:13 UTC, on a machine shared with testbench runs). Verdicts:
 qm_port SIGNOFF PASS (28 passed), qm_central SIGNOFF PASS (27 passed),
 qm_tile SIGNOFF PASS (29 passed). The project's own checks passed on the
 same build: the four-state reset check, the scan shift through both
 partitions' chains, the targets check (17 of 17), the n-well check, the
 floorplan check at 52% with the spare cells, the spare check of every level
-and the metal revision check. `make central-equiv` proved the routed
-central partition of this layout equal to the RTL at its pins (run 19's
-build, whose DEFs equal run 20's).
+and the metal revision check. Run 21's bench did not yet hold
+`walker_race`, `detect_turns` and `reset_counts`.
+
+A run of `make signoff SIGNOFF_FLAGS=--release` on run 21's build at
+2e5c848, whose bench holds those three tests, started at 15:42 UTC. By
+17:09 UTC both partitions had passed every check but `mutants`, which was
+still running, including `bench` (15 and 16 items), `coverage`, `gatesim`
+and `drc`; the tile's release run had not started. No verdict of that run
+is claimed here.
 
 Open:
 
 - **An output under contention with one-flit packets** from all four ports
   (1.2 flits per cycle toward output 2, beside longer packets toward the
   other outputs) sends in 92.90% of the cycles in which a packet waits for
-  it (the simulator's bench at 1875f37), against the 99.9% of Interface,
+  it (run 21's bench), against the 99.9% of Interface,
   "Latency and throughput". `single_handover` prints this figure and judges
   only the packets' order and wholeness. Under heavier loads than the
   bench's (0.98 flits per cycle toward one output, a scratch copy of the
@@ -143,32 +166,34 @@ Open:
   192 rounds (99.74% and 99.78%, 3-flit packets), after the banks' free
   slots drifted 82 apart (the verification notes, "Bank headroom"). The
   bench's 2,000-cycle windows do not reach it.
-- Cold flows whose egress port is drawn per packet beside a hot spot kept
-  53.7% and 77.9% in a scratch run at run 18's RTL, because the ports' own
-  detection isolates them and their VC0 credits run out. No test of the
-  bench holds the case, and it was not measured again with 112 credits.
-- Mutant survivors: the central partition's one over all modules, bit 26
-  of a counter's read data, is reasoned in the verification notes (2^26
-  events, beyond any run of the bench). Its four in control logic, and the
-  port's and the top's survivors of run 20, are not reasoned yet.
-- DRC judges sampled windows only. A second draw of the top's windows
-  (`--seed 2`, on run 19's build, whose DEFs equal run 20's) passed; the
-  partitions had one draw each.
-- CI (`bash .ci/run`) passed all five steps in a fresh clone at 1875f37
-  with an empty HOME, in 23 minutes. Under the sign-off command's
-  `--release` bars, in a run of its own at 7dc990f on run 20's build
-  (`make signoff-levels SIGNOFF_FLAGS=--release`, 08:48 to 10:06 UTC),
-  qm_port, qm_central and qm_tile gave SIGNOFF PASS (29, 28 and 30 passed,
-  the recorded figures matching run 20's).
+- **Cold flows drawn per packet at some seeds**: the fourth round of
+  `hot_spot_cold`, run alone, kept 93.71% at seed 8 of 16 (98.17% or more
+  at the others). A port behind a busy output still detects cold egress
+  ports, and each new queue waits for that output's older packets (the
+  verification notes, "Open miss: cold flows drawn per packet"). The
+  bench runs the round at seed 1, which passes.
+- Mutant survivors: the port's six and three of the tile's in run 21, and
+  the central partition's one over all modules, are reasoned in the
+  verification notes. The port's survivor 32 shows a gap: no test measures
+  the share between two isolation queues of one port toward one output.
+  The central partition's four in control logic and the tile's 4, 93 and
+  100 are not reasoned.
+- DRC judges sampled windows only. A second draw (`--seed 2`) passed at the
+  top on run 19's build, and at the port and the central partition on run
+  21's layout.
+- CI (`bash .ci/run`) passed all five steps in a fresh clone at 2e5c848
+  with an empty HOME, in 33 minutes on a machine shared with a sign-off
+  run. A first attempt at 604eef5 lost its function step, which was
+  stopped by hand together with another run, and passed the other four.
 
 What the hand-off should know:
 
-- The worst setup paths at SS are partition inputs: at the port from
-  `rx_msg_ready` into the isolation table's pending Xon flags (+45.7 ps), at
-  the central partition from `xq3_flit_data[99]` into its crossbar's input
-  register (+27.2 ps). Both are judged against the partitions' budgets, and flat
-  timing across both levels keeps +18.3 ps, inside the allocator
-  (`u_allocator.promised[11]` to `promised[18]`).
+- The worst setup paths at SS: at the port from
+  `u_store.buffer_count` into `u_request.missing` (+41.5 ps, inside the
+  port), at the central partition from `xq3_flit_data[99]` into its
+  crossbar's input register (+27.2 ps). Flat timing across both levels
+  keeps +18.3 ps, from the register port's held address into the
+  configuration bus's partition select.
 - The central partition is about 1 um2 under 52% at the floorplan with its
   spares, and the port about 17 um2, so any growth of the central netlist
   breaks the target. Its outline is fixed at the one sized at RTL freeze,
@@ -176,27 +201,28 @@ What the hand-off should know:
 - The top's spares are about 3% of its standard-cell area, above the 1% of
   the partitions, because its own logic is small and spread along 390 um of
   channel, and the 25 um reach sets the count there. The spare check holds
-  the top to at least 17 clusters, the count of a trial build; run 20
-  placed 19, and the count follows the top's placement.
+  the top to at least 17 clusters, the count of a trial build; run 21
+  placed 23, and the count follows the top's placement.
 - The local trees are balanced on global routes, and the central
   partition's root padding is set for the port trees of the present
-  netlists (254.7 ps at SS): a change of either netlist needs that padding
+  netlists: a change of either netlist needs that padding
   checked again in the tap report.
 - DRC judges samples of windows that the sign-off command draws: 320 of
   1,600 windows at the top, 45 of 224 at the port and 36 of 117 at the
-  central partition in each draw, one draw at each level of run 20's
-  layout. A second draw at the top (`--seed 2`) also passed. The other windows were not checked.
+  central partition in each draw, one draw at each level of run 21's
+  layout, and a second draw (`--seed 2`) at each level. The other windows
+  were not checked.
 - The SRAM timing and power rest on the kit's typical-only macro views, so
   figures on macro paths are estimates, and the SRAM macros are empty cells
   in the GDS.
 - The locked cell ceilings (42,000, 40,000 and 24,000 cells) stand as the
   plan keeps them; the design holds about twice the requirements' cell
-  estimates (204,100 placed cells over all levels, against about
+  estimates (204,130 placed cells over all levels, against about
   116,000), with `ISO_QUEUES` at 8, its smallest allowed value.
 - Four mutants survive at the port, one at the central partition and
-  three at the top in the draws over all modules. The verification notes
-  reason the central partition's survivors; the port's and the top's
-  survivors of run 20 are not yet reasoned there one by one.
+  three at the top in the draws over all modules of run 21. The
+  verification notes reason the port's, the central partition's and two of
+  the top's.
 - The receive allotment is 112 credits per VC. An upstream that counts on
   128 credits per VC, as release 1.3's interface note gave, takes only the
   credits that the port returns, so it keeps to the new allotment, but its
@@ -204,7 +230,7 @@ What the hand-off should know:
 
 The sign-off's own notes name what it did not check or only estimated.
 The verification notes ("What the sign-off's notes leave out") go through
-every note of run 16's three reports; run 20's notes were not gone through
+every note of run 16's three reports; run 21's notes were not gone through
 one by one. In short:
 
 | Left out or estimated by the sign-off | Covered by a project check |
@@ -223,25 +249,25 @@ one by one. In short:
 | spacing of the clock nets' non-default rule, and fanout | none |
 | the reset pins, timed by `set_max_delay` alone | the four-state reset check, functionally only |
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit f85a751, the first that carries run 20's figures in
-`runs/signoff.csv`; the commits after it change documents only. Its RTL, bench, constraints and layout scripts are those
-of 1875f37, which run 20 built and judged: `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder
-(07:03:45 to 08:37:38 UTC on 2026-12-23), qm_port, qm_central and qm_tile SIGNOFF PASS. It mends the
-eight defects at the pins of release 1.3, credits 112 slots per VC on each
-receive link, and carries the tests and probe options named above.
-`runs/19-bank-headroom.rst` records the allotment's measurements, the probes
-and runs 19 and 20. Under `--release` (a run of its own at 7dc990f on run 20's build) every
-level gave SIGNOFF PASS. The hand-off views below are those that
-`make views` builds at this commit, run 20's, with the spare lists among
-them.
+Release 1.5 is commit 2e5c848, the first that carries run 21's figures in
+`runs/signoff.csv`; the commits after it change documents only. Its RTL,
+constraints and layout scripts are those of bff718c and 0962f47, which run
+21 built and judged with `make signoff SIGNOFF_FLAGS=--record` (every level
+SIGNOFF PASS). Its bench adds `walker_race`, `detect_turns` and
+`reset_counts` to run 21's. Its run under the release bars (above) gave no verdict by the time of
+writing. The release keeps the last
+free way of each isolation set for notifications and downstream messages,
+mends the detection turn, and carries the tests named above.
+`runs/21-reserved-way.rst` records the cause, the fix and run 21. The
+hand-off views below are those that `make views` builds at this commit, run
+21's, with the spare lists among them.
 
-Release 1.3 (commit bd74bbc, run 17) is the previous release and stays
-buildable from its commit, as do release 1.2 (commit 0699def, run 16) and
-release 1.1 (commit 9e54f76, run 14). Release 1.0 (commit 44c2be0, run 10)
-was not signed off.
+Release 1.4 (commit f85a751, run 20) is the previous release and stays
+buildable from its commit, as do release 1.3 (commit bd74bbc, run 17),
+release 1.2 (commit 0699def, run 16) and release 1.1 (commit 9e54f76, run
+14). Release 1.0 (commit 44c2be0, run 10) was not signed off.
 
 ## Building
 
