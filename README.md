@@ -22,9 +22,10 @@ partition with its 24 spare clusters (red) is drawn by `make spares-picture`:
 SIGNOFF_FLAGS=--record` from a clean clone (layout at 0962f47, sign-off at
 bff718c, with the same RTL), gave qm_port, qm_central and qm_tile SIGNOFF
 PASS, and every project check passed on the same build.
-A run under the sign-off command's `--release` bars on run 21's build, at
-2e5c848 with the full bench, had not ended when these figures were
-written (see "Closed and open").
+Under the sign-off command's `--release` bars, in a run of its own on run
+21's build at 2e5c848 with the full bench, qm_port gave SIGNOFF PASS (29
+passed); the central partition's and the tile's release verdicts had not
+come when this was written (see "Closed and open").
 The release keeps the cold flows beside a 4:1 hot spot at their rate when
 they draw their egress port per packet: the port's own detection no longer
 takes the last free way of a set, which it had filled with cold egress
@@ -132,11 +133,11 @@ and the metal revision check. Run 21's bench did not yet hold
 `walker_race`, `detect_turns` and `reset_counts`.
 
 A run of `make signoff SIGNOFF_FLAGS=--release` on run 21's build at
-2e5c848, whose bench holds those three tests, started at 15:42 UTC. By
-17:09 UTC both partitions had passed every check but `mutants`, which was
-still running, including `bench` (15 and 16 items), `coverage`, `gatesim`
-and `drc`; the tile's release run had not started. No verdict of that run
-is claimed here.
+2e5c848, whose bench holds those three tests, started at 15:42 UTC. qm_port
+gave SIGNOFF PASS (29 passed) at about 17:14 UTC. By 17:22 UTC the central
+partition had passed every check but `mutants`, which was still running,
+including `bench` (15 items), `coverage`, `gatesim` and `drc`, and the
+tile's release run had not started. No verdict is claimed for those two.
 
 Open:
 
@@ -256,8 +257,8 @@ Release 1.5 is commit 2e5c848, the first that carries run 21's figures in
 constraints and layout scripts are those of bff718c and 0962f47, which run
 21 built and judged with `make signoff SIGNOFF_FLAGS=--record` (every level
 SIGNOFF PASS). Its bench adds `walker_race`, `detect_turns` and
-`reset_counts` to run 21's. Its run under the release bars (above) gave no verdict by the time of
-writing. The release keeps the last
+`reset_counts` to run 21's. Under the release bars (above) qm_port gave SIGNOFF PASS, and the other
+two levels had no verdict by the time of writing. The release keeps the last
 free way of each isolation set for notifications and downstream messages,
 mends the detection turn, and carries the tests named above.
 `runs/21-reserved-way.rst` records the cause, the fix and run 21. The
