@@ -268,9 +268,42 @@ module qm_allocator
     end
   end
 
+  // PORT BUSY
+  // A port is busy while a flit granted to it before would still be unread when the head of a grant in
+  // this cycle could be read, two cycles on. Such a port reads that flit first, so it would delay a new
+  // head at the output. The flag is the drain rule of the holder applied to the port's own registers.
+  logic [PORTS-1:0] port_busy;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_busy[p] = ~(read_steady_q[p] & (flit_passed[p] ? port_ready[p] : port_low[p]) & recent_ok[p]
+                       & (recent_partial[p] == '0));
+    end
+  end
+
+  // Rank of the ports at each output: ports that are not busy first, then round-robin from the port
+  // after the holder. The masks come from registers alone, so the arbitration below is one level of
+  // masking over the eligible requests.
+  logic [OUTPUTS-1:0][PORTS-1:0][PORTS-1:0] ahead;   // ports ranked before each port
+
+  always_comb begin
+    for (int o = 0; o < OUTPUTS; o++) begin
+      for (int k = 0; k < PORTS; k++) begin
+        for (int j = 0; j < PORTS; j++) begin
+          logic [1:0] distance_j;
+          logic [1:0] distance_k;
+          distance_j = 2'(j) - holder[o] - 2'd1;
+          distance_k = 2'(k) - holder[o] - 2'd1;
+          ahead[o][k][j] = (j != k) && ({port_busy[j], distance_j} < {port_busy[k], distance_k});
+        end
+      end
+    end
+  end
+
   logic [OUTPUTS-1:0][PORTS-1:0] offer;
   logic [OUTPUTS-1:0]            hold;
   logic [OUTPUTS-1:0]            turn_end;
+  logic [OUTPUTS-1:0]            open;   // the output may go to a new port
 
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
@@ -291,29 +324,53 @@ module qm_allocator
       hold[o] = turn_open[o] & holder_eligible
               & (~others | (~turn_flits[o][TURN_BITS-1] & holder_own[o] & ~holder_pulled));
       turn_end[o] = turn_open[o] & others & (~holder_wanted | turn_flits[o][TURN_BITS-1] | ~holder_own[o]);
-      if (hold[o]) begin
-        offer[o] = holder_onehot;
-      end else if (!busy || drained[o]) begin
-        offer[o] = round_robin(eligible[o], holder[o] + 2'd1);
-      end else begin
-        offer[o] = '0;
+      open[o] = ~hold[o] & (~busy | drained[o]);
+      for (int k = 0; k < PORTS; k++) begin
+        if (hold[o]) begin
+          offer[o][k] = holder_onehot[k];
+        end else begin
+          offer[o][k] = open[o] & eligible[o][k] & ~|(eligible[o] & ahead[o][k]);
+        end
       end
     end
   end
 
   // INPUT ARBITRATION
+  // Each port takes one of its offers round-robin. An open output whose offer was declined has a second
+  // chance in the same cycle: a port without an offer picks round-robin among the open outputs for which
+  // it is eligible, and each such output grants the best-ranked port that picked it. The pick depends on
+  // the eligible requests only, so it settles beside the offers.
   logic [PORTS-1:0][OUTPUTS-1:0] offered;
+  logic [PORTS-1:0][OUTPUTS-1:0] accepted;
+  logic [PORTS-1:0][OUTPUTS-1:0] second_pick;
+  logic [OUTPUTS-1:0][PORTS-1:0] second_picked;
+  logic [OUTPUTS-1:0]            taken;
+  logic [OUTPUTS-1:0][PORTS-1:0] second_grant;
   logic [PORTS-1:0][OUTPUTS-1:0] chosen;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
+      logic [OUTPUTS-1:0] spare;
       for (int o = 0; o < OUTPUTS; o++) begin
         offered[p][o] = offer[o][p];
+        spare[o] = eligible[o][p] & open[o];
       end
-      chosen[p] = round_robin(offered[p], input_pointer[p]);
+      accepted[p] = round_robin(offered[p], input_pointer[p]);
+      second_pick[p] = round_robin(spare, input_pointer[p]) & {OUTPUTS{~|offered[p]}};
     end
     for (int o = 0; o < OUTPUTS; o++) begin
+      taken[o] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
+        taken[o] = taken[o] | accepted[p][o];
+        second_picked[o][p] = second_pick[p][o];
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        second_grant[o][p] = ~taken[o] & second_picked[o][p] & ~|(second_picked[o] & ahead[o][p]);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        chosen[p][o] = accepted[p][o] | second_grant[o][p];
         grant[o][p] = chosen[p][o];
       end
     end
@@ -637,6 +694,8 @@ module qm_allocator
       tail_valid_q[p] |-> (unreported[p][tail_output_q[p]] != '0));
     reports_complete: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       (port_flits[p] == '0) |-> (unreported[p] == '0));
+    one_grant_per_port: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      $onehot0(chosen[p]));
   end
 
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_check
@@ -652,6 +711,10 @@ module qm_allocator
       $onehot0(grant[o]));
     no_grant_while_discarding: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       discard[o] |-> (grant[o] == '0));
+    hold_grants_holder: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      hold[o] |-> ((grant[o] & ~(4'b0001 << holder[o])) == '0));
+    new_holder_once_drained: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      ((|grant[o]) && !hold[o]) |-> open[o]);
   end
 `endif
 
