@@ -695,9 +695,11 @@ those whose tail has not yet passed its input register.
   whole length. Those
   flits follow the current packet through the same port, so the output stays
   busy without a gap.
-* Otherwise the output grants the next port in round-robin order that has a
-  request it can serve, once the holder has drained (below), and that port
-  then holds it for a turn.
+* Otherwise, once the holder has drained (below), the output offers itself
+  to the first port in its order that has a request it can serve, and the
+  port that takes it then holds it for a turn. Ports that are not busy come
+  first in that order, and within each group the order is round-robin from
+  the port after the holder.
 * A turn lasts while the holder has a request that the output can serve, up
   to 64 flits, which keeps the ports' shares fair. It ends early when another
   port has such a request and the holder's latest grant went to another
@@ -710,15 +712,23 @@ those whose tail has not yet passed its input register.
   credits on that request's VC. After a grant for this output the holder's
   input arbitration ranks this output last, so the holder would take the
   other output and leave this one idle. The output is handed over instead.
-* Each port receives at most one grant per cycle. Ports take turns
-  round-robin among the outputs that want to grant them.
+* Each port receives at most one grant per cycle. A port takes one of the
+  outputs offered to it, round-robin.
+* An output that is not held for a turn and whose holder has drained may
+  change port. When no port takes its offer, it has a second chance in the
+  same cycle. Every port that received no offer picks, round-robin, one of
+  the outputs that may change port and can serve a request of it. Each such
+  output grants the first port in its order among those that picked it.
 * Each port has a count of the flits granted to it that have not yet passed
   its crossbar input register. A port is granted only while that count is at
   most five. Three of those flits are already read and on their way, so the
   grant reaches the port as it reads its last two flits, and the next packet
-  follows without a gap. An output is not reserved by a port that is still
-  busy with packets for other outputs, because the port reads its packets in
-  grant order and the output would stand idle meanwhile.
+  follows without a gap.
+* A port is busy while the drain conditions below do not hold for all of its
+  granted flits, because a grant to it would then be read later than two
+  cycles on. The port reads its packets in grant order, so an output
+  reserved by a busy port would stand idle meanwhile. Such a port is offered
+  an output only when no port that is not busy can be served.
 
 A head granted to a new port reaches the crossbar input five cycles after the
 grant at the earliest (the grant registers of both partitions, the read and
