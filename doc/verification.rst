@@ -731,6 +731,28 @@ Tests and runs
        miss: cold flows drawn per packet").
      -
      - ``hot_spot_cold_worst_pct``
+   * - ``hot_spot_drawn``
+     - The rule of the requirements that flows beside an egress port
+       oversubscribed 4:1 keep 95% of their offered rate, which the
+       interface note ("Latency and throughput") states with isolation
+       enabled. Registers keep their reset values and packets of 1 to 16
+       flits are drawn per packet. Every link sends toward egress port 3
+       on VC2 at 0.25 flits per cycle while output 0 frees VC2 slots at
+       0.25 per cycle. The cold flows run at 0.35 and 0.20 toward outputs 1
+       and 2 (link 0), 2 and 3 (link 1), 3 and 1 (link 2), and 1 and 0
+       (link 3, the last on VC3), all others on VC2, and each cold packet
+       draws its egress port among those of its output other than the hot
+       one. The upstream holds the flows in Xoff and starts the flows
+       that it has not isolated first. Later draws take the hot egress
+       port and VC at random and move the cold flows with them, their
+       outputs by the hot output and their VCs by the hot VC. Four draws
+       (``+spot_draws``), each from its own power-up. Over 6,000 cycles
+       after 2,500 of settling, every cold flow must keep 95% of its
+       offered rate. On the RTL of a2535f6 it fails in every draw, at
+       73.62% in the last run of the list (seed 1) and at 56.01% run alone
+       at seed 1 (see "Open miss: cold flows drawn per packet").
+     -
+     - ``hot_spot_drawn_worst_pct``
    * - ``full_port_drain``
      - Link p sends packets of one length on the four VCs in turn, each
        whole, toward output o, whose downstream returns no credit from the
@@ -789,10 +811,11 @@ and in a shared run, so each run is a case of its own.
        ``port_messages``, ``workload``, ``xoff_xon_release``
    * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
      - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
-   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset,hot_spot_cold,credit_steps``
+   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset,hot_spot_cold,credit_steps,hot_spot_drawn``
      - ``registers``, ``reg_inflight_reset``, ``iso_refill``,
        ``full_resume``, ``root_tokens``, ``output_credits``, ``peer_ways``,
-       ``reg_read_core_reset``, ``hot_spot_cold``, ``credit_steps``
+       ``reg_read_core_reset``, ``hot_spot_cold``, ``credit_steps``,
+       ``hot_spot_drawn``
 
 The stall backlogs of DR-22 and DR-23 run on their own, so that the listed
 miss of ``stall_isolated`` does not hide the figure of ``stall_backlog``.
@@ -883,6 +906,11 @@ phase as its figure, and each phase must meet the limit on its own.
      - every cold flow of four rounds
      - 6,000 cycles right after 2,500 cycles of settling
      - 95% for every flow
+   * - ``hot_spot_drawn_worst_pct``
+     - every cold flow of four draws of the hot egress port and VC, each
+       from its own power-up
+     - 6,000 cycles right after 2,500 cycles of settling
+     - 95% for every flow
    * - ``full_port_drain_rate_pct``, ``full_port_drain_link_pct``
      - 2, 2, 2, 2, 1 and 5 flits, each from its own power-up
      - 2,000 cycles from 200 cycles after the first flit out after the pause
@@ -944,6 +972,9 @@ half the allotment. N must lie between 16 and 112, or the test fails. On
 commit 532a2e8, ``+test=stall_one_bank +one_bank_flits=64`` gave 92.75% at
 1, 2 and 4 flits and 100.00% at 16 flits, so the test fails. The default
 backlog of 56 flits passes, while 57 one-flit packets already give 91.94%.
+
+``+spot_draws=N`` sets the number of draws of ``hot_spot_drawn`` to N in
+place of four. The first draw always takes egress port 3 on VC2.
 
 Results
 -------
@@ -1202,6 +1233,31 @@ trades these false detections for later detection at the inputs, and we
 have left the reset value at 64. A design that lets a new queue wait only
 for the older flits of its own key would remove the cause, at the cost of
 a count per queue and key.
+
+``hot_spot_drawn`` holds the case with packets of 1 to 16 flits on VC2
+beside a hot spot on the same VC. On the RTL of a2535f6 every draw misses
+the bar:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Draws (hot egress port and VC)
+     - Worst cold flow per draw
+   * - last run of the list, seed 1
+     - 3 and VC2, 14 and VC1, 30 and VC0, 57 and VC3
+     - 87.67%, 73.62%, 88.06%, 78.16%
+   * - alone, seed 1, ``+spot_draws=8``
+     - 3 and VC2, 44 and VC2, 58 and VC3, 15 and VC3, 30 and VC3, 29 and
+       VC3, 27 and VC2, 45 and VC0
+     - 80.47%, 86.72%, 78.04%, 56.01%, 92.83%, 79.33%, 87.72%, 84.31%
+
+In the first draw alone, link 0's cold flows on VC2 kept 91.13% (toward
+output 1) and 81.77% (toward output 2), and link 2's flow toward output 3
+kept 80.47%, while output 1 sent in 5,086 of the 5,864 cycles in which a
+packet waited for it. With the hot flows taken out (a scratch copy of the
+testbench, seed 1, eight draws) every cold flow kept 98.43% or more, so
+the bar is within reach of the cold traffic alone.
 
 Closed miss: a detection turn skipped
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

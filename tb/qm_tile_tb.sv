@@ -212,6 +212,7 @@ module qm_tile_tb;
   bit stream_cold[4][8];
   int stream_hop1[4][8];                    // -1 for a second hop of 0 or 1
   int stream_span[4][8];                    // egress ports drawn per output
+  int stream_avoid[4][8];                   // egress port never drawn, -1 for none
   int stream_max_gap[4][8];                 // idle cycles between flits, drawn up to this
   int stream_pointer[4];
   bit link_interleave[4];
@@ -242,6 +243,7 @@ module qm_tile_tb;
   int drain_window = 2000;                  // measured cycles per round of full_port_drain
   bit drain_all_lengths = 0;                // full_port_drain takes every length from 1 to 16
   int one_bank_flits = ALLOTMENT / 2;       // VC0 backlog of stall_one_bank
+  int spot_draws = 4;                       // hot egress ports and VCs drawn by hot_spot_drawn
   bit upstream_on[4];                       // rx_link_up and tx_ready for the next falling edge
   bit downstream_on[4];
 
@@ -396,6 +398,7 @@ module qm_tile_tb;
         stream_cold[p][s] = 0;
         stream_hop1[p][s] = -1;
         stream_span[p][s] = 16;
+        stream_avoid[p][s] = -1;
         stream_max_gap[p][s] = 0;
       end
       link_interleave[p] = 0;
@@ -418,8 +421,10 @@ module qm_tile_tb;
     int output_number;
     qm_packet packet;
     output_number = stream_output[p][s] >= 0 ? stream_output[p][s] : random_range(0, 3);
-    egress = stream_egress[p][s] >= 0 ? stream_egress[p][s]
-             : output_number * 16 + random_range(0, stream_span[p][s] - 1);
+    do
+      egress = stream_egress[p][s] >= 0 ? stream_egress[p][s]
+               : output_number * 16 + random_range(0, stream_span[p][s] - 1);
+    while (egress == stream_avoid[p][s]);
     packet = make_packet(p, pick_vc(stream_vc_mask[p][s]), length, egress);
     // few route keys per link and VC, so that the order check meets each key often
     packet.set_hop(packet.pointer + 1, stream_hop1[p][s] >= 0 ? stream_hop1[p][s] : random_range(0, 1));
@@ -6140,6 +6145,85 @@ module qm_tile_tb;
     $display("FIGURE hot_spot_cold_worst_pct %0.2f", lowest);
   endtask
 
+  // COLD FLOWS DRAWN PER PACKET BESIDE A HOT SPOT
+  // Registers at their reset values and packets of 1 to 16 flits. Every link
+  // sends toward the hot egress port at a quarter of a flit per cycle, four
+  // times what its downstream frees on that VC, and two cold flows, each of
+  // whose packets draws its egress port among those of its output other than
+  // the hot one. The first draw takes egress port 3 and VC2. Later draws take
+  // the hot port and VC at random and move the cold flows with them, their
+  // outputs by the hot output and their VCs by the hot VC.
+  task automatic test_hot_spot_drawn();
+    int cold_output[4][2] = '{'{1, 2}, '{2, 3}, '{3, 1}, '{1, 0}};
+    int cold_rate[2] = '{350, 200};
+    int hot_egress;
+    int hot_output;
+    int hot_vc;
+    int vc;
+    int target;
+    longint wanted;
+    longint busy;
+    longint growth;
+    real worst;
+    real lowest;
+    string what;
+    if (spot_draws < 1) begin
+      fail($sformatf("%0d draws of the hot spot", spot_draws));
+      return;
+    end
+    watchdog_cycles = spot_draws * 25000;
+    lowest = 100.0;
+    for (int draw = 0; draw < spot_draws; draw++) begin
+      if (draw > 0)
+        restart_bench();
+      hot_egress = draw == 0 ? 3 : random_range(0, 63);
+      hot_vc = draw == 0 ? 2 : random_range(0, 3);
+      hot_output = hot_egress / 16;
+      what = $sformatf("draw %0d, hot egress port %0d on vc %0d", draw, hot_egress, hot_vc);
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 64, 1);
+      set_downstream(hot_output, hot_vc, 64, 4);
+      power_up();
+      favour_open = 1;
+      for (int p = 0; p < 4; p++) begin
+        fixed_flow(p, 0, hot_vc, hot_output, 250, 1);
+        stream_max_length[p][0] = 16;
+        stream_egress[p][0] = hot_egress;
+        for (int c = 0; c < 2; c++) begin
+          vc = (hot_vc + (p == 3 && c == 1 ? 1 : 0)) % 4;
+          target = (cold_output[p][c] + hot_output) % 4;
+          fixed_flow(p, c + 1, vc, target, cold_rate[c], 1);
+          stream_max_length[p][c + 1] = 16;
+          stream_avoid[p][c + 1] = hot_egress;
+          stream_cold[p][c + 1] = 1;
+        end
+      end
+      wait_cycles(2500);
+      open_flow_window();
+      busy_window((hot_output + 1) % 4, 6000, wanted, busy);
+      note($sformatf("%s: output %0d sent in %0d of the %0d cycles in which a packet waited for it", what,
+                     (hot_output + 1) % 4, busy, wanted));
+      for (int p = 0; p < 4; p++)
+        stream_rate[p][0] = 0;
+      worst = worst_stream(what, growth);
+      for (int p = 0; p < 4; p++)
+        note($sformatf("%s: receive link %0d: %0d isolation, %0d Xoff, %0d Xon, %0d release messages", what, p,
+                       tracker[p].count[1], tracker[p].count[3], tracker[p].count[4], tracker[p].count[2]));
+      note($sformatf("%s: worst cold flow at %0.2f%%", what, worst));
+      if (worst < lowest)
+        lowest = worst;
+      if (worst < 95.0)
+        fail($sformatf("%s: a cold flow kept only %0.2f%% of its offered rate beside the hot spot", what, worst));
+      clear_streams();
+      discard_unsent();
+      set_downstream(hot_output, hot_vc, 64, 1);
+      drain(40000);
+      check_counters();
+    end
+    $display("FIGURE hot_spot_drawn_worst_pct %0.2f", lowest);
+  endtask
+
   // DRAIN OF A NEARLY FULL PORT
   // Output o returns no credit from the power-up until port p holds all
   // but 42 flits of its allotment, while link p sends packets of one length
@@ -6308,6 +6392,7 @@ module qm_tile_tb;
       "lapsed_turn": test_lapsed_turn();
       "ended_turn": test_ended_turn();
       "hot_spot_cold": test_hot_spot_cold();
+      "hot_spot_drawn": test_hot_spot_drawn();
       "detect_reserve": test_detect_reserve();
       "detect_turns": test_detect_turns();
       "full_port_drain": test_full_port_drain();
@@ -6326,6 +6411,7 @@ module qm_tile_tb;
     void'($value$plusargs("drain_window=%d", drain_window));
     drain_all_lengths = $test$plusargs("drain_all_lengths");
     void'($value$plusargs("one_bank_flits=%d", one_bank_flits));
+    void'($value$plusargs("spot_draws=%d", spot_draws));
     init_bench();
     start = 0;
     for (int i = 0; i <= test_list.len(); i++)
