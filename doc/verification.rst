@@ -673,15 +673,33 @@ Tests and runs
      -
    * - ``single_handover``
      - Every link sends one-flit packets toward output 2 on a VC of its own
-       at 0.30 flits per cycle, 1.2 in all, and packets of 2 to 5 flits at
+       at 0.30 flits per cycle, 1.2 in all, and packets of 1 to 4 flits at
        0.25 toward another output. The holders of output 2 change often
        while their granted flits stand near five, and the scoreboard and the
        crossbar's assertions judge the 2,000 cycles after 500 of start. The
-       output's share of the cycles in which a whole packet waits for it with
-       credit is printed, not judged. It is 92.90% in the bench of runs 20 and 21,
-       short of the 99.9% that the contention rule asks.
+       output must send a flit in 99.9% of the cycles in which a whole packet
+       has waited for it with credit for 20 cycles since its tail came in,
+       the contention rule of the interface note ("Latency and
+       throughput"). On the RTL of a2535f6 it fails at 92.90% (seed 1, alone
+       and in the contention run).
      -
+     - ``single_handover_busy_pct``
+   * - ``single_offer``
+     - The contention rule of the interface note ("Latency and
+       throughput"), with one offer of an output taken by another output
+       at the same port. Every link sends one-flit VC0 packets toward
+       output 2 at 0.30 flits per cycle, 1.2 in all, so that packets for
+       output 2 wait in every port, and VC1 packets of 2 to 16 flits at
+       0.25 toward output 0 (link 0), 1 (link 1), 3 (link 2), and 0 or 3
+       drawn per packet (link 3). Downstreams hold 128 slots per VC and
+       drain at once. Over 3,000 cycles after 1,500 of start, output 2
+       must send a flit in 99.9% of the cycles in which a whole packet has
+       waited for it with credit for 20 cycles since its tail came in.
+       Three rounds, each from its own power-up. On the RTL of a2535f6 it
+       fails in every round, at 99.63% in the contention run (seed 1) and
+       99.70% alone at seed 1.
      -
+     - ``single_offer_busy_pct``
    * - ``sparse_holder``
      - One-flit packets in four rounds, each from its own power-up, in
        which ports 0, 1, 2 and 3 hold outputs 0, 2, 1 and 3. In the round of
@@ -780,11 +798,11 @@ and in a shared run, so each run is a case of its own.
      - Tests
    * - ``+test=workload``
      - ``workload``
-   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder,lapsed_turn,ended_turn``
+   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder,lapsed_turn,ended_turn,single_offer``
      - ``output_contention``, ``handover_gap``, ``stall_backlog``,
        ``open_ways``, ``contention_holder``, ``output_shares``,
        ``single_handover``, ``sparse_holder``, ``lapsed_turn``,
-       ``ended_turn``
+       ``ended_turn``, ``single_offer``
    * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain``
      - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``,
        ``full_port_drain``
@@ -902,6 +920,17 @@ phase as its figure, and each phase must meet the limit on its own.
      - every flow of both rounds
      - as above
      - a figure only, each flow is held to at most 24 more waiting flits
+   * - ``single_handover_busy_pct``
+     - one-flit packets toward output 2 from every link, beside packets of
+       one to four flits toward other outputs
+     - 2,000 cycles after 500 of start, counting only the cycles in which
+       a whole packet has waited 20 cycles with credit
+     - 99.9%
+   * - ``single_offer_busy_pct``
+     - as above with packets of 2 to 16 flits toward other outputs, three
+       rounds
+     - 3,000 cycles after 1,500 of start, counted as above
+     - 99.9% in every round
    * - ``hot_spot_cold_worst_pct``
      - every cold flow of four rounds
      - 6,000 cycles right after 2,500 cycles of settling

@@ -5830,7 +5830,7 @@ module qm_tile_tb;
 
   // ONE-FLIT HANDOVERS
   // Every link sends one-flit packets toward output 2 on a VC of its own, 1.2
-  // flits per cycle in all, beside packets of 2 to 5 flits toward another
+  // flits per cycle in all, beside packets of 1 to 4 flits toward another
   // output. The holders of output 2 change often while their counts of
   // granted flits stand near five, and every change must wait until the
   // holder's flits for the output have passed.
@@ -5848,13 +5848,69 @@ module qm_tile_tb;
     end
     wait_cycles(500);
     busy_window(2, 2000, wanted, busy);
-    // The rate is reported and not judged, because this traffic leaves the
-    // output idle in about 7% of the cycles with a waiting packet.
     note($sformatf("output 2 sent in %0d of the %0d cycles in which a packet waited for it", busy, wanted));
+    $display("FIGURE single_handover_busy_pct %0.2f", wanted == 0 ? 100.0 : percent(busy, wanted));
+    if (wanted == 0)
+      fail("no packet waited for output 2, the test needs a backlog");
+    else if (percent(busy, wanted) < 99.9)
+      fail($sformatf("output 2 idle in %0d cycles in which a whole packet waited for it with credit", wanted - busy));
     clear_streams();
     discard_unsent();
     drain();
     check_counters();
+  endtask
+
+  // ONE OFFER PER OUTPUT AND CYCLE
+  // Every link sends one-flit VC0 packets toward output 2 at 0.3 flits per
+  // cycle, 1.2 in all, so that packets for output 2 wait in every port, and
+  // VC1 packets of 2 to 16 flits at 0.25 toward another output: link 0
+  // toward output 0, link 1 toward 1, link 2 toward 3 and link 3 toward 0 or
+  // 3. A port that output 2 offers to may take its other output in the same
+  // cycle, and another waiting port must still be granted.
+  task automatic test_single_offer();
+    longint wanted;
+    longint busy;
+    real rate;
+    real lowest;
+    watchdog_cycles = 60000;
+    lowest = 100.0;
+    // three rounds, each from its own power-up with its own draws of lengths
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0)
+        restart_bench();
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      power_up();
+      for (int p = 0; p < 4; p++)
+        fixed_flow(p, 0, 0, 2, 300, 1);
+      fixed_flow(0, 1, 1, 0, 250, 2);
+      fixed_flow(1, 1, 1, 1, 250, 2);
+      fixed_flow(2, 1, 1, 3, 250, 2);
+      // link 3 draws output 0 or 3 per packet from two streams of half the rate
+      fixed_flow(3, 1, 1, 0, 125, 2);
+      fixed_flow(3, 2, 1, 3, 125, 2);
+      for (int p = 0; p < 4; p++)
+        for (int s = 1; s < 3; s++)
+          stream_max_length[p][s] = 16;
+      wait_cycles(1500);
+      busy_window(2, 3000, wanted, busy);
+      rate = wanted == 0 ? 100.0 : percent(busy, wanted);
+      note($sformatf("round %0d: output 2 sent in %0d of the %0d cycles in which a packet waited for it", round,
+                     busy, wanted));
+      if (rate < lowest)
+        lowest = rate;
+      if (wanted == 0)
+        fail($sformatf("round %0d: no packet waited for output 2, the test needs a backlog", round));
+      else if (rate < 99.9)
+        fail($sformatf("round %0d: output 2 idle in %0d cycles in which a whole packet waited for it with credit",
+                       round, wanted - busy));
+      clear_streams();
+      discard_unsent();
+      drain();
+      check_counters();
+    end
+    $display("FIGURE single_offer_busy_pct %0.2f", lowest);
   endtask
 
   // HOLDER WITH SPARSE GRANTS
@@ -6388,6 +6444,7 @@ module qm_tile_tb;
       "output_shares": test_output_shares();
       "credit_steps": test_credit_steps();
       "single_handover": test_single_handover();
+      "single_offer": test_single_offer();
       "sparse_holder": test_sparse_holder();
       "lapsed_turn": test_lapsed_turn();
       "ended_turn": test_ended_turn();
