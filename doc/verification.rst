@@ -653,6 +653,23 @@ Tests and runs
      -
      - ``contention_holder_busy_pct``,
        ``contention_holder_worst_flow_pct``
+   * - ``granted_elsewhere``
+     - The contention rule of the interface note ("Latency and
+       throughput") and the rule of the specification ("Allocator and
+       crossbar") that an output is not reserved by a port still busy
+       with packets for other outputs. Packets of 1 to 16 flits drawn per
+       packet, each sent whole, with 128 credits per VC on every output.
+       Links 0, 1 and 2 send toward output 2 at 0.34 (VC2), 0.36 and 0.26
+       (VC0), and links 0 and 2 also toward output 0 at 0.30 (VC0 and
+       VC1). Over 5,000 cycles after 1,500 of start, output 2 must send a
+       flit in 99.9% of the cycles in which whole packets for it, with
+       credit, have waited in two ports or more for more than 13 cycles
+       since their tails came in. Six rounds, each from its own power-up
+       with its own draws of lengths. On the RTL of a2535f6 it fails in
+       every round, 98.39% in the contention run (seed 1, 1 to 13 idle
+       cycles in 634 to 858 counted) and 98.28% alone at seed 1.
+     -
+     - ``granted_elsewhere_busy_pct``
    * - ``output_shares``
      - Links 0 and 1 keep a backlog of one-flit packets toward output 0 on
        VC0. Over 1,000 cycles each link must get at least 45% of the output,
@@ -798,11 +815,11 @@ and in a shared run, so each run is a case of its own.
      - Tests
    * - ``+test=workload``
      - ``workload``
-   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder,lapsed_turn,ended_turn,single_offer``
+   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder,lapsed_turn,ended_turn,single_offer,granted_elsewhere``
      - ``output_contention``, ``handover_gap``, ``stall_backlog``,
        ``open_ways``, ``contention_holder``, ``output_shares``,
        ``single_handover``, ``sparse_holder``, ``lapsed_turn``,
-       ``ended_turn``, ``single_offer``
+       ``ended_turn``, ``single_offer``, ``granted_elsewhere``
    * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain``
      - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``,
        ``full_port_drain``
@@ -920,6 +937,13 @@ phase as its figure, and each phase must meet the limit on its own.
      - every flow of both rounds
      - as above
      - a figure only, each flow is held to at most 24 more waiting flits
+   * - ``granted_elsewhere_busy_pct``
+     - toward output 2 from three ports, two of them also toward output 0,
+       six rounds
+     - 5,000 cycles after 1,500 of start, counting only the cycles in which
+       whole packets have waited with credit in two ports or more for more
+       than 13 cycles
+     - 99.9% in every round
    * - ``single_handover_busy_pct``
      - one-flit packets toward output 2 from every link, beside packets of
        one to four flits toward other outputs

@@ -6124,6 +6124,88 @@ module qm_tile_tb;
     $display("FIGURE contention_holder_worst_flow_pct %0.2f", lowest_flow);
   endtask
 
+  // OUTPUT OFFERED TO A PORT JUST GRANTED ANOTHER
+  // Packets of 1 to 16 flits drawn per packet, each sent whole, with 128
+  // credits per VC on every output. Links 0, 1 and 2 send toward output 2 at
+  // 0.34 (VC2), 0.36 and 0.26 (VC0), and links 0 and 2 also toward output 0
+  // at 0.30 (VC0 and VC1). A port granted output 0 must not be given output
+  // 2 while another port waits for it. Six rounds, each from its own
+  // power-up with its own draws of lengths.
+  function automatic int waiting_ports(int o, int age);
+    qm_packet packet;
+    bit [3:0] ports;
+    ports = '0;
+    foreach (board.expected[id]) begin
+      packet = board.expected[id];
+      if (output_of(packet.egress()) == o && packet.sent == packet.length && packet.delivered == 0
+          && !packet.discardable && cycle - packet.last_in_cycle > age
+          && downstream[o].given[packet.vc] >= packet.length)
+        ports[packet.link] = 1'b1;
+    end
+    return population(32'(ports));
+  endfunction
+
+  task automatic test_granted_elsewhere();
+    longint wanted;
+    longint busy;
+    longint counted;
+    longint growth;
+    real rate;
+    real lowest;
+    string what;
+    watchdog_cycles = 60000;
+    lowest = 100.0;
+    for (int round = 0; round < 6; round++) begin
+      if (round > 0)
+        restart_bench();
+      what = $sformatf("round %0d", round);
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      power_up();
+      fixed_flow(0, 0, 2, 2, 340, 1);
+      fixed_flow(0, 1, 0, 0, 300, 1);
+      fixed_flow(1, 0, 0, 2, 360, 1);
+      fixed_flow(2, 0, 0, 2, 260, 1);
+      fixed_flow(2, 1, 1, 0, 300, 1);
+      for (int p = 0; p < 3; p++)
+        for (int s = 0; s < 2; s++)
+          stream_max_length[p][s] = 16;
+      wait_cycles(1500);
+      open_flow_window();
+
+      // cycles in which whole packets with credit have waited in two ports
+      // or more for longer than the uncontended latency of 13 cycles
+      wanted = 0;
+      busy = 0;
+      repeat (5000) begin
+        counted = output_flits[2];
+        @(posedge clk_core);
+        if (waiting_ports(2, LATENCY_LIMIT) >= 2) begin
+          wanted++;
+          if (output_flits[2] != counted)
+            busy++;
+        end
+      end
+      rate = wanted == 0 ? 100.0 : percent(busy, wanted);
+      note($sformatf("%s: output 2 sent in %0d of the %0d cycles in which packets waited for it in two ports", what,
+                     busy, wanted));
+      void'(worst_stream(what, growth));
+      if (rate < lowest)
+        lowest = rate;
+      if (wanted == 0)
+        fail($sformatf("%s: packets never waited for output 2 in two ports, the test needs contention", what));
+      else if (rate < 99.9)
+        fail($sformatf("%s: output 2 idle in %0d cycles in which whole packets waited for it with credit in two ports",
+                       what, wanted - busy));
+      clear_streams();
+      discard_unsent();
+      drain();
+      check_counters();
+    end
+    $display("FIGURE granted_elsewhere_busy_pct %0.2f", lowest);
+  endtask
+
   // COLD FLOWS BESIDE A HOT SPOT
   // Every link sends toward egress port 6 on VC0 at a quarter of a flit per
   // cycle, four times what its downstream frees, and two cold flows toward
@@ -6441,6 +6523,7 @@ module qm_tile_tb;
       "xoff_xon_release": test_xoff_xon_release();
       "long_head_repeat": test_long_head_repeat();
       "contention_holder": test_contention_holder();
+      "granted_elsewhere": test_granted_elsewhere();
       "output_shares": test_output_shares();
       "credit_steps": test_credit_steps();
       "single_handover": test_single_handover();
