@@ -358,9 +358,35 @@ Tests and runs
        the VC1 read ends. Link 0 then runs at full rate on VC2 and VC3
        toward output 2, and output 0 is released and must send the VC0 flits at
        one flit per cycle. Phases of 1, 2, 4 and 16 flits per VC0 packet, each
-       from its own power-up.
+       from its own power-up. The bench list also runs it with backlogs of
+       64 and 112 VC0 flits (``+one_bank_flits``), whose later part lies in
+       the bank that takes the link's writes. Each phase is judged at 99.9%
+       from the first flit that leaves after the pause, the rule of the
+       interface note ("Latency and throughput", after a stall). On the
+       RTL of a2535f6 the 64-flit run fails at 92.75% (1, 2 and 4 flits,
+       100.00% at 16) and the 112-flit run at 57.73% (94.12%, 57.73%,
+       64.37% and 97.39% at 1, 2, 4 and 16 flits), in the seed 2 and seed
+       4 runs of the list.
      - DR-23
      - ``stall_one_bank_rate_pct``
+   * - ``stall_write_bank``
+     - The rule of the interface note ("Latency and throughput", after a
+       stall) that a backlog left by a pause of an output's credits leaves
+       at one flit per cycle from its first flit, with the requirements'
+       one flit per cycle per port and per output. Registers keep their
+       reset values. Outputs 0 to 2 lose their credits in a downstream
+       reset (``tx{o}_ready`` low for 10 cycles) and get none back. Link 0
+       loads 112 one-flit VC1 packets toward output 1, which then gets its
+       credits, and from that cycle link 0 sends one-flit VC0 packets
+       toward output 0 every other cycle. Once they are in, link 0 runs at
+       full rate on VC2 and VC3 toward output 2, and eight cycles later
+       output 0 gets its credits. Output 0 must send the VC0 backlog at
+       99.9% of one flit per cycle from its first flit to its last. Rounds
+       of 56, 64, 80 and 112 VC0 flits, each from its own power-up. On the
+       RTL of a2535f6 it fails in every round, at 91.80%, 92.75%, 88.89%
+       and 91.80% (seed 1, alone and in the stall run).
+     -
+     - ``stall_write_bank_rate_pct``
    * - ``walker_drain``
      - Twelve rounds with isolation off. VC1 holds 40 and VC0 16 one-flit
        packets toward outputs 1 and 0, which are then released together.
@@ -820,21 +846,22 @@ and in a shared run, so each run is a case of its own.
        ``open_ways``, ``contention_holder``, ``output_shares``,
        ``single_handover``, ``sparse_holder``, ``lapsed_turn``,
        ``ended_turn``, ``single_offer``, ``granted_elsewhere``
-   * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain``
+   * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain,stall_write_bank``
      - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``,
-       ``full_port_drain``
+       ``full_port_drain``, ``stall_write_bank``
    * - ``+test=order,walker_drain,walker_scan,output_sharing,walker_join,walker_yield,walker_race +seed=1``
      - ``order``, ``walker_drain``, ``walker_scan``, ``output_sharing``,
        ``walker_join``, ``walker_yield``, ``walker_race``
-   * - ``+test=churn,marker_vc3,marker_other_output,workload +seed=2``
-     - ``churn``, ``marker_vc3``, ``marker_other_output``, ``workload``
+   * - ``+test=churn,marker_vc3,marker_other_output,workload,stall_one_bank +seed=2 +one_bank_flits=64``
+     - ``churn``, ``marker_vc3``, ``marker_other_output``, ``workload``,
+       ``stall_one_bank`` with 64 VC0 flits
    * - ``+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation,iso_renumber,detect_reserve,detect_turns +seed=3``
      - ``isolation``, ``xon_xoff``, ``notify_low_vc``, ``workload``,
        ``iso_rotation``, ``iso_renumber``, ``detect_reserve``,
        ``detect_turns``
-   * - ``+test=core_reset,reg_reset,reset_backlog,workload,reset_counts +seed=4``
+   * - ``+test=core_reset,reg_reset,reset_backlog,workload,reset_counts,stall_one_bank +seed=4 +one_bank_flits=112``
      - ``core_reset``, ``reg_reset``, ``reset_backlog``, ``workload``,
-       ``reset_counts``
+       ``reset_counts``, ``stall_one_bank`` with 112 VC0 flits
    * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat +seed=5``
      - ``malformed``, ``gaps``, ``open_tail``, ``workload``,
        ``long_head_repeat``
@@ -852,8 +879,11 @@ and in a shared run, so each run is a case of its own.
        ``reg_read_core_reset``, ``hot_spot_cold``, ``credit_steps``,
        ``hot_spot_drawn``
 
-The stall backlogs of DR-22 and DR-23 run on their own, so that the listed
-miss of ``stall_isolated`` does not hide the figure of ``stall_backlog``.
+The stall backlogs of DR-22 and DR-23 run apart from the contention run, so
+that a miss among them does not hide the figure of ``stall_backlog``. Only
+``stall_one_bank`` reads ``+one_bank_flits``, so its 64- and 112-flit cases
+are appended to the seed 2 and seed 4 runs, where they leave the other
+tests unchanged and keep the list at twelve runs.
 
 DR-15 is a rule of the interface and is checked on every message of every
 run. DR-9, DR-10 and DR-11 concern the clock tree, the power grid and hold
@@ -906,10 +936,16 @@ phase as its figure, and each phase must meet the limit on its own.
      - output 0 from its first flit after the pause to the 112th
      - 99.9%
    * - ``stall_one_bank_rate_pct``
-     - 1, 2, 4 and 16 flits, each from its own power-up
-     - output 0 from its first flit after the pause to the 56th (48th for
-       16 flits)
+     - 1, 2, 4 and 16 flits, each from its own power-up, with backlogs of
+       56, 64 and 112 VC0 flits in three runs
+     - output 0 from its first flit after the pause to the last flit of the
+       backlog (56 flits, 48 for 16-flit packets, by default)
      - 99.9% in every phase
+   * - ``stall_write_bank_rate_pct``
+     - 56, 64, 80 and 112 one-flit VC0 packets, each from its own power-up
+     - output 0 from its first flit after the pause to the last of the
+       backlog
+     - 99.9% in every round
    * - ``victim_rate_pct``
      - cold flows on outputs 1 to 3
      - 2,500 cycles, after a warm-up of 1,500 cycles and once the cold
@@ -1025,6 +1061,7 @@ half the allotment. N must lie between 16 and 112, or the test fails. On
 commit 532a2e8, ``+test=stall_one_bank +one_bank_flits=64`` gave 92.75% at
 1, 2 and 4 flits and 100.00% at 16 flits, so the test fails. The default
 backlog of 56 flits passes, while 57 one-flit packets already give 91.94%.
+The bench list runs the test with 64 and with 112 flits as well.
 
 ``+spot_draws=N`` sets the number of draws of ``hot_spot_drawn`` to N in
 place of four. The first draw always takes egress port 3 on VC2.
@@ -1105,7 +1142,11 @@ for five cycles. The single-port link macros leave no access for the walker
 in those cycles, so a mend needs more descriptor storage in flops or a
 link memory with a second port. The miss was present with 128 credits per
 VC as well (a 112-flit VC1 backlog with 64 VC0 flits gave the same 92.75%).
-No run of the bench list holds this case.
+The seed 2 and seed 4 runs of the bench list hold the 64- and 112-flit
+cases, and ``stall_write_bank`` holds the same case with the VC0 flits
+starting as output 1 gets its credits, with which even a 56-flit backlog
+misses (91.80%). We have not traced which bank its flits take. On the RTL
+of a2535f6 all of them fail.
 
 On commit c409382, with the markers of the specification's "Ordering"
 section, every run of the list passes. The runs were started one at a time

@@ -3431,6 +3431,76 @@ module qm_tile_tb;
     $display("FIGURE stall_one_bank_rate_pct %0.2f", lowest);
   endtask
 
+  // BACKLOG PARTLY IN THE WRITE BANK
+  // Outputs 0 to 2 lose their credits in a downstream reset and get none
+  // back. Link 0 loads 112 one-flit VC1 packets toward output 1, which is
+  // then released, and from the same cycle link 0 sends one-flit VC0 packets
+  // toward output 0 every other cycle. Once they are in, link 0 runs at full
+  // rate on VC2 and VC3 toward output 2, and eight cycles later output 0 is
+  // released and must send its backlog at one flit per cycle. One round per
+  // VC0 backlog, each from its own power-up.
+  task automatic test_stall_write_bank();
+    int backlogs[4] = '{56, 64, 80, 112};
+    qm_packet loaded[$];
+    qm_packet backlog[$];
+    longint first;
+    real rate;
+    real lowest;
+    string what;
+    watchdog_cycles = 40000;
+    lowest = 100.0;
+    foreach (backlogs[k]) begin
+      if (k > 0)
+        restart_bench();
+      what = $sformatf("%0d VC0 flits", backlogs[k]);
+      loaded.delete();
+      backlog.delete();
+      power_up();
+      for (int o = 0; o < 3; o++) begin
+        hold_output(o, 1);
+        downstream_on[o] = 0;
+      end
+      wait_cycles(10);
+      for (int o = 0; o < 3; o++)
+        downstream_on[o] = 1;
+      wait_cycles(10);
+
+      for (int i = 0; i < ALLOTMENT; i++)
+        loaded.push_back(send_routed(0, 1, 1, 19, 0, 0));
+      wait_sent(loaded, 400, {what, ": VC1 backlog toward output 1"});
+      wait_cycles(50);
+      hold_output(1, 0);
+      for (int i = 0; i < backlogs[k]; i++) begin
+        backlog.push_back(make_routed(0, 0, 1, 5, i % 2, 0));
+        raw_packet(0, backlog[i], 1);
+      end
+      wait_sent(backlog, 400, {what, ": VC0 flits every other cycle"});
+
+      for (int v = 2; v < 4; v++) begin
+        stream_backlog[0][v] = 4;
+        stream_output[0][v] = 2;
+        stream_vc_mask[0][v] = 1 << v;
+        stream_min_length[0][v] = 1;
+        stream_max_length[0][v] = 1;
+      end
+      wait_cycles(8);
+      hold_output(0, 0);
+      backlog_rate(0, backlogs[k], 3000, rate, first);
+      note($sformatf("%s: output 0 at %0.2f%% from cycle %0d", what, rate, first));
+      if (rate < lowest)
+        lowest = rate;
+      if (rate < 99.9)
+        fail($sformatf("%s: output 0 at %0.2f%% of one flit per cycle for a backlog partly in the write bank", what,
+                       rate));
+      clear_streams();
+      discard_unsent();
+      hold_output(2, 0);
+      drain();
+      check_counters();
+    end
+    $display("FIGURE stall_write_bank_rate_pct %0.2f", lowest);
+  endtask
+
   // DR-21: VC0 and VC1 backlogs read interleaved. More VC0 heads arrive
   // while VC0 is read, one every one to three cycles with a VC1 head after
   // every third, so the VC0 FIFO fills again and its walker starts in the
@@ -6488,6 +6558,7 @@ module qm_tile_tb;
       "stall_backlog": test_stall_backlog();
       "stall_isolated": test_stall_isolated();
       "stall_one_bank": test_stall_one_bank();
+      "stall_write_bank": test_stall_write_bank();
       "walker_drain": test_walker_drain();
       "walker_scan": test_walker_scan();
       "iso_refill": test_iso_refill();
