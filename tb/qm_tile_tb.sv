@@ -6195,12 +6195,8 @@ module qm_tile_tb;
   endtask
 
   // OUTPUT OFFERED TO A PORT JUST GRANTED ANOTHER
-  // Packets of 1 to 16 flits drawn per packet, each sent whole, with 128
-  // credits per VC on every output. Links 0, 1 and 2 send toward output 2 at
-  // 0.34 (VC2), 0.36 and 0.26 (VC0), and links 0 and 2 also toward output 0
-  // at 0.30 (VC0 and VC1). A port granted output 0 must not be given output
-  // 2 while another port waits for it. Six rounds, each from its own
-  // power-up with its own draws of lengths.
+  // Ports holding a whole packet toward output o with credit for it, whose
+  // tail came in more than age cycles ago.
   function automatic int waiting_ports(int o, int age);
     qm_packet packet;
     bit [3:0] ports;
@@ -6215,6 +6211,12 @@ module qm_tile_tb;
     return population(32'(ports));
   endfunction
 
+  // Packets of 1 to 16 flits drawn per packet, each sent whole, with 128
+  // credits per VC on every output. Links 0, 1 and 2 send toward output 2 at
+  // 0.34 (VC2), 0.36 and 0.26 (VC0), and links 0 and 2 also toward output 0
+  // at 0.30 (VC0 and VC1). A port granted output 0 must not be given output
+  // 2 while another port waits for it. Six rounds, each from its own
+  // power-up with its own draws of lengths.
   task automatic test_granted_elsewhere();
     longint wanted;
     longint busy;
