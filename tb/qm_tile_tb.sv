@@ -212,6 +212,7 @@ module qm_tile_tb;
   bit stream_cold[4][8];
   int stream_hop1[4][8];                    // -1 for a second hop of 0 or 1
   int stream_span[4][8];                    // egress ports drawn per output
+  int stream_avoid[4][8];                   // egress port never drawn, -1 for none
   int stream_max_gap[4][8];                 // idle cycles between flits, drawn up to this
   int stream_pointer[4];
   bit link_interleave[4];
@@ -242,6 +243,7 @@ module qm_tile_tb;
   int drain_window = 2000;                  // measured cycles per round of full_port_drain
   bit drain_all_lengths = 0;                // full_port_drain takes every length from 1 to 16
   int one_bank_flits = ALLOTMENT / 2;       // VC0 backlog of stall_one_bank
+  int spot_draws = 4;                       // hot egress ports and VCs drawn by hot_spot_drawn
   bit upstream_on[4];                       // rx_link_up and tx_ready for the next falling edge
   bit downstream_on[4];
 
@@ -396,6 +398,7 @@ module qm_tile_tb;
         stream_cold[p][s] = 0;
         stream_hop1[p][s] = -1;
         stream_span[p][s] = 16;
+        stream_avoid[p][s] = -1;
         stream_max_gap[p][s] = 0;
       end
       link_interleave[p] = 0;
@@ -418,8 +421,10 @@ module qm_tile_tb;
     int output_number;
     qm_packet packet;
     output_number = stream_output[p][s] >= 0 ? stream_output[p][s] : random_range(0, 3);
-    egress = stream_egress[p][s] >= 0 ? stream_egress[p][s]
-             : output_number * 16 + random_range(0, stream_span[p][s] - 1);
+    do
+      egress = stream_egress[p][s] >= 0 ? stream_egress[p][s]
+               : output_number * 16 + random_range(0, stream_span[p][s] - 1);
+    while (egress == stream_avoid[p][s]);
     packet = make_packet(p, pick_vc(stream_vc_mask[p][s]), length, egress);
     // few route keys per link and VC, so that the order check meets each key often
     packet.set_hop(packet.pointer + 1, stream_hop1[p][s] >= 0 ? stream_hop1[p][s] : random_range(0, 1));
@@ -3426,6 +3431,76 @@ module qm_tile_tb;
     $display("FIGURE stall_one_bank_rate_pct %0.2f", lowest);
   endtask
 
+  // BACKLOG PARTLY IN THE WRITE BANK
+  // Outputs 0 to 2 lose their credits in a downstream reset and get none
+  // back. Link 0 loads 112 one-flit VC1 packets toward output 1, which is
+  // then released, and from the same cycle link 0 sends one-flit VC0 packets
+  // toward output 0 every other cycle. Once they are in, link 0 runs at full
+  // rate on VC2 and VC3 toward output 2, and eight cycles later output 0 is
+  // released and must send its backlog at one flit per cycle. One round per
+  // VC0 backlog, each from its own power-up.
+  task automatic test_stall_write_bank();
+    int backlogs[4] = '{56, 64, 80, 112};
+    qm_packet loaded[$];
+    qm_packet backlog[$];
+    longint first;
+    real rate;
+    real lowest;
+    string what;
+    watchdog_cycles = 40000;
+    lowest = 100.0;
+    foreach (backlogs[k]) begin
+      if (k > 0)
+        restart_bench();
+      what = $sformatf("%0d VC0 flits", backlogs[k]);
+      loaded.delete();
+      backlog.delete();
+      power_up();
+      for (int o = 0; o < 3; o++) begin
+        hold_output(o, 1);
+        downstream_on[o] = 0;
+      end
+      wait_cycles(10);
+      for (int o = 0; o < 3; o++)
+        downstream_on[o] = 1;
+      wait_cycles(10);
+
+      for (int i = 0; i < ALLOTMENT; i++)
+        loaded.push_back(send_routed(0, 1, 1, 19, 0, 0));
+      wait_sent(loaded, 400, {what, ": VC1 backlog toward output 1"});
+      wait_cycles(50);
+      hold_output(1, 0);
+      for (int i = 0; i < backlogs[k]; i++) begin
+        backlog.push_back(make_routed(0, 0, 1, 5, i % 2, 0));
+        raw_packet(0, backlog[i], 1);
+      end
+      wait_sent(backlog, 400, {what, ": VC0 flits every other cycle"});
+
+      for (int v = 2; v < 4; v++) begin
+        stream_backlog[0][v] = 4;
+        stream_output[0][v] = 2;
+        stream_vc_mask[0][v] = 1 << v;
+        stream_min_length[0][v] = 1;
+        stream_max_length[0][v] = 1;
+      end
+      wait_cycles(8);
+      hold_output(0, 0);
+      backlog_rate(0, backlogs[k], 3000, rate, first);
+      note($sformatf("%s: output 0 at %0.2f%% from cycle %0d", what, rate, first));
+      if (rate < lowest)
+        lowest = rate;
+      if (rate < 99.9)
+        fail($sformatf("%s: output 0 at %0.2f%% of one flit per cycle for a backlog partly in the write bank", what,
+                       rate));
+      clear_streams();
+      discard_unsent();
+      hold_output(2, 0);
+      drain();
+      check_counters();
+    end
+    $display("FIGURE stall_write_bank_rate_pct %0.2f", lowest);
+  endtask
+
   // DR-21: VC0 and VC1 backlogs read interleaved. More VC0 heads arrive
   // while VC0 is read, one every one to three cycles with a VC1 head after
   // every third, so the VC0 FIFO fills again and its walker starts in the
@@ -5825,7 +5900,7 @@ module qm_tile_tb;
 
   // ONE-FLIT HANDOVERS
   // Every link sends one-flit packets toward output 2 on a VC of its own, 1.2
-  // flits per cycle in all, beside packets of 2 to 5 flits toward another
+  // flits per cycle in all, beside packets of 1 to 4 flits toward another
   // output. The holders of output 2 change often while their counts of
   // granted flits stand near five, and every change must wait until the
   // holder's flits for the output have passed.
@@ -5843,13 +5918,69 @@ module qm_tile_tb;
     end
     wait_cycles(500);
     busy_window(2, 2000, wanted, busy);
-    // The rate is reported and not judged, because this traffic leaves the
-    // output idle in about 7% of the cycles with a waiting packet.
     note($sformatf("output 2 sent in %0d of the %0d cycles in which a packet waited for it", busy, wanted));
+    $display("FIGURE single_handover_busy_pct %0.2f", wanted == 0 ? 100.0 : percent(busy, wanted));
+    if (wanted == 0)
+      fail("no packet waited for output 2, the test needs a backlog");
+    else if (percent(busy, wanted) < 99.9)
+      fail($sformatf("output 2 idle in %0d cycles in which a whole packet waited for it with credit", wanted - busy));
     clear_streams();
     discard_unsent();
     drain();
     check_counters();
+  endtask
+
+  // ONE OFFER PER OUTPUT AND CYCLE
+  // Every link sends one-flit VC0 packets toward output 2 at 0.3 flits per
+  // cycle, 1.2 in all, so that packets for output 2 wait in every port, and
+  // VC1 packets of 2 to 16 flits at 0.25 toward another output: link 0
+  // toward output 0, link 1 toward 1, link 2 toward 3 and link 3 toward 0 or
+  // 3. A port that output 2 offers to may take its other output in the same
+  // cycle, and another waiting port must still be granted.
+  task automatic test_single_offer();
+    longint wanted;
+    longint busy;
+    real rate;
+    real lowest;
+    watchdog_cycles = 60000;
+    lowest = 100.0;
+    // three rounds, each from its own power-up with its own draws of lengths
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0)
+        restart_bench();
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      power_up();
+      for (int p = 0; p < 4; p++)
+        fixed_flow(p, 0, 0, 2, 300, 1);
+      fixed_flow(0, 1, 1, 0, 250, 2);
+      fixed_flow(1, 1, 1, 1, 250, 2);
+      fixed_flow(2, 1, 1, 3, 250, 2);
+      // link 3 draws output 0 or 3 per packet from two streams of half the rate
+      fixed_flow(3, 1, 1, 0, 125, 2);
+      fixed_flow(3, 2, 1, 3, 125, 2);
+      for (int p = 0; p < 4; p++)
+        for (int s = 1; s < 3; s++)
+          stream_max_length[p][s] = 16;
+      wait_cycles(1500);
+      busy_window(2, 3000, wanted, busy);
+      rate = wanted == 0 ? 100.0 : percent(busy, wanted);
+      note($sformatf("round %0d: output 2 sent in %0d of the %0d cycles in which a packet waited for it", round,
+                     busy, wanted));
+      if (rate < lowest)
+        lowest = rate;
+      if (wanted == 0)
+        fail($sformatf("round %0d: no packet waited for output 2, the test needs a backlog", round));
+      else if (rate < 99.9)
+        fail($sformatf("round %0d: output 2 idle in %0d cycles in which a whole packet waited for it with credit",
+                       round, wanted - busy));
+      clear_streams();
+      discard_unsent();
+      drain();
+      check_counters();
+    end
+    $display("FIGURE single_offer_busy_pct %0.2f", lowest);
   endtask
 
   // HOLDER WITH SPARSE GRANTS
@@ -6063,6 +6194,90 @@ module qm_tile_tb;
     $display("FIGURE contention_holder_worst_flow_pct %0.2f", lowest_flow);
   endtask
 
+  // OUTPUT OFFERED TO A PORT JUST GRANTED ANOTHER
+  // Ports holding a whole packet toward output o with credit for it, whose
+  // tail came in more than age cycles ago.
+  function automatic int waiting_ports(int o, int age);
+    qm_packet packet;
+    bit [3:0] ports;
+    ports = '0;
+    foreach (board.expected[id]) begin
+      packet = board.expected[id];
+      if (output_of(packet.egress()) == o && packet.sent == packet.length && packet.delivered == 0
+          && !packet.discardable && cycle - packet.last_in_cycle > age
+          && downstream[o].given[packet.vc] >= packet.length)
+        ports[packet.link] = 1'b1;
+    end
+    return population(32'(ports));
+  endfunction
+
+  // Packets of 1 to 16 flits drawn per packet, each sent whole, with 128
+  // credits per VC on every output. Links 0, 1 and 2 send toward output 2 at
+  // 0.34 (VC2), 0.36 and 0.26 (VC0), and links 0 and 2 also toward output 0
+  // at 0.30 (VC0 and VC1). A port granted output 0 must not be given output
+  // 2 while another port waits for it. Six rounds, each from its own
+  // power-up with its own draws of lengths.
+  task automatic test_granted_elsewhere();
+    longint wanted;
+    longint busy;
+    longint counted;
+    longint growth;
+    real rate;
+    real lowest;
+    string what;
+    watchdog_cycles = 60000;
+    lowest = 100.0;
+    for (int round = 0; round < 6; round++) begin
+      if (round > 0)
+        restart_bench();
+      what = $sformatf("round %0d", round);
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      power_up();
+      fixed_flow(0, 0, 2, 2, 340, 1);
+      fixed_flow(0, 1, 0, 0, 300, 1);
+      fixed_flow(1, 0, 0, 2, 360, 1);
+      fixed_flow(2, 0, 0, 2, 260, 1);
+      fixed_flow(2, 1, 1, 0, 300, 1);
+      for (int p = 0; p < 3; p++)
+        for (int s = 0; s < 2; s++)
+          stream_max_length[p][s] = 16;
+      wait_cycles(1500);
+      open_flow_window();
+
+      // cycles in which whole packets with credit have waited in two ports
+      // or more for longer than the uncontended latency of 13 cycles
+      wanted = 0;
+      busy = 0;
+      repeat (5000) begin
+        counted = output_flits[2];
+        @(posedge clk_core);
+        if (waiting_ports(2, LATENCY_LIMIT) >= 2) begin
+          wanted++;
+          if (output_flits[2] != counted)
+            busy++;
+        end
+      end
+      rate = wanted == 0 ? 100.0 : percent(busy, wanted);
+      note($sformatf("%s: output 2 sent in %0d of the %0d cycles in which packets waited for it in two ports", what,
+                     busy, wanted));
+      void'(worst_stream(what, growth));
+      if (rate < lowest)
+        lowest = rate;
+      if (wanted == 0)
+        fail($sformatf("%s: packets never waited for output 2 in two ports, the test needs contention", what));
+      else if (rate < 99.9)
+        fail($sformatf("%s: output 2 idle in %0d cycles in which whole packets waited for it with credit in two ports",
+                       what, wanted - busy));
+      clear_streams();
+      discard_unsent();
+      drain();
+      check_counters();
+    end
+    $display("FIGURE granted_elsewhere_busy_pct %0.2f", lowest);
+  endtask
+
   // COLD FLOWS BESIDE A HOT SPOT
   // Every link sends toward egress port 6 on VC0 at a quarter of a flit per
   // cycle, four times what its downstream frees, and two cold flows toward
@@ -6138,6 +6353,85 @@ module qm_tile_tb;
       check_counters();
     end
     $display("FIGURE hot_spot_cold_worst_pct %0.2f", lowest);
+  endtask
+
+  // COLD FLOWS DRAWN PER PACKET BESIDE A HOT SPOT
+  // Registers at their reset values and packets of 1 to 16 flits. Every link
+  // sends toward the hot egress port at a quarter of a flit per cycle, four
+  // times what its downstream frees on that VC, and two cold flows, each of
+  // whose packets draws its egress port among those of its output other than
+  // the hot one. The first draw takes egress port 3 and VC2. Later draws take
+  // the hot port and VC at random and move the cold flows with them, their
+  // outputs by the hot output and their VCs by the hot VC.
+  task automatic test_hot_spot_drawn();
+    int cold_output[4][2] = '{'{1, 2}, '{2, 3}, '{3, 1}, '{1, 0}};
+    int cold_rate[2] = '{350, 200};
+    int hot_egress;
+    int hot_output;
+    int hot_vc;
+    int vc;
+    int target;
+    longint wanted;
+    longint busy;
+    longint growth;
+    real worst;
+    real lowest;
+    string what;
+    if (spot_draws < 1) begin
+      fail($sformatf("%0d draws of the hot spot", spot_draws));
+      return;
+    end
+    watchdog_cycles = spot_draws * 25000;
+    lowest = 100.0;
+    for (int draw = 0; draw < spot_draws; draw++) begin
+      if (draw > 0)
+        restart_bench();
+      hot_egress = draw == 0 ? 3 : random_range(0, 63);
+      hot_vc = draw == 0 ? 2 : random_range(0, 3);
+      hot_output = hot_egress / 16;
+      what = $sformatf("draw %0d, hot egress port %0d on vc %0d", draw, hot_egress, hot_vc);
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 64, 1);
+      set_downstream(hot_output, hot_vc, 64, 4);
+      power_up();
+      favour_open = 1;
+      for (int p = 0; p < 4; p++) begin
+        fixed_flow(p, 0, hot_vc, hot_output, 250, 1);
+        stream_max_length[p][0] = 16;
+        stream_egress[p][0] = hot_egress;
+        for (int c = 0; c < 2; c++) begin
+          vc = (hot_vc + (p == 3 && c == 1 ? 1 : 0)) % 4;
+          target = (cold_output[p][c] + hot_output) % 4;
+          fixed_flow(p, c + 1, vc, target, cold_rate[c], 1);
+          stream_max_length[p][c + 1] = 16;
+          stream_avoid[p][c + 1] = hot_egress;
+          stream_cold[p][c + 1] = 1;
+        end
+      end
+      wait_cycles(2500);
+      open_flow_window();
+      busy_window((hot_output + 1) % 4, 6000, wanted, busy);
+      note($sformatf("%s: output %0d sent in %0d of the %0d cycles in which a packet waited for it", what,
+                     (hot_output + 1) % 4, busy, wanted));
+      for (int p = 0; p < 4; p++)
+        stream_rate[p][0] = 0;
+      worst = worst_stream(what, growth);
+      for (int p = 0; p < 4; p++)
+        note($sformatf("%s: receive link %0d: %0d isolation, %0d Xoff, %0d Xon, %0d release messages", what, p,
+                       tracker[p].count[1], tracker[p].count[3], tracker[p].count[4], tracker[p].count[2]));
+      note($sformatf("%s: worst cold flow at %0.2f%%", what, worst));
+      if (worst < lowest)
+        lowest = worst;
+      if (worst < 95.0)
+        fail($sformatf("%s: a cold flow kept only %0.2f%% of its offered rate beside the hot spot", what, worst));
+      clear_streams();
+      discard_unsent();
+      set_downstream(hot_output, hot_vc, 64, 1);
+      drain(40000);
+      check_counters();
+    end
+    $display("FIGURE hot_spot_drawn_worst_pct %0.2f", lowest);
   endtask
 
   // DRAIN OF A NEARLY FULL PORT
@@ -6266,6 +6560,7 @@ module qm_tile_tb;
       "stall_backlog": test_stall_backlog();
       "stall_isolated": test_stall_isolated();
       "stall_one_bank": test_stall_one_bank();
+      "stall_write_bank": test_stall_write_bank();
       "walker_drain": test_walker_drain();
       "walker_scan": test_walker_scan();
       "iso_refill": test_iso_refill();
@@ -6301,13 +6596,16 @@ module qm_tile_tb;
       "xoff_xon_release": test_xoff_xon_release();
       "long_head_repeat": test_long_head_repeat();
       "contention_holder": test_contention_holder();
+      "granted_elsewhere": test_granted_elsewhere();
       "output_shares": test_output_shares();
       "credit_steps": test_credit_steps();
       "single_handover": test_single_handover();
+      "single_offer": test_single_offer();
       "sparse_holder": test_sparse_holder();
       "lapsed_turn": test_lapsed_turn();
       "ended_turn": test_ended_turn();
       "hot_spot_cold": test_hot_spot_cold();
+      "hot_spot_drawn": test_hot_spot_drawn();
       "detect_reserve": test_detect_reserve();
       "detect_turns": test_detect_turns();
       "full_port_drain": test_full_port_drain();
@@ -6326,6 +6624,7 @@ module qm_tile_tb;
     void'($value$plusargs("drain_window=%d", drain_window));
     drain_all_lengths = $test$plusargs("drain_all_lengths");
     void'($value$plusargs("one_bank_flits=%d", one_bank_flits));
+    void'($value$plusargs("spot_draws=%d", spot_draws));
     init_bench();
     start = 0;
     for (int i = 0; i <= test_list.len(); i++)
