@@ -6,7 +6,8 @@ module qm_queue_store
   parameter int QUEUES = VCS + ISO_QUEUES,
   parameter int QUEUE_BITS = $clog2(QUEUES),
   parameter int DESC_BITS = HOP_BITS + VC_BITS + LENGTH_BITS,
-  parameter int POOL_DEPTH = 8
+  parameter int POOL_DEPTH = 8,
+  parameter int DEFER_DEPTH = 2
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -75,6 +76,8 @@ module qm_queue_store
   localparam int HOLD_DESC = 6;
   localparam int STORED_BITS = 10;
   localparam int HALF = FLIT_BITS / 2;
+  localparam int DEFER_BITS = LINK_BITS - 4;                 // link word without its zero bits
+  localparam int DEFER_INDEX_BITS = DEFER_DEPTH > 1 ? $clog2(DEFER_DEPTH) : 1;
 
   function automatic logic [11:0] desc_to_link(input logic [DESC_BITS-1:0] desc);
     return {desc[LENGTH_BITS-1:0], desc[LENGTH_BITS +: VC_BITS], desc[DESC_BITS-1 -: HOP_BITS]};
@@ -139,6 +142,30 @@ module qm_queue_store
   logic [ADDRESS_BITS-1:0] link_address [BANKS];
   logic [LINK_BITS-1:0]    link_wdata [BANKS];
   logic [LINK_BITS-1:0]    link_rdata [BANKS];
+  logic [BANKS-1:0]        link_store;                  // own link write or a deferred one
+
+  // DEFERRED LINK WRITES
+  logic [DEFER_DEPTH-1:0]  defer_valid;
+  logic [DEFER_DEPTH-1:0]  defer_bank;
+  logic [ADDRESS_BITS-1:0] defer_address [DEFER_DEPTH];
+  logic [QUEUE_BITS-1:0]   defer_queue [DEFER_DEPTH];
+  logic [DEFER_BITS-1:0]   defer_word [DEFER_DEPTH];
+
+  // A read that found its word deferred takes it from the buffer. The match uses registers only, so
+  // the macro output passes one more select at most.
+  logic                    prev_deferred;
+  logic [DEFER_BITS-1:0]   prev_deferred_word;
+
+  always_comb begin
+    prev_deferred = 1'b0;
+    prev_deferred_word = '0;
+    for (int k = 0; k < DEFER_DEPTH; k++) begin
+      if (defer_valid[k] && defer_bank[k] == prev_bank && defer_address[k] == prev_address) begin
+        prev_deferred = 1'b1;
+        prev_deferred_word = defer_word[k];
+      end
+    end
+  end
 
   // LINK WORD OF THE PREVIOUS READ
   logic [LINK_BITS-1:0] prev_word;
@@ -150,6 +177,9 @@ module qm_queue_store
       prev_known = prev_hold[HOLD_KNOWN];
     end else if (prev_buffered) begin
       prev_word = unpack_word(prev_entry, prev_walked_vc);
+      prev_known = 1'b1;
+    end else if (prev_deferred) begin
+      prev_word = {4'b0, prev_deferred_word};
       prev_known = 1'b1;
     end else begin
       prev_word = link_rdata[prev_bank];
@@ -168,6 +198,7 @@ module qm_queue_store
   logic [BANKS-1:0]        in_flight [WALKERS];                       // fetched last cycle, word at the macro output
   logic [ADDRESS_BITS-1:0] in_flight_address [WALKERS][BANKS];
   logic [WALKERS-1:0]      scan_next;
+  logic [WALKERS-1:0]      scan_bank;                                 // bank of the next word to scan
   logic [WALKERS-1:0]      held_push;                                 // successor descriptor taken from a tail register
   logic [QUEUES-1:0]       held_clear;
 
@@ -293,12 +324,75 @@ module qm_queue_store
     end
   end
 
+  // FETCH ORDER
+  // A bank fetches ahead only while its words are due in queue order: the scan stands in that bank,
+  // the other bank holds no word or one whose successor lies in this bank, or this bank holds no
+  // unscanned word. A bank whose words lead on to the other bank keeps no more unscanned words than
+  // the other. Without these limits a pause fills the pool with words that the reads reach only
+  // after a long run in the other bank, and the scan's lead is short when the run ends.
+  logic [COUNT_BITS:0]     ahead [WALKERS][BANKS];                // unscanned words, in flight included
+  logic [BANKS-1:0]        due [WALKERS];
+  logic [BANKS-1:0]        switches [WALKERS];
+  logic [BANKS-1:0]        scan_short [WALKERS];
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        ahead[w][b] = (COUNT_BITS+1)'(buffer_count[w][b] - scanned[w][b]) + (COUNT_BITS+1)'(in_flight[w][b]);
+        switches[w][b] = 1'b0;
+        due[w][b] = scan_bank[w] == 1'(b) || (buffer_count[w][1-b] == '0 && !in_flight[w][1-b]) || ahead[w][b] == '0;
+        for (int k = 0; k < POOL_DEPTH; k++) begin
+          if (in_bank[w][1-b][k] && pool[w][k][ADDRESS_BITS] == 1'(b)) begin
+            due[w][b] = 1'b1;
+          end
+          if (in_bank[w][b][k] && pool[w][k][ADDRESS_BITS] != 1'(b)) begin
+            switches[w][b] = 1'b1;
+          end
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (switches[w][b] && ahead[w][b] > ahead[w][1-b]) begin
+          due[w][b] = 1'b0;
+        end
+        // the scan's next words: two in the bank it stands in, one in the other
+        scan_short[w][b] = ahead[w][b] < (scan_bank[w] == 1'(b) ? (COUNT_BITS+1)'(2) : (COUNT_BITS+1)'(1));
+      end
+    end
+  end
+
   logic [BANKS-1:0]        link_read;
+  logic [BANKS-1:0]        defer_pending;
+  logic [DEFER_INDEX_BITS-1:0] drain_slot [BANKS];
+  logic [BANKS-1:0]        drain;
+  logic [BANKS-1:0]        held_back [WALKERS];
   logic [WALKERS-1:0]      fetch_wanted [BANKS];
   logic [WALKERS-1:0]      fetch [BANKS];
   logic [ADDRESS_BITS-1:0] fetch_address [WALKERS][BANKS];
   logic [BANKS-1:0]        bank_fetch;
   logic [ADDRESS_BITS-1:0] bank_fetch_address [BANKS];
+
+  // Drain the lowest deferred word of each bank. A walker does not fetch in a bank that holds a
+  // deferred word of its queue, so a fetched word never needs the buffer.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      defer_pending[b] = 1'b0;
+      drain_slot[b] = '0;
+      for (int k = DEFER_DEPTH - 1; k >= 0; k--) begin
+        if (defer_valid[k] && defer_bank[k] == 1'(b)) begin
+          defer_pending[b] = 1'b1;
+          drain_slot[b] = DEFER_INDEX_BITS'(k);
+        end
+      end
+      for (int w = 0; w < WALKERS; w++) begin
+        held_back[w][b] = 1'b0;
+        for (int k = 0; k < DEFER_DEPTH; k++) begin
+          if (defer_valid[k] && defer_bank[k] == 1'(b) && defer_queue[k] == walked[w]) begin
+            held_back[w][b] = 1'b1;
+          end
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -314,7 +408,7 @@ module qm_queue_store
           fetch_address[w][b] = head[walked[w]][b];
         end
         fetch_wanted[b][w] = walking[w] && queue_missing[walked[w]] && room[w][b]
-                          && !sub_empty[walked[w]][b]
+                          && !sub_empty[walked[w]][b] && !held_back[w][b] && due[w][b]
                           && fetch_address[w][b] != tail[walked[w]][b]
                           && !(buffer_count[w][b] == '0 && !in_flight[w][b] && head_stale);
       end
@@ -322,7 +416,10 @@ module qm_queue_store
       if ((fetch_wanted[b] & read_walker) != '0) begin
         first = read_walker;
       end
-      bank_fetch[b] = fetch_wanted[b] != '0 && !link_read[b] && !link_write[b];
+      // A deferred write goes before the fetches of walkers whose queue is not read.
+      bank_fetch[b] = fetch_wanted[b] != '0 && !link_read[b] && !link_write[b]
+                   && ((fetch_wanted[b] & read_walker) != '0 || !defer_pending[b]);
+      drain[b] = defer_pending[b] && !link_read[b] && !link_write[b] && !bank_fetch[b];
       fetch[b] = bank_fetch[b] ? first : '0;
       bank_fetch_address[b] = '0;
       for (int w = 0; w < WALKERS; w++) begin
@@ -334,15 +431,42 @@ module qm_queue_store
   end
 
   // MACRO CONTROL
+  // When the walker of the queue being read has fewer unscanned words of the write bank than its
+  // scan needs next, the write's link word waits in the buffer and the walker fetches. Without this
+  // a backlog whose later part lies in the write bank loses its lead, because the link writes of a
+  // full-rate link take every cycle of that macro while the reads come from the pool. A queue never
+  // defers its own link word, whose walker would then wait for it.
   logic [BANKS-1:0] bank_read;
   logic [BANKS-1:0] bank_write;
+  logic [BANKS-1:0] write_link;
+  logic [BANKS-1:0] defer_wanted;
+  logic             defer;
+  logic [DEFER_INDEX_BITS-1:0] defer_slot;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_read[b] = read_issue && read_bank == 1'(b);
       bank_write[b] = write_valid && write_bank == 1'(b);
       link_read[b] = bank_read[b] && !buffered_read;
-      link_write[b] = bank_write[b] && !sub_empty[write_queue][b];
+      write_link[b] = bank_write[b] && !sub_empty[write_queue][b];
+      defer_wanted[b] = 1'b0;
+      for (int w = 0; w < WALKERS; w++) begin
+        if (read_walker[w] && fetch_wanted[b][w] && scan_short[w][b]) begin
+          defer_wanted[b] = 1'b1;
+        end
+      end
+    end
+    defer_slot = '0;
+    for (int k = DEFER_DEPTH - 1; k >= 0; k--) begin
+      if (!defer_valid[k]) begin
+        defer_slot = DEFER_INDEX_BITS'(k);
+      end
+    end
+    defer = write_valid && write_link[write_bank] && !link_read[write_bank] && defer_valid != '1
+         && packet_valid && write_queue != packet_queue && defer_wanted[write_bank];
+    for (int b = 0; b < BANKS; b++) begin
+      link_write[b] = write_link[b] && !defer;
+      link_store[b] = link_write[b] || drain[b];
     end
   end
 
@@ -354,13 +478,15 @@ module qm_queue_store
       flit_enable[b] = bank_read[b] | bank_write[b];
       flit_write[b] = bank_write[b];
       flit_address[b] = bank_read[b] ? read_address : reserve_address[b];
-      link_enable[b] = link_read[b] | link_write[b] | bank_fetch[b];
+      link_enable[b] = link_read[b] | link_store[b] | bank_fetch[b];
       if (link_read[b]) begin
         link_address[b] = read_address;
       end else if (link_write[b]) begin
         link_address[b] = tail[write_queue][b];
-      end else begin
+      end else if (bank_fetch[b]) begin
         link_address[b] = bank_fetch_address[b];
+      end else begin
+        link_address[b] = defer_address[drain_slot[b]];
       end
       if (last_bank[write_queue] == 1'(b)) begin
         desc_valid = write_head;
@@ -373,6 +499,43 @@ module qm_queue_store
       end
       link_wdata[b] = {4'b0, desc_missing, flags[write_queue][b][4], desc, desc_valid, flags[write_queue][b][3:0],
                        last_bank[write_queue], reserve_address[b]};
+      if (!write_link[b]) begin
+        link_wdata[b] = {4'b0, defer_word[drain_slot[b]]};
+      end
+    end
+  end
+
+  // A deferred word leaves the buffer when it is written, or when its flit is read and the buffer
+  // served the word, because its slot is then free and may be written again.
+  logic prev_deferred_read;
+
+  assign prev_deferred_read = prev_valid && !prev_subtail && !prev_buffered && prev_deferred;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      defer_valid <= '0;
+      defer_bank <= '0;
+      for (int k = 0; k < DEFER_DEPTH; k++) begin
+        defer_address[k] <= '0;
+        defer_queue[k] <= '0;
+        defer_word[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < DEFER_DEPTH; k++) begin
+        if (drain[defer_bank[k]] && drain_slot[defer_bank[k]] == DEFER_INDEX_BITS'(k)) begin
+          defer_valid[k] <= 1'b0;
+        end
+        if (prev_deferred_read && defer_bank[k] == prev_bank && defer_address[k] == prev_address) begin
+          defer_valid[k] <= 1'b0;
+        end
+      end
+      if (defer) begin
+        defer_valid[defer_slot] <= 1'b1;
+        defer_bank[defer_slot] <= write_bank;
+        defer_address[defer_slot] <= tail[write_queue][write_bank];
+        defer_queue[defer_slot] <= write_queue;
+        defer_word[defer_slot] <= link_wdata[write_bank][DEFER_BITS-1:0];
+      end
     end
   end
 
@@ -399,7 +562,7 @@ module qm_queue_store
     qm_sram_256x32 u_link (
       .clk     (clk),
       .enable  (link_enable[b]),
-      .write   (link_write[b]),
+      .write   (link_store[b]),
       .address (link_address[b]),
       .wdata   (link_wdata[b]),
       .rdata   (link_rdata[b])
@@ -624,7 +787,6 @@ module qm_queue_store
   // then and the read of a word pushed in that cycle would push the descriptor again.
   logic                    read_refill;
   logic [WALKERS-1:0]      scan_start;
-  logic [WALKERS-1:0]      scan_bank;
   logic [LINK_BITS-1:0]    scan_word [WALKERS];
   logic [WALKERS-1:0]      scan_step;
   logic [WALKERS-1:0]      scan_push;
@@ -898,7 +1060,7 @@ module qm_queue_store
 
       // one access per link macro, and a buffered word is the word of the flit read
       for (int b = 0; b < BANKS; b++) begin
-        assert (32'(link_read[b]) + 32'(link_write[b]) + 32'(bank_fetch[b]) <= 1)
+        assert (32'(link_read[b]) + 32'(link_store[b]) + 32'(bank_fetch[b]) <= 1)
           else $error("bank %0d: link macro taken twice in one cycle", b);
         assert ($countones(fetch[b]) <= 1);
         for (int w = 0; w < WALKERS; w++) begin
@@ -909,7 +1071,7 @@ module qm_queue_store
             else $error("bank %0d: buffered link word of address %0d read for address %0d", b, front_address, read_address);
           // a word is never written while a walker holds it
           for (int k = 0; k < POOL_DEPTH; k++) begin
-            assert (!(walking[w] && link_write[b] && in_bank[w][b][k]
+            assert (!(walking[w] && link_store[b] && in_bank[w][b][k]
                       && pool[w][k][ENTRY_BITS-1 -: ADDRESS_BITS] == link_address[b]))
               else $error("bank %0d: link word %0d written while prefetched", b, link_address[b]);
           end
@@ -938,6 +1100,25 @@ module qm_queue_store
           else $error("walker %0d: %0d words held and %0b in flight", w, pool_count[w], in_flight[w]);
       end
       assert (!(read_issue && buffered_read) || !read_subtail);
+
+      // a deferred word is taken only by the walker of the queue read, and is the word of a
+      // flit that still has a successor in its bank
+      assert (!defer || (bank_fetch[write_bank] && fetch[write_bank] == read_walker))
+        else $error("bank %0d: link write deferred without a fetch of the read queue's walker", write_bank);
+      for (int k = 0; k < DEFER_DEPTH; k++) begin
+        if (defer_valid[k]) begin
+          assert (!sub_empty[defer_queue[k]][defer_bank[k]] && tail[defer_queue[k]][defer_bank[k]] != defer_address[k])
+            else $error("bank %0d: deferred link word %0d is the tail of queue %0d", defer_bank[k], defer_address[k],
+                        defer_queue[k]);
+          assert (!(bank_fetch[defer_bank[k]] && bank_fetch_address[defer_bank[k]] == defer_address[k]))
+            else $error("bank %0d: deferred link word %0d fetched", defer_bank[k], defer_address[k]);
+          for (int j = k + 1; j < DEFER_DEPTH; j++) begin
+            assert (!(defer_valid[j] && defer_bank[j] == defer_bank[k] && defer_address[j] == defer_address[k]));
+          end
+        end
+      end
+      assert (!(prev_valid && prev_deferred) || prev_deferred_read)
+        else $error("bank %0d: deferred link word %0d read from a tail register or a pool", prev_bank, prev_address);
     end
   end
 `endif
