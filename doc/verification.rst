@@ -358,9 +358,35 @@ Tests and runs
        the VC1 read ends. Link 0 then runs at full rate on VC2 and VC3
        toward output 2, and output 0 is released and must send the VC0 flits at
        one flit per cycle. Phases of 1, 2, 4 and 16 flits per VC0 packet, each
-       from its own power-up.
+       from its own power-up. The bench list also runs it with backlogs of
+       64 and 112 VC0 flits (``+one_bank_flits``), whose later part lies in
+       the bank that takes the link's writes. Each phase is judged at 99.9%
+       from the first flit that leaves after the pause, the rule of the
+       interface note ("Latency and throughput", after a stall). On the
+       RTL of a2535f6 the 64-flit run fails at 92.75% (1, 2 and 4 flits,
+       100.00% at 16) and the 112-flit run at 57.73% (94.12%, 57.73%,
+       64.37% and 97.39% at 1, 2, 4 and 16 flits), in the seed 2 and seed
+       4 runs of the list.
      - DR-23
      - ``stall_one_bank_rate_pct``
+   * - ``stall_write_bank``
+     - The rule of the interface note ("Latency and throughput", after a
+       stall) that a backlog left by a pause of an output's credits leaves
+       at one flit per cycle from its first flit, with the requirements'
+       one flit per cycle per port and per output. Registers keep their
+       reset values. Outputs 0 to 2 lose their credits in a downstream
+       reset (``tx{o}_ready`` low for 10 cycles) and get none back. Link 0
+       loads 112 one-flit VC1 packets toward output 1, which then gets its
+       credits, and from that cycle link 0 sends one-flit VC0 packets
+       toward output 0 every other cycle. Once they are in, link 0 runs at
+       full rate on VC2 and VC3 toward output 2, and eight cycles later
+       output 0 gets its credits. Output 0 must send the VC0 backlog at
+       99.9% of one flit per cycle from its first flit to its last. Rounds
+       of 56, 64, 80 and 112 VC0 flits, each from its own power-up. On the
+       RTL of a2535f6 it fails in every round, at 91.80%, 92.75%, 88.89%
+       and 91.80% (seed 1, alone and in the stall run).
+     -
+     - ``stall_write_bank_rate_pct``
    * - ``walker_drain``
      - Twelve rounds with isolation off. VC1 holds 40 and VC0 16 one-flit
        packets toward outputs 1 and 0, which are then released together.
@@ -653,6 +679,23 @@ Tests and runs
      -
      - ``contention_holder_busy_pct``,
        ``contention_holder_worst_flow_pct``
+   * - ``granted_elsewhere``
+     - The contention rule of the interface note ("Latency and
+       throughput") and the rule of the specification ("Allocator and
+       crossbar") that an output is not reserved by a port still busy
+       with packets for other outputs. Packets of 1 to 16 flits drawn per
+       packet, each sent whole, with 128 credits per VC on every output.
+       Links 0, 1 and 2 send toward output 2 at 0.34 (VC2), 0.36 and 0.26
+       (VC0), and links 0 and 2 also toward output 0 at 0.30 (VC0 and
+       VC1). Over 5,000 cycles after 1,500 of start, output 2 must send a
+       flit in 99.9% of the cycles in which whole packets for it, with
+       credit, have waited in two ports or more for more than 13 cycles
+       since their tails came in. Six rounds, each from its own power-up
+       with its own draws of lengths. On the RTL of a2535f6 it fails in
+       every round, 98.39% in the contention run (seed 1, 1 to 13 idle
+       cycles in 634 to 858 counted) and 98.28% alone at seed 1.
+     -
+     - ``granted_elsewhere_busy_pct``
    * - ``output_shares``
      - Links 0 and 1 keep a backlog of one-flit packets toward output 0 on
        VC0. Over 1,000 cycles each link must get at least 45% of the output,
@@ -673,15 +716,33 @@ Tests and runs
      -
    * - ``single_handover``
      - Every link sends one-flit packets toward output 2 on a VC of its own
-       at 0.30 flits per cycle, 1.2 in all, and packets of 2 to 5 flits at
+       at 0.30 flits per cycle, 1.2 in all, and packets of 1 to 4 flits at
        0.25 toward another output. The holders of output 2 change often
        while their granted flits stand near five, and the scoreboard and the
        crossbar's assertions judge the 2,000 cycles after 500 of start. The
-       output's share of the cycles in which a whole packet waits for it with
-       credit is printed, not judged. It is 92.90% in the bench of runs 20 and 21,
-       short of the 99.9% that the contention rule asks.
+       output must send a flit in 99.9% of the cycles in which a whole packet
+       has waited for it with credit for 20 cycles since its tail came in,
+       the contention rule of the interface note ("Latency and
+       throughput"). On the RTL of a2535f6 it fails at 92.90% (seed 1, alone
+       and in the contention run).
      -
+     - ``single_handover_busy_pct``
+   * - ``single_offer``
+     - The contention rule of the interface note ("Latency and
+       throughput"), with one offer of an output taken by another output
+       at the same port. Every link sends one-flit VC0 packets toward
+       output 2 at 0.30 flits per cycle, 1.2 in all, so that packets for
+       output 2 wait in every port, and VC1 packets of 2 to 16 flits at
+       0.25 toward output 0 (link 0), 1 (link 1), 3 (link 2), and 0 or 3
+       drawn per packet (link 3). Downstreams hold 128 slots per VC and
+       drain at once. Over 3,000 cycles after 1,500 of start, output 2
+       must send a flit in 99.9% of the cycles in which a whole packet has
+       waited for it with credit for 20 cycles since its tail came in.
+       Three rounds, each from its own power-up. On the RTL of a2535f6 it
+       fails in every round, at 99.63% in the contention run (seed 1) and
+       99.70% alone at seed 1.
      -
+     - ``single_offer_busy_pct``
    * - ``sparse_holder``
      - One-flit packets in four rounds, each from its own power-up, in
        which ports 0, 1, 2 and 3 hold outputs 0, 2, 1 and 3. In the round of
@@ -731,6 +792,28 @@ Tests and runs
        miss: cold flows drawn per packet").
      -
      - ``hot_spot_cold_worst_pct``
+   * - ``hot_spot_drawn``
+     - The rule of the requirements that flows beside an egress port
+       oversubscribed 4:1 keep 95% of their offered rate, which the
+       interface note ("Latency and throughput") states with isolation
+       enabled. Registers keep their reset values and packets of 1 to 16
+       flits are drawn per packet. Every link sends toward egress port 3
+       on VC2 at 0.25 flits per cycle while output 0 frees VC2 slots at
+       0.25 per cycle. The cold flows run at 0.35 and 0.20 toward outputs 1
+       and 2 (link 0), 2 and 3 (link 1), 3 and 1 (link 2), and 1 and 0
+       (link 3, the last on VC3), all others on VC2, and each cold packet
+       draws its egress port among those of its output other than the hot
+       one. The upstream holds the flows in Xoff and starts the flows
+       that it has not isolated first. Later draws take the hot egress
+       port and VC at random and move the cold flows with them, their
+       outputs by the hot output and their VCs by the hot VC. Four draws
+       (``+spot_draws``), each from its own power-up. Over 6,000 cycles
+       after 2,500 of settling, every cold flow must keep 95% of its
+       offered rate. On the RTL of a2535f6 it fails in every draw, at
+       73.62% in the last run of the list (seed 1) and at 56.01% run alone
+       at seed 1 (see "Open miss: cold flows drawn per packet").
+     -
+     - ``hot_spot_drawn_worst_pct``
    * - ``full_port_drain``
      - Link p sends packets of one length on the four VCs in turn, each
        whole, toward output o, whose downstream returns no credit from the
@@ -758,26 +841,27 @@ and in a shared run, so each run is a case of its own.
      - Tests
    * - ``+test=workload``
      - ``workload``
-   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder,lapsed_turn,ended_turn``
+   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder,lapsed_turn,ended_turn,single_offer,granted_elsewhere``
      - ``output_contention``, ``handover_gap``, ``stall_backlog``,
        ``open_ways``, ``contention_holder``, ``output_shares``,
        ``single_handover``, ``sparse_holder``, ``lapsed_turn``,
-       ``ended_turn``
-   * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain``
+       ``ended_turn``, ``single_offer``, ``granted_elsewhere``
+   * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain,stall_write_bank``
      - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``,
-       ``full_port_drain``
+       ``full_port_drain``, ``stall_write_bank``
    * - ``+test=order,walker_drain,walker_scan,output_sharing,walker_join,walker_yield,walker_race +seed=1``
      - ``order``, ``walker_drain``, ``walker_scan``, ``output_sharing``,
        ``walker_join``, ``walker_yield``, ``walker_race``
-   * - ``+test=churn,marker_vc3,marker_other_output,workload +seed=2``
-     - ``churn``, ``marker_vc3``, ``marker_other_output``, ``workload``
+   * - ``+test=churn,marker_vc3,marker_other_output,workload,stall_one_bank +seed=2 +one_bank_flits=64``
+     - ``churn``, ``marker_vc3``, ``marker_other_output``, ``workload``,
+       ``stall_one_bank`` with 64 VC0 flits
    * - ``+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation,iso_renumber,detect_reserve,detect_turns +seed=3``
      - ``isolation``, ``xon_xoff``, ``notify_low_vc``, ``workload``,
        ``iso_rotation``, ``iso_renumber``, ``detect_reserve``,
        ``detect_turns``
-   * - ``+test=core_reset,reg_reset,reset_backlog,workload,reset_counts +seed=4``
+   * - ``+test=core_reset,reg_reset,reset_backlog,workload,reset_counts,stall_one_bank +seed=4 +one_bank_flits=112``
      - ``core_reset``, ``reg_reset``, ``reset_backlog``, ``workload``,
-       ``reset_counts``
+       ``reset_counts``, ``stall_one_bank`` with 112 VC0 flits
    * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat +seed=5``
      - ``malformed``, ``gaps``, ``open_tail``, ``workload``,
        ``long_head_repeat``
@@ -789,13 +873,17 @@ and in a shared run, so each run is a case of its own.
        ``port_messages``, ``workload``, ``xoff_xon_release``
    * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
      - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
-   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset,hot_spot_cold,credit_steps``
+   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset,hot_spot_cold,credit_steps,hot_spot_drawn``
      - ``registers``, ``reg_inflight_reset``, ``iso_refill``,
        ``full_resume``, ``root_tokens``, ``output_credits``, ``peer_ways``,
-       ``reg_read_core_reset``, ``hot_spot_cold``, ``credit_steps``
+       ``reg_read_core_reset``, ``hot_spot_cold``, ``credit_steps``,
+       ``hot_spot_drawn``
 
-The stall backlogs of DR-22 and DR-23 run on their own, so that the listed
-miss of ``stall_isolated`` does not hide the figure of ``stall_backlog``.
+The stall backlogs of DR-22 and DR-23 run apart from the contention run, so
+that a miss among them does not hide the figure of ``stall_backlog``. Only
+``stall_one_bank`` reads ``+one_bank_flits``, so its 64- and 112-flit cases
+are appended to the seed 2 and seed 4 runs, where they leave the other
+tests unchanged and keep the list at twelve runs.
 
 DR-15 is a rule of the interface and is checked on every message of every
 run. DR-9, DR-10 and DR-11 concern the clock tree, the power grid and hold
@@ -848,10 +936,16 @@ phase as its figure, and each phase must meet the limit on its own.
      - output 0 from its first flit after the pause to the 112th
      - 99.9%
    * - ``stall_one_bank_rate_pct``
-     - 1, 2, 4 and 16 flits, each from its own power-up
-     - output 0 from its first flit after the pause to the 56th (48th for
-       16 flits)
+     - 1, 2, 4 and 16 flits, each from its own power-up, with backlogs of
+       56, 64 and 112 VC0 flits in three runs
+     - output 0 from its first flit after the pause to the last flit of the
+       backlog (56 flits, 48 for 16-flit packets, by default)
      - 99.9% in every phase
+   * - ``stall_write_bank_rate_pct``
+     - 56, 64, 80 and 112 one-flit VC0 packets, each from its own power-up
+     - output 0 from its first flit after the pause to the last of the
+       backlog
+     - 99.9% in every round
    * - ``victim_rate_pct``
      - cold flows on outputs 1 to 3
      - 2,500 cycles, after a warm-up of 1,500 cycles and once the cold
@@ -879,8 +973,31 @@ phase as its figure, and each phase must meet the limit on its own.
      - every flow of both rounds
      - as above
      - a figure only, each flow is held to at most 24 more waiting flits
+   * - ``granted_elsewhere_busy_pct``
+     - toward output 2 from three ports, two of them also toward output 0,
+       six rounds
+     - 5,000 cycles after 1,500 of start, counting only the cycles in which
+       whole packets have waited with credit in two ports or more for more
+       than 13 cycles
+     - 99.9% in every round
+   * - ``single_handover_busy_pct``
+     - one-flit packets toward output 2 from every link, beside packets of
+       one to four flits toward other outputs
+     - 2,000 cycles after 500 of start, counting only the cycles in which
+       a whole packet has waited 20 cycles with credit
+     - 99.9%
+   * - ``single_offer_busy_pct``
+     - as above with packets of 2 to 16 flits toward other outputs, three
+       rounds
+     - 3,000 cycles after 1,500 of start, counted as above
+     - 99.9% in every round
    * - ``hot_spot_cold_worst_pct``
      - every cold flow of four rounds
+     - 6,000 cycles right after 2,500 cycles of settling
+     - 95% for every flow
+   * - ``hot_spot_drawn_worst_pct``
+     - every cold flow of four draws of the hot egress port and VC, each
+       from its own power-up
      - 6,000 cycles right after 2,500 cycles of settling
      - 95% for every flow
    * - ``full_port_drain_rate_pct``, ``full_port_drain_link_pct``
@@ -944,6 +1061,10 @@ half the allotment. N must lie between 16 and 112, or the test fails. On
 commit 532a2e8, ``+test=stall_one_bank +one_bank_flits=64`` gave 92.75% at
 1, 2 and 4 flits and 100.00% at 16 flits, so the test fails. The default
 backlog of 56 flits passes, while 57 one-flit packets already give 91.94%.
+The bench list runs the test with 64 and with 112 flits as well.
+
+``+spot_draws=N`` sets the number of draws of ``hot_spot_drawn`` to N in
+place of four. The first draw always takes egress port 3 on VC2.
 
 Results
 -------
@@ -1021,7 +1142,11 @@ for five cycles. The single-port link macros leave no access for the walker
 in those cycles, so a mend needs more descriptor storage in flops or a
 link memory with a second port. The miss was present with 128 credits per
 VC as well (a 112-flit VC1 backlog with 64 VC0 flits gave the same 92.75%).
-No run of the bench list holds this case.
+The seed 2 and seed 4 runs of the bench list hold the 64- and 112-flit
+cases, and ``stall_write_bank`` holds the same case with the VC0 flits
+starting as output 1 gets its credits, with which even a 56-flit backlog
+misses (91.80%). We have not traced which bank its flits take. On the RTL
+of a2535f6 all of them fail.
 
 On commit c409382, with the markers of the specification's "Ordering"
 section, every run of the list passes. The runs were started one at a time
@@ -1202,6 +1327,31 @@ trades these false detections for later detection at the inputs, and we
 have left the reset value at 64. A design that lets a new queue wait only
 for the older flits of its own key would remove the cause, at the cost of
 a count per queue and key.
+
+``hot_spot_drawn`` holds the case with packets of 1 to 16 flits on VC2
+beside a hot spot on the same VC. On the RTL of a2535f6 every draw misses
+the bar:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Draws (hot egress port and VC)
+     - Worst cold flow per draw
+   * - last run of the list, seed 1
+     - 3 and VC2, 14 and VC1, 30 and VC0, 57 and VC3
+     - 87.67%, 73.62%, 88.06%, 78.16%
+   * - alone, seed 1, ``+spot_draws=8``
+     - 3 and VC2, 44 and VC2, 58 and VC3, 15 and VC3, 30 and VC3, 29 and
+       VC3, 27 and VC2, 45 and VC0
+     - 80.47%, 86.72%, 78.04%, 56.01%, 92.83%, 79.33%, 87.72%, 84.31%
+
+In the first draw alone, link 0's cold flows on VC2 kept 91.13% (toward
+output 1) and 81.77% (toward output 2), and link 2's flow toward output 3
+kept 80.47%, while output 1 sent in 5,086 of the 5,864 cycles in which a
+packet waited for it. With the hot flows taken out (a scratch copy of the
+testbench, seed 1, eight draws) every cold flow kept 98.43% or more, so
+the bar is within reach of the cold traffic alone.
 
 Closed miss: a detection turn skipped
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
