@@ -333,7 +333,6 @@ module qm_queue_store
   logic [COUNT_BITS:0]     ahead [WALKERS][BANKS];                // unscanned words, in flight included
   logic [BANKS-1:0]        due [WALKERS];
   logic [BANKS-1:0]        switches [WALKERS];
-  logic [BANKS-1:0]        scan_short [WALKERS];
 
   always_comb begin
     for (int w = 0; w < WALKERS; w++) begin
@@ -354,8 +353,6 @@ module qm_queue_store
         if (switches[w][b] && ahead[w][b] > ahead[w][1-b]) begin
           due[w][b] = 1'b0;
         end
-        // the scan's next words: two in the bank it stands in, one in the other
-        scan_short[w][b] = ahead[w][b] < (scan_bank[w] == 1'(b) ? (COUNT_BITS+1)'(2) : (COUNT_BITS+1)'(1));
       end
     end
   end
@@ -431,11 +428,11 @@ module qm_queue_store
   end
 
   // MACRO CONTROL
-  // When the walker of the queue being read has fewer unscanned words of the write bank than its
-  // scan needs next, the write's link word waits in the buffer and the walker fetches. Without this
-  // a backlog whose later part lies in the write bank loses its lead, because the link writes of a
-  // full-rate link take every cycle of that macro while the reads come from the pool. A queue never
-  // defers its own link word, whose walker would then wait for it.
+  // When the walker of the queue at the head of the read list wants the link macro of the write
+  // bank, the write's link word waits in the buffer and the walker fetches. Without this a backlog
+  // whose later part lies in the write bank loses its lead, because the link writes of a full-rate
+  // link take every cycle of that macro while the reads come from the pool. A queue never defers
+  // its own link word, whose walker would then wait for it.
   logic [BANKS-1:0] bank_read;
   logic [BANKS-1:0] bank_write;
   logic [BANKS-1:0] write_link;
@@ -451,7 +448,7 @@ module qm_queue_store
       write_link[b] = bank_write[b] && !sub_empty[write_queue][b];
       defer_wanted[b] = 1'b0;
       for (int w = 0; w < WALKERS; w++) begin
-        if (read_walker[w] && fetch_wanted[b][w] && scan_short[w][b]) begin
+        if (read_walker[w] && fetch_wanted[b][w]) begin
           defer_wanted[b] = 1'b1;
         end
       end
@@ -463,7 +460,7 @@ module qm_queue_store
       end
     end
     defer = write_valid && write_link[write_bank] && !link_read[write_bank] && defer_valid != '1
-         && packet_valid && write_queue != packet_queue && defer_wanted[write_bank];
+         && write_queue != packet_queue && defer_wanted[write_bank];
     for (int b = 0; b < BANKS; b++) begin
       link_write[b] = write_link[b] && !defer;
       link_store[b] = link_write[b] || drain[b];
