@@ -264,10 +264,11 @@ packet length from 1 to 16 flits:
   few slots of its whole allotment, for a window of 2,000 cycles. Over much
   longer windows of that load the balance between the banks can drift until
   a read is skipped (see the verification notes, "Bank headroom"). The
-  present design misses the rate when the later part of the backlog lies in
-  the bank that takes every write of the link: the output then ran at 92.75%
-  to 57.73% in the testbench (see the verification notes, "Open miss: a
-  backlog partly in the write bank").
+  present design misses the rate when the port's link walker for the
+  backlog's VC still serves one of its isolation queues until a few cycles
+  before the pause ends. The output then ran at 91.80% to 98.25% in the
+  testbench (see the verification notes, "Open miss: a backlog behind a busy
+  walker").
 * Under contention. When packets toward one output wait in several ports,
   the output sends a flit in at least 99.9% of the cycles in which it holds
   credits for them, whichever port its next packet comes from.

@@ -246,14 +246,16 @@ and of flits read. A flit's link word holds:
 
 A flit's link word is written when the next flit of its queue lands in the
 same bank, at the old tail address of that bank, in the same cycle as the new
-flit. Until then it is held in the queue's tail register for that bank, and a
-read takes it from there. When the head of the next packet is selected, its
-descriptor is also put into the tail register of the queue's newest flit.
+flit, unless a walker takes that link macro and the write is deferred (see
+"Link walkers"). Until then it is held in the queue's tail register for that
+bank, and a read takes it from there. When the head of the next packet is
+selected, its descriptor is also put into the tail register of the queue's
+newest flit.
 
 Reading a flit reads the flit macros of its bank at one address. Its link word
 comes from the pool of the queue's link walker when the walker
-(below) has fetched it, and otherwise from the link macro of the bank in the
-same access. When the
+(below) has fetched it, from the deferral buffer when its write is deferred,
+and otherwise from the link macro of the bank in the same access. When the
 next flit of the queue lies in the same bank, its address comes from that link
 word in the next cycle. The path from the macro output to the macro address
 (one cycle) is timed. When the next flit lies in the other bank, its address
@@ -302,12 +304,33 @@ therefore arrive for the last free entry. The word of the bank that holds
 fewer words is kept, and the other is dropped and fetched again. No fetch is
 made in that cycle, because the count already includes both words.
 
+A walker fetches a bank ahead only while that bank's words are due in queue
+order. A bank is due when the scan stands in it, when it holds no unscanned
+word, or when the other bank holds no word or a word whose successor lies in
+this bank. A bank that holds a word whose successor lies in the other bank
+keeps no more unscanned words than the other. Without these limits a credit
+pause fills the pool with the first words of a bank that the reads reach only
+after a long run in the other bank, and the scan's lead is short when that run
+ends. The limits are taken from the pool's registers.
+
 Each link macro takes one access per cycle. The flit read's own link access
-comes first, the deferred link-word write second and a walker's fetch last,
-so a walker only uses a macro that is otherwise idle. Among the walkers, the
-one whose queue is being read goes first and the lowest-numbered queue next.
-A write never goes to the bank of a flit read, so the first two never meet in
-one bank. The cases are:
+comes first, the link write of the flit written second and a walker's fetch
+third. Among the walkers, the one whose queue is being read goes first and
+the lowest-numbered queue next. A write never goes to the bank of a flit read,
+so the first two never meet in one bank.
+
+The walker of the queue at the head of the read list can take the write's
+macro as well. When it wants to fetch in the write bank, the write's link word
+is deferred into a buffer of ``DEFER_DEPTH`` (2) entries, each holding the
+bank, address, queue and link word, and the walker fetches. The buffer must
+have a free entry, and a queue never defers its own link word. A deferred
+word is written in a later cycle in which its macro has no read, no write and
+no fetch of the read queue's walker. It goes before the fetches of other walkers
+(the lowest entry of the bank first). A read of a deferred word takes it from
+the buffer, matched on the registered address and bank in the cycle after the
+read, and removes the entry, because the slot is then free. A walker does not
+fetch in a bank that holds a deferred word of its own queue, so a fetched word
+never needs the buffer. The cases are:
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +349,7 @@ one bank. The cases are:
      - in bank W, with a link write
      - (no read bank)
      - link write in W
-     - the bank that is not W
+     - the bank that is not W, and W by deferral
    * - in R, word from the macro
      - none, or without a link write
      - flit read
@@ -336,7 +359,7 @@ one bank. The cases are:
      - in the other bank, with a link write
      - flit read
      - link write
-     - neither
+     - the other bank by deferral
    * - in R, word from the pool
      - none, or without a link write
      - idle
@@ -346,10 +369,12 @@ one bank. The cases are:
      - in the other bank, with a link write
      - idle
      - link write
-     - R
+     - R, and the other bank by deferral
 
 A write has a link write when its queue already has a flit in the write
-bank. A walker's fetch also needs a free pool entry, as above.
+bank. A walker's fetch also needs a free pool entry and a due bank, as above,
+and only the walker of the queue being read fetches by deferral. A deferred
+word is written in the cycles that the table leaves idle.
 
 A read that is skipped because the write had to take the read bank counts as
 no read. While a walked queue is read at one flit per cycle from its pool,
@@ -357,9 +382,27 @@ every read in bank R frees R's link macro for the next fetch in R, and the
 write's link word goes to the other bank. The pool therefore keeps its level
 under a full-rate read and write. It gains words in cycles in which a bank's
 link macro is idle, for example during a credit pause or while the queue
-waits for its output. A word is never rewritten while it is in the pool,
-because it is written once, when the next flit of its bank lands, and a
-walker never fetches a sub-list's tail.
+waits for its output. When a backlog's reads stay in one bank for a long run
+while a full-rate link writes into the other, that other macro has no idle
+cycle. The deferral then gives the walker the first words of the write bank,
+one deferred write for each, and the fetch-order limits keep them to the words
+that the scan reaches first, so the scan keeps its lead when the reads come to
+that bank. Once the reads alternate between the banks, each bank's pool reads
+free its macro for the fetches of that bank again. The buffer keeps its words
+until a macro is idle.
+
+While the link and the output both run at one flit per cycle, the two link
+macros have no access to spare, because every flit read needs its word once
+and every flit written with a predecessor in its bank needs one write. The
+pool's level can therefore only grow in cycles without a read or without a
+link write, so a walker keeps about the lead that it has built when the
+reads start. A walker that still serves an isolation queue of its group until
+shortly before its standard queue is released starts that drain with a short
+lead (see the verification notes for the case that misses the rate).
+
+A word is never rewritten while it is in the pool, because it is written
+once, when the next flit of its bank lands or when its deferred write leaves
+the buffer, and a walker never fetches a sub-list's tail or a deferred word.
 
 A fetch in a bank with no word in the pool waits for one cycle after a read
 of its queue in that bank, because the head register then still takes the
@@ -455,6 +498,12 @@ the port synthesizes to 10,968.0 um2 with 6,522 registers, against 10,962.8
 um2 and 6,650 registers before.
 Two-entry standard FIFOs with a pool of eight that one bank could fill left
 the stall-backlog run at 99.40%.
+
+The deferral buffer and the fetch-order limits bring the port to 30,739
+cells, 6,546 registers and 10,696.2 um2 in synthesis, against 30,413 cells,
+6,462 registers and 10,637.1 um2 without them. On 5d4cffa, a buffer of one
+entry left ``stall_one_bank`` with a 112-flit backlog at 97.2% to 97.4% for
+every packet length, and one of four entries gave the same rates as two.
 
 An isolation queue refills from its reads alone while the walker of its group
 follows another queue. With that walker, its backlog drains at the rate of a
@@ -901,9 +950,9 @@ The bench list gives these figures in run 21 (commit bff718c):
      - 1,000 cycles from the first flit that leaves after the pause
      - 100.00% on link 0 and output 1 at 1, 2, 5 and 16 flits
    * - ``stall_one_bank``
-     - 56 VC0 flits (half of VC1's allotment) in the bank not being read,
+     - 56, 64 or 112 VC0 flits, the first 56 in the bank not being read,
        released while link 0 runs at full rate
-     - output 0 from its first flit to the 56th
+     - output 0 from its first flit to the last of the backlog
      - 100.00% at 1, 2, 4 and 16 flits
    * - ``output_contention``
      - all four links toward one output at full rate, 128 credits per VC

@@ -1059,9 +1059,9 @@ other three VCs lacked credits for a whole packet.
 flits, rounded down to whole packets of each phase's length, in place of
 half the allotment. N must lie between 16 and 112, or the test fails. On
 commit 532a2e8, ``+test=stall_one_bank +one_bank_flits=64`` gave 92.75% at
-1, 2 and 4 flits and 100.00% at 16 flits, so the test fails. The default
-backlog of 56 flits passes, while 57 one-flit packets already give 91.94%.
-The bench list runs the test with 64 and with 112 flits as well.
+1, 2 and 4 flits and 100.00% at 16 flits, and 57 one-flit packets gave
+91.94%. Since 22db779 every backlog passes (see "Backlog partly in the write
+bank"). The bench list runs the test with 64 and with 112 flits as well.
 
 ``+spot_draws=N`` sets the number of draws of ``hot_spot_drawn`` to N in
 place of four. The first draw always takes egress port 3 on VC2.
@@ -1095,58 +1095,71 @@ isolation at work rather than the banks. The balance has no restoring
 force, so the headroom covers the bench's windows and most of the long ones,
 not any length of full-rate load at a nearly full port.
 
-Open miss: a backlog partly in the write bank
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Backlog partly in the write bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``stall_one_bank`` (DR-23) passes with its default backlog of 56 VC0 flits,
-all of which arrive while VC1's 112 flits are read and so land in one bank.
-With ``+one_bank_flits`` of 57 and more, the last VC0 flits arrive after the
-VC1 read has ended, in both banks (commit 532a2e8):
+``stall_one_bank`` with a backlog of more than 56 VC0 flits puts its last
+flits in both banks, after a run in one bank. While output 0 read that run,
+every link write of the full-rate link went to the other bank, so the walker
+never fetched there and the descriptors of the later packets came one
+request loop late. The queue store now defers such a link write when the
+walker of the queue being read wants that macro, and a walker fetches each
+bank in queue order (specification, "Link walkers"). We ran the test with a
+copy of the testbench whose phases cover every length from 1 to 16:
 
 .. list-table::
    :header-rows: 1
 
    * - VC0 backlog
-     - 1 flit
-     - 2 flits
-     - 4 flits
-     - 16 flits
-   * - 56 (default)
+     - a2535f6, lengths 1 / 2 / 4 / 16
+     - 22db779, every length from 1 to 16
+   * - 64
+     - 92.75 / 92.75 / 92.75 / 100.00
      - 100.00
+   * - 112
+     - 94.12 / 57.73 / 64.37 / 97.39
      - 100.00
-     - 100.00
-     - 100.00
-   * - 57
-     - 91.94
-     - --
-     - --
-     - --
+
+Backlogs of 57, 72, 80 and 96 flits also give 100.00% at every length on
+22db779, and the 64- and 112-flit runs of the bench list (seeds 2 and 4)
+pass at 100.00%.
+
+Open miss: a backlog behind a busy walker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``stall_write_bank`` still fails on 22db779 (seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - VC0 backlog
+     - a2535f6
+     - 22db779
+   * - 56
+     - 91.80
+     - 91.80
    * - 64
      - 92.75
      - 92.75
-     - 92.75
-     - 100.00
+   * - 80
+     - 88.89
+     - 97.56
    * - 112
-     - 94.12
-     - 57.73
-     - 64.37
-     - 97.39
+     - 91.80
+     - 98.25
 
-A trace of the 64-flit case shows the cause. While output 0 reads the part
-of the backlog in bank 0, every write of the link (VC2 and VC3 at full rate)
-goes to bank 1 and writes a link word there, so bank 1's link macro has no
-free cycle. VC0's walker wants to fetch the link words of the packets that
-lie in bank 1 and cannot, so their descriptors come only with the reads of
-the flits before them, one request loop too late, and the read list runs dry
-for five cycles. The single-port link macros leave no access for the walker
-in those cycles, so a mend needs more descriptor storage in flops or a
-link memory with a second port. The miss was present with 128 credits per
-VC as well (a 112-flit VC1 backlog with 64 VC0 flits gave the same 92.75%).
-The seed 2 and seed 4 runs of the bench list hold the 64- and 112-flit
-cases, and ``stall_write_bank`` holds the same case with the VC0 flits
-starting as output 1 gets its credits, with which even a 56-flit backlog
-misses (91.80%). We have not traced which bank its flits take. On the RTL
-of a2535f6 all of them fail.
+With the registers at reset, the port's own detection moves the VC1 backlog
+into isolation queue 4, which walker 0 serves as well as VC0's standard
+queue. A trace of the 56-flit round (a scratch copy of the RTL with a print
+added) shows walker 0 on queue 4 until output 1 has read it, seven cycles
+before output 0's first read, so VC0's walker starts with an empty pool.
+The first twelve VC0 flits alternate between the banks and the other 44 lie
+in bank 0. The read list runs dry for six cycles at the end of the
+alternating part, and then for one cycle in seven. While the link and the
+output both run at one flit per cycle the two link macros have no access to
+spare, so the pool's level does not grow once the reads have started. A mend
+needs VC0's walker to start before the pause ends, or a lead that does not
+depend on the pool.
 
 On commit c409382, with the markers of the specification's "Ordering"
 section, every run of the list passes. The runs were started one at a time
