@@ -393,7 +393,6 @@ module qm_queue_store
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [WALKERS-1:0] first;
       for (int w = 0; w < WALKERS; w++) begin
         logic head_stale;
         head_stale = prev_valid && prev_queue == walked[w] && prev_bank == 1'(b);
@@ -409,6 +408,13 @@ module qm_queue_store
                           && fetch_address[w][b] != tail[walked[w]][b]
                           && !(buffer_count[w][b] == '0 && !in_flight[w][b] && head_stale);
       end
+    end
+  end
+
+  // Apart from the fetch wishes, which the deferral reads, so that no block feeds back into itself
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [WALKERS-1:0] first;
       first = fetch_wanted[b] & ~(fetch_wanted[b] - 1'b1);
       if ((fetch_wanted[b] & read_walker) != '0) begin
         first = read_walker;
@@ -446,6 +452,11 @@ module qm_queue_store
       bank_write[b] = write_valid && write_bank == 1'(b);
       link_read[b] = bank_read[b] && !buffered_read;
       write_link[b] = bank_write[b] && !sub_empty[write_queue][b];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
       defer_wanted[b] = 1'b0;
       for (int w = 0; w < WALKERS; w++) begin
         if (read_walker[w] && fetch_wanted[b][w]) begin
@@ -463,9 +474,10 @@ module qm_queue_store
          && write_queue != packet_queue && defer_wanted[write_bank];
     for (int b = 0; b < BANKS; b++) begin
       link_write[b] = write_link[b] && !defer;
-      link_store[b] = link_write[b] || drain[b];
     end
   end
+
+  assign link_store = link_write | drain;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
