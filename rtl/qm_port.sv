@@ -137,6 +137,7 @@ module qm_port
   logic [9:0]                          xon_level;
   logic [15:0]                         release_time;
   logic                                link_up;
+  logic [VCS-1:0]                      credit_short;
   logic                                event_drop;
   logic                                event_closed;
   logic                                event_allocation;
@@ -160,6 +161,7 @@ module qm_port
     .rx_ready          (rx_ready),
     .rx_credit         (rx_credit),
     .link_up           (link_up),
+    .credit_short      (credit_short),
     .entry_valid       (entry_valid),
     .entry_key         (entry_key),
     .entry_hops        (entry_hops),
@@ -201,6 +203,7 @@ module qm_port
     .open_valid           (open_valid),
     .open_queue           (open_queue),
     .lookup_match         (lookup_match),
+    .credit_short         (credit_short),
     .front_valid          (front_valid),
     .front_egress         (front_egress),
     .isolation_enable     (isolation_enable),

@@ -22,6 +22,7 @@ module qm_port_receive
   output logic                                  rx_ready,
   output logic [VCS-1:0]                        rx_credit,
   output logic                                  link_up,           // rx_link_up, registered
+  output logic [VCS-1:0]                        credit_short,      // upstream holds fewer than 16 credits
 
   // ISOLATION TABLE
   input  logic [ISO_QUEUES-1:0]                 entry_valid,
@@ -494,6 +495,15 @@ module qm_port_receive
           outstanding[v] <= outstanding[v] + 9'(send) - 9'(used);
         end
       end
+    end
+  end
+
+  // CREDIT SHORTAGE
+  // A tile upstream sends no packet on a VC while it holds fewer than 16 credits, so an isolation
+  // queue of that VC can then stand empty although its flows wait upstream.
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      credit_short[v] = link_open && outstanding_small[v];
     end
   end
 
