@@ -393,7 +393,10 @@ as it is up. The queues that the removal frees from Xoff send their packets
 once the output has credits again.
 
 An isolation queue is released when it has held no flit, and no packet on any
-VC has been open into it, for ``RELEASE_TIME`` consecutive cycles. A flit that
+VC has been open into it, for ``RELEASE_TIME`` cycles in which the upstream
+held at least 16 credits on the queue's VC. Cycles in which the upstream held
+fewer are not counted, because its flows may then wait upstream for credits,
+and a flit or an open packet in the queue starts the count again. A flit that
 has been selected into a queue counts as held from that cycle on.
 
 Register port

@@ -625,7 +625,14 @@ Congestion handling
   these decisions follow the occupancy one cycle late.
 * Release: a queue is occupied when its occupancy is not zero or any VC's open
   packet record names it. Its timer counts the cycles in which it is
-  unoccupied and clears when it is occupied. At ``RELEASE_TIME`` the entry is
+  unoccupied while the upstream holds at least 16 credits on the queue's VC,
+  holds in unoccupied cycles with fewer, and clears when the queue is
+  occupied. The receive stage takes the upstream's credits from its count of
+  credits sent and not yet used, with the link open. A tile upstream sends no
+  packet on a VC with fewer than 16 credits, and it starts flows that it has
+  not isolated first, so an empty queue does not show that its flows have
+  ended while the tile holds nearly all the credits of its VC. At
+  ``RELEASE_TIME`` the entry is
   freed, a release message is sent upstream if the queue was propagated, and a
   queue with a one-hop key reports its release on ``xq_release`` (egress port
   and VC) so that the central partition clears its root token. The release

@@ -726,9 +726,9 @@ Tests and runs
        flows toward outputs 1 to 3 draw their egress port per packet among
        the output's 16, while the flow toward output 0 keeps one. Over 6,000
        cycles after 2,500 of settling, every cold flow must keep 95% of its
-       offered rate. The last run of the list (seed 1) gives 100.00%. Run
-       alone at other seeds, the fourth round fails at seed 8 (see "Open
-       miss: cold flows drawn per packet").
+       offered rate. The last run of the list (seed 1) gives 100.00%, and
+       run alone at seeds 1 to 16 every round keeps 99.33% or more (see
+       "Open miss: cold flows drawn per packet").
      -
      - ``hot_spot_cold_worst_pct``
    * - ``hot_spot_drawn``
@@ -748,9 +748,9 @@ Tests and runs
        outputs by the hot output and their VCs by the hot VC. Four draws
        (``+spot_draws``), each from its own power-up. Over 6,000 cycles
        after 2,500 of settling, every cold flow must keep 95% of its
-       offered rate. On the RTL of a2535f6 it fails in every draw, at
-       73.62% in the last run of the list (seed 1) and at 56.01% run alone
-       at seed 1 (see "Open miss: cold flows drawn per packet").
+       offered rate. It fails in every draw of the last run of the list
+       (89.72% lowest, seed 1, see "Open miss: cold flows drawn per
+       packet").
      -
      - ``hot_spot_drawn_worst_pct``
    * - ``full_port_drain``
@@ -1181,83 +1181,56 @@ bank, and the bank part of the port's steady flag is not exercised.
 Open miss: cold flows drawn per packet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran ``hot_spot_cold`` alone at several seeds on the RTL with the reserved
-way (4958d0b) and on a copy of the RTL before it. The first three rounds kept
-100.00% in every case. The fourth round, in which the cold flows toward
-outputs 1 to 3 draw their egress port per packet, gave:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Seeds
-     - Before the reserved way
-     - With the reserved way
-   * - 1 to 4
-     - 59.95%, 74.38%, 79.05%, 79.52%
-     - 100.00%, 98.67%, 98.17%, 99.67%
-   * - 5 to 8
-     - 97.33%, 79.62%, 49.90%, 58.86%
-     - 99.67%, 98.67%, 99.81%, 93.71%
-   * - 9 to 16
-     - not run
-     - 99.33% to 100.00%
-
-Seed 8 fails with the reserved way. The worst flow is link 2's cold flow
-toward output 3 on VC0, whose waiting flits grew from 92 to 224 over the
-window. Output 1, which is offered 0.9 flits per cycle of cold traffic,
-sent in 5,522 of the 6,000 cycles in which a packet waited for it. In that
-round the port's own detection keeps taking and releasing keys of single
-egress ports. Port 0 made 79 allocations and dropped 374 (80 and 384 at
-seed 1), and port 2 made 19 and dropped 101. The bench list runs the test
-at seed 1, which passes. The fix of the detection turn (0962f47) leaves
-every figure of the table unchanged, because the flows of this test use
-VC0 and VC1 only.
-
-A trace of port 2 at seed 8 shows the cause. Its standard queue of VC0
-holds more than ``INPUT_THRESHOLD`` flits for long stretches, because
-output 1 is busy, so the own detection takes the egress port of the front
-packet, a cold one, every few hundred cycles, and the queue is released
-again 256 cycles after it empties. Each new queue sends nothing until the
-flits that were selected before it have left, and those include the
-packets toward the busy output 1. A cold flow toward the idle output 3
-whose egress ports are taken in turn therefore waits behind output 1 in
-many short spells, and its backlog grows. The hot spot's queue in that
-port was released and taken again by a notification 22 cycles later, so
-the reserved way did its part.
-
-The same round with ``INPUT_THRESHOLD`` written after power-up (a scratch
-copy of the testbench, seeds 1 to 16, which the write shifts against the
-table above) fell below 95% at one seed in 16 with 64 (91.62%) and with 80
-(93.52%), and kept 95.67% or more at every seed with 96. A higher threshold
-trades these false detections for later detection at the inputs, and we
-have left the reset value at 64. A design that lets a new queue wait only
-for the older flits of its own key would remove the cause, at the cost of
-a count per queue and key.
-
-``hot_spot_drawn`` holds the case with packets of 1 to 16 flits on VC2
-beside a hot spot on the same VC. On the RTL of a2535f6 every draw misses
-the bar:
+Cold flows that draw their egress port per packet beside a 4:1 hot spot
+on their own VC keep 95% in ``hot_spot_cold`` but not in
+``hot_spot_drawn``. Figures of ba2ac35, each test run alone unless the
+row names the list:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Draws (hot egress port and VC)
-     - Worst cold flow per draw
-   * - last run of the list, seed 1
-     - 3 and VC2, 14 and VC1, 30 and VC0, 57 and VC3
-     - 87.67%, 73.62%, 88.06%, 78.16%
-   * - alone, seed 1, ``+spot_draws=8``
-     - 3 and VC2, 44 and VC2, 58 and VC3, 15 and VC3, 30 and VC3, 29 and
-       VC3, 27 and VC2, 45 and VC0
-     - 80.47%, 86.72%, 78.04%, 56.01%, 92.83%, 79.33%, 87.72%, 84.31%
+     - Worst cold flow
+   * - ``hot_spot_cold``, seeds 1 to 16
+     - 99.33% lowest (seed 4), 100.00% at seed 8
+   * - ``hot_spot_drawn``, last run of the list (seed 1)
+     - 90.52%, 94.10%, 89.72%, 93.82% (egress port 3 on VC2, 34 on VC2,
+       13 on VC1, 38 on VC0)
+   * - ``hot_spot_drawn``, seed 1, ``+spot_draws=8``
+     - 94.04%, 96.41%, 92.87%, 92.40%, 85.11%, 96.19%, 88.53%, 86.86%
+       (egress port 3 on VC2, 39 on VC3, 51 on VC0, 35 on VC2, 43 on VC3,
+       10 on VC2, 0 on VC1, 44 on VC2)
 
-In the first draw alone, link 0's cold flows on VC2 kept 91.13% (toward
-output 1) and 81.77% (toward output 2), and link 2's flow toward output 3
-kept 80.47%, while output 1 sent in 5,086 of the 5,864 cycles in which a
-packet waited for it. With the hot flows taken out (a scratch copy of the
-testbench, seed 1, eight draws) every cold flow kept 98.43% or more, so
-the bar is within reach of the cold traffic alone.
+Two causes work together. The first is closed. A tile upstream starts the
+flows that it has not isolated first, and a packet only with credit for its
+whole length. When a port's standard queue holds nearly all the credits of
+its VC, the hot flow therefore waits upstream and the port's isolation
+queue for the hot key stands empty. Its release timer used to count those
+cycles, so the queue was released with the flow still upstream, and the
+next hot packets went into the standard queue, where the cold packets
+behind them waited for the hot output's credits. In ``hot_spot_cold`` at
+seed 8 on the RTL before ba2ac35, every one of the seven releases of the
+hot key in ports 0 and 2 during the fourth round had counted all 256
+cycles of its timer while the upstream held fewer than 16 credits on VC0.
+The timer now holds in such cycles (the specification, "Congestion
+handling").
+
+The second remains. A standard queue whose backlog has outgrown its
+descriptor FIFO (four packets) gets each further descriptor from its link
+walker, which may run at most eight link words ahead of the reads. With
+packets of 1 to 16 flits that is about one packet ahead, so such a queue
+requests its next packet only as the reads reach it and drains at about
+half a flit per cycle. In the first draw of ``hot_spot_drawn`` at seed 1
+(a scratch copy of the testbench with probes, same figures), port 0's
+standard VC2 queue held 93 flits at the median of the window and 112 at
+most. In ten of its twelve spans of 500 cycles the descriptor FIFO was
+empty with descriptors missing in 368 to 474 cycles, and the queue made 20
+to 32 requests per span, where link 0's 0.55 flits per cycle of cold
+traffic need about 33. A backlog that hot packets leave in the standard
+queue, before the first isolation or after a release that still falls due,
+then lasts, because the cold flows refill it as fast as it drains. Without
+the hot flows the same queue held 28 flits at most, and its FIFO lacked a
+descriptor in 2 cycles of the window.
 
 Closed miss: a detection turn skipped
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
