@@ -16,8 +16,11 @@ ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
 # SYNTHESIS
 # Settings by level. The port partition gets clock gates on register groups of
 # eight bits or more and the higher effort, which together take 7% off its cell
-# area and bring it to 52% utilization in its outline.
+# area and bring it to 52% utilization in its outline. The central partition
+# gets the higher effort alone, which takes 40 um2 off the allocator's second
+# chance.
 SYNTH_SETTINGS_qm_port = SYNTH_GATING_MIN_BITS=8 SYNTH_EFFORT=high
+SYNTH_SETTINGS_qm_central = SYNTH_EFFORT=high
 
 # $(call synthesize,TOP,OUT_DIR,SDC,RTL_FILES)
 define synthesize
