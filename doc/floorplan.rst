@@ -513,8 +513,9 @@ spares). The figures below are from run 17.
   under soft blockages that keep logic out of the SRAM pin channels, but
   the flow legalizes buffers and some logic there, so they are
   standard-cell area. Only the macros and their 2 um halos are kept free.
-- In the central partition, 35 clusters cover the whole core on a grid of
-  18 um.
+- In the central partition, 24 clusters cover the whole core on a grid of
+  21.24 um, a sixth of its height. An 18 um grid gave 35 clusters (57.2
+  um2), which left no room within 52% for the allocator's second chance.
 - At the top, 24 clusters follow the top's own logic along the north edge and
   in the channel above the central partition, where the output stations
   stand, in the west channel beside the central partition, where the

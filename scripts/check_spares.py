@@ -21,7 +21,7 @@ CLUSTER = {
 TIED = {"flop_a", "flop_b", "nand", "nor", "inv_a", "inv_b", "buf", "aoi", "oai", "ao", "xor"}
 LEVELS = {
     "qm_port": {"clusters": 24, "vt": "R", "targets": None},
-    "qm_central": {"clusters": 35, "vt": "R", "targets": None},
+    "qm_central": {"clusters": 24, "vt": "R", "targets": None},
     "qm_tile": {"clusters": 17, "vt": "R",
                 "targets": ("u_station", "u_register_port", "u_config_bus", "u_core_reset_sync", "u_reg_reset_sync")},
 }

@@ -15,8 +15,10 @@ export IO_PLACER_V = M3 M5
 export SCAN_CHAINS = 2
 
 # SPARE CELLS
-# An 18 um grid gives 35 clusters, 57 um2, about 1% of the cell area.
-export SPARE_PITCH = 18
+# A grid of a sixth of the height gives 24 clusters, 39 um2, 0.7% of the
+# synthesized cells. The 35 clusters of an 18 um grid took 18 um2 that the
+# allocator's second chance needs within 52%.
+export SPARE_PITCH = 21.24
 
 # CLOCK TREE
 # The tile balances every tree to the port partitions' registers, which lie about
