@@ -271,7 +271,11 @@ packet length from 1 to 16 flits:
   walker").
 * Under contention. When packets toward one output wait in several ports,
   the output sends a flit in at least 99.9% of the cycles in which it holds
-  credits for them, whichever port its next packet comes from.
+  credits for them, whichever port its next packet comes from. The present
+  design misses the rate when the port that holds the output was last
+  granted a packet that was not yet whole at its request. The output then
+  ran at 99.08% to 99.67% in the testbench (see the verification notes,
+  "Open miss: a handover held by the drain rule").
 
 These rates hold for links that send the flits of each packet in consecutive
 cycles. When a link leaves gaps inside its packets, as it does when it
@@ -281,7 +285,11 @@ packets.
 
 When one egress port is offered four times the rate at which its downstream
 drains it, flows toward other egress ports keep at least 95% of their offered
-rate, provided isolation is enabled.
+rate, provided isolation is enabled. The present design misses the rate when
+cold flows that draw their egress port per packet leave a backlog in their
+standard queue that outgrows its descriptor FIFO. Such flows kept 85.11% to
+96.41% in the testbench (see the verification notes, "Open miss: cold flows
+drawn per packet").
 
 Congestion messages
 -------------------

@@ -1161,6 +1161,69 @@ spare, so the pool's level does not grow once the reads have started. A mend
 needs VC0's walker to start before the pause ends, or a lead that does not
 depend on the pool.
 
+Open miss: a handover held by the drain rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On 2149b7c, whose allocator ranks free ports first and gives a declined
+output a second chance (specification, "Allocator and crossbar"),
+``single_handover`` and ``single_offer`` pass at 100.00% in the bench list,
+but ``granted_elsewhere`` keeps 99.67% there (99.24%, 99.08%, 99.37% and
+99.32% alone at seeds 1 to 4, against 98.39% on a2535f6). A round counts
+500 to 900 cycles, so one idle cycle takes it below 99.9%. We traced output
+2 against the testbench's idle cycles at seeds 1 to 4 (a scratch copy of
+the RTL with prints) and sorted each late handover by what held it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Idle cycles
+     - A: a partial grant of the holder
+     - B: the holder's steady flag low
+     - C: the holder's reads not flowing
+   * - 1
+     - 24
+     - 17
+     - 6 (two handovers)
+     - 1
+   * - 2
+     - 16
+     - 14
+     - 0
+     - 2
+   * - 3
+     - 20
+     - 11
+     - 6 (two handovers)
+     - 3
+   * - 4
+     - 13
+     - 9
+     - 3 (one handover)
+     - 1
+
+* A. The holder's last grant of its turn was for a packet requested before
+  its tail had arrived. The packet is mostly whole by the time of its grant,
+  but the request's whole flag was taken at the request, so the grant's bit
+  in the recent partial grants holds the handover for one cycle more.
+* B. The holder's steady flag falls while its reads for the output still
+  flow, because the port was granted an incomplete packet for another
+  output. The port reads in grant order, so that packet cannot delay this
+  output, but the flag covers the whole port and the handover waits three
+  cycles for the tail report.
+* C. The holder's reads pause, or a new holder's first short packet has not
+  started to pass.
+
+A flag from the port that every packet requested so far is whole removed
+most of A in a trial (granted_elsewhere 99.53%, 99.71%, 99.20% and 99.57%
+at seeds 1 to 4) but left B, and it was not kept. A mend needs the port to
+report per output that every packet granted up to its last grant for that
+output is whole, which the allocator then reads for the holder.
+
+The testbench's ``contention_holder`` counts no cycle in its second round
+(0 of 0), so its bar of 99.9% is never applied there. This is a gap of the
+test, not a pass.
+
 On commit c409382, with the markers of the specification's "Ordering"
 section, every run of the list passes. The runs were started one at a time
 (81 s in all), and no run printed an assertion error. The figures that
