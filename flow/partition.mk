@@ -76,7 +76,7 @@ $(call stamps,$(1))/floorplan.done: $(call stamps,$(1))/floorplan.inputs
 
 $(call stamps,$(1))/place.inputs: $(call stamps,$(1))/floorplan.done FORCE
 	$$(call hash_inputs,$(1),floorplan,$(call flow_config,$(1)) $(PARTITION_MK_DIR)/$(1)/pins.tcl \
-	  $(PARTITION_MK_DIR)/scan_stitch.tcl $(PARTITION_MK_DIR)/spares.tcl)
+	  $(PARTITION_MK_DIR)/scan_stitch.tcl $(PARTITION_MK_DIR)/spares.tcl $(PARTITION_MK_DIR)/port_buffers.tcl)
 $(call stamps,$(1))/place.done: $(call stamps,$(1))/place.inputs
 	$(call orfs,$(1),do-place)
 	cp $$< $$@
@@ -134,7 +134,7 @@ ci-equiv: $(call stamps,qm_port)/ci-equiv.done
 
 $(call stamps,qm_port)/ci-place.inputs: $(call stamps,qm_port)/floorplan.done FORCE
 	$(call hash_inputs,qm_port,floorplan,$(call flow_config,qm_port) $(PARTITION_MK_DIR)/qm_port/pins.tcl \
-	  $(PARTITION_MK_DIR)/scan_stitch.tcl $(PARTITION_MK_DIR)/spares.tcl $(PARTITION_MK_DIR)/ci_checks.tcl $(PROJECT_ROOT)/constraints/qm_port.sdc)
+	  $(PARTITION_MK_DIR)/scan_stitch.tcl $(PARTITION_MK_DIR)/spares.tcl $(PARTITION_MK_DIR)/port_buffers.tcl $(PARTITION_MK_DIR)/ci_checks.tcl $(PROJECT_ROOT)/constraints/qm_port.sdc)
 $(call stamps,qm_port)/ci-place.done: $(call stamps,qm_port)/ci-place.inputs
 	$(call orfs,qm_port,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	mkdir -p $(BUILD_ROOT)/qm_port/ci

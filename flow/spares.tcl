@@ -167,3 +167,5 @@ global_connect
 
 puts [format "spares: %d clusters (%d on the grid), %d cells, %.1f um2" $index $grid_sites \
   [expr {$index * [dict size $spare_masters]}] [expr {double($spare_area) / $dbu / $dbu}]]
+
+source [file join [file dirname [info script]] port_buffers.tcl]
