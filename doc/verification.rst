@@ -809,9 +809,9 @@ Tests and runs
        outputs by the hot output and their VCs by the hot VC. Four draws
        (``+spot_draws``), each from its own power-up. Over 6,000 cycles
        after 2,500 of settling, every cold flow must keep 95% of its
-       offered rate. It fails in every draw of the last run of the list
-       (89.72% lowest, seed 1, see "Open miss: cold flows drawn per
-       packet").
+       offered rate. On the RTL of a2535f6 it fails in every draw of the
+       last run of the list (73.62% lowest, seed 1), and on 2149b7c at
+       87.19% (see "Open miss: cold flows drawn per packet").
      -
      - ``hot_spot_drawn_worst_pct``
    * - ``full_port_drain``
