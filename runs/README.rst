@@ -469,6 +469,36 @@ fast corner unless the row says otherwise.
      - --
      - 0
      - 1,288
+   * - 22
+     - ``qm_port``
+     - 74e293b
+     - second chance, deferred link writes, release timer (recording), SIGNOFF FAIL (bench, coverage, mutants, gatesim)
+     - +52.6
+     - 0
+     - +7.1
+     - --
+     - 0
+     - 5,561
+   * - 22
+     - ``qm_central``
+     - 74e293b
+     - second chance, deferred link writes, release timer (recording), SIGNOFF FAIL (bench, coverage, mutants, gatesim)
+     - +32.3
+     - 0
+     - +9.5
+     - --
+     - 0
+     - 6,831
+   * - 22
+     - ``qm_tile``
+     - 74e293b
+     - second chance, deferred link writes, release timer (recording), SIGNOFF FAIL (bench, coverage, mutants, gatesim, levels, goals)
+     - +87.9
+     - 0
+     - +8.9
+     - --
+     - 0
+     - 1,277
 
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,
@@ -477,7 +507,7 @@ Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``12-dense-grid.rst``, ``13-release.rst``, ``14-release.rst``,
 ``15-area-recovery.rst``, ``16-release.rst``, ``17-base-layers.rst``,
 ``18-pin-defects.rst``, ``19-bank-headroom.rst`` (runs 19 and 20),
-``21-reserved-way.rst``. Runs 08, 09 and 11 reached no
+``21-reserved-way.rst``, ``22-second-chance.rst``. Runs 08, 09 and 11 reached no
 sign-off of their own, so they have no row; of run 15's trial builds only the
 last went through sign-off's groups. Layout
 pictures of the partitions are in ``images/``, and the tile's is
