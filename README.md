@@ -20,21 +20,24 @@ partition with its 24 spare clusters (red) is drawn by `make spares-picture`:
 
 **Status: release 1.6 is not signed off.** Run 22, `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone at 74e293b, gave SIGNOFF FAIL at
-qm_port (24 passed), qm_central (23 passed) and qm_tile (23 passed). At
-every level the only failed items are `bench`, `coverage`, `mutants` and
-`gatesim` (and, at the tile, `levels`, which reads the partitions' verdicts, and `goals`, whose contention and stall figures come from a failing run and so were not measured), and all four fail on the same three tests of the bench
-list, which judge rules that the design still misses (below). Timing, DRC,
-LVS, equivalence, routing, power, IR drop, crossings and the constraints
-pass at every level, and the gate-level netlists pass every other run of the
-list. Release 1.6 mends four cases at the pins that release 1.5 missed: an
-output under contention whose one offer was taken by another output (a second
-chance in the same cycle), an output offered to a port busy with another
-output, a backlog partly in the bank that takes every write, and an
+qm_port (24 passed), qm_central (23 passed) and qm_tile (23 passed). The
+failed items are `bench`, `coverage`, `mutants` and `gatesim` at every level,
+and at the tile also `levels`, which reads the partitions' verdicts, and
+`goals`, whose contention and stall figures come from a failing run. All of
+them fail on the same three tests of the bench list, which judge rules that
+the design still misses (see "Closed and open"). Timing, DRC, LVS,
+equivalence, routing, power, IR drop, crossings and the constraints pass at
+every level, and the gate-level netlists pass every other run of the list.
+
+Release 1.6 mends four cases at the pins that release 1.5 missed: an output
+under contention whose one offer was taken by another output (it now has a
+second chance in the same cycle), an output offered to a port busy with
+another output, a backlog partly in the bank that takes every write, and an
 isolation queue released while its flow waited upstream. The port partition
 now fills 52.20% of its outline at the floorplan, 41.4 um2 over the 52%
-target, because its die-area limit leaves no taller outline. Figures come
-from run 22 (`runs/22-second-chance.rst`) unless a row names another run;
-the run's figures are in `runs/signoff.csv`.
+target, and its die-area limit leaves no taller outline. Figures come from
+run 22 (`runs/22-second-chance.rst`) unless a row names another run, and the
+run's figures are in `runs/signoff.csv`.
 
 ## Targets against results
 
@@ -132,7 +135,7 @@ Open:
 - The three failing tests hold the sign-off's bench, and with it coverage,
   mutants and gate-level simulation, open at every level. CI's function step
   runs the same bench and its floorplan step holds the port to 52%, so both
-  fail until these misses are mended (see "Building" for the CI run).
+  fail until these misses are mended.
 - **The bank balance over long windows**: in 20,000-cycle probes of
   `full_port_drain` at every length (`+drain_all_lengths
   +drain_window=20000`, seeds 11 to 22, release 1.4's RTL) the output fell
@@ -148,7 +151,8 @@ Open:
 
 Run 22 was `make signoff SIGNOFF_FLAGS=--record` in a clean clone at
 74e293b with an empty build folder, from 21:51 UTC on 2026-12-23 (layout to
-about 22:02, the partitions' sign-off to 23:27, the tile's to about 00:42 UTC on 2026-12-24).
+about 22:02, the partitions' sign-off to 23:27, the tile's to about 00:42
+UTC on 2026-12-24).
 Verdicts:
 
 - qm_port SIGNOFF FAIL (24 passed; failed: bench, coverage, mutants,
@@ -161,8 +165,8 @@ The bench fails in its contention, stall and register runs, on
 `granted_elsewhere`, `stall_write_bank` and `hot_spot_drawn` alone, with
 the same figures as the simulator's. Gate-level simulation fails on those
 three runs and passes the other nine on both netlists from every start.
-The project's own checks on the same build: the four-state reset check, the scan shift through both
-partitions' chains, the targets check (17 of 17), the n-well check (5,412
+The project's own checks on the same build: the four-state reset check, the
+scan shift through both partitions' chains, the targets check (17 of 17), the n-well check (5,412
 n-wells, none without a tap), the metal revision check and the spare check
 of every level passed, and the floorplan check failed at the port (52.20%)
 and passed at the central partition (51.84%, run by hand, because the
