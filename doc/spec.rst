@@ -948,7 +948,7 @@ The rates of the interface note rest on three parts of the design:
 * A change of port on an output: the hand-over before the holder's last
   tail is read, on ``xq_read_steady`` and ``xq_req_whole``.
 
-The bench list gives these figures in run 21 (commit bff718c):
+The bench list gives these figures in run 22 (commit 74e293b):
 
 .. list-table::
    :header-rows: 1
@@ -975,7 +975,7 @@ The bench list gives these figures in run 21 (commit bff718c):
      - all four links toward one output at full rate, 128 credits per VC
        downstream
      - 2,000 cycles once every port holds at least 64 flits toward the output
-     - 100.00% at 1, 2, 5 and 16 flits, 99.95% at mixed lengths
+     - 100.00% at 1, 2, 5 and 16 flits and at mixed lengths
    * - ``stall_isolated``
      - 112 one-flit packets, the later part moved into an isolation queue by
        the port's own detection
@@ -984,15 +984,16 @@ The bench list gives these figures in run 21 (commit bff718c):
    * - ``workload``, victims
      - egress port 5 offered four times its drain rate, cold flows beside it
      - 2,500 cycles (2,000 with cold flows on the victim's output)
-     - 100.00% on the other outputs at all eight seeds, 99.73% lowest on the
+     - 100.00% on the other outputs at all eight seeds, 99.68% lowest on the
        victim's output
 
 After the credit pause of ``stall_backlog`` the first flit leaves 15 to 25
 cycles after the downstream starts to return credits, one per cycle and VC,
 because a packet is granted only with credits for all its flits and then
 passes the grant and read stages. Every port of ``output_contention`` still
-holds 98 to 112 flits toward the output at the end of each window (run
-21's bench), so the output has work in every cycle.
+held 98 to 112 flits toward the output at the end of each window in run
+21's bench, so the output has work in every cycle (not measured again in
+run 22).
 
 In ``stall_isolated`` the standard queue of VC0 holds the first packets and
 an isolation queue the rest. The isolation queue makes its first request in
