@@ -235,13 +235,13 @@ budgets. The top's scan chain also runs through one clock gate's flops after ano
 its links cross between branches only five times. The route stage keeps a repair margin of 2 ps
 and the ECO repairs hold to 8 ps on the extracted wires.
 
-Run 21 keeps +8.5 ps of flat hold at FF, between the stations (``u_station0.data_out[93]`` to
-``u_station1.data_out[114]``), and +34.4 ps at SS in both modes, with no delay cell on the
-tile's inputs or outputs, and +12.7 ps on the message inputs at FF. Flat setup at SS is
-+18.3 ps, from the register port's held address into the configuration bus's partition select.
-The paths between partitions keep +314.4 ps of setup at SS and +89.6 ps of hold at FF. The
-skew across both levels is 32.8 ps at SS and 25.8 ps at FF, and the tap spread 12.2 ps and
-11.2 ps.
+Run 22 keeps +11.2 ps of flat hold at FF, between the registers of one station
+(``u_station2.data_out[229]`` to the scan input of ``u_station2.data_out[119]``), and +36.2 ps
+at SS in both modes, with no delay cell on the tile's inputs or outputs, and +11.3 ps on the
+message inputs at FF. Flat setup at SS is +25.8 ps, inside the central partition's allocator,
+from its captured request VC into its promised-credit count. The paths between partitions keep
++351.0 ps of setup at SS and +91.5 ps of hold at FF. The skew across both levels is 46.2 ps at
+SS and 32.6 ps at FF, and the tap spread 10.5 ps and 10.3 ps.
 
 ``make top-clock-check`` fails when the handed-off database's report misses a budget (spread
 or skew at either corner, insertion at the slow corner) or lacks a verdict.

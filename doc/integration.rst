@@ -414,9 +414,8 @@ recorded its figures.
    * - clock
      - see "Clocks"
 
-Every level gives SIGNOFF PASS in run 17: qm_port with 28 checks passed,
-qm_central with 27 and qm_tile with 29, the top's check of its partitions'
-verdicts among them. The figures on SRAM paths and the power and IR drop rest
+In run 22 qm_port passes 24 checks, qm_central 23 and qm_tile 23, and
+each fails the bench and the checks that follow it (see "Sign-off state"). The figures on SRAM paths and the power and IR drop rest
 on the typical-only macro views above and are estimates.
 
 Hand-off views
@@ -526,8 +525,12 @@ takes the kit's SLVT cell layout beside the RVT and LVT ones.
 Sign-off state
 --------------
 
-Release 1.5 (the design files of commit bff718c, run 21) is signed off at
-every level. Each receive link is credited 112 slots per VC, 448 of the
+Release 1.6 (the design files of commit 74e293b, run 22) is not signed off.
+Its timing, DRC, LVS, equivalence, power and IR drop pass at every level,
+and the sign-off's bench, coverage, mutants and gate-level checks fail on
+three tests of rules that the design still misses, as the README lists.
+Release 1.5 (commit bff718c, run 21) is the last that is signed off at every
+level. Each receive link is credited 112 slots per VC, 448 of the
 port's 512, and an upstream must take its allotment from the credits that
 the port returns after reset. What the README lists under "Closed and open"
 for the hand-off holds here too: DRC judged on samples of windows, and the
