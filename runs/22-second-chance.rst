@@ -210,8 +210,12 @@ What was not checked
 --------------------
 
 Coverage and mutants were not measured, since the sign-off takes them only
-from a bench that passes. No second DRC draw was run on run 22's layout. CI
-was not run by hand at this commit (see the README). The trial layout at 2149b7c (central effort high through the
+from a bench that passes. No second DRC draw was run on run 22's layout.
+``bash .ci/run`` at 733729a, whose design files are those of run 22, passed
+three of its five steps and failed the function step (the three tests) and
+the floorplan step (the port's utilization, and a chain that the check did
+not follow through a ``CKINVDCx20`` inverter, mended in the check by
+f79dbff). The trial layout at 2149b7c (central effort high through the
 command line, 18 um spare grid) served only to find the port-buffer fault
 (``--only slack,electrical``: port +52.6 / +7.1 ps, central +27.1 / +12.7 ps
 with ``port_buffers`` failed on ``xq0_flit_data[36]``).

@@ -135,7 +135,12 @@ Open:
 - The three failing tests hold the sign-off's bench, and with it coverage,
   mutants and gate-level simulation, open at every level. CI's function step
   runs the same bench and its floorplan step holds the port to 52%, so both
-  fail until these misses are mended.
+  fail until these misses are mended. `bash .ci/run` in a fresh clone at
+  733729a with an empty HOME passed `ci-place`, `ci-equiv` and `ci-early`
+  and failed `ci-function` (the three tests) and `ci-floorplan` (the port's
+  52.20%, and a scan chain that the check did not follow through a
+  `CKINVDCx20` inverter, which f79dbff mends in the check; both chains then
+  reach their scan outputs with 3,273 flops each).
 - **The bank balance over long windows**: in 20,000-cycle probes of
   `full_port_drain` at every length (`+drain_all_lengths
   +drain_window=20000`, seeds 11 to 22, release 1.4's RTL) the output fell
