@@ -15,6 +15,7 @@ module qm_allocator
   input  logic [PORTS-1:0]                               tail_valid,
   input  logic [PORTS-1:0][1:0]                          tail_output,
   input  logic [PORTS-1:0]                               read_steady,
+  input  logic [PORTS-1:0][OUTPUTS-1:0]                  output_whole,
   input  logic [OUTPUTS-1:0][VCS-1:0]                    credit_return,
   input  logic [OUTPUTS-1:0]                             tail_passed,
   input  logic [PORTS-1:0]                               flit_passed,
@@ -70,6 +71,7 @@ module qm_allocator
   logic [PORTS-1:0]                               tail_valid_q;
   logic [PORTS-1:0][1:0]                          tail_output_q;
   logic [PORTS-1:0]                               read_steady_q;
+  logic [PORTS-1:0][OUTPUTS-1:0]                  output_whole_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,6 +84,7 @@ module qm_allocator
       tail_valid_q <= '0;
       tail_output_q <= '0;
       read_steady_q <= '0;
+      output_whole_q <= '0;
     end else begin
       req_valid_q <= req_valid;
       req_vc_q <= req_vc;
@@ -92,6 +95,7 @@ module qm_allocator
       tail_valid_q <= tail_valid;
       tail_output_q <= tail_output;
       read_steady_q <= read_steady;
+      output_whole_q <= output_whole;
     end
   end
 
@@ -268,6 +272,35 @@ module qm_allocator
     end
   end
 
+  // HOLDER'S PACKETS WHOLE
+  // At each grant of the output, note the outputs toward which the port may still hold a packet
+  // without its tail, and clear them as the port reports them whole. Packets that the port is granted
+  // later are read after the output's, so they cannot hold the output. Any set flag of the port also
+  // shows bank room.
+  logic [OUTPUTS-1:0][OUTPUTS-1:0] unsettled;   // outputs with packets possibly partial, up to the holder's last grant
+  logic [OUTPUTS-1:0]              holder_whole;
+
+  always_comb begin
+    for (int o = 0; o < OUTPUTS; o++) begin
+      holder_whole[o] = ((unsettled[o] & ~output_whole_q[holder[o]]) == '0) & (|output_whole_q[holder[o]]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unsettled <= '1;
+    end else begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        unsettled[o] <= unsettled[o] & ~output_whole_q[holder[o]];
+        for (int p = 0; p < PORTS; p++) begin
+          if (grant[o][p]) begin
+            unsettled[o] <= ~output_whole_q[p];
+          end
+        end
+      end
+    end
+  end
+
   // PORT BUSY
   // A port is busy while a flit granted to it before would still be unread when the head of a grant in
   // this cycle could be read, two cycles on. Such a port reads that flit first, so it would delay a new
@@ -318,8 +351,8 @@ module qm_allocator
       holder_wanted = |(wanted[o] & holder_onehot);
       others = |(eligible[o] & ~holder_onehot);
       busy = (unread[o] != '0) & ~((unread[o] == IN_FLIGHT_BITS'(1)) & tail_read[o]);
-      drained[o] = read_steady_q[holder[o]] & (flit_passed[holder[o]] ? held_ready[o] : held_low[o])
-                 & held_ok[o] & (held_partial[o] == '0);
+      drained[o] = ((read_steady_q[holder[o]] & (held_partial[o] == '0)) | holder_whole[o])
+                 & (flit_passed[holder[o]] ? held_ready[o] : held_low[o]) & held_ok[o];
       holder_pulled = |(ready_elsewhere[o] & holder_onehot) & drained[o];
       hold[o] = turn_open[o] & holder_eligible
               & (~others | (~turn_flits[o][TURN_BITS-1] & holder_own[o] & ~holder_pulled));
@@ -457,7 +490,7 @@ module qm_allocator
             low_added = grant_low[o][p];
             flits_added = grant_flits[o][p];
             ok_added = grant_ok[o][p];
-            partial = !head_whole[o][p];
+            partial = !head_whole[o][p] && !output_whole_q[p][o];
           end
         end
         port_flits[p] <= (|chosen[p]) ? added : kept;

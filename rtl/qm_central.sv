@@ -16,6 +16,7 @@ module qm_central
   input  logic                                     xq0_tail_valid,
   input  logic [1:0]                               xq0_tail_output,
   input  logic                                     xq0_read_steady,
+  input  logic [OUTPUTS-1:0]                       xq0_output_whole,
   input  logic                                     xq0_flit_valid,
   input  logic [1:0]                               xq0_flit_output,
   input  logic [VC_BITS-1:0]                       xq0_flit_vc,
@@ -52,6 +53,7 @@ module qm_central
   input  logic                                     xq1_tail_valid,
   input  logic [1:0]                               xq1_tail_output,
   input  logic                                     xq1_read_steady,
+  input  logic [OUTPUTS-1:0]                       xq1_output_whole,
   input  logic                                     xq1_flit_valid,
   input  logic [1:0]                               xq1_flit_output,
   input  logic [VC_BITS-1:0]                       xq1_flit_vc,
@@ -88,6 +90,7 @@ module qm_central
   input  logic                                     xq2_tail_valid,
   input  logic [1:0]                               xq2_tail_output,
   input  logic                                     xq2_read_steady,
+  input  logic [OUTPUTS-1:0]                       xq2_output_whole,
   input  logic                                     xq2_flit_valid,
   input  logic [1:0]                               xq2_flit_output,
   input  logic [VC_BITS-1:0]                       xq2_flit_vc,
@@ -124,6 +127,7 @@ module qm_central
   input  logic                                     xq3_tail_valid,
   input  logic [1:0]                               xq3_tail_output,
   input  logic                                     xq3_read_steady,
+  input  logic [OUTPUTS-1:0]                       xq3_output_whole,
   input  logic                                     xq3_flit_valid,
   input  logic [1:0]                               xq3_flit_output,
   input  logic [VC_BITS-1:0]                       xq3_flit_vc,
@@ -242,6 +246,7 @@ module qm_central
   logic [PORTS-1:0]                               tail_valid;
   logic [PORTS-1:0][1:0]                          tail_output;
   logic [PORTS-1:0]                               read_steady;
+  logic [PORTS-1:0][OUTPUTS-1:0]                  output_whole;
   logic [PORTS-1:0]                               flit_valid;
   logic [PORTS-1:0][1:0]                          flit_output;
   logic [PORTS-1:0][VC_BITS-1:0]                  flit_vc;
@@ -276,6 +281,7 @@ module qm_central
   assign tail_valid = {xq3_tail_valid, xq2_tail_valid, xq1_tail_valid, xq0_tail_valid};
   assign tail_output = {xq3_tail_output, xq2_tail_output, xq1_tail_output, xq0_tail_output};
   assign read_steady = {xq3_read_steady, xq2_read_steady, xq1_read_steady, xq0_read_steady};
+  assign output_whole = {xq3_output_whole, xq2_output_whole, xq1_output_whole, xq0_output_whole};
   assign flit_valid = {xq3_flit_valid, xq2_flit_valid, xq1_flit_valid, xq0_flit_valid};
   assign flit_output = {xq3_flit_output, xq2_flit_output, xq1_flit_output, xq0_flit_output};
   assign flit_vc = {xq3_flit_vc, xq2_flit_vc, xq1_flit_vc, xq0_flit_vc};
@@ -398,6 +404,7 @@ module qm_central
     .tail_valid    (tail_valid),
     .tail_output   (tail_output),
     .read_steady   (read_steady),
+    .output_whole  (output_whole),
     .credit_return (credit_return),
     .tail_passed   (tail_passed),
     .flit_passed   (passed_valid),

@@ -50,6 +50,7 @@ module qm_port_request
   output logic                               xq_tail_valid,     // a tail was read in the previous cycle
   output logic [1:0]                         xq_tail_output,
   output logic                               xq_read_steady,    // reads of known grants do not pause from the previous cycle to two cycles on
+  output logic [OUTPUTS-1:0]                 xq_output_whole,   // every packet requested toward the output has its tail written, with bank room
 
   // READ LIST
   output logic                               packet_valid,
@@ -353,14 +354,32 @@ module qm_port_request
     end
   end
 
+  // WHOLE PER OUTPUT
+  // Only the newest requested packet of a queue can lack its tail, and its output is that of the
+  // queue's latest request. The pops of this cycle count, because the allocator reads the flag two
+  // cycles on, when a request popped now can already be granted.
+  logic [OUTPUTS-1:0] output_partial;
+
+  always_comb begin
+    output_partial = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (COMPLETE_BITS'(complete[q]) + COMPLETE_BITS'(tail_written[q])
+          < COMPLETE_BITS'(pending[q]) + COMPLETE_BITS'(pop[q])) begin
+        output_partial[pop[q] ? front_output[q] : request_output[q]] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xq_read_steady <= 1'b0;
+      xq_output_whole <= '0;
       for (int q = 0; q < QUEUES; q++) begin
         complete[q] <= '0;
       end
     end else begin
       xq_read_steady <= bank_room && (&granted_complete);
+      xq_output_whole <= {OUTPUTS{bank_room}} & ~output_partial;
       for (int q = 0; q < QUEUES; q++) begin
         logic tail_read;
         tail_read = packet_done && packet_queue == QUEUE_BITS'(q);

@@ -156,6 +156,7 @@ module qm_tile
   logic                                 xq0_tail_valid;
   logic [1:0]                           xq0_tail_output;
   logic                                 xq0_read_steady;
+  logic [OUTPUTS-1:0]                   xq0_output_whole;
   logic                                 xq0_flit_valid;
   logic [1:0]                           xq0_flit_output;
   logic [VC_BITS-1:0]                   xq0_flit_vc;
@@ -191,6 +192,7 @@ module qm_tile
   logic                                 xq1_tail_valid;
   logic [1:0]                           xq1_tail_output;
   logic                                 xq1_read_steady;
+  logic [OUTPUTS-1:0]                   xq1_output_whole;
   logic                                 xq1_flit_valid;
   logic [1:0]                           xq1_flit_output;
   logic [VC_BITS-1:0]                   xq1_flit_vc;
@@ -226,6 +228,7 @@ module qm_tile
   logic                                 xq2_tail_valid;
   logic [1:0]                           xq2_tail_output;
   logic                                 xq2_read_steady;
+  logic [OUTPUTS-1:0]                   xq2_output_whole;
   logic                                 xq2_flit_valid;
   logic [1:0]                           xq2_flit_output;
   logic [VC_BITS-1:0]                   xq2_flit_vc;
@@ -261,6 +264,7 @@ module qm_tile
   logic                                 xq3_tail_valid;
   logic [1:0]                           xq3_tail_output;
   logic                                 xq3_read_steady;
+  logic [OUTPUTS-1:0]                   xq3_output_whole;
   logic                                 xq3_flit_valid;
   logic [1:0]                           xq3_flit_output;
   logic [VC_BITS-1:0]                   xq3_flit_vc;
@@ -425,6 +429,7 @@ module qm_tile
     .xq_tail_valid     (xq0_tail_valid),
     .xq_tail_output    (xq0_tail_output),
     .xq_read_steady    (xq0_read_steady),
+    .xq_output_whole   (xq0_output_whole),
     .xq_flit_valid     (xq0_flit_valid),
     .xq_flit_output    (xq0_flit_output),
     .xq_flit_vc        (xq0_flit_vc),
@@ -485,6 +490,7 @@ module qm_tile
     .xq_tail_valid     (xq1_tail_valid),
     .xq_tail_output    (xq1_tail_output),
     .xq_read_steady    (xq1_read_steady),
+    .xq_output_whole   (xq1_output_whole),
     .xq_flit_valid     (xq1_flit_valid),
     .xq_flit_output    (xq1_flit_output),
     .xq_flit_vc        (xq1_flit_vc),
@@ -545,6 +551,7 @@ module qm_tile
     .xq_tail_valid     (xq2_tail_valid),
     .xq_tail_output    (xq2_tail_output),
     .xq_read_steady    (xq2_read_steady),
+    .xq_output_whole   (xq2_output_whole),
     .xq_flit_valid     (xq2_flit_valid),
     .xq_flit_output    (xq2_flit_output),
     .xq_flit_vc        (xq2_flit_vc),
@@ -605,6 +612,7 @@ module qm_tile
     .xq_tail_valid     (xq3_tail_valid),
     .xq_tail_output    (xq3_tail_output),
     .xq_read_steady    (xq3_read_steady),
+    .xq_output_whole   (xq3_output_whole),
     .xq_flit_valid     (xq3_flit_valid),
     .xq_flit_output    (xq3_flit_output),
     .xq_flit_vc        (xq3_flit_vc),
@@ -654,6 +662,7 @@ module qm_tile
     .xq0_tail_valid     (xq0_tail_valid),
     .xq0_tail_output    (xq0_tail_output),
     .xq0_read_steady    (xq0_read_steady),
+    .xq0_output_whole   (xq0_output_whole),
     .xq0_flit_valid     (xq0_flit_valid),
     .xq0_flit_output    (xq0_flit_output),
     .xq0_flit_vc        (xq0_flit_vc),
@@ -688,6 +697,7 @@ module qm_tile
     .xq1_tail_valid     (xq1_tail_valid),
     .xq1_tail_output    (xq1_tail_output),
     .xq1_read_steady    (xq1_read_steady),
+    .xq1_output_whole   (xq1_output_whole),
     .xq1_flit_valid     (xq1_flit_valid),
     .xq1_flit_output    (xq1_flit_output),
     .xq1_flit_vc        (xq1_flit_vc),
@@ -722,6 +732,7 @@ module qm_tile
     .xq2_tail_valid     (xq2_tail_valid),
     .xq2_tail_output    (xq2_tail_output),
     .xq2_read_steady    (xq2_read_steady),
+    .xq2_output_whole   (xq2_output_whole),
     .xq2_flit_valid     (xq2_flit_valid),
     .xq2_flit_output    (xq2_flit_output),
     .xq2_flit_vc        (xq2_flit_vc),
@@ -756,6 +767,7 @@ module qm_tile
     .xq3_tail_valid     (xq3_tail_valid),
     .xq3_tail_output    (xq3_tail_output),
     .xq3_read_steady    (xq3_read_steady),
+    .xq3_output_whole   (xq3_output_whole),
     .xq3_flit_valid     (xq3_flit_valid),
     .xq3_flit_output    (xq3_flit_output),
     .xq3_flit_vc        (xq3_flit_vc),
