@@ -114,6 +114,11 @@ module qm_iso_table
     return (entry / WAYS) * WAYS + ((entry % WAYS) + 1 + k) % WAYS;
   endfunction
 
+  // The same for an entry known only at run time, from its bits, since WAYS is four
+  function automatic logic [ISO_BITS-1:0] peer_bits(input logic [ISO_BITS-1:0] entry, input int k);
+    return {entry[ISO_BITS-1:2], 2'(entry[1:0] + 2'd1 + 2'(k))};
+  endfunction
+
   always_comb begin
     for (int i = 0; i < ISO_QUEUES; i++) begin
       entry_valid[i] = allocated[i];
@@ -299,7 +304,7 @@ module qm_iso_table
     for (int k = 0; k < PEERS; k++) begin
       logic [ISO_BITS-1:0] j;
       logic                prefix;
-      j = ISO_BITS'(peer_of(32'(new_entry), k));
+      j = peer_bits(new_entry, k);
       prefix = key[j][KEY_BITS-1 -: HOP_BITS] == want_key[KEY_BITS-1 -: HOP_BITS]
             && (hops[j] < 2'd2 || key[j][KEY_BITS-HOP_BITS-1 -: HOP_BITS] == want_key[KEY_BITS-HOP_BITS-1 -: HOP_BITS]);
       new_peer_valid[k] = allocated[j] && vc[j] == want_vc && hops[j] < want_hops && prefix;

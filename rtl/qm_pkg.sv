@@ -30,8 +30,8 @@ package qm_pkg;
   localparam int BANK_SLOTS = 256;
   localparam int ADDRESS_BITS = 8;
   localparam int LINK_BITS = 32;
-  localparam int QUEUE_COUNT_BITS = 11;   // select and dequeue counts
-  localparam int UNREQUESTED_BITS = 8;    // packets of a queue not yet requested, at most the allotment plus a FIFO
+  localparam int QUEUE_COUNT_BITS = 7;    // select and dequeue counts, which wrap, of at most VC_ALLOTMENT flits
+  localparam int UNREQUESTED_BITS = 7;    // packets of a queue not yet requested, at most the allotment plus a FIFO
 
   // MESSAGES
   localparam int MSG_BITS = 64;

@@ -65,8 +65,8 @@ module qm_port_receive
   output logic                                  event_closed
 );
 
-  localparam int CREDIT_BITS = 9;
-  localparam int HELD_BITS = 10;
+  localparam int CREDIT_BITS = 7;
+  localparam int HELD_BITS = 7;
 
   // FILLER SOURCE
   // Close the packets left open by a link fall with fillers. They enter the receive register in cycles
@@ -354,11 +354,7 @@ module qm_port_receive
       write_tail <= 1'b0;
       write_error <= 1'b0;
       write_filler <= 1'b0;
-      write_vc <= '0;
       write_desc <= '0;
-      xq_enqueue_valid <= 1'b0;
-      xq_enqueue_egress <= '0;
-      xq_enqueue_vc <= '0;
       event_drop <= 1'b0;
       event_closed <= 1'b0;
     end else begin
@@ -368,15 +364,17 @@ module qm_port_receive
       write_tail <= tail_q;
       write_error <= tail_q && error_q;
       write_filler <= filler_q;
-      write_vc <= vc_q;
       write_desc <= select_desc;
-      xq_enqueue_valid <= accept;
-      xq_enqueue_egress <= egress;
-      xq_enqueue_vc <= vc_q;
       event_drop <= drop;
       event_closed <= accept && filler_q && tail_q;
     end
   end
+
+  // The enqueue report and the write stage's VC are taken from the written descriptor
+  assign write_vc = write_desc[LENGTH_BITS +: VC_BITS];
+  assign xq_enqueue_valid = write_valid;
+  assign xq_enqueue_egress = write_desc[LENGTH_BITS + VC_BITS +: HOP_BITS];
+  assign xq_enqueue_vc = write_desc[LENGTH_BITS +: VC_BITS];
 
   always_ff @(posedge write_clk) begin
     if (!rst_n) begin

@@ -60,8 +60,8 @@ module qm_port_request
   input  logic                               read_issue
 );
 
-  localparam int MISSING_BITS = 8;          // a queue holds one VC, so at most VC_ALLOTMENT packets
-  localparam int COMPLETE_BITS = 8;       // packets of one queue, at most the credits of its VC
+  localparam int MISSING_BITS = 7;          // a queue holds one VC, so at most VC_ALLOTMENT packets
+  localparam int COMPLETE_BITS = 7;       // packets of one queue, at most the credits of its VC
   localparam int OUTSTANDING = 6;
   localparam int READ_LIST_DEPTH = 16;
   localparam int PENDING_BITS = 5;
@@ -358,14 +358,17 @@ module qm_port_request
   // Only the newest requested packet of a queue can lack its tail, and its output is that of the
   // queue's latest request. The pops of this cycle count, because the allocator reads the flag two
   // cycles on, when a request popped now can already be granted.
+  logic [QUEUES-1:0]  newest_partial;   // the newest requested packet has no tail written
   logic [OUTPUTS-1:0] output_partial;
 
   always_comb begin
     output_partial = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      if (COMPLETE_BITS'(complete[q]) + COMPLETE_BITS'(tail_written[q])
-          < COMPLETE_BITS'(pending[q]) + COMPLETE_BITS'(pop[q])) begin
-        output_partial[pop[q] ? front_output[q] : request_output[q]] = 1'b1;
+      if (newest_partial[q] && !tail_written[q]) begin
+        output_partial[request_output[q]] = 1'b1;
+      end
+      if (pop[q] && !whole[q]) begin
+        output_partial[front_output[q]] = 1'b1;
       end
     end
   end
@@ -374,12 +377,20 @@ module qm_port_request
     if (!rst_n) begin
       xq_read_steady <= 1'b0;
       xq_output_whole <= '0;
+      newest_partial <= '0;
       for (int q = 0; q < QUEUES; q++) begin
         complete[q] <= '0;
       end
     end else begin
       xq_read_steady <= bank_room && (&granted_complete);
       xq_output_whole <= {OUTPUTS{bank_room}} & ~output_partial;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (pop[q]) begin
+          newest_partial[q] <= !whole[q];
+        end else if (tail_written[q]) begin
+          newest_partial[q] <= 1'b0;
+        end
+      end
       for (int q = 0; q < QUEUES; q++) begin
         logic tail_read;
         tail_read = packet_done && packet_queue == QUEUE_BITS'(q);

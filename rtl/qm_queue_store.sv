@@ -74,7 +74,7 @@ module qm_queue_store
   localparam int HOLD_HEAD = 1;
   localparam int HOLD_DESC_VALID = 5;
   localparam int HOLD_DESC = 6;
-  localparam int STORED_BITS = 10;
+  localparam int STORED_BITS = 7;
   localparam int HALF = FLIT_BITS / 2;
   localparam int DEFER_BITS = LINK_BITS - 4;                 // link word without its zero bits
   localparam int DEFER_INDEX_BITS = DEFER_DEPTH > 1 ? $clog2(DEFER_DEPTH) : 1;
