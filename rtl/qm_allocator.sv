@@ -30,7 +30,7 @@ module qm_allocator
   localparam int REQUEST_BITS = 1 + VC_BITS + LENGTH_BITS;
   localparam int TURN_BITS = 7;           // flits of a turn, up to 64 and one packet beyond
   localparam int PORT_FLITS_BITS = 9;
-  localparam int PROMISED_BITS = 10;
+  localparam int PROMISED_BITS = 9;      // six requests of 16 flits from each of four ports
   localparam int DRAIN_FLITS = 4;          // flits that pass in the four cycles before a new head
 
   // One-hot request from pointer

@@ -221,7 +221,7 @@ module qm_central
   output logic [31:0]                              cfg_rdata
 );
 
-  localparam int BACKLOG_BITS = 12;
+  localparam int BACKLOG_BITS = 11;     // four ports of 448 slots and their read pipelines
   localparam int THRESHOLD_BITS = 10;
 
   // RESET
