@@ -564,8 +564,17 @@ any packet that it knows to be granted:
   free slots of its bitmap for this.
 
 Grants that are still on their way to the port are not covered by the flag.
-The allocator covers them with ``xq_req_whole`` (see "Allocator and
-crossbar").
+The allocator covers them with ``xq_req_whole`` and ``xq_output_whole`` (see
+"Allocator and crossbar").
+
+The port also raises ``xq_output_whole[o]`` while every packet that it has
+requested toward output o has its tail written and both banks have room as
+above. Within a queue only the newest requested packet can lack its tail,
+so each queue keeps one flag for it, set at the request of a packet that is
+not whole and cleared when that packet's tail is written. The requests of
+the deciding cycle count, because the allocator reads the flag two cycles
+later, when such a request can already be granted through the bypass of its
+request FIFO.
 
 The head packet of each queue with a request outstanding keeps its
 descriptor in flops until it is granted, so the port can request a queue's
@@ -644,8 +653,12 @@ The other events that touch a marked packet or the isolation queue are:
      - It decides only which port an output serves next. A port's packets for
        one output still pass the crossbar input in its read order.
 
-The select and dequeue counts of each queue (11 bits, compared modulo 2048)
-give its occupancy for release, propagation, Xoff and Xon.
+The select and dequeue counts of each queue (7 bits, compared modulo 128)
+give its occupancy for release, propagation, Xoff and Xon. A queue holds one
+VC, so its occupancy never exceeds the allotment of 112 flits, and the other
+per-queue and per-VC counts of the port (stored flits, held flits, credits,
+whole and missing packets, unrequested packets) are 7 bits wide for the same
+reason.
 
 Congestion handling
 ~~~~~~~~~~~~~~~~~~~
@@ -801,7 +814,8 @@ takes the rest from the holder's pins:
   no read of a packet that the port knew to be granted pauses until the next
   cycle,
 * every packet granted to the holder in the last three cycles, up to its last
-  grant for the output, was requested with ``xq_req_whole``, because the
+  grant for the output, was requested with ``xq_req_whole`` or granted while
+  the port's ``xq_output_whole`` for its output was high, because the steady
   flag covers only the grants that had reached the port when it was set,
 * at most four of the holder's flits up to its last one for the output have
   not passed its crossbar input, counting the one that passes in this cycle
@@ -809,6 +823,15 @@ takes the rest from the holder's pins:
 * the holder's grants of the last one, two and three cycles up to that grant
   hold at most one, two and three flits together, because the port reads a
   granted flit two cycles after the grant at the earliest.
+
+The first two conditions may instead be met by the whole flags alone. At
+each grant the output notes the outputs whose ``xq_output_whole`` from the
+granted port is low, since only those can still hold a packet without its
+tail, and it clears each noted output once the holder's flag for it is high.
+When no output is left noted and at least one of the holder's whole flags is
+high (which shows bank room), every packet up to the holder's last grant for
+the output is whole. A packet granted to the holder later for another output
+therefore no longer holds the change of port.
 
 The holder has also drained when every packet granted on the output has been
 reported read by ``xq_tail_valid`` (after the capture register, with the
@@ -870,7 +893,8 @@ at the pins is a head.
 Detector
 ~~~~~~~~
 
-Sixty-four backlog counters of 12 bits count the flits held in the four ports
+Sixty-four backlog counters of 11 bits (up to four ports of 448 flits and
+their read pipelines) count the flits held in the four ports
 toward each egress port. Each cycle they add the enqueue events of the four
 ports and subtract the flits passing the crossbar inputs. An egress port whose
 counter exceeds ``OUTPUT_THRESHOLD`` is a congestion root. When port p sends
@@ -946,7 +970,8 @@ The rates of the interface note rest on three parts of the design:
   pool of eight words shared by both banks, which push the flagged
   descriptors ahead of the reads (DR-19, DR-23).
 * A change of port on an output: the hand-over before the holder's last
-  tail is read, on ``xq_read_steady`` and ``xq_req_whole``.
+  tail is read, on ``xq_read_steady``, ``xq_req_whole`` and
+  ``xq_output_whole``.
 
 The bench list gives these figures in run 22 (commit 74e293b):
 
