@@ -824,10 +824,14 @@ takes the rest from the holder's pins:
   hold at most one, two and three flits together, because the port reads a
   granted flit two cycles after the grant at the earliest.
 
-The first two conditions may instead be met by the whole flags alone. At
-each grant the output notes the outputs whose ``xq_output_whole`` from the
-granted port is low, since only those can still hold a packet without its
-tail, and it clears each noted output once the holder's flag for it is high.
+The first two conditions may instead be met by the whole flags alone. Each
+port has a bit per output, set when it is granted a packet toward that
+output that is known neither by ``xq_req_whole`` nor by ``xq_output_whole``
+to be whole, and cleared while the port's flag for the output is high. At
+each grant the output notes the granted port's set bits, and the grant's own
+output if its packet is not known to be whole, since only those can still
+hold a packet without its tail ahead of the grant. It clears each noted
+output once the holder's flag for it is high.
 When no output is left noted and at least one of the holder's whole flags is
 high (which shows bank room), every packet up to the holder's last grant for
 the output is whole. A packet granted to the holder later for another output

@@ -273,10 +273,11 @@ module qm_allocator
   end
 
   // HOLDER'S PACKETS WHOLE
-  // At each grant of the output, note the outputs toward which the port may still hold a packet
-  // without its tail, and clear them as the port reports them whole. Packets that the port is granted
-  // later are read after the output's, so they cannot hold the output. Any set flag of the port also
-  // shows bank room.
+  // Each port keeps the outputs toward which it was granted a packet not known to be whole. At each
+  // grant of the output, note those of the granted port, and clear them as the port reports them
+  // whole. Packets that the port is granted later are read after the output's, so they cannot hold
+  // the output. Any set flag of the port also shows bank room.
+  logic [PORTS-1:0][OUTPUTS-1:0]   granted_partial;
   logic [OUTPUTS-1:0][OUTPUTS-1:0] unsettled;   // outputs with packets possibly partial, up to the holder's last grant
   logic [OUTPUTS-1:0]              holder_whole;
 
@@ -288,13 +289,21 @@ module qm_allocator
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      granted_partial <= '0;
       unsettled <= '1;
     end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int o = 0; o < OUTPUTS; o++) begin
+          granted_partial[p][o] <= (granted_partial[p][o] & ~output_whole_q[p][o])
+                                 | (grant[o][p] & ~head_whole[o][p] & ~output_whole_q[p][o]);
+        end
+      end
       for (int o = 0; o < OUTPUTS; o++) begin
         unsettled[o] <= unsettled[o] & ~output_whole_q[holder[o]];
         for (int p = 0; p < PORTS; p++) begin
           if (grant[o][p]) begin
-            unsettled[o] <= ~output_whole_q[p];
+            unsettled[o] <= (granted_partial[p] & ~output_whole_q[p])
+                          | (OUTPUTS'(~head_whole[o][p] & ~output_whole_q[p][o]) << o);
           end
         end
       end
