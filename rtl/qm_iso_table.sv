@@ -18,6 +18,7 @@ module qm_iso_table
   input  logic [VCS*QUEUE_BITS-1:0]           open_queue,
   input  logic [ISO_QUEUES-1:0]               lookup_match,
   input  logic [VCS-1:0]                      credit_short,   // upstream holds fewer than 16 credits
+  input  logic                                link_busy,      // a flit on the receive link
   input  logic [VCS-1:0]                      front_valid,
   input  logic [VCS*HOP_BITS-1:0]             front_egress,
 
@@ -576,11 +577,11 @@ module qm_iso_table
         end
 
         // release timer
-        // Hold it while the upstream is short of credits on the queue's VC, because the queue's
-        // flows may then wait upstream with the queue empty.
+        // Hold it while the upstream is short of credits on the queue's VC or sends other flows,
+        // because the queue's flows may then wait upstream with the queue empty.
         if (!allocated[i] || occupied[i]) begin
           timer[i] <= '0;
-        end else if (timer[i] != '1 && !credit_short[vc[i]]) begin
+        end else if (timer[i] != '1 && !credit_short[vc[i]] && !link_busy) begin
           timer[i] <= timer[i] + 1'b1;
         end
 
@@ -732,20 +733,20 @@ module qm_iso_table
   logic                offered_valid;
   logic [MSG_BITS-1:0] offered_msg;
 
-  // release timer held while the upstream is short of credits
+  // release timer held while the upstream is busy
   logic [ISO_QUEUES-1:0] timer_frozen;
   logic [TIMER_BITS-1:0] timer_seen [ISO_QUEUES];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ISO_QUEUES; i++) begin
-      timer_frozen[i] <= rst_n && allocated[i] && !occupied[i] && credit_short[vc[i]]
+      timer_frozen[i] <= rst_n && allocated[i] && !occupied[i] && (credit_short[vc[i]] || link_busy)
                       && !(do_allocate && new_entry == ISO_BITS'(i));
       timer_seen[i] <= timer[i];
     end
     if (rst_n && reset_seen) begin
       for (int i = 0; i < ISO_QUEUES; i++) begin
         assert (!timer_frozen[i] || timer[i] == timer_seen[i])
-          else $error("release timer of queue %0d counted while the upstream was short of credits", VCS + i);
+          else $error("release timer of queue %0d counted while the upstream was busy", VCS + i);
       end
     end
   end

@@ -138,6 +138,7 @@ module qm_port
   logic [15:0]                         release_time;
   logic                                link_up;
   logic [VCS-1:0]                      credit_short;
+  logic                                link_busy;
   logic                                event_drop;
   logic                                event_closed;
   logic                                event_allocation;
@@ -162,6 +163,7 @@ module qm_port
     .rx_credit         (rx_credit),
     .link_up           (link_up),
     .credit_short      (credit_short),
+    .link_busy         (link_busy),
     .entry_valid       (entry_valid),
     .entry_key         (entry_key),
     .entry_hops        (entry_hops),
@@ -204,6 +206,7 @@ module qm_port
     .open_queue           (open_queue),
     .lookup_match         (lookup_match),
     .credit_short         (credit_short),
+    .link_busy            (link_busy),
     .front_valid          (front_valid),
     .front_egress         (front_egress),
     .isolation_enable     (isolation_enable),

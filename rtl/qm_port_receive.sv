@@ -23,6 +23,7 @@ module qm_port_receive
   output logic [VCS-1:0]                        rx_credit,
   output logic                                  link_up,           // rx_link_up, registered
   output logic [VCS-1:0]                        credit_short,      // upstream holds fewer than 16 credits
+  output logic                                  link_busy,         // a flit on the link
 
   // ISOLATION TABLE
   input  logic [ISO_QUEUES-1:0]                 entry_valid,
@@ -499,12 +500,14 @@ module qm_port_receive
   end
 
   // CREDIT SHORTAGE
-  // A tile upstream sends no packet on a VC while it holds fewer than 16 credits, so an isolation
-  // queue of that VC can then stand empty although its flows wait upstream.
+  // A tile upstream sends no packet on a VC while it holds fewer than 16 credits, and it sends the
+  // flows that it has not isolated first. An isolation queue of that VC can therefore stand empty
+  // while its flows wait upstream, in a cycle with few credits or with a flit on the link.
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       credit_short[v] = link_open && outstanding_small[v];
     end
+    link_busy = link_open && flit_valid && !filler_q;
   end
 
   // INVARIANTS
