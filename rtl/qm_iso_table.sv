@@ -345,6 +345,12 @@ module qm_iso_table
   logic [ISO_QUEUES-1:0] above_xoff;
   logic [ISO_QUEUES-1:0] below_xon;
   logic [VCS-1:0]        standard_above;
+  logic [9:0]            xoff_early;
+
+  // While the upstream is short of credits on the queue's VC, the Xoff leaves one longest packet
+  // below XOFF_LEVEL. The packets that the upstream starts before the Xoff reaches it would
+  // otherwise take the slots that the allotment keeps above XOFF_LEVEL for the VC's other flows.
+  assign xoff_early = xoff_level > 10'd16 ? xoff_level - 10'd16 : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -356,7 +362,7 @@ module qm_iso_table
     end else begin
       for (int i = 0; i < ISO_QUEUES; i++) begin
         above_propagate[i] <= occupancy[VCS+i] > {1'b0, propagate_threshold};
-        above_xoff[i] <= occupancy[VCS+i] > {1'b0, xoff_level};
+        above_xoff[i] <= occupancy[VCS+i] > {1'b0, credit_short[vc[i]] ? xoff_early : xoff_level};
         below_xon[i] <= occupancy[VCS+i] < {1'b0, xon_level};
         ripe[i] <= timer[i] >= release_time;
       end
