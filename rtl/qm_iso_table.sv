@@ -18,6 +18,7 @@ module qm_iso_table
   input  logic [VCS*QUEUE_BITS-1:0]           open_queue,
   input  logic [ISO_QUEUES-1:0]               lookup_match,
   input  logic [VCS-1:0]                      credit_short,   // upstream holds fewer than 16 credits
+  input  logic                                link_busy,      // a flit on the receive link
   input  logic [VCS-1:0]                      front_valid,
   input  logic [VCS*HOP_BITS-1:0]             front_egress,
 
@@ -349,6 +350,12 @@ module qm_iso_table
   logic [ISO_QUEUES-1:0] above_xoff;
   logic [ISO_QUEUES-1:0] below_xon;
   logic [VCS-1:0]        standard_above;
+  logic [9:0]            xoff_early;
+
+  // While the upstream is short of credits on the queue's VC, the Xoff leaves one longest packet
+  // below XOFF_LEVEL. The packets that the upstream starts before the Xoff reaches it would
+  // otherwise take the slots that the allotment keeps above XOFF_LEVEL for the VC's other flows.
+  assign xoff_early = xoff_level > 10'd16 ? xoff_level - 10'd16 : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -360,7 +367,7 @@ module qm_iso_table
     end else begin
       for (int i = 0; i < ISO_QUEUES; i++) begin
         above_propagate[i] <= occupancy[VCS+i] > {1'b0, propagate_threshold};
-        above_xoff[i] <= occupancy[VCS+i] > {1'b0, xoff_level};
+        above_xoff[i] <= occupancy[VCS+i] > {1'b0, credit_short[vc[i]] ? xoff_early : xoff_level};
         below_xon[i] <= occupancy[VCS+i] < {1'b0, xon_level};
         ripe[i] <= timer[i] >= release_time;
       end
@@ -581,11 +588,11 @@ module qm_iso_table
         end
 
         // release timer
-        // Hold it while the upstream is short of credits on the queue's VC, because the queue's
-        // flows may then wait upstream with the queue empty.
+        // Hold it while the upstream is short of credits on the queue's VC or sends other flows,
+        // because the queue's flows may then wait upstream with the queue empty.
         if (!allocated[i] || occupied[i]) begin
           timer[i] <= '0;
-        end else if (timer[i] != '1 && !credit_short[vc[i]]) begin
+        end else if (timer[i] != '1 && !credit_short[vc[i]] && !link_busy) begin
           timer[i] <= timer[i] + 1'b1;
         end
 
@@ -737,20 +744,20 @@ module qm_iso_table
   logic                offered_valid;
   logic [MSG_BITS-1:0] offered_msg;
 
-  // release timer held while the upstream is short of credits
+  // release timer held while the upstream is busy
   logic [ISO_QUEUES-1:0] timer_frozen;
   logic [TIMER_BITS-1:0] timer_seen [ISO_QUEUES];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ISO_QUEUES; i++) begin
-      timer_frozen[i] <= rst_n && allocated[i] && !occupied[i] && credit_short[vc[i]]
+      timer_frozen[i] <= rst_n && allocated[i] && !occupied[i] && (credit_short[vc[i]] || link_busy)
                       && !(do_allocate && new_entry == ISO_BITS'(i));
       timer_seen[i] <= timer[i];
     end
     if (rst_n && reset_seen) begin
       for (int i = 0; i < ISO_QUEUES; i++) begin
         assert (!timer_frozen[i] || timer[i] == timer_seen[i])
-          else $error("release timer of queue %0d counted while the upstream was short of credits", VCS + i);
+          else $error("release timer of queue %0d counted while the upstream was busy", VCS + i);
       end
     end
   end
