@@ -373,7 +373,9 @@ The port sends on ``rx{p}_msg``:
   more than ``PROPAGATE_THRESHOLD`` flits and its key has fewer than three
   hops,
 * Xoff with the queue number when such a propagated queue holds more than
-  ``XOFF_LEVEL`` flits, and Xon when it then falls below ``XON_LEVEL``,
+  ``XOFF_LEVEL`` flits, or more than ``XOFF_LEVEL`` minus 16 while the
+  upstream holds fewer than 16 credits on the queue's VC, and Xon when it
+  then falls below ``XON_LEVEL``,
 * release with the queue number, key and VC when a propagated queue is
   released.
 
@@ -403,9 +405,11 @@ once the output has credits again.
 
 An isolation queue is released when it has held no flit, and no packet on any
 VC has been open into it, for ``RELEASE_TIME`` cycles in which the upstream
-held at least 16 credits on the queue's VC. Cycles in which the upstream held
-fewer are not counted, because its flows may then wait upstream for credits,
-and a flit or an open packet in the queue starts the count again. A flit that
+held at least 16 credits on the queue's VC and sent no flit on the link.
+Other cycles are not counted, because the queue's flows may then wait
+upstream, for credits or behind the flows that the upstream sends first, and
+a flit or an open packet in the queue starts the count again. A queue whose
+link stays busy is therefore kept until the link has idle cycles. A flit that
 has been selected into a queue counts as held from that cycle on.
 
 Register port

@@ -685,11 +685,17 @@ Congestion handling
   for propagated queues. Each isolation queue registers its compares against
   ``PROPAGATE_THRESHOLD``, ``XOFF_LEVEL`` and ``XON_LEVEL`` as three flags, so
   these decisions follow the occupancy one cycle late.
+* Xoff: while the upstream holds fewer than 16 credits on the queue's VC,
+  the compare takes ``XOFF_LEVEL`` minus 16 (80 at reset). The upstream
+  starts a packet only with credit for all of it, so the packets that it
+  starts before the Xoff arrives would otherwise fill the 16 slots that the
+  allotment keeps above ``XOFF_LEVEL``, and the VC's other flows would find
+  no credit for their longer packets.
 * Release: a queue is occupied when its occupancy is not zero or any VC's open
   packet record names it. Its timer counts the cycles in which it is
-  unoccupied while the upstream holds at least 16 credits on the queue's VC,
-  holds in unoccupied cycles with fewer, and clears when the queue is
-  occupied. The receive stage takes the upstream's credits from its count of
+  unoccupied while the upstream holds at least 16 credits on the queue's VC
+  and no flit arrives on the link, holds in other unoccupied cycles, and
+  clears when the queue is occupied. The receive stage takes the upstream's credits from its count of
   credits sent and not yet used, with the link open. A tile upstream sends no
   packet on a VC with fewer than 16 credits, and it starts flows that it has
   not isolated first, so an empty queue does not show that its flows have
