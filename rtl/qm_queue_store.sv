@@ -194,7 +194,7 @@ module qm_queue_store
   logic [VC_BITS-1:0]      walked_vc [WALKERS];
   logic [ENTRY_BITS-1:0]   pool [WALKERS][POOL_DEPTH];                // link word and, for the checks, its address
   logic [COUNT_BITS-1:0]   buffer_count [WALKERS][BANKS];
-  logic [COUNT_BITS-1:0]   scanned [WALKERS][BANKS];
+  logic [COUNT_BITS-1:0]   scanned [WALKERS][BANKS];                  // one beyond the words once past the tail
   logic [BANKS-1:0]        in_flight [WALKERS];                       // fetched last cycle, word at the macro output
   logic [ADDRESS_BITS-1:0] in_flight_address [WALKERS][BANKS];
   logic [WALKERS-1:0]      scan_next;
@@ -312,13 +312,19 @@ module qm_queue_store
   // is on the path from the macro output to the macro address. Two words can therefore arrive for
   // the last free entry, and the pool update keeps the one of the bank with fewer words. The other is
   // fetched again.
+  // A full pool of the queue at the head of the read list still fetches when the read surely takes
+  // one of its words this cycle. Without this the pool drops to seven words under a full-rate read
+  // and spends the deferral buffer to fill up again.
   logic [BANKS-1:0] room [WALKERS];
+  logic [WALKERS-1:0] room_freed;
 
   always_comb begin
     for (int w = 0; w < WALKERS; w++) begin
+      room_freed[w] = packet_valid && read_walker[w] && buffer_count[w][0] != '0 && buffer_count[w][1] != '0
+                   && reserve_valid == '1;
       for (int b = 0; b < BANKS; b++) begin
         room[w][b] = (COUNT_BITS+1)'(pool_count[w]) + (COUNT_BITS+1)'(in_flight[w][0]) + (COUNT_BITS+1)'(in_flight[w][1])
-                     < (COUNT_BITS+1)'(POOL_DEPTH)
+                     < (COUNT_BITS+1)'(POOL_DEPTH) + (COUNT_BITS+1)'(room_freed[w])
                   && (COUNT_BITS+1)'(buffer_count[w][b]) + (COUNT_BITS+1)'(in_flight[w][b]) < (COUNT_BITS+1)'(POOL_DEPTH - 1);
       end
     end
@@ -329,7 +335,9 @@ module qm_queue_store
   // the other bank holds no word or one whose successor lies in this bank, or this bank holds no
   // unscanned word. A bank whose words lead on to the other bank keeps no more unscanned words than
   // the other. Without these limits a pause fills the pool with words that the reads reach only
-  // after a long run in the other bank, and the scan's lead is short when the run ends.
+  // after a long run in the other bank, and the scan's lead is short when the run ends. The limit
+  // is lifted once the scan has passed the other bank's tail, because that bank then has no word to
+  // fetch and the words that follow in queue order all lie in this bank.
   logic [COUNT_BITS:0]     ahead [WALKERS][BANKS];                // unscanned words, in flight included
   logic [BANKS-1:0]        due [WALKERS];
   logic [BANKS-1:0]        switches [WALKERS];
@@ -337,7 +345,10 @@ module qm_queue_store
   always_comb begin
     for (int w = 0; w < WALKERS; w++) begin
       for (int b = 0; b < BANKS; b++) begin
-        ahead[w][b] = (COUNT_BITS+1)'(buffer_count[w][b] - scanned[w][b]) + (COUNT_BITS+1)'(in_flight[w][b]);
+        ahead[w][b] = (COUNT_BITS+1)'(buffer_count[w][b]) + (COUNT_BITS+1)'(in_flight[w][b]) - (COUNT_BITS+1)'(scanned[w][b]);
+        if (ahead[w][b][COUNT_BITS]) begin
+          ahead[w][b] = '0;
+        end
         switches[w][b] = 1'b0;
         due[w][b] = scan_bank[w] == 1'(b) || (buffer_count[w][1-b] == '0 && !in_flight[w][1-b]) || ahead[w][b] == '0;
         for (int k = 0; k < POOL_DEPTH; k++) begin
@@ -350,7 +361,7 @@ module qm_queue_store
         end
       end
       for (int b = 0; b < BANKS; b++) begin
-        if (switches[w][b] && ahead[w][b] > ahead[w][1-b]) begin
+        if (switches[w][b] && ahead[w][b] > ahead[w][1-b] && scanned[w][1-b] <= buffer_count[w][1-b]) begin
           due[w][b] = 1'b0;
         end
       end
@@ -797,6 +808,7 @@ module qm_queue_store
   logic                    read_refill;
   logic [WALKERS-1:0]      scan_start;
   logic [LINK_BITS-1:0]    scan_word [WALKERS];
+  logic [WALKERS-1:0]      scan_arriving;
   logic [WALKERS-1:0]      scan_step;
   logic [WALKERS-1:0]      scan_push;
   logic [WALKERS-1:0]      leave;
@@ -807,15 +819,27 @@ module qm_queue_store
     end
   end
 
+  // Scan the word at the macro output in the cycle it arrives, when every word of its bank before it
+  // has been scanned. This gains the scan one word of lead, which a full-rate read cannot rebuild.
+  // The bank must hold older words, so that no read takes the arriving word in this cycle, and the
+  // pool must have room for it, so that it is not dropped and fetched again as an unscanned word.
   always_comb begin
     read_refill = prev_valid && prev_unscanned && prev_word[LINK_DESC_VALID] && prev_word[LINK_MISSING];
     for (int w = 0; w < WALKERS; w++) begin
       scan_bank[w] = scan_start[w] ? first_bank[walked[w]] : scan_next[w];
-      scan_word[w] = unpack_word(pool[w][pool_index(32'(scan_bank[w]), scanned[w][scan_bank[w]])][WORD_BITS-1:0],
-                                 walked_vc[w]);
+      scan_arriving[w] = in_flight[w][scan_bank[w]] && buffer_count[w][scan_bank[w]] != '0
+                      && scanned[w][scan_bank[w]] == buffer_count[w][scan_bank[w]]
+                      && (COUNT_BITS+1)'(pool_count[w]) + (COUNT_BITS+1)'(in_flight[w][0]) + (COUNT_BITS+1)'(in_flight[w][1])
+                         <= (COUNT_BITS+1)'(POOL_DEPTH);
+      if (scan_arriving[w]) begin
+        scan_word[w] = link_rdata[scan_bank[w]];
+      end else begin
+        scan_word[w] = unpack_word(pool[w][pool_index(32'(scan_bank[w]), scanned[w][scan_bank[w]])][WORD_BITS-1:0],
+                                   walked_vc[w]);
+      end
       scan_step[w] = walking[w]
                   && !leave[w]
-                  && unscanned_found[w][scan_bank[w]]
+                  && (unscanned_found[w][scan_bank[w]] || scan_arriving[w])
                   && !(read_refill && prev_queue == walked[w])
                   && !(scan_start[w] && (!readable[walked[w]] || (prev_valid && prev_queue == walked[w])
                                          || (packet_valid && packet_queue == walked[w])))
@@ -830,6 +854,11 @@ module qm_queue_store
   // cleared, so that neither the link write of that word nor a read of it pushes the descriptor
   // again. The tail address is compared with the walker's own registers only, to keep the macro
   // output out of this path.
+  // The scan then goes on in the other bank, where the successor lies, and counts the tail as
+  // scanned, one beyond the bank's words. The tail's word enters the pool as scanned once it is
+  // written and fetched, and a read of it pushes nothing because its flag is cleared. Without this
+  // the scan stood at the tail until the reads reached it, and a backlog whose alternating part
+  // ends there lost the scan's lead for the loop time.
   always_comb begin
     held_clear = '0;
     for (int w = 0; w < WALKERS; w++) begin
@@ -877,11 +906,12 @@ module qm_queue_store
   end
 
   // WALKER ASSIGNMENT
-  // Walker w serves standard queue w and isolation queues w+4, w+8 and so on. An idle walker takes
-  // its standard queue when that queue has missing descriptors, and otherwise the lowest of its
-  // isolation queues that has. A walker drops its buffers once its queue has no missing descriptor
-  // and the reads have passed every scanned word, so that no word is scanned twice. On an isolation
-  // queue it also drops them at that point when its standard queue misses a descriptor.
+  // Walker w serves standard queue w and isolation queues w+4, w+8 and so on. A walker that is idle
+  // or leaves its queue takes its standard queue when that queue has missing descriptors, and
+  // otherwise the lowest of its isolation queues that has. A walker drops its buffers once its queue
+  // has no missing descriptor and the reads have passed every scanned word, so that no word is
+  // scanned twice. On an isolation queue it also drops them at that point when its standard queue
+  // misses a descriptor.
   logic [WALKERS-1:0]    yield_walk;
   logic [WALKERS-1:0]    iso_found;
   logic [GROUP_BITS-1:0] iso_group [WALKERS];
@@ -941,8 +971,8 @@ module qm_queue_store
       end
 
       for (int b = 0; b < BANKS; b++) begin
-        scanned_next[w][b] = scanned[w][b] + COUNT_BITS'(scan_step[w] && scan_bank[w] == 1'(b))
-                           - COUNT_BITS'(pop[b] && scanned[w][b] != '0);
+        scanned_next[w][b] = scanned[w][b] + COUNT_BITS'((scan_step[w] || held_push[w]) && scan_bank[w] == 1'(b))
+                           - COUNT_BITS'(read_issue && read_walker[w] && read_bank == 1'(b) && scanned[w][b] != '0);
         count_next[w][b] = kept[b] + COUNT_BITS'(push[b]);
         if (leave[w]) begin
           scanned_next[w][b] = '0;
@@ -982,18 +1012,20 @@ module qm_queue_store
         end
         if (scan_step[w]) begin
           scan_next[w] <= scan_word[w][ADDRESS_BITS];
+        end else if (held_push[w]) begin
+          scan_next[w] <= !scan_bank[w];
         end
 
-        if (leave[w]) begin
-          walking[w] <= 1'b0;
-        end else if (!walking[w] && queue_missing[w]) begin
+        if ((!walking[w] || leave[w]) && queue_missing[w]) begin
           walking[w] <= 1'b1;
           walk_group[w] <= '0;
           walked_vc[w] <= VC_BITS'(w);
-        end else if (!walking[w] && iso_found[w]) begin
+        end else if ((!walking[w] || leave[w]) && iso_found[w]) begin
           walking[w] <= 1'b1;
           walk_group[w] <= iso_group[w];
           walked_vc[w] <= flags[iso_group[w]*VCS + w][last_bank[iso_group[w]*VCS + w]][3:2];
+        end else if (leave[w]) begin
+          walking[w] <= 1'b0;
         end
       end
     end
@@ -1084,7 +1116,7 @@ module qm_queue_store
                       && pool[w][k][ENTRY_BITS-1 -: ADDRESS_BITS] == link_address[b]))
               else $error("bank %0d: link word %0d written while prefetched", b, link_address[b]);
           end
-          assert (scanned[w][b] <= buffer_count[w][b]);
+          assert (scanned[w][b] <= buffer_count[w][b] + 1);
           // a bank leaves the other at least one entry
           assert (32'(buffer_count[w][b]) + 32'(in_flight[w][b]) < POOL_DEPTH)
             else $error("walker %0d: bank %0d holds %0d words", w, b, buffer_count[w][b]);
