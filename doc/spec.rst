@@ -270,9 +270,10 @@ both banks share. It runs while that queue has missing descriptors (see
 below).
 
 Walker w serves standard queue w and a group of isolation queues, those whose
-number is w modulo 4 (queues w+4 and w+8 with eight isolation queues). An
-idle walker takes its standard queue when that queue has missing descriptors,
-and otherwise the lowest-numbered queue of its group that has. It keeps the queue
+number is w modulo 4 (queues w+4 and w+8 with eight isolation queues). A
+walker that is idle, or leaves its queue, takes in the same cycle its standard
+queue when that queue has missing descriptors, and otherwise the
+lowest-numbered queue of its group that has. It keeps the queue
 until the queue has no missing descriptor and the reads have passed every word
 that it scanned. A walker on an isolation queue also leaves it at that point
 when its standard queue misses a descriptor, so the standard queue waits only
@@ -287,8 +288,11 @@ implies a valid descriptor. A read of the queue whose word is in the pool
 takes it from there and leaves that bank's link macro free. The words of each
 bank follow the queue's sub-list in that bank through the same-bank address
 of the newest word, starting at the sub-list's head. They stop at the
-sub-list's tail, whose word is still in the tail register. A walker may fetch
-in both banks in one cycle.
+sub-list's tail, whose word is still in the tail register. When the scan
+reaches the tail, it pushes the successor's descriptor from the tail register
+and goes on in the other bank, where the successor lies, counting the tail as
+one scanned word beyond the bank's words. A walker may fetch in both banks in
+one cycle.
 
 Bank 0 keeps its words from the pool's first entry up and bank 1 from its
 last entry down, each oldest first, so either bank can use the entries that
@@ -296,7 +300,9 @@ the other leaves free. A read takes the oldest word of its bank, and the
 bank's other words move one entry toward its end of the pool. A walker
 fetches in a bank while its stored words and its fetches in flight number
 fewer than ``POOL_DEPTH``, and those of that bank fewer than
-``POOL_DEPTH`` - 1. The other bank thus always finds an entry for its next
+``POOL_DEPTH`` - 1. A full pool of the queue at the head of the read list
+still fetches when the read takes one of its words in that cycle. The other
+bank thus always finds an entry for its next
 word, which a backlog that lay in one bank needs when its last flits
 alternate between banks. The counts are taken from registers, because the
 fetch decision lies on the path from the macro output to the macro address. Two words can
@@ -311,7 +317,14 @@ this bank. A bank that holds a word whose successor lies in the other bank
 keeps no more unscanned words than the other. Without these limits a credit
 pause fills the pool with the first words of a bank that the reads reach only
 after a long run in the other bank, and the scan's lead is short when that run
-ends. The limits are taken from the pool's registers.
+ends. The limit on the unscanned words is lifted once the scan has passed the
+other bank's tail, since every word that follows in queue order then lies in
+this bank. The limits are taken from the pool's registers.
+
+The scan takes a word at the macro output in the cycle in which it arrives,
+when every older word of its bank is scanned, the bank holds older words (so
+no read takes the arriving word in that cycle) and the pool has room for it.
+This gains one word of lead, which a full-rate read could not rebuild.
 
 Each link macro takes one access per cycle. The flit read's own link access
 comes first, the link write of the flit written second and a walker's fetch
@@ -396,9 +409,12 @@ macros have no access to spare, because every flit read needs its word once
 and every flit written with a predecessor in its bank needs one write. The
 pool's level can therefore only grow in cycles without a read or without a
 link write, so a walker keeps about the lead that it has built when the
-reads start. A walker that still serves an isolation queue of its group until
-shortly before its standard queue is released starts that drain with a short
-lead (see the verification notes for the case that misses the rate).
+reads start. In ``stall_write_bank`` the single-bank part of the backlog runs
+with five words ahead, one more than the level at which a read is missed in
+every seven cycles. A backlog laid out as a run in one bank followed by a run
+in the other cannot keep one flit per cycle with this pool, because during the
+first run the second bank's link macro serves only the link writes, and the
+deferral buffer gives the walker two words of that bank at most.
 
 A word is never rewritten while it is in the pool, because it is written
 once, when the next flit of its bank lands or when its deferred write leaves
