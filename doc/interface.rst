@@ -263,19 +263,10 @@ packet length from 1 to 16 flits:
   for its whole packet. This holds when the link keeps the port within a
   few slots of its whole allotment, for a window of 2,000 cycles. Over much
   longer windows of that load the balance between the banks can drift until
-  a read is skipped (see the verification notes, "Bank headroom"). The
-  present design misses the rate when the port's link walker for the
-  backlog's VC still serves one of its isolation queues until a few cycles
-  before the pause ends. The output then ran at 91.80% to 98.25% in the
-  testbench (see the verification notes, "Open miss: a backlog behind a busy
-  walker").
+  a read is skipped (see the verification notes, "Bank headroom").
 * Under contention. When packets toward one output wait in several ports,
   the output sends a flit in at least 99.9% of the cycles in which it holds
-  credits for them, whichever port its next packet comes from. The present
-  design misses the rate when the port that holds the output was last
-  granted a packet that was not yet whole at its request. The output then
-  ran at 99.08% to 99.67% in the testbench (see the verification notes,
-  "Open miss: a handover held by the drain rule").
+  credits for them, whichever port its next packet comes from.
 
 These rates hold for links that send the flits of each packet in consecutive
 cycles. When a link leaves gaps inside its packets, as it does when it
@@ -286,9 +277,10 @@ packets.
 When one egress port is offered four times the rate at which its downstream
 drains it, flows toward other egress ports keep at least 95% of their offered
 rate, provided isolation is enabled. The present design misses the rate when
-cold flows that draw their egress port per packet leave a backlog in their
-standard queue that outgrows its descriptor FIFO. Such flows kept 85.11% to
-96.41% in the testbench (see the verification notes, "Open miss: cold flows
+hot packets leave a backlog in a standard queue that outgrows its descriptor
+FIFO, and cold flows of the same VC refill it. In the testbench 7 of 180
+draws of a hot spot with cold flows that draw their egress port per packet
+kept 83.13% to 94.96% (see the verification notes, "Open miss: cold flows
 drawn per packet").
 
 Congestion messages
