@@ -787,9 +787,7 @@ Tests and runs
        flows toward outputs 1 to 3 draw their egress port per packet among
        the output's 16, while the flow toward output 0 keeps one. Over 6,000
        cycles after 2,500 of settling, every cold flow must keep 95% of its
-       offered rate. The last run of the list (seed 1) gives 100.00%, and
-       run alone at seeds 1 to 16 every round keeps 99.33% or more (see
-       "Open miss: cold flows drawn per packet").
+       offered rate.
      -
      - ``hot_spot_cold_worst_pct``
    * - ``hot_spot_drawn``
@@ -811,7 +809,8 @@ Tests and runs
        after 2,500 of settling, every cold flow must keep 95% of its
        offered rate. On the RTL of a2535f6 it fails in every draw of the
        last run of the list (73.62% lowest, seed 1), and on 2149b7c at
-       87.19% (see "Open miss: cold flows drawn per packet").
+       87.19%. More draws still fail (see "Open miss: cold flows drawn per
+       packet").
      -
      - ``hot_spot_drawn_worst_pct``
    * - ``full_port_drain``
@@ -1060,14 +1059,78 @@ flits, rounded down to whole packets of each phase's length, in place of
 half the allotment. N must lie between 16 and 112, or the test fails. On
 commit 532a2e8, ``+test=stall_one_bank +one_bank_flits=64`` gave 92.75% at
 1, 2 and 4 flits and 100.00% at 16 flits, and 57 one-flit packets gave
-91.94%. Since 22db779 every backlog passes (see "Backlog partly in the write
-bank"). The bench list runs the test with 64 and with 112 flits as well.
+91.94%. Since 22db779 every backlog passes. The bench list runs the test
+with 64 and with 112 flits as well.
 
 ``+spot_draws=N`` sets the number of draws of ``hot_spot_drawn`` to N in
 place of four. The first draw always takes egress port 3 on VC2.
 
 Results
 -------
+
+Bench list
+~~~~~~~~~~
+
+Every run of the list passes on the RTL and bench of cd1e254, run with
+``tools/run_bench.sh``, and no run printed an assertion error. The runs took
+4 to 8 s each, four at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Figures
+   * - ``workload``
+     - line rate 100.00%, victims 100.00%, same output 100.00%, 12,714
+       cycles
+   * - ``output_contention`` ... ``granted_elsewhere``
+     - ``output_contention`` 100.00%, ``stall_backlog`` 100.00%,
+       ``contention_holder`` 100.00% (worst flow 100.00%),
+       ``single_handover`` 100.00%, ``single_offer`` 99.93%,
+       ``granted_elsewhere`` 100.00%
+   * - ``stall_isolated`` ... ``stall_write_bank``
+     - ``stall_isolated`` 100.00%, ``stall_one_bank`` 100.00%,
+       ``full_port_drain`` 100.00% (link 100.00%), ``stall_write_bank``
+       100.00%
+   * - ``order`` ... ``walker_race`` (seed 1)
+     - latency 11 cycles
+   * - ``churn`` ... ``stall_one_bank`` (seed 2, 64 flits)
+     - latency 11 cycles, line rate, victims and same output 100.00%,
+       ``stall_one_bank`` 100.00%
+   * - ``isolation`` ... ``detect_turns`` (seed 3)
+     - line rate, victims and same output 100.00%
+   * - ``core_reset`` ... ``stall_one_bank`` (seed 4, 112 flits)
+     - line rate and victims 100.00%, same output 99.95%,
+       ``stall_one_bank`` 100.00%
+   * - ``malformed`` ... ``long_head_repeat`` (seed 5)
+     - line rate, victims and same output 100.00%
+   * - ``upstream_reset`` ... ``downstream_reset_records`` (seed 6)
+     - line rate, victims and same output 100.00%
+   * - ``message_storm`` ... ``xoff_xon_release`` (seed 7)
+     - line rate, victims and same output 100.00%
+   * - ``no_isolation`` ... ``workload`` (seed 8)
+     - ``no_isolation`` 58.83%, ``bank_pressure`` 100.00%, line rate,
+       victims and same output 100.00%
+   * - ``registers`` ... ``hot_spot_drawn``
+     - ``hot_spot_cold`` 99.90%, ``hot_spot_drawn`` 97.99%
+
+Beyond the list we ran, on the RTL of 785094b (the same as cd1e254):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Result
+   * - ``granted_elsewhere``, ``single_handover``, ``single_offer`` and
+       ``contention_holder`` alone at seeds 1 to 8
+     - all pass but ``granted_elsewhere`` at seed 3 (99.86%, one idle
+       cycle); ``single_offer`` 99.97% lowest
+   * - ``stall_write_bank``, ``stall_one_bank``, ``stall_isolated`` and
+       ``full_port_drain`` at seeds 2 to 5
+     - all pass
+   * - ``hot_spot_drawn +spot_draws=12`` at seeds 1 to 15 (180 draws)
+     - 7 draws below 95% at seeds 3, 5, 6, 8, 12, 14 and 15, lowest 83.13%
+       (seed 8, draw 0, egress port 3 on VC2)
 
 Bank headroom
 ~~~~~~~~~~~~~
@@ -1095,351 +1158,53 @@ isolation at work rather than the banks. The balance has no restoring
 force, so the headroom covers the bench's windows and most of the long ones,
 not any length of full-rate load at a nearly full port.
 
-Backlog partly in the write bank
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``stall_one_bank`` with a backlog of more than 56 VC0 flits puts its last
-flits in both banks, after a run in one bank. While output 0 read that run,
-every link write of the full-rate link went to the other bank, so the walker
-never fetched there and the descriptors of the later packets came one
-request loop late. The queue store now defers such a link write when the
-walker of the queue being read wants that macro, and a walker fetches each
-bank in queue order (specification, "Link walkers"). We ran the test with a
-copy of the testbench whose phases cover every length from 1 to 16:
-
-.. list-table::
-   :header-rows: 1
-
-   * - VC0 backlog
-     - a2535f6, lengths 1 / 2 / 4 / 16
-     - 22db779, every length from 1 to 16
-   * - 64
-     - 92.75 / 92.75 / 92.75 / 100.00
-     - 100.00
-   * - 112
-     - 94.12 / 57.73 / 64.37 / 97.39
-     - 100.00
-
-Backlogs of 57, 72, 80 and 96 flits also give 100.00% at every length on
-22db779, and the 64- and 112-flit runs of the bench list (seeds 2 and 4)
-pass at 100.00%.
-
-Open miss: a backlog behind a busy walker
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``stall_write_bank`` still fails on 22db779 (seed 1):
-
-.. list-table::
-   :header-rows: 1
-
-   * - VC0 backlog
-     - a2535f6
-     - 22db779
-   * - 56
-     - 91.80
-     - 91.80
-   * - 64
-     - 92.75
-     - 92.75
-   * - 80
-     - 88.89
-     - 97.56
-   * - 112
-     - 91.80
-     - 98.25
-
-With the registers at reset, the port's own detection moves the VC1 backlog
-into isolation queue 4, which walker 0 serves as well as VC0's standard
-queue. A trace of the 56-flit round (a scratch copy of the RTL with a print
-added) shows walker 0 on queue 4 until output 1 has read it, seven cycles
-before output 0's first read, so VC0's walker starts with an empty pool.
-The first twelve VC0 flits alternate between the banks and the other 44 lie
-in bank 0. The read list runs dry for six cycles at the end of the
-alternating part, and then for one cycle in seven. While the link and the
-output both run at one flit per cycle the two link macros have no access to
-spare, so the pool's level does not grow once the reads have started. A mend
-needs VC0's walker to start before the pause ends, or a lead that does not
-depend on the pool.
-
-Closed miss: a handover held by the drain rule
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-On 2149b7c ``granted_elsewhere`` kept 99.67% in the bench list and 99.08%
-to 99.37% alone at seeds 1 to 4. We traced output 2 against the
-testbench's idle cycles (a scratch copy of the RTL with prints) and found
-two causes of a late change of port:
-
-* The holder's last grant was for a packet requested before its tail had
-  arrived. The grant's bit among the recent partial grants held the
-  handover for a cycle more, although the packet was whole by then.
-* The holder's steady flag fell because the port had been granted a packet
-  without its tail for another output. That flag covers the whole port,
-  although a packet granted later is read later.
-
-The port now reports per output that every packet it has requested toward
-the output is whole (``xq_output_whole``). A grant takes its packet as
-whole on that flag, and each change of port waits only for the packets
-granted to the holder before its last grant of the output that were not
-known whole (specification, "Allocator and crossbar"). A first version,
-which noted every output with a partial request, passed the bench list but
-left 99.38% to 99.54% alone at seeds 1, 3 and 4, because a partial request
-that was granted only after the holder's last grant still held the
-handover. With the per-port bits of granted packets, the figures are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - 2149b7c
-     - a2b35b3
-   * - bench list (seed 1)
-     - 99.67%
-     - 100.00%
-   * - alone, seeds 1 to 4
-     - 99.24%, 99.08%, 99.37%, 99.32%
-     - 100.00%, 100.00%, 99.86%, 100.00%
-   * - alone, seeds 5 to 8
-     - not run
-     - 100.00% at each
-
-The idle cycle left at seed 3 follows the end of a turn, when the only
-port with a packet for output 2 takes a long packet for output 0 in the
-same cycle. ``single_handover``, ``single_offer`` and ``contention_holder``
-stay at 100.00% in the bench list, and ``single_offer`` gives 99.97% alone
-at seeds 2 and 7.
-
-The testbench's ``contention_holder`` counts no cycle in its second round
-(0 of 0), so its bar of 99.9% is never applied there. This is a gap of the
-test, not a pass.
-
-On commit c409382, with the markers of the specification's "Ordering"
-section, every run of the list passes. The runs were started one at a time
-(81 s in all), and no run printed an assertion error. The figures that
-changed against fef9580 are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - fef9580
-     - c409382
-   * - ``stall_isolated_rate_pct``
-     - 95.52
-     - 100.00
-   * - ``output_contention_rate_pct`` (mixed lengths)
-     - 99.90
-     - 99.95
-   * - ``victim_same_output_rate_pct``, ``workload`` and seed 8
-     - 99.68 and 99.86
-     - 100.00 and 100.00
-   * - ``cycles`` of ``workload``
-     - 13,039
-     - 12,966
-
-Every other figure is unchanged. At release 1.3 (run 17), whose RTL adds only
-the metal revision module and whose bench is unchanged, every run passes in
-the sign-off's bench check and in gate-level simulation at every level, with
-the spare cells and the revision ties in the netlists. The table below is the
-state of release 1.0. At release 1.1 every run of the list passes in the sign-off's own bench
-check and in gate-level simulation at every level (run 14, with
-``walker_yield``). At release 1.2 (run 16), with the same RTL and bench and
-the port's netlist carrying the clock gates of synthesis, every run passes
-there again, and the mutant draws came out as at release 1.1: the port 26 of
-30 and 20 of 20, the central partition 26 of 30 and 18 of 20, the tile 27 of
-30 and 17 of 20.
-
-The whole list was run with ``tools/run_bench.sh`` on the RTL and bench of
-commit fef9580. Eleven runs pass. The stall run fails on ``stall_isolated``
-alone, which is a listed miss. No run printed an assertion error of the RTL.
-The runs took 3 to 7 s each, four at a time, and 65 s added up, over the
-list's guideline of 40 s.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Figures
-     - Verdict
-   * - ``workload``
-     - line rate 100.00%, victims 100.00%, same output 99.68%, 13,039
-       cycles
-     - passes
-   * - ``output_contention,handover_gap,stall_backlog``
-     - ``output_contention`` 99.90%, ``stall_backlog`` 100.00%
-     - passes
-   * - ``stall_isolated,stall_one_bank``
-     - ``stall_isolated`` 95.52%, ``stall_one_bank`` 100.00%
-     - fails, a listed miss
-   * - ``order,walker_drain,walker_scan,output_sharing`` (seed 1)
-     - latency 11 cycles
-     - passes
-   * - ``churn,marker_vc3,workload`` (seed 2)
-     - latency 11 cycles, line rate 100.00%, victims 100.00%, same output
-       100.00%
-     - passes
-   * - ``isolation,xon_xoff,notify_low_vc,workload`` (seed 3)
-     - line rate 100.00%, victims 100.00%, same output 100.00%
-     - passes
-   * - ``core_reset,reg_reset,reset_backlog,workload`` (seed 4)
-     - line rate 100.00%, victims 100.00%, same output 100.00%
-     - passes
-   * - ``malformed,gaps,open_tail,workload`` (seed 5)
-     - line rate 100.00%, victims 100.00%, same output 100.00%
-     - passes
-   * - ``upstream_reset,downstream_reset,open_queues,workload`` (seed 6)
-     - line rate 100.00%, victims 100.00%, same output 100.00%
-     - passes
-   * - ``message_storm,held_messages,iso_turns,workload`` (seed 7)
-     - line rate 100.00%, victims 100.00%, same output 100.00%
-     - passes
-   * - ``no_isolation,bank_pressure,full_port,workload`` (seed 8)
-     - ``no_isolation`` 58.44%, ``bank_pressure`` 100.00%, line rate
-       100.00%, victims 100.00%, same output 99.86%
-     - passes
-   * - ``registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits``
-     - none
-     - passes
-
-Listed miss
-~~~~~~~~~~~
-
-``stall_isolated`` (DR-22) gives 95.52% against its bar of 99.9%. The port's
-own detection moves the later half of the 128 packets into an isolation
-queue, and that queue may request only once its marker has been read, as
-"Descriptors and requests" in the specification requires. The change from
-the standard queue to the isolation queue therefore costs one request loop
-of idle cycles at the output, whatever the walkers do. The run stays in the
-list, and the sign-off's bench, coverage, mutants and gate-level checks stay
-open behind it.
-
-The figure moved with the walker changes as follows. ``stall_one_bank``
-passes since 3a1d43a, which leaves the other bank one entry of a walker's
-pool.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - fe559f6
-     - 1074a86 (shared pools)
-     - 3a1d43a (bank limit)
-   * - ``stall_isolated_rate_pct``
-     - 80.00
-     - 95.52
-     - 95.52
-   * - ``stall_one_bank``, 1 / 2 / 4 / 16 flits
-     - 64.00 / 65.98 / 100.00 / 100.00
-     - 92.75 / 92.75 / 100.00 / 100.00
-     - 100.00 at every length
-
-Which bank a flit takes and whether a read is skipped cannot be seen at the
-pins, so ``stall_one_bank`` does not show that every VC0 flit went to one
-bank, and the bank part of the port's steady flag is not exercised.
-
 Open miss: cold flows drawn per packet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Cold flows that draw their egress port per packet beside a 4:1 hot spot
-on their own VC keep 95% in ``hot_spot_cold`` but not in
-``hot_spot_drawn``. Figures of ba2ac35, each test run alone unless the
-row names the list:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Worst cold flow
-   * - ``hot_spot_cold``, seeds 1 to 16
-     - 99.33% lowest (seed 4), 100.00% at seed 8
-   * - ``hot_spot_drawn``, last run of the list (seed 1)
-     - 90.52%, 94.10%, 89.72%, 93.82% (egress port 3 on VC2, 34 on VC2,
-       13 on VC1, 38 on VC0)
-   * - ``hot_spot_drawn``, seed 1, ``+spot_draws=8``
-     - 94.04%, 96.41%, 92.87%, 92.40%, 85.11%, 96.19%, 88.53%, 86.86%
-       (egress port 3 on VC2, 39 on VC3, 51 on VC0, 35 on VC2, 43 on VC3,
-       10 on VC2, 0 on VC1, 44 on VC2)
-
-Two causes work together. The first is closed. A tile upstream starts the
-flows that it has not isolated first, and a packet only with credit for its
-whole length. When a port's standard queue holds nearly all the credits of
-its VC, the hot flow therefore waits upstream and the port's isolation
-queue for the hot key stands empty. Its release timer used to count those
-cycles, so the queue was released with the flow still upstream, and the
-next hot packets went into the standard queue, where the cold packets
-behind them waited for the hot output's credits. In ``hot_spot_cold`` at
-seed 8 on the RTL before ba2ac35, every one of the seven releases of the
-hot key in ports 0 and 2 during the fourth round had counted all 256
-cycles of its timer while the upstream held fewer than 16 credits on VC0.
-The timer now holds in such cycles (the specification, "Congestion
-handling").
-
-The second remains. A standard queue whose backlog has outgrown its
+In 7 of the 180 draws above a cold flow keeps less than 95% beside the hot
+spot. Every failing draw that we traced (a scratch copy of the testbench with
+probes) shows the same cause. A standard queue whose backlog has outgrown its
 descriptor FIFO (four packets) gets each further descriptor from its link
-walker, which may run at most eight link words ahead of the reads. With
-packets of 1 to 16 flits that is about one packet ahead, so such a queue
-requests its next packet only as the reads reach it and drains at about
-half a flit per cycle. In the first draw of ``hot_spot_drawn`` at seed 1
-(a scratch copy of the testbench with probes, same figures), port 0's
-standard VC2 queue held 93 flits at the median of the window and 112 at
-most. In ten of its twelve spans of 500 cycles the descriptor FIFO was
-empty with descriptors missing in 368 to 474 cycles, and the queue made 20
-to 32 requests per span, where link 0's 0.55 flits per cycle of cold
-traffic need about 33. A backlog that hot packets leave in the standard
-queue, before the first isolation or after a release that still falls due,
-then lasts, because the cold flows refill it as fast as it drains. Without
-the hot flows the same queue held 28 flits at most, and its FIFO lacked a
-descriptor in 2 cycles of the window.
+walker, which runs at most eight link words ahead of the reads. With packets
+of 1 to 16 flits that is about one packet ahead, so the queue requests its
+next packet only as the reads reach it, and every wait for a grant is
+exposed. In seed 1, draw 10 (on the RTL before the merge of the walker
+changes) port 2's standard VC2 queue read 0.34 to 0.53 flits per cycle
+against the 0.55 that its link offers. Hot packets that reach the standard
+queue before the first isolation, or between a release and the next
+isolation, start such a backlog, and the cold flows of the same VC refill it
+as fast as it drains. A mend needs a longer descriptor lead for a
+backlogged standard queue, or less head-of-line blocking in it, and we found
+neither within the port's area.
 
-Closed miss: a detection turn skipped
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The early Xoff while the upstream is short of credits and the release
+timer's hold on a busy link (specification, "Congestion handling") keep
+most hot packets out of the standard queue. A queue whose link stays busy is
+therefore released only when the link has idle cycles.
 
-The port's own detection passed over the VC after the one whose request it
-had just taken, so VC1 got no turn while VC0 stayed above
-``INPUT_THRESHOLD``, and VC3 none while VC2 did. Commit 0962f47 lets the
-detection take the standard queue under its pointer in that cycle, and
-``detect_turns`` checks the turns of all four VCs with their backlogs in
-place. With the fix, each pair's allocations are seen on the first read,
-which returns 27 or 28 cycles after the pair's last tail came in.
+Weaknesses
+~~~~~~~~~~
 
-Closed miss: a scan step in the leave cycle
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Before 09f4b05 a walker's scan could step in the cycle in which the walker
-dropped its pool. When the word carried the refill flag, its descriptor was
-pushed again by the later read of the word. The race needs an isolation
-queue's first scan step after a pause in its reads to fall in the very cycle
-in which the walker's standard queue misses its first descriptor. It had
-been reached only with an allocator that withheld offers at random or with
-forced walker yields, and no run of the bench list failed without the fix.
-
-We searched traffic at the pins on a copy of the RTL without the fix, with a
-print at the race. A random shape reached it in 3 of 36 runs of 6,000
-cycles. It sent VC0 packets of one to four flits into the third way's queue,
-VC2 packets toward output 1 and VC1 and VC3 packets toward output 2 or 3,
-and drew credit pauses and drain periods on outputs 1 and 2 every 3 to 60
-cycles. In one run the scoreboard saw heads inside packets, and in the
-other two the drain stopped with 47 and 81 packets in the port. With the
-draws replaced by fixed rates and alternating pauses, 9 of 153 pairs of
-pause lengths reached the race. ``walker_race`` runs four of them.
-
-Two things made the rounds move between runs:
-
-* A stream draws its turn pointer up to 7, and a packet whose second hop
-  falls off the route misses the isolation key, so the VC0 packets are made
-  by the test.
-* The simulator rounds the core clock's half period to 0.511 ns, so the
-  core clock runs at 1.022 ns and its phase against the 4 ns register clock
-  repeats every 2,044 ns. The core reset is released 0.37 ns after a
-  register clock edge, so a round that started at another phase could see
-  it taken a cycle earlier or later against the bench, and up to two rounds
-  in four missed the race. Each round now waits for the same phase, taken
-  from the measured clock period.
-
-With both, the race falls in all four rounds at seeds 1, 2, 5 and 9, after
-``order``, after ``walker_join`` and ``walker_yield``, and in the seed 1 run.
-The search and the shape cover walker 2 and port 0 only. The rounds depend
-on exact timing, so a change of the RTL's timing can move the race out of
-them without any check failing.
+* ``stall_write_bank`` passes with five words of lead in the single-bank
+  part of its backlog, one more than the level at which a read is missed in
+  every seven cycles. A backlog laid out as a run in one bank followed by a
+  run in the other cannot keep one flit per cycle (specification, "Link
+  walkers"). Which layout a round gets depends on how the VC1 backlog splits
+  between its queues, so a timing change elsewhere can bring that layout into
+  the bench.
+* ``granted_elsewhere`` keeps one idle cycle at seed 3, after a turn ends,
+  when the only port with a packet for output 2 takes a long packet for
+  output 0 in the same cycle.
+* ``contention_holder`` counts no cycle in its second round (0 of 0), so its
+  bar of 99.9% is never applied there. This is a gap of the test, not a
+  pass.
+* Which bank a flit takes and whether a read is skipped cannot be seen at
+  the pins, so ``stall_one_bank`` does not show that every VC0 flit went to
+  one bank, and the bank part of the port's steady and whole flags is not
+  exercised.
+* ``walker_race`` depends on exact timing. The walker changes of 3ed9788
+  (same-cycle retake) can have moved the race out of its rounds without any
+  check failing. We did not search for it again.
 
 Failures seen on bad inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
