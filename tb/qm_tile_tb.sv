@@ -6278,6 +6278,185 @@ module qm_tile_tb;
     $display("FIGURE granted_elsewhere_busy_pct %0.2f", lowest);
   endtask
 
+  // GAPPED PACKETS CONTENDING FOR ONE OUTPUT
+  // Each link has one or two lanes on VCs of their own, which send packets of
+  // 8 to 16 flits toward output 2. In the second lane, elsewhere per mille of
+  // the packets go to output 3 instead. A lane sends runs of run_low to
+  // run_high flits with one idle cycle after each run, or as many idle cycles
+  // as the run had flits where long_gaps is set, and the lanes of a link take
+  // turns. Packets fall due at rate flits per 1,000 cycles and lane, and none
+  // starts after the given cycles.
+  // Flits are queued as directed flits one cycle at a time, and a head only
+  // once the link holds credit for its whole packet. A body flit would
+  // otherwise wait behind a head and close the gaps.
+  task automatic gapped_sources(int cycles, int rate, int vcs[4][2], int run_low[4][2], int run_high[4][2],
+                                bit long_gaps[4], int elsewhere, ref qm_packet packets[$],
+                                output longint contended);
+    qm_packet current[4][2];
+    qm_packet open[4][$];
+    int due[4][2][$];
+    int accumulated[4][2];
+    int next_length[4][2];
+    int index[4][2];
+    int run_left[4][2];
+    int run_drawn[4][2];
+    longint ready[4][2];
+    int last_lane[4];
+    int lane;
+    int egress;
+    int ports;
+    bit busy;
+    longint t;
+
+    for (int p = 0; p < 4; p++) begin
+      last_lane[p] = 1;
+      for (int l = 0; l < 2; l++) begin
+        current[p][l] = null;
+        next_length[p][l] = random_range(8, 16);
+        accumulated[p][l] = random_range(0, 1000 * next_length[p][l] - 1);
+        ready[p][l] = 0;
+      end
+    end
+    contended = 0;
+    t = 0;
+    do begin
+      @(posedge clk_core);
+      busy = 0;
+      ports = 0;
+      for (int p = 0; p < 4; p++) begin
+        // packets due
+        for (int l = 0; l < 2; l++)
+          if (vcs[p][l] >= 0 && t < cycles) begin
+            accumulated[p][l] += rate;
+            if (accumulated[p][l] >= 1000 * next_length[p][l]) begin
+              accumulated[p][l] -= 1000 * next_length[p][l];
+              due[p][l].push_back(next_length[p][l]);
+              next_length[p][l] = random_range(8, 16);
+            end
+          end
+
+        // next flit of the link
+        if (raw_fifo[p].size() == 0)
+          for (int k = 1; k <= 2; k++) begin
+            lane = (last_lane[p] + k) % 2;
+            if (vcs[p][lane] < 0 || t < ready[p][lane])
+              continue;
+            if (current[p][lane] == null) begin
+              if (t >= cycles || due[p][lane].size() == 0
+                  || link_credits[p].credits[vcs[p][lane]] < due[p][lane][0])
+                continue;
+              egress = lane == 1 && random_chance(elsewhere) ? 48 : 32;
+              current[p][lane] = make_routed(p, vcs[p][lane], due[p][lane].pop_front(), egress + random_range(0, 15),
+                                             random_range(0, 1), random_range(0, 1));
+              if (egress == 32) begin
+                packets.push_back(current[p][lane]);
+                open[p].push_back(current[p][lane]);
+              end
+              index[p][lane] = 0;
+              run_left[p][lane] = 0;
+            end
+            if (run_left[p][lane] == 0) begin
+              run_drawn[p][lane] = random_range(run_low[p][lane], run_high[p][lane]);
+              run_left[p][lane] = run_drawn[p][lane];
+            end
+            raw_flit(p, current[p][lane], index[p][lane], index[p][lane] == 0,
+                     index[p][lane] == current[p][lane].length - 1, 0);
+            index[p][lane]++;
+            run_left[p][lane]--;
+            ready[p][lane] = t + 1;
+            if (run_left[p][lane] == 0)
+              ready[p][lane] += long_gaps[p] ? run_drawn[p][lane] : 1;
+            if (index[p][lane] == current[p][lane].length)
+              current[p][lane] = null;
+            last_lane[p] = lane;
+            break;
+          end
+
+        // ports holding a packet whose head has not left
+        while (open[p].size() > 0 && open[p][0].delivered > 0)
+          void'(open[p].pop_front());
+        if (open[p].size() > 0 && open[p][0].transferred > 0)
+          ports++;
+        for (int l = 0; l < 2; l++)
+          if (current[p][l] != null || (t < cycles && vcs[p][l] >= 0))
+            busy = 1;
+      end
+      if (ports >= 2)
+        contended++;
+      t++;
+    end while (busy || !upstream_idle());
+  endtask
+
+  // Heads in the order in which they left output 2, with the changes of
+  // port, and those that follow a packet whose head left before its tail
+  // had arrived.
+  task automatic gapped_phase(string what, int cycles, int rate, int vcs[4][2], int run_low[4][2],
+                              int run_high[4][2], bit long_gaps[4], int elsewhere);
+    qm_packet packets[$];
+    qm_packet order[longint];
+    qm_packet previous;
+    longint contended;
+    longint first_cycle;
+    int early;
+    int changes;
+    int early_changes;
+
+    first_cycle = cycle;
+    gapped_sources(cycles, rate, vcs, run_low, run_high, long_gaps, elsewhere, packets, contended);
+    drain();
+    foreach (packets[i])
+      order[packets[i].head_out_cycle] = packets[i];
+    early = 0;
+    changes = 0;
+    early_changes = 0;
+    previous = null;
+    foreach (order[when]) begin
+      if (order[when].head_out_cycle < order[when].last_in_cycle)
+        early++;
+      if (previous != null && previous.link != order[when].link) begin
+        changes++;
+        if (previous.head_out_cycle < previous.last_in_cycle)
+          early_changes++;
+      end
+      previous = order[when];
+    end
+    note($sformatf("%s: %0d packets toward output 2 in %0d cycles, %0d left before they were whole", what,
+                   packets.size(), cycle - first_cycle, early));
+    note($sformatf("%s: %0d changes of port, %0d after such a packet, waiting in two ports or more in %0d cycles",
+                   what, changes, early_changes, contended));
+    if (order.num() != packets.size())
+      fail($sformatf("%s: %0d packets, %0d heads seen on output 2", what, packets.size(), order.num()));
+    if (early_changes == 0)
+      fail($sformatf("%s: output 2 never changed port after a packet that left before it was whole", what));
+    check_counters();
+  endtask
+
+  // Every link sends toward output 2 at 0.2 flits per cycle, first on VC 0.
+  // Links 0 and 2 leave one idle cycle after every flit, and links 1 and 3
+  // leave as many idle cycles as they sent flits, in runs of 1 to 3. The
+  // second phase gives each link two VCs at 0.14 flits per cycle each, with
+  // runs of its own between single idle cycles, and half the packets of the
+  // second VC go to output 3. Packets are often granted before their tails
+  // arrive, so output 2 changes port while the holder's packets are still
+  // coming in. No rate is judged, since gaps allow idle cycles at the output.
+  task automatic test_gapped_contention();
+    int one_vc[4][2] = '{'{0, -1}, '{0, -1}, '{0, -1}, '{0, -1}};
+    int single_low[4][2] = '{'{1, 1}, '{1, 1}, '{1, 1}, '{1, 1}};
+    int single_high[4][2] = '{'{1, 1}, '{3, 3}, '{1, 1}, '{3, 3}};
+    bit single_gaps[4] = '{1'b0, 1'b1, 1'b0, 1'b1};
+    int two_vcs[4][2] = '{'{0, 1}, '{1, 2}, '{2, 3}, '{3, 0}};
+    int pair_low[4][2] = '{'{1, 1}, '{2, 1}, '{3, 2}, '{1, 1}};
+    int pair_high[4][2] = '{'{1, 1}, '{2, 1}, '{3, 2}, '{4, 1}};
+    bit pair_gaps[4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+    watchdog_cycles = 60000;
+    for (int o = 0; o < 4; o++)
+      for (int v = 0; v < 4; v++)
+        set_downstream(o, v, 128, 1);
+    power_up();
+    gapped_phase("VC 0", 3000, 200, one_vc, single_low, single_high, single_gaps, 0);
+    gapped_phase("two VCs per link", 3000, 140, two_vcs, pair_low, pair_high, pair_gaps, 500);
+  endtask
+
   // COLD FLOWS BESIDE A HOT SPOT
   // Every link sends toward egress port 6 on VC0 at a quarter of a flit per
   // cycle, four times what its downstream frees, and two cold flows toward
@@ -6597,6 +6776,7 @@ module qm_tile_tb;
       "long_head_repeat": test_long_head_repeat();
       "contention_holder": test_contention_holder();
       "granted_elsewhere": test_granted_elsewhere();
+      "gapped_contention": test_gapped_contention();
       "output_shares": test_output_shares();
       "credit_steps": test_credit_steps();
       "single_handover": test_single_handover();
