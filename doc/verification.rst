@@ -226,6 +226,23 @@ Tests and runs
        gaps and interleaving on two links that share outputs with them.
      - DR-2
      -
+   * - ``gapped_contention``
+     - Changes of port after packets that were not whole when they were
+       granted. All four links send packets of 8 to 16 flits toward output
+       2 on VC0 at 0.2 flits per cycle each, links 0 and 2 with an idle
+       cycle after every flit and links 1 and 3 with runs of 1 to 3 flits
+       and as many idle cycles. A second phase uses two VCs per link, with
+       half of the second VC's packets toward output 3 and other run
+       patterns per link and VC. About 3,000 cycles per phase. The
+       scoreboard and the crossbar's assertions must stay clean, every
+       packet must reach its output whole and in order, and output 2 must
+       change port at least once right after a packet whose head left
+       before its tail had arrived (42 to 86 times per phase at seeds 1 to
+       4). It judges no rate. A copy of the RTL whose per-queue counts of
+       whole packets reset to all ones fails it at cycle 219, also with the
+       port's own count assertions removed.
+     -
+     -
    * - ``upstream_reset``
      - The upstream of port 0 is reset right after the fourth flit of a
        16-flit packet toward output 1, while port 1 sends to output 1: the
@@ -861,9 +878,9 @@ and in a shared run, so each run is a case of its own.
    * - ``+test=core_reset,reg_reset,reset_backlog,workload,reset_counts,stall_one_bank +seed=4 +one_bank_flits=112``
      - ``core_reset``, ``reg_reset``, ``reset_backlog``, ``workload``,
        ``reset_counts``, ``stall_one_bank`` with 112 VC0 flits
-   * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat +seed=5``
+   * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat,gapped_contention +seed=5``
      - ``malformed``, ``gaps``, ``open_tail``, ``workload``,
-       ``long_head_repeat``
+       ``long_head_repeat``, ``gapped_contention``
    * - ``+test=upstream_reset,downstream_reset,open_queues,way_records,workload,downstream_reset_records +seed=6``
      - ``upstream_reset``, ``downstream_reset``, ``open_queues``,
        ``way_records``, ``workload``, ``downstream_reset_records``
@@ -1102,7 +1119,7 @@ Every run of the list passes on the RTL and bench of cd1e254, run with
    * - ``core_reset`` ... ``stall_one_bank`` (seed 4, 112 flits)
      - line rate and victims 100.00%, same output 99.95%,
        ``stall_one_bank`` 100.00%
-   * - ``malformed`` ... ``long_head_repeat`` (seed 5)
+   * - ``malformed`` ... ``gapped_contention`` (seed 5)
      - line rate, victims and same output 100.00%
    * - ``upstream_reset`` ... ``downstream_reset_records`` (seed 6)
      - line rate, victims and same output 100.00%
