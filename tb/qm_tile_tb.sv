@@ -4746,6 +4746,88 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // QUEUE TURNS
+  // Link p sends short packets on every VC whose outputs alternate between output busy and output idle.
+  // Long packets from the other three links keep the grant toward busy waiting, while idle has credits.
+  // A queue must not request its next packet toward idle before the grant of the one toward busy,
+  // because the port reads its packets in queue order.
+  task automatic turning_round(int p, int busy, int idle, ref qm_packet group[$]);
+    int slot;
+    slot = 0;
+    for (int l = 0; l < 4; l++)
+      if (l != p) begin
+        for (int v = 0; v < 4; v++)
+          group.push_back(send_routed(l, v, 16, 16 * busy + 4 * slot + v, 0, 0));
+        slot++;
+      end
+    wait_cycles(24);
+    for (int pair = 0; pair < 3; pair++)
+      for (int v = 0; v < 4; v++) begin
+        group.push_back(send_routed(p, v, random_range(1, 4), 16 * busy + 12 + v, 0, 0));
+        group.push_back(send_routed(p, v, random_range(1, 4), 16 * idle + 12 + v, 0, 0));
+      end
+  endtask
+
+  task automatic test_queue_turns();
+    int turn[3] = '{2, 1, 3};
+    int vc[8];
+    int egress[8];
+    qm_packet group[$];
+    qm_packet packet;
+    watchdog_cycles = 30000;
+    for (int i = 0; i < 8; i++) begin
+      vc[i] = i % 4 == 1 ? 2 : (i % 4 == 3 ? 3 : 1);
+      egress[i] = 16 * (i % 4) + 4 + 2 * (i / 4) + (i / 4 + vc[i]) % 2;
+    end
+    power_up();
+
+    // STANDARD QUEUES
+    foreach (turn[t])
+      for (int p = 0; p < 4; p++) begin
+        group.delete();
+        turning_round(p, (p + t + 1) % 4, ((p + t + 1) % 4) ^ turn[t], group);
+        wait_delivered(group, 1500, $sformatf("port %0d: packets turning between outputs %0d and %0d", p,
+                                              (p + t + 1) % 4, ((p + t + 1) % 4) ^ turn[t]));
+      end
+
+    // ISOLATION QUEUES
+    // Every port takes eight queues from downstream messages sent one at a time, so that the ways of a
+    // set follow the message order. Ports 2 and 3 take the keys in another order, so that each queue
+    // number serves output 0 or 1 in one pair of ports and output 2 or 3 in the other. An isolation
+    // queue has a single egress port and never turns. Its packets arrive with long gaps and are granted
+    // before their tails are written. The ports start three cycles apart, the first one changing from
+    // round to round, and the later ones wait for the output while the first packet is partial.
+    reg_write_value(central_register(0), 32'h0);
+    for (int p = 0; p < 4; p++)
+      reg_write_value(port_register(p, 5), 32'hffff);
+    for (int k = 0; k < 8; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        int i;
+        i = 4 * (k / 4) + (k + (p < 2 ? 0 : 2)) % 4;
+        downstream_message(egress[i] / 16, KIND_ISOLATION, p, 1 + i, 1, make_key(20 + i, 0, 0), egress[i], vc[i]);
+      end
+      wait_messages_taken(100, "isolation messages for every port");
+      wait_cycles(10);
+    end
+    for (int p = 0; p < 4; p++) begin
+      reg_check(port_register(p, 'h14), 8, $sformatf("ALLOCATIONS of port %0d", p));
+      reg_check(port_register(p, 'h16), 32'hff, $sformatf("ACTIVE_QUEUES of port %0d", p));
+    end
+    for (int round = 0; round < 2; round++)
+      for (int i = 0; i < 8; i++) begin
+        group.delete();
+        for (int n = 0; n < 4; n++) begin
+          packet = send_routed((i + 2 * round + n) % 4, vc[i], random_range(2, 3), egress[i], 20 + i, 0);
+          packet.flit_gap = random_range(8, 20);
+          group.push_back(packet);
+          wait_cycles(3);
+        end
+        wait_delivered(group, 400, $sformatf("gapped packets of key %0d from every port", i));
+      end
+    drain();
+    check_counters();
+  endtask
+
   // MARKER OF A VC3 QUEUE IN THE LAST WAY
   // Four downstream messages fill the second set of port 0 one at a time, the last on VC3 while VC3's
   // standard queue holds packets, so the new queue must wait for exactly those packets.
@@ -6579,6 +6661,7 @@ module qm_tile_tb;
       "open_tail": test_open_tail();
       "open_queues": test_open_queues();
       "iso_turns": test_iso_turns();
+      "queue_turns": test_queue_turns();
       "marker_vc3": test_marker_vc3();
       "port_messages": test_port_messages();
       "marker_other_output": test_marker_other_output();
