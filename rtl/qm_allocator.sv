@@ -303,7 +303,7 @@ module qm_allocator
         for (int p = 0; p < PORTS; p++) begin
           if (grant[o][p]) begin
             unsettled[o] <= (granted_partial[p] & ~output_whole_q[p])
-                          | (OUTPUTS'(~head_whole[o][p] & ~output_whole_q[p][o]) << o);
+                          | ({{(OUTPUTS-1){1'b0}}, ~head_whole[o][p] & ~output_whole_q[p][o]} << o);
           end
         end
       end

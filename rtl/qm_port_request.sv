@@ -357,14 +357,16 @@ module qm_port_request
   // WHOLE PER OUTPUT
   // Only the newest requested packet of a queue can lack its tail, and its output is that of the
   // queue's latest request. The pops of this cycle count, because the allocator reads the flag two
-  // cycles on, when a request popped now can already be granted.
+  // cycles on, when a request popped now can already be granted. A tail written in this cycle counts
+  // only from the next, as for the steady flag: reads that paused for it resume a cycle later, and
+  // the drain rule takes the holder's flits to flow from the cycle in which the flag is sent.
   logic [QUEUES-1:0]  newest_partial;   // the newest requested packet has no tail written
   logic [OUTPUTS-1:0] output_partial;
 
   always_comb begin
     output_partial = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      if (newest_partial[q] && !tail_written[q]) begin
+      if (newest_partial[q]) begin
         output_partial[request_output[q]] = 1'b1;
       end
       if (pop[q] && !whole[q]) begin
