@@ -496,6 +496,22 @@ Tests and runs
        packet for port 19, and leave after it.
      -
      -
+   * - ``queue_turns``
+     - Order within a queue whose packets turn between outputs, and the
+       per-output whole flags of isolation queues. On every port and VC,
+       the other three links first send 16-flit packets toward one output,
+       and 24 cycles later the port under test sends pairs of 1- to 4-flit
+       packets toward that busy output and toward an idle one (outputs o and
+       o XOR 2, then XOR 1, then XOR 3). The scoreboard must see every
+       packet whole, on its output and in order. A second phase allocates
+       all eight isolation queues of every port from downstream messages
+       (ports 2 and 3 in another order, so that every queue number serves
+       output 2 or 3 somewhere) and sends 2- to 3-flit packets with 8 to 20
+       idle cycles between flits from all four ports at once. Copies of the
+       RTL whose request output is stored with bit 1 inverted, for every
+       queue or for queue 0, 1, 2, 3, 4 or 9 alone, fail it at seed 1.
+     -
+     -
    * - ``iso_turns``
      - Two isolation queues of port 0 toward output 2 each fill with eight
        packets while the output holds no credit. Once credits return, no
@@ -884,9 +900,10 @@ and in a shared run, so each run is a case of its own.
    * - ``+test=upstream_reset,downstream_reset,open_queues,way_records,workload,downstream_reset_records +seed=6``
      - ``upstream_reset``, ``downstream_reset``, ``open_queues``,
        ``way_records``, ``workload``, ``downstream_reset_records``
-   * - ``+test=message_storm,held_messages,iso_turns,port_messages,workload,xoff_xon_release +seed=7``
+   * - ``+test=message_storm,held_messages,iso_turns,port_messages,workload,xoff_xon_release,queue_turns +seed=7``
      - ``message_storm``, ``held_messages``, ``iso_turns``,
-       ``port_messages``, ``workload``, ``xoff_xon_release``
+       ``port_messages``, ``workload``, ``xoff_xon_release``,
+       ``queue_turns``
    * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
      - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
    * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset,hot_spot_cold,credit_steps,hot_spot_drawn``
@@ -1123,7 +1140,7 @@ Every run of the list passes on the RTL and bench of cd1e254, run with
      - line rate, victims and same output 100.00%
    * - ``upstream_reset`` ... ``downstream_reset_records`` (seed 6)
      - line rate, victims and same output 100.00%
-   * - ``message_storm`` ... ``xoff_xon_release`` (seed 7)
+   * - ``message_storm`` ... ``queue_turns`` (seed 7)
      - line rate, victims and same output 100.00%
    * - ``no_isolation`` ... ``workload`` (seed 8)
      - ``no_isolation`` 58.83%, ``bank_pressure`` 100.00%, line rate,
