@@ -4828,6 +4828,64 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // GAPPED TURNS
+  // Every link sends three rounds of 2- to 6-flit packets, one for each of eight keys, with 3 to 8 idle
+  // cycles after every flit. Keys i and i + 4 lead to output i % 4, so each output is offered gapped
+  // packets by all four ports at once and is granted to packets whose tails have not arrived.
+  // The packets pass through standard queues first and then through one isolation queue per key.
+  task automatic gapped_burst(int vc[8], int egress[8], string what);
+    qm_packet group[$];
+    qm_packet packet;
+    for (int round = 0; round < 3; round++)
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 8; i++) begin
+          packet = send_routed(p, vc[i], random_range(2, 6), egress[i], 20 + i, 0);
+          packet.flit_gap = random_range(3, 8);
+          group.push_back(packet);
+        end
+    wait_delivered(group, 3000, what);
+  endtask
+
+  task automatic test_gapped_turns();
+    int vc[8];
+    int egress[8];
+    watchdog_cycles = 30000;
+    for (int i = 0; i < 8; i++) begin
+      vc[i] = i % 4 == 1 ? 2 : (i % 4 == 3 ? 3 : 1);
+      egress[i] = 16 * (i % 4) + 4 + 2 * (i / 4) + (i / 4 + vc[i]) % 2;
+    end
+    power_up();
+
+    // Detection at the outputs is turned off and the release time set to its maximum, so that isolation
+    // queues are allocated only by the messages below and stay allocated for the whole burst.
+    reg_write_value(central_register(0), 32'h0);
+    for (int p = 0; p < 4; p++)
+      reg_write_value(port_register(p, 5), 32'hffff);
+
+    // STANDARD QUEUES
+    gapped_burst(vc, egress, "gapped packets through the standard queues");
+
+    // ISOLATION QUEUES
+    // The messages go out one key at a time so that the ways of a set follow the key order. Ports 2 and 3
+    // take the keys in another order, so each queue number leads to different outputs in the two pairs.
+    for (int k = 0; k < 8; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        int i;
+        i = 4 * (k / 4) + (k + (p < 2 ? 0 : 2)) % 4;
+        downstream_message(egress[i] / 16, KIND_ISOLATION, p, 1 + i, 1, make_key(20 + i, 0, 0), egress[i], vc[i]);
+      end
+      wait_messages_taken(100, "isolation messages for every port");
+      wait_cycles(10);
+    end
+    for (int p = 0; p < 4; p++) begin
+      reg_check(port_register(p, 'h14), 8, $sformatf("ALLOCATIONS of port %0d", p));
+      reg_check(port_register(p, 'h16), 32'hff, $sformatf("ACTIVE_QUEUES of port %0d", p));
+    end
+    gapped_burst(vc, egress, "gapped packets through the isolation queues");
+    drain();
+    check_counters();
+  endtask
+
   // MARKER OF A VC3 QUEUE IN THE LAST WAY
   // Four downstream messages fill the second set of port 0 one at a time, the last on VC3 while VC3's
   // standard queue holds packets, so the new queue must wait for exactly those packets.
@@ -6841,6 +6899,7 @@ module qm_tile_tb;
       "open_queues": test_open_queues();
       "iso_turns": test_iso_turns();
       "queue_turns": test_queue_turns();
+      "gapped_turns": test_gapped_turns();
       "marker_vc3": test_marker_vc3();
       "port_messages": test_port_messages();
       "marker_other_output": test_marker_other_output();
