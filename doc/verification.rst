@@ -496,6 +496,18 @@ Tests and runs
        packet for port 19, and leave after it.
      -
      -
+   * - ``gapped_turns``
+     - Packets of 2 to 6 flits with 3 to 8 idle cycles after every flit,
+       from all four links at once, three rounds of one packet per key over
+       eight keys (96 packets per phase) toward outputs shared between the
+       ports. The first phase goes through the standard queues, the second
+       through isolation queues that downstream messages allocate on every
+       port (``ALLOCATIONS`` 8 and ``ACTIVE_QUEUES`` 0xff checked). The
+       scoreboard and the crossbar's assertions judge it. It fails on the
+       RTL of 749c812, whose whole flags counted a tail written in the
+       same cycle (alone at seeds 1 to 3 and 6 to 8, and in the seed 6 run).
+     -
+     -
    * - ``queue_turns``
      - Order within a queue whose packets turn between outputs, and the
        per-output whole flags of isolation queues. On every port and VC,
@@ -897,9 +909,10 @@ and in a shared run, so each run is a case of its own.
    * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat,gapped_contention +seed=5``
      - ``malformed``, ``gaps``, ``open_tail``, ``workload``,
        ``long_head_repeat``, ``gapped_contention``
-   * - ``+test=upstream_reset,downstream_reset,open_queues,way_records,workload,downstream_reset_records +seed=6``
+   * - ``+test=upstream_reset,downstream_reset,open_queues,way_records,workload,downstream_reset_records,gapped_turns +seed=6``
      - ``upstream_reset``, ``downstream_reset``, ``open_queues``,
-       ``way_records``, ``workload``, ``downstream_reset_records``
+       ``way_records``, ``workload``, ``downstream_reset_records``,
+       ``gapped_turns``
    * - ``+test=message_storm,held_messages,iso_turns,port_messages,workload,xoff_xon_release,queue_turns +seed=7``
      - ``message_storm``, ``held_messages``, ``iso_turns``,
        ``port_messages``, ``workload``, ``xoff_xon_release``,
@@ -1138,7 +1151,7 @@ Every run of the list passes on the RTL and bench of cd1e254, run with
        ``stall_one_bank`` 100.00%
    * - ``malformed`` ... ``gapped_contention`` (seed 5)
      - line rate, victims and same output 100.00%
-   * - ``upstream_reset`` ... ``downstream_reset_records`` (seed 6)
+   * - ``upstream_reset`` ... ``gapped_turns`` (seed 6)
      - line rate, victims and same output 100.00%
    * - ``message_storm`` ... ``queue_turns`` (seed 7)
      - line rate, victims and same output 100.00%
