@@ -278,9 +278,9 @@ When one egress port is offered four times the rate at which its downstream
 drains it, flows toward other egress ports keep at least 95% of their offered
 rate, provided isolation is enabled. The present design misses the rate when
 hot packets leave a backlog in a standard queue that outgrows its descriptor
-FIFO, and cold flows of the same VC refill it. In the testbench 7 of 180
+FIFO, and cold flows of the same VC refill it. In the testbench 8 of 180
 draws of a hot spot with cold flows that draw their egress port per packet
-kept 83.13% to 94.96% (see the verification notes, "Open miss: cold flows
+kept 83.13% to 94.61% (see the verification notes, "Open miss: cold flows
 drawn per packet").
 
 Congestion messages

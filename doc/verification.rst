@@ -1118,9 +1118,9 @@ Results
 Bench list
 ~~~~~~~~~~
 
-Every run of the list passes on the RTL and bench of cd1e254, run with
+Every run of the list passes on the RTL and bench of 0d9d312, run with
 ``tools/run_bench.sh``, and no run printed an assertion error. The runs took
-4 to 8 s each, four at a time.
+5 to 8 s each, four at a time.
 
 .. list-table::
    :header-rows: 1
@@ -1133,7 +1133,7 @@ Every run of the list passes on the RTL and bench of cd1e254, run with
    * - ``output_contention`` ... ``granted_elsewhere``
      - ``output_contention`` 100.00%, ``stall_backlog`` 100.00%,
        ``contention_holder`` 100.00% (worst flow 100.00%),
-       ``single_handover`` 100.00%, ``single_offer`` 99.93%,
+       ``single_handover`` 100.00%, ``single_offer`` 100.00%,
        ``granted_elsewhere`` 100.00%
    * - ``stall_isolated`` ... ``stall_write_bank``
      - ``stall_isolated`` 100.00%, ``stall_one_bank`` 100.00%,
@@ -1150,7 +1150,7 @@ Every run of the list passes on the RTL and bench of cd1e254, run with
      - line rate and victims 100.00%, same output 99.95%,
        ``stall_one_bank`` 100.00%
    * - ``malformed`` ... ``gapped_contention`` (seed 5)
-     - line rate, victims and same output 100.00%
+     - line rate, victims and same output 100.00%, 24,356 cycles
    * - ``upstream_reset`` ... ``gapped_turns`` (seed 6)
      - line rate, victims and same output 100.00%
    * - ``message_storm`` ... ``queue_turns`` (seed 7)
@@ -1161,23 +1161,25 @@ Every run of the list passes on the RTL and bench of cd1e254, run with
    * - ``registers`` ... ``hot_spot_drawn``
      - ``hot_spot_cold`` 99.90%, ``hot_spot_drawn`` 97.99%
 
-Beyond the list we ran, on the RTL of 785094b (the same as cd1e254):
+Beyond the list we ran, on the RTL of 974a533 (the same as 0d9d312) unless
+a row names another commit:
 
 .. list-table::
    :header-rows: 1
 
    * - Runs
      - Result
-   * - ``granted_elsewhere``, ``single_handover``, ``single_offer`` and
-       ``contention_holder`` alone at seeds 1 to 8
+   * - ``granted_elsewhere``, ``single_handover`` and ``single_offer``
+       alone at seeds 1 to 8
      - all pass but ``granted_elsewhere`` at seed 3 (99.86%, one idle
        cycle); ``single_offer`` 99.97% lowest
    * - ``stall_write_bank``, ``stall_one_bank``, ``stall_isolated`` and
-       ``full_port_drain`` at seeds 2 to 5
+       ``full_port_drain`` at seeds 2 to 5 (785094b)
      - all pass
    * - ``hot_spot_drawn +spot_draws=12`` at seeds 1 to 15 (180 draws)
-     - 7 draws below 95% at seeds 3, 5, 6, 8, 12, 14 and 15, lowest 83.13%
-       (seed 8, draw 0, egress port 3 on VC2)
+     - 8 draws below 95% at seeds 2, 5, 8, 9 (two), 12, 14 and 15, lowest
+       83.13% (seed 8, draw 0, egress port 3 on VC2) and 84.87% (seed 9,
+       draw 7, egress port 58 on VC3); on 785094b 7 draws
 
 Bank headroom
 ~~~~~~~~~~~~~
@@ -1208,7 +1210,7 @@ not any length of full-rate load at a nearly full port.
 Open miss: cold flows drawn per packet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In 7 of the 180 draws above a cold flow keeps less than 95% beside the hot
+In 8 of the 180 draws above a cold flow keeps less than 95% beside the hot
 spot. Every failing draw that we traced (a scratch copy of the testbench with
 probes) shows the same cause. A standard queue whose backlog has outgrown its
 descriptor FIFO (four packets) gets each further descriptor from its link
