@@ -1177,7 +1177,7 @@ a row names another commit:
        ``full_port_drain`` at seeds 2 to 5 (785094b)
      - all pass
    * - ``hot_spot_drawn +spot_draws=12`` at seeds 1 to 15 (180 draws)
-     - 8 draws below 95% at seeds 2, 5, 8, 9 (two), 12, 14 and 15, lowest
+     - 8 draws below 95% at seeds 2, 5, 8, 9, 12 (two), 14 and 15, lowest
        83.13% (seed 8, draw 0, egress port 3 on VC2) and 84.87% (seed 9,
        draw 7, egress port 58 on VC3); on 785094b 7 draws
 
