@@ -999,7 +999,7 @@ The rates of the interface note rest on three parts of the design:
   tail is read, on ``xq_read_steady``, ``xq_req_whole`` and
   ``xq_output_whole``.
 
-The bench list gives these figures in run 22 (commit 74e293b):
+The bench list gives these figures on the RTL and bench of commit 0d9d312:
 
 .. list-table::
    :header-rows: 1
@@ -1035,16 +1035,32 @@ The bench list gives these figures in run 22 (commit 74e293b):
    * - ``workload``, victims
      - egress port 5 offered four times its drain rate, cold flows beside it
      - 2,500 cycles (2,000 with cold flows on the victim's output)
-     - 100.00% on the other outputs at all eight seeds, 99.68% lowest on the
+     - 100.00% on the other outputs at all eight seeds, 99.95% lowest on the
        victim's output
+   * - ``stall_write_bank``
+     - 56, 64, 80 or 112 one-flit VC0 packets behind a VC1 backlog in an
+       isolation queue of the same walker, the later part in the bank that
+       takes every write
+     - output 0 from its first flit to the last of the backlog
+     - 100.00% in every round
+   * - ``granted_elsewhere``
+     - packets of 1 to 16 flits toward output 2 from three ports, two of
+       them also toward output 0
+     - 5,000 cycles, counting cycles in which whole packets wait in two ports
+     - 100.00% in every round
+   * - ``hot_spot_drawn``
+     - a 4:1 hot spot on one egress port, cold flows that draw their egress
+       port per packet, four draws
+     - 6,000 cycles after 2,500 of settling
+     - 97.99% for the worst cold flow
 
 After the credit pause of ``stall_backlog`` the first flit leaves 15 to 25
 cycles after the downstream starts to return credits, one per cycle and VC,
 because a packet is granted only with credits for all its flits and then
 passes the grant and read stages. Every port of ``output_contention`` still
 held 98 to 112 flits toward the output at the end of each window in run
-21's bench, so the output has work in every cycle (not measured again in
-run 22).
+21's bench, so the output has work in every cycle (not measured again
+since).
 
 In ``stall_isolated`` the standard queue of VC0 holds the first packets and
 an isolation queue the rest. The isolation queue makes its first request in
