@@ -444,23 +444,23 @@ and end cap cells, as the routed column does.
    * - Level
      - Die (um)
      - Die area (um2)
-     - Floorplan with spares (run 22)
+     - Floorplan with spares (run 23)
      - Routed (sign-off, run 17)
      - Die-area limit (um2)
      - Headroom (um2)
    * - ``qm_port``
      - 133.92 x 155.52
      - 20,827.2
-     - **52.20%** (4,512.2 cells, 39.2 spares, 6,320.2 macros); 51.88% in
-       run 21, 51.8% without spares in run 16, 53.3% in run 14
+     - 51.72% (4,411.6 cells, 39.2 spares, 6,320.2 macros); 52.20% in
+       run 22, 51.88% in run 21, 53.3% in run 14
      - 57.2% (5,489.0 cells, 6,320.2 macros); 57.2% in run 16
      - 20,850
      - 22.8 (0.1%)
    * - ``qm_central``
      - 84.24 x 127.44
      - 10,735.5
-     - 51.84% (5,525.8 cells, 39.2 spares); 51.99% with 57.2 of spares in
-       run 21, 51.2% in run 16
+     - 51.46% (5,485.1 cells, 39.2 spares); 51.84% in run 22, 51.99% with
+       57.2 of spares in run 21
      - 64.0% (6,822.0 cells); 63.7% in run 16
      - 10,750
      - 14.5 (0.1%)
@@ -472,19 +472,21 @@ and end cap cells, as the routed column does.
      - 159,500
      - 1,541.4 (1.0%)
 
-All three outlines meet the specification's die-area limits. The central
-partition meets the 52% target at the floorplan with its spare cells, and the
-port misses it by 41.4 um2 in run 22. The port's deferral buffer and release
-timer of release 1.6 added 66.8 um2 to its synthesized netlist, and the next
-outline step (one more 2.16 um of height, 289 um2 of die) would break the
-die-area limit, which leaves 22.8 um2. The cell areas of the routed column
+All three outlines meet the specification's die-area limits, and both
+partitions meet the 52% target at the floorplan with their spare cells
+(run 23). In run 22 the port missed it by 41.4 um2. Its per-queue and per-VC
+counts were then 8 to 11 bits wide, although a queue holds one VC and none
+of them exceeds 116, and at 7 bits the port's synthesized area fell by 153
+um2; the central partition's backlog and promised counts lost a bit each.
+The next outline step of the port (one more 2.16 um of height, 289 um2 of
+die) would break the die-area limit, which leaves 22.8 um2, so the logic has
+to fit the present outline. The cell areas of the routed column
 count tap and end cap cells, as sign-off's utilization does, and are derived
 from it.
 
 The port's clusters were planned at 0.9% of its synthesized cell area when
-it had about 49 um2 left under 52%. The central partition's 24 clusters are
-0.7% of its synthesized cell area, which leaves it 17.5 um2 under 52% in run
-22.
+it had about 49 um2 left under 52%. In run 23 the port is 58 um2 and the
+central partition 64 um2 under 52%.
 
 The tile's limit binds the central partition slightly before its own does.
 With the central width of run 07 (83.376 um) the side came to

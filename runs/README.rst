@@ -499,6 +499,26 @@ fast corner unless the row says otherwise.
      - --
      - 0
      - 1,277
+   * - 23
+     - ``qm_port``
+     - cd1e254
+     - whole flags, walker lead, early Xoff, narrower counts (recording, stopped after this level), SIGNOFF FAIL (mutants)
+     - +63.3
+     - 0
+     - +12.7
+     - --
+     - 0
+     - 5,434
+   * - 23
+     - ``qm_central``
+     - cd1e254
+     - as above, stopped in its mutant draw; constraint audits ERROR (out of time under load)
+     - +20.3
+     - 0
+     - +12.2
+     - --
+     - --
+     - --
 
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,
@@ -507,7 +527,7 @@ Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``12-dense-grid.rst``, ``13-release.rst``, ``14-release.rst``,
 ``15-area-recovery.rst``, ``16-release.rst``, ``17-base-layers.rst``,
 ``18-pin-defects.rst``, ``19-bank-headroom.rst`` (runs 19 and 20),
-``21-reserved-way.rst``, ``22-second-chance.rst``. Runs 08, 09 and 11 reached no
+``21-reserved-way.rst``, ``22-second-chance.rst``, ``23-whole-flags.rst``. Runs 08, 09 and 11 reached no
 sign-off of their own, so they have no row; of run 15's trial builds only the
 last went through sign-off's groups. Layout
 pictures of the partitions are in ``images/``, and the tile's is

@@ -1,0 +1,115 @@
+Run 23: whole flags per output, walker lead, early Xoff and narrower counts
+===========================================================================
+
+Release 1.6 (run 22) left three tests of the bench list failing and the port
+partition 41.4 um2 over its 52% budget. Run 23 was ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone at cd1e254, with the mends below,
+from 02:55 UTC on 2026-12-24. It was stopped at 04:55, before the tile's
+sign-off, because the port's mutant draw and the tests written for its
+survivors found a fault of the new whole flags (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test (run of the bench list)
+     - 2149b7c (run 22)
+     - cd1e254 (run 23)
+   * - ``granted_elsewhere`` (contention run)
+     - 99.67%, fails
+     - 100.00%
+   * - ``stall_write_bank`` (stall run), 56 / 64 / 80 / 112 flits
+     - 91.80 / 92.75 / 97.56 / 98.25%, fails
+     - 100.00% in every round
+   * - ``hot_spot_drawn`` (register run)
+     - 87.19%, fails
+     - 97.99%
+   * - ``hot_spot_drawn +spot_draws=12``, seeds 1 to 15
+     - 98 of 180 draws below 95% (a9a8466)
+     - 7 of 180, lowest 83.13%
+
+Causes and fixes
+----------------
+
+* Change of port (578ae94, a2b35b3). The allocator counted a grant as partial
+  when its packet had been requested before its tail arrived, although the
+  packet was whole by the time of the grant, and it held the change of port
+  while the holder's steady flag was low, also when the packet without a
+  tail had been granted after the holder's last grant of the output. Each
+  port now reports per output that every packet it requested toward it is
+  whole (``xq_output_whole``, four pins per port). A grant takes its packet as
+  whole on that flag, and each port keeps per output a bit for a packet
+  granted before it was known whole. At a grant the output notes those bits,
+  so only packets ahead of the holder's last grant hold the change of port.
+  ``granted_elsewhere`` alone: 99.53, 100.00, 99.38 and 99.54% at seeds 1 to
+  4 with a first version that noted every partial request, 100.00% but
+  99.86% at seed 3 with the per-port bits.
+* Walker lead (3ed9788). Traces of ``stall_write_bank`` showed that VC0's
+  pool held 7 to 8 words at the first read, so the walker's late start was
+  not the cause. The scan stood at a sub-list's tail until the reads reached
+  it, the fetch-order limit held bank 0 back after bank 1 had no word left,
+  and the pool lost level in cycles in which a full pool or a walker's
+  change of queue left a fetch slot unused. The scan now passes the tail and
+  takes the word arriving at the macro output, the order limit is lifted
+  once the other bank's tail is passed, a full pool still fetches when the
+  read takes one of its words, and a walker takes its next queue in the
+  cycle in which it leaves one. Cost: 37.8 um2 in synthesis, no register.
+* Hot spot (df4a3b9, 517861e). The release timer still counted the brief
+  cycles in which the upstream held 16 credits or more, because a tile
+  upstream spends them at once on the flows that it has not isolated, and a
+  queue was released while 102 hot packets waited upstream (seed 1, draw
+  10). Xoff at ``XOFF_LEVEL`` let a hot queue grow to 98 to 106 of the VC's
+  112 credits, which left the cold flows of that VC fewer credits than their
+  longest packets. The timer now also holds in cycles with a flit on the
+  link, and while the upstream is short of credits the Xoff is sent 16
+  flits below ``XOFF_LEVEL``. The remaining draws fail on the standard
+  queue's descriptor lead (verification notes, "Open miss: cold flows drawn
+  per packet").
+* Area (749c812, 3d61509). The port's per-queue and per-VC counts were 8 to
+  11 bits wide, although none exceeds 116, and the central partition's
+  backlog counters and promised counts were a bit wider than their bounds.
+  Narrowing them, and taking the enqueue report from the write stage's
+  registers, brought the port's synthesized area from 10,718.3 to 10,565.1
+  um2 and the central partition's from 5,589.9 to 5,478.9 um2 before the
+  walker and hot-spot changes.
+
+What run 23 showed
+------------------
+
+* ``qm_port``: SIGNOFF FAIL, 27 items passed, ``mutants`` failed with 25 of
+  30 caught over all modules (bar 26; 2 more proved equivalent, 2 set aside
+  by rule) and the control draw passed. Setup +63.3 ps (SS), hold +12.7 ps
+  (FF), cell area 5,434.2 um2, 51.9 mW; the bench (15 runs), coverage,
+  gate-level simulation, DRC, LVS, equivalence, routing, IR and the
+  constraints passed.
+* ``qm_central``: the four constraint audits (``sdc``, ``exceptions``,
+  ``clocks``, ``constrained``) ended in ERROR, because the audit's timing
+  run had not finished after the sign-off's 60 minutes, while the machine
+  also ran a CI-like function run and two simulations beside the sign-off
+  (load 12 to 28). Its slack (setup +20.3 ps at SS in func, hold +12.2 ps at
+  FF), corners, parasitics, electrical, equivalence, crossings, LVS, bench
+  and coverage had passed when the run was stopped in its mutant draw.
+* ``qm_tile``: not run. A separate run of the tile's function items at
+  785094b (same RTL and bench) passed ``bench`` (16 items), ``coverage`` and
+  ``mutants`` (26 of 30 and 15 of 20).
+* Floorplan check on run 23's layouts: port 51.72%, central 51.46%.
+
+The port's survivors were a counter bit that only a count above 2^21
+reaches, the address of the successor-descriptor store, a walker's
+take condition held true, the reset value of the per-queue whole-packet
+count, and one bit of the stored request output. ``gapped_contention``
+(gapped links under contention) and ``queue_turns`` (a queue turning
+between outputs) were written for the last two and fail on copies of the
+RTL with those faults. While writing ``queue_turns``, four links sending
+gapped 2- to 6-flit packets to shared outputs made two ports' flits meet at
+one output on the RTL of cd1e254. The per-output whole flag counted a tail
+written in the same cycle, so the allocator could hand an output over one
+cycle before the holder's paused reads resumed. 974a533 gives the flag the
+steady flag's timing, after which those cases pass at seeds 1 to 6; the RTL
+of a9a8466 passed them as well. The same commit mends a size cast that
+noted every output at a grant whose packet was not known whole, which only
+made changes of port more cautious.
+
+Not done in run 23: the tile's layout sign-off, DRC second draws, the
+project's own checks (scan shift, X-check, flat timing of this build, the
+targets and spare checks), and the port's mutant draw with the two new
+tests.

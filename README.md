@@ -18,54 +18,50 @@ partition with its 24 spare clusters (red) is drawn by `make spares-picture`:
 
 ![Port partition of run 22 with its spare clusters](doc/images/qm_port_spares.png)
 
-**Status: release 1.6 is not signed off.** Run 22, `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone at 74e293b, gave SIGNOFF FAIL at
-qm_port (24 passed), qm_central (23 passed) and qm_tile (23 passed). The
-failed items are `bench`, `coverage`, `mutants` and `gatesim` at every level,
-and at the tile also `levels`, which reads the partitions' verdicts, and
-`goals`, whose contention and stall figures come from a failing run. All of
-them fail on the same three tests of the bench list, which judge rules that
-the design still misses (see "Closed and open"). Timing, DRC, LVS,
-equivalence, routing, power, IR drop, crossings and the constraints pass at
-every level, and the gate-level netlists pass every other run of the list.
+**Status: not signed off.** The RTL and bench of commit 0d9d312 pass every
+run of the bench list, including the three tests that failed in run 22, and
+both partitions fit 52% of their outlines again. Run 24, `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone at 0d9d312, started at 04:59 UTC on
+2026-12-24 and had not ended when this README was written, so no level has
+a verdict at this RTL yet. Run 23 (`runs/23-whole-flags.rst`), the same
+command at cd1e254, gave qm_port SIGNOFF FAIL with 27 items passed and
+`mutants` failed (25 of 30 caught against a bar of 26). It was stopped before
+the tile's sign-off when the tests written for the port's survivors found a
+fault of the new per-output whole flags, which 974a533 mends. Release 1.5
+(run 21) stays the last signed-off release.
 
-Release 1.6 mends four cases at the pins that release 1.5 missed: an output
-under contention whose one offer was taken by another output (it now has a
-second chance in the same cycle), an output offered to a port busy with
-another output, a backlog partly in the bank that takes every write, and an
-isolation queue released while its flow waited upstream. The port partition
-now fills 52.20% of its outline at the floorplan, 41.4 um2 over the 52%
-target, and its die-area limit leaves no taller outline. Figures come from
-run 22 (`runs/22-second-chance.rst`) unless a row names another run, and the
-run's figures are in `runs/signoff.csv`.
+The figures below name their run. Run 22 (`runs/22-second-chance.rst`) was
+built from 74e293b, run 23 from cd1e254. Since cd1e254 the RTL changed in
+two lines of the port's request side and one of the allocator (974a533), and
+the bench gained three tests.
 
 ## Targets against results
 
 | Target (the specification's) | Result | Source |
 |---|---|---|
-| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met: port +52.6 ps, central +32.3 ps, top +87.9 ps (the partitions by their views) | sign-off `slack` |
-| hold at FF (and SS, TT) | met: port +7.1 ps, central +9.5 ps, top +8.9 ps | sign-off `slack` |
-| flat timing across both levels | func and shift: setup +25.8 ps (SS), hold +11.2 ps (FF) and +36.2 ps (SS); the message inputs' hold +11.3 ps (FF) and +40.7 ps (SS); between partitions +351.0 ps setup (SS), +91.5 ps hold (FF) | flat timing of `make views` |
-| receive inputs 400 ps, link outputs 450 ps, tile outputs 560 ps, register port 40% | held by the top's constraints, every pin by its direction | sign-off `sdc`, `build/views/budgets.txt`, `doc/budgets.rst` |
-| utilization 52% per partition, at the floorplan, spare cells counted | **missed** at the port: 52.20%, 41.4 um2 over (see "Closed and open"); met at the central partition, 51.84%; routed 57.6% and 64.1% | `scripts/check_floorplan.py` and sign-off `placement` |
+| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met: port +63.3 ps (run 23), central +20.3 ps (run 23, func at SS), top +87.9 ps (run 22, the partitions by their views) | sign-off `slack` |
+| hold at FF (and SS, TT) | met: port +12.7 ps, central +12.2 ps (run 23), top +8.9 ps (run 22) | sign-off `slack` |
+| flat timing across both levels | run 22: setup +25.8 ps (SS), hold +11.2 ps (FF) and +36.2 ps (SS); not measured in run 23 | flat timing of `make views` |
+| receive inputs 400 ps, link outputs 450 ps, tile outputs 560 ps, register port 40% | held by the top's constraints, every pin by its direction (run 22) | sign-off `sdc`, `build/views/budgets.txt`, `doc/budgets.rst` |
+| utilization 52% per partition, at the floorplan, spare cells counted | met: port 51.72%, central 51.46% (run 23's layouts, the same synthesized area as 0d9d312 within 0.2 um2) | `scripts/check_floorplan.py` |
 | die area (the specification's limits) | port 20,827 um2 (20,850), central 10,735.5 um2 (10,750), tile 157,959 um2 (159,500) | sign-off `goals` |
 | plain channels at most 12 um | 11.8 um | `doc/floorplan.rst` |
-| SLVT at most 25% of cells per level | port 14.8%, central 6.6%, top 1.7% | `scripts/check_targets.py` |
-| core clock insertion 595 ps from the corner pin | 470.3 ps (SS) | tap report |
-| skew 100 ps across both levels | 46.2 ps (SS), 32.6 ps (FF) | tap report |
-| tap-to-tap spread 25 ps | 10.5 ps (SS), 10.3 ps (FF) | tap report |
-| hold buffers within 10% of cell area | port 1.6%, central 2.9%, top 1.6% | `scripts/check_targets.py` |
-| static IR drop: 0.5% per partition, 2.0% at the top | port 0.39% (51.3 mW), central 0.30% (18.2 mW), top 1.62% with the partitions' power (229.0 mW in all) | sign-off `ir`, activity of the workload run |
-| line rate under permutation traffic (99.9%) | 100.00% at eight seeds | bench `FIGURE line_rate_pct` |
-| cold flows beside a 4:1 victim (95%), in steady state | 100.00% on other outputs, 99.68% lowest on the victim's output; 99.33% beside a hot spot whose cold flows share outputs with it (`hot_spot_cold`); **missed** when the cold flows draw their egress port per packet and back up in their standard queue (`hot_spot_drawn`, 87.19%, see "Closed and open") | bench `victim_rate_pct`, `victim_same_output_rate_pct`, `hot_spot_cold_worst_pct`, `hot_spot_drawn_worst_pct` |
-| an output under contention sends in at least 99.9% of the cycles in which it holds credits for waiting packets (Interface, "Latency and throughput") | 100.00% with all four ports toward one output (lowest of lengths 1, 2, 5, 16 and mixed), where the holder also serves another output, and with one-flit packets from all four ports (`single_handover`, `single_offer`); **missed** when the holder was last granted a packet that was not whole at its request (`granted_elsewhere`, 99.67%, see "Closed and open") | bench `output_contention_rate_pct`, `contention_holder_busy_pct`, `single_handover_busy_pct`, `single_offer_busy_pct`, `granted_elsewhere_busy_pct` |
-| drain after a credit pause (99.9%) | 100.00% at 1, 2, 5 and 16 flits, and 100.00% at the output and the link with the port kept within 42 slots of its allotment | bench `stall_backlog_rate_pct`, `full_port_drain_rate_pct`, `full_port_drain_link_pct` |
-| a backlog split into an isolation queue (99.9%, design review DR-22) | 100.00% | bench `stall_isolated_rate_pct` |
-| a backlog in one bank (99.9%, DR-23) | 100.00% with 56, 64 and 112 VC0 flits, also when the later part lies in the bank that takes every write; **missed** when the backlog's walker serves an isolation queue until the pause ends (`stall_write_bank`, 91.80%, see "Closed and open") | bench `stall_one_bank_rate_pct`, `stall_write_bank_rate_pct` |
-| receive pin to tile output without contention, at most 13 cycles | 11 cycles | bench `latency_cycles` |
-| cells, about 116,000 placed | synthesized 30,862 per port, 37,939 central, 5,093 top; placed 37,457 per port, 47,095 central and 10,132 at the top | sign-off `size`, `placement` |
-| coverage, 90% of lines and branches | not measured in run 22: the sign-off takes coverage only from a bench that passes (run 21: port 99.57% of lines and 98.67% of branches, central 99.32% and 98.98%, tile 99.53% and 98.87%) | sign-off `coverage` |
-| mutants, 85% of 30 over all modules and 70% of 20 in control logic | not drawn in run 22, for the same reason (run 21: port 26 of 30 and 18 of 20, central 29 of 30 and 16 of 20, tile 27 of 30 and 17 of 20) | sign-off `mutants` |
+| SLVT at most 25% of cells per level | run 22: port 14.8%, central 6.6%, top 1.7% | `scripts/check_targets.py` |
+| core clock insertion 595 ps from the corner pin | run 22: 470.3 ps (SS) | tap report |
+| skew 100 ps across both levels | run 22: 46.2 ps (SS), 32.6 ps (FF) | tap report |
+| tap-to-tap spread 25 ps | run 22: 10.5 ps (SS), 10.3 ps (FF) | tap report |
+| hold buffers within 10% of cell area | run 22: port 1.6%, central 2.9%, top 1.6% | `scripts/check_targets.py` |
+| static IR drop: 0.5% per partition, 2.0% at the top | passed at both partitions in run 23 (port 51.9 mW); run 22: port 0.39%, central 0.30%, top 1.62% (229.0 mW in all) | sign-off `ir`, activity of the workload run |
+| line rate under permutation traffic (99.9%) | 100.00% at eight seeds | bench `line_rate_pct` (0d9d312) |
+| cold flows beside a 4:1 victim (95%), in steady state | 100.00% on other outputs, 99.95% lowest on the victim's output; 99.90% beside a hot spot whose cold flows share outputs with it; 97.99% with cold flows that draw their egress port per packet (`hot_spot_drawn`), but 8 of 180 further draws keep 83.13% to 94.61% (see "Closed and open") | bench `victim_rate_pct`, `victim_same_output_rate_pct`, `hot_spot_cold_worst_pct`, `hot_spot_drawn_worst_pct` (0d9d312) |
+| an output under contention sends in at least 99.9% of the cycles in which it holds credits for waiting packets (Interface, "Latency and throughput") | 100.00% in `output_contention` (every length), `contention_holder`, `single_handover`, `single_offer` and `granted_elsewhere`; alone at seeds 1 to 8 `granted_elsewhere` keeps 99.86% at seed 3 | bench `output_contention_rate_pct`, `contention_holder_busy_pct`, `single_handover_busy_pct`, `single_offer_busy_pct`, `granted_elsewhere_busy_pct` (0d9d312) |
+| drain after a credit pause (99.9%) | 100.00% at 1, 2, 5 and 16 flits, and 100.00% at the output and the link with the port kept within 42 slots of its allotment | bench `stall_backlog_rate_pct`, `full_port_drain_rate_pct`, `full_port_drain_link_pct` (0d9d312) |
+| a backlog split into an isolation queue (99.9%, design review DR-22) | 100.00% | bench `stall_isolated_rate_pct` (0d9d312) |
+| a backlog in one bank (99.9%, DR-23) | 100.00% with 56, 64 and 112 VC0 flits, and with 56 to 112 flits partly in the bank that takes every write behind a walker that served an isolation queue (`stall_write_bank`) | bench `stall_one_bank_rate_pct`, `stall_write_bank_rate_pct` (0d9d312) |
+| receive pin to tile output without contention, at most 13 cycles | 11 cycles | bench `latency_cycles` (0d9d312) |
+| cells, about 116,000 placed | synthesized 30,416 per port (run 23), 37,536 central and 5,093 top (synthesis of 0d9d312, run 22); placed in run 22 37,457 per port, 47,095 central and 10,132 at the top | sign-off `size`, `placement` |
+| coverage, 90% of lines and branches | passed at the port and the central partition in run 23 and at the tile at 785094b (a run of the tile's function items); figures of run 21: port 99.57% of lines and 98.67% of branches | sign-off `coverage` |
+| mutants, 85% of 30 over all modules and 70% of 20 in control logic | **missed** at the port in run 23: 25 of 30 and 18 of 20; tile at 785094b 26 of 30 and 15 of 20; central not drawn in run 23. The bench of 0d9d312 adds tests for two of the port's survivors (see "Closed and open") | sign-off `mutants` |
 
 The goals of release 1.3 still hold:
 
@@ -80,115 +76,94 @@ The goals of release 1.3 still hold:
 
 ## Closed and open
 
-Closed in release 1.6, each with a test that fails on release 1.5's RTL
-(`runs/22-second-chance.rst`):
+Closed at 0d9d312, each case with a test in the bench list that failed on
+release 1.6's RTL (run 22) and passes now (`runs/23-whole-flags.rst`):
 
-- an output under contention with one-flit packets from all four ports no
-  longer idles when the port that it offers itself to takes another output
-  in the same cycle: a declined output has a second chance among the ports
-  without an offer (`single_handover` 92.90% before, now judged at 99.9%
-  and at 100.00%; `single_offer` 99.63% before, 100.00% now);
-- an output ranks the ports that are not busy with packets for other
-  outputs first (`granted_elsewhere` 98.39% before, 99.67% now, still
-  open, below);
-- a backlog whose later part lies in the bank that takes every write drains
-  at one flit per cycle: a link write is deferred for the walker of the
-  queue being read (`stall_one_bank` with 64 and 112 VC0 flits, 92.75% and
-  57.73% before, 100.00% now, also at every length from 1 to 16 in a copy
-  of the bench);
-- an isolation queue is no longer released while its flow waits upstream
-  for credits (`hot_spot_cold` alone at seed 8, 93.71% before, 100.00%
-  now, and 99.33% or more at seeds 1 to 16).
+- **An output under contention** no longer waits for a holder whose last
+  packet was requested before its tail arrived, nor for a packet without its
+  tail that the holder was granted for another output after its last grant
+  of this one. Each port reports per output that every packet it requested
+  toward it is whole (`xq_output_whole`), and the allocator notes at each
+  grant only the outputs of packets granted before they were known whole
+  (`granted_elsewhere` 99.67% before, 100.00% now; `single_handover`,
+  `single_offer` and `contention_holder` stay at 100.00%).
+- **A backlog partly in the write bank** behind a walker that served an
+  isolation queue until the pause ended drains at one flit per cycle: the
+  walker's scan passes a held tail and takes the word arriving at the macro,
+  and the pool no longer loses fetch slots (`stall_write_bank` 91.80% to
+  98.25% before, 100.00% in every round now).
+- **Cold flows beside a 4:1 hot spot** that draw their egress port per
+  packet: the release timer also holds while the link carries flits, and
+  Xoff goes out 16 flits earlier while the upstream is short of credits
+  (`hot_spot_drawn` 87.19% before, 97.99% now), but see below.
+- **Port utilization**: the per-queue counts are sized to the VC allotment
+  and the central partition's backlog and promised counts to their bounds,
+  so the port fills 51.72% and the central partition 51.46% of its outline
+  at the floorplan (run 23's layouts; 52.20% and 51.84% in run 22).
 
 Open:
 
-- **An output whose holder was last granted a packet that was not whole at
-  its request** idles for a cycle or three at the handover:
-  `granted_elsewhere` keeps 99.67% in the bench list (99.08% to 99.37%
-  alone at seeds 1 to 4) against 99.9% (Interface, "Latency and
-  throughput"). The verification notes ("Open miss: a handover held by the
-  drain rule") trace each idle cycle. A mend needs the port to report, per
-  output, that every packet granted up to its last grant for that output is
-  whole.
-- **A backlog behind a busy walker**: `stall_write_bank` drains VC0 at
-  91.80% to 98.25% after the pause (56 to 112 flits), against 99.9%. The
-  walker of VC0 serves isolation queue 4 of its group until seven cycles
-  before the pause ends, so VC0's drain starts with an empty pool, and with
-  the link and the output both at full rate the link macros have no access
-  to spare (the verification notes, "Open miss: a backlog behind a busy
-  walker").
-- **Cold flows drawn per packet beside a 4:1 hot spot**: `hot_spot_drawn`
-  keeps 87.19% for its worst cold flow in the bench list (85.11% to 96.41%
-  over eight draws alone), against 95%. A standard queue whose backlog
-  outgrows its four-packet descriptor FIFO gets its descriptors from a
-  walker that runs about one packet ahead and drains at about half a flit
-  per cycle, so a backlog that hot packets leave there lasts (the
-  verification notes, "Open miss: cold flows drawn per packet").
-- **Port utilization**: the deferral buffer and the release timer take the
-  port to 52.20% at the floorplan, 41.4 um2 over 52% in its outline. A
-  taller outline by one step of 2.16 um adds 289 um2 of die, and the die
-  area limit of 20,850 um2 leaves 23 um2 above the present 20,827 um2, so
-  the outline stays. Clock gates on groups of 6 or 7 bits gave 10,757.6 and
-  10,747.6 um2 in synthesis against 10,703.9, three other seeds of the
-  synthesis 10,702.0 to 10,710.1, and a walker pool of six or seven words
-  fails the bench.
-- The three failing tests hold the sign-off's bench, and with it coverage,
-  mutants and gate-level simulation, open at every level. CI's function step
-  runs the same bench and its floorplan step holds the port to 52%, so both
-  fail until these misses are mended. `bash .ci/run` in a fresh clone at
-  733729a with an empty HOME passed `ci-place`, `ci-equiv` and `ci-early`
-  and failed `ci-function` (the three tests) and `ci-floorplan` (the port's
-  52.20%, and a scan chain that the check did not follow through a
-  `CKINVDCx20` inverter, which f79dbff mends in the check; both chains then
-  reach their scan outputs with 3,273 flops each).
-- **The bank balance over long windows**: in 20,000-cycle probes of
-  `full_port_drain` at every length (`+drain_all_lengths
-  +drain_window=20000`, seeds 11 to 22, release 1.4's RTL) the output fell
-  below 99.9% in 2 of 192 rounds (99.74% and 99.78%, 3-flit packets), after
-  the banks' free slots drifted 82 apart (the verification notes, "Bank
-  headroom"). Not repeated on this RTL.
+- **The hot-spot rule in more draws**: 8 of 180 draws of `hot_spot_drawn`
+  (12 draws at each of seeds 1 to 15) keep a cold flow at 83.13% to 94.61%,
+  against 95%. A standard queue whose backlog outgrows its four-packet
+  descriptor FIFO gets its descriptors from a walker that runs about one
+  packet ahead, so its requests wait on the reads and a backlog that hot
+  packets leave there lasts (the verification notes, "Open miss: cold flows
+  drawn per packet"). The bench list's four draws pass.
+- **Sign-off at 0d9d312**: run 24 was still running when this README was
+  written. Run 23 (cd1e254) failed the port's mutant draw at 25 of 30
+  (survivors: a counter bit above 2^21, the successor-descriptor store's
+  address, a walker's take condition, the reset of the whole-packet counts
+  and a bit of the stored request output); `gapped_contention` and
+  `queue_turns` now catch the last two on copies of the RTL, and whether the
+  draw passes is for run 24 to show. The central partition's four
+  constraint audits ran out of the sign-off's 60 minutes in run 23 while the
+  machine carried other runs; a rerun of them alone was not finished when
+  this was written.
+- **A fault found and mended after run 23**: with the tail written in the
+  same cycle counted, the whole flags let two ports' flits meet at one
+  output when four links sent gapped packets to shared outputs (974a533
+  mends it; `gapped_turns` fails on the RTL before it).
+- `granted_elsewhere` keeps one idle cycle alone at seed 3 (99.86%), after a
+  turn, when the only port with a packet for the output takes another
+  output's long packet in the same cycle.
+- `stall_write_bank` passes with one word of lead to spare, and a backlog
+  laid out as a run in one bank and then a run in the other cannot keep one
+  flit per cycle with this pool (the specification, "Link walkers").
+- The release timer holds while the link carries any flit, so an isolation
+  queue under a link near full load is kept until the link has idle cycles.
+- **The bank balance over long windows** (release 1.4's probe, 2 of 192
+  long rounds below 99.9%, the verification notes, "Bank headroom"), not
+  repeated on this RTL.
 - `contention_holder`'s second round counts no cycle, so its 99.9% bar is
   never applied there.
-- Mutant survivors of run 21: the port's survivor 32 shows a gap (no test
-  measures the share between two isolation queues of one port toward one
-  output), and the central partition's four in control logic and the tile's
-  4, 93 and 100 are not reasoned. Run 22 drew no mutants (above).
+- CI: `bash .ci/run` was not run at 0d9d312 as a whole. Its steps were:
+  `ci-place`, `ci-floorplan`, `ci-equiv` and `ci-early` passed in a clone at
+  bed1c30 with an empty HOME (the RTL of cd1e254), and the function step's
+  sign-off items passed at 785094b (bench, coverage, mutants at the tile).
 
-Run 22 was `make signoff SIGNOFF_FLAGS=--record` in a clean clone at
-74e293b with an empty build folder, from 21:51 UTC on 2026-12-23 (layout to
-about 22:02, the partitions' sign-off to 23:27, the tile's to about 00:42
-UTC on 2026-12-24).
-Verdicts:
-
-- qm_port SIGNOFF FAIL (24 passed; failed: bench, coverage, mutants,
-  gatesim),
-- qm_central SIGNOFF FAIL (23 passed; failed: the same four),
-- qm_tile SIGNOFF FAIL (23 passed; failed: bench, coverage, mutants,
-  gatesim, levels, goals).
-
-The bench fails in its contention, stall and register runs, on
-`granted_elsewhere`, `stall_write_bank` and `hot_spot_drawn` alone, with
-the same figures as the simulator's. Gate-level simulation fails on those
-three runs and passes the other nine on both netlists from every start.
-The project's own checks on the same build: the four-state reset check, the
-scan shift through both partitions' chains, the targets check (17 of 17), the n-well check (5,412
-n-wells, none without a tap), the metal revision check and the spare check
-of every level passed, and the floorplan check failed at the port (52.20%)
-and passed at the central partition (51.84%, run by hand, because the
-make target stops at the port's failure).
+Run 23 was `make signoff SIGNOFF_FLAGS=--record` in a clean clone at
+cd1e254 with an empty build folder, from 02:55 UTC on 2026-12-24, stopped at
+04:55 after the port's verdict (qm_port SIGNOFF FAIL, 27 passed, `mutants`
+failed) and while the central partition drew its mutants (its four
+constraint audits had ended in ERROR, out of time). The tile's sign-off and
+the project's own checks did not run. Run 22 (74e293b) is the last run that
+went through every level and the own checks: qm_port, qm_central and qm_tile
+SIGNOFF FAIL on the three tests that 0d9d312 now passes, with timing, DRC,
+LVS, equivalence, routing, power, IR, crossings and the constraints passing
+at every level.
 
 What the hand-off should know:
 
-- The worst setup paths at SS: at the port from
-  `u_request.grant_output_q` into `u_table.standard_ahead` (+52.6 ps,
-  inside the port), at the central partition from the allocator's captured
-  request VC into its promised-credit count (+32.3 ps), which is also the
-  worst flat path (+25.8 ps). The allocator's second chance made the grant
-  about 110 ps later in synthesis, which high-effort synthesis recovered.
-- The central partition is 17.5 um2 under 52% at the floorplan with its 24
-  spare clusters, and the port 41.4 um2 over. Both outlines are the ones
-  sized at RTL freeze, and their die area limits leave no room for a larger
-  step.
+- In run 22 the worst setup paths at SS were at the port from
+  `u_request.grant_output_q` into `u_table.standard_ahead` (+52.6 ps) and at
+  the central partition from the allocator's captured request VC into its
+  promised-credit count (+32.3 ps), also the worst flat path (+25.8 ps). The
+  promised count is one bit narrower since 3d61509.
+- The port is 58 um2 and the central partition 64 um2 under 52% at the
+  floorplan with their 24 spare clusters each (run 23's layouts). Both
+  outlines are the ones sized at RTL freeze, and their die area limits leave
+  no room for a larger step.
 - The top's spares are about 3% of its standard-cell area, above the 1% of
   the partitions, because its own logic is small and spread along 390 um of
   channel, and the 25 um reach sets the count there. The spare check holds
@@ -217,7 +192,7 @@ What the hand-off should know:
 
 The sign-off's own notes name what it did not check or only estimated.
 The verification notes ("What the sign-off's notes leave out") go through
-every note of run 16's three reports; the notes of runs 21 and 22 were not
+every note of run 16's three reports; the notes of runs 21 to 23 were not
 gone through one by one. In short:
 
 | Left out or estimated by the sign-off | Covered by a project check |
@@ -236,21 +211,17 @@ gone through one by one. In short:
 | spacing of the clock nets' non-default rule, and fanout | none |
 | the reset pins, timed by `set_max_delay` alone | the four-state reset check, functionally only |
 
-## Release 1.6
+## Releases
 
-Release 1.6 is commit 88ccc2a, the first that carries run 22's figures
-in `runs/signoff.csv`; the commits after it change documents only. Its RTL,
-constraints and layout scripts are those of 74e293b, which run 22 built and
-judged with `make signoff SIGNOFF_FLAGS=--record`. It is not signed off: the
-sign-off's bench, coverage, mutants and gate-level checks stay open at every
-level behind three tests that the design still fails (see "Closed and
-open"), and the port misses 52% utilization. The release carries the
-allocator's ranking and second chance, the deferred link writes and the
-walkers' fetch order, the release timer that holds while the upstream is
-short of credits, the restored input buffers of the partitions, and the
-tests named above. `runs/22-second-chance.rst` records the causes, the fixes
-and run 22. The hand-off views below are those that `make views` builds at
-this commit.
+No release is cut at 0d9d312, because no level has a verdict at its RTL
+yet. Release 1.6 is commit 88ccc2a, with run 22's figures in
+`runs/signoff.csv` and the RTL, constraints and layout scripts of 74e293b;
+it is not signed off, on the three tests that 0d9d312 now passes and the
+port's 52.20%. `runs/signoff.csv` at this commit still holds run 22's
+figures, because run 23 was stopped before its tile and run 24 had not
+ended. No ECO or metal-change patch is kept: every level is built from its
+RTL by `make`, and the hand-off views below are those that `make views`
+builds at the commit checked out.
 
 Release 1.5 (commit 2e5c848, run 21) is the last release that is signed off
 at every level, and stays buildable from its commit, as do release 1.4
