@@ -151,10 +151,14 @@ Left out
 - Throughput is not a property of the model. It is measured by the bench's
   stall-backlog runs.
 - The central partition's allocator and crossbar are not modelled, so the
-  early hand-over (the port's ``xq_read_steady``, ``xq_req_whole``, the
-  drain rule and the per-flit crossbar select) has no model. It is covered by
-  ``output_contention``, the workload runs and the scoreboard's whole-packet
-  check at every output.
+  early hand-over (the port's ``xq_read_steady``, ``xq_req_whole`` and
+  ``xq_output_whole``, the drain rule and the per-flit crossbar select) has
+  no model. It is covered by ``output_contention``, ``gapped_contention``,
+  ``gapped_turns``, the workload runs and the scoreboard's whole-packet
+  check at every output. ``gapped_turns`` found a fault of the whole flags
+  (a tail counted in the cycle of its write) that the bench list had not
+  shown, which a model of the hand-over with gapped writes would have
+  found as well.
 - The pipeline model has one VC and one flow. With a second flow that matches
   ``[a]`` only, the run passed five minutes (2.4 million states without an
   error when stopped), so the second flow was dropped.
