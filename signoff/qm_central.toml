@@ -1,5 +1,8 @@
 include = "signoff/qm_central.limits.toml"
 design = "designs/qm_central.json"
+# The constraint audit reads the central partition's 1.6 MB effective SDC (about 3,000 pins) and
+# took 52 minutes of the 60 allowed in run 22; in run 23, with other runs on the machine, it ran out.
+patience = 2
 
 [files]
 synth = "build/synth/qm_central/synth.v"
