@@ -118,8 +118,11 @@ Open:
   `queue_turns` now catch the last two on copies of the RTL, and whether the
   draw passes is for run 24 to show. The central partition's four
   constraint audits ran out of the sign-off's 60 minutes in run 23 while the
-  machine carried other runs; a rerun of them alone was not finished when
-  this was written.
+  machine carried other runs. In run 22 the audit had taken 52 of the 60
+  minutes, so 2f219e1 doubles the central partition's time-outs
+  (`patience = 2`, as the tile has). Run 24 started before that change, and
+  a rerun of the four audits alone at cd1e254 was stopped unfinished after
+  53 minutes to leave the machine to run 24.
 - **A fault found and mended after run 23**: with the tail written in the
   same cycle counted, the whole flags let two ports' flits meet at one
   output when four links sent gapped packets to shared outputs (974a533
