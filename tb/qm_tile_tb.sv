@@ -6513,10 +6513,17 @@ module qm_tile_tb;
           end
 
         // ports holding a packet whose head has not left
-        while (open[p].size() > 0 && open[p][0].delivered > 0)
+        // Nested tests, because the simulator's coverage build does not stop at the size test and
+        // reads the empty queue's handle.
+        while (open[p].size() > 0) begin
+          if (open[p][0].delivered == 0)
+            break;
           void'(open[p].pop_front());
-        if (open[p].size() > 0 && open[p][0].transferred > 0)
-          ports++;
+        end
+        if (open[p].size() > 0) begin
+          if (open[p][0].transferred > 0)
+            ports++;
+        end
         for (int l = 0; l < 2; l++)
           if (current[p][l] != null || (t < cycles && vcs[p][l] >= 0))
             busy = 1;
@@ -6553,10 +6560,12 @@ module qm_tile_tb;
     foreach (order[when]) begin
       if (order[when].head_out_cycle < order[when].last_in_cycle)
         early++;
-      if (previous != null && previous.link != order[when].link) begin
-        changes++;
-        if (previous.head_out_cycle < previous.last_in_cycle)
-          early_changes++;
+      if (previous != null) begin
+        if (previous.link != order[when].link) begin
+          changes++;
+          if (previous.head_out_cycle < previous.last_in_cycle)
+            early_changes++;
+        end
       end
       previous = order[when];
     end
