@@ -18,12 +18,20 @@ partition with its 24 spare clusters (red) is drawn by `make spares-picture`:
 
 ![Port partition of run 22 with its spare clusters](doc/images/qm_port_spares.png)
 
-**Status: not signed off.** The RTL and bench of commit 0d9d312 pass every
-run of the bench list, including the three tests that failed in run 22, and
-both partitions fit 52% of their outlines again. Run 24, `make signoff
+**Status: not signed off.** The RTL of commit 0d9d312 passes every run of
+the bench list, including the three tests that failed in run 22, and both
+partitions fit 52% of their outlines again. Run 24, `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone at 0d9d312, started at 04:59 UTC on
-2026-12-24 and had not ended when this README was written, so no level has
-a verdict at this RTL yet. Run 23 (`runs/23-whole-flags.rst`), the same
+2026-12-24. By 07:08 it had given qm_port SIGNOFF FAIL with 27 items passed
+and one failed: `coverage` stopped in the seed 5 run, where the simulator's
+line-coverage build of the testbench met a null handle in the new
+`gapped_contention` test (its plain bench runs passed). The port's mutant
+draw passed (26 of 30 and 18 of 20), as did bench, gate-level simulation,
+DRC, LVS, equivalence, timing, routing, power and IR. d21d755 restates the
+test's conditions so that no empty queue is read; that fix passes the
+simulator's plain run and was not yet checked in the coverage build when
+this README was written. The central partition's and the tile's verdicts of
+run 24 were not in. Run 23 (`runs/23-whole-flags.rst`), the same
 command at cd1e254, gave qm_port SIGNOFF FAIL with 27 items passed and
 `mutants` failed (25 of 30 caught against a bar of 26). It was stopped before
 the tile's sign-off when the tests written for the port's survivors found a
@@ -110,13 +118,15 @@ Open:
   packet ahead, so its requests wait on the reads and a backlog that hot
   packets leave there lasts (the verification notes, "Open miss: cold flows
   drawn per packet"). The bench list's four draws pass.
-- **Sign-off at 0d9d312**: run 24 was still running when this README was
-  written. Run 23 (cd1e254) failed the port's mutant draw at 25 of 30
+- **Sign-off at 0d9d312**: run 24 had given only the port's verdict (above)
+  when this README was written. Run 23 (cd1e254) failed the port's mutant
+  draw at 25 of 30
   (survivors: a counter bit above 2^21, the successor-descriptor store's
   address, a walker's take condition, the reset of the whole-packet counts
   and a bit of the stored request output); `gapped_contention` and
-  `queue_turns` now catch the last two on copies of the RTL, and whether the
-  draw passes is for run 24 to show. The central partition's four
+  `queue_turns` catch the last two on copies of the RTL; in run 24 the draw
+  caught the reset fault and passed at 26 of 30, with the stored request
+  output's bit still a survivor there. The central partition's four
   constraint audits ran out of the sign-off's 60 minutes in run 23 while the
   machine carried other runs. In run 22 the audit had taken 52 of the 60
   minutes, so 2f219e1 doubles the central partition's time-outs
