@@ -113,3 +113,16 @@ Not done in run 23: the tile's layout sign-off, DRC second draws, the
 project's own checks (scan shift, X-check, flat timing of this build, the
 targets and spare checks), and the port's mutant draw with the two new
 tests.
+
+Run 24
+------
+
+Run 24 is the same command at 0d9d312, from 04:59 UTC, with 974a533 and the
+tests ``gapped_contention``, ``queue_turns`` and ``gapped_turns`` in the
+bench list. Its port verdict came at about 07:05: SIGNOFF FAIL, 27 items
+passed, ``coverage`` failed because the line-coverage build of the testbench
+stopped on a null handle in ``gapped_contention`` (seed 5 run). Setup +51.1
+ps, hold +9.5 ps, cell area 5,474.2 um2, 51.8 mW; the mutant draw passed at
+26 of 30 (survivors 4, 19, 21 and 30 above) and 18 of 20. d21d755 mends the
+test's conditions. The central partition's and the tile's verdicts had not
+come when this record was written.

@@ -519,6 +519,16 @@ fast corner unless the row says otherwise.
      - --
      - --
      - --
+   * - 24
+     - ``qm_port``
+     - 0d9d312
+     - as run 23 with 974a533 and three tests (recording, running when recorded here), SIGNOFF FAIL (coverage: a null handle of the testbench in the coverage build)
+     - +51.1
+     - 0
+     - +9.5
+     - --
+     - 0
+     - 5,474
 
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,
