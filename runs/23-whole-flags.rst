@@ -124,5 +124,6 @@ passed, ``coverage`` failed because the line-coverage build of the testbench
 stopped on a null handle in ``gapped_contention`` (seed 5 run). Setup +51.1
 ps, hold +9.5 ps, cell area 5,474.2 um2, 51.8 mW; the mutant draw passed at
 26 of 30 (survivors 4, 19, 21 and 30 above) and 18 of 20. d21d755 mends the
-test's conditions. The central partition's and the tile's verdicts had not
-come when this record was written.
+test's conditions. The central partition gave SIGNOFF PASS (27 items
+passed; setup +19.0 ps, hold +9.0 ps, cell area 6,854.1 um2, 18.0 mW). The
+tile's verdict had not come when this record was written.

@@ -529,6 +529,16 @@ fast corner unless the row says otherwise.
      - --
      - 0
      - 5,474
+   * - 24
+     - ``qm_central``
+     - 0d9d312
+     - as above, SIGNOFF PASS
+     - +19.0
+     - 0
+     - +9.0
+     - --
+     - 0
+     - 6,854
 
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,

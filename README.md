@@ -30,8 +30,9 @@ draw passed (26 of 30 and 18 of 20), as did bench, gate-level simulation,
 DRC, LVS, equivalence, timing, routing, power and IR. d21d755 restates the
 test's conditions so that no empty queue is read; that fix passes the
 simulator's plain run and was not yet checked in the coverage build when
-this README was written. The central partition's and the tile's verdicts of
-run 24 were not in. Run 23 (`runs/23-whole-flags.rst`), the same
+this README was written. The central partition gave **SIGNOFF PASS** (27
+items passed; setup +19.0 ps, hold +9.0 ps, cell area 6,854.1 um2, 18.0 mW),
+its first since release 1.5. The tile's sign-off of run 24 had not ended. Run 23 (`runs/23-whole-flags.rst`), the same
 command at cd1e254, gave qm_port SIGNOFF FAIL with 27 items passed and
 `mutants` failed (25 of 30 caught against a bar of 26). It was stopped before
 the tile's sign-off when the tests written for the port's survivors found a
@@ -118,8 +119,8 @@ Open:
   packet ahead, so its requests wait on the reads and a backlog that hot
   packets leave there lasts (the verification notes, "Open miss: cold flows
   drawn per packet"). The bench list's four draws pass.
-- **Sign-off at 0d9d312**: run 24 had given only the port's verdict (above)
-  when this README was written. Run 23 (cd1e254) failed the port's mutant
+- **Sign-off at 0d9d312**: run 24 had given the partitions' verdicts (above)
+  and not the tile's when this README was written. Run 23 (cd1e254) failed the port's mutant
   draw at 25 of 30
   (survivors: a counter bit above 2^21, the successor-descriptor store's
   address, a walker's take condition, the reset of the whole-packet counts
