@@ -163,7 +163,9 @@ def trace_chains(nets, pins, components):
             sinks.setdefault(net, []).append((inst, pin))
             net_of_pin[(inst, pin)] = net
 
-    # next scan pin behind buffers and inverters, the clock-style ones (CKINVDC) included
+    # next scan pin behind buffers and inverters, the clock-style ones (CKINVDC) included;
+    # a link from the reset synchronizer's flop runs through the reset net's buffer tree,
+    # 10 levels deep in the port, so the search goes 16 levels down
     def next_stops(net, depth=0):
         stops = []
         for inst, pin in sinks.get(net, []):
@@ -172,7 +174,7 @@ def trace_chains(nets, pins, components):
                 stops.append(("PIN", pin))
             elif pin == "SI" and master.startswith("SDF"):
                 stops.append((inst, "SI"))
-            elif pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", master) and depth < 8:
+            elif pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", master) and depth < 16:
                 stops.extend(next_stops(net_of_pin.get((inst, "Y")), depth + 1))
         return stops
 
