@@ -1485,6 +1485,12 @@ means a copy in the build folder, never committed.
        With the counts also set to zero at time zero, it fails with 8
        errors: each port reads 3 allocations with 12 flits per VC, and
        still 3 with 20 on VC0
+   * - chain trace of ``scripts/check_floorplan.py``
+     - the port's placed DEF of run 24 with the link into
+       ``u_table.notify_valid_q`` cut (its ``SI`` taken off the net)
+     - fails: chain 1 ends after 2,345 flops, 5,518 of 6,347 flops on
+       chains. The uncut DEF passes with 3,173 and 3,174 flops, the link
+       from the reset synchronizer's flop found 10 buffer levels deep
 
 Metal revision
 ~~~~~~~~~~~~~~
