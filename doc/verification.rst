@@ -2215,6 +2215,68 @@ both bars. ``walker_yield`` catches survivor 0. Survivors 4, 18, 28 and 31
 remain, for the reasons given above; the bench figures were those of
 ``runs/signoff.csv``.
 
+Survivors of run 25's draws (the port's are those of run 24). The answers
+come from reading the RTL and the mutated netlists of the sign-off's draw,
+unless a row says that a copy of the RTL with the fault was simulated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - port 4, central 28
+     - a high bit of a counter's read data held at 0
+     - out of reach, the bits need 2^21 dropped flits or 2^26 counts
+   * - port 19
+     - the reset write of ``next_desc[7]`` goes to entry 3
+     - equal to the design: every reader of the entry is gated by
+       ``next_desc_valid`` or ``next_desc_missing``, which are reset and
+       set only with a write of the entry
+   * - port 30
+     - the reset value of ``request_output[7]`` is 2
+     - equal to the design: it is read only while ``outstanding[7]`` or
+       ``newest_partial[7]`` is set, and a pop sets them and writes it
+   * - port 92, 105 (control)
+     - one slot of bank 1 lost from the free-slot tree
+     - bank 1 holds 255 slots. This shows only as one more skipped read
+       with bank 1 full, which no run reaches
+   * - central 6
+     - the test enable of crossbar input 2's clock gate held at 1
+     - equal in the functional mode: the gate opens more often, and the
+       readers of the input registers are qualified by ungated signals
+   * - central 104 (control)
+     - the last-entry flag of a request FIFO's top slot inverted
+     - equal to the design: a push into a full FIFO needs seven requests,
+       and a port keeps at most six per output
+   * - central 92, 96 (control)
+     - the steady path of ``drained``, or the any-flag term of
+       ``holder_whole``, changed
+     - reasoned only: the output changes port later, which no rate bar of
+       the list judges. 96 hands over early only with fewer than three free
+       slots in a bank
+   * - central 8, 98 (control)
+     - ``held_ready`` of output 2 taken from a wrong copy or port
+     - a simulated copy fails ``single_offer`` when it runs first in a run
+       (8: packets out of order; 98: output 2 idle 3 to 10 cycles a round),
+       and passes it as the last test of the seed 4 and 7 runs. 98 also
+       fails the contention run in that simulation, yet survived the
+       sign-off's draw. Not yet caught by the list
+   * - central 26
+     - port 2's ``port_low`` set after each grant of output 0 or 1
+     - not caught: simulated copies pass ``single_offer``,
+       ``single_handover``, ``sparse_holder`` and ``handover_gap`` at seeds
+       1, 4 and 7
+   * - central 109 (control)
+     - bit 9 of output 2's count of unread tails inverted at each increment
+     - not caught: the bit toggles at each increment, so the count is right
+       after an even number of them; a simulated copy passes ``full_port``
+       at seed 8
+   * - port 21
+     - walker 1's ``walking`` flag held at 1 after reset
+     - not answered
+
+
 Equivalence
 -----------
 

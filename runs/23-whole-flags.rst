@@ -126,4 +126,86 @@ ps, hold +9.5 ps, cell area 5,474.2 um2, 51.8 mW; the mutant draw passed at
 26 of 30 (survivors 4, 19, 21 and 30 above) and 18 of 20. d21d755 mends the
 test's conditions. The central partition gave SIGNOFF PASS (27 items
 passed; setup +19.0 ps, hold +9.0 ps, cell area 6,854.1 um2, 18.0 mW). The
-tile's verdict had not come when this record was written.
+tile's sign-off was stopped by the end of the machine's session, after its
+constraint audits had passed and before its bench, so run 24 gave no tile
+verdict.
+
+Run 25
+------
+
+Run 25 is the same command in a clean clone at 4d2605d with an empty build
+folder, from 09:29:42 to 13:11:52 UTC on 2026-12-24. Its RTL is that of
+0d9d312. It adds d21d755 (the conditions of ``gapped_contention``, so that
+the line-coverage build reads no empty queue), the central partition's
+doubled audit time-outs (2f219e1) and a deeper search in the floorplan
+check's chain tracer (4d2605d). CI at 625eca2 had failed that check,
+because the port's scan link from the reset synchronizer's flop runs
+through the reset net's buffer tree, 10 levels deep, and the tracer looked
+8 levels down. The chain was whole, and a cut link still fails the check
+(verification notes, "Failures seen on bad inputs").
+
+.. code-block:: text
+
+   SIGNOFF PASS qm_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qm_central: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   qm_tile     core clock skew                    43.0 ps  limit 100 ps
+   qm_tile     flat setup WNS, slow corner        14.9 ps  limit 0 ps
+   qm_tile     flat hold WNS, fast corner         10.3 ps  limit 0 ps
+   targets: 17 met, 0 failed
+   5412 n-wells, 28987 tap cells, 0 n-wells without a tap
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``qm_port``
+     - ``qm_central``
+     - ``qm_tile``
+   * - setup (SS) / hold (FF), ps
+     - +51.1 / +9.5
+     - +19.0 / +9.0
+     - +69.2 / +7.7
+   * - cell area (um2)
+     - 5,474.1
+     - 6,854.1
+     - 1,285.1 (own cells)
+   * - power (mW)
+     - 51.8
+     - 18.1
+     - 230.8 (tile)
+   * - static IR drop
+     - 0.33%
+     - 0.23%
+     - 1.64%
+   * - lines / branches covered
+     - 99.60% / 98.99%
+     - 99.74% / 99.50%
+     - passed
+   * - mutants caught, all / control
+     - 26 of 30 / 18 of 20
+     - 26 of 30 / 15 of 20
+     - 26 of 30 / 14 of 20
+   * - utilization at the floorplan
+     - 51.72%
+     - 51.37%
+     - --
+
+Every own check of ``make signoff`` passed: X-check, scan shift of both
+partitions (2 x 4,046 central flops on chains), the spare check of every
+level (top 29 clusters, 47.4 um2), the targets (SLVT 16.5%, 3.5% and 1.5%,
+insertion 473.1 ps, spread 11.5 ps), the n-well check of the tile GDS and
+the metal revision (0x00).
+
+The survivors of the port's draw were those of run 24 (4, 19, 21, 30 and
+control 92, 105), and those of the central partition's were 6, 8, 26, 28
+and control 92, 96, 98, 104, 109. Reading the RTL and the mutated netlists
+answers most of them as equal to the design or out of reach of any run of
+bench length (verification notes, "Mutants"). Port 21 and central 26 and
+109 are not settled, and central 98, which fails the contention run in a
+Poppy simulation of a copy of the RTL, survived the sign-off's draw.
+
+Not done in run 25: DRC second draws (each level judged the windows of one
+draw: 45 of 224, 36 of 117 and 320 of 1,600), the 180 further draws of
+``hot_spot_drawn`` (8 below 95% on the same RTL, verification notes), and
+a ``--release`` run.

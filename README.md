@@ -8,80 +8,65 @@ toward a congestion root are moved into isolation queues so that they cannot
 block other flows. The tile is built as four port partitions (`qm_port`), one
 central partition (`qm_central`) and a top (`qm_tile`), with 24 SRAM macros.
 
-![Tile layout of run 22, drawn by make readme-picture](doc/images/qm_tile.png)
+![Tile layout of run 25, drawn by make readme-picture](doc/images/qm_tile.png)
 
-The picture is run 22's top, drawn with `make readme-picture`, with the
+The picture is run 25's top, drawn with `make readme-picture`, with the
 supply mesh, fill and signal routing left out: the four port partitions with
 their SRAM rows along the outer edges, the central partition between them,
 the channels, and the stations' cells above the central partition. One port
 partition with its 24 spare clusters (red) is drawn by `make spares-picture`:
 
-![Port partition of run 22 with its spare clusters](doc/images/qm_port_spares.png)
+![Port partition of run 25 with its spare clusters](doc/images/qm_port_spares.png)
 
-**Status: not signed off.** The RTL of commit 0d9d312 passes every run of
-the bench list, including the three tests that failed in run 22, and both
-partitions fit 52% of their outlines again. Run 24, `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone at 0d9d312, started at 04:59 UTC on
-2026-12-24. By 07:08 it had given qm_port SIGNOFF FAIL with 27 items passed
-and one failed: `coverage` stopped in the seed 5 run, where the simulator's
-line-coverage build of the testbench met a null handle in the new
-`gapped_contention` test (its plain bench runs passed). The port's mutant
-draw passed (26 of 30 and 18 of 20), as did bench, gate-level simulation,
-DRC, LVS, equivalence, timing, routing, power and IR. d21d755 restates the
-test's conditions so that no empty queue is read; that fix passes the
-simulator's plain run and was not yet checked in the coverage build when
-this README was written. The central partition gave **SIGNOFF PASS** (27
-items passed; setup +19.0 ps, hold +9.0 ps, cell area 6,854.1 um2, 18.0 mW),
-its first since release 1.5. The tile's sign-off of run 24 had not ended. Run 23 (`runs/23-whole-flags.rst`), the same
-command at cd1e254, gave qm_port SIGNOFF FAIL with 27 items passed and
-`mutants` failed (25 of 30 caught against a bar of 26). It was stopped before
-the tile's sign-off when the tests written for the port's survivors found a
-fault of the new per-output whole flags, which 974a533 mends. Release 1.5
-(run 21) stays the last signed-off release.
-
-The figures below name their run. Run 22 (`runs/22-second-chance.rst`) was
-built from 74e293b, run 23 from cd1e254. Since cd1e254 the RTL changed in
-two lines of the port's request side and one of the allocator (974a533), and
-the bench gained three tests.
+**Status: signed off at every level, with open items.** Run 25, `make
+signoff SIGNOFF_FLAGS=--record` in a clean clone at 4d2605d with an empty
+build folder (09:29 to 13:11 UTC on 2026-12-24), gave **SIGNOFF PASS** at
+qm_port (28 items passed), qm_central (27) and qm_tile (29), and every own
+check of the project passed (targets 17 of 17). Its RTL is that of 0d9d312,
+which passes every run of the bench list. The figures below come from run 25
+(`runs/23-whole-flags.rst`) unless a row names another run, and
+`runs/signoff.csv` holds them. Commits after 4d2605d change documents and
+records only. What stays open is listed under "Closed and open", first among
+them 8 of 180 further draws of the hot-spot test below 95%.
 
 ## Targets against results
 
 | Target (the specification's) | Result | Source |
 |---|---|---|
-| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met: port +63.3 ps (run 23), central +20.3 ps (run 23, func at SS), top +87.9 ps (run 22, the partitions by their views) | sign-off `slack` |
-| hold at FF (and SS, TT) | met: port +12.7 ps, central +12.2 ps (run 23), top +8.9 ps (run 22) | sign-off `slack` |
-| flat timing across both levels | run 22: setup +25.8 ps (SS), hold +11.2 ps (FF) and +36.2 ps (SS); not measured in run 23 | flat timing of `make views` |
-| receive inputs 400 ps, link outputs 450 ps, tile outputs 560 ps, register port 40% | held by the top's constraints, every pin by its direction (run 22) | sign-off `sdc`, `build/views/budgets.txt`, `doc/budgets.rst` |
-| utilization 52% per partition, at the floorplan, spare cells counted | met: port 51.72%, central 51.46% (run 23's layouts, the same synthesized area as 0d9d312 within 0.2 um2) | `scripts/check_floorplan.py` |
+| 977 MHz at SS, 0.63 V, 100 C, with 5% OCV, setup | met: port +51.1 ps, central +19.0 ps, top +69.2 ps (the partitions by their views) | sign-off `slack` |
+| hold at FF (and SS, TT) | met: port +9.5 ps, central +9.0 ps, top +7.7 ps | sign-off `slack` |
+| flat timing across both levels | setup +14.9 ps (SS), hold +10.3 ps (FF) and +34.4 ps (SS) | flat timing of `make views` |
+| receive inputs 400 ps, link outputs 450 ps, tile outputs 560 ps, register port 40% | held by the top's constraints, every pin by its direction | sign-off `sdc`, `build/views/budgets.txt`, `doc/budgets.rst` |
+| utilization 52% per partition, at the floorplan, spare cells counted | met: port 51.72%, central 51.37% | `scripts/check_floorplan.py` |
 | die area (the specification's limits) | port 20,827 um2 (20,850), central 10,735.5 um2 (10,750), tile 157,959 um2 (159,500) | sign-off `goals` |
 | plain channels at most 12 um | 11.8 um | `doc/floorplan.rst` |
-| SLVT at most 25% of cells per level | run 22: port 14.8%, central 6.6%, top 1.7% | `scripts/check_targets.py` |
-| core clock insertion 595 ps from the corner pin | run 22: 470.3 ps (SS) | tap report |
-| skew 100 ps across both levels | run 22: 46.2 ps (SS), 32.6 ps (FF) | tap report |
-| tap-to-tap spread 25 ps | run 22: 10.5 ps (SS), 10.3 ps (FF) | tap report |
-| hold buffers within 10% of cell area | run 22: port 1.6%, central 2.9%, top 1.6% | `scripts/check_targets.py` |
-| static IR drop: 0.5% per partition, 2.0% at the top | passed at both partitions in run 23 (port 51.9 mW); run 22: port 0.39%, central 0.30%, top 1.62% (229.0 mW in all) | sign-off `ir`, activity of the workload run |
-| line rate under permutation traffic (99.9%) | 100.00% at eight seeds | bench `line_rate_pct` (0d9d312) |
-| cold flows beside a 4:1 victim (95%), in steady state | 100.00% on other outputs, 99.95% lowest on the victim's output; 99.90% beside a hot spot whose cold flows share outputs with it; 97.99% with cold flows that draw their egress port per packet (`hot_spot_drawn`), but 8 of 180 further draws keep 83.13% to 94.61% (see "Closed and open") | bench `victim_rate_pct`, `victim_same_output_rate_pct`, `hot_spot_cold_worst_pct`, `hot_spot_drawn_worst_pct` (0d9d312) |
-| an output under contention sends in at least 99.9% of the cycles in which it holds credits for waiting packets (Interface, "Latency and throughput") | 100.00% in `output_contention` (every length), `contention_holder`, `single_handover`, `single_offer` and `granted_elsewhere`; alone at seeds 1 to 8 `granted_elsewhere` keeps 99.86% at seed 3 | bench `output_contention_rate_pct`, `contention_holder_busy_pct`, `single_handover_busy_pct`, `single_offer_busy_pct`, `granted_elsewhere_busy_pct` (0d9d312) |
-| drain after a credit pause (99.9%) | 100.00% at 1, 2, 5 and 16 flits, and 100.00% at the output and the link with the port kept within 42 slots of its allotment | bench `stall_backlog_rate_pct`, `full_port_drain_rate_pct`, `full_port_drain_link_pct` (0d9d312) |
-| a backlog split into an isolation queue (99.9%, design review DR-22) | 100.00% | bench `stall_isolated_rate_pct` (0d9d312) |
-| a backlog in one bank (99.9%, DR-23) | 100.00% with 56, 64 and 112 VC0 flits, and with 56 to 112 flits partly in the bank that takes every write behind a walker that served an isolation queue (`stall_write_bank`) | bench `stall_one_bank_rate_pct`, `stall_write_bank_rate_pct` (0d9d312) |
-| receive pin to tile output without contention, at most 13 cycles | 11 cycles | bench `latency_cycles` (0d9d312) |
-| cells, about 116,000 placed | synthesized 30,416 per port (run 23), 37,536 central and 5,093 top (synthesis of 0d9d312, run 22); placed in run 22 37,457 per port, 47,095 central and 10,132 at the top | sign-off `size`, `placement` |
-| coverage, 90% of lines and branches | passed at the port and the central partition in run 23 and at the tile at 785094b (a run of the tile's function items); figures of run 21: port 99.57% of lines and 98.67% of branches | sign-off `coverage` |
-| mutants, 85% of 30 over all modules and 70% of 20 in control logic | **missed** at the port in run 23: 25 of 30 and 18 of 20; tile at 785094b 26 of 30 and 15 of 20; central not drawn in run 23. The bench of 0d9d312 adds tests for two of the port's survivors (see "Closed and open") | sign-off `mutants` |
+| SLVT at most 25% of cells per level | port 16.5%, central 3.5%, top 1.5% | `scripts/check_targets.py` |
+| core clock insertion 595 ps from the corner pin | 473.1 ps (SS) | tap report |
+| skew 100 ps across both levels | 43.0 ps (SS), 30.7 ps (FF) | tap report |
+| tap-to-tap spread 25 ps | 11.5 ps (SS), 11.1 ps (FF) | tap report |
+| hold buffers within 10% of cell area | port 1.5%, central 3.4%, top 1.5% | `scripts/check_targets.py` |
+| static IR drop: 0.5% per partition, 2.0% at the top | port 0.33%, central 0.23%, top 1.64% (230.8 mW in all) | sign-off `ir`, activity of the workload run |
+| line rate under permutation traffic (99.9%) | 100.00% at eight seeds | bench `line_rate_pct` (0d9d312, run 25) |
+| cold flows beside a 4:1 victim (95%), in steady state | 100.00% on other outputs, 99.95% lowest on the victim's output; 99.90% beside a hot spot whose cold flows share outputs with it; 97.99% with cold flows that draw their egress port per packet (`hot_spot_drawn`), but 8 of 180 further draws keep 83.13% to 94.61% (see "Closed and open") | bench `victim_rate_pct`, `victim_same_output_rate_pct`, `hot_spot_cold_worst_pct`, `hot_spot_drawn_worst_pct` (0d9d312, run 25) |
+| an output under contention sends in at least 99.9% of the cycles in which it holds credits for waiting packets (Interface, "Latency and throughput") | 100.00% in `output_contention` (every length), `contention_holder`, `single_handover`, `single_offer` and `granted_elsewhere`; alone at seeds 1 to 8 `granted_elsewhere` keeps 99.86% at seed 3 | bench `output_contention_rate_pct`, `contention_holder_busy_pct`, `single_handover_busy_pct`, `single_offer_busy_pct`, `granted_elsewhere_busy_pct` (0d9d312, run 25) |
+| drain after a credit pause (99.9%) | 100.00% at 1, 2, 5 and 16 flits, and 100.00% at the output and the link with the port kept within 42 slots of its allotment | bench `stall_backlog_rate_pct`, `full_port_drain_rate_pct`, `full_port_drain_link_pct` (0d9d312, run 25) |
+| a backlog split into an isolation queue (99.9%, design review DR-22) | 100.00% | bench `stall_isolated_rate_pct` (0d9d312, run 25) |
+| a backlog in one bank (99.9%, DR-23) | 100.00% with 56, 64 and 112 VC0 flits, and with 56 to 112 flits partly in the bank that takes every write behind a walker that served an isolation queue (`stall_write_bank`) | bench `stall_one_bank_rate_pct`, `stall_write_bank_rate_pct` (0d9d312, run 25) |
+| receive pin to tile output without contention, at most 13 cycles | 11 cycles | bench `latency_cycles` (0d9d312, run 25) |
+| cells, about 116,000 placed | synthesized 30,351 per port, 37,536 central and 5,092 top; placed 37,273 per port, 47,719 central and 10,264 at the top (207,075 in all) | sign-off `size`, `placement` |
+| coverage, 90% of lines and branches | port 99.60% of lines and 98.99% of branches, central 99.74% and 99.50%; passed at the tile | sign-off `coverage` |
+| mutants, 85% of 30 over all modules and 70% of 20 in control logic | met: 26 of 30 at every level; control 18 of 20 (port), 15 of 20 (central), 14 of 20 (tile). Survivors in the verification notes, "Mutants" | sign-off `mutants` |
 
 The goals of release 1.3 still hold:
 
-| Goal of release 1.3 | Result, run 22 |
+| Goal of release 1.3 | Result, run 25 |
 |---|---|
-| spare clusters at every level, about 1% of the cell area (at least 0.5%), no row farther than about 25 um from one (at the top, no cell of its own logic) | port 24 clusters, 39.2 um2 (0.70% of its standard cells), farthest row 22.4 um; central 24, 39.2 um2 (0.57%), 15.9 um; top 22, 35.9 um2 (2.81% of its standard cells), farthest logic cell 22.1 um |
+| spare clusters at every level, about 1% of the cell area (at least 0.5%), no row farther than about 25 um from one (at the top, no cell of its own logic) | port 24 clusters, 39.2 um2 (0.72% of its standard cells), farthest row 22.5 um; central 24, 39.2 um2 (0.57%), 15.9 um; top 29, 47.4 um2 (3.68% of its standard cells), farthest logic cell 18.3 um |
 | `IDENTITY`'s low byte a revision that metal alone can set | eight `TIELOx1` cells drive it, each with a `TIEHIx1` beside it; 0x00, so `IDENTITY` reads 0x51430100 |
-| the top's hold buffers at or under 6% of its cell area | 1.6% |
+| the top's hold buffers at or under 6% of its cell area | 1.5% |
 | the receive link inputs back to -20 ps | -20 ps |
-| flat hold at least +5 ps at every corner, func and shift | +11.2 ps (FF), +36.2 ps (SS) |
-| flat setup at SS at least +10 ps | +25.8 ps |
+| flat hold at least +5 ps at every corner, func and shift | +10.3 ps (FF), +34.4 ps (SS) |
+| flat setup at SS at least +10 ps | +14.9 ps |
 
 ## Closed and open
 
@@ -107,37 +92,32 @@ release 1.6's RTL (run 22) and passes now (`runs/23-whole-flags.rst`):
   (`hot_spot_drawn` 87.19% before, 97.99% now), but see below.
 - **Port utilization**: the per-queue counts are sized to the VC allotment
   and the central partition's backlog and promised counts to their bounds,
-  so the port fills 51.72% and the central partition 51.46% of its outline
-  at the floorplan (run 23's layouts; 52.20% and 51.84% in run 22).
+  so the port fills 51.72% and the central partition 51.37% of its outline
+  at the floorplan (run 25; 52.20% and 51.84% in run 22).
+
+Also closed at 4d2605d: the port's coverage run, which stopped on a null
+handle of `gapped_contention` in the simulator's line-coverage build in run
+24 (d21d755), and the floorplan check's scan-chain tracer, which took the
+port's link through the 10-level reset buffer tree for a broken chain in
+CI (4d2605d). Run 25 signs off every level at this RTL.
 
 Open:
 
 - **The hot-spot rule in more draws**: 8 of 180 draws of `hot_spot_drawn`
-  (12 draws at each of seeds 1 to 15) keep a cold flow at 83.13% to 94.61%,
-  against 95%. A standard queue whose backlog outgrows its four-packet
-  descriptor FIFO gets its descriptors from a walker that runs about one
-  packet ahead, so its requests wait on the reads and a backlog that hot
-  packets leave there lasts (the verification notes, "Open miss: cold flows
-  drawn per packet"). The bench list's four draws pass.
-- **Sign-off at 0d9d312**: run 24 had given the partitions' verdicts (above)
-  and not the tile's when this README was written. Run 23 (cd1e254) failed the port's mutant
-  draw at 25 of 30
-  (survivors: a counter bit above 2^21, the successor-descriptor store's
-  address, a walker's take condition, the reset of the whole-packet counts
-  and a bit of the stored request output); `gapped_contention` and
-  `queue_turns` catch the last two on copies of the RTL; in run 24 the draw
-  caught the reset fault and passed at 26 of 30, with the stored request
-  output's bit still a survivor there. The central partition's four
-  constraint audits ran out of the sign-off's 60 minutes in run 23 while the
-  machine carried other runs. In run 22 the audit had taken 52 of the 60
-  minutes, so 2f219e1 doubles the central partition's time-outs
-  (`patience = 2`, as the tile has). Run 24 started before that change, and
-  a rerun of the four audits alone at cd1e254 was stopped unfinished after
-  53 minutes to leave the machine to run 24.
-- **A fault found and mended after run 23**: with the tail written in the
-  same cycle counted, the whole flags let two ports' flits meet at one
-  output when four links sent gapped packets to shared outputs (974a533
-  mends it; `gapped_turns` fails on the RTL before it).
+  (12 draws at each of seeds 1 to 15, on the RTL of 0d9d312) keep a cold
+  flow at 83.13% to 94.61%, against 95%. A standard queue whose backlog
+  outgrows its four-packet descriptor FIFO gets its descriptors from a
+  walker that runs about one packet ahead, so its requests wait on the
+  reads and a backlog that hot packets leave there lasts (the verification
+  notes, "Open miss: cold flows drawn per packet"). The bench list's four
+  draws pass. A mend needs a longer descriptor lead or less head-of-line
+  blocking in the standard queue, and none was found within the port's 58
+  um2 of area left.
+- **Mutant survivors** not yet answered by a test or a reason: port 21 (a
+  walker's take condition held true) and central 26 and 109 (verification
+  notes, "Mutants"). Central 98 fails the contention run in a Poppy
+  simulation of a copy of the RTL but survived the sign-off's draw, and was
+  not traced further.
 - `granted_elsewhere` keeps one idle cycle alone at seed 3 (99.86%), after a
   turn, when the only port with a packet for the output takes another
   output's long packet in the same cycle.
@@ -151,21 +131,13 @@ Open:
   repeated on this RTL.
 - `contention_holder`'s second round counts no cycle, so its 99.9% bar is
   never applied there.
-- CI: `bash .ci/run` was not run at 0d9d312 as a whole. Its steps were:
-  `ci-place`, `ci-floorplan`, `ci-equiv` and `ci-early` passed in a clone at
-  bed1c30 with an empty HOME (the RTL of cd1e254), and the function step's
-  sign-off items passed at 785094b (bench, coverage, mutants at the tile).
-
-Run 23 was `make signoff SIGNOFF_FLAGS=--record` in a clean clone at
-cd1e254 with an empty build folder, from 02:55 UTC on 2026-12-24, stopped at
-04:55 after the port's verdict (qm_port SIGNOFF FAIL, 27 passed, `mutants`
-failed) and while the central partition drew its mutants (its four
-constraint audits had ended in ERROR, out of time). The tile's sign-off and
-the project's own checks did not run. Run 22 (74e293b) is the last run that
-went through every level and the own checks: qm_port, qm_central and qm_tile
-SIGNOFF FAIL on the three tests that 0d9d312 now passes, with timing, DRC,
-LVS, equivalence, routing, power, IR, crossings and the constraints passing
-at every level.
+- DRC judged one draw of windows at each level in run 25 (45 of 224 at the
+  port, 36 of 117 at the central partition, 320 of 1,600 at the top); no
+  second draw was run on these layouts.
+- No run under the sign-off command's `--release` bars was made at 4d2605d.
+- CI: `bash .ci/run` was not run at 4d2605d as a whole. At 625eca2 it passed
+  four of its five steps and failed `ci-floorplan` on the chain tracer,
+  which 4d2605d mends; the mended check passes on the same placed DEF.
 
 What the hand-off should know:
 
@@ -173,31 +145,33 @@ What the hand-off should know:
   `u_request.grant_output_q` into `u_table.standard_ahead` (+52.6 ps) and at
   the central partition from the allocator's captured request VC into its
   promised-credit count (+32.3 ps), also the worst flat path (+25.8 ps). The
-  promised count is one bit narrower since 3d61509.
-- The port is 58 um2 and the central partition 64 um2 under 52% at the
-  floorplan with their 24 spare clusters each (run 23's layouts). Both
+  promised count is one bit narrower since 3d61509. Run 25 gives +51.1 ps at
+  the port, +19.0 ps at the central partition and +14.9 ps flat; its worst
+  paths were not gone through for this README.
+- The port is 58 um2 and the central partition 68 um2 under 52% at the
+  floorplan with their 24 spare clusters each (run 25). Both
   outlines are the ones sized at RTL freeze, and their die area limits leave
   no room for a larger step.
 - The top's spares are about 3% of its standard-cell area, above the 1% of
   the partitions, because its own logic is small and spread along 390 um of
   channel, and the 25 um reach sets the count there. The spare check holds
-  the top to at least 17 clusters, the count of a trial build; run 22
-  placed 22, and the count follows the top's placement.
+  the top to at least 17 clusters, the count of a trial build; run 25
+  placed 29, and the count follows the top's placement.
 - The local trees are balanced on global routes, and the central
   partition's root padding is set for the port trees of the present
   netlists: a change of either netlist needs that padding
   checked again in the tap report.
 - DRC judges samples of windows that the sign-off command draws: 320 of
   1,600 windows at the top, 45 of 224 at the port and 36 of 117 at the
-  central partition in each draw, one draw at each level of run 22's
+  central partition in each draw, one draw at each level of run 25's
   layout. Second draws (`--seed 2`) were run on release 1.5's layouts and
-  not on run 22's. The other windows were not checked.
+  not on run 25's. The other windows were not checked.
 - The SRAM timing and power rest on the kit's typical-only macro views, so
   figures on macro paths are estimates, and the SRAM macros are empty cells
   in the GDS.
 - The locked cell ceilings (42,000, 40,000 and 24,000 cells) stand as the
   plan keeps them; the design holds about twice the requirements' cell
-  estimates (207,055 placed cells over all levels in run 22, against
+  estimates (207,075 placed cells over all levels in run 25, against
   about 116,000), with `ISO_QUEUES` at 8, its smallest allowed value.
 - The receive allotment is 112 credits per VC. An upstream that counts on
   128 credits per VC, as release 1.3's interface note gave, takes only the
@@ -227,24 +201,20 @@ gone through one by one. In short:
 
 ## Releases
 
-No release is cut at 0d9d312, because no level has a verdict at its RTL
-yet. Release 1.6 is commit 88ccc2a, with run 22's figures in
-`runs/signoff.csv` and the RTL, constraints and layout scripts of 74e293b;
-it is not signed off, on the three tests that 0d9d312 now passes and the
-port's 52.20%. `runs/signoff.csv` at this commit still holds run 22's
-figures, because run 23 was stopped before its tile and run 24 had not
-ended. No ECO or metal-change patch is kept: every level is built from its
+Release 1.7 is the design of commit 4d2605d, with its run records in the
+commit that carries this README: run 25 signs off qm_port, qm_central and
+qm_tile at 4d2605d, and `runs/signoff.csv` holds
+run 25's figures. Its RTL is that of 0d9d312. It was recorded
+(`SIGNOFF_FLAGS=--record`), not run under the sign-off command's `--release`
+bars. No ECO or metal-change patch is kept: every level is built from its
 RTL by `make`, and the hand-off views below are those that `make views`
 builds at the commit checked out.
 
-Release 1.5 (commit 2e5c848, run 21) is the last release that is signed off
-at every level, and stays buildable from its commit, as do release 1.4
-(commit f85a751, run 20), release 1.3 (commit bd74bbc, run 17), release 1.2
-(commit 0699def, run 16) and release 1.1 (commit 9e54f76, run 14). Release
-1.0 (commit 44c2be0, run 10) was not signed off. Release 1.5's run under the
-sign-off command's `--release` bars gave qm_port SIGNOFF PASS (29 passed) and
-was cut before the central partition's and the tile's verdicts; it was not
-repeated, because release 1.6 changes the RTL of both partitions.
+Release 1.6 (commit 88ccc2a, run 22) was not signed off. Release 1.5
+(commit 2e5c848, run 21) was signed off at every level. Releases 1.5, 1.4
+(commit f85a751, run 20), 1.3 (commit bd74bbc, run 17), 1.2 (commit
+0699def, run 16) and 1.1 (commit 9e54f76, run 14) stay buildable from their
+commits. Release 1.0 (commit 44c2be0, run 10) was not signed off.
 
 ## Building
 
