@@ -111,8 +111,11 @@ Open:
   reads and a backlog that hot packets leave there lasts (the verification
   notes, "Open miss: cold flows drawn per packet"). The bench list's four
   draws pass. A mend needs a longer descriptor lead or less head-of-line
-  blocking in the standard queue, and none was found within the port's 58
-  um2 of area left.
+  blocking in the standard queue. A trial in which a backlogged standard
+  queue's walker scans words past its full pool, in fetch slots that nothing
+  else takes, left 3 of the 180 draws below 95% (93.97% lowest), but
+  synthesis put it at 132.7 um2 over the port's area, against the 58 um2
+  left, so it is not in the design.
 - **Mutant survivors** not yet answered by a test or a reason: port 21 (a
   walker's take condition held true) and central 26 and 109 (verification
   notes, "Mutants"). Central 98 fails the contention run in a Poppy
