@@ -3683,6 +3683,69 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // PAUSED HOLDER
+  // Port 0 takes output 2 for a two-flit VC0 packet whose tail comes late,
+  // and output 1 then grants it a two-flit VC2 packet whose tail comes later
+  // still. Link 1 sends one-flit packets toward output 2 once the first head
+  // has left, and a two-flit VC3 packet of port 0 toward output 2 follows
+  // with its tail missing until the end of the round, so that port 0's
+  // whole flag for output 2 stays low. Port 0's reads stay paused, so
+  // output 2 changes port on its tail report alone, and the new head must
+  // leave at most four cycles after the last tail: the grant comes with the
+  // report, the tail reaches the crossbar input a cycle later and the head
+  // five cycles after the grant. Each round starts from a power-up, so the
+  // VC0 packet is the output's first grant.
+  task automatic test_paused_handover();
+    int gaps[3] = '{40, 60, 90};
+    qm_packet first;
+    qm_packet split;
+    qm_packet waiting;
+    qm_packet group[$];
+    longint handover;
+    longint worst;
+    watchdog_cycles = 20000;
+    worst = 0;
+    foreach (gaps[round]) begin
+      if (round > 0)
+        restart_bench();
+      power_up();
+      group.delete();
+      first = make_routed(0, 0, 2, 37, 0, 0);
+      split = make_routed(0, 2, 2, 21, 0, 0);
+      waiting = make_routed(0, 3, 2, 38, 0, 0);
+      raw_flit(0, first, 0, 1'b1, 1'b0, 0);
+      raw_flit(0, split, 0, 1'b1, 1'b0, 0);
+      raw_flit(0, waiting, 0, 1'b1, 1'b0, 30);
+      raw_flit(0, first, 1, 1'b0, 1'b1, gaps[round]);
+      raw_flit(0, split, 1, 1'b0, 1'b1, 150);
+      wait_output_flit(2, 200, "head of port 0's VC0 packet");
+      for (int k = 0; k < 3; k++)
+        group.push_back(send_routed(1, 0, 1, 36, 0, 0));
+      wait_delivered(group, 400, $sformatf("round %0d: link 1 packets toward output 2", round));
+      if (first.delivered == first.length && group[0].delivered != 0) begin
+        handover = group[0].head_out_cycle - first.last_out_cycle;
+        note($sformatf("round %0d: tail gap %0d, port 1's head %0d cycles after port 0's tail at output 2", round,
+                       gaps[round], handover));
+        if (handover > worst)
+          worst = handover;
+        if (handover > 4)
+          fail($sformatf("round %0d: output 2 took port 1's head %0d cycles after port 0's last tail, 4 at most",
+                         round, handover));
+      end else begin
+        fail($sformatf("round %0d: port 0's VC0 packet did not leave before link 1's packets", round));
+      end
+      raw_flit(0, waiting, 1, 1'b0, 1'b1, 0);
+      group.delete();
+      group.push_back(first);
+      group.push_back(split);
+      group.push_back(waiting);
+      wait_delivered(group, 400, $sformatf("round %0d: port 0 packets", round));
+      drain();
+      check_counters();
+    end
+    $display("FIGURE paused_handover_cycles %0d", worst);
+  endtask
+
   // OUTPUT SHARED BY FOUR PORTS
   // Every link keeps a backlog toward one output on one VC, and the output
   // has credit for all it sends. A length of 0 mixes lengths 1 to 16, and a
@@ -6894,6 +6957,7 @@ module qm_tile_tb;
       "iso_refill": test_iso_refill();
       "full_resume": test_full_resume();
       "handover_gap": test_handover_gap();
+      "paused_handover": test_paused_handover();
       "output_contention": test_output_contention();
       "output_sharing": test_output_sharing();
       "root_tokens": test_root_tokens();
