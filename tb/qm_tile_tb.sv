@@ -3746,6 +3746,46 @@ module qm_tile_tb;
     $display("FIGURE paused_handover_cycles %0d", worst);
   endtask
 
+  // ONE-FLIT GRANT BEHIND A LONGER ONE
+  // Output 0 has no VC0 credit while one-flit VC0 packets of ports 2 and 3
+  // wait for it. Its credits then come back, and links 2 and 3 each send a
+  // four-flit VC1 packet, toward outputs 3 and 1, a varying number of cycles
+  // later. In the round in which the credits come back three cycles after
+  // the two grants, both ports are busy, port 2 comes first in round-robin
+  // order and takes output 0, and port 3 waits. Output 0 may change to port
+  // 3 only once port 2's five granted flits are certain to pass, and every
+  // packet must leave whole and in order.
+  task automatic test_spaced_grants();
+    qm_packet group[$];
+    qm_packet packet;
+    watchdog_cycles = 30000;
+    for (int delay = 6; delay < 22; delay++) begin
+      if (delay > 6)
+        restart_bench();
+      set_downstream(0, 0, 16, 0);
+      power_up();
+      use_credits(0, 0, 5);
+      group.delete();
+      for (int link = 2; link < 4; link++) begin
+        packet = make_routed(link, 0, 1, 4 + link, 0, 0);
+        raw_packet(link, packet, 0);
+        group.push_back(packet);
+      end
+      wait_cycles(40);
+      expect_held(group, $sformatf("delay %0d: packets toward output 0 without credit", delay));
+      set_downstream(0, 0, 16, 1);
+      wait_cycles(delay);
+      for (int link = 2; link < 4; link++) begin
+        packet = make_routed(link, 1, 4, link == 2 ? 53 : 21, 0, 0);
+        raw_packet(link, packet, 0);
+        group.push_back(packet);
+      end
+      wait_delivered(group, 300, $sformatf("delay %0d: packets of ports 2 and 3", delay));
+      drain();
+      check_counters();
+    end
+  endtask
+
   // OUTPUT SHARED BY FOUR PORTS
   // Every link keeps a backlog toward one output on one VC, and the output
   // has credit for all it sends. A length of 0 mixes lengths 1 to 16, and a
@@ -6958,6 +6998,7 @@ module qm_tile_tb;
       "full_resume": test_full_resume();
       "handover_gap": test_handover_gap();
       "paused_handover": test_paused_handover();
+      "spaced_grants": test_spaced_grants();
       "output_contention": test_output_contention();
       "output_sharing": test_output_sharing();
       "root_tokens": test_root_tokens();
