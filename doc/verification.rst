@@ -446,6 +446,34 @@ Tests and runs
        that, in all 96 combinations.
      - DR-27
      -
+   * - ``paused_handover``
+     - The change of port on the holder's tail report ("Allocator and
+       crossbar"). Link 0 sends the head of a two-flit VC0 packet toward
+       output 2, the head of a two-flit VC2 packet toward output 1 and, 30
+       cycles later, the head of a two-flit VC3 packet toward output 2. Once
+       the first head has left, link 1 sends three one-flit packets toward
+       output 2. The VC0 tail follows 40, 60 or 90 cycles after the VC3 head
+       and the VC2 tail 150 cycles after that, so port 0's reads pause and
+       its whole flag for output 2 stays low. Port 1's first head must leave
+       output 2 at most four cycles after port 0's last tail: the grant comes
+       with the tail report, the tail reaches the crossbar input a cycle
+       later and the new head five cycles after the grant. Three rounds,
+       each from its own power-up, so that the VC0 packet is output 2's
+       first grant.
+     -
+     - ``paused_handover_cycles``
+   * - ``spaced_grants``
+     - The drain rule of the holder ("Allocator and crossbar"). Output 0
+       holds no VC0 credit while links 2 and 3 each send a one-flit VC0
+       packet toward it. Its credits come back, and 6 to 21 cycles later
+       links 2 and 3 each send a four-flit VC1 packet, toward outputs 3 and
+       1. In one of the 16 rounds both ports are busy when the credits
+       reach the allocator, and port 2 takes output 0 three cycles after
+       its four-flit grant. Output 0 may change to port 3 only once port
+       2's five granted flits are certain to pass, and the scoreboard
+       judges every packet. Each round starts from its own power-up.
+     -
+     -
    * - ``notify_low_vc``
      - The central partition notifies port 0 of a root on VC0 and then on
        VC1. Each VC gets its own queue, whose isolation and release
@@ -885,8 +913,9 @@ and in a shared run, so each run is a case of its own.
      - Tests
    * - ``+test=workload``
      - ``workload``
-   * - ``+test=output_contention,handover_gap,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder,lapsed_turn,ended_turn,single_offer,granted_elsewhere``
-     - ``output_contention``, ``handover_gap``, ``stall_backlog``,
+   * - ``+test=output_contention,handover_gap,paused_handover,spaced_grants,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder,lapsed_turn,ended_turn,single_offer,granted_elsewhere``
+     - ``output_contention``, ``handover_gap``, ``paused_handover``,
+       ``spaced_grants``, ``stall_backlog``,
        ``open_ways``, ``contention_holder``, ``output_shares``,
        ``single_handover``, ``sparse_holder``, ``lapsed_turn``,
        ``ended_turn``, ``single_offer``, ``granted_elsewhere``
@@ -903,9 +932,10 @@ and in a shared run, so each run is a case of its own.
      - ``isolation``, ``xon_xoff``, ``notify_low_vc``, ``workload``,
        ``iso_rotation``, ``iso_renumber``, ``detect_reserve``,
        ``detect_turns``
-   * - ``+test=core_reset,reg_reset,reset_backlog,workload,reset_counts,stall_one_bank +seed=4 +one_bank_flits=112``
-     - ``core_reset``, ``reg_reset``, ``reset_backlog``, ``workload``,
-       ``reset_counts``, ``stall_one_bank`` with 112 VC0 flits
+   * - ``+test=single_offer,core_reset,reg_reset,reset_backlog,workload,reset_counts,stall_one_bank +seed=4 +one_bank_flits=112``
+     - ``single_offer``, ``core_reset``, ``reg_reset``, ``reset_backlog``,
+       ``workload``, ``reset_counts``, ``stall_one_bank`` with 112 VC0
+       flits
    * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat,gapped_contention +seed=5``
      - ``malformed``, ``gaps``, ``open_tail``, ``workload``,
        ``long_head_repeat``, ``gapped_contention``
@@ -2264,17 +2294,44 @@ unless a row says that a copy of the RTL with the fault was simulated:
        sign-off's draw. Not yet caught by the list
    * - central 26
      - port 2's ``port_low`` set after each grant of output 0 or 1
-     - not caught: simulated copies pass ``single_offer``,
-       ``single_handover``, ``sparse_holder`` and ``handover_gap`` at seeds
-       1, 4 and 7
+     - ``spaced_grants`` in the contention run. The flag counts port 2 as
+       drained in the cycle after a one-flit grant of output 0 that follows
+       a four-flit grant three cycles before, while five flits are still to
+       pass, and another port then takes the output a cycle early. A copy of the RTL with ``if (p == 2
+       && (chosen[p][0] || chosen[p][1])) port_low[p] <= 1'b1;`` after the
+       flag's update, run in the simulator with the RTL's assertions left
+       out (``+define+SYNTHESIS``), fails the contention run: in the round
+       of delay 15 output 0 changes to port 3 a cycle early and the two
+       heads meet at the crossbar ("scoreboard: output 0: packet 8571 flit
+       0 data ..., expected ..."), a packet is never delivered, and the run
+       ends on the watchdog. ``output_contention``, ``handover_gap`` and
+       ``paused_handover`` pass before it. The real RTL passes
    * - central 109 (control)
      - bit 9 of output 2's count of unread tails inverted at each increment
-     - not caught: the bit toggles at each increment, so the count is right
-       after an even number of them; a simulated copy passes ``full_port``
-       at seed 8
+     - ``paused_handover`` in the contention run. After an odd number of
+       increments the count stays above zero, so the output changes port
+       only once the holder has drained. ``full_port`` cannot show this,
+       because the full port still reads steadily. In the new test the
+       holder's reads pause, and the output's first grant leaves the count
+       odd. A copy of the RTL whose increment is ``unread[o] <= (unread[o]
+       + 1'b1) ^ ((o == 2) ? IN_FLIGHT_BITS'(10'h200) : '0);``, run in the
+       simulator with the RTL's assertions left out, fails the contention
+       run in all three rounds ("output 2 took port 1's head 155 cycles
+       after port 0's last tail, 4 at most"), and the run's other tests
+       pass. The real RTL gives 4 cycles
    * - port 21
      - walker 1's ``walking`` flag held at 1 after reset
-     - not answered
+     - equal to the design, by reading the RTL (not simulated). With the
+       flag set, walker 1 stands on standard queue 1 with empty buffers and
+       nothing scanned, so ``leave[1]`` is high in the first cycle after
+       reset and clears the flag. Queue 1 cannot miss a descriptor then,
+       because ``missing`` in the request block is reset with it and rises
+       only with a stored head. Until that cycle every use of the flag is
+       gated off, since the buffer counts, in-flight flags, scan counts and
+       ``queue_missing`` are zero and ``sub_empty`` is set. The one register
+       that can differ is ``prev_entry``, which then takes the macro's read
+       data in place of zero, and it is read only with ``prev_buffered``,
+       which stays low
 
 
 Equivalence
