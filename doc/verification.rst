@@ -2287,11 +2287,29 @@ unless a row says that a copy of the RTL with the fault was simulated:
        slots in a bank
    * - central 8, 98 (control)
      - ``held_ready`` of output 2 taken from a wrong copy or port
-     - a simulated copy fails ``single_offer`` when it runs first in a run
-       (8: packets out of order; 98: output 2 idle 3 to 10 cycles a round),
-       and passes it as the last test of the seed 4 and 7 runs. 98 also
-       fails the contention run in that simulation, yet survived the
-       sign-off's draw. Not yet caught by the list
+     - ``single_offer``, now first in the seed 4 run. Two copies of the RTL
+       were run through the sign-off's bench check under Verilator
+       (``signoff run signoff/qm_central.toml --only bench --out build/x -j
+       4`` in a scratch copy of the tree at 00d00bf). In the first, output
+       2 reads the ready flag of the wrong port in the cycle after a grant
+       (``held_ready[o] = (o == 2) ? port_ready[holder[o] ^ 2'd1] :
+       port_ready[holder[o]];``). The seed 4 run fails in round 0 of
+       ``single_offer`` ("output 2 idle in 16 cycles in which a whole
+       packet waited for it with credit", cycle 4,695) before the crossbar's
+       ``one_port_per_output`` assertion stops it, and the contention run
+       fails the same way in all three rounds (99.30%). In the second,
+       output 2 takes the wrong copy (``reach_ready[2]`` in the cycle after
+       a grant and ``port_ready[holder[2]]`` otherwise). With the RTL's
+       assertions the seed 4 run stops on ``one_port_per_output`` at 1,723
+       ns. With them left out, as in the draw (bench define
+       ``SYNTHESIS`` in the scratch copy), it fails in ``single_offer``
+       ("scoreboard: output 2: head of unknown or finished packet 1775",
+       cycle 1,687, then 32 packets out of order), while the contention
+       run passes. Both copies also failed the register run at draw 2 of
+       ``hot_spot_drawn`` (hot egress port 7 on VC1). Which of the two is
+       the draw's 8 and which its 98 was not checked against the mutated
+       netlist, and the first copy fails the contention run, which the
+       draw's mutant survived
    * - central 26
      - port 2's ``port_low`` set after each grant of output 0 or 1
      - ``spaced_grants`` in the contention run. The flag counts port 2 as
