@@ -2305,8 +2305,10 @@ unless a row says that a copy of the RTL with the fault was simulated:
        ``SYNTHESIS`` in the scratch copy), it fails in ``single_offer``
        ("scoreboard: output 2: head of unknown or finished packet 1775",
        cycle 1,687, then 32 packets out of order), while the contention
-       run passes. Both copies also failed the register run at draw 2 of
-       ``hot_spot_drawn`` (hot egress port 7 on VC1). Which of the two is
+       run passes. The second copy also failed the register run, with and
+       without the assertions, at draw 2 of ``hot_spot_drawn`` (hot egress
+       port 7 on VC1). The real RTL was not run under Verilator to compare.
+       Which of the two is
        the draw's 8 and which its 98 was not checked against the mutated
        netlist, and the first copy fails the contention run, which the
        draw's mutant survived
