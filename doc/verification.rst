@@ -2308,24 +2308,27 @@ unless a row says that a copy of the RTL with the fault was simulated:
        run passes. The second copy also failed the register run, with and
        without the assertions, at draw 2 of ``hot_spot_drawn`` (hot egress
        port 7 on VC1). The real RTL was not run under Verilator to compare.
-       Which of the two is
-       the draw's 8 and which its 98 was not checked against the mutated
-       netlist, and the first copy fails the contention run, which the
-       draw's mutant survived
+       Which of the two is the draw's 8 and which its 98 was not checked
+       against the mutated netlist, and the first copy fails the contention
+       run, which the draw's mutant survived
    * - central 26
      - port 2's ``port_low`` set after each grant of output 0 or 1
      - ``spaced_grants`` in the contention run. The flag counts port 2 as
        drained in the cycle after a one-flit grant of output 0 that follows
        a four-flit grant three cycles before, while five flits are still to
-       pass, and another port then takes the output a cycle early. A copy of the RTL with ``if (p == 2
-       && (chosen[p][0] || chosen[p][1])) port_low[p] <= 1'b1;`` after the
-       flag's update, run in the simulator with the RTL's assertions left
-       out (``+define+SYNTHESIS``), fails the contention run: in the round
-       of delay 15 output 0 changes to port 3 a cycle early and the two
-       heads meet at the crossbar ("scoreboard: output 0: packet 8571 flit
-       0 data ..., expected ..."), a packet is never delivered, and the run
-       ends on the watchdog. ``output_contention``, ``handover_gap`` and
-       ``paused_handover`` pass before it. The real RTL passes
+       pass, and another port then takes the output a cycle early. A copy
+       of the RTL with ``if (p == 2 && (chosen[p][0] || chosen[p][1]))
+       port_low[p] <= 1'b1;`` after the flag's update fails the contention
+       run, both in the simulator with the RTL's assertions left out
+       (``+define+SYNTHESIS``) and under Verilator in the sign-off's bench
+       check with the bench define ``SYNTHESIS`` in a scratch copy of the
+       tree at c6c9a8d. In the round of delay 15 output 0 changes to port 3
+       a cycle early and the two heads meet at the crossbar ("scoreboard:
+       output 0: packet 8571 flit 0 data ..., expected ...", cycle 38,344),
+       a packet is never delivered, and the run ends on the watchdog.
+       ``output_contention``, ``handover_gap`` and ``paused_handover`` pass
+       before it, and under Verilator the other eleven runs pass. The real
+       RTL passes
    * - central 109 (control)
      - bit 9 of output 2's count of unread tails inverted at each increment
      - ``paused_handover`` in the contention run. After an odd number of
