@@ -2337,11 +2337,14 @@ unless a row says that a copy of the RTL with the fault was simulated:
        because the full port still reads steadily. In the new test the
        holder's reads pause, and the output's first grant leaves the count
        odd. A copy of the RTL whose increment is ``unread[o] <= (unread[o]
-       + 1'b1) ^ ((o == 2) ? IN_FLIGHT_BITS'(10'h200) : '0);``, run in the
-       simulator with the RTL's assertions left out, fails the contention
-       run in all three rounds ("output 2 took port 1's head 155 cycles
-       after port 0's last tail, 4 at most"), and the run's other tests
-       pass. The real RTL gives 4 cycles
+       + 1'b1) ^ ((o == 2) ? IN_FLIGHT_BITS'(10'h200) : '0);`` fails the
+       contention run in all three rounds ("output 2 took port 1's head 155
+       cycles after port 0's last tail, 4 at most"), both in the simulator
+       with the RTL's assertions left out and under Verilator in the
+       sign-off's bench check with the bench define ``SYNTHESIS`` in a
+       scratch copy of the tree at c6c9a8d. The run's other tests and,
+       under Verilator, the other eleven runs pass. The real RTL gives 4
+       cycles
    * - port 21
      - walker 1's ``walking`` flag held at 1 after reset
      - equal to the design, by reading the RTL (not simulated). With the
