@@ -1148,9 +1148,9 @@ Results
 Bench list
 ~~~~~~~~~~
 
-Every run of the list passes on the RTL and bench of 0d9d312, run with
-``tools/run_bench.sh``, and no run printed an assertion error. The runs took
-5 to 8 s each, four at a time.
+Every run of the list passes on the RTL of 0d9d312 with the bench of
+425ca96, run with ``tools/run_bench.sh``, and no run printed an assertion
+error. The runs took 4 to 14 s each, four at a time.
 
 .. list-table::
    :header-rows: 1
@@ -1161,7 +1161,8 @@ Every run of the list passes on the RTL and bench of 0d9d312, run with
      - line rate 100.00%, victims 100.00%, same output 100.00%, 12,714
        cycles
    * - ``output_contention`` ... ``granted_elsewhere``
-     - ``output_contention`` 100.00%, ``stall_backlog`` 100.00%,
+     - ``output_contention`` 100.00%, ``paused_handover`` 4 cycles,
+       ``stall_backlog`` 100.00%,
        ``contention_holder`` 100.00% (worst flow 100.00%),
        ``single_handover`` 100.00%, ``single_offer`` 100.00%,
        ``granted_elsewhere`` 100.00%
@@ -1176,9 +1177,9 @@ Every run of the list passes on the RTL and bench of 0d9d312, run with
        ``stall_one_bank`` 100.00%
    * - ``isolation`` ... ``detect_turns`` (seed 3)
      - line rate, victims and same output 100.00%
-   * - ``core_reset`` ... ``stall_one_bank`` (seed 4, 112 flits)
-     - line rate and victims 100.00%, same output 99.95%,
-       ``stall_one_bank`` 100.00%
+   * - ``single_offer`` ... ``stall_one_bank`` (seed 4, 112 flits)
+     - ``single_offer`` 100.00%, line rate, victims and same output
+       100.00%, 40,654 cycles, ``stall_one_bank`` 100.00%
    * - ``malformed`` ... ``gapped_contention`` (seed 5)
      - line rate, victims and same output 100.00%, 24,356 cycles
    * - ``upstream_reset`` ... ``gapped_turns`` (seed 6)
