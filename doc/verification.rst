@@ -1242,20 +1242,54 @@ Open miss: cold flows drawn per packet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In 8 of the 180 draws above a cold flow keeps less than 95% beside the hot
-spot. Every failing draw that we traced (a scratch copy of the testbench with
-probes) shows the same cause. A standard queue whose backlog has outgrown its
-descriptor FIFO (four packets) gets each further descriptor from its link
-walker, which runs at most eight link words ahead of the reads. With packets
-of 1 to 16 flits that is about one packet ahead, so the queue requests its
-next packet only as the reads reach it, and every wait for a grant is
-exposed. In seed 1, draw 10 (on the RTL before the merge of the walker
-changes) port 2's standard VC2 queue read 0.34 to 0.53 flits per cycle
-against the 0.55 that its link offers. Hot packets that reach the standard
-queue before the first isolation, or between a release and the next
+spot. Every failing draw that we traced on 974a533 (a scratch copy of the
+testbench with probes) shows the same cause. A standard queue whose backlog
+has outgrown its descriptor FIFO (four packets) gets each further descriptor
+from its link walker, which runs at most eight link words ahead of the
+reads. With packets of 1 to 16 flits that is about one packet ahead, so the
+queue requests its next packet only as the reads reach it, and every wait
+for a grant is exposed. In seed 1, draw 10 (on the RTL before the merge of
+the walker changes) port 2's standard VC2 queue read 0.34 to 0.53 flits per
+cycle against the 0.55 that its link offers. Hot packets that reach the
+standard queue before the first isolation, or between a release and the next
 isolation, start such a backlog, and the cold flows of the same VC refill it
-as fast as it drains. A mend needs a longer descriptor lead for a
-backlogged standard queue, or less head-of-line blocking in it, and we found
-neither within the port's area.
+as fast as it drains.
+
+A trial that is not in the design (``trials/walker-scout.patch``) lets the
+walker of a backlogged standard queue scan on past its full pool, in fetch
+slots that nothing else takes, with one such scout for the port. It fits the
+port's area (10,648.6 um2 in synthesis against 10,655) and leaves 3 of the
+180 draws below 95%, 93.97% lowest. A scout per walker that keeps only the
+scan bank's position would lose most of the gain, because both banks of a
+walker were past its pool in 83% of the scouting cycles at seed 10. The
+three draws that fail on the trial have three causes:
+
+* Seed 10, draw 2 (93.97%, link 0's flow toward output 3 on VC2) is the
+  descriptor lead again. Port 0's standard VC2 queue held 92 flits on
+  average, behind 325 flits of link 0's other cold flow that had gathered
+  before the window. The queue's descriptor FIFO was empty in 3,338 of the
+  window's 6,000 cycles while its walker still had descriptors to find, and
+  the scan only kept pace with the reads. A scouted word takes two cycles
+  and an idle link macro.
+* Seed 9, draw 1 (94.30%, link 2's flow toward output 1 on VC1) is
+  head-of-line blocking between outputs. Port 2's standard VC1 queue holds
+  both cold flows of link 2, and a queue has requests outstanding toward one
+  output at a time, so that its packets are granted in queue order. Its
+  front packet waited for the other output's requests in 1,962 cycles of
+  the window.
+* Seed 2, draw 5 (94.53%, link 1's flow toward output 3 on VC0) is a lack
+  of credits at the upstream. After the Xon at 32 flits, the hot flow that
+  the upstream had held filled its isolation queue to 101 flits before the
+  Xoff took effect, and link 1 then held 10 to 13 VC0 credits for the last
+  400 cycles of the window. The cold flow's next packet was longer than
+  that, and the VC's shorter packets took the credits as they came back.
+
+The first two causes need a longer descriptor lead or less head-of-line
+blocking in the standard queues, the third more room between the isolation
+queue's Xoff and the VC's allotment than the 16 slots above ``XOFF_LEVEL``.
+We found no mend of any of them within the port's area. A scout that also
+fetches the other bank's next word gave 5 draws below 95% (93.63% lowest)
+and was not kept.
 
 The early Xoff while the upstream is short of credits and the release
 timer's hold on a busy link (specification, "Congestion handling") keep
