@@ -2381,18 +2381,18 @@ unless a row says that a copy of the RTL with the fault was simulated:
        under Verilator, the other eleven runs pass. The real RTL gives 4
        cycles
    * - port 21
-     - walker 1's ``walking`` flag held at 1 after reset
-     - equal to the design, by reading the RTL (not simulated). With the
-       flag set, walker 1 stands on standard queue 1 with empty buffers and
-       nothing scanned, so ``leave[1]`` is high in the first cycle after
-       reset and clears the flag. Queue 1 cannot miss a descriptor then,
-       because ``missing`` in the request block is reset with it and rises
-       only with a stored head. Until that cycle every use of the flag is
-       gated off, since the buffer counts, in-flight flags, scan counts and
-       ``queue_missing`` are zero and ``sub_empty`` is set. The one register
-       that can differ is ``prev_entry``, which then takes the macro's read
-       data in place of zero, and it is read only with ``prev_buffered``,
-       which stays low
+     - the walker's take condition ``(!walking[w] || leave[w]) &&
+       queue_missing[w]`` stuck at 1 (the sign-off's list of mutants, run
+       26)
+     - not answered. Read from the RTL, the walker then takes its standard
+       queue again in every cycle and never an isolation queue, so an
+       isolation queue of its VC whose backlog outgrows the descriptor FIFO
+       gets no descriptor from it. Every run of the list passed with the
+       mutant in the draws of runs 25 and 26, so no run holds such a backlog
+       on that walker's VC. Which walker the mutant names was not read from
+       the mutated netlist. An earlier answer here, equal to the design,
+       reasoned about the reset value of ``walking`` and did not fit this
+       change
 
 
 Equivalence
