@@ -2394,6 +2394,16 @@ unless a row says that a copy of the RTL with the fault was simulated:
        reasoned about the reset value of ``walking`` and did not fit this
        change
 
+Run 26 drew the same mutants with these tests in the list. At the central
+partition it caught 8 and 26 (28 of 30 over all modules, 15 of 20 in control
+logic), and 98 and 109 survived every run of the list. The copies of the RTL
+above, written from the descriptions of 98 and 109, are therefore not the
+draw's changes. The sign-off names 98 as ``holder[2]`` stuck at 1 where
+``port_ready[holder[o]]`` is selected, and 109 as bit 9 of the incremented
+count of unread tails inverted, and neither was simulated in that form. The
+port's survivors (4, 19, 21, 30, 92 and 105) and the tile's draw (26 of 30,
+14 of 20) are as in run 25.
+
 
 Equivalence
 -----------

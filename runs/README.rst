@@ -569,6 +569,36 @@ fast corner unless the row says otherwise.
      - --
      - 0
      - 1,285
+   * - 26
+     - ``qm_port``
+     - 0d9d312
+     - the bench of 425ca96 with the survivors' tests, SIGNOFF PASS; second DRC draw passed
+     - +51.1
+     - 0
+     - +9.5
+     - --
+     - 0
+     - 5,474
+   * - 26
+     - ``qm_central``
+     - 0d9d312
+     - as above, SIGNOFF PASS, mutants 28 of 30; second DRC draw passed
+     - +19.0
+     - 0
+     - +9.0
+     - --
+     - 0
+     - 6,854
+   * - 26
+     - ``qm_tile``
+     - 0d9d312
+     - as above, SIGNOFF PASS; flat setup +14.9 ps (SS), flat hold +10.3 ps (FF)
+     - +69.2
+     - 0
+     - +7.7
+     - --
+     - 0
+     - 1,285
 
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,
@@ -577,7 +607,7 @@ Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``12-dense-grid.rst``, ``13-release.rst``, ``14-release.rst``,
 ``15-area-recovery.rst``, ``16-release.rst``, ``17-base-layers.rst``,
 ``18-pin-defects.rst``, ``19-bank-headroom.rst`` (runs 19 and 20),
-``21-reserved-way.rst``, ``22-second-chance.rst``, ``23-whole-flags.rst`` (runs 23 to 25). Runs 08, 09 and 11 reached no
+``21-reserved-way.rst``, ``22-second-chance.rst``, ``23-whole-flags.rst`` (runs 23 to 25), ``26-survivor-tests.rst``. Runs 08, 09 and 11 reached no
 sign-off of their own, so they have no row; of run 15's trial builds only the
 last went through sign-off's groups. Layout
 pictures of the partitions are in ``images/``, and the tile's is

@@ -12,6 +12,7 @@ qm_central,bench_latency_cycles,11
 qm_central,bench_line_rate_pct,100
 qm_central,bench_no_isolation_rate_pct,58.83
 qm_central,bench_output_contention_rate_pct,100
+qm_central,bench_paused_handover_cycles,4
 qm_central,bench_single_handover_busy_pct,100
 qm_central,bench_single_offer_busy_pct,100
 qm_central,bench_stall_backlog_rate_pct,100
@@ -45,6 +46,7 @@ qm_port,bench_latency_cycles,11
 qm_port,bench_line_rate_pct,100
 qm_port,bench_no_isolation_rate_pct,58.83
 qm_port,bench_output_contention_rate_pct,100
+qm_port,bench_paused_handover_cycles,4
 qm_port,bench_single_handover_busy_pct,100
 qm_port,bench_single_offer_busy_pct,100
 qm_port,bench_stall_backlog_rate_pct,100
@@ -78,6 +80,7 @@ qm_tile,bench_latency_cycles,11
 qm_tile,bench_line_rate_pct,100
 qm_tile,bench_no_isolation_rate_pct,58.83
 qm_tile,bench_output_contention_rate_pct,100
+qm_tile,bench_paused_handover_cycles,4
 qm_tile,bench_single_handover_busy_pct,100
 qm_tile,bench_single_offer_busy_pct,100
 qm_tile,bench_stall_backlog_rate_pct,100

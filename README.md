@@ -8,26 +8,27 @@ toward a congestion root are moved into isolation queues so that they cannot
 block other flows. The tile is built as four port partitions (`qm_port`), one
 central partition (`qm_central`) and a top (`qm_tile`), with 24 SRAM macros.
 
-![Tile layout of run 25, drawn by make readme-picture](doc/images/qm_tile.png)
+![Tile layout of run 26, drawn by make readme-picture](doc/images/qm_tile.png)
 
-The picture is run 25's top, drawn with `make readme-picture`, with the
+The picture is run 26's top, drawn with `make readme-picture`, with the
 supply mesh, fill and signal routing left out: the four port partitions with
 their SRAM rows along the outer edges, the central partition between them,
 the channels, and the stations' cells above the central partition. One port
 partition with its 24 spare clusters (red) is drawn by `make spares-picture`:
 
-![Port partition of run 25 with its spare clusters](doc/images/qm_port_spares.png)
+![Port partition of run 26 with its spare clusters](doc/images/qm_port_spares.png)
 
-**Status: signed off at every level, with open items.** Run 25, `make
-signoff SIGNOFF_FLAGS=--record` in a clean clone at 4d2605d with an empty
-build folder (09:29 to 13:11 UTC on 2026-12-24), gave **SIGNOFF PASS** at
+**Status: signed off at every level, with open items.** Run 26, `make
+signoff SIGNOFF_FLAGS=--record` in a clean clone at 425ca96 with an empty
+build folder (16:09 to 19:25 UTC on 2026-12-24), gave **SIGNOFF PASS** at
 qm_port (28 items passed), qm_central (27) and qm_tile (29), and every own
 check of the project passed (targets 17 of 17). Its RTL is that of 0d9d312,
-which passes every run of the bench list. The figures below come from run 25
-(`runs/23-whole-flags.rst`) unless a row names another run, and
-`runs/signoff.csv` holds them. Commits after 4d2605d change documents and
-records only. What stays open is listed under "Closed and open", first among
-them 8 of 180 further draws of the hot-spot test below 95%.
+the same as run 25's, and its bench adds the tests for the mutant survivors
+of run 25. The figures below come from run 26 (`runs/26-survivor-tests.rst`)
+unless a row names another run, and `runs/signoff.csv` holds them. Commits
+after 425ca96 change documents, records and `trials/` only. What stays open
+is listed under "Closed and open", first among them 8 of 180 further draws
+of the hot-spot test below 95%.
 
 ## Targets against results
 
@@ -46,20 +47,20 @@ them 8 of 180 further draws of the hot-spot test below 95%.
 | tap-to-tap spread 25 ps | 11.5 ps (SS), 11.1 ps (FF) | tap report |
 | hold buffers within 10% of cell area | port 1.5%, central 3.4%, top 1.5% | `scripts/check_targets.py` |
 | static IR drop: 0.5% per partition, 2.0% at the top | port 0.33%, central 0.23%, top 1.64% (230.8 mW in all) | sign-off `ir`, activity of the workload run |
-| line rate under permutation traffic (99.9%) | 100.00% at eight seeds | bench `line_rate_pct` (0d9d312, run 25) |
-| cold flows beside a 4:1 victim (95%), in steady state | 100.00% on other outputs, 99.95% lowest on the victim's output; 99.90% beside a hot spot whose cold flows share outputs with it; 97.99% with cold flows that draw their egress port per packet (`hot_spot_drawn`), but 8 of 180 further draws keep 83.13% to 94.61% (see "Closed and open") | bench `victim_rate_pct`, `victim_same_output_rate_pct`, `hot_spot_cold_worst_pct`, `hot_spot_drawn_worst_pct` (0d9d312, run 25) |
-| an output under contention sends in at least 99.9% of the cycles in which it holds credits for waiting packets (Interface, "Latency and throughput") | 100.00% in `output_contention` (every length), `contention_holder`, `single_handover`, `single_offer` and `granted_elsewhere`; alone at seeds 1 to 8 `granted_elsewhere` keeps 99.86% at seed 3 | bench `output_contention_rate_pct`, `contention_holder_busy_pct`, `single_handover_busy_pct`, `single_offer_busy_pct`, `granted_elsewhere_busy_pct` (0d9d312, run 25) |
-| drain after a credit pause (99.9%) | 100.00% at 1, 2, 5 and 16 flits, and 100.00% at the output and the link with the port kept within 42 slots of its allotment | bench `stall_backlog_rate_pct`, `full_port_drain_rate_pct`, `full_port_drain_link_pct` (0d9d312, run 25) |
-| a backlog split into an isolation queue (99.9%, design review DR-22) | 100.00% | bench `stall_isolated_rate_pct` (0d9d312, run 25) |
-| a backlog in one bank (99.9%, DR-23) | 100.00% with 56, 64 and 112 VC0 flits, and with 56 to 112 flits partly in the bank that takes every write behind a walker that served an isolation queue (`stall_write_bank`) | bench `stall_one_bank_rate_pct`, `stall_write_bank_rate_pct` (0d9d312, run 25) |
-| receive pin to tile output without contention, at most 13 cycles | 11 cycles | bench `latency_cycles` (0d9d312, run 25) |
+| line rate under permutation traffic (99.9%) | 100.00% at eight seeds | bench `line_rate_pct` (0d9d312, run 26) |
+| cold flows beside a 4:1 victim (95%), in steady state | 100.00% on other outputs and on the victim's output; 99.90% beside a hot spot whose cold flows share outputs with it; 97.99% with cold flows that draw their egress port per packet (`hot_spot_drawn`), but 8 of 180 further draws keep 83.13% to 94.61% (see "Closed and open") | bench `victim_rate_pct`, `victim_same_output_rate_pct`, `hot_spot_cold_worst_pct`, `hot_spot_drawn_worst_pct` (0d9d312, run 26) |
+| an output under contention sends in at least 99.9% of the cycles in which it holds credits for waiting packets (Interface, "Latency and throughput") | 100.00% in `output_contention` (every length), `contention_holder`, `single_handover`, `single_offer` and `granted_elsewhere`; alone at seeds 1 to 8 `granted_elsewhere` keeps 99.86% at seed 3 | bench `output_contention_rate_pct`, `contention_holder_busy_pct`, `single_handover_busy_pct`, `single_offer_busy_pct`, `granted_elsewhere_busy_pct` (0d9d312, run 26) |
+| drain after a credit pause (99.9%) | 100.00% at 1, 2, 5 and 16 flits, and 100.00% at the output and the link with the port kept within 42 slots of its allotment | bench `stall_backlog_rate_pct`, `full_port_drain_rate_pct`, `full_port_drain_link_pct` (0d9d312, run 26) |
+| a backlog split into an isolation queue (99.9%, design review DR-22) | 100.00% | bench `stall_isolated_rate_pct` (0d9d312, run 26) |
+| a backlog in one bank (99.9%, DR-23) | 100.00% with 56, 64 and 112 VC0 flits, and with 56 to 112 flits partly in the bank that takes every write behind a walker that served an isolation queue (`stall_write_bank`) | bench `stall_one_bank_rate_pct`, `stall_write_bank_rate_pct` (0d9d312, run 26) |
+| receive pin to tile output without contention, at most 13 cycles | 11 cycles | bench `latency_cycles` (0d9d312, run 26) |
 | cells, about 116,000 placed | synthesized 30,351 per port, 37,536 central and 5,092 top; placed 37,273 per port, 47,719 central and 10,264 at the top (207,075 in all) | sign-off `size`, `placement` |
 | coverage, 90% of lines and branches | port 99.60% of lines and 98.99% of branches, central 99.74% and 99.50%; passed at the tile | sign-off `coverage` |
-| mutants, 85% of 30 over all modules and 70% of 20 in control logic | met: 26 of 30 at every level; control 18 of 20 (port), 15 of 20 (central), 14 of 20 (tile). Survivors in the verification notes, "Mutants" | sign-off `mutants` |
+| mutants, 85% of 30 over all modules and 70% of 20 in control logic | met: 26 of 30 (port), 28 of 30 (central), 26 of 30 (tile); control 18 of 20 (port), 15 of 20 (central), 14 of 20 (tile). Survivors in the verification notes, "Mutants" | sign-off `mutants` |
 
 The goals of release 1.3 still hold:
 
-| Goal of release 1.3 | Result, run 25 |
+| Goal of release 1.3 | Result, run 26 |
 |---|---|
 | spare clusters at every level, about 1% of the cell area (at least 0.5%), no row farther than about 25 um from one (at the top, no cell of its own logic) | port 24 clusters, 39.2 um2 (0.72% of its standard cells), farthest row 22.5 um; central 24, 39.2 um2 (0.57%), 15.9 um; top 29, 47.4 um2 (3.68% of its standard cells), farthest logic cell 18.3 um |
 | `IDENTITY`'s low byte a revision that metal alone can set | eight `TIELOx1` cells drive it, each with a `TIEHIx1` beside it; 0x00, so `IDENTITY` reads 0x51430100 |
@@ -101,6 +102,11 @@ handle of `gapped_contention` in the simulator's line-coverage build in run
 port's link through the 10-level reset buffer tree for a broken chain in
 CI (4d2605d). Run 25 signs off every level at this RTL.
 
+Closed at 425ca96: central survivors 8 and 26 of the mutant draw, caught
+in run 26 by `single_offer` at the head of the seed 4 run and by the new
+`spaced_grants` (central draw 28 of 30, was 26). CI passed all five steps
+at 2add1ae in a clean clone with an empty HOME.
+
 Open:
 
 - **The hot-spot rule in more draws**: 8 of 180 draws of `hot_spot_drawn`
@@ -115,12 +121,19 @@ Open:
   queue's walker scans words past its full pool, in fetch slots that nothing
   else takes, left 3 of the 180 draws below 95% (93.97% lowest), but
   synthesis put it at 132.7 um2 over the port's area, against the 58 um2
-  left, so it is not in the design.
-- **Mutant survivors** not yet answered by a test or a reason: port 21 (a
-  walker's take condition held true) and central 26 and 109 (verification
-  notes, "Mutants"). Central 98 fails the contention run in a Poppy
-  simulation of a copy of the RTL but survived the sign-off's draw, and was
-  not traced further.
+  left. Its leaner form, one scout for the port, fits at 10,648.6 um2
+  against 10,655, leaves 3 of the 180 draws below 95% (93.97% lowest), and
+  is kept as `trials/walker-scout.patch`, outside the design and not laid
+  out. The three draws that fail there have three causes: the descriptor
+  lead again, head-of-line blocking between two outputs in one standard
+  queue, and upstream credits taken by an isolation queue past its Xoff.
+- **Mutant survivors** not answered by a test: port 21 (a walker's take
+  condition held true, so the walker never serves an isolation queue of its
+  VC; no run holds an isolation backlog past the descriptor FIFO there) and
+  central 98 and 109 (verification notes, "Mutants"). Copies of the RTL
+  written from the descriptions of 98 and 109 fail `single_offer` and the
+  new `paused_handover`, but the draw's own mutants survived them in run 26,
+  so the copies are not the draw's changes.
 - `granted_elsewhere` keeps one idle cycle alone at seed 3 (99.86%), after a
   turn, when the only port with a packet for the output takes another
   output's long packet in the same cycle.
@@ -134,23 +147,29 @@ Open:
   repeated on this RTL.
 - `contention_holder`'s second round counts no cycle, so its 99.9% bar is
   never applied there.
-- DRC judged one draw of windows at each level in run 25 (45 of 224 at the
-  port, 36 of 117 at the central partition, 320 of 1,600 at the top); no
-  second draw was run on these layouts.
-- No run under the sign-off command's `--release` bars was made at 4d2605d.
-- CI: `bash .ci/run` was not run at 4d2605d as a whole. At 625eca2 it passed
-  four of its five steps and failed `ci-floorplan` on the chain tracer,
-  which 4d2605d mends; the mended check passes on the same placed DEF.
+- DRC: a second draw of windows (`--seed 2`) passed at the port (45 of
+  224) and the central partition (36 of 117) on run 26's layouts. The top's
+  second draw was stopped after an hour on a loaded machine and gave no
+  verdict, so the top is judged on one draw (320 of 1,600 windows).
+- No run under the sign-off command's `--release` bars was made. The
+  command refuses `--release` beside `--record`, so a release run needs a
+  whole run of its own after a recorded one.
+- CI: `bash .ci/run` passed all five steps at 2add1ae. At eecdba5, with
+  the new bench, `ci-function`, `ci-place`, `ci-floorplan` and `ci-equiv`
+  passed, and `ci-early` was stopped by hand so as not to slow run 26's
+  top; its inputs (RTL, constraints and flow) are those of 2add1ae. It was
+  not run at the landing commit, whose later changes are to documents,
+  records and `trials/`.
 
 What the hand-off should know:
 
-- In run 22 the worst setup paths at SS were at the port from
-  `u_request.grant_output_q` into `u_table.standard_ahead` (+52.6 ps) and at
-  the central partition from the allocator's captured request VC into its
-  promised-credit count (+32.3 ps), also the worst flat path (+25.8 ps). The
-  promised count is one bit narrower since 3d61509. Run 25 gives +51.1 ps at
-  the port, +19.0 ps at the central partition and +14.9 ps flat; its worst
-  paths were not gone through for this README.
+- In run 26 the worst setup path at SS at the port runs from the walker's
+  scan count (`u_store.scanned`) into the request block's missing flags
+  (`u_request.missing`, +51.1 ps), and at the central partition from the
+  input pin `tx3_msg[62]` into the message router's arrival register
+  (+19.0 ps), a path whose input budget sets its slack, and next within the
+  allocator's promised-credit count (+21.8 ps). Flat timing gives
+  +14.9 ps at SS.
 - The port is 58 um2 and the central partition 68 um2 under 52% at the
   floorplan with their 24 spare clusters each (run 25). Both
   outlines are the ones sized at RTL freeze, and their die area limits leave
@@ -166,9 +185,9 @@ What the hand-off should know:
   checked again in the tap report.
 - DRC judges samples of windows that the sign-off command draws: 320 of
   1,600 windows at the top, 45 of 224 at the port and 36 of 117 at the
-  central partition in each draw, one draw at each level of run 25's
-  layout. Second draws (`--seed 2`) were run on release 1.5's layouts and
-  not on run 25's. The other windows were not checked.
+  central partition in each draw. Run 26 judged its first draw at every
+  level and a second draw (`--seed 2`) at both partitions; the top's second
+  draw gave no verdict. The other windows were not checked.
 - The SRAM timing and power rest on the kit's typical-only macro views, so
   figures on macro paths are estimates, and the SRAM macros are empty cells
   in the GDS.
@@ -204,17 +223,19 @@ gone through one by one. In short:
 
 ## Releases
 
-Release 1.7 is the design of commit 4d2605d, with its run records in the
-commit that carries this README: run 25 signs off qm_port, qm_central and
-qm_tile at 4d2605d, and `runs/signoff.csv` holds
-run 25's figures. Its RTL is that of 0d9d312. It was recorded
-(`SIGNOFF_FLAGS=--record`), not run under the sign-off command's `--release`
-bars. No ECO or metal-change patch is kept: every level is built from its
-RTL by `make`, and the hand-off views below are those that `make views`
-builds at the commit checked out.
+Release 1.8 is the design of commit 425ca96, with its run records in the
+commit that carries this README: run 26 signs off qm_port, qm_central and
+qm_tile at 425ca96, and `runs/signoff.csv` holds run 26's figures. Its RTL
+is that of 0d9d312, and it differs from release 1.7 (commit 4d2605d, run
+25, signed off at every level) in its bench alone. It was recorded
+(`SIGNOFF_FLAGS=--record`), not run under the sign-off command's
+`--release` bars. No ECO or metal-change patch is kept: every level is built
+from its RTL by `make`, and the hand-off views below are those that `make
+views` builds at the commit checked out. `trials/` holds a design change
+that was measured and not taken (see its README).
 
 Release 1.6 (commit 88ccc2a, run 22) was not signed off. Release 1.5
-(commit 2e5c848, run 21) was signed off at every level. Releases 1.5, 1.4
+(commit 2e5c848, run 21) was signed off at every level. Releases 1.7, 1.5, 1.4
 (commit f85a751, run 20), 1.3 (commit bd74bbc, run 17), 1.2 (commit
 0699def, run 16) and 1.1 (commit 9e54f76, run 14) stay buildable from their
 commits. Release 1.0 (commit 44c2be0, run 10) was not signed off.
