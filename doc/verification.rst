@@ -794,6 +794,30 @@ Tests and runs
        cycles in 634 to 858 counted) and 98.28% alone at seed 1.
      -
      - ``granted_elsewhere_busy_pct``
+   * - ``full_load_contention``
+     - The contention rule of the interface note ("Latency and
+       throughput") at full load. Links 0 to 3 send toward output 1 on VC1
+       at 0.25 flits per cycle each, 1.0 in all, and link 0 toward output 2
+       on VC2 and link 3 toward output 0 on VC3 at 0.30, so that outputs 0
+       and 2 have one source each. Every packet goes whole toward an egress
+       port of its output drawn per packet, and every downstream holds 128
+       slots per VC and drains at once. Rounds 0 and 1 draw lengths from 1
+       to 16 per packet and round 2 sends 16-flit packets, with the
+       generators of all flows starting in step. Over 5,000 cycles after
+       1,500 of start, output 1 must send a flit in 99.9% of the cycles in
+       which whole packets for it, with credit, have waited in two ports or
+       more for more than 13 cycles since their tails came in, and every
+       flow must keep 94.88% of its offered rate. Round 3 offers output 1
+       0.9 in five-flit packets, 0.21 from link 0 on VC0 and 0.33, 0.18 and
+       0.18 from links 1 to 3 on VC1, beside the same flows toward outputs 0
+       and 2. Its generators start at the phases of a draw in which output 1
+       idled, and it is judged on the busy cycles alone, over 1,500 cycles
+       after 500. Each round starts from its own power-up. On the RTL of
+       4816052 it fails in every round of the seed 5 run (see "Open miss:
+       an output at full load").
+     -
+     - ``full_load_contention_busy_pct``,
+       ``full_load_contention_worst_flow_pct``
    * - ``output_shares``
      - Links 0 and 1 keep a backlog of one-flit packets toward output 0 on
        VC0. Over 1,000 cycles each link must get at least 45% of the output,
@@ -961,9 +985,10 @@ and in a shared run, so each run is a case of its own.
      - ``single_offer``, ``core_reset``, ``reg_reset``, ``reset_backlog``,
        ``workload``, ``reset_counts``, ``stall_one_bank`` with 112 VC0
        flits
-   * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat,gapped_contention +seed=5``
+   * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat,gapped_contention,full_load_contention +seed=5``
      - ``malformed``, ``gaps``, ``open_tail``, ``workload``,
-       ``long_head_repeat``, ``gapped_contention``
+       ``long_head_repeat``, ``gapped_contention``,
+       ``full_load_contention``
    * - ``+test=upstream_reset,downstream_reset,open_queues,way_records,workload,downstream_reset_records,gapped_turns +seed=6``
      - ``upstream_reset``, ``downstream_reset``, ``open_queues``,
        ``way_records``, ``workload``, ``downstream_reset_records``,
@@ -1087,6 +1112,17 @@ phase as its figure, and each phase must meet the limit on its own.
        whole packets have waited with credit in two ports or more for more
        than 13 cycles
      - 99.9% in every round
+   * - ``full_load_contention_busy_pct``
+     - toward output 1 from four ports, two of them also toward outputs 0
+       and 2, at full load (1 to 16 flits in two rounds, 16 flits) and at
+       0.9 load (5 flits)
+     - 5,000 cycles after 1,500 of start (1,500 after 500 at 0.9 load),
+       counted as for ``granted_elsewhere_busy_pct``
+     - 99.9% in every round
+   * - ``full_load_contention_worst_flow_pct``
+     - every flow of the three rounds at full load
+     - as above
+     - 94.88% for every flow
    * - ``single_handover_busy_pct``
      - one-flit packets toward output 2 from every link, beside packets of
        one to four flits toward other outputs
@@ -1144,6 +1180,16 @@ has left as in the workload. Cold flits that waited at the opening and
 leave in the window therefore count for it, which makes the check looser
 than the workload's victim windows.
 
+At full load an output has no spare cycle, so a flit that it fails to send
+is never made up, and ``full_load_contention`` holds every flow to its
+offered rate. The bar allows for the turns of the central partition. While
+a port waits for its next turn, the three other ports can take turns of up
+to 64 flits, during which its flow adds 48 flits at a quarter of a flit per
+cycle. One packet of up to 16 flits made just before the window closes adds
+to that. The 64 flits are 5.12% of the 1,250 that a flow toward output 1
+offers in 5,000 cycles, which sets the bar at 94.88%. The flows toward
+outputs 0 and 2 have one source each and clear it with room to spare.
+
 ``+drain_period=N`` drains the downstream buffers of the outputs that these
 tests measure at one flit every N cycles per VC instead of every cycle. It
 serves only to see the rate checks fail. In ``stall_isolated`` and
@@ -1183,8 +1229,9 @@ Every run of the list passes on the RTL of 0d9d312 with the bench of
 425ca96, run with ``tools/run_bench.sh``, and no run printed an assertion
 error. The runs took 4 to 14 s each, four at a time. The figures below are
 those of that bench. On the RTL of 4816052 (the same as 0d9d312) the stall
-run now fails in ``stall_two_runs`` alone, with every other test of the
-run at the figures below.
+run now fails in ``stall_two_runs`` and the seed 5 run in
+``full_load_contention``, with every other test of those runs at the
+figures below.
 
 .. list-table::
    :header-rows: 1
@@ -1329,6 +1376,46 @@ The early Xoff while the upstream is short of credits and the release
 timer's hold on a busy link (specification, "Congestion handling") keep
 most hot packets out of the standard queue. A queue whose link stays busy is
 therefore released only when the link has idle cycles.
+
+Open miss: an output at full load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``full_load_contention`` fails on the RTL of 4816052 in every round of the
+seed 5 run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Output 1 busy
+     - Worst flow
+   * - 0, 1 to 16 flits
+     - 3,806 of 3,813 cycles (99.82%)
+     - 98.88%
+   * - 1, 1 to 16 flits
+     - 3,423 of 3,429 cycles (99.83%)
+     - 99.36%
+   * - 2, 16 flits
+     - 2,987 of 3,030 cycles (98.58%)
+     - 78.21% (link 0 toward output 1)
+   * - 3, 5 flits at 0.9 load
+     - 12 of 42 cycles (28.57%)
+     - not judged
+
+Alone at seeds 1 to 4 the drawn rounds failed in six of eight draws (99.65%
+to 99.78%, 99.98% and 100.00% in the two that passed). Rounds 2 and 3 draw
+nothing that changes their timing and gave the same figures at every seed.
+We traced the seed 5 case alone on a scratch copy of the testbench. In round
+2 output 1 idled in 229 cycles of the window, and in 174 of them port 0
+alone held whole packets for it while it read a packet for output 2, so
+link 0's flow ended with 320 flits waiting against 48 at the opening. In
+round 3 output 1 idled for three or four cycles in every period of about
+167 cycles, while ports 0 and 3, each with a five-flit packet for it
+waiting, read packets for outputs 2 and 0. Over a window of 2,000 cycles
+the same traffic with its generators in step counted 36 cycles and passed.
+With phases drawn per flow it counted cycles in 31 of 231 draws (seeds 1 to
+4 and 11 to 14) and failed in 3 of them, and the round keeps the phases of
+the worst of those (seed 11, 16 of 56 cycles).
 
 Open miss: a backlog in two bank runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1602,6 +1689,10 @@ means a copy in the build folder, never committed.
        With the counts also set to zero at time zero, it fails with 8
        errors: each port reads 3 allocations with 12 flits per VC, and
        still 3 with 20 on VC0
+   * - ``full_load_contention``
+     - the RTL of 4816052
+     - fails in every round of the seed 5 run, busy down to 28.57% and
+       the worst flow at 78.21% (see "Open miss: an output at full load")
    * - ``stall_two_runs``
      - the RTL of 4816052, with a backlog laid out as a run in each bank
      - fails in every round at seeds 1 to 8 alone (74.36% to 93.94%) and

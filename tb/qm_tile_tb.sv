@@ -6648,6 +6648,109 @@ module qm_tile_tb;
     $display("FIGURE granted_elsewhere_busy_pct %0.2f", lowest);
   endtask
 
+  // OUTPUT UNDER CONTENTION AT FULL LOAD
+  // Links 0 to 3 send toward output 1 on VC1 at a quarter of a flit per
+  // cycle each, 1.0 in all, link 0 toward output 2 on VC2 and link 3 toward
+  // output 0 on VC3 at 0.30. Packets go whole, each toward an egress port of
+  // its output drawn per packet, and every downstream drains at once. The
+  // first two rounds draw lengths from 1 to 16 per packet and the third
+  // sends 16-flit packets. Over 5,000 cycles after 1,500 of start, output 1
+  // must send in 99.9% of the cycles in which whole packets for it, with
+  // credit, have waited in two ports or more for more than 13 cycles, and
+  // every flow must keep FLOW_KEPT of its offered rate. The last round
+  // offers output 1 0.9 in five-flit packets, link 0's share on VC0, over a
+  // shorter window and without the flow check. The generators start in step
+  // except in that round, which keeps the phases of a draw in which the
+  // output idled while two ports served the other outputs.
+  localparam real FLOW_KEPT = 94.88;        // 64 of the 1,250 flits of a quarter share over 5,000 cycles
+  task automatic test_full_load_contention();
+    int lengths[4] = '{0, 0, 16, 5};
+    int share[4][4] = '{'{250, 250, 250, 250}, '{250, 250, 250, 250}, '{250, 250, 250, 250}, '{210, 330, 180, 180}};
+    int phase[6] = '{2056, 2486, 4895, 4380, 3689, 2393};
+    int length;
+    int window;
+    longint wanted;
+    longint busy;
+    longint counted;
+    longint growth;
+    real rate;
+    real worst;
+    real lowest;
+    real lowest_flow;
+    bit partial;
+    string what;
+    watchdog_cycles = 40000;
+    lowest = 100.0;
+    lowest_flow = 100.0;
+    foreach (lengths[k]) begin
+      if (k > 0)
+        restart_bench();
+      length = lengths[k];
+      partial = k == 3;
+      window = partial ? 1500 : 5000;
+      what = $sformatf("round %0d, %s at %0.2f load", k, length == 0 ? "1 to 16 flits" : $sformatf("%0d flits", length),
+                       real'(share[k][0] + share[k][1] + share[k][2] + share[k][3]) / 1000.0);
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      power_up();
+      for (int p = 0; p < 4; p++)
+        fixed_flow(p, 0, partial && p == 0 ? 0 : 1, 1, share[k][p], length);
+      fixed_flow(0, 1, 2, 2, 300, length);
+      fixed_flow(3, 1, 3, 0, 300, length);
+      if (length == 0)
+        for (int p = 0; p < 4; p++)
+          for (int s = 0; s < 2; s++) begin
+            stream_min_length[p][s] = 1;
+            stream_max_length[p][s] = 16;
+          end
+      if (partial) begin
+        for (int p = 0; p < 4; p++)
+          stream_accumulated[p][0] = phase[p];
+        stream_accumulated[0][1] = phase[4];
+        stream_accumulated[3][1] = phase[5];
+      end
+      wait_cycles(partial ? 500 : 1500);
+      open_flow_window();
+
+      // cycles in which whole packets with credit have waited in two ports
+      // or more for longer than the uncontended latency of 13 cycles
+      wanted = 0;
+      busy = 0;
+      repeat (window) begin
+        counted = output_flits[1];
+        @(posedge clk_core);
+        if (waiting_ports(1, LATENCY_LIMIT) >= 2) begin
+          wanted++;
+          if (output_flits[1] != counted)
+            busy++;
+        end
+      end
+      rate = wanted == 0 ? 100.0 : percent(busy, wanted);
+      note($sformatf("%s: output 1 sent in %0d of the %0d cycles in which packets waited for it in two ports", what,
+                     busy, wanted));
+      worst = worst_stream(what, growth);
+      note($sformatf("%s: worst flow at %0.2f%%", what, worst));
+      if (rate < lowest)
+        lowest = rate;
+      if (wanted == 0)
+        fail($sformatf("%s: packets never waited for output 1 in two ports, the test needs contention", what));
+      else if (rate < 99.9)
+        fail($sformatf("%s: output 1 idle in %0d cycles in which whole packets waited for it with credit in two ports",
+                       what, wanted - busy));
+      if (!partial && worst < lowest_flow)
+        lowest_flow = worst;
+      if (!partial && worst < FLOW_KEPT)
+        fail($sformatf("%s: a flow kept only %0.2f%% of its offered rate at full load", what, worst));
+      clear_streams();
+      discard_unsent();
+      drain();
+      check_counters();
+    end
+    $display("FIGURE full_load_contention_busy_pct %0.2f", lowest);
+    $display("FIGURE full_load_contention_worst_flow_pct %0.2f", lowest_flow);
+  endtask
+
   // GAPPED PACKETS CONTENDING FOR ONE OUTPUT
   // Each link has one or two lanes on VCs of their own, which send packets of
   // 8 to 16 flits toward output 2. In the second lane, elsewhere per mille of
@@ -7160,6 +7263,7 @@ module qm_tile_tb;
       "long_head_repeat": test_long_head_repeat();
       "contention_holder": test_contention_holder();
       "granted_elsewhere": test_granted_elsewhere();
+      "full_load_contention": test_full_load_contention();
       "gapped_contention": test_gapped_contention();
       "output_shares": test_output_shares();
       "credit_steps": test_credit_steps();
