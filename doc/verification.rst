@@ -935,6 +935,28 @@ Tests and runs
        packet").
      -
      - ``hot_spot_drawn_worst_pct``
+   * - ``hot_spot_spread``
+     - The same rule as ``hot_spot_drawn``, with link 3's first cold flow
+       spread over three outputs. Registers keep their reset values,
+       packets of 1 to 16 flits are drawn per packet, and every downstream
+       holds 128 slots per VC. Every link sends toward egress port 12 on
+       VC3 at 0.25 flits per cycle while output 0 frees VC3 slots at 0.25
+       per cycle. The cold flows run at 0.35 and 0.20 toward outputs 1 and
+       2 (link 0), 2 and 3 (link 1), 3 and 1 (link 2), and toward outputs
+       1 to 3 drawn per packet and output 0 (link 3, the last on VC0), all
+       others on VC3, and each cold packet draws its egress port among
+       those of its output other than the hot one. The upstream holds the
+       flows in Xoff and starts the flows that it has not isolated first.
+       The second draw takes the hot egress port and VC at random and
+       moves the cold flows with them as ``hot_spot_drawn`` does. Two draws
+       (``+spread_draws``), each from its own power-up, seeded by
+       ``+spread_seed``. Over 6,000 cycles after 2,500 of settling, every
+       cold flow must keep 95% of its offered rate. On the RTL of 4816052
+       the first draw fails in the seed 2 run at ``+spread_seed=46``
+       (92.82%, link 2's flow toward output 3), and the second passes
+       (99.38%).
+     -
+     - ``hot_spot_spread_worst_pct``
    * - ``full_port_drain``
      - Link p sends packets of one length on the four VCs in turn, each
        whole, toward output o, whose downstream returns no credit from the
@@ -974,9 +996,10 @@ and in a shared run, so each run is a case of its own.
    * - ``+test=order,walker_drain,walker_scan,output_sharing,walker_join,walker_yield,walker_race +seed=1``
      - ``order``, ``walker_drain``, ``walker_scan``, ``output_sharing``,
        ``walker_join``, ``walker_yield``, ``walker_race``
-   * - ``+test=churn,marker_vc3,marker_other_output,workload,stall_one_bank +seed=2 +one_bank_flits=64``
+   * - ``+test=churn,marker_vc3,marker_other_output,workload,stall_one_bank,hot_spot_spread +seed=2 +one_bank_flits=64 +spread_seed=46``
      - ``churn``, ``marker_vc3``, ``marker_other_output``, ``workload``,
-       ``stall_one_bank`` with 64 VC0 flits
+       ``stall_one_bank`` with 64 VC0 flits, ``hot_spot_spread`` with its
+       draws seeded by 46
    * - ``+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation,iso_renumber,detect_reserve,detect_turns +seed=3``
      - ``isolation``, ``xon_xoff``, ``notify_low_vc``, ``workload``,
        ``iso_rotation``, ``iso_renumber``, ``detect_reserve``,
@@ -1143,6 +1166,11 @@ phase as its figure, and each phase must meet the limit on its own.
        from its own power-up
      - 6,000 cycles right after 2,500 cycles of settling
      - 95% for every flow
+   * - ``hot_spot_spread_worst_pct``
+     - every cold flow of two draws, the first at egress port 12 on VC3,
+       each from its own power-up
+     - 6,000 cycles right after 2,500 cycles of settling
+     - 95% for every flow
    * - ``full_port_drain_rate_pct``, ``full_port_drain_link_pct``
      - 2, 2, 2, 2, 1 and 5 flits, each from its own power-up
      - 2,000 cycles from 200 cycles after the first flit out after the pause
@@ -1219,6 +1247,12 @@ with 64 and with 112 flits as well.
 ``+spot_draws=N`` sets the number of draws of ``hot_spot_drawn`` to N in
 place of four. The first draw always takes egress port 3 on VC2.
 
+``+spread_draws=N`` sets the number of draws of ``hot_spot_spread`` to N in
+place of two, and ``+spread_seed=N`` seeds its draws with N in place of
+``+seed``. Its misses are rare, so the bench list seeds it at a value whose
+first draw fails on the RTL of 4816052 (see "Open miss: cold flows drawn per
+packet"). The first draw always takes egress port 12 on VC3.
+
 Results
 -------
 
@@ -1229,9 +1263,9 @@ Every run of the list passes on the RTL of 0d9d312 with the bench of
 425ca96, run with ``tools/run_bench.sh``, and no run printed an assertion
 error. The runs took 4 to 14 s each, four at a time. The figures below are
 those of that bench. On the RTL of 4816052 (the same as 0d9d312) the stall
-run now fails in ``stall_two_runs`` and the seed 5 run in
-``full_load_contention``, with every other test of those runs at the
-figures below.
+run now fails in ``stall_two_runs``, the seed 5 run in
+``full_load_contention`` and the seed 2 run in ``hot_spot_spread``, with
+every other test of those runs at the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -1292,6 +1326,17 @@ a row names another commit:
      - 8 draws below 95% at seeds 2, 5, 8, 9, 12 (two), 14 and 15, lowest
        83.13% (seed 8, draw 0, egress port 3 on VC2) and 84.87% (seed 9,
        draw 7, egress port 58 on VC3); on 785094b 7 draws
+   * - ``hot_spot_spread +spread_draws=15`` alone at seeds 1 to 4 (60
+       draws, 4816052)
+     - 1 draw below 95%, seed 1, draw 3 (92.97%)
+   * - ``hot_spot_spread +spread_draws=10`` appended to eight runs of the
+       list, the seed 1 to 4 and 6 to 8 runs and the stall run (80 draws,
+       4816052)
+     - none below 95%, 95.58% lowest
+   * - ``hot_spot_spread +spread_draws=3`` appended to the seed 2 run at
+       ``+spread_seed=1`` to 60 (180 draws, 4816052)
+     - 4 draws below 95%: seed 46 draw 0 (92.82%), seed 28 draw 2
+       (94.44%), seed 48 draw 2 (94.74%) and seed 25 draw 1 (94.83%)
 
 Bank headroom
 ~~~~~~~~~~~~~
@@ -1364,6 +1409,13 @@ three draws that fail on the trial have three causes:
   Xoff took effect, and link 1 then held 10 to 13 VC0 credits for the last
   400 cycles of the window. The cold flow's next packet was longer than
   that, and the VC's shorter packets took the credits as they came back.
+
+``hot_spot_spread`` misses the rate in 5 of the 320 draws listed above. In
+the draw of the bench list, link 2's flow toward output 3 ended the window
+with 185 flits waiting against 34 at its opening. A scratch copy of the
+testbench showed that port 2's standard VC3 queue, which holds both of link
+2's cold flows, missed no descriptor in that window, so the descriptor lead
+is not the cause there. We did not trace it further.
 
 The first two causes need a longer descriptor lead or less head-of-line
 blocking in the standard queues, the third more room between the isolation
@@ -1689,6 +1741,9 @@ means a copy in the build folder, never committed.
        With the counts also set to zero at time zero, it fails with 8
        errors: each port reads 3 allocations with 12 flits per VC, and
        still 3 with 20 on VC0
+   * - ``hot_spot_spread``
+     - the RTL of 4816052, draws seeded by 46 in the seed 2 run
+     - fails in the first draw (92.82%), passes in the second (99.38%)
    * - ``full_load_contention``
      - the RTL of 4816052
      - fails in every round of the seed 5 run, busy down to 28.57% and

@@ -205,6 +205,7 @@ module qm_tile_tb;
   int stream_accumulated[4][8];
   int stream_next_length[4][8];
   int stream_output[4][8];                  // -1 for any output
+  int stream_output_mask[4][8];             // outputs that -1 draws from
   int stream_egress[4][8];                  // -1 for any egress port of the output
   int stream_vc_mask[4][8];
   int stream_min_length[4][8];
@@ -244,6 +245,8 @@ module qm_tile_tb;
   bit drain_all_lengths = 0;                // full_port_drain takes every length from 1 to 16
   int one_bank_flits = ALLOTMENT / 2;       // VC0 backlog of stall_one_bank
   int spot_draws = 4;                       // hot egress ports and VCs drawn by hot_spot_drawn
+  int spread_draws = 2;                     // the same for hot_spot_spread
+  int spread_seed = 0;                      // seed of hot_spot_spread's draws, 0 for +seed
   bit upstream_on[4];                       // rx_link_up and tx_ready for the next falling edge
   bit downstream_on[4];
 
@@ -391,6 +394,7 @@ module qm_tile_tb;
         stream_accumulated[p][s] = 0;
         stream_next_length[p][s] = 0;
         stream_output[p][s] = -1;
+        stream_output_mask[p][s] = 4'hf;
         stream_egress[p][s] = -1;
         stream_vc_mask[p][s] = 4'hf;
         stream_min_length[p][s] = 1;
@@ -406,26 +410,27 @@ module qm_tile_tb;
     end
   endfunction
 
-  function automatic int pick_vc(int mask);
-    int vc;
+  // A VC or output drawn among the set bits of mask.
+  function automatic int pick_index(int mask);
+    int index;
     if (mask == 0)
       mask = 1;
     do
-      vc = random_range(0, 3);
-    while (!mask[vc]);
-    return vc;
+      index = random_range(0, 3);
+    while (!mask[index]);
+    return index;
   endfunction
 
   function automatic qm_packet generate_packet(int p, int s, int length);
     int egress;
     int output_number;
     qm_packet packet;
-    output_number = stream_output[p][s] >= 0 ? stream_output[p][s] : random_range(0, 3);
+    output_number = stream_output[p][s] >= 0 ? stream_output[p][s] : pick_index(stream_output_mask[p][s]);
     do
       egress = stream_egress[p][s] >= 0 ? stream_egress[p][s]
                : output_number * 16 + random_range(0, stream_span[p][s] - 1);
     while (egress == stream_avoid[p][s]);
-    packet = make_packet(p, pick_vc(stream_vc_mask[p][s]), length, egress);
+    packet = make_packet(p, pick_index(stream_vc_mask[p][s]), length, egress);
     // few route keys per link and VC, so that the order check meets each key often
     packet.set_hop(packet.pointer + 1, stream_hop1[p][s] >= 0 ? stream_hop1[p][s] : random_range(0, 1));
     packet.set_hop(packet.pointer + 2, random_range(0, 1));
@@ -7095,6 +7100,84 @@ module qm_tile_tb;
     $display("FIGURE hot_spot_drawn_worst_pct %0.2f", lowest);
   endtask
 
+  // COLD FLOWS BESIDE A HOT SPOT, ONE LINK SPREAD OVER THREE OUTPUTS
+  // As hot_spot_drawn, with 128 slots per VC downstream and link 3's first
+  // cold flow drawing its output per packet among the three other than the
+  // hot one. The first draw takes egress port 12 on VC3, and later draws
+  // take the hot port and VC at random and move the cold flows with them.
+  // +spread_seed seeds the draws in place of +seed.
+  task automatic test_hot_spot_spread();
+    int cold_output[4][2] = '{'{1, 2}, '{2, 3}, '{3, 1}, '{-1, 0}};
+    int cold_rate[2] = '{350, 200};
+    int hot_egress;
+    int hot_output;
+    int hot_vc;
+    int vc;
+    longint growth;
+    real worst;
+    real lowest;
+    string what;
+    if (spread_draws < 1) begin
+      fail($sformatf("%0d draws of the hot spot", spread_draws));
+      return;
+    end
+    watchdog_cycles = spread_draws * 25000;
+    if (spread_seed > 0)
+      seed_random(spread_seed);
+    lowest = 100.0;
+    for (int draw = 0; draw < spread_draws; draw++) begin
+      if (draw > 0)
+        restart_bench();
+      hot_egress = draw == 0 ? 12 : random_range(0, 63);
+      hot_vc = draw == 0 ? 3 : random_range(0, 3);
+      hot_output = hot_egress / 16;
+      what = $sformatf("draw %0d, hot egress port %0d on vc %0d", draw, hot_egress, hot_vc);
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      set_downstream(hot_output, hot_vc, 128, 4);
+      power_up();
+      favour_open = 1;
+      for (int p = 0; p < 4; p++) begin
+        fixed_flow(p, 0, hot_vc, hot_output, 250, 1);
+        stream_max_length[p][0] = 16;
+        stream_egress[p][0] = hot_egress;
+        for (int c = 0; c < 2; c++) begin
+          vc = (hot_vc + (p == 3 && c == 1 ? 1 : 0)) % 4;
+          if (cold_output[p][c] < 0) begin
+            fixed_flow(p, c + 1, vc, -1, cold_rate[c], 1);
+            stream_output_mask[p][c + 1] = 4'hf & ~(1 << hot_output);
+          end else begin
+            fixed_flow(p, c + 1, vc, (cold_output[p][c] + hot_output) % 4, cold_rate[c], 1);
+          end
+          stream_max_length[p][c + 1] = 16;
+          stream_avoid[p][c + 1] = hot_egress;
+          stream_cold[p][c + 1] = 1;
+        end
+      end
+      wait_cycles(2500);
+      open_flow_window();
+      wait_cycles(6000);
+      for (int p = 0; p < 4; p++)
+        stream_rate[p][0] = 0;
+      worst = worst_stream(what, growth);
+      for (int p = 0; p < 4; p++)
+        note($sformatf("%s: receive link %0d: %0d isolation, %0d Xoff, %0d Xon, %0d release messages", what, p,
+                       tracker[p].count[1], tracker[p].count[3], tracker[p].count[4], tracker[p].count[2]));
+      note($sformatf("%s: worst cold flow at %0.2f%%", what, worst));
+      if (worst < lowest)
+        lowest = worst;
+      if (worst < 95.0)
+        fail($sformatf("%s: a cold flow kept only %0.2f%% of its offered rate beside the hot spot", what, worst));
+      clear_streams();
+      discard_unsent();
+      set_downstream(hot_output, hot_vc, 128, 1);
+      drain(40000);
+      check_counters();
+    end
+    $display("FIGURE hot_spot_spread_worst_pct %0.2f", lowest);
+  endtask
+
   // DRAIN OF A NEARLY FULL PORT
   // Output o returns no credit from the power-up until port p holds all
   // but 42 flits of its allotment, while link p sends packets of one length
@@ -7274,6 +7357,7 @@ module qm_tile_tb;
       "ended_turn": test_ended_turn();
       "hot_spot_cold": test_hot_spot_cold();
       "hot_spot_drawn": test_hot_spot_drawn();
+      "hot_spot_spread": test_hot_spot_spread();
       "detect_reserve": test_detect_reserve();
       "detect_turns": test_detect_turns();
       "full_port_drain": test_full_port_drain();
@@ -7293,6 +7377,8 @@ module qm_tile_tb;
     drain_all_lengths = $test$plusargs("drain_all_lengths");
     void'($value$plusargs("one_bank_flits=%d", one_bank_flits));
     void'($value$plusargs("spot_draws=%d", spot_draws));
+    void'($value$plusargs("spread_draws=%d", spread_draws));
+    void'($value$plusargs("spread_seed=%d", spread_seed));
     init_bench();
     start = 0;
     for (int i = 0; i <= test_list.len(); i++)
