@@ -55,3 +55,40 @@ scan-shift:
 	@grep -qx 'SCAN SHIFT PASS' $(SCAN_OUT)/scan_shift.log \
 	  || { tail -n 30 $(SCAN_OUT)/scan_shift.log; echo "scan-shift: FAIL (no pass line)"; exit 1; }
 	@echo "scan-shift: PASS"
+
+# Draws of the hot-spot rule beyond the bench list: hot_spot_drawn with
+# HOT_SPOT_DRAWS draws at each seed, four runs at a time. Every draw must
+# keep 95%, and a run without its pass line, figure or every draw fails.
+HOT_SPOT_OUT ?= build/hot_spot_draws
+HOT_SPOT_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+HOT_SPOT_DRAWS ?= 12
+HOT_SPOT_SIM = $(POPPY) sim --top qm_tile_tb -I tb -y rtl -y tb/models +libext+.sv rtl/qm_pkg.sv \
+  model/qm_reference_pkg.sv tb/qm_tile_tb.sv +test=hot_spot_drawn +spot_draws=$(HOT_SPOT_DRAWS)
+
+.PHONY: hot-spot-draws
+hot-spot-draws:
+	@mkdir -p $(HOT_SPOT_OUT)
+	@rm -f $(HOT_SPOT_OUT)/seed_*.log $(HOT_SPOT_OUT)/seed_*.exit
+	@printf '%s\n' $(HOT_SPOT_SEEDS) | xargs -P 4 -I{} sh -c \
+	  '$(HOT_SPOT_SIM) +seed={} > $(HOT_SPOT_OUT)/seed_{}.log 2>&1; echo $$? > $(HOT_SPOT_OUT)/seed_{}.exit'
+	@failed=0; below=0; draws=0; lowest=none; \
+	for seed in $(HOT_SPOT_SEEDS); do \
+	  log=$(HOT_SPOT_OUT)/seed_$$seed.log; \
+	  if [ ! -s $$log ]; then echo "seed $$seed: no log"; failed=1; continue; fi; \
+	  figure=$$(sed -n 's/^FIGURE hot_spot_drawn_worst_pct //p' $$log); \
+	  done_draws=$$(grep -c ': worst cold flow at ' $$log); \
+	  seed_below=$$(sed -n 's/.*: worst cold flow at \([0-9.]*\)%$$/\1/p' $$log | awk '$$1 < 95' | wc -l); \
+	  verdict=PASS; \
+	  [ "$$(cat $(HOT_SPOT_OUT)/seed_$$seed.exit 2>/dev/null)" = 0 ] || verdict=FAIL; \
+	  [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] || verdict=FAIL; \
+	  [ -n "$$figure" ] || { figure=none; verdict=FAIL; }; \
+	  [ $$done_draws -eq $(HOT_SPOT_DRAWS) ] || verdict=FAIL; \
+	  [ $$seed_below -eq 0 ] || verdict=FAIL; \
+	  echo "seed $$seed: worst figure $$figure, $$seed_below of $$done_draws draws below 95%, $$verdict"; \
+	  [ $$verdict = PASS ] || failed=1; \
+	  below=$$((below + seed_below)); draws=$$((draws + done_draws)); \
+	  [ "$$figure" = none ] || lowest=$$(echo "$$figure $$lowest" | awk '{print ($$2 == "none" || $$1 < $$2) ? $$1 : $$2}'); \
+	done; \
+	echo "hot-spot-draws: $$below of $$draws draws below 95%, lowest figure $$lowest"; \
+	if [ $$failed -ne 0 ]; then echo "hot-spot-draws: FAIL"; exit 1; fi; \
+	echo "hot-spot-draws: PASS"
