@@ -276,12 +276,8 @@ packets.
 
 When one egress port is offered four times the rate at which its downstream
 drains it, flows toward other egress ports keep at least 95% of their offered
-rate, provided isolation is enabled. The present design misses the rate when
-hot packets leave a backlog in a standard queue that outgrows its descriptor
-FIFO, and cold flows of the same VC refill it. In the testbench 8 of 180
-draws of a hot spot with cold flows that draw their egress port per packet
-kept 83.13% to 94.61% (see the verification notes, "Open miss: cold flows
-drawn per packet").
+rate, provided isolation is enabled and ``XOFF_LEVEL`` keeps at least 32 of
+a VC's 112 credits above it, as its reset value of 80 does.
 
 Congestion messages
 -------------------
@@ -452,7 +448,7 @@ bits, wrap around, and are cleared by a write of any value.
    * - 0x03
      - ``XOFF_LEVEL``
      - RW
-     - 96
+     - 80
      - flits, 10 bits
    * - 0x04
      - ``XON_LEVEL``

@@ -207,8 +207,8 @@ another order than they were written, let the balance drift. With all 512
 slots credited only the slots of the credit loop stayed free (about 18), and
 after a stall the port skipped reads in up to one cycle in ten (1-flit
 packets). With 64 more free slots the drift stays inside the headroom over the
-bench's windows, and a credit allotment of 112 still leaves each VC 16 slots
-above the default ``XOFF_LEVEL`` of 96.
+bench's windows, and a credit allotment of 112 still leaves each VC 32 slots
+above the default ``XOFF_LEVEL`` of 80.
 
 Each queue is kept as two sub-lists, one per bank, with a head and a tail
 address per bank, the bank of its oldest flit, and a count of flits written
@@ -325,6 +325,20 @@ The scan takes a word at the macro output in the cycle in which it arrives,
 when every older word of its bank is scanned, the bank holds older words (so
 no read takes the arriving word in that cycle) and the pool has room for it.
 This gains one word of lead, which a full-rate read could not rebuild.
+
+The scan of a standard queue goes on past a full pool. Its walker then
+fetches the next unscanned word of the scan's bank in a cycle in which that
+link macro has no read, write, fetch or deferred write, scans the word at the
+macro output and drops it. The pool fetches the word again later, and it
+counts as scanned there. A backlogged standard queue thus knows the
+descriptors of several packets ahead while it waits for a grant. One walker
+at a time holds this scout, which keeps the same-bank successor of the newest
+scouted word of each bank. A walker takes it with a scout fetch from its
+pool's newest word while no other walker holds it, and gives it up once its
+scan is back within the pool in both banks. A scout fetch waits for its word
+before the next one, so that the macro output stays off the address path. It
+stops at the sub-list's tail, which the tail register serves as above, and
+when the scanned count of the bank (four bits) is at its limit.
 
 Each link macro takes one access per cycle. The flit read's own link access
 comes first, the link write of the flit written second and a walker's fetch
@@ -702,11 +716,19 @@ Congestion handling
   ``PROPAGATE_THRESHOLD``, ``XOFF_LEVEL`` and ``XON_LEVEL`` as three flags, so
   these decisions follow the occupancy one cycle late.
 * Xoff: while the upstream holds fewer than 16 credits on the queue's VC,
-  the compare takes ``XOFF_LEVEL`` minus 16 (80 at reset). The upstream
+  the compare takes ``XOFF_LEVEL`` minus 16 (64 at reset). The upstream
   starts a packet only with credit for all of it, so the packets that it
-  starts before the Xoff arrives would otherwise fill the 16 slots that the
+  starts before the Xoff arrives would otherwise fill the slots that the
   allotment keeps above ``XOFF_LEVEL``, and the VC's other flows would find
   no credit for their longer packets.
+* ``XOFF_LEVEL`` is 80 at reset, which keeps 32 of the VC's 112 credits above
+  it. An upstream that resumes a held flow after the Xon sends it at up to one
+  flit per cycle with plenty of credits, so the early compare does not apply,
+  and the packets that it starts before the Xoff arrives can overshoot the
+  level by a few flits. With a level of 96 such a queue reached 101 flits,
+  which left the VC's cold flows fewer credits than their longest packet of
+  16 flits, and a cold flow beside a 4:1 hot spot then kept 94.5% of its
+  rate.
 * Release: a queue is occupied when its occupancy is not zero or any VC's open
   packet record names it. Its timer counts the cycles in which it is
   unoccupied while the upstream holds at least 16 credits on the queue's VC

@@ -767,7 +767,7 @@ package qm_reference_pkg;
         0: return 32'h3;
         1: return 64;
         2: return 48;
-        3: return 96;
+        3: return 80;
         4: return 32;
         5: return 256;
         default: return 0;

@@ -69,7 +69,7 @@ module qm_port_registers
       detection_enable <= 1'b1;
       input_threshold <= 10'd64;
       propagate_threshold <= 10'd48;
-      xoff_level <= 10'd96;
+      xoff_level <= 10'd80;
       xon_level <= 10'd32;
       release_time <= 16'd256;
     end else if (do_write) begin

@@ -194,7 +194,13 @@ module qm_queue_store
   logic [VC_BITS-1:0]      walked_vc [WALKERS];
   logic [ENTRY_BITS-1:0]   pool [WALKERS][POOL_DEPTH];                // link word and, for the checks, its address
   logic [COUNT_BITS-1:0]   buffer_count [WALKERS][BANKS];
-  logic [COUNT_BITS-1:0]   scanned [WALKERS][BANKS];                  // one beyond the words once past the tail
+  logic [COUNT_BITS-1:0]   scanned [WALKERS][BANKS];                  // may run past the pool's words, see SCOUT
+  logic [WALKERS-1:0]      scouting;                                  // walker that holds the scout
+  logic [ADDRESS_BITS-1:0] scout_address [BANKS];                     // same-bank successor of the newest scouted word
+  logic [BANKS-1:0]        scout_valid;
+  logic [BANKS-1:0]        scout_flight;                              // scout fetch last cycle, word at the macro output
+  logic [ADDRESS_BITS-1:0] scan_position [WALKERS];                   // next word to scan in the scan's bank
+  logic [WALKERS-1:0]      scan_at_tail;
   logic [BANKS-1:0]        in_flight [WALKERS];                       // fetched last cycle, word at the macro output
   logic [ADDRESS_BITS-1:0] in_flight_address [WALKERS][BANKS];
   logic [WALKERS-1:0]      scan_next;
@@ -361,7 +367,8 @@ module qm_queue_store
         end
       end
       for (int b = 0; b < BANKS; b++) begin
-        if (switches[w][b] && ahead[w][b] > ahead[w][1-b] && scanned[w][1-b] <= buffer_count[w][1-b]) begin
+        if (switches[w][b] && ahead[w][b] > ahead[w][1-b]
+            && (scanned[w][1-b] <= buffer_count[w][1-b] || (scouting[w] && scout_valid[1-b]))) begin
           due[w][b] = 1'b0;
         end
       end
@@ -378,6 +385,11 @@ module qm_queue_store
   logic [ADDRESS_BITS-1:0] fetch_address [WALKERS][BANKS];
   logic [BANKS-1:0]        bank_fetch;
   logic [ADDRESS_BITS-1:0] bank_fetch_address [BANKS];
+  logic [WALKERS-1:0]      scout_wanted;
+  logic [WALKERS-1:0]      scout;
+  logic                    scout_bank;
+  logic [ADDRESS_BITS-1:0] scout_fetch_address;
+  logic [BANKS-1:0]        bank_scout;
 
   // Drain the lowest deferred word of each bank. A walker does not fetch in a bank that holds a
   // deferred word of its queue, so a fetched word never needs the buffer.
@@ -422,6 +434,39 @@ module qm_queue_store
     end
   end
 
+  // SCOUT
+  // A standard queue's scan goes on beyond a full pool: the walker fetches the next unscanned word
+  // of the scan's bank into the scan alone, and the pool takes the word again later as a scanned
+  // one. This gives a backlogged standard queue the descriptors of several packets ahead, so that
+  // it keeps requests outstanding while it waits for a grant. A scout fetch takes a link macro only
+  // in a cycle that nothing else wants, and waits for its word before the next one, so that the
+  // macro output stays off the address path.
+  // One walker at a time holds the scout and its positions beyond the pool, because backlogs that
+  // outgrow their pools at once in one port are rare and a scout per walker does not fit the area.
+  // A walker takes the scout with its first scout fetch, which starts from the pool's newest word,
+  // and gives it up once its scan is back within the pool in both banks.
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      logic bank;
+      bank = scan_bank[w];
+      scout_wanted[w] = walking[w] && walk_group[w] == '0 && queue_missing[w] && !queue_full[w]
+                     && (scouting == '0 || scouting[w]) && scout_flight == '0
+                     && scanned[w][bank] != '0 && scanned[w][bank] != '1
+                     && (scanned[w][bank] == buffer_count[w][bank] ? !in_flight[w][bank]
+                         : scanned[w][bank] > buffer_count[w][bank] && scouting[w] && scout_valid[bank])
+                     && !held_back[w][bank] && !sub_empty[w][bank] && !scan_at_tail[w];
+    end
+    scout = scout_wanted & ~(scout_wanted - 1'b1);
+    scout_bank = 1'b0;
+    scout_fetch_address = '0;
+    for (int w = 0; w < WALKERS; w++) begin
+      if (scout[w]) begin
+        scout_bank = scan_bank[w];
+        scout_fetch_address = scan_position[w];
+      end
+    end
+  end
+
   // Apart from the fetch wishes, which the deferral reads, so that no block feeds back into itself
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -441,6 +486,8 @@ module qm_queue_store
           bank_fetch_address[b] = fetch_address[w][b];
         end
       end
+      bank_scout[b] = scout_wanted != '0 && scout_bank == 1'(b) && fetch_wanted[b] == '0 && !defer_pending[b]
+                   && !link_read[b] && !link_write[b];
     end
   end
 
@@ -498,15 +545,19 @@ module qm_queue_store
       flit_enable[b] = bank_read[b] | bank_write[b];
       flit_write[b] = bank_write[b];
       flit_address[b] = bank_read[b] ? read_address : reserve_address[b];
-      link_enable[b] = link_read[b] | link_store[b] | bank_fetch[b];
+      link_enable[b] = link_read[b] | link_store[b] | bank_fetch[b] | bank_scout[b];
+      // A drain or a scout comes last, and the choice between their addresses reads the deferral
+      // alone, to keep the fetch wishes off this select.
       if (link_read[b]) begin
         link_address[b] = read_address;
       end else if (link_write[b]) begin
         link_address[b] = tail[write_queue][b];
       end else if (bank_fetch[b]) begin
         link_address[b] = bank_fetch_address[b];
-      end else begin
+      end else if (defer_pending[b]) begin
         link_address[b] = defer_address[drain_slot[b]];
+      end else begin
+        link_address[b] = scout_fetch_address;
       end
       if (last_bank[write_queue] == 1'(b)) begin
         desc_valid = write_head;
@@ -636,7 +687,7 @@ module qm_queue_store
       prev_subtail <= read_subtail;
       prev_hold <= read_hold;
       prev_egress <= packet_egress;
-      prev_unscanned <= !(buffered_read && read_scanned);
+      prev_unscanned <= !read_scanned;
       prev_buffered <= buffered_read;
       prev_entry <= read_word;
       prev_walked_vc <= read_walked_vc;
@@ -809,6 +860,7 @@ module qm_queue_store
   logic [WALKERS-1:0]      scan_start;
   logic [LINK_BITS-1:0]    scan_word [WALKERS];
   logic [WALKERS-1:0]      scan_arriving;
+  logic [WALKERS-1:0]      scout_arriving;
   logic [WALKERS-1:0]      scan_step;
   logic [WALKERS-1:0]      scan_push;
   logic [WALKERS-1:0]      leave;
@@ -831,7 +883,11 @@ module qm_queue_store
                       && scanned[w][scan_bank[w]] == buffer_count[w][scan_bank[w]]
                       && (COUNT_BITS+1)'(pool_count[w]) + (COUNT_BITS+1)'(in_flight[w][0]) + (COUNT_BITS+1)'(in_flight[w][1])
                          <= (COUNT_BITS+1)'(POOL_DEPTH);
-      if (scan_arriving[w]) begin
+      // The scouted word is still the next to scan unless the reads have passed every scanned word of
+      // its bank, when a read may take it in this cycle.
+      scout_arriving[w] = scouting[w] && scout_flight[scan_bank[w]] && scanned[w][scan_bank[w]] != '0
+                       && scanned[w][scan_bank[w]] >= buffer_count[w][scan_bank[w]];
+      if (scan_arriving[w] || scout_arriving[w]) begin
         scan_word[w] = link_rdata[scan_bank[w]];
       end else begin
         scan_word[w] = unpack_word(pool[w][pool_index(32'(scan_bank[w]), scanned[w][scan_bank[w]])][WORD_BITS-1:0],
@@ -839,7 +895,7 @@ module qm_queue_store
       end
       scan_step[w] = walking[w]
                   && !leave[w]
-                  && (unscanned_found[w][scan_bank[w]] || scan_arriving[w])
+                  && (unscanned_found[w][scan_bank[w]] || scan_arriving[w] || scout_arriving[w])
                   && !(read_refill && prev_queue == walked[w])
                   && !(scan_start[w] && (!readable[walked[w]] || (prev_valid && prev_queue == walked[w])
                                          || (packet_valid && packet_queue == walked[w])))
@@ -859,24 +915,33 @@ module qm_queue_store
   // written and fetched, and a read of it pushes nothing because its flag is cleared. Without this
   // the scan stood at the tail until the reads reached it, and a backlog whose alternating part
   // ends there lost the scan's lead for the loop time.
+  // A scout's position stands for the pool's newest word once the scan is past the pool. A scan
+  // whose count is at its limit waits, because counting the tail would wrap it.
   always_comb begin
     held_clear = '0;
     for (int w = 0; w < WALKERS; w++) begin
       logic                    bank;
       logic [QUEUE_BITS-1:0]   queue;
-      logic [ADDRESS_BITS-1:0] position;
       logic                    head_stale;
       bank = scan_bank[w];
       queue = walked[w];
-      position = buffer_count[w][bank] != '0 ? last_next[w][bank] : head[queue][bank];
+      if (scanned[w][bank] > buffer_count[w][bank]) begin
+        scan_position[w] = scout_address[bank];
+      end else begin
+        scan_position[w] = buffer_count[w][bank] != '0 ? last_next[w][bank] : head[queue][bank];
+      end
+      scan_at_tail[w] = scan_position[w] == tail[queue][bank];
       head_stale = buffer_count[w][bank] == '0 && prev_valid && prev_queue == queue && prev_bank == bank;
       held_push[w] = walking[w]
                   && !unscanned_found[w][bank]
                   && !in_flight[w][bank]
+                  && !(scouting[w] && scout_flight[bank])
+                  && (scanned[w][bank] <= buffer_count[w][bank] || (scouting[w] && scout_valid[bank]))
+                  && scanned[w][bank] != '1
                   && !sub_empty[queue][bank]
                   && last_bank[queue] != bank
                   && next_desc_missing[queue]
-                  && position == tail[queue][bank]
+                  && scan_at_tail[w]
                   && !head_stale
                   && !(read_refill && prev_queue == queue)
                   && !(scan_start[w] && (!readable[queue] || (prev_valid && prev_queue == queue)
@@ -1031,6 +1096,35 @@ module qm_queue_store
     end
   end
 
+  // SCOUT STATE
+  // A walker that takes the scout clears the positions of the one before.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scouting <= '0;
+      scout_valid <= '0;
+      scout_flight <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        scout_address[b] <= '0;
+      end
+    end else begin
+      scout_flight <= bank_scout;
+      if (bank_scout != '0 && (scout & scouting) == '0) begin
+        scout_valid <= '0;
+      end
+      for (int w = 0; w < WALKERS; w++) begin
+        if (scout_arriving[w] && scan_step[w]) begin
+          scout_valid[scan_bank[w]] <= 1'b1;
+          scout_address[scan_bank[w]] <= link_rdata[scan_bank[w]][ADDRESS_BITS-1:0];
+        end else if (scouting[w] && held_push[w]) begin
+          scout_valid[scan_bank[w]] <= 1'b0;
+        end
+        scouting[w] <= (bank_scout != '0 && scout[w])
+                    || (scouting[w] && (scout_flight != '0 || scanned[w][0] > buffer_count[w][0]
+                                        || scanned[w][1] > buffer_count[w][1]));
+      end
+    end
+  end
+
   // OUTPUT REGISTER
   logic output_clk;
 
@@ -1101,7 +1195,7 @@ module qm_queue_store
 
       // one access per link macro, and a buffered word is the word of the flit read
       for (int b = 0; b < BANKS; b++) begin
-        assert (32'(link_read[b]) + 32'(link_store[b]) + 32'(bank_fetch[b]) <= 1)
+        assert (32'(link_read[b]) + 32'(link_store[b]) + 32'(bank_fetch[b]) + 32'(bank_scout[b]) <= 1)
           else $error("bank %0d: link macro taken twice in one cycle", b);
         assert ($countones(fetch[b]) <= 1);
         for (int w = 0; w < WALKERS; w++) begin
@@ -1116,12 +1210,13 @@ module qm_queue_store
                       && pool[w][k][ENTRY_BITS-1 -: ADDRESS_BITS] == link_address[b]))
               else $error("bank %0d: link word %0d written while prefetched", b, link_address[b]);
           end
-          assert (scanned[w][b] <= buffer_count[w][b] + 1);
+          assert (scanned[w][b] <= buffer_count[w][b] + 1 || scouting[w]);
           // a bank leaves the other at least one entry
           assert (32'(buffer_count[w][b]) + 32'(in_flight[w][b]) < POOL_DEPTH)
             else $error("walker %0d: bank %0d holds %0d words", w, b, buffer_count[w][b]);
         end
       end
+      assert ($onehot0(scouting));
       for (int w = 0; w < WALKERS; w++) begin
         // an isolation queue serves one VC, which its buffered words leave out
         assert (!walking[w] || sub_empty[walked[w]] == '1 || flags[walked[w]][last_bank[walked[w]]][3:2] == walked_vc[w])
