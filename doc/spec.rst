@@ -443,7 +443,9 @@ Descriptors and requests
 
 A packet's descriptor is its egress port, VC and length. Each standard queue
 has a descriptor FIFO of four entries in flops, each isolation queue one of
-two, and every queue has a count of missing descriptors. A descriptor that
+two, and every queue has a count of missing descriptors. A FIFO entry leaves
+out the VC, which is the queue's own (the standard queue's number, or the VC
+that an isolation queue takes at its allocation). A descriptor that
 does not fit is found again by the queue's walker, so the FIFO only has to
 carry the requests of the first cycles after a pause, until the scan leads.
 

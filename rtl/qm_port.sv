@@ -268,6 +268,7 @@ module qm_port
     .queue_missing   (queue_missing),
     .queue_full      (queue_full),
     .queue_hold      (queue_hold),
+    .queue_vc        (entry_vc),
     .queue_unrequested (queue_unrequested),
     .queue_request   (queue_request),
     .front_valid     (front_valid),

@@ -34,6 +34,7 @@ module qm_port_request
 
   // ELIGIBILITY
   input  logic [QUEUES-1:0]                  queue_hold,        // waiting for a marker or in Xoff
+  input  logic [ISO_QUEUES*VC_BITS-1:0]      queue_vc,          // VC of each isolation queue
   output logic [QUEUES*UNREQUESTED_BITS-1:0] queue_unrequested, // heads selected up to the previous cycle and not yet requested
   output logic [QUEUES-1:0]                  queue_request,     // the front packet is requested in this cycle
   output logic [VCS-1:0]                     front_valid,       // standard queues, for detection
@@ -441,18 +442,29 @@ module qm_port_request
   end
 
   // Standard queues take the backlog of a blocked head, so their FIFOs are deeper.
+  // An entry leaves out the VC, because a queue holds one VC: a standard queue's number, or the VC
+  // that an isolation queue takes at its allocation and keeps until its release.
+  localparam int ENTRY_DESC_BITS = HOP_BITS + LENGTH_BITS;
+
   for (genvar q = 0; q < QUEUES; q++) begin : g_fifo
     localparam int DEPTH = q < VCS ? STANDARD_DEPTH : ISO_DEPTH;
     localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-    logic [DESC_BITS-1:0]  entry [DEPTH];     // entry 0 is the front
-    logic [COUNT_BITS-1:0] count;
-    logic                  push;
-    logic [DESC_BITS-1:0]  pushed;
+    logic [ENTRY_DESC_BITS-1:0] entry [DEPTH];     // entry 0 is the front
+    logic [COUNT_BITS-1:0]      count;
+    logic                       push;
+    logic [DESC_BITS-1:0]       pushed;
+    logic [VC_BITS-1:0]         vc;
+
+    if (q < VCS) begin : g_standard_vc
+      assign vc = VC_BITS'(q);
+    end else begin : g_iso_vc
+      assign vc = queue_vc[(q-VCS)*VC_BITS +: VC_BITS];
+    end
 
     assign push = push_lookup[q] || push_refill[q];
     assign pushed = push_lookup[q] ? select_desc : refill_desc[q*DESC_BITS +: DESC_BITS];
-    assign front[q] = entry[0];
+    assign front[q] = {entry[0][LENGTH_BITS +: HOP_BITS], vc, entry[0][0 +: LENGTH_BITS]};
     assign fifo_filled[q] = count != '0;
     assign fifo_full[q] = count == COUNT_BITS'(DEPTH);
     assign queue_unrequested[q*UNREQUESTED_BITS +: UNREQUESTED_BITS] = UNREQUESTED_BITS'(missing[q]) + UNREQUESTED_BITS'(count);
@@ -469,18 +481,28 @@ module qm_port_request
         for (int k = 0; k < DEPTH; k++) begin
           if (pop[q]) begin
             if (push && count == COUNT_BITS'(k + 1)) begin
-              entry[k] <= pushed;
+              entry[k] <= {pushed[DESC_BITS-1 -: HOP_BITS], pushed[0 +: LENGTH_BITS]};
             end else if (k < DEPTH - 1) begin
               entry[k] <= entry[(k + 1) % DEPTH];
             end
           end else if (push && count == COUNT_BITS'(k)) begin
-            entry[k] <= pushed;
+            entry[k] <= {pushed[DESC_BITS-1 -: HOP_BITS], pushed[0 +: LENGTH_BITS]};
           end
         end
         count_kept = count + COUNT_BITS'(push);
         count <= pop[q] ? count_kept - 1'b1 : count_kept;
       end
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (rst_n && push) begin
+        assert (pushed[LENGTH_BITS +: VC_BITS] == vc)
+          else $error("queue %0d: descriptor of vc %0d pushed into a queue of vc %0d", q,
+                      pushed[LENGTH_BITS +: VC_BITS], vc);
+      end
+    end
+`endif
   end
 
   // REQUEST STATE
