@@ -1078,6 +1078,12 @@ The bench list gives these figures on the RTL and bench of commit 0d9d312:
      - 6,000 cycles after 2,500 of settling
      - 97.99% for the worst cold flow
 
+On the RTL and bench of commit aa0f94a, every cold flow of the 180 draws of
+``hot_spot_drawn`` (twelve draws at each seed from 1 to 15) keeps at least
+96.67% of its offered rate, 99.21% on average, where commit 4816052 left 8
+draws below 95% (83.13% lowest). The bench list runs ``hot_spot_drawn`` at
+seed 7, at which commit 4816052 fails with 91.98% and aa0f94a gives 98.92%.
+
 After the credit pause of ``stall_backlog`` the first flit leaves 15 to 25
 cycles after the downstream starts to return credits, one per cycle and VC,
 because a packet is granted only with credits for all its flits and then

@@ -949,7 +949,7 @@ and in a shared run, so each run is a case of its own.
        ``queue_turns``
    * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
      - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
-   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset,hot_spot_cold,credit_steps,hot_spot_drawn``
+   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset,hot_spot_cold,credit_steps,hot_spot_drawn +seed=7``
      - ``registers``, ``reg_inflight_reset``, ``iso_refill``,
        ``full_resume``, ``root_tokens``, ``output_credits``, ``peer_ways``,
        ``reg_read_core_reset``, ``hot_spot_cold``, ``credit_steps``,
