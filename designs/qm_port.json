@@ -52,7 +52,7 @@
     "plusargs": [
       "+test=workload",
       "+test=output_contention,handover_gap,paused_handover,spaced_grants,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder,lapsed_turn,ended_turn,single_offer,granted_elsewhere",
-      "+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain,stall_write_bank",
+      "+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain,stall_write_bank,stall_two_runs",
       "+test=order,walker_drain,walker_scan,output_sharing,walker_join,walker_yield,walker_race +seed=1",
       "+test=churn,marker_vc3,marker_other_output,workload,stall_one_bank +seed=2 +one_bank_flits=64",
       "+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation,iso_renumber,detect_reserve,detect_turns +seed=3",

@@ -404,6 +404,31 @@ Tests and runs
        and 91.80% (seed 1, alone and in the stall run).
      -
      - ``stall_write_bank_rate_pct``
+   * - ``stall_two_runs``
+     - The rule of the interface note ("Latency and throughput", after a
+       stall) for a backlog that lies as a run in one bank followed by a
+       run in the other. ``INPUT_THRESHOLD`` of every port and
+       ``OUTPUT_THRESHOLD`` are written to 1023, so that only standard
+       queues are used, and outputs 0 to 3 lose their credits in a
+       downstream reset and get none back. Link 0 loads 112 one-flit VC1
+       packets toward output 1, which then gets its credits. From its first
+       flit out, link 0 sends one-flit packets every other cycle,
+       alternately on VC0 toward output 0 and on VC3 toward output 3, 8 to
+       26 of each (drawn per round), so that all of them meet the same read
+       bank. Once VC1 has left, output 3 gets its credits, and link 0 sends
+       as many one-flit VC0 packets at full rate as output 3 has VC3
+       packets to read. The first of them goes seven cycles before output
+       3's first flit is due, which is as many cycles after its credits as
+       output 1's first flit was, so that the run meets the VC3 reads.
+       Link 0 then runs at full rate on VC2 and VC3 toward held output 2,
+       output 3 is reset again, and eight cycles later output 0 gets its
+       credits. Output 0 must send the VC0 backlog at 99.9% of one flit per
+       cycle from its first flit to its last. Four rounds, each from its
+       own power-up. On the RTL of 4816052 it fails in every round, at
+       81.82% to 88.24% in the stall run (seed 1) and at 74.36% to 93.94%
+       alone at seeds 1 to 8 (see "Open miss: a backlog in two bank runs").
+     -
+     - ``stall_two_runs_rate_pct``
    * - ``walker_drain``
      - Twelve rounds with isolation off. VC1 holds 40 and VC0 16 one-flit
        packets toward outputs 1 and 0, which are then released together.
@@ -919,9 +944,9 @@ and in a shared run, so each run is a case of its own.
        ``open_ways``, ``contention_holder``, ``output_shares``,
        ``single_handover``, ``sparse_holder``, ``lapsed_turn``,
        ``ended_turn``, ``single_offer``, ``granted_elsewhere``
-   * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain,stall_write_bank``
+   * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain,stall_write_bank,stall_two_runs``
      - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``,
-       ``full_port_drain``, ``stall_write_bank``
+       ``full_port_drain``, ``stall_write_bank``, ``stall_two_runs``
    * - ``+test=order,walker_drain,walker_scan,output_sharing,walker_join,walker_yield,walker_race +seed=1``
      - ``order``, ``walker_drain``, ``walker_scan``, ``output_sharing``,
        ``walker_join``, ``walker_yield``, ``walker_race``
@@ -1019,6 +1044,12 @@ phase as its figure, and each phase must meet the limit on its own.
      - 99.9% in every phase
    * - ``stall_write_bank_rate_pct``
      - 56, 64, 80 and 112 one-flit VC0 packets, each from its own power-up
+     - output 0 from its first flit after the pause to the last of the
+       backlog
+     - 99.9% in every round
+   * - ``stall_two_runs_rate_pct``
+     - 16 to 52 one-flit VC0 packets in a run in each bank, four rounds,
+       each from its own power-up
      - output 0 from its first flit after the pause to the last of the
        backlog
      - 99.9% in every round
@@ -1150,7 +1181,10 @@ Bench list
 
 Every run of the list passes on the RTL of 0d9d312 with the bench of
 425ca96, run with ``tools/run_bench.sh``, and no run printed an assertion
-error. The runs took 4 to 14 s each, four at a time.
+error. The runs took 4 to 14 s each, four at a time. The figures below are
+those of that bench. On the RTL of 4816052 (the same as 0d9d312) the stall
+run now fails in ``stall_two_runs`` alone, with every other test of the
+run at the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -1296,16 +1330,34 @@ timer's hold on a busy link (specification, "Congestion handling") keep
 most hot packets out of the standard queue. A queue whose link stays busy is
 therefore released only when the link has idle cycles.
 
+Open miss: a backlog in two bank runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``stall_two_runs`` fails in every round on the RTL of 4816052. We traced
+seed 1 alone on a scratch copy of the testbench that prints port 0's writes
+and reads. In all four rounds every VC0 flit of the first run went to bank 0
+and every flit of the second run to bank 1, so the test lays the backlog out
+as intended. Output 0 read the bank 0 run at one flit per cycle and then
+paused for two cycles after every four reads of the bank 1 run (27 flits in
+33 cycles in round 0). The specification ("Link walkers") expects this:
+during the first run the second bank's link macro serves only the link
+writes, and the deferral buffer gives the walker two words of that bank at
+most, so the walker has no lead when the reads reach the second run.
+
 Weaknesses
 ~~~~~~~~~~
 
 * ``stall_write_bank`` passes with five words of lead in the single-bank
   part of its backlog, one more than the level at which a read is missed in
-  every seven cycles. A backlog laid out as a run in one bank followed by a
-  run in the other cannot keep one flit per cycle (specification, "Link
-  walkers"). Which layout a round gets depends on how the VC1 backlog splits
-  between its queues, so a timing change elsewhere can bring that layout into
-  the bench.
+  every seven cycles. Which layout a round gets depends on how the VC1
+  backlog splits between its queues. ``stall_two_runs`` sets up the layout
+  of a run in each bank on purpose.
+* ``stall_two_runs`` places its second run by timing at the pins. The
+  seven cycles of lead come from the port's pipeline (two cycles from the
+  link to the write and five from the read to the tile output, as traced on
+  4816052), and the due cycle of output 3's first flit from output 1's
+  latency in the same round. A change of either moves the edge of the second
+  run by a flit or more, and no check at the pins would notice it.
 * ``granted_elsewhere`` keeps one idle cycle at seed 3, after a turn ends,
   when the only port with a packet for output 2 takes a long packet for
   output 0 in the same cycle.
@@ -1550,6 +1602,10 @@ means a copy in the build folder, never committed.
        With the counts also set to zero at time zero, it fails with 8
        errors: each port reads 3 allocations with 12 flits per VC, and
        still 3 with 20 on VC0
+   * - ``stall_two_runs``
+     - the RTL of 4816052, with a backlog laid out as a run in each bank
+     - fails in every round at seeds 1 to 8 alone (74.36% to 93.94%) and
+       in the stall run (81.82% to 88.24%)
    * - chain trace of ``scripts/check_floorplan.py``
      - the port's placed DEF of run 24 with the link into
        ``u_table.notify_valid_q`` cut (its ``SI`` taken off the net)

@@ -3501,6 +3501,133 @@ module qm_tile_tb;
     $display("FIGURE stall_write_bank_rate_pct %0.2f", lowest);
   endtask
 
+  // BACKLOG AS A RUN IN EACH BANK
+  // Thresholds at 1023 keep every flit in the standard queues, and outputs 0
+  // to 3 lose their credits in a downstream reset and get none back. While
+  // output 1 reads 112 one-flit VC1 packets, link 0 sends one-flit VC0 and
+  // VC3 packets every other cycle, which all meet the same read bank and
+  // land in the other one. Output 3 then reads its VC3 packets from that bank
+  // while link 0 sends VC0 at full rate, so the rest of the VC0 backlog lands
+  // in the other bank. Link 0 goes on at full rate on VC2 and VC3 toward
+  // held output 2, output 3 is reset again, and eight cycles later output 0
+  // must send its backlog at one flit per cycle. Four rounds, each from its
+  // own power-up with its own counts of VC0 and VC3 packets.
+  task automatic test_stall_two_runs();
+    qm_packet loaded[$];
+    qm_packet first_run[$];
+    qm_packet spread[$];
+    qm_packet backlog[$];
+    qm_packet packet;
+    int vc0_count;
+    int vc3_count;
+    int latency;
+    longint released;
+    longint first;
+    real rate;
+    real lowest;
+    string what;
+    watchdog_cycles = 40000;
+    lowest = 100.0;
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0)
+        restart_bench();
+      loaded.delete();
+      first_run.delete();
+      spread.delete();
+      backlog.delete();
+      vc0_count = random_range(8, 26);
+      vc3_count = random_range(8, 26);
+      what = $sformatf("round %0d, %0d VC0 and %0d VC3 packets", round, vc0_count, vc3_count);
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      power_up();
+      for (int p = 0; p < 4; p++)
+        reg_write_value(port_register(p, 1), 1023);
+      reg_write_value(central_register(1), 1023);
+      for (int o = 0; o < 4; o++) begin
+        hold_output(o, 1);
+        downstream_on[o] = 0;
+      end
+      wait_cycles(10);
+      for (int o = 0; o < 4; o++)
+        downstream_on[o] = 1;
+      wait_cycles(10);
+
+      // first run, every other cycle beside the VC1 read
+      for (int i = 0; i < ALLOTMENT; i++)
+        loaded.push_back(send_routed(0, 1, 1, 19, 0, 0));
+      wait_sent(loaded, 400, {what, ": VC1 backlog toward output 1"});
+      wait_cycles(50);
+      released = cycle;
+      hold_output(1, 0);
+      wait_output_flit(1, 200, {what, ": VC1 backlog"});
+      latency = int'(cycle - released);
+      for (int i = 0; i < (vc0_count > vc3_count ? vc0_count : vc3_count); i++) begin
+        if (i < vc0_count) begin
+          packet = make_routed(0, 0, 1, 5, i % 2, 0);
+          raw_packet(0, packet, 1);
+          backlog.push_back(packet);
+          first_run.push_back(packet);
+        end
+        if (i < vc3_count) begin
+          packet = make_routed(0, 3, 1, 53, i % 2, 0);
+          raw_packet(0, packet, 1);
+          spread.push_back(packet);
+          first_run.push_back(packet);
+        end
+      end
+      wait_sent(first_run, 400, {what, ": VC0 and VC3 every other cycle"});
+      wait_delivered(loaded, 400, {what, ": VC1 backlog"});
+
+      // Second run, at full rate while output 3 reads VC3. Output 3's first
+      // flit is due as many cycles after its credits as output 1's was. The
+      // run's first flit goes on the link seven cycles before that, the two
+      // cycles from the link to the write and the five from the read to the
+      // tile output, so that every flit of the run meets a VC3 read. A raw
+      // flit goes on the falling edge after it is queued, one cycle later.
+      released = cycle;
+      hold_output(3, 0);
+      wait_cycles(latency - 8);
+      for (int i = 0; i < vc3_count; i++) begin
+        packet = make_routed(0, 0, 1, 5, i % 2, 0);
+        raw_packet(0, packet, 0);
+        backlog.push_back(packet);
+      end
+
+      // link at full rate on VC2 and VC3 toward held output 2 right behind it
+      for (int v = 2; v < 4; v++) begin
+        stream_backlog[0][v] = 4;
+        stream_output[0][v] = 2;
+        stream_vc_mask[0][v] = 1 << v;
+        stream_min_length[0][v] = 1;
+        stream_max_length[0][v] = 1;
+      end
+      wait_output_flit(3, 200, {what, ": VC3 packets"});
+      note($sformatf("%s: first flit %0d cycles after the credits' return on output 1 and %0d on output 3", what,
+                     latency, cycle - released));
+      wait_delivered(spread, 200, {what, ": VC3 packets"});
+      hold_output(3, 1);
+      downstream_on[3] = 0;
+      wait_cycles(8);
+      downstream_on[3] = 1;
+      hold_output(0, 0);
+      backlog_rate(0, backlog.size(), 3000, rate, first);
+      note($sformatf("%s: output 0 at %0.2f%% for %0d VC0 flits from cycle %0d", what, rate, backlog.size(), first));
+      if (rate < lowest)
+        lowest = rate;
+      if (rate < 99.9)
+        fail($sformatf("%s: output 0 at %0.2f%% of one flit per cycle for a backlog in two runs", what, rate));
+      clear_streams();
+      discard_unsent();
+      hold_output(2, 0);
+      hold_output(3, 0);
+      drain();
+      check_counters();
+    end
+    $display("FIGURE stall_two_runs_rate_pct %0.2f", lowest);
+  endtask
+
   // DR-21: VC0 and VC1 backlogs read interleaved. More VC0 heads arrive
   // while VC0 is read, one every one to three cycles with a VC1 head after
   // every third, so the VC0 FIFO fills again and its walker starts in the
@@ -6992,6 +7119,7 @@ module qm_tile_tb;
       "stall_isolated": test_stall_isolated();
       "stall_one_bank": test_stall_one_bank();
       "stall_write_bank": test_stall_write_bank();
+      "stall_two_runs": test_stall_two_runs();
       "walker_drain": test_walker_drain();
       "walker_scan": test_walker_scan();
       "iso_refill": test_iso_refill();
