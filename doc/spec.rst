@@ -300,20 +300,23 @@ the other leaves free. A read takes the oldest word of its bank, and the
 bank's other words move one entry toward its end of the pool. A walker
 fetches in a bank while its stored words and its fetches in flight number
 fewer than ``POOL_DEPTH``, and those of that bank fewer than
-``POOL_DEPTH`` - 1. A full pool of the queue at the head of the read list
-still fetches when the read takes one of its words in that cycle. The other
-bank thus always finds an entry for its next
-word, which a backlog that lay in one bank needs when its last flits
-alternate between banks. The counts are taken from registers, because the
+``POOL_DEPTH`` - 3. The three entries that one bank leaves free are for the
+words of the other bank that the scan needs when the reads come to it (see
+below). A full pool or a full bank of the queue at the head of the read list
+still fetches when the read takes one of its words in that cycle. For a bank
+this is known when only that bank holds scanned words, because the scanned
+words start at the read position. Without it a backlog's first read takes a
+word that is not fetched again, and the pool keeps that lower level under a
+full-rate read. The counts are taken from registers, because the
 fetch decision lies on the path from the macro output to the macro address. Two words can
 therefore arrive for the last free entry. The word of the bank that holds
 fewer words is kept, and the other is dropped and fetched again. No fetch is
 made in that cycle, because the count already includes both words.
 
 A walker fetches a bank ahead only while that bank's words are due in queue
-order. A bank is due when the scan stands in it, when it holds no unscanned
-word, or when the other bank holds no word or a word whose successor lies in
-this bank. A bank that holds a word whose successor lies in the other bank
+order. A bank is due when the scan stands in it, when it holds fewer than
+three unscanned words, or when the other bank holds no word or a word whose
+successor lies in this bank. A bank that holds a word whose successor lies in the other bank
 keeps no more unscanned words than the other. Without these limits a credit
 pause fills the pool with the first words of a bank that the reads reach only
 after a long run in the other bank, and the scan's lead is short when that run
@@ -334,7 +337,7 @@ so the first two never meet in one bank.
 
 The walker of the queue at the head of the read list can take the write's
 macro as well. When it wants to fetch in the write bank, the write's link word
-is deferred into a buffer of ``DEFER_DEPTH`` (2) entries, each holding the
+is deferred into a buffer of ``DEFER_DEPTH`` (3) entries, each holding the
 bank, address, queue and link word, and the walker fetches. The buffer must
 have a free entry, and a queue never defers its own link word. A deferred
 word is written in a later cycle in which its macro has no read, no write and
@@ -409,12 +412,18 @@ macros have no access to spare, because every flit read needs its word once
 and every flit written with a predecessor in its bank needs one write. The
 pool's level can therefore only grow in cycles without a read or without a
 link write, so a walker keeps about the lead that it has built when the
-reads start. In ``stall_write_bank`` the single-bank part of the backlog runs
-with five words ahead, one more than the level at which a read is missed in
-every seven cycles. A backlog laid out as a run in one bank followed by a run
-in the other cannot keep one flit per cycle with this pool, because during the
-first run the second bank's link macro serves only the link writes, and the
-deferral buffer gives the walker two words of that bank at most.
+reads start. A run in one bank keeps one flit per cycle with four scanned
+words and one in flight, which the cap of five words per bank leaves it.
+
+A backlog laid out as a run in one bank followed by a run in the other needs
+the same lead in the second bank when the reads reach it. During the first
+run the second bank's link macro serves only the link writes of a full-rate
+link, so the walker gets words of that bank in two ways only. Up to three are
+fetched before the run, into the entries that the first bank leaves free, and
+one more comes with each deferred write once the scan has passed the first
+bank's tail. The buffer's third entry covers a deferred word that is still
+waiting for its macro when the run starts, as in ``stall_write_bank`` when its
+backlog ends in such a pair of runs.
 
 A word is never rewritten while it is in the pool, because it is written
 once, when the next flit of its bank lands or when its deferred write leaves
@@ -467,9 +476,9 @@ the one being read has been requested.
 
 The request loop, from the push of a descriptor through the request register,
 the central partition's capture and grant and the port's grant register to the
-read, takes about six cycles. Under a full-rate read a walker holds seven
-words ahead of the reads, one of them in flight, whether they lie in one bank
-or in both. This covers the loop for one-flit packets. Longer packets need
+read, takes about six cycles. Under a full-rate read a walker holds at least
+five words ahead of the reads, one of them in flight. This covers the loop for
+one-flit packets. Longer packets need
 fewer descriptors per flit. A backlog that builds up behind a credit pause
 fills the pool during the pause. One that builds up while the queue is read
 fills it in the cycles in which the queue is not read.

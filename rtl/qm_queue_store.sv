@@ -7,7 +7,7 @@ module qm_queue_store
   parameter int QUEUE_BITS = $clog2(QUEUES),
   parameter int DESC_BITS = HOP_BITS + VC_BITS + LENGTH_BITS,
   parameter int POOL_DEPTH = 8,
-  parameter int DEFER_DEPTH = 2
+  parameter int DEFER_DEPTH = 3
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -67,6 +67,7 @@ module qm_queue_store
   localparam int ENTRY_BITS = WORD_BITS + ADDRESS_BITS;
   localparam int COUNT_BITS = $clog2(POOL_DEPTH + 1);
   localparam int POOL_BITS = $clog2(POOL_DEPTH);
+  localparam int BANK_RESERVE = 3;                           // pool entries a bank leaves to the other
   localparam int WALKERS = VCS;
   localparam int GROUPS = QUEUES / VCS;                      // queues a walker can follow
   localparam int GROUP_BITS = $clog2(GROUPS);
@@ -307,37 +308,45 @@ module qm_queue_store
   // serve the walker of the queue being read first so that it keeps its lead. A walker stops at the
   // tail of its sub-list, whose word is still in registers.
   // Both banks share a walker's pool. A bank may fetch while a word is free and it holds fewer than
-  // all but one, so that the other bank's next word still finds an entry when a backlog that lay in
-  // one bank comes to alternate. The room is taken from registers alone, because the fetch decision
-  // is on the path from the macro output to the macro address. Two words can therefore arrive for
-  // the last free entry, and the pool update keeps the one of the bank with fewer words. The other is
-  // fetched again.
-  // A full pool of the queue at the head of the read list still fetches when the read surely takes
-  // one of its words this cycle. Without this the pool drops to seven words under a full-rate read
-  // and spends the deferral buffer to fill up again.
-  logic [BANKS-1:0] room [WALKERS];
+  // POOL_DEPTH - BANK_RESERVE, so that the other bank can hold the words that the scan needs when the
+  // reads come to it. A backlog read as a run in one bank and then a run in the other needs them,
+  // because during the first run the other bank's link macro serves only the link writes of a
+  // full-rate link. The room is taken from registers alone, because the fetch decision is on the path
+  // from the macro output to the macro address. Two words can therefore arrive for the last free
+  // entry, and the pool update keeps the one of the bank with fewer words. The other is fetched again.
+  // A full pool or bank of the queue at the head of the read list still fetches when the read surely
+  // takes one of its words this cycle. Without this the pool loses a word at the first read of a
+  // backlog and keeps that level under a full-rate read.
+  logic [BANKS-1:0]   room [WALKERS];
   logic [WALKERS-1:0] room_freed;
+  logic [BANKS-1:0]   bank_freed [WALKERS];
 
   always_comb begin
     for (int w = 0; w < WALKERS; w++) begin
       room_freed[w] = packet_valid && read_walker[w] && buffer_count[w][0] != '0 && buffer_count[w][1] != '0
                    && reserve_valid == '1;
+      // The scanned words start at the read position, so the read is in the only bank that has any.
+      for (int b = 0; b < BANKS; b++) begin
+        bank_freed[w][b] = packet_valid && read_walker[w] && readable[packet_queue] && reserve_valid == '1
+                        && buffer_count[w][b] != '0 && scanned[w][b] != '0 && scanned[w][1-b] == '0;
+      end
       for (int b = 0; b < BANKS; b++) begin
         room[w][b] = (COUNT_BITS+1)'(pool_count[w]) + (COUNT_BITS+1)'(in_flight[w][0]) + (COUNT_BITS+1)'(in_flight[w][1])
-                     < (COUNT_BITS+1)'(POOL_DEPTH) + (COUNT_BITS+1)'(room_freed[w])
-                  && (COUNT_BITS+1)'(buffer_count[w][b]) + (COUNT_BITS+1)'(in_flight[w][b]) < (COUNT_BITS+1)'(POOL_DEPTH - 1);
+                     < (COUNT_BITS+1)'(POOL_DEPTH) + (COUNT_BITS+1)'(room_freed[w] || bank_freed[w] != '0)
+                  && (COUNT_BITS+1)'(buffer_count[w][b]) + (COUNT_BITS+1)'(in_flight[w][b])
+                     < (COUNT_BITS+1)'(POOL_DEPTH - BANK_RESERVE) + (COUNT_BITS+1)'(bank_freed[w][b]);
       end
     end
   end
 
   // FETCH ORDER
   // A bank fetches ahead only while its words are due in queue order: the scan stands in that bank,
-  // the other bank holds no word or one whose successor lies in this bank, or this bank holds no
-  // unscanned word. A bank whose words lead on to the other bank keeps no more unscanned words than
-  // the other. Without these limits a pause fills the pool with words that the reads reach only
-  // after a long run in the other bank, and the scan's lead is short when the run ends. The limit
-  // is lifted once the scan has passed the other bank's tail, because that bank then has no word to
-  // fetch and the words that follow in queue order all lie in this bank.
+  // the other bank holds no word or one whose successor lies in this bank, or this bank holds fewer
+  // than BANK_RESERVE unscanned words. A bank whose words lead on to the other bank keeps no more
+  // unscanned words than the other. Without these limits a pause fills the pool with words that the
+  // reads reach only after a long run in the other bank, and the scan's lead is short when the run
+  // ends. The limit is lifted once the scan has passed the other bank's tail, because that bank then
+  // has no word to fetch and the words that follow in queue order all lie in this bank.
   logic [COUNT_BITS:0]     ahead [WALKERS][BANKS];                // unscanned words, in flight included
   logic [BANKS-1:0]        due [WALKERS];
   logic [BANKS-1:0]        switches [WALKERS];
@@ -350,7 +359,8 @@ module qm_queue_store
           ahead[w][b] = '0;
         end
         switches[w][b] = 1'b0;
-        due[w][b] = scan_bank[w] == 1'(b) || (buffer_count[w][1-b] == '0 && !in_flight[w][1-b]) || ahead[w][b] == '0;
+        due[w][b] = scan_bank[w] == 1'(b) || (buffer_count[w][1-b] == '0 && !in_flight[w][1-b])
+                 || ahead[w][b] < (COUNT_BITS+1)'(BANK_RESERVE);
         for (int k = 0; k < POOL_DEPTH; k++) begin
           if (in_bank[w][1-b][k] && pool[w][k][ADDRESS_BITS] == 1'(b)) begin
             due[w][b] = 1'b1;
