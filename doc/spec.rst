@@ -529,6 +529,10 @@ cells, 6,546 registers and 10,696.2 um2 in synthesis, against 30,413 cells,
 6,462 registers and 10,637.1 um2 without them. On 5d4cffa, a buffer of one
 entry left ``stall_one_bank`` with a 112-flit backlog at 97.2% to 97.4% for
 every packet length, and one of four entries gave the same rates as two.
+On 72d90c5 the bank reserve, the cap lifted by a read's pop and a third
+deferral entry bring the port to 10,664.6 um2, against 10,603.2 um2 at
+4816052. On 4816052 a buffer of four entries alone synthesizes to 10,674.8
+um2, and one of three to 10,630.8 um2.
 
 An isolation queue refills from its reads alone while the walker of its group
 follows another queue. With that walker, its backlog drains at the rate of a
