@@ -194,7 +194,7 @@ module qm_queue_store
   logic [QUEUE_BITS-1:0]   walked [WALKERS];
   logic [VC_BITS-1:0]      walked_vc [WALKERS];
   logic [ENTRY_BITS-1:0]   pool [WALKERS][POOL_DEPTH];                // link word and, for the checks, its address
-  logic [COUNT_BITS-1:0]   buffer_count [WALKERS][BANKS];
+  logic [POOL_BITS-1:0]    buffer_count [WALKERS][BANKS];             // one bank holds fewer than POOL_DEPTH words
   logic [COUNT_BITS-1:0]   scanned [WALKERS][BANKS];                  // may run past the pool's words, see SCOUT
   logic [WALKERS-1:0]      scouting;                                  // walker that holds the scout
   logic [ADDRESS_BITS-1:0] scout_address [BANKS];                     // same-bank successor of the newest scouted word
@@ -1080,7 +1080,7 @@ module qm_queue_store
           pool[w][k] <= pool_next[w][k];
         end
         for (int b = 0; b < BANKS; b++) begin
-          buffer_count[w][b] <= count_next[w][b];
+          buffer_count[w][b] <= POOL_BITS'(count_next[w][b]);
           scanned[w][b] <= scanned_next[w][b];
           in_flight[w][b] <= !leave[w] && fetch[b][w];
           in_flight_address[w][b] <= fetch_address[w][b];
