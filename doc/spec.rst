@@ -329,7 +329,8 @@ when every older word of its bank is scanned, the bank holds older words (so
 no read takes the arriving word in that cycle) and the pool has room for it.
 This gains one word of lead, which a full-rate read could not rebuild.
 
-The scan of a standard queue goes on past a full pool. Its walker then
+The scan of a standard queue goes on past a full pool or a bank at its cap.
+Its walker then
 fetches the next unscanned word of the scan's bank in a cycle in which that
 link macro has no read, write, fetch or deferred write, scans the word at the
 macro output and drops it. The pool fetches the word again later, and it
@@ -548,7 +549,11 @@ every packet length, and one of four entries gave the same rates as two.
 On 72d90c5 the bank reserve, the cap lifted by a read's pop and a third
 deferral entry bring the port to 10,664.6 um2, against 10,603.2 um2 at
 4816052. On 4816052 a buffer of four entries alone synthesizes to 10,674.8
-um2, and one of three to 10,630.8 um2.
+um2, and one of three to 10,630.8 um2. Together with the walker scout and the
+descriptor FIFO entries without the VC, the port synthesizes to 10,651.5 um2
+(commit 95ce7e9). Each bank's word count then takes three bits in place of
+four, because a bank holds fewer than ``POOL_DEPTH`` words, and the port
+synthesizes to 10,581.9 um2 with 6,304 registers (commit 2b98c90).
 
 An isolation queue refills from its reads alone while the walker of its group
 follows another queue. With that walker, its backlog drains at the rate of a
@@ -1096,6 +1101,8 @@ On the RTL and bench of commit aa0f94a, every cold flow of the 180 draws of
 96.67% of its offered rate, 99.21% on average, where commit 4816052 left 8
 draws below 95% (83.13% lowest). The bench list runs ``hot_spot_drawn`` at
 seed 7, at which commit 4816052 fails with 91.98% and aa0f94a gives 98.92%.
+With the second-bank reserve beside the scout (commit 2b98c90), no draw of
+the 180 is below 95% and the lowest is 96.02%.
 
 After the credit pause of ``stall_backlog`` the first flit leaves 15 to 25
 cycles after the downstream starts to return credits, one per cycle and VC,

@@ -1267,6 +1267,29 @@ run now fails in ``stall_two_runs``, the seed 5 run in
 ``full_load_contention`` and the seed 2 run in ``hot_spot_spread``, with
 every other test of those runs at the figures below.
 
+On the RTL and bench of 2b98c90, which holds both mends of the port
+partition, ten of the twelve runs pass. The seed 5 run fails in
+``full_load_contention`` as above, because that mend lies in the central
+partition, and the contention run fails in ``granted_elsewhere`` (99.83%,
+see "Open miss: one idle cycle after a short turn"). Beyond the list, on the
+same commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Result
+   * - ``stall_two_runs`` alone at seeds 1 to 12
+     - 100.00% in every run
+   * - ``stall_write_bank,stall_one_bank`` at seeds 1, 3, 5 and 9, each with
+       ``+one_bank_flits`` of 32, 64 and 112
+     - 100.00% in all twelve runs
+   * - ``make hot-spot-draws`` (180 draws)
+     - none below 95%, 96.02% lowest (seed 15)
+   * - ``hot_spot_spread`` with ``+spread_seed`` of 3, 11, 21, 46 and 77 at
+       seed 2, and alone at seeds 3, 11, 21, 46 and 77
+     - all pass, 98.84% lowest
+
 .. list-table::
    :header-rows: 1
 
@@ -1366,6 +1389,9 @@ not any length of full-rate load at a nearly full port.
 
 Open miss: cold flows drawn per packet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On 2b98c90 no draw is below 95%. The rest of this section holds for the
+RTL of 4816052 and before.
 
 In 8 of the 180 draws above a cold flow keeps less than 95% beside the hot
 spot. Every failing draw that we traced on 974a533 (a scratch copy of the
@@ -1472,7 +1498,8 @@ the worst of those (seed 11, 16 of 56 cycles).
 Open miss: a backlog in two bank runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``stall_two_runs`` fails in every round on the RTL of 4816052. We traced
+``stall_two_runs`` passes on 2b98c90 at seeds 1 to 12. It fails in every
+round on the RTL of 4816052. We traced
 seed 1 alone on a scratch copy of the testbench that prints port 0's writes
 and reads. In all four rounds every VC0 flit of the first run went to bank 0
 and every flit of the second run to bank 1, so the test lays the backlog out
@@ -1482,6 +1509,23 @@ paused for two cycles after every four reads of the bank 1 run (27 flits in
 during the first run the second bank's link macro serves only the link
 writes, and the deferral buffer gives the walker two words of that bank at
 most, so the walker has no lead when the reads reach the second run.
+
+Open miss: one idle cycle after a short turn
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``granted_elsewhere`` fails in round 4 of the contention run on 2b98c90 (584
+of 585 cycles, 99.83%). Each mend alone passes that run, and so does the
+merged RTL at seeds 2 to 5. The RTL and bench of 682db7e (the walker scout
+alone) fail the same run at seed 3 (99.80%), and 4816052 passes it at seeds
+3 and 4. We traced the failing round on a scratch copy of the testbench that
+prints the requests, grants and flits of ports 0 to 2 at the partition
+boundary. Port 2 held output 2 for a three-flit packet (cycles 152401 to
+152403). Port 0 was reading a twelve-flit packet for output 0 until cycle
+152400, requested output 2 in cycle 152398 and was granted it in cycle
+152402, so its head came one cycle after port 2's tail. We did not trace
+further whether an earlier request from the port or an earlier grant from
+the central partition should close the gap. The test and its bar stay as
+they are.
 
 Weaknesses
 ~~~~~~~~~~
