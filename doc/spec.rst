@@ -803,6 +803,21 @@ those whose tail has not yet passed its input register.
   credits on that request's VC. After a grant for this output the holder's
   input arbitration ranks this output last, so the holder would take the
   other output and leave this one idle. The output is handed over instead.
+* An output whose holder is about to drain claims a port for its next turn.
+  It is about to drain while a packet that it granted is unread at the
+  holder, at most 20 of the holder's flits up to its last grant for the
+  output have not passed the holder's crossbar input, and another port has a
+  request that the output can serve. The output claims the first such port
+  in its order, and the next one as well in a cycle in which it may change
+  port. While it grants the holder again, it keeps the port that it has
+  claimed. Without the claim, a port that waits for the output could be
+  granted a long packet for another output and stay ineligible for its
+  length, so that the output finds every waiting port taken when it changes
+  port.
+* In the cycle after a claim, an output that is not about to drain itself
+  grants the claimed port only a packet that the port reads before the
+  claiming output changes port: at most 12, 8 or 4 flits while the claiming
+  holder has at least 16, 12 or 8 flits left, and at most 2 flits otherwise.
 * Each port receives at most one grant per cycle. A port takes one of the
   outputs offered to it, round-robin.
 * An output that is not held for a turn and whose holder has drained may

@@ -212,6 +212,26 @@ module qm_allocator
     end
   end
 
+  // OUTPUT CLAIMS
+  // An output whose holder is about to drain claims the first port in its order that has a request for it,
+  // and the next one as well in the cycle in which it may change port, because the claim is registered and
+  // acts one cycle late. Other outputs then grant a claimed port only packets that it reads before the
+  // claiming output changes port. A longer one would leave the port ineligible just when it is wanted,
+  // and the output could find every waiting port taken. An output that claims is not held back itself.
+  // The room is kept in steps of four flits.
+  localparam int CLAIM_FLITS = 20;   // holder flits below which an output claims a port
+  localparam int CLAIM_MARGIN = 4;   // a port at five flits is eligible four cycles before the holder drains
+  localparam int CLAIM_SHORT = 2;    // packets that leave the port eligible are never held back
+  localparam int ROOM_BITS = 2;
+
+  logic [OUTPUTS-1:0][PORTS-1:0]   claim;
+  logic [PORTS-1:0][OUTPUTS-1:0]   claimed_by;
+  logic [PORTS-1:0][ROOM_BITS-1:0] claim_room;   // step of the longest packet that another output may grant
+  logic [OUTPUTS-1:0]              contended;    // the holder is about to drain and other ports wait
+  logic [OUTPUTS-1:0]              claiming;     // contended in the previous cycle
+  logic [OUTPUTS-1:0]              output_busy;
+  logic [OUTPUTS-1:0][PORTS-1:0]   too_long;     // the head request is longer than a claimed port's room
+
   // ELIGIBILITY
   // Compare only the low four bits of the count, because a set credit flag covers a whole packet of any
   // length.
@@ -221,11 +241,26 @@ module qm_allocator
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
       for (int p = 0; p < PORTS; p++) begin
+        case (claim_room[p])
+          2'd0: too_long[o][p] = head_length[o][p] >= LENGTH_BITS'(CLAIM_SHORT);
+          2'd1: too_long[o][p] = head_length[o][p] >= LENGTH_BITS'(4);
+          2'd2: too_long[o][p] = head_length[o][p] >= LENGTH_BITS'(8);
+          default: too_long[o][p] = head_length[o][p] >= LENGTH_BITS'(12);
+        endcase
+      end
+    end
+  end
+
+  always_comb begin
+    for (int o = 0; o < OUTPUTS; o++) begin
+      for (int p = 0; p < PORTS; p++) begin
         logic [3:0] credit_low;
         credit_low = credit[o][head_vc[o][p]][3:0];
         wanted[o][p] = head_valid[o][p] & ~discard[o]
                      & (credit_full[o][head_vc[o][p]] | (credit_low > head_length[o][p]));
-        eligible[o][p] = wanted[o][p] & port_ready[p];
+        eligible[o][p] = wanted[o][p] & port_ready[p]
+                       & ~((|(claimed_by[p] & ~(4'b0001 << o))) & ~claiming[o]
+                           & too_long[o][p]);
       end
     end
   end
@@ -360,6 +395,7 @@ module qm_allocator
       holder_wanted = |(wanted[o] & holder_onehot);
       others = |(eligible[o] & ~holder_onehot);
       busy = (unread[o] != '0) & ~((unread[o] == IN_FLIGHT_BITS'(1)) & tail_read[o]);
+      output_busy[o] = busy;
       drained[o] = ((read_steady_q[holder[o]] & (held_partial[o] == '0)) | holder_whole[o])
                  & (flit_passed[holder[o]] ? held_ready[o] : held_low[o]) & held_ok[o];
       holder_pulled = |(ready_elsewhere[o] & holder_onehot) & drained[o];
@@ -373,6 +409,56 @@ module qm_allocator
         end else begin
           offer[o][k] = open[o] & eligible[o][k] & ~|(eligible[o] & ahead[o][k]);
         end
+      end
+    end
+  end
+
+  // Claims of each output and their registered effect on each port
+  always_comb begin
+    for (int o = 0; o < OUTPUTS; o++) begin
+      logic [PORTS-1:0] candidate;
+      logic [PORTS-1:0] kept;
+      logic [PORTS-1:0] first;
+      logic [PORTS-1:0] ranked;           // candidates ranked ahead of the port
+      logic             near;
+      near = held_count[o] <= PORT_FLITS_BITS'(CLAIM_FLITS);
+      candidate = wanted[o] & ~(4'b0001 << holder[o]);
+      contended[o] = output_busy[o] & near & (|candidate);
+      for (int k = 0; k < PORTS; k++) begin
+        ranked = candidate & ahead[o][k];
+        kept[k] = claimed_by[k][o] & candidate[k];
+        first[k] = candidate[k] & (open[o] ? ((ranked & (ranked - 1'b1)) == '0) : (ranked == '0));
+      end
+      // a hold keeps the port already claimed, since the holder's next grant only delays the change
+      for (int k = 0; k < PORTS; k++) begin
+        claim[o][k] = contended[o] & ((hold[o] & (|kept)) ? kept[k] : first[k]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claimed_by <= '0;
+      claim_room <= '0;
+      claiming <= '0;
+    end else begin
+      for (int o = 0; o < OUTPUTS; o++) begin
+        claiming[o] <= contended[o];
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        logic [ROOM_BITS-1:0] room;
+        logic [ROOM_BITS-1:0] fits;
+        room = '1;
+        for (int o = 0; o < OUTPUTS; o++) begin
+          claimed_by[p][o] <= claim[o][p];
+          fits = (held_count[o] >= PORT_FLITS_BITS'(CLAIM_MARGIN + 12)) ? 2'd3
+               : (held_count[o] >= PORT_FLITS_BITS'(CLAIM_MARGIN + 8)) ? 2'd2
+               : (held_count[o] >= PORT_FLITS_BITS'(CLAIM_MARGIN + 4)) ? 2'd1 : 2'd0;
+          if (claim[o][p] && fits < room) begin
+            room = fits;
+          end
+        end
+        claim_room[p] <= room;
       end
     end
   end
