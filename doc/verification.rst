@@ -1259,13 +1259,19 @@ Results
 Bench list
 ~~~~~~~~~~
 
-Every run of the list passes on the RTL of 0d9d312 with the bench of
-425ca96, run with ``tools/run_bench.sh``, and no run printed an assertion
-error. The runs took 4 to 14 s each, four at a time. The figures below are
-those of that bench. On the RTL of 4816052 (the same as 0d9d312) the stall
-run now fails in ``stall_two_runs``, the seed 5 run in
-``full_load_contention`` and the seed 2 run in ``hot_spot_spread``, with
-every other test of those runs at the figures below.
+The list was run with ``tools/run_bench.sh`` on the RTL of 4816052 (the
+same as 0d9d312) with the bench of 2a89633. Nine runs pass. The stall run,
+the seed 2 run and the seed 5 run fail in ``stall_two_runs``,
+``hot_spot_spread`` and ``full_load_contention`` alone, which are open
+misses, and every other test of those runs passes. No run printed an
+assertion error. Every figure of the tests that were in the list before is
+the one recorded below for the bench of 425ca96, on which every run passed.
+
+The three tests add 50,949 cycles to the 756,224 that the list simulated
+before (6,342 in the stall run, 19,290 in the seed 2 run and 25,317 in the
+seed 5 run). On a machine shared with other work, the list took 25 s four
+at a time both before and after, with 190 s and 201 s of processor time,
+and the three runs took 8, 7 and 4 s against 7, 4 and 4 s.
 
 .. list-table::
    :header-rows: 1
@@ -1281,22 +1287,23 @@ every other test of those runs at the figures below.
        ``contention_holder`` 100.00% (worst flow 100.00%),
        ``single_handover`` 100.00%, ``single_offer`` 100.00%,
        ``granted_elsewhere`` 100.00%
-   * - ``stall_isolated`` ... ``stall_write_bank``
+   * - ``stall_isolated`` ... ``stall_two_runs``
      - ``stall_isolated`` 100.00%, ``stall_one_bank`` 100.00%,
        ``full_port_drain`` 100.00% (link 100.00%), ``stall_write_bank``
-       100.00%
+       100.00%, ``stall_two_runs`` 81.82% (fails)
    * - ``order`` ... ``walker_race`` (seed 1)
      - latency 11 cycles
-   * - ``churn`` ... ``stall_one_bank`` (seed 2, 64 flits)
+   * - ``churn`` ... ``hot_spot_spread`` (seed 2, 64 flits)
      - latency 11 cycles, line rate, victims and same output 100.00%,
-       ``stall_one_bank`` 100.00%
+       ``stall_one_bank`` 100.00%, ``hot_spot_spread`` 92.82% (fails)
    * - ``isolation`` ... ``detect_turns`` (seed 3)
      - line rate, victims and same output 100.00%
    * - ``single_offer`` ... ``stall_one_bank`` (seed 4, 112 flits)
      - ``single_offer`` 100.00%, line rate, victims and same output
        100.00%, 40,654 cycles, ``stall_one_bank`` 100.00%
-   * - ``malformed`` ... ``gapped_contention`` (seed 5)
-     - line rate, victims and same output 100.00%, 24,356 cycles
+   * - ``malformed`` ... ``full_load_contention`` (seed 5)
+     - line rate, victims and same output 100.00%, 24,356 cycles,
+       ``full_load_contention`` 28.57% (worst flow 78.21%, fails)
    * - ``upstream_reset`` ... ``gapped_turns`` (seed 6)
      - line rate, victims and same output 100.00%
    * - ``message_storm`` ... ``queue_turns`` (seed 7)
@@ -1326,6 +1333,10 @@ a row names another commit:
      - 8 draws below 95% at seeds 2, 5, 8, 9, 12 (two), 14 and 15, lowest
        83.13% (seed 8, draw 0, egress port 3 on VC2) and 84.87% (seed 9,
        draw 7, egress port 58 on VC3); on 785094b 7 draws
+   * - ``make hot-spot-draws``, the same 180 draws (4816052, bench of
+       2a89633)
+     - fails with the same 8 draws below 95% (83.13% lowest), the runs of
+       seeds 2, 5, 8, 9, 12, 14 and 15 ending in ``BENCH FAIL``
    * - ``hot_spot_spread +spread_draws=15`` alone at seeds 1 to 4 (60
        draws, 4816052)
      - 1 draw below 95%, seed 1, draw 3 (92.97%)
@@ -1497,6 +1508,21 @@ Weaknesses
   4816052), and the due cycle of output 3's first flit from output 1's
   latency in the same round. A change of either moves the edge of the second
   run by a flit or more, and no check at the pins would notice it.
+* ``full_load_contention`` draws nothing that changes the timing of its
+  16-flit and 0.9-load rounds, which give the same figures at every seed.
+  The 0.9-load round keeps the phases of one traced draw, so a change of
+  timing elsewhere can move it off the miss, and it then fails only if no
+  cycle is counted. With the generators in step, 5-flit packets at full
+  load passed (3,306 of 3,306 cycles at seed 1) and 2-flit packets counted
+  no cycle, so neither length is a round.
+* The flow bar of ``full_load_contention`` assumes that a turn ends within
+  64 flits. It does not tell a flow that lost cycles from one that waits
+  for a turn at the window's end, within those 64 flits.
+* ``hot_spot_spread`` misses in about one draw in sixty, and the list runs
+  the one draw found to fail at its seed. A change that passes that draw
+  need not mend the miss, so a mend must be judged over many draws
+  (``+spread_draws`` and ``+spread_seed``), as ``make hot-spot-draws`` does
+  for ``hot_spot_drawn``.
 * ``granted_elsewhere`` keeps one idle cycle at seed 3, after a turn ends,
   when the only port with a packet for output 2 takes a long packet for
   output 0 in the same cycle.
