@@ -6667,6 +6667,11 @@ module qm_tile_tb;
   // shorter window and without the flow check. The generators start in step
   // except in that round, which keeps the phases of a draw in which the
   // output idled while two ports served the other outputs.
+  // Packets seldom wait in two ports for long at 0.9 load, so the last round
+  // also counts the cycles in which a whole packet with credit has waited
+  // more than 13 cycles in any port, and must count some of them. Such a
+  // packet is held beyond the uncontended latency by packets from other
+  // ports, and the output must send in 99.9% of those cycles as well.
   localparam real FLOW_KEPT = 94.88;        // 64 of the 1,250 flits of a quarter share over 5,000 cycles
   task automatic test_full_load_contention();
     int lengths[4] = '{0, 0, 16, 5};
@@ -6676,9 +6681,12 @@ module qm_tile_tb;
     int window;
     longint wanted;
     longint busy;
+    longint single_wanted;
+    longint single_busy;
     longint counted;
     longint growth;
     real rate;
+    real single_rate;
     real worst;
     real lowest;
     real lowest_flow;
@@ -6722,6 +6730,8 @@ module qm_tile_tb;
       // or more for longer than the uncontended latency of 13 cycles
       wanted = 0;
       busy = 0;
+      single_wanted = 0;
+      single_busy = 0;
       repeat (window) begin
         counted = output_flits[1];
         @(posedge clk_core);
@@ -6729,6 +6739,11 @@ module qm_tile_tb;
           wanted++;
           if (output_flits[1] != counted)
             busy++;
+        end
+        if (partial && waiting_ports(1, LATENCY_LIMIT) >= 1) begin
+          single_wanted++;
+          if (output_flits[1] != counted)
+            single_busy++;
         end
       end
       rate = wanted == 0 ? 100.0 : percent(busy, wanted);
@@ -6738,7 +6753,22 @@ module qm_tile_tb;
       note($sformatf("%s: worst flow at %0.2f%%", what, worst));
       if (rate < lowest)
         lowest = rate;
-      if (wanted == 0)
+
+      // any port, last round only
+      if (partial) begin
+        single_rate = single_wanted == 0 ? 100.0 : percent(single_busy, single_wanted);
+        note($sformatf("%s: output 1 sent in %0d of the %0d cycles in which a packet waited for it in any port", what,
+                       single_busy, single_wanted));
+        if (single_rate < lowest)
+          lowest = single_rate;
+        if (single_wanted == 0)
+          fail($sformatf("%s: packets never waited for output 1 in any port, the test needs contention", what));
+        else if (single_rate < 99.9)
+          fail($sformatf("%s: output 1 idle in %0d cycles in which a packet waited for it with credit in any port",
+                         what, single_wanted - single_busy));
+      end
+
+      if (wanted == 0 && !partial)
         fail($sformatf("%s: packets never waited for output 1 in two ports, the test needs contention", what));
       else if (rate < 99.9)
         fail($sformatf("%s: output 1 idle in %0d cycles in which whole packets waited for it with credit in two ports",
