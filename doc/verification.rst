@@ -812,9 +812,14 @@ Tests and runs
        0.18 from links 1 to 3 on VC1, beside the same flows toward outputs 0
        and 2. Its generators start at the phases of a draw in which output 1
        idled, and it is judged on the busy cycles alone, over 1,500 cycles
-       after 500. Each round starts from its own power-up. On the RTL of
-       4816052 it fails in every round of the seed 5 run (see "Open miss:
-       an output at full load").
+       after 500. That round also counts the cycles in which a whole packet
+       for output 1, with credit, has waited in any port for more than 13
+       cycles, and output 1 must send in 99.9% of them. It fails if it
+       counts none, and applies the two-port bar only where the two-port
+       count is not zero. Each round starts from its own power-up. On the
+       RTL of 4816052 it fails in every round of the seed 5 run, and on the
+       RTL of 5d78a98 every round passes (see "Open miss: an output at full
+       load").
      -
      - ``full_load_contention_busy_pct``,
        ``full_load_contention_worst_flow_pct``
@@ -1140,8 +1145,11 @@ phase as its figure, and each phase must meet the limit on its own.
        and 2, at full load (1 to 16 flits in two rounds, 16 flits) and at
        0.9 load (5 flits)
      - 5,000 cycles after 1,500 of start (1,500 after 500 at 0.9 load),
-       counted as for ``granted_elsewhere_busy_pct``
-     - 99.9% in every round
+       counted as for ``granted_elsewhere_busy_pct``, and at 0.9 load also
+       the cycles in which a whole packet has waited with credit in any
+       port for more than 13 cycles. The lowest of the counts is given
+     - 99.9% on every count that is not zero. At 0.9 load the any-port
+       count must not be zero
    * - ``full_load_contention_worst_flow_pct``
      - every flow of the three rounds at full load
      - as above
@@ -1217,6 +1225,19 @@ cycle. One packet of up to 16 flits made just before the window closes adds
 to that. The 64 flits are 5.12% of the 1,250 that a flow toward output 1
 offers in 5,000 cycles, which sets the bar at 94.88%. The flows toward
 outputs 0 and 2 have one source each and clear it with room to spare.
+
+The 0.9-load round of ``full_load_contention`` also counts the cycles in
+which a packet waits in one port alone. Without contention a head leaves
+within 13 cycles, so a whole packet with credit that has waited longer is
+held by packets for output 1 from other ports, which is the case that the
+contention rule covers. An idle cycle of the output while such a packet
+waits is a miss of that rule. The two-port cycles are a subset of these, so
+the count can only add idle cycles. It is needed because the output claims
+of the allocator keep packets from waiting in two ports for more than 13
+cycles at that load, and the two-port count then counts nothing. The count
+of ``single_offer``, which waits 20 cycles, is too coarse here. On the RTL
+of 4816052 it found 75 cycles and no idle one in that round, where the
+13-cycle count found 33 idle cycles.
 
 ``+drain_period=N`` drains the downstream buffers of the outputs that these
 tests measure at one flit every N cycles per VC instead of every cycle. It
@@ -1336,6 +1357,11 @@ same commit:
        victims and same output 100.00%
    * - ``registers`` ... ``hot_spot_drawn``
      - ``hot_spot_cold`` 99.90%, ``hot_spot_drawn`` 97.99%
+
+On the RTL of 5d78a98 with the bench of 23f18ca all twelve runs pass, with
+no assertion error, in 25 s four at a time. The seed 5 run gives
+``full_load_contention`` 99.93% (worst flow 98.72%). Nothing beyond the
+list was run on 5d78a98.
 
 Beyond the list we ran, on the RTL of 974a533 (the same as 0d9d312) unless
 a row names another commit:
@@ -1488,7 +1514,8 @@ seed 5 run:
      - 2,987 of 3,030 cycles (98.58%)
      - 78.21% (link 0 toward output 1)
    * - 3, 5 flits at 0.9 load
-     - 12 of 42 cycles (28.57%)
+     - 12 of 42 cycles (28.57%) in two ports, 177 of 210 (84.29%) in any
+       port
      - not judged
 
 Alone at seeds 1 to 4 the drawn rounds failed in six of eight draws (99.65%
@@ -1505,6 +1532,32 @@ the same traffic with its generators in step counted 36 cycles and passed.
 With phases drawn per flow it counted cycles in 31 of 231 draws (seeds 1 to
 4 and 11 to 14) and failed in 3 of them, and the round keeps the phases of
 the worst of those (seed 11, 16 of 56 cycles).
+
+On the RTL of 5d78a98, which holds the output claims of the allocator and
+the port mends, with the bench of 23f18ca, every round of the seed 5 run
+passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Output 1 busy
+     - Worst flow
+   * - 0, 1 to 16 flits
+     - 3,011 of 3,013 cycles (99.93%)
+     - 99.60%
+   * - 1, 1 to 16 flits
+     - 2,894 of 2,894 cycles (100.00%)
+     - 99.60%
+   * - 2, 16 flits
+     - 1,004 of 1,004 cycles (100.00%)
+     - 98.72%
+   * - 3, 5 flits at 0.9 load
+     - no cycle in two ports, 87 of 87 (100.00%) in any port
+     - not judged
+
+Before the any-port count was added, round 3 failed on that RTL because it
+counted no cycle.
 
 Open miss: a backlog in two bank runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1559,6 +1612,10 @@ Weaknesses
   cycle is counted. With the generators in step, 5-flit packets at full
   load passed (3,306 of 3,306 cycles at seed 1) and 2-flit packets counted
   no cycle, so neither length is a round.
+* On the RTL of 5d78a98 the 0.9-load round of ``full_load_contention``
+  counts no two-port cycle, so its two-port bar is not applied there and the
+  round is judged on 87 any-port cycles alone. The any-port count runs in
+  that round only.
 * The flow bar of ``full_load_contention`` assumes that a turn ends within
   64 flits. It does not tell a flow that lost cycles from one that waits
   for a turn at the window's end, within those 64 flits.
@@ -1817,7 +1874,8 @@ means a copy in the build folder, never committed.
    * - ``full_load_contention``
      - the RTL of 4816052
      - fails in every round of the seed 5 run, busy down to 28.57% and
-       the worst flow at 78.21% (see "Open miss: an output at full load")
+       the worst flow at 78.21%, and round 3's any-port count at 84.29%
+       (see "Open miss: an output at full load")
    * - ``stall_two_runs``
      - the RTL of 4816052, with a backlog laid out as a run in each bank
      - fails in every round at seeds 1 to 8 alone (74.36% to 93.94%) and
