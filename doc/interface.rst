@@ -266,7 +266,11 @@ packet length from 1 to 16 flits:
   a read is skipped (see the verification notes, "Bank headroom").
 * Under contention. When packets toward one output wait in several ports,
   the output sends a flit in at least 99.9% of the cycles in which it holds
-  credits for them, whichever port its next packet comes from.
+  credits for them, whichever port its next packet comes from. The present
+  design misses this at full load in some draws of packet lengths, when two
+  of the waiting ports also serve outputs with one source each (99.79%
+  lowest in the testbench, see the verification notes, "Open miss: an
+  output at full load").
 
 These rates hold for links that send the flits of each packet in consecutive
 cycles. When a link leaves gaps inside its packets, as it does when it

@@ -1056,7 +1056,7 @@ The rates of the interface note rest on three parts of the design:
   tail is read, on ``xq_read_steady``, ``xq_req_whole`` and
   ``xq_output_whole``.
 
-The bench list gives these figures on the RTL and bench of commit 0d9d312:
+The bench list gives these figures on the RTL and bench of commit 47d7222:
 
 .. list-table::
    :header-rows: 1
@@ -1092,7 +1092,7 @@ The bench list gives these figures on the RTL and bench of commit 0d9d312:
    * - ``workload``, victims
      - egress port 5 offered four times its drain rate, cold flows beside it
      - 2,500 cycles (2,000 with cold flows on the victim's output)
-     - 100.00% on the other outputs at all eight seeds, 99.95% lowest on the
+     - 100.00% on the other outputs at all eight seeds, 99.17% lowest on the
        victim's output
    * - ``stall_write_bank``
      - 56, 64, 80 or 112 one-flit VC0 packets behind a VC1 backlog in an
@@ -1100,24 +1100,37 @@ The bench list gives these figures on the RTL and bench of commit 0d9d312:
        takes every write
      - output 0 from its first flit to the last of the backlog
      - 100.00% in every round
+   * - ``stall_two_runs``
+     - 16 to 52 one-flit VC0 packets laid out as a run in one bank and then
+       a run in the other
+     - output 0 from its first flit to the last of the backlog
+     - 100.00% in every round
    * - ``granted_elsewhere``
      - packets of 1 to 16 flits toward output 2 from three ports, two of
        them also toward output 0
      - 5,000 cycles, counting cycles in which whole packets wait in two ports
      - 100.00% in every round
+   * - ``full_load_contention``
+     - four links toward output 1 at full load, two of them also toward an
+       output with one source
+     - 5,000 cycles, counting cycles in which whole packets wait in two ports
+     - 99.93% lowest (drawn lengths), 100.00% at 16 flits
    * - ``hot_spot_drawn``
      - a 4:1 hot spot on one egress port, cold flows that draw their egress
        port per packet, four draws
      - 6,000 cycles after 2,500 of settling
-     - 97.99% for the worst cold flow
+     - 99.29% for the worst cold flow
+   * - ``hot_spot_spread``
+     - the same with one cold flow spread over three outputs, two draws
+     - 6,000 cycles after 2,500 of settling
+     - 98.91% for the worst cold flow
 
-On the RTL and bench of commit aa0f94a, every cold flow of the 180 draws of
-``hot_spot_drawn`` (twelve draws at each seed from 1 to 15) keeps at least
-96.67% of its offered rate, 99.21% on average, where commit 4816052 left 8
-draws below 95% (83.13% lowest). The bench list runs ``hot_spot_drawn`` at
-seed 7, at which commit 4816052 fails with 91.98% and aa0f94a gives 98.92%.
-With the second-bank reserve beside the scout (commit 2b98c90), no draw of
-the 180 is below 95% and the lowest is 96.02%.
+On the same commit every cold flow of the 180 draws of ``hot_spot_drawn``
+(twelve draws at each seed from 1 to 15, ``make hot-spot-draws``) keeps at
+least 96.59% of its offered rate, and of 180 draws of ``hot_spot_spread``
+at least 95.62%. At full load with lengths drawn per packet, output 1 still
+misses 99.9% at some seeds (verification notes, "Open miss: an output at
+full load").
 
 After the credit pause of ``stall_backlog`` the first flit leaves 15 to 25
 cycles after the downstream starts to return credits, one per cycle and VC,

@@ -426,7 +426,7 @@ Tests and runs
        cycle from its first flit to its last. Four rounds, each from its
        own power-up. On the RTL of 4816052 it fails in every round, at
        81.82% to 88.24% in the stall run (seed 1) and at 74.36% to 93.94%
-       alone at seeds 1 to 8 (see "Open miss: a backlog in two bank runs").
+       alone at seeds 1 to 8, and on the RTL of 47d7222 it passes.
      -
      - ``stall_two_runs_rate_pct``
    * - ``walker_drain``
@@ -818,8 +818,8 @@ Tests and runs
        counts none, and applies the two-port bar only where the two-port
        count is not zero. Each round starts from its own power-up. On the
        RTL of 4816052 it fails in every round of the seed 5 run, and on the
-       RTL of 5d78a98 every round passes (see "Open miss: an output at full
-       load").
+       RTL of 47d7222 every round passes (see "Open miss: an output at full
+       load" for further seeds).
      -
      - ``full_load_contention_busy_pct``,
        ``full_load_contention_worst_flow_pct``
@@ -936,8 +936,8 @@ Tests and runs
        after 2,500 of settling, every cold flow must keep 95% of its
        offered rate. On the RTL of a2535f6 it fails in every draw of the
        last run of the list (73.62% lowest, seed 1), and on 2149b7c at
-       87.19%. More draws still fail (see "Open miss: cold flows drawn per
-       packet").
+       87.19%. On the RTL of 4816052, 8 of 180 further draws fail, and on
+       47d7222 none (see "Cold flows beside a hot spot").
      -
      - ``hot_spot_drawn_worst_pct``
    * - ``hot_spot_spread``
@@ -1271,8 +1271,8 @@ place of four. The first draw always takes egress port 3 on VC2.
 ``+spread_draws=N`` sets the number of draws of ``hot_spot_spread`` to N in
 place of two, and ``+spread_seed=N`` seeds its draws with N in place of
 ``+seed``. Its misses are rare, so the bench list seeds it at a value whose
-first draw fails on the RTL of 4816052 (see "Open miss: cold flows drawn per
-packet"). The first draw always takes egress port 12 on VC3.
+first draw fails on the RTL of 4816052 (see "Cold flows beside a hot
+spot"). The first draw always takes egress port 12 on VC3.
 
 Results
 -------
@@ -1280,26 +1280,76 @@ Results
 Bench list
 ~~~~~~~~~~
 
-The list was run with ``tools/run_bench.sh`` on the RTL of 4816052 (the
-same as 0d9d312) with the bench of 2a89633. Nine runs pass. The stall run,
-the seed 2 run and the seed 5 run fail in ``stall_two_runs``,
-``hot_spot_spread`` and ``full_load_contention`` alone, which are open
-misses, and every other test of those runs passes. No run printed an
-assertion error. Every figure of the tests that were in the list before is
-the one recorded below for the bench of 425ca96, on which every run passed.
+The list was run with ``tools/run_bench.sh`` on the RTL and bench of
+47d7222, the commit of run 27. All twelve runs pass with no assertion
+error, in 25 s four at a time. The sign-off command's bench check passed the
+same list under its own simulator on the same commit (its runs took 330 s
+in all on a loaded machine).
 
-The three tests add 50,949 cycles to the 756,224 that the list simulated
-before (6,342 in the stall run, 19,290 in the seed 2 run and 25,317 in the
-seed 5 run). On a machine shared with other work, the list took 25 s four
-at a time both before and after, with 190 s and 201 s of processor time,
-and the three runs took 8, 7 and 4 s against 7, 4 and 4 s.
+.. list-table::
+   :header-rows: 1
 
-On the RTL and bench of 2b98c90, which holds both mends of the port
-partition, ten of the twelve runs pass. The seed 5 run fails in
-``full_load_contention`` as above, because that mend lies in the central
-partition, and the contention run fails in ``granted_elsewhere`` (99.83%,
-see "Open miss: one idle cycle after a short turn"). Beyond the list, on the
-same commit:
+   * - Run
+     - Figures
+   * - ``workload``
+     - line rate 100.00%, victims 100.00%, same output 99.98%, 12,895
+       cycles
+   * - ``output_contention`` ... ``granted_elsewhere``
+     - ``output_contention`` 100.00%, ``paused_handover`` 4 cycles,
+       ``stall_backlog`` 100.00%,
+       ``contention_holder`` 100.00% (worst flow 100.00%),
+       ``single_handover`` 99.90%, ``single_offer`` 100.00%,
+       ``granted_elsewhere`` 100.00%
+   * - ``stall_isolated`` ... ``stall_two_runs``
+     - ``stall_isolated`` 100.00%, ``stall_one_bank`` 100.00%,
+       ``full_port_drain`` 100.00% (link 100.00%), ``stall_write_bank``
+       100.00%, ``stall_two_runs`` 100.00%
+   * - ``order`` ... ``walker_race`` (seed 1)
+     - latency 11 cycles
+   * - ``churn`` ... ``hot_spot_spread`` (seed 2, 64 flits)
+     - latency 11 cycles, line rate, victims and same output 100.00%,
+       ``stall_one_bank`` 100.00%, ``hot_spot_spread`` 98.91%
+   * - ``isolation`` ... ``detect_turns`` (seed 3)
+     - line rate, victims and same output 100.00%
+   * - ``single_offer`` ... ``stall_one_bank`` (seed 4, 112 flits)
+     - ``single_offer`` 99.93%, line rate, victims and same output
+       100.00%, 42,144 cycles, ``stall_one_bank`` 100.00%
+   * - ``malformed`` ... ``full_load_contention`` (seed 5)
+     - line rate, victims and same output 100.00%, 24,457 cycles,
+       ``full_load_contention`` 99.93% (worst flow 98.72%)
+   * - ``upstream_reset`` ... ``gapped_turns`` (seed 6)
+     - line rate, victims and same output 100.00%
+   * - ``message_storm`` ... ``queue_turns`` (seed 7)
+     - line rate, victims and same output 100.00%
+   * - ``no_isolation`` ... ``workload`` (seed 8)
+     - ``no_isolation`` 63.02%, ``bank_pressure`` 99.92%, line rate and
+       victims 100.00%, same output 99.17%
+   * - ``registers`` ... ``hot_spot_drawn`` (seed 7)
+     - ``hot_spot_cold`` 99.33%, ``hot_spot_drawn`` 99.29%
+
+``full_load_contention`` on the RTL of 47d7222 gives, round by round in the
+seed 5 run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Output 1 busy
+     - Worst flow
+   * - 0, 1 to 16 flits
+     - 3,011 of 3,013 cycles (99.93%)
+     - 99.60%
+   * - 1, 1 to 16 flits
+     - 2,894 of 2,894 cycles (100.00%)
+     - 99.60%
+   * - 2, 16 flits
+     - 1,004 of 1,004 cycles (100.00%)
+     - 98.72%
+   * - 3, 5 flits at 0.9 load
+     - no cycle in two ports, 87 of 87 (100.00%) in any port
+     - not judged
+
+Beyond the list we ran, on the RTL of 47d7222, one or two runs at a time:
 
 .. list-table::
    :header-rows: 1
@@ -1308,98 +1358,27 @@ same commit:
      - Result
    * - ``stall_two_runs`` alone at seeds 1 to 12
      - 100.00% in every run
-   * - ``stall_write_bank,stall_one_bank`` at seeds 1, 3, 5 and 9, each with
-       ``+one_bank_flits`` of 32, 64 and 112
-     - 100.00% in all twelve runs
-   * - ``make hot-spot-draws`` (180 draws)
-     - none below 95%, 96.02% lowest (seed 15)
-   * - ``hot_spot_spread`` with ``+spread_seed`` of 3, 11, 21, 46 and 77 at
-       seed 2, and alone at seeds 3, 11, 21, 46 and 77
-     - all pass, 98.84% lowest
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Figures
-   * - ``workload``
-     - line rate 100.00%, victims 100.00%, same output 100.00%, 12,714
-       cycles
-   * - ``output_contention`` ... ``granted_elsewhere``
-     - ``output_contention`` 100.00%, ``paused_handover`` 4 cycles,
-       ``stall_backlog`` 100.00%,
-       ``contention_holder`` 100.00% (worst flow 100.00%),
-       ``single_handover`` 100.00%, ``single_offer`` 100.00%,
-       ``granted_elsewhere`` 100.00%
-   * - ``stall_isolated`` ... ``stall_two_runs``
-     - ``stall_isolated`` 100.00%, ``stall_one_bank`` 100.00%,
-       ``full_port_drain`` 100.00% (link 100.00%), ``stall_write_bank``
-       100.00%, ``stall_two_runs`` 81.82% (fails)
-   * - ``order`` ... ``walker_race`` (seed 1)
-     - latency 11 cycles
-   * - ``churn`` ... ``hot_spot_spread`` (seed 2, 64 flits)
-     - latency 11 cycles, line rate, victims and same output 100.00%,
-       ``stall_one_bank`` 100.00%, ``hot_spot_spread`` 92.82% (fails)
-   * - ``isolation`` ... ``detect_turns`` (seed 3)
-     - line rate, victims and same output 100.00%
-   * - ``single_offer`` ... ``stall_one_bank`` (seed 4, 112 flits)
-     - ``single_offer`` 100.00%, line rate, victims and same output
-       100.00%, 40,654 cycles, ``stall_one_bank`` 100.00%
-   * - ``malformed`` ... ``full_load_contention`` (seed 5)
-     - line rate, victims and same output 100.00%, 24,356 cycles,
-       ``full_load_contention`` 28.57% (worst flow 78.21%, fails)
-   * - ``upstream_reset`` ... ``gapped_turns`` (seed 6)
-     - line rate, victims and same output 100.00%
-   * - ``message_storm`` ... ``queue_turns`` (seed 7)
-     - line rate, victims and same output 100.00%
-   * - ``no_isolation`` ... ``workload`` (seed 8)
-     - ``no_isolation`` 58.83%, ``bank_pressure`` 100.00%, line rate,
-       victims and same output 100.00%
-   * - ``registers`` ... ``hot_spot_drawn``
-     - ``hot_spot_cold`` 99.90%, ``hot_spot_drawn`` 97.99%
-
-On the RTL of 5d78a98 with the bench of 23f18ca all twelve runs pass, with
-no assertion error, in 25 s four at a time. The seed 5 run gives
-``full_load_contention`` 99.93% (worst flow 98.72%). Nothing beyond the
-list was run on 5d78a98.
-
-Beyond the list we ran, on the RTL of 974a533 (the same as 0d9d312) unless
-a row names another commit:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Runs
-     - Result
-   * - ``granted_elsewhere``, ``single_handover`` and ``single_offer``
-       alone at seeds 1 to 8
-     - all pass but ``granted_elsewhere`` at seed 3 (99.86%, one idle
-       cycle); ``single_offer`` 99.97% lowest
-   * - ``stall_write_bank``, ``stall_one_bank``, ``stall_isolated`` and
-       ``full_port_drain`` at seeds 2 to 5 (785094b)
-     - all pass
-   * - ``hot_spot_drawn +spot_draws=12`` at seeds 1 to 15 (180 draws)
-     - 8 draws below 95% at seeds 2, 5, 8, 9, 12 (two), 14 and 15, lowest
-       83.13% (seed 8, draw 0, egress port 3 on VC2) and 84.87% (seed 9,
-       draw 7, egress port 58 on VC3); on 785094b 7 draws
-   * - ``make hot-spot-draws``, the same 180 draws (4816052, bench of
-       2a89633)
-     - fails with the same 8 draws below 95% (83.13% lowest), the runs of
-       seeds 2, 5, 8, 9, 12, 14 and 15 ending in ``BENCH FAIL``
-   * - ``hot_spot_spread +spread_draws=15`` alone at seeds 1 to 4 (60
-       draws, 4816052)
-     - 1 draw below 95%, seed 1, draw 3 (92.97%)
-   * - ``hot_spot_spread +spread_draws=10`` appended to eight runs of the
-       list, the seed 1 to 4 and 6 to 8 runs and the stall run (80 draws,
-       4816052)
-     - none below 95%, 95.58% lowest
-   * - ``hot_spot_spread +spread_draws=3`` appended to the seed 2 run at
-       ``+spread_seed=1`` to 60 (180 draws, 4816052)
-     - 4 draws below 95%: seed 46 draw 0 (92.82%), seed 28 draw 2
-       (94.44%), seed 48 draw 2 (94.74%) and seed 25 draw 1 (94.83%)
+   * - ``stall_write_bank,stall_one_bank`` at seeds 1, 3, 5 and 9 with
+       ``+one_bank_flits`` of 32, 64, 112 and 64
+     - 100.00% in every run
+   * - ``granted_elsewhere,single_handover,single_offer`` at seeds 1 to 8
+     - all pass: ``granted_elsewhere`` 100.00%, ``single_handover``
+       99.90%, ``single_offer`` 99.93% lowest
+   * - ``make hot-spot-draws`` (``hot_spot_drawn``, 12 draws at each of
+       seeds 1 to 15)
+     - none of the 180 draws below 95%, 96.59% lowest
+   * - ``hot_spot_spread +seed=1 +spread_draws=15`` at ``+spread_seed`` 1
+       to 12 (180 draws)
+     - none below 95%, 95.62% lowest (spread seed 6)
+   * - ``full_load_contention`` alone at seeds 1 to 4 and 6 to 8
+     - fails at seeds 1, 3 and 7 (99.87%, 99.79% and 99.79%, four to six
+       idle cycles in a round with lengths drawn per packet), passes at the
+       other four (99.90% to 99.92%); the worst flow keeps 98.01% to 98.72%
+       (see "Open miss: an output at full load")
 
 Bank headroom
 ~~~~~~~~~~~~~
+
 
 ``full_port_drain`` keeps a port within a few slots of its whole allotment
 while the link and the output both run at one flit per cycle. With all 512
@@ -1424,181 +1403,59 @@ isolation at work rather than the banks. The balance has no restoring
 force, so the headroom covers the bench's windows and most of the long ones,
 not any length of full-rate load at a nearly full port.
 
-Open miss: cold flows drawn per packet
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Cold flows beside a hot spot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On 2b98c90 no draw is below 95%. The rest of this section holds for the
-RTL of 4816052 and before.
+Three causes kept cold flows below 95% in some draws of ``hot_spot_drawn``
+and ``hot_spot_spread`` before 47d7222, and two of them are mended:
 
-In 8 of the 180 draws above a cold flow keeps less than 95% beside the hot
-spot. Every failing draw that we traced on 974a533 (a scratch copy of the
-testbench with probes) shows the same cause. A standard queue whose backlog
-has outgrown its descriptor FIFO (four packets) gets each further descriptor
-from its link walker, which runs at most eight link words ahead of the
-reads. With packets of 1 to 16 flits that is about one packet ahead, so the
-queue requests its next packet only as the reads reach it, and every wait
-for a grant is exposed. In seed 1, draw 10 (on the RTL before the merge of
-the walker changes) port 2's standard VC2 queue read 0.34 to 0.53 flits per
-cycle against the 0.55 that its link offers. Hot packets that reach the
-standard queue before the first isolation, or between a release and the next
-isolation, start such a backlog, and the cold flows of the same VC refill it
-as fast as it drains.
-
-A trial that is not in the design (``trials/walker-scout.patch``) lets the
-walker of a backlogged standard queue scan on past its full pool, in fetch
-slots that nothing else takes, with one such scout for the port. It fits the
-port's area (10,648.6 um2 in synthesis against 10,655) and leaves 3 of the
-180 draws below 95%, 93.97% lowest. A scout per walker that keeps only the
-scan bank's position would lose most of the gain, because both banks of a
-walker were past its pool in 83% of the scouting cycles at seed 10. The
-three draws that fail on the trial have three causes:
-
-* Seed 10, draw 2 (93.97%, link 0's flow toward output 3 on VC2) is the
-  descriptor lead again. Port 0's standard VC2 queue held 92 flits on
-  average, behind 325 flits of link 0's other cold flow that had gathered
-  before the window. The queue's descriptor FIFO was empty in 3,338 of the
-  window's 6,000 cycles while its walker still had descriptors to find, and
-  the scan only kept pace with the reads. A scouted word takes two cycles
-  and an idle link macro.
-* Seed 9, draw 1 (94.30%, link 2's flow toward output 1 on VC1) is
-  head-of-line blocking between outputs. Port 2's standard VC1 queue holds
-  both cold flows of link 2, and a queue has requests outstanding toward one
-  output at a time, so that its packets are granted in queue order. Its
-  front packet waited for the other output's requests in 1,962 cycles of
-  the window.
-* Seed 2, draw 5 (94.53%, link 1's flow toward output 3 on VC0) is a lack
-  of credits at the upstream. After the Xon at 32 flits, the hot flow that
-  the upstream had held filled its isolation queue to 101 flits before the
-  Xoff took effect, and link 1 then held 10 to 13 VC0 credits for the last
-  400 cycles of the window. The cold flow's next packet was longer than
-  that, and the VC's shorter packets took the credits as they came back.
-
-``hot_spot_spread`` misses the rate in 5 of the 320 draws listed above. In
-the draw of the bench list, link 2's flow toward output 3 ended the window
-with 185 flits waiting against 34 at its opening. A scratch copy of the
-testbench showed that port 2's standard VC3 queue, which holds both of link
-2's cold flows, missed no descriptor in that window, so the descriptor lead
-is not the cause there. We did not trace it further.
-
-The first two causes need a longer descriptor lead or less head-of-line
-blocking in the standard queues, the third more room between the isolation
-queue's Xoff and the VC's allotment than the 16 slots above ``XOFF_LEVEL``.
-We found no mend of any of them within the port's area. A scout that also
-fetches the other bank's next word gave 5 draws below 95% (93.63% lowest)
-and was not kept.
-
-The early Xoff while the upstream is short of credits and the release
-timer's hold on a busy link (specification, "Congestion handling") keep
-most hot packets out of the standard queue. A queue whose link stays busy is
-therefore released only when the link has idle cycles.
+* The descriptor lead of a standard queue whose backlog has outgrown its
+  descriptor FIFO. The walker scout of the port (specification, "Link
+  walkers") scans past the walker's full pool in fetch slots that nothing
+  else takes, so the queue knows the descriptors of several packets ahead
+  while it waits for a grant.
+* Upstream credits taken by an isolation queue past its Xoff. With
+  ``XOFF_LEVEL`` at 80, 32 of a VC's 112 credits lie above the Xoff level,
+  so a flow that the upstream starts again after the Xon can overshoot by a
+  packet and still leave room for a 16-flit cold packet.
+* Head-of-line blocking between two outputs in one standard queue is not
+  mended. A queue is read in list order and has requests toward one output
+  at a time, so a packet for a loaded output holds back the packets behind
+  it for another output. Reading out of list order would need a list per
+  output in each standard queue, which the port's area does not allow. No
+  draw of the 360 above fails, but this cause is still there.
 
 Open miss: an output at full load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``full_load_contention`` fails on the RTL of 4816052 in every round of the
-seed 5 run:
+``full_load_contention`` passes in the bench list, but alone at seeds 1, 3
+and 7 a round with lengths drawn per packet keeps output 1 busy in only
+99.79% to 99.87% of the counted cycles, against 99.9%. On 4816052, before
+the output claims of the allocator, the same rounds lost 5 to 124 cycles per
+round, and the 16-flit round kept a flow at 78.21%.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Round
-     - Output 1 busy
-     - Worst flow
-   * - 0, 1 to 16 flits
-     - 3,806 of 3,813 cycles (99.82%)
-     - 98.88%
-   * - 1, 1 to 16 flits
-     - 3,423 of 3,429 cycles (99.83%)
-     - 99.36%
-   * - 2, 16 flits
-     - 2,987 of 3,030 cycles (98.58%)
-     - 78.21% (link 0 toward output 1)
-   * - 3, 5 flits at 0.9 load
-     - 12 of 42 cycles (28.57%) in two ports, 177 of 210 (84.29%) in any
-       port
-     - not judged
-
-Alone at seeds 1 to 4 the drawn rounds failed in six of eight draws (99.65%
-to 99.78%, 99.98% and 100.00% in the two that passed). Rounds 2 and 3 draw
-nothing that changes their timing and gave the same figures at every seed.
-We traced the seed 5 case alone on a scratch copy of the testbench. In round
-2 output 1 idled in 229 cycles of the window, and in 174 of them port 0
-alone held whole packets for it while it read a packet for output 2, so
-link 0's flow ended with 320 flits waiting against 48 at the opening. In
-round 3 output 1 idled for three or four cycles in every period of about
-167 cycles, while ports 0 and 3, each with a five-flit packet for it
-waiting, read packets for outputs 2 and 0. Over a window of 2,000 cycles
-the same traffic with its generators in step counted 36 cycles and passed.
-With phases drawn per flow it counted cycles in 31 of 231 draws (seeds 1 to
-4 and 11 to 14) and failed in 3 of them, and the round keeps the phases of
-the worst of those (seed 11, 16 of 56 cycles).
-
-On the RTL of 5d78a98, which holds the output claims of the allocator and
-the port mends, with the bench of 23f18ca, every round of the seed 5 run
-passes:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Round
-     - Output 1 busy
-     - Worst flow
-   * - 0, 1 to 16 flits
-     - 3,011 of 3,013 cycles (99.93%)
-     - 99.60%
-   * - 1, 1 to 16 flits
-     - 2,894 of 2,894 cycles (100.00%)
-     - 99.60%
-   * - 2, 16 flits
-     - 1,004 of 1,004 cycles (100.00%)
-     - 98.72%
-   * - 3, 5 flits at 0.9 load
-     - no cycle in two ports, 87 of 87 (100.00%) in any port
-     - not judged
-
-Before the any-port count was added, round 3 failed on that RTL because it
-counted no cycle.
-
-Open miss: a backlog in two bank runs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``stall_two_runs`` passes on 2b98c90 at seeds 1 to 12. It fails in every
-round on the RTL of 4816052. We traced
-seed 1 alone on a scratch copy of the testbench that prints port 0's writes
-and reads. In all four rounds every VC0 flit of the first run went to bank 0
-and every flit of the second run to bank 1, so the test lays the backlog out
-as intended. Output 0 read the bank 0 run at one flit per cycle and then
-paused for two cycles after every four reads of the bank 1 run (27 flits in
-33 cycles in round 0). The specification ("Link walkers") expects this:
-during the first run the second bank's link macro serves only the link
-writes, and the deferral buffer gives the walker two words of that bank at
-most, so the walker has no lead when the reads reach the second run.
-
-Open miss: one idle cycle after a short turn
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``granted_elsewhere`` fails in round 4 of the contention run on 2b98c90 (584
-of 585 cycles, 99.83%). Each mend alone passes that run, and so does the
-merged RTL at seeds 2 to 5. The RTL and bench of 682db7e (the walker scout
-alone) fail the same run at seed 3 (99.80%), and 4816052 passes it at seeds
-3 and 4. We traced the failing round on a scratch copy of the testbench that
-prints the requests, grants and flits of ports 0 to 2 at the partition
-boundary. Port 2 held output 2 for a three-flit packet (cycles 152401 to
-152403). Port 0 was reading a twelve-flit packet for output 0 until cycle
-152400, requested output 2 in cycle 152398 and was granted it in cycle
-152402, so its head came one cycle after port 2's tail. We did not trace
-further whether an earlier request from the port or an earlier grant from
-the central partition should close the gap. The test and its bar stay as
-they are.
+A scratch copy of the testbench with 84 rounds of the full-load traffic
+(seeds 1 to 16 with lengths drawn per packet, seeds 1 to 3 with 2, 5, 9 and
+16 flits) and a print of the allocator's state on a scratch copy of the RTL
+shows where the last cycles go. Output 1 claims one port, the first of its
+waiting ports in its order. When two waiting ports each also hold a long
+packet for an output with one source, the port that is not claimed can take
+that packet in the cycles before its turn, and it is then ineligible when
+output 1 changes port to it. On the RTL of 47d7222 those rounds lost 100
+cycles in all, 10 of the 84 below 99.9% (99.69% lowest), against 1,310 cycles
+and 60 rounds without claims. Claiming two ports in every cycle left 7
+rounds below 99.9% (not run through the list). Claiming the second port
+as well in the holder's last eight flits left 3, but it let the cold flows
+on the victim's own output fall to 85.37% to 96.08% in the workload runs of
+the list. Neither is in the design.
 
 Weaknesses
 ~~~~~~~~~~
 
-* ``stall_write_bank`` passes with five words of lead in the single-bank
-  part of its backlog, one more than the level at which a read is missed in
-  every seven cycles. Which layout a round gets depends on how the VC1
+* Which layout a round of ``stall_write_bank`` gets depends on how the VC1
   backlog splits between its queues. ``stall_two_runs`` sets up the layout
-  of a run in each bank on purpose.
+  of a run in each bank on purpose. The walkers' lead to spare in these
+  layouts was not measured on 47d7222.
 * ``stall_two_runs`` places its second run by timing at the pins. The
   seven cycles of lead come from the port's pipeline (two cycles from the
   link to the write and five from the read to the tile output, as traced on
@@ -1612,21 +1469,20 @@ Weaknesses
   cycle is counted. With the generators in step, 5-flit packets at full
   load passed (3,306 of 3,306 cycles at seed 1) and 2-flit packets counted
   no cycle, so neither length is a round.
-* On the RTL of 5d78a98 the 0.9-load round of ``full_load_contention``
+* On the RTL of 47d7222 the 0.9-load round of ``full_load_contention``
   counts no two-port cycle, so its two-port bar is not applied there and the
   round is judged on 87 any-port cycles alone. The any-port count runs in
   that round only.
 * The flow bar of ``full_load_contention`` assumes that a turn ends within
   64 flits. It does not tell a flow that lost cycles from one that waits
   for a turn at the window's end, within those 64 flits.
-* ``hot_spot_spread`` misses in about one draw in sixty, and the list runs
-  the one draw found to fail at its seed. A change that passes that draw
-  need not mend the miss, so a mend must be judged over many draws
-  (``+spread_draws`` and ``+spread_seed``), as ``make hot-spot-draws`` does
-  for ``hot_spot_drawn``.
-* ``granted_elsewhere`` keeps one idle cycle at seed 3, after a turn ends,
-  when the only port with a packet for output 2 takes a long packet for
-  output 0 in the same cycle.
+* ``hot_spot_spread`` missed in about one draw in sixty on 4816052, and the
+  list runs the draw found to fail there at its seed. A design that passes
+  that draw need not keep the rule, so it is judged over many draws
+  (``+spread_draws`` and ``+spread_seed``, 180 on 47d7222), as ``make
+  hot-spot-draws`` does for ``hot_spot_drawn``. Neither count of 180 draws
+  is in the sign-off command's bench list, and only ``make hot-spot-draws``
+  is an own check of ``make signoff``.
 * ``contention_holder`` counts no cycle in its second round (0 of 0), so its
   bar of 99.9% is never applied there. This is a gap of the test, not a
   pass.
