@@ -493,16 +493,6 @@ module qm_port_request
         count <= pop[q] ? count_kept - 1'b1 : count_kept;
       end
     end
-
-`ifndef SYNTHESIS
-    always_ff @(posedge clk) begin
-      if (rst_n && push) begin
-        assert (pushed[LENGTH_BITS +: VC_BITS] == vc)
-          else $error("queue %0d: descriptor of vc %0d pushed into a queue of vc %0d", q,
-                      pushed[LENGTH_BITS +: VC_BITS], vc);
-      end
-    end
-`endif
   end
 
   // REQUEST STATE
@@ -549,6 +539,16 @@ module qm_port_request
     end
     if (reset_cycles == '1) begin
       reset_seen <= 1'b1;
+    end
+  end
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_fifo_check
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen && g_fifo[q].push) begin
+        assert (g_fifo[q].pushed[LENGTH_BITS +: VC_BITS] == g_fifo[q].vc)
+          else $error("queue %0d: descriptor of vc %0d pushed into a queue of vc %0d", q,
+                      g_fifo[q].pushed[LENGTH_BITS +: VC_BITS], g_fifo[q].vc);
+      end
     end
   end
 
