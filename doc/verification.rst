@@ -2590,6 +2590,20 @@ count of unread tails inverted, and neither was simulated in that form. The
 port's survivors (4, 19, 21, 30, 92 and 105) and the tile's draw (26 of 30,
 14 of 20) are as in run 25.
 
+Run 27 drew again on the RTL of 47d7222, whose allocator and walkers
+changed, with the bench of that commit. The port caught 26 of 30 and 18 of
+20, with the survivors of run 26 (4, 19, 21, 30, 92 and 105). The central
+partition caught 28 of 30 and 16 of 20. Its survivors are 13
+(``granted_partial[0]`` stuck at 0 where a port's partial-grant flags are
+kept), 29 (bit 26 of a counter's read value stuck at 0), 92, 96, 104 and
+109. The tile's draw, at c724cdc, caught 27 of 30 and 14 of 20.
+Its survivors are 14, 28 (bit 1 of a deferral entry's queue stuck at 1 in
+the match against the walked queue, port 1), 29 (the scout's test of the
+walker's group inverted, port 2), 91, 93, 103, 104, 105 and 107. Survivors
+13 of the central partition and 28 and 29 of the tile lie in logic that
+this run changed. None of the survivors of run 27 is answered by a test
+yet, and the tile's control draw meets its bar of 14 exactly.
+
 
 Equivalence
 -----------

@@ -599,6 +599,46 @@ fast corner unless the row says otherwise.
      - --
      - 0
      - 1,285
+   * - 27
+     - ``qm_port``
+     - 47d7222
+     - output claims, walker scout, bank reserve; SIGNOFF PASS, mutants 26 of 30
+     - +53.9
+     - 0
+     - +12.4
+     - --
+     - 0
+     - 5,443
+   * - 27
+     - ``qm_central``
+     - 47d7222
+     - as above, SIGNOFF PASS, mutants 28 of 30
+     - +25.1
+     - 0
+     - +8.1
+     - --
+     - 0
+     - 6,868
+   * - 27
+     - ``qm_tile``
+     - 47d7222
+     - as above, FAIL in ``gatesim`` (a port check before reset), stopped; flat setup +14.8 ps (SS), flat hold +7.7 ps (FF)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 27
+     - ``qm_tile``
+     - c724cdc
+     - the top's sign-off again on run 27's layout, every check passed but ``levels`` (partitions judged at 47d7222), SIGNOFF FAIL
+     - +80.4
+     - 0
+     - +8.1
+     - --
+     - 0
+     - 1,294
 
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,
@@ -607,7 +647,7 @@ Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``12-dense-grid.rst``, ``13-release.rst``, ``14-release.rst``,
 ``15-area-recovery.rst``, ``16-release.rst``, ``17-base-layers.rst``,
 ``18-pin-defects.rst``, ``19-bank-headroom.rst`` (runs 19 and 20),
-``21-reserved-way.rst``, ``22-second-chance.rst``, ``23-whole-flags.rst`` (runs 23 to 25), ``26-survivor-tests.rst``. Runs 08, 09 and 11 reached no
+``21-reserved-way.rst``, ``22-second-chance.rst``, ``23-whole-flags.rst`` (runs 23 to 25), ``26-survivor-tests.rst``, ``27-claims-and-walkers.rst``. Runs 08, 09 and 11 reached no
 sign-off of their own, so they have no row; of run 15's trial builds only the
 last went through sign-off's groups. Layout
 pictures of the partitions are in ``images/``, and the tile's is
