@@ -60,7 +60,7 @@ so they passed. The central partition's runs also simulate the ports from
 their RTL and passed; we did not read why its random starts pushed no
 descriptor before reset. The check was moved beside the other invariants
 of the request block, which start after seven cycles of reset (c724cdc).
-The first version of that move (cd90541) put the reset counter in a block
+A first version of that move, not committed, put the reset counter in a block
 of its own under the synthesis guard, which the sign-off's ``design`` check
 refused as code that one tool reads and another does not; c724cdc keeps it
 with the assertions. With isolation queues given their VC plus one, the
