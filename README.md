@@ -92,7 +92,8 @@ the RTL of 4816052 (release 1.8) and passes now:
   before, none of 180 draws below 95% now). The descriptor FIFOs no longer
   store the VC, which pays for the scout.
 - **An output that its waiting ports leave idle** because they were just
-  granted other outputs: an output whose holder is about to drain claims
+  granted other outputs, in the cases of the bench list (further draws
+  stay open, below): an output whose holder is about to drain claims
   the next waiting port, and other outputs grant a claimed port only
   packets that it reads before the change of port (`full_load_contention`
   in the list: 16-flit round 98.58% and worst flow 78.21% before, 100.00%
@@ -110,9 +111,10 @@ Open:
   keeps output 1 busy in 99.79% to 99.87% of the counted cycles (four to six
   idle cycles), against 99.9%. An output claims one waiting port, and when
   two waiting ports also hold long packets for outputs with one source, the
-  other port can take one just before its turn. Claiming two ports cut the
-  misses further but let the victims' cold flows on their own output fall
-  below 95% (verification notes, "Open miss: an output at full load").
+  other port can take one just before its turn. Claiming a second port in
+  the holder's last eight flits cut the misses further but let the victims'
+  cold flows on their own output fall below 95% (verification notes, "Open
+  miss: an output at full load").
 - **Head-of-line blocking between outputs in one standard queue**, one of
   the three traced causes of the hot-spot misses, is not mended: a queue is
   read in list order. No measured draw fails with it.
@@ -122,8 +124,8 @@ Open:
   takes the partitions' verdicts only for the RTL that they judged, so the
   top fails there. One `make signoff` at c724cdc or later is the next run.
 - **Mutant survivors** not answered by a test: port 4, 19, 21, 30, 92 and
-  105, central 13, 29, 92, 96, 104 and 109 (verification notes,
-  "Mutants"). Port 21 is a walker's take condition held true; central 13
+  105, central 13, 29, 92, 96, 104 and 109, tile 14, 28, 29, 91, 93, 103,
+  104, 105 and 107 (verification notes, "Mutants"). Port 21 is a walker's take condition held true; central 13
   is a new draw on the allocator's partial-grant flags.
 - The release timer holds while the link carries any flit, so an isolation
   queue under a link near full load is kept until the link has idle cycles.
