@@ -4823,6 +4823,50 @@ module qm_tile_tb;
     check_counters();
   endtask
 
+  // DROPS ACROSS A CORE RESET
+  // Every link sends body flits of no open packet, one in nearly every cycle, each port on its own VC,
+  // so that every port drops flits up to the cycle in which the core reset reaches it. After the reset
+  // DROPPED_BODY must read 0 in every port: no drop made before the reset is counted after it. Then
+  // three more such flits per port must each be counted once.
+  task automatic test_reset_drops();
+    qm_packet orphan[4];
+    int start[4];
+    watchdog_cycles = 20000;
+    power_up();
+    for (int p = 0; p < 4; p++) begin
+      orphan[p] = make_packet(p, p, 16, 20 + p);
+      for (int k = 0; k < 2000; k++)
+        raw_flit(p, orphan[p], 1 + k % 14, 1'b0, 1'b0, 0);
+    end
+    wait_cycles(200);
+    for (int p = 0; p < 4; p++)
+      start[p] = link_flits[p];
+    wait_cycles(100);
+    for (int p = 0; p < 4; p++)
+      if (link_flits[p] - start[p] < 95)
+        fail($sformatf("receive link %0d: %0d flits in 100 cycles before the core reset, expected one in nearly every cycle",
+                       p, link_flits[p] - start[p]));
+
+    core_reset_assert();
+    wait_cycles(12);
+    for (int p = 0; p < 4; p++)
+      raw_fifo[p].delete();
+    wait_cycles(30);
+    core_reset_release();
+    wait_links_up();
+    wait_cycles(50);
+    for (int p = 0; p < 4; p++)
+      reg_check(port_register(p, 'h12), 0, $sformatf("DROPPED_BODY of port %0d after a core reset amid drops", p));
+
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 3; k++)
+        raw_flit(p, orphan[p], 2 + k, 1'b0, 1'b0, 2);
+    drain();
+    for (int p = 0; p < 4; p++)
+      reg_check(port_register(p, 'h12), 3, $sformatf("DROPPED_BODY of port %0d after three more dropped flits", p));
+    check_counters();
+  endtask
+
   // HAND-OVER WHILE A TAIL IS ON THE LINK
   // Port 0 holds back the tail of each packet toward output 1 by 30 to 80 cycles while the other links
   // keep that output busy, so its packets are granted before they are whole. The first phase uses the
@@ -7353,6 +7397,7 @@ module qm_tile_tb;
       "notify_low_vc": test_notify_low_vc();
       "reset_backlog": test_reset_backlog();
       "reset_counts": test_reset_counts();
+      "reset_drops": test_reset_drops();
       "open_tail": test_open_tail();
       "open_queues": test_open_queues();
       "iso_turns": test_iso_turns();
