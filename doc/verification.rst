@@ -520,6 +520,15 @@ Tests and runs
        must raise it to 1.
      -
      -
+   * - ``reset_drops``
+     - Every link sends body flits of no open packet, each port on its own
+       VC, in nearly every cycle (at least 95 in the 100 cycles before the
+       reset, checked), so every port drops flits up to the cycle in which
+       the core reset reaches it. After the reset ``DROPPED_BODY`` must read
+       0 in every port, and three more such flits per port must raise it to
+       3.
+     -
+     -
    * - ``open_tail``
      - Port 0 holds back the tail of each packet by 30 to 80 cycles while
        links 1 to 3 keep output 1 busy at 72% of its rate, so its packets
@@ -1009,10 +1018,10 @@ and in a shared run, so each run is a case of its own.
      - ``isolation``, ``xon_xoff``, ``notify_low_vc``, ``workload``,
        ``iso_rotation``, ``iso_renumber``, ``detect_reserve``,
        ``detect_turns``
-   * - ``+test=single_offer,core_reset,reg_reset,reset_backlog,workload,reset_counts,stall_one_bank +seed=4 +one_bank_flits=112``
+   * - ``+test=single_offer,core_reset,reg_reset,reset_backlog,workload,reset_counts,reset_drops,stall_one_bank +seed=4 +one_bank_flits=112``
      - ``single_offer``, ``core_reset``, ``reg_reset``, ``reset_backlog``,
-       ``workload``, ``reset_counts``, ``stall_one_bank`` with 112 VC0
-       flits
+       ``workload``, ``reset_counts``, ``reset_drops``, ``stall_one_bank``
+       with 112 VC0 flits
    * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat,gapped_contention,full_load_contention +seed=5``
      - ``malformed``, ``gaps``, ``open_tail``, ``workload``,
        ``long_head_repeat``, ``gapped_contention``,
@@ -1280,11 +1289,15 @@ Results
 Bench list
 ~~~~~~~~~~
 
-The list was run with ``tools/run_bench.sh`` on the RTL and bench of
-47d7222, the commit of run 27. All twelve runs pass with no assertion
-error, in 25 s four at a time. The sign-off command's bench check passed the
-same list under its own simulator on the same commit (its runs took 330 s
-in all on a loaded machine).
+The list was run with ``tools/run_bench.sh`` on the RTL of c724cdc and the
+bench and list of ce0d3e2, which add ``reset_drops`` to the seed 4 run. All
+twelve runs pass with no assertion error, in 50 s four at a time, with the
+figures below, the same as on 47d7222, the commit of run 27. At ce0d3e2 the
+sign-off command's function checks as CI runs them (``signoff run
+signoff/qm_tile.toml --only lock,design,bench,coverage,mutants``) passed:
+the list under its own simulator (its runs took 347 s in all), coverage
+99.69% of lines and 99.23% of branches, and mutants 27 of 30 and 14 of 20
+with the survivors of the tile's draw at c724cdc (see "Mutants").
 
 .. list-table::
    :header-rows: 1
@@ -1375,6 +1388,9 @@ Beyond the list we ran, on the RTL of 47d7222, one or two runs at a time:
        idle cycles in a round with lengths drawn per packet), passes at the
        other four (99.90% to 99.92%); the worst flow keeps 98.01% to 98.72%
        (see "Open miss: an output at full load")
+   * - ``reset_drops`` alone at seeds 1 to 8 (RTL of c724cdc, bench of
+       ce0d3e2)
+     - passes at every seed
 
 Bank headroom
 ~~~~~~~~~~~~~
@@ -1736,6 +1752,16 @@ means a copy in the build folder, never committed.
      - the RTL of 4816052, with a backlog laid out as a run in each bank
      - fails in every round at seeds 1 to 8 alone (74.36% to 93.94%) and
        in the stall run (81.82% to 88.24%)
+   * - ``reset_drops``, ``DROPPED_BODY`` after the reset
+     - copy of the RTL whose receive stage leaves ``event_drop`` out of
+       the core reset
+     - fails with 12 errors at seeds 1 to 8 alone and in the seed 4 run:
+       every port reads 1 after the reset and 4 after three more dropped
+       flits, because the drop event of the last cycle before the reset is
+       held through it and counted in the first cycle after it
+   * - ``reset_drops``, link rate before the reset
+     - copy of the bench whose dropped flits leave every second cycle
+     - fails with 4 errors, 50 flits in 100 cycles on every link
    * - chain trace of ``scripts/check_floorplan.py``
      - the port's placed DEF of run 24 with the link into
        ``u_table.notify_valid_q`` cut (its ``SI`` taken off the net)
@@ -2603,6 +2629,16 @@ walker's group inverted, port 2), 91, 93, 103, 104, 105 and 107. Survivors
 13 of the central partition and 28 and 29 of the tile lie in logic that
 this run changed. None of the survivors of run 27 is answered by a test
 yet, and the tile's control draw meets its bar of 14 exactly.
+
+A one-line fault that no draw of the sign-off made passed every CI check at
+ad3c86e: the receive stage's reset of ``event_drop`` left out. A drop event
+of the last cycle before a core reset is then held through the reset and
+counted by ``DROPPED_BODY`` in the first cycle after it, which a read of the
+counter shows at the tile's register port. ``reset_drops`` (seed 4 run,
+from ce0d3e2) fails on a copy of the RTL with that change (see "Failures
+seen on bad inputs"). The tile's draw at ce0d3e2 has no mutant on
+``event_drop``. It caught 27 of 30 and 14 of 20, with the survivors of the
+draw at c724cdc.
 
 
 Equivalence

@@ -29,8 +29,8 @@ was moved behind the reset counter of the other invariants (c724cdc, which
 changes no synthesized logic), and the top's sign-off was run again at
 c724cdc on run 27's layout: it passed every check but `levels`, which refuses the partitions' verdicts because `rtl/qm_port_request.sv` changed since their run, so the tile ends in **SIGNOFF FAIL** and is not signed off. The figures below come from run
 27 (`runs/27-claims-and-walkers.rst`) unless a row names another run, and
-`runs/signoff.csv` holds them. Commits after c724cdc change documents and
-records only. What stays open is listed under "Closed and open", first
+`runs/signoff.csv` holds them. Commits after c724cdc change the
+testbench, the bench list, documents and records, and no RTL. What stays open is listed under "Closed and open", first
 among it the contention rule at full load, which the design still misses
 at some seeds.
 
@@ -60,7 +60,7 @@ at some seeds.
 | receive pin to tile output without contention, at most 13 cycles | 11 cycles | bench `latency_cycles` |
 | cells, about 116,000 placed | synthesized 30,450 per port, 37,742 central and 5,092 top; placed 37,316 per port, 47,674 central and 10,320 at the top (207,258 in all) | sign-off `size`, `placement` |
 | coverage, 90% of lines and branches | port 99.61% of lines and 99.01% of branches, central 99.76% and 99.53%; 99.69% of lines and 99.23% of branches at the tile | sign-off `coverage` |
-| mutants, 85% of 30 over all modules and 70% of 20 in control logic | port 26 of 30 and 18 of 20, central 28 of 30 and 16 of 20, tile 27 of 30 and 14 of 20 (c724cdc). Survivors in the verification notes, "Mutants" | sign-off `mutants` |
+| mutants, 85% of 30 over all modules and 70% of 20 in control logic | port 26 of 30 and 18 of 20, central 28 of 30 and 16 of 20, tile 27 of 30 and 14 of 20 (c724cdc, and again at ce0d3e2 with `reset_drops` in the list). Survivors in the verification notes, "Mutants" | sign-off `mutants` |
 
 The goals of release 1.3 still hold:
 
@@ -103,6 +103,17 @@ the RTL of 4816052 (release 1.8) and passes now:
 - The port's area: three-bit bank counts and the FIFO entries without the
   VC bring the port to 10,581.9 um2 in synthesis with both mends, 51.61%
   of its outline at the floorplan.
+
+Closed at ce0d3e2: **a fault that counts a drop again after a core reset**
+no longer passes the tests. With the receive stage's `event_drop` left out of the
+core reset, a drop of the last cycle before the reset is counted by
+`DROPPED_BODY` after it; every CI check passed on that fault at ad3c86e.
+`reset_drops` (seed 4 run) resets the core while every port drops a flit in
+nearly every cycle, and fails on that fault with 12 errors at seeds 1 to 8
+(every port reads 1 after the reset, expected 0). The RTL is unchanged.
+At ce0d3e2 the sign-off command's function checks as CI runs them passed:
+bench, coverage 99.69% of lines and 99.23% of branches, mutants 27 of 30
+and 14 of 20.
 
 Open:
 
