@@ -113,7 +113,9 @@ nearly every cycle, and fails on that fault with 12 errors at seeds 1 to 8
 (every port reads 1 after the reset, expected 0). The RTL is unchanged.
 At ce0d3e2 the sign-off command's function checks as CI runs them passed:
 bench, coverage 99.69% of lines and 99.23% of branches, mutants 27 of 30
-and 14 of 20.
+and 14 of 20. CI (`bash .ci/run` in a fresh clone at 87511da, whose scripts
+and tests are those of the landing commit, with an empty HOME) passed all
+five steps.
 
 Open:
 
@@ -151,10 +153,9 @@ Open:
 - No run under the sign-off command's `--release` bars was made. The
   command refuses `--release` beside `--record`, so a release run needs a
   whole run of its own after a recorded one.
-- CI (`bash .ci/run`) was not run on this machine at the landing commit;
-  the landing's CI run is its check. The bench list under the sign-off's
-  simulator took 344 s in all, over the 40 s guideline, which makes
-  gate-level runs and mutants slow.
+- The bench list under the sign-off's simulator took 347 s in all at
+  ce0d3e2, over the 40 s guideline, which makes gate-level runs and mutants
+  slow.
 
 What the hand-off should know:
 
