@@ -213,22 +213,26 @@ module qm_allocator
   end
 
   // OUTPUT CLAIMS
-  // An output whose holder is about to drain claims the first port in its order that has a request for it,
-  // and the next one as well in the cycle in which it may change port, because the claim is registered and
-  // acts one cycle late. Other outputs then grant a claimed port only packets that it reads before the
-  // claiming output changes port. A longer one would leave the port ineligible just when it is wanted,
-  // and the output could find every waiting port taken. An output that claims is not held back itself.
-  // The room is kept in steps of four flits.
-  localparam int CLAIM_FLITS = 20;   // holder flits below which an output claims a port
-  localparam int CLAIM_MARGIN = 4;   // a port at five flits is eligible four cycles before the holder drains
+  // An output whose holder is about to drain while packets for it wait in other ports claims every port
+  // with a request for it, the holder included. Other outputs then grant a claimed port only packets that
+  // it reads before the claiming output can need it, which is after the holder's flits and the packets of
+  // the ready ports ranked ahead of it. A longer one could leave every waiting port busy when the output
+  // changes port. The claim is registered and acts one cycle late, so it covers the holder as well, which
+  // another output may take in the cycle in which its turn ends. An output that claims, or that has
+  // packets waiting in two ports or more, is not held back itself, because claims on all of its ports
+  // would starve it. The room is kept in steps of four flits.
+  localparam int CLAIM_FLITS = 20;   // holder flits below which an output claims
+  localparam int CLAIM_MARGIN = 8;   // flits that the holder passes after a change, and those ahead of a new head
   localparam int CLAIM_SHORT = 2;    // packets that leave the port eligible are never held back
-  localparam int ROOM_BITS = 2;
+  localparam int ROOM_BITS = 3;
+  localparam int REACH_BITS = 5;
 
   logic [OUTPUTS-1:0][PORTS-1:0]   claim;
   logic [PORTS-1:0][OUTPUTS-1:0]   claimed_by;
   logic [PORTS-1:0][ROOM_BITS-1:0] claim_room;   // step of the longest packet that another output may grant
   logic [OUTPUTS-1:0]              contended;    // the holder is about to drain and other ports wait
-  logic [OUTPUTS-1:0]              claiming;     // contended in the previous cycle
+  logic [OUTPUTS-1:0]              several;      // packets wait in two ports or more
+  logic [OUTPUTS-1:0]              exempt;       // not held back by claims
   logic [OUTPUTS-1:0]              output_busy;
   logic [OUTPUTS-1:0][PORTS-1:0]   too_long;     // the head request is longer than a claimed port's room
 
@@ -242,10 +246,11 @@ module qm_allocator
     for (int o = 0; o < OUTPUTS; o++) begin
       for (int p = 0; p < PORTS; p++) begin
         case (claim_room[p])
-          2'd0: too_long[o][p] = head_length[o][p] >= LENGTH_BITS'(CLAIM_SHORT);
-          2'd1: too_long[o][p] = head_length[o][p] >= LENGTH_BITS'(4);
-          2'd2: too_long[o][p] = head_length[o][p] >= LENGTH_BITS'(8);
-          default: too_long[o][p] = head_length[o][p] >= LENGTH_BITS'(12);
+          3'd0: too_long[o][p] = head_length[o][p] >= LENGTH_BITS'(CLAIM_SHORT);
+          3'd1: too_long[o][p] = head_length[o][p] >= LENGTH_BITS'(4);
+          3'd2: too_long[o][p] = head_length[o][p] >= LENGTH_BITS'(8);
+          3'd3: too_long[o][p] = head_length[o][p] >= LENGTH_BITS'(12);
+          default: too_long[o][p] = 1'b0;
         endcase
       end
     end
@@ -259,7 +264,7 @@ module qm_allocator
         wanted[o][p] = head_valid[o][p] & ~discard[o]
                      & (credit_full[o][head_vc[o][p]] | (credit_low > head_length[o][p]));
         eligible[o][p] = wanted[o][p] & port_ready[p]
-                       & ~((|(claimed_by[p] & ~(4'b0001 << o))) & ~claiming[o]
+                       & ~((|(claimed_by[p] & ~(4'b0001 << o))) & ~exempt[o]
                            & too_long[o][p]);
       end
     end
@@ -378,6 +383,7 @@ module qm_allocator
   end
 
   logic [OUTPUTS-1:0][PORTS-1:0] offer;
+  logic [OUTPUTS-1:0]            needed;   // the holder is the only waiting port that can take a grant
   logic [OUTPUTS-1:0]            hold;
   logic [OUTPUTS-1:0]            turn_end;
   logic [OUTPUTS-1:0]            open;   // the output may go to a new port
@@ -403,6 +409,7 @@ module qm_allocator
               & (~others | (~turn_flits[o][TURN_BITS-1] & holder_own[o] & ~holder_pulled));
       turn_end[o] = turn_open[o] & others & (~holder_wanted | turn_flits[o][TURN_BITS-1] | ~holder_own[o]);
       open[o] = ~hold[o] & (~busy | drained[o]);
+      needed[o] = turn_open[o] & holder_eligible & ~others & (|(wanted[o] & ~holder_onehot));
       for (int k = 0; k < PORTS; k++) begin
         if (hold[o]) begin
           offer[o][k] = holder_onehot[k];
@@ -414,24 +421,28 @@ module qm_allocator
   end
 
   // Claims of each output and their registered effect on each port
+  logic [OUTPUTS-1:0][PORTS-1:0][REACH_BITS-1:0] claim_reach;   // flits that the output sends before the port
+
+  function automatic logic [REACH_BITS-1:0] add_reach(input logic [REACH_BITS-1:0] sum, input logic [REACH_BITS-1:0] flits);
+    logic [REACH_BITS:0] total;
+    total = (REACH_BITS+1)'(sum) + (REACH_BITS+1)'(flits);
+    return total[REACH_BITS] ? '1 : total[REACH_BITS-1:0];
+  endfunction
+
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
       logic [PORTS-1:0] candidate;
-      logic [PORTS-1:0] kept;
-      logic [PORTS-1:0] first;
-      logic [PORTS-1:0] ranked;           // candidates ranked ahead of the port
-      logic             near;
-      near = held_count[o] <= PORT_FLITS_BITS'(CLAIM_FLITS);
       candidate = wanted[o] & ~(4'b0001 << holder[o]);
-      contended[o] = output_busy[o] & near & (|candidate);
+      several[o] = (wanted[o] & (wanted[o] - 1'b1)) != '0;
+      contended[o] = output_busy[o] & (held_count[o] <= PORT_FLITS_BITS'(CLAIM_FLITS)) & (|candidate);
       for (int k = 0; k < PORTS; k++) begin
-        ranked = candidate & ahead[o][k];
-        kept[k] = claimed_by[k][o] & candidate[k];
-        first[k] = candidate[k] & (open[o] ? ((ranked & (ranked - 1'b1)) == '0) : (ranked == '0));
-      end
-      // a hold keeps the port already claimed, since the holder's next grant only delays the change
-      for (int k = 0; k < PORTS; k++) begin
-        claim[o][k] = contended[o] & ((hold[o] & (|kept)) ? kept[k] : first[k]);
+        claim[o][k] = contended[o] & wanted[o][k];
+        claim_reach[o][k] = REACH_BITS'(held_count[o]);
+        for (int j = 0; j < PORTS; j++) begin
+          if (j != k && wanted[o][j] && port_ready[j] && ahead[o][k][j]) begin
+            claim_reach[o][k] = add_reach(claim_reach[o][k], REACH_BITS'(head_length[o][j]) + REACH_BITS'(1));
+          end
+        end
       end
     end
   end
@@ -440,10 +451,10 @@ module qm_allocator
     if (!rst_n) begin
       claimed_by <= '0;
       claim_room <= '0;
-      claiming <= '0;
+      exempt <= '0;
     end else begin
       for (int o = 0; o < OUTPUTS; o++) begin
-        claiming[o] <= contended[o];
+        exempt[o] <= contended[o] | several[o];
       end
       for (int p = 0; p < PORTS; p++) begin
         logic [ROOM_BITS-1:0] room;
@@ -451,9 +462,10 @@ module qm_allocator
         room = '1;
         for (int o = 0; o < OUTPUTS; o++) begin
           claimed_by[p][o] <= claim[o][p];
-          fits = (held_count[o] >= PORT_FLITS_BITS'(CLAIM_MARGIN + 12)) ? 2'd3
-               : (held_count[o] >= PORT_FLITS_BITS'(CLAIM_MARGIN + 8)) ? 2'd2
-               : (held_count[o] >= PORT_FLITS_BITS'(CLAIM_MARGIN + 4)) ? 2'd1 : 2'd0;
+          fits = (claim_reach[o][p] >= REACH_BITS'(CLAIM_MARGIN + 16)) ? 3'd4
+               : (claim_reach[o][p] >= REACH_BITS'(CLAIM_MARGIN + 12)) ? 3'd3
+               : (claim_reach[o][p] >= REACH_BITS'(CLAIM_MARGIN + 8)) ? 3'd2
+               : (claim_reach[o][p] >= REACH_BITS'(CLAIM_MARGIN + 4)) ? 3'd1 : 3'd0;
           if (claim[o][p] && fits < room) begin
             room = fits;
           end
@@ -464,12 +476,16 @@ module qm_allocator
   end
 
   // INPUT ARBITRATION
-  // Each port takes one of its offers round-robin. An open output whose offer was declined has a second
+  // Each port takes one of its offers round-robin, but a holder takes first the output for which packets
+  // wait in other ports that cannot take a grant now, because another grant would leave that output
+  // without a port to feed it. Such an output always offers to its holder, so the choice needs only the
+  // holder registers beside the offers. An open output whose offer was declined has a second
   // chance in the same cycle: a port without an offer picks round-robin among the open outputs for which
   // it is eligible, and each such output grants the best-ranked port that picked it. The pick depends on
   // the eligible requests only, so it settles beside the offers.
   logic [PORTS-1:0][OUTPUTS-1:0] offered;
   logic [PORTS-1:0][OUTPUTS-1:0] accepted;
+  logic [PORTS-1:0][OUTPUTS-1:0] needed_at;
   logic [PORTS-1:0][OUTPUTS-1:0] second_pick;
   logic [OUTPUTS-1:0][PORTS-1:0] second_picked;
   logic [OUTPUTS-1:0]            taken;
@@ -483,7 +499,11 @@ module qm_allocator
         offered[p][o] = offer[o][p];
         spare[o] = eligible[o][p] & open[o];
       end
-      accepted[p] = round_robin(offered[p], input_pointer[p]);
+      for (int o = 0; o < OUTPUTS; o++) begin
+        needed_at[p][o] = needed[o] & (holder[o] == 2'(p));
+      end
+      accepted[p] = (|needed_at[p]) ? round_robin(needed_at[p], input_pointer[p])
+                                    : round_robin(offered[p], input_pointer[p]);
       second_pick[p] = round_robin(spare, input_pointer[p]) & {OUTPUTS{~|offered[p]}};
     end
     for (int o = 0; o < OUTPUTS; o++) begin

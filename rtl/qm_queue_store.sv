@@ -348,11 +348,15 @@ module qm_queue_store
   // FETCH ORDER
   // A bank fetches ahead only while its words are due in queue order: the scan stands in that bank,
   // the other bank holds no word or one whose successor lies in this bank, or this bank holds fewer
-  // than BANK_RESERVE unscanned words. A bank whose words lead on to the other bank keeps no more
-  // unscanned words than the other. Without these limits a pause fills the pool with words that the
-  // reads reach only after a long run in the other bank, and the scan's lead is short when the run
-  // ends. The limit is lifted once the scan has passed the other bank's tail, because that bank then
-  // has no word to fetch and the words that follow in queue order all lie in this bank.
+  // than BANK_RESERVE unscanned words. A bank whose unscanned words lead on to the other bank keeps
+  // no more unscanned words than the other. Without these limits a pause fills the pool with words
+  // that the reads reach only after a long run in the other bank, and the scan's lead is short when
+  // the run ends. A change of bank that the scan has passed does not count, because the words after
+  // it are the next ones due once the other bank's run ends. Counting it would hold back the words
+  // of a third run while the scan is in a short second one, and the scan would lose its lead at the
+  // next change of bank. The limit is lifted once the scan has passed the other bank's tail,
+  // because that bank then has no word to fetch and the words that follow in queue order all lie in
+  // this bank.
   logic [COUNT_BITS:0]     ahead [WALKERS][BANKS];                // unscanned words, in flight included
   logic [BANKS-1:0]        due [WALKERS];
   logic [BANKS-1:0]        switches [WALKERS];
@@ -371,7 +375,8 @@ module qm_queue_store
           if (in_bank[w][1-b][k] && pool[w][k][ADDRESS_BITS] == 1'(b)) begin
             due[w][b] = 1'b1;
           end
-          if (in_bank[w][b][k] && pool[w][k][ADDRESS_BITS] != 1'(b)) begin
+          if (in_bank[w][b][k] && pool[w][k][ADDRESS_BITS] != 1'(b)
+              && 32'(b == 0 ? k : POOL_DEPTH - 1 - k) >= 32'(scanned[w][b])) begin
             switches[w][b] = 1'b1;
           end
         end
@@ -919,7 +924,9 @@ module qm_queue_store
   // takes the tail's successor descriptor from the queue's registers. Its refill flag is then
   // cleared, so that neither the link write of that word nor a read of it pushes the descriptor
   // again. The tail address is compared with the walker's own registers only, to keep the macro
-  // output out of this path.
+  // output out of this path. A head register that the previous read has made stale is replaced by the
+  // successor address in that read's pool word, so that the scan does not wait a cycle at the tail.
+  // After a read from the macro it still waits.
   // The scan then goes on in the other bank, where the successor lies, and counts the tail as
   // scanned, one beyond the bank's words. The tail's word enters the pool as scanned once it is
   // written and fetched, and a read of it pushes nothing because its flag is cleared. Without this
@@ -933,6 +940,7 @@ module qm_queue_store
       logic                    bank;
       logic [QUEUE_BITS-1:0]   queue;
       logic                    head_stale;
+      logic                    held_at_tail;
       bank = scan_bank[w];
       queue = walked[w];
       if (scanned[w][bank] > buffer_count[w][bank]) begin
@@ -942,6 +950,11 @@ module qm_queue_store
       end
       scan_at_tail[w] = scan_position[w] == tail[queue][bank];
       head_stale = buffer_count[w][bank] == '0 && prev_valid && prev_queue == queue && prev_bank == bank;
+      if (head_stale) begin
+        held_at_tail = scanned[w][bank] == '0 && prev_buffered && prev_entry[ADDRESS_BITS-1:0] == tail[queue][bank];
+      end else begin
+        held_at_tail = scan_at_tail[w];
+      end
       held_push[w] = walking[w]
                   && !unscanned_found[w][bank]
                   && !in_flight[w][bank]
@@ -951,8 +964,7 @@ module qm_queue_store
                   && !sub_empty[queue][bank]
                   && last_bank[queue] != bank
                   && next_desc_missing[queue]
-                  && scan_at_tail[w]
-                  && !head_stale
+                  && held_at_tail
                   && !(read_refill && prev_queue == queue)
                   && !(scan_start[w] && (!readable[queue] || (prev_valid && prev_queue == queue)
                                          || (packet_valid && packet_queue == queue)))
