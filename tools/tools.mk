@@ -20,7 +20,7 @@ ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
 # gets the higher effort alone, which takes 40 um2 off the allocator's second
 # chance.
 SYNTH_SETTINGS_qm_port = SYNTH_GATING_MIN_BITS=8 SYNTH_EFFORT=high
-SYNTH_SETTINGS_qm_central = SYNTH_EFFORT=high
+SYNTH_SETTINGS_qm_central = SYNTH_GATING_MIN_BITS=24 SYNTH_EFFORT=high
 
 # $(call synthesize,TOP,OUT_DIR,SDC,RTL_FILES)
 define synthesize
