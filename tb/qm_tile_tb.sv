@@ -247,6 +247,8 @@ module qm_tile_tb;
   int spot_draws = 4;                       // hot egress ports and VCs drawn by hot_spot_drawn
   int spread_draws = 2;                     // the same for hot_spot_spread
   int spread_seed = 0;                      // seed of hot_spot_spread's draws, 0 for +seed
+  int three_runs_rounds = 32;               // rounds of stall_three_runs
+  int partial_draws = 24;                   // random rounds of partial_load_contention
   bit upstream_on[4];                       // rx_link_up and tx_ready for the next falling edge
   bit downstream_on[4];
 
@@ -3633,6 +3635,190 @@ module qm_tile_tb;
     $display("FIGURE stall_two_runs_rate_pct %0.2f", lowest);
   endtask
 
+  // BACKLOG AS THREE RUNS OR MORE, THE BANKS IN TURN
+  // Thresholds at 1023 keep every flit in the standard queues, and outputs 0
+  // to 3 lose their credits in a downstream reset and get none back. While
+  // output 1 reads 112 one-flit VC1 packets, link 0 sends 42 to 51 one-flit
+  // packets every other cycle, VC0 ones toward output 0 and VC3 ones toward
+  // output 3, which all meet the same read bank and land in the other one.
+  // Then outputs 3 and 2 take turns: each gets its credits back and reads
+  // its packets from the bank that the turn before wrote, while link 0 sends
+  // at full rate from its first flit until some flits before its last, VC0
+  // packets and the next turn's packets, which land in the other bank. In
+  // the last turn link 0 sends VC0 alone: a few packets beside the last
+  // reads, and up to three more right after them, when no read steers the
+  // writes and they take the banks in turn. Each output is reset again once
+  // read. Link 0 then goes on at full rate on VC2 and VC3 toward held output
+  // 2, and eight cycles later output 0 must send its backlog at one flit per
+  // cycle. The first 16 rounds take three turns (VC0 one packet in three,
+  // eight flits short of the read's end), so that VC0 lies as a run in one
+  // bank, a run in the other and a run in the first again;
+  // the next 16 take four or five turns (VC0 one in five, four flits short).
+  // Across each 16 the last turn puts 3 to 6 VC0 packets beside the reads
+  // and 0 to 3 after them (runs of 15, 7 and 4, then 1 and 1, in a traced
+  // round). The counts and the place of VC0 among the other packets
+  // are drawn. Each round from its own power-up.
+  task automatic test_stall_three_runs();
+    qm_packet loaded[$];
+    qm_packet reading[$];
+    qm_packet next_read[$];
+    qm_packet backlog[$];
+    qm_packet packet;
+    int turns;
+    int share;
+    int short_of;
+    int beside;
+    int after;
+    int count;
+    int phase;
+    int start;
+    int reader;
+    int latency;
+    int run_flits;
+    longint released;
+    longint first;
+    real rate;
+    real lowest;
+    string what;
+    string layout;
+    watchdog_cycles = 2500 * three_runs_rounds + 10000;
+    lowest = 100.0;
+    for (int round = 0; round < three_runs_rounds; round++) begin
+      if (round > 0)
+        restart_bench();
+      loaded.delete();
+      reading.delete();
+      backlog.delete();
+      turns = round % 32 < 16 ? 3 : 4 + round % 2;
+      share = turns == 3 ? 3 : 5;
+      short_of = turns == 3 ? 8 : 4;
+      beside = 3 + round % 16 / 4;
+      after = round % 4;
+      count = random_range(42, 51);
+      phase = random_range(0, share - 1);
+      what = $sformatf("round %0d, %0d turns", round, turns);
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      power_up();
+      for (int p = 0; p < 4; p++)
+        reg_write_value(port_register(p, 1), 1023);
+      reg_write_value(central_register(1), 1023);
+      for (int o = 0; o < 4; o++) begin
+        hold_output(o, 1);
+        downstream_on[o] = 0;
+      end
+      wait_cycles(10);
+      for (int o = 0; o < 4; o++)
+        downstream_on[o] = 1;
+      wait_cycles(10);
+
+      // first run, every other cycle beside the VC1 read
+      for (int i = 0; i < ALLOTMENT; i++)
+        loaded.push_back(send_routed(0, 1, 1, 19, 0, 0));
+      wait_sent(loaded, 400, {what, ": VC1 backlog toward output 1"});
+      wait_cycles(50);
+      released = cycle;
+      hold_output(1, 0);
+      wait_output_flit(1, 200, {what, ": VC1 backlog"});
+      latency = int'(cycle - released);
+      run_flits = 0;
+      for (int i = 0; i < count; i++) begin
+        if ((i + phase) % share == 0) begin
+          packet = make_routed(0, 0, 1, 5, i % 2, 0);
+          backlog.push_back(packet);
+          run_flits++;
+        end else begin
+          packet = make_routed(0, 3, 1, 53, i % 2, 0);
+          reading.push_back(packet);
+        end
+        raw_packet(0, packet, 1);
+      end
+      layout = $sformatf("%0d", run_flits);
+      wait_sent(backlog, 400, {what, ": VC0 and VC3 every other cycle"});
+      wait_sent(reading, 400, {what, ": VC0 and VC3 every other cycle"});
+      wait_delivered(loaded, 400, {what, ": VC1 backlog"});
+
+      // Later runs, at full rate while outputs 3 and 2 take turns. An
+      // output's first flit is due as many cycles after its credits as
+      // output 1's was. A flit that goes on the link seven cycles before a
+      // read slot's flit leaves the tile meets that read, the two cycles from
+      // the link to the write and the five from the read to the tile output.
+      // A raw flit goes on the falling edge after it is queued, one cycle
+      // later.
+      for (int turn = 1; turn < turns; turn++) begin
+        reader = turn % 2 == 1 ? 3 : 2;
+        next_read.delete();
+        if (turn == turns - 1) begin
+          if (beside > reading.size())
+            beside = reading.size();
+          start = reading.size() - beside;
+          count = beside + after;
+          share = 1;
+        end else begin
+          start = 0;
+          count = reading.size() - short_of;
+        end
+        phase = random_range(0, share - 1);
+        run_flits = 0;
+        released = cycle;
+        hold_output(reader, 0);
+        wait_cycles(latency - 8 + start);
+        for (int i = 0; i < count; i++) begin
+          if ((i + phase) % share == 0) begin
+            packet = make_routed(0, 0, 1, 5, i % 2, 0);
+            backlog.push_back(packet);
+            run_flits++;
+          end else begin
+            packet = make_routed(0, 5 - reader, 1, 16 * (5 - reader) + 5, i % 2, 0);
+            next_read.push_back(packet);
+          end
+          raw_packet(0, packet, 0);
+        end
+        if (turn < turns - 1)
+          layout = $sformatf("%s, %0d", layout, run_flits);
+        else
+          layout = $sformatf("%s, %0d", layout, beside);
+        wait_output_flit(reader, 200, $sformatf("%s: VC%0d packets", what, reader));
+        wait_delivered(reading, 200, $sformatf("%s: VC%0d packets", what, reader));
+        hold_output(reader, 1);
+        downstream_on[reader] = 0;
+        wait_cycles(8);
+        downstream_on[reader] = 1;
+        reading = next_read;
+      end
+      for (int i = 0; i < after; i++)
+        layout = {layout, i == 0 ? " then 1" : " and 1"};
+      wait_sent(backlog, 400, {what, ": VC0 packets"});
+
+      // link at full rate on VC2 and VC3 toward held output 2
+      for (int v = 2; v < 4; v++) begin
+        stream_backlog[0][v] = 4;
+        stream_output[0][v] = 2;
+        stream_vc_mask[0][v] = 1 << v;
+        stream_min_length[0][v] = 1;
+        stream_max_length[0][v] = 1;
+      end
+      wait_cycles(8);
+      hold_output(0, 0);
+      backlog_rate(0, backlog.size(), 3000, rate, first);
+      note($sformatf("%s: output 0 at %0.2f%% for %0d VC0 flits in runs of %s from cycle %0d", what, rate,
+                     backlog.size(), layout, first));
+      if (rate < lowest)
+        lowest = rate;
+      if (rate < 99.9)
+        fail($sformatf("%s: output 0 at %0.2f%% of one flit per cycle for a backlog in runs of %s", what, rate,
+                       layout));
+      clear_streams();
+      discard_unsent();
+      for (int o = 1; o < 4; o++)
+        hold_output(o, 0);
+      drain();
+      check_counters();
+    end
+    $display("FIGURE stall_three_runs_rate_pct %0.2f", lowest);
+  endtask
+
   // DR-21: VC0 and VC1 backlogs read interleaved. More VC0 heads arrive
   // while VC0 is read, one every one to three cycles with a VC1 head after
   // every third, so the VC0 FIFO fills again and its walker starts in the
@@ -6830,6 +7016,233 @@ module qm_tile_tb;
     $display("FIGURE full_load_contention_worst_flow_pct %0.2f", lowest_flow);
   endtask
 
+  // The packet leaving output o, null between packets.
+  function automatic qm_packet leaving_packet(int o);
+    if (board.current[o] == -1 || !board.expected.exists(board.current[o]))
+      return null;
+    return board.expected[board.current[o]];
+  endfunction
+
+  // The ports that hold packets waiting for output o as waiting_ports counts
+  // them, each with the tail-in cycle of its oldest such packet, and the
+  // output that it feeds with the cycle in which that packet's head left.
+  function automatic string waiting_reads(int o, int age);
+    qm_packet packet;
+    qm_packet other;
+    longint oldest;
+    string where;
+    where = "";
+    for (int p = 0; p < 4; p++) begin
+      oldest = cycle;
+      foreach (board.expected[id]) begin
+        packet = board.expected[id];
+        if (packet.link == p && output_of(packet.egress()) == o && packet.sent == packet.length
+            && packet.delivered == 0 && !packet.discardable && cycle - packet.last_in_cycle > age
+            && downstream[o].given[packet.vc] >= packet.length && packet.last_in_cycle < oldest)
+          oldest = packet.last_in_cycle;
+      end
+      if (oldest < cycle) begin
+        where = {where, $sformatf(" port %0d waiting since %0d", p, oldest)};
+        for (int k = 0; k < 4; k++) begin
+          other = leaving_packet(k);
+          if (k != o && other != null && other.link == p)
+            where = {where, $sformatf(" on output %0d since %0d", k, other.head_out_cycle)};
+        end
+        where = {where, ";"};
+      end
+    end
+    return where;
+  endfunction
+
+  // OUTPUT UNDER CONTENTION BELOW FULL LOAD
+  // Three or four links send toward one target output, 0.85 to 0.95 flits
+  // per cycle in all, each link on a VC drawn for it, and the other outputs
+  // each have one source link at 0.30, on another VC of that link. No link
+  // sends more than 0.60. Packets of 1 to 16 flits drawn per packet go whole, each
+  // toward an egress port of its output drawn per packet, and every
+  // downstream drains at once. Round 0 is a traced case: output 0 fed by
+  // links 0 to 3 at 0.20 (VC3), 0.12 (VC1), 0.28 (VC2) and 0.30 (VC1), with
+  // links 1, 2 and 3 also sending toward outputs 3 (VC2),
+  // 2 (VC1) and 1 (VC0). Each of the +partial_draws further rounds draws the
+  // target, its links, their rates, the VCs and the generators' phases. Over
+  // 5,000 cycles after 1,500 of start, the target must send in 99.9% of the
+  // cycles in which whole packets for it, with credit, have waited in two
+  // ports or more for more than 13 cycles: a port granted another output
+  // must not leave the target without a port that can feed it. Every flow
+  // must keep FLOW_KEPT of its offered rate. The first idle cycles of a
+  // round are printed with the outputs that the waiting ports were feeding.
+  task automatic test_partial_load_contention();
+    int shown;
+    int rate[4];                              // per mille toward the target, 0 for none
+    int vc[4];
+    int side_output[4];                       // one-source output of the link, -1 for none
+    int side_vc[4];
+    int order[4];
+    int target;
+    int links;
+    int spare;
+    int total;
+    int sum;
+    int swap;
+    int k;
+    bit drawn;
+    longint wanted;
+    longint busy;
+    longint counted;
+    longint drawn_wanted;
+    longint growth;
+    real rate_busy;
+    real worst;
+    real lowest;
+    real lowest_flow;
+    string what;
+    if (partial_draws < 0) begin
+      fail($sformatf("%0d draws of partial_load_contention", partial_draws));
+      return;
+    end
+    watchdog_cycles = (partial_draws + 1) * 12000;
+    lowest = 100.0;
+    lowest_flow = 100.0;
+    drawn_wanted = 0;
+    for (int round = 0; round <= partial_draws; round++) begin
+      if (round > 0)
+        restart_bench();
+      if (round == 0) begin
+        target = 0;
+        rate = '{200, 120, 280, 300};
+        vc = '{3, 1, 2, 1};
+        side_output = '{-1, 3, 2, 1};
+        side_vc = '{0, 2, 1, 0};
+      end else begin
+        target = random_range(0, 3);
+        links = random_range(3, 4);
+        spare = links == 4 ? -1 : random_range(0, 3);   // the link that sends nothing toward the target
+        // the one-source outputs go to the spare link first, then to links drawn in turn
+        for (int p = 0; p < 4; p++)
+          order[p] = p;
+        for (int p = 3; p > 0; p--) begin
+          k = random_range(0, p);
+          swap = order[p];
+          order[p] = order[k];
+          order[k] = swap;
+        end
+        if (spare >= 0)
+          for (int p = 0; p < 4; p++)
+            if (order[p] == spare) begin
+              order[p] = order[0];
+              order[0] = spare;
+            end
+        for (int p = 0; p < 4; p++)
+          side_output[p] = -1;
+        k = 0;
+        for (int o = 0; o < 4; o++)
+          if (o != target) begin
+            side_output[order[k]] = o;
+            k++;
+          end
+        // rates toward the target, 0.10 at least each and 0.60 at most per link in all
+        total = random_range(850, 950);
+        drawn = 0;
+        while (!drawn) begin
+          sum = 0;
+          drawn = 1;
+          for (int p = 0; p < 4; p++)
+            rate[p] = 0;
+          for (int p = 0; p < 4; p++)
+            if (p != spare) begin
+              rate[p] = random_range(100, side_output[p] >= 0 ? 300 : 600);
+              sum += rate[p];
+            end
+          // the last link toward the target takes what is left of the total
+          for (int p = 3; p >= 0; p--)
+            if (p != spare) begin
+              sum -= rate[p];
+              rate[p] = total - sum;
+              if (rate[p] < 100 || rate[p] > (side_output[p] >= 0 ? 300 : 600))
+                drawn = 0;
+              break;
+            end
+        end
+        for (int p = 0; p < 4; p++) begin
+          vc[p] = random_range(0, 3);
+          side_vc[p] = (vc[p] + random_range(1, 3)) % 4;
+        end
+      end
+      total = rate[0] + rate[1] + rate[2] + rate[3];
+      what = $sformatf("round %0d, output %0d at %0.3f load", round, target, real'(total) / 1000.0);
+      for (int p = 0; p < 4; p++)
+        note($sformatf("%s: link %0d %s%s", what, p,
+                       rate[p] > 0 ? $sformatf("at %0.3f on VC%0d toward output %0d", real'(rate[p]) / 1000.0, vc[p],
+                                               target) : "nothing toward the target",
+                       side_output[p] >= 0 ? $sformatf(", at 0.300 on VC%0d toward output %0d", side_vc[p],
+                                                       side_output[p]) : ""));
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      power_up();
+      for (int p = 0; p < 4; p++) begin
+        if (rate[p] > 0)
+          fixed_flow(p, 0, vc[p], target, rate[p], 1);
+        if (side_output[p] >= 0)
+          fixed_flow(p, 1, side_vc[p], side_output[p], 300, 1);
+        for (int s = 0; s < 2; s++) begin
+          stream_min_length[p][s] = 1;
+          stream_max_length[p][s] = 16;
+          if (round > 0)
+            stream_accumulated[p][s] = random_range(0, 15999);
+        end
+      end
+      wait_cycles(1500);
+      open_flow_window();
+
+      // cycles in which whole packets with credit have waited in two ports
+      // or more for longer than the uncontended latency of 13 cycles
+      wanted = 0;
+      busy = 0;
+      shown = 0;
+      repeat (5000) begin
+        counted = output_flits[target];
+        @(posedge clk_core);
+        if (waiting_ports(target, LATENCY_LIMIT) >= 2) begin
+          wanted++;
+          if (output_flits[target] != counted)
+            busy++;
+          else if (shown < 4) begin
+            note($sformatf("%s: output %0d idle,%s", what, target, waiting_reads(target, LATENCY_LIMIT)));
+            shown++;
+          end
+        end
+      end
+      rate_busy = wanted == 0 ? 100.0 : percent(busy, wanted);
+      note($sformatf("%s: output %0d sent in %0d of the %0d cycles in which packets waited for it in two ports, %0d idle",
+                     what, target, busy, wanted, wanted - busy));
+      worst = worst_stream(what, growth);
+      note($sformatf("%s: worst flow at %0.2f%%", what, worst));
+      if (rate_busy < lowest)
+        lowest = rate_busy;
+      if (worst < lowest_flow)
+        lowest_flow = worst;
+      if (round > 0)
+        drawn_wanted += wanted;
+      if (wanted == 0 && round == 0)
+        fail($sformatf("%s: packets never waited for output %0d in two ports, the test needs contention", what,
+                       target));
+      else if (rate_busy < 99.9)
+        fail($sformatf("%s: output %0d idle in %0d of the %0d cycles in which whole packets waited for it with credit in two ports",
+                       what, target, wanted - busy, wanted));
+      if (worst < FLOW_KEPT)
+        fail($sformatf("%s: a flow kept only %0.2f%% of its offered rate", what, worst));
+      clear_streams();
+      discard_unsent();
+      drain();
+      check_counters();
+    end
+    if (partial_draws > 0 && drawn_wanted == 0)
+      fail("packets never waited in two ports in the drawn rounds, the test needs contention");
+    $display("FIGURE partial_load_contention_busy_pct %0.2f", lowest);
+    $display("FIGURE partial_load_contention_worst_flow_pct %0.2f", lowest_flow);
+  endtask
+
   // GAPPED PACKETS CONTENDING FOR ONE OUTPUT
   // Each link has one or two lanes on VCs of their own, which send packets of
   // 8 to 16 flits toward output 2. In the second lane, elsewhere per mille of
@@ -7380,6 +7793,7 @@ module qm_tile_tb;
       "stall_one_bank": test_stall_one_bank();
       "stall_write_bank": test_stall_write_bank();
       "stall_two_runs": test_stall_two_runs();
+      "stall_three_runs": test_stall_three_runs();
       "walker_drain": test_walker_drain();
       "walker_scan": test_walker_scan();
       "iso_refill": test_iso_refill();
@@ -7422,6 +7836,7 @@ module qm_tile_tb;
       "contention_holder": test_contention_holder();
       "granted_elsewhere": test_granted_elsewhere();
       "full_load_contention": test_full_load_contention();
+      "partial_load_contention": test_partial_load_contention();
       "gapped_contention": test_gapped_contention();
       "output_shares": test_output_shares();
       "credit_steps": test_credit_steps();
@@ -7454,6 +7869,8 @@ module qm_tile_tb;
     void'($value$plusargs("spot_draws=%d", spot_draws));
     void'($value$plusargs("spread_draws=%d", spread_draws));
     void'($value$plusargs("spread_seed=%d", spread_seed));
+    void'($value$plusargs("three_runs_rounds=%d", three_runs_rounds));
+    void'($value$plusargs("partial_draws=%d", partial_draws));
     init_bench();
     start = 0;
     for (int i = 0; i <= test_list.len(); i++)
