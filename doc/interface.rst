@@ -267,10 +267,10 @@ packet length from 1 to 16 flits:
 * Under contention. When packets toward one output wait in several ports,
   the output sends a flit in at least 99.9% of the cycles in which it holds
   credits for them, whichever port its next packet comes from. The present
-  design misses this at full load in some draws of packet lengths, when two
-  of the waiting ports also serve outputs with one source each (99.79%
-  lowest in the testbench, see the verification notes, "Open miss: an
-  output at full load").
+  design misses this by one or two idle cycles in some rounds of 5,000
+  cycles, 99.66% lowest in the testbench, when a waiting port is granted
+  another output just before it is needed (see the verification notes,
+  "Open misses: an output under contention").
 
 These rates hold for links that send the flits of each packet in consecutive
 cycles. When a link leaves gaps inside its packets, as it does when it

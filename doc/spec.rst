@@ -845,23 +845,33 @@ those whose tail has not yet passed its input register.
   credits on that request's VC. After a grant for this output the holder's
   input arbitration ranks this output last, so the holder would take the
   other output and leave this one idle. The output is handed over instead.
-* An output whose holder is about to drain claims a port for its next turn.
-  It is about to drain while a packet that it granted is unread at the
+* An output whose holder is about to drain claims the ports that it will
+  need. It is about to drain while a packet that it granted is unread at the
   holder, at most 20 of the holder's flits up to its last grant for the
   output have not passed the holder's crossbar input, and another port has a
-  request that the output can serve. The output claims the first such port
-  in its order, and the next one as well in a cycle in which it may change
-  port. While it grants the holder again, it keeps the port that it has
-  claimed. Without the claim, a port that waits for the output could be
+  request that the output can serve. It then claims every port with such a
+  request, the holder included. Without the claims, a waiting port could be
   granted a long packet for another output and stay ineligible for its
   length, so that the output finds every waiting port taken when it changes
-  port.
-* In the cycle after a claim, an output that is not about to drain itself
-  grants the claimed port only a packet that the port reads before the
-  claiming output changes port: at most 12, 8 or 4 flits while the claiming
-  holder has at least 16, 12 or 8 flits left, and at most 2 flits otherwise.
+  port. The holder is claimed too, because another output may take it in the
+  cycle in which its turn ends, before a claim made then can act.
+* Each claimed port has a reach: the holder's flits, plus one packet of each
+  port that can take a grant and is ranked ahead of the claimed port in the
+  output's order. In the cycle after a claim, an output grants a port that
+  another output has claimed only a packet that the port reads within that
+  reach, less 8 flits: at most 12, 8 or 4 flits for a reach of at least 24,
+  20 or 16 flits, at most 2 flits for a shorter one, and any packet for a
+  reach of 28 flits or more. The 8 flits cover the holder's flits that may
+  pass after the output changes port and those still ahead of the new head
+  in a port that is eligible. An output that claims itself, or for which
+  requests wait in two ports or more, is not held back by claims, because
+  claims on all of its ports would starve it.
+* A holder takes the offer of its output before any other when the output
+  has requests in other ports and none of them can take a grant now. Its
+  round-robin pick could otherwise take another output and leave this one
+  with no port to feed it.
 * Each port receives at most one grant per cycle. A port takes one of the
-  outputs offered to it, round-robin.
+  outputs offered to it, round-robin, apart from the holder's case above.
 * An output that is not held for a turn and whose holder has drained may
   change port. When no port takes its offer, it has a second chance in the
   same cycle. Every port that received no offer picks, round-robin, one of
@@ -1056,7 +1066,7 @@ The rates of the interface note rest on three parts of the design:
   tail is read, on ``xq_read_steady``, ``xq_req_whole`` and
   ``xq_output_whole``.
 
-The bench list gives these figures on the RTL and bench of commit 47d7222:
+The bench list gives these figures on the RTL and bench of commit 3bf33cc:
 
 .. list-table::
    :header-rows: 1
@@ -1092,7 +1102,7 @@ The bench list gives these figures on the RTL and bench of commit 47d7222:
    * - ``workload``, victims
      - egress port 5 offered four times its drain rate, cold flows beside it
      - 2,500 cycles (2,000 with cold flows on the victim's output)
-     - 100.00% on the other outputs at all eight seeds, 99.17% lowest on the
+     - 100.00% on the other outputs at all eight seeds, 97.13% lowest on the
        victim's output
    * - ``stall_write_bank``
      - 56, 64, 80 or 112 one-flit VC0 packets behind a VC1 backlog in an
@@ -1105,6 +1115,11 @@ The bench list gives these figures on the RTL and bench of commit 47d7222:
        a run in the other
      - output 0 from its first flit to the last of the backlog
      - 100.00% in every round
+   * - ``stall_three_runs``
+     - 42 to 51 one-flit packets, about a third of them VC0, then VC0 in
+       runs that take the banks in turn, three to five runs
+     - output 0 from its first flit to the last of the backlog
+     - 100.00% in every round
    * - ``granted_elsewhere``
      - packets of 1 to 16 flits toward output 2 from three ports, two of
        them also toward output 0
@@ -1114,23 +1129,30 @@ The bench list gives these figures on the RTL and bench of commit 47d7222:
      - four links toward output 1 at full load, two of them also toward an
        output with one source
      - 5,000 cycles, counting cycles in which whole packets wait in two ports
-     - 99.93% lowest (drawn lengths), 100.00% at 16 flits
+     - 99.91% lowest (drawn lengths), 100.00% at 16 flits
+   * - ``partial_load_contention``
+     - three or four links toward one output at 0.85 to 0.95, the other
+       outputs with one source each, 25 rounds
+     - 5,000 cycles, counting cycles in which whole packets wait in two ports
+     - 100.00% in every round
    * - ``hot_spot_drawn``
      - a 4:1 hot spot on one egress port, cold flows that draw their egress
        port per packet, four draws
      - 6,000 cycles after 2,500 of settling
-     - 99.29% for the worst cold flow
+     - 98.19% for the worst cold flow
    * - ``hot_spot_spread``
      - the same with one cold flow spread over three outputs, two draws
      - 6,000 cycles after 2,500 of settling
-     - 98.91% for the worst cold flow
+     - 99.09% for the worst cold flow
 
-On the same commit every cold flow of the 180 draws of ``hot_spot_drawn``
-(twelve draws at each seed from 1 to 15, ``make hot-spot-draws``) keeps at
-least 96.59% of its offered rate, and of 180 draws of ``hot_spot_spread``
-at least 95.62%. At full load with lengths drawn per packet, output 1 still
-misses 99.9% at some seeds (verification notes, "Open miss: an output at
-full load").
+On the same commit every cold flow of 180 draws of ``hot_spot_spread``
+keeps at least 96.59% of its offered rate, but of the 180 draws of
+``hot_spot_drawn`` (twelve draws at each seed from 1 to 15, ``make
+hot-spot-draws``) two fall below 95%, to 94.31% and 94.85%, which misses
+the rule for cold flows beside a hot spot. Run alone at other seeds, ``partial_load_contention``,
+``granted_elsewhere`` and ``single_offer`` still miss 99.9% in some rounds
+by one or two idle cycles (verification notes, "Open misses: an output
+under contention").
 
 After the credit pause of ``stall_backlog`` the first flit leaves 15 to 25
 cycles after the downstream starts to return credits, one per cycle and VC,

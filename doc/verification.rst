@@ -429,6 +429,29 @@ Tests and runs
        alone at seeds 1 to 8, and on the RTL of 47d7222 it passes.
      -
      - ``stall_two_runs_rate_pct``
+   * - ``stall_three_runs``
+     - The same rule for a backlog laid out as runs in the two banks in
+       turn. The set-up is that of ``stall_two_runs``, with 42 to 51
+       one-flit packets sent every other cycle beside the VC1 read, VC0 ones
+       toward output 0 and VC3 ones toward output 3. Outputs 3 and 2 then
+       take turns: each gets its credits back and reads its packets from
+       the bank that the turn before wrote, while link 0 sends at full rate
+       VC0 packets and the next turn's packets, which land in the other
+       bank. In the last turn link 0 sends VC0 alone, 3 to 6 packets beside
+       the last reads and 0 to 3 after them. Rounds 0 to 15 take three turns
+       (VC0 one packet in three, sent until eight flits before the read's
+       end), so that VC0 lies as a run in one bank, a run in the other and a
+       run in the first again. Rounds 16 to 31 take four or five turns (VC0
+       one in five, four flits short). Link 0 then runs at full rate on VC2
+       and VC3 toward held output 2, and eight cycles later output 0 gets
+       its credits and must send the VC0 backlog at 99.9% of one flit per
+       cycle from its first flit to its last. Each round from its own
+       power-up; ``+three_runs_rounds`` sets the number of rounds. On the
+       RTL of c724cdc rounds 6 and 22 fail at every seed from 1 to 8
+       (96.00% to 96.97%, runs such as 15, 7 and 4 words then 1 and 1), and
+       some five-turn rounds at some seeds.
+     -
+     - ``stall_three_runs_rate_pct``
    * - ``walker_drain``
      - Twelve rounds with isolation off. VC1 holds 40 and VC0 16 one-flit
        packets toward outputs 1 and 0, which are then released together.
@@ -826,12 +849,35 @@ Tests and runs
        cycles, and output 1 must send in 99.9% of them. It fails if it
        counts none, and applies the two-port bar only where the two-port
        count is not zero. Each round starts from its own power-up. On the
-       RTL of 4816052 it fails in every round of the seed 5 run, and on the
-       RTL of 47d7222 every round passes (see "Open miss: an output at full
-       load" for further seeds).
+       RTL of 4816052 it fails in every round of the seed 5 run. On the
+       RTL of c724cdc it fails alone at seeds 1, 3 and 7 (99.79% to 99.87%),
+       and on that of cff027d it passes alone at seeds 1 to 24.
      -
      - ``full_load_contention_busy_pct``,
        ``full_load_contention_worst_flow_pct``
+   * - ``partial_load_contention``
+     - The contention rule of the interface note ("Latency and
+       throughput") below full load. Three or four links send toward one
+       target output, 0.85 to 0.95 flits per cycle in all, no link above
+       0.60, each on a VC drawn for it. The other outputs each have one
+       source link at 0.30, on another VC of that link. Packets of 1 to 16
+       flits drawn per packet go whole toward an egress port of their
+       output drawn per packet, with 128 credits per VC on every output.
+       Round 0 is a traced case: output 0 fed by links 0 to 3 at 0.20
+       (VC3), 0.12 (VC1), 0.28 (VC2) and 0.30 (VC1), with links 1, 2 and 3
+       also toward outputs 3 (VC2), 2 (VC1) and 1 (VC0). The 24 further
+       rounds (``+partial_draws``) draw the target, its links, their rates
+       and VCs and the generators' phases. Over 5,000 cycles after 1,500 of
+       start, the target must send in 99.9% of the cycles in which whole
+       packets for it, with credit, have waited in two ports or more for
+       more than 13 cycles, and every flow must keep 94.88% of its offered
+       rate. The first idle cycles of a round are printed with the outputs
+       that the waiting ports were feeding. On the RTL of c724cdc it fails
+       at seeds 1 to 8 alone (6 to 12 of 25 rounds, 94.16% lowest) and in
+       the seed 5 run (12 rounds, round 0 with 4 of 540 cycles idle).
+     -
+     - ``partial_load_contention_busy_pct``,
+       ``partial_load_contention_worst_flow_pct``
    * - ``output_shares``
      - Links 0 and 1 keep a backlog of one-flit packets toward output 0 on
        VC0. Over 1,000 cycles each link must get at least 45% of the output,
@@ -1004,9 +1050,10 @@ and in a shared run, so each run is a case of its own.
        ``open_ways``, ``contention_holder``, ``output_shares``,
        ``single_handover``, ``sparse_holder``, ``lapsed_turn``,
        ``ended_turn``, ``single_offer``, ``granted_elsewhere``
-   * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain,stall_write_bank,stall_two_runs``
+   * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain,stall_write_bank,stall_two_runs,stall_three_runs``
      - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``,
-       ``full_port_drain``, ``stall_write_bank``, ``stall_two_runs``
+       ``full_port_drain``, ``stall_write_bank``, ``stall_two_runs``,
+       ``stall_three_runs``
    * - ``+test=order,walker_drain,walker_scan,output_sharing,walker_join,walker_yield,walker_race +seed=1``
      - ``order``, ``walker_drain``, ``walker_scan``, ``output_sharing``,
        ``walker_join``, ``walker_yield``, ``walker_race``
@@ -1022,10 +1069,10 @@ and in a shared run, so each run is a case of its own.
      - ``single_offer``, ``core_reset``, ``reg_reset``, ``reset_backlog``,
        ``workload``, ``reset_counts``, ``reset_drops``, ``stall_one_bank``
        with 112 VC0 flits
-   * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat,gapped_contention,full_load_contention +seed=5``
+   * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat,gapped_contention,full_load_contention,partial_load_contention +seed=5``
      - ``malformed``, ``gaps``, ``open_tail``, ``workload``,
        ``long_head_repeat``, ``gapped_contention``,
-       ``full_load_contention``
+       ``full_load_contention``, ``partial_load_contention``
    * - ``+test=upstream_reset,downstream_reset,open_queues,way_records,workload,downstream_reset_records,gapped_turns +seed=6``
      - ``upstream_reset``, ``downstream_reset``, ``open_queues``,
        ``way_records``, ``workload``, ``downstream_reset_records``,
@@ -1115,6 +1162,12 @@ phase as its figure, and each phase must meet the limit on its own.
      - output 0 from its first flit after the pause to the last of the
        backlog
      - 99.9% in every round
+   * - ``stall_three_runs_rate_pct``
+     - one-flit VC0 packets in three runs across the banks in turn (16
+       rounds) and in four or five (16 rounds), each from its own power-up
+     - output 0 from its first flit after the pause to the last of the
+       backlog
+     - 99.9% in every round
    * - ``victim_rate_pct``
      - cold flows on outputs 1 to 3
      - 2,500 cycles, after a warm-up of 1,500 cycles and once the cold
@@ -1161,6 +1214,16 @@ phase as its figure, and each phase must meet the limit on its own.
        count must not be zero
    * - ``full_load_contention_worst_flow_pct``
      - every flow of the three rounds at full load
+     - as above
+     - 94.88% for every flow
+   * - ``partial_load_contention_busy_pct``
+     - toward one output from three or four ports at 0.85 to 0.95 load,
+       the other outputs with one source each, 25 rounds
+     - 5,000 cycles after 1,500 of start, counted as for
+       ``granted_elsewhere_busy_pct``
+     - 99.9% in every round
+   * - ``partial_load_contention_worst_flow_pct``
+     - every flow of those rounds
      - as above
      - 94.88% for every flow
    * - ``single_handover_busy_pct``
@@ -1289,15 +1352,10 @@ Results
 Bench list
 ~~~~~~~~~~
 
-The list was run with ``tools/run_bench.sh`` on the RTL of c724cdc and the
-bench and list of ce0d3e2, which add ``reset_drops`` to the seed 4 run. All
-twelve runs pass with no assertion error, in 50 s four at a time, with the
-figures below, the same as on 47d7222, the commit of run 27. At ce0d3e2 the
-sign-off command's function checks as CI runs them (``signoff run
-signoff/qm_tile.toml --only lock,design,bench,coverage,mutants``) passed:
-the list under its own simulator (its runs took 347 s in all), coverage
-99.69% of lines and 99.23% of branches, and mutants 27 of 30 and 14 of 20
-with the survivors of the tile's draw at c724cdc (see "Mutants").
+The list was run with ``tools/run_bench.sh`` at 3bf33cc, whose RTL is that
+of cff027d and whose bench and list add ``partial_load_contention`` and
+``stall_three_runs``. All twelve runs pass with no assertion error, with the
+figures below.
 
 .. list-table::
    :header-rows: 1
@@ -1305,92 +1363,62 @@ with the survivors of the tile's draw at c724cdc (see "Mutants").
    * - Run
      - Figures
    * - ``workload``
-     - line rate 100.00%, victims 100.00%, same output 99.98%, 12,895
+     - line rate 100.00%, victims 100.00%, same output 100.00%, 12,633
        cycles
    * - ``output_contention`` ... ``granted_elsewhere``
      - ``output_contention`` 100.00%, ``paused_handover`` 4 cycles,
        ``stall_backlog`` 100.00%,
        ``contention_holder`` 100.00% (worst flow 100.00%),
-       ``single_handover`` 99.90%, ``single_offer`` 100.00%,
+       ``single_handover`` 100.00%, ``single_offer`` 99.97%,
        ``granted_elsewhere`` 100.00%
-   * - ``stall_isolated`` ... ``stall_two_runs``
+   * - ``stall_isolated`` ... ``stall_three_runs``
      - ``stall_isolated`` 100.00%, ``stall_one_bank`` 100.00%,
        ``full_port_drain`` 100.00% (link 100.00%), ``stall_write_bank``
-       100.00%, ``stall_two_runs`` 100.00%
+       100.00%, ``stall_two_runs`` 100.00%, ``stall_three_runs`` 100.00%
    * - ``order`` ... ``walker_race`` (seed 1)
      - latency 11 cycles
    * - ``churn`` ... ``hot_spot_spread`` (seed 2, 64 flits)
      - latency 11 cycles, line rate, victims and same output 100.00%,
-       ``stall_one_bank`` 100.00%, ``hot_spot_spread`` 98.91%
+       ``stall_one_bank`` 100.00%, ``hot_spot_spread`` 99.09%
    * - ``isolation`` ... ``detect_turns`` (seed 3)
      - line rate, victims and same output 100.00%
    * - ``single_offer`` ... ``stall_one_bank`` (seed 4, 112 flits)
-     - ``single_offer`` 99.93%, line rate, victims and same output
-       100.00%, 42,144 cycles, ``stall_one_bank`` 100.00%
-   * - ``malformed`` ... ``full_load_contention`` (seed 5)
-     - line rate, victims and same output 100.00%, 24,457 cycles,
-       ``full_load_contention`` 99.93% (worst flow 98.72%)
+     - ``single_offer`` 99.90%, line rate, victims and same output
+       100.00%, 40,818 cycles, ``stall_one_bank`` 100.00%
+   * - ``malformed`` ... ``partial_load_contention`` (seed 5)
+     - line rate and victims 100.00%, same output 99.61%, 25,279 cycles,
+       ``full_load_contention`` 99.91% (worst flow 98.33%),
+       ``partial_load_contention`` 100.00% (worst flow 98.81%)
    * - ``upstream_reset`` ... ``gapped_turns`` (seed 6)
-     - line rate, victims and same output 100.00%
+     - line rate and victims 100.00%, same output 97.13%
    * - ``message_storm`` ... ``queue_turns`` (seed 7)
      - line rate, victims and same output 100.00%
    * - ``no_isolation`` ... ``workload`` (seed 8)
-     - ``no_isolation`` 63.02%, ``bank_pressure`` 99.92%, line rate and
-       victims 100.00%, same output 99.17%
+     - ``no_isolation`` 59.22%, ``bank_pressure`` 100.00%, line rate,
+       victims and same output 100.00%
    * - ``registers`` ... ``hot_spot_drawn`` (seed 7)
-     - ``hot_spot_cold`` 99.33%, ``hot_spot_drawn`` 99.29%
+     - ``hot_spot_cold`` 100.00%, ``hot_spot_drawn`` 98.19%
 
-``full_load_contention`` on the RTL of 47d7222 gives, round by round in the
-seed 5 run:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Round
-     - Output 1 busy
-     - Worst flow
-   * - 0, 1 to 16 flits
-     - 3,011 of 3,013 cycles (99.93%)
-     - 99.60%
-   * - 1, 1 to 16 flits
-     - 2,894 of 2,894 cycles (100.00%)
-     - 99.60%
-   * - 2, 16 flits
-     - 1,004 of 1,004 cycles (100.00%)
-     - 98.72%
-   * - 3, 5 flits at 0.9 load
-     - no cycle in two ports, 87 of 87 (100.00%) in any port
-     - not judged
-
-Beyond the list we ran, on the RTL of 47d7222, one or two runs at a time:
+Beyond the list we ran, on the RTL of cff027d and the bench of 3bf33cc:
 
 .. list-table::
    :header-rows: 1
 
    * - Runs
      - Result
-   * - ``stall_two_runs`` alone at seeds 1 to 12
-     - 100.00% in every run
-   * - ``stall_write_bank,stall_one_bank`` at seeds 1, 3, 5 and 9 with
-       ``+one_bank_flits`` of 32, 64, 112 and 64
-     - 100.00% in every run
-   * - ``granted_elsewhere,single_handover,single_offer`` at seeds 1 to 8
-     - all pass: ``granted_elsewhere`` 100.00%, ``single_handover``
-       99.90%, ``single_offer`` 99.93% lowest
-   * - ``make hot-spot-draws`` (``hot_spot_drawn``, 12 draws at each of
-       seeds 1 to 15)
-     - none of the 180 draws below 95%, 96.59% lowest
+   * - ``partial_load_contention``, ``full_load_contention``,
+       ``granted_elsewhere``, ``single_offer``, ``contention_holder``,
+       ``single_handover``, ``stall_three_runs``, ``stall_two_runs`` and
+       ``workload``, each alone at seeds 1 to 24, on this RTL and on that
+       of c724cdc
+     - see "Open misses: an output under contention"
+   * - ``stall_two_runs``, ``stall_write_bank``, ``stall_one_bank``,
+       ``stall_backlog``, ``stall_isolated``, ``iso_backlog``,
+       ``full_port_drain`` and the walker tests in one run at seeds 1 to 16
+     - all pass
    * - ``hot_spot_spread +seed=1 +spread_draws=15`` at ``+spread_seed`` 1
        to 12 (180 draws)
-     - none below 95%, 95.62% lowest (spread seed 6)
-   * - ``full_load_contention`` alone at seeds 1 to 4 and 6 to 8
-     - fails at seeds 1, 3 and 7 (99.87%, 99.79% and 99.79%, four to six
-       idle cycles in a round with lengths drawn per packet), passes at the
-       other four (99.90% to 99.92%); the worst flow keeps 98.01% to 98.72%
-       (see "Open miss: an output at full load")
-   * - ``reset_drops`` alone at seeds 1 to 8 (RTL of c724cdc, bench of
-       ce0d3e2)
-     - passes at every seed
+     - none below 95%, 96.59% lowest (spread seed 9)
 
 Bank headroom
 ~~~~~~~~~~~~~
@@ -1439,31 +1467,73 @@ and ``hot_spot_spread`` before 47d7222, and two of them are mended:
   at a time, so a packet for a loaded output holds back the packets behind
   it for another output. Reading out of list order would need a list per
   output in each standard queue, which the port's area does not allow. No
-  draw of the 360 above fails, but this cause is still there.
+  draw of the 360 measured on 47d7222 failed, but this cause is still
+  there.
 
-Open miss: an output at full load
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+On the RTL of cff027d ``make hot-spot-draws`` finds two of its 180 draws
+below 95%: 94.31% at seed 5 and 94.85% at seed 11 (run 28's own checks).
+The same two draws pass with only the allocator of cff027d (98.09% and
+96.42%) and with only its queue store (98.68% and 98.51%), so the miss
+comes from the two changes together. It was not traced. The 180 draws of
+``hot_spot_spread`` all pass on cff027d (96.59% lowest).
 
-``full_load_contention`` passes in the bench list, but alone at seeds 1, 3
-and 7 a round with lengths drawn per packet keeps output 1 busy in only
-99.79% to 99.87% of the counted cycles, against 99.9%. On 4816052, before
-the output claims of the allocator, the same rounds lost 5 to 124 cycles per
-round, and the 16-flit round kept a flow at 78.21%.
+Open misses: an output under contention
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A scratch copy of the testbench with 84 rounds of the full-load traffic
-(seeds 1 to 16 with lengths drawn per packet, seeds 1 to 3 with 2, 5, 9 and
-16 flits) and a print of the allocator's state on a scratch copy of the RTL
-shows where the last cycles go. Output 1 claims one port, the first of its
-waiting ports in its order. When two waiting ports each also hold a long
-packet for an output with one source, the port that is not claimed can take
-that packet in the cycles before its turn, and it is then ineligible when
-output 1 changes port to it. On the RTL of 47d7222 those rounds lost 100
-cycles in all, 10 of the 84 below 99.9% (99.69% lowest), against 1,310 cycles
-and 60 rounds without claims. Claiming two ports in every cycle left 7
-rounds below 99.9% (not run through the list). Claiming the second port
-as well in the holder's last eight flits left 3, but it let the cold flows
-on the victim's own output fall to 85.37% to 96.08% in the workload runs of
-the list. Neither is in the design.
+The bench list passes, but the contention rule still fails in some rounds
+run alone. We ran the tests below alone at seeds 1 to 24 on the bench of
+3bf33cc, with the RTL of c724cdc and that of cff027d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - c724cdc
+     - cff027d
+   * - ``partial_load_contention``
+     - fails at all 24 seeds, 197 failing rounds, 94.16% lowest
+     - fails at seeds 2, 10, 14 and 17, one round each with one or two
+       idle cycles, 99.66% lowest
+   * - ``full_load_contention``
+     - fails at 12 seeds, 99.70% lowest
+     - passes at all 24, 99.93% lowest
+   * - ``granted_elsewhere``
+     - passes at all 24
+     - fails at 15 seeds, 16 rounds with one idle cycle each, 99.76%
+       lowest
+   * - ``single_offer``
+     - fails at seeds 9, 16 and 20, 99.83% lowest
+     - fails at 6 seeds, 99.77% lowest
+   * - ``stall_three_runs``
+     - fails at all 24, 96.00% lowest
+     - passes at all 24
+   * - ``workload``, cold flows on the victim's output
+     - 98.23% lowest
+     - 95.96% lowest
+   * - ``contention_holder``, ``single_handover``, ``stall_two_runs``
+     - pass at all 24
+     - pass at all 24
+
+Prints of the allocator's state on a scratch copy of the RTL of cff027d
+show two causes of the idle cycles left in ``partial_load_contention``.
+A waiting port can be granted a long packet for another output in a cycle
+in which its own packet for the target is not yet whole, so no claim
+covers it. And a holder offered a turn by two outputs takes the other one
+round-robin when the target has no other waiting port at that moment,
+after which a packet for the target arrives in a port that is busy
+elsewhere.
+
+The ``granted_elsewhere`` and ``single_offer`` misses are new with
+cff027d. In both tests the output that takes the claimed port has packets
+in two ports itself, so the claims do not hold it back, and it takes a
+port that the contended output needs next. Without that exemption the
+cold flows of ``workload`` on the victim's output fell to 85.86% at some
+seeds, because every output there has four sources and claims covered
+all of their ports. A trial that held such an output back only by claims
+of the shortest room passed ``granted_elsewhere`` and ``single_offer`` at
+all 24 seeds and left ``partial_load_contention`` as it is, but it failed
+the bench list (``partial_load_contention`` at 99.75% in the seed 5 run)
+and ``workload`` at seed 23 (94.84%), so it was not taken.
 
 Weaknesses
 ~~~~~~~~~~
@@ -1495,7 +1565,7 @@ Weaknesses
 * ``hot_spot_spread`` missed in about one draw in sixty on 4816052, and the
   list runs the draw found to fail there at its seed. A design that passes
   that draw need not keep the rule, so it is judged over many draws
-  (``+spread_draws`` and ``+spread_seed``, 180 on 47d7222), as ``make
+  (``+spread_draws`` and ``+spread_seed``, 180 on cff027d), as ``make
   hot-spot-draws`` does for ``hot_spot_drawn``. Neither count of 180 draws
   is in the sign-off command's bench list, and only ``make hot-spot-draws``
   is an own check of ``make signoff``.
@@ -1509,6 +1579,24 @@ Weaknesses
 * ``walker_race`` depends on exact timing. The walker changes of 3ed9788
   (same-cycle retake) can have moved the race out of its rounds without any
   check failing. We did not search for it again.
+* ``stall_three_runs`` places its runs by timing at the pins, as
+  ``stall_two_runs`` does, and takes the same seven cycles from the link to
+  the tile output and the same latency on outputs 2 and 3 as on output 1.
+  The layout that it prints is the one that the bench means to build, not
+  one read from the RTL. On c724cdc only a few shapes failed (a last run of
+  three to six words, then up to three single words), and its rounds are
+  built around them. It sends one-flit packets on VC0 of link 0 only, and
+  checks output 0 and not the link.
+* A scratch probe of layouts in five runs of one to four words still drops
+  one cycle on the queue store of cff027d in one round of 600 in each of
+  two sets (96.43% and 96.67%). A walker whose pool two
+  fetches filled does not scan the arriving word, although the read takes
+  one of its words in that cycle. Counting that read as room mends the
+  probe, but it made ``full_port_drain`` fail in the stall run at seed 8
+  (99.00% at the output), so it is not in the design.
+* ``partial_load_contention`` judges each round at 99.9% on 100 to 900
+  counted cycles, so one idle cycle fails a round. Its draws depend on the
+  tests run before it, so a seed gives other rounds alone than in the list.
 
 Failures seen on bad inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1747,11 +1835,24 @@ means a copy in the build folder, never committed.
      - the RTL of 4816052
      - fails in every round of the seed 5 run, busy down to 28.57% and
        the worst flow at 78.21%, and round 3's any-port count at 84.29%
-       (see "Open miss: an output at full load")
    * - ``stall_two_runs``
      - the RTL of 4816052, with a backlog laid out as a run in each bank
      - fails in every round at seeds 1 to 8 alone (74.36% to 93.94%) and
        in the stall run (81.82% to 88.24%)
+   * - ``partial_load_contention``
+     - the RTL of c724cdc, whose outputs claim one or two waiting ports
+       with the holder's flits alone
+     - fails at seeds 1 to 8 alone (6 to 12 of 25 rounds, 94.16% lowest)
+       and in the seed 5 run (12 rounds, round 0 with 4 of 540 counted
+       cycles idle); of 253 idle cycles printed at seeds 1 to 8, 240 had
+       every waiting port reading a packet for another output that was
+       granted after its packet for the target was whole
+   * - ``stall_three_runs``
+     - the RTL of c724cdc, with a backlog laid out in three to five runs
+       across the banks
+     - fails at seeds 1 to 8 alone and in the stall run: rounds 6 and 22
+       at every seed (96.00% to 96.97%), five-turn rounds 21, 25 and 29 at
+       some seeds
    * - ``reset_drops``, ``DROPPED_BODY`` after the reset
      - copy of the RTL whose receive stage leaves ``event_drop`` out of
        the core reset
@@ -2639,6 +2740,26 @@ from ce0d3e2) fails on a copy of the RTL with that change (see "Failures
 seen on bad inputs"). The tile's draw at ce0d3e2 has no mutant on
 ``event_drop``. It caught 27 of 30 and 14 of 20, with the survivors of the
 draw at c724cdc.
+
+Run 28 drew again on the RTL of cff027d, whose allocator and queue store
+changed, with the bench of 3bf33cc and the partitions' lists of
+``designs/``, which did not yet hold ``reset_drops``, ``stall_three_runs``
+or ``partial_load_contention``. The port caught 25 of 30, below its bar of
+26, and 18 of 20. Its survivors are 4, 15 (``reserve_valid[1]`` stuck at 0
+where a read frees room for a fetch, ``room_freed``), 18 (bit 0 of the
+second bank's scanned count inverted in the new ``switches`` condition),
+20 (a reset write of ``next_desc`` to another entry), 30 (a reset value of
+``request_output``), 92 and 105. Copies of the RTL with 15 or 18 written
+into port 0 give the same logs as the good RTL, line for line, in the
+stall tests at seeds 1 to 9 and in 64 variants of ``stall_three_runs`` and
+147 of ``stall_two_runs``. Each is active in thousands of cycles of those
+runs but changes no flit at the pins there. The central partition caught
+27 of 30 and 17 of 20. Its survivors are 6, 10 (the holder's priority,
+``holder[o] == 2'(p)`` stuck at 0 in ``needed_at``), 14 (a partial-grant
+flag stuck at 0), 96, 98 and 104. ``partial_load_contention``, which the
+partitions' lists now hold (0753f58), was not run on that mutant. The
+tile's draw at 3bf33cc, as CI runs it, caught 27 of 30 and 14 of 20 with
+the survivors of the draw at c724cdc.
 
 
 Equivalence

@@ -639,6 +639,36 @@ fast corner unless the row says otherwise.
      - --
      - 0
      - 1,294
+   * - 28
+     - ``qm_port``
+     - 3bf33cc
+     - whole run from a clean clone, SIGNOFF FAIL in ``mutants`` alone (25 of 30)
+     - +61.7
+     - 0
+     - +14.0
+     - --
+     - 0
+     - 5,452
+   * - 28
+     - ``qm_central``
+     - 3bf33cc
+     - whole run, SIGNOFF PASS; flat setup +15.0 ps (SS), flat hold +9.9 ps (FF)
+     - +23.2
+     - 0
+     - +10.1
+     - --
+     - 0
+     - 6,961
+   * - 28
+     - ``qm_tile``
+     - 3bf33cc
+     - whole run stopped after 13 minutes; quick groups alone: ``slack`` and ``clocks`` pass, ``levels`` fails on the port's verdict
+     - +74.5
+     - 0
+     - +6.9
+     - --
+     - --
+     - --
 
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,
@@ -647,7 +677,7 @@ Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``12-dense-grid.rst``, ``13-release.rst``, ``14-release.rst``,
 ``15-area-recovery.rst``, ``16-release.rst``, ``17-base-layers.rst``,
 ``18-pin-defects.rst``, ``19-bank-headroom.rst`` (runs 19 and 20),
-``21-reserved-way.rst``, ``22-second-chance.rst``, ``23-whole-flags.rst`` (runs 23 to 25), ``26-survivor-tests.rst``, ``27-claims-and-walkers.rst``. Runs 08, 09 and 11 reached no
+``21-reserved-way.rst``, ``22-second-chance.rst``, ``23-whole-flags.rst`` (runs 23 to 25), ``26-survivor-tests.rst``, ``27-claims-and-walkers.rst``, ``28-reach-claims.rst``. Runs 08, 09 and 11 reached no
 sign-off of their own, so they have no row; of run 15's trial builds only the
 last went through sign-off's groups. Layout
 pictures of the partitions are in ``images/``, and the tile's is
