@@ -2758,6 +2758,8 @@ runs but changes no flit at the pins there. The central partition caught
 ``holder[o] == 2'(p)`` stuck at 0 in ``needed_at``), 14 (a partial-grant
 flag stuck at 0), 96, 98 and 104. ``partial_load_contention``, which the
 partitions' lists now hold (0753f58), was not run on that mutant. The
+port's draw on the lists of 0753f58 (``--only lock,design,mutants``)
+caught 25 of 30 again, with the same survivors. The
 tile's draw at 3bf33cc, as CI runs it, caught 27 of 30 and 14 of 20 with
 the survivors of the draw at c724cdc.
 

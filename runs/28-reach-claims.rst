@@ -119,7 +119,10 @@ match the good RTL line for line at seeds 1 to 9, and in 64 and 147
 variants of ``stall_three_runs`` and ``stall_two_runs``). The partitions'
 own bench lists in ``designs/`` had not taken ``reset_drops``,
 ``stall_three_runs`` or ``partial_load_contention``, so the partitions
-were judged on the earlier lists; 0753f58 adds them.
+were judged on the earlier lists; 0753f58 adds them. The port's draw
+with them (``signoff run signoff/qm_port.toml --only lock,design,mutants``
+at 0753f58, 06:16 to 06:45 UTC) still caught 25 of 30, with the same
+survivors.
 
 The central partition's survivors include 10, the holder's priority
 (``holder[o] == 2'(p)`` stuck at 0), which the earlier list did not

@@ -128,8 +128,10 @@ Open:
   10 (the holder's new priority), 14, 96, 98 and 104; tile (CI at 3bf33cc):
   14, 28, 29, 91, 93, 103, 104, 105 and 107 (verification notes,
   "Mutants"). The partitions' bench lists had not taken `reset_drops`,
-  `stall_three_runs` and `partial_load_contention`; 0753f58 adds them, and
-  the next whole run judges the partitions on them.
+  `stall_three_runs` and `partial_load_contention`; 0753f58 adds them, but
+  the port's draw with them (`signoff run signoff/qm_port.toml --only
+  lock,design,mutants` at 0753f58) still caught 25 of 30 with the same
+  survivors, so one of them needs a test before the next whole run.
 - **Cold flows beside a hot spot in further draws**: `make hot-spot-draws`
   finds 2 of 180 draws of `hot_spot_drawn` below 95% (94.31% at seed 5,
   94.85% at seed 11). Either RTL change alone passes both draws; they were
