@@ -52,12 +52,12 @@
     "plusargs": [
       "+test=workload",
       "+test=output_contention,handover_gap,paused_handover,spaced_grants,stall_backlog,open_ways,contention_holder,output_shares,single_handover,sparse_holder,lapsed_turn,ended_turn,single_offer,granted_elsewhere",
-      "+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain,stall_write_bank,stall_two_runs,stall_three_runs",
+      "+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain,stall_write_bank,stall_two_runs,stall_three_runs,stall_short_runs",
       "+test=order,walker_drain,walker_scan,output_sharing,walker_join,walker_yield,walker_race +seed=1",
       "+test=churn,marker_vc3,marker_other_output,workload,stall_one_bank,hot_spot_spread +seed=2 +one_bank_flits=64 +spread_seed=46",
       "+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation,iso_renumber,detect_reserve,detect_turns +seed=3",
       "+test=single_offer,core_reset,reg_reset,reset_backlog,workload,reset_counts,reset_drops,stall_one_bank +seed=4 +one_bank_flits=112",
-      "+test=malformed,gaps,open_tail,workload,long_head_repeat,gapped_contention,full_load_contention,partial_load_contention +seed=5",
+      "+test=malformed,gaps,open_tail,workload,long_head_repeat,gapped_contention,full_load_contention,partial_load_contention,contention_taken_offer +seed=5",
       "+test=upstream_reset,downstream_reset,open_queues,way_records,workload,downstream_reset_records,gapped_turns +seed=6",
       "+test=message_storm,held_messages,iso_turns,port_messages,workload,xoff_xon_release,queue_turns +seed=7",
       "+test=no_isolation,bank_pressure,full_port,workload +seed=8",

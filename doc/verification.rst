@@ -452,6 +452,25 @@ Tests and runs
        some five-turn rounds at some seeds.
      -
      - ``stall_three_runs_rate_pct``
+   * - ``stall_short_runs``
+     - The same rule for a backlog in four to six short runs. The set-up is
+       that of ``stall_three_runs``, with one to four VC0 packets at drawn
+       places among the 42 to 51 sent beside the VC1 read and among those of
+       each turn, which sends from the reader's first flit until eight flits
+       before its last. The VC0 backlog thus lies in runs of one to four
+       words, the banks in turn. Rounds take four, five and six runs in turn,
+       and every sixth round, from round 0, lays single words before the last
+       run. Link 0 runs at full rate on VC2 and VC3 toward held output 2
+       right behind the last turn, and eight cycles after the last reader's
+       reset output 0 gets its credits. It must send the VC0 backlog at 99.9%
+       of one flit per cycle from its first flit to its last. Each round from
+       its own power-up; ``+short_runs_rounds`` sets the number of rounds (24
+       by default). A probe in a copy of the bench saw the VC0 words take the
+       banks in the runs that each round prints. On the RTL of cff027d it
+       fails at seeds 1 to 8 alone and in the stall run (seed 1), in three or
+       four rounds of runs 1, 1, 1 and 2 to 4 words (50.00% to 58.33%).
+     -
+     - ``stall_short_runs_rate_pct``
    * - ``walker_drain``
      - Twelve rounds with isolation off. VC1 holds 40 and VC0 16 one-flit
        packets toward outputs 1 and 0, which are then released together.
@@ -878,6 +897,27 @@ Tests and runs
      -
      - ``partial_load_contention_busy_pct``,
        ``partial_load_contention_worst_flow_pct``
+   * - ``contention_taken_offer``
+     - The contention rule of the interface note ("Latency and
+       throughput") where a port that the target output offered itself to
+       takes another output. Round 0 is the input of ``granted_elsewhere``
+       with the generators in step. The 16 further rounds
+       (``+taken_offer_draws``) draw a target fed by four links, three in
+       rounds 3, 9 and 15, at 0.92 to 0.95 flits per cycle in all. Two of
+       those links also send toward a second output and a third link toward
+       a third output, at 0.30 each on another VC. Rounds 1, 7 and 13 send
+       2-flit packets, rounds 4, 10 and 16 5-flit packets and the others
+       1 to 16 flits drawn per packet. Packets go whole toward an egress port
+       of their output drawn per packet, with 128 credits per VC on every
+       output. Over 5,000 cycles after 1,500 of start, the target must send
+       in 99.9% of the cycles in which whole packets for it, with credit,
+       have waited in two ports or more for more than 13 cycles. On the RTL
+       of cff027d it fails in the seed 5 run (5 of 17 rounds, 89.58%
+       lowest) and alone at seeds 2 to 15 (1 to 6 rounds at each of seeds 2
+       to 8, one to six idle cycles in 542 to 1,811 counted). Alone at seed
+       1 it passes at 99.93% (one idle cycle in 1,531 counted).
+     -
+     - ``contention_taken_offer_busy_pct``
    * - ``output_shares``
      - Links 0 and 1 keep a backlog of one-flit packets toward output 0 on
        VC0. Over 1,000 cycles each link must get at least 45% of the output,
@@ -1050,10 +1090,10 @@ and in a shared run, so each run is a case of its own.
        ``open_ways``, ``contention_holder``, ``output_shares``,
        ``single_handover``, ``sparse_holder``, ``lapsed_turn``,
        ``ended_turn``, ``single_offer``, ``granted_elsewhere``
-   * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain,stall_write_bank,stall_two_runs,stall_three_runs``
+   * - ``+test=stall_isolated,stall_one_bank,iso_backlog,full_port_drain,stall_write_bank,stall_two_runs,stall_three_runs,stall_short_runs``
      - ``stall_isolated``, ``stall_one_bank``, ``iso_backlog``,
        ``full_port_drain``, ``stall_write_bank``, ``stall_two_runs``,
-       ``stall_three_runs``
+       ``stall_three_runs``, ``stall_short_runs``
    * - ``+test=order,walker_drain,walker_scan,output_sharing,walker_join,walker_yield,walker_race +seed=1``
      - ``order``, ``walker_drain``, ``walker_scan``, ``output_sharing``,
        ``walker_join``, ``walker_yield``, ``walker_race``
@@ -1069,10 +1109,11 @@ and in a shared run, so each run is a case of its own.
      - ``single_offer``, ``core_reset``, ``reg_reset``, ``reset_backlog``,
        ``workload``, ``reset_counts``, ``reset_drops``, ``stall_one_bank``
        with 112 VC0 flits
-   * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat,gapped_contention,full_load_contention,partial_load_contention +seed=5``
+   * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat,gapped_contention,full_load_contention,partial_load_contention,contention_taken_offer +seed=5``
      - ``malformed``, ``gaps``, ``open_tail``, ``workload``,
        ``long_head_repeat``, ``gapped_contention``,
-       ``full_load_contention``, ``partial_load_contention``
+       ``full_load_contention``, ``partial_load_contention``,
+       ``contention_taken_offer``
    * - ``+test=upstream_reset,downstream_reset,open_queues,way_records,workload,downstream_reset_records,gapped_turns +seed=6``
      - ``upstream_reset``, ``downstream_reset``, ``open_queues``,
        ``way_records``, ``workload``, ``downstream_reset_records``,
@@ -1168,6 +1209,12 @@ phase as its figure, and each phase must meet the limit on its own.
      - output 0 from its first flit after the pause to the last of the
        backlog
      - 99.9% in every round
+   * - ``stall_short_runs_rate_pct``
+     - one-flit VC0 packets in four to six runs of one to four words across
+       the banks in turn, 24 rounds, each from its own power-up
+     - output 0 from its first flit after the pause to the last of the
+       backlog
+     - 99.9% in every round
    * - ``victim_rate_pct``
      - cold flows on outputs 1 to 3
      - 2,500 cycles, after a warm-up of 1,500 cycles and once the cold
@@ -1226,6 +1273,13 @@ phase as its figure, and each phase must meet the limit on its own.
      - every flow of those rounds
      - as above
      - 94.88% for every flow
+   * - ``contention_taken_offer_busy_pct``
+     - toward output 2 as in ``granted_elsewhere``, then toward one output
+       from three or four ports at 0.92 to 0.95 load, two of them also
+       toward a second output, 17 rounds
+     - 5,000 cycles after 1,500 of start, counted as for
+       ``granted_elsewhere_busy_pct``
+     - 99.9% in every round
    * - ``single_handover_busy_pct``
      - one-flit packets toward output 2 from every link, beside packets of
        one to four flits toward other outputs

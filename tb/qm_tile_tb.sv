@@ -249,6 +249,8 @@ module qm_tile_tb;
   int spread_seed = 0;                      // seed of hot_spot_spread's draws, 0 for +seed
   int three_runs_rounds = 32;               // rounds of stall_three_runs
   int partial_draws = 24;                   // random rounds of partial_load_contention
+  int short_runs_rounds = 24;               // rounds of stall_short_runs
+  int taken_offer_draws = 16;               // random rounds of contention_taken_offer
   bit upstream_on[4];                       // rx_link_up and tx_ready for the next falling edge
   bit downstream_on[4];
 
@@ -3819,6 +3821,191 @@ module qm_tile_tb;
     $display("FIGURE stall_three_runs_rate_pct %0.2f", lowest);
   endtask
 
+  // Count places, exactly chosen of them set at drawn places.
+  function automatic void draw_places(ref bit place[$], input int count, input int chosen);
+    int index;
+    place.delete();
+    for (int i = 0; i < count; i++)
+      place.push_back(1'b0);
+    for (int i = 0; i < chosen; i++) begin
+      do
+        index = random_range(0, count - 1);
+      while (place[index]);
+      place[index] = 1'b1;
+    end
+  endfunction
+
+  // BACKLOG AS FOUR TO SIX SHORT RUNS
+  // The stall of stall_three_runs, with one to four VC0 packets at drawn
+  // places in every turn instead of a fixed share. Output 1 reads 112
+  // one-flit VC1 packets while link 0 sends 42 to 51 one-flit packets every
+  // other cycle, VC0 toward output 0 and the rest VC3 toward output 3, so that
+  // all of them land in one bank. Outputs 3 and 2 then take turns: each reads
+  // the packets for it that the turn before laid down, while link 0 sends at
+  // full rate from its first flit until eight flits before its last, VC0 and
+  // packets for the next turn's output on the other of VC2 and VC3, which
+  // land in the other bank. The VC0 backlog thus lies in runs of one to four
+  // words, the banks in turn. Rounds take four, five and six runs in turn,
+  // and the counts are drawn so that every turn has room for its VC0
+  // packets. Every sixth round, from round 0, lays single words before the
+  // last run, the shape in which the walkers' lead was seen to fail most
+  // often. Behind the last turn the link goes on at full rate
+  // on VC2 and VC3 toward held output 2, so that the walker of VC0 gets no
+  // idle link macro. Once the last reader is reset, output 0 gets credits
+  // and must send its backlog at one flit per cycle from its first flit.
+  // Each round from its own power-up.
+  task automatic test_stall_short_runs();
+    qm_packet loaded[$];
+    qm_packet reading[$];
+    qm_packet next_read[$];
+    qm_packet backlog[$];
+    qm_packet packet;
+    bit place[$];
+    int words[6];
+    int runs;
+    int count;
+    int left;
+    int most;
+    int reader;
+    int latency;
+    longint released;
+    longint first;
+    real rate;
+    real lowest;
+    string what;
+    string layout;
+    if (short_runs_rounds < 1) begin
+      fail($sformatf("%0d rounds of stall_short_runs", short_runs_rounds));
+      return;
+    end
+    watchdog_cycles = 2500 * short_runs_rounds + 10000;
+    lowest = 100.0;
+    for (int round = 0; round < short_runs_rounds; round++) begin
+      if (round > 0)
+        restart_bench();
+      loaded.delete();
+      reading.delete();
+      backlog.delete();
+
+      // Each turn after the first reads left packets and sends left - 8, so
+      // each later turn needs nine packets for its output at least.
+      runs = 4 + round % 3;
+      count = random_range(runs == 6 ? 46 : 42, 51);
+      most = count - 9 * (runs - 1);
+      words[0] = random_range(1, most < 4 ? most : 4);
+      left = count - words[0];
+      for (int turn = 1; turn < runs; turn++) begin
+        most = left - 8 - 9 * (runs - 1 - turn);
+        words[turn] = random_range(1, most < 4 ? most : 4);
+        left = left - 8 - words[turn];
+      end
+      if (round % 6 == 0)
+        for (int turn = 0; turn < runs - 1; turn++)
+          words[turn] = 1;
+      layout = $sformatf("%0d", words[0]);
+      for (int turn = 1; turn < runs; turn++)
+        layout = $sformatf("%s, %0d", layout, words[turn]);
+      what = $sformatf("round %0d, %0d runs", round, runs);
+      note($sformatf("%s: VC0 runs of %s words among %0d packets of the first run", what, layout, count));
+
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      power_up();
+      for (int p = 0; p < 4; p++)
+        reg_write_value(port_register(p, 1), 1023);
+      reg_write_value(central_register(1), 1023);
+      for (int o = 0; o < 4; o++) begin
+        hold_output(o, 1);
+        downstream_on[o] = 0;
+      end
+      wait_cycles(10);
+      for (int o = 0; o < 4; o++)
+        downstream_on[o] = 1;
+      wait_cycles(10);
+
+      // first run, every other cycle beside the VC1 read
+      for (int i = 0; i < ALLOTMENT; i++)
+        loaded.push_back(send_routed(0, 1, 1, 19, 0, 0));
+      wait_sent(loaded, 400, {what, ": VC1 backlog toward output 1"});
+      wait_cycles(50);
+      released = cycle;
+      hold_output(1, 0);
+      wait_output_flit(1, 200, {what, ": VC1 backlog"});
+      latency = int'(cycle - released);
+      draw_places(place, count, words[0]);
+      for (int i = 0; i < count; i++) begin
+        if (place[i]) begin
+          packet = make_routed(0, 0, 1, 5, i % 2, 0);
+          backlog.push_back(packet);
+        end else begin
+          packet = make_routed(0, 3, 1, 53, i % 2, 0);
+          reading.push_back(packet);
+        end
+        raw_packet(0, packet, 1);
+      end
+      wait_sent(backlog, 400, {what, ": VC0 and VC3 every other cycle"});
+      wait_sent(reading, 400, {what, ": VC0 and VC3 every other cycle"});
+      wait_delivered(loaded, 400, {what, ": VC1 backlog"});
+
+      // later runs, at full rate beside the reads of outputs 3 and 2 in turn
+      for (int turn = 1; turn < runs; turn++) begin
+        reader = turn % 2 == 1 ? 3 : 2;
+        next_read.delete();
+        count = reading.size() - 8;
+        draw_places(place, count, words[turn]);
+        released = cycle;
+        hold_output(reader, 0);
+        wait_cycles(latency - 8);
+        for (int i = 0; i < count; i++) begin
+          if (place[i]) begin
+            packet = make_routed(0, 0, 1, 5, i % 2, 0);
+            backlog.push_back(packet);
+          end else begin
+            packet = make_routed(0, 5 - reader, 1, 16 * (5 - reader) + 5, i % 2, 0);
+            next_read.push_back(packet);
+          end
+          raw_packet(0, packet, 0);
+        end
+
+        // link at full rate on VC2 and VC3 toward held output 2, right behind the last turn
+        if (turn == runs - 1)
+          for (int v = 2; v < 4; v++) begin
+            stream_backlog[0][v] = 4;
+            stream_output[0][v] = 2;
+            stream_vc_mask[0][v] = 1 << v;
+            stream_min_length[0][v] = 1;
+            stream_max_length[0][v] = 1;
+          end
+        wait_output_flit(reader, 200, $sformatf("%s: VC%0d packets", what, reader));
+        wait_delivered(reading, 200, $sformatf("%s: VC%0d packets", what, reader));
+        hold_output(reader, 1);
+        downstream_on[reader] = 0;
+        wait_cycles(8);
+        downstream_on[reader] = 1;
+        reading = next_read;
+      end
+      wait_sent(backlog, 400, {what, ": VC0 packets"});
+      wait_cycles(8);
+      hold_output(0, 0);
+      backlog_rate(0, backlog.size(), 2000, rate, first);
+      note($sformatf("%s: output 0 at %0.2f%% for %0d VC0 flits in runs of %s from cycle %0d", what, rate,
+                     backlog.size(), layout, first));
+      if (rate < lowest)
+        lowest = rate;
+      if (rate < 99.9)
+        fail($sformatf("%s: output 0 at %0.2f%% of one flit per cycle for a backlog in runs of %s", what, rate,
+                       layout));
+      clear_streams();
+      discard_unsent();
+      for (int o = 1; o < 4; o++)
+        hold_output(o, 0);
+      drain();
+      check_counters();
+    end
+    $display("FIGURE stall_short_runs_rate_pct %0.2f", lowest);
+  endtask
+
   // DR-21: VC0 and VC1 backlogs read interleaved. More VC0 heads arrive
   // while VC0 is read, one every one to three cycles with a VC1 head after
   // every third, so the VC0 FIFO fills again and its walker starts in the
@@ -7243,6 +7430,191 @@ module qm_tile_tb;
     $display("FIGURE partial_load_contention_worst_flow_pct %0.2f", lowest_flow);
   endtask
 
+  // OUTPUT UNDER CONTENTION WHOSE OFFER IS TAKEN ELSEWHERE
+  // Round 0 is a traced case at 0.96 on output 2: links 0, 1 and 2 send
+  // toward it at 0.34 (VC2), 0.36 and 0.26 (VC0), and links 0 and 2 toward
+  // output 0 at 0.30 (VC0 and VC1), packets of 1 to 16 flits drawn per
+  // packet, the generators in step. Each of the +taken_offer_draws further
+  // rounds draws a target fed by four links (three in every sixth round,
+  // from round 3) at 0.92 to 0.95 in all, each on a VC drawn for it. Two of
+  // them also send toward a second output and a third link toward a third
+  // output, each such flow at 0.30 on another VC of its link, so that two
+  // ports hold packets for the target and for the second output at once.
+  // Round 1 and every sixth after it take 2-flit packets, round 4 and every
+  // sixth after it 5-flit packets, and the others lengths of 1 to 16 drawn
+  // per packet, with the generators' phases drawn. Packets go whole toward
+  // an egress port of their output drawn per packet, and every downstream
+  // drains at once. Over 5,000 cycles after 1,500 of start, the target must
+  // send in 99.9% of the cycles in which whole packets for it, with credit,
+  // have waited in two ports or more for more than 13 cycles. An offer that
+  // a port takes for another output must not cost the target a cycle while
+  // another port holds a packet for it. The first idle cycles of a round
+  // are printed with the outputs that the waiting ports were feeding.
+  task automatic test_contention_taken_offer();
+    int shown;
+    int rate[4];                              // per mille toward the target, 0 for none
+    int vc[4];
+    int side_output[4];                       // other output of the link, -1 for none
+    int side_vc[4];
+    int order[4];
+    int target;
+    int shared;
+    int length;
+    int links;
+    int spare;
+    int total;
+    int sum;
+    int swap;
+    int k;
+    bit drawn;
+    longint wanted;
+    longint busy;
+    longint counted;
+    longint growth;
+    real rate_busy;
+    real worst;
+    real lowest;
+    string what;
+    if (taken_offer_draws < 0) begin
+      fail($sformatf("%0d draws of contention_taken_offer", taken_offer_draws));
+      return;
+    end
+    watchdog_cycles = (taken_offer_draws + 1) * 12000;
+    lowest = 100.0;
+    for (int round = 0; round <= taken_offer_draws; round++) begin
+      if (round > 0)
+        restart_bench();
+      if (round == 0) begin
+        target = 2;
+        length = 0;
+        rate = '{340, 360, 260, 0};
+        vc = '{2, 0, 0, 0};
+        side_output = '{0, -1, 0, -1};
+        side_vc = '{0, 0, 1, 0};
+      end else begin
+        target = random_range(0, 3);
+        length = round % 6 == 1 ? 2 : round % 6 == 4 ? 5 : 0;
+        links = round % 6 == 3 ? 3 : 4;
+        spare = links == 4 ? -1 : random_range(0, 3);   // the link that sends nothing toward the target
+        // Two links toward the target share a second output, and a third
+        // link, the spare one if any, feeds a third output.
+        for (int p = 0; p < 4; p++)
+          order[p] = p;
+        for (int p = 3; p > 0; p--) begin
+          k = random_range(0, p);
+          swap = order[p];
+          order[p] = order[k];
+          order[k] = swap;
+        end
+        if (spare >= 0)
+          for (int p = 0; p < 4; p++)
+            if (order[p] == spare) begin
+              order[p] = order[2];
+              order[2] = spare;
+            end
+        for (int p = 0; p < 4; p++)
+          side_output[p] = -1;
+        shared = (target + random_range(1, 3)) % 4;
+        side_output[order[0]] = shared;
+        side_output[order[1]] = shared;
+        do
+          side_output[order[2]] = random_range(0, 3);
+        while (side_output[order[2]] == target || side_output[order[2]] == shared);
+        // rates toward the target, 0.10 at least each, 0.50 at most beside another flow and 0.60 alone
+        total = random_range(920, 950);
+        drawn = 0;
+        while (!drawn) begin
+          sum = 0;
+          drawn = 1;
+          for (int p = 0; p < 4; p++)
+            rate[p] = 0;
+          for (int p = 0; p < 4; p++)
+            if (p != spare) begin
+              rate[p] = random_range(100, side_output[p] >= 0 ? 500 : 600);
+              sum += rate[p];
+            end
+          // the last link toward the target takes what is left of the total
+          for (int p = 3; p >= 0; p--)
+            if (p != spare) begin
+              sum -= rate[p];
+              rate[p] = total - sum;
+              if (rate[p] < 100 || rate[p] > (side_output[p] >= 0 ? 500 : 600))
+                drawn = 0;
+              break;
+            end
+        end
+        for (int p = 0; p < 4; p++) begin
+          vc[p] = random_range(0, 3);
+          side_vc[p] = (vc[p] + random_range(1, 3)) % 4;
+        end
+      end
+      total = rate[0] + rate[1] + rate[2] + rate[3];
+      what = $sformatf("round %0d, output %0d at %0.3f load, %s", round, target, real'(total) / 1000.0,
+                       length == 0 ? "1 to 16 flits" : $sformatf("%0d flits", length));
+      for (int p = 0; p < 4; p++)
+        note($sformatf("%s: link %0d %s%s", what, p,
+                       rate[p] > 0 ? $sformatf("at %0.3f on VC%0d toward output %0d", real'(rate[p]) / 1000.0, vc[p],
+                                               target) : "nothing toward the target",
+                       side_output[p] >= 0 ? $sformatf(", at 0.300 on VC%0d toward output %0d", side_vc[p],
+                                                       side_output[p]) : ""));
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      power_up();
+      for (int p = 0; p < 4; p++) begin
+        if (rate[p] > 0)
+          fixed_flow(p, 0, vc[p], target, rate[p], length == 0 ? 1 : length);
+        if (side_output[p] >= 0)
+          fixed_flow(p, 1, side_vc[p], side_output[p], 300, length == 0 ? 1 : length);
+        for (int s = 0; s < 2; s++) begin
+          if (length == 0)
+            stream_max_length[p][s] = 16;
+          if (round > 0)
+            stream_accumulated[p][s] = random_range(0, 1000 * stream_max_length[p][s] - 1);
+        end
+      end
+      wait_cycles(1500);
+      open_flow_window();
+
+      // cycles in which whole packets with credit have waited in two ports
+      // or more for longer than the uncontended latency of 13 cycles
+      wanted = 0;
+      busy = 0;
+      shown = 0;
+      repeat (5000) begin
+        counted = output_flits[target];
+        @(posedge clk_core);
+        if (waiting_ports(target, LATENCY_LIMIT) >= 2) begin
+          wanted++;
+          if (output_flits[target] != counted)
+            busy++;
+          else if (shown < 4) begin
+            note($sformatf("%s: output %0d idle,%s", what, target, waiting_reads(target, LATENCY_LIMIT)));
+            shown++;
+          end
+        end
+      end
+      rate_busy = wanted == 0 ? 100.0 : percent(busy, wanted);
+      note($sformatf("%s: output %0d sent in %0d of the %0d cycles in which packets waited for it in two ports, %0d idle",
+                     what, target, busy, wanted, wanted - busy));
+      worst = worst_stream(what, growth);
+      note($sformatf("%s: worst flow at %0.2f%%", what, worst));
+      if (rate_busy < lowest)
+        lowest = rate_busy;
+      if (wanted == 0 && round == 0)
+        fail($sformatf("%s: packets never waited for output %0d in two ports, the test needs contention", what,
+                       target));
+      else if (rate_busy < 99.9)
+        fail($sformatf("%s: output %0d idle in %0d of the %0d cycles in which whole packets waited for it with credit in two ports",
+                       what, target, wanted - busy, wanted));
+      clear_streams();
+      discard_unsent();
+      drain();
+      check_counters();
+    end
+    $display("FIGURE contention_taken_offer_busy_pct %0.2f", lowest);
+  endtask
+
   // GAPPED PACKETS CONTENDING FOR ONE OUTPUT
   // Each link has one or two lanes on VCs of their own, which send packets of
   // 8 to 16 flits toward output 2. In the second lane, elsewhere per mille of
@@ -7794,6 +8166,7 @@ module qm_tile_tb;
       "stall_write_bank": test_stall_write_bank();
       "stall_two_runs": test_stall_two_runs();
       "stall_three_runs": test_stall_three_runs();
+      "stall_short_runs": test_stall_short_runs();
       "walker_drain": test_walker_drain();
       "walker_scan": test_walker_scan();
       "iso_refill": test_iso_refill();
@@ -7837,6 +8210,7 @@ module qm_tile_tb;
       "granted_elsewhere": test_granted_elsewhere();
       "full_load_contention": test_full_load_contention();
       "partial_load_contention": test_partial_load_contention();
+      "contention_taken_offer": test_contention_taken_offer();
       "gapped_contention": test_gapped_contention();
       "output_shares": test_output_shares();
       "credit_steps": test_credit_steps();
@@ -7871,6 +8245,8 @@ module qm_tile_tb;
     void'($value$plusargs("spread_seed=%d", spread_seed));
     void'($value$plusargs("three_runs_rounds=%d", three_runs_rounds));
     void'($value$plusargs("partial_draws=%d", partial_draws));
+    void'($value$plusargs("short_runs_rounds=%d", short_runs_rounds));
+    void'($value$plusargs("taken_offer_draws=%d", taken_offer_draws));
     init_bench();
     start = 0;
     for (int i = 0; i <= test_list.len(); i++)
