@@ -918,6 +918,33 @@ Tests and runs
        1 it passes at 99.93% (one idle cycle in 1,531 counted).
      -
      - ``contention_taken_offer_busy_pct``
+   * - ``single_feed_rate``
+     - The rule of the requirements and of the interface note ("Latency
+       and throughput") that every flow keeps its offered rate while no
+       link and no output is loaded above one flit per cycle, for an
+       output that one port feeds beside a loaded output. Packets go whole
+       toward an egress port of their output drawn per packet, every
+       downstream holds 128 slots per VC and drains at once, and the
+       generators start in step. Round 0 sends 5-flit packets, links 0 to
+       3 at 0.25 toward output 1 on VC1, link 0 at 0.30 toward output 2 on
+       VC2 and link 3 at 0.30 toward output 0 on VC3. Round 1 sends 16-flit
+       packets, links 0, 1 and 2 at 0.40 (VC0), 0.25 and 0.25 (VC1) toward
+       output 1, link 0 at 0.30 toward output 0 on VC1 and link 3 at 0.30
+       toward output 2 on VC3. Two further rounds (``+feed_draws``) draw
+       the loaded output, the two one-source outputs and their links, the
+       VCs and one length from 3 to 8 flits, at the rates of round 0. Each
+       round starts from its own power-up. Over 5,000 cycles after 1,500
+       of start, every flow must keep 94.88% of its offered rate, the bar
+       of ``full_load_contention``. On the RTL of cff027d round 0 fails at
+       seeds 1 to 8 (link 0's flow toward output 2 at 83.33%, output 2 idle
+       while that packet waits), and so do drawn rounds of 3 and 5 flits.
+       On the RTL of c724cdc round 0 and the drawn rounds pass (99.04%
+       lowest). Round 1 fails on both at 88.00%, with link 0's flow toward
+       output 1 held on credit while output 1 idles in 736 cycles in which
+       a whole packet waits for it with credit, as a probe on a copy of the
+       bench counted.
+     -
+     - ``single_feed_rate_worst_flow_pct``
    * - ``output_shares``
      - Links 0 and 1 keep a backlog of one-flit packets toward output 0 on
        VC0. Over 1,000 cycles each link must get at least 45% of the output,
@@ -1057,6 +1084,32 @@ Tests and runs
        (99.38%).
      -
      - ``hot_spot_spread_worst_pct``
+   * - ``hot_spot_cold_mixed``
+     - The rule of the requirements that flows beside an egress port
+       oversubscribed 4:1 keep 95% of their offered rate, with cold flows
+       that share their outputs with each other. Registers keep their
+       reset values, packets of 1 to 16 flits are drawn per packet, every
+       downstream holds 128 slots per VC, and the generators' phases are
+       drawn. The cold flows run at 0.35 toward outputs 0, 1, 2 and 0 from
+       links 0 to 3, and at 0.20 toward outputs 1, 2 and 0 from links 0 to
+       2 and toward output 3 on VC1 from link 3, all others on VC0. Each
+       cold packet draws its egress port among those of its output other
+       than 62. The cold flows run alone for 2,500 cycles, whose last 2,000
+       are printed and not judged. Every link then sends toward egress port
+       62 on VC0 at 0.25 flits per cycle while output 3 frees VC0 slots at
+       0.25 per cycle, and the upstream does not start its other flows
+       first. Over 6,000 cycles after 2,500 of settling, every cold flow
+       must keep 95% of its offered rate. The draws are seeded after the
+       power-up, by ``+mixed_seed`` or else ``+seed``, so a seed gives the
+       same draws alone and in a run. Misses are rare, so the list runs it
+       at ``+mixed_seed=573``. There, on the RTL of cff027d, link 0's flow
+       toward output 0 keeps 89.48% and its backlog grows by 221 flits, and
+       on that of c724cdc every cold flow keeps 100.00%. Of mixed seeds 1 to
+       600 on cff027d, 344 and 573 fail (91.82% and 89.48%) and pass on
+       c724cdc (99.67% and 100.00%), and 96, 226 and 422 fail on both
+       (79.20%, 62.12% and 91.17% on cff027d).
+     -
+     - ``hot_spot_cold_mixed_worst_pct``
    * - ``full_port_drain``
      - Link p sends packets of one length on the four VCs in turn, each
        whole, toward output o, whose downstream returns no credit from the
@@ -1124,11 +1177,12 @@ and in a shared run, so each run is a case of its own.
        ``queue_turns``
    * - ``+test=no_isolation,bank_pressure,full_port,workload +seed=8``
      - ``no_isolation``, ``bank_pressure``, ``full_port``, ``workload``
-   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset,hot_spot_cold,credit_steps,hot_spot_drawn +seed=7``
+   * - ``+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset,hot_spot_cold,credit_steps,hot_spot_drawn,hot_spot_cold_mixed +seed=7 +mixed_seed=573``
      - ``registers``, ``reg_inflight_reset``, ``iso_refill``,
        ``full_resume``, ``root_tokens``, ``output_credits``, ``peer_ways``,
        ``reg_read_core_reset``, ``hot_spot_cold``, ``credit_steps``,
-       ``hot_spot_drawn``
+       ``hot_spot_drawn``, ``hot_spot_cold_mixed`` with its draws seeded
+       by 573
 
 The stall backlogs of DR-22 and DR-23 run apart from the contention run, so
 that a miss among them does not hide the figure of ``stall_backlog``. Only
@@ -1280,6 +1334,11 @@ phase as its figure, and each phase must meet the limit on its own.
      - 5,000 cycles after 1,500 of start, counted as for
        ``granted_elsewhere_busy_pct``
      - 99.9% in every round
+   * - ``single_feed_rate_worst_flow_pct``
+     - every flow of four rounds, 5 flits, 16 flits and two drawn lengths,
+       each from its own power-up
+     - 5,000 cycles after 1,500 of start
+     - 94.88% for every flow
    * - ``single_handover_busy_pct``
      - one-flit packets toward output 2 from every link, beside packets of
        one to four flits toward other outputs
@@ -1303,6 +1362,11 @@ phase as its figure, and each phase must meet the limit on its own.
    * - ``hot_spot_spread_worst_pct``
      - every cold flow of two draws, the first at egress port 12 on VC3,
        each from its own power-up
+     - 6,000 cycles right after 2,500 cycles of settling
+     - 95% for every flow
+   * - ``hot_spot_cold_mixed_worst_pct``
+     - every cold flow beside egress port 62 on VC0, after a phase with
+       the cold flows alone
      - 6,000 cycles right after 2,500 cycles of settling
      - 95% for every flow
    * - ``full_port_drain_rate_pct``, ``full_port_drain_link_pct``
@@ -1399,6 +1463,10 @@ place of two, and ``+spread_seed=N`` seeds its draws with N in place of
 ``+seed``. Its misses are rare, so the bench list seeds it at a value whose
 first draw fails on the RTL of 4816052 (see "Cold flows beside a hot
 spot"). The first draw always takes egress port 12 on VC3.
+
+``+feed_draws=N`` sets the number of drawn rounds of ``single_feed_rate`` to
+N in place of two, and ``+mixed_seed=N`` seeds the draws of
+``hot_spot_cold_mixed`` with N in place of ``+seed``.
 
 Results
 -------

@@ -251,6 +251,8 @@ module qm_tile_tb;
   int partial_draws = 24;                   // random rounds of partial_load_contention
   int short_runs_rounds = 24;               // rounds of stall_short_runs
   int taken_offer_draws = 16;               // random rounds of contention_taken_offer
+  int feed_draws = 2;                       // random rounds of single_feed_rate
+  int mixed_seed = 0;                       // seed of hot_spot_cold_mixed's draws, 0 for +seed
   bit upstream_on[4];                       // rx_link_up and tx_ready for the next falling edge
   bit downstream_on[4];
 
@@ -7615,6 +7617,109 @@ module qm_tile_tb;
     $display("FIGURE contention_taken_offer_busy_pct %0.2f", lowest);
   endtask
 
+  // FLOW TOWARD AN OUTPUT THAT ONE PORT FEEDS
+  // Three or four links load one output, and two other outputs have one
+  // source link each, which also sends toward the loaded output. Packets go
+  // whole, each toward an egress port of its output drawn per packet, every
+  // downstream drains at once and the generators start in step. Round 0
+  // sends five-flit packets: links 0 to 3 at 0.25 toward output 1 on VC1,
+  // link 0 at 0.30 toward output 2 on VC2 and link 3 at 0.30 toward output 0
+  // on VC3. Round 1 sends 16-flit packets: links 0, 1 and 2 at 0.40 (VC0),
+  // 0.25 and 0.25 (VC1) toward output 1, link 0 at 0.30 toward output 0 on
+  // VC1 and link 3 at 0.30 toward output 2 on VC3. Each of the +feed_draws
+  // further rounds draws the loaded output, the one-source outputs and their
+  // links, the VCs and one packet length from 3 to 8, at the rates of round
+  // 0. Over 5,000 cycles after 1,500 of start, every flow must keep
+  // FLOW_KEPT of its offered rate.
+  task automatic test_single_feed_rate();
+    int rate[4];                              // per mille toward the loaded output
+    int vc[4];
+    int side_output[4];                       // one-source output of the link, -1 for none
+    int side_vc[4];
+    int loaded;
+    int length;
+    int first;
+    int second;
+    longint growth;
+    real worst;
+    real lowest;
+    string what;
+    if (feed_draws < 0) begin
+      fail($sformatf("%0d draws of single_feed_rate", feed_draws));
+      return;
+    end
+    watchdog_cycles = (feed_draws + 2) * 12000;
+    lowest = 100.0;
+    for (int round = 0; round < feed_draws + 2; round++) begin
+      if (round > 0)
+        restart_bench();
+      if (round == 0) begin
+        loaded = 1;
+        length = 5;
+        rate = '{250, 250, 250, 250};
+        vc = '{1, 1, 1, 1};
+        side_output = '{2, -1, -1, 0};
+        side_vc = '{2, 0, 0, 3};
+      end else if (round == 1) begin
+        loaded = 1;
+        length = 16;
+        rate = '{400, 250, 250, 0};
+        vc = '{0, 1, 1, 0};
+        side_output = '{0, -1, -1, 2};
+        side_vc = '{1, 0, 0, 3};
+      end else begin
+        loaded = random_range(0, 3);
+        length = random_range(3, 8);
+        rate = '{250, 250, 250, 250};
+        first = random_range(0, 3);
+        do
+          second = random_range(0, 3);
+        while (second == first);
+        for (int p = 0; p < 4; p++) begin
+          vc[p] = random_range(0, 3);
+          side_vc[p] = (vc[p] + random_range(1, 3)) % 4;
+          side_output[p] = -1;
+        end
+        side_output[first] = (loaded + random_range(1, 3)) % 4;
+        do
+          side_output[second] = (loaded + random_range(1, 3)) % 4;
+        while (side_output[second] == side_output[first]);
+      end
+      what = $sformatf("round %0d, output %0d at %0.2f load, %0d flits", round, loaded,
+                       real'(rate[0] + rate[1] + rate[2] + rate[3]) / 1000.0, length);
+      for (int p = 0; p < 4; p++)
+        note($sformatf("%s: link %0d %s%s", what, p,
+                       rate[p] > 0 ? $sformatf("at %0.2f on VC%0d toward output %0d", real'(rate[p]) / 1000.0, vc[p],
+                                               loaded) : "nothing toward the loaded output",
+                       side_output[p] >= 0 ? $sformatf(", at 0.30 on VC%0d toward output %0d", side_vc[p],
+                                                       side_output[p]) : ""));
+      for (int o = 0; o < 4; o++)
+        for (int v = 0; v < 4; v++)
+          set_downstream(o, v, 128, 1);
+      power_up();
+      for (int p = 0; p < 4; p++) begin
+        if (rate[p] > 0)
+          fixed_flow(p, 0, vc[p], loaded, rate[p], length);
+        if (side_output[p] >= 0)
+          fixed_flow(p, 1, side_vc[p], side_output[p], 300, length);
+      end
+      wait_cycles(1500);
+      open_flow_window();
+      wait_cycles(5000);
+      worst = worst_stream(what, growth);
+      note($sformatf("%s: worst flow at %0.2f%%", what, worst));
+      if (worst < lowest)
+        lowest = worst;
+      if (worst < FLOW_KEPT)
+        fail($sformatf("%s: a flow kept only %0.2f%% of its offered rate, below %0.2f%%", what, worst, FLOW_KEPT));
+      clear_streams();
+      discard_unsent();
+      drain();
+      check_counters();
+    end
+    $display("FIGURE single_feed_rate_worst_flow_pct %0.2f", lowest);
+  endtask
+
   // GAPPED PACKETS CONTENDING FOR ONE OUTPUT
   // Each link has one or two lanes on VCs of their own, which send packets of
   // 8 to 16 flits toward output 2. In the second lane, elsewhere per mille of
@@ -8037,6 +8142,76 @@ module qm_tile_tb;
     $display("FIGURE hot_spot_spread_worst_pct %0.2f", lowest);
   endtask
 
+  // COLD FLOWS BESIDE A HOT SPOT AFTER A COLD PHASE
+  // Registers at their reset values, packets of 1 to 16 flits drawn per
+  // packet, 128 slots per VC downstream and the generators' phases drawn.
+  // The cold flows run alone first: 0.35 toward outputs 0, 1, 2 and 0 from
+  // links 0 to 3, and 0.20 toward outputs 1, 2 and 0 from links 0 to 2 and
+  // toward output 3 on VC1 from link 3, all others on VC0, each packet
+  // toward an egress port of its output other than 62. Their rates over the
+  // last 2,000 of 2,500 cycles are printed and not judged. Every link then
+  // adds 0.25 toward egress port 62 on VC0, four times what output 3 frees
+  // on that VC, and over 6,000 cycles after 2,500 of settling every cold
+  // flow must keep 95% of its offered rate. +mixed_seed seeds the draws in
+  // place of +seed.
+  task automatic test_hot_spot_cold_mixed();
+    int cold_output[4][2] = '{'{0, 1}, '{1, 2}, '{2, 0}, '{0, 3}};
+    int cold_rate[2] = '{350, 200};
+    longint growth;
+    real worst;
+    watchdog_cycles = 40000;
+    for (int o = 0; o < 4; o++)
+      for (int v = 0; v < 4; v++)
+        set_downstream(o, v, 128, 1);
+    set_downstream(3, 0, 128, 4);
+    power_up();
+    // Seeded after the power-up, whose length in core cycles depends on the
+    // phase of the register clock, so that a seed gives the same draws alone
+    // and after other tests.
+    seed_random(mixed_seed > 0 ? mixed_seed : seed);
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 2; c++) begin
+        fixed_flow(p, c + 1, p == 3 && c == 1 ? 1 : 0, cold_output[p][c], cold_rate[c], 1);
+        stream_max_length[p][c + 1] = 16;
+        stream_avoid[p][c + 1] = 62;
+        stream_cold[p][c + 1] = 1;
+        stream_accumulated[p][c + 1] = random_range(0, 15999);
+      end
+
+    // cold flows alone
+    wait_cycles(500);
+    open_flow_window();
+    wait_cycles(2000);
+    worst = worst_stream("cold flows alone", growth);
+    note($sformatf("cold flows alone: worst cold flow at %0.2f%%", worst));
+
+    // hot spot added
+    for (int p = 0; p < 4; p++) begin
+      fixed_flow(p, 0, 0, 3, 250, 1);
+      stream_max_length[p][0] = 16;
+      stream_egress[p][0] = 62;
+      stream_accumulated[p][0] = random_range(0, 15999);
+    end
+    wait_cycles(2500);
+    open_flow_window();
+    wait_cycles(6000);
+    for (int p = 0; p < 4; p++)
+      stream_rate[p][0] = 0;
+    worst = worst_stream("beside the hot spot", growth);
+    for (int p = 0; p < 4; p++)
+      note($sformatf("beside the hot spot: receive link %0d: %0d isolation, %0d Xoff, %0d Xon, %0d release messages", p,
+                     tracker[p].count[1], tracker[p].count[3], tracker[p].count[4], tracker[p].count[2]));
+    note($sformatf("beside the hot spot: worst cold flow at %0.2f%%", worst));
+    if (worst < 95.0)
+      fail($sformatf("beside the hot spot: a cold flow kept only %0.2f%% of its offered rate, below 95%%", worst));
+    clear_streams();
+    discard_unsent();
+    set_downstream(3, 0, 128, 1);
+    drain(40000);
+    check_counters();
+    $display("FIGURE hot_spot_cold_mixed_worst_pct %0.2f", worst);
+  endtask
+
   // DRAIN OF A NEARLY FULL PORT
   // Output o returns no credit from the power-up until port p holds all
   // but 42 flits of its allotment, while link p sends packets of one length
@@ -8211,6 +8386,7 @@ module qm_tile_tb;
       "full_load_contention": test_full_load_contention();
       "partial_load_contention": test_partial_load_contention();
       "contention_taken_offer": test_contention_taken_offer();
+      "single_feed_rate": test_single_feed_rate();
       "gapped_contention": test_gapped_contention();
       "output_shares": test_output_shares();
       "credit_steps": test_credit_steps();
@@ -8222,6 +8398,7 @@ module qm_tile_tb;
       "hot_spot_cold": test_hot_spot_cold();
       "hot_spot_drawn": test_hot_spot_drawn();
       "hot_spot_spread": test_hot_spot_spread();
+      "hot_spot_cold_mixed": test_hot_spot_cold_mixed();
       "detect_reserve": test_detect_reserve();
       "detect_turns": test_detect_turns();
       "full_port_drain": test_full_port_drain();
@@ -8247,6 +8424,8 @@ module qm_tile_tb;
     void'($value$plusargs("partial_draws=%d", partial_draws));
     void'($value$plusargs("short_runs_rounds=%d", short_runs_rounds));
     void'($value$plusargs("taken_offer_draws=%d", taken_offer_draws));
+    void'($value$plusargs("feed_draws=%d", feed_draws));
+    void'($value$plusargs("mixed_seed=%d", mixed_seed));
     init_bench();
     start = 0;
     for (int i = 0; i <= test_list.len(); i++)
