@@ -305,7 +305,10 @@ words of the other bank that the scan needs when the reads come to it (see
 below). A full pool or a full bank of the queue at the head of the read list
 still fetches when the read takes one of its words in that cycle. For a bank
 this is known when only that bank holds scanned words, because the scanned
-words start at the read position. Without it a backlog's first read takes a
+words start at the read position. It is also known at the first read of a
+backlog, which is in the queue's oldest bank. That bank then fetches at its cap
+when the scan waits in it with every word scanned, as a credit pause can leave
+it. Without this a backlog's first read takes a
 word that is not fetched again, and the pool keeps that lower level under a
 full-rate read. The counts are taken from registers, because the
 fetch decision lies on the path from the macro output to the macro address. Two words can
@@ -315,8 +318,10 @@ made in that cycle, because the count already includes both words.
 
 A walker fetches a bank ahead only while that bank's words are due in queue
 order. A bank is due when the scan stands in it, when it holds fewer than
-three unscanned words, or when the other bank holds no word or a word whose
-successor lies in this bank. A bank that holds a word whose successor lies in the other bank
+three unscanned words, or when the other bank holds no word or an unscanned
+word whose successor lies in this bank. A change of bank that the scan has
+passed makes no bank due, because the scan has already come back from the
+words that it leads to. A bank that holds a word whose successor lies in the other bank
 keeps no more unscanned words than the other. Without these limits a credit
 pause fills the pool with the first words of a bank that the reads reach only
 after a long run in the other bank, and the scan's lead is short when that run
@@ -327,7 +332,8 @@ this bank. The limits are taken from the pool's registers.
 The scan takes a word at the macro output in the cycle in which it arrives,
 when every older word of its bank is scanned, the bank holds older words (so
 no read takes the arriving word in that cycle) and the pool has room for it.
-This gains one word of lead, which a full-rate read could not rebuild.
+A read that takes a pool word in that cycle, known as for a fetch, makes that
+room. This gains one word of lead, which a full-rate read could not rebuild.
 
 The scan of a standard queue goes on past a full pool or a bank at its cap.
 Its walker then
@@ -472,10 +478,12 @@ carry the requests of the first cycles after a pause, until the scan leads.
 * When the scan has passed every word of a bank in the pool and the next
   word in that bank is the sub-list's tail, the tail's word is still in its
   register. If that bank is not the one written last, the queue's registers
-  already hold the successor's descriptor and refill flag. The scan then
-  pushes that descriptor and clears the flag, so that neither the later link
-  write of the word nor a read of it pushes the descriptor again. The scan
-  stays at the tail, whose word it passes once it is written and fetched.
+  already hold the successor's descriptor and refill flag. With the flag set,
+  the scan pushes that descriptor and clears the flag, so that neither the
+  later link write of the word nor a read of it pushes the descriptor again.
+  With the flag clear, the descriptor was pushed at lookup and the scan pushes
+  nothing. In both cases the scan passes the tail and goes on in the other
+  bank, and the tail's word counts as scanned once it is written and fetched.
 * A read of a word that the scan has not passed (from the macro, a tail
   register, an unscanned pool entry or a queue without a walker) pushes a
   flagged descriptor in the cycle after the read. The scan of that queue

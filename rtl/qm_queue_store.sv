@@ -206,7 +206,7 @@ module qm_queue_store
   logic [ADDRESS_BITS-1:0] in_flight_address [WALKERS][BANKS];
   logic [WALKERS-1:0]      scan_next;
   logic [WALKERS-1:0]      scan_bank;                                 // bank of the next word to scan
-  logic [WALKERS-1:0]      held_push;                                 // successor descriptor taken from a tail register
+  logic [WALKERS-1:0]      held_step;                                 // scan passes a tail register
   logic [QUEUES-1:0]       held_clear;
 
   // WORDS OF EACH BANK IN THE POOL
@@ -332,9 +332,14 @@ module qm_queue_store
       room_freed[w] = packet_valid && read_walker[w] && buffer_count[w][0] != '0 && buffer_count[w][1] != '0
                    && reserve_valid == '1;
       // The scanned words start at the read position, so the read is in the only bank that has any.
+      // The first read of a backlog is in the queue's oldest bank. A pause can leave that bank at
+      // its cap with every word scanned, and the scan then waits for the word that this fetch brings.
       for (int b = 0; b < BANKS; b++) begin
         bank_freed[w][b] = packet_valid && read_walker[w] && readable[packet_queue] && reserve_valid == '1
-                        && buffer_count[w][b] != '0 && scanned[w][b] != '0 && scanned[w][1-b] == '0;
+                        && buffer_count[w][b] != '0
+                        && ((scanned[w][b] != '0 && scanned[w][1-b] == '0)
+                            || (!prev_same && first_bank[packet_queue] == 1'(b) && scan_bank[w] == 1'(b)
+                                && scanned[w][b] == buffer_count[w][b]));
       end
       for (int b = 0; b < BANKS; b++) begin
         room[w][b] = (COUNT_BITS+1)'(pool_count[w]) + (COUNT_BITS+1)'(in_flight[w][0]) + (COUNT_BITS+1)'(in_flight[w][1])
@@ -347,16 +352,19 @@ module qm_queue_store
 
   // FETCH ORDER
   // A bank fetches ahead only while its words are due in queue order: the scan stands in that bank,
-  // the other bank holds no word or one whose successor lies in this bank, or this bank holds fewer
-  // than BANK_RESERVE unscanned words. A bank whose unscanned words lead on to the other bank keeps
-  // no more unscanned words than the other. Without these limits a pause fills the pool with words
-  // that the reads reach only after a long run in the other bank, and the scan's lead is short when
-  // the run ends. A change of bank that the scan has passed does not count, because the words after
-  // it are the next ones due once the other bank's run ends. Counting it would hold back the words
-  // of a third run while the scan is in a short second one, and the scan would lose its lead at the
-  // next change of bank. The limit is lifted once the scan has passed the other bank's tail,
-  // because that bank then has no word to fetch and the words that follow in queue order all lie in
-  // this bank.
+  // the other bank holds no word or an unscanned one whose successor lies in this bank, or this bank
+  // holds fewer than BANK_RESERVE unscanned words. A change of bank that the scan has passed makes no
+  // bank due, because the scan has already come back from the words that it leads to. Counting it let
+  // the bank of a short run take the pool's last entries for the words of a later run, while the
+  // scan stood in the other bank and got one word in two cycles.
+  // A bank whose unscanned words lead on to the other bank keeps no more unscanned words than the
+  // other. Without these limits a pause fills the pool with words that the reads reach only after a
+  // long run in the other bank, and the scan's lead is short when the run ends. A change of bank that
+  // the scan has passed does not count here either, because the words after it are the next ones due
+  // once the other bank's run ends. Counting it would hold back the words of a third run while the
+  // scan is in a short second one, and the scan would lose its lead at the next change of bank. The
+  // limit is lifted once the scan has passed the other bank's tail, because that bank then has no
+  // word to fetch and the words that follow in queue order all lie in this bank.
   logic [COUNT_BITS:0]     ahead [WALKERS][BANKS];                // unscanned words, in flight included
   logic [BANKS-1:0]        due [WALKERS];
   logic [BANKS-1:0]        switches [WALKERS];
@@ -372,7 +380,8 @@ module qm_queue_store
         due[w][b] = scan_bank[w] == 1'(b) || (buffer_count[w][1-b] == '0 && !in_flight[w][1-b])
                  || ahead[w][b] < (COUNT_BITS+1)'(BANK_RESERVE);
         for (int k = 0; k < POOL_DEPTH; k++) begin
-          if (in_bank[w][1-b][k] && pool[w][k][ADDRESS_BITS] == 1'(b)) begin
+          if (in_bank[w][1-b][k] && pool[w][k][ADDRESS_BITS] == 1'(b)
+              && 32'(b == 0 ? POOL_DEPTH - 1 - k : k) >= 32'(scanned[w][1-b])) begin
             due[w][b] = 1'b1;
           end
           if (in_bank[w][b][k] && pool[w][k][ADDRESS_BITS] != 1'(b)
@@ -889,7 +898,8 @@ module qm_queue_store
   // Scan the word at the macro output in the cycle it arrives, when every word of its bank before it
   // has been scanned. This gains the scan one word of lead, which a full-rate read cannot rebuild.
   // The bank must hold older words, so that no read takes the arriving word in this cycle, and the
-  // pool must have room for it, so that it is not dropped and fetched again as an unscanned word.
+  // pool must have room for it, so that it is not dropped and fetched again as an unscanned word. A
+  // read that surely takes a pool word in this cycle, as the fetch room counts it, makes that room.
   always_comb begin
     read_refill = prev_valid && prev_unscanned && prev_word[LINK_DESC_VALID] && prev_word[LINK_MISSING];
     for (int w = 0; w < WALKERS; w++) begin
@@ -897,7 +907,7 @@ module qm_queue_store
       scan_arriving[w] = in_flight[w][scan_bank[w]] && buffer_count[w][scan_bank[w]] != '0
                       && scanned[w][scan_bank[w]] == buffer_count[w][scan_bank[w]]
                       && (COUNT_BITS+1)'(pool_count[w]) + (COUNT_BITS+1)'(in_flight[w][0]) + (COUNT_BITS+1)'(in_flight[w][1])
-                         <= (COUNT_BITS+1)'(POOL_DEPTH);
+                         <= (COUNT_BITS+1)'(POOL_DEPTH) + (COUNT_BITS+1)'(room_freed[w] || bank_freed[w] != '0);
       // The scouted word is still the next to scan unless the reads have passed every scanned word of
       // its bank, when a read may take it in this cycle.
       scout_arriving[w] = scouting[w] && scout_flight[scan_bank[w]] && scanned[w][scan_bank[w]] != '0
@@ -921,15 +931,17 @@ module qm_queue_store
 
   // HELD WORD SCAN
   // A scan that has passed every buffered word of a bank and stands at that bank's sub-list tail
-  // takes the tail's successor descriptor from the queue's registers. Its refill flag is then
-  // cleared, so that neither the link write of that word nor a read of it pushes the descriptor
-  // again. The tail address is compared with the walker's own registers only, to keep the macro
-  // output out of this path. A head register that the previous read has made stale is replaced by the
+  // passes the tail from the queue's registers. When the refill flag is set, it pushes the tail's
+  // successor descriptor and clears the flag, so that neither the link write of that word nor a read
+  // of it pushes the descriptor again. A descriptor pushed at lookup needs no push, and the scan
+  // passes the tail all the same, because the descriptors after it may still be missing.
+  // The tail address is compared with the walker's own registers only, to keep the macro output out
+  // of this path. A head register that the previous read has made stale is replaced by the
   // successor address in that read's pool word, so that the scan does not wait a cycle at the tail.
   // After a read from the macro it still waits.
   // The scan then goes on in the other bank, where the successor lies, and counts the tail as
   // scanned, one beyond the bank's words. The tail's word enters the pool as scanned once it is
-  // written and fetched, and a read of it pushes nothing because its flag is cleared. Without this
+  // written and fetched, and a read of it pushes nothing because its flag is clear. Without this
   // the scan stood at the tail until the reads reached it, and a backlog whose alternating part
   // ends there lost the scan's lead for the loop time.
   // A scout's position stands for the pool's newest word once the scan is past the pool. A scan
@@ -955,7 +967,7 @@ module qm_queue_store
       end else begin
         held_at_tail = scan_at_tail[w];
       end
-      held_push[w] = walking[w]
+      held_step[w] = walking[w]
                   && !unscanned_found[w][bank]
                   && !in_flight[w][bank]
                   && !(scouting[w] && scout_flight[bank])
@@ -963,13 +975,12 @@ module qm_queue_store
                   && scanned[w][bank] != '1
                   && !sub_empty[queue][bank]
                   && last_bank[queue] != bank
-                  && next_desc_missing[queue]
                   && held_at_tail
                   && !(read_refill && prev_queue == queue)
                   && !(scan_start[w] && (!readable[queue] || (prev_valid && prev_queue == queue)
                                          || (packet_valid && packet_queue == queue)))
-                  && !queue_full[queue];
-      if (held_push[w]) begin
+                  && !(next_desc_missing[queue] && queue_full[queue]);
+      if (held_step[w] && next_desc_missing[queue]) begin
         held_clear[queue] = 1'b1;
       end
     end
@@ -1058,7 +1069,7 @@ module qm_queue_store
       end
 
       for (int b = 0; b < BANKS; b++) begin
-        scanned_next[w][b] = scanned[w][b] + COUNT_BITS'((scan_step[w] || held_push[w]) && scan_bank[w] == 1'(b))
+        scanned_next[w][b] = scanned[w][b] + COUNT_BITS'((scan_step[w] || held_step[w]) && scan_bank[w] == 1'(b))
                            - COUNT_BITS'(read_issue && read_walker[w] && read_bank == 1'(b) && scanned[w][b] != '0);
         count_next[w][b] = kept[b] + COUNT_BITS'(push[b]);
         if (leave[w]) begin
@@ -1099,7 +1110,7 @@ module qm_queue_store
         end
         if (scan_step[w]) begin
           scan_next[w] <= scan_word[w][ADDRESS_BITS];
-        end else if (held_push[w]) begin
+        end else if (held_step[w]) begin
           scan_next[w] <= !scan_bank[w];
         end
 
@@ -1137,7 +1148,7 @@ module qm_queue_store
         if (scout_arriving[w] && scan_step[w]) begin
           scout_valid[scan_bank[w]] <= 1'b1;
           scout_address[scan_bank[w]] <= link_rdata[scan_bank[w]][ADDRESS_BITS-1:0];
-        end else if (scouting[w] && held_push[w]) begin
+        end else if (scouting[w] && held_step[w]) begin
           scout_valid[scan_bank[w]] <= 1'b0;
         end
         scouting[w] <= (bank_scout != '0 && scout[w])
