@@ -92,3 +92,17 @@ hot-spot-draws:
 	echo "hot-spot-draws: $$below of $$draws draws below 95%, lowest figure $$lowest"; \
 	if [ $$failed -ne 0 ]; then echo "hot-spot-draws: FAIL"; exit 1; fi; \
 	echo "hot-spot-draws: PASS"
+
+# Bench runs of the pin rules that the design still misses. Each line is a
+# bench-list line with the missed tests added, so that they run with the
+# draws that their list would give them. The target fails while any run
+# fails, and the verification notes list each miss.
+OPEN_MISSES_OUT ?= build/open_misses
+OPEN_MISSES_RUNS ?= tb/open_misses.txt
+
+.PHONY: open-misses
+open-misses:
+	@test -s $(OPEN_MISSES_RUNS) || { echo "open-misses: FAIL (no runs in $(OPEN_MISSES_RUNS))"; exit 1; }
+	@rm -rf $(OPEN_MISSES_OUT)
+	@mapfile -t runs < $(OPEN_MISSES_RUNS); BENCH_OUT=$(OPEN_MISSES_OUT) tools/run_bench.sh "$${runs[@]}" \
+	  && echo "open-misses: PASS" || { echo "open-misses: FAIL"; exit 1; }
