@@ -51,7 +51,7 @@ signoff-levels:
 # The layout checks need a Python with the klayout module.
 PYTHON_EXE ?= python3
 
-own-checks: xcheck scan-shift-levels flat-timing spares-check hot-spot-draws
+own-checks: xcheck scan-shift-levels flat-timing spares-check hot-spot-draws open-misses
 	python3 scripts/check_targets.py --tap-report build/qm_tile/6_eco.tap_report.txt \
 	  --netlist qm_port=build/qm_port/results/asap7/qm_port/base/6_final.v \
 	  --netlist qm_central=build/qm_central/results/asap7/qm_central/base/6_final.v \

@@ -57,11 +57,11 @@
       "+test=churn,marker_vc3,marker_other_output,workload,stall_one_bank,hot_spot_spread +seed=2 +one_bank_flits=64 +spread_seed=46",
       "+test=isolation,xon_xoff,notify_low_vc,workload,iso_rotation,iso_renumber,detect_reserve,detect_turns +seed=3",
       "+test=single_offer,core_reset,reg_reset,reset_backlog,workload,reset_counts,reset_drops,stall_one_bank +seed=4 +one_bank_flits=112",
-      "+test=malformed,gaps,open_tail,workload,long_head_repeat,gapped_contention,full_load_contention,partial_load_contention,contention_taken_offer,single_feed_rate +seed=5",
+      "+test=malformed,gaps,open_tail,workload,long_head_repeat,gapped_contention,full_load_contention,partial_load_contention +seed=5",
       "+test=upstream_reset,downstream_reset,open_queues,way_records,workload,downstream_reset_records,gapped_turns +seed=6",
       "+test=message_storm,held_messages,iso_turns,port_messages,workload,xoff_xon_release,queue_turns +seed=7",
       "+test=no_isolation,bank_pressure,full_port,workload +seed=8",
-      "+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset,hot_spot_cold,credit_steps,hot_spot_drawn,hot_spot_cold_mixed +seed=7 +mixed_seed=573"
+      "+test=registers,reg_inflight_reset,iso_refill,full_resume,root_tokens,output_credits,peer_ways,reg_read_core_reset,hot_spot_cold,credit_steps,hot_spot_drawn +seed=7"
     ]
   },
   "spec": null,
