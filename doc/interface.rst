@@ -267,10 +267,10 @@ packet length from 1 to 16 flits:
 * Under contention. When packets toward one output wait in several ports,
   the output sends a flit in at least 99.9% of the cycles in which it holds
   credits for them, whichever port its next packet comes from. The present
-  design misses this by one or two idle cycles in some rounds of 5,000
-  cycles, 99.66% lowest in the testbench, when a waiting port is granted
+  design misses this by one to 18 idle cycles in some rounds of 5,000
+  cycles, 98.69% lowest in the testbench, when a waiting port is granted
   another output just before it is needed (see the verification notes,
-  "Open misses: an output under contention").
+  "Open misses").
 
 These rates hold for links that send the flits of each packet in consecutive
 cycles. When a link leaves gaps inside its packets, as it does when it
@@ -282,6 +282,12 @@ When one egress port is offered four times the rate at which its downstream
 drains it, flows toward other egress ports keep at least 95% of their offered
 rate, provided isolation is enabled and ``XOFF_LEVEL`` keeps at least 32 of
 a VC's 112 credits above it, as its reset value of 80 does.
+
+The present design misses two of these rates in cases that the testbench
+holds. A flow toward an output that only its own port feeds, beside an
+output loaded to one flit per cycle, keeps 83% of its rate. Beside a hot
+spot, a cold flow keeps 64.7% to 88.4% of its rate in three drawn cases
+(see the verification notes, "Open misses").
 
 Congestion messages
 -------------------

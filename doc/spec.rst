@@ -1074,7 +1074,7 @@ The rates of the interface note rest on three parts of the design:
   tail is read, on ``xq_read_steady``, ``xq_req_whole`` and
   ``xq_output_whole``.
 
-The bench list gives these figures on the RTL and bench of commit 3bf33cc:
+The bench list gives these figures on the RTL and bench of commit a6203fb:
 
 .. list-table::
    :header-rows: 1
@@ -1110,7 +1110,7 @@ The bench list gives these figures on the RTL and bench of commit 3bf33cc:
    * - ``workload``, victims
      - egress port 5 offered four times its drain rate, cold flows beside it
      - 2,500 cycles (2,000 with cold flows on the victim's output)
-     - 100.00% on the other outputs at all eight seeds, 97.13% lowest on the
+     - 100.00% on the other outputs at all eight seeds, 95.64% lowest on the
        victim's output
    * - ``stall_write_bank``
      - 56, 64, 80 or 112 one-flit VC0 packets behind a VC1 backlog in an
@@ -1128,6 +1128,10 @@ The bench list gives these figures on the RTL and bench of commit 3bf33cc:
        runs that take the banks in turn, three to five runs
      - output 0 from its first flit to the last of the backlog
      - 100.00% in every round
+   * - ``stall_short_runs``
+     - the same with four to six runs of one to four words
+     - output 0 from its first flit to the last of the backlog
+     - 100.00% in every round
    * - ``granted_elsewhere``
      - packets of 1 to 16 flits toward output 2 from three ports, two of
        them also toward output 0
@@ -1137,7 +1141,7 @@ The bench list gives these figures on the RTL and bench of commit 3bf33cc:
      - four links toward output 1 at full load, two of them also toward an
        output with one source
      - 5,000 cycles, counting cycles in which whole packets wait in two ports
-     - 99.91% lowest (drawn lengths), 100.00% at 16 flits
+     - 99.96% lowest (drawn lengths), 100.00% at 16 flits
    * - ``partial_load_contention``
      - three or four links toward one output at 0.85 to 0.95, the other
        outputs with one source each, 25 rounds
@@ -1147,20 +1151,28 @@ The bench list gives these figures on the RTL and bench of commit 3bf33cc:
      - a 4:1 hot spot on one egress port, cold flows that draw their egress
        port per packet, four draws
      - 6,000 cycles after 2,500 of settling
-     - 98.19% for the worst cold flow
+     - 97.93% for the worst cold flow
    * - ``hot_spot_spread``
      - the same with one cold flow spread over three outputs, two draws
      - 6,000 cycles after 2,500 of settling
-     - 99.09% for the worst cold flow
+     - 98.83% for the worst cold flow
+   * - ``hot_spot_cold_mixed``
+     - a 4:1 hot spot on egress port 62 beside eight cold flows that share
+       their outputs, one draw of the generators' phases
+     - 6,000 cycles after 2,500 of settling
+     - 98.57% for the worst cold flow
 
-On the same commit every cold flow of 180 draws of ``hot_spot_spread``
-keeps at least 96.59% of its offered rate, but of the 180 draws of
-``hot_spot_drawn`` (twelve draws at each seed from 1 to 15, ``make
-hot-spot-draws``) two fall below 95%, to 94.31% and 94.85%, which misses
-the rule for cold flows beside a hot spot. Run alone at other seeds, ``partial_load_contention``,
-``granted_elsewhere`` and ``single_offer`` still miss 99.9% in some rounds
-by one or two idle cycles (verification notes, "Open misses: an output
-under contention").
+On the same commit none of the 180 draws of ``hot_spot_drawn`` (twelve
+draws at each seed from 1 to 15, ``make hot-spot-draws``) falls below 95%
+(95.94% lowest). Three rules still fail in cases outside the bench list,
+which ``make open-misses`` runs (verification notes, "Open misses"): a flow
+toward an output that only its port feeds keeps 83.33% of its rate beside
+an output at full load (``single_feed_rate``), a cold flow beside a hot spot
+keeps 64.70% to 88.40% in three draws of ``hot_spot_cold_mixed``, and an
+output under contention misses 99.9% by up to 18 idle cycles in rounds of
+``contention_taken_offer``, and by one or two in some rounds of
+``partial_load_contention``, ``granted_elsewhere`` and ``single_offer`` run
+alone.
 
 After the credit pause of ``stall_backlog`` the first flit leaves 15 to 25
 cycles after the downstream starts to return credits, one per cycle and VC,

@@ -468,7 +468,9 @@ Tests and runs
        by default). A probe in a copy of the bench saw the VC0 words take the
        banks in the runs that each round prints. On the RTL of cff027d it
        fails at seeds 1 to 8 alone and in the stall run (seed 1), in three or
-       four rounds of runs 1, 1, 1 and 2 to 4 words (50.00% to 58.33%).
+       four rounds of runs 1, 1, 1 and 2 to 4 words (50.00% to 58.33%). On
+       the RTL of f2b3f57 it passes in the stall run and alone at seeds 1 to
+       8 (100.00%).
      -
      - ``stall_short_runs_rate_pct``
    * - ``walker_drain``
@@ -915,7 +917,10 @@ Tests and runs
        of cff027d it fails in the seed 5 run (5 of 17 rounds, 89.58%
        lowest) and alone at seeds 2 to 15 (1 to 6 rounds at each of seeds 2
        to 8, one to six idle cycles in 542 to 1,811 counted). Alone at seed
-       1 it passes at 99.93% (one idle cycle in 1,531 counted).
+       1 it passed at 99.93% (one idle cycle in 1,531 counted). The
+       allocator still misses it, so it runs in ``make open-misses`` and not
+       in the bench list. On the RTL of f2b3f57 it fails there and alone at
+       seeds 1 to 4 (98.69% lowest).
      -
      - ``contention_taken_offer_busy_pct``
    * - ``single_feed_rate``
@@ -942,7 +947,9 @@ Tests and runs
        lowest). Round 1 fails on both at 88.00%, with link 0's flow toward
        output 1 held on credit while output 1 idles in 736 cycles in which
        a whole packet waits for it with credit, as a probe on a copy of the
-       bench counted.
+       bench counted. It runs in ``make open-misses`` and not in the bench
+       list, and on the RTL of f2b3f57 it fails alone at seeds 1 to 12
+       (83.27% lowest).
      -
      - ``single_feed_rate_worst_flow_pct``
    * - ``output_shares``
@@ -1107,7 +1114,10 @@ Tests and runs
        on that of c724cdc every cold flow keeps 100.00%. Of mixed seeds 1 to
        600 on cff027d, 344 and 573 fail (91.82% and 89.48%) and pass on
        c724cdc (99.67% and 100.00%), and 96, 226 and 422 fail on both
-       (79.20%, 62.12% and 91.17% on cff027d).
+       (79.20%, 62.12% and 91.17% on cff027d). With the queue store of
+       f2b3f57, 344 and 573 pass (99.90% and 98.57%) and 96, 226 and 422
+       still fail (84.01%, 64.70% and 88.40%). The list runs 573, and
+       ``make open-misses`` runs the other three.
      -
      - ``hot_spot_cold_mixed_worst_pct``
    * - ``full_port_drain``
@@ -1162,11 +1172,10 @@ and in a shared run, so each run is a case of its own.
      - ``single_offer``, ``core_reset``, ``reg_reset``, ``reset_backlog``,
        ``workload``, ``reset_counts``, ``reset_drops``, ``stall_one_bank``
        with 112 VC0 flits
-   * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat,gapped_contention,full_load_contention,partial_load_contention,contention_taken_offer +seed=5``
+   * - ``+test=malformed,gaps,open_tail,workload,long_head_repeat,gapped_contention,full_load_contention,partial_load_contention +seed=5``
      - ``malformed``, ``gaps``, ``open_tail``, ``workload``,
        ``long_head_repeat``, ``gapped_contention``,
-       ``full_load_contention``, ``partial_load_contention``,
-       ``contention_taken_offer``
+       ``full_load_contention``, ``partial_load_contention``
    * - ``+test=upstream_reset,downstream_reset,open_queues,way_records,workload,downstream_reset_records,gapped_turns +seed=6``
      - ``upstream_reset``, ``downstream_reset``, ``open_queues``,
        ``way_records``, ``workload``, ``downstream_reset_records``,
@@ -1183,6 +1192,13 @@ and in a shared run, so each run is a case of its own.
        ``reg_read_core_reset``, ``hot_spot_cold``, ``credit_steps``,
        ``hot_spot_drawn``, ``hot_spot_cold_mixed`` with its draws seeded
        by 573
+
+Tests of rules that the design still misses stay in the testbench and run
+in ``make open-misses``, one of the own checks of ``make signoff``, which
+fails while any of its runs fails. Its runs are listed in
+``tb/open_misses.txt``: the seed 5 run with ``contention_taken_offer`` and
+``single_feed_rate`` added, and ``hot_spot_cold_mixed`` at mixed seeds 96,
+226 and 422. "Open misses" below gives their figures.
 
 The stall backlogs of DR-22 and DR-23 run apart from the contention run, so
 that a miss among them does not hide the figure of ``stall_backlog``. Only
@@ -1474,10 +1490,10 @@ Results
 Bench list
 ~~~~~~~~~~
 
-The list was run with ``tools/run_bench.sh`` at 3bf33cc, whose RTL is that
-of cff027d and whose bench and list add ``partial_load_contention`` and
-``stall_three_runs``. All twelve runs pass with no assertion error, with the
-figures below.
+The list was run with ``tools/run_bench.sh`` at a6203fb, whose RTL is
+that of f2b3f57 (the queue store's scan over short bank runs) and whose
+list adds ``stall_short_runs`` and ``hot_spot_cold_mixed``. All twelve runs
+pass with no assertion error, with the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -1485,7 +1501,7 @@ figures below.
    * - Run
      - Figures
    * - ``workload``
-     - line rate 100.00%, victims 100.00%, same output 100.00%, 12,633
+     - line rate 100.00%, victims 100.00%, same output 100.00%, 12,713
        cycles
    * - ``output_contention`` ... ``granted_elsewhere``
      - ``output_contention`` 100.00%, ``paused_handover`` 4 cycles,
@@ -1493,35 +1509,42 @@ figures below.
        ``contention_holder`` 100.00% (worst flow 100.00%),
        ``single_handover`` 100.00%, ``single_offer`` 99.97%,
        ``granted_elsewhere`` 100.00%
-   * - ``stall_isolated`` ... ``stall_three_runs``
+   * - ``stall_isolated`` ... ``stall_short_runs``
      - ``stall_isolated`` 100.00%, ``stall_one_bank`` 100.00%,
        ``full_port_drain`` 100.00% (link 100.00%), ``stall_write_bank``
-       100.00%, ``stall_two_runs`` 100.00%, ``stall_three_runs`` 100.00%
+       100.00%, ``stall_two_runs`` 100.00%, ``stall_three_runs`` 100.00%,
+       ``stall_short_runs`` 100.00%
    * - ``order`` ... ``walker_race`` (seed 1)
      - latency 11 cycles
    * - ``churn`` ... ``hot_spot_spread`` (seed 2, 64 flits)
      - latency 11 cycles, line rate, victims and same output 100.00%,
-       ``stall_one_bank`` 100.00%, ``hot_spot_spread`` 99.09%
+       ``stall_one_bank`` 100.00%, ``hot_spot_spread`` 98.83%
    * - ``isolation`` ... ``detect_turns`` (seed 3)
      - line rate, victims and same output 100.00%
    * - ``single_offer`` ... ``stall_one_bank`` (seed 4, 112 flits)
-     - ``single_offer`` 99.90%, line rate, victims and same output
-       100.00%, 40,818 cycles, ``stall_one_bank`` 100.00%
+     - ``single_offer`` 99.90%, line rate and victims 100.00%, same output
+       95.64%, 40,995 cycles, ``stall_one_bank`` 100.00%
    * - ``malformed`` ... ``partial_load_contention`` (seed 5)
-     - line rate and victims 100.00%, same output 99.61%, 25,279 cycles,
-       ``full_load_contention`` 99.91% (worst flow 98.33%),
-       ``partial_load_contention`` 100.00% (worst flow 98.81%)
+     - line rate and victims 100.00%, same output 98.90%, 25,162 cycles,
+       ``full_load_contention`` 99.96% (worst flow 98.72%),
+       ``partial_load_contention`` 100.00% (worst flow 98.47%)
    * - ``upstream_reset`` ... ``gapped_turns`` (seed 6)
-     - line rate and victims 100.00%, same output 97.13%
+     - line rate and victims 100.00%, same output 99.73%
    * - ``message_storm`` ... ``queue_turns`` (seed 7)
      - line rate, victims and same output 100.00%
    * - ``no_isolation`` ... ``workload`` (seed 8)
      - ``no_isolation`` 59.22%, ``bank_pressure`` 100.00%, line rate,
        victims and same output 100.00%
-   * - ``registers`` ... ``hot_spot_drawn`` (seed 7)
-     - ``hot_spot_cold`` 100.00%, ``hot_spot_drawn`` 98.19%
+   * - ``registers`` ... ``hot_spot_cold_mixed`` (seed 7)
+     - ``hot_spot_cold`` 100.00%, ``hot_spot_drawn`` 97.93%,
+       ``hot_spot_cold_mixed`` 98.57%
 
-Beyond the list we ran, on the RTL of cff027d and the bench of 3bf33cc:
+The cold flows on the victim's output keep 95.64% in the seed 4 run, the
+lowest of the list and 0.64 points above the bar. That run gave 100.00% on
+the RTL of cff027d.
+
+Beyond the list we ran, on the RTL of f2b3f57 and the bench of a6203fb
+unless a row says otherwise:
 
 .. list-table::
    :header-rows: 1
@@ -1529,17 +1552,21 @@ Beyond the list we ran, on the RTL of cff027d and the bench of 3bf33cc:
    * - Runs
      - Result
    * - ``partial_load_contention``, ``full_load_contention``,
-       ``granted_elsewhere``, ``single_offer``, ``contention_holder``,
-       ``single_handover``, ``stall_three_runs``, ``stall_two_runs`` and
-       ``workload``, each alone at seeds 1 to 24, on this RTL and on that
-       of c724cdc
-     - see "Open misses: an output under contention"
-   * - ``stall_two_runs``, ``stall_write_bank``, ``stall_one_bank``,
-       ``stall_backlog``, ``stall_isolated``, ``iso_backlog``,
-       ``full_port_drain`` and the walker tests in one run at seeds 1 to 16
+       ``granted_elsewhere``, ``single_offer`` and ``workload``, each alone
+       at seeds 1 to 24; ``single_feed_rate`` and
+       ``contention_taken_offer`` alone at seeds 1 to 8
+     - see "Open misses"
+   * - ``stall_short_runs`` alone at seeds 1 to 8
+     - all pass, 100.00%
+   * - ``stall_three_runs``, ``stall_two_runs``, ``stall_one_bank`` and
+       ``stall_write_bank`` alone at seeds 1 to 16, ``full_port_drain`` at
+       seeds 1 to 24, and the walker tests at seeds 1 to 16, on the RTL of
+       f2b3f57 and the bench of d9ee526
      - all pass
+   * - ``make hot-spot-draws`` (180 draws of ``hot_spot_drawn``)
+     - none below 95%, 95.94% lowest
    * - ``hot_spot_spread +seed=1 +spread_draws=15`` at ``+spread_seed`` 1
-       to 12 (180 draws)
+       to 12 (180 draws), on the RTL of cff027d
      - none below 95%, 96.59% lowest (spread seed 9)
 
 Bank headroom
@@ -1592,70 +1619,100 @@ and ``hot_spot_spread`` before 47d7222, and two of them are mended:
   draw of the 360 measured on 47d7222 failed, but this cause is still
   there.
 
-On the RTL of cff027d ``make hot-spot-draws`` finds two of its 180 draws
-below 95%: 94.31% at seed 5 and 94.85% at seed 11 (run 28's own checks).
-The same two draws pass with only the allocator of cff027d (98.09% and
-96.42%) and with only its queue store (98.68% and 98.51%), so the miss
-comes from the two changes together. It was not traced. The 180 draws of
-``hot_spot_spread`` all pass on cff027d (96.59% lowest).
+On the RTL of cff027d ``make hot-spot-draws`` found two of its 180 draws
+below 95% (94.31% at seed 5 and 94.85% at seed 11, run 28's own checks).
+On f2b3f57, whose queue store keeps the scan ahead over short bank runs,
+none of the 180 is below 95% (95.94% lowest). ``hot_spot_cold_mixed``
+still fails in three draws (see "Open misses").
 
-Open misses: an output under contention
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Open misses
+~~~~~~~~~~~
 
-The bench list passes, but the contention rule still fails in some rounds
-run alone. We ran the tests below alone at seeds 1 to 24 on the bench of
-3bf33cc, with the RTL of c724cdc and that of cff027d:
+Three rules of the interface note ("Latency and throughput") still fail at
+the pins in cases that the bench holds. Their tests run in ``make
+open-misses``, not in the bench list. Each figure below is from the RTL of
+f2b3f57 and the bench of a6203fb, each test alone at the seeds given.
 
 .. list-table::
    :header-rows: 1
 
-   * - Test
-     - c724cdc
-     - cff027d
-   * - ``partial_load_contention``
-     - fails at all 24 seeds, 197 failing rounds, 94.16% lowest
-     - fails at seeds 2, 10, 14 and 17, one round each with one or two
-       idle cycles, 99.66% lowest
-   * - ``full_load_contention``
-     - fails at 12 seeds, 99.70% lowest
-     - passes at all 24, 99.93% lowest
-   * - ``granted_elsewhere``
-     - passes at all 24
-     - fails at 15 seeds, 16 rounds with one idle cycle each, 99.76%
-       lowest
-   * - ``single_offer``
-     - fails at seeds 9, 16 and 20, 99.83% lowest
-     - fails at 6 seeds, 99.77% lowest
-   * - ``stall_three_runs``
-     - fails at all 24, 96.00% lowest
-     - passes at all 24
-   * - ``workload``, cold flows on the victim's output
-     - 98.23% lowest
-     - 95.96% lowest
-   * - ``contention_holder``, ``single_handover``, ``stall_two_runs``
-     - pass at all 24
-     - pass at all 24
+   * - Rule and test
+     - Result
+   * - every flow keeps its offered rate beside a loaded output,
+       ``single_feed_rate``
+     - fails at seeds 1 to 8, 83.33% lowest (link 0's flow toward an
+       output that only it feeds)
+   * - cold flows keep 95% beside a 4:1 hot spot,
+       ``hot_spot_cold_mixed``
+     - fails at mixed seeds 96, 226 and 422 (84.01%, 64.70% and 88.40%);
+       344 and 573 pass (99.90% and 98.57%), and ``make hot-spot-draws``
+       finds none of its 180 draws below 95% (95.94% lowest)
+   * - an output under contention sends in 99.9% of the counted cycles,
+       ``contention_taken_offer``
+     - fails at seeds 1 to 8, 98.69% lowest
+   * - the same rule, ``partial_load_contention`` at seeds 1 to 24
+     - fails at seeds 2, 10, 14 and 17, 99.66% lowest
+   * - the same rule, ``granted_elsewhere`` at seeds 1 to 24
+     - fails at 15 seeds, 99.76% lowest
+   * - the same rule, ``single_offer`` at seeds 1 to 24
+     - fails at 7 seeds, 99.77% lowest
+   * - the same rule, ``full_load_contention`` at seeds 1 to 24
+     - passes at every seed, 99.93% lowest
+   * - ``workload`` at seeds 1 to 24
+     - passes, cold flows on the victim's output 95.27% lowest
 
-Prints of the allocator's state on a scratch copy of the RTL of cff027d
-show two causes of the idle cycles left in ``partial_load_contention``.
-A waiting port can be granted a long packet for another output in a cycle
-in which its own packet for the target is not yet whole, so no claim
-covers it. And a holder offered a turn by two outputs takes the other one
-round-robin when the target has no other waiting port at that moment,
-after which a packet for the target arrives in a port that is busy
-elsewhere.
+All three come from the allocator's claims (specification, "Allocator and
+crossbar"). An output whose holder is about to drain claims every port
+with a packet waiting for it, and a claimed port may take from another
+output only a packet that fits its room. At full load the room of the port
+next in line is the holder's few remaining flits less the 8-flit margin,
+so an output that only this port feeds is held back for as long as the
+loaded output stays contended. In the 5-flit round of ``single_feed_rate``
+output 2 idled in 3,750 of 5,000 cycles with link 0's packet waiting. The
+hot output of ``hot_spot_cold_mixed`` is held back the same way while its
+credits come back, and the backlog that builds takes link 0's credits
+from its cold flows. An output with packets in two ports or more is exempt
+from claims, so it can take the port that a contended output needs next,
+which is one cause of the ``granted_elsewhere`` and ``single_offer``
+misses. In ``contention_taken_offer`` the target offers itself to a port
+that takes another output round-robin, and the second chance of a port
+without an offer picks among outputs that may already be taken in the same
+cycle. Prints of the allocator on scratch copies of the RTL also showed a
+waiting port granted a long packet for another output before its own
+packet for the target was whole.
 
-The ``granted_elsewhere`` and ``single_offer`` misses are new with
-cff027d. In both tests the output that takes the claimed port has packets
-in two ports itself, so the claims do not hold it back, and it takes a
-port that the contended output needs next. Without that exemption the
-cold flows of ``workload`` on the victim's output fell to 85.86% at some
-seeds, because every output there has four sources and claims covered
-all of their ports. A trial that held such an output back only by claims
-of the shortest room passed ``granted_elsewhere`` and ``single_offer`` at
-all 24 seeds and left ``partial_load_contention`` as it is, but it failed
-the bench list (``partial_load_contention`` at 99.75% in the seed 5 run)
-and ``workload`` at seed 23 (94.84%), so it was not taken.
+The first round of ``single_feed_rate`` with 16-flit packets fails on the
+RTL of c724cdc as well (88.00%): there the loaded output idles while link
+0's VC0 is short of credit. Its cause was not traced further.
+
+Trials on scratch copies of the allocator, none of which is in the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - an output idle while claims hold back every ready request of it is
+       exempt in the next cycle
+     - ``single_feed_rate``'s 5-flit round and ``hot_spot_drawn`` pass,
+       but the 16-flit round of ``full_load_contention`` fails (84.62%): the
+       exempt output takes port 0 as the loaded output hands over to it,
+       and the loaded output's round robin then ranks port 0 last
+   * - claims only on the holder and the first waiting ready port
+     - the 5-flit round passes; ``full_load_contention`` fails at 5 of 12
+       seeds and ``partial_load_contention`` at 12 of 12
+   * - claims released while another whole waiting packet lies in a ready
+       port with no request elsewhere
+     - the 5-flit round passes; ``full_load_contention`` fails at 5 of 12
+       seeds and ``partial_load_contention`` at 12 of 12, because that
+       port's packet can be short and the released ports take long ones
+   * - a second chance among outputs not taken in the first pass
+     - ``granted_elsewhere`` improves (1 of 12 seeds fail), but
+       ``single_offer`` fails at 6 of 12 and ``contention_taken_offer`` at
+       7 of 8, and it adds a round-robin stage to the grant path
+   * - the first trial with a claim on the first waiting port that never
+       lapses
+     - ``granted_elsewhere`` fails at 12 of 12 seeds, 31 to 77 idle cycles
 
 Weaknesses
 ~~~~~~~~~~
@@ -1709,13 +1766,13 @@ Weaknesses
   three to six words, then up to three single words), and its rounds are
   built around them. It sends one-flit packets on VC0 of link 0 only, and
   checks output 0 and not the link.
-* A scratch probe of layouts in five runs of one to four words still drops
-  one cycle on the queue store of cff027d in one round of 600 in each of
-  two sets (96.43% and 96.67%). A walker whose pool two
-  fetches filled does not scan the arriving word, although the read takes
-  one of its words in that cycle. Counting that read as room mends the
-  probe, but it made ``full_port_drain`` fail in the stall run at seed 8
-  (99.00% at the output), so it is not in the design.
+* ``stall_short_runs`` builds its layouts by timing at the pins, as
+  ``stall_three_runs`` does. Its drawn rounds passed on cff027d as well,
+  and only the rounds with single words before the last run failed there.
+  A scratch probe with the start of each turn drawn over eight cycles
+  (2,400 rounds at seeds 21 to 24, and 1,200 with the recipe's alignment at
+  seeds 31 and 32) failed 33 rounds on cff027d and none on f2b3f57, so the
+  probe covers more than the test.
 * ``partial_load_contention`` judges each round at 99.9% on 100 to 900
   counted cycles, so one idle cycle fails a round. Its draws depend on the
   tests run before it, so a seed gives other rounds alone than in the list.
@@ -1991,6 +2048,16 @@ means a copy in the build folder, never committed.
      - fails: chain 1 ends after 2,345 flops, 5,518 of 6,347 flops on
        chains. The uncut DEF passes with 3,173 and 3,174 flops, the link
        from the reset synchronizer's flop found 10 buffer levels deep
+   * - ``make open-misses``
+     - the design of a6203fb, which misses the rules of its runs
+     - fails: the seed 5 run with ``contention_taken_offer`` and
+       ``single_feed_rate`` and the three ``hot_spot_cold_mixed`` runs
+       fail. With ``tb/open_misses.txt`` empty it fails with "no runs"
+   * - ``stall_short_runs``
+     - copy of the RTL of f2b3f57 whose fetch room ignores a read that
+       frees a pool entry (``room_freed`` never set)
+     - fails in the stall run (round 22, 93.33% for runs of 4, 1, 4, 4
+       and 1 words)
 
 Metal revision
 ~~~~~~~~~~~~~~
