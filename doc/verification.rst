@@ -1565,9 +1565,8 @@ unless a row says otherwise:
      - all pass
    * - ``make hot-spot-draws`` (180 draws of ``hot_spot_drawn``)
      - none below 95%, 95.94% lowest
-   * - ``hot_spot_spread +seed=1 +spread_draws=15`` at ``+spread_seed`` 1
-       to 12 (180 draws), on the RTL of cff027d
-     - none below 95%, 96.59% lowest (spread seed 9)
+   * - ``hot_spot_spread +spread_draws=15`` at seeds 1 to 12 (180 draws)
+     - none below 95%, 97.09% lowest
 
 Bank headroom
 ~~~~~~~~~~~~~
@@ -1744,7 +1743,7 @@ Weaknesses
 * ``hot_spot_spread`` missed in about one draw in sixty on 4816052, and the
   list runs the draw found to fail there at its seed. A design that passes
   that draw need not keep the rule, so it is judged over many draws
-  (``+spread_draws`` and ``+spread_seed``, 180 on cff027d), as ``make
+  (``+spread_draws`` and ``+spread_seed``, 180 on f2b3f57), as ``make
   hot-spot-draws`` does for ``hot_spot_drawn``. Neither count of 180 draws
   is in the sign-off command's bench list, and only ``make hot-spot-draws``
   is an own check of ``make signoff``.
