@@ -1614,9 +1614,10 @@ and ``hot_spot_spread`` before 47d7222, and two of them are mended:
   mended. A queue is read in list order and has requests toward one output
   at a time, so a packet for a loaded output holds back the packets behind
   it for another output. Reading out of list order would need a list per
-  output in each standard queue, which the port's area does not allow. No
-  draw of the 360 measured on 47d7222 failed, but this cause is still
-  there.
+  output in each standard queue, which the port's area does not allow.
+  None of the 360 draws of ``hot_spot_drawn`` and ``hot_spot_spread``
+  measured on f2b3f57 fails with it, but the three failing draws of
+  ``hot_spot_cold_mixed`` do (see "Open misses").
 
 On the RTL of cff027d ``make hot-spot-draws`` found two of its 180 draws
 below 95% (94.31% at seed 5 and 94.85% at seed 11, run 28's own checks).
@@ -1660,20 +1661,25 @@ f2b3f57 and the bench of a6203fb, each test alone at the seeds given.
    * - ``workload`` at seeds 1 to 24
      - passes, cold flows on the victim's output 95.27% lowest
 
-All three come from the allocator's claims (specification, "Allocator and
-crossbar"). An output whose holder is about to drain claims every port
-with a packet waiting for it, and a claimed port may take from another
-output only a packet that fits its room. At full load the room of the port
-next in line is the holder's few remaining flits less the 8-flit margin,
-so an output that only this port feeds is held back for as long as the
-loaded output stays contended. In the 5-flit round of ``single_feed_rate``
-output 2 idled in 3,750 of 5,000 cycles with link 0's packet waiting. The
-hot output of ``hot_spot_cold_mixed`` is held back the same way while its
-credits come back, and the backlog that builds takes link 0's credits
-from its cold flows. An output with packets in two ports or more is exempt
-from claims, so it can take the port that a contended output needs next,
-which is one cause of the ``granted_elsewhere`` and ``single_offer``
-misses. In ``contention_taken_offer`` the target offers itself to a port
+The rate and contention misses come from the allocator's claims
+(specification, "Allocator and crossbar"). An output whose holder is about
+to drain claims every port with a packet waiting for it, and a claimed port
+may take from another output only a packet that fits its room. At full
+load the room of the port next in line is the holder's few remaining flits
+less the 8-flit margin, so an output that only this port feeds gets one
+packet in each round of the loaded output's turns. In the 5-flit round of
+``single_feed_rate`` that is 0.25 of the 0.30 offered, 83.33%, and output 2
+idled in 3,750 of 5,000 cycles with link 0's packet waiting. An output
+with packets in two ports or more is exempt from claims, so it can take
+the port that a contended output needs next, which is one cause of the
+``granted_elsewhere`` and ``single_offer`` misses.
+
+The three ``hot_spot_cold_mixed`` draws fail on the allocator of c724cdc as
+well (80.06%, 67.13% and 91.12%). Traces of draw 226 show the cold flow's
+packets behind packets for another output in the same standard queue of
+VC0 for 2,548 of the 6,000 cycles, and behind hot packets for 1,516, while
+claims held its output back in 101. This is the head-of-line blocking of
+"Cold flows beside a hot spot", with the 64-flit turns of the other output. In ``contention_taken_offer`` the target offers itself to a port
 that takes another output round-robin, and the second chance of a port
 without an offer picks among outputs that may already be taken in the same
 cycle. Prints of the allocator on scratch copies of the RTL also showed a
@@ -1684,7 +1690,8 @@ The first round of ``single_feed_rate`` with 16-flit packets fails on the
 RTL of c724cdc as well (88.00%): there the loaded output idles while link
 0's VC0 is short of credit. Its cause was not traced further.
 
-Trials on scratch copies of the allocator, none of which is in the design:
+Trials on scratch copies of the allocator, none of which is in the design
+(the last one is kept as a patch, see ``trials/README.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -1712,6 +1719,12 @@ Trials on scratch copies of the allocator, none of which is in the design:
    * - the first trial with a claim on the first waiting port that never
        lapses
      - ``granted_elsewhere`` fails at 12 of 12 seeds, 31 to 77 idle cycles
+   * - exact rooms (reach less 6 flits on a port that is not busy), reaches
+       that count busy ports ahead, and a holder kept on its output while a
+       second request of it waits
+     - ``single_feed_rate`` passes at seeds 1 to 12, the 16-flit round
+       included; ``contention_taken_offer`` still fails at seeds 1 to 8;
+       the central partition synthesizes 92 um2 over its outline
 
 Weaknesses
 ~~~~~~~~~~
