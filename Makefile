@@ -51,7 +51,16 @@ signoff-levels:
 # The layout checks need a Python with the klayout module.
 PYTHON_EXE ?= python3
 
-own-checks: xcheck scan-shift-levels flat-timing spares-check hot-spot-draws open-misses
+# Every own check runs to its end, so that one failure does not hide the others.
+own-checks:
+	status=0; \
+	for check in xcheck scan-shift-levels flat-timing spares-check hot-spot-draws layout-targets open-misses; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: layout-targets
+layout-targets:
 	python3 scripts/check_targets.py --tap-report build/qm_tile/6_eco.tap_report.txt \
 	  --netlist qm_port=build/qm_port/results/asap7/qm_port/base/6_final.v \
 	  --netlist qm_central=build/qm_central/results/asap7/qm_central/base/6_final.v \
