@@ -2964,6 +2964,25 @@ caught 25 of 30 again, with the same survivors. The
 tile's draw at 3bf33cc, as CI runs it, caught 27 of 30 and 14 of 20 with
 the survivors of the draw at c724cdc.
 
+Run 29 drew again on the RTL of f2b3f57, whose queue store changed, with
+the bench and lists of 2f1811a. The port caught 26 of 30 and 18 of 20.
+Survivor 15 of run 28 (``room_freed`` never set) is caught now. The
+sign-off names the seed 4 run, where ``workload``'s cold flows on the
+victim's output fell to 93.40% with the mutant in (95.64% without), and a
+copy of the RTL written from its description also fails the stall run
+under the project's simulator, in round 22 of ``stall_short_runs``. The
+port's survivors are 4 (bit 21 of
+``DROPPED_BODY``'s read value stuck at 0), 18 (bit 0 of the second bank's scanned count
+inverted in ``switches``), 20, 30, 92 and 105. 20 and 30 change reset
+values of ``next_desc`` and ``request_output``. Reading the RTL we found
+no use of either before a later write replaces it (``next_desc`` goes out only beside its valid and missing flags, which
+reset clear and are set by the same write, and ``request_output`` only while a request is outstanding), so no test is
+expected to catch them, but the sign-off's proof did not finish on them. The
+central partition caught 29 of 30 and 17 of 20, with survivors 14
+(``granted_partial[0]`` stuck at 0), 98, 104 and 109. The tile's draw in
+the same run caught 27 of 30 and 15 of 20, with survivors 14, 28, 29, 91,
+93, 103, 104 and 105; 107 of the earlier draws is caught now.
+
 
 Equivalence
 -----------

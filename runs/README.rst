@@ -669,6 +669,36 @@ fast corner unless the row says otherwise.
      - --
      - --
      - --
+   * - 29
+     - ``qm_port``
+     - 2f1811a
+     - whole run from a clean clone, SIGNOFF PASS (mutants 26 of 30)
+     - +57.1
+     - 0
+     - +12.0
+     - --
+     - 0
+     - 5,459
+   * - 29
+     - ``qm_central``
+     - 2f1811a
+     - whole run, SIGNOFF PASS; flat setup +15.0 ps (SS), flat hold +8.1 ps (FF)
+     - +23.2
+     - 0
+     - +10.1
+     - --
+     - 0
+     - 6,961
+   * - 29
+     - ``qm_tile``
+     - 2f1811a
+     - whole run, SIGNOFF PASS, every level judged at one commit
+     - +75.5
+     - 0
+     - +5.3
+     - --
+     - 0
+     - 1,306
 
 Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``03-partitions.rst``, ``04-top-obstructions.rst``, ``05-top-eco.rst``,
@@ -677,7 +707,7 @@ Records: ``01-port-macro-pairs.rst``, ``02-central-aspect.rst``,
 ``12-dense-grid.rst``, ``13-release.rst``, ``14-release.rst``,
 ``15-area-recovery.rst``, ``16-release.rst``, ``17-base-layers.rst``,
 ``18-pin-defects.rst``, ``19-bank-headroom.rst`` (runs 19 and 20),
-``21-reserved-way.rst``, ``22-second-chance.rst``, ``23-whole-flags.rst`` (runs 23 to 25), ``26-survivor-tests.rst``, ``27-claims-and-walkers.rst``, ``28-reach-claims.rst``. Runs 08, 09 and 11 reached no
+``21-reserved-way.rst``, ``22-second-chance.rst``, ``23-whole-flags.rst`` (runs 23 to 25), ``26-survivor-tests.rst``, ``27-claims-and-walkers.rst``, ``28-reach-claims.rst``, ``29-short-runs.rst``. Runs 08, 09 and 11 reached no
 sign-off of their own, so they have no row; of run 15's trial builds only the
 last went through sign-off's groups. Layout
 pictures of the partitions are in ``images/``, and the tile's is
