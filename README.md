@@ -85,6 +85,8 @@ Closed at 2f1811a:
   180 draws is below 95% now (95.94% lowest; 2 before), and
   `hot_spot_cold_mixed` at mixed seed 573 (89.48% before) keeps 98.57% in
   the bench list.
+- CI (`bash .ci/run` in a fresh clone at 7429f38 with an empty HOME)
+  passed all five steps, from 17:55 to 18:28 UTC.
 
 Open:
 
